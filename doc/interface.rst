@@ -1,0 +1,358 @@
+Random-access detector prototype: interface
+============================================
+
+This document describes what you see at the ports and registers of the design.
+It is the reference for system-level tests. Data formats inside the design, and
+the rules that make the reports, are in the specification
+(doc/specification.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Standard
+     - Function
+   * - clk25
+     - in
+     - LVCMOS33
+     - 25 MHz oscillator
+   * - rst_n_pin
+     - in
+     - LVCMOS33
+     - board reset, active low, resets every domain
+   * - fh_clk_p/n
+     - in
+     - LVDS
+     - fronthaul forwarded clock, 300 MHz
+   * - fh_data_p/n[3:0]
+     - in
+     - LVDS
+     - fronthaul lanes, 600 Mb/s DDR
+   * - rpt_p/n[1:0]
+     - out
+     - LVDS
+     - report lanes, 300 Mb/s 8b/10b
+   * - sd_clk
+     - out
+     - LVCMOS33
+     - SDRAM clock, 142.857 MHz
+   * - sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n
+     - out
+     - LVCMOS33
+     - SDRAM command
+   * - sd_ba[1:0], sd_a[12:0]
+     - out
+     - LVCMOS33
+     - SDRAM bank and address (sd_a[12] is 0 for the 4,096-row part)
+   * - sd_dq[31:0]
+     - inout
+     - LVCMOS33
+     - SDRAM data
+   * - sd_dqm[3:0]
+     - out
+     - LVCMOS33
+     - SDRAM byte masks
+   * - usb_clk
+     - in
+     - LVCMOS33
+     - USB FIFO bridge clock, 100 MHz
+   * - usb_data[31:0], usb_be[3:0]
+     - inout
+     - LVCMOS33
+     - USB FIFO data and byte enables
+   * - usb_rxf_n, usb_txe_n
+     - in
+     - LVCMOS33
+     - bridge has data for the FPGA / bridge can take data
+   * - usb_rd_n, usb_wr_n, usb_oe_n
+     - out
+     - LVCMOS33
+     - FPGA read, write, output enable of the bridge
+   * - usb_siwu_n, usb_reset_n, usb_wakeup_n, usb_gpio[1:0]
+     - out
+     - LVCMOS33
+     - held inactive (high); usb_reset_n follows the board reset
+   * - led_n[3:0]
+     - out
+     - LVCMOS33
+     - PLL A lock, PLL B lock, fronthaul locked, core running
+
+USB FIFO protocol
+-----------------
+
+The bridge chip drives usb_clk. A word moves from the chip to the FPGA at each
+rising edge at which usb_oe_n, usb_rd_n and usb_rxf_n are all low. The FPGA
+holds usb_oe_n low for at least one cycle before it drives usb_rd_n low, and
+never drives usb_data while usb_oe_n is low. A word moves from the FPGA to the
+chip at each rising edge at which usb_wr_n and usb_txe_n are both low. All four
+byte enables are driven high on writes and ignored on reads.
+
+The host sends commands and the FPGA answers each one in order.
+
+.. list-table:: Command word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode: 1 write, 2 read
+   * - 27:24
+     - tag, returned in the response
+   * - 23:16
+     - count minus one, 1 to 256 words
+   * - 15:0
+     - byte address of the first register; the address advances by 4 per word
+
+A write command is followed by its data words. The FPGA answers a write with one
+status word, and a read with a status word followed by count data words.
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode of the command
+   * - 27:24
+     - tag
+   * - 23:16
+     - count minus one
+   * - 15:8
+     - 0
+   * - 7:0
+     - errors: bit 0 a timeout, bit 1 an unmapped address, bit 2 a target still busy from an earlier timeout, bit 3 an unknown opcode
+
+A word of a read that fails returns 0xDEADDEAD. An unknown opcode is answered
+with a status word alone and the word is dropped.
+
+Register map
+------------
+
+Addresses are byte addresses. Every register is 32 bits, and bits not listed
+read as 0 and ignore writes. The top four address bits select the target domain.
+
+.. list-table:: Host registers (clk_host, 0x0000)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x50524143
+   * - 0x0004
+     - SCRATCH
+     - RW
+     - any value
+   * - 0x0008
+     - RESET_CTRL
+     - RW
+     - bit 0 hold clk_fh, bit 1 hold clk_sdram, bit 2 hold clk_core, bit 3 hold clk_rpt in reset; bit 8 pulse the clk_host reset (reads 0)
+   * - 0x000C
+     - RESET_STATUS
+     - RO
+     - bits 0 to 3 as RESET_CTRL, 1 while the domain is in reset, seen through lib_sync2; bit 4 PLL A lock, bit 5 PLL B lock
+   * - 0x0010
+     - BUS_STATUS
+     - RO
+     - 15:0 timeouts since reset, 19:16 targets still busy after a timeout
+   * - 0x0014
+     - BUS_LAST_TIMEOUT
+     - RO
+     - 15:0 address of the last access that timed out
+
+.. list-table:: Bridge and receiver registers (clk_sdram, 0x1000)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x1000
+     - BRIDGE_CTRL
+     - RW
+     - bit 0 capture enable, bit 1 mode (0 streaming, 1 burst), bit 2 arm burst (reads 0), bit 3 replay enable
+   * - 0x1004
+     - BURST_LENGTH
+     - RW
+     - 8:0 slots in a burst, 1 to 341
+   * - 0x1008
+     - BRIDGE_STATUS
+     - RO
+     - 8:0 ring entries in use, bit 16 burst running, bit 17 ring full, bit 18 SDRAM initialised
+   * - 0x100C
+     - SLOTS_STORED
+     - RO
+     - count since reset
+   * - 0x1010
+     - SLOTS_REPLAYED
+     - RO
+     - count since reset
+   * - 0x1014
+     - SLOTS_RELEASED
+     - RO
+     - count since reset
+   * - 0x1018
+     - SLOTS_DROPPED
+     - RO
+     - slots dropped because the ring was full
+   * - 0x101C
+     - SLOTS_DAMAGED
+     - RO
+     - slots stored with the damaged flag
+   * - 0x1020
+     - REPLAY_HIGH_WATER
+     - RO
+     - 11:0 largest replay FIFO fill seen; write clears
+   * - 0x1024
+     - LANE_HIGH_WATER
+     - RO
+     - 8:0 largest lane FIFO fill seen over the four lanes; write clears
+   * - 0x1028
+     - RELEASE_ERRORS
+     - RO
+     - releases with an index outside the occupied range
+   * - 0x1040
+     - RX_CTRL
+     - RW
+     - bit 0 receiver enable, bit 1 retrain (reads 0), bit 2 automatic relock enable (1 after reset)
+   * - 0x1044
+     - RX_STATUS
+     - RO
+     - 3:0 block lock per lane, 7:4 eye trained per lane, bit 8 radio clock present, 11:9 relock state, bit 12 relock in progress
+   * - 0x1048
+     - RX_DELAY
+     - RO
+     - 6:0, 14:8, 22:16, 30:24 chosen DELAYF tap of lanes 0 to 3
+   * - 0x1050 to 0x105C
+     - RX_CRC_ERRORS0 to 3
+     - RO
+     - frames with a bad CRC, per lane
+   * - 0x1060 to 0x106C
+     - RX_HEADER_ERRORS0 to 3
+     - RO
+     - blocks with an invalid sync header while locked, per lane
+   * - 0x1070
+     - RX_RELOCKS
+     - RO
+     - relock sequences completed
+   * - 0x1074
+     - RX_CLOCK_LOSSES
+     - RO
+     - radio clock losses seen
+   * - 0x1078
+     - RX_RELOCK_TIME
+     - RO
+     - clk_sdram cycles / 1024 from clock return to block lock on every lane, last relock
+
+.. list-table:: Core registers (clk_core, 0x2000)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x2000
+     - CORE_CTRL
+     - RW
+     - bit 0 enable; when 0 the core drops the replay stream at slot boundaries
+   * - 0x2004
+     - ZC_OCC0
+     - RW
+     - 7:0 root u, 15:8 N_ZC of occasion 0
+   * - 0x2008
+     - ZC_OCC1
+     - RW
+     - as ZC_OCC0 for occasion 1
+   * - 0x200C
+     - THRESHOLD
+     - RW
+     - 15:0 threshold factor in 1/256
+   * - 0x2010
+     - SIDELOBE_RATIO
+     - RW
+     - 15:0 R, see the beam merge rule
+   * - 0x2014
+     - WEIGHT_CTRL
+     - RW
+     - bit 0 commit the shadow set (reads 1 until the switch), 11:8 index of the shadow set
+   * - 0x2018
+     - WEIGHT_STATUS
+     - RO
+     - 3:0 index of the active set
+   * - 0x201C
+     - SLOTS_PROCESSED
+     - RO
+     - SLOT records written since reset
+   * - 0x2020
+     - USERS_REPORTED
+     - RO
+     - USER records written since reset
+   * - 0x2024
+     - SLOTS_ABORTED
+     - RO
+     - slots aborted by a header in mid-slot
+   * - 0x4000 to 0x5FFC
+     - WEIGHTS
+     - WO
+     - shadow weight w[b,a] at 0x4000 + 4 (64 b + a): 15:0 wr, 31:16 wi
+
+.. list-table:: Report link registers (clk_rpt, 0x3000)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x3000
+     - RPT_CTRL
+     - RW
+     - bit 0 enable (1 after reset)
+   * - 0x3004
+     - RECORDS_SENT
+     - RO
+     - count since reset
+   * - 0x3008
+     - RELEASES_SENT
+     - RO
+     - count since reset
+
+Report link
+-----------
+
+Each report lane sends 8b/10b symbols at 300 Mb/s, bit a of the symbol first.
+Between frames both lanes send K28.5. One record makes one frame on each lane,
+started on the same symbol on both: K27.7, eight data bytes, a CRC-16, K29.7.
+Lane 0 carries W0 and W1, lane 1 carries W2 and W3, each word most significant
+byte first. The CRC-16 uses polynomial 0x1021 with initial value 0xFFFF, no
+reflection and no final XOR, over the eight data bytes, and is sent high byte
+first. Running disparity starts negative after reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - weight commit and the preload of antenna 0 of occasion 0
+     - the switch happens when the store starts that preload; a commit that arrives after it waits for the next slot; the reports give the set used
+   * - weight writes while the commit is pending
+     - written into the shadow set, which is still the shadow until the switch; avoid them, since the switch can then take a partly written set
+   * - mode change and capture
+     - BRIDGE_CTRL takes effect at the next SOF on lane 0; the slot in progress finishes in the old mode
+   * - burst arm while a burst runs
+     - ignored
+   * - trace readout and capture
+     - trace memory reads return 0xDEADDEAD while capture is running
+   * - register access to a domain in reset
+     - times out with an error; a write can take effect after the reset ends
+   * - two host commands
+     - answered in the order received

@@ -1,0 +1,835 @@
+Random-access detector prototype: specification
+================================================
+
+The detector takes frequency-domain random-access bins from 64 antennas, two
+frequency-multiplexed occasions per 0.5 ms slot with up to 251 bins each, and
+reports every user it finds with an interpolated angle and a fractional delay.
+This prototype runs it on one LFE5U-85F, speed grade 8, CABGA381. Fronthaul
+arrives on four LVDS lanes at 600 Mb/s, is written slot by slot into an external
+256 Mbit x32 SDR SDRAM and is replayed into a 50 MHz detector core. Reports leave
+on two LVDS pairs at 300 Mb/s. A host reaches registers, capture controls and a
+trace buffer through a 32-bit USB FIFO bridge.
+
+This document fixes every format, width, rounding and rule that verification
+needs. The register map and what is seen at the ports are in the interface
+document (doc/interface.rst). The bit-exact model in model/ implements the data
+path rules of this document and is the reference for every test.
+
+Units and clocks
+----------------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - RTL
+     - Clock
+     - Function
+   * - Fronthaul receiver
+     - rtl/fh
+     - clk_fh
+     - eye training, 1:4 gearing, block lock, descrambler, frame and CRC check
+   * - Receiver control
+     - rtl/fh
+     - clk_sdram
+     - clock-loss monitor, relock sequencer, receiver registers
+   * - Speed bridge and SDRAM controller
+     - rtl/bridge
+     - clk_sdram
+     - slot ring, stream and burst capture, replay, release, refresh
+   * - Replay unpacker, root generator, correlator
+     - rtl/core
+     - clk_core
+     - header search, sample unpacking, ZC phase recursion, y = x conj(z)
+   * - Weight store, broadcast tree, beam lanes
+     - rtl/core
+     - clk_core
+     - shadow and active weights, 32 lanes with accumulator banks A and B
+   * - Beam IFFT and power
+     - rtl/core
+     - clk_core
+     - bank drain, 256-point radix-2\ :sup:`2` SDF IFFT, squared magnitude
+   * - Profile store, noise floor, peak search
+     - rtl/core
+     - clk_core
+     - two profile banks, floor per beam, strongest peak per beam
+   * - Beam merge and estimator
+     - rtl/core
+     - clk_core
+     - sidelobe rule, adjacent-beam grouping, interpolation, report records
+   * - Host port and register bus
+     - rtl/host
+     - clk_host
+     - USB FIFO protocol, register bus master, reset control
+   * - Report link
+     - rtl/host
+     - clk_rpt
+     - record framing, 8b/10b, two serial lanes, slot release
+   * - Trace capture
+     - rtl/core
+     - clk_core
+     - triggered event trace, read by the host
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - eclk_fh
+     - 300 MHz
+     - forwarded clock pin through ECLKSYNCB
+   * - clk_fh
+     - 150 MHz
+     - CLKDIVF divide by 2 of eclk_fh
+   * - clk_sdram
+     - 142.857 MHz (constrained at 143 MHz)
+     - PLL A from the 25 MHz oscillator, with an output phase for the SDRAM clock and a read-capture phase
+   * - clk_host
+     - 100 MHz
+     - USB bridge chip clock pin
+   * - clk_core
+     - 50 MHz
+     - PLL B from the 25 MHz oscillator
+   * - clk_rpt
+     - 150 MHz
+     - PLL B
+
+PLL A divides the 25 MHz reference by 7, so its phase detector runs at
+3.571 MHz, and multiplies it by 40 through a feedback from its 142.857 MHz output
+(VCO 571.4 MHz, output dividers 4). PLL B runs its phase detector at 25 MHz and a
+600 MHz VCO, with output dividers 4 (clk_rpt) and 12 (clk_core).
+
+Data path
+---------
+
+The core works occasion by occasion. Within an occasion it takes the samples
+antenna-major: all bins of antenna 0, then antenna 1, up to antenna 63. This is
+the order in which the radio sends them and in which they are stored, so the
+SDRAM is read sequentially.
+
+The sizes used throughout are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - antennas A
+     - 64
+   * - beams B
+     - 32
+   * - occasions per slot
+     - 2
+   * - bins per occasion N
+     - 16 to 251, the same for both occasions of a slot
+   * - IFFT length
+     - 256
+   * - ZC length N_ZC
+     - a prime from 17 to 251, one per occasion, N <= N_ZC is not required
+
+All rounding below is "round half up" on two's complement values:
+``round_shift(v, s) = (v + 2**(s-1)) >> s`` with an arithmetic shift. ``sat(v, w)``
+clamps ``v`` to the signed range of ``w`` bits, ``[-2**(w-1), 2**(w-1)-1]``.
+``usat(v, w)`` clamps to ``[0, 2**w - 1]``.
+
+Input samples
+~~~~~~~~~~~~~
+
+A sample is 24 bits: I in bits 11:0 and Q in bits 23:12, each a 12-bit two's
+complement number. Samples are packed little-endian into 32-bit payload words,
+four samples to three words: sample s of a lane region occupies bits
+24s+23 to 24s of the bit string formed by word w at bits 32w+31 to 32w.
+
+Root generator
+~~~~~~~~~~~~~~
+
+For occasion o with root u (1 to N_ZC-1) and length N_ZC, the reference is
+``z(k) = exp(-j pi u k (k+1) / N_ZC)`` for bins k = 0 to N-1. The generator keeps
+the phase index ``p(k) = u k (k+1) / 2 mod N_ZC`` by the recursion
+``p(0) = 0``, ``q(0) = u mod N_ZC``, ``p(k+1) = (p(k) + q(k)) mod N_ZC``,
+``q(k+1) = (q(k) + u) mod N_ZC``. The recursion restarts for every antenna.
+
+The phase index is turned into a table angle with a reciprocal computed once per
+occasion configuration, ``R = (2**24 + N_ZC // 2) // N_ZC``, and
+``theta(k) = ((p(k) R + 2**13) >> 14) mod 1024``. The table holds
+``c(theta) = round(2047 cos(2 pi theta / 1024))`` and
+``s(theta) = round(2047 sin(2 pi theta / 1024))`` (round half away from zero,
+12-bit signed). These are the real and imaginary parts of conj(z).
+
+Correlator
+~~~~~~~~~~
+
+With x = a + jb the input sample and conj(z) = c + js, the correlator forms the
+full-precision product with three multipliers
+
+.. code-block:: text
+
+   k1 = c (a + b),  k2 = a (s - c),  k3 = b (c + s)
+   re = k1 - k3,    im = k1 + k2
+
+and rounds it to the broadcast width: ``y_re = sat(round_shift(re, 8), 16)`` and
+likewise y_im. The full product fits 24 bits, so the saturation only acts at
+``a = b = -2048``. The broadcast carries y_re, y_im and ``y_sum = y_re + y_im``
+(17 bits).
+
+Weights
+~~~~~~~
+
+A weight w[b,a] = wr + j wi has 16-bit signed parts. The host writes wr and wi.
+The weight store keeps them as written and the loader forms ``wd = wi - wr`` and
+``ws = wr + wi`` (17 bits each) on the way into the lanes. The model's default
+set is a 64-element half-wavelength line array with 32 tapered beams one DFT
+bin apart: ``w[b,a] = round(32767 t(a) exp(-j pi a u_b))`` with
+``u_b = (b - 16) / 32``. The taper t(a) and its peak sidelobe level are stated
+in the model's documentation (model/README.md).
+
+Beam lanes
+~~~~~~~~~~
+
+Lane b computes for every bin k of the occasion
+``acc_b[k] = sum over a of w[b,a] y_a[k]`` with the three-multiplier form
+
+.. code-block:: text
+
+   m1 = wr y_sum,  m2 = y_re wd,  m3 = y_im ws
+   t_re = round_shift(m1 - m3, 16),  t_im = round_shift(m1 + m2, 16)
+   acc[k] = t            for antenna 0
+   acc[k] = sat(acc[k] + t, 18)   for antennas 1 to 63
+
+The accumulator is 18 bits per part, so one 512 x 36 block RAM holds a bank.
+Saturation is applied after every addition. The occasion goes to bank A when
+its occasion bit is 0 and to bank B when it is 1.
+
+IFFT
+~~~~
+
+The IFFT input for beam b is ``x[k] = acc_b[k]`` for k < N and 0 for N <= k < 256.
+The transform is ``X[n] = sum_k x[k] exp(+j 2 pi k n / 256) / 256`` computed as
+four radix-2\ :sup:`2` decimation-in-frequency stages. Stage s = 0 to 3 works on
+blocks of length L = 256 / 4**s. Within a block, with ``m = L / 4`` and
+``n3 = 0 .. m-1``:
+
+.. code-block:: text
+
+   BF I   for i in 0 .. L/2-1:
+             (v[i], v[i+L/2]) = (bf(v[i] + v[i+L/2]), bf(v[i] - v[i+L/2]))
+   BF II  for h in 0, 1 and n3 in 0 .. m-1, with i = h L/2 + n3:
+             b = v[i+m], multiplied by +j when h = 1
+             (v[i], v[i+m]) = (bf(v[i] + b), bf(v[i] - b))
+   twiddle  for q in 0 .. 3 and n3 in 0 .. m-1 (stages 0 to 2 only):
+             v[q m + n3] = tw(v[q m + n3], e), with e = rev2(q) n3 and rev2 = (0, 2, 1, 3)
+
+``bf(v) = sat(round_shift(v, 1), 18)`` on each part, so every butterfly level
+halves the signal and the whole transform scales by 1/256. The +j rotation is
+exact and is applied before the sum. The twiddle is ``W = exp(+j 2 pi e / L)``
+with coefficients ``wc = round(65536 cos)`` and ``ws = round(65536 sin)``
+(18-bit signed, round half away from zero), and
+
+.. code-block:: text
+
+   tw_re = sat(round_shift(v_re wc - v_im ws, 16), 18)
+   tw_im = sat(round_shift(v_re ws + v_im wc, 16), 18)
+
+After the last stage X[n] sits at position rev8(n), the 8-bit bit reversal.
+
+Power and profile
+~~~~~~~~~~~~~~~~~
+
+``P[n] = usat((X_re[n]**2 + X_im[n]**2) >> 8, 24)`` (truncating shift). The
+profile store keeps P for 32 beams x 256 cells in each of two banks.
+
+Noise floor and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floor of beam b is ``F = (sum over n of P[n]) >> 8`` (24 bits), accumulated
+while the profile is written. With THRESHOLD a 16-bit unsigned factor in units
+of 1/256, the beam's threshold is ``T = usat((F THRESHOLD) >> 8, 24)``.
+
+Peak search
+~~~~~~~~~~~
+
+The peak of beam b is the cell n with the largest P[n], the lowest n on a tie.
+It is a candidate when ``P[n] > T``. A candidate carries its beam, its cell, P at
+cells n-1, n and n+1 (modulo 256) and F.
+
+Beam merge
+~~~~~~~~~~
+
+The merge takes the candidates of one occasion in ascending beam order. Two
+cells n and m are "within one cell" when ``(n - m) mod 256`` is 0, 1 or 255.
+
+1. Sidelobe rule. For each candidate c, M is the largest P among all candidates
+   (c included) whose cell is within one cell of c's. The candidate is dropped
+   when ``P_c R < M``, with R = SIDELOBE_RATIO (16 bits, unsigned). R is
+   ``round(10**((S - G) / 10))``, where S is the taper's peak sidelobe
+   suppression in dB (a positive number) and G the margin in dB (positive, taken
+   off S). A candidate is thus dropped when it is weaker than the strongest one
+   at its delay by more than S - G dB. R = 0 drops nothing.
+2. Grouping. A surviving candidate c is reported unless a surviving candidate d
+   in beam b_c - 1 or b_c + 1, within one cell of c, has ``P_d > P_c``, or
+   ``P_d = P_c`` and ``b_d < b_c``. Beams 0 and 31 are not adjacent.
+3. Interpolation. For a reported candidate with beam b and cell n, the angle
+   offset uses the profile of the same occasion, with ``Pm = P_(b-1)[n]``,
+   ``P0 = P_b[n]`` and ``Pp = P_(b+1)[n]``. The delay offset uses
+   ``Pm = P_b[n-1]``, ``P0 = P_b[n]`` and ``Pp = P_b[n+1]`` (cells modulo 256).
+   Both use the same rule:
+
+   .. code-block:: text
+
+      num = Pp - Pm
+      den = 2 (2 P0 - Pm - Pp)
+      frac = 0                                        if den <= 0
+      frac = sign(num) min(128, (|num| 256) // den)   otherwise
+
+   The angle offset is 0 for beams 0 and 31. The report gives
+   ``angle = 256 b + frac_angle`` (16-bit two's complement, in 1/256 of a beam)
+   and ``delay = (256 n + frac_delay) mod 65536`` (in 1/256 of a cell). Beam
+   position p corresponds to ``sin(theta) = (p / 256 - 16) / 32``, and cell
+   position d to a delay of d / 256 cells of the 256-point profile.
+
+Scenario conventions
+~~~~~~~~~~~~~~~~~~~~
+
+The model's scenarios place a user with gain g, direction sin(theta) and delay
+tau (in profile cells, fractional allowed) as
+``x_a(k) = g z(k) exp(-j 2 pi k tau / 256) exp(+j pi a sin(theta))``. The SNR is
+per antenna per bin: ``|g|**2 / (2 sigma**2)``, with sigma the noise standard
+deviation of each of I and Q. Samples are rounded to 12 bits and saturated.
+
+Slot and occasion descriptors
+-----------------------------
+
+Replay stream
+~~~~~~~~~~~~~
+
+The replay FIFO carries 33-bit entries ``{hdr, word[31:0]}``. Each replayed slot
+starts with two header entries (hdr = 1), followed by 8 x 12N sample words
+(hdr = 0): the lane regions of occasion 0 for lanes 0 to 3, then those of
+occasion 1. Region (o, L) holds antennas 16L to 16L+15 of occasion o, antenna
+by antenna and each antenna's bins in order.
+
+.. list-table:: Slot header words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - H0
+     - 31:23
+     - ring index, 0 to 340
+   * - H0
+     - 22
+     - gap: slots were missed before this one
+   * - H0
+     - 21
+     - replayed after a core reset
+   * - H0
+     - 20
+     - damaged: radio loss, framing or CRC error in this slot
+   * - H0
+     - 19:8
+     - slot number from the SOF block
+   * - H0
+     - 7:0
+     - bin count N
+   * - H1
+     - 31:20
+     - first missed slot number (0 without a gap)
+   * - H1
+     - 19:8
+     - number of missed slots, saturating at 4095 (0 without a gap)
+   * - H1
+     - 7:0
+     - 0
+
+The core drops entries until it sees two header entries in a row. A header that
+arrives while a slot is in progress aborts that slot: its remaining occasions
+produce no records and the new slot starts. A bin count outside 16 to 251 makes
+the core skip the slot's 8 x 12N words (N taken as 251 when above, 16 when
+below) and report it with the damaged flag and no users.
+
+Occasion descriptor
+~~~~~~~~~~~~~~~~~~~
+
+Inside the core every occasion carries a 64-bit descriptor from the unpacker to
+the report records (``occ_desc_t`` in rtl/core/prach_pkg.sv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:52
+     - slot number
+   * - 51
+     - occasion
+   * - 50:47
+     - flags: bit 0 damaged, bit 1 replayed, bit 2 gap, bit 3 reserved (0)
+   * - 46:43
+     - weight set index
+   * - 42:34
+     - ring index
+   * - 33:26
+     - bin count N
+   * - 25:14
+     - first missed slot
+   * - 13:2
+     - missed slot count
+   * - 1:0
+     - 0
+
+Report records
+~~~~~~~~~~~~~~
+
+Every record is four 32-bit words. W0 is common to both types.
+
+.. list-table:: Record words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - USER record (type 1)
+     - SLOT record (type 2)
+   * - W0
+     - 31:28
+     - type
+     - type
+   * - W0
+     - 27:24
+     - flags (as in the descriptor)
+     - flags
+   * - W0
+     - 23:20
+     - weight set index
+     - weight set index
+   * - W0
+     - 19
+     - occasion
+     - 1
+   * - W0
+     - 18:12
+     - 0
+     - 0
+   * - W0
+     - 11:0
+     - slot number
+     - slot number
+   * - W1
+     - 31:16
+     - angle
+     - ring index
+   * - W1
+     - 15:0
+     - delay
+     - users in occasion 0 (15:8), users in occasion 1 (7:0)
+   * - W2
+     - 31:29
+     - 0
+     - first missed slot (31:20)
+   * - W2
+     - 28:24
+     - beam
+     - missed slot count (19:8)
+   * - W2
+     - 23:0
+     - peak power P
+     - 0 (7:0)
+   * - W3
+     - 31:24
+     - cell
+     - 0 (31:24)
+   * - W3
+     - 23:0
+     - floor F
+     - bin count (23:16), candidates in occasion 0 (15:8), in occasion 1 (7:0)
+
+For every slot that the core processes, the records leave in this order: the
+USER records of occasion 0 in ascending beam, those of occasion 1, then one SLOT
+record. The SLOT record is sent for every processed slot, with or without users.
+It is the slot's end marker: once the report link has sent it, the slot's ring
+entry is released.
+
+Slot ring and speed bridge
+--------------------------
+
+The SDRAM holds 8,388,608 words in 4 banks of 4,096 rows of 512 columns. A word
+address A maps to column A[8:0], bank A[10:9] and row A[22:11], so consecutive
+rows fall in different banks.
+
+.. list-table:: Ring layout
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - lane region
+     - 12 x 251 = 3,012 words, rounded up to whole rows
+     - 3,072 words (6 rows)
+   * - slot
+     - 4 lanes x 2 occasions x 3,072
+     - 24,576 words (48 rows)
+   * - ring
+     - 8,388,608 / 24,576 = 341.3
+     - 341 slots
+   * - region (o, L) of ring slot r
+     - 24,576 r + 3,072 (4o + L)
+     - row aligned
+
+The bridge writes each lane's words in bursts of up to 64 words starting at a
+multiple of 64 inside the region, so no burst crosses a row end. Replay reads
+the regions in the same bursts.
+
+Every ring entry is in one of four states: free, writing, stored, replayed. The
+bridge keeps three pointers: write (the entry being written), replay (the next
+entry to replay) and release (the oldest entry not released). The release
+pointer only moves when the report link returns a release with a ring index
+inside the occupied range. A release carries the ring index of the slot whose
+SLOT record was sent and releases every entry up to it.
+
+Capture modes
+~~~~~~~~~~~~~
+
+In streaming mode the bridge stores slots with an even slot number and checks
+but drops the odd ones. In burst mode it stores every slot for BURST_LENGTH
+slots from the next SOF after the mode is armed, then returns to idle. When the
+ring is full, the slot is dropped and counted, and the next stored slot carries
+the gap flag.
+
+Damaged and missed slots
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stored slot is marked damaged when any lane reports a CRC error, a short or
+long frame, lost block lock, a FIFO overflow or a slot number or bin count that
+differs from lane 0, or when the radio clock is lost during it. A damaged slot is
+still replayed and processed, and all its records carry the flag. Regions that
+the radio did not fill hold stale data.
+
+The bridge remembers the slot number of the last SOF seen on lane 0, stored or
+not. When the next SOF's number is not one more (modulo 4096), the missing slots
+form a gap. The first missing number and the count are accumulated and given to
+the next stored slot, whose SLOT record carries them with the gap flag.
+
+Fronthaul lane format
+---------------------
+
+Each lane carries 36-bit blocks, sent most significant bit first: a 4-bit sync
+header and 32 payload bits. The header is 1001 for data and 0110 for control.
+Other headers are errors. The payload is scrambled with the self-synchronous
+scrambler ``1 + x**39 + x**58``, running over payload bits only, in the order
+sent. The descrambled bit is ``d(i) = s(i) xor s(i-39) xor s(i-58)`` on the
+received payload bits s.
+
+A lane frame is an SOF control block, 24 N data blocks and an EOF control block.
+Idle control blocks fill the rest of the slot.
+
+.. list-table:: Control blocks
+   :header-rows: 1
+
+   * - Block
+     - Payload
+   * - IDLE
+     - 0x00000000
+   * - SOF
+     - 31:28 = 0xA, 27:24 = 0, 23:12 slot number, 11:8 = 0, 7:0 bin count N
+   * - EOF
+     - the CRC-32 of the frame, the first control block after 24 N data blocks
+
+The CRC is CRC-32 as in IEEE 802.3 (reflected, initial value and final XOR
+0xFFFFFFFF), computed over the unscrambled payloads of the SOF and data blocks,
+each word taken as four bytes, bits 7:0 first. A data block of lane L holds
+occasion 0 then occasion 1, each as 12N payload words of lane region (o, L).
+
+Interfaces between units
+------------------------
+
+Every unit boundary below is valid-qualified. A stream with a ready signal moves
+a word at each rising edge where valid and ready are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Clock
+     - Signals
+   * - receiver to lane FIFO L
+     - clk_fh
+     - lane_valid, lane_kind[1:0] (0 data, 1 SOF, 2 EOF, 3 abort), lane_data[31:0]; EOF data bit 0 is CRC good, bit 1 length good
+   * - lane FIFO L to bridge
+     - clk_sdram
+     - 34-bit entries {kind, data}, valid and ready
+   * - bridge to replay FIFO
+     - clk_sdram
+     - 33-bit entries {hdr, word}, valid and ready
+   * - replay FIFO to core
+     - clk_core
+     - 33-bit entries, valid and ready
+   * - core to report FIFO
+     - clk_core
+     - 33-bit entries {first, word}, first marks W0 of a record
+   * - report link to bridge
+     - clk_rpt to clk_sdram
+     - four-phase release: rel_req, rel_index[8:0] held stable, rel_ack
+   * - register bus, one port per target domain
+     - clk_host to each
+     - four-phase: req, we, addr[15:0], wdata[31:0] held stable; ack, rdata[31:0]
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Method
+   * - clk_fh
+     - clk_sdram
+     - lane words
+     - lib_async_fifo per lane, Gray pointers
+   * - clk_sdram
+     - clk_core
+     - replay entries
+     - lib_async_fifo
+   * - clk_core
+     - clk_rpt
+     - report records
+     - lib_async_fifo
+   * - clk_rpt
+     - clk_sdram
+     - slot release
+     - four-phase handshake, index held stable while requested
+   * - clk_sdram
+     - clk_fh
+     - ECLKSYNCB STOP, CLKDIVF RST, receiver controls
+     - static levels, clk_fh reset released after clk_fh toggles
+   * - clk_fh
+     - clk_sdram
+     - receiver status, error counters
+     - lib_sync2 on levels, Gray-coded counters
+   * - clk_fh
+     - clk_sdram
+     - clock presence
+     - toggle through lib_sync2
+   * - clk_host
+     - clk_sdram, clk_core, clk_rpt
+     - register bus
+     - four-phase handshake, request and data held stable, timeout
+   * - clk_host
+     - every domain
+     - reset requests
+     - asynchronous assertion into lib_reset_sync
+   * - every domain
+     - clk_core
+     - trace events
+     - lib_pulse_sync
+   * - clk_core
+     - clk_host
+     - trace readout
+     - dual-clock block RAM, read only while capture is stopped
+
+Resets
+------
+
+Every domain has its own lib_reset_sync, asserted asynchronously and released on
+its own clock. The reset pin (rst_n_pin) resets every domain. The host can hold
+each domain other than clk_host in reset through RESET_CTRL, and can pulse the
+clk_host reset. The relock sequencer holds clk_fh in reset while it restarts the
+fronthaul clock.
+
+Every lib_async_fifo has a reset input on each side. A reset on either side
+resets both sides, and neither side accepts or offers a word until both have
+left reset: the write side drops ready and the read side drops valid.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - What it clears
+     - What the neighbours see
+   * - clk_fh
+     - block lock, framing, eye training, lane FIFOs
+     - the bridge closes the slot in progress as damaged; training reruns after release
+   * - clk_sdram
+     - ring pointers and metadata, SDRAM controller, receiver control, lane and replay FIFOs
+     - the core sees the replay stream stop and aborts its slot at the next header; unreleased slots are lost and the first stored slot after the reset carries the gap flag when slots were missed
+   * - clk_core
+     - unpacker, correlator, lanes, IFFT, profile, merge, trace, replay and report FIFOs
+     - the bridge flushes the replay FIFO and rewinds the replay pointer to the release pointer; every rewound slot is replayed with the replayed flag
+   * - clk_rpt
+     - report link, report FIFO
+     - records in the FIFO are lost; the core holds its record output until the FIFO leaves reset; the next SLOT record sent releases every slot up to it
+   * - clk_host
+     - host port, register bus master
+     - an access in progress is abandoned; the master starts no access while a target's acknowledge is still high
+
+Register bus
+~~~~~~~~~~~~
+
+The master in clk_host raises req with we, addr and wdata stable, the target
+answers with ack (and rdata for a read), the master drops req, and the target
+drops ack. An access that gets no ack within 1,024 clk_host cycles ends with an
+error status to the host. The master then keeps req, we, addr and wdata as they
+were until the target raises and drops ack, so a late acknowledge always
+completes the access it belongs to. Meanwhile every new access to that target
+ends at once with an error. A write that timed out can still take effect. A
+target in reset holds ack low and does not sample req.
+
+RTL conventions
+---------------
+
+The RTL is SystemVerilog that Yosys (read_slang), Verilator and Icarus Verilog
+accept. Every clock is ``clk`` or ``clk_<domain>``, every reset an active-low
+``rst_n`` released synchronously. Ports are flat vectors. Packages hold
+parameters and field positions. Every block RAM, clock divider, synchronizer,
+divider and I/O cell is a wrapper from rtl/lib, mapped to ECP5 primitives in
+rtl/tech/ecp5 and modelled behaviourally in rtl/lib/sim.
+
+Library cells
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports and parameters
+     - ECP5 mapping
+   * - lib_sync2 #(W)
+     - clk, rst_n, d[W-1:0], q[W-1:0]; two flops
+     - fabric flops
+   * - lib_reset_sync
+     - clk, arst_n, rst_n; asserts asynchronously, releases after three clk edges
+     - fabric flops
+   * - lib_pulse_sync
+     - src_clk, src_rst_n, src_pulse, dst_clk, dst_rst_n, dst_pulse; toggle based, src pulses at least 4 destination cycles apart
+     - fabric flops
+   * - lib_async_fifo #(W, AW)
+     - wr_clk, wr_rst_n, wr_valid, wr_ready, wr_data, wr_count[AW:0]; rd_clk, rd_rst_n, rd_valid, rd_ready, rd_data, rd_count[AW:0]; depth 2**AW, first-word fall-through, two-sided reset
+     - lib_ram_2clk and Gray pointers
+   * - lib_ram_1clk #(W, AW)
+     - clk, wr_en, wr_addr, wr_data, rd_en, rd_addr, rd_data; read data one cycle after rd_en, unchanged otherwise; a read of the address being written returns the old data
+     - DP16KD pseudo dual port
+   * - lib_ram_2clk #(W, AW)
+     - wr_clk, wr_en, wr_addr, wr_data, rd_clk, rd_en, rd_addr, rd_data; as lib_ram_1clk with two clocks
+     - DP16KD pseudo dual port
+   * - lib_rom #(W, AW, FILE)
+     - clk, rd_en, rd_addr, rd_data; contents from a generated hex file
+     - DP16KD with initial contents
+   * - lib_divider #(NW, DW)
+     - clk, rst_n, start, dividend[NW-1:0], divisor[DW-1:0], busy, done, quotient[NW-1:0], remainder[DW-1:0]; unsigned, one quotient bit per cycle, divisor 0 gives all ones
+     - fabric
+   * - lib_pll_*
+     - one module per PLL configuration, clki, rst, clkop, clkos, clkos2, lock
+     - EHXPLLL
+   * - lib_eclk_sync
+     - eclki, stop, eclko
+     - ECLKSYNCB
+   * - lib_clk_div2
+     - clki, rst, cdivx
+     - CLKDIVF, DIV "2.0"
+   * - lib_delay
+     - a, loadn, move, direction, z, cflag; 128 taps of 25 ps
+     - DELAYF
+   * - lib_iddr_x2
+     - d, eclk, sclk, rst, alignwd, q[3:0]; q[0] is the earliest bit
+     - IDDRX2F
+   * - lib_oddr_x1
+     - sclk, rst, d0, d1, q; d0 leaves first
+     - ODDRX1F
+   * - lib_lvds_in, lib_lvds_out
+     - p, n, o / i, p, n
+     - LVDS input and output buffers
+   * - lib_io_in_reg, lib_io_out_reg, lib_io_bidir_reg
+     - single data rate registers in the I/O cell
+     - IOLOGIC flops
+
+Core structure
+--------------
+
+The core top ``prach_core`` (clk_core) contains these instances, which the
+testbenches probe by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Outputs probed
+   * - u_unpack
+     - core_unpack
+     - occasion start with descriptor, samples x (valid, antenna, bin, I, Q)
+   * - u_corr
+     - core_correlator
+     - y_valid, y_antenna[5:0], y_bin[7:0], y_re[15:0], y_im[15:0], y_sum[16:0] and the tag
+   * - u_lanes
+     - core_lanes (weight store, broadcast tree, 32 lanes)
+     - bank_full pulse with descriptor; drain data
+   * - u_ifft
+     - core_ifft
+     - out_valid, out_beam[4:0], out_pos[7:0] (bit-reversed position), out_re[17:0], out_im[17:0]
+   * - u_profile
+     - core_profile
+     - power writes (beam, cell, P), floor per beam (beam, F, T), candidates
+   * - u_merge
+     - core_merge
+     - report records
+
+Between u_lanes and u_ifft the bank handshake is: ``bank_full`` (pulse, with
+``bank_id`` and the 64-bit descriptor) when the last antenna of an occasion has
+been written, and ``bank_free`` (pulse with ``bank_id``) when the drain has read
+the last point. The unpacker starts an occasion only when its bank is free, so
+no stall reaches the lanes. The drain port takes ``drain_valid``,
+``drain_bank``, ``drain_beam[4:0]`` and ``drain_bin[7:0]`` and returns
+``drain_out_valid``, ``drain_re[17:0]`` and ``drain_im[17:0]`` after a fixed
+latency. Bins at and above N are not read; the IFFT feeds zeros for them.
+
+Model files
+-----------
+
+The model writes one folder per scenario. Every file is text with one record a
+line, fields separated by one space, each field in hexadecimal without a prefix,
+zero-padded to the width of its bit count, and signed fields in two's
+complement at that width. The first line of each file is a comment starting with
+``#`` that names the fields. Testbenches write the same formats from the RTL, so
+a plain text comparison decides a match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per
+     - Fields (bits)
+   * - scenario.json
+     - the scenario
+     - configuration, users, seeds, register values, blocks per slot
+   * - weights.hex
+     - weight, per weight set
+     - set(4) beam(5) antenna(6) wr(16) wi(16)
+   * - laneL.blk
+     - 36-bit block of lane L, in the order sent, idles included
+     - block(36)
+   * - replay.hex
+     - replay stream entry
+     - hdr(1) word(32)
+   * - corr.hex
+     - correlator output
+     - slot(12) occ(1) antenna(6) bin(8) y_re(16) y_im(16)
+   * - lanes.hex
+     - accumulator after antenna 63
+     - slot(12) occ(1) beam(5) bin(8) re(18) im(18)
+   * - ifft.hex
+     - IFFT output in natural cell order
+     - slot(12) occ(1) beam(5) cell(8) re(18) im(18)
+   * - profile.hex
+     - profile cell
+     - slot(12) occ(1) beam(5) cell(8) p(24)
+   * - floor.hex
+     - beam
+     - slot(12) occ(1) beam(5) floor(24) threshold(24)
+   * - cand.hex
+     - candidate, before the merge
+     - slot(12) occ(1) beam(5) cell(8) pm(24) p0(24) pp(24) floor(24)
+   * - reports.hex
+     - report record
+     - w0(32) w1(32) w2(32) w3(32)
