@@ -842,3 +842,54 @@ a plain text comparison decides a match.
    * - reports.hex
      - report record
      - w0(32) w1(32) w2(32) w3(32)
+
+Generated tables
+~~~~~~~~~~~~~~~~
+
+The root generator's table is rtl/gen/zc_table.hex: 1,024 lines, line theta
+holding ``{s[11:0], c[11:0]}`` as six hexadecimal digits. The IFFT twiddles come
+from rtl/gen/fft_twiddle.hex: 256 lines, line e holding ``{ws[17:0], wc[17:0]}``
+of ``exp(+j 2 pi e / 256)`` as nine hexadecimal digits. A twiddle of stage s with
+exponent e over length L = 256 / 4**s is line ``e 4**s``. Both files are written
+by model/gen_tables.py.
+
+Core back end
+~~~~~~~~~~~~~
+
+``core_back`` holds the IFFT, power, profile store, peak search and merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - bank_full, bank_full_id, bank_full_desc[63:0]
+     - in
+     - an occasion is complete in bank bank_full_id
+   * - bank_free, bank_free_id
+     - out
+     - the drain has read the bank's last point
+   * - drain_valid, drain_bank, drain_beam[4:0], drain_bin[7:0]
+     - out
+     - drain read request to the lanes
+   * - drain_out_valid, drain_re[17:0], drain_im[17:0]
+     - in
+     - drain read data, in request order
+   * - skip_valid, skip_desc[63:0]
+     - in
+     - a slot that the unpacker skipped; it gets a SLOT record with no users
+   * - cfg_threshold[15:0], cfg_sidelobe_ratio[15:0]
+     - in
+     - from THRESHOLD and SIDELOBE_RATIO, sampled once per occasion
+   * - rec_valid, rec_ready, rec_first, rec_word[31:0]
+     - out, in, out, out
+     - record words to the report FIFO
+   * - user_count_inc, slot_count_inc
+     - out
+     - one pulse per USER and SLOT record
+
+core_back keeps occasion 0's user and candidate counts until occasion 1 of the
+same slot and ring index has been merged, then writes the SLOT record. When
+occasion 0 of a new slot arrives while it still holds an occasion 0, it drops
+that pending slot without a record, because the unpacker aborted it.
