@@ -2,7 +2,9 @@ Random-access detector prototype: interface
 ============================================
 
 This document describes what you see at the ports and registers of the design.
-It is the reference for system-level tests. Data formats inside the design, and
+It is the reference for system-level tests. Each LVDS pair appears as its true
+(p) port only. The complement pin is implied by the LVDS I/O standard, so a
+testbench drives or reads the p port alone. Data formats inside the design, and
 the rules that make the reports, are in the specification
 (doc/specification.rst).
 
@@ -24,15 +26,15 @@ Ports
      - in
      - LVCMOS33
      - board reset, active low, resets every domain
-   * - fh_clk_p/n
+   * - fh_clk_p
      - in
      - LVDS
      - fronthaul forwarded clock, 300 MHz
-   * - fh_data_p/n[3:0]
+   * - fh_data_p[3:0]
      - in
      - LVDS
      - fronthaul lanes, 600 Mb/s DDR
-   * - rpt_p/n[1:0]
+   * - rpt_p[1:0]
      - out
      - LVDS
      - report lanes, 300 Mb/s 8b/10b
@@ -44,10 +46,10 @@ Ports
      - out
      - LVCMOS33
      - SDRAM command
-   * - sd_ba[1:0], sd_a[12:0]
+   * - sd_ba[1:0], sd_a[11:0]
      - out
      - LVCMOS33
-     - SDRAM bank and address (sd_a[12] is 0 for the 4,096-row part)
+     - SDRAM bank and address
    * - sd_dq[31:0]
      - inout
      - LVCMOS33
