@@ -1,0 +1,16 @@
+# Bit-exact model
+
+MODEL_PY    := /usr/bin/python3
+MODEL_BUILD := build/model
+
+.PHONY: tables tables-check
+
+tables:
+	$(MODEL_PY) model/gen_tables.py --out rtl/gen
+
+tables-check:
+	mkdir -p $(MODEL_BUILD)/tables
+	$(MODEL_PY) model/gen_tables.py --out $(MODEL_BUILD)/tables
+	diff -q rtl/gen/zc_table.hex $(MODEL_BUILD)/tables/zc_table.hex
+	diff -q rtl/gen/fft_twiddle.hex $(MODEL_BUILD)/tables/fft_twiddle.hex
+	@echo "tables-check: generated tables match"
