@@ -1,0 +1,23 @@
+# Random-access detector prototype build
+
+SHELL       := /bin/bash
+PYTHON      ?= /usr/bin/python3
+BUILD       ?= build
+TOP         := prach_top
+
+.PHONY: all test ci release help
+all: test
+
+-include mk/*.mk
+
+# CI entry point
+test ci:
+	$(PYTHON) flow/stages.py ci
+
+# full-size runs, outside CI
+release:
+	$(PYTHON) flow/stages.py release
+
+help:
+	@echo "make test      lint, model tests, short simulations, synthesis and packing (CI)"
+	@echo "make release   every full-size run: statistics, Murphi, full slot, place and route seeds"

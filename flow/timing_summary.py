@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Timing and utilisation summary of place and route runs"""
+
+import json
+import os
+import re
+import sys
+
+CLOCKS = {
+    "clk_fh": 150.0,
+    "eclk_fh": 300.0,
+    "clk_sdram": 143.0,
+    "clk_host": 100.0,
+    "clk_core": 50.0,
+    "clk_rpt": 150.0,
+}
+CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL", "IOLOGIC", "SIOLOGIC"]
+
+
+def clock_name(net):
+    name = re.sub(r"^\$glbnet\$", "", net)
+    name = re.sub(r"\$TRELLIS_IO_IN$", "", name)
+    return name
+
+
+def summarise(run_dir):
+    path = os.path.join(run_dir, "report.json")
+    if not os.path.exists(path):
+        return None, [f"{run_dir}: no report.json, the run did not finish"]
+    with open(path) as handle:
+        report = json.load(handle)
+    problems = []
+    fmax = {}
+    for net, figures in report["fmax"].items():
+        fmax[clock_name(net)] = (figures["achieved"], figures["constraint"])
+    for clock, target in CLOCKS.items():
+        matches = [name for name in fmax if name == clock or name.endswith(clock)]
+        if not matches:
+            problems.append(f"{run_dir}: clock {clock} not found in the report")
+            continue
+        achieved, constraint = fmax[matches[0]]
+        if constraint + 0.01 < target:
+            problems.append(f"{run_dir}: {clock} constrained at {constraint:.2f} MHz, below {target} MHz")
+        if achieved < constraint:
+            problems.append(f"{run_dir}: {clock} reaches {achieved:.2f} MHz against {constraint:.2f} MHz")
+    return {"fmax": fmax, "utilization": report["utilization"], "paths": report.get("critical_paths", [])}, problems
+
+
+def main():
+    runs = sys.argv[1:]
+    if not runs:
+        sys.exit("usage: timing_summary.py RUN_DIR...")
+    all_problems = []
+    print("| Run | " + " | ".join(CLOCKS) + " |")
+    print("|---|" + "---|" * len(CLOCKS))
+    results = {}
+    for run in runs:
+        summary, problems = summarise(run)
+        all_problems += problems
+        results[run] = summary
+        if summary is None:
+            print(f"| {run} | " + " | ".join("no result" for _ in CLOCKS) + " |")
+            continue
+        cells = []
+        for clock in CLOCKS:
+            matches = [name for name in summary["fmax"] if name == clock or name.endswith(clock)]
+            if matches:
+                achieved, constraint = summary["fmax"][matches[0]]
+                cells.append(f"{achieved:.1f} / {constraint:.1f}")
+            else:
+                cells.append("missing")
+        print(f"| {os.path.basename(run)} | " + " | ".join(cells) + " |")
+    for run, summary in results.items():
+        if summary is None:
+            continue
+        print(f"\nUtilisation of {os.path.basename(run)}:")
+        for cell in CELLS:
+            if cell in summary["utilization"]:
+                used = summary["utilization"][cell]
+                print(f"  {cell}: {used['used']} of {used['available']}")
+        break
+    for problem in all_problems:
+        print("fail: " + problem)
+    passing = [run for run, summary in results.items() if summary is not None
+               and not [p for p in all_problems if p.startswith(run + ":")]]
+    print(f"\n{len(passing)} of {len(runs)} runs meet every clock")
+    sys.exit(0 if len(passing) == len(runs) else 1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,52 @@
+# Lint, synthesis, place and route of the whole design
+
+FLOW_DIR    := $(BUILD)/flow
+LPF         := constraints/prach.lpf
+SEED        := $(shell cat flow/seed.txt)
+OTHER_SEEDS := 2 3 4
+DEVICE_ARGS := --85k --package CABGA381 --speed 8
+
+RTL_PKG     := rtl/core/prach_pkg.sv
+RTL_UNITS   := $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/fh/*.sv rtl/bridge/*.sv rtl/core/*.sv rtl/host/*.sv rtl/top/*.sv)))
+RTL_LIB     := $(sort $(wildcard rtl/lib/*.sv))
+RTL_TECH    := $(sort $(wildcard rtl/tech/ecp5/*.sv))
+RTL_PRIMS   := $(sort $(wildcard rtl/lib/sim/*.sv))
+SYN_SRCS    := $(RTL_PKG) $(RTL_LIB) $(RTL_TECH) $(RTL_UNITS)
+SIM_SRCS    := $(SYN_SRCS) $(RTL_PRIMS)
+
+.PHONY: lint synth pack pin-check pnr pnr-seeds flow-test
+
+# lint every RTL file through the top level
+lint:
+	@mkdir -p $(FLOW_DIR)
+	@echo "lint: $(words $(SIM_SRCS)) files"
+	verilator --lint-only -Wall --timing -Irtl/gen --top-module $(TOP) $(SIM_SRCS)
+	@echo "lint: clean"
+
+# synthesize for the device
+$(FLOW_DIR)/$(TOP).json: $(SYN_SRCS) $(wildcard rtl/gen/*.hex) flow/synth.tcl
+	@mkdir -p $(FLOW_DIR)
+	SRCS="$(SYN_SRCS)" TOP=$(TOP) OUT=$(FLOW_DIR) yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+	@grep -A40 "Printing statistics" $(FLOW_DIR)/synth.log | tail -40 > $(FLOW_DIR)/synth_stat.txt || true
+
+synth: $(FLOW_DIR)/$(TOP).json
+	$(PYTHON) flow/utilisation.py --synth-log $(FLOW_DIR)/synth.log
+
+# pack onto the device with the real pins, no placement
+pack: $(FLOW_DIR)/$(TOP).json
+	nextpnr-ecp5 $(DEVICE_ARGS) --lpf $(LPF) --json $< --pack-only --log $(FLOW_DIR)/pack.log
+	@grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL)" $(FLOW_DIR)/pack.log || true
+
+pin-check: $(FLOW_DIR)/$(TOP).json
+	$(PYTHON) -m pytest -q flow/tests
+	$(PYTHON) flow/check_pins.py --lpf $(LPF) --netlist $< --top $(TOP) --table $(FLOW_DIR)/pins.rst
+	cmp -s $(FLOW_DIR)/pins.rst doc/pins.rst || { echo "doc/pins.rst is out of date: copy $(FLOW_DIR)/pins.rst"; exit 1; }
+
+# place and route on the committed seed
+pnr: $(FLOW_DIR)/$(TOP).json
+	flow/pnr.sh $< $(SEED) $(FLOW_DIR)/seed$(SEED)
+
+# the committed seed and three others side by side
+pnr-seeds: $(FLOW_DIR)/$(TOP).json
+	for seed in $(SEED) $(OTHER_SEEDS); do flow/pnr.sh $< $$seed $(FLOW_DIR)/seed$$seed & done; wait
+	$(PYTHON) flow/timing_summary.py $(foreach s,$(SEED) $(OTHER_SEEDS),$(FLOW_DIR)/seed$(s))
