@@ -26,6 +26,15 @@ CLOCK_FUNCTIONS = {
     "usb_clk": "PCLKT",
 }
 OUTPUT_LVDS = re.compile(r"rpt_p")
+FREQUENCIES = {
+    "clk25": 25.0,
+    "fh_clk_p": 300.0,
+    "usb_clk": 100.0,
+    "clk_fh": 150.0,
+    "clk_sdram": 143.0,
+    "clk_core": 50.0,
+    "clk_rpt": 150.0,
+}
 
 
 def load_package(path):
@@ -48,7 +57,7 @@ def load_package(path):
 
 
 def parse_lpf(path):
-    locate, iotype, errors = {}, {}, []
+    locate, iotype, frequency, errors = {}, {}, {}, []
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
             line = raw.split("#", 1)[0].strip()
@@ -67,9 +76,19 @@ def parse_lpf(path):
                     errors.append(f"line {number}: no IO_TYPE")
                 iotype[match.group(1)] = fields.get("IO_TYPE")
                 continue
-            if re.fullmatch(r'FREQUENCY (PORT|NET) "[^"]+" [0-9.]+ MHZ;', line):
+            match = re.fullmatch(r'FREQUENCY (PORT|NET) "([^"]+)" ([0-9.]+) MHZ;', line)
+            if match:
+                frequency[match.group(2)] = float(match.group(3))
                 continue
             errors.append(f"line {number}: not understood: {line}")
+    for clock, target in FREQUENCIES.items():
+        if clock not in frequency:
+            errors.append(f"clock {clock}: no FREQUENCY constraint")
+        elif frequency[clock] != target:
+            errors.append(f"clock {clock}: constrained at {frequency[clock]} MHz, the specification's is {target} MHz")
+    for clock in frequency:
+        if clock not in FREQUENCIES:
+            errors.append(f"clock {clock}: constrained but not a clock of the specification")
     return locate, iotype, errors
 
 

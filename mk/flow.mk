@@ -37,9 +37,11 @@ pack: $(FLOW_DIR)/$(TOP).json
 	nextpnr-ecp5 $(DEVICE_ARGS) --lpf $(LPF) --json $< --pack-only --log $(FLOW_DIR)/pack.log
 	@grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL)" $(FLOW_DIR)/pack.log || true
 
-pin-check: $(FLOW_DIR)/$(TOP).json
+PIN_NETLIST ?= $(FLOW_DIR)/$(TOP).json
+pin-check: $(PIN_NETLIST)
 	$(PYTHON) -m pytest -q flow/tests
-	$(PYTHON) flow/check_pins.py --lpf $(LPF) --netlist $< --top $(TOP) --table $(FLOW_DIR)/pins.rst
+	@mkdir -p $(FLOW_DIR)
+	$(PYTHON) flow/check_pins.py --lpf $(LPF) --netlist $(PIN_NETLIST) --top $(TOP) --table $(FLOW_DIR)/pins.rst
 	cmp -s $(FLOW_DIR)/pins.rst doc/pins.rst || { echo "doc/pins.rst is out of date: copy $(FLOW_DIR)/pins.rst"; exit 1; }
 
 # place and route on the committed seed
@@ -50,3 +52,7 @@ pnr: $(FLOW_DIR)/$(TOP).json
 pnr-seeds: $(FLOW_DIR)/$(TOP).json
 	for seed in $(SEED) $(OTHER_SEEDS); do flow/pnr.sh $< $$seed $(FLOW_DIR)/seed$$seed & done; wait
 	$(PYTHON) flow/timing_summary.py $(foreach s,$(SEED) $(OTHER_SEEDS),$(FLOW_DIR)/seed$(s))
+
+# planted faults, drawn into tests/mutants.tsv before they are run
+mutants: $(FLOW_DIR)/$(TOP).json
+	PIN_NETLIST=$(abspath $(FLOW_DIR)/$(TOP).json) $(PYTHON) flow/mutants.py run

@@ -76,3 +76,15 @@ def test_clock_off_pclk_fails(tmp_path):
 def test_unparsed_line_fails(tmp_path):
     code, out = run(tmp_path, LPF.read_text() + "BLOCK ASYNCPATHS\n")
     assert code == 1 and "not understood" in out
+
+
+def test_eased_clock_fails(tmp_path):
+    text = LPF.read_text().replace('"clk_sdram" 143 MHZ', '"clk_sdram" 114.4 MHZ')
+    code, out = run(tmp_path, text)
+    assert code == 1 and "clk_sdram: constrained at 114.4 MHz" in out
+
+
+def test_missing_clock_fails(tmp_path):
+    text = LPF.read_text().replace('FREQUENCY NET "clk_core" 50 MHZ;', '')
+    code, out = run(tmp_path, text)
+    assert code == 1 and "clk_core: no FREQUENCY constraint" in out
