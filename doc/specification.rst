@@ -893,3 +893,164 @@ core_back keeps occasion 0's user and candidate counts until occasion 1 of the
 same slot and ring index has been merged, then writes the SLOT record. When
 occasion 0 of a new slot arrives while it still holds an occasion 0, it drops
 that pending slot without a record, because the unpacker aborted it.
+
+External interface timing
+-------------------------
+
+Every figure marked "assumed" below is a typical value for the device class, not
+a measured or datasheet-checked number for the board. Replace it with the board
+and datasheet figures before a board is built. nextpnr does not time paths to
+and from pins, so these budgets are kept by the I/O register placement and the
+clock phases, and the routed check confirms that every pin below uses its I/O
+register.
+
+SDRAM
+~~~~~
+
+The controller launches command, address and write data from I/O registers on
+clk_sdram (period 7.0 ns). The SDRAM clock leaves through an ODDRX1F on PLL A's
+second output at 180 degrees, so the SDRAM samples 3.5 ns after the FPGA
+launches. Read data is captured in the I/O registers on PLL A's third output
+(clk_sdram_rd) and re-registered into clk_sdram.
+
+.. list-table:: Write and command path
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - SDRAM input setup tIS, hold tIH
+     - 1.5 ns, 0.8 ns (assumed)
+   * - skew between sd_clk and the other outputs (same I/O type, same banks)
+     - 0.5 ns (assumed)
+   * - sd_clk phase allowed
+     - from -5.0 ns (setup: 7.0 - 0.5 - 1.5) to -1.3 ns (hold: 0.5 + 0.8) before the data
+   * - phase used
+     - -3.5 ns (180 degrees), so setup margin 1.5 ns and hold margin 2.2 ns
+
+.. list-table:: Read path
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - output register to pad, sd_clk
+     - 4.0 ns (assumed)
+   * - board trace each way
+     - 0.5 ns (assumed)
+   * - SDRAM access time tAC at CL3, output hold tOH
+     - 5.5 ns, 2.5 ns (assumed)
+   * - data window at the FPGA pad, modulo 7.0 ns after a clk_sdram edge
+     - 0.0 to 4.0 ns (3.5 + 4.0 + 0.5 + 5.5 + 0.5 = 14.0 and 3.5 + 4.0 + 7.0 + 0.5 + 2.5 + 0.5 = 18.0)
+   * - input buffer to I/O register, clock insertion to the I/O register
+     - 1.0 ns, 1.5 ns (assumed)
+   * - I/O register setup and hold
+     - 0.5 ns each (assumed)
+   * - PLL A jitter at a 3.571 MHz phase detector
+     - 0.3 ns peak to peak (assumed)
+   * - capture phase
+     - 1.5 ns after clk_sdram (77 degrees), centred on the window at the register
+   * - margin
+     - 1.5 ns on each side before jitter, 1.35 ns after it
+
+With capture on clk_sdram itself the register sees the window from 1.0 to 5.0 ns
+and the clock at 1.5 ns, so the setup margin would be 0.0 ns. This is the case
+that the separate capture phase removes.
+
+Fronthaul
+~~~~~~~~~
+
+The unit interval at 600 Mb/s is 1,667 ps. The receiver trains each lane's
+DELAYF so that the IDDRX2F samples the centre of the eye, so the static phase
+between the forwarded clock and each lane drops out of the budget. The DELAYF
+range of 128 x 25 ps = 3.2 ns covers about two unit intervals, so a window
+between two data edges is always inside the range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - unit interval
+     - 1,667 ps
+   * - radio transmit jitter and skew within a lane
+     - 200 ps (assumed)
+   * - channel inter-symbol interference
+     - 250 ps (assumed)
+   * - IDDRX2F setup and hold window
+     - 300 ps (assumed)
+   * - forwarded clock and ECLK jitter
+     - 100 ps (assumed)
+   * - DELAYF step error, half a tap each side
+     - 25 ps
+   * - margin left
+     - 792 ps, 396 ps each side of the sampling point
+
+Lane to lane skew of up to four bit times and the radio's frequency offset are
+handled in logic: per-lane block lock removes the skew, and the lane FIFOs and
+the slot ring absorb the offset.
+
+USB FIFO
+~~~~~~~~
+
+The bridge chip drives usb_clk at 100 MHz (10 ns). Inputs are captured and
+outputs launched in I/O registers on usb_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - chip clock to output
+     - 7.0 ns (assumed)
+   * - chip input setup, hold
+     - 3.0 ns, 0.5 ns (assumed)
+   * - FPGA clock insertion plus I/O register to pad
+     - 4.5 ns (assumed)
+   * - FPGA input register setup after insertion
+     - 0.5 ns (assumed)
+   * - board trace
+     - 0.5 ns (assumed)
+   * - input margin
+     - 10.0 - 7.0 - 0.5 - 0.5 = 2.0 ns
+   * - output margin
+     - 10.0 - 4.5 - 0.5 - 3.0 = 2.0 ns
+
+Report link
+~~~~~~~~~~~
+
+The report lanes leave through ODDRX1F on clk_rpt at 300 Mb/s with no forwarded
+clock, so the receiver recovers the clock. The unit interval is 3,333 ps. ODDR
+duty-cycle distortion of 150 ps (assumed) and PLL B jitter of 150 ps (assumed)
+leave an eye of about 3.0 ns at the pins.
+
+Clock and reset plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Source
+     - Network
+   * - clk25
+     - pin A4, ULC_GPLL0T_IN
+     - PLL A and PLL B reference
+   * - eclk_fh
+     - fh_clk_p on pin G2 (PCLKT6_1) through ECLKSYNCB
+     - bank 6 edge clock, IDDRX2F only
+   * - clk_fh
+     - CLKDIVF beside the ECLKSYNCB
+     - global
+   * - clk_sdram, sd_clk phase, clk_sdram_rd
+     - PLL A outputs CLKOP, CLKOS, CLKOS2
+     - global
+   * - clk_core, clk_rpt
+     - PLL B outputs CLKOS, CLKOP
+     - global
+   * - clk_host
+     - usb_clk on pin B12 (PCLKT1_0)
+     - global
+
+Each domain's lib_reset_sync takes the board reset, the lock of the PLL that
+feeds it, and its hold bit of RESET_CTRL. The clk_fh reset also takes the relock
+sequencer's request. The pin plan with every port, its pin, bank and standard is
+in doc/pins.rst, generated by flow/check_pins.py.
