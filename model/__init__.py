@@ -1,0 +1,1 @@
+"""Random-access detector bit-exact model"""
