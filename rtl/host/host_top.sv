@@ -72,9 +72,9 @@ module host_top (
   lib_io_bidir_reg #(.W(32)) u_io_data (
     .clk (clk_host),
     .d   (dout_next),
-    .oe  (drive_next),
+    .oe  ({32{drive_next}}),
     .q   (din_q),
-    .pad (usb_data)
+    .pin (usb_data)
   );
 
   // Byte enables are driven high on writes and never read.
@@ -82,21 +82,21 @@ module host_top (
   lib_io_bidir_reg #(.W(4)) u_io_be (
     .clk (clk_host),
     .d   (4'hF),
-    .oe  (drive_next),
+    .oe  ({4{drive_next}}),
     .q   (),
-    .pad (usb_be)
+    .pin (usb_be)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   lib_io_out_reg #(.W(3)) u_io_ctrl (
     .clk (clk_host),
     .d   ({rd_next, wr_next, oe_next}),
-    .pad ({usb_rd_n, usb_wr_n, usb_oe_n})
+    .pin ({usb_rd_n, usb_wr_n, usb_oe_n})
   );
 
   lib_io_in_reg #(.W(2)) u_io_flag (
     .clk (clk_host),
-    .pad ({usb_rxf_n, usb_txe_n}),
+    .pin ({usb_rxf_n, usb_txe_n}),
     .q   ({rxf_q, txe_q})
   );
 
