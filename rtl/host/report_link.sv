@@ -41,60 +41,60 @@ module report_link (
   localparam logic [1:0] SYM_START = 2'd2;
   localparam logic [1:0] SYM_END   = 2'd3;
 
-  // 8b/10b data symbol, returns {running disparity after, abcdei fghj}
-  function automatic logic [10:0] encode_data(input logic [7:0] data, input logic rd);
+  // 5b/6b sub-block, returns {disparity after, abcdei}
+  function automatic logic [6:0] encode_6b(input logic [4:0] x, input logic rd);
     logic [5:0] c6;
-    logic [3:0] c4;
-    logic       rd6;
-    logic [4:0] x;
+    logic       unbalanced;
 
-    x = data[4:0];
+    // the table holds the form sent at negative running disparity
     case (x)
-      5'd0:  c6 = 6'b100111;
-      5'd1:  c6 = 6'b011101;
-      5'd2:  c6 = 6'b101101;
-      5'd3:  c6 = 6'b110001;
-      5'd4:  c6 = 6'b110101;
-      5'd5:  c6 = 6'b101001;
-      5'd6:  c6 = 6'b011001;
-      5'd7:  c6 = 6'b111000;
-      5'd8:  c6 = 6'b111001;
-      5'd9:  c6 = 6'b100101;
-      5'd10: c6 = 6'b010101;
-      5'd11: c6 = 6'b110100;
-      5'd12: c6 = 6'b001101;
-      5'd13: c6 = 6'b101100;
-      5'd14: c6 = 6'b011100;
-      5'd15: c6 = 6'b010111;
-      5'd16: c6 = 6'b011011;
-      5'd17: c6 = 6'b100011;
-      5'd18: c6 = 6'b010011;
-      5'd19: c6 = 6'b110010;
-      5'd20: c6 = 6'b001011;
-      5'd21: c6 = 6'b101010;
-      5'd22: c6 = 6'b011010;
-      5'd23: c6 = 6'b111010;
-      5'd24: c6 = 6'b110011;
-      5'd25: c6 = 6'b100110;
-      5'd26: c6 = 6'b010110;
-      5'd27: c6 = 6'b110110;
-      5'd28: c6 = 6'b001110;
-      5'd29: c6 = 6'b101110;
-      5'd30: c6 = 6'b011110;
+      5'd0:    c6 = 6'b100111;
+      5'd1:    c6 = 6'b011101;
+      5'd2:    c6 = 6'b101101;
+      5'd3:    c6 = 6'b110001;
+      5'd4:    c6 = 6'b110101;
+      5'd5:    c6 = 6'b101001;
+      5'd6:    c6 = 6'b011001;
+      5'd7:    c6 = 6'b111000;
+      5'd8:    c6 = 6'b111001;
+      5'd9:    c6 = 6'b100101;
+      5'd10:   c6 = 6'b010101;
+      5'd11:   c6 = 6'b110100;
+      5'd12:   c6 = 6'b001101;
+      5'd13:   c6 = 6'b101100;
+      5'd14:   c6 = 6'b011100;
+      5'd15:   c6 = 6'b010111;
+      5'd16:   c6 = 6'b011011;
+      5'd17:   c6 = 6'b100011;
+      5'd18:   c6 = 6'b010011;
+      5'd19:   c6 = 6'b110010;
+      5'd20:   c6 = 6'b001011;
+      5'd21:   c6 = 6'b101010;
+      5'd22:   c6 = 6'b011010;
+      5'd23:   c6 = 6'b111010;
+      5'd24:   c6 = 6'b110011;
+      5'd25:   c6 = 6'b100110;
+      5'd26:   c6 = 6'b010110;
+      5'd27:   c6 = 6'b110110;
+      5'd28:   c6 = 6'b001110;
+      5'd29:   c6 = 6'b101110;
+      5'd30:   c6 = 6'b011110;
       default: c6 = 6'b101011;
     endcase
 
-    // The table holds the negative-disparity form. Unbalanced codes and D.7
-    // are inverted when the running disparity is positive.
-    rd6 = rd;
-    if ($countones(c6) != 3) begin
-      if (rd)
-        c6 = ~c6;
-      rd6 = !rd;
-    end else if (x == 5'd7 && rd)
+    // invert unbalanced codes and D.7 at positive disparity
+    unbalanced = ($countones(c6) != 3);
+    if (rd && (unbalanced || x == 5'd7))
       c6 = ~c6;
+    return {rd ^ unbalanced, c6};
+  endfunction
 
-    case (data[7:5])
+  // 3b/4b sub-block, returns {disparity after, fghj}
+  function automatic logic [4:0] encode_4b(input logic [2:0] y, input logic [4:0] x, input logic rd);
+    logic [3:0] c4;
+    logic       unbalanced;
+
+    case (y)
       3'd0: c4 = 4'b1011;
       3'd1: c4 = 4'b1001;
       3'd2: c4 = 4'b0101;
@@ -104,21 +104,27 @@ module report_link (
       3'd6: c4 = 4'b0110;
       default:
         // use the alternate D.x.7 where the primary makes a run of five
-        if (!rd6 && (x == 5'd17 || x == 5'd18 || x == 5'd20)
-            || rd6 && (x == 5'd11 || x == 5'd13 || x == 5'd14))
+        if (!rd && (x == 5'd17 || x == 5'd18 || x == 5'd20)
+            || rd && (x == 5'd11 || x == 5'd13 || x == 5'd14))
           c4 = 4'b0111;
         else
           c4 = 4'b1110;
     endcase
 
-    if ($countones(c4) != 2) begin
-      if (rd6)
-        c4 = ~c4;
-      return {!rd6, c6, c4};
-    end
-    if (data[7:5] == 3'd3 && rd6)
+    unbalanced = ($countones(c4) != 2);
+    if (rd && (unbalanced || y == 3'd3))
       c4 = ~c4;
-    return {rd6, c6, c4};
+    return {rd ^ unbalanced, c4};
+  endfunction
+
+  // 8b/10b data symbol, returns {disparity after, abcdei fghj}
+  function automatic logic [10:0] encode_data(input logic [7:0] data, input logic rd);
+    logic [6:0] sub6;
+    logic [4:0] sub4;
+
+    sub6 = encode_6b(data[4:0], rd);
+    sub4 = encode_4b(data[7:5], data[4:0], sub6[6]);
+    return {sub4[4], sub6[5:0], sub4[3:0]};
   endfunction
 
   // CRC-16, polynomial 0x1021, one byte MSB first
@@ -200,8 +206,8 @@ module report_link (
   // Frame sequencer
   // ------------------------------------------------------------------
 
-  // One symbol takes five cycles. The next symbol is chosen in phase 2,
-  // encoded in phase 3 and loaded into the shifters in phase 4.
+  // One symbol takes five cycles. The next symbol is chosen in phase 1,
+  // encoded in phases 2 and 3 and loaded into the shifters in phase 4.
   logic [2:0]  phase;
   logic        in_frame;
   logic        idle_sent;
@@ -214,7 +220,7 @@ module report_link (
   logic [7:0]  next_byte [2];
   logic [1:0]  release_delay;
 
-  assign frame_load = (phase == 3'd2) && !in_frame && idle_sent && record_full && enable;
+  assign frame_load = (phase == 3'd1) && !in_frame && idle_sent && record_full && enable;
 
   always_ff @(posedge clk_rpt or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,7 +241,7 @@ module report_link (
     end else begin
       phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
 
-      if (phase == 3'd2) begin
+      if (phase == 3'd1) begin
         release_delay <= {release_delay[0], 1'b0};
 
         if (frame_load) begin
@@ -284,6 +290,8 @@ module report_link (
   // ------------------------------------------------------------------
 
   logic [1:0] disparity;
+  logic [1:0] half_disparity;
+  logic [5:0] code6 [2];
   logic [9:0] code [2];
   logic [9:0] shifter [2];
 
@@ -291,26 +299,34 @@ module report_link (
   // register starts positive for the symbol after it.
   always_ff @(posedge clk_rpt or negedge rst_n) begin
     if (!rst_n) begin
-      disparity <= 2'b11;
+      disparity      <= 2'b11;
+      half_disparity <= 2'b00;
       for (int l = 0; l < 2; l++) begin
+        code6[l]   <= '0;
         code[l]    <= K28_5_NEG;
         shifter[l] <= K28_5_NEG;
       end
     end else begin
       for (int l = 0; l < 2; l++) begin
-        if (phase == 3'd3) begin
+        // encode the 6b sub-block or a control symbol
+        if (phase == 3'd2) begin
           case (next_kind)
-            SYM_IDLE: begin
-              code[l]      <= disparity[l] ? K28_5_POS : K28_5_NEG;
-              disparity[l] <= !disparity[l];
-            end
-            SYM_START:
-              code[l] <= disparity[l] ? K27_7_POS : K27_7_NEG;
-            SYM_END:
-              code[l] <= disparity[l] ? K29_7_POS : K29_7_NEG;
-            default:
-              {disparity[l], code[l]} <= encode_data(next_byte[l], disparity[l]);
+            SYM_IDLE:  code[l] <= disparity[l] ? K28_5_POS : K28_5_NEG;
+            SYM_START: code[l] <= disparity[l] ? K27_7_POS : K27_7_NEG;
+            SYM_END:   code[l] <= disparity[l] ? K29_7_POS : K29_7_NEG;
+            default:   {half_disparity[l], code6[l]} <= encode_6b(next_byte[l][4:0], disparity[l]);
           endcase
+        end
+
+        // encode the 4b sub-block
+        if (phase == 3'd3) begin
+          if (next_kind == SYM_IDLE)
+            disparity[l] <= !disparity[l];
+          else if (next_kind == SYM_DATA) begin
+            {disparity[l], code[l][3:0]} <= encode_4b(next_byte[l][7:5], next_byte[l][4:0],
+                                                      half_disparity[l]);
+            code[l][9:4] <= code6[l];
+          end
         end
 
         if (phase == 3'd4)
@@ -363,7 +379,7 @@ module report_link (
       rel_pending_index <= '0;
       releases_sent     <= '0;
     end else begin
-      if (release_delay[1] && phase == 3'd2) begin
+      if (release_delay[1] && phase == 3'd1) begin
         rel_pending       <= 1'b1;
         rel_pending_index <= frame_ring_index;
       end
@@ -372,7 +388,7 @@ module report_link (
         rel_req       <= 1'b0;
         releases_sent <= releases_sent + 32'd1;
       end else if (!rel_req && !rel_ack_sync && rel_pending
-                   && !(release_delay[1] && phase == 3'd2)) begin
+                   && !(release_delay[1] && phase == 3'd1)) begin
         rel_req     <= 1'b1;
         rel_index   <= rel_pending_index;
         rel_pending <= 1'b0;
