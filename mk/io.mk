@@ -1,0 +1,66 @@
+# Library cells, fronthaul receiver
+
+IO_BUILD        := build/io
+
+# Technology-independent cells, ECP5 wrappers, and primitive models
+LIB_SYN_SRCS    := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tech/ecp5/*.sv))
+LIB_SIM_SRCS    := $(LIB_SYN_SRCS) $(sort $(wildcard rtl/lib/sim/*.sv))
+
+# Yosys sees the ECP5 primitives through these two reads (see doc/units/lib.rst)
+LIB_YOSYS_CELLS := read_verilog -lib +/ecp5/cells_sim.v
+LIB_SLANG_CELLS := --empty-blackboxes -v $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+# The primitive models carry their own time units
+LIB_VERILATOR_FLAGS := --timing --timescale 1ps/1ps
+
+# wrapper, then the Yosys selection that must hold at least one cell
+LIB_MAP_CHECKS := \
+    lib_ram_1clk:t:DP16KD \
+    lib_ram_2clk:t:DP16KD \
+    lib_rom:t:DP16KD \
+    lib_async_fifo:t:DP16KD \
+    lib_pll_a:t:EHXPLLL \
+    lib_pll_b:t:EHXPLLL \
+    lib_eclk_sync:t:ECLKSYNCB \
+    lib_clk_div2:t:CLKDIVF \
+    lib_delay:t:DELAYF \
+    lib_iddr_x2:t:IDDRX2F \
+    lib_oddr_x1:t:ODDRX1F \
+    lib_lvds_in:t:TRELLIS_IO \
+    lib_lvds_out:t:TRELLIS_IO \
+    lib_io_in_reg:t:TRELLIS_FF+a:syn_useioff+%i \
+    lib_io_out_reg:t:TRELLIS_FF+a:syn_useioff+%i
+
+.PHONY: lib-check lib-lint lib-map
+
+lib-check: lib-lint lib-map
+	@echo "lib-check: passed"
+
+lib-lint:
+	@for top in $(notdir $(basename $(LIB_SIM_SRCS))); do \
+	    echo "lib-lint: $$top"; \
+	    verilator --lint-only --quiet -Wall $(LIB_VERILATOR_FLAGS) --top-module $$top $(LIB_SIM_SRCS) || exit 1; \
+	done
+	@mkdir -p $(IO_BUILD)
+	@echo "lib-lint: icarus"
+	iverilog -g2012 -o $(IO_BUILD)/lib_all.vvp $(LIB_SIM_SRCS)
+
+$(IO_BUILD)/lib_rom_check.hex:
+	@mkdir -p $(IO_BUILD)
+	$(PYTHON) -c "print('\n'.join('%06x' % (i * 40503 & 0xffffff) for i in range(1024)))" > $@
+
+lib-map: $(IO_BUILD)/lib_rom_check.hex
+	@for check in $(LIB_MAP_CHECKS); do \
+	    top=$${check%%:*}; select=$$(echo $${check#*:} | tr "+" " "); \
+	    echo "lib-map: $$top needs $$select"; \
+	    yosys -q -l $(IO_BUILD)/map_$$top.log -p "$(LIB_YOSYS_CELLS); \
+	        read_slang $(LIB_SLANG_CELLS) $(LIB_SYN_SRCS) --top $$top -G FILE=\"$(IO_BUILD)/lib_rom_check.hex\"; \
+	        synth_ecp5 -top $$top; tee -q -o $(IO_BUILD)/map_$$top.stat stat; \
+	        select -assert-min 1 $$select" || exit 1; \
+	    grep -E "^ +[0-9]+ +[A-Z]" $(IO_BUILD)/map_$$top.stat | tr -s ' ' | paste -sd ',' | sed 's/^/    /'; \
+	done
+	@echo "lib-map: lib_io_bidir_reg needs three I/O cell flops"
+	@yosys -q -l $(IO_BUILD)/map_lib_io_bidir_reg.log -p "$(LIB_YOSYS_CELLS); \
+	    read_slang $(LIB_SLANG_CELLS) $(LIB_SYN_SRCS) --top lib_io_bidir_reg; \
+	    synth_ecp5 -top lib_io_bidir_reg; select -assert-count 3 t:TRELLIS_FF a:syn_useioff %i; \
+	    select -assert-count 1 t:TRELLIS_IO"

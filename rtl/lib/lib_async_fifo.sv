@@ -1,0 +1,162 @@
+// Dual-clock FIFO with two-sided reset
+
+module lib_async_fifo #(
+  parameter int W  = 34,
+  parameter int AW = 9
+) (
+  input  logic          wr_clk,
+  input  logic          wr_rst_n,
+  input  logic          wr_valid,
+  output logic          wr_ready,
+  input  logic [W-1:0]  wr_data,
+  output logic [AW:0]   wr_count,
+
+  input  logic          rd_clk,
+  input  logic          rd_rst_n,
+  output logic          rd_valid,
+  input  logic          rd_ready,
+  output logic [W-1:0]  rd_data,
+  output logic [AW:0]   rd_count
+);
+
+  // Write side states
+  localparam logic [1:0] W_HOLD = 2'd0;
+  localparam logic [1:0] W_WAIT = 2'd1;
+  localparam logic [1:0] W_RUN  = 2'd2;
+
+  // Read side states, encoded as {request, hold}
+  localparam logic [1:0] R_RUN  = 2'b00;
+  localparam logic [1:0] R_ACK  = 2'b01;
+  localparam logic [1:0] R_REQ  = 2'b11;
+
+  function automatic logic [AW:0] to_gray(input logic [AW:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [AW:0] from_gray(input logic [AW:0] gray);
+    logic [AW:0] value;
+    value[AW] = gray[AW];
+    for (int i = AW - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  logic [1:0]  wr_state;
+  logic        wr_hold;
+  logic [AW:0] wr_ptr;
+  logic [AW:0] wr_ptr_gray;
+  logic [AW:0] rd_ptr_gray_w;
+  logic [1:0]  rd_flags_w;
+  logic        wr_full;
+  logic        wr_push;
+
+  logic [1:0]  rd_state;
+  logic [AW:0] rd_ptr;
+  logic [AW:0] rd_ptr_next;
+  logic [AW:0] rd_ptr_gray;
+  logic [AW:0] wr_ptr_gray_r;
+  logic        wr_hold_r;
+  logic        rd_empty;
+  logic        rd_pop;
+
+  // Cross the pointers and the handshake levels
+  lib_sync2 #(.W(AW + 3)) u_to_wr (
+    .clk(wr_clk), .rst_n(wr_rst_n),
+    .d({rd_state, rd_ptr_gray}), .q({rd_flags_w, rd_ptr_gray_w})
+  );
+
+  lib_sync2 #(.W(AW + 2)) u_to_rd (
+    .clk(rd_clk), .rst_n(rd_rst_n),
+    .d({wr_hold, wr_ptr_gray}), .q({wr_hold_r, wr_ptr_gray_r})
+  );
+
+  // Write side handshake
+  //
+  // A read-side reset shows up as rd_flags_w[1]. The write side then holds
+  // with its pointer at zero until the read side is holding with its pointer
+  // at zero, releases its hold, and starts writing only after the read side
+  // has released too. The write side never leaves W_HOLD on a request that
+  // is still pending, so a short read reset is never mistaken for the
+  // acknowledge of an earlier one.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_state <= W_HOLD;
+    end else begin
+      case (wr_state)
+        W_HOLD:
+          if (rd_flags_w == R_ACK && rd_ptr_gray_w == '0) wr_state <= W_WAIT;
+        W_WAIT:
+          if (rd_flags_w[1]) wr_state <= W_HOLD;
+          else if (rd_flags_w == R_RUN) wr_state <= W_RUN;
+        default:
+          if (rd_flags_w != R_RUN) wr_state <= W_HOLD;
+      endcase
+    end
+  end
+
+  assign wr_hold  = (wr_state == W_HOLD);
+  assign wr_full  = (wr_ptr_gray == {~rd_ptr_gray_w[AW:AW-1], rd_ptr_gray_w[AW-2:0]});
+  assign wr_ready = (wr_state == W_RUN) && !wr_full;
+  assign wr_push  = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_ptr      <= '0;
+      wr_ptr_gray <= '0;
+      wr_count    <= '0;
+    end else if (wr_state == W_HOLD) begin
+      wr_ptr      <= '0;
+      wr_ptr_gray <= '0;
+      wr_count    <= '0;
+    end else begin
+      wr_ptr      <= wr_ptr + wr_push;
+      wr_ptr_gray <= to_gray(wr_ptr + wr_push);
+      wr_count    <= wr_ptr + wr_push - from_gray(rd_ptr_gray_w);
+    end
+  end
+
+  // Read side handshake
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_state <= R_REQ;
+    end else begin
+      case (rd_state)
+        R_REQ:
+          if (wr_hold_r) rd_state <= R_ACK;
+        R_ACK:
+          if (!wr_hold_r && wr_ptr_gray_r == '0) rd_state <= R_RUN;
+        default:
+          if (wr_hold_r) rd_state <= R_ACK;
+      endcase
+    end
+  end
+
+  assign rd_empty    = (wr_ptr_gray_r == rd_ptr_gray);
+  assign rd_valid    = (rd_state == R_RUN) && !rd_empty;
+  assign rd_pop      = rd_valid && rd_ready;
+  assign rd_ptr_next = (rd_state == R_RUN) ? rd_ptr + rd_pop : '0;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_ptr      <= '0;
+      rd_ptr_gray <= '0;
+      rd_count    <= '0;
+    end else begin
+      rd_ptr      <= rd_ptr_next;
+      rd_ptr_gray <= to_gray(rd_ptr_next);
+      rd_count    <= (rd_state == R_RUN) ? from_gray(wr_ptr_gray_r) - rd_ptr_next : '0;
+    end
+  end
+
+  // Storage, read ahead at the next pointer for first-word fall-through
+  lib_ram_2clk #(.W(W), .AW(AW)) u_ram (
+    .wr_clk (wr_clk),
+    .wr_en  (wr_push),
+    .wr_addr(wr_ptr[AW-1:0]),
+    .wr_data(wr_data),
+    .rd_clk (rd_clk),
+    .rd_en  (1'b1),
+    .rd_addr(rd_ptr_next[AW-1:0]),
+    .rd_data(rd_data)
+  );
+
+endmodule

@@ -1,0 +1,8 @@
+// Output buffer model
+
+module OB (
+  input  logic I,
+  output logic O
+);
+  assign O = I;
+endmodule

@@ -1,0 +1,25 @@
+// Bidirectional pin with I/O cell registers
+
+module lib_io_bidir_reg #(
+  parameter int W = 1
+) (
+  input  logic         clk,
+  input  logic [W-1:0] d,
+  input  logic [W-1:0] oe,
+  output logic [W-1:0] q,
+  inout  wire  [W-1:0] pin
+);
+
+  logic [W-1:0] pad_out;
+  logic [W-1:0] pad_tristate;
+  logic [W-1:0] pad_in;
+
+  // Register the inverted enable, since the buffer's T input is active high
+  for (genvar i = 0; i < W; i++) begin : g_bit
+    OFS1P3DX u_out (.D(d[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pad_out[i]));
+    OFS1P3DX u_tri (.D(!oe[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pad_tristate[i]));
+    BB u_buf (.I(pad_out[i]), .T(pad_tristate[i]), .O(pad_in[i]), .B(pin[i]));
+    IFS1P3DX u_in (.D(pad_in[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(q[i]));
+  end
+
+endmodule
