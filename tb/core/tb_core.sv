@@ -1,0 +1,415 @@
+// Detector core testbench
+
+`timescale 1ns/1ps
+
+// probe points inside the core
+`define CORE u_dut
+`define BACK u_dut.u_back
+
+module tb_core;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        rp_valid = 1'b0;
+  logic        rp_ready;
+  logic [32:0] rp_data = 33'd0;
+  logic        rf_valid;
+  logic        rf_ready = 1'b0;
+  logic [32:0] rf_data;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [15:0] reg_addr = 16'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        trc_req;
+  logic        trc_we;
+  logic [15:0] trc_addr;
+  logic [31:0] trc_wdata;
+  logic        core_running;
+
+  // run options
+  string  model_dir;
+  string  out_dir;
+  string  script_path;
+  int     bubble_percent = 30;
+  int     stall_percent = 30;
+  int     seed = 1;
+  int     timeout_us = 20000;
+
+  integer random_state = 1;
+  int     failures = 0;
+  int     slots_expected = 0;
+  int     slot_records = 0;
+  int     user_records = 0;
+  bit     started = 1'b0;
+  longint cycle = 0;
+
+  always #10 clk = ~clk;
+  always @(posedge clk) cycle++;
+
+  prach_core u_dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rp_valid     (rp_valid),
+    .rp_ready     (rp_ready),
+    .rp_data      (rp_data),
+    .rf_valid     (rf_valid),
+    .rf_ready     (rf_ready),
+    .rf_data      (rf_data),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .trc_req      (trc_req),
+    .trc_we       (trc_we),
+    .trc_addr     (trc_addr),
+    .trc_wdata    (trc_wdata),
+    .trc_ack      (trc_req),
+    .trc_rdata    (32'hdeaddead),
+    .core_running (core_running)
+  );
+
+  function automatic int random_below(input int limit);
+    int value;
+    value = $random(random_state);
+    if (value < 0)
+      value = -value;
+    return value % limit;
+  endfunction
+
+  task automatic fail(input string what);
+    failures++;
+    $display("%0t tb_core: ERROR %s", $realtime, what);
+  endtask
+
+  // Run one access on the local register port. The acknowledge may come in
+  // the cycle of the request, so it is sampled from that edge on.
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] value);
+    int waited;
+    @(posedge clk);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    @(posedge clk);
+    reg_req <= 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 1000)
+      fail($sformatf("no acknowledge for the %s of %h", write ? "write" : "read", address));
+    value = reg_rdata;
+  endtask
+
+  // replay stream
+  logic [32:0] replay [$];
+
+  task automatic load_replay(input string path);
+    int    handle;
+    string line;
+    int    hdr;
+    logic [31:0] word;
+    int    headers;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      $fatal(1, "FAIL tb_core: cannot open %s", path);
+    headers = 0;
+    void'($fgets(line, handle));
+    if (line.len() == 0 || line[0] != "#")
+      $fatal(1, "FAIL tb_core: %s has no header", path);
+    while ($fgets(line, handle)) begin
+      if ($sscanf(line, "%h %h", hdr, word) != 2)
+        $fatal(1, "FAIL tb_core: bad line in %s: %s", path, line);
+      replay.push_back({1'(hdr), word});
+      headers += hdr;
+    end
+    $fclose(handle);
+    slots_expected = headers / 2;
+    $display("tb_core: %0d replay entries, %0d slots", replay.size(), slots_expected);
+  endtask
+
+  // Offer replay entries with random bubbles, like the replay FIFO's read side.
+  always @(posedge clk) begin
+    if (rp_valid && rp_ready)
+      void'(replay.pop_front());
+    if (!rp_valid || rp_ready) begin
+      if (started && replay.size() > 0 && random_below(100) >= bubble_percent) begin
+        rp_valid <= 1'b1;
+        rp_data <= replay[0];
+      end else
+        rp_valid <= 1'b0;
+    end
+  end
+
+  // report sink with random stalls
+  int          reports_file = 0;
+  logic [31:0] record [4];
+  int          word_index = 0;
+
+  always @(posedge clk) begin
+    if (rf_valid && rf_ready) begin
+      if (rf_data[32] != (word_index == 0))
+        fail($sformatf("record word %0d with first flag %b", word_index, rf_data[32]));
+      record[word_index] = rf_data[31:0];
+      word_index = (word_index + 1) % 4;
+      if (word_index == 0) begin
+        $fdisplay(reports_file, "%08h %08h %08h %08h", record[0], record[1], record[2], record[3]);
+        if (record[0][31:28] == 4'd2)
+          slot_records++;
+        else
+          user_records++;
+      end
+    end
+    rf_ready <= random_below(100) >= stall_percent;
+  end
+
+  // probe files
+  int corr_file, lanes_file, ifft_file, profile_file, floor_file, cand_file;
+
+  task automatic open_dump(output int handle, input string name, input string header);
+    handle = $fopen({out_dir, "/", name}, "w");
+    if (handle == 0)
+      $fatal(1, "FAIL tb_core: cannot write %s/%s", out_dir, name);
+    $fdisplay(handle, "# %s", header);
+  endtask
+
+  // Slot numbers come from the descriptors: per occasion at the unpacker, per
+  // lane bank at bank_full and per profile bank when the back end starts an occasion.
+  logic [63:0] occasion_desc [2];
+  logic [63:0] lane_bank_desc [2];
+  logic [63:0] profile_bank_desc [2];
+
+  always @(posedge clk) begin
+    if (`CORE.occ_start)
+      occasion_desc[`CORE.occ_desc[51]] = `CORE.occ_desc;
+    if (`CORE.bank_full)
+      lane_bank_desc[`CORE.bank_full_id] = `CORE.bank_full_desc;
+    if (`BACK.start_occasion)
+      profile_bank_desc[`BACK.next_bank] = `BACK.event_desc;
+  end
+
+  // correlator output
+  always @(posedge clk)
+    if (started && `CORE.u_corr.y_valid)
+      $fdisplay(corr_file, "%03h %01h %02h %02h %04h %04h",
+                occasion_desc[`CORE.u_corr.y_occ][63:52], `CORE.u_corr.y_occ,
+                `CORE.u_corr.y_antenna, `CORE.u_corr.y_bin, `CORE.u_corr.y_re, `CORE.u_corr.y_im);
+
+  // lane drain, matched to its requests
+  logic [13:0] drain_requests [$];
+
+  always @(posedge clk) begin
+    logic [13:0] request;
+    logic [63:0] desc;
+    if (`CORE.drain_out_valid) begin
+      if (drain_requests.size() == 0)
+        fail("drain data without a request");
+      else begin
+        request = drain_requests.pop_front();
+        desc = lane_bank_desc[request[13]];
+        $fdisplay(lanes_file, "%03h %01h %02h %02h %05h %05h", desc[63:52], desc[51],
+                  request[12:8], request[7:0], `CORE.drain_re, `CORE.drain_im);
+      end
+    end
+    if (`CORE.drain_valid)
+      drain_requests.push_back({`CORE.drain_bank, `CORE.drain_beam, `CORE.drain_bin});
+  end
+
+  function automatic logic [7:0] reverse8(input logic [7:0] value);
+    for (int i = 0; i < 8; i++)
+      reverse8[i] = value[7 - i];
+  endfunction
+
+  // IFFT output, put back in natural order per beam
+  logic [35:0] ifft_cells [256];
+  int          ifft_count = 0;
+
+  always @(posedge clk) begin
+    logic [63:0] desc;
+    if (`BACK.u_ifft.out_valid) begin
+      ifft_cells[reverse8(`BACK.u_ifft.out_pos)] = {`BACK.u_ifft.out_re, `BACK.u_ifft.out_im};
+      ifft_count++;
+      if (ifft_count == 256) begin
+        desc = profile_bank_desc[`BACK.u_ifft.out_bank];
+        for (int n = 0; n < 256; n++)
+          $fdisplay(ifft_file, "%03h %01h %02h %02h %05h %05h", desc[63:52], desc[51],
+                    `BACK.u_ifft.out_beam, n[7:0], ifft_cells[n][35:18], ifft_cells[n][17:0]);
+        ifft_count = 0;
+      end
+    end
+  end
+
+  // power writes into the profile store
+  logic [23:0] power_cells [256];
+  bit          power_seen [256];
+  int          power_count = 0;
+
+  always @(posedge clk) begin
+    logic [63:0] desc;
+    if (`BACK.u_power.out_valid) begin
+      if (power_seen[`BACK.u_power.out_cell])
+        fail($sformatf("power cell %0d written twice", `BACK.u_power.out_cell));
+      power_cells[`BACK.u_power.out_cell] = `BACK.u_power.out_power;
+      power_seen[`BACK.u_power.out_cell] = 1'b1;
+      power_count++;
+      if (power_count == 256) begin
+        desc = profile_bank_desc[`BACK.u_power.out_bank];
+        for (int n = 0; n < 256; n++) begin
+          $fdisplay(profile_file, "%03h %01h %02h %02h %06h", desc[63:52], desc[51],
+                    `BACK.u_power.out_beam, n[7:0], power_cells[n]);
+          power_seen[n] = 1'b0;
+        end
+        power_count = 0;
+      end
+    end
+  end
+
+  // floors and candidates
+  always @(posedge clk) begin
+    logic [63:0] desc;
+    if (`BACK.u_profile.floor_valid) begin
+      desc = profile_bank_desc[`BACK.u_profile.floor_bank];
+      $fdisplay(floor_file, "%03h %01h %02h %06h %06h", desc[63:52], desc[51],
+                `BACK.u_profile.floor_beam, `BACK.u_profile.floor_value,
+                `BACK.u_profile.floor_threshold);
+    end
+    if (`BACK.u_profile.cand_valid) begin
+      desc = profile_bank_desc[`BACK.u_profile.cand_bank];
+      $fdisplay(cand_file, "%03h %01h %02h %02h %06h %06h %06h %06h", desc[63:52], desc[51],
+                `BACK.u_profile.cand_beam, `BACK.u_profile.cand_cell, `BACK.u_profile.cand_pm,
+                `BACK.u_profile.cand_p0, `BACK.u_profile.cand_pp, `BACK.u_profile.cand_floor);
+    end
+  end
+
+  // register script
+  task automatic run_script(input string path, input bit after_start);
+    int    handle;
+    string line;
+    string kind;
+    int    address;
+    int    data;
+    logic [31:0] value;
+    int    polls;
+    bit    past_start;
+
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      $fatal(1, "FAIL tb_core: cannot open %s", path);
+    past_start = 1'b0;
+    while ($fgets(line, handle)) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      void'($sscanf(line, "%s %h %h", kind, address, data));
+      if (kind == "start") begin
+        past_start = 1'b1;
+        if (!after_start)
+          break;
+        continue;
+      end
+      if (past_start != after_start)
+        continue;
+      if (kind == "write")
+        reg_access(1'b1, 16'(address), data, value);
+      else if (kind == "poll_clear") begin
+        polls = 0;
+        do begin
+          reg_access(1'b0, 16'(address), 32'd0, value);
+          polls++;
+          repeat (50) @(posedge clk);
+        end while ((value & data) != 0 && polls < 100000);
+        if ((value & data) != 0)
+          fail($sformatf("register %h stays %h", address, value));
+      end else if (kind == "wait_occ") begin
+        $display("tb_core: waiting for slot %0d occasion %0d", address, data);
+        do
+          @(posedge clk);
+        while (!(`CORE.occ_start && `CORE.occ_desc[63:52] == 12'(address) &&
+                 `CORE.occ_desc[51] == 1'(data)));
+      end else if (kind == "end")
+        break;
+      else
+        $fatal(1, "FAIL tb_core: unknown script line %s", line);
+    end
+    $fclose(handle);
+  endtask
+
+  initial begin
+    logic [31:0] value;
+
+    if (!$value$plusargs("model=%s", model_dir))
+      $fatal(1, "FAIL tb_core: no +model");
+    if (!$value$plusargs("out=%s", out_dir))
+      $fatal(1, "FAIL tb_core: no +out");
+    if (!$value$plusargs("script=%s", script_path))
+      $fatal(1, "FAIL tb_core: no +script");
+    void'($value$plusargs("bubbles=%d", bubble_percent));
+    void'($value$plusargs("stalls=%d", stall_percent));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    random_state = seed;
+    $display("tb_core: model %s, %0d%% bubbles, %0d%% report stalls, seed %0d",
+             model_dir, bubble_percent, stall_percent, seed);
+
+    load_replay({model_dir, "/replay.hex"});
+    open_dump(reports_file, "reports.hex", "w0 w1 w2 w3");
+    open_dump(corr_file, "corr.hex", "slot occ antenna bin y_re y_im");
+    open_dump(lanes_file, "lanes.hex", "slot occ beam bin re im");
+    open_dump(ifft_file, "ifft.hex", "slot occ beam cell re im");
+    open_dump(profile_file, "profile.hex", "slot occ beam cell p");
+    open_dump(floor_file, "floor.hex", "slot occ beam floor threshold");
+    open_dump(cand_file, "cand.hex", "slot occ beam cell pm p0 pp floor");
+
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (5) @(posedge clk);
+
+    // configure, then let the slots in while the rest of the script runs
+    $display("tb_core: configuring");
+    run_script(script_path, 1'b0);
+    started = 1'b1;
+    $display("tb_core: replay started at cycle %0d", cycle);
+    run_script(script_path, 1'b1);
+
+    while (slot_records < slots_expected)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    $display("tb_core: %0d SLOT and %0d USER records at cycle %0d", slot_records, user_records, cycle);
+
+    // counters against the records
+    reg_access(1'b0, 16'h201c, 32'd0, value);
+    if (value != 32'(slot_records))
+      fail($sformatf("SLOTS_PROCESSED %0d, %0d SLOT records", value, slot_records));
+    reg_access(1'b0, 16'h2020, 32'd0, value);
+    if (value != 32'(user_records))
+      fail($sformatf("USERS_REPORTED %0d, %0d USER records", value, user_records));
+    if (replay.size() != 0)
+      fail($sformatf("%0d replay entries not taken", replay.size()));
+
+    $fclose(reports_file);
+    $fclose(corr_file);
+    $fclose(lanes_file);
+    $fclose(ifft_file);
+    $fclose(profile_file);
+    $fclose(floor_file);
+    $fclose(cand_file);
+    if (failures != 0)
+      $fatal(1, "FAIL tb_core: %0d errors", failures);
+    $display("PASS tb_core");
+    $finish;
+  end
+
+  initial begin
+    #1us;
+    while ($realtime < timeout_us * 1000.0)
+      #1us;
+    $fatal(1, "FAIL tb_core: time-out after %0d us with %0d of %0d SLOT records",
+           timeout_us, slot_records, slots_expected);
+  end
+
+endmodule

@@ -1,0 +1,91 @@
+#!/usr/bin/python3
+"""Register script for a scenario, from the model's scenario.json and weights.hex."""
+
+import argparse
+import json
+import os
+import sys
+
+CORE_CTRL = 0x2000
+ZC_OCC0 = 0x2004
+ZC_OCC1 = 0x2008
+THRESHOLD = 0x200C
+SIDELOBE_RATIO = 0x2010
+WEIGHT_CTRL = 0x2014
+WEIGHT_STATUS = 0x2018
+WEIGHTS = 0x4000
+
+
+def read_weights(path):
+    sets = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        raise SystemExit("core_setup: %s has no header" % path)
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split()
+        if len(fields) != 5:
+            raise SystemExit("core_setup: %s:%d: %r" % (path, number, line))
+        index, beam, antenna, wr, wi = (int(f, 16) for f in fields)
+        sets.setdefault(index, {})[(beam, antenna)] = (wi << 16) | wr
+    for index, weights in sets.items():
+        if len(weights) != 32 * 64:
+            raise SystemExit("core_setup: set %d has %d weights" % (index, len(weights)))
+    return sets
+
+
+def weight_writes(weights):
+    return ["write %04x %08x" % (WEIGHTS + 4 * (64 * beam + antenna), weights[(beam, antenna)])
+            for beam in range(32) for antenna in range(64)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("model", help="model folder of the scenario")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(os.path.join(args.model, "scenario.json")) as handle:
+        scenario = json.load(handle)
+    sets = read_weights(os.path.join(args.model, "weights.hex"))
+    registers = scenario["registers"]
+    occasions = scenario["occasions"]
+    first_set = min(entry["index"] for entry in scenario.get("weight_sets", [{"index": 0}]))
+
+    # configuration before the first slot
+    lines = ["# script for %s" % scenario.get("name", args.model)]
+    lines += weight_writes(sets[first_set])
+    lines.append("write %04x %08x" % (WEIGHT_CTRL, (first_set << 8) | 1))
+    lines.append("write %04x %08x" % (ZC_OCC0, (occasions[0]["nzc"] << 8) | occasions[0]["root"]))
+    lines.append("write %04x %08x" % (ZC_OCC1, (occasions[1]["nzc"] << 8) | occasions[1]["root"]))
+    lines.append("write %04x %08x" % (THRESHOLD, registers["threshold"]))
+    lines.append("write %04x %08x" % (SIDELOBE_RATIO, registers["sidelobe_ratio"]))
+    lines.append("write %04x %08x" % (CORE_CTRL, 1))
+    lines.append("start")
+
+    # Commit a scheduled set during occasion 1 of the slot before, so the store
+    # switches when it preloads antenna 0 of the scheduled slot.
+    numbers = [slot["slot"] for slot in scenario["slots"]]
+    burst = scenario.get("capture", "streaming") == "burst"
+    stored = [n for n in numbers if burst or n % 2 == 0]
+    for entry in scenario.get("weight_schedule", []):
+        later = [n for n in stored if numbers.index(n) >= numbers.index(entry["from_slot"])]
+        if not later:
+            continue
+        position = stored.index(later[0])
+        if position == 0:
+            raise SystemExit("core_setup: a schedule entry on the first stored slot is not supported")
+        lines.append("poll_clear %04x %08x" % (WEIGHT_CTRL, 1))
+        lines += weight_writes(sets[entry["set"]])
+        lines.append("wait_occ %03x 1" % stored[position - 1])
+        lines.append("write %04x %08x" % (WEIGHT_CTRL, (entry["set"] << 8) | 1))
+    lines.append("end")
+
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("core_setup: %d lines for %d weight sets" % (len(lines), len(sets)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
