@@ -14,3 +14,18 @@ tables-check:
 	diff -q rtl/gen/zc_table.hex $(MODEL_BUILD)/tables/zc_table.hex
 	diff -q rtl/gen/fft_twiddle.hex $(MODEL_BUILD)/tables/fft_twiddle.hex
 	@echo "tables-check: generated tables match"
+
+.PHONY: model-test model-plant model-cases
+
+model-test:
+	$(MODEL_PY) -m pytest -v -p no:cacheprovider model/tests
+
+model-plant:
+	$(MODEL_PY) model/plant_errors.py --work $(MODEL_BUILD)/plant
+
+MODEL_CASES := $(basename $(notdir $(wildcard tests/cases/*.json)))
+
+model-cases: $(addprefix $(MODEL_BUILD)/cases/,$(addsuffix /reports.hex,$(MODEL_CASES)))
+
+$(MODEL_BUILD)/cases/%/reports.hex: tests/cases/%.json model/*.py
+	$(MODEL_PY) -m model run $< --out $(MODEL_BUILD)/cases/$*

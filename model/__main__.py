@@ -18,6 +18,29 @@ def command_run(args):
     print("model: wrote %s in %.1f s" % (args.out, time.time() - start), flush=True)
 
 
+def describe_record(words):
+    w0, w1, w2, w3 = words
+    kind = w0 >> 28
+    head = "slot %4d flags %x set %2d" % (w0 & 0xFFF, (w0 >> 24) & 0xF, (w0 >> 20) & 0xF)
+    if kind == 1:
+        angle = (w1 >> 16) - (1 << 16 if w1 >> 31 else 0)
+        return "USER %s occ %d beam %2d cell %3d angle %7.3f delay %7.3f P %8d F %8d" % (
+            head, (w0 >> 19) & 1, (w2 >> 24) & 0x1F, w3 >> 24, angle / 256, (w1 & 0xFFFF) / 256,
+            w2 & 0xFFFFFF, w3 & 0xFFFFFF)
+    if kind == 2:
+        return "SLOT %s ring %3d users %d+%d candidates %d+%d bins %d gap %d from %d" % (
+            head, w1 >> 16, (w1 >> 8) & 0xFF, w1 & 0xFF, (w3 >> 8) & 0xFF, w3 & 0xFF, (w3 >> 16) & 0xFF,
+            (w2 >> 8) & 0xFFF, w2 >> 20)
+    return "type %d record %08x %08x %08x %08x" % (kind, w0, w1, w2, w3)
+
+
+def command_show(args):
+    with open(args.reports) as handle:
+        for line in handle:
+            if not line.startswith("#"):
+                print(describe_record([int(field, 16) for field in line.split()]))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -25,6 +48,9 @@ def main(argv=None):
     run_parser.add_argument("scenario")
     run_parser.add_argument("--out", required=True)
     run_parser.set_defaults(handler=command_run)
+    show_parser = commands.add_parser("show", help="print a reports.hex file as text")
+    show_parser.add_argument("reports")
+    show_parser.set_defaults(handler=command_show)
     args = parser.parse_args(argv)
     args.handler(args)
 

@@ -243,6 +243,8 @@ def within_one_cell(n, m):
 
 def sidelobe_rule(candidates, ratio):
     """Return the candidates that survive; each candidate is a dict with beam, cell, p0."""
+    if int(ratio) == 0:
+        return list(candidates)
     survivors = []
     for c in candidates:
         strongest = max(d["p0"] for d in candidates if within_one_cell(c["cell"], d["cell"]))
