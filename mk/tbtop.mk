@@ -2,9 +2,11 @@
 
 TBTOP_DIR := $(BUILD)/tbtop
 
-# Behavioural models assign with '=' in clocked processes, keep initialised state
-# and take their delays from run-time values.
-TBTOP_VL_FLAGS := -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY
+# Behavioural models assign with '=' in clocked processes, keep initialised state,
+# take their delays from run-time values and drive the design with '<=' from tasks.
+# Probes read only the fields they dump, and the package serves every unit.
+TBTOP_VL_FLAGS := -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY -Wno-INITIALDLY \
+                  -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --timescale 1ns/1ps
 
 .PHONY: tb-models
 
@@ -12,3 +14,19 @@ TBTOP_VL_FLAGS := -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY
 tb-models:
 	$(PYTHON) tb/tools/run_suite.py tb/top/suite_models.json --build $(TBTOP_DIR)/models \
 	  --set vl_tb_flags="$(TBTOP_VL_FLAGS)"
+
+# core alone against the model, short case in CI and the full-size slot outside it
+TBTOP_CORE_SRCS = rtl/core/prach_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
+                  $(filter-out rtl/core/prach_pkg.sv,$(sort $(wildcard rtl/core/*.sv)))
+
+.PHONY: tb-core tb-core-full
+
+tb-core:
+	$(PYTHON) tb/tools/run_suite.py tb/core/suite_core.json --build $(TBTOP_DIR)/core/short_n16 \
+	  --set case=short_n16 --set timeout_us=20000 --set vl_tb_flags="$(TBTOP_VL_FLAGS)" \
+	  --set core_srcs="$(TBTOP_CORE_SRCS)" $(if $(TBTOP_ICARUS),,--without icarus)
+
+tb-core-full:
+	$(PYTHON) tb/tools/run_suite.py tb/core/suite_core.json --build $(TBTOP_DIR)/core/full_n251 \
+	  --set case=full_n251 --set timeout_us=200000 --set vl_tb_flags="$(TBTOP_VL_FLAGS)" \
+	  --set core_srcs="$(TBTOP_CORE_SRCS)" --without icarus

@@ -22,10 +22,13 @@ module tb_core;
   logic [31:0] reg_wdata = 32'd0;
   logic        reg_ack;
   logic [31:0] reg_rdata;
+  // The trace window is answered at once and not checked here.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        trc_req;
   logic        trc_we;
   logic [15:0] trc_addr;
   logic [31:0] trc_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        core_running;
 
   // run options
@@ -123,7 +126,7 @@ module tb_core;
     void'($fgets(line, handle));
     if (line.len() == 0 || line[0] != "#")
       $fatal(1, "FAIL tb_core: %s has no header", path);
-    while ($fgets(line, handle)) begin
+    while ($fgets(line, handle) != 0) begin
       if ($sscanf(line, "%h %h", hdr, word) != 2)
         $fatal(1, "FAIL tb_core: bad line in %s: %s", path, line);
       replay.push_back({1'(hdr), word});
@@ -302,7 +305,7 @@ module tb_core;
     if (handle == 0)
       $fatal(1, "FAIL tb_core: cannot open %s", path);
     past_start = 1'b0;
-    while ($fgets(line, handle)) begin
+    while ($fgets(line, handle) != 0) begin
       if (line.len() == 0 || line[0] == "#")
         continue;
       void'($sscanf(line, "%s %h %h", kind, address, data));

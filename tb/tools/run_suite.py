@@ -68,6 +68,11 @@ def run_commands(steps, values, timeout, output):
     return True, code
 
 
+def builds_of(test):
+    build = test.get("build", [])
+    return [build] if isinstance(build, str) else list(build)
+
+
 def judge(test, completed, code, output):
     """Return (passed, reason)."""
     if not completed:
@@ -99,6 +104,8 @@ def main():
     parser.add_argument("suite", help="JSON file with builds and tests")
     parser.add_argument("--build", required=True, help="build folder")
     parser.add_argument("--only", help="run only tests whose name contains this text")
+    parser.add_argument("--without", action="append", default=[], metavar="TAG",
+                        help="leave out tests with this tag")
     parser.add_argument("--set", action="append", default=[], metavar="KEY=VALUE",
                         help="value for a {KEY} placeholder")
     args = parser.parse_args()
@@ -112,8 +119,16 @@ def main():
         values[key] = value
     os.makedirs(os.path.join(args.build, "logs"), exist_ok=True)
 
-    tests = [t for t in suite["tests"] if not args.only or args.only in t["name"]]
-    wanted_builds = {t.get("build") for t in tests if t.get("build")}
+    tests = []
+    for test in suite["tests"]:
+        test = dict(test, name=expand(test["name"], values))
+        if args.only and args.only not in test["name"]:
+            continue
+        if set(test.get("tags", [])) & set(args.without):
+            print("not selected: %s (tag %s)" % (test["name"], ", ".join(test["tags"])))
+            continue
+        tests.append(test)
+    wanted_builds = {name for t in tests for name in builds_of(t)}
     build_ok = {}
     passed = failed = 0
 
@@ -136,8 +151,9 @@ def main():
         start = time.time()
         log = os.path.join(args.build, "logs", "%s.log" % name)
         print("[%d/%d] %s ..." % (index, len(tests), name), flush=True)
-        if test.get("build") and not build_ok.get(test["build"], False):
-            ok, reason = False, "build %s missing or failed" % test["build"]
+        missing = [b for b in builds_of(test) if not build_ok.get(b, False)]
+        if missing:
+            ok, reason = False, "build %s missing or failed" % ", ".join(missing)
         else:
             completed, code, output = run_steps(test["steps"], values, log,
                                                 test.get("timeout", 600))
