@@ -947,9 +947,9 @@ launches. Read data is captured in the I/O registers on PLL A's third output
    * - PLL A jitter at a 3.571 MHz phase detector
      - 0.3 ns peak to peak (assumed)
    * - capture phase
-     - 1.5 ns after clk_sdram (77 degrees), centred on the window at the register
+     - 1.75 ns after clk_sdram (90 degrees, the PLL's phase step is 1/32 of the period), so the register's clock arrives at 3.25 ns
    * - margin
-     - 1.5 ns on each side before jitter, 1.35 ns after it
+     - setup 1.75 ns (3.25 - 1.0 - 0.5) and hold 1.25 ns (5.0 - 3.25 - 0.5) before jitter, 1.6 ns and 1.1 ns after it
 
 With capture on clk_sdram itself the register sees the window from 1.0 to 5.0 ns
 and the clock at 1.5 ns, so the setup margin would be 0.0 ns. This is the case
