@@ -71,7 +71,7 @@ module radio_model #(
   // block index being sent at a time, for testbench bookkeeping
   function automatic longint block_at(input real t);
     if (t < real'(start_ps)) return 0;
-    return longint'((t - real'(start_ps)) / bit_ps) / BLOCK_BITS;
+    return longint'($floor((t - real'(start_ps)) / bit_ps)) / BLOCK_BITS;
   endfunction
 
   function automatic logic [35:0] block_of(input int lane, input longint index);
@@ -127,10 +127,14 @@ module radio_model #(
     $display("radio_model: lane %0d, %0d blocks from %s", lane, count, path);
   endtask
 
+  // uniform jitter from a linear congruential generator, the same in every simulator
   function automatic real jitter();
     if (jitter_ps <= 0.0) return 0.0;
-    return (real'($urandom(random_state) % 2001) / 1000.0 - 1.0) * jitter_ps;
+    random_state = random_state * 1103515245 + 12345;
+    return (real'((random_state >>> 8) & 32'hFFFF) / 32767.5 - 1.0) * jitter_ps;
   endfunction
+
+  real skew_value;
 
   initial begin
     fh_clk_p = 1'b0;
@@ -149,10 +153,10 @@ module radio_model #(
     random_state = SEED;
     if ($value$plusargs("radio_dir=%s", folder)) ;
     if ($value$plusargs("radio_ppm=%f", ppm)) ;
-    if ($value$plusargs("radio_skew0=%f", skew_ui[0])) ;
-    if ($value$plusargs("radio_skew1=%f", skew_ui[1])) ;
-    if ($value$plusargs("radio_skew2=%f", skew_ui[2])) ;
-    if ($value$plusargs("radio_skew3=%f", skew_ui[3])) ;
+    if ($value$plusargs("radio_skew0=%f", skew_value)) skew_ui[0] = skew_value;
+    if ($value$plusargs("radio_skew1=%f", skew_value)) skew_ui[1] = skew_value;
+    if ($value$plusargs("radio_skew2=%f", skew_value)) skew_ui[2] = skew_value;
+    if ($value$plusargs("radio_skew3=%f", skew_value)) skew_ui[3] = skew_value;
     if ($test$plusargs("radio_repeat")) repeat_stream = 1'b1;
     if (CLOCK_OFF_PS >= 0) clock_gap(CLOCK_OFF_PS, CLOCK_ON_PS);
     for (int lane = 0; lane < 4; lane++) begin
