@@ -1,8 +1,6 @@
 // Core back end
 
-module core_back #(
-  parameter TWIDDLE_FILE = "rtl/gen/fft_twiddle.hex"
-) (
+module core_back (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -39,9 +37,7 @@ module core_back #(
   output logic        slot_count_inc
 );
 
-  // ---------------------------------------------------------------------
-  // Event queue: occasions and skipped slots in arrival order
-  // ---------------------------------------------------------------------
+  // Event queue in arrival order
 
   localparam int EVENTS = 4;
 
@@ -55,7 +51,15 @@ module core_back #(
   logic [63:0] event_desc;
   logic [1:0]  event_push;
 
-  assign event_push = 2'(bank_full) + 2'(skip_valid);
+  // The lanes hold at most two occasions, so bank_full always finds room. Two
+  // entries are kept for skips; a third skip waiting at once loses its SLOT
+  // record, which takes the record output held for over two occasions.
+  logic       skip_take;
+  logic [1:0] skip_count;
+  logic       take_skip;
+
+  assign skip_take  = skip_valid && skip_count != 2'd2;
+  assign event_push = 2'(bank_full) + 2'(skip_take);
   assign {event_skip, event_lane_bank, event_desc} = event_entry[event_rd];
 
   // Queue the occasion ahead of a skip that arrives in the same cycle
@@ -66,28 +70,30 @@ module core_back #(
       event_rd    <= '0;
       event_wr    <= '0;
       event_count <= '0;
+      skip_count  <= '0;
     end else begin
       if (bank_full)
         event_entry[event_wr] <= {1'b0, bank_full_id, bank_full_desc};
-      if (skip_valid)
+      if (skip_take)
         event_entry[event_wr + 2'(bank_full)] <= {1'b1, 1'b0, skip_desc};
       event_wr    <= event_wr + event_push;
       event_rd    <= event_rd + 2'(event_pop);
       event_count <= event_count + 3'(event_push) - 3'(event_pop);
+      skip_count  <= skip_count + 2'(skip_take) - 2'(take_skip);
     end
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else if (event_count + 3'(event_push) > 3'(EVENTS))
+    end else if (skip_valid && !skip_take)
+      $error("core_back: event queue full, skipped slot dropped");
+    else if (event_count + 3'(event_push) - 3'(event_pop) > 3'(EVENTS))
       $error("core_back: event queue overflow");
   end
 `endif
 
-  // ---------------------------------------------------------------------
-  // Jobs for the merge, in record order
-  // ---------------------------------------------------------------------
+  // Merge jobs in record order
 
   localparam int JOBS = 4;
 
@@ -122,9 +128,7 @@ module core_back #(
     end
   end
 
-  // ---------------------------------------------------------------------
   // Drain sequencer
-  // ---------------------------------------------------------------------
 
   // Occasions start on a 256-cycle grid, so every beam's data reaches the
   // IFFT on its frame boundary whatever the drain latency is.
@@ -142,7 +146,6 @@ module core_back #(
   logic        bank_done_id;
   logic        frame_end;
   logic        start_occasion;
-  logic        take_skip;
 
   assign frame_end      = slot_bin == 8'hff;
   assign start_occasion = frame_end && (!running || seq_beam == 5'd31)
@@ -206,9 +209,7 @@ module core_back #(
     end
   end
 
-  // ---------------------------------------------------------------------
   // IFFT feed
-  // ---------------------------------------------------------------------
 
   // The IFFT frame count starts with the first drain word after reset and then
   // runs freely; the drain latency is fixed, so later frames stay aligned.
@@ -271,9 +272,7 @@ module core_back #(
   end
 `endif
 
-  // ---------------------------------------------------------------------
-  // IFFT, power, profile, peak search, merge
-  // ---------------------------------------------------------------------
+  // Transform, profile and merge
 
   logic        ifft_valid;
   logic        ifft_bank;
@@ -281,7 +280,7 @@ module core_back #(
   logic [7:0]  ifft_pos;
   logic [17:0] ifft_re, ifft_im;
 
-  core_ifft #(.TWIDDLE_FILE(TWIDDLE_FILE)) u_ifft (
+  core_ifft u_ifft (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_pos    (feed_pos),

@@ -80,26 +80,31 @@ module core_back_bf #(
   // Delay line of exactly DELAY cycles
   if (USE_RAM) begin : g_ram
     logic [DW-1:0] addr;
-    logic [DW-1:0] addr_next;
+    logic [DW-1:0] addr_read;
+    logic [35:0]   read_data;
 
-    assign addr_next = addr + 1'b1;
+    // Read two slots ahead and register the word, so the block RAM's slow
+    // clock-to-out stays out of the butterfly loop.
+    assign addr_read = addr + DW'(2);
 
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        addr <= '0;
-      else
-        addr <= addr_next;
+      if (!rst_n) begin
+        addr     <= '0;
+        feedback <= '0;
+      end else begin
+        addr     <= addr + 1'b1;
+        feedback <= read_data;
+      end
     end
 
-    // Read the slot written next cycle, so its old word arrives with that write.
     lib_ram_1clk #(.W(36), .AW(DW)) u_delay (
       .clk     (clk),
       .wr_en   (1'b1),
       .wr_addr (addr),
       .wr_data (store),
       .rd_en   (1'b1),
-      .rd_addr (addr_next),
-      .rd_data (feedback)
+      .rd_addr (addr_read),
+      .rd_data (read_data)
     );
   end else begin : g_reg
     logic [35:0] line [DELAY];

@@ -1,8 +1,7 @@
 // IFFT stage twiddle rotation
 
 module core_back_twiddle #(
-  parameter int    STAGE = 0,
-  parameter TWIDDLE_FILE = "rtl/gen/fft_twiddle.hex"
+  parameter int STAGE = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,7 +43,7 @@ module core_back_twiddle #(
   end
   assign line = exponent << (2 * STAGE);
 
-  lib_rom #(.W(36), .AW(8), .FILE(TWIDDLE_FILE)) u_rom (
+  lib_rom #(.W(36), .AW(8), .FILE("rtl/gen/fft_twiddle.hex")) u_rom (
     .clk     (clk),
     .rd_en   (1'b1),
     .rd_addr (line),

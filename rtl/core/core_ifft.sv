@@ -1,8 +1,6 @@
 // 256-point radix-2^2 SDF IFFT
 
-module core_ifft #(
-  parameter TWIDDLE_FILE = "rtl/gen/fft_twiddle.hex"
-) (
+module core_ifft (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -108,10 +106,7 @@ module core_ifft #(
     );
 
     if (s < 3) begin : g_twiddle
-      core_back_twiddle #(
-        .STAGE        (s),
-        .TWIDDLE_FILE (TWIDDLE_FILE)
-      ) u_twiddle (
+      core_back_twiddle #(.STAGE(s)) u_twiddle (
         .clk    (clk),
         .rst_n  (rst_n),
         .pos    (unit_pos[3*s+2]),

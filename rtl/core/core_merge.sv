@@ -171,23 +171,33 @@ module core_merge (
   assign frac_mag = (div_quotient > 32'd128) ? 8'd128 : div_quotient[7:0];
 
   // Candidate and profile read addresses
+  logic [4:0] index;
+  logic [4:0] other_index;
+  logic       past_end;
+  logic [1:0] prof_word;
+
+  assign index       = beam[4:0];
+  assign other_index = other[4:0];
+  assign past_end    = beam[5];
+  assign prof_word   = prof_step[1:0];
+
   always_comb begin
     cand_rd_en   = 1'b0;
-    cand_rd_addr = {bank, beam[4:0]};
+    cand_rd_addr = {bank, index};
     case (state)
-      S_A_NEXT:  cand_rd_en = !beam[5] && cands[beam[4:0]];
+      S_A_NEXT:  cand_rd_en = !past_end && cands[index];
       S_A_SCAN: begin
         cand_rd_en   = 1'b1;
-        cand_rd_addr = {bank, other[4:0]};
+        cand_rd_addr = {bank, other_index};
       end
-      S_B_NEXT:  cand_rd_en = !beam[5] && survive[beam[4:0]];
+      S_B_NEXT:  cand_rd_en = !past_end && survive[index];
       S_B_CUR: begin
         cand_rd_en   = 1'b1;
-        cand_rd_addr = {bank, beam[4:0] - 5'd1};
+        cand_rd_addr = {bank, index - 5'd1};
       end
       S_B_LEFT: begin
         cand_rd_en   = 1'b1;
-        cand_rd_addr = {bank, beam[4:0] + 5'd1};
+        cand_rd_addr = {bank, index + 5'd1};
       end
       default: ;
     endcase
@@ -196,11 +206,11 @@ module core_merge (
   assign prof_rd_en   = state == S_B_PROFILE && !prof_step[2];
   assign prof_rd_bank = bank;
   always_comb begin
-    case (prof_step[1:0])
-      2'd0:    prof_rd_addr = {beam[4:0] - 5'd1, self_cell};
-      2'd1:    prof_rd_addr = {beam[4:0] + 5'd1, self_cell};
-      2'd2:    prof_rd_addr = {beam[4:0], self_cell - 8'd1};
-      default: prof_rd_addr = {beam[4:0], self_cell + 8'd1};
+    case (prof_word)
+      2'd0:    prof_rd_addr = {index - 5'd1, self_cell};
+      2'd1:    prof_rd_addr = {index + 5'd1, self_cell};
+      2'd2:    prof_rd_addr = {index, self_cell - 8'd1};
+      default: prof_rd_addr = {index, self_cell + 8'd1};
     endcase
   end
 
