@@ -29,3 +29,17 @@ model-cases: $(addprefix $(MODEL_BUILD)/cases/,$(addsuffix /reports.hex,$(MODEL_
 
 $(MODEL_BUILD)/cases/%/reports.hex: tests/cases/%.json model/*.py
 	$(MODEL_PY) -m model run $< --out $(MODEL_BUILD)/cases/$*
+
+# Statistics, outside CI
+MODEL_CORES ?= 12
+
+.PHONY: stats-calibrate stats-noise stats-users
+
+stats-calibrate:
+	$(MODEL_PY) -m model stats-calibrate --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats
+
+stats-noise:
+	$(MODEL_PY) -m model stats-noise --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats
+
+stats-users:
+	$(MODEL_PY) -m model stats-users --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats

@@ -6,6 +6,7 @@ import time
 
 from . import run as model_run
 from . import scenario as sc
+from . import stats
 
 
 def command_run(args):
@@ -41,6 +42,18 @@ def command_show(args):
                 print(describe_record([int(field, 16) for field in line.split()]))
 
 
+def command_calibrate(args):
+    stats.calibrate(args.cores, args.out, args.noise_slots, args.user_slots, args.frozen)
+
+
+def command_noise(args):
+    stats.noise_run(args.cores, args.out, args.slots)
+
+
+def command_users(args):
+    stats.users_run(args.cores, args.out, args.slots_per_config)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -51,6 +64,23 @@ def main(argv=None):
     show_parser = commands.add_parser("show", help="print a reports.hex file as text")
     show_parser.add_argument("reports")
     show_parser.set_defaults(handler=command_show)
+    calibrate_parser = commands.add_parser("stats-calibrate", help="pick THRESHOLD and SIDELOBE_RATIO")
+    calibrate_parser.add_argument("--cores", type=int, default=2)
+    calibrate_parser.add_argument("--out", default="build/model/stats")
+    calibrate_parser.add_argument("--noise-slots", type=int, default=4000)
+    calibrate_parser.add_argument("--user-slots", type=int, default=250)
+    calibrate_parser.add_argument("--frozen", default=sc.CALIBRATION_FILE)
+    calibrate_parser.set_defaults(handler=command_calibrate)
+    noise_parser = commands.add_parser("stats-noise", help="false alarms over noise-only slots")
+    noise_parser.add_argument("--cores", type=int, default=2)
+    noise_parser.add_argument("--out", default="build/model/stats")
+    noise_parser.add_argument("--slots", type=int, default=10000)
+    noise_parser.set_defaults(handler=command_noise)
+    users_parser = commands.add_parser("stats-users", help="detection, duplicates and errors with users")
+    users_parser.add_argument("--cores", type=int, default=2)
+    users_parser.add_argument("--out", default="build/model/stats")
+    users_parser.add_argument("--slots-per-config", type=int, default=100)
+    users_parser.set_defaults(handler=command_users)
     args = parser.parse_args(argv)
     args.handler(args)
 

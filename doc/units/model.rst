@@ -1,0 +1,193 @@
+Bit-exact model
+===============
+
+The model in model/ computes the detector's data path in integer numpy
+arithmetic, stage by stage, with every width, rounding and saturation of the
+specification. Each hardware stage is one function named after it
+(``root_generator``, ``correlator``, ``beam_lanes``, ``ifft``, ``power``,
+``noise_floor``, ``peak_search``, ``beam_merge`` and so on in
+model/datapath.py), so you can follow a value from the RTL into the model line
+by line. Floating point is used only to synthesize the radio's samples, to
+build the weight set and the tables, and in the statistics. model/README.md
+lists the commands, the scenario keys and the file rules.
+
+A scenario runs through the same steps as the hardware. The samples of each
+slot are packed into lane frames, scrambled and written as 36-bit blocks. The
+bridge model descrambles them again, checks CRC and length, stores the slots
+that the capture mode keeps and builds the replay stream with its header
+words. The core model unpacks the replay words and processes both occasions.
+Each intermediate result goes to its own file, so a testbench can find the
+first stage at which the RTL differs.
+
+Signal levels
+-------------
+
+The fixed-point chain has a gain that depends on N and on the taper. With
+``T1`` and ``T2`` the sums of the taper and of its square (40.42 and 30.37 for
+the default set), the mean noise power per profile cell is
+
+.. code-block:: text
+
+   E[P] = N sigma**2 T2 / 2**19
+
+and a user with amplitude g on a beam gives ``P = (g T1 N)**2 / 2**20`` at its
+cell. The profile saturates at ``2**24 - 1`` when ``g T1 N > 2**22``, and the
+accumulators saturate when ``g T1 > 2**15``. The SNR of a peak over the mean
+noise power per cell is ``SNR + 10 log10(N T1**2 / T2)``, which is 41.3 dB for
+N = 251.
+
+.. list-table:: Noise levels used by the scenarios
+   :header-rows: 1
+
+   * - N
+     - sigma
+     - E[P]
+     - On-beam SNR at which P saturates
+     - On-beam SNR at which the lanes saturate
+   * - 251
+     - 26
+     - 9.8
+     - 21.0 dB
+     - 26.9 dB
+   * - 64
+     - 70
+     - 18.2
+     - 24.3 dB
+     - 18.3 dB
+   * - 32
+     - 100
+     - 18.5
+     - 27.2 dB
+     - 15.2 dB
+   * - 16
+     - 150
+     - 20.9
+     - 29.7 dB
+     - 11.6 dB
+
+Note that the noise floor F contains the users' own energy. A single user
+without noise spreads over about 256 / N cells, so its peak is about N times
+F, and it can only be a candidate when THRESHOLD is below 256 N. At N = 16
+that is 4,096. The short scenarios therefore set THRESHOLD to 2,048.
+
+Stage accuracy
+--------------
+
+Each fixed-point stage is compared with a floating-point version of the same
+stage on random inputs. The SQNR is the reference power over the power of the
+difference. The IFFT's maximum error is bounded by the rounding of its eight
+butterfly levels (0.71 LSB each in magnitude, not attenuated by later levels in
+the worst case) and three twiddles (0.71 LSB of rounding plus 1.1e-5 of the
+magnitude from the coefficients), which gives 12 LSB for inputs up to 2**16 per
+part.
+
+.. list-table:: Stage accuracy, model/tests/test_stages.py
+   :header-rows: 1
+
+   * - Stage
+     - Input
+     - Limit
+     - Measured
+   * - correlator (table phase and amplitude, rounding to 16 bits)
+     - 64 x 251 samples, sigma 500
+     - SQNR above 50 dB
+     - 55.1 dB
+   * - beam lanes (per-term rounding, 18-bit accumulation)
+     - y with sigma 4,000, default weights
+     - SQNR above 65 dB
+     - 73.7 dB
+   * - IFFT against numpy.fft.ifft
+     - 50 blocks uniform in +-2**16
+     - SQNR above 60 dB, error below 12 LSB
+     - 70.5 dB, 3.39 LSB (1.00 LSB rms)
+   * - power
+     - X with sigma 3,000
+     - SQNR above 70 dB
+     - 105.0 dB
+
+The IFFT is also checked bit for bit against a plain element-by-element
+version of the specification's stage loops.
+
+Default weight set
+------------------
+
+The taper is a 64-element Dolph-Chebyshev window designed for 34 dB, with a
+peak sidelobe level of -34.0 dB and a taper loss of 0.75 dB. Between two beams
+the response falls by 2.3 dB. Every beam that is not adjacent to the strongest
+beam is at least 1.5 beams from the user, and over a fine grid of directions
+its response is at most 31.7 dB below the strongest beam. This is the
+suppression that the sidelobe rule can rely on. Tapers designed for 30 dB and
+38 dB give 27.4 dB and 24.1 dB, the latter because its main lobe reaches past
+1.5 beams.
+
+Calibration
+-----------
+
+``make stats-calibrate`` picks the two registers from seeds of its own and
+writes them to model/calibration.json, which every later statistics run reads.
+It works at N = 251 and sigma = 26.
+
+THRESHOLD comes from 4,000 noise-only slots (seed 7001). For each beam and
+slot, the largest THRESHOLD at which the beam is still a candidate in either
+occasion is ``ceil(256 P / F) - 1``. THRESHOLD is set one above the value
+exceeded by 0.03 % of the 128,000 beam-slots, which leaves a factor of three
+to the 0.1 % target.
+
+SIDELOBE_RATIO is ``round(10**((S - G) / 10))`` with S = 34 dB. The margin G
+is the smallest of 3, 4, 5, 6, 8, 10, 12, 14 and 16 dB that gives no duplicate
+among single users at random directions and delays, 500 users at each SNR from
+-15 dB to 20 dB in 5 dB steps (seed 7002). Noise on a far sidelobe that is just
+above the threshold lifts it well above its noise-free level, so the margin is
+much larger than the 2.3 dB difference between the taper's sidelobe and the
+31.7 dB suppression. The results are in runs/stats-noise.md.
+
+Decisions
+---------
+
+These rules were needed to write the model and are not in the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subject
+     - Rule taken
+   * - SIDELOBE_RATIO of 0
+     - The rule ``P_c R < M`` would drop every candidate but the strongest,
+       while the specification says that R = 0 drops nothing. The model turns
+       the sidelobe rule off when R = 0.
+   * - Correlator saturation
+     - Parts of conj(z) never exceed 2047, so the largest product rounds to
+       32,752 and the 16-bit saturation never acts. The model keeps it.
+   * - Rounding of the default weights
+     - Half away from zero, as for the tables.
+   * - Scrambler
+     - All zeros at the start of each lane's stream, then continuous over every
+       block. Control block payloads are scrambled too.
+   * - Input rounding
+     - Scenario samples are rounded half up and saturated to 12 bits.
+   * - Gap of the first slot
+     - The first slot of a stream has no predecessor, so it never has a gap.
+   * - Bin counts outside 16 to 251
+     - Not modelled. Scenarios with such counts are rejected.
+   * - Weight set per slot
+     - A set given for a slot applies from that slot of the stream on, stored
+       or not.
+
+Verification
+------------
+
+``make model-test`` runs 59 tests in about 5 seconds: CRC-32 check value and
+byte order, scrambler taps, round trip and resynchronization, sample packing,
+lane frames parsed back to samples, short and long frames, planted bit errors,
+every stage's SQNR and the IFFT against the stage loops, saturation after every
+accumulator addition, floor, threshold and peak search, the sidelobe rule
+(with S = 30 dB and G = 3 dB, R = 501, a candidate 31 dB below the strongest at
+its delay is dropped and one 26 dB below is kept), grouping ties, interpolation
+edge cases, records, descriptors, header words, gaps and capture modes, and
+the field widths of every model file.
+
+``make model-plant`` copies the model 34 times, plants one error in each copy
+(rounding, saturation, multiplier form, phase recursion, twiddle order, +j
+sign, shifts, comparisons, tie rules, clamps, record fields, CRC, scrambler
+taps, packing, capture and gap rules, field widths) and runs the tests on it.
+All 34 were caught.

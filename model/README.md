@@ -1,0 +1,107 @@
+# Bit-exact model
+
+The model computes the detector's data path exactly as the specification
+states it, in integer numpy arithmetic (int64), from the fronthaul blocks to
+the report records. It writes every file of the specification's "Model files"
+table, which the testbenches compare with what the RTL produced. The same code
+runs the detection statistics.
+
+Run it from the repository root with `/usr/bin/python3` (numpy and pytest are
+needed, nothing else).
+
+| Command | What it does |
+|---|---|
+| `python3 -m model run SCENARIO.json --out FOLDER` | writes the model files of one scenario |
+| `python3 -m model show FOLDER/reports.hex` | prints report records as text |
+| `python3 model/gen_tables.py --out rtl/gen` | writes the root generator and twiddle tables |
+| `python3 -m model stats-calibrate`, `stats-noise`, `stats-users` | statistics runs (`--cores N`) |
+
+| Make target | What it does |
+|---|---|
+| `make tables-check` | regenerates the tables into build/model/tables and fails if rtl/gen differs |
+| `make model-test` | runs the unit tests in model/tests (about 5 s) |
+| `make model-plant` | plants 34 errors in copies of the model and fails unless the tests catch each one (about 2 minutes) |
+| `make model-cases` | runs every scenario in tests/cases into build/model/cases |
+| `make stats-calibrate`, `stats-noise`, `stats-users` | statistics runs on `MODEL_CORES` cores (12 by default) |
+
+## Code
+
+Each hardware stage is one function in `datapath.py`, named after the stage.
+
+| File | Contents |
+|---|---|
+| `fixed.py` | `round_shift`, `sat`, `usat` and the rounding used for tables and inputs |
+| `gen_tables.py` | ZC cosine and sine table, IFFT twiddle table |
+| `datapath.py` | `root_generator`, `correlator`, `weight_set`, `weight_loader`, `beam_lanes`, `ifft` (`ifft_stage`), `power`, `noise_floor`, `beam_threshold`, `peak_search`, `sidelobe_rule`, `grouping`, `interpolate`, `estimate`, `beam_merge`, descriptor, slot header and record words |
+| `frames.py` | sample packing, CRC-32, scrambler and descrambler, lane frames and their parser |
+| `scenario.py` | scenario checks, weight sets per slot, sample synthesis |
+| `run.py` | lane streams, bridge (storing, gap and damage flags, replay stream), core and the file writer |
+| `stats.py` | calibration, noise-only and user statistics |
+
+## Weight set
+
+The default set is the specification's line array with a Dolph-Chebyshev taper
+of 34 dB. Its peak sidelobe level is -34.0 dB. The 34 dB design was chosen
+because it gives the lowest response in any beam that is not adjacent to the
+strongest one. A user is at most half a beam from the strongest beam, so every
+beam that is not adjacent is at least 1.5 beams away, and the 34 dB taper's
+first null (1.57 beams) is close to that. On a fine grid of directions over the
+32 beams, the strongest response in a non-adjacent beam is 31.7 dB below the
+strongest beam. A 30 dB taper gives 27.4 dB and a 38 dB taper 24.1 dB, because
+its main lobe reaches past 1.5 beams. The crossover loss halfway between two
+beams is 2.3 dB.
+
+A scenario can define further sets by index, with `taper` (`chebyshev` or
+`uniform`) and `steer_offset` (beams, added to every beam position).
+
+## Scenario files
+
+A scenario is one JSON object. Unknown keys are ignored.
+
+| Key | Meaning |
+|---|---|
+| `occasions` | two objects `{"root": u, "nzc": N_ZC}` for occasion 0 and 1 (registers ZC_OCC0 and ZC_OCC1) |
+| `registers` | `{"threshold": THRESHOLD, "sidelobe_ratio": R}`, or the string `"calibration"` for the values in model/calibration.json |
+| `noise` | `{"sigma": sigma, "seed": seed}`, sigma per I and Q in input LSBs |
+| `weight_sets` | list of `{"index": 0..15, "taper": ..., "steer_offset": ...}`; default one set 0 |
+| `weight_schedule` | list of `{"from_slot": slot number, "set": index}`; the set applies from that slot of the list on; before the first entry the lowest index is used |
+| `capture` | `"streaming"` (only even slot numbers are stored) or `"burst"` (every slot is stored) |
+| `lanes` | `{"lead_idle_blocks": idles before the first slot (64), "blocks_per_slot": blocks per slot and lane}` |
+| `slots` | list, in the order sent, of `{"slot": number, "bins": N, "users": [...], "bit_errors": [...]}` |
+
+A user is `{"occasion": 0 or 1, "snr_db" or "amplitude", "beam" or "sin_theta",
+"delay": cells, "phase": radians}`. `beam` is a beam position (16 is
+broadside, `sin_theta = (beam - 16) / 32`), `delay` may be fractional, and
+`phase` is drawn from the seed when missing. `snr_db` is per antenna per bin,
+so `amplitude = sqrt(10**(snr_db/10) 2 sigma**2)`. A bit error
+`{"lane": L, "block": i, "bit": b}` flips bit b of block i of that slot's
+blocks on lane L (block 0 is the SOF) after the scrambler. Use data blocks
+only, so that the frame still parses.
+
+The random numbers come from one numpy generator seeded with `noise.seed`,
+drawn slot by slot and occasion by occasion, the missing user phases first and
+then the noise (an array of 2 x 64 x N normals, I then Q).
+
+## Model files
+
+Every file of the specification's table is written into the output folder.
+These rules are the model's own.
+
+- The scrambler state is all zeros at the start of each lane's stream and runs
+  on over every block after that, idles included. Every block payload is
+  scrambled, control blocks too.
+- Each lane stream starts with `lead_idle_blocks` idle blocks. Each slot then
+  takes exactly `blocks_per_slot` blocks: the frame and idles after it.
+- The bridge is modelled on the descrambled lane streams, so a planted bit
+  error reaches the replay data and marks the slot damaged.
+- Slots that are not stored (odd slot numbers in streaming mode) appear only
+  in the lane files. replay.hex and every later file hold the stored slots,
+  with ring indices counted from 0.
+- The first slot of a scenario never has a gap. A gap is given to the next
+  stored slot, as the specification says for the bridge.
+- corr.hex is in the order the correlator works (occasion, antenna, bin),
+  lanes.hex in beam then bin order, ifft.hex and profile.hex in beam then
+  natural cell order, cand.hex and reports.hex in ascending beam.
+- scenario.json is the scenario with `registers` resolved to numbers.
+
+Bulk data is made at test time into build/ and is never committed.
