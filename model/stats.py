@@ -23,7 +23,7 @@ FALSE_ALARM_TARGET = 0.001
 DUPLICATE_TARGET = 0.01
 
 # User placement, in beam positions and profile cells
-USER_BEAMS = (1.0, 4.5, 8.0, 11.5, 15.0, 18.5, 22.0, 25.5, 29.0)
+USER_BEAMS = (1.0, 4.25, 7.5, 10.75, 14.0, 17.25, 20.5, 23.75, 27.0, 30.25)
 USER_DELAYS = (10.0, 40.25, 70.5, 100.75, 130.0, 160.25, 190.5, 220.75)
 DELAY_WINDOW = 2.0
 

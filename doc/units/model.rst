@@ -108,6 +108,38 @@ part.
 The IFFT is also checked bit for bit against a plain element-by-element
 version of the specification's stage loops.
 
+Estimator bias
+--------------
+
+The interpolation fits a parabola to linear power, so it pulls an estimate
+towards the nearest beam or cell. Without noise, at N = 251, the model gives
+these errors (the sign reverses for offsets above one half).
+
+.. list-table:: Interpolation error without noise, N = 251
+   :header-rows: 1
+
+   * - Offset from the beam or cell
+     - 0
+     - 0.125
+     - 0.25
+     - 0.375
+     - 0.5
+   * - angle error (beams)
+     - 0.000
+     - -0.090
+     - -0.160
+     - -0.176
+     - -0.004
+   * - delay error (cells)
+     - 0.000
+     - -0.121
+     - -0.227
+     - -0.277
+     - -0.004
+
+At N = 64 the delay error at a quarter cell is only -0.016, because the
+256-point profile then samples the delay response four times more finely.
+
 Default weight set
 ------------------
 

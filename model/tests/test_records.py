@@ -95,3 +95,18 @@ def test_user_records_carry_candidate_power_and_floor():
         assert record[2] == user["beam"] << 24 | user["p0"]
         assert record[3] == user["cell"] << 24 | user["floor"]
         assert user["floor"] != user["p0"]
+
+
+def test_noise_free_user_is_found_where_it_was_placed():
+    s = scenario([6], threshold=3000)
+    s["noise"] = {"sigma": 0.0, "seed": 1}
+    s["slots"] = [{"slot": 6, "bins": 64, "users": [
+        {"occasion": 0, "amplitude": 500.0, "beam": 9.25, "delay": 50.4, "phase": 0.3},
+        {"occasion": 1, "amplitude": 500.0, "sin_theta": 0.125, "delay": 200.0, "phase": 1.0}]}]
+    s["lanes"]["blocks_per_slot"] = 24 * 64 + 2
+    output = model_run.run(s)
+    users = [r for r in output["records"] if r[0] >> 28 == 1]
+    assert len(users) == 2
+    # The parabola on power pulls a quarter-beam offset 0.16 beams back towards the beam.
+    assert abs((users[0][1] >> 16) / 256 - 9.25) < 0.2 and abs((users[0][1] & 0xFFFF) / 256 - 50.4) < 0.3
+    assert abs((users[1][1] >> 16) / 256 - 20.0) < 0.02 and abs((users[1][1] & 0xFFFF) / 256 - 200.0) < 0.02
