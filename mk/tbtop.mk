@@ -19,14 +19,20 @@ tb-models:
 TBTOP_CORE_SRCS = rtl/core/prach_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
                   $(filter-out rtl/core/prach_pkg.sv,$(sort $(wildcard rtl/core/*.sv)))
 
+TBTOP_CORE_CASES := short_n16 weight_swap short_n32_two_users strong_between_beams noise_only_n16
+
 .PHONY: tb-core tb-core-full
 
+# One Verilator build serves every case; Verilator skips the rebuild when nothing changed.
 tb-core:
-	$(PYTHON) tb/tools/run_suite.py tb/core/suite_core.json --build $(TBTOP_DIR)/core/short_n16 \
-	  --set case=short_n16 --set timeout_us=20000 --set vl_tb_flags="$(TBTOP_VL_FLAGS)" \
-	  --set core_srcs="$(TBTOP_CORE_SRCS)" $(if $(TBTOP_ICARUS),,--without icarus)
+	@status=0; for case in $(TBTOP_CORE_CASES); do \
+	  $(PYTHON) tb/tools/run_suite.py tb/core/suite_core.json --build $(TBTOP_DIR)/core/$$case \
+	    --set case=$$case --set timeout_us=20000 --set vl_dir=$(TBTOP_DIR)/core/vl \
+	    --set vl_tb_flags="$(TBTOP_VL_FLAGS)" --set core_srcs="$(TBTOP_CORE_SRCS)" \
+	    $(if $(TBTOP_ICARUS),,--without icarus) || status=1; \
+	done; exit $$status
 
 tb-core-full:
 	$(PYTHON) tb/tools/run_suite.py tb/core/suite_core.json --build $(TBTOP_DIR)/core/full_n251 \
-	  --set case=full_n251 --set timeout_us=200000 --set vl_tb_flags="$(TBTOP_VL_FLAGS)" \
-	  --set core_srcs="$(TBTOP_CORE_SRCS)" --without icarus
+	  --set case=full_n251 --set timeout_us=200000 --set vl_dir=$(TBTOP_DIR)/core/vl \
+	  --set vl_tb_flags="$(TBTOP_VL_FLAGS)" --set core_srcs="$(TBTOP_CORE_SRCS)" --without icarus

@@ -21,6 +21,9 @@ FORMATS = {
     "reports.hex": [("w0", 32), ("w1", 32), ("w2", 32), ("w3", 32)],
 }
 
+# A noise-only slot can leave no candidate, so only this file may hold no records.
+MAY_BE_EMPTY = {"cand.hex"}
+
 HEX = re.compile(r"^[0-9a-f]+$")
 SHOW = 10
 
@@ -126,7 +129,7 @@ def main():
             failed += 1
             continue
         try:
-            if compare(got, want, FORMATS[name], args.allow_empty):
+            if compare(got, want, FORMATS[name], args.allow_empty or name in MAY_BE_EMPTY):
                 failed += 1
         except FormatError as error:
             print("compare: FAIL %s" % error)
