@@ -1,0 +1,184 @@
+Front-end testbench models and unit testbenches
+===============================================
+
+The fronthaul receiver and the speed bridge are tested against two behavioural
+models of the parts on the board: an SDR SDRAM model (tb/models/sdram_model.sv)
+and a radio model that sends the four fronthaul lanes at bit level
+(tb/models/radio_model.sv). Both take their stimulus and their expected results
+from the bit-exact model, so a unit testbench never computes a data value
+itself. Every testbench prints one line per check and ends with
+``N passed, M failed``. It exits with a non-zero status when a check fails or
+cannot run.
+
+SDRAM model
+-----------
+
+The model is a 256 Mbit x32 SDR SDRAM with 4 banks of 4,096 rows of 512
+columns, on the pins of the interface document. It decodes the command on every
+rising edge of sd_clk and keeps its memory in an associative array keyed by the
+ring's word address (column A[8:0], bank A[10:9], row A[22:11]). Under Icarus,
+which has no associative arrays, a dense array of 8 M words is used instead.
+The testbench can read and write the memory directly with ``peek`` and ``poke``.
+
+Bursts behave as in the real part. The mode register sets CAS latency 2 or 3
+and burst length 1, 2, 4, 8 or full page, sequential only. A full-page burst
+runs until BURST TERMINATE, PRECHARGE of its bank or a new READ or WRITE, and
+its column counter wraps from 511 to 0 of the same row. A burst that crosses a
+row end therefore overwrites the start of the row, as the design review's R1
+case describes, and the model flags the wrap as an error (parameter
+``ROW_WRAP_IS_ERROR``). Read data leaves tAC after the edge and stays tOH after
+the next one. It is unknown in between, so a capture outside the window gets
+wrong data. DQM masks write bytes at once and read bytes two clocks later. A
+WRITE drops read data still in the pipeline, and a WRITE whose data meets read
+data that is still driven is flagged as bus contention.
+
+.. list-table:: Timing parameters (ps unless noted)
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Check
+   * - T_CK_PS
+     - 7,000
+     - sd_clk period
+   * - T_RCD_PS, T_RP_PS
+     - 20,000
+     - ACTIVE to READ or WRITE, PRECHARGE to ACTIVE, REFRESH or LOAD MODE
+   * - T_RAS_PS, T_RAS_MAX_PS
+     - 42,000, 100 us
+     - ACTIVE to PRECHARGE, longest open row
+   * - T_RC_PS, T_RRD_PS
+     - 63,000, 14,000
+     - ACTIVE to ACTIVE, same bank and any bank
+   * - T_RFC_PS
+     - 63,000
+     - AUTO REFRESH to any command
+   * - T_WR_PS
+     - 14,000
+     - last write data to PRECHARGE
+   * - T_MRD_CK
+     - 2 clocks
+     - LOAD MODE REGISTER to ACTIVE or REFRESH
+   * - T_AC_PS, T_OH_PS
+     - 5,500, 2,500
+     - read data valid window, as in the specification's SDRAM budget
+   * - T_IS_PS, T_IH_PS
+     - 1,500, 800
+     - setup and hold of every input but DQ (``CHECK_IO_TIMING``)
+
+The timing defaults are those of a 143 MHz CL3 part and are assumed, not taken
+from the datasheet of a chosen device. Every check reports with ``$error`` and
+counts in ``violations``, which each testbench requires to be 0. Under
+Verilator, run the simulation with ``+verilator+error+limit+1000000`` so that
+the first error does not end it.
+
+The model also checks the access rules: ACTIVE to a bank that is open, READ or
+WRITE to a closed bank, READ or WRITE before the mode register is loaded, any
+command with CKE low, auto precharge (not modelled), reserved mode bits, and row
+address bits outside the part.
+
+Initialisation
+~~~~~~~~~~~~~~
+
+No command other than NOP may come in the first 100 us (``T_INIT_PS``). The
+first command after that must be PRECHARGE ALL, followed by at least two AUTO
+REFRESH and a LOAD MODE REGISTER in either order. ACTIVE, READ and WRITE before
+that are errors.
+
+Refresh
+~~~~~~~
+
+Each AUTO REFRESH covers the next row of the part's internal counter, so row r
+is refreshed by refresh number r modulo 4,096. The model keeps the time of the
+last 4,096 refreshes and reports an error when a row goes longer than 64 ms
+(``T_REF_WINDOW_PS``) without one. It also checks the average. With
+tREFI = 64 ms / 4,096 = 15.625 us and t the time since initialisation ended, the
+number of refreshes issued must never fall more than 8 (``REFRESH_OWED_MAX``)
+below t / tREFI. This tolerance allows a controller to postpone a few
+refreshes behind a burst, and no more. A testbench that shortens time scales
+both checks by setting ``T_REF_WINDOW_PS`` and ``REFRESH_ROWS``. The longest
+interval seen is reported in the summary line.
+
+Throttle
+~~~~~~~~
+
+The controller sees nothing but the SDRAM pins, so the model cannot refuse a
+command at run time. The throttle instead stretches the part. ``THROTTLE_CK``
+(or ``+sdram_throttle_ck=N``) adds N clocks to tRCD, tRP, tRC and tRFC, and the
+controller must be built with its own timing raised by the same N, or the model
+reports violations. This needs the bridge to take its SDRAM timing (tRCD, tRP,
+tRC and tRFC in clocks) as parameters.
+
+For a controller that opens one row per burst, a 64-word burst costs about
+3 (tRCD) + 64 + 2 (tWR) + 3 (tRP) = 72 clocks, so 89 % of the cycles carry
+data. Raising tRCD and tRP by N gives 64 / (72 + 2N), which is 70 % for
+N = 10 (69.6 %). A controller that hides ACTIVE and PRECHARGE behind the
+bursts of another bank is slowed less. The R7 run therefore reports the
+efficiency that the model measured (data beats over clock cycles) while the
+lanes saturate the controller, and that figure, not N, is compared with 70 %.
+
+Radio model
+-----------
+
+The radio model sends the four lanes at 600 Mb/s, one bit on each edge of a
+300 MHz forwarded clock, from the model's lane0.blk to lane3.blk (36-bit
+blocks, most significant bit first, idles included). Each LVDS pair is modelled
+as p and n with n = ~p. The design only connects the p side.
+
+The clock is sent edge-aligned: with no skew, a data bit changes at the same
+instant as the clock edge that belongs to it, and bit n starts at
+``START_PS + n UI``. The clock rises on even bits. ``CLOCK_PHASE_UI`` moves the
+clock later by a fraction of a bit (0.5 gives a centre-aligned clock). The
+receiver's eye training has to find the sampling point in either case.
+
+.. list-table:: Options (parameter, plusarg)
+   :header-rows: 1
+
+   * - Option
+     - Meaning
+   * - DIR, ``+radio_dir=``
+     - folder holding lane0.blk to lane3.blk
+   * - PPM, ``+radio_ppm=``
+     - frequency offset of the radio; the bit period is 1,666.667 ps / (1 + ppm 1e-6)
+   * - SKEW0_UI to SKEW3_UI, ``+radio_skewL=``
+     - lane data delay after the clock, 0 to 4 bit times, fractions allowed
+   * - JITTER_PS
+     - uniform jitter of each data edge, 50 ps peak by default
+   * - CLOCK_OFF_PS, CLOCK_ON_PS, task ``clock_gap(off, on)``
+     - periods without radio clock and data; both are held low
+   * - REPEAT, ``+radio_repeat``
+     - loop the streams; without it the lanes are held low after the last block
+
+Every edge time is computed from its bit index, so rounding to 1 ps never
+accumulates and a frequency offset is exact over any run. While the clock is
+removed the bit index keeps counting at the radio's rate, so the stream resumes
+where real time has brought it, as it would after a radio unit is plugged back
+in. The function ``block_at(t)`` gives the block being sent at time t.
+
+When a stream loops, the scrambler state jumps at the loop point and the first
+58 payload bits after it descramble wrongly. The scenarios loop inside their
+leading idles, so no frame is hit.
+
+Testbench parts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Function
+   * - tb/bridge/lane_entries.py
+     - writes laneL.ent next to the model's laneL.blk: the SOF, data and EOF entries a locked receiver delivers, each with the index of its last block
+   * - tb/bridge/lane_feeder.sv
+     - plays laneL.ent into the receiver side of a lane FIFO at line pace, one block every nine clk_fh cycles
+   * - tb/bridge/replay_sink.sv
+     - takes the replay stream at core pace (3 words in 4 cycles, ``+replay_stall=P`` adds P % random stalls) and compares every slot with replay.hex
+   * - tb/bridge/release_driver.sv
+     - four-phase slot release on clk_rpt
+   * - tb/fh/lane_monitor.sv
+     - compares the receiver's lane output with laneL.ent, frame by frame
+
+The replay checker finds each slot by the ring index and slot number of its
+header. A slot that comes again must carry the replayed flag, every other header
+field and every word must match replay.hex, and a slot cut short by a new header
+is an error.
