@@ -74,32 +74,33 @@ def crc32_words(words):
 
 # Scrambler, 1 + x^39 + x^58 over payload bits in the order sent
 
+HISTORY_MASK = (1 << 58) - 1
+
+
+def _taps(history):
+    # Both taps reach back at least 39 bits, so a whole 32-bit payload depends only on
+    # earlier blocks. History bit 0 is the last bit sent; payload bit 31 is sent first.
+    return ((history >> 7) ^ (history >> 26)) & 0xFFFFFFFF
+
+
 class Scrambler:
     def __init__(self):
         self.history = 0
 
     def scramble(self, payload):
-        out = 0
-        for bit_index in range(31, -1, -1):
-            data = (payload >> bit_index) & 1
-            bit = data ^ ((self.history >> 38) & 1) ^ ((self.history >> 57) & 1)
-            self.history = ((self.history << 1) | bit) & ((1 << 58) - 1)
-            out |= bit << bit_index
-        return out
+        line = (payload ^ _taps(self.history)) & 0xFFFFFFFF
+        self.history = ((self.history << 32) | line) & HISTORY_MASK
+        return line
 
 
 class Descrambler:
     def __init__(self):
         self.history = 0
 
-    def descramble(self, payload):
-        out = 0
-        for bit_index in range(31, -1, -1):
-            received = (payload >> bit_index) & 1
-            bit = received ^ ((self.history >> 38) & 1) ^ ((self.history >> 57) & 1)
-            self.history = ((self.history << 1) | received) & ((1 << 58) - 1)
-            out |= bit << bit_index
-        return out
+    def descramble(self, line):
+        payload = (line ^ _taps(self.history)) & 0xFFFFFFFF
+        self.history = ((self.history << 32) | line) & HISTORY_MASK
+        return payload
 
 
 # Lane frames

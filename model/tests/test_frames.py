@@ -38,6 +38,25 @@ def test_scrambler_taps():
     assert ones[:3] == [0, 39, 58]
 
 
+def serial_scramble(payloads):
+    """Bit-serial form of s(i) = d(i) xor s(i-39) xor s(i-58)."""
+    sent = []
+    for payload in payloads:
+        for bit_index in range(31, -1, -1):
+            data = (payload >> bit_index) & 1
+            s_39 = sent[-39] if len(sent) >= 39 else 0
+            s_58 = sent[-58] if len(sent) >= 58 else 0
+            sent.append(data ^ s_39 ^ s_58)
+    return [int("".join(map(str, sent[32 * w:32 * w + 32])), 2) for w in range(len(payloads))]
+
+
+def test_scrambler_matches_bit_serial_form():
+    rng = np.random.default_rng(8)
+    payloads = [int(w) for w in rng.integers(0, 1 << 32, 40, dtype=np.uint64)]
+    scrambler = fr.Scrambler()
+    assert [scrambler.scramble(p) for p in payloads] == serial_scramble(payloads)
+
+
 def test_descrambler_resynchronises():
     scrambler = fr.Scrambler()
     payloads = list(range(1000, 1010))
