@@ -52,8 +52,19 @@ def main():
     occasions = scenario["occasions"]
     first_set = min(entry["index"] for entry in scenario.get("weight_sets", [{"index": 0}]))
 
-    # configuration before the first slot
+    # stream figures for the top-level testbench
+    numbers = [slot["slot"] for slot in scenario["slots"]]
+    burst = scenario.get("capture", "streaming") == "burst"
+    stored = [n for n in numbers if burst or n % 2 == 0]
+    lanes = scenario.get("lanes", {})
     lines = ["# script for %s" % scenario.get("name", args.model)]
+    lines.append("param lead_blocks %x" % lanes.get("lead_idle_blocks", 64))
+    lines.append("param slot_blocks %x" % lanes.get("blocks_per_slot", 24 * max(s["bins"] for s in scenario["slots"]) + 2))
+    lines.append("param slots %x" % len(numbers))
+    lines.append("param stored %x" % len(stored))
+    lines.append("param burst %x" % int(burst))
+
+    # configuration before the first slot
     lines += weight_writes(sets[first_set])
     lines.append("write %04x %08x" % (WEIGHT_CTRL, (first_set << 8) | 1))
     lines.append("write %04x %08x" % (ZC_OCC0, (occasions[0]["nzc"] << 8) | occasions[0]["root"]))
@@ -65,9 +76,6 @@ def main():
 
     # Commit a scheduled set during occasion 1 of the slot before, so the store
     # switches when it preloads antenna 0 of the scheduled slot.
-    numbers = [slot["slot"] for slot in scenario["slots"]]
-    burst = scenario.get("capture", "streaming") == "burst"
-    stored = [n for n in numbers if burst or n % 2 == 0]
     for entry in scenario.get("weight_schedule", []):
         later = [n for n in stored if numbers.index(n) >= numbers.index(entry["from_slot"])]
         if not later:
