@@ -191,7 +191,7 @@ module tb_core;
       $fatal(1, "FAIL tb_core: cannot open %s", path);
     past_start = 1'b0;
     while ($fgets(line, handle) != 0) begin
-      if (line.len() == 0 || line[0] == "#" || line.substr(0, 5) == "param")
+      if (line.len() == 0 || line[0] == "#" || line.substr(0, 4) == "param")
         continue;
       void'($sscanf(line, "%s %h %h", kind, address, data));
       if (kind == "start") begin

@@ -207,7 +207,7 @@ module tb_top;
     while ($fgets(line, handle) != 0) begin
       if (line.len() == 0 || line[0] == "#")
         continue;
-      if (line.substr(0, 5) == "param") begin
+      if (line.substr(0, 4) == "param") begin
         void'($sscanf(line, "%s %s %h", kind, name, data));
         if (name == "lead_blocks") lead_blocks = data;
         if (name == "slot_blocks") slot_blocks = data;
