@@ -36,3 +36,21 @@ tb-core-full:
 	$(PYTHON) tb/tools/run_suite.py tb/core/suite_core.json --build $(TBTOP_DIR)/core/full_n251 \
 	  --set case=full_n251 --set timeout_us=200000 --set vl_dir=$(TBTOP_DIR)/core/vl \
 	  --set vl_tb_flags="$(TBTOP_VL_FLAGS)" --set core_srcs="$(TBTOP_CORE_SRCS)" --without icarus
+
+# whole chip with the board models
+TBTOP_MODEL_SRCS = tb/models/usb_fifo_model.sv tb/models/report_rx_model.sv \
+                   tb/models/radio_model.sv tb/models/sdram_model.sv
+TBTOP_RTL_ALL    = $(sort $(wildcard rtl/lib/*.sv rtl/tech/ecp5/*.sv rtl/lib/sim/*.sv rtl/fh/*.sv \
+                     rtl/bridge/*.sv rtl/core/*.sv rtl/host/*.sv rtl/top/*.sv))
+TBTOP_TOP_SRCS   = $(filter %_pkg.sv,$(TBTOP_RTL_ALL)) $(filter-out %_pkg.sv,$(TBTOP_RTL_ALL))
+TBTOP_TOP_RUN    = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_DIR)/top \
+                   --set vl_tb_flags="$(TBTOP_VL_FLAGS)" --set top_srcs="$(TBTOP_TOP_SRCS)" \
+                   --set model_srcs="$(TBTOP_MODEL_SRCS)"
+
+.PHONY: tb-top-short tb-top-full
+
+tb-top-short:
+	$(TBTOP_TOP_RUN) --without full $(if $(TBTOP_ICARUS),,--without icarus)
+
+tb-top-full:
+	$(TBTOP_TOP_RUN) --only top_full_n251
