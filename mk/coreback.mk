@@ -44,5 +44,5 @@ coreback-ooc: $(CB_BUILD)/ooc/$(CB_TOP).json
 	    echo "coreback-ooc: seed $$seed $$line"; \
 	    echo "$$line" | grep -q "(PASS at" || status=1; \
 	done; \
-	grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $(CB_BUILD)/ooc/pnr$(firstword $(CB_OOC_SEEDS)).log | tail -4; \
+	grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):" $(CB_BUILD)/ooc/pnr$(firstword $(CB_OOC_SEEDS)).log | tail -4; \
 	exit $$status
