@@ -31,9 +31,9 @@ LIB_MAP_CHECKS := \
     lib_io_in_reg:t:TRELLIS_FF+a:syn_useioff+%i \
     lib_io_out_reg:t:TRELLIS_FF+a:syn_useioff+%i
 
-.PHONY: lib-check lib-lint lib-map
+.PHONY: lib-check lib-lint lib-map lib-fifo-test lib-fifo-plant
 
-lib-check: lib-lint lib-map
+lib-check: lib-lint lib-map lib-fifo-test
 	@echo "lib-check: passed"
 
 lib-lint:
@@ -64,3 +64,43 @@ lib-map: $(IO_BUILD)/lib_rom_check.hex
 	    read_slang $(LIB_SLANG_CELLS) $(LIB_SYN_SRCS) --top lib_io_bidir_reg; \
 	    synth_ecp5 -top lib_io_bidir_reg; select -assert-count 3 t:TRELLIS_FF a:syn_useioff %i; \
 	    select -assert-count 1 t:TRELLIS_IO"
+
+# Async FIFO: three clock ratios, then planted faults that the bench must catch
+LIB_FIFO_TB    := tb/lib/tb_lib_async_fifo.sv
+LIB_FIFO_DEPS  := rtl/lib/lib_sync2.sv rtl/lib/lib_ram_2clk.sv rtl/lib/lib_reset_sync.sv
+LIB_FIFO_RUNS  := +wr_period=6667+rd_period=7000+seed=1 \
+                  +wr_period=20000+rd_period=6667+seed=2 \
+                  +wr_period=6667+rd_period=20000+seed=3 \
+                  +wr_period=6667+rd_period=20000+seed=4+wr_busy=10
+
+# each fault: a line of lib_async_fifo.sv and its faulty replacement
+LIB_FIFO_FAULTS := \
+    's/else if (rd_flags_w == R_RUN) wr_state <= W_RUN;/else wr_state <= W_RUN;/' \
+    's/assign rd_valid = (rd_state == R_RUN) \&\& !wr_hold_r \&\& !rd_empty;/assign rd_valid = !rd_empty;/' \
+    's/{~rd_ptr_gray_w\[AW:AW-1\], rd_ptr_gray_w\[AW-2:0\]}/{rd_ptr_gray_w[AW:AW-1], rd_ptr_gray_w[AW-2:0]}/' \
+    's/if (rd_flags_w\[0\]) begin/if (1) begin/'
+
+lib-fifo-test: lib-fifo-plant
+	@mkdir -p $(IO_BUILD)
+	iverilog -g2012 -DLIB_SYNC2_SKEW -o $(IO_BUILD)/tb_fifo.vvp $(LIB_FIFO_TB) rtl/lib/lib_async_fifo.sv $(LIB_FIFO_DEPS)
+	@for run in $(LIB_FIFO_RUNS); do \
+	    vvp -n $(IO_BUILD)/tb_fifo.vvp $$(echo $$run | tr '+' ' ' | sed 's/ / +/g') > $(IO_BUILD)/tb_fifo.log 2>&1; \
+	    cat $(IO_BUILD)/tb_fifo.log; \
+	    grep -q "tb_lib_async_fifo: PASS" $(IO_BUILD)/tb_fifo.log || exit 1; \
+	done
+
+lib-fifo-plant:
+	@mkdir -p $(IO_BUILD)/plant
+	@number=0; for fault in $(LIB_FIFO_FAULTS); do \
+	    number=$$((number + 1)); copy=$(IO_BUILD)/plant/fifo_$$number.sv; \
+	    sed "$$fault" rtl/lib/lib_async_fifo.sv > $$copy; \
+	    if cmp -s $$copy rtl/lib/lib_async_fifo.sv; then echo "lib-fifo-plant: fault $$number matches no line"; exit 1; fi; \
+	    iverilog -g2012 -DLIB_SYNC2_SKEW -o $(IO_BUILD)/plant/fifo_$$number.vvp $(LIB_FIFO_TB) $$copy $(LIB_FIFO_DEPS) || exit 1; \
+	    caught=0; for run in $(LIB_FIFO_RUNS); do \
+	        if ! vvp -n $(IO_BUILD)/plant/fifo_$$number.vvp $$(echo $$run | tr '+' ' ' | sed 's/ / +/g') \
+	            > $(IO_BUILD)/plant/fifo_$$number.log 2>&1 || ! grep -q "PASS" $(IO_BUILD)/plant/fifo_$$number.log; then \
+	            caught=1; break; fi; \
+	    done; \
+	    if [ $$caught = 1 ]; then echo "lib-fifo-plant: fault $$number caught: $$(grep -m1 -E 'ERROR|FAIL' $(IO_BUILD)/plant/fifo_$$number.log)"; \
+	    else echo "lib-fifo-plant: fault $$number NOT caught"; exit 1; fi; \
+	done

@@ -72,11 +72,10 @@ module lib_async_fifo #(
   // Write side handshake
   //
   // A read-side reset shows up as rd_flags_w[1]. The write side then holds
-  // with its pointer at zero until the read side is holding with its pointer
-  // at zero, releases its hold, and starts writing only after the read side
-  // has released too. The write side never leaves W_HOLD on a request that
-  // is still pending, so a short read reset is never mistaken for the
-  // acknowledge of an earlier one.
+  // until the read side is holding with its pointer at zero, releases its
+  // hold, and starts writing only after the read side has released too. It
+  // never leaves W_HOLD on a request that is still pending, so a short read
+  // reset is never mistaken for the acknowledge of an earlier one.
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_state <= W_HOLD;
@@ -95,23 +94,28 @@ module lib_async_fifo #(
 
   assign wr_hold  = (wr_state == W_HOLD);
   assign wr_full  = (wr_ptr_gray == {~rd_ptr_gray_w[AW:AW-1], rd_ptr_gray_w[AW-2:0]});
-  assign wr_ready = (wr_state == W_RUN) && !wr_full;
+  assign wr_ready = (wr_state == W_RUN) && !rd_flags_w[0] && !wr_full;
   assign wr_push  = wr_valid && wr_ready;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      wr_ptr      <= '0;
-      wr_ptr_gray <= '0;
-      wr_count    <= '0;
-    end else if (wr_state == W_HOLD) begin
-      wr_ptr      <= '0;
-      wr_ptr_gray <= '0;
-      wr_count    <= '0;
+  // The pointer seen by the read side has no reset. It is cleared only once
+  // the read side holds, because a jump to zero while the read side still
+  // runs would cross as several changing bits and look like new words.
+  always_ff @(posedge wr_clk) begin
+    if (wr_state == W_HOLD) begin
+      if (rd_flags_w[0]) begin
+        wr_ptr      <= '0;
+        wr_ptr_gray <= '0;
+      end
     end else begin
       wr_ptr      <= wr_ptr + wr_push;
       wr_ptr_gray <= to_gray(wr_ptr + wr_push);
-      wr_count    <= wr_ptr + wr_push - from_gray(rd_ptr_gray_w);
     end
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) wr_count <= '0;
+    else if (wr_state == W_HOLD) wr_count <= '0;
+    else wr_count <= wr_ptr + wr_push - from_gray(rd_ptr_gray_w);
   end
 
   // Read side handshake
@@ -130,21 +134,26 @@ module lib_async_fifo #(
     end
   end
 
-  assign rd_empty    = (wr_ptr_gray_r == rd_ptr_gray);
-  assign rd_valid    = (rd_state == R_RUN) && !rd_empty;
-  assign rd_pop      = rd_valid && rd_ready;
-  assign rd_ptr_next = (rd_state == R_RUN) ? rd_ptr + rd_pop : '0;
+  assign rd_empty = (wr_ptr_gray_r == rd_ptr_gray);
+  assign rd_valid = (rd_state == R_RUN) && !wr_hold_r && !rd_empty;
+  assign rd_pop   = rd_valid && rd_ready;
+
+  // Likewise the read pointer is cleared only while the write side holds
+  always_comb begin
+    if (rd_state == R_RUN) rd_ptr_next = rd_ptr + rd_pop;
+    else if (wr_hold_r)    rd_ptr_next = '0;
+    else                   rd_ptr_next = rd_ptr;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_ptr      <= rd_ptr_next;
+    rd_ptr_gray <= to_gray(rd_ptr_next);
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      rd_ptr      <= '0;
-      rd_ptr_gray <= '0;
-      rd_count    <= '0;
-    end else begin
-      rd_ptr      <= rd_ptr_next;
-      rd_ptr_gray <= to_gray(rd_ptr_next);
-      rd_count    <= (rd_state == R_RUN) ? from_gray(wr_ptr_gray_r) - rd_ptr_next : '0;
-    end
+    if (!rd_rst_n) rd_count <= '0;
+    else if (rd_state != R_RUN) rd_count <= '0;
+    else rd_count <= from_gray(wr_ptr_gray_r) - rd_ptr_next;
   end
 
   // Storage, read ahead at the next pointer for first-word fall-through

@@ -1,0 +1,294 @@
+Library cells
+=============
+
+Every block RAM, synchronizer, clock divider, divider and I/O cell of the
+design is one of the cells below. The technology-independent cells are in
+rtl/lib, the cells that instantiate ECP5 primitives are in rtl/tech/ecp5, and
+rtl/lib/sim holds behavioural models of those primitives, so a simulation runs
+the real wrappers on top of the models.
+
+Using the cells
+---------------
+
+mk/io.mk gives the file lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Contents
+     - Use
+   * - LIB_SYN_SRCS
+     - rtl/lib/\*.sv, rtl/tech/ecp5/\*.sv
+     - synthesis
+   * - LIB_SIM_SRCS
+     - LIB_SYN_SRCS and rtl/lib/sim/\*.sv
+     - Verilator and Icarus
+   * - LIB_YOSYS_CELLS
+     - ``read_verilog -lib +/ecp5/cells_sim.v``
+     - Yosys command to run before read_slang
+   * - LIB_SLANG_CELLS
+     - ``--empty-blackboxes -v <datdir>/ecp5/cells_bb.v``
+     - read_slang options
+   * - LIB_VERILATOR_FLAGS
+     - ``--timing --timescale 1ps/1ps``
+     - Verilator options for the primitive models
+
+read_slang does not see the primitives that synth_ecp5 loads later, so a
+design that contains a tech wrapper must be read as
+``$(LIB_YOSYS_CELLS); read_slang $(LIB_SLANG_CELLS) <files>``. The first read
+supplies the I/O buffers and I/O registers (IB, OB, BB, ILVDS, OLVDS,
+IFS1P3DX, OFS1P3DX), the second the parameterized primitives (EHXPLLL,
+DELAYF and the others) with their parameter lists.
+
+The primitive models set their own time unit (``timeunit 1ps``), so they work
+under any default timescale. With Verilator, give ``--timescale 1ps/1ps`` so
+that the files without a timescale do not raise TIMESCALEMOD.
+
+``make lib-check`` lints every file of LIB_SIM_SRCS as its own top with
+``verilator --lint-only -Wall``, compiles the list with Icarus, synthesizes
+each wrapper alone with synth_ecp5 and fails unless the intended primitive is
+present, and runs the FIFO testbench below.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Behaviour
+   * - lib_sync2 #(W)
+     - Two flops per bit, reset to 0. Only a level or a Gray code may cross.
+   * - lib_reset_sync
+     - rst_n falls with arst_n and rises on the third clk edge after arst_n
+       rises.
+   * - lib_pulse_sync
+     - A src_pulse toggles a source flop, which crosses through lib_sync2. The
+       edge detector makes dst_pulse one destination cycle long, three to four
+       destination edges after the source edge. A reset of the source side
+       while its toggle is 1 gives one extra dst_pulse.
+   * - lib_ram_1clk #(W, AW, READ_OLD)
+     - See below.
+   * - lib_ram_2clk #(W, AW)
+     - rd_data changes only after a clock edge with rd_en. A read of a word
+       that is being written in the other clock domain is undefined.
+   * - lib_rom #(W, AW, FILE)
+     - Loads FILE with $readmemh. rd_data changes only after a clock edge with
+       rd_en. FILE is a path relative to the directory in which the tool runs.
+   * - lib_divider #(NW, DW)
+     - See below.
+   * - lib_async_fifo #(W, AW)
+     - See below. AW must be 2 or more.
+   * - lib_pll_a #(SDRAM_CLOCK_PHASE, CAPTURE_PHASE)
+     - clkop 142.857 MHz, clkos and clkos2 at the same frequency, each delayed
+       from clkop by its parameter in steps of 1/8 VCO period (11.25 degrees,
+       219 ps), 0 to 31. Defaults 16 (180 degrees) and 8 (90 degrees).
+   * - lib_pll_b
+     - clkop 150 MHz, clkos 50 MHz, both at zero phase. clkos2 is disabled
+       and stays low.
+   * - lib_eclk_sync
+     - ECLKSYNCB. While stop is high the edge clock is held low, without
+       runt pulses.
+   * - lib_clk_div2
+     - CLKDIVF, DIV "2.0". While rst is high cdivx is low. ALIGNWD is tied
+       low.
+   * - lib_delay #(DEFAULT_TAP)
+     - DELAYF in USER_DEFINED mode. loadn low loads DEFAULT_TAP, a rising
+       move steps one tap (direction 0 adds delay, 1 removes it), cflag is
+       high at tap 127 when direction is 0 and at tap 0 when direction is 1.
+   * - lib_iddr_x2
+     - IDDRX2F. q[0] is the earliest of the four bits of one sclk cycle.
+   * - lib_oddr_x1
+     - ODDRX1F. d0 leaves while sclk is high, d1 while it is low.
+   * - lib_lvds_in, lib_lvds_out
+     - ILVDS and OLVDS. Set IO_TYPE=LVDS on the true pin in the constraints.
+   * - lib_io_in_reg #(W)
+     - Ports clk, pin[W-1:0], q[W-1:0]. Input buffer and IFS1P3DX per bit.
+   * - lib_io_out_reg #(W)
+     - Ports clk, d[W-1:0], pin[W-1:0]. OFS1P3DX and output buffer per bit.
+   * - lib_io_bidir_reg #(W)
+     - Ports clk, d[W-1:0], oe[W-1:0], q[W-1:0], pin[W-1:0]. Output, tristate
+       and input registers and a BB buffer per bit. The pin is driven one
+       clock after oe is high.
+
+The I/O cell registers have no reset, because the three flops of one ECP5
+I/O cell share a single set/reset line. Drive their inputs to the reset
+values from logic that is in reset, and they take those values at the first
+clock edge. synth_ecp5 marks them with syn_useioff, and nextpnr packs them
+into the IOLOGIC of the pin.
+
+Single-clock RAM
+~~~~~~~~~~~~~~~~
+
+rd_data is the word at rd_addr one clock edge after rd_en, and does not change
+without rd_en. The DP16KD leaves a read of the address that its other port
+writes in the same cycle undefined. With READ_OLD = 1 (the default), such a
+read returns the old word as the specification requires, and Yosys adds a
+one-cycle write delay and a bypass to get it. At W = 36 and AW = 9 this costs
+83 flip-flops and 53 LUT4s and puts a multiplexer after the block RAM output.
+A unit that never reads the address it writes in the same cycle can set
+READ_OLD = 0 to get the bare DP16KD. The model then returns X for such a read,
+so a four-state simulation shows any case that the unit missed.
+
+Divider
+~~~~~~~
+
+A start while busy is low loads the operands. busy is high for the next NW
+cycles, in each of which one quotient bit is found, most significant first.
+done is high for one cycle after the last step, that is in the (NW + 1)-th
+cycle after the one with start, and quotient and remainder hold their values
+until the next start. A divisor of 0 gives all ones in quotient and
+remainder.
+
+Async FIFO
+~~~~~~~~~~
+
+The FIFO holds 2**AW words of W bits in a lib_ram_2clk. Each side keeps a
+binary and a Gray pointer of AW + 1 bits, and the Gray pointer crosses to the
+other side through lib_sync2. The read side reads the RAM at the next read
+pointer on every cycle, so rd_data shows the head word whenever rd_valid is
+high (first-word fall-through). wr_count and rd_count are the fill as each
+side sees it, one cycle late. Both can exceed the true fill by the words still
+crossing, and never fall below it.
+
+A reset on either side empties the FIFO and resets the other side as well.
+The two sides agree on it with a four-phase handshake whose levels cross
+through the same lib_sync2 as the pointers.
+
+.. list-table:: Write side states
+   :header-rows: 1
+
+   * - State
+     - Sent to the read side
+     - Leaves when
+   * - W_HOLD
+     - hold = 1
+     - the read side shows ACK and a zero read pointer (goes to W_WAIT)
+   * - W_WAIT
+     - hold = 0
+     - the read side shows RUN (goes to W_RUN) or REQ (back to W_HOLD)
+   * - W_RUN
+     - hold = 0
+     - the read side shows REQ or ACK (goes to W_HOLD)
+
+.. list-table:: Read side states
+   :header-rows: 1
+
+   * - State
+     - Sent to the write side as {request, hold}
+     - Leaves when
+   * - R_REQ
+     - 11
+     - the write side shows hold (goes to R_ACK)
+   * - R_ACK
+     - 01
+     - the write side drops hold and shows a zero write pointer (goes to
+       R_RUN)
+   * - R_RUN
+     - 00
+     - the write side shows hold (goes to R_ACK)
+
+wr_rst_n puts the write side into W_HOLD and rd_rst_n puts the read side into
+R_REQ, both asynchronously. wr_ready is high only in W_RUN while the read side
+shows R_RUN, and rd_valid is high only in R_RUN while the write side shows no
+hold, so neither side moves a word until both have left reset and the
+handshake has completed. Every change of the read side state moves one bit of
+{request, hold}, except a reset from R_RUN, for which the write side goes to
+W_HOLD on either bit.
+
+The pointer that one side sends to the other has no reset. A side clears it
+only once it sees the other side holding. An asynchronous jump to zero would
+cross as several bits changing at once, and a side that still runs could read
+it as new words. After a reset of one side you therefore see:
+
+1. The side in reset drops wr_ready or rd_valid at once.
+2. The other side drops its own wr_ready or rd_valid after two to three of its
+   clock edges. Words that it moved in that time are lost with the FIFO
+   contents.
+3. Both pointers are cleared, and both sides leave the handshake, the write
+   side last. The first word can be written in the first cycle in which
+   wr_ready is high again.
+
+After the later reset release the handshake needs up to four crossings, each
+of two to three edges of the receiving clock. Note that a side whose partner has no clock stays in
+hold, which is the intended behaviour while the radio clock is lost.
+
+tb/lib/tb_lib_async_fifo.sv checks the FIFO with W = 34 and AW = 4 (16 words)
+under random valid and ready, two unrelated clocks and 38 resets of the write
+side, of the read side, of both together and of one side just after the
+other. Every word carries a sequence number. The bench fails on a duplicate,
+a word out of order, a gap without a reset between the acceptance of the
+first missing word and the arrival of the next word, a word accepted before a
+reset and delivered more than four read cycles after it, wr_ready or rd_valid
+high in reset (more than four cycles after the reset of the other side), and
+a FIFO that does not drain to the last word. It is compiled with
+LIB_SYNC2_SKEW, which makes each changing bit of every lib_sync2 arrive one
+cycle late at random, as metastability can. ``make lib-fifo-test`` runs it at
+the clock ratios below, after checking that four faults planted in copies of
+the FIFO (a write side that does not wait for the read side, a read side that
+ignores the hold, a wrong full flag, and a pointer cleared before the other
+side holds) each make it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write clock
+     - Read clock
+     - Write valid
+   * - 150 MHz
+     - 142.857 MHz
+     - 75 %
+   * - 50 MHz
+     - 150 MHz
+     - 75 %
+   * - 150 MHz
+     - 50 MHz
+     - 75 %
+   * - 150 MHz
+     - 50 MHz
+     - 10 %
+
+Primitive models
+----------------
+
+The models in rtl/lib/sim follow the ports and parameter names of the Yosys
+ECP5 cell library. They model what the design uses, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Primitive
+     - Model
+   * - EHXPLLL
+     - Measures the CLKI period over one cycle, derives the VCO period from
+       CLKI_DIV, CLKFB_DIV and CLKOP_DIV (feedback from CLKOP only), and
+       toggles each enabled output at absolute times from its divider and its
+       CPHASE and FPHASE relative to CLKOP, so no rounding error builds up.
+       LOCK rises after LOCK_CYCLES (64) reference cycles. RST with
+       PLLRST_ENA "ENABLED" stops the outputs and drops LOCK.
+   * - ECLKSYNCB
+     - STOP passes two falling edges of ECLKI and gates the clock while it is
+       low.
+   * - CLKDIVF
+     - DIV "2.0" or "4.0". RST holds CDIVX low and restarts the count, the
+       first rising CDIVX edge follows the first rising CLKI edge after RST
+       falls. ALIGNWD holds the count for one input cycle.
+   * - DELAYF
+     - 128 taps of 25 ps, transport delay, LOADN, MOVE, DIRECTION and CFLAG as
+       in the table above.
+   * - IDDRX2F
+     - Samples D on both ECLK edges and presents the last four bits at each
+       SCLK rising edge, Q0 the earliest. Each SCLK edge with ALIGNWD high
+       moves the word boundary one bit later.
+   * - ODDRX1F
+     - D0 and D1 are registered at the SCLK rising edge and sent during the
+       high and the low half of SCLK.
+   * - ILVDS, OLVDS, IB, OB, BB
+     - Wires. ILVDS gives X when its inputs are not complementary.
+   * - IFS1P3DX, OFS1P3DX
+     - Flip-flops with clock enable and asynchronous clear.
+
+The DELAYF step direction and the IDDRX2F word alignment follow the ECP5
+high-speed I/O documentation as understood here and have not been checked on
+silicon. The fronthaul receiver does not use ALIGNWD.

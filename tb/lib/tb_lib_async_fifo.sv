@@ -1,0 +1,190 @@
+// Async FIFO testbench
+
+`timescale 1ps / 1ps
+
+module tb_lib_async_fifo;
+
+  localparam int W  = 34;
+  localparam int AW = 4;
+  localparam int WORDS = 20000;
+
+  // Clock periods in ps, from plusargs
+  int wr_period = 6667;
+  int rd_period = 7000;
+  int seed      = 1;
+  int wr_busy   = 75;
+
+  logic wr_clk = 1'b0;
+  logic rd_clk = 1'b0;
+  logic wr_arst_n = 1'b0;
+  logic rd_arst_n = 1'b0;
+  logic wr_rst_n;
+  logic rd_rst_n;
+
+  logic          wr_valid = 1'b0;
+  logic          wr_ready;
+  logic [W-1:0]  wr_data = '0;
+  logic [AW:0]   wr_count;
+  logic          rd_valid;
+  logic          rd_ready = 1'b0;
+  logic [W-1:0]  rd_data;
+  logic [AW:0]   rd_count;
+
+  lib_reset_sync u_wr_reset (.clk(wr_clk), .arst_n(wr_arst_n), .rst_n(wr_rst_n));
+  lib_reset_sync u_rd_reset (.clk(rd_clk), .arst_n(rd_arst_n), .rst_n(rd_rst_n));
+
+  lib_async_fifo #(.W(W), .AW(AW)) dut (
+    .wr_clk, .wr_rst_n, .wr_valid, .wr_ready, .wr_data, .wr_count,
+    .rd_clk, .rd_rst_n, .rd_valid, .rd_ready, .rd_data, .rd_count
+  );
+
+  always #(wr_period / 2) wr_clk = !wr_clk;
+  always #(rd_period / 2) rd_clk = !rd_clk;
+
+  // Bookkeeping
+  realtime accept_time [0:WORDS];
+  realtime reset_times [$];
+  int      errors = 0;
+  int      sent = 0;
+  int      received = 0;
+  int      last_seen = -1;
+  int      losses = 0;
+  realtime wr_reset_fall = -1.0;
+  realtime rd_reset_fall = -1.0;
+  int      rd_valid_ones = 0;
+  int      wr_ready_ones = 0;
+  bit      quiet = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10) $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  // Drive the write side
+  always @(posedge wr_clk) begin
+    if (wr_valid && wr_ready) begin
+      accept_time[sent] = $realtime;
+      sent++;
+    end
+    wr_valid <= (sent < WORDS) && (($urandom % 100 < wr_busy) || quiet);
+    wr_data  <= W'(sent);
+  end
+
+  // Check the read side
+  always @(posedge rd_clk) begin : check_read
+    int value;
+    bit explained;
+    if (rd_valid && rd_ready) begin
+      value = int'(rd_data);
+      received++;
+      if (value <= last_seen) fail($sformatf("word %0d after %0d: duplicate or out of order", value, last_seen));
+      else if (value > last_seen + 1) begin
+        // A gap needs a reset between the first missing word's acceptance and now
+        explained = 1'b0;
+        foreach (reset_times[i])
+          if (reset_times[i] > accept_time[last_seen + 1] - 4.0 * wr_period && reset_times[i] < $realtime)
+            explained = 1'b1;
+        if (!explained) fail($sformatf("words %0d to %0d lost without a reset", last_seen + 1, value - 1));
+        losses += value - last_seen - 1;
+      end
+      // A word accepted before a reset must not come out well after it
+      foreach (reset_times[i])
+        if (accept_time[value] < reset_times[i] && $realtime > reset_times[i] + 4.0 * rd_period)
+          fail($sformatf("word %0d from before the reset at %0t delivered", value, reset_times[i]));
+      last_seen = value;
+    end
+    rd_ready <= ($urandom % 3 != 0) || quiet;
+  end
+
+  // Neither side may move a word while it or, after the crossing, its partner is in reset
+  always @(posedge wr_clk) begin
+    if (!wr_rst_n && wr_ready) fail("wr_ready high during write reset");
+    if (!rd_rst_n && rd_reset_fall >= 0.0 && $realtime > rd_reset_fall + 4.0 * wr_period && wr_ready)
+      fail("wr_ready high during read reset");
+    if (wr_ready) wr_ready_ones++;
+  end
+
+  always @(posedge rd_clk) begin
+    if (!rd_rst_n && rd_valid) fail("rd_valid high during read reset");
+    if (!wr_rst_n && wr_reset_fall >= 0.0 && $realtime > wr_reset_fall + 4.0 * rd_period && rd_valid)
+      fail("rd_valid high during write reset");
+    if (rd_valid) rd_valid_ones++;
+  end
+
+  always @(negedge wr_rst_n) begin wr_reset_fall = $realtime; reset_times.push_back($realtime); end
+  always @(negedge rd_rst_n) begin rd_reset_fall = $realtime; reset_times.push_back($realtime); end
+
+  // Pulse one side's reset for a random time
+  task automatic pulse_reset(input bit write_side);
+    int length;
+    length = 1 + $urandom % 30;
+    if (write_side) begin
+      @(posedge wr_clk); #(wr_period / 3);
+      wr_arst_n = 1'b0;
+      repeat (length) @(posedge wr_clk);
+      #(wr_period / 5);
+      wr_arst_n = 1'b1;
+    end else begin
+      @(posedge rd_clk); #(rd_period / 3);
+      rd_arst_n = 1'b0;
+      repeat (length) @(posedge rd_clk);
+      #(rd_period / 5);
+      rd_arst_n = 1'b1;
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("wr_period=%d", wr_period));
+    void'($value$plusargs("rd_period=%d", rd_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("wr_busy=%d", wr_busy));
+    $display("tb_lib_async_fifo: write period %0d ps, read period %0d ps, write valid %0d %%, seed %0d",
+             wr_period, rd_period, wr_busy, seed);
+    void'($urandom(seed));
+
+    #(20 * (wr_period + rd_period));
+    wr_arst_n = 1'b1;
+    rd_arst_n = 1'b1;
+
+    // Traffic with resets of each side alone and of both
+    for (int round = 0; round < 24; round++) begin
+      #((200 + $urandom % 2000) * 1000);
+      case (round % 4)
+        0: pulse_reset(1'b1);
+        1: pulse_reset(1'b0);
+        2: fork pulse_reset(1'b1); pulse_reset(1'b0); join
+        3: begin
+          // Reset the other side just as the first one leaves reset
+          pulse_reset(1'b1);
+          pulse_reset(1'b0);
+        end
+      endcase
+      if (round % 6 == 5) $display("tb_lib_async_fifo: round %0d, %0d words sent, %0d received", round + 1, sent, received);
+    end
+
+    // Drain without resets; every word after the last reset must arrive
+    quiet = 1'b1;
+    wait (sent == WORDS);
+    #(100 * (wr_period + rd_period));
+    if (last_seen != WORDS - 1) fail($sformatf("last word seen %0d, expected %0d", last_seen, WORDS - 1));
+    if (rd_valid || rd_count != 0 || wr_count != 0) fail("FIFO not empty after the drain");
+    if (wr_ready_ones == 0 || rd_valid_ones == 0) fail("no traffic seen");
+    if (reset_times.size() < 24) fail("fewer resets than planned");
+
+    $display("tb_lib_async_fifo: %0d words sent, %0d received, %0d lost to %0d resets",
+             sent, received, losses, reset_times.size());
+    if (errors == 0) $display("tb_lib_async_fifo: PASS");
+    else begin
+      $display("tb_lib_async_fifo: FAIL, %0d errors", errors);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(64'd2_000_000_000);
+    $display("tb_lib_async_fifo: FAIL, time-out");
+    $fatal(1);
+  end
+
+endmodule
