@@ -54,6 +54,9 @@ PLANTS = [
      "result.append(current)\n        current = schedule.get(slot[\"slot\"], current)"),
     ("run.py", "records.append(dp.user_record(result[\"descriptor\"], user, user[\"floor\"]))",
      "records.append(dp.user_record(result[\"descriptor\"], user, user[\"p0\"]))"),
+    ("stats.py", "duplicates += len(found) - 1", "duplicates += 0"),
+    ("stats.py", "if tail(middle) > 1.0 - confidence:", "if tail(middle) > confidence:"),
+    ("stats.py", "-((-256 * p0) // np.maximum(floor, 1)) - 1", "-((-256 * p0) // np.maximum(floor, 1))"),
 ]
 
 

@@ -208,7 +208,7 @@ These rules were needed to write the model and are not in the specification.
 Verification
 ------------
 
-``make model-test`` runs 59 tests in about 5 seconds: CRC-32 check value and
+``make model-test`` runs 64 tests in about 5 seconds: CRC-32 check value and
 byte order, scrambler taps, round trip and resynchronization, sample packing,
 lane frames parsed back to samples, short and long frames, planted bit errors,
 every stage's SQNR and the IFFT against the stage loops, saturation after every
@@ -216,10 +216,10 @@ accumulator addition, floor, threshold and peak search, the sidelobe rule
 (with S = 30 dB and G = 3 dB, R = 501, a candidate 31 dB below the strongest at
 its delay is dropped and one 26 dB below is kept), grouping ties, interpolation
 edge cases, records, descriptors, header words, gaps and capture modes, and
-the field widths of every model file.
+the field widths of every model file. The statistics code is tested too: the binomial bound, the matching rule, and the batch path against the occasion path.
 
-``make model-plant`` copies the model 34 times, plants one error in each copy
+``make model-plant`` copies the model 37 times, plants one error in each copy
 (rounding, saturation, multiplier form, phase recursion, twiddle order, +j
 sign, shifts, comparisons, tie rules, clamps, record fields, CRC, scrambler
 taps, packing, capture and gap rules, field widths) and runs the tests on it.
-All 34 were caught.
+All 37 were caught.
