@@ -205,6 +205,12 @@ These rules were needed to write the model and are not in the specification.
      - A set given for a slot applies from that slot of the stream on, stored
        or not.
 
+The model has no notion of time, so it leaves out everything that depends on
+it: resets and the replayed flag, slots dropped because the ring is full,
+slots aborted by a header in mid-slot, clock loss and relock. The testbenches
+derive the expected records for these cases from the model's records of the
+slots concerned.
+
 Verification
 ------------
 
@@ -216,7 +222,9 @@ accumulator addition, floor, threshold and peak search, the sidelobe rule
 (with S = 30 dB and G = 3 dB, R = 501, a candidate 31 dB below the strongest at
 its delay is dropped and one 26 dB below is kept), grouping ties, interpolation
 edge cases, records, descriptors, header words, gaps and capture modes, and
-the field widths of every model file. The statistics code is tested too: the binomial bound, the matching rule, and the batch path against the occasion path.
+the field widths of every model file. The statistics code is tested too: the
+binomial bound, the matching rule, and the batch path against the occasion
+path.
 
 ``make model-plant`` copies the model 37 times, plants one error in each copy
 (rounding, saturation, multiplier form, phase recursion, twiddle order, +j
