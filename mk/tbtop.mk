@@ -10,10 +10,15 @@ TBTOP_VL_FLAGS := -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY -Wno-INITIALDL
 
 .PHONY: tb-models
 
-# model tests, each check also seen to fail on a planted fault
+# model tests, each check also seen to fail on a planted fault, and the models
+# against the host port and report link RTL
+TBTOP_HOST_LINK_SRCS = rtl/core/prach_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/tech/ecp5/*.sv rtl/lib/sim/*.sv)) \
+                       rtl/host/host_top.sv rtl/host/rb_target.sv rtl/host/report_link.sv \
+                       tb/models/usb_fifo_model.sv tb/models/report_rx_model.sv tb/top/tb_host_link.sv
+
 tb-models:
 	$(PYTHON) tb/tools/run_suite.py tb/top/suite_models.json --build $(TBTOP_DIR)/models \
-	  --set vl_tb_flags="$(TBTOP_VL_FLAGS)"
+	  --set vl_tb_flags="$(TBTOP_VL_FLAGS)" --set host_link_srcs="$(TBTOP_HOST_LINK_SRCS)"
 
 # core alone against the model, short case in CI and the full-size slot outside it
 TBTOP_CORE_SRCS = rtl/core/prach_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \

@@ -325,7 +325,11 @@ module report_rx_model #(
         realtime now;
         int      run;
         now = $realtime;
-        if (seen_edge) begin
+        // A second change within half a bit is a glitch of zero width (an output
+        // multiplexer model switching at the clock edge), so it adds no bits.
+        if (seen_edge && now - last_edge < 0.5 * BIT_NS) begin
+          level = (rpt_p[lane] === 1'b1);
+        end else if (seen_edge) begin
           run = int'((now - last_edge) / BIT_NS);
           if (run < 1)
             run = 1;
@@ -335,10 +339,13 @@ module report_rx_model #(
           end
           for (int i = 0; i < run; i++)
             take_bit(level);
+          last_edge = now;
+          level = (rpt_p[lane] === 1'b1);
+        end else begin
+          seen_edge = 1'b1;
+          last_edge = now;
+          level = (rpt_p[lane] === 1'b1);
         end
-        seen_edge = 1'b1;
-        last_edge = now;
-        level = (rpt_p[lane] === 1'b1);
       end
     end
   endgenerate
