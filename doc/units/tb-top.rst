@@ -1,0 +1,343 @@
+Testbenches and board models
+============================
+
+The detector is checked at three levels against the bit-exact model. The core
+testbench drives prach_core alone with the model's replay stream and compares
+every stage with the model's files. The top-level testbench puts the whole chip
+on a simulated board (radio, SDRAM, USB FIFO bridge, report link receiver) and
+compares the reports that leave the chip. The board models are checked first on
+their own and against the host port and report link RTL.
+
+Every test prints its progress, ends with ``PASS <name>`` or a ``FAIL`` line and
+exits with a non-zero code when it fails. The suite runner counts a test as
+passed only when it exits with 0, prints its pass line and prints no ``ERROR``
+or ``FAIL`` line. A tool that is missing, a file that cannot be read or a
+simulation that runs past its limit is a failure.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Contents
+     - Run time (2 cores)
+   * - ``make tb-models``
+     - model tests, planted faults in the models' checks, models against the host port and report link RTL
+     - about 1 minute
+   * - ``make tb-core``
+     - core testbench on five model cases with three stall settings each, Verilator (add ``TBTOP_ICARUS=1`` for Icarus)
+     - about 1 minute, Icarus adds 2 minutes per case
+   * - ``make tb-core-full``
+     - core testbench on ``full_n251`` (251 bins), outside CI
+     - about 40 seconds
+   * - ``make tb-top-short``
+     - top-level suite on short slots, Verilator (``TBTOP_ICARUS=1`` adds the Icarus run)
+     - see the run record
+   * - ``make tb-top-full``
+     - top-level run of one full-size slot, outside CI
+     - see the run record
+
+Outputs, logs and the model's files go to ``build/tbtop/``. The final line of
+every suite is ``N passed, M failed``.
+
+USB FIFO bridge model
+---------------------
+
+``tb/models/usb_fifo_model.sv`` plays the bridge chip of the interface
+document's USB FIFO protocol. It drives ``usb_clk`` at 100 MHz and changes its
+outputs 1 ns after the rising edge, so the FPGA samples the values of the cycle
+that ended. It drives ``usb_data`` and ``usb_be`` only while ``usb_oe_n`` is
+low. When it has no word for the FPGA it drives a changing filler word, so that
+a contention shows up as a difference between the driven and the resolved value.
+
+.. list-table:: Host-side tasks
+   :header-rows: 1
+
+   * - Task
+     - Action
+   * - ``reg_write(address, value, errors)``
+     - write command with one data word, returns the error bits of the status word
+   * - ``reg_read(address, value, errors)``
+     - read command for one word
+   * - ``host_write(address, count, errors)``
+     - write command with ``count`` words from ``wdata[]``
+   * - ``host_read(address, count, errors)``
+     - read command, ``count`` words into ``rdata[]``
+   * - ``raw_command(word, status)``
+     - sends one word and returns the first answer (unknown opcodes)
+   * - ``send_word(word)``
+     - queues a word without waiting, for commands back to back
+
+Each command carries a rolling tag. The model checks that the status word
+repeats the opcode, tag and count, that bits 15:8 are 0, and that a failed
+single-word read returns 0xDEADDEAD. A command without an answer within 100,000
+clocks is an error.
+
+.. list-table:: Protocol checks (on while ``checks_on`` is set)
+   :header-rows: 1
+
+   * - Check
+     - Error message
+   * - no unknown level on ``usb_oe_n``, ``usb_rd_n``, ``usb_wr_n``
+     - unknown control
+   * - ``usb_rd_n`` low only after ``usb_oe_n`` was low at the edge before
+     - rd_n low without oe_n low in the cycle before
+   * - ``usb_wr_n`` never low while ``usb_oe_n`` is low
+     - wr_n low while oe_n low
+   * - the FPGA never drives ``usb_data`` while ``usb_oe_n`` is low
+     - FPGA drives usb_data while oe_n is low
+   * - written words are known and carry all four byte enables
+     - unknown data written, byte enables
+
+Icarus resolves a contention to X, so every overlap is caught. Verilator ORs the
+two drivers, so an overlap is caught whenever the FPGA drives a 1 where the
+filler has a 0. Set ``rx_stall_percent`` and ``tx_stall_percent`` to hold
+``usb_rxf_n`` or ``usb_txe_n`` high for random runs of 1 to 16 clocks. The
+stall cycles are counted in ``rx_stall_cycles`` and ``tx_stall_cycles``.
+
+Report link receiver model
+--------------------------
+
+``tb/models/report_rx_model.sv`` recovers the bits of each lane from the times
+between transitions, with a nominal bit of 3.333 ns. This follows the
+transmitter's own rate, so a frequency offset of the PLL model does not build
+up. A second transition less than half a bit after the first is a glitch of
+zero width and adds no bit. The receiver aligns on K28.5 in either disparity,
+takes the running disparity from the comma, and decodes with a table built from
+the 8b/10b code, so a code that is valid only in the other disparity counts as
+a disparity error and any other unknown code as a code violation.
+
+Frames are parsed per lane (K27.7, eight data bytes, CRC-16 high byte first,
+K29.7). Frames of the two lanes are paired in order. A pair whose starts differ
+by more than half a symbol counts as a skew error, and a frame whose partner is
+more than four symbols away is dropped as unpaired. A pair with a good CRC on
+both lanes becomes a record (W0 W1 from lane 0, W2 W3 from lane 1), which is
+written in the reports.hex format and kept in ``record_queue``.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - ``records``
+     - records with a good CRC on both lanes
+   * - ``code_errors``, ``disparity_errors``
+     - 8b/10b code violations and disparity errors
+   * - ``align_errors``
+     - a comma at a new bit position once aligned
+   * - ``frame_errors``
+     - any other symbol between frames, a control symbol inside a frame, a frame not ended by K29.7
+   * - ``crc_errors``, ``skew_errors``, ``pairing_errors``
+     - CRC-16 mismatches, lane skew above half a symbol, frames without a partner
+
+Set ``ignore_errors`` while a link is reset on purpose. Errors are then only
+counted in ``ignored_errors``, and ``drop_unpaired`` clears half pairs
+afterwards.
+
+Tools
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Use
+   * - ``tb/tools/compare.py GOT WANT [FILES]``
+     - compares dumps with the model's files line by line. Checks the header names and every field's width and digits. A file that is missing, empty or unparsed fails. Only ``cand.hex`` may hold no records. Lists the first ten differences, aligned by content when the counts differ.
+   * - ``tb/tools/check_reports.py GOT WANT``
+     - compares received records slot by slot. Without options every slot must match exactly. ``--allow`` accepts extra damaged, gap or replayed flags, lost slots and incomplete record groups. ``--require`` names flags that must appear.
+   * - ``tb/tools/core_setup.py MODEL --out SCRIPT``
+     - writes the register script of a scenario (weights, ZC, threshold, ratio, enable, scheduled weight commits) and the stream figures
+   * - ``tb/tools/run_suite.py SUITE --build DIR``
+     - runs the builds and tests of a JSON suite, with ``--only`` and ``--without TAG``
+   * - ``tb/tools/report_stream.py``
+     - writes an 8b/10b symbol stream and its expected records, with planted faults, for the receiver model test
+
+A slot whose records carry an extra damaged flag is not compared, because its
+samples are stale. A slot with an extra gap flag is compared with the gap
+fields masked, and the slots that the gap names count as accounted for.
+
+Core testbench
+--------------
+
+``tb/core/tb_core.sv`` feeds ``replay.hex`` into ``prach_core`` through a
+driver that behaves like the replay FIFO's read side, with a bubble percentage
+(``+bubbles``), and takes the records with random ready stalls (``+stalls``).
+It configures the core through the local register port from the register
+script, starts the stream, and runs the rest of the script while slots flow.
+A weight commit that the scenario schedules is written when occasion 1 of the
+slot before starts, so the store switches when it preloads antenna 0 of the
+scheduled slot. The run ends when every stored slot has its SLOT record, and the
+testbench then checks SLOTS_PROCESSED and USERS_REPORTED against the records.
+
+.. list-table:: Stage probes (``tb/core/core_probes.svh``)
+   :header-rows: 1
+
+   * - File
+     - Probe
+     - Slot and occasion from
+   * - corr.hex
+     - ``u_corr.y_valid`` with ``y_occ``, ``y_antenna``, ``y_bin``, ``y_re``, ``y_im``
+     - ``occ_desc`` at ``occ_start``
+   * - lanes.hex
+     - drain requests (``drain_valid``, bank, beam, bin) matched in order to ``drain_out_valid``
+     - ``bank_full_desc`` of the lane bank
+   * - ifft.hex
+     - ``u_back.u_ifft.out_*``, 256 outputs per beam put back at cell rev8(out_pos)
+     - descriptor of the profile bank at ``u_back.start_occasion``
+   * - profile.hex
+     - ``u_back.u_power.out_*``, 256 cells per beam, each cell written once
+     - as ifft.hex
+   * - floor.hex, cand.hex
+     - ``u_back.u_profile.floor_*`` and ``cand_*``
+     - as ifft.hex
+   * - reports.hex
+     - record words at the core output, W0 marked by bit 32
+     - the records
+
+The same include serves the top-level testbench, where it is enabled for the
+runs that compare the stage files.
+
+.. list-table:: Core cases
+   :header-rows: 1
+
+   * - Case
+     - Covers
+   * - short_n16
+     - three 16-bin slots, every stage
+   * - weight_swap
+     - a second weight set committed in mid-traffic (review R5 at the core level)
+   * - short_n32_two_users
+     - streaming capture, 32 bins
+   * - strong_between_beams
+     - a strong user between beams (review R6)
+   * - noise_only_n16
+     - no candidate at all
+   * - full_n251 (tb-core-full)
+     - one full-size slot of 251 bins
+
+Every case runs with no stalls, with 40 % bubbles and 60 % report stalls, and
+with 85 % bubbles and 95 % stalls. A planted change in one model line must make
+the comparison fail.
+
+Top-level testbench
+-------------------
+
+``tb/top/tb_top.sv`` holds ``prach_top`` with the radio model, the SDRAM
+model, the USB FIFO model, the report receiver and a 25 MHz oscillator with an
+optional offset (``+osc_ppm``). Every run starts the same way:
+
+1. The board reset is held for 1 us and the USB protocol checks start 2 us
+   after its release.
+2. RESET_STATUS is polled until both PLLs lock and every domain is out of
+   reset. ID, SCRATCH, RPT_CTRL and RX_CTRL are checked.
+3. The testbench waits for BRIDGE_STATUS bit 18 (SDRAM initialised), writes
+   the core's register script in bursts of up to 256 words, enables the
+   receiver and sets up the capture (BURST_LENGTH, then BRIDGE_CTRL with
+   capture, mode and replay, then the arm bit).
+4. The run fails if all this ends after the first SOF of the radio stream.
+
+The top-level cases therefore start with 12,000 idle blocks (720 us), which
+covers PLL lock, SDRAM initialisation, 2,048 weight writes and eye training.
+A run ends when the radio stream has ended, the ring is empty and SLOTS_STORED
+equals SLOTS_RELEASED. The testbench then compares RECORDS_SENT with the
+records received, requires no receiver or USB error, and the suite runs
+``check_reports.py``.
+
+.. list-table:: Short tests (``make tb-top-short``)
+   :header-rows: 1
+
+   * - Test
+     - Case
+     - Checks
+     - Does not check
+   * - top_normal
+     - top_n16
+     - records and every stage file equal to the model
+     - streaming capture
+   * - top_stalls
+     - top_n16
+     - 30 % USB stalls on both directions for the whole run, RPT_CTRL off for 300 us in mid-traffic, records exact
+     - a full report FIFO at its limit
+   * - top_crc
+     - top_crc_n16
+     - two frames with a flipped line bit, damaged flags as the model's, CRC and damaged counters above 0
+     - header errors
+   * - top_clock_loss
+     - top_traffic_n16
+     - radio clock removed mid-slot for two slot periods, relock time against 10 ms (20 slots), RX_CLOCK_LOSSES 1, RX_RELOCKS above 0, slots damaged or accounted for by the gap flag (review R2)
+     - the order of STOP and RST at the primitives
+   * - top_reset_fh, top_reset_sdram, top_reset_core, top_reset_rpt
+     - top_traffic_n16
+     - the domain held in reset in mid-traffic, a read of it during the reset times out, the release and a read of the domain queued back to back, the read answers correctly, no target stays busy. Core: replayed flags required, later slots exact (review R4). SDRAM and fronthaul: damaged, gap and lost slots accepted. Report link: lost records accepted
+     - which slots are lost
+   * - top_reset_host
+     - top_n16
+     - RESET_CTRL bit 8 with a read of ID queued behind it, SCRATCH cleared, records exact
+     - an access cut by the reset
+   * - top_drift_fast_radio, top_drift_slow_radio
+     - top_n16
+     - radio at +100 ppm, and at -100 ppm with the oscillator at +50 ppm, records exact
+     - drift over a long burst
+   * - top_no_radio
+     - top_n16
+     - power-up with the radio clock absent for half the lead, reads of every domain, RX_STATUS read every 2 us during the relock with no error (review R3)
+     - trace capture, whose registers are not yet in the interface document
+   * - top_bus_timeout
+     - top_n16
+     - read of the report link in reset: error bit 0 and 0xDEADDEAD after at least 1,024 clk_host cycles, the next read error bit 2 at once, BUS_STATUS and BUS_LAST_TIMEOUT, host registers alive, after release RPT_CTRL reads 1 (the late acknowledge of the RECORDS_SENT read does not complete it)
+     - a write that times out
+   * - top_weight_swap
+     - top_weight_swap_n16
+     - a new weight set committed during the slot before the scheduled one, records exact with the new set index (review R5)
+     - a commit after the preload
+   * - top_checker_catches_change
+     - top_n16
+     - a changed model record must make check_reports fail
+     -
+
+The probes of the stage files are placed at ``u_dut.u_core``. If the top level
+names the core instance differently, only the ``CORE`` define in
+``tb/top/tb_top.sv`` changes.
+
+Decisions
+---------
+
+These rules were needed to write the tests and are not stated in the
+specification.
+
+* A clk_core reset clears the core's registers. Before the testbench holds
+  clk_core in reset it clears the replay enable bit of BRIDGE_CTRL, and after the
+  release it rewrites the core's script and sets replay enable again. Otherwise
+  a core that leaves reset disabled would drop the rewound slots.
+* The write of RESET_CTRL that pulses the clk_host reset may go unanswered. The
+  testbench accepts its status word or none, and requires the answer to the read
+  queued behind it.
+* After a clk_sdram reset the testbench writes RX_CTRL, BURST_LENGTH and
+  BRIDGE_CTRL again and arms a new burst.
+* A slot that carries the damaged flag although the model has none is not
+  compared, because its regions hold stale data.
+* The report receiver takes a second transition within half a bit as a glitch
+  of zero width. The ODDRX1F model produces one at each rising clock edge when
+  its first bit changes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make tb-models``
+     - 16 passed, 0 failed. Each planted fault caught: FPGA driving while oe_n is low, rd_n in the same cycle as oe_n, wrong tag, code violation, bad CRC, late frame on one lane, wrong disparity, changed record, bad field, missing file.
+   * - ``make tb-core``
+     - 5 cases, 4 tests each, all passed; every stage file equal to the model (short_n16: 6,144 correlator, 3,072 lane, 49,152 IFFT and profile lines, 116 candidates, 100 records)
+   * - ``make tb-core TBTOP_ICARUS=1``
+     - short_n16 also passes in Icarus (135 s)
+   * - ``make tb-core-full``
+     - full_n251 passes with every stall setting (32,128 correlator lines, 34 candidates, 4 records)
+   * - ``make tb-top-short``, ``make tb-top-full``
+     - not run yet: they need rtl/top/prach_top.sv with the receiver and bridge
