@@ -5,10 +5,7 @@ module core_back_twiddle #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Later stages use only the low position bits.
   input  logic [7:0]  pos,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [17:0] in_re,
   input  logic [17:0] in_im,
   output logic [17:0] out_re,
@@ -17,11 +14,16 @@ module core_back_twiddle #(
 
   localparam int MW = 6 - 2 * STAGE;   // log2 of the quarter block
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Later stages use only the low position bits.
+  logic        [7:0]  ahead;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        [1:0]  quarter;
   logic        [1:0]  quarter_rev;
   logic        [5:0]  n3;
   logic        [7:0]  exponent;
   logic        [7:0]  line;
+  logic        [35:0] rom_data;
   logic        [35:0] coef;
 
   logic signed [17:0] a_re, a_im;
@@ -29,10 +31,12 @@ module core_back_twiddle #(
   logic signed [36:0] acc_re, acc_im;
   logic signed [20:0] rnd_re, rnd_im;
 
-  // Exponent rev2(q) n3 of the sample now at the input
-  assign quarter     = pos[MW+1:MW];
+  // Look up rev2(q) n3 for the next sample and register the ROM word, so the
+  // block RAM's slow clock-to-out stays out of the multipliers.
+  assign ahead       = pos + 8'd1;
+  assign quarter     = ahead[MW+1:MW];
   assign quarter_rev = {quarter[0], quarter[1]};
-  assign n3          = 6'(pos[MW-1:0]);
+  assign n3          = 6'(ahead[MW-1:0]);
   always_comb begin
     case (quarter_rev)
       2'd0:    exponent = '0;
@@ -47,12 +51,13 @@ module core_back_twiddle #(
     .clk     (clk),
     .rd_en   (1'b1),
     .rd_addr (line),
-    .rd_data (coef)
+    .rd_data (rom_data)
   );
 
   // Align the sample with its coefficient, multiply, round, saturate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      coef   <= '0;
       a_re   <= '0;
       a_im   <= '0;
       p_rr   <= '0;
@@ -64,6 +69,7 @@ module core_back_twiddle #(
       out_re <= '0;
       out_im <= '0;
     end else begin
+      coef   <= rom_data;
       a_re   <= signed'(in_re);
       a_im   <= signed'(in_im);
       p_rr   <= a_re * signed'(coef[17:0]);
