@@ -92,10 +92,20 @@ module core_unpack
   // arrives now cannot reload antenna 0 under an occasion that has started.
   assign occ_claim   = state == S_WAIT && can_start && !header_in;
 
+  // hold ready low until the first cycle after reset
+  logic live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      live <= 1'b0;
+    else
+      live <= 1'b1;
+  end
+
   always_comb begin
     rp_ready = 1'b0;
     case (state)
-      S_H0, S_H1: rp_ready = 1'b1;
+      S_H0, S_H1: rp_ready = live;
       S_DATA:     rp_ready = need_word && !abort_now;
       S_SKIP:     rp_ready = !abort_now;
       default:    rp_ready = 1'b0;
@@ -139,7 +149,7 @@ module core_unpack
       end else begin
         case (state)
           S_H0: begin
-            if (rp_valid && rp_data[32] && enable) begin
+            if (live && rp_valid && rp_data[32] && enable) begin
               h0    <= rp_data[31:0];
               state <= S_H1;
             end
