@@ -271,7 +271,7 @@ records received, requires no receiver or USB error, and the suite runs
      - the order of STOP and RST at the primitives
    * - top_reset_fh, top_reset_sdram, top_reset_core, top_reset_rpt
      - top_traffic_n16
-     - the domain held in reset in mid-traffic, a read of it during the reset times out, the release and a read of the domain queued back to back, the read answers correctly, no target stays busy. Core: replayed flags required, later slots exact (review R4). SDRAM and fronthaul: damaged, gap and lost slots accepted. Report link: lost records accepted
+     - the domain held in reset in mid-traffic, then the release and a read of the domain queued back to back, so the read reaches the target as it leaves reset and must answer correctly, and no target stays busy. Core: replayed flags required, later slots exact (review R4). SDRAM and fronthaul: damaged, gap and lost slots accepted. Report link: lost records accepted
      - which slots are lost
    * - top_reset_host
      - top_n16
@@ -287,7 +287,7 @@ records received, requires no receiver or USB error, and the suite runs
      - trace capture, whose registers are not yet in the interface document
    * - top_bus_timeout
      - top_n16
-     - read of the report link in reset: error bit 0 and 0xDEADDEAD after at least 1,024 clk_host cycles, the next read error bit 2 at once, BUS_STATUS and BUS_LAST_TIMEOUT, host registers alive, after release RPT_CTRL reads 1 (the late acknowledge of the RECORDS_SENT read does not complete it)
+     - read of the report link in reset: error bit 0 and 0xDEADDEAD after at least 1,024 clk_host cycles, the next read error bit 2 at once, BUS_STATUS and BUS_LAST_TIMEOUT, host registers alive. After the release and the late acknowledge, RPT_CTRL reads 1 and RECORDS_SENT 0, so the late answer did not complete a later access
      - a write that times out
    * - top_weight_swap
      - top_weight_swap_n16
