@@ -168,7 +168,9 @@ module core_lane (
   assign addr_a  = {1'b0, drain_a ? drain_bin : bin1};
   assign addr_b  = {1'b0, drain_b ? drain_bin : bin1};
 
-  lib_ram_1clk #(.W(36), .AW(9)) u_bank_a (
+  // A bin is never read in the cycle it is written, so the banks go without
+  // the read-old bypass.
+  lib_ram_1clk #(.W(36), .AW(9), .READ_OLD(1'b0)) u_bank_a (
     .clk     (clk),
     .wr_en   (valid_w && !bank_w),
     .wr_addr ({1'b0, bin_w}),
@@ -178,7 +180,7 @@ module core_lane (
     .rd_data (bank_a_data)
   );
 
-  lib_ram_1clk #(.W(36), .AW(9)) u_bank_b (
+  lib_ram_1clk #(.W(36), .AW(9), .READ_OLD(1'b0)) u_bank_b (
     .clk     (clk),
     .wr_en   (valid_w && bank_w),
     .wr_addr ({1'b0, bin_w}),
@@ -187,6 +189,14 @@ module core_lane (
     .rd_addr (addr_b),
     .rd_data (bank_b_data)
   );
+
+`ifndef SYNTHESIS
+  // flag a read of the bin being written
+  always_ff @(posedge clk) begin
+    if (valid_w && (bank_w ? read_b && addr_b == {1'b0, bin_w} : read_a && addr_a == {1'b0, bin_w}))
+      $error("core_lane: bank %0d bin %0d read while written", bank_w, bin_w);
+  end
+`endif
 
   // drain output, zero when not selected
   logic drain_sel1;

@@ -140,9 +140,11 @@ module core_weights (
 
   assign read_addr = {~count, load_antenna};
 
+  // The host writes one copy while the loader reads the other, so no memory
+  // sees a read and a write in one cycle.
   for (genvar c = 0; c < 2; c++) begin : g_copy
     for (genvar g = 0; g < 4; g++) begin : g_group
-      lib_ram_1clk #(.W(32), .AW(9)) u_ram (
+      lib_ram_1clk #(.W(32), .AW(9), .READ_OLD(1'b0)) u_ram (
         .clk     (clk),
         .wr_en   (host_we && host_index[10:9] == 2'(g) && read_copy != 1'(c)),
         .wr_addr (host_index[8:0]),
