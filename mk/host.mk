@@ -1,0 +1,34 @@
+# Host port, register bus, report link and trace: lint and out-of-context runs
+
+HOST_DIR  := $(BUILD)/host
+HOST_LIB  := rtl/core/prach_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+HOST_SIM  := $(sort $(wildcard rtl/tech/ecp5/*.sv rtl/lib/sim/*.sv))
+HOST_VLT  := --lint-only -Wall --timescale 1ns/1ps rtl/host/lint.vlt
+HOST_PNR  := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1
+
+.PHONY: host-lint host-ooc
+
+host-lint:
+	@echo "host-lint: rb_target, host_top, report_link, core_trace"
+	verilator $(HOST_VLT) $(HOST_LIB) $(HOST_SIM) rtl/host/rb_target.sv --top-module rb_target
+	verilator $(HOST_VLT) $(HOST_LIB) $(HOST_SIM) rtl/host/host_top.sv --top-module host_top
+	verilator $(HOST_VLT) $(HOST_LIB) $(HOST_SIM) rtl/host/report_link.sv --top-module report_link
+	verilator $(HOST_VLT) $(HOST_LIB) $(HOST_SIM) rtl/core/core_trace.sv --top-module core_trace
+	@echo "host-lint: clean"
+
+# synthesize one unit with fabric stand-ins for its I/O cells
+$(HOST_DIR)/ooc/%.json: rtl/host/ooc/io_standin.sv $(HOST_LIB) rtl/host/host_top.sv rtl/host/report_link.sv rtl/core/core_trace.sv
+	@mkdir -p $(HOST_DIR)/ooc
+	yosys -q -l $(HOST_DIR)/ooc/$*_synth.log -p "read_slang -D SYNTHESIS --top $* $(HOST_LIB) \
+	  rtl/host/ooc/io_standin.sv rtl/host/host_top.sv rtl/host/report_link.sv rtl/core/core_trace.sv; \
+	  hierarchy -top $*; synth_ecp5 -top $* -nowidelut -json $@; stat"
+
+# place and route a third above each unit's clock, failing on a missed clock
+host-ooc: $(HOST_DIR)/ooc/host_top.json $(HOST_DIR)/ooc/report_link.json $(HOST_DIR)/ooc/core_trace.json
+	$(HOST_PNR) --json $(HOST_DIR)/ooc/host_top.json --freq 133 \
+	  --report $(HOST_DIR)/ooc/host_top_report.json --log $(HOST_DIR)/ooc/host_top_pnr.log
+	$(HOST_PNR) --json $(HOST_DIR)/ooc/report_link.json --freq 200 \
+	  --report $(HOST_DIR)/ooc/report_link_report.json --log $(HOST_DIR)/ooc/report_link_pnr.log
+	$(HOST_PNR) --json $(HOST_DIR)/ooc/core_trace.json --freq 67 \
+	  --report $(HOST_DIR)/ooc/core_trace_report.json --log $(HOST_DIR)/ooc/core_trace_pnr.log
+	@grep -h "Max frequency" $(HOST_DIR)/ooc/*_pnr.log
