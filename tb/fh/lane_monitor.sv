@@ -27,6 +27,7 @@ module lane_monitor #(
   int     frames_crc_bad;
   int     frames_length_bad;
   int     frames_wrong;
+  int     frames_cut;
   int     aborts;
   int     stray;
   int     unknown_sof;
@@ -78,6 +79,7 @@ module lane_monitor #(
     frames_crc_bad = 0;
     frames_length_bad = 0;
     frames_wrong = 0;
+    frames_cut = 0;
     aborts = 0;
     stray = 0;
     unknown_sof = 0;
@@ -95,7 +97,7 @@ module lane_monitor #(
       case (lane_kind)
         KIND_SOF: begin
           if (in_frame) begin
-            frames_wrong++;
+            frames_cut++;
             $display("lane_monitor %0d: SOF %h inside a frame at %0t", LANE, lane_data, $time);
           end
           start = find_sof(lane_data, position);
@@ -143,9 +145,16 @@ module lane_monitor #(
   end
   /* verilator lint_on BLKSEQ */
 
+  // a receiver reset ends the frame in progress
+  always @(negedge rst_n) begin
+    if (in_frame) frames_cut++;
+    in_frame = 1'b0;
+  end
+
   function automatic string summary();
-    return $sformatf("lane %0d: %0d good, %0d CRC bad, %0d length bad, %0d wrong, %0d aborted, %0d stray, %0d unknown SOF",
-                     LANE, frames_good, frames_crc_bad, frames_length_bad, frames_wrong, aborts, stray, unknown_sof);
+    return $sformatf("lane %0d: %0d good, %0d CRC bad, %0d length bad, %0d wrong, %0d cut, %0d aborted, %0d stray, %0d unknown SOF",
+                     LANE, frames_good, frames_crc_bad, frames_length_bad, frames_wrong, frames_cut, aborts, stray,
+                     unknown_sof);
   endfunction
 
 endmodule
