@@ -13,22 +13,35 @@ host-lint:
 	verilator $(HOST_VLT) $(HOST_LIB) $(HOST_SIM) rtl/host/rb_target.sv --top-module rb_target
 	verilator $(HOST_VLT) $(HOST_LIB) $(HOST_SIM) rtl/host/host_top.sv --top-module host_top
 	verilator $(HOST_VLT) $(HOST_LIB) $(HOST_SIM) rtl/host/report_link.sv --top-module report_link
-	verilator $(HOST_VLT) $(HOST_LIB) $(HOST_SIM) rtl/core/core_trace.sv --top-module core_trace
+	verilator $(HOST_VLT) $(HOST_LIB) $(HOST_SIM) rtl/host/trace_event_sender.sv rtl/core/core_trace.sv \
+	  --top-module core_trace
 	@echo "host-lint: clean"
 
 # synthesize one unit with fabric stand-ins for its I/O cells
-$(HOST_DIR)/ooc/%.json: rtl/host/ooc/io_standin.sv $(HOST_LIB) rtl/host/host_top.sv rtl/host/report_link.sv rtl/core/core_trace.sv
+HOST_OOC_SRCS := $(HOST_LIB) rtl/host/ooc/io_standin.sv rtl/host/host_top.sv rtl/host/report_link.sv \
+                 rtl/host/trace_event_sender.sv rtl/core/core_trace.sv
+
+$(HOST_DIR)/ooc/%.json: $(HOST_OOC_SRCS)
 	@mkdir -p $(HOST_DIR)/ooc
-	yosys -q -l $(HOST_DIR)/ooc/$*_synth.log -p "read_slang -D SYNTHESIS --top $* $(HOST_LIB) \
-	  rtl/host/ooc/io_standin.sv rtl/host/host_top.sv rtl/host/report_link.sv rtl/core/core_trace.sv; \
+	yosys -q -l $(HOST_DIR)/ooc/$*_synth.log -p "read_slang -D SYNTHESIS --top $* $(HOST_OOC_SRCS); \
 	  hierarchy -top $*; synth_ecp5 -top $* -nowidelut -json $@; stat"
 
-# place and route a third above each unit's clock, failing on a missed clock
+# Place and route a third above each unit's clock. nextpnr exits with an
+# error when a clock misses its target, which fails the target.
 host-ooc: $(HOST_DIR)/ooc/host_top.json $(HOST_DIR)/ooc/report_link.json $(HOST_DIR)/ooc/core_trace.json
+	@echo "host-ooc: host_top at 133 MHz"
 	$(HOST_PNR) --json $(HOST_DIR)/ooc/host_top.json --freq 133 \
-	  --report $(HOST_DIR)/ooc/host_top_report.json --log $(HOST_DIR)/ooc/host_top_pnr.log
+	  --report $(HOST_DIR)/ooc/host_top_report.json --log $(HOST_DIR)/ooc/host_top_pnr.log > /dev/null 2>&1 \
+	  || { tail -3 $(HOST_DIR)/ooc/host_top_pnr.log; exit 1; }
+	@echo "host-ooc: report_link at 200 MHz"
 	$(HOST_PNR) --json $(HOST_DIR)/ooc/report_link.json --freq 200 \
-	  --report $(HOST_DIR)/ooc/report_link_report.json --log $(HOST_DIR)/ooc/report_link_pnr.log
-	$(HOST_PNR) --json $(HOST_DIR)/ooc/core_trace.json --freq 67 \
-	  --report $(HOST_DIR)/ooc/core_trace_report.json --log $(HOST_DIR)/ooc/core_trace_pnr.log
-	@grep -h "Max frequency" $(HOST_DIR)/ooc/*_pnr.log
+	  --report $(HOST_DIR)/ooc/report_link_report.json --log $(HOST_DIR)/ooc/report_link_pnr.log > /dev/null 2>&1 \
+	  || { tail -3 $(HOST_DIR)/ooc/report_link_pnr.log; exit 1; }
+	@echo "host-ooc: core_trace at 66.7, 190.5 and 200 MHz"
+	$(HOST_PNR) --json $(HOST_DIR)/ooc/core_trace.json --pre-pack rtl/host/ooc/core_trace_clocks.py \
+	  --report $(HOST_DIR)/ooc/core_trace_report.json --log $(HOST_DIR)/ooc/core_trace_pnr.log > /dev/null 2>&1 \
+	  || { tail -3 $(HOST_DIR)/ooc/core_trace_pnr.log; exit 1; }
+	@for unit in host_top report_link core_trace; do \
+	  sed -n '/Routing complete/,$$p' $(HOST_DIR)/ooc/$${unit}_pnr.log | grep "Max frequency" \
+	    || { echo "host-ooc: no routed timing for $$unit"; exit 1; }; \
+	done
