@@ -187,6 +187,13 @@ module sdram_model #(
   logic [31:0] dq_value;
   logic [3:0]  dq_enable;
 
+  // read data changes, with their times
+  longint      hold_time [$];
+  longint      valid_time [$];
+  logic [31:0] valid_data [$];
+  logic [3:0]  valid_enable [$];
+  event        queued;
+
   // input and clock edge times
   longint      t_input_change;
   longint      t_clock_rise;
@@ -514,6 +521,11 @@ module sdram_model #(
     drive_next_data = pipe_data[cas_latency - 1];
     drive_next_enable = pipe_valid[cas_latency - 1] ? ~dqm_history[1] : 4'h0;
     if (drive_next_enable != 4'h0) read_beats++;
+    hold_time.push_back($time + T_OH_PS);
+    valid_time.push_back($time + T_AC_PS);
+    valid_data.push_back(drive_next_data);
+    valid_enable.push_back(drive_next_enable);
+    -> queued;
 
     // watch row age and owed refreshes
     if (init_done) begin
@@ -533,13 +545,31 @@ module sdram_model #(
   end
 
 
-  // drive read data from tAC after the edge, unknown from tOH
-  always @(posedge sd_clk) begin : driver
-    #(T_OH_PS);
-    if (dq_enable != 4'h0) dq_value = 'x;
-    #(T_AC_PS - T_OH_PS);
-    dq_value = drive_next_data;
-    dq_enable = drive_next_enable;
+  // Read data leaves tAC after the edge and turns unknown tOH after the next.
+  // A testbench can fold the board's round trip into both, so they may exceed
+  // a clock period, and the changes are queued with their times.
+
+  initial begin : hold_driver
+    forever begin
+      while (hold_time.size() == 0) @(queued);
+      // verilator lint_off ZERODLY
+      if (hold_time[0] > $time) #(hold_time[0] - $time);
+      // verilator lint_on ZERODLY
+      void'(hold_time.pop_front());
+      if (dq_enable != 4'h0) dq_value = 'x;
+    end
+  end
+
+  initial begin : valid_driver
+    forever begin
+      while (valid_time.size() == 0) @(queued);
+      // verilator lint_off ZERODLY
+      if (valid_time[0] > $time) #(valid_time[0] - $time);
+      // verilator lint_on ZERODLY
+      void'(valid_time.pop_front());
+      dq_value = valid_data.pop_front();
+      dq_enable = valid_enable.pop_front();
+    end
   end
   /* verilator lint_on BLKSEQ */
 
