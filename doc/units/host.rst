@@ -1,0 +1,376 @@
+Host port, register bus, report link and trace
+===============================================
+
+The host reaches every register through ``host_top`` in clk_host. It takes
+commands from the USB FIFO bridge, runs each register access on the register
+bus of the addressed domain and answers with a status word and the read data.
+Each target domain turns the bus into its local register port with one
+``rb_target``. Reports leave through ``report_link`` in clk_rpt, and
+``core_trace`` in clk_core records core events for the host to read.
+
+.. list-table:: Files
+   :header-rows: 1
+
+   * - File
+     - Module
+     - Clock
+   * - rtl/host/host_top.sv
+     - host_top
+     - clk_host
+   * - rtl/host/rb_target.sv
+     - rb_target
+     - the target domain's clock
+   * - rtl/host/report_link.sv
+     - report_link
+     - clk_rpt
+   * - rtl/core/core_trace.sv
+     - core_trace
+     - clk_core
+   * - rtl/host/trace_event_sender.sv
+     - trace_event_sender
+     - source domain to clk_core
+   * - rtl/host/ooc/
+     - I/O cell stand-ins and clocks for the out-of-context runs only
+     -
+
+Host port
+---------
+
+Every USB pin passes through an I/O cell register (lib_io_bidir_reg,
+lib_io_out_reg, lib_io_in_reg). The logic keeps a copy of each output register
+and of its value one edge later, so it knows exactly which edges moved a word
+although usb_rxf_n and usb_txe_n arrive one cycle late.
+
+Reading from the bridge, usb_oe_n goes low first and usb_rd_n follows one cycle
+later at the earliest. Up to three words can still arrive after the logic
+decides to stop, so usb_rd_n is low only while the 8-word receive FIFO holds at
+most four words. Writing to the bridge, each word is presented with a one-cycle
+usb_wr_n pulse and is repeated when usb_txe_n was high at that edge. This gives
+one word every three cycles, far above the rate at which register accesses
+produce data. One idle cycle separates usb_oe_n going high from the FPGA driving
+usb_data, and the FPGA releasing usb_data from usb_oe_n going low.
+
+Commands are taken one at a time. A write command executes each data word as it
+arrives and then sends its status word. A read command runs all its accesses
+into a 256-word block RAM first, because the status word that leads the
+response carries the errors of every word. A command is always answered in
+full, and its data words are always consumed, whatever the errors.
+
+.. list-table:: host_top ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - clk_host, rst_n
+     - in
+     - clock and reset of the domain
+   * - por_rst_n
+     - in
+     - board reset alone, synchronized to clk_host; clears only the reset pulse counter
+   * - usb_data[31:0], usb_be[3:0]
+     - inout
+     - USB FIFO data and byte enables
+   * - usb_rxf_n, usb_txe_n
+     - in
+     - USB FIFO flags
+   * - usb_rd_n, usb_wr_n, usb_oe_n
+     - out
+     - USB FIFO strobes
+   * - rb_<t>_req, rb_<t>_we, rb_<t>_addr[15:0], rb_<t>_wdata[31:0]
+     - out
+     - register bus to target t (sdram, core, rpt)
+   * - rb_<t>_ack, rb_<t>_rdata[31:0]
+     - in
+     - register bus answer, raw from the target domain
+   * - hold_fh, hold_sdram, hold_core, hold_rpt
+     - out
+     - RESET_CTRL bits 0 to 3, to be ORed into each domain's reset
+   * - host_rst_req
+     - out
+     - clk_host reset request, high for 15 cycles
+   * - in_reset_fh, in_reset_sdram, in_reset_core, in_reset_rpt
+     - in
+     - raw in-reset levels of the other domains
+   * - pll_a_lock, pll_b_lock
+     - in
+     - raw PLL lock levels
+
+The clk_host reset request is meant to drive the asynchronous input of the
+clk_host lib_reset_sync together with the board reset (``rst_n_pin`` and not
+``host_rst_req``). The counter that times it runs on por_rst_n, because the
+reset it requests clears everything else in host_top. The write that sets
+RESET_CTRL bit 8 still gets its status word, since the pulse starts only after
+that word has left. A clk_host reset clears RESET_CTRL, which releases every
+hold.
+
+The usb_siwu_n, usb_wakeup_n, usb_gpio and usb_reset_n pins are driven at the
+top level. usb_reset_n must follow rst_n_pin without a synchronizer, because
+usb_clk comes from the bridge chip and stops while that chip is in reset.
+
+Register bus master
+~~~~~~~~~~~~~~~~~~~
+
+Address bits 15:12 select the target. Host registers answer in one cycle.
+Every other access raises req on the target's port and waits for the
+synchronized ack. The 1,024-cycle timeout counts from the start of the access.
+It includes any wait for the ack of the previous access to that target to fall,
+because a new request is never raised while it is high.
+
+.. list-table:: Outcome of one register access
+   :header-rows: 1
+
+   * - Case
+     - Data returned
+     - Error bit
+   * - ack within 1,024 cycles
+     - rdata (0 for a write)
+     - none
+   * - no ack within 1,024 cycles
+     - 0xDEADDEAD
+     - 0; req, we, addr and wdata stay as they are and the target is marked busy
+   * - target still busy from an earlier timeout
+     - 0xDEADDEAD, at once
+     - 2
+   * - previous ack still high after 1,024 cycles
+     - 0xDEADDEAD
+     - 0; no request was raised, so the target is not marked busy
+   * - address 0x6000 to 0x7FFF
+     - 0xDEADDEAD, at once
+     - 1
+
+A busy target is released when its late ack arrives. The master then drops
+req, and the next access to that target waits for ack to fall as usual. The
+timed-out access is counted in BUS_STATUS and its address is kept in
+BUS_LAST_TIMEOUT. Unlisted addresses inside a domain's range read 0 and ignore
+writes without an error, in clk_host as in every target domain.
+
+.. list-table:: Host register fields that the register map leaves open
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - BUS_STATUS
+     - 15:0
+     - timeouts since reset, saturating at 0xFFFF
+   * - BUS_STATUS
+     - 19:16
+     - busy targets in RESET_CTRL order: 16 always 0 (clk_fh has no target), 17 clk_sdram, 18 clk_core, 19 clk_rpt
+   * - RESET_CTRL
+     - 8
+     - reads 0; the pulse starts after the write's status word has been sent
+
+Register bus target
+-------------------
+
+``rb_target`` synchronizes req with lib_sync2 and samples we, addr and wdata
+once the synchronized req is high, which is safe because the master holds them.
+It gives a one-cycle reg_req and waits for reg_ack, which may come in the same
+cycle. It registers reg_rdata (0 for a write) one cycle before raising ack, and
+lowers ack once the synchronized req has fallen. In reset, ack is low and req is
+not sampled. A request still held by the master when the target leaves reset is
+then served, so a write that timed out takes effect after the reset.
+
+.. list-table:: rb_target ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - clk, rst_n
+     - in
+     - target domain clock and reset
+   * - req, we, addr[15:0], wdata[31:0]
+     - in
+     - raw from clk_host
+   * - ack, rdata[31:0]
+     - out
+     - to clk_host, rdata stable while ack is high
+   * - reg_req, reg_we, reg_addr[15:0], reg_wdata[31:0]
+     - out
+     - local register port
+   * - reg_ack, reg_rdata[31:0]
+     - in
+     - local answer
+
+Report link
+-----------
+
+``report_link`` reads whole records from the report FIFO into a 4-word buffer
+and starts a frame only when all four words are there, so a reset of the FIFO
+can never cut a frame short. A word that arrives without a W0 before it is
+dropped, and a W0 always starts a new record. The finished record is copied into
+the frame shifters, so the next record can be collected while one is sent.
+
+A symbol takes five clk_rpt cycles. The next symbol is chosen in phase 1, the
+6b and 4b sub-blocks are encoded in phases 2 and 3, and the 10-bit code is
+loaded into the lane shifter in phase 4. The shifter gives bits a and b of the
+code to d0 and d1 of lib_oddr_x1, so bit a leaves first. Both lanes share the
+sequencer, so their frames start on the same symbol. At least one K28.5 is sent
+between two frames. The first symbol after reset is K28.5 with negative running
+disparity.
+
+After the K29.7 of a SLOT record has left the serializer (two symbols after it
+was chosen), the link releases the slot with rel_req and rel_index, which is
+W1 bits 24:16. Releases are cumulative, so a release that is still waiting
+behind a handshake in progress is replaced by a newer one. rel_ack is
+synchronized with lib_sync2.
+
+When RPT_CTRL bit 0 is 0, the link finishes the frame in progress, then sends
+K28.5 only and stops reading the FIFO. RECORDS_SENT counts frames when their
+K29.7 is chosen. RELEASES_SENT counts handshakes acknowledged by the bridge.
+The link answers 0x3000 to 0x30FF on its register port and leaves every other
+clk_rpt address to the domain's glue.
+
+.. list-table:: report_link ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - clk_rpt, rst_n
+     - in
+     - clock and reset
+   * - fifo_valid, fifo_data[32:0]
+     - in
+     - report FIFO read side, bit 32 marks W0
+   * - fifo_ready
+     - out
+     - report FIFO read
+   * - rpt_p[1:0], rpt_n[1:0]
+     - out
+     - LVDS lanes through lib_oddr_x1 and lib_lvds_out
+   * - rel_req, rel_index[8:0]
+     - out
+     - slot release, index stable while rel_req is high
+   * - rel_ack
+     - in
+     - raw from clk_sdram
+   * - reg_req, reg_we, reg_addr[15:0], reg_wdata[31:0]
+     - in
+     - local register port
+   * - reg_ack, reg_rdata[31:0]
+     - out
+     - local answer, one cycle after reg_req
+
+Trace
+-----
+
+``core_trace`` writes one 32-bit entry in every clk_core cycle in which a
+recorded event fires. Bits 23:0 of an entry hold the 24 events and bits 31:24
+the clk_core cycles since the previous entry (since arming for the first),
+saturating at 255. The memory holds 8,192 entries in 16 block RAMs. It is read
+through the clk_core register port, so the readout needs no clock crossing of
+its own and the memory is a lib_ram_1clk.
+
+After TRACE_CTRL bit 0 is written, the memory fills as a ring and keeps the
+newest entries. The first cycle in which a trigger event fires (or TRACE_CTRL
+bit 1 is written) writes the trigger entry, whether or not its events are
+recorded. Capture stops after TRACE_POST more entries, or at once on TRACE_CTRL
+bit 2. The oldest entry is then at TRACE_START. The memory holds TRACE_STATUS
+bits 12:0 entries, or all 8,192 once the wrapped bit is set, and the newest
+entry sits just before the next write index.
+
+.. list-table:: Trace registers (clk_core)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x8000
+     - TRACE_CTRL
+     - RW
+     - bit 0 arm (reads 1 while capture runs), bit 1 trigger now, bit 2 stop; bits 1 and 2 read 0
+   * - 0x8004
+     - TRACE_STATUS
+     - RO
+     - 12:0 next write index, bit 16 running, bit 17 triggered, bit 18 wrapped
+   * - 0x8008
+     - TRACE_RECORD
+     - RW
+     - 23:0 events that write an entry
+   * - 0x800C
+     - TRACE_TRIGGER
+     - RW
+     - 23:0 events that trigger
+   * - 0x8010
+     - TRACE_POST
+     - RW
+     - 12:0 entries written after the trigger entry
+   * - 0x8014
+     - TRACE_START
+     - RO
+     - 12:0 index of the oldest entry, 0 until the ring wraps
+   * - 0x8018
+     - TRACE_TRIGGER_INDEX
+     - RO
+     - 12:0 index of the trigger entry
+   * - 0x801C
+     - TRACE_PAGE
+     - RW
+     - bit 0 selects entries 0 to 4,095 or 4,096 to 8,191 for the window
+   * - 0xC000 to 0xFFFC
+     - TRACE_DATA
+     - RO
+     - entry 4,096 TRACE_PAGE + (address - 0xC000) / 4; 0xDEADDEAD while capture runs
+
+Other addresses from 0x8000 to 0xBFFF read 0. Every access in the window is
+answered, control registers one cycle after trc_req and memory reads two.
+
+.. list-table:: Trace events
+   :header-rows: 1
+
+   * - Bits
+     - Source
+     - Port
+   * - 15:0
+     - clk_core units
+     - core_events
+   * - 21:16
+     - clk_sdram units
+     - sdram_events, with clk_sdram and rst_sdram_n
+   * - 23:22
+     - clk_rpt units
+     - rpt_events, with clk_rpt and rst_rpt_n
+
+Events from clk_sdram and clk_rpt are collected in their own domain and sent at
+most every 16 source cycles through lib_pulse_sync, which keeps the
+synchronizer's pulses more than four clk_core cycles apart. Events that fire
+within that time reach the trace together in one entry. A reset of one side of
+these synchronizers alone can show as one spurious event.
+
+Decisions for the specification
+-------------------------------
+
+The rules above that the specification and the interface document leave open
+are these:
+
+1. Addresses 0x6000 to 0x7FFF fail with error bit 1. Unlisted addresses inside
+   a domain read 0 without an error.
+2. The timeout counts from the start of an access, including the wait for a
+   previous ack to fall. A timeout of that wait does not mark the target busy.
+3. BUS_STATUS bits 19:16 follow the RESET_CTRL order, and its count saturates.
+4. The clk_host reset pulse starts after the status word of the write that
+   requests it. Its counter runs on the board reset alone.
+5. Read responses are buffered, so the status word comes first with the errors
+   of every word.
+6. At least one K28.5 separates two report frames.
+7. Releases are cumulative and may be merged. RELEASES_SENT counts acknowledged
+   handshakes.
+8. The trace memory is read through the clk_core register port. The crossing
+   table's trace readout row becomes the register bus.
+9. The USB control outputs come from I/O cell registers without a preset, so
+   between configuration and the first usb_clk edge they are low.
+
+Verification
+------------
+
+Smoke benches for rb_target, host_top (with a bridge chip model that throttles
+usb_rxf_n and usb_txe_n), report_link (with a lane decoder and an 8b/10b
+reference checked for disparity, run length, comma position and code
+uniqueness) and core_trace were run in Icarus during development. They are not
+part of the repository, and the system testbenches cover these units.
+``make host-lint`` lints each unit with Verilator, and ``make host-ooc`` places
+and routes each unit out of context. The results are in runs/ooc-host.md.
