@@ -220,8 +220,8 @@ synchronized with lib_sync2.
 When RPT_CTRL bit 0 is 0, the link finishes the frame in progress, then sends
 K28.5 only and stops reading the FIFO. RECORDS_SENT counts frames when their
 K29.7 is chosen. RELEASES_SENT counts handshakes acknowledged by the bridge.
-The link answers 0x3000 to 0x30FF on its register port and leaves every other
-clk_rpt address to the domain's glue.
+The link is the only unit in clk_rpt, so it answers every address of the
+domain. Addresses other than its three registers read 0.
 
 .. list-table:: report_link ports
    :header-rows: 1

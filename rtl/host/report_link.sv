@@ -21,8 +21,8 @@ module report_link (
   // local register port
   input  logic        reg_req,
   input  logic        reg_we,
-  input  logic [15:0] reg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] reg_addr,     // bits 15:12 select the domain
   input  logic [31:0] reg_wdata,    // only RPT_CTRL bit 0 is writable
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        reg_ack,
@@ -152,16 +152,17 @@ module report_link (
     end else begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
-      if (reg_req && reg_addr[15:8] == 8'h30) begin
+      // answer every clk_rpt address, since no other unit shares the port
+      if (reg_req) begin
         reg_ack <= 1'b1;
         if (reg_we) begin
-          if (reg_addr[7:0] == 8'h00)
+          if (reg_addr[11:0] == 12'h000)
             enable <= reg_wdata[0];
         end else begin
-          case (reg_addr[7:0])
-            8'h00:   reg_rdata <= {31'd0, enable};
-            8'h04:   reg_rdata <= records_sent;
-            8'h08:   reg_rdata <= releases_sent;
+          case (reg_addr[11:0])
+            12'h000: reg_rdata <= {31'd0, enable};
+            12'h004: reg_rdata <= records_sent;
+            12'h008: reg_rdata <= releases_sent;
             default: reg_rdata <= '0;
           endcase
         end
