@@ -135,8 +135,9 @@ enters, at the bit-reversed position (out_pos) of its cell.
 Each butterfly has one output register, so its latency is its delay plus one.
 The block RAM delay lines read two addresses ahead and register the word, so
 the butterfly loop starts at a flop and not at the block RAM output. Every
-twiddle unit has its own lib_rom on rtl/gen/fft_twiddle.hex and a latency of
-four cycles (address, product, round, saturate). The tag of a frame (valid,
+twiddle unit has its own lib_rom on rtl/gen/fft_twiddle.hex, addressed one
+sample ahead so that its word can be registered before the multipliers, and a
+latency of four cycles (operands, products, rounding, saturation). The tag of a frame (valid,
 profile bank, beam) is kept for the last two input frames and handed to the
 output frame, which needs the pipeline latency to lie between 258 and 513
 cycles. An elaboration check stops the build otherwise.
@@ -283,10 +284,10 @@ see runs/ooc-coreback.md for the attempts):
      - Used
      - Where
    * - TRELLIS_COMB
-     - 7,211
+     - 7,251
      - LUT4 and carry cells
    * - TRELLIS_FF
-     - 4,738
+     - 4,848
      - 1,116 in the register delay lines
    * - DP16KD
      - 32
@@ -295,7 +296,7 @@ see runs/ooc-coreback.md for the attempts):
      - 18
      - 12 twiddle, 2 power, 2 threshold, 2 sidelobe product
    * - Fmax
-     - 98.6 and 90.5 MHz
+     - 98.4 and 104.3 MHz
      - seeds 1 and 2
 
 Verification
@@ -303,12 +304,15 @@ Verification
 
 make coreback-lint runs Verilator -Wall (clean), Icarus and Yosys read_slang on
 the unit. The official tests are the core testbench (make tb-core), which
-compares the stage dumps and records with the model. During development the
+compares the stage dumps and records with the model. Its five cases passed with
+this unit in place, each without stalls, with stalls and with heavy stalls. During development the
 unit was also run alone against the model's data path functions, with the
 drain latency at 1, 3, 5, 12, 37 and 200 cycles, rec_ready high from 5 % to
 100 % of the cycles, accumulation times from 100 cycles to 64 N, skipped slots,
 slots whose occasion 1 or occasion 0 was missing, and N from 16 to 251. IFFT,
 profile, floor, candidates, records and the count pulses matched on every run.
+An Icarus run of the same bench saw no unknown value on a control output, or on
+rec_word while rec_valid, after reset.
 
 Decisions for the specification
 -------------------------------
