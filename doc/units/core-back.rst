@@ -317,7 +317,8 @@ rec_word while rec_valid, after reset.
 Decisions for the specification
 -------------------------------
 
-- Clock and reset ports are clk and rst_n.
+- Clock and reset ports are clk and rst_n. The IFFT, profile and merge
+  instances sit under u_back in prach_core, not directly in it.
 - Profile banks alternate per drained occasion. THRESHOLD and SIDELOBE_RATIO
   are sampled when the drain of the occasion starts.
 - The drain latency L must be constant from reset and below 8,000 cycles.

@@ -89,4 +89,6 @@ full unit no merge path appears as the critical path on either seed.
 nextpnr-ecp5 reports setup only, so hold was not checked here. Out of context,
 the ports have no I/O timing, and paths into and out of the unit are timed only
 inside the full design. Every attempt's RTL matched the model in the unit
-bench, and attempts 2 and 3 also in the core testbench cases that ran.
+bench. In the core testbench (make tb-core), attempt 2 passed four of the five
+cases, and the fifth stopped in the testbench's script reader before any data
+moved. Attempt 3 passed all five.
