@@ -16,8 +16,8 @@ module tb_lib_async_fifo;
 
   logic wr_clk = 1'b0;
   logic rd_clk = 1'b0;
-  logic wr_arst_n = 1'b0;
-  logic rd_arst_n = 1'b0;
+  logic wr_arst_n;
+  logic rd_arst_n;
   logic wr_rst_n;
   logic rd_rst_n;
 
@@ -134,6 +134,9 @@ module tb_lib_async_fifo;
   endtask
 
   initial begin
+    // Drive the resets low from X, so that the synchronizers see the edge
+    wr_arst_n = 1'b0;
+    rd_arst_n = 1'b0;
     void'($value$plusargs("wr_period=%d", wr_period));
     void'($value$plusargs("rd_period=%d", rd_period));
     void'($value$plusargs("seed=%d", seed));

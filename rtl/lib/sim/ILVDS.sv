@@ -2,9 +2,12 @@
 
 module ILVDS (
   input  logic A,
+  // verilator lint_off UNUSEDSIGNAL
+  // The complement is not compared, because the two inputs of a pair change
+  // in different delta cycles and a check would put X pulses on the clock.
   input  logic AN,
+  // verilator lint_on UNUSEDSIGNAL
   output logic Z
 );
-  // Pass the true side only while the pair is complementary
-  assign Z = (A !== AN) ? A : 1'bx;
+  assign Z = A;
 endmodule
