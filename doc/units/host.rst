@@ -361,8 +361,11 @@ are these:
    handshakes.
 8. The trace memory is read through the clk_core register port. The crossing
    table's trace readout row becomes the register bus.
-9. The USB control outputs come from I/O cell registers without a preset, so
-   between configuration and the first usb_clk edge they are low.
+9. The USB strobes and the usb_data output enable come from I/O cell
+   registers without a preset. Until the first usb_clk edge after
+   configuration, usb_rd_n and usb_oe_n are low and usb_data is driven, so a
+   word that the bridge offers at that edge can be lost. Registers that preset
+   to the inactive level would close this gap.
 
 Verification
 ------------
