@@ -79,3 +79,24 @@ tb-fh: $(TBF_BUILD)/fh/tb_fh $(TBF_FH_CASE)/lane0.ent
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+.PHONY: tb-fh-plant
+
+# each planted fault must make tb-fh fail: a wrong word expected on lane 2, and
+# the automatic relock turned off
+tb-fh-plant: $(TBF_BUILD)/fh/tb_fh $(TBF_FH_CASE)/lane0.ent
+	@rm -rf $(TBF_BUILD)/plant_fh && mkdir -p $(TBF_BUILD)/plant_fh
+	@cp $(TBF_FH_CASE)/lane*.blk $(TBF_FH_CASE)/lane*.ent $(TBF_BUILD)/plant_fh/
+	@$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); f = lines[99].split(); \
+	  f[2] = "%08x" % (int(f[2], 16) ^ 1); lines[99] = " ".join(f); open(sys.argv[2], "w").write("\n".join(lines))' \
+	  $(TBF_FH_CASE)/lane2.ent $(TBF_BUILD)/plant_fh/lane2.ent
+	@caught=0; \
+	echo "tb-fh-plant: corrupted word expected on lane 2"; \
+	if $(TBF_BUILD)/fh/tb_fh +radio_dir=$(TBF_BUILD)/plant_fh +radio_ppm=100 $(TBF_RUN) \
+	  > $(TBF_BUILD)/plant_fh/word.log 2>&1; then echo "tb-fh-plant: not caught"; \
+	else grep -E "^FAIL" $(TBF_BUILD)/plant_fh/word.log; caught=$$((caught + 1)); fi; \
+	echo "tb-fh-plant: automatic relock off"; \
+	if $(TBF_BUILD)/fh/tb_fh +radio_dir=$(TBF_FH_CASE) +radio_ppm=100 +plant_manual_relock $(TBF_RUN) \
+	  > $(TBF_BUILD)/plant_fh/relock.log 2>&1; then echo "tb-fh-plant: not caught"; \
+	else grep -E "^FAIL" $(TBF_BUILD)/plant_fh/relock.log; caught=$$((caught + 1)); fi; \
+	echo "tb-fh-plant: $$caught of 2 planted faults caught"; [ $$caught -eq 2 ]

@@ -101,6 +101,18 @@ module tb_fh;
     value = reg_rdata;
   endtask
 
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    @(negedge clk_sdram);
+    reg_addr = address;
+    reg_wdata = value;
+    reg_we = 1'b1;
+    reg_req = 1'b1;
+    @(negedge clk_sdram);
+    reg_req = 1'b0;
+    while (!reg_ack) @(negedge clk_sdram);
+    reg_we = 1'b0;
+  endtask
+
   // clock-loss flag raised within a bound of the radio clock stopping
   real lost_time;
   always @(posedge fh_clock_lost) lost_time = $realtime;
@@ -183,6 +195,12 @@ module tb_fh;
     check(locked_time > 0.0 && status[7:0] == 8'hFF,
           $sformatf("every lane trained and locked after %0.3f ms (RX_STATUS %h, taps %h)",
                     (locked_time - 1.0e6) / 1.0e9, status, taps));
+
+    // A planted fault turns the automatic relock off, as a host could.
+    if ($test$plusargs("plant_manual_relock")) begin
+      write_register(16'h1040, 32'h1);
+      $display("tb_fh: automatic relock turned off");
+    end
 
     // frames at the lane outputs until the clock is removed
     while ($realtime < gap_off - 0.2 * SLOT_PS) begin
