@@ -27,12 +27,15 @@ needed. The report link smoke bench passed unchanged afterwards.
 
     Info: Max frequency for clock 'clk_rpt': 217.72 MHz (PASS at 200.00 MHz)
 
+The table gives the later run, after the link was made to answer every clk_rpt
+register address.
+
 ## Results
 
 | Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF | DP16KD |
 |---|---|---|---|---|---|---|---|---|
 | report_link, before | clk_rpt | 200 MHz | 158.05 FAIL | | | 476 | 497 | 0 |
-| report_link | clk_rpt | 200 MHz | 217.72 | 207.68 | 221.63 | 562 | 512 | 0 |
+| report_link | clk_rpt | 200 MHz | 218.01 | 223.91 | 222.72 | 567 | 512 | 0 |
 | host_top | clk_host | 133 MHz | 152.72 | 146.11 | 151.49 | 558 | 585 | 1 |
 | core_trace | clk | 66.7 MHz | 140.29 | 138.01 | 139.70 | 332 | 211 | 16 |
 | core_trace | clk_sdram | 190.5 MHz | 370.10 | 338.41 | 350.75 | | | |
