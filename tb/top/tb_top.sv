@@ -190,12 +190,37 @@ module tb_top;
     batch_count++;
   endtask
 
+  // stream figures from the register script
+  task automatic read_params();
+    int    handle;
+    string line;
+    string kind;
+    string name;
+    int    data;
+
+    handle = $fopen(script_path, "r");
+    if (handle == 0)
+      $fatal(1, "FAIL tb_top: cannot open %s", script_path);
+    while ($fgets(line, handle) != 0) begin
+      if (line.substr(0, 4) != "param")
+        continue;
+      void'($sscanf(line, "%s %s %h", kind, name, data));
+      if (name == "lead_blocks") lead_blocks = data;
+      if (name == "slot_blocks") slot_blocks = data;
+      if (name == "slots") scenario_slots = data;
+      if (name == "stored") stored_slots = data;
+      if (name == "burst") burst = data[0];
+    end
+    $fclose(handle);
+    $display("tb_top: %0d slots of %0d blocks after %0d idle blocks, %0d stored, %s capture",
+             scenario_slots, slot_blocks, lead_blocks, stored_slots, burst ? "burst" : "streaming");
+  endtask
+
   // register script from the model's scenario, first or second part
   task automatic run_script(input bit after_start);
     int    handle;
     string line;
     string kind;
-    string name;
     int    address;
     int    data;
     bit    past_start;
@@ -207,15 +232,8 @@ module tb_top;
     while ($fgets(line, handle) != 0) begin
       if (line.len() == 0 || line[0] == "#")
         continue;
-      if (line.substr(0, 4) == "param") begin
-        void'($sscanf(line, "%s %s %h", kind, name, data));
-        if (name == "lead_blocks") lead_blocks = data;
-        if (name == "slot_blocks") slot_blocks = data;
-        if (name == "slots") scenario_slots = data;
-        if (name == "stored") stored_slots = data;
-        if (name == "burst") burst = data[0];
+      if (line.substr(0, 4) == "param")
         continue;
-      end
       void'($sscanf(line, "%s %h %h", kind, address, data));
       if (kind == "start") begin
         past_start = 1'b1;
@@ -473,7 +491,7 @@ module tb_top;
 
     // Read the stream figures before the radio's first slot is due.
     wait (u_radio.loaded === 1'b1);
-    run_script(1'b0);
+    read_params();
     if (test_name == "no_radio") begin
       clock_on_ns = sof_ns(0) / 2.0;
       u_radio.clock_gap(0, longint'(clock_on_ns * 1000.0));
