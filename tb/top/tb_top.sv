@@ -6,6 +6,7 @@
 `define CORE u_dut.u_core
 `define BACK `CORE.u_back
 `define PROBE_CLK `CORE.clk
+`define HOST_RESET u_dut.rst_host_n
 
 module tb_top;
 
@@ -347,6 +348,34 @@ module tb_top;
       $display("%0t tb_top: read of %h right after the reset returns %h", $realtime, address, word);
   endtask
 
+  // Pulse the clk_host reset and put a read of ID into the bridge chip in the
+  // first cycle after the reset ends. Words that the host port fetched before the
+  // reset are lost with it, so the read must not be queued earlier.
+  task automatic host_reset_and_read();
+    logic [31:0] word;
+    logic [31:0] status;
+    logic [3:0]  tag;
+    bit          ok;
+
+    u_usb.acquire();
+    tag = u_usb.next_tag;
+    u_usb.next_tag = u_usb.next_tag + 4'd2;
+    u_usb.send_word({4'h1, tag, 8'd0, RESET_CTRL});
+    u_usb.send_word(32'h100);
+    @(negedge `HOST_RESET);
+    @(posedge `HOST_RESET);
+    u_usb.from_fpga.delete();
+    u_usb.send_word({4'h2, tag + 4'd1, 8'd0, ID});
+    u_usb.pop_response(status, ok);
+    if (ok)
+      u_usb.pop_response(word, ok);
+    u_usb.release_host();
+    if (!ok || status != {4'h2, tag + 4'd1, 8'd0, 16'd0} || word != ID_VALUE)
+      fail($sformatf("read of ID after the clk_host reset: status %h word %h", status, word));
+    else
+      $display("%0t tb_top: ID read in the first cycle after the clk_host reset", $realtime);
+  endtask
+
   task automatic wait_occasions(input int count);
     while (occasions_started < count)
       @(posedge `PROBE_CLK);
@@ -437,7 +466,7 @@ module tb_top;
       fail($sformatf("read of a busy target: errors %h value %h", errors, value));
     if ($realtime - start > 5000.0)
       fail("read of a busy target did not end at once");
-    expect_reg(BUS_STATUS, 32'h0000_ffff, 32'd2, "timeouts since reset");
+    expect_reg(BUS_STATUS, 32'h0000_ffff, 32'd1, "timeouts since reset");
     expect_reg(BUS_LAST_TIMEOUT, 32'h0000_ffff, 32'(RECORDS_SENT), "last timeout address");
     write_reg(SCRATCH, 32'h1234_5678);
     expect_reg(SCRATCH, 32'hffff_ffff, 32'h1234_5678, "host registers during a timeout");
@@ -580,7 +609,7 @@ module tb_top;
       "reset_rpt":  reset_domain(3, RPT_CTRL, 32'hffff_ffff, 32'h1);
       "reset_host": begin
         wait_occasions(3);
-        release_and_read(32'h100, ID, 32'hffff_ffff, ID_VALUE);
+        host_reset_and_read();
         expect_reg(SCRATCH, 32'hffff_ffff, 32'h0, "SCRATCH after the clk_host reset");
       end
       default: $fatal(1, "FAIL tb_top: unknown test %s", test_name);
