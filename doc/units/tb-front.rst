@@ -182,3 +182,53 @@ The replay checker finds each slot by the ring index and slot number of its
 header. A slot that comes again must carry the replayed flag, every other header
 field and every word must match replay.hex, and a slot cut short by a new header
 is an error.
+
+Receiver testbench
+------------------
+
+tb/fh/tb_fh.sv connects the radio model to fh_clocking, fh_rx and rx_ctrl as
+the top level does. The clk_fh domain reset is the board reset gated by the
+sequencer's request, and the gearing is reset with the divider (iddr_rst is
+div_rst). Every lane FIFO is always ready. The scenario
+tests/cases/fh_realtime_n16.json has one slot of idles and five 16-bin slots of
+8,333 blocks each (499.98 us), and the radio loops it. The frame of slot 3 on
+lane 1 carries a flipped line bit, so its data words and CRC are wrong.
+
+The testbench releases the reset and does nothing else a host would do. It
+polls RX_STATUS through the local register port until every lane shows trained
+and locked, checks every frame at the four lane outputs against laneL.ent,
+removes the radio clock for 0.3 ms starting 150 blocks into a frame, and waits
+for good frames on every lane again.
+
+.. list-table:: Checks of one run
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - lock
+     - RX_STATUS shows all lanes trained and locked within 2 ms of the reset
+   * - frames
+     - at least 12 frames match the model word for word, none differs, none is cut
+   * - CRC error
+     - the corrupted frames end with EOF CRC bad on lane 1 only, and RX_CRC_ERRORS1 counts each of them
+   * - clock loss
+     - fh_clock_lost rises within 2 us of the clock stopping
+   * - relock
+     - every lane delivers a good frame within 20 slots of the clock returning, with no register access, and RX_RELOCKS counts one more
+   * - affected slot
+     - the frame in progress on each lane ends without an EOF (the bridge sees fh_clock_lost and closes the slot as damaged), and no frame differs
+   * - after relock
+     - frames keep matching to the end of the run (14 slots)
+
+``make tb-fh`` builds the testbench with Verilator and runs it twice: at
++100 ppm with lane skews of 0.0, 1.3, 2.6 and 3.9 bit times, and at -100 ppm
+with 4.0, 2.7, 1.4 and 0.1. Each run takes about 35 s. ``make tb-fh-plant``
+shows the checks failing on two planted faults: a wrong word expected on lane 2
+(the frames check fails) and the automatic relock turned off after the first
+lock (the relock check fails).
+
+The lane output does not flag the slot that the clock loss hits. clk_fh stops
+with the radio clock, and the sequencer then resets the domain, so the frame in
+progress simply ends. The flag is fh_clock_lost, which the bridge turns into
+the damaged flag. That step is covered by the bridge testbench and the top-level
+testbench, not here.
