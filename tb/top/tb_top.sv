@@ -78,6 +78,7 @@ module tb_top;
   int     model_slot_records = 0;
   int     occasions_started = 0;
   realtime relock_ns = -1.0;
+  bit     script_done = 1'b0;
 
   // oscillator
   always #(20.0 * (1.0 + osc_ppm * 1.0e-6)) clk25 = ~clk25;
@@ -119,9 +120,13 @@ module tb_top;
 
   `include "core_probes.svh"
 
+  bit occasion_seen [8192];
+
   always @(posedge `PROBE_CLK)
-    if (`CORE.occ_start)
+    if (`CORE.occ_start) begin
       occasions_started++;
+      occasion_seen[`CORE.occ_desc[63:51]] = 1'b1;
+    end
 
   // inactive USB side pins once the board reset is released
   always @(posedge usb_clk)
@@ -253,10 +258,13 @@ module tb_top;
           poll_reg(16'(address), data, 32'd0, 20000.0, "weight commit");
         else if (kind == "wait_occ") begin
           $display("%0t tb_top: waiting for slot %0d occasion %0d", $realtime, address, data);
-          do
-            @(posedge `PROBE_CLK);
-          while (!(`CORE.occ_start && `CORE.occ_desc[63:52] == 12'(address) &&
-                   `CORE.occ_desc[51] == 1'(data)));
+          if (occasion_seen[{address[11:0], data[0]}])
+            fail($sformatf("slot %0d occasion %0d started before the script reached it", address, data));
+          else
+            do
+              @(posedge `PROBE_CLK);
+            while (!(`CORE.occ_start && `CORE.occ_desc[63:52] == 12'(address) &&
+                     `CORE.occ_desc[51] == 1'(data)));
         end else if (kind == "end")
           break;
         else
@@ -579,7 +587,10 @@ module tb_top;
                      $realtime / 1000.0, sof_ns(0) / 1000.0));
     $display("%0t tb_top: first SOF due at %0.1f us", $realtime, sof_ns(0) / 1000.0);
     fork
-      run_script(1'b1);
+      begin
+        run_script(1'b1);
+        script_done = 1'b1;
+      end
     join_none
 
     // test actions in mid-traffic
@@ -620,6 +631,9 @@ module tb_top;
     wait_drained(stream_end_ns);
     u_rpt.close_file();
     close_probes();
+
+    if (!script_done)
+      fail("the register script did not finish");
 
     // counters against the records
     read_reg(SLOTS_PROCESSED, value);
