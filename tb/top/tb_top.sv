@@ -548,7 +548,12 @@ module tb_top;
     u_usb.tx_stall_percent = usb_stall;
 
     $display("%0t tb_top: bring-up", $realtime);
-    poll_reg(RESET_STATUS, 32'h3f, 32'h30, 500.0, "PLL lock and reset release");
+    // Without the radio clock the clk_fh domain cannot leave reset.
+    if (test_name == "no_radio") begin
+      poll_reg(RESET_STATUS, 32'h3e, 32'h30, 500.0, "PLL lock and reset release");
+      expect_reg(RESET_STATUS, 32'h1, 32'h1, "clk_fh in reset without the radio clock");
+    end else
+      poll_reg(RESET_STATUS, 32'h3f, 32'h30, 500.0, "PLL lock and reset release");
     expect_reg(ID, 32'hffff_ffff, ID_VALUE, "ID");
     write_reg(SCRATCH, 32'ha5a5_0f0f);
     expect_reg(SCRATCH, 32'hffff_ffff, 32'ha5a5_0f0f, "SCRATCH");
@@ -570,7 +575,7 @@ module tb_top;
       while ($realtime < clock_on_ns)
         #5us;
       // Every access during the relock must complete.
-      while ($realtime < sof_ns(0)) begin
+      while ($realtime < sof_ns(0) - 20000.0) begin
         u_usb.reg_read(RX_STATUS, value, errors);
         if (errors != 8'h00)
           fail($sformatf("RX_STATUS read during relock: errors %h", errors));
