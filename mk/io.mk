@@ -104,3 +104,34 @@ lib-fifo-plant:
 	    if [ $$caught = 1 ]; then echo "lib-fifo-plant: fault $$number caught: $$(grep -m1 -E 'ERROR|FAIL' $(IO_BUILD)/plant/fifo_$$number.log)"; \
 	    else echo "lib-fifo-plant: fault $$number NOT caught"; exit 1; fi; \
 	done
+
+# Fronthaul receiver: lint, out-of-context place and route of the logic behind the gearing
+FH_SRCS       := $(sort $(wildcard rtl/fh/*.sv))
+FH_CORE_SRCS  := rtl/fh/fh_lane.sv rtl/fh/fh_trainer.sv rtl/fh/fh_rx_core.sv
+FH_OOC_FREQ   ?= 200
+FH_OOC_SEED   ?= 1
+
+.PHONY: fh-lint fh-ooc
+
+fh-lint:
+	@for top in fh_rx fh_rx_core fh_lane fh_trainer fh_clocking rx_ctrl; do \
+	    echo "fh-lint: $$top"; \
+	    verilator --lint-only --quiet -Wall $(LIB_VERILATOR_FLAGS) --top-module $$top $(FH_SRCS) $(LIB_SIM_SRCS) || exit 1; \
+	done
+	@mkdir -p $(IO_BUILD)
+	@echo "fh-lint: icarus"
+	iverilog -g2012 -o $(IO_BUILD)/fh_all.vvp $(FH_SRCS) $(LIB_SIM_SRCS)
+
+$(IO_BUILD)/ooc/fh_rx_core.json: $(FH_CORE_SRCS)
+	@mkdir -p $(IO_BUILD)/ooc
+	yosys -q -l $(IO_BUILD)/ooc/synth.log -p "read_slang --top fh_rx_core $(FH_CORE_SRCS); \
+	    synth_ecp5 -top fh_rx_core -json $@; tee -o $(IO_BUILD)/ooc/fh_rx_core.stat stat"
+
+fh-ooc: $(IO_BUILD)/ooc/fh_rx_core.json
+	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --json $< \
+	    --freq $(FH_OOC_FREQ) --seed $(FH_OOC_SEED) --threads 1 \
+	    --report $(IO_BUILD)/ooc/report.json --log $(IO_BUILD)/ooc/pnr.log
+	@grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD):" $(IO_BUILD)/ooc/pnr.log | tail -6
+	@$(PYTHON) -c "import json,sys; r=json.load(open('$(IO_BUILD)/ooc/report.json')); \
+	    f=[v['achieved'] for k,v in r['fmax'].items()]; print('fh-ooc: fmax', f); \
+	    sys.exit(0 if f and min(f) >= $(FH_OOC_FREQ) else 1)"

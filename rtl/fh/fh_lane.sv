@@ -145,11 +145,17 @@ module fh_lane (
   logic        emit;
   logic [1:0]  lane_kind_next;
   logic [31:0] lane_data_next;
+  logic        emit_start;
+  logic        decided;
+  logic [1:0]  decided_kind;
+  logic [31:0] decided_data;
   logic        crc_good;
   logic        length_good;
   logic        is_control;
   logic        is_data;
   logic        is_sof;
+  logic        is_bad;
+  logic [31:0] word;
   logic        crc_error_event;
   logic        header_error_event;
 
@@ -173,9 +179,9 @@ module fh_lane (
       crc_bytes_left <= '0;
       crc_restart    <= 1'b0;
     end else if (crc_start) begin
-      crc_word       <= payload;
+      crc_word       <= decided_data;
       crc_bytes_left <= 3'd4;
-      crc_restart    <= (lane_kind_next == KIND_SOF);
+      crc_restart    <= (decided_kind == KIND_SOF);
     end else if (crc_bytes_left != 0) begin
       crc            <= crc_next;
       crc_word       <= crc_word >> 8;
@@ -185,26 +191,56 @@ module fh_lane (
   end
 
   // Frame checks
-  assign is_control  = block_valid && (header == SYNC_CONTROL);
-  assign is_data     = block_valid && (header == SYNC_DATA);
-  assign is_sof      = is_control && (payload[31:28] == 4'hA);
-  assign crc_good    = (payload == ~crc);
-  assign length_good = (data_blocks == expected_blocks) && !long_frame;
+  // Classify the block and compare its payload with the CRC a cycle later.
+  // Blocks come nine cycles apart, so the CRC of the previous word is ready.
+  logic        sorted_control;
+  logic        sorted_data;
+  logic        sorted_bad;
+  logic [31:0] sorted_word;
+
+  always_ff @(posedge clk_fh or negedge rst_n) begin
+    if (!rst_n) begin
+      sorted_control <= 1'b0;
+      sorted_data    <= 1'b0;
+      sorted_bad     <= 1'b0;
+      sorted_word    <= '0;
+      is_control     <= 1'b0;
+      is_data        <= 1'b0;
+      is_sof         <= 1'b0;
+      is_bad         <= 1'b0;
+      word           <= '0;
+      crc_good       <= 1'b0;
+      length_good    <= 1'b0;
+    end else begin
+      sorted_control <= block_valid && (header == SYNC_CONTROL);
+      sorted_data    <= block_valid && (header == SYNC_DATA);
+      sorted_bad     <= block_valid && !header_good;
+      if (block_valid) sorted_word <= payload;
+
+      is_control  <= sorted_control;
+      is_data     <= sorted_data;
+      is_sof      <= sorted_control && (sorted_word[31:28] == 4'hA);
+      is_bad      <= sorted_bad;
+      word        <= sorted_word;
+      crc_good    <= (sorted_word == ~crc);
+      length_good <= (data_blocks == expected_blocks) && !long_frame;
+    end
+  end
 
   // Choose the word that this block produces
   always_comb begin
     emit           = 1'b0;
     lane_kind_next = KIND_DATA;
-    lane_data_next = payload;
-    crc_start      = 1'b0;
+    lane_data_next = word;
+    emit_start     = 1'b0;
     if (trained && locked && !abort_pending) begin
       if (!in_frame) begin
         if (is_sof) begin
           emit           = 1'b1;
           lane_kind_next = KIND_SOF;
-          crc_start      = 1'b1;
+          emit_start     = 1'b1;
         end
-      end else if (block_valid && !header_good) begin
+      end else if (is_bad) begin
         emit           = 1'b1;
         lane_kind_next = KIND_ABORT;
         lane_data_next = 32'(1) << ABORT_HEADER;
@@ -214,12 +250,27 @@ module fh_lane (
         lane_data_next = {30'd0, length_good, crc_good};
       end else if (is_data && data_blocks != expected_blocks) begin
         emit           = 1'b1;
-        crc_start      = 1'b1;
+        emit_start     = 1'b1;
       end
-    end else if (trained && !locked && in_frame && !abort_pending) begin
+    end else if (trained && !locked && in_frame && !abort_pending && (is_control || is_data || is_bad)) begin
       emit           = 1'b1;
       lane_kind_next = KIND_ABORT;
       lane_data_next = 32'(1) << ABORT_LOCK;
+    end
+  end
+
+  // Register the decision, and act on it in the next cycle
+  always_ff @(posedge clk_fh or negedge rst_n) begin
+    if (!rst_n) begin
+      decided      <= 1'b0;
+      decided_kind <= KIND_DATA;
+      decided_data <= '0;
+      crc_start    <= 1'b0;
+    end else begin
+      decided      <= emit;
+      decided_kind <= lane_kind_next;
+      decided_data <= lane_data_next;
+      crc_start    <= emit_start;
     end
   end
 
@@ -242,30 +293,30 @@ module fh_lane (
       header_error_event <= trained && locked && block_valid && !header_good;
 
       // Track the frame
-      if (emit) begin
-        case (lane_kind_next)
+      if (decided) begin
+        case (decided_kind)
           KIND_SOF: begin
             in_frame        <= 1'b1;
             long_frame      <= 1'b0;
             data_blocks     <= '0;
-            expected_blocks <= 13'(payload[7:0]) * 13'd24;
+            expected_blocks <= {1'b0, decided_data[7:0], 4'd0} + {2'b0, decided_data[7:0], 3'd0};
           end
           KIND_DATA: data_blocks <= data_blocks + 1'b1;
           default: begin
             in_frame        <= 1'b0;
-            crc_error_event <= (lane_kind_next == KIND_EOF) && !crc_good;
+            crc_error_event <= (decided_kind == KIND_EOF) && !decided_data[0];
           end
         endcase
-      end else if (in_frame && is_data) begin
+      end else if (in_frame && is_data && !emit) begin
         long_frame <= 1'b1;
       end
 
       // Write the word, or turn a refused word into an abort
-      if (emit && lane_ready) begin
+      if (decided && lane_ready) begin
         lane_valid <= 1'b1;
-        lane_kind  <= lane_kind_next;
-        lane_data  <= lane_data_next;
-      end else if (emit) begin
+        lane_kind  <= decided_kind;
+        lane_data  <= decided_data;
+      end else if (decided) begin
         in_frame      <= 1'b0;
         abort_pending <= 1'b1;
         abort_reason  <= 3'(1 << ABORT_OVERFLOW);

@@ -25,6 +25,7 @@ module fh_trainer #(
   localparam logic [2:0] T_CHOOSE  = 3'd4;
   localparam logic [2:0] T_PLACE   = 3'd5;
   localparam logic [2:0] T_DONE    = 3'd6;
+  localparam logic [2:0] T_JUDGE   = 3'd7;
 
   logic [2:0]  state;
   logic [3:0]  sweeping;
@@ -40,6 +41,7 @@ module fh_trainer #(
   logic [7:0]  best_length [4];
   logic [6:0]  chosen [4];
   logic [3:0]  verdict;
+  logic [3:0]  longer;
   logic        measured;
 
   // A lane's tap is good once it is locked and shows CLEAN_BLOCKS good headers
@@ -117,21 +119,25 @@ module fh_trainer #(
             end
           end
           if (measured) begin
-            for (int lane = 0; lane < 4; lane++) begin
-              if (verdict[lane]) begin
-                run_length[lane] <= run_length[lane] + 1'b1;
-                if (run_length[lane] == 0) run_start[lane] <= tap_index;
-                if (run_length[lane] + 1'b1 > best_length[lane]) begin
-                  best_length[lane] <= run_length[lane] + 1'b1;
-                  best_start[lane]  <= (run_length[lane] == 0) ? tap_index : run_start[lane];
-                end
-              end else begin
-                run_length[lane] <= '0;
-              end
-            end
             timer <= '0;
-            state <= (tap_index == 7'd127) ? T_CHOOSE : T_STEP;
+            state <= T_JUDGE;
           end
+        end
+
+        T_JUDGE: begin
+          for (int lane = 0; lane < 4; lane++) begin
+            if (verdict[lane]) begin
+              run_length[lane] <= run_length[lane] + 1'b1;
+              if (run_length[lane] == 0) run_start[lane] <= tap_index;
+              if (longer[lane]) begin
+                best_length[lane] <= run_length[lane] + 1'b1;
+                best_start[lane]  <= (run_length[lane] == 0) ? tap_index : run_start[lane];
+              end
+            end else begin
+              run_length[lane] <= '0;
+            end
+          end
+          state <= (tap_index == 7'd127) ? T_CHOOSE : T_STEP;
         end
 
         // Step every swept lane one tap later
@@ -165,9 +171,15 @@ module fh_trainer #(
           end
         end
 
-        default: state <= T_DONE;
+        default: ;
       endcase
     end
+  end
+
+  // Extending the current run would beat the best one
+  always_ff @(posedge clk_fh or negedge rst_n) begin
+    if (!rst_n) longer <= '0;
+    else for (int lane = 0; lane < 4; lane++) longer[lane] <= (run_length[lane] >= best_length[lane]);
   end
 
   // Chosen tap once trained, the sweep position before
