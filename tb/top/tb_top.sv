@@ -590,6 +590,8 @@ module tb_top;
     if ($realtime >= sof_ns(0))
       fail($sformatf("configuration ran until %0.1f us, past the first SOF at %0.1f us",
                      $realtime / 1000.0, sof_ns(0) / 1000.0));
+    else
+      poll_reg(RX_STATUS, 32'hf, 32'hf, (sof_ns(0) - $realtime) / 1000.0, "block lock before the first SOF");
     $display("%0t tb_top: first SOF due at %0.1f us", $realtime, sof_ns(0) / 1000.0);
     fork
       begin
@@ -659,6 +661,16 @@ module tb_top;
       read_reg(SLOTS_DAMAGED, value);
       if (value == 32'd0)
         fail("no damaged slot counted");
+    end
+    if (test_name != "crc" && test_name != "clock_loss" && test_name != "reset_fh" &&
+        test_name != "reset_sdram") begin
+      crc_total = 32'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_reg(RX_CRC_ERRORS0 + 16'(4 * lane), value);
+        crc_total += value;
+      end
+      if (crc_total != 32'd0)
+        fail($sformatf("%0d CRC errors on a clean stream", crc_total));
     end
     if (test_name == "clock_loss" || test_name == "no_radio") begin
       read_reg(RX_RELOCK_TIME, value);
