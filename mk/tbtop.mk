@@ -48,7 +48,7 @@ TBTOP_MODEL_SRCS = tb/models/usb_fifo_model.sv tb/models/report_rx_model.sv \
 TBTOP_RTL_ALL    = $(sort $(wildcard rtl/lib/*.sv rtl/tech/ecp5/*.sv rtl/lib/sim/*.sv rtl/fh/*.sv \
                      rtl/bridge/*.sv rtl/core/*.sv rtl/host/*.sv rtl/top/*.sv))
 TBTOP_TOP_SRCS   = $(filter %_pkg.sv,$(TBTOP_RTL_ALL)) $(filter-out %_pkg.sv,$(TBTOP_RTL_ALL))
-TBTOP_TOP_RUN    = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_DIR)/top \
+TBTOP_TOP_RUN    = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_DIR)/top --jobs 2 \
                    --set vl_tb_flags="$(TBTOP_VL_FLAGS)" --set top_srcs="$(TBTOP_TOP_SRCS)" \
                    --set model_srcs="$(TBTOP_MODEL_SRCS)"
 

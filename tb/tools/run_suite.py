@@ -2,6 +2,7 @@
 """Run a list of simulation tests."""
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -106,6 +107,7 @@ def main():
     parser.add_argument("--only", help="run only tests whose name contains this text")
     parser.add_argument("--without", action="append", default=[], metavar="TAG",
                         help="leave out tests with this tag")
+    parser.add_argument("--jobs", type=int, default=1, help="tests run side by side")
     parser.add_argument("--set", action="append", default=[], metavar="KEY=VALUE",
                         help="value for a {KEY} placeholder")
     args = parser.parse_args()
@@ -130,7 +132,6 @@ def main():
         tests.append(test)
     wanted_builds = {name for t in tests for name in builds_of(t)}
     build_ok = {}
-    passed = failed = 0
 
     for build in suite.get("builds", []):
         if build["name"] not in wanted_builds:
@@ -146,7 +147,7 @@ def main():
         if not build_ok[build["name"]]:
             print("\n".join(output.splitlines()[-20:]))
 
-    for index, test in enumerate(tests, start=1):
+    def run_test(index, test):
         name = test["name"]
         start = time.time()
         log = os.path.join(args.build, "logs", "%s.log" % name)
@@ -159,13 +160,17 @@ def main():
                                                 test.get("timeout", 600))
             ok, reason = judge(test, completed, code, output)
         if ok:
-            passed += 1
             print("[%d/%d] %s PASS, %s (%.1f s)" % (index, len(tests), name, reason,
                                                    time.time() - start), flush=True)
         else:
-            failed += 1
             print("[%d/%d] %s FAILED, %s (%.1f s), log %s" % (index, len(tests), name, reason,
                                                           time.time() - start, log), flush=True)
+        return ok
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda item: run_test(*item), enumerate(tests, start=1)))
+    passed = sum(1 for ok in results if ok)
+    failed = len(results) - passed
     if not tests:
         failed += 1
         print("no tests selected")
