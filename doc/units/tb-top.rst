@@ -322,6 +322,18 @@ specification.
 * The report receiver takes a second transition within half a bit as a glitch
   of zero width. The ODDRX1F model produces one at each rising clock edge when
   its first bit changes.
+* Command words that the host port has taken from the bridge chip before a
+  clk_host reset are lost with the reset. The testbench sends the read that
+  follows a clk_host reset pulse only once the reset has ended, in the first
+  clock after it.
+* BUS_STATUS bits 15:0 count timeouts only. An access that ends at once because
+  its target is still busy sets error bit 2 but is not counted.
+* While the radio clock is absent, the clk_fh domain stays in reset and
+  RESET_STATUS bit 0 reads 1.
+* A weight set needs 2,048 register writes, about 450 us through the USB FIFO,
+  so a scheduled set must be written at least that long before the occasion that
+  triggers its commit. A script that reaches its wait after that occasion has
+  started fails.
 
 Results
 -------
@@ -340,4 +352,12 @@ Results
    * - ``make tb-core-full``
      - full_n251 passes with every stall setting (32,128 correlator lines, 34 candidates, 4 records)
    * - ``make tb-top-short``, ``make tb-top-full``
-     - not run yet: they need rtl/top/prach_top.sv with the receiver and bridge
+     - not run: the speed bridge (bridge_top) has not landed
+   * - tb_top with the top level under construction and a bridge stand-in that replays replay.hex (not committed)
+     - top_normal: 102 records and every stage file equal to the model, 2 ms simulated in 17 s (93 us/s). Passed as well: stalls, reset_host, reset_rpt (10 slots, none lost), bus_timeout (timeout after 10.44 us), weight_swap (5 slots exact with set 6 from slot 3), no_radio (block lock 227 us after the radio clock appeared), clock_loss (relock 138 us after the clock returned, RX_RELOCK_TIME 19), drift at +100 and -100 ppm. With the stand-in these show the host port, core, report link and receiver only, not the bridge.
+
+Checks seen to fail on real faults during these runs: the report checker on
+records formed with the old weight set when the commit came too late, the
+weight script wait on an occasion that had already started, the read after a
+clk_host reset when the read was queued before the reset, and the timeout count
+when the testbench counted a busy answer as a timeout.
