@@ -7,6 +7,12 @@
 `define BACK `CORE.u_back
 `define PROBE_CLK `CORE.clk
 `define HOST_RESET u_dut.rst_host_n
+`define HOLD_SDRAM u_dut.hold_sdram
+`define HOLD_CORE u_dut.hold_core
+`define HOLD_RPT u_dut.hold_rpt
+`define RESET_SDRAM u_dut.rst_sdram_n
+`define RESET_CORE u_dut.rst_core_n
+`define RESET_RPT u_dut.rst_rpt_n
 
 module tb_top;
 
@@ -356,6 +362,52 @@ module tb_top;
       $display("%0t tb_top: read of %h right after the reset returns %h", $realtime, address, word);
   endtask
 
+  // Put a read in flight to a target held in reset, then lift the hold under
+  // it, so the target finds the request in the first cycle after its reset. The
+  // hold is forced because the host port answers commands in order and cannot
+  // take the releasing write while the read waits.
+  task automatic read_at_release(input int bit_index, input logic [15:0] address,
+                                 input logic [31:0] mask, input logic [31:0] expected);
+    logic [31:0] status;
+    logic [31:0] word;
+    logic [3:0]  tag;
+    bit          ok;
+    realtime     released_at;
+
+    u_usb.acquire();
+    tag = u_usb.next_tag;
+    u_usb.next_tag = u_usb.next_tag + 4'd1;
+    u_usb.send_word({4'h2, tag, 8'd0, address});
+    #2us;
+    case (bit_index)
+      1: force `HOLD_SDRAM = 1'b0;
+      2: force `HOLD_CORE = 1'b0;
+      default: force `HOLD_RPT = 1'b0;
+    endcase
+    case (bit_index)
+      1: @(posedge `RESET_SDRAM);
+      2: @(posedge `RESET_CORE);
+      default: @(posedge `RESET_RPT);
+    endcase
+    released_at = $realtime;
+    u_usb.pop_response(status, ok);
+    if (ok)
+      u_usb.pop_response(word, ok);
+    u_usb.release_host();
+    if (!ok || status != {4'h2, tag, 8'd0, 16'd0} || (word & mask) != expected)
+      fail($sformatf("read of %h pending at the reset release: status %h word %h", address,
+                     status, word));
+    else
+      $display("%0t tb_top: read of %h pending at the reset release returns %h, %0.0f ns after it",
+               $realtime, address, word, $realtime - released_at);
+    write_reg(RESET_CTRL, 32'd0);
+    case (bit_index)
+      1: release `HOLD_SDRAM;
+      2: release `HOLD_CORE;
+      default: release `HOLD_RPT;
+    endcase
+  endtask
+
   // Pulse the clk_host reset and put a read of ID into the bridge chip in the
   // first cycle after the reset ends. Words that the host port fetched before the
   // reset are lost with it, so the read must not be queued earlier.
@@ -432,7 +484,10 @@ module tb_top;
     #5us;
 
     // The read queued behind the release reaches the target while it leaves reset.
-    release_and_read(32'd0, probe_address, mask, expected);
+    if (bit_index == 0)
+      release_and_read(32'd0, probe_address, mask, expected);
+    else
+      read_at_release(bit_index, probe_address, mask, expected);
     #2us;
     expect_reg(RESET_STATUS, 32'hf, 32'h0, "every domain out of reset");
     expect_reg(BUS_STATUS, 32'h000f_0000, 32'h0, "no target busy");
