@@ -1,0 +1,336 @@
+Fronthaul receiver
+==================
+
+The receiver takes the four fronthaul lanes and the forwarded clock, finds the
+eye of each lane with its input delay, locks to the 36-bit blocks, descrambles
+them and checks the frames. It writes one 34-bit word per SOF, data and EOF
+block into the lane FIFO of its lane. Its control and status registers, the
+clock-loss monitor and the relock sequencer run in clk_sdram, so you can read
+them while the radio is absent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - fh_clocking
+     - eclk_fh, clk_fh
+     - forwarded clock buffer, ECLKSYNCB, CLKDIVF, clk_fh reset synchronizer,
+       clock presence counter
+   * - fh_rx
+     - clk_fh
+     - per lane LVDS buffer, DELAYF and IDDRX2F, then fh_rx_core
+   * - fh_rx_core
+     - clk_fh
+     - four fh_lane and the shared fh_trainer
+   * - fh_lane
+     - clk_fh
+     - gearbox, block lock, descrambler, frame checks, error counters
+   * - fh_trainer
+     - clk_fh
+     - eye training of the four lane delays
+   * - rx_ctrl
+     - clk_sdram
+     - clock monitor, relock sequencer, registers 0x1040 to 0x107F
+
+Connections
+-----------
+
+The top level connects the units as below. The lane FIFOs are
+lib_async_fifo #(.W(34), .AW(9)) with ``{lane_kind, lane_data}`` as the
+entry, clk_fh and rst_fh_n on the write side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Note
+   * - fh_arst_n
+     - top
+     - fh_clocking
+     - board reset and not RESET_CTRL bit 0 and not fh_reset_req
+   * - arst_n
+     - top
+     - fh_clocking
+     - board reset only, so the presence counter runs while clk_fh is held
+   * - eclk_stop, div_rst
+     - rx_ctrl
+     - fh_clocking
+     - div_rst also drives iddr_rst of fh_rx
+   * - fh_reset_req
+     - rx_ctrl
+     - top
+     - high while the sequencer holds clk_fh in reset
+   * - eclk_fh, clk_fh, rst_fh_n
+     - fh_clocking
+     - fh_rx, lane FIFOs
+     -
+   * - fh_toggle
+     - fh_clocking
+     - rx_ctrl
+     - bit 3 of a free-running clk_fh counter
+   * - running, block_lock, eye_trained, delay_tap, crc_errors_gray,
+       header_errors_gray
+     - fh_rx
+     - rx_ctrl (fh\_ prefixed inputs)
+     - clk_fh registers, crossed in rx_ctrl
+   * - fh_clock_lost
+     - rx_ctrl
+     - bridge
+     - level, equal to fh_reset_req
+
+Constrain fh_clk_p and fh_data_p[3:0] with ``IO_TYPE=LVDS``. The forwarded
+clock must enter on PCLKT6_1 so that it reaches the bank 6 edge clock. The
+``_n`` ports carry no logic, but nextpnr still wants a LOCATE for each of
+them, so place each one on the complementary pin of its pair with
+``IO_TYPE=LVDS`` as well.
+
+Lane processing
+---------------
+
+The IDDRX2F gives four bits per clk_fh cycle, q[0] first. The gearbox shifts
+them into a 40-bit register and takes a block of 36 bits every nine cycles at
+one of four bit offsets. A slip moves the block boundary one bit earlier, so
+36 slips visit every position.
+
+Block lock follows the usual rule for sync headers. While hunting, every
+block with a header other than 1001 or 0110 causes one slip, and 64 valid
+headers in a row give lock. While locked, 16 invalid headers within a window
+of 64 blocks drop lock and hunting starts again. The lane keeps its delay
+tap when it loses lock and does not retrain on its own.
+
+The descrambler runs over the payload of every block that the gearbox
+delivers, so it is in step again two blocks after a slip. Each payload bit is
+``d(i) = s(i) xor s(i-39) xor s(i-58)``, and because both taps reach into
+earlier blocks the whole payload is descrambled in one cycle.
+
+The frame checks act only on a trained and locked lane. The CRC-32 is
+computed one byte per cycle, and every decision is taken one block later than
+the block arrives, which the nine-cycle block spacing allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Outside a frame
+     - Inside a frame
+   * - control, payload 31:28 = 0xA
+     - SOF word (kind 1), frame starts
+     - EOF word, frame ends
+   * - other control block
+     - ignored
+     - EOF word (kind 2), frame ends
+   * - data block
+     - ignored
+     - data word (kind 0) for the first 24 N, later ones mark the frame long
+   * - invalid header
+     - ignored
+     - abort word (kind 3), frame ends
+   * - lock lost
+     -
+     - abort word, frame ends
+
+The EOF word carries the CRC result in bit 0 and the length result in bit 1.
+The CRC covers the SOF payload and the first 24 N data payloads, and the
+length is good when exactly 24 N data blocks came. Any control block ends the
+frame, as in the model's frame parser, so an early SOF ends the current frame
+as short and is not taken as the start of a new one.
+
+When a word must be written while the lane FIFO shows wr_ready low, the word
+is dropped, the frame ends, and an abort word is written in the first cycle
+in which wr_ready is high again. SOF blocks are ignored until then. The data
+of an abort word gives its reason: bit 0 a FIFO overflow, bit 1 an invalid
+header, bit 2 lost lock.
+
+Eye training
+------------
+
+After the clk_fh reset, fh_trainer sweeps the delay of every untrained lane
+through all 128 taps, starting at tap 0. At each tap it waits 16 cycles and
+then judges every lane. A lane's tap is good when the lane is locked and shows
+32 valid headers in a row, and bad at its first invalid header or after 1,440
+cycles (160 blocks) without a verdict. Each lane keeps the start and length
+of its current and its widest run of good taps. After tap 127 a lane with a
+run gets the centre of its widest run (the lower one for an even length) by
+reloading tap 0 and stepping up. A lane without a good tap is swept again,
+while the trained lanes work normally. The lanes sweep together and block lock
+keeps running through the sweep, so a tap that moves the sampling point past
+a bit boundary costs one relock.
+
+One tap takes at most 16 + 1,440 + 2 cycles and a lane whose lock holds takes
+about 16 + 32 x 9 + 2 = 306 cycles. The sweep is therefore at most
+128 x 1,458 = 186,624 cycles (1.24 ms at 150 MHz) and about
+128 x 306 = 39,168 cycles (0.26 ms) on a clean link. The 128 taps of 25 ps
+cover 3.2 ns, almost two bit times, so every lane has at least one whole eye
+in range.
+
+Relock
+------
+
+rx_ctrl crosses bit 3 of the clk_fh counter through lib_sync2. This bit
+changes every 8 clk_fh cycles (53 ns), and the monitor declares the clock lost
+after 64 clk_sdram cycles (448 ns) without a change. The relock sequencer
+starts in S_LOST after a clk_sdram reset and never needs the host.
+
+.. list-table:: Relock states (RX_STATUS bits 11:9)
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Outputs
+     - Next
+   * - 1
+     - S_LOST
+     - clk_fh held in reset
+     - S_STOP after 64 changes with no gap (S_HOLD if relock is disabled)
+   * - 2
+     - S_STOP
+     - eclk_stop
+     - S_RESET after 16 cycles
+   * - 3
+     - S_RESET
+     - eclk_stop, div_rst
+     - S_RELEASE after 16 cycles
+   * - 4
+     - S_RELEASE
+     - eclk_stop
+     - S_START after 16 cycles
+   * - 5
+     - S_START
+     - none
+     - S_TRAIN after 4 changes, S_LOST after 128 cycles without them
+   * - 6
+     - S_TRAIN
+     - clk_fh reset released
+     - S_RUN when every lane is locked
+   * - 0
+     - S_RUN
+     - clk_fh reset released
+     - S_LOST on clock loss, S_HOLD on disable, S_STOP on retrain
+   * - 7
+     - S_HOLD
+     - clk_fh held in reset
+     - S_STOP on enable with automatic relock or retrain, S_LOST on clock loss
+
+The edge clock is stopped before the divider and the gearing are reset, and
+restarts only after their reset is released, so clk_fh and eclk_fh start in
+phase. The clk_fh reset is released in S_TRAIN, after the monitor has seen
+clk_fh toggle, and lib_reset_sync then needs three clk_fh edges.
+
+.. list-table:: Relock time after the radio clock returns
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - clock seen steady (64 changes)
+     - 3.4 us
+   * - stop, reset, release (48 clk_sdram cycles)
+     - 0.34 us
+   * - clk_fh seen toggling, reset released
+     - 0.3 us
+   * - eye training
+     - 1.24 ms
+   * - placing the taps (258 cycles) and block lock
+     - about 10 us
+   * - waiting for the next SOF
+     - 0.5 ms
+   * - total
+     - 1.76 ms, 3.6 slots
+
+Against the specification's limit of 20 slots (10 ms) this leaves 16 slots.
+The slot in which the clock stops and those before the rejoin are damaged or
+missing, at most five slots. Block lock within about 10 us assumes the random
+data of a running link, for which an invalid header is found within a few
+blocks at a wrong position.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Notes
+   * - 0x1040
+     - RX_CTRL
+     - 0x5
+     - Bit 0 enable: 0 holds clk_fh in reset (S_HOLD). Bit 1 retrain: a
+       write of 1 restarts the sequence from S_STOP when the clock is
+       present. Bit 2 automatic relock: 0 stops in S_HOLD after a clock loss
+       until a retrain.
+   * - 0x1044
+     - RX_STATUS
+     -
+     - Bit 8 reads 0 during S_STOP to S_RELEASE, because clk_fh is stopped.
+       Bit 12 is high in states 2 to 6.
+   * - 0x1048
+     - RX_DELAY
+     -
+     - 0 for a lane that is not trained
+   * - 0x1050 to 0x106C
+     - error counters
+     -
+     - Kept as 32-bit counts in clk_sdram, so they survive a clk_fh reset. A
+       CRC error is counted for every EOF with bit 0 low. A header error is
+       counted for every invalid header of a trained and locked lane.
+   * - 0x1070
+     - RX_RELOCKS
+     -
+     - Every completed sequence, including the first one after reset
+   * - 0x1074
+     - RX_CLOCK_LOSSES
+     -
+     - Losses seen in S_TRAIN, S_RUN or S_HOLD; a radio absent since reset is
+       not counted
+   * - 0x1078
+     - RX_RELOCK_TIME
+     -
+     - From the first clock change after a gap (or from a retrain) to lock on
+       every lane
+
+Every other address from 0x1040 to 0x107C reads 0 and ignores writes.
+reg_ack follows reg_req by one cycle.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Method
+   * - fh_toggle
+     - lib_sync2, edge detect in clk_sdram
+   * - running, block_lock, eye_trained
+     - lib_sync2 on levels
+   * - crc_errors_gray, header_errors_gray (16 bits per lane)
+     - lib_sync2 on Gray counts, two more cycles of delay, then counted up in
+       clk_sdram while running has been high for eight cycles
+   * - delay_tap
+     - lib_sync2, read only while eye_trained of the lane is high, when the
+       tap no longer changes
+   * - eclk_stop, div_rst
+     - static levels into ECLKSYNCB, CLKDIVF and IDDRX2F
+   * - fh_reset_req
+     - asynchronous assertion into the clk_fh lib_reset_sync
+
+A clk_fh reset zeroes the Gray counters. Because the counts reach the
+counting logic two cycles after the running flag, the counting has stopped
+before the zeroed values arrive, and it resumes from the new values.
+
+Verification
+------------
+
+``make fh-ooc`` places and routes fh_rx_core out of context at 200 MHz
+(runs/ooc-fh.md). The development smoke test (not committed) ran fh_clocking, fh_rx and rx_ctrl
+with lane FIFOs on the radio model at +100 ppm, with lane skews of 0, 1.25,
+2.5 and 3.75 bit times and 50 ps jitter, on the fh_realtime_n16 case. The
+trainer found eye edges four to five taps wide, 67 taps apart (one bit time),
+and chose taps 98, 83, 67 and 50. RX_RELOCK_TIME read 39 (about 0.28 ms from
+power-up to lock). The official receiver testbenches are written separately
+from the specification.
