@@ -122,6 +122,15 @@
     end
   end
 
+  // Drop partial beams when the core is reset.
+  always @(negedge `CORE.rst_n) begin
+    drain_requests.delete();
+    ifft_count = 0;
+    power_count = 0;
+    for (int n = 0; n < 256; n++)
+      power_seen[n] = 1'b0;
+  end
+
   task automatic open_probes();
     open_dump(corr_file, "corr.hex", "slot occ antenna bin y_re y_im");
     open_dump(lanes_file, "lanes.hex", "slot occ beam bin re im");

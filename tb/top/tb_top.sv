@@ -623,7 +623,8 @@ module tb_top;
     poll_reg(BRIDGE_STATUS, 32'h40000, 32'h40000, 500.0, "SDRAM initialised");
 
     $display("%0t tb_top: configuring the core", $realtime);
-    open_probes();
+    if (test_name == "normal")
+      open_probes();
     configure_core();
     start_capture(stored_slots);
     if (test_name == "no_radio") begin
@@ -692,7 +693,8 @@ module tb_top;
     stream_end_ns = sof_ns(scenario_slots) + 20000.0;
     wait_drained(stream_end_ns);
     u_rpt.close_file();
-    close_probes();
+    if (probes_on)
+      close_probes();
 
     if (!script_done)
       fail("the register script did not finish");
