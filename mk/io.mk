@@ -135,3 +135,7 @@ fh-ooc: $(IO_BUILD)/ooc/fh_rx_core.json
 	@$(PYTHON) -c "import json,sys; r=json.load(open('$(IO_BUILD)/ooc/report.json')); \
 	    f=[v['achieved'] for k,v in r['fmax'].items()]; print('fh-ooc: fmax', f); \
 	    sys.exit(0 if f and min(f) >= $(FH_OOC_FREQ) else 1)"
+
+.PHONY: fh-check
+fh-check: fh-lint fh-ooc
+	@echo "fh-check: passed"
