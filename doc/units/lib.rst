@@ -116,7 +116,9 @@ The I/O cell registers have no reset, because the three flops of one ECP5
 I/O cell share a single set/reset line. Drive their inputs to the reset
 values from logic that is in reset, and they take those values at the first
 clock edge. synth_ecp5 marks them with syn_useioff, and nextpnr packs them
-into the IOLOGIC of the pin.
+into the IOLOGIC of the pin. In a placement of two pins of each kind on bank 1,
+all ten flip-flops went into the SIOLOGIC of their pins and none into the
+fabric.
 
 Single-clock RAM
 ~~~~~~~~~~~~~~~~
