@@ -133,6 +133,22 @@ module tb_fh;
       default: return u_monitor3.frames_crc_bad;
     endcase
   endfunction
+  // complete frames of one lane, good or with a bad CRC
+  function automatic int frames_done(input int lane);
+    case (lane)
+      0: return u_monitor0.frames_good + u_monitor0.frames_crc_bad;
+      1: return u_monitor1.frames_good + u_monitor1.frames_crc_bad;
+      2: return u_monitor2.frames_good + u_monitor2.frames_crc_bad;
+      default: return u_monitor3.frames_good + u_monitor3.frames_crc_bad;
+    endcase
+  endfunction
+  function automatic int frames_done_least();
+    int least;
+    least = frames_done(0);
+    for (int lane = 1; lane < 4; lane++) if (frames_done(lane) < least) least = frames_done(lane);
+    return least;
+  endfunction
+
   function automatic int frames_cut();
     return u_monitor0.frames_cut + u_monitor1.frames_cut + u_monitor2.frames_cut + u_monitor3.frames_cut +
            u_monitor0.aborts + u_monitor1.aborts + u_monitor2.aborts + u_monitor3.aborts;
@@ -149,7 +165,7 @@ module tb_fh;
   endfunction
 
   logic [31:0] status, taps, crc_count, relocks_before, relocks_after, losses, relock_register;
-  int          good_before, wrong_before, cut_before;
+  int          good_before, wrong_before, cut_before, least_before;
   real         gap_off, gap_on, relock_slots, locked_time;
 
   initial begin
@@ -210,14 +226,15 @@ module tb_fh;
                u_monitor3.frames_good, frames_wrong());
     end
     read_register(16'h1050 + 16'(4 * crc_lane), crc_count);
-    check(frames_good() >= 12 && frames_wrong() == 0 && frames_cut() == 0,
-          $sformatf("%0d frames match the model on four lanes, %0d wrong, %0d cut",
-                    frames_good(), frames_wrong(), frames_cut()));
+    check(frames_done_least() >= 4 && frames_wrong() == 0 && frames_cut() == 0,
+          $sformatf("frames match the model, %0d %0d %0d %0d complete on lanes 0 to 3 (4 needed each), %0d wrong, %0d cut",
+                    frames_done(0), frames_done(1), frames_done(2), frames_done(3), frames_wrong(), frames_cut()));
     check(frames_crc_bad(crc_lane) >= 1 && 32'(frames_crc_bad(crc_lane)) == crc_count &&
           frames_crc_bad(0) + frames_crc_bad(1) + frames_crc_bad(2) + frames_crc_bad(3) == frames_crc_bad(crc_lane),
           $sformatf("corrupted frames on lane %0d: %0d with EOF CRC bad, RX_CRC_ERRORS %0d",
                     crc_lane, frames_crc_bad(crc_lane), crc_count));
     good_before = frames_good();
+    least_before = frames_done_least();
     wrong_before = frames_wrong();
     cut_before = frames_cut();
     read_register(16'h1070, relocks_before);
@@ -249,8 +266,9 @@ module tb_fh;
 
     // run on and check that frames keep matching
     while ($realtime < 20.0e6 + run_slots * SLOT_PS) #(SLOT_PS / 10.0);
-    check(frames_wrong() == wrong_before && frames_good() > good_before + 8,
-          $sformatf("frames keep matching after the relock (%0d good in all)", frames_good()));
+    check(frames_wrong() == wrong_before && frames_done_least() >= least_before + 3,
+          $sformatf("frames keep matching after the relock, %0d %0d %0d %0d complete on lanes 0 to 3",
+                    frames_done(0), frames_done(1), frames_done(2), frames_done(3)));
 
     $display("tb_fh: %s", u_monitor0.summary());
     $display("tb_fh: %s", u_monitor1.summary());
