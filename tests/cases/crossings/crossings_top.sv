@@ -1,0 +1,107 @@
+// Clock crossing check design
+
+module crossings_top (
+  input  logic       clk25,
+  input  logic       clk_pin,
+  input  logic       rst_n_pin,
+  output logic [3:0] result
+);
+
+  // clocks
+  logic clk_fast, clk_slow, lock;
+
+  lib_pll_b u_pll (
+    .clki(clk25), .rst(1'b0), .clkop(clk_fast), .clkos(clk_slow), .clkos2(), .lock(lock)
+  );
+
+  // domain resets, the pin domain also held from clk_fast
+  logic rst_fast_n, rst_slow_n, rst_pin_n, hold_pin;
+
+  lib_reset_sync u_fast_reset (.clk(clk_fast), .arst_n(rst_n_pin & lock), .rst_n(rst_fast_n));
+  lib_reset_sync u_slow_reset (.clk(clk_slow), .arst_n(rst_n_pin & lock), .rst_n(rst_slow_n));
+  lib_reset_sync u_pin_reset (.clk(clk_pin), .arst_n(rst_n_pin & ~hold_pin), .rst_n(rst_pin_n));
+
+  // clk_fast sources
+  logic [15:0] count;
+  logic        flag_a, flag_b;
+  logic        request;
+  logic [15:0] word;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      count    <= '0;
+      flag_a   <= 1'b0;
+      flag_b   <= 1'b0;
+      hold_pin <= 1'b0;
+      request  <= 1'b0;
+      word     <= '0;
+    end else begin
+      count    <= count + 16'd1;
+      flag_a   <= count[9];
+      flag_b   <= count[11];
+      hold_pin <= &count;
+      if (count[7:0] == 8'd0) begin
+        request <= ~request;
+        if (!request) word <= count ^ 16'hA5C3;
+      end
+    end
+  end
+
+  // level into the pin domain
+  logic level_sync;
+  logic level_d;
+`ifdef PLANT_LOGIC
+  assign level_d = flag_a ^ flag_b;
+`else
+  assign level_d = flag_a;
+`endif
+  lib_sync2 u_level (.clk(clk_pin), .rst_n(rst_pin_n), .d(level_d), .q(level_sync));
+
+  // held word, sampled after the synchronized request
+  logic        request_sync, request_seen;
+  logic [15:0] word_pin;
+
+  lib_sync2 u_request (.clk(clk_pin), .rst_n(rst_pin_n), .d(request), .q(request_sync));
+
+  always_ff @(posedge clk_pin or negedge rst_pin_n) begin
+    if (!rst_pin_n) begin
+      request_seen <= 1'b0;
+      word_pin     <= '0;
+    end else begin
+      request_seen <= request_sync;
+      if (request_sync && !request_seen) word_pin <= word;
+    end
+  end
+
+  // words through a dual-clock FIFO into clk_slow
+  logic [15:0] fifo_out;
+  logic        fifo_valid;
+  logic [15:0] slow_sum;
+
+  lib_async_fifo #(.W(16), .AW(4)) u_fifo (
+    .wr_clk(clk_fast), .wr_rst_n(rst_fast_n), .wr_valid(count[2]), .wr_ready(), .wr_data(count),
+    .wr_count(),
+    .rd_clk(clk_slow), .rd_rst_n(rst_slow_n), .rd_valid(fifo_valid), .rd_ready(1'b1),
+    .rd_data(fifo_out), .rd_count()
+  );
+
+  always_ff @(posedge clk_slow or negedge rst_slow_n) begin
+    if (!rst_slow_n) slow_sum <= '0;
+    else if (fifo_valid) slow_sum <= slow_sum + fifo_out;
+  end
+
+  // planted flop that samples clk_fast without a synchronizer
+  logic raw;
+`ifdef PLANT_UNSYNC
+  always_ff @(posedge clk_pin) raw <= flag_b;
+`else
+  assign raw = 1'b0;
+`endif
+
+  // outputs
+  always_ff @(posedge clk_pin) result[0] <= level_sync ^ raw;
+  always_ff @(posedge clk_pin) result[1] <= ^word_pin;
+  always_ff @(posedge clk_slow) result[2] <= ^slow_sum;
+  always_ff @(posedge clk_slow) result[3] <= fifo_valid;
+
+endmodule
