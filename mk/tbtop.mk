@@ -49,15 +49,26 @@ TBTOP_RTL_ALL    = $(sort $(wildcard rtl/lib/*.sv rtl/tech/ecp5/*.sv rtl/lib/sim
                      rtl/bridge/*.sv rtl/core/*.sv rtl/host/*.sv rtl/top/*.sv))
 TBTOP_TOP_SRCS   = $(filter %_pkg.sv,$(TBTOP_RTL_ALL)) $(filter-out %_pkg.sv,$(TBTOP_RTL_ALL))
 # The RTL's lint belongs to the lint target, so this build stops on errors only.
-TBTOP_TOP_VL_FLAGS := -Wno-lint -Wno-style --timescale 1ns/1ps
+TBTOP_TOP_VL_FLAGS := -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps
 TBTOP_TOP_RUN    = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_DIR)/top --jobs 2 \
                    --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS)" --set top_srcs="$(TBTOP_TOP_SRCS)" \
                    --set model_srcs="$(TBTOP_MODEL_SRCS)"
 
-.PHONY: tb-top-short tb-top-full
+# The bridge stand-in replays the model's stream without the SDRAM, so these runs
+# check the receiver, host port, core and report link while the bridge is apart.
+TBTOP_STANDIN_SRCS = $(filter-out rtl/bridge/%,$(TBTOP_TOP_SRCS)) tb/top/bridge_standin.sv
+TBTOP_STANDIN_TESTS = top_normal top_stalls top_reset_host top_reset_rpt top_bus_timeout \
+                      top_weight_swap top_no_radio top_drift_fast_radio top_drift_slow_radio
+
+.PHONY: tb-top-short tb-top-full tb-top-standin
 
 tb-top-short:
 	$(TBTOP_TOP_RUN) --without full $(if $(TBTOP_ICARUS),,--without icarus)
 
 tb-top-full:
 	$(TBTOP_TOP_RUN) --only top_full_n251
+
+tb-top-standin:
+	$(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_DIR)/top_standin --jobs 2 \
+	  --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS)" --set top_srcs="$(TBTOP_STANDIN_SRCS)" \
+	  --set model_srcs="$(TBTOP_MODEL_SRCS)" $(foreach t,$(TBTOP_STANDIN_TESTS),--only $(t)) --without icarus

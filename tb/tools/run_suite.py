@@ -104,7 +104,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("suite", help="JSON file with builds and tests")
     parser.add_argument("--build", required=True, help="build folder")
-    parser.add_argument("--only", help="run only tests whose name contains this text")
+    parser.add_argument("--only", action="append", default=[],
+                        help="run only tests whose name contains this text (repeatable)")
     parser.add_argument("--without", action="append", default=[], metavar="TAG",
                         help="leave out tests with this tag")
     parser.add_argument("--jobs", type=int, default=1, help="tests run side by side")
@@ -124,7 +125,7 @@ def main():
     tests = []
     for test in suite["tests"]:
         test = dict(test, name=expand(test["name"], values))
-        if args.only and args.only not in test["name"]:
+        if args.only and not any(text in test["name"] for text in args.only):
             continue
         if set(test.get("tags", [])) & set(args.without):
             print("not selected: %s (tag %s)" % (test["name"], ", ".join(test["tags"])))
