@@ -38,6 +38,9 @@ Make targets
    * - ``make tb-top-full``
      - top-level run of one full-size slot, outside CI
      - see the run record
+   * - ``make tb-top-standin``
+     - nine top-level tests with ``tb/top/bridge_standin.sv`` in place of rtl/bridge
+     - 3 minutes
 
 Outputs, logs and the model's files go to ``build/tbtop/``. The final line of
 every suite is ``N passed, M failed``.
@@ -298,6 +301,13 @@ records received, requires no receiver or USB error, and the suite runs
      - a changed model record must make check_reports fail
      -
 
+The bridge stand-in (``tb/top/bridge_standin.sv``) takes the place of
+``bridge_top`` in ``make tb-top-standin``. It replays ``replay.hex`` once, with no
+flags, as soon as a burst is armed with replay enabled, answers BRIDGE_STATUS,
+SLOTS_STORED and SLOTS_RELEASED, and takes the releases. It never touches the
+SDRAM, so these runs say nothing about the bridge, the ring or the flags that it
+sets. Only the tests that do not depend on the bridge are run with it.
+
 The probes of the stage files are placed at ``u_dut.u_core``. If the top level
 names the core instance differently, only the ``CORE`` define in
 ``tb/top/tb_top.sv`` changes.
@@ -353,8 +363,8 @@ Results
      - full_n251 passes with every stall setting (32,128 correlator lines, 34 candidates, 4 records)
    * - ``make tb-top-short``, ``make tb-top-full``
      - not run: the speed bridge (bridge_top) has not landed
-   * - tb_top with the top level under construction and a bridge stand-in that replays replay.hex (not committed)
-     - top_normal: 102 records and every stage file equal to the model, 2 ms simulated in 17 s (93 us/s). Passed as well: stalls, reset_host, reset_rpt (10 slots, none lost), bus_timeout (timeout after 10.44 us), weight_swap (5 slots exact with set 6 from slot 3), no_radio (block lock 227 us after the radio clock appeared), clock_loss (relock 138 us after the clock returned, RX_RELOCK_TIME 19), drift at +100 and -100 ppm. With the stand-in these show the host port, core, report link and receiver only, not the bridge.
+   * - ``make tb-top-standin``
+     - 9 passed, 0 failed in 3 minutes (build 64 s, each test 18 to 51 s). top_normal: 102 records and every stage file equal to the model, 2 ms simulated in 17 s (93 us/s). Passed as well: stalls, reset_host, reset_rpt (10 slots, none lost), bus_timeout (timeout after 10.44 us), weight_swap (5 slots exact with set 6 from slot 3), no_radio (block lock 227 us after the radio clock appeared), clock_loss (relock 138 us after the clock returned, RX_RELOCK_TIME 19), drift at +100 and -100 ppm. With the stand-in these show the host port, core, report link and receiver only, not the bridge.
 
 Checks seen to fail on real faults during these runs: the report checker on
 records formed with the old weight set when the commit came too late, the
