@@ -328,9 +328,32 @@ Verification
 
 ``make fh-ooc`` places and routes fh_rx_core out of context at 200 MHz
 (runs/ooc-fh.md). The development smoke test (not committed) ran fh_clocking, fh_rx and rx_ctrl
-with lane FIFOs on the radio model at +100 ppm, with lane skews of 0, 1.25,
-2.5 and 3.75 bit times and 50 ps jitter, on the fh_realtime_n16 case. The
-trainer found eye edges four to five taps wide, 67 taps apart (one bit time),
-and chose taps 98, 83, 67 and 50. RX_RELOCK_TIME read 39 (about 0.28 ms from
-power-up to lock). The official receiver testbenches are written separately
-from the specification.
+with lib_async_fifo lane FIFOs on the radio model at +100 ppm, with lane skews
+of 0, 1.25, 2.5 and 3.75 bit times and 50 ps jitter, on the fh_realtime_n16
+case (five 16-bin slots after one slot of idles, one bit error on lane 1 in
+slot 3). A script compared every lane word with the frames that the model's
+parser finds in the same block files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - 3.0 ms, no clock gap
+     - 5 frames per lane, every word as expected, EOF of lane 1 in slot 3
+       with bit 0 low, RX_CRC_ERRORS1 = 1, RX_HEADER_ERRORS0 = 0, lock at
+       0.32 ms after power-up, RX_RELOCK_TIME = 39
+   * - 3.2 ms, radio clock removed from 1.2 ms to 1.4 ms
+     - RX_CLOCK_LOSSES = 1, RX_RELOCKS = 2, RX_RELOCK_TIME = 38 (0.27 ms),
+       the slot at 1.5 ms missed, the next one (EOF at 2.023 ms) and all
+       later ones correct, every word as expected
+
+The trainer found eye edges four to five taps wide, 67 taps apart (one bit
+time), and chose taps 98, 83, 67 and 50, the same after the relock. Both
+comparison scripts were seen to fail on a copy of the output with one data
+word changed. The radio model in tb/models reads header bits as X under
+Icarus (a signed six-bit index), so these runs used a copy with that index
+widened to int.
+
+A lane that never locks keeps the sequencer in S_TRAIN with bit 12 of
+RX_STATUS set, while the other lanes deliver their frames.
