@@ -117,7 +117,7 @@ the block arrives, which the nine-cycle block spacing allows.
    * - Block
      - Outside a frame
      - Inside a frame
-   * - control, payload 31:28 = 0xA
+   * - control, payload 31:24 = 0xA0 and 11:8 = 0
      - SOF word (kind 1), frame starts
      - EOF word, frame ends
    * - other control block
@@ -132,6 +132,11 @@ the block arrives, which the nine-cycle block spacing allows.
    * - lock lost
      -
      - abort word, frame ends
+
+The SOF test includes the zero fields of the SOF payload, because after an
+abort or a relock the receiver can meet the EOF of a frame that it did not
+start, and a CRC with 0xA in its top four bits would otherwise open a false
+frame. With the zero fields the chance is 1 in 4,096 per such EOF.
 
 The EOF word carries the CRC result in bit 0 and the length result in bit 1.
 The CRC covers the SOF payload and the first 24 N data payloads, and the

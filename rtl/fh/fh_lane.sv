@@ -219,7 +219,7 @@ module fh_lane (
 
       is_control  <= sorted_control;
       is_data     <= sorted_data;
-      is_sof      <= sorted_control && (sorted_word[31:28] == 4'hA);
+      is_sof      <= sorted_control && (sorted_word[31:24] == 8'hA0) && (sorted_word[11:8] == 4'h0);
       is_bad      <= sorted_bad;
       word        <= sorted_word;
       crc_good    <= (sorted_word == ~crc);

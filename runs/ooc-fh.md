@@ -39,6 +39,7 @@ the comparison registered the cycle before:
 | 2 | length by shifts, staged frame checks | 179.2 | 0 |
 | 3 | registered frame decision | 189.9 | 0 |
 | 4 | trainer run update in its own state | 219.7 | 0 |
+| 5 | SOF test on the zero fields as well | 229.7 | 0 |
 
 Run 4 uses 2,777 TRELLIS_COMB and 2,102 TRELLIS_FF. The remaining critical
 path (4.55 ns, 1.31 ns logic and 3.24 ns routing) goes from the lane state
