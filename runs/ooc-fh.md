@@ -41,11 +41,12 @@ the comparison registered the cycle before:
 | 4 | trainer run update in its own state | 219.7 | 0 |
 | 5 | SOF test on the zero fields as well | 229.7 | 0 |
 
-Run 4 uses 2,777 TRELLIS_COMB and 2,102 TRELLIS_FF. The remaining critical
-path (4.55 ns, 1.31 ns logic and 3.24 ns routing) goes from the lane state
-into the clock enable of the lane output register. Only seed 1 was run.
+Run 4 used 2,777 TRELLIS_COMB and 2,102 TRELLIS_FF, and its critical path
+(4.55 ns, 1.31 ns logic and 3.24 ns routing) went from the lane state into the
+clock enable of the lane output register. Run 5 uses 2,858 TRELLIS_COMB and
+2,102 TRELLIS_FF. Only seed 1 was run.
 
-Note that 2,777 LUTs for fh_rx_core alone is above the 2,400 LUTs that the
+Note that about 2,800 LUTs for fh_rx_core alone is above the 2,400 LUTs that the
 requirements' table estimates for the receiver, before rx_ctrl is counted.
 The registers were not trimmed.
 
