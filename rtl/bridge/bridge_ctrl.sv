@@ -1,0 +1,901 @@
+// Slot ring and SDRAM controller
+
+module bridge_ctrl #(
+  parameter int INIT_CYCLES  = 14_300,   // 100 us power-up wait at 7 ns
+  parameter int READ_LATENCY = 6         // column command decision to read word in dq_in
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // lane fifo read ports
+  input  logic [3:0]   lane_valid,
+  output logic [3:0]   lane_ready,
+  input  logic [135:0] lane_data,
+  input  logic [39:0]  lane_count,
+
+  // replay fifo write port
+  output logic         rp_valid,
+  input  logic         rp_ready,
+  output logic [32:0]  rp_data,
+  input  logic [11:0]  rp_count,
+
+  input  logic         core_in_reset,
+  input  logic         fh_clock_lost,
+
+  // release, one pulse per request seen
+  input  logic         rel_valid,
+  input  logic [8:0]   rel_index,
+  input  logic         rel_line_busy,
+  output logic         rel_done,
+
+  // settings
+  input  logic         cfg_capture,
+  input  logic         cfg_burst_mode,
+  input  logic         cfg_arm,
+  input  logic         cfg_replay,
+  input  logic [8:0]   cfg_burst_length,
+
+  // status
+  output logic [8:0]   st_in_use,
+  output logic         st_burst_running,
+  output logic         st_ring_full,
+  output logic         st_init_done,
+  output logic         ev_stored,
+  output logic         ev_replayed,
+  output logic [8:0]   ev_released,
+  output logic         ev_dropped,
+  output logic         ev_damaged,
+  output logic         ev_release_error,
+
+  // SDRAM command and data, registered once more in the I/O cells
+  output logic         sd_cke,
+  output logic         sd_cs_n,
+  output logic [2:0]   sd_cmd,
+  output logic [1:0]   sd_ba,
+  output logic [12:0]  sd_a,
+  output logic [31:0]  sd_dq_out,
+  output logic         sd_dq_oe,
+  output logic [3:0]   sd_dqm,
+  input  logic [31:0]  sd_dq_in
+);
+
+  import prach_pkg::*;
+
+  // SDRAM timing in 7 ns cycles
+  localparam int T_RCD  = 3;    // 20 ns
+  localparam int T_RP   = 3;    // 20 ns
+  localparam int T_RAS  = 6;    // 42 ns
+  localparam int T_WR   = 2;    // 14 ns
+  localparam int T_RFC  = 10;   // 63 ns, rounded up to 70 ns
+  localparam int T_MRD  = 2;    // 2 clocks
+  localparam int REFRESH_INTERVAL = 2000;   // 14.0 us, 4,096 rows in 57 ms
+
+  localparam logic [2:0] CMD_MODE      = 3'b000;
+  localparam logic [2:0] CMD_REFRESH   = 3'b001;
+  localparam logic [2:0] CMD_PRECHARGE = 3'b010;
+  localparam logic [2:0] CMD_ACTIVE    = 3'b011;
+  localparam logic [2:0] CMD_WRITE     = 3'b100;
+  localparam logic [2:0] CMD_READ      = 3'b101;
+  localparam logic [2:0] CMD_TERMINATE = 3'b110;
+  localparam logic [2:0] CMD_NOP       = 3'b111;
+
+  // CAS latency 3, sequential, full page
+  localparam logic [12:0] MODE_WORD = 13'h0037;
+
+  localparam int BURST_WORDS = 64;
+  localparam int REPLAY_DEPTH = 2048;
+  localparam logic [8:0] RING_LAST = 9'(RING_SLOTS - 1);
+
+  localparam logic [1:0] KIND_DATA  = 2'd0;
+  localparam logic [1:0] KIND_SOF   = 2'd1;
+  localparam logic [1:0] KIND_EOF   = 2'd2;
+
+  // ring arithmetic
+  function automatic logic [8:0] ring_add(input logic [8:0] entry, input logic [9:0] count);
+    logic [9:0] sum;
+    sum = {1'b0, entry} + count;
+    if (sum >= 10'(RING_SLOTS)) sum = sum - 10'(RING_SLOTS);
+    return sum[8:0];
+  endfunction
+
+  function automatic logic [8:0] ring_dist(input logic [8:0] first, input logic [8:0] last);
+    logic [9:0] diff;
+    diff = {1'b0, last} - {1'b0, first};
+    if (last < first) diff = diff + 10'(RING_SLOTS);
+    return diff[8:0];
+  endfunction
+
+  function automatic logic [22:0] entry_base(input logic [8:0] entry);
+    return {entry, 14'd0} + {1'b0, entry, 13'd0};
+  endfunction
+
+  function automatic logic [22:0] region_offset(input logic [2:0] region);
+    return 23'({region, 11'd0}) + 23'({region, 10'd0});
+  endfunction
+
+  function automatic logic [7:0] clamp_bins(input logic [7:0] count);
+    if (count < 8'(MIN_BINS)) return 8'(MIN_BINS);
+    if (count > 8'(MAX_BINS)) return 8'(MAX_BINS);
+    return count;
+  endfunction
+
+  // ring registers
+  logic [8:0] release_ptr, write_entry, replay_entry;
+  logic [9:0] stored, replayed, mark;
+
+  // signals shared between the writer, replay, release and engine
+  logic        write_issue, read_issue, read_cancel;
+  logic [1:0]  issue_lane;
+  logic        rel_busy;
+  logic        read_job_active;
+  logic [11:0] inflight;
+  logic        job_write_active;
+  logic [1:0]  job_lane;
+  logic        burst_damage;
+  logic        close_now;
+
+  // lane heads
+  logic [1:0]  head_kind  [4];
+  logic [31:0] head_word  [4];
+  logic [9:0]  head_count [4];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      head_kind[l]  = lane_data[34*l+32 +: 2];
+      head_word[l]  = lane_data[34*l +: 32];
+      head_count[l] = lane_count[10*l +: 10];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // slot writer
+
+  typedef enum logic [1:0] { LANE_IDLE, LANE_FRAME, LANE_DONE } lane_state_t;
+
+  lane_state_t lane_state [4];
+  logic [11:0] lane_pos   [4];
+  logic        lane_occ   [4];
+  logic        lane_full  [4];
+  logic [22:0] lane_addr  [4];
+  logic [6:0]  lane_len   [4];
+
+  logic        slot_open, slot_store, slot_closing, slot_settled;
+  logic [11:0] slot_number;
+  logic [7:0]  slot_bins;
+  logic [11:0] slot_words;
+  logic        slot_damaged, slot_gap;
+  logic [11:0] slot_gap_first, slot_gap_count;
+
+  logic        last_sof_known;
+  logic [11:0] last_sof;
+  logic        gap_pending;
+  logic [11:0] gap_first, gap_count;
+  logic [8:0]  burst_left;
+  logic        burst_armed;
+
+  logic [22:0] write_base;
+  logic [1:0]  ctl_lane;
+
+  // control words and discarded data, one lane per cycle
+  logic        ctl_take, ctl_burst_word, ctl_others_busy;
+  logic [1:0]  ctl_kind;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] ctl_word;    // reserved SOF bits
+  // verilator lint_on UNUSEDSIGNAL
+
+  logic lanes_done;
+  assign lanes_done = lane_state[0] == LANE_DONE && lane_state[1] == LANE_DONE
+                      && lane_state[2] == LANE_DONE && lane_state[3] == LANE_DONE;
+
+  always_comb begin
+    ctl_kind = head_kind[ctl_lane];
+    ctl_word = head_word[ctl_lane];
+    ctl_burst_word = ctl_kind == KIND_DATA && slot_open && slot_store
+                     && lane_state[ctl_lane] == LANE_FRAME && !lane_full[ctl_lane];
+    ctl_take = lane_valid[ctl_lane] && !(job_write_active && job_lane == ctl_lane)
+               && !ctl_burst_word && !slot_closing && !(slot_open && lanes_done);
+    ctl_others_busy = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if (l != 32'(ctl_lane) && lane_state[l] != LANE_DONE && lane_valid[l]) ctl_others_busy = 1'b1;
+    end
+  end
+
+  // per-lane burst candidates
+  logic [3:0] lane_burst_ok;
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_burst_ok[l] = slot_open && slot_store && slot_settled && !slot_closing
+                         && lane_state[l] == LANE_FRAME && !lane_full[l]
+                         && lane_valid[l] && head_kind[l] == KIND_DATA
+                         && head_count[l] >= 10'(lane_len[l]);
+    end
+  end
+
+  logic [3:0] ctl_pop;
+  logic       store_want;
+
+  always_comb begin
+    store_want = 1'b0;
+    if (cfg_capture) begin
+      if (!cfg_burst_mode) store_want = !ctl_word[12];
+      else store_want = burst_left != 0 || burst_armed;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 4; l++) begin
+        lane_state[l] <= LANE_IDLE;
+        lane_pos[l]   <= '0;
+        lane_occ[l]   <= 1'b0;
+        lane_full[l]  <= 1'b0;
+      end
+      slot_open      <= 1'b0;
+      slot_store     <= 1'b0;
+      slot_closing   <= 1'b0;
+      slot_settled   <= 1'b0;
+      slot_number    <= '0;
+      slot_bins      <= '0;
+      slot_words     <= '0;
+      slot_damaged   <= 1'b0;
+      slot_gap       <= 1'b0;
+      slot_gap_first <= '0;
+      slot_gap_count <= '0;
+      last_sof_known <= 1'b0;
+      last_sof       <= '0;
+      gap_pending    <= 1'b0;
+      gap_first      <= '0;
+      gap_count      <= '0;
+      burst_left     <= '0;
+      burst_armed    <= 1'b0;
+      ctl_lane       <= '0;
+      ev_dropped     <= 1'b0;
+    end else begin
+      ctl_lane     <= ctl_lane + 2'd1;
+      slot_settled <= slot_open;
+      ev_dropped   <= 1'b0;
+
+      if (cfg_arm && burst_left == 0) burst_armed <= 1'b1;
+
+      // flag a masked word written by the engine
+      if (burst_damage) slot_damaged <= 1'b1;
+
+      // close on clock loss, or once every lane is done
+      if (slot_open && !slot_closing
+          && (fh_clock_lost || lanes_done)) begin
+        slot_closing <= 1'b1;
+        if (fh_clock_lost) slot_damaged <= 1'b1;
+      end
+
+      if (close_now) begin
+        slot_open    <= 1'b0;
+        slot_store   <= 1'b0;
+        slot_closing <= 1'b0;
+        slot_damaged <= 1'b0;
+        for (int l = 0; l < 4; l++) lane_state[l] <= LANE_IDLE;
+      end else if (ctl_take) begin
+        case (ctl_kind)
+          KIND_SOF: begin
+            if (!slot_open) begin
+              if (!fh_clock_lost) begin
+                // open a slot with the settings of this moment
+                slot_open      <= 1'b1;
+                slot_number    <= ctl_word[23:12];
+                slot_bins      <= ctl_word[7:0];
+                slot_words     <= 12'(clamp_bins(ctl_word[7:0])) * 12'd12;
+                slot_damaged   <= 1'b0;
+                last_sof_known <= 1'b1;
+                last_sof       <= ctl_word[23:12];
+                for (int l = 0; l < 4; l++) begin
+                  lane_pos[l]  <= '0;
+                  lane_occ[l]  <= 1'b0;
+                  lane_full[l] <= 1'b0;
+                end
+                lane_state[ctl_lane] <= LANE_FRAME;
+
+                begin : open_slot
+                  logic        missed;
+                  logic [11:0] missed_first, missed_count;
+                  logic [12:0] count_sum;
+                  missed       = last_sof_known && ctl_word[23:12] != last_sof + 12'd1;
+                  missed_first = gap_pending ? gap_first : last_sof + 12'd1;
+                  count_sum    = {1'b0, gap_count}
+                                 + (missed ? {1'b0, ctl_word[23:12] - last_sof - 12'd1} : 13'd0);
+                  missed_count = count_sum[12] ? 12'hFFF : count_sum[11:0];
+
+                  if (cfg_burst_mode && cfg_capture) begin
+                    if (burst_left != 0) burst_left <= burst_left - 9'd1;
+                    else if (burst_armed) begin
+                      burst_left  <= cfg_burst_length == 0 ? 9'd0 : cfg_burst_length - 9'd1;
+                      burst_armed <= 1'b0;
+                    end
+                  end
+
+                  if (store_want && stored != 10'(RING_SLOTS)) begin
+                    slot_store     <= 1'b1;
+                    slot_gap       <= gap_pending || missed;
+                    slot_gap_first <= (gap_pending || missed) ? missed_first : 12'd0;
+                    slot_gap_count <= (gap_pending || missed) ? missed_count : 12'd0;
+                    gap_pending    <= 1'b0;
+                    gap_first      <= '0;
+                    gap_count      <= '0;
+                  end else begin
+                    slot_store <= 1'b0;
+                    if (missed) begin
+                      gap_pending <= 1'b1;
+                      gap_first   <= missed_first;
+                      gap_count   <= missed_count;
+                    end
+                    // a full ring drops the slot and counts it as missed
+                    if (store_want) begin
+                      ev_dropped  <= 1'b1;
+                      gap_pending <= 1'b1;
+                      gap_first   <= (gap_pending || missed) ? missed_first : ctl_word[23:12];
+                      gap_count   <= missed_count == 12'hFFF ? 12'hFFF : missed_count + 12'd1;
+                    end
+                  end
+                end
+              end
+            end else if (lane_state[ctl_lane] == LANE_IDLE) begin
+              if (ctl_word[23:12] != slot_number || ctl_word[7:0] != slot_bins) slot_damaged <= 1'b1;
+              lane_state[ctl_lane] <= LANE_FRAME;
+            end else if (lane_state[ctl_lane] == LANE_FRAME) begin
+              // a new frame without EOF ends this lane's frame, the SOF stays
+              slot_damaged <= 1'b1;
+              lane_state[ctl_lane] <= LANE_DONE;
+            end else if (!ctl_others_busy) begin
+              // the lanes that never sent a frame are missing
+              slot_damaged <= 1'b1;
+              slot_closing <= 1'b1;
+            end
+          end
+          KIND_DATA: begin
+            // a word past the end of a stored frame
+            if (slot_open && slot_store && lane_state[ctl_lane] == LANE_FRAME) slot_damaged <= 1'b1;
+          end
+          KIND_EOF: begin
+            if (slot_open && lane_state[ctl_lane] == LANE_FRAME) begin
+              if (!ctl_word[0] || !ctl_word[1] || (slot_store && !lane_full[ctl_lane])) slot_damaged <= 1'b1;
+              lane_state[ctl_lane] <= LANE_DONE;
+            end
+          end
+          default: begin
+            if (slot_open && lane_state[ctl_lane] == LANE_FRAME) begin
+              slot_damaged <= 1'b1;
+              lane_state[ctl_lane] <= LANE_DONE;
+            end
+          end
+        endcase
+      end
+
+      // advance a lane's write position when its burst is issued
+      for (int l = 0; l < 4; l++) begin
+        if (write_issue && issue_lane == 2'(l)) begin
+          if (lane_pos[l] + 12'(lane_len[l]) == slot_words) begin
+            lane_pos[l] <= '0;
+            lane_occ[l] <= 1'b1;
+            if (lane_occ[l]) lane_full[l] <= 1'b1;
+          end else begin
+            lane_pos[l] <= lane_pos[l] + 12'(lane_len[l]);
+          end
+        end
+      end
+    end
+  end
+
+  // The SOF is taken only when the control path acts on it. Data words of a
+  // stored frame wait at the head for the engine.
+  always_comb begin
+    ctl_pop = '0;
+    if (!close_now && ctl_take) begin
+      case (ctl_kind)
+        KIND_SOF:  ctl_pop[ctl_lane] = !slot_open ? !fh_clock_lost : lane_state[ctl_lane] == LANE_IDLE;
+        default:   ctl_pop[ctl_lane] = 1'b1;
+      endcase
+    end
+  end
+
+  // lane burst addresses, registered ahead of use
+  always_ff @(posedge clk) begin
+    write_base <= entry_base(write_entry);
+    for (int l = 0; l < 4; l++) begin
+      lane_addr[l] <= write_base + region_offset({lane_occ[l], 2'(l)}) + 23'(lane_pos[l]);
+      lane_len[l]  <= (slot_words - lane_pos[l] >= 12'(BURST_WORDS)) ? 7'(BURST_WORDS)
+                      : 7'(slot_words - lane_pos[l]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // metadata of the ring entries
+
+  logic        meta_we;
+  logic [45:0] meta_wdata, meta_rdata;
+  logic        meta_re;
+
+  assign meta_we    = close_now && slot_store;
+  assign meta_wdata = {slot_number, slot_bins, slot_damaged | burst_damage | fh_clock_lost,
+                       slot_gap, slot_gap_first, slot_gap_count};
+
+  lib_ram_1clk #(.W(46), .AW(9)) u_meta (
+    .clk     (clk),
+    .wr_en   (meta_we),
+    .wr_addr (write_entry),
+    .wr_data (meta_wdata),
+    .rd_en   (meta_re),
+    .rd_addr (replay_entry),
+    .rd_data (meta_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // replay sequencer
+
+  typedef enum logic [2:0] { REPLAY_IDLE, REPLAY_META, REPLAY_HEADER0, REPLAY_HEADER1, REPLAY_SETTLE,
+                             REPLAY_DATA } replay_state_t;
+
+  replay_state_t replay_state;
+  logic [8:0]  replay_current;
+  logic [22:0] replay_base;
+  logic [2:0]  replay_region;
+  logic [11:0] replay_pos;
+  logic [11:0] replay_words;
+  logic [22:0] replay_addr;
+  logic [6:0]  replay_len;
+  logic        replay_flag;
+  logic        replay_kill;
+  logic        hold;
+  logic [10:0] quiet;
+  logic        header_push;
+  logic [32:0] header_word;
+  logic        advance;
+  logic        rewind;
+  logic        replay_room;
+  logic        read_words_pending;
+
+  localparam int QUIET_CYCLES = 1024;
+
+  assign replay_room = {1'b0, rp_count} + inflight + 13'(BURST_WORDS) <= 13'(REPLAY_DEPTH);
+
+  always_ff @(posedge clk) begin
+    replay_base <= entry_base(replay_current);
+    replay_addr <= replay_base + region_offset(replay_region) + 23'(replay_pos);
+    replay_len  <= (replay_words - replay_pos >= 12'(BURST_WORDS)) ? 7'(BURST_WORDS)
+                   : 7'(replay_words - replay_pos);
+  end
+
+  assign meta_re = replay_state == REPLAY_IDLE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_state   <= REPLAY_IDLE;
+      replay_current <= '0;
+      replay_region  <= '0;
+      replay_pos     <= '0;
+      replay_words   <= '0;
+      replay_flag    <= 1'b0;
+      hold           <= 1'b0;
+      quiet          <= '0;
+    end else begin
+      // hold replay from a core reset until the report link has been quiet
+      if (core_in_reset) begin
+        hold  <= 1'b1;
+        quiet <= '0;
+      end else if (hold) begin
+        if (rel_busy || rel_line_busy || inflight != 0 || read_job_active) quiet <= '0;
+        else if (quiet != 11'(QUIET_CYCLES)) quiet <= quiet + 11'd1;
+        if (rewind) hold <= 1'b0;
+      end
+
+      case (replay_state)
+        REPLAY_IDLE: begin
+          if (!hold && !core_in_reset && cfg_replay && replayed < stored && !read_words_pending && !rel_busy
+              && !read_job_active && {1'b0, rp_count} + 13'd2 <= 13'(REPLAY_DEPTH)) begin
+            replay_state   <= REPLAY_META;
+            replay_current <= replay_entry;
+            replay_flag    <= replayed < mark;
+          end
+        end
+        REPLAY_META: replay_state <= REPLAY_HEADER0;
+        REPLAY_HEADER0: replay_state <= REPLAY_HEADER1;
+        REPLAY_HEADER1: begin
+          replay_state  <= REPLAY_SETTLE;
+          replay_region <= '0;
+          replay_pos    <= '0;
+          replay_words  <= 12'(clamp_bins(meta_rdata[33:26])) * 12'd12;
+        end
+        // wait for the registered burst address and length of the first burst
+        REPLAY_SETTLE: replay_state <= REPLAY_DATA;
+        default: begin
+          if (read_issue) begin
+            if (replay_pos + 12'(replay_len) == replay_words) begin
+              replay_pos <= '0;
+              replay_region <= replay_region + 3'd1;
+              if (replay_region == 3'd7) replay_state <= REPLAY_IDLE;
+            end else begin
+              replay_pos <= replay_pos + 12'(replay_len);
+            end
+          end else if (replay_kill) begin
+            replay_state <= REPLAY_IDLE;
+          end
+        end
+      endcase
+
+      if (core_in_reset || hold) replay_state <= REPLAY_IDLE;
+    end
+  end
+
+  // The header pair is never split, so a kill stops the replay at a burst boundary.
+  assign advance     = replay_state == REPLAY_HEADER0;
+  assign header_push = replay_state == REPLAY_HEADER0 || replay_state == REPLAY_HEADER1;
+  always_comb begin
+    if (replay_state == REPLAY_HEADER0)
+      header_word = {1'b1, replay_current, meta_rdata[24], replay_flag, meta_rdata[25],
+                     meta_rdata[45:34], meta_rdata[33:26]};
+    else
+      header_word = {1'b1, meta_rdata[23:12], meta_rdata[11:0], 8'd0};
+  end
+
+  // --------------------------------------------------------------------------
+  // release
+
+  typedef enum logic [1:0] { REL_IDLE, REL_CHECK, REL_APPLY, REL_DONE } rel_state_t;
+
+  rel_state_t  rel_state;
+  logic [8:0]  rel_entry;
+  logic [8:0]  rel_distance;
+  logic        rel_in_range;
+  logic [9:0]  rel_count;
+  logic        rel_wait;
+
+  // a release waits for a header pair in progress, so the two never meet
+  assign rel_wait = replay_state == REPLAY_META || replay_state == REPLAY_HEADER0
+                    || replay_state == REPLAY_HEADER1;
+
+  assign rel_busy = rel_state != REL_IDLE || rel_valid;
+  assign rel_done = rel_state == REL_DONE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rel_state        <= REL_IDLE;
+      rel_entry        <= '0;
+      rel_distance     <= '0;
+      rel_in_range     <= 1'b0;
+      ev_release_error <= 1'b0;
+    end else begin
+      ev_release_error <= 1'b0;
+      case (rel_state)
+        REL_IDLE: if (rel_valid) begin
+          rel_entry <= rel_index;
+          rel_state <= REL_CHECK;
+        end
+        REL_CHECK: if (!rel_wait) begin
+          // only an entry sent to the core at least once can be released
+          rel_distance <= ring_dist(release_ptr, rel_entry);
+          rel_in_range <= rel_entry <= RING_LAST
+                          && 10'(ring_dist(release_ptr, rel_entry)) < (replayed > mark ? replayed : mark);
+          rel_state    <= REL_APPLY;
+        end
+        REL_APPLY: begin
+          if (!rel_in_range) ev_release_error <= 1'b1;
+          rel_state <= REL_DONE;
+        end
+        default: rel_state <= REL_IDLE;
+      endcase
+    end
+  end
+
+  assign rel_count = 10'(rel_distance) + 10'd1;
+
+  // --------------------------------------------------------------------------
+  // ring counters: rewind, then release, then the writer and replay steps
+
+  logic rel_apply;
+  assign rel_apply = rel_state == REL_APPLY && rel_in_range;
+  assign rewind    = hold && !core_in_reset && quiet == 11'(QUIET_CYCLES) && !rel_busy
+                     && inflight == 0 && !read_job_active;
+  assign close_now = slot_closing && !job_write_active && !write_issue;
+
+  always_comb begin
+    replay_kill = rel_apply && replayed + 10'(advance) <= rel_count;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_ptr  <= '0;
+      write_entry  <= '0;
+      replay_entry <= '0;
+      stored       <= '0;
+      replayed     <= '0;
+      mark         <= '0;
+      ev_stored    <= 1'b0;
+      ev_replayed  <= 1'b0;
+      ev_released  <= '0;
+      ev_damaged   <= 1'b0;
+    end else begin
+      ev_stored   <= close_now && slot_store;
+      ev_damaged  <= close_now && slot_store && meta_wdata[25];
+      ev_replayed <= advance;
+      ev_released <= rel_apply ? rel_count[8:0] : 9'd0;
+
+      if (close_now && slot_store) write_entry <= ring_add(write_entry, 10'd1);
+
+      if (rewind) begin
+        mark         <= replayed > mark ? replayed : mark;
+        replayed     <= '0;
+        replay_entry <= release_ptr;
+        stored       <= stored + 10'(close_now && slot_store);
+      end else if (rel_apply) begin
+        release_ptr <= ring_add(release_ptr, rel_count);
+        stored      <= stored + 10'(close_now && slot_store) - rel_count;
+        mark        <= mark > rel_count ? mark - rel_count : 10'd0;
+        if (replay_kill) begin
+          replayed     <= '0;
+          replay_entry <= ring_add(release_ptr, rel_count);
+        end else begin
+          replayed     <= replayed + 10'(advance) - rel_count;
+          replay_entry <= advance ? ring_add(replay_entry, 10'd1) : replay_entry;
+        end
+      end else begin
+        stored   <= stored + 10'(close_now && slot_store);
+        replayed <= replayed + 10'(advance);
+        if (advance) replay_entry <= ring_add(replay_entry, 10'd1);
+      end
+    end
+  end
+
+  assign st_in_use        = 9'(stored) + 9'(slot_open && slot_store);
+  assign st_ring_full     = stored == 10'(RING_SLOTS);
+  assign st_burst_running = burst_left != 0;
+
+  // --------------------------------------------------------------------------
+  // command engine
+
+  typedef enum logic [2:0] { ENG_INIT, ENG_IDLE, ENG_BURST, ENG_REFRESH } eng_state_t;
+  typedef enum logic [2:0] { INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH0, INIT_REFRESH1, INIT_MODE, INIT_END } init_step_t;
+
+  eng_state_t  eng_state;
+  init_step_t  init_step;
+  logic [13:0] eng_count;
+  logic        job_write;
+  logic [10:0] job_addr;
+  logic [6:0]  job_len;
+  logic [8:0]  job_entry;
+  logic [6:0]  job_precharge;
+  logic        job_cancel;
+  logic [10:0] refresh_timer;
+  logic        refresh_due;
+  logic [1:0]  write_pick;
+  logic        write_pick_valid;
+  logic [1:0]  write_last;
+
+  assign job_write_active = eng_state == ENG_BURST && job_write;
+  assign read_job_active  = eng_state == ENG_BURST && !job_write;
+  assign st_init_done     = eng_state != ENG_INIT;
+
+  // round robin over lanes with a burst ready
+  always_comb begin
+    write_pick = write_last;
+    write_pick_valid = 1'b0;
+    for (int step = 4; step >= 1; step--) begin
+      if (lane_burst_ok[2'(write_last + 2'(step))]) begin
+        write_pick = 2'(write_last + 2'(step));
+        write_pick_valid = 1'b1;
+      end
+    end
+  end
+
+  assign write_issue = eng_state == ENG_IDLE && !refresh_due && write_pick_valid;
+  assign issue_lane  = write_pick;
+  assign read_issue  = eng_state == ENG_IDLE && !refresh_due && !write_pick_valid
+                       && replay_state == REPLAY_DATA && !replay_kill && !hold && !core_in_reset
+                       && replay_room;
+
+  // occupancy test of the entry being read, for a release that lands after scheduling
+  logic job_entry_stored;
+  assign job_entry_stored = 10'(ring_dist(release_ptr, job_entry)) < stored;
+
+  logic [3:0] burst_pop;
+  logic       data_phase;
+  assign data_phase = eng_state == ENG_BURST && eng_count >= 14'(T_RCD) && eng_count < 14'(T_RCD) + 14'(job_len);
+
+  always_comb begin
+    burst_pop = '0;
+    burst_damage = 1'b0;
+    if (data_phase && job_write) begin
+      if (lane_valid[job_lane] && head_kind[job_lane] == KIND_DATA) burst_pop[job_lane] = 1'b1;
+      else burst_damage = 1'b1;
+    end
+  end
+
+  assign lane_ready = burst_pop | ctl_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eng_state     <= ENG_INIT;
+      init_step     <= INIT_WAIT;
+      eng_count     <= '0;
+      job_write     <= 1'b0;
+      job_addr      <= '0;
+      job_len       <= '0;
+      job_lane      <= '0;
+      job_entry     <= '0;
+      job_precharge <= '0;
+      job_cancel    <= 1'b0;
+      refresh_timer <= '0;
+      refresh_due   <= 1'b0;
+      write_last    <= '0;
+      sd_cke        <= 1'b0;
+      sd_cs_n       <= 1'b1;
+      sd_cmd        <= CMD_NOP;
+      sd_ba         <= '0;
+      sd_a          <= '0;
+      sd_dq_out     <= '0;
+      sd_dq_oe      <= 1'b0;
+      sd_dqm        <= 4'hF;
+    end else begin
+      sd_cke    <= 1'b1;
+      sd_cs_n   <= 1'b0;
+      sd_cmd    <= CMD_NOP;
+      sd_dq_oe  <= 1'b0;
+      sd_dqm    <= 4'h0;
+      eng_count <= eng_count + 14'd1;
+
+      if (eng_state != ENG_INIT) begin
+        if (refresh_timer == 11'(REFRESH_INTERVAL - 1)) begin
+          refresh_timer <= '0;
+          refresh_due   <= 1'b1;
+        end else begin
+          refresh_timer <= refresh_timer + 11'd1;
+        end
+      end
+
+      case (eng_state)
+        ENG_INIT: begin
+          case (init_step)
+            INIT_WAIT: if (eng_count == 14'(INIT_CYCLES)) begin
+              sd_cmd    <= CMD_PRECHARGE;
+              sd_a      <= 13'h0400;
+              eng_count <= '0;
+              init_step <= INIT_PRECHARGE;
+            end
+            INIT_PRECHARGE: if (eng_count == 14'(T_RP - 1)) begin
+              sd_cmd    <= CMD_REFRESH;
+              eng_count <= '0;
+              init_step <= INIT_REFRESH0;
+            end
+            INIT_REFRESH0: if (eng_count == 14'(T_RFC - 1)) begin
+              sd_cmd    <= CMD_REFRESH;
+              eng_count <= '0;
+              init_step <= INIT_REFRESH1;
+            end
+            INIT_REFRESH1: if (eng_count == 14'(T_RFC - 1)) begin
+              sd_cmd    <= CMD_MODE;
+              sd_ba     <= '0;
+              sd_a      <= MODE_WORD;
+              eng_count <= '0;
+              init_step <= INIT_MODE;
+            end
+            INIT_MODE: if (eng_count == 14'(T_MRD - 1)) begin
+              eng_state <= ENG_IDLE;
+              init_step <= INIT_END;
+            end
+            default: eng_state <= ENG_IDLE;
+          endcase
+        end
+
+        ENG_IDLE: begin
+          eng_count <= 14'd1;
+          if (refresh_due) begin
+            sd_cmd      <= CMD_REFRESH;
+            refresh_due <= 1'b0;
+            eng_state   <= ENG_REFRESH;
+          end else if (write_issue || read_issue) begin
+            job_write  <= write_issue;
+            job_addr   <= write_issue ? lane_addr[write_pick][10:0] : replay_addr[10:0];
+            job_len    <= write_issue ? lane_len[write_pick] : replay_len;
+            job_lane   <= write_pick;
+            job_entry  <= write_issue ? write_entry : replay_current;
+            job_cancel <= 1'b0;
+            // precharge after write recovery, or ending the read burst, never before tRAS
+            if (write_issue)
+              job_precharge <= (lane_len[write_pick] + 7'(T_RCD + T_WR - 1) > 7'(T_RAS))
+                               ? lane_len[write_pick] + 7'(T_RCD + T_WR - 1) : 7'(T_RAS);
+            else
+              job_precharge <= (replay_len + 7'(T_RCD) > 7'(T_RAS)) ? replay_len + 7'(T_RCD) : 7'(T_RAS);
+            if (write_issue) write_last <= write_pick;
+            sd_cmd    <= CMD_ACTIVE;
+            sd_ba     <= write_issue ? lane_addr[write_pick][10:9] : replay_addr[10:9];
+            sd_a      <= {1'b0, write_issue ? lane_addr[write_pick][22:11] : replay_addr[22:11]};
+            eng_state <= ENG_BURST;
+          end
+        end
+
+        ENG_BURST: begin
+          if (eng_count == 14'(T_RCD)) begin
+            sd_ba <= job_addr[10:9];
+            sd_a  <= {4'b0000, job_addr[8:0]};
+            if (job_write) sd_cmd <= CMD_WRITE;
+            else if (job_entry_stored) sd_cmd <= CMD_READ;
+            else job_cancel <= 1'b1;
+          end
+          // mask every write cycle outside the lane's words, up to the precharge
+          if (job_write) sd_dqm <= 4'hF;
+          if (data_phase && job_write) begin
+            sd_dq_out <= head_word[job_lane];
+            sd_dq_oe  <= 1'b1;
+            sd_dqm    <= burst_pop[job_lane] ? 4'h0 : 4'hF;
+          end
+          // end a write burst right after its last word, so write recovery starts there
+          if (job_write && eng_count == 14'(T_RCD) + 14'(job_len)) sd_cmd <= CMD_TERMINATE;
+          if (eng_count == 14'(job_precharge)) begin
+            sd_cmd <= CMD_PRECHARGE;
+            sd_a   <= '0;
+          end
+          if (eng_count == 14'(job_precharge) + 14'(T_RP - 1)) eng_state <= ENG_IDLE;
+        end
+
+        default: begin
+          if (eng_count == 14'(T_RFC - 1)) eng_state <= ENG_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign read_cancel = eng_state == ENG_BURST && !job_write && eng_count == 14'(T_RCD) && !job_entry_stored;
+
+  // --------------------------------------------------------------------------
+  // read return and replay push
+
+  logic [READ_LATENCY-1:0] read_tag;
+  logic                    read_word;
+
+  assign read_word = eng_state == ENG_BURST && !job_write && data_phase
+                     && !(job_cancel || read_cancel);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) read_tag <= '0;
+    else read_tag <= {read_tag[READ_LATENCY-2:0], read_word};
+  end
+
+  assign read_words_pending = read_tag != 0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rp_valid <= 1'b0;
+      rp_data  <= '0;
+      inflight <= '0;
+    end else begin
+      rp_valid <= 1'b0;
+      if (read_tag[READ_LATENCY-1]) begin
+        rp_valid <= !hold && !core_in_reset;
+        rp_data  <= {1'b0, sd_dq_in};
+      end else if (header_push) begin
+        rp_valid <= !core_in_reset;
+        rp_data  <= header_word;
+      end
+      inflight <= inflight + (read_issue ? 12'(replay_len) : 12'd0)
+                  - (read_cancel ? 12'(job_len) : 12'd0)
+                  - 12'(read_tag[READ_LATENCY-1]);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // checks of the ring and the bursts
+  // verilator lint_off SYNCASYNCNET
+  always @(posedge clk) begin
+    if (rst_n && eng_state == ENG_BURST && eng_count == 14'(T_RCD)) begin
+      if (10'(job_addr[8:0]) + 10'(job_len) > 10'd512)
+        $error("bridge_ctrl: burst at column %0d of %0d words crosses the row end", job_addr[8:0], job_len);
+      if (job_write && !(slot_open && slot_store && job_entry == write_entry))
+        $error("bridge_ctrl: write to ring entry %0d, which is not being written", job_entry);
+      if (!job_write && !read_cancel && 10'(ring_dist(release_ptr, job_entry)) >= stored)
+        $error("bridge_ctrl: read of free ring entry %0d", job_entry);
+    end
+    if (rst_n && rp_valid && !rp_ready && !core_in_reset && !hold)
+      $error("bridge_ctrl: replay fifo refused a word despite the reservation");
+    if (rst_n && replayed > stored)
+      $error("bridge_ctrl: replay count %0d above stored count %0d", replayed, stored);
+  end
+  // verilator lint_on SYNCASYNCNET
+`endif
+
+endmodule
