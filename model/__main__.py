@@ -79,7 +79,7 @@ def main(argv=None):
     users_parser = commands.add_parser("stats-users", help="detection, duplicates and errors with users")
     users_parser.add_argument("--cores", type=int, default=2)
     users_parser.add_argument("--out", default="build/model/stats")
-    users_parser.add_argument("--slots-per-config", type=int, default=100)
+    users_parser.add_argument("--slots-per-config", type=int, default=200)
     users_parser.set_defaults(handler=command_users)
     args = parser.parse_args(argv)
     args.handler(args)
