@@ -24,6 +24,11 @@ needed, nothing else).
 | `make model-cases` | runs every scenario in tests/cases into build/model/cases |
 | `make stats-calibrate`, `stats-noise`, `stats-users` | statistics runs on `MODEL_CORES` cores (12 by default) |
 
+`make stats-calibrate` writes model/calibration.json (THRESHOLD 4000 and
+SIDELOBE_RATIO 251), which the other statistics runs and any scenario with
+`"registers": "calibration"` read. The runs and their figures are recorded in
+runs/stats-noise.md and runs/stats-users.md.
+
 ## Code
 
 Each hardware stage is one function in `datapath.py`, named after the stage.
