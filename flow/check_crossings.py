@@ -205,6 +205,15 @@ def clock_pins(cell):
     return []
 
 
+def block_ram_wide(cell):
+    parameters = cell.get("parameters", {})
+    widths = []
+    for name in ("DATA_WIDTH_A", "DATA_WIDTH_B"):
+        value = str(parameters.get(name, "0")).strip()
+        widths.append(int(value, 2) if re.fullmatch(r"[01]+", value) and len(value) > 8 else int(value or 0))
+    return 36 in widths
+
+
 def pin_clock_port(cell, port):
     """Clock pin that times a data pin of a sequential cell, or None"""
     kind = cell["type"]
@@ -220,6 +229,10 @@ def pin_clock_port(cell, port):
         match = re.fullmatch(r"(DI|AD|DO|CS)([AB])\d+|(CE|OCE|WE|RST)([AB])", port)
         if not match:
             return None
+        # With a 36-bit port both data buses belong to one side: writes on CLKA, reads on CLKB
+        if block_ram_wide(cell):
+            reads = port.startswith("DO") or port in ("OCEB", "CEB") or re.fullmatch(r"ADB([5-9]|1[0-3])", port)
+            return "CLKB" if reads else "CLKA"
         return "CLK" + (match.group(2) or match.group(4))
     if kind == "PDPW16KD":
         if re.fullmatch(r"DI\d+|ADW\d+|BE\d|CEW|CSW\d", port):
@@ -458,7 +471,7 @@ def find_crossings(netlist, clocks, tracer, timing):
                     })
         else:
             # Control inputs of clock and I/O primitives are outside the check
-            if cell["type"] in ("TRELLIS_COMB", "TRELLIS_RAMW", "TRELLIS_IO"):
+            if cell["type"] in ("TRELLIS_COMB", "TRELLIS_RAMW", "TRELLIS_IO") or cell["type"] in DSP:
                 continue
             for port, direction in directions.items():
                 if direction != "input":
@@ -474,15 +487,18 @@ def find_crossings(netlist, clocks, tracer, timing):
 
 def ram_crossings(netlist, clocks, cell_name, cell):
     connections = cell.get("connections", {})
+
+    def reads(pattern):
+        return any(connections.get(p) and netlist.sinks.get(connections[p][0])
+                   for p in connections if re.fullmatch(pattern, p))
+
     if cell["type"] == "PDPW16KD":
-        ports = {"W": ("CLKW", True, False), "R": ("CLKR", False, True)}
+        ports = {"W": ("CLKW", True, False), "R": ("CLKR", False, reads(r"DO\d+"))}
+    elif block_ram_wide(cell):
+        ports = {"A": ("CLKA", True, False), "B": ("CLKB", False, reads(r"DO[AB]\d+"))}
     else:
-        ports = {}
-        for side in "AB":
-            writes = bool(connections.get("WE" + side))
-            reads = any(connections.get(p) and netlist.sinks.get(connections[p][0])
-                        for p in connections if re.fullmatch(rf"DO{side}\d+", p))
-            ports[side] = ("CLK" + side, writes, reads)
+        ports = {side: ("CLK" + side, bool(connections.get("WE" + side)), reads(rf"DO{side}\d+"))
+                 for side in "AB"}
     result = []
     for writer, (write_clock, writes, _) in ports.items():
         for reader, (read_clock, _, reads) in ports.items():

@@ -74,12 +74,13 @@ module crossings_top (
   end
 
   // words through a dual-clock FIFO into clk_slow
-  logic [15:0] fifo_out;
+  logic [33:0] fifo_out;
   logic        fifo_valid;
   logic [15:0] slow_sum;
 
-  lib_async_fifo #(.W(16), .AW(4)) u_fifo (
-    .wr_clk(clk_fast), .wr_rst_n(rst_fast_n), .wr_valid(count[2]), .wr_ready(), .wr_data(count),
+  // 34-bit words use the block RAM's 36-bit mode, as the lane FIFOs do
+  lib_async_fifo #(.W(34), .AW(4)) u_fifo (
+    .wr_clk(clk_fast), .wr_rst_n(rst_fast_n), .wr_valid(count[2]), .wr_ready(), .wr_data({count[1:0], count, count}),
     .wr_count(),
     .rd_clk(clk_slow), .rd_rst_n(rst_slow_n), .rd_valid(fifo_valid), .rd_ready(1'b1),
     .rd_data(fifo_out), .rd_count()
@@ -87,7 +88,7 @@ module crossings_top (
 
   always_ff @(posedge clk_slow or negedge rst_slow_n) begin
     if (!rst_slow_n) slow_sum <= '0;
-    else if (fifo_valid) slow_sum <= slow_sum + fifo_out;
+    else if (fifo_valid) slow_sum <= slow_sum + (fifo_out[15:0] ^ fifo_out[31:16]) + fifo_out[33:32];
   end
 
   // planted flop that samples clk_fast without a synchronizer
