@@ -260,13 +260,22 @@ A development testbench fed replay streams written by the bit-exact model
 in 0 to 30 % of cycles, and compared the correlator output, every drained
 accumulator and, with core_back in place, the report records, as text, with the
 model's corr.hex, lanes.hex and reports.hex. Everything matched on these cases:
-three slots of 16 bins, two slots of 251 and 200 bins with strong users that
-saturate the accumulators, and five slots of 16 to 37 bins with a new weight
-set committed before the fourth slot. Copies of the last stream with junk ahead
-of the first header, with slots of 5 and 252 bins inserted, and with a slot cut
-short in occasion 0 or in occasion 1 matched too, once the aborted occasions
-were left out of the comparison. A rounding constant changed in a copy of
-core_lane made the comparison fail.
 
-These cases were not run: a reset of clk_core in mid-slot, ZC_OCC writes in
-mid-traffic and N_ZC outside 17 to 251.
+- three slots of 16 bins,
+- two slots of 251 and 200 bins with strong users that saturate the
+  accumulators,
+- five slots of 16 to 37 bins with a new weight set committed before the fourth
+  slot,
+- copies of that stream with junk ahead of the first header, with slots of 5
+  and 252 bins inserted, and with a slot cut short in occasion 0 or in
+  occasion 1, the aborted occasions left out of the comparison,
+- a reset of clk_core in the middle of occasion 0, followed by the registers
+  written again and the stream replayed from that slot's header.
+
+A rounding constant changed in a copy of core_lane made the comparison fail.
+core_lane flags in simulation any cycle in which a bank is read at the bin it
+writes, and a copy that read the write address tripped it. ``make
+corefront-replicas`` checks in the synthesized lanes that every root bit feeds
+four middle registers and every middle bit eight leaf registers.
+
+These were not run: ZC_OCC writes in mid-traffic and N_ZC outside 17 to 251.

@@ -32,46 +32,66 @@ module core_broadcast #(
   localparam int WORD = 61;
   localparam int PER_MID = LANES / MIDS;
 
-  logic [WORD-1:0] root;
+  // The valid bits are kept apart from the data, which goes without reset to
+  // keep the reset net off two thousand flip-flops.
+  logic            root_flag;
+  logic [WORD-2:0] root_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      root         <= '0;
-      root_antenna <= '0;
-      root_last    <= 1'b0;
-    end else begin
-      root         <= {y_antenna == 6'd0, y_first, y_occ, y_valid, y_bin, y_sum, y_im, y_re};
-      root_antenna <= y_antenna;
-      root_last    <= y_last;
-    end
+    if (!rst_n)
+      root_flag <= 1'b0;
+    else
+      root_flag <= y_valid;
   end
 
-  assign root_valid = root[57];
-  assign root_occ   = root[58];
-  assign root_first = root[59];
+  always_ff @(posedge clk) begin
+    root_data    <= {y_antenna == 6'd0, y_first, y_occ, y_bin, y_sum, y_im, y_re};
+    root_antenna <= y_antenna;
+    root_last    <= y_last;
+  end
+
+  assign root_valid = root_flag;
+  assign root_occ   = root_data[57];
+  assign root_first = root_data[58];
 
   // Every replica is kept, because synthesis would otherwise merge the
   // identical registers back into one net of fanout 32.
-  logic [MIDS*WORD-1:0] mid;
+  logic [MIDS-1:0]         mid_flag;
+  logic [MIDS*(WORD-1)-1:0] mid_data;
 
   for (genvar m = 0; m < MIDS; m++) begin : g_mid
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
-        mid[m*WORD +: WORD] <= '0;
+        mid_flag[m] <= 1'b0;
       else
-        mid[m*WORD +: WORD] <= root;
+        mid_flag[m] <= root_flag;
     end
+
+    (* keep *)
+    always_ff @(posedge clk)
+      mid_data[m*(WORD-1) +: WORD-1] <= root_data;
   end
+
+  logic [LANES-1:0]          leaf_flag;
+  logic [LANES*(WORD-1)-1:0] leaf_data;
 
   for (genvar l = 0; l < LANES; l++) begin : g_leaf
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
-        leaf[l*WORD +: WORD] <= '0;
+        leaf_flag[l] <= 1'b0;
       else
-        leaf[l*WORD +: WORD] <= mid[(l / PER_MID)*WORD +: WORD];
+        leaf_flag[l] <= mid_flag[l / PER_MID];
     end
+
+    (* keep *)
+    always_ff @(posedge clk)
+      leaf_data[l*(WORD-1) +: WORD-1] <= mid_data[(l / PER_MID)*(WORD-1) +: WORD-1];
+
+    // valid sits at bit 57 of the lane word
+    assign leaf[l*WORD +: WORD] = {leaf_data[l*(WORD-1) + 57 +: 3], leaf_flag[l],
+                                   leaf_data[l*(WORD-1) +: 57]};
   end
 
 endmodule

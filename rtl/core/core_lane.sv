@@ -203,15 +203,15 @@ module core_lane (
   logic drain_bank1;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_sel1  <= 1'b0;
-      drain_bank1 <= 1'b0;
-      drain_word  <= '0;
-    end else begin
-      drain_sel1  <= drain_sel;
-      drain_bank1 <= drain_bank;
-      drain_word  <= !drain_sel1 ? 36'd0 : drain_bank1 ? bank_b_data : bank_a_data;
-    end
+    if (!rst_n)
+      drain_sel1 <= 1'b0;
+    else
+      drain_sel1 <= drain_sel;
+  end
+
+  always_ff @(posedge clk) begin
+    drain_bank1 <= drain_bank;
+    drain_word  <= !drain_sel1 ? 36'd0 : drain_bank1 ? bank_b_data : bank_a_data;
   end
 
 endmodule

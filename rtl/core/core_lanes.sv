@@ -112,28 +112,29 @@ module core_lanes
   logic [LANES*9-1:0] drain_leaf;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_root_sel  <= '0;
-      drain_root_bank <= 1'b0;
-      drain_root_bin  <= '0;
-    end else begin
-      drain_root_sel  <= drain_valid ? LANES'(1) << drain_beam : '0;
-      drain_root_bank <= drain_bank;
-      drain_root_bin  <= drain_bin;
-    end
+    if (!rst_n)
+      drain_root_sel <= '0;
+    else
+      drain_root_sel <= drain_valid ? LANES'(1) << drain_beam : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    drain_root_bank <= drain_bank;
+    drain_root_bin  <= drain_bin;
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_drain_mid
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        drain_mid[m*9 +: 9]     <= '0;
+      if (!rst_n)
         drain_mid_sel[m*8 +: 8] <= '0;
-      end else begin
-        drain_mid[m*9 +: 9]     <= {drain_root_bank, drain_root_bin};
+      else
         drain_mid_sel[m*8 +: 8] <= drain_root_sel[m*8 +: 8];
-      end
     end
+
+    (* keep *)
+    always_ff @(posedge clk)
+      drain_mid[m*9 +: 9] <= {drain_root_bank, drain_root_bin};
   end
 
   // lanes and weight chains
@@ -155,14 +156,15 @@ module core_lanes
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        drain_lane_sel[l]    <= 1'b0;
-        drain_leaf[l*9 +: 9] <= '0;
-      end else begin
-        drain_lane_sel[l]    <= drain_mid_sel[l];
-        drain_leaf[l*9 +: 9] <= drain_mid[(l / 8)*9 +: 9];
-      end
+      if (!rst_n)
+        drain_lane_sel[l] <= 1'b0;
+      else
+        drain_lane_sel[l] <= drain_mid_sel[l];
     end
+
+    (* keep *)
+    always_ff @(posedge clk)
+      drain_leaf[l*9 +: 9] <= drain_mid[(l / 8)*9 +: 9];
 
     core_lane u_lane (
       .clk        (clk),
@@ -183,20 +185,14 @@ module core_lanes
   logic [2*36-1:0] or_two;
   logic [35:0]     or_one;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      or_eight <= '0;
-      or_two   <= '0;
-      or_one   <= '0;
-    end else begin
-      for (int i = 0; i < 8; i++)
-        or_eight[i*36 +: 36] <= drain_word[(4*i)*36 +: 36] | drain_word[(4*i+1)*36 +: 36]
-                              | drain_word[(4*i+2)*36 +: 36] | drain_word[(4*i+3)*36 +: 36];
-      for (int i = 0; i < 2; i++)
-        or_two[i*36 +: 36] <= or_eight[(4*i)*36 +: 36] | or_eight[(4*i+1)*36 +: 36]
-                            | or_eight[(4*i+2)*36 +: 36] | or_eight[(4*i+3)*36 +: 36];
-      or_one <= or_two[35:0] | or_two[71:36];
-    end
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++)
+      or_eight[i*36 +: 36] <= drain_word[(4*i)*36 +: 36] | drain_word[(4*i+1)*36 +: 36]
+                            | drain_word[(4*i+2)*36 +: 36] | drain_word[(4*i+3)*36 +: 36];
+    for (int i = 0; i < 2; i++)
+      or_two[i*36 +: 36] <= or_eight[(4*i)*36 +: 36] | or_eight[(4*i+1)*36 +: 36]
+                          | or_eight[(4*i+2)*36 +: 36] | or_eight[(4*i+3)*36 +: 36];
+    or_one <= or_two[35:0] | or_two[71:36];
   end
 
   assign drain_re = or_one[35:18];
