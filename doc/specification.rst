@@ -169,8 +169,9 @@ full-precision product with three multipliers
    re = k1 - k3,    im = k1 + k2
 
 and rounds it to the broadcast width: ``y_re = sat(round_shift(re, 8), 16)`` and
-likewise y_im. The full product fits 24 bits, so the saturation only acts at
-``a = b = -2048``. The broadcast carries y_re, y_im and ``y_sum = y_re + y_im``
+likewise y_im. The table parts never exceed 2047 in magnitude, so the largest
+result is 32,752 and the saturation never acts. It is kept so that a wider table
+cannot wrap. The broadcast carries y_re, y_im and ``y_sum = y_re + y_im``
 (17 bits).
 
 Weights
@@ -181,8 +182,10 @@ The weight store keeps them as written and the loader forms ``wd = wi - wr`` and
 ``ws = wr + wi`` (17 bits each) on the way into the lanes. The model's default
 set is a 64-element half-wavelength line array with 32 tapered beams one DFT
 bin apart: ``w[b,a] = round(32767 t(a) exp(-j pi a u_b))`` with
-``u_b = (b - 16) / 32``. The taper t(a) and its peak sidelobe level are stated
-in the model's documentation (model/README.md).
+``u_b = (b - 16) / 32``, rounded half away from zero. The taper t(a) is a
+64-element Dolph-Chebyshev window designed for 34 dB (peak sidelobe -34.0 dB).
+Every beam that is not adjacent to the strongest one is at least 31.7 dB below
+it, and the response halfway between two beams falls by 2.3 dB.
 
 Beam lanes
 ~~~~~~~~~~
@@ -246,6 +249,11 @@ The floor of beam b is ``F = (sum over n of P[n]) >> 8`` (24 bits), accumulated
 while the profile is written. With THRESHOLD a 16-bit unsigned factor in units
 of 1/256, the beam's threshold is ``T = usat((F THRESHOLD) >> 8, 24)``.
 
+Note that F contains the users' own energy. A single user with no noise spreads
+over about 256 / N cells, so its peak is about N times F, and it can only be a
+candidate while THRESHOLD is below 256 N (4,096 at N = 16). The calibrated value
+for N = 251 is in model/calibration.json.
+
 Peak search
 ~~~~~~~~~~~
 
@@ -265,7 +273,8 @@ cells n and m are "within one cell" when ``(n - m) mod 256`` is 0, 1 or 255.
    ``round(10**((S - G) / 10))``, where S is the taper's peak sidelobe
    suppression in dB (a positive number) and G the margin in dB (positive, taken
    off S). A candidate is thus dropped when it is weaker than the strongest one
-   at its delay by more than S - G dB. R = 0 drops nothing.
+   at its delay by more than S - G dB. R = 0 turns the rule off, so nothing is
+   dropped.
 2. Grouping. A surviving candidate c is reported unless a surviving candidate d
    in beam b_c - 1 or b_c + 1, within one cell of c, has ``P_d > P_c``, or
    ``P_d = P_c`` and ``b_d < b_c``. Beams 0 and 31 are not adjacent.
@@ -534,6 +543,9 @@ Idle control blocks fill the rest of the slot.
      - 31:28 = 0xA, 27:24 = 0, 23:12 slot number, 11:8 = 0, 7:0 bin count N
    * - EOF
      - the CRC-32 of the frame, the first control block after 24 N data blocks
+
+The scrambler starts from all zeros at the start of each lane's stream and runs
+on over every block, control blocks and idles included.
 
 The CRC is CRC-32 as in IEEE 802.3 (reflected, initial value and final XOR
 0xFFFFFFFF), computed over the unscrambled payloads of the SOF and data blocks,

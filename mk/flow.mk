@@ -20,7 +20,7 @@ SIM_SRCS    := $(SYN_SRCS) $(RTL_PRIMS)
 lint:
 	@mkdir -p $(FLOW_DIR)
 	@echo "lint: $(words $(SIM_SRCS)) files"
-	verilator --lint-only -Wall --timing -Irtl/gen --top-module $(TOP) $(SIM_SRCS)
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps -Irtl/gen --top-module $(TOP) $(wildcard rtl/*/*.vlt) $(SIM_SRCS)
 	@echo "lint: clean"
 
 # synthesize for the device
