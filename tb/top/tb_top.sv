@@ -7,9 +7,9 @@
 `define BACK `CORE.u_back
 `define PROBE_CLK `CORE.clk
 `define HOST_RESET u_dut.rst_host_n
-`define HOLD_SDRAM u_dut.hold_sdram
-`define HOLD_CORE u_dut.hold_core
-`define HOLD_RPT u_dut.hold_rpt
+`define RESET_IN_SDRAM u_dut.u_sdram_sync.arst_n
+`define RESET_IN_CORE u_dut.u_core_sync.arst_n
+`define RESET_IN_RPT u_dut.u_rpt_sync.arst_n
 `define RESET_SDRAM u_dut.rst_sdram_n
 `define RESET_CORE u_dut.rst_core_n
 `define RESET_RPT u_dut.rst_rpt_n
@@ -85,6 +85,16 @@ module tb_top;
   int     occasions_started = 0;
   realtime relock_ns = -1.0;
   bit     script_done = 1'b0;
+
+  // test selection, kept as flags because Icarus compares strings unreliably
+  bit     is_no_radio = 1'b0;
+  bit     is_clock_loss = 1'b0;
+  bit     is_bus_timeout = 1'b0;
+  bit     is_normal = 1'b0;
+  bit     is_reset_rpt = 1'b0;
+  bit     is_crc = 1'b0;
+  bit     is_reset_fh = 1'b0;
+  bit     is_reset_sdram = 1'b0;
 
   // oscillator
   always #(20.0 * (1.0 + osc_ppm * 1.0e-6)) clk25 = ~clk25;
@@ -364,8 +374,8 @@ module tb_top;
 
   // Put a read in flight to a target held in reset, then lift the hold under
   // it, so the target finds the request in the first cycle after its reset. The
-  // hold is forced because the host port answers commands in order and cannot
-  // take the releasing write while the read waits.
+  // reset synchronizer's input is forced because the host port answers commands
+  // in order and cannot take the releasing write while the read waits.
   task automatic read_at_release(input int bit_index, input logic [15:0] address,
                                  input logic [31:0] mask, input logic [31:0] expected);
     logic [31:0] status;
@@ -380,9 +390,9 @@ module tb_top;
     u_usb.send_word({4'h2, tag, 8'd0, address});
     #2us;
     case (bit_index)
-      1: force `HOLD_SDRAM = 1'b0;
-      2: force `HOLD_CORE = 1'b0;
-      default: force `HOLD_RPT = 1'b0;
+      1: force `RESET_IN_SDRAM = 1'b1;
+      2: force `RESET_IN_CORE = 1'b1;
+      default: force `RESET_IN_RPT = 1'b1;
     endcase
     case (bit_index)
       1: @(posedge `RESET_SDRAM);
@@ -402,9 +412,9 @@ module tb_top;
                $realtime, address, word, $realtime - released_at);
     write_reg(RESET_CTRL, 32'd0);
     case (bit_index)
-      1: release `HOLD_SDRAM;
-      2: release `HOLD_CORE;
-      default: release `HOLD_RPT;
+      1: release `RESET_IN_SDRAM;
+      2: release `RESET_IN_CORE;
+      default: release `RESET_IN_RPT;
     endcase
   endtask
 
@@ -576,6 +586,17 @@ module tb_top;
     void'($value$plusargs("usb_stall=%d", usb_stall));
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("osc_ppm=%f", osc_ppm));
+    case (test_name)
+      "no_radio": is_no_radio = 1'b1;
+      "clock_loss": is_clock_loss = 1'b1;
+      "bus_timeout": is_bus_timeout = 1'b1;
+      "normal": is_normal = 1'b1;
+      "reset_rpt": is_reset_rpt = 1'b1;
+      "crc": is_crc = 1'b1;
+      "reset_fh": is_reset_fh = 1'b1;
+      "reset_sdram": is_reset_sdram = 1'b1;
+      default: ;
+    endcase
     model_slot_records = model_slot_count({model_dir, "/reports.hex"});
     reports_path = {out_dir, "/reports.hex"};
     u_rpt.open_file(reports_path);
@@ -584,11 +605,11 @@ module tb_top;
     // Read the stream figures before the radio's first slot is due.
     wait (u_radio.loaded === 1'b1);
     read_params();
-    if (test_name == "no_radio") begin
+    if (is_no_radio) begin
       clock_on_ns = sof_ns(0) / 2.0;
       u_radio.clock_gap(0, longint'(clock_on_ns * 1000.0));
     end
-    if (test_name == "clock_loss") begin
+    if (is_clock_loss) begin
       clock_off_ns = (sof_ns(1) + sof_ns(2)) / 2.0;
       clock_on_ns = clock_off_ns + 2.0 * (sof_ns(1) - sof_ns(0));
       u_radio.clock_gap(longint'(clock_off_ns * 1000.0), longint'(clock_on_ns * 1000.0));
@@ -604,7 +625,7 @@ module tb_top;
 
     $display("%0t tb_top: bring-up", $realtime);
     // Without the radio clock the clk_fh domain cannot leave reset.
-    if (test_name == "no_radio") begin
+    if (is_no_radio) begin
       poll_reg(RESET_STATUS, 32'h3e, 32'h30, 500.0, "PLL lock and reset release");
       expect_reg(RESET_STATUS, 32'h1, 32'h1, "clk_fh in reset without the radio clock");
     end else
@@ -614,20 +635,20 @@ module tb_top;
     expect_reg(SCRATCH, 32'hffff_ffff, 32'ha5a5_0f0f, "SCRATCH");
     expect_reg(RPT_CTRL, 32'h1, 32'h1, "report link enabled after reset");
     expect_reg(RX_CTRL, 32'h4, 32'h4, "automatic relock after reset");
-    if (test_name == "no_radio") begin
+    if (is_no_radio) begin
       read_all_domains("radio absent");
       expect_reg(RX_STATUS, 32'h100, 32'h0, "radio clock absent");
     end
-    if (test_name == "bus_timeout")
+    if (is_bus_timeout)
       bus_timeout();
     poll_reg(BRIDGE_STATUS, 32'h40000, 32'h40000, 500.0, "SDRAM initialised");
 
     $display("%0t tb_top: configuring the core", $realtime);
-    if (test_name == "normal")
+    if (is_normal)
       open_probes();
     configure_core();
     start_capture(stored_slots);
-    if (test_name == "no_radio") begin
+    if (is_no_radio) begin
       while ($realtime < clock_on_ns)
         #5us;
       // Every access during the relock must complete.
@@ -704,9 +725,9 @@ module tb_top;
     $display("%0t tb_top: %0d records received, %0d SLOT records in the model, SLOTS_PROCESSED %0d",
              $realtime, u_rpt.records, model_slot_records, value);
     // RECORDS_SENT restarts with a report link reset.
-    if (test_name != "reset_rpt")
+    if (!is_reset_rpt)
       expect_reg(RECORDS_SENT, 32'hffff_ffff, 32'(u_rpt.records), "records sent against records received");
-    if (test_name == "crc") begin
+    if (is_crc) begin
       crc_total = 32'd0;
       for (int lane = 0; lane < 4; lane++) begin
         read_reg(RX_CRC_ERRORS0 + 16'(4 * lane), value);
@@ -719,8 +740,8 @@ module tb_top;
       if (value == 32'd0)
         fail("no damaged slot counted");
     end
-    if (test_name != "crc" && test_name != "clock_loss" && test_name != "reset_fh" &&
-        test_name != "reset_sdram") begin
+    if (!is_crc && !is_clock_loss && !is_reset_fh &&
+        !is_reset_sdram) begin
       crc_total = 32'd0;
       for (int lane = 0; lane < 4; lane++) begin
         read_reg(RX_CRC_ERRORS0 + 16'(4 * lane), value);
@@ -729,13 +750,13 @@ module tb_top;
       if (crc_total != 32'd0)
         fail($sformatf("%0d CRC errors on a clean stream", crc_total));
     end
-    if (test_name == "clock_loss" || test_name == "no_radio") begin
+    if (is_clock_loss || is_no_radio) begin
       read_reg(RX_RELOCK_TIME, value);
       $display("tb_top: RX_RELOCK_TIME %0d, %0.1f us", value, value * 1024.0 * 7.0 / 1000.0);
       if (real'(value) * 1024.0 * 7.0 > SLOT_LIMIT_NS)
         fail("RX_RELOCK_TIME above 20 slots");
     end
-    if (test_name == "clock_loss") begin
+    if (is_clock_loss) begin
       expect_reg(RX_CLOCK_LOSSES, 32'hffff_ffff, 32'd1, "clock losses");
       read_reg(RX_RELOCKS, value);
       if (value == 32'd0)
