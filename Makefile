@@ -5,10 +5,13 @@ PYTHON      ?= /usr/bin/python3
 BUILD       ?= build
 TOP         := prach_top
 
-.PHONY: all test ci release help
+.PHONY: all test ci release model help
 all: test
 
 -include mk/*.mk
+
+# slot-ring protocol models, outside CI
+model: model-murphi
 
 # CI entry point
 test ci:
