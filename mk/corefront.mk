@@ -73,7 +73,9 @@ for name, cell in top["cells"].items():
         ff_loads[cell["connections"]["DI"][0]].add(name)
 status = 0
 # every bit of a level must feed its own register in each copy of the next level
-for level, width, copies in (("u_bcast.root", 61, 4), ("u_bcast.mid", 4 * 61, 8), ("drain_mid", 4 * 9, 8)):
+for level, width, copies in (("u_bcast.root_flag", 1, 4), ("u_bcast.root_data", 60, 4),
+                             ("u_bcast.mid_flag", 4, 8), ("u_bcast.mid_data", 4 * 60, 8),
+                             ("drain_mid", 4 * 9, 8)):
     names = [n for n in top["netnames"] if n.endswith(level)]
     if len(names) != 1 or len(top["netnames"][names[0]]["bits"]) != width:
         print("replicas: %s not found with %d bits" % (level, width))
@@ -81,7 +83,7 @@ for level, width, copies in (("u_bcast.root", 61, 4), ("u_bcast.mid", 4 * 61, 8)
         continue
     fanouts = [len(ff_loads[b]) for b in top["netnames"][names[0]]["bits"]]
     short = sum(1 for f in fanouts if f < copies)
-    print("replicas: %-13s %4d bits, registers fed per bit %d to %d, %d bits under %d"
+    print("replicas: %-18s %4d bits, registers fed per bit %d to %d, %d bits under %d"
           % (level, width, min(fanouts), max(fanouts), short, copies))
     if short:
         status = 1
@@ -94,7 +96,7 @@ CF_OOC_JSON := $(CF_BUILD)/ooc/ooc_lanes.json
 corefront-ooc-synth: $(CF_OOC_JSON)
 
 $(CF_OOC_JSON): $(CF_LANES_SRCS) mk/corefront.mk
-	@mkdir -p $(CF_BUILD)/ooc
+	$(shell mkdir -p $(CF_BUILD)/ooc)
 	$(file >$(CF_BUILD)/ooc/ooc_lanes.sv,$(CF_OOC_HARNESS))
 	yosys -l $(CF_BUILD)/ooc/synth.log -p "read_slang -D SYNTHESIS --top ooc_lanes $(CF_LANES_SRCS) $(CF_BUILD)/ooc/ooc_lanes.sv; \
 	    synth_ecp5 -top ooc_lanes -nowidelut -json $@; stat"
