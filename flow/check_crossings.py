@@ -19,6 +19,7 @@ METHODS = {
     "held":  {"direct": False, "bound": True,  "skew": False},
     "reset": {"direct": False, "bound": False, "skew": False},
     "ram":   {"direct": False, "bound": True,  "skew": False},
+    "phase": {"direct": False, "bound": True,  "skew": False},
 }
 
 BLOCK_RAMS = ("DP16KD", "PDPW16KD")
@@ -256,6 +257,7 @@ class Clocks:
         self.netlist = netlist
         self.by_bit = {}
         self.nets = defaultdict(set)
+        self.roots = {}
 
     def name(self, bit):
         if bit in self.by_bit:
@@ -277,9 +279,32 @@ class Clocks:
         label = re.sub(r"^\$glbnet\$", "", label)
         label = re.sub(r"\$TRELLIS_IO_IN$", "", label)
         self.by_bit[bit] = label
+        self.roots[label] = netlist.driver.get(current)
         for item in chain:
             self.nets[label].add(netlist.net_name(item))
         return label
+
+    def pll_phase(self, label):
+        """PLL cell, output divider and phase in VCO cycles of a PLL output"""
+        root = self.roots.get(label)
+        if root is None or self.netlist.cells[root[0]]["type"] != "EHXPLLL":
+            return None
+        parameters = self.netlist.cells[root[0]].get("parameters", {})
+
+        def number(name):
+            value = str(parameters.get(f"{root[1]}_{name}", "0")).strip()
+            return int(value, 2) if re.fullmatch(r"[01]+", value) and len(value) > 8 else int(value or 0)
+
+        return root[0], number("DIV"), number("CPHASE") + number("FPHASE") / 8.0
+
+    def phase_window(self, source, destination, overrides):
+        """Time from a source edge to the next destination edge of one PLL"""
+        launch, capture = self.pll_phase(source), self.pll_phase(destination)
+        period = self.period(destination, overrides)
+        if launch is None or capture is None or launch[:2] != capture[:2] or not launch[1] or period is None:
+            return None
+        window = ((capture[2] - launch[2]) * period / capture[1]) % period
+        return window if window > 1e-6 else period
 
     def period(self, label, overrides):
         if label in overrides:
@@ -560,7 +585,14 @@ def judge(rows, clocks, overrides):
                 if crossing["late"] is None:
                     faults.append((row, f"{where} has no arrival time in the report"))
                     continue
-                period = clocks.period(crossing["destination"], overrides)
+                if row["method"] == "phase":
+                    period = clocks.phase_window(crossing["source"], crossing["destination"], overrides)
+                    if period is None:
+                        faults.append((row, f"{where}: {crossing['source']} and {crossing['destination']} "
+                                            "are not outputs of one PLL with one divider"))
+                        continue
+                else:
+                    period = clocks.period(crossing["destination"], overrides)
                 if period is None:
                     faults.append((row, f"{where}: clock {crossing['destination']} has no period"))
                     continue
@@ -570,8 +602,9 @@ def judge(rows, clocks, overrides):
                     row["worst"] = total
                 row["limit"] = period
                 if total >= period:
+                    limit = "window" if row["method"] == "phase" else "period"
                     faults.append((row, f"{where} arrives {total:.3f} ns after "
-                                        f"{crossing['origin']}, over the {period:.3f} ns period "
+                                        f"{crossing['origin']}, over the {period:.3f} ns {limit} "
                                         f"of {crossing['destination']}"))
 
         # Skew across the bits of one pointer

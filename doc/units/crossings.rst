@@ -23,7 +23,7 @@ Running the check
        another run directory.
    * - ``make crossings-test``
      - runs flow/tests/test_check_crossings.py, which places and routes a
-       small design four times (about 30 s)
+       small design five times (under a minute)
 
 The check needs nextpnr's ``--write`` netlist and its ``--report`` written
 with ``--detailed-timing-report``, which flow/pnr.sh passes. It exits with 0
@@ -108,6 +108,12 @@ the pin's setup time from the Trellis speed 8 timing database. For a Gray
 pointer the skew is the latest arrival minus the earliest across the bits of
 one synchronizer instance (the destination name without its bit index).
 
+The phase window comes from the PLL's divider and its CPHASE and FPHASE
+settings. An output's phase is CPHASE plus FPHASE/8 VCO cycles, and a VCO
+cycle is the output period divided by the output divider. A capture phase a
+quarter period after clk_sdram leaves three quarters of a period (5.25 ns at
+142.857 MHz) from a clk_sdram_rd edge to the next clk_sdram edge.
+
 Clock tree delays are not included. For unrelated clocks they only shift the
 arbitrary phase between the clocks, and the bounds below leave a whole period.
 
@@ -176,6 +182,12 @@ other pins.
      - dual-clock block RAM of lib_async_fifo, or the read path of a LUT RAM
      - no
      - LUT RAM read path under one destination period
+   * - phase
+     - a word between two outputs of one PLL with one divider, such as
+       clk_sdram_rd into clk_sdram
+     - no
+     - arrival plus setup under the phase window, the time from a source edge
+       to the next destination edge
 
 The check fails on a crossing that matches no row, on a row that matches no
 crossing (a stale row), on a direct method whose pin is reached through logic
@@ -239,11 +251,12 @@ Tests
 -----
 
 flow/tests/test_check_crossings.py builds tests/cases/crossings/crossings_top.sv
-with the real rtl/lib cells: three clocks (clk_fast and clk_slow from
-lib_pll_b, clk_pin from a pin), a lib_sync2 level, a held word behind a
-synchronized request, a reset asserted from another domain and a 34-bit
-lib_async_fifo in the block RAM's 36-bit mode. Each check is shown failing on
-a planted fault.
+with the real rtl/lib cells: five clocks (clk_fast and clk_slow from
+lib_pll_b, clk_ref and clk_late a quarter period later from lib_pll_a, clk_pin
+from a pin), a lib_sync2 level, a held word behind a synchronized request, a
+reset asserted from another domain, a 34-bit lib_async_fifo in the block RAM's
+36-bit mode and a word from clk_late into clk_ref. Each check is shown failing
+on a planted fault.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +266,7 @@ a planted fault.
      - Result
    * - clean design
      - none
-     - PASS, 35 crossing pins in 7 rows
+     - PASS, 43 crossing pins in 8 rows, phase window 5.25 ns
    * - gray worst against nextpnr
      - none
      - the worst pointer arrival equals nextpnr's clk_fast to clk_slow
@@ -270,6 +283,12 @@ a planted fault.
    * - long routed delay
      - clk_slow constrained to 2000 MHz
      - FAIL, pointer arrival over the 0.5 ns period
+   * - short phase window
+     - ``PLANT_PHASE``: clk_late moved to 31/32 of a period after clk_ref
+     - FAIL, arrival over the 0.219 ns window
+   * - phase row across PLLs
+     - the clk_fast to clk_slow pointer row changed to method phase
+     - FAIL, not outputs of one PLL with one divider
    * - pointer skew
      - ``--period clk_slow=0.1``
      - FAIL, read pointer skew over 0.1 ns
@@ -293,3 +312,5 @@ Decisions for the specification
   period. The arrival is nextpnr's, taken as the largest over all launching
   clocks at the pin.
 - A LUT that follows one input counts as a direct connection.
+- A transfer between two phases of one PLL is bounded by the window from the
+  launching edge to the next capturing edge.

@@ -15,7 +15,7 @@ CHECK = os.path.join(ROOT, "flow", "check_crossings.py")
 TABLE = os.path.join(CASES, "crossings.tsv")
 LIBRARY = [os.path.join(ROOT, "rtl", "lib", name) for name in
            ("lib_sync2.sv", "lib_reset_sync.sv", "lib_async_fifo.sv", "lib_ram_2clk.sv")]
-PLL = os.path.join(ROOT, "rtl", "tech", "ecp5", "lib_pll_b.sv")
+PLLS = [os.path.join(ROOT, "rtl", "tech", "ecp5", name) for name in ("lib_pll_a.sv", "lib_pll_b.sv")]
 
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 import check_crossings  # noqa: E402
@@ -34,7 +34,7 @@ def build(name, defines=(), extra_lpf=""):
     flags = " ".join(f"-D {d}" for d in defines)
     script = (f"read_verilog -lib +/ecp5/cells_sim.v; "
               f"read_slang -D SYNTHESIS {flags} --empty-blackboxes -v {datdir}/ecp5/cells_bb.v "
-              f"--top crossings_top crossings_top.sv {' '.join(LIBRARY)} {PLL}; "
+              f"--top crossings_top crossings_top.sv {' '.join(LIBRARY + PLLS)}; "
               f"synth_ecp5 -top crossings_top -nowidelut -json {out}/synth.json")
     result = run(["yosys", "-q", "-l", f"{out}/synth.log", "-p", script], cwd=CASES)
     assert result.returncode == 0, result.stdout + result.stderr
@@ -84,6 +84,8 @@ def test_clean_design_passes(clean):
     assert row_figures(result.stdout, "u_fifo.u_to_wr.meta*")[4] == "7"
     assert row_figures(result.stdout, "*crossings_top.sv:66")[4] == "16"
     assert row_figures(result.stdout, "*lib_reset_sync.sv:*")[4] == "3"
+    assert row_figures(result.stdout, "ref_word*")[4] == "8"
+    assert row_figures(result.stdout, "ref_word*")[6] == "5.250"
 
 
 def test_gray_worst_matches_nextpnr(clean):
@@ -121,7 +123,7 @@ def test_stale_row_fails(clean, tmp_path):
         table.write_text(handle.read() + "clk_slow\tclk_pin\tu_missing.meta\tsync\tno such crossing\n")
     result = check(clean, str(table))
     assert result.returncode == 1
-    assert "stale row at line 10: clk_slow -> clk_pin u_missing.meta matches nothing" in result.stdout
+    assert "stale row at line 11: clk_slow -> clk_pin u_missing.meta matches nothing" in result.stdout
 
 
 def test_long_routed_delay_fails():
@@ -130,6 +132,22 @@ def test_long_routed_delay_fails():
     assert result.returncode == 1
     assert re.search(r"line 7 \(gray\): u_fifo\.u_to_rd\.meta\[\d+\] .* over the 0\.500 ns period of clk_slow",
                      result.stdout)
+
+
+def test_short_phase_window_fails():
+    out = build("phase", defines=["PLANT_PHASE"])
+    result = check(out)
+    assert result.returncode == 1
+    assert re.search(r"line 10 \(phase\): ref_word\[\d\] .* over the 0\.219 ns window of clk_ref", result.stdout)
+
+
+def test_phase_row_across_plls_fails(clean, tmp_path):
+    table = tmp_path / "phase.tsv"
+    with open(TABLE) as handle:
+        table.write_text(handle.read().replace("u_fifo.u_to_rd.meta*\tgray", "u_fifo.u_to_rd.meta*\tphase"))
+    result = check(clean, str(table))
+    assert result.returncode == 1
+    assert "clk_fast and clk_slow are not outputs of one PLL with one divider" in result.stdout
 
 
 def test_pointer_skew_fails(clean):

@@ -12,6 +12,7 @@ LOCATE COMP "result[0]" SITE "D11";
 LOCATE COMP "result[1]" SITE "E11";
 LOCATE COMP "result[2]" SITE "C12";
 LOCATE COMP "result[3]" SITE "D12";
+LOCATE COMP "result[4]" SITE "E12";
 IOBUF PORT "clk25" IO_TYPE=LVCMOS33;
 IOBUF PORT "clk_pin" IO_TYPE=LVCMOS33;
 IOBUF PORT "rst_n_pin" IO_TYPE=LVCMOS33;
@@ -19,3 +20,4 @@ IOBUF PORT "result[0]" IO_TYPE=LVCMOS33;
 IOBUF PORT "result[1]" IO_TYPE=LVCMOS33;
 IOBUF PORT "result[2]" IO_TYPE=LVCMOS33;
 IOBUF PORT "result[3]" IO_TYPE=LVCMOS33;
+IOBUF PORT "result[4]" IO_TYPE=LVCMOS33;

@@ -4,7 +4,7 @@ module crossings_top (
   input  logic       clk25,
   input  logic       clk_pin,
   input  logic       rst_n_pin,
-  output logic [3:0] result
+  output logic [4:0] result
 );
 
   // clocks
@@ -99,7 +99,24 @@ module crossings_top (
   assign raw = 1'b0;
 `endif
 
+  // words from a later phase of PLL A into its reference phase
+`ifdef PLANT_PHASE
+  localparam int CAPTURE_PHASE = 31;
+`else
+  localparam int CAPTURE_PHASE = 8;
+`endif
+  logic       clk_ref, clk_late;
+  logic [7:0] late_count, ref_word;
+
+  lib_pll_a #(.SDRAM_CLOCK_PHASE(16), .CAPTURE_PHASE(CAPTURE_PHASE)) u_pll_a (
+    .clki(clk25), .rst(1'b0), .clkop(clk_ref), .clkos(), .clkos2(clk_late), .lock()
+  );
+
+  always_ff @(posedge clk_late) late_count <= late_count + 8'd1;
+  always_ff @(posedge clk_ref) ref_word <= late_count;
+
   // outputs
+  always_ff @(posedge clk_ref) result[4] <= ^ref_word;
   always_ff @(posedge clk_pin) result[0] <= level_sync ^ raw;
   always_ff @(posedge clk_pin) result[1] <= ^word_pin;
   always_ff @(posedge clk_slow) result[2] <= ^slow_sum;
