@@ -202,7 +202,8 @@ def clock_pins(cell):
     if kind in IO_LOGIC:
         return ["CLK"]
     if kind in DSP:
-        return [p for p in ("CLK0", "CLK1", "CLK2", "CLK3") if connections.get(p)]
+        return [p for p in ("CLK0", "CLK1", "CLK2", "CLK3")
+                if any(isinstance(bit, int) for bit in connections.get(p, []))]
     return []
 
 
@@ -522,7 +523,8 @@ def ram_crossings(netlist, clocks, cell_name, cell):
     elif block_ram_wide(cell):
         ports = {"A": ("CLKA", True, False), "B": ("CLKB", False, reads(r"DO[AB]\d+"))}
     else:
-        ports = {side: ("CLK" + side, bool(connections.get("WE" + side)), reads(rf"DO{side}\d+"))
+        ports = {side: ("CLK" + side, netlist.bit(cell_name, "WE" + side) in netlist.driver,
+                        reads(rf"DO{side}\d+"))
                  for side in "AB"}
     result = []
     for writer, (write_clock, writes, _) in ports.items():
