@@ -352,10 +352,12 @@ parser finds in the same block files.
      - RX_CLOCK_LOSSES = 1, RX_RELOCKS = 2, RX_RELOCK_TIME = 38 (0.27 ms),
        the slot at 1.5 ms missed, the next one (EOF at 2.023 ms) and all
        later ones correct, every word as expected
+   * - 2.6 ms, each lane FIFO refusing at random 1 cycle in 1,000
+     - 5 frames aborted with reason 1 (overflow), 15 frames complete and
+       correct, no word out of place and no false frame after an abort
 
 The trainer found eye edges four to five taps wide, 67 taps apart (one bit
-time), and chose taps 98, 83, 67 and 50, the same after the relock. Both
-comparison scripts were seen to fail on a copy of the output with one data
+time), and chose taps 98, 83, 67 and 50, the same after the relock. The comparison scripts were seen to fail on a copy of the output with one data
 word changed. The radio model in tb/models reads header bits as X under
 Icarus (a signed six-bit index), so these runs used a copy with that index
 widened to int.
