@@ -357,7 +357,8 @@ parser finds in the same block files.
        correct, no word out of place and no false frame after an abort
 
 The trainer found eye edges four to five taps wide, 67 taps apart (one bit
-time), and chose taps 98, 83, 67 and 50, the same after the relock. The comparison scripts were seen to fail on a copy of the output with one data
+time), and chose taps 98, 83, 67 and 50, the same after the relock. The
+comparison scripts were seen to fail on a copy of the output with one data
 word changed. The radio model in tb/models reads header bits as X under
 Icarus (a signed six-bit index), so these runs used a copy with that index
 widened to int.
