@@ -82,7 +82,7 @@ def test_clean_design_passes(clean):
     assert "crossings: PASS" in result.stdout
     assert row_figures(result.stdout, "u_fifo.u_to_rd.meta*")[4] == "6"
     assert row_figures(result.stdout, "u_fifo.u_to_wr.meta*")[4] == "7"
-    assert row_figures(result.stdout, "*crossings_top.sv:66")[4] == "16"
+    assert row_figures(result.stdout, "*crossings_top.sv:74")[4] == "16"
     assert row_figures(result.stdout, "*lib_reset_sync.sv:*")[4] == "3"
     assert row_figures(result.stdout, "ref_word*")[4] == "8"
     assert row_figures(result.stdout, "ref_word*")[6] == "5.250"

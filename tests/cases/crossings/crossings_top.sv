@@ -9,9 +9,13 @@ module crossings_top (
 
   // clocks
   logic clk_fast, clk_slow, lock;
+  // verilator lint_off UNUSEDSIGNAL
+  logic spare_b, spare_a, spare_lock, spare_ready;
+  logic [4:0] spare_wr_count, spare_rd_count;
+  // verilator lint_on UNUSEDSIGNAL
 
   lib_pll_b u_pll (
-    .clki(clk25), .rst(1'b0), .clkop(clk_fast), .clkos(clk_slow), .clkos2(), .lock(lock)
+    .clki(clk25), .rst(1'b0), .clkop(clk_fast), .clkos(clk_slow), .clkos2(spare_b), .lock(lock)
   );
 
   // domain resets, the pin domain also held from clk_fast
@@ -23,7 +27,11 @@ module crossings_top (
 
   // clk_fast sources
   logic [15:0] count;
-  logic        flag_a, flag_b;
+  logic        flag_a;
+  // verilator lint_off UNUSEDSIGNAL
+  // Only the planted faults read flag_b
+  logic        flag_b;
+  // verilator lint_on UNUSEDSIGNAL
   logic        request;
   logic [15:0] word;
 
@@ -80,15 +88,15 @@ module crossings_top (
 
   // 34-bit words use the block RAM's 36-bit mode, as the lane FIFOs do
   lib_async_fifo #(.W(34), .AW(4)) u_fifo (
-    .wr_clk(clk_fast), .wr_rst_n(rst_fast_n), .wr_valid(count[2]), .wr_ready(), .wr_data({count[1:0], count, count}),
-    .wr_count(),
+    .wr_clk(clk_fast), .wr_rst_n(rst_fast_n), .wr_valid(count[2]), .wr_ready(spare_ready),
+    .wr_data({count[1:0], count, count}), .wr_count(spare_wr_count),
     .rd_clk(clk_slow), .rd_rst_n(rst_slow_n), .rd_valid(fifo_valid), .rd_ready(1'b1),
-    .rd_data(fifo_out), .rd_count()
+    .rd_data(fifo_out), .rd_count(spare_rd_count)
   );
 
   always_ff @(posedge clk_slow or negedge rst_slow_n) begin
     if (!rst_slow_n) slow_sum <= '0;
-    else if (fifo_valid) slow_sum <= slow_sum + (fifo_out[15:0] ^ fifo_out[31:16]) + fifo_out[33:32];
+    else if (fifo_valid) slow_sum <= slow_sum + (fifo_out[15:0] ^ fifo_out[31:16]) + {14'd0, fifo_out[33:32]};
   end
 
   // planted flop that samples clk_fast without a synchronizer
@@ -109,17 +117,20 @@ module crossings_top (
   logic [7:0] late_count, ref_word;
 
   lib_pll_a #(.SDRAM_CLOCK_PHASE(16), .CAPTURE_PHASE(CAPTURE_PHASE)) u_pll_a (
-    .clki(clk25), .rst(1'b0), .clkop(clk_ref), .clkos(), .clkos2(clk_late), .lock()
+    .clki(clk25), .rst(1'b0), .clkop(clk_ref), .clkos(spare_a), .clkos2(clk_late), .lock(spare_lock)
   );
 
   always_ff @(posedge clk_late) late_count <= late_count + 8'd1;
   always_ff @(posedge clk_ref) ref_word <= late_count;
 
-  // outputs
-  always_ff @(posedge clk_ref) result[4] <= ^ref_word;
-  always_ff @(posedge clk_pin) result[0] <= level_sync ^ raw;
-  always_ff @(posedge clk_pin) result[1] <= ^word_pin;
-  always_ff @(posedge clk_slow) result[2] <= ^slow_sum;
-  always_ff @(posedge clk_slow) result[3] <= fifo_valid;
+  // outputs, one register per domain
+  logic [1:0] pin_result, slow_result;
+  logic       ref_result;
+
+  always_ff @(posedge clk_pin) pin_result <= {^word_pin, level_sync ^ raw};
+  always_ff @(posedge clk_slow) slow_result <= {fifo_valid, ^slow_sum};
+  always_ff @(posedge clk_ref) ref_result <= ^ref_word;
+
+  assign result = {ref_result, slow_result, pin_result};
 
 endmodule
