@@ -17,10 +17,12 @@ module lib_pll_a #(
   // 25 MHz in and 142.857 MHz out.
   localparam int ZERO_CPHASE = 1;
 
+  // Time the 142.857 MHz outputs at 143 MHz, the specification's figure,
+  // because nextpnr takes these attributes over the constraint file.
   (* FREQUENCY_PIN_CLKI = "25" *)
-  (* FREQUENCY_PIN_CLKOP = "142.857" *)
-  (* FREQUENCY_PIN_CLKOS = "142.857" *)
-  (* FREQUENCY_PIN_CLKOS2 = "142.857" *)
+  (* FREQUENCY_PIN_CLKOP = "143" *)
+  (* FREQUENCY_PIN_CLKOS = "143" *)
+  (* FREQUENCY_PIN_CLKOS2 = "143" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   // verilator lint_off UNUSEDSIGNAL
