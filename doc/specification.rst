@@ -639,7 +639,7 @@ Clock crossings
    * - clk_core
      - clk_host
      - trace readout
-     - dual-clock block RAM, read only while capture is stopped
+     - the register bus; the trace memory is read in clk_core, and only while capture is stopped
 
 Resets
 ------
@@ -701,7 +701,8 @@ RTL conventions
 ---------------
 
 The RTL is SystemVerilog that Yosys (read_slang), Verilator and Icarus Verilog
-accept. Every clock is ``clk`` or ``clk_<domain>``, every reset an active-low
+accept. The design gates no clock: every unit that idles holds its registers
+with clock enables, so no clock gate wrapper is needed. Every clock is ``clk`` or ``clk_<domain>``, every reset an active-low
 ``rst_n`` released synchronously. Ports are flat vectors. Packages hold
 parameters and field positions. Every block RAM, clock divider, synchronizer,
 divider and I/O cell is a wrapper from rtl/lib, mapped to ECP5 primitives in
@@ -728,8 +729,8 @@ Library cells
    * - lib_async_fifo #(W, AW)
      - wr_clk, wr_rst_n, wr_valid, wr_ready, wr_data, wr_count[AW:0]; rd_clk, rd_rst_n, rd_valid, rd_ready, rd_data, rd_count[AW:0]; depth 2**AW, first-word fall-through, two-sided reset
      - lib_ram_2clk and Gray pointers
-   * - lib_ram_1clk #(W, AW)
-     - clk, wr_en, wr_addr, wr_data, rd_en, rd_addr, rd_data; read data one cycle after rd_en, unchanged otherwise; a read of the address being written returns the old data
+   * - lib_ram_1clk #(W, AW, READ_OLD)
+     - clk, wr_en, wr_addr, wr_data, rd_en, rd_addr, rd_data; read data one cycle after rd_en, unchanged otherwise; with READ_OLD = 1 (default) a read of the address being written returns the old data, with READ_OLD = 0 it is undefined and the user must avoid it
      - DP16KD pseudo dual port
    * - lib_ram_2clk #(W, AW)
      - wr_clk, wr_en, wr_addr, wr_data, rd_clk, rd_en, rd_addr, rd_data; as lib_ram_1clk with two clocks
@@ -761,9 +762,9 @@ Library cells
    * - lib_lvds_in, lib_lvds_out
      - p, n, o / i, p, n
      - LVDS input and output buffers
-   * - lib_io_in_reg, lib_io_out_reg, lib_io_bidir_reg
-     - single data rate registers in the I/O cell
-     - IOLOGIC flops
+   * - lib_io_in_reg #(W), lib_io_out_reg #(W), lib_io_bidir_reg #(W)
+     - (clk, pin, q), (clk, d, pin), (clk, d, oe, q, pin); single data rate registers in the I/O cell, without reset because an ECP5 I/O cell shares one set and reset line
+     - I/O cell flops (IFS1P3DX, OFS1P3DX)
 
 Core structure
 --------------
