@@ -41,8 +41,8 @@ tb-radio-model: $(TBF_BUILD)/cases/short_n16/lane0.blk
 	  status=$$?; grep -E "passed," $(TBF_BUILD)/radio_model_tb_icarus.log || status=1; exit $$status
 
 # Testbench checkers update their scoreboards with '=' and drive with '<=' from
-# initial blocks, and read only the fields they compare.
-TBF_VL_TB := $(TBF_VL) -Wno-BLKSEQ -Wno-INITIALDLY -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET
+# initial blocks, read only the fields they compare, and take delays from run-time values.
+TBF_VL_TB := $(TBF_VL) -Wno-BLKSEQ -Wno-INITIALDLY -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM -Wno-ZERODLY
 
 TBF_FH_SRCS := rtl/fh/fh_clocking.sv rtl/fh/fh_rx.sv rtl/fh/fh_rx_core.sv rtl/fh/fh_lane.sv \
                rtl/fh/fh_trainer.sv rtl/fh/rx_ctrl.sv rtl/lib/lib_sync2.sv rtl/lib/lib_reset_sync.sv \
@@ -100,3 +100,91 @@ tb-fh-plant: $(TBF_BUILD)/fh/tb_fh $(TBF_FH_CASE)/lane0.ent
 	  > $(TBF_BUILD)/plant_fh/relock.log 2>&1; then echo "tb-fh-plant: not caught"; \
 	else grep -E "^FAIL" $(TBF_BUILD)/plant_fh/relock.log; caught=$$((caught + 1)); fi; \
 	echo "tb-fh-plant: $$caught of 2 planted faults caught"; [ $$caught -eq 2 ]
+
+TBF_BRIDGE_SRCS := rtl/core/prach_pkg.sv rtl/bridge/bridge_ctrl.sv rtl/bridge/bridge_top.sv \
+                   rtl/lib/lib_sync2.sv rtl/lib/lib_reset_sync.sv rtl/lib/lib_async_fifo.sv rtl/lib/lib_ram_2clk.sv rtl/lib/lib_ram_1clk.sv \
+                   rtl/tech/ecp5/lib_io_out_reg.sv rtl/tech/ecp5/lib_io_bidir_reg.sv \
+                   rtl/lib/sim/OFS1P3DX.sv rtl/lib/sim/IFS1P3DX.sv rtl/lib/sim/BB.sv rtl/lib/sim/OB.sv
+TBF_BRIDGE_TB   := tb/models/sdram_model.sv tb/bridge/lane_feeder.sv tb/bridge/replay_sink.sv \
+                   tb/bridge/release_driver.sv tb/bridge/tb_bridge.sv
+
+$(TBF_BUILD)/bridge/tb_bridge: $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
+	@mkdir -p $(TBF_BUILD)
+	$(TBF_VL_TB) --Mdir $(TBF_BUILD)/bridge -o tb_bridge --top-module tb_bridge $(TBF_BRIDGE_TB) \
+	  $(TBF_BRIDGE_SRCS) > $(TBF_BUILD)/bridge_build.log
+
+$(TBF_BUILD)/cases/%/lane0.ent: $(TBF_BUILD)/cases/%/lane0.blk tb/bridge/lane_entries.py
+	$(PYTHON) tb/bridge/lane_entries.py $(dir $@)
+
+# The throttled run raises the controller's tRCD and tRP by the model's
+# throttle in a build copy, because bridge_ctrl keeps them as localparams.
+TBF_THROTTLE_CK := 10
+
+$(TBF_BUILD)/bridge_throttle/bridge_ctrl.sv: rtl/bridge/bridge_ctrl.sv
+	@mkdir -p $(dir $@)
+	sed -e 's/localparam int T_RCD  = 3;/localparam int T_RCD  = 3 + $(TBF_THROTTLE_CK);/' \
+	    -e 's/localparam int T_RP   = 3;/localparam int T_RP   = 3 + $(TBF_THROTTLE_CK);/' $< > $@
+	@[ $$(grep -c "+ $(TBF_THROTTLE_CK);" $@) -eq 2 ] || { echo "tb-bridge-full: tRCD or tRP not found in bridge_ctrl"; exit 1; }
+
+$(TBF_BUILD)/bridge_throttle/tb_bridge: $(TBF_BUILD)/bridge_throttle/bridge_ctrl.sv $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
+	$(TBF_VL_TB) -GTHROTTLE_CK=$(TBF_THROTTLE_CK) --Mdir $(TBF_BUILD)/bridge_throttle -o tb_bridge \
+	  --top-module tb_bridge $(TBF_BRIDGE_TB) $(filter-out rtl/bridge/bridge_ctrl.sv,$(TBF_BRIDGE_SRCS)) \
+	  $(TBF_BUILD)/bridge_throttle/bridge_ctrl.sv > $(TBF_BUILD)/bridge_throttle_build.log
+
+# run one bridge test: binary, case, test name, log name
+define tbf_bridge_run
+	echo "$(4): $(3) on $(2)"; \
+	$(1) +case=$(TBF_BUILD)/cases/$(2) +test=$(3) $(TBF_RUN) > $(TBF_BUILD)/$(4).log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL)|frame windows|stall of the core|high water|sdram [0-9]" $(TBF_BUILD)/$(4).log; \
+	line=$$(grep -E "^[0-9]+ passed, [0-9]+ failed" $(TBF_BUILD)/$(4).log) || { status=1; failed=$$((failed + 1)); echo "$(4): ended without a result"; }; \
+	[ -z "$$line" ] || { passed=$$((passed + $$(echo $$line | cut -d' ' -f1))); failed=$$((failed + $$(echo $$line | cut -d' ' -f3))); };
+endef
+
+.PHONY: tb-bridge tb-bridge-full tb-bridge-plant
+
+# short runs for CI: the SDRAM model's own checks, then streaming capture of 16-bin slots
+tb-bridge: tb-sdram-model $(TBF_BUILD)/bridge/tb_bridge $(TBF_BUILD)/cases/bridge_short_n16/lane0.ent
+	@status=0; passed=0; failed=0; \
+	$(call tbf_bridge_run,$(TBF_BUILD)/bridge/tb_bridge,bridge_short_n16,capture,tb_bridge_short) \
+	echo "$$passed passed, $$failed failed"; [ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+# full-size slots at the real slot rate (R1 and R7), then with the SDRAM throttled to 70 %
+tb-bridge-full: $(TBF_BUILD)/bridge/tb_bridge $(TBF_BUILD)/bridge_throttle/tb_bridge \
+                $(TBF_BUILD)/cases/bridge_full_n251/lane0.ent
+	@status=0; passed=0; failed=0; \
+	$(call tbf_bridge_run,$(TBF_BUILD)/bridge/tb_bridge,bridge_full_n251,full,tb_bridge_full) \
+	$(call tbf_bridge_run,$(TBF_BUILD)/bridge_throttle/tb_bridge,bridge_full_n251,full,tb_bridge_full_throttled) \
+	echo "$$passed passed, $$failed failed"; [ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+# each planted fault must make a passing bridge check fail: lane regions at the
+# unpadded 3,012-word step (the review's R1 case), and a damaged flag missing
+# from the expected headers
+$(TBF_BUILD)/bridge_plant/tb_bridge: $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
+	@mkdir -p $(dir $@)
+	sed -e "s/return 23'({region, 11'd0}) + 23'({region, 10'd0});/return 23'(region) * 23'd3012;/" \
+	  rtl/bridge/bridge_ctrl.sv > $(TBF_BUILD)/bridge_plant/bridge_ctrl.sv
+	@grep -q "23'd3012;" $(TBF_BUILD)/bridge_plant/bridge_ctrl.sv || { echo "tb-bridge-plant: region offset not found"; exit 1; }
+	$(TBF_VL_TB) --Mdir $(TBF_BUILD)/bridge_plant -o tb_bridge --top-module tb_bridge $(TBF_BRIDGE_TB) \
+	  $(TBF_BUILD)/bridge_plant/bridge_ctrl.sv $(filter-out rtl/bridge/bridge_ctrl.sv,$(TBF_BRIDGE_SRCS)) \
+	  > $(TBF_BUILD)/bridge_plant_build.log
+
+tb-bridge-plant: $(TBF_BUILD)/bridge/tb_bridge $(TBF_BUILD)/bridge_plant/tb_bridge $(TBF_BUILD)/cases/bridge_short_n16/lane0.ent
+	@rm -rf $(TBF_BUILD)/cases/plant_header && mkdir -p $(TBF_BUILD)/cases/plant_header
+	@cp $(TBF_BUILD)/cases/bridge_short_n16/lane*.ent $(TBF_BUILD)/cases/plant_header/
+	@$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); \
+	  i = [n for n, l in enumerate(lines) if l.startswith("1 ") and (int(l.split()[1], 16) >> 20) & 1][0]; \
+	  f = lines[i].split(); f[1] = "%08x" % (int(f[1], 16) ^ (1 << 20)); lines[i] = " ".join(f); \
+	  open(sys.argv[2], "w").write("\n".join(lines))' \
+	  $(TBF_BUILD)/cases/bridge_short_n16/replay.hex $(TBF_BUILD)/cases/plant_header/replay.hex
+	@caught=0; \
+	echo "tb-bridge-plant: damaged flag dropped from the expected header"; \
+	$(TBF_BUILD)/bridge/tb_bridge +case=$(TBF_BUILD)/cases/plant_header +test=capture $(TBF_RUN) \
+	  > $(TBF_BUILD)/plant_header.log 2>&1; \
+	if grep -q "^FAIL every slot header" $(TBF_BUILD)/plant_header.log; then caught=$$((caught + 1)); \
+	  grep "^FAIL every slot header" $(TBF_BUILD)/plant_header.log; else echo "tb-bridge-plant: not caught"; fi; \
+	echo "tb-bridge-plant: lane regions 3,012 words apart"; \
+	$(TBF_BUILD)/bridge_plant/tb_bridge +case=$(TBF_BUILD)/cases/bridge_short_n16 +test=capture $(TBF_RUN) \
+	  > $(TBF_BUILD)/plant_region.log 2>&1; \
+	if grep -q "^FAIL SDRAM rules kept" $(TBF_BUILD)/plant_region.log; then caught=$$((caught + 1)); \
+	  grep "^FAIL SDRAM rules kept" $(TBF_BUILD)/plant_region.log; else echo "tb-bridge-plant: not caught"; fi; \
+	echo "tb-bridge-plant: $$caught of 2 planted faults caught"; [ $$caught -eq 2 ]

@@ -33,6 +33,7 @@ module replay_sink (
   int          header_count;
   logic [31:0] header0;
   int          errors;
+  int          header_errors;
   int          words;
   int          stray;
   int          complete;
@@ -74,6 +75,17 @@ module replay_sink (
     return slot_h0.size();
   endfunction
 
+  function automatic int damaged_expected();
+    logic [31:0] h0;
+    int          count;
+    count = 0;
+    foreach (slot_h0[i]) begin
+      h0 = slot_h0[i];
+      if (h0[20]) count++;
+    end
+    return count;
+  endfunction
+
   // the slot that a header names, looked up from the expected position backwards
   function automatic int find_slot(input logic [31:0] h0);
     logic [31:0] candidate;
@@ -102,6 +114,7 @@ module replay_sink (
     header_count = 0;
     header0 = '0;
     errors = 0;
+    header_errors = 0;
     words = 0;
     stray = 0;
     complete = 0;
@@ -159,6 +172,7 @@ module replay_sink (
             if ({header0[31:22], header0[20:0]} != {expected_h0[31:22], expected_h0[20:0]} ||
                 entry[31:0] != slot_h1[current]) begin
               errors++;
+              header_errors++;
               got_errors[got_errors.size() - 1]++;
               $display("replay_sink: header %h %h, expected %h %h", header0, entry[31:0], slot_h0[current],
                        slot_h1[current]);

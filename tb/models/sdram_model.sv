@@ -377,8 +377,11 @@ module sdram_model #(
     dqm_history[0] = sd_dqm;
 
     command = sd_cs_n ? CMD_NOP : {sd_ras_n, sd_cas_n, sd_we_n};
+    // The part ignores its inputs while CKE is low in the power-up wait, as
+    // I/O registers that wake up at 0 can present a command there.
     if (!sd_cke && command != CMD_NOP) begin
-      violation("command with CKE low, power-down and self refresh are not modelled");
+      if (init_done || init_precharged)
+        violation("command with CKE low, power-down and self refresh are not modelled");
       command = CMD_NOP;
     end
     if (verbose && command != CMD_NOP)
