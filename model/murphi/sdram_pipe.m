@@ -34,6 +34,7 @@ var
   job_entry: entry_t;
   job_burst: 0..BURSTS-1;
   job_left: 0..BUSY;
+  job_stored: boolean;         -- registered occupancy test of the entry being read
   pipe: array [0..LAT-1] of word_t;
   inflight: 0..LAT;
 
@@ -99,6 +100,7 @@ begin
   undefine job_entry;
   undefine job_burst;
   job_left := 0;
+  undefine job_stored;
   for i: 0..LAT-1 do
     pipe[i].valid := false;
     undefine pipe[i].hdr;
@@ -181,7 +183,7 @@ begin
       if job = J_WRITE then
         assert writing & job_entry = ring_add(release, stored) "write to an entry that is not being written";
         mem[job_entry][job_burst] := gen[job_entry];
-      elsif ring_dist(release, job_entry) >= stored then
+      elsif !job_stored then
         -- the entry was released after scheduling, so the read becomes a NOP
         inflight := inflight - 1;
       else
@@ -198,6 +200,7 @@ begin
       job := J_NONE;
       undefine job_entry;
       undefine job_burst;
+      undefine job_stored;
     end;
   end;
 
@@ -216,7 +219,7 @@ begin
       start_entry := ring_add(release, replayed - 1);
       start_burst := replay_burst;
     elsif !hold & !core_reset & replay_burst = BURSTS & replayed < stored
-          & inflight_seen = 0 & fifo_seen < FIFO then
+          & inflight_seen = 0 & fifo_seen < FIFO & !rel_valid then
       -- the header waits for the last read of the previous entry
       send_header := true;
     end;
@@ -252,8 +255,12 @@ begin
     undefine write_burst;
   end;
 
-  -- update the ring counters, rewind before release before the scheduler's advance
-  if hold & !core_reset & quiet = QUIET & !rel_valid & inflight = 0 & job != J_READ then
+  -- update the ring counters; a release waits while a read sits between its
+  -- activate and its column command, and never meets a header
+  if rel_valid & job = J_READ & job_left >= BUSY - 1 then
+    replayed := replayed + advance;
+    stored := stored + closed;
+  elsif hold & !core_reset & quiet = QUIET & !rel_valid & inflight = 0 & job != J_READ then
     mark := max_count(mark, replayed + advance);
     replayed := 0;
     replay_burst := BURSTS;
@@ -282,8 +289,15 @@ begin
     replayed := replayed + advance;
     stored := stored + closed;
   end;
-  rel_valid := false;
-  undefine rel_index;
+  if !(rel_valid & job = J_READ & job_left >= BUSY - 1) then
+    rel_valid := false;
+    undefine rel_index;
+  end;
+
+  -- register the occupancy test of the entry being read
+  if job = J_READ then
+    job_stored := ring_dist(release, job_entry) < stored;
+  end;
 
   -- sample a release request for the next cycle
   if rel_in < RING then
@@ -325,4 +339,4 @@ invariant "replay fifo reservation holds"
 
 invariant "reservation counts exactly the reads in flight"
   inflight = (pipe[0].valid ? 1 : 0) + (pipe[1].valid ? 1 : 0)
-             + ((job = J_READ & job_left = BUSY) ? 1 : 0);
+             + ((job = J_READ & job_left >= BUSY - 1) ? 1 : 0);

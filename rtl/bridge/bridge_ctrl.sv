@@ -113,10 +113,13 @@ module bridge_ctrl #(
     return 23'({region, 11'd0}) + 23'({region, 10'd0});
   endfunction
 
-  function automatic logic [7:0] clamp_bins(input logic [7:0] count);
-    if (count < 8'(MIN_BINS)) return 8'(MIN_BINS);
-    if (count > 8'(MAX_BINS)) return 8'(MAX_BINS);
-    return count;
+  // words of a lane region, 12 N with N clamped to the core's range
+  function automatic logic [11:0] region_words(input logic [7:0] count);
+    logic [7:0] clamped;
+    clamped = count;
+    if (count < 8'(MIN_BINS)) clamped = 8'(MIN_BINS);
+    if (count > 8'(MAX_BINS)) clamped = 8'(MAX_BINS);
+    return {1'b0, clamped, 3'b000} + {2'b00, clamped, 2'b00};
   endfunction
 
   // ring registers
@@ -124,6 +127,11 @@ module bridge_ctrl #(
   logic [9:0] stored, replayed, mark;
 
   // signals shared between the writer, replay, release and engine
+  typedef enum logic [2:0] { ENG_INIT, ENG_IDLE, ENG_BURST, ENG_REFRESH } eng_state_t;
+  typedef enum logic [2:0] { INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH0, INIT_REFRESH1, INIT_MODE, INIT_END } init_step_t;
+
+  eng_state_t  eng_state;
+  logic [13:0] eng_count;
   logic        write_issue, read_issue, read_cancel;
   logic [1:0]  issue_lane;
   logic        rel_busy;
@@ -133,6 +141,7 @@ module bridge_ctrl #(
   logic [1:0]  job_lane;
   logic        burst_damage;
   logic        close_now;
+  logic        open_step;
 
   // lane heads
   logic [1:0]  head_kind  [4];
@@ -158,6 +167,7 @@ module bridge_ctrl #(
   logic        lane_full  [4];
   logic [22:0] lane_addr  [4];
   logic [6:0]  lane_len   [4];
+  logic [6:0]  lane_precharge [4];
 
   logic        slot_open, slot_store, slot_closing, slot_settled;
   logic [11:0] slot_number;
@@ -193,21 +203,25 @@ module bridge_ctrl #(
     ctl_burst_word = ctl_kind == KIND_DATA && slot_open && slot_store
                      && lane_state[ctl_lane] == LANE_FRAME && !lane_full[ctl_lane];
     ctl_take = lane_valid[ctl_lane] && !(job_write_active && job_lane == ctl_lane)
-               && !ctl_burst_word && !slot_closing && !(slot_open && lanes_done);
+               && !ctl_burst_word && !slot_closing && !(slot_open && lanes_done) && !open_step;
     ctl_others_busy = 1'b0;
     for (int l = 0; l < 4; l++) begin
       if (l != 32'(ctl_lane) && lane_state[l] != LANE_DONE && lane_valid[l]) ctl_others_busy = 1'b1;
     end
   end
 
-  // per-lane burst candidates
+  // Register the burst candidates to shorten the scheduler path. They are one
+  // cycle old, which is safe because a lane's own burst keeps the engine busy
+  // far longer, and a close waits for the engine.
   logic [3:0] lane_burst_ok;
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      lane_burst_ok[l] = slot_open && slot_store && slot_settled && !slot_closing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) lane_burst_ok <= '0;
+    else for (int l = 0; l < 4; l++) begin
+      lane_burst_ok[l] <= slot_open && slot_store && slot_settled && !slot_closing
                          && lane_state[l] == LANE_FRAME && !lane_full[l]
                          && lane_valid[l] && head_kind[l] == KIND_DATA
-                         && head_count[l] >= 10'(lane_len[l]);
+                         && head_count[l] >= 10'(lane_len[l])
+                         && !(job_write_active && job_lane == 2'(l));
     end
   end
 
@@ -217,7 +231,7 @@ module bridge_ctrl #(
   always_comb begin
     store_want = 1'b0;
     if (cfg_capture) begin
-      if (!cfg_burst_mode) store_want = !ctl_word[12];
+      if (!cfg_burst_mode) store_want = !slot_number[0];
       else store_want = burst_left != 0 || burst_armed;
     end
   end
@@ -250,10 +264,57 @@ module bridge_ctrl #(
       burst_armed    <= 1'b0;
       ctl_lane       <= '0;
       ev_dropped     <= 1'b0;
+      open_step      <= 1'b0;
     end else begin
       ctl_lane     <= ctl_lane + 2'd1;
-      slot_settled <= slot_open;
+      slot_settled <= slot_open && !open_step;
       ev_dropped   <= 1'b0;
+      open_step    <= 1'b0;
+
+      // decide on the new slot one cycle after its SOF, to keep the gap sums off the SOF path
+      if (open_step) begin : open_slot
+        logic        missed;
+        logic [11:0] missed_first, missed_count;
+        logic [12:0] count_sum;
+        missed       = last_sof_known && slot_number != last_sof + 12'd1;
+        missed_first = gap_pending ? gap_first : last_sof + 12'd1;
+        count_sum    = {1'b0, gap_count} + (missed ? {1'b0, slot_number - last_sof - 12'd1} : 13'd0);
+        missed_count = count_sum[12] ? 12'hFFF : count_sum[11:0];
+        last_sof_known <= 1'b1;
+        last_sof       <= slot_number;
+
+        if (cfg_burst_mode && cfg_capture) begin
+          if (burst_left != 0) burst_left <= burst_left - 9'd1;
+          else if (burst_armed) begin
+            burst_left  <= cfg_burst_length == 0 ? 9'd0 : cfg_burst_length - 9'd1;
+            burst_armed <= 1'b0;
+          end
+        end
+
+        if (store_want && stored != 10'(RING_SLOTS)) begin
+          slot_store     <= 1'b1;
+          slot_gap       <= gap_pending || missed;
+          slot_gap_first <= (gap_pending || missed) ? missed_first : 12'd0;
+          slot_gap_count <= (gap_pending || missed) ? missed_count : 12'd0;
+          gap_pending    <= 1'b0;
+          gap_first      <= '0;
+          gap_count      <= '0;
+        end else begin
+          slot_store <= 1'b0;
+          if (missed) begin
+            gap_pending <= 1'b1;
+            gap_first   <= missed_first;
+            gap_count   <= missed_count;
+          end
+          // a full ring drops the slot and counts it as missed
+          if (store_want) begin
+            ev_dropped  <= 1'b1;
+            gap_pending <= 1'b1;
+            gap_first   <= (gap_pending || missed) ? missed_first : slot_number;
+            gap_count   <= missed_count == 12'hFFF ? 12'hFFF : missed_count + 12'd1;
+          end
+        end
+      end
 
       if (cfg_arm && burst_left == 0) burst_armed <= 1'b1;
 
@@ -282,10 +343,9 @@ module bridge_ctrl #(
                 slot_open      <= 1'b1;
                 slot_number    <= ctl_word[23:12];
                 slot_bins      <= ctl_word[7:0];
-                slot_words     <= 12'(clamp_bins(ctl_word[7:0])) * 12'd12;
+                slot_words     <= region_words(ctl_word[7:0]);
                 slot_damaged   <= 1'b0;
-                last_sof_known <= 1'b1;
-                last_sof       <= ctl_word[23:12];
+                slot_store     <= 1'b0;
                 for (int l = 0; l < 4; l++) begin
                   lane_pos[l]  <= '0;
                   lane_occ[l]  <= 1'b0;
@@ -293,48 +353,7 @@ module bridge_ctrl #(
                 end
                 lane_state[ctl_lane] <= LANE_FRAME;
 
-                begin : open_slot
-                  logic        missed;
-                  logic [11:0] missed_first, missed_count;
-                  logic [12:0] count_sum;
-                  missed       = last_sof_known && ctl_word[23:12] != last_sof + 12'd1;
-                  missed_first = gap_pending ? gap_first : last_sof + 12'd1;
-                  count_sum    = {1'b0, gap_count}
-                                 + (missed ? {1'b0, ctl_word[23:12] - last_sof - 12'd1} : 13'd0);
-                  missed_count = count_sum[12] ? 12'hFFF : count_sum[11:0];
-
-                  if (cfg_burst_mode && cfg_capture) begin
-                    if (burst_left != 0) burst_left <= burst_left - 9'd1;
-                    else if (burst_armed) begin
-                      burst_left  <= cfg_burst_length == 0 ? 9'd0 : cfg_burst_length - 9'd1;
-                      burst_armed <= 1'b0;
-                    end
-                  end
-
-                  if (store_want && stored != 10'(RING_SLOTS)) begin
-                    slot_store     <= 1'b1;
-                    slot_gap       <= gap_pending || missed;
-                    slot_gap_first <= (gap_pending || missed) ? missed_first : 12'd0;
-                    slot_gap_count <= (gap_pending || missed) ? missed_count : 12'd0;
-                    gap_pending    <= 1'b0;
-                    gap_first      <= '0;
-                    gap_count      <= '0;
-                  end else begin
-                    slot_store <= 1'b0;
-                    if (missed) begin
-                      gap_pending <= 1'b1;
-                      gap_first   <= missed_first;
-                      gap_count   <= missed_count;
-                    end
-                    // a full ring drops the slot and counts it as missed
-                    if (store_want) begin
-                      ev_dropped  <= 1'b1;
-                      gap_pending <= 1'b1;
-                      gap_first   <= (gap_pending || missed) ? missed_first : ctl_word[23:12];
-                      gap_count   <= missed_count == 12'hFFF ? 12'hFFF : missed_count + 12'd1;
-                    end
-                  end
-                end
+                open_step <= 1'b1;
               end
             end else if (lane_state[ctl_lane] == LANE_IDLE) begin
               if (ctl_word[23:12] != slot_number || ctl_word[7:0] != slot_bins) slot_damaged <= 1'b1;
@@ -402,6 +421,9 @@ module bridge_ctrl #(
       lane_addr[l] <= write_base + region_offset({lane_occ[l], 2'(l)}) + 23'(lane_pos[l]);
       lane_len[l]  <= (slot_words - lane_pos[l] >= 12'(BURST_WORDS)) ? 7'(BURST_WORDS)
                       : 7'(slot_words - lane_pos[l]);
+      // precharge after write recovery, never before tRAS
+      lane_precharge[l] <= (lane_len[l] + 7'(T_RCD + T_WR - 1) > 7'(T_RAS))
+                           ? lane_len[l] + 7'(T_RCD + T_WR - 1) : 7'(T_RAS);
     end
   end
 
@@ -430,7 +452,7 @@ module bridge_ctrl #(
   // replay sequencer
 
   typedef enum logic [2:0] { REPLAY_IDLE, REPLAY_META, REPLAY_HEADER0, REPLAY_HEADER1, REPLAY_SETTLE,
-                             REPLAY_DATA } replay_state_t;
+                             REPLAY_SETTLE2, REPLAY_DATA } replay_state_t;
 
   replay_state_t replay_state;
   logic [8:0]  replay_current;
@@ -440,6 +462,7 @@ module bridge_ctrl #(
   logic [11:0] replay_words;
   logic [22:0] replay_addr;
   logic [6:0]  replay_len;
+  logic [6:0]  replay_precharge;
   logic        replay_flag;
   logic        replay_kill;
   logic        hold;
@@ -450,16 +473,23 @@ module bridge_ctrl #(
   logic        rewind;
   logic        replay_room;
   logic        read_words_pending;
+  logic [45:0] meta;
 
   localparam int QUIET_CYCLES = 1024;
 
-  assign replay_room = {1'b0, rp_count} + inflight + 13'(BURST_WORDS) <= 13'(REPLAY_DEPTH);
+  // The room test is one cycle old, which only errs on the safe side.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) replay_room <= 1'b0;
+    else replay_room <= {1'b0, rp_count} + 13'(inflight) + 13'(BURST_WORDS) <= 13'(REPLAY_DEPTH);
+  end
 
   always_ff @(posedge clk) begin
     replay_base <= entry_base(replay_current);
     replay_addr <= replay_base + region_offset(replay_region) + 23'(replay_pos);
     replay_len  <= (replay_words - replay_pos >= 12'(BURST_WORDS)) ? 7'(BURST_WORDS)
                    : 7'(replay_words - replay_pos);
+    // precharge ends the read burst, never before tRAS
+    replay_precharge <= (replay_len + 7'(T_RCD) > 7'(T_RAS)) ? replay_len + 7'(T_RCD) : 7'(T_RAS);
   end
 
   assign meta_re = replay_state == REPLAY_IDLE;
@@ -472,6 +502,7 @@ module bridge_ctrl #(
       replay_pos     <= '0;
       replay_words   <= '0;
       replay_flag    <= 1'b0;
+      meta           <= '0;
       hold           <= 1'b0;
       quiet          <= '0;
     end else begin
@@ -494,16 +525,21 @@ module bridge_ctrl #(
             replay_flag    <= replayed < mark;
           end
         end
-        REPLAY_META: replay_state <= REPLAY_HEADER0;
+        // register the block RAM output, whose clock-to-output is slow
+        REPLAY_META: begin
+          replay_state <= REPLAY_HEADER0;
+          meta         <= meta_rdata;
+        end
         REPLAY_HEADER0: replay_state <= REPLAY_HEADER1;
         REPLAY_HEADER1: begin
           replay_state  <= REPLAY_SETTLE;
           replay_region <= '0;
           replay_pos    <= '0;
-          replay_words  <= 12'(clamp_bins(meta_rdata[33:26])) * 12'd12;
+          replay_words  <= region_words(meta[33:26]);
         end
-        // wait for the registered burst address and length of the first burst
-        REPLAY_SETTLE: replay_state <= REPLAY_DATA;
+        // wait for the registered address, length and precharge of the first burst
+        REPLAY_SETTLE:  replay_state <= REPLAY_SETTLE2;
+        REPLAY_SETTLE2: replay_state <= REPLAY_DATA;
         default: begin
           if (read_issue) begin
             if (replay_pos + 12'(replay_len) == replay_words) begin
@@ -528,53 +564,77 @@ module bridge_ctrl #(
   assign header_push = replay_state == REPLAY_HEADER0 || replay_state == REPLAY_HEADER1;
   always_comb begin
     if (replay_state == REPLAY_HEADER0)
-      header_word = {1'b1, replay_current, meta_rdata[24], replay_flag, meta_rdata[25],
-                     meta_rdata[45:34], meta_rdata[33:26]};
+      header_word = {1'b1, replay_current, meta[24], replay_flag, meta[25], meta[45:34], meta[33:26]};
     else
-      header_word = {1'b1, meta_rdata[23:12], meta_rdata[11:0], 8'd0};
+      header_word = {1'b1, meta[23:12], meta[11:0], 8'd0};
   end
 
   // --------------------------------------------------------------------------
   // release
 
-  typedef enum logic [1:0] { REL_IDLE, REL_CHECK, REL_APPLY, REL_DONE } rel_state_t;
+  typedef enum logic [2:0] { REL_IDLE, REL_DISTANCE, REL_CHECK, REL_APPLY, REL_DONE } rel_state_t;
 
   rel_state_t  rel_state;
   logic [8:0]  rel_entry;
   logic [8:0]  rel_distance;
+  logic [9:0]  rel_sent;
+  logic        rel_entry_ok;
   logic        rel_in_range;
   logic [9:0]  rel_count;
-  logic        rel_wait;
+  logic        rel_kill;
+  logic [8:0]  rel_next_release;
+  logic [9:0]  rel_next_replayed;
+  logic [9:0]  rel_next_mark;
+  logic        header_busy;
+  logic        read_before_column;
 
-  // a release waits for a header pair in progress, so the two never meet
-  assign rel_wait = replay_state == REPLAY_META || replay_state == REPLAY_HEADER0
-                    || replay_state == REPLAY_HEADER1;
+  // A release starts after a header pair in progress, and applies outside the
+  // window between a read's activate and its column command, whose occupancy
+  // test is registered. The ring counters stay frozen from start to apply.
+  assign header_busy = replay_state == REPLAY_META || replay_state == REPLAY_HEADER0
+                       || replay_state == REPLAY_HEADER1;
 
   assign rel_busy = rel_state != REL_IDLE || rel_valid;
   assign rel_done = rel_state == REL_DONE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rel_state        <= REL_IDLE;
-      rel_entry        <= '0;
-      rel_distance     <= '0;
-      rel_in_range     <= 1'b0;
-      ev_release_error <= 1'b0;
+      rel_state         <= REL_IDLE;
+      rel_entry         <= '0;
+      rel_distance      <= '0;
+      rel_sent          <= '0;
+      rel_entry_ok      <= 1'b0;
+      rel_in_range      <= 1'b0;
+      rel_count         <= '0;
+      rel_kill          <= 1'b0;
+      rel_next_release  <= '0;
+      rel_next_replayed <= '0;
+      rel_next_mark     <= '0;
+      ev_release_error  <= 1'b0;
     end else begin
       ev_release_error <= 1'b0;
       case (rel_state)
         REL_IDLE: if (rel_valid) begin
           rel_entry <= rel_index;
-          rel_state <= REL_CHECK;
+          rel_state <= REL_DISTANCE;
         end
-        REL_CHECK: if (!rel_wait) begin
-          // only an entry sent to the core at least once can be released
+        REL_DISTANCE: if (!header_busy) begin
           rel_distance <= ring_dist(release_ptr, rel_entry);
-          rel_in_range <= rel_entry <= RING_LAST
-                          && 10'(ring_dist(release_ptr, rel_entry)) < (replayed > mark ? replayed : mark);
-          rel_state    <= REL_APPLY;
+          rel_sent     <= replayed > mark ? replayed : mark;
+          rel_entry_ok <= rel_entry <= RING_LAST;
+          rel_state    <= REL_CHECK;
         end
-        REL_APPLY: begin
+        REL_CHECK: begin
+          // only an entry sent to the core at least once can be released
+          rel_in_range      <= rel_entry_ok && 10'(rel_distance) < rel_sent;
+          rel_count         <= 10'(rel_distance) + 10'd1;
+          rel_kill          <= replayed <= 10'(rel_distance) + 10'd1;
+          rel_next_release  <= ring_add(release_ptr, 10'(rel_distance) + 10'd1);
+          rel_next_replayed <= replayed - 10'(rel_distance) - 10'd1;
+          rel_next_mark     <= mark > 10'(rel_distance) + 10'd1 ? mark - 10'(rel_distance) - 10'd1 : 10'd0;
+          rel_state         <= REL_APPLY;
+        end
+        REL_APPLY: if (!read_before_column) begin
           if (!rel_in_range) ev_release_error <= 1'b1;
           rel_state <= REL_DONE;
         end
@@ -583,20 +643,15 @@ module bridge_ctrl #(
     end
   end
 
-  assign rel_count = 10'(rel_distance) + 10'd1;
-
   // --------------------------------------------------------------------------
-  // ring counters: rewind, then release, then the writer and replay steps
+  // ring counters: rewind or release, then the writer and replay steps
 
   logic rel_apply;
-  assign rel_apply = rel_state == REL_APPLY && rel_in_range;
-  assign rewind    = hold && !core_in_reset && quiet == 11'(QUIET_CYCLES) && !rel_busy
-                     && inflight == 0 && !read_job_active;
-  assign close_now = slot_closing && !job_write_active && !write_issue;
-
-  always_comb begin
-    replay_kill = rel_apply && replayed + 10'(advance) <= rel_count;
-  end
+  assign rel_apply   = rel_state == REL_APPLY && rel_in_range && !read_before_column;
+  assign replay_kill = rel_apply && rel_kill;
+  assign rewind      = hold && !core_in_reset && quiet == 11'(QUIET_CYCLES) && !rel_busy
+                       && inflight == 0 && !read_job_active;
+  assign close_now   = slot_closing && !job_write_active && !write_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -618,21 +673,21 @@ module bridge_ctrl #(
 
       if (close_now && slot_store) write_entry <= ring_add(write_entry, 10'd1);
 
+      // a header never meets a rewind or a release
       if (rewind) begin
         mark         <= replayed > mark ? replayed : mark;
         replayed     <= '0;
         replay_entry <= release_ptr;
         stored       <= stored + 10'(close_now && slot_store);
       end else if (rel_apply) begin
-        release_ptr <= ring_add(release_ptr, rel_count);
+        release_ptr <= rel_next_release;
         stored      <= stored + 10'(close_now && slot_store) - rel_count;
-        mark        <= mark > rel_count ? mark - rel_count : 10'd0;
-        if (replay_kill) begin
+        mark        <= rel_next_mark;
+        if (rel_kill) begin
           replayed     <= '0;
-          replay_entry <= ring_add(release_ptr, rel_count);
+          replay_entry <= rel_next_release;
         end else begin
-          replayed     <= replayed + 10'(advance) - rel_count;
-          replay_entry <= advance ? ring_add(replay_entry, 10'd1) : replay_entry;
+          replayed     <= rel_next_replayed;
         end
       end else begin
         stored   <= stored + 10'(close_now && slot_store);
@@ -649,12 +704,7 @@ module bridge_ctrl #(
   // --------------------------------------------------------------------------
   // command engine
 
-  typedef enum logic [2:0] { ENG_INIT, ENG_IDLE, ENG_BURST, ENG_REFRESH } eng_state_t;
-  typedef enum logic [2:0] { INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH0, INIT_REFRESH1, INIT_MODE, INIT_END } init_step_t;
-
-  eng_state_t  eng_state;
   init_step_t  init_step;
-  logic [13:0] eng_count;
   logic        job_write;
   logic [10:0] job_addr;
   logic [6:0]  job_len;
@@ -670,6 +720,7 @@ module bridge_ctrl #(
   assign job_write_active = eng_state == ENG_BURST && job_write;
   assign read_job_active  = eng_state == ENG_BURST && !job_write;
   assign st_init_done     = eng_state != ENG_INIT;
+  assign read_before_column = read_job_active && eng_count <= 14'(T_RCD);
 
   // round robin over lanes with a burst ready
   always_comb begin
@@ -683,15 +734,44 @@ module bridge_ctrl #(
     end
   end
 
-  assign write_issue = eng_state == ENG_IDLE && !refresh_due && write_pick_valid;
-  assign issue_lane  = write_pick;
-  assign read_issue  = eng_state == ENG_IDLE && !refresh_due && !write_pick_valid
-                       && replay_state == REPLAY_DATA && !replay_kill && !hold && !core_in_reset
-                       && replay_room;
+  // Choose the next job a cycle ahead from registered candidates, and check
+  // only the cheap live conditions when the engine is idle.
+  logic        next_write, next_read;
+  logic [1:0]  next_lane;
+  logic [22:0] next_addr;
+  logic [6:0]  next_len;
+  logic [6:0]  next_precharge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_write     <= 1'b0;
+      next_read      <= 1'b0;
+      next_lane      <= '0;
+      next_addr      <= '0;
+      next_len       <= '0;
+      next_precharge <= '0;
+    end else begin
+      next_write <= write_pick_valid;
+      next_read  <= replay_state == REPLAY_DATA && replay_room;
+      next_lane  <= write_pick;
+      next_addr  <= write_pick_valid ? lane_addr[write_pick] : replay_addr;
+      next_len   <= write_pick_valid ? lane_len[write_pick] : replay_len;
+      next_precharge <= write_pick_valid ? lane_precharge[write_pick] : replay_precharge;
+    end
+  end
+
+  assign write_issue = eng_state == ENG_IDLE && !refresh_due && next_write
+                       && slot_open && !slot_closing && !open_step;
+  assign issue_lane  = next_lane;
+  assign read_issue  = eng_state == ENG_IDLE && !refresh_due && !next_write && next_read
+                       && replay_state == REPLAY_DATA && !replay_kill && !hold && !core_in_reset;
 
   // occupancy test of the entry being read, for a release that lands after scheduling
   logic job_entry_stored;
-  assign job_entry_stored = 10'(ring_dist(release_ptr, job_entry)) < stored;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) job_entry_stored <= 1'b0;
+    else job_entry_stored <= 10'(ring_dist(release_ptr, job_entry)) < stored;
+  end
 
   logic [3:0] burst_pop;
   logic       data_phase;
@@ -790,21 +870,16 @@ module bridge_ctrl #(
             eng_state   <= ENG_REFRESH;
           end else if (write_issue || read_issue) begin
             job_write  <= write_issue;
-            job_addr   <= write_issue ? lane_addr[write_pick][10:0] : replay_addr[10:0];
-            job_len    <= write_issue ? lane_len[write_pick] : replay_len;
-            job_lane   <= write_pick;
+            job_addr   <= next_addr[10:0];
+            job_len    <= next_len;
+            job_lane   <= next_lane;
             job_entry  <= write_issue ? write_entry : replay_current;
             job_cancel <= 1'b0;
-            // precharge after write recovery, or ending the read burst, never before tRAS
-            if (write_issue)
-              job_precharge <= (lane_len[write_pick] + 7'(T_RCD + T_WR - 1) > 7'(T_RAS))
-                               ? lane_len[write_pick] + 7'(T_RCD + T_WR - 1) : 7'(T_RAS);
-            else
-              job_precharge <= (replay_len + 7'(T_RCD) > 7'(T_RAS)) ? replay_len + 7'(T_RCD) : 7'(T_RAS);
-            if (write_issue) write_last <= write_pick;
+            job_precharge <= next_precharge;
+            if (write_issue) write_last <= next_lane;
             sd_cmd    <= CMD_ACTIVE;
-            sd_ba     <= write_issue ? lane_addr[write_pick][10:9] : replay_addr[10:9];
-            sd_a      <= {1'b0, write_issue ? lane_addr[write_pick][22:11] : replay_addr[22:11]};
+            sd_ba     <= next_addr[10:9];
+            sd_a      <= {1'b0, next_addr[22:11]};
             eng_state <= ENG_BURST;
           end
         end

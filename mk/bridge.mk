@@ -1,0 +1,66 @@
+# Speed bridge: Murphi models, lint, out-of-context place and route
+
+BRIDGE_BUILD     := $(BUILD)/bridge
+BRIDGE_MURPHI    := model/murphi/check.sh
+BRIDGE_RING      := model/murphi/slot_ring.m
+BRIDGE_PIPE      := model/murphi/sdram_pipe.m
+BRIDGE_OOC_FREQ  ?= 190
+BRIDGE_OOC_SEED  ?= 1
+BRIDGE_SRCS      := rtl/core/prach_pkg.sv rtl/lib/lib_sync2.sv rtl/lib/lib_ram_1clk.sv \
+                    rtl/bridge/bridge_ctrl.sv rtl/bridge/bridge_top.sv
+BRIDGE_CELLS     := rtl/tech/ecp5/lib_io_out_reg.sv rtl/tech/ecp5/lib_io_bidir_reg.sv
+BRIDGE_CELL_SIMS := rtl/lib/sim/OFS1P3DX.sv rtl/lib/sim/IFS1P3DX.sv rtl/lib/sim/OB.sv rtl/lib/sim/BB.sv
+
+export MURPHI_BUILD := $(BRIDGE_BUILD)/murphi
+
+.PHONY: model-murphi model-murphi-plant bridge-lint bridge-ooc
+
+# The message model runs in three configurations, so each one finishes in time.
+model-murphi:
+	$(BRIDGE_MURPHI) $(BRIDGE_RING) ring_mode pass \
+	    -e 's/^  RADIO_FAULTS: 1;/  RADIO_FAULTS: 0;/'
+	$(BRIDGE_MURPHI) $(BRIDGE_RING) ring_radio pass \
+	    -e 's/^  RING: 3;/  RING: 2;/' -e 's/^  CHANGES: 1;/  CHANGES: 0;/'
+	$(BRIDGE_MURPHI) $(BRIDGE_RING) ring_resets pass \
+	    -e 's/^  RADIO_FAULTS: 1;/  RADIO_FAULTS: 0;/' -e 's/^  RESETS: 0;/  RESETS: 1;/' \
+	    -e 's/^  CHANGES: 1;/  CHANGES: 0;/'
+	$(BRIDGE_MURPHI) $(BRIDGE_PIPE) pipe pass
+	@echo "model-murphi: every model passed"
+
+# Each planted fault removes one guard, and its model must report the named error.
+model-murphi-plant:
+	$(BRIDGE_MURPHI) $(BRIDGE_RING) plant_rewind "release of a slot that the core never finished" \
+	    -e 's/^  RADIO_FAULTS: 1;/  RADIO_FAULTS: 0;/' -e 's/^  RESETS: 0;/  RESETS: 1;/' \
+	    -e 's/^  CHANGES: 1;/  CHANGES: 0;/' \
+	    -e 's/replay_hold & !core_reset & link_state = N_IDLE & !rel_req & !rel_ack/replay_hold \& !core_reset/'
+	$(BRIDGE_MURPHI) $(BRIDGE_PIPE) plant_header "replay words out of order" \
+	    -e 's/& inflight_seen = 0 & fifo_seen < FIFO then/\& fifo_seen < FIFO then/'
+	@echo "model-murphi-plant: every planted fault was caught"
+
+bridge-lint:
+	@echo "bridge-lint: verilator"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module bridge_top \
+	    $(BRIDGE_SRCS) $(BRIDGE_CELLS) $(BRIDGE_CELL_SIMS)
+	@echo "bridge-lint: icarus"
+	@mkdir -p $(BRIDGE_BUILD)
+	iverilog -g2012 -o $(BRIDGE_BUILD)/bridge.vvp -s bridge_top \
+	    $(BRIDGE_SRCS) $(BRIDGE_CELLS) $(BRIDGE_CELL_SIMS)
+	@echo "bridge-lint: yosys"
+	yosys -q -p "read_slang -D SYNTHESIS --top bridge_ctrl $(BRIDGE_SRCS)"
+	@echo "bridge-lint: clean"
+
+# The I/O cells stay out of the out-of-context run, so bridge_ctrl is the top.
+$(BRIDGE_BUILD)/ooc/bridge_ctrl.json: $(BRIDGE_SRCS)
+	@mkdir -p $(BRIDGE_BUILD)/ooc
+	yosys -q -l $(BRIDGE_BUILD)/ooc/synth.log -p "read_slang -D SYNTHESIS --top bridge_ctrl $(BRIDGE_SRCS); \
+	    synth_ecp5 -top bridge_ctrl -nowidelut -json $@; tee -o $(BRIDGE_BUILD)/ooc/bridge_ctrl.stat stat"
+
+bridge-ooc: $(BRIDGE_BUILD)/ooc/bridge_ctrl.json
+	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --json $< \
+	    --freq $(BRIDGE_OOC_FREQ) --seed $(BRIDGE_OOC_SEED) --threads 1 \
+	    --report $(BRIDGE_BUILD)/ooc/report.json --detailed-timing-report \
+	    --log $(BRIDGE_BUILD)/ooc/pnr.log > /dev/null 2>&1
+	@grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD):" $(BRIDGE_BUILD)/ooc/pnr.log | tail -6
+	@$(PYTHON) -c "import json,sys; r=json.load(open('$(BRIDGE_BUILD)/ooc/report.json')); \
+	    f=[v['achieved'] for k,v in r['fmax'].items()]; print('bridge-ooc: fmax', f); \
+	    sys.exit(0 if f and min(f) >= $(BRIDGE_OOC_FREQ) else 1)"
