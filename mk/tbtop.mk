@@ -62,8 +62,10 @@ TBTOP_STANDIN_TESTS = top_normal top_stalls top_reset_host top_reset_rpt top_bus
 
 .PHONY: tb-top-short tb-top-full tb-top-standin
 
+# TBTOP_ONLY picks tests by name, for example TBTOP_ONLY="top_normal top_crc".
 tb-top-short:
-	$(TBTOP_TOP_RUN) --without full $(if $(TBTOP_ICARUS),,--without icarus)
+	$(TBTOP_TOP_RUN) --without full $(if $(TBTOP_ICARUS),,--without icarus) \
+	  $(foreach t,$(TBTOP_ONLY),--only $(t))
 
 tb-top-full:
 	$(TBTOP_TOP_RUN) --only top_full_n251

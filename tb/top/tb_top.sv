@@ -768,6 +768,8 @@ module tb_top;
       fail("report link errors");
     if (u_usb.error_count() != 0)
       fail("USB protocol or response errors");
+    if (u_sdram.violations != 0)
+      fail($sformatf("%0d SDRAM protocol violations", u_sdram.violations));
     if (failures != 0)
       $fatal(1, "FAIL tb_top %s: %0d errors", test_name, failures);
     $display("PASS tb_top %s", test_name);
