@@ -116,15 +116,16 @@ $(TBF_BUILD)/bridge/tb_bridge: $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
 $(TBF_BUILD)/cases/%/lane0.ent: $(TBF_BUILD)/cases/%/lane0.blk tb/bridge/lane_entries.py
 	$(PYTHON) tb/bridge/lane_entries.py $(dir $@)
 
-# The throttled run raises the controller's tRCD and tRP by the model's
+# The throttled run raises the controller's tRCD, tRP and tRFC by the model's
 # throttle in a build copy, because bridge_ctrl keeps them as localparams.
 TBF_THROTTLE_CK := 10
 
 $(TBF_BUILD)/bridge_throttle/bridge_ctrl.sv: rtl/bridge/bridge_ctrl.sv
 	@mkdir -p $(dir $@)
 	sed -e 's/localparam int T_RCD  = 3;/localparam int T_RCD  = 3 + $(TBF_THROTTLE_CK);/' \
-	    -e 's/localparam int T_RP   = 3;/localparam int T_RP   = 3 + $(TBF_THROTTLE_CK);/' $< > $@
-	@[ $$(grep -c "+ $(TBF_THROTTLE_CK);" $@) -eq 2 ] || { echo "tb-bridge-full: tRCD or tRP not found in bridge_ctrl"; exit 1; }
+	    -e 's/localparam int T_RP   = 3;/localparam int T_RP   = 3 + $(TBF_THROTTLE_CK);/' \
+	    -e 's/localparam int T_RFC  = 10;/localparam int T_RFC  = 10 + $(TBF_THROTTLE_CK);/' $< > $@
+	@[ $$(grep -c "+ $(TBF_THROTTLE_CK);" $@) -eq 3 ] || { echo "tb-bridge-full: tRCD, tRP or tRFC not found in bridge_ctrl"; exit 1; }
 
 $(TBF_BUILD)/bridge_throttle/tb_bridge: $(TBF_BUILD)/bridge_throttle/bridge_ctrl.sv $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
 	$(TBF_VL_TB) -GTHROTTLE_CK=$(TBF_THROTTLE_CK) --Mdir $(TBF_BUILD)/bridge_throttle -o tb_bridge \

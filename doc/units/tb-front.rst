@@ -80,7 +80,10 @@ address bits outside the part.
 Initialisation
 ~~~~~~~~~~~~~~
 
-No command other than NOP may come in the first 100 us (``T_INIT_PS``). The
+No command other than NOP may come in the first 100 us (``T_INIT_PS``). While
+CKE is low before initialisation the model ignores its inputs, because I/O
+registers that wake up at 0 present a command with CKE low in the first cycles.
+After that a command with CKE low is an error. The
 first command after that must be PRECHARGE ALL, followed by at least two AUTO
 REFRESH and a LOAD MODE REGISTER in either order. ACTIVE, READ and WRITE before
 that are errors.
@@ -232,3 +235,55 @@ with the radio clock, and the sequencer then resets the domain, so the frame in
 progress simply ends. The flag is fh_clock_lost, which the bridge turns into
 the damaged flag. That step is covered by the bridge testbench and the top-level
 testbench, not here.
+
+Bridge testbench
+----------------
+
+tb/bridge/tb_bridge.sv builds the clk_sdram domain as the top level does around
+bridge_top. Four lane feeders write the model's lane entries into four
+lib_async_fifo lane FIFOs (34 bits, 512 deep) on clk_fh, the replay FIFO
+(33 bits, 2,048 deep) crosses to clk_core, where the replay checker takes the
+stream at core pace, and the release driver answers every slot that the checker
+has taken in full, 20 us later, on clk_rpt. The core reset level reaches the
+bridge through lib_sync2. Registers are read on the local register port.
+
+The SDRAM clock is clk_sdram delayed by 3.5 ns (180 degrees) and clk_sdram_rd
+by 1.75 ns, as in the clock plan. The board is folded into the model's read
+timing so that the RTL can run without delays: with the budget's assumed
+figures (4.0 ns output, 0.5 ns trace each way, 1.0 ns input buffer and 1.5 ns
+clock insertion), read data is valid at the capture register from 13.5 ns to
+17.5 ns after the SDRAM clock edge that the command met, so the model runs with
+tAC = 10.0 ns and tOH = 7.0 ns in the simulation's frame.
+
+.. list-table:: Checks of the capture test
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - words
+     - every slot of replay.hex arrives and each replayed word equals the model's
+   * - headers
+     - every H0 and H1 equals the model's, gap and damaged flags included, and SLOTS_DAMAGED equals the number of damaged slots
+   * - counters
+     - SLOTS_STORED, SLOTS_REPLAYED and SLOTS_RELEASED count every slot, and the ring is empty at the end
+   * - SDRAM
+     - the model reports no violation and no burst over a row end (R1)
+   * - lane FIFOs
+     - no feeder word is refused and sd_a[12] stays low
+   * - release out of range
+     - a release of entry 300 with the ring empty adds one to RELEASE_ERRORS and changes nothing else
+
+``make tb-bridge`` runs the SDRAM model's self-test in Verilator and Icarus and
+the capture test on tests/cases/bridge_short_n16.json: streaming capture of
+twelve 16-bin slots with a gap in the slot numbers (6 and 7 missing) and a CRC
+error on lane 2 of slot 4. ``make tb-bridge-full`` runs the same test on
+tests/cases/bridge_full_n251.json, eight full-size slots of 251 bins in burst
+capture at the real slot rate, once as built and once with tRCD and tRP raised
+by 10 clocks in the model and in a build copy of bridge_ctrl (its timing is
+held in localparams). While all four lanes deliver a frame the testbench
+reports the share of SDRAM cycles that carry data, and at the end the
+REPLAY_HIGH_WATER and LANE_HIGH_WATER registers and the longest stall of the
+core inside a slot. ``make tb-bridge-plant`` shows the checks failing on two
+planted faults: lane regions at the unpadded 3,012-word step of the review's
+R1 case in a build copy of bridge_ctrl (36 bursts over a row end), and a
+damaged flag removed from the expected headers.

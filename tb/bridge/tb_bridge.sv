@@ -3,7 +3,7 @@
 `timescale 1ps/1ps
 
 module tb_bridge #(
-  parameter longint THROTTLE_CK = 0,
+  parameter int     THROTTLE_CK = 0,
   parameter longint READ_AC_PS  = 10000,
   parameter longint READ_OH_PS  = 7000
 );
@@ -153,7 +153,7 @@ module tb_bridge #(
   // The board's round trip is folded into the read data timing: data is valid
   // at the capture register 13.5 ns to 17.5 ns after the clk_sdram edge that
   // launched the command, as in the specification's SDRAM budget.
-  sdram_model #(.T_AC_PS(READ_AC_PS), .T_OH_PS(READ_OH_PS), .THROTTLE_CK(THROTTLE_CK)) u_sdram (
+  sdram_model #(.T_AC_PS(READ_AC_PS), .T_OH_PS(READ_OH_PS), .THROTTLE_CK(longint'(THROTTLE_CK))) u_sdram (
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a(sd_a[11:0]), .sd_dq, .sd_dqm);
 
   int address_bit_errors;
@@ -397,6 +397,10 @@ module tb_bridge #(
                    window_count, 100.0 * real'(window_beats) / real'(window_cycles), window_efficiency_min);
           $display("tb_bridge: longest stall of the core inside a slot %0d cycles (%0.1f us)", stall_max_slot,
                    real'(stall_max_slot) * 0.02);
+          // The core has 0.357 ms of slack per processed slot (17,850 cycles).
+          check(stall_max_slot < 17850 && window_count >= 2,
+                $sformatf("core stalls at most %0d cycles inside a slot while the lanes deliver frames (budget 17,850)",
+                          stall_max_slot));
         end
         common_checks();
 
