@@ -131,7 +131,8 @@ module bridge_ctrl #(
   typedef enum logic [2:0] { INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH0, INIT_REFRESH1, INIT_MODE, INIT_END } init_step_t;
 
   eng_state_t  eng_state;
-  logic [13:0] eng_count;
+  logic [13:0] init_count;
+  logic [6:0]  eng_count;
   logic        write_issue, read_issue, read_cancel;
   logic [1:0]  issue_lane;
   logic        rel_busy;
@@ -168,6 +169,8 @@ module bridge_ctrl #(
   logic [22:0] lane_addr  [4];
   logic [6:0]  lane_len   [4];
   logic [6:0]  lane_precharge [4];
+  logic [11:0] lane_next_pos  [4];
+  logic        lane_region_end [4];
 
   logic        slot_open, slot_store, slot_closing, slot_settled;
   logic [11:0] slot_number;
@@ -213,15 +216,17 @@ module bridge_ctrl #(
   // Register the burst candidates to shorten the scheduler path. They are one
   // cycle old, which is safe because a lane's own burst keeps the engine busy
   // far longer, and a close waits for the engine.
-  logic [3:0] lane_burst_ok;
+  logic [3:0] lane_burst_ok, lane_enough;
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) lane_burst_ok <= '0;
-    else for (int l = 0; l < 4; l++) begin
+    if (!rst_n) begin
+      lane_burst_ok <= '0;
+      lane_enough   <= '0;
+    end else for (int l = 0; l < 4; l++) begin
+      lane_enough[l]   <= head_count[l] >= 10'(lane_len[l]);
       lane_burst_ok[l] <= slot_open && slot_store && slot_settled && !slot_closing
                          && lane_state[l] == LANE_FRAME && !lane_full[l]
                          && lane_valid[l] && head_kind[l] == KIND_DATA
-                         && head_count[l] >= 10'(lane_len[l])
-                         && !(job_write_active && job_lane == 2'(l));
+                         && lane_enough[l] && !(job_write_active && job_lane == 2'(l));
     end
   end
 
@@ -390,12 +395,12 @@ module bridge_ctrl #(
       // advance a lane's write position when its burst is issued
       for (int l = 0; l < 4; l++) begin
         if (write_issue && issue_lane == 2'(l)) begin
-          if (lane_pos[l] + 12'(lane_len[l]) == slot_words) begin
+          if (lane_region_end[l]) begin
             lane_pos[l] <= '0;
             lane_occ[l] <= 1'b1;
             if (lane_occ[l]) lane_full[l] <= 1'b1;
           end else begin
-            lane_pos[l] <= lane_pos[l] + 12'(lane_len[l]);
+            lane_pos[l] <= lane_next_pos[l];
           end
         end
       end
@@ -421,6 +426,8 @@ module bridge_ctrl #(
       lane_addr[l] <= write_base + region_offset({lane_occ[l], 2'(l)}) + 23'(lane_pos[l]);
       lane_len[l]  <= (slot_words - lane_pos[l] >= 12'(BURST_WORDS)) ? 7'(BURST_WORDS)
                       : 7'(slot_words - lane_pos[l]);
+      lane_next_pos[l]   <= lane_pos[l] + 12'(lane_len[l]);
+      lane_region_end[l] <= slot_words - lane_pos[l] <= 12'(BURST_WORDS);
       // precharge after write recovery, never before tRAS
       lane_precharge[l] <= (lane_len[l] + 7'(T_RCD + T_WR - 1) > 7'(T_RAS))
                            ? lane_len[l] + 7'(T_RCD + T_WR - 1) : 7'(T_RAS);
@@ -463,6 +470,8 @@ module bridge_ctrl #(
   logic [22:0] replay_addr;
   logic [6:0]  replay_len;
   logic [6:0]  replay_precharge;
+  logic [11:0] replay_next_pos;
+  logic        replay_region_end;
   logic        replay_flag;
   logic        replay_kill;
   logic        hold;
@@ -488,6 +497,8 @@ module bridge_ctrl #(
     replay_addr <= replay_base + region_offset(replay_region) + 23'(replay_pos);
     replay_len  <= (replay_words - replay_pos >= 12'(BURST_WORDS)) ? 7'(BURST_WORDS)
                    : 7'(replay_words - replay_pos);
+    replay_next_pos   <= replay_pos + 12'(replay_len);
+    replay_region_end <= replay_words - replay_pos <= 12'(BURST_WORDS);
     // precharge ends the read burst, never before tRAS
     replay_precharge <= (replay_len + 7'(T_RCD) > 7'(T_RAS)) ? replay_len + 7'(T_RCD) : 7'(T_RAS);
   end
@@ -542,12 +553,12 @@ module bridge_ctrl #(
         REPLAY_SETTLE2: replay_state <= REPLAY_DATA;
         default: begin
           if (read_issue) begin
-            if (replay_pos + 12'(replay_len) == replay_words) begin
+            if (replay_region_end) begin
               replay_pos <= '0;
               replay_region <= replay_region + 3'd1;
               if (replay_region == 3'd7) replay_state <= REPLAY_IDLE;
             end else begin
-              replay_pos <= replay_pos + 12'(replay_len);
+              replay_pos <= replay_next_pos;
             end
           end else if (replay_kill) begin
             replay_state <= REPLAY_IDLE;
@@ -580,11 +591,12 @@ module bridge_ctrl #(
   logic [9:0]  rel_sent;
   logic        rel_entry_ok;
   logic        rel_in_range;
-  logic [9:0]  rel_count;
+  logic [8:0]  rel_count;
   logic        rel_kill;
   logic [8:0]  rel_next_release;
   logic [9:0]  rel_next_replayed;
   logic [9:0]  rel_next_mark;
+  logic [9:0]  rel_next_stored;
   logic        header_busy;
   logic        read_before_column;
 
@@ -610,6 +622,7 @@ module bridge_ctrl #(
       rel_next_release  <= '0;
       rel_next_replayed <= '0;
       rel_next_mark     <= '0;
+      rel_next_stored   <= '0;
       ev_release_error  <= 1'b0;
     end else begin
       ev_release_error <= 1'b0;
@@ -627,11 +640,12 @@ module bridge_ctrl #(
         REL_CHECK: begin
           // only an entry sent to the core at least once can be released
           rel_in_range      <= rel_entry_ok && 10'(rel_distance) < rel_sent;
-          rel_count         <= 10'(rel_distance) + 10'd1;
+          rel_count         <= rel_distance + 9'd1;
           rel_kill          <= replayed <= 10'(rel_distance) + 10'd1;
           rel_next_release  <= ring_add(release_ptr, 10'(rel_distance) + 10'd1);
           rel_next_replayed <= replayed - 10'(rel_distance) - 10'd1;
           rel_next_mark     <= mark > 10'(rel_distance) + 10'd1 ? mark - 10'(rel_distance) - 10'd1 : 10'd0;
+          rel_next_stored   <= stored - 10'(rel_distance) - 10'd1;
           rel_state         <= REL_APPLY;
         end
         REL_APPLY: if (!read_before_column) begin
@@ -651,7 +665,8 @@ module bridge_ctrl #(
   assign replay_kill = rel_apply && rel_kill;
   assign rewind      = hold && !core_in_reset && quiet == 11'(QUIET_CYCLES) && !rel_busy
                        && inflight == 0 && !read_job_active;
-  assign close_now   = slot_closing && !job_write_active && !write_issue;
+  // a close waits for a release, which has its new stored count ready
+  assign close_now   = slot_closing && !job_write_active && !write_issue && !rel_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -669,7 +684,7 @@ module bridge_ctrl #(
       ev_stored   <= close_now && slot_store;
       ev_damaged  <= close_now && slot_store && meta_wdata[25];
       ev_replayed <= advance;
-      ev_released <= rel_apply ? rel_count[8:0] : 9'd0;
+      ev_released <= rel_apply ? rel_count : 9'd0;
 
       if (close_now && slot_store) write_entry <= ring_add(write_entry, 10'd1);
 
@@ -681,7 +696,7 @@ module bridge_ctrl #(
         stored       <= stored + 10'(close_now && slot_store);
       end else if (rel_apply) begin
         release_ptr <= rel_next_release;
-        stored      <= stored + 10'(close_now && slot_store) - rel_count;
+        stored      <= rel_next_stored;
         mark        <= rel_next_mark;
         if (rel_kill) begin
           replayed     <= '0;
@@ -720,7 +735,7 @@ module bridge_ctrl #(
   assign job_write_active = eng_state == ENG_BURST && job_write;
   assign read_job_active  = eng_state == ENG_BURST && !job_write;
   assign st_init_done     = eng_state != ENG_INIT;
-  assign read_before_column = read_job_active && eng_count <= 14'(T_RCD);
+  assign read_before_column = read_job_active && eng_count <= 7'(T_RCD);
 
   // round robin over lanes with a burst ready
   always_comb begin
@@ -767,15 +782,23 @@ module bridge_ctrl #(
                        && replay_state == REPLAY_DATA && !replay_kill && !hold && !core_in_reset;
 
   // occupancy test of the entry being read, for a release that lands after scheduling
-  logic job_entry_stored;
+  logic       job_entry_stored;
+  logic [8:0] job_distance;
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) job_entry_stored <= 1'b0;
-    else job_entry_stored <= 10'(ring_dist(release_ptr, job_entry)) < stored;
+    if (!rst_n) begin
+      job_distance     <= '0;
+      job_entry_stored <= 1'b0;
+    end else begin
+      job_distance     <= ring_dist(release_ptr, job_entry);
+      job_entry_stored <= 10'(job_distance) < stored;
+    end
   end
 
   logic [3:0] burst_pop;
   logic       data_phase;
-  assign data_phase = eng_state == ENG_BURST && eng_count >= 14'(T_RCD) && eng_count < 14'(T_RCD) + 14'(job_len);
+  logic [6:0] job_last_word, job_end;
+  logic       data_phase_q;
+  assign data_phase = data_phase_q;
 
   always_comb begin
     burst_pop = '0;
@@ -793,6 +816,10 @@ module bridge_ctrl #(
       eng_state     <= ENG_INIT;
       init_step     <= INIT_WAIT;
       eng_count     <= '0;
+      init_count    <= '0;
+      data_phase_q  <= 1'b0;
+      job_last_word <= '0;
+      job_end       <= '0;
       job_write     <= 1'b0;
       job_addr      <= '0;
       job_len       <= '0;
@@ -817,7 +844,12 @@ module bridge_ctrl #(
       sd_cmd    <= CMD_NOP;
       sd_dq_oe  <= 1'b0;
       sd_dqm    <= 4'h0;
-      eng_count <= eng_count + 14'd1;
+      eng_count  <= eng_count + 7'd1;
+      init_count <= init_count + 14'd1;
+
+      // the data phase runs from the column command to the last word
+      if (eng_state == ENG_BURST && eng_count == 7'(T_RCD - 1)) data_phase_q <= 1'b1;
+      if (eng_state == ENG_BURST && eng_count == job_last_word) data_phase_q <= 1'b0;
 
       if (eng_state != ENG_INIT) begin
         if (refresh_timer == 11'(REFRESH_INTERVAL - 1)) begin
@@ -831,30 +863,30 @@ module bridge_ctrl #(
       case (eng_state)
         ENG_INIT: begin
           case (init_step)
-            INIT_WAIT: if (eng_count == 14'(INIT_CYCLES)) begin
+            INIT_WAIT: if (init_count == 14'(INIT_CYCLES)) begin
               sd_cmd    <= CMD_PRECHARGE;
               sd_a      <= 13'h0400;
-              eng_count <= '0;
+              init_count <= '0;
               init_step <= INIT_PRECHARGE;
             end
-            INIT_PRECHARGE: if (eng_count == 14'(T_RP - 1)) begin
+            INIT_PRECHARGE: if (init_count == 14'(T_RP - 1)) begin
               sd_cmd    <= CMD_REFRESH;
-              eng_count <= '0;
+              init_count <= '0;
               init_step <= INIT_REFRESH0;
             end
-            INIT_REFRESH0: if (eng_count == 14'(T_RFC - 1)) begin
+            INIT_REFRESH0: if (init_count == 14'(T_RFC - 1)) begin
               sd_cmd    <= CMD_REFRESH;
-              eng_count <= '0;
+              init_count <= '0;
               init_step <= INIT_REFRESH1;
             end
-            INIT_REFRESH1: if (eng_count == 14'(T_RFC - 1)) begin
+            INIT_REFRESH1: if (init_count == 14'(T_RFC - 1)) begin
               sd_cmd    <= CMD_MODE;
               sd_ba     <= '0;
               sd_a      <= MODE_WORD;
-              eng_count <= '0;
+              init_count <= '0;
               init_step <= INIT_MODE;
             end
-            INIT_MODE: if (eng_count == 14'(T_MRD - 1)) begin
+            INIT_MODE: if (init_count == 14'(T_MRD - 1)) begin
               eng_state <= ENG_IDLE;
               init_step <= INIT_END;
             end
@@ -863,7 +895,7 @@ module bridge_ctrl #(
         end
 
         ENG_IDLE: begin
-          eng_count <= 14'd1;
+          eng_count <= 7'd1;
           if (refresh_due) begin
             sd_cmd      <= CMD_REFRESH;
             refresh_due <= 1'b0;
@@ -876,6 +908,8 @@ module bridge_ctrl #(
             job_entry  <= write_issue ? write_entry : replay_current;
             job_cancel <= 1'b0;
             job_precharge <= next_precharge;
+            job_last_word <= 7'(T_RCD - 1) + next_len;
+            job_end       <= next_precharge + 7'(T_RP - 1);
             if (write_issue) write_last <= next_lane;
             sd_cmd    <= CMD_ACTIVE;
             sd_ba     <= next_addr[10:9];
@@ -885,7 +919,7 @@ module bridge_ctrl #(
         end
 
         ENG_BURST: begin
-          if (eng_count == 14'(T_RCD)) begin
+          if (eng_count == 7'(T_RCD)) begin
             sd_ba <= job_addr[10:9];
             sd_a  <= {4'b0000, job_addr[8:0]};
             if (job_write) sd_cmd <= CMD_WRITE;
@@ -900,22 +934,22 @@ module bridge_ctrl #(
             sd_dqm    <= burst_pop[job_lane] ? 4'h0 : 4'hF;
           end
           // end a write burst right after its last word, so write recovery starts there
-          if (job_write && eng_count == 14'(T_RCD) + 14'(job_len)) sd_cmd <= CMD_TERMINATE;
-          if (eng_count == 14'(job_precharge)) begin
+          if (job_write && eng_count == job_last_word + 7'd1) sd_cmd <= CMD_TERMINATE;
+          if (eng_count == job_precharge) begin
             sd_cmd <= CMD_PRECHARGE;
             sd_a   <= '0;
           end
-          if (eng_count == 14'(job_precharge) + 14'(T_RP - 1)) eng_state <= ENG_IDLE;
+          if (eng_count == job_end) eng_state <= ENG_IDLE;
         end
 
         default: begin
-          if (eng_count == 14'(T_RFC - 1)) eng_state <= ENG_IDLE;
+          if (eng_count == 7'(T_RFC - 1)) eng_state <= ENG_IDLE;
         end
       endcase
     end
   end
 
-  assign read_cancel = eng_state == ENG_BURST && !job_write && eng_count == 14'(T_RCD) && !job_entry_stored;
+  assign read_cancel = eng_state == ENG_BURST && !job_write && eng_count == 7'(T_RCD) && !job_entry_stored;
 
   // --------------------------------------------------------------------------
   // read return and replay push
@@ -957,7 +991,7 @@ module bridge_ctrl #(
   // checks of the ring and the bursts
   // verilator lint_off SYNCASYNCNET
   always @(posedge clk) begin
-    if (rst_n && eng_state == ENG_BURST && eng_count == 14'(T_RCD)) begin
+    if (rst_n && eng_state == ENG_BURST && eng_count == 7'(T_RCD)) begin
       if (10'(job_addr[8:0]) + 10'(job_len) > 10'd512)
         $error("bridge_ctrl: burst at column %0d of %0d words crosses the row end", job_addr[8:0], job_len);
       if (job_write && !(slot_open && slot_store && job_entry == write_entry))

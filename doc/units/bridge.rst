@@ -1,0 +1,330 @@
+Speed bridge and SDRAM controller
+=================================
+
+The bridge writes the slots that arrive on the four lane FIFOs into the slot
+ring in the SDRAM, and replays stored slots into the replay FIFO at the pace
+the core takes them. It runs in clk_sdram. bridge_top holds the release
+handshake, the registers and the SDRAM I/O cells, and bridge_ctrl holds the
+slot writer, the ring, the replay sequencer and the command engine.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - clk_sdram, rst_n
+     - in
+     - clock and reset of the domain
+   * - clk_sdram_rd
+     - in
+     - read capture phase of PLL A, not used yet (see Known limits)
+   * - lane_valid[3:0], lane_ready[3:0], lane_data[135:0]
+     - in, out, in
+     - read side of the four lane FIFOs, lane L in bits 34L+33 to 34L
+   * - lane_count[39:0]
+     - in
+     - rd_count[9:0] of each lane FIFO, lane L in bits 10L+9 to 10L
+   * - rp_valid, rp_ready, rp_data[32:0], rp_count[11:0]
+     - out, in, out, in
+     - write side of the replay FIFO and its wr_count
+   * - core_in_reset
+     - in
+     - clk_core reset level, synchronized by the top level
+   * - fh_clock_lost
+     - in
+     - radio clock lost, from the receiver control
+   * - rel_req, rel_index[8:0], rel_ack
+     - in, in, out
+     - four-phase release from the report link, rel_req raw from clk_rpt
+   * - reg_req, reg_we, reg_addr[15:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
+     - in, out
+     - local register port, 0x1000 to 0x103F, ack one cycle after req
+   * - sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm, sd_dq
+     - out, inout
+     - SDRAM pins, every one through an I/O cell register
+
+BRIDGE_CTRL resets to 0, so capture and replay are off until you enable them.
+BURST_LENGTH resets to 250. Slot counters wrap at 2^32. LANE_HIGH_WATER
+saturates at 511, since a lane FIFO can hold 512 words.
+
+Slot writer
+-----------
+
+The writer looks at one lane head per cycle, in turn. The first SOF seen while
+no slot is open opens one, and the settings of BRIDGE_CTRL at that moment
+decide whether the slot is stored. Streaming mode stores even slot numbers.
+Burst mode stores the slot that follows an arm and then BURST_LENGTH - 1 more,
+whether they fit the ring or not (BURST_LENGTH 0 stores one slot). A slot that
+should be stored while all 341 entries are in use is dropped and counted as
+missed.
+
+The other lanes join the slot with their own SOF. A lane SOF whose slot number
+or bin count differs from the opening SOF marks the slot damaged. Data words
+of a stored frame stay at the lane head until the command engine writes them.
+An EOF with a bad CRC or length, an abort, a word beyond 24 N, or a missing
+word marks the slot damaged. The slot closes when every lane has ended its
+frame, when fh_clock_lost is seen, or when a lane that has ended presents its
+next SOF while no unfinished lane has a word waiting. The last rule closes a
+slot that a lane never joined, as damaged.
+
+The ring entry is written in bursts of up to 64 words at offsets that are
+multiples of 64 inside the lane region, so no burst crosses a row end. The
+region of (occasion o, lane L) in entry r starts at word 24,576 r + 3,072 (4o + L).
+N is clamped to 16 to 251 for the region size, the same clamp the core applies,
+so a bad bin count cannot write beyond its region.
+
+A slot's gap fields collect the numbers missing between SOFs (the first SOF
+after a reset has nothing to compare with) and the slots dropped on a full
+ring. They go into the next stored slot and are cleared.
+
+Ring and replay
+---------------
+
+The ring keeps three pointers as counts from the release pointer: stored
+entries (the write entry follows them) and replayed entries (the replay entry
+follows them). An entry is free, writing, stored or replayed by its position
+against these counts, so there is no state array. A fourth count, the mark,
+holds how many entries from the release pointer were sent to the core before a
+rewind; a slot replayed inside the mark carries the replayed flag.
+
+The replay sequencer reads the entry's metadata, pushes H0 and H1, and then
+reads the eight regions in bursts. A read burst is issued only when the replay
+FIFO has room for 64 words beyond its count and the words already in flight,
+so a pushed word is never refused. The header waits until no read word is in
+flight, so the words of one slot never follow the next slot's header.
+
+A release is sampled when the synchronized rel_req is high, and rel_index is
+taken then, since it is stable by that time. An index is in range when its
+distance from the release pointer is below the larger of the replayed count
+and the mark, that is, when the entry was sent to the core at least once. Every
+entry up to it is then released. Any other index is ignored and counted in
+RELEASE_ERRORS. If the release covers the entry under replay, the replay stops
+at the next burst boundary and the core aborts that slot at the next header. A
+release waits for a header pair in progress, and it is applied outside the
+window between a read's activate and its column command. If the entry of a
+scheduled read was released, the read becomes a NOP.
+
+On core_in_reset the replay stops at once and read words still in flight are
+dropped. The rewind waits until core_in_reset has been low and the release
+line quiet for 1,024 cycles (7.2 us) with no read in flight. It then sets the
+mark to the larger of the mark and the replayed count, and the replay restarts
+at the release pointer.
+
+Scheduler and efficiency
+------------------------
+
+The command engine runs one job at a time, chosen a cycle ahead from
+registered candidates: an overdue refresh, then a write burst of the lanes in
+round-robin order, then a replay read. Every burst opens its row and closes it
+with PRECHARGE, so no bank is left open between jobs.
+
+.. list-table:: Command timing at 7 ns (datasheet figures in brackets)
+   :header-rows: 1
+
+   * - Job
+     - Sequence, cycles from ACTIVE
+     - Cycles for n words
+   * - write
+     - WRITE at 3 (tRCD 20 ns), words 3 to n+2, BURST TERMINATE at n+3, PRECHARGE at n+4 (tWR 14 ns, tRAS 42 ns), next ACTIVE at n+7 (tRP 20 ns)
+     - n + 7
+   * - read
+     - READ at 3, PRECHARGE at n+3 ends the burst after CL 3, next ACTIVE at n+6
+     - n + 6, at least 9 (tRC 63 ns)
+   * - refresh
+     - AUTO REFRESH, next command 10 cycles later (tRFC 63 ns), every 2,000 cycles (14.0 us)
+     - 10
+
+A lane region of 251 bins holds 3,012 words, that is 47 full bursts and one of
+4 words. Writing it takes 47 x 71 + 11 = 3,348 cycles (90.0 %), and reading it
+47 x 70 + 10 = 3,300 cycles (91.3 %). Refresh takes 10 of every 2,000 cycles
+(0.5 %). The controller therefore gives about 89.5 % of the raw 4.571 Gb/s for
+writes and 90.8 % for reads, against the 70 % that the budget assumes.
+
+During a frame (0.362 ms, 51,714 cycles) the lanes bring 2.133 Gb/s, 24,096
+words per stored slot, which take 8 x 3,348 = 26,784 cycles (51.8 %). The core
+takes 1.2 Gb/s, 13,575 words in the same time, which take 14,874 cycles
+(28.8 %). With 260 refresh cycles (0.5 %) the engine is busy 81.1 % of the
+frame, so every queue is served at its full rate.
+
+FIFO depths
+-----------
+
+A lane's burst is ready once its FIFO holds the burst's words. It then waits at
+most for the job in progress (71 cycles), a refresh (10) and one burst of each
+other lane (3 x 71), 294 cycles in all. A lane brings 16.67 Mwords/s, 0.117
+words a cycle, so 35 words arrive meanwhile. The lane FIFO peaks at
+64 + 35 = 99 words of its 512. With the SDRAM throttled to 70 % every job
+lasts 1/0.7 as long, the wait grows to 418 cycles, and the peak to
+64 + 49 = 113 words. Replay reads never delay a write by more than the job in
+progress, because writes come first.
+
+The replay FIFO is filled to between 1,984 and 2,048 words whenever reads get
+engine time. At the controller's own efficiency the reads get 47.7 % of a
+frame's cycles, 62 Mwords/s against the core's 37.5 Mwords/s, so the fill
+stays near the top. A read waits at most for four write bursts, a refresh and
+the job in progress (364 cycles), while the core takes 96 words, so the fill
+never falls below about 1,800 words.
+
+At 70 % the SDRAM gives 100 Mwords/s. The writes take 66.7 Mwords/s during a
+frame, which leaves 33.3 Mwords/s of replay against 37.5 Mwords/s consumed.
+Over 0.362 ms the replay FIFO falls by 4.17 Mwords/s x 0.362 ms = 1,508 words,
+from at least 1,984 to about 476, so the core never starves. In the 0.138 ms
+between frames the replay refills at up to 62.5 Mwords/s, 8,600 words, so each
+frame starts with a full FIFO.
+
+Protocol models
+---------------
+
+Two Murphi models were written before the RTL and checked with rumur, and
+``make model-murphi`` runs them (``make model-murphi-plant`` runs the planted
+faults). Each run must end with no error within 300 s on two threads.
+
+slot_ring.m models the messages: two lanes with one data word per lane and
+slot, a ring of 3 entries, slot numbers modulo 2, lane, replay and report
+FIFOs of one entry, the bridge's writer, ring, replay and release, the core, the
+report link with its four-phase release, the core reset with rewind, and the
+host's mode changes. The core checks every replayed word against the slot
+number of its header unless the slot is damaged. The checks are ownership
+(writes only to the writing entry, replay only of stored entries, release only
+of stored or replayed entries), data, order (a slot finished by the core has
+every older entry finished, releases move in order), no loss (every released
+entry was finished by the core), the replayed flag against each entry's
+history, and the gap flag after a skipped number or a full-ring drop. To finish
+in time it runs in three configurations, each with a budget of environment
+events.
+
+sdram_pipe.m models the controller cycle by cycle: the registered ring counters,
+the scheduler, a command engine of three cycles, a read return pipeline of two
+cycles, the replay FIFO reservation, the release applied a cycle after it is
+sampled, the core reset hold and the write path. Its only stalls are those of
+the RTL: the header waits for reads in flight and for a pending release, a
+release waits while a read sits between activate and column command, and a read
+whose entry was released becomes a NOP. It checks write and read ownership,
+that replayed words follow their header in order and come from the slot that
+wrote them, and that the reservation counts exactly the reads in flight.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - States
+     - Result
+   * - ring_mode
+     - 3 entries, one mode change
+     - 16,242,827
+     - no error (321 s on one thread)
+   * - ring_radio
+     - 2 entries, one radio or receiver fault
+     - 9,854,331
+     - no error (168 s on one thread)
+   * - ring_resets
+     - 3 entries, one clk_core or clk_rpt reset
+     - see runs/murphi-bridge.md
+     - see runs/murphi-bridge.md
+   * - pipe
+     - 3 entries, 2 bursts per entry
+     - 1,609,800
+     - no error (162 s on one thread)
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+Stale release after a core reset. The report link can hold the release of a
+slot that the core finished just before its reset. The bridge rewound at once
+and replayed that slot again, so the core reported it twice. The first release
+freed the entry, the entry was reused, and the second release then freed the
+new slot before the core had seen it. The rewind now waits for a quiet release
+line (the model's counterexample needed only 3 entries).
+
+Release range. A release of an entry that was rewound but not yet replayed
+again is valid, and a release of an entry that was never sent is not. The range
+is therefore the larger of the replayed count and the mark.
+
+Replayed flag on a slot cut short. A slot whose header went out before the
+reset is a rewound slot too, so the replayed count advances at the header,
+not at the last word.
+
+Release of the entry under replay. The replay stops at a burst boundary. It
+never stops between H0 and H1, because the core takes two headers in a row as
+a slot start.
+
+Header after reads in flight (pipeline model). Without the wait, the last
+words of one slot follow the next slot's header.
+
+Read of a released entry (pipeline model). A release between scheduling and
+the column command leaves the read on a free entry. The read then becomes a
+NOP, and the registered occupancy test needs the release to wait during that
+window.
+
+Testbench cases
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - bridge_stale_release
+     - hold the report link's release of slot k, reset clk_core, let slot k replay again, then deliver both releases
+     - no slot lost, the second release counted in RELEASE_ERRORS, slot k reported twice with the replayed flag on the second
+   * - bridge_release_under_replay
+     - release an entry while its regions are being read
+     - replay moves to the next entry, the core aborts the cut slot, no word of it follows the next header
+   * - bridge_reset_in_header
+     - assert core_in_reset between H0 and H1
+     - the slot is replayed again with the replayed flag
+   * - bridge_release_before_column
+     - release the entry of a read burst between ACTIVE and READ
+     - the READ is not issued and no word is pushed for it
+   * - bridge_release_range
+     - release indices of a free entry, of a stored entry never replayed, and 341 to 511
+     - each ignored and counted, ring unchanged
+   * - bridge_radio_loss_mid_slot
+     - drop the radio clock half way through a stored frame
+     - slot stored with the damaged flag, next slot flagged with a gap when numbers were skipped
+   * - bridge_lane_missing
+     - one lane sends no frame for a slot
+     - slot closes at that lane's next SOF, damaged
+   * - bridge_stream_to_burst
+     - arm burst mode in the middle of a streamed frame
+     - the frame finishes in streaming mode, the burst starts at the next SOF
+   * - bridge_ring_full
+     - stop releases until all 341 entries are in use, then send two more slots
+     - both dropped and counted, the next stored slot has the gap flag, count 2
+   * - bridge_rpt_reset
+     - reset clk_rpt with records queued
+     - the next release frees every entry up to it, nothing else is lost
+
+Decisions
+~~~~~~~~~
+
+- A slot opens on the first lane SOF, which is lane 0 except within the lane
+  skew, and BRIDGE_CTRL is sampled then.
+- A slot closes when a lane that has ended shows its next SOF and no unfinished
+  lane has a word waiting. A slot without that SOF stays open, so the last slot
+  before the radio stops closes at the next SOF or at a clock loss.
+- The first SOF after a clk_sdram reset sets the reference for the gap count. A
+  gap of a multiple of 4,096 slots is not seen.
+- A slot dropped on a full ring still counts towards BURST_LENGTH.
+- N is clamped to 16 to 251 on both write and replay, as in the core.
+- A release is in range only for an entry sent to the core at least once.
+- The rewind waits for 1,024 quiet cycles, which requires the report link to
+  finish a record's release within 7 us of taking the record from its FIFO.
+- A write burst that finds no data word at the lane head masks that word and
+  marks the slot damaged. A short frame's last burst starts only once the lane
+  FIFO holds the burst's length, which at the latest is the next frame.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models have one word per lane and region, a ring of 2 or 3 entries, and at
+most one mode change or one fault per run. They leave out the clk_sdram reset,
+the SDRAM timing itself, refresh, lane FIFO overflow, the replay enable bit,
+the capture enable bit and the gap counts (only the flag is checked). The
+pipeline model leaves out the writer's lane handling and the header contents.
