@@ -287,3 +287,113 @@ core inside a slot. ``make tb-bridge-plant`` shows the checks failing on two
 planted faults: lane regions at the unpadded 3,012-word step of the review's
 R1 case in a build copy of bridge_ctrl (36 bursts over a row end), and a
 damaged flag removed from the expected headers.
+
+Results
+-------
+
+The figures below were measured with Verilator 5.046 on the RTL in the tree at
+the time of the run. Model self-tests were also run in Icarus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Notes
+   * - tb-sdram-model
+     - 26 passed, 0 failed (Verilator and Icarus)
+     - every timing check is also seen to fire on a violating sequence
+   * - tb-radio-model
+     - 8 passed, 0 failed (Verilator and Icarus)
+     - fails on a wrong expected skew (``+radio_skew1=2.25``)
+   * - tb-fh
+     - 11 passed, 5 failed
+     - lanes with a DELAYF tap above 66 lose block lock once data blocks arrive, see below
+   * - tb-bridge
+     - 6 passed, 1 failed
+     - every replayed word is wrong, see below
+   * - tb-bridge-full
+     - 12 passed, 2 failed
+     - the same read-path fault on full-size slots, R7 figures below
+   * - tb-fh-plant, tb-bridge-plant
+     - 2 of 2 and 2 of 2 planted faults caught
+     -
+
+Receiver failure
+~~~~~~~~~~~~~~~~
+
+In both tb-fh runs two lanes lose block lock about 0.15 ms after the first
+frame and regain it only in the idle slot, so they deliver no frame before the
+clock gap. They are the lanes whose trainer chose a tap above 66 (98 and 80 at
++100 ppm, 93 and 73 at -100 ppm), that is a delay longer than one bit. The
+cause is the DELAYF simulation model (rtl/lib/sim/DELAYF.sv), not the receiver.
+Its ``Z <= #(tap * 25) A`` in ``always @(A)`` is not a transport delay in
+Verilator 5.046: an edge that arrives while an earlier one is still delayed is
+lost, so every pulse narrower than the delay disappears. Idle blocks survive
+because their longest pulses are two bits wide, while scrambled data does not.
+A 10-line Verilator check shows the same loss. With a queued transport delay in
+a build copy of DELAYF, both runs pass 8 of 8 checks, relocking 1.43 slots after
+the clock returns (RX_RELOCK_TIME 39). The model needs a queued delay, as the
+SDRAM model uses for its read data.
+
+Under Icarus the receiver testbench runs about 40 times slower than Verilator
+and was stopped. A 0.7 ms trial locked every lane (taps 67) but showed no frame
+at the lane outputs; this was not investigated.
+
+Bridge failure
+~~~~~~~~~~~~~~
+
+bridge_top pushes into the replay FIFO the capture register's value of one
+clk_sdram cycle before the first read word arrives there. With the budget's
+read timing, the first word of a READ whose command leaves the I/O register at
+clk_sdram edge E is valid at the capture register from E + 27.5 ns to
+E + 31.5 ns and is captured at E + 28 ns, but bridge_ctrl takes the capture of
+E + 21 ns. Every replayed region therefore starts with one unknown word and
+loses its last word. Raising READ_LATENCY to 8 in a build copy moves the fault
+to the other side (the first word is lost), so the header push and the read
+return need to be re-timed together. The capture also runs on clk_sdram, not
+on clk_sdram_rd, which the budget relies on for its margin (R8). The writes
+are correct: the words in the model's memory equal the model's lane data.
+
+R7 figures
+~~~~~~~~~~
+
+Eight full-size slots of 251 bins in burst capture at the real slot rate, with
+the replay running at core pace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Data cycles while four frames arrive
+     - REPLAY_HIGH_WATER
+     - LANE_HIGH_WATER
+     - Longest core stall in a slot
+     - SDRAM violations
+   * - as built
+     - 72.4 %
+     - 2,030 of 2,048
+     - 98 of 512
+     - 2 cycles
+     - 0
+   * - tRCD, tRP and tRFC + 10 clocks
+     - 69.1 to 69.2 % (saturated)
+     - 2,026
+     - 110
+     - 6 cycles
+     - 0
+
+In the throttled run the replay FIFO falls to about 320 words at the end of
+each frame and refills between frames, so it rides through every frame without
+starving the core. The first frame window (46.2 %) has no replay yet. No lane
+FIFO refused a word and no burst crossed a row end.
+
+Not covered
+-----------
+
+These bridge tests are not written yet: ring full (341 stored slots without a
+release), clk_core reset mid-slot with rewind and the replayed flag, the switch
+from streaming to burst capture, fh_clock_lost closing a slot as damaged, and
+the counterexamples of the bridge's Murphi models (doc/units/bridge.rst did
+not exist when this was written). The receiver is not tested with a lane FIFO
+that refuses words, with header errors while locked, or with a host retrain.
