@@ -458,12 +458,15 @@ module tb_top;
     logic [31:0] released;
     while ($realtime < stream_end_ns)
       #10us;
-    forever begin
+    for (int polls = 1; ; polls++) begin
       read_reg(BRIDGE_STATUS, status);
       read_reg(SLOTS_STORED, stored);
       read_reg(SLOTS_RELEASED, released);
       if (status[8:0] == 9'd0 && stored != 0 && stored == released)
         break;
+      if (polls % 50 == 0)
+        $display("%0t tb_top: waiting for the ring to drain, BRIDGE_STATUS %h, %0d stored, %0d released",
+                 $realtime, status, stored, released);
       #20us;
     end
     #20us;
@@ -499,7 +502,8 @@ module tb_top;
     else
       read_at_release(bit_index, probe_address, mask, expected);
     #2us;
-    expect_reg(RESET_STATUS, 32'hf, 32'h0, "every domain out of reset");
+    // The relock sequencer restarts with clk_sdram and holds clk_fh meanwhile.
+    expect_reg(RESET_STATUS, (bit_index == 1) ? 32'he : 32'hf, 32'h0, "every domain out of reset");
     expect_reg(BUS_STATUS, 32'h000f_0000, 32'h0, "no target busy");
 
     // restore what the reset cleared
