@@ -269,12 +269,12 @@ records received, requires no receiver or USB error, and the suite runs
      - two frames with a flipped line bit, damaged flags as the model's, CRC and damaged counters above 0
      - header errors
    * - top_clock_loss
-     - top_traffic_n16
+     - top_long_n16
      - radio clock removed mid-slot for two slot periods, relock time against 10 ms (20 slots), RX_CLOCK_LOSSES 1, RX_RELOCKS above 0, slots damaged or accounted for by the gap flag (review R2)
      - the order of STOP and RST at the primitives
    * - top_reset_fh, top_reset_sdram, top_reset_core, top_reset_rpt
-     - top_traffic_n16
-     - the domain held in reset in mid-traffic, then the release and a read of the domain queued back to back, so the read reaches the target as it leaves reset and must answer correctly, and no target stays busy. Core: replayed flags required, later slots exact (review R4). SDRAM and fronthaul: damaged, gap and lost slots accepted. Report link: lost records accepted
+     - top_long_n16 (fronthaul), top_traffic_n16
+     - the domain held in reset in mid-traffic. For clk_sdram, clk_core and clk_rpt a read is put in flight while the domain is held and the reset synchronizer's input is then forced high under it, so the target finds the request in its first cycle out of reset. For clk_fh the release and a read of RX_STATUS are queued back to back. The read must answer correctly and no target may stay busy. Core: replayed flags required, later slots exact (review R4). SDRAM and fronthaul: damaged, gap and lost slots accepted. Report link: lost records accepted
      - which slots are lost
    * - top_reset_host
      - top_n16
@@ -361,8 +361,10 @@ Results
      - short_n16 also passes in Icarus (135 s)
    * - ``make tb-core-full``
      - full_n251 passes with every stall setting (32,128 correlator lines, 34 candidates, 4 records)
-   * - ``make tb-top-short``, ``make tb-top-full``
-     - not run: the speed bridge (bridge_top) has not landed
+   * - ``make tb-top-short`` on the first complete top level
+     - 1 passed, 14 failed, about 8 minutes. Every test configures the chip, receives records and checks its registers, but every slot arrives with no user. Cause: the bridge replays zeros. The lane entries into the bridge are right (lane 0 starts 1a0000010, 0d701503e, 08fdffb1f as in replay.hex), the SDRAM model holds the right words (ring slot 0 region 0 reads d701503e 8fdffb1f fbbffc03 36fc4039), and the replay entries after the two header words are 000000000. The SDRAM read data path of the bridge is the suspect. top_reset_core shows 3 replayed slots and none lost, top_reset_rpt none lost. top_reset_sdram shows SDRAM model violations after the reset (a write burst wrapping from column 511 to 0, tRAS above 100 us). top_reset_fh timed out with the ring never empty.
+   * - ``make tb-top-full``
+     - not run
    * - ``make tb-top-standin``
      - 9 passed, 0 failed in 3 minutes (build 64 s, each test 18 to 51 s). top_normal: 102 records and every stage file equal to the model, 2 ms simulated in 17 s (93 us/s). Passed as well: stalls, reset_host, reset_rpt (10 slots, none lost), bus_timeout (timeout after 10.44 us), weight_swap (5 slots exact with set 6 from slot 3), no_radio (block lock 227 us after the radio clock appeared), clock_loss (relock 138 us after the clock returned, RX_RELOCK_TIME 19), drift at +100 and -100 ppm. With the stand-in these show the host port, core, report link and receiver only, not the bridge.
 
