@@ -352,7 +352,9 @@ E + 21 ns. Every replayed region therefore starts with one unknown word and
 loses its last word. Raising READ_LATENCY to 8 in a build copy moves the fault
 to the other side (the first word is lost), so the header push and the read
 return need to be re-timed together. The capture also runs on clk_sdram, not
-on clk_sdram_rd, which the budget relies on for its margin (R8). The writes
+on clk_sdram_rd, which the budget relies on for its margin (R8). The bridge's
+own notes set READ_LATENCY for an SDRAM clock 1.5 ns after clk_sdram and no
+board delay, while the clock plan puts it at 180 degrees (3.5 ns). The writes
 are correct: the words in the model's memory equal the model's lane data.
 
 R7 figures
@@ -393,7 +395,12 @@ Not covered
 
 These bridge tests are not written yet: ring full (341 stored slots without a
 release), clk_core reset mid-slot with rewind and the replayed flag, the switch
-from streaming to burst capture, fh_clock_lost closing a slot as damaged, and
-the counterexamples of the bridge's Murphi models (doc/units/bridge.rst did
-not exist when this was written). The receiver is not tested with a lane FIFO
-that refuses words, with header errors while locked, or with a host retrain.
+from streaming to burst capture, and fh_clock_lost closing a slot as damaged.
+Each counterexample of the bridge's Murphi models (doc/units/bridge.rst) is
+still to become a case: a release held by the report link across a core reset,
+a release of a rewound entry not yet replayed again (valid) and of an entry
+never sent (invalid, only the empty-ring case is tested), the replayed flag on
+a slot cut short by the reset, a release of the entry under replay, the header
+waiting for reads in flight, and a read of an entry released between activate
+and column command. The receiver is not tested with a lane FIFO that refuses
+words, with header errors while locked, or with a host retrain.
