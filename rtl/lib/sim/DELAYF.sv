@@ -34,9 +34,27 @@ module DELAYF #(
 
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == TAPS - 1);
 
-  // Transport delay keeps every edge of the data. Tap 0 is a zero delay.
-  // verilator lint_off ZERODLY
-  always @(A) Z <= #(tap * TAP_PS) A;
-  // verilator lint_on ZERODLY
+  // Queue every edge with its due time. An intra-assignment delay drops an
+  // edge that arrives while an earlier one is pending under Verilator, which
+  // swallows every bit when the delay exceeds one unit interval.
+  longint due[$];
+  logic   level[$];
+  event   queued;
+
+  always @(A) begin
+    due.push_back($time + tap * TAP_PS);
+    level.push_back(A);
+    -> queued;
+  end
+
+  initial begin
+    Z = 1'b0;
+    forever begin
+      while (due.size() == 0) @(queued);
+      if (due[0] > $time) #(due[0] - $time);
+      void'(due.pop_front());
+      Z = level.pop_front();
+    end
+  end
 
 endmodule
