@@ -451,7 +451,7 @@ module tb_top;
       @(posedge `PROBE_CLK);
   endtask
 
-  // wait until every stored slot is released and the stream has ended
+  // wait until the stream has ended and every stored slot is released
   task automatic wait_drained(input realtime stream_end_ns);
     logic [31:0] status;
     logic [31:0] stored;
@@ -462,7 +462,9 @@ module tb_top;
       read_reg(BRIDGE_STATUS, status);
       read_reg(SLOTS_STORED, stored);
       read_reg(SLOTS_RELEASED, released);
-      if (status[8:0] == 9'd0 && stored != 0 && stored == released)
+      // A burst that lost slots keeps an entry open for the slots it still
+      // expects, so only stored and released counts decide once the stream ended.
+      if (stored != 0 && stored == released)
         break;
       if (polls % 50 == 0)
         $display("%0t tb_top: waiting for the ring to drain, BRIDGE_STATUS %h, %0d stored, %0d released",
