@@ -340,6 +340,12 @@ specification.
   its target is still busy sets error bit 2 but is not counted.
 * While the radio clock is absent, the clk_fh domain stays in reset and
   RESET_STATUS bit 0 reads 1.
+* After a clk_sdram reset the relock sequencer restarts and holds clk_fh in
+  reset for a while, so RESET_STATUS bit 0 can read 1 just after the release.
+* A burst that lost slots keeps one ring entry open (BRIDGE_STATUS bits 8:0 at 1,
+  bit 16 set) while it waits for the SOFs it still expects. The testbench takes
+  the ring as drained when SLOTS_STORED equals SLOTS_RELEASED after the stream
+  has ended.
 * A weight set needs 2,048 register writes, about 450 us through the USB FIFO,
   so a scheduled set must be written at least that long before the occasion that
   triggers its commit. A script that reaches its wait after that occasion has
