@@ -30,7 +30,8 @@ module prach_core (
   input  logic        trc_ack,
   input  logic [31:0] trc_rdata,
 
-  output logic        core_running
+  output logic        core_running,
+  output logic [10:0] events
 );
 
   // registers
@@ -253,5 +254,33 @@ module prach_core (
   );
 
   assign rf_data = {rec_first, rec_word};
+
+  // trace events
+  logic       synced_seen;
+  logic [3:0] set_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced_seen <= 1'b0;
+      set_seen    <= '0;
+    end else begin
+      synced_seen <= synced;
+      set_seen    <= weight_active;
+    end
+  end
+
+  assign events = {
+    occ_start & occ_desc[prach_pkg::D_FLAGS + prach_pkg::FLAG_REPLAYED],
+    occ_start & occ_desc[prach_pkg::D_OCC],
+    synced & ~synced_seen,
+    weight_active != set_seen,
+    slot_count_inc,
+    user_count_inc,
+    abort_pulse,
+    skip_valid,
+    bank_free,
+    bank_full,
+    occ_start
+  };
 
 endmodule

@@ -224,6 +224,12 @@ module prach_top (
   logic [8:0]  rel_index;
   logic [5:0]  sdram_events;
 
+  // the 4,096-row part has no A12
+  // verilator lint_off UNUSEDSIGNAL
+  wire  [12:0] sd_a_full;
+  // verilator lint_on UNUSEDSIGNAL
+  assign sd_a = sd_a_full[11:0];
+
   lib_sync2 u_core_reset_sd (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_core_n), .q(core_in_reset_sd));
 
   bridge_top u_bridge (
@@ -255,7 +261,7 @@ module prach_top (
     .sd_cas_n      (sd_cas_n),
     .sd_we_n       (sd_we_n),
     .sd_ba         (sd_ba),
-    .sd_a          (sd_a),
+    .sd_a          (sd_a_full),
     .sd_dq         (sd_dq),
     .sd_dqm        (sd_dqm)
   );
@@ -336,7 +342,8 @@ module prach_top (
     .trc_wdata    (trc_wdata),
     .trc_ack      (trc_ack),
     .trc_rdata    (trc_rdata),
-    .core_running (core_running)
+    .core_running (core_running),
+    .events       (core_unit_events)
   );
 
   // trace events from the stream handshakes

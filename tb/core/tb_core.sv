@@ -52,6 +52,10 @@ module tb_core;
   always #10 clk = ~clk;
   always @(posedge clk) cycle++;
 
+  // verilator lint_off UNUSEDSIGNAL
+  logic [10:0] core_events;
+  // verilator lint_on UNUSEDSIGNAL
+
   prach_core u_dut (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -73,7 +77,8 @@ module tb_core;
     .trc_wdata    (trc_wdata),
     .trc_ack      (trc_req),
     .trc_rdata    (32'hdeaddead),
-    .core_running (core_running)
+    .core_running (core_running),
+    .events       (core_events)
   );
 
   function automatic int random_below(input int limit);

@@ -51,7 +51,9 @@ module DELAYF #(
     Z = 1'b0;
     forever begin
       while (due.size() == 0) @(queued);
+      // verilator lint_off ZERODLY
       if (due[0] > $time) #(due[0] - $time);
+      // verilator lint_on ZERODLY
       void'(due.pop_front());
       Z = level.pop_front();
     end
