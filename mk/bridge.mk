@@ -34,7 +34,7 @@ model-murphi-plant:
 	    -e 's/^  CHANGES: 1;/  CHANGES: 0;/' \
 	    -e 's/replay_hold & !core_reset & link_state = N_IDLE & !rel_req & !rel_ack/replay_hold \& !core_reset/'
 	$(BRIDGE_MURPHI) $(BRIDGE_PIPE) plant_header "replay words out of order" \
-	    -e 's/& inflight_seen = 0 & fifo_seen < FIFO then/\& fifo_seen < FIFO then/'
+	    -e 's/& inflight_seen = 0 & fifo_seen < FIFO/\& fifo_seen < FIFO/'
 	@echo "model-murphi-plant: every planted fault was caught"
 
 bridge-lint:

@@ -181,7 +181,10 @@ Protocol models
 
 Two Murphi models were written before the RTL and checked with rumur, and
 ``make model-murphi`` runs them (``make model-murphi-plant`` runs the planted
-faults). Each run must end with no error within 300 s on two threads.
+faults). Each run must end with no error within 300 s on two threads. Deadlock
+is rumur's default check, a state from which no rule makes progress. Liveness
+properties (the ring can always drain) were tried and did not finish in time, so
+they are not part of the runs.
 
 slot_ring.m models the messages: two lanes with one data word per lane and
 slot, a ring of 3 entries, slot numbers modulo 2, lane, replay and report
@@ -207,7 +210,7 @@ whose entry was released becomes a NOP. It checks write and read ownership,
 that replayed words follow their header in order and come from the slot that
 wrote them, and that the reservation counts exactly the reads in flight.
 
-.. list-table:: Results
+.. list-table:: Results (two threads)
    :header-rows: 1
 
    * - Run
@@ -217,19 +220,27 @@ wrote them, and that the reservation counts exactly the reads in flight.
    * - ring_mode
      - 3 entries, one mode change
      - 16,242,827
-     - no error (321 s on one thread)
+     - no error, 167 s
    * - ring_radio
      - 2 entries, one radio or receiver fault
      - 9,854,331
-     - no error (168 s on one thread)
+     - no error, 87 s
    * - ring_resets
      - 3 entries, one clk_core or clk_rpt reset
-     - see runs/murphi-bridge.md
-     - see runs/murphi-bridge.md
+     - 22,846,504
+     - no error, 248 s
    * - pipe
      - 3 entries, 2 bursts per entry
      - 1,609,800
-     - no error (162 s on one thread)
+     - no error, 90 s
+   * - plant_rewind
+     - ring_resets with the rewind's quiet-line guard removed
+     - 
+     - caught: release of a slot that the core never finished
+   * - plant_header
+     - pipe with the header's wait for reads in flight removed
+     - 
+     - caught: replay words out of order
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -328,3 +339,18 @@ most one mode change or one fault per run. They leave out the clk_sdram reset,
 the SDRAM timing itself, refresh, lane FIFO overflow, the replay enable bit,
 the capture enable bit and the gap counts (only the flag is checked). The
 pipeline model leaves out the writer's lane handling and the header contents.
+
+Known limits
+------------
+
+- Read data is captured on clk_sdram, because lib_io_bidir_reg has one clock.
+  The input register needs its own clock (clk_sdram_rd) for the capture phase of
+  the SDRAM budget. READ_LATENCY (6 cycles from the column command decision to
+  the word in dq_in) fits a simulation with the SDRAM clock 1.5 ns after
+  clk_sdram and no board delay, and must be set from the final budget.
+- bridge_ctrl reaches 121.9 MHz out of context (runs/ooc-bridge.md), below both
+  the 190 MHz target and the 142.857 MHz clock.
+- Only a smoke test has been run: three streamed slots of 16 bins through the
+  SDRAM model, replayed bit for bit and released. Core reset, radio loss, burst
+  mode and a full ring have not been simulated.
+

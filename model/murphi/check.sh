@@ -8,6 +8,7 @@ out=${MURPHI_BUILD:-build/bridge/murphi}
 mkdir -p "$out"
 
 echo "murphi $name: generate from $model"
+[ $# -eq 0 ] && set -- -e ''
 sed "$@" "$model" > "$out/$name.m" || exit 1
 rumur --threads 2 --output "$out/$name.c" "$out/$name.m" || exit 1
 

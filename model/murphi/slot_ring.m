@@ -803,9 +803,3 @@ invariant "the writing entry exists only while a stored slot is open"
 
 invariant "release errors only follow a core reset"
   release_errors = 1 -> ghost_core_reset;
-
-liveness "the ring drains"
-  stored = 0 & !open;
-
-liveness "the core finishes a slot"
-  core_state = C_SLOT & core_pos = LANES * WORDS;

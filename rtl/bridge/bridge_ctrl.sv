@@ -549,8 +549,14 @@ module bridge_ctrl #(
           replay_words  <= region_words(meta[33:26]);
         end
         // wait for the registered address, length and precharge of the first burst
-        REPLAY_SETTLE:  replay_state <= REPLAY_SETTLE2;
-        REPLAY_SETTLE2: replay_state <= REPLAY_DATA;
+        REPLAY_SETTLE: begin
+          if (replay_kill) replay_state <= REPLAY_IDLE;
+          else replay_state <= REPLAY_SETTLE2;
+        end
+        REPLAY_SETTLE2: begin
+          if (replay_kill) replay_state <= REPLAY_IDLE;
+          else replay_state <= REPLAY_DATA;
+        end
         default: begin
           if (read_issue) begin
             if (replay_region_end) begin
