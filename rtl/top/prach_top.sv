@@ -303,6 +303,7 @@ module prach_top (
   logic [15:0] trc_addr;
   logic [31:0] trc_wdata, trc_rdata;
   logic        core_running;
+  logic [10:0] core_unit_events;
 
   rb_target u_core_target (
     .clk       (clk_core),
@@ -348,7 +349,6 @@ module prach_top (
 
   // trace events from the stream handshakes
   logic [15:0] core_events;
-  logic [10:0] core_unit_events;
   logic [1:0]  rpt_events;
   logic        clock_lost_seen, core_reset_seen, rp_stall_seen, rf_stall_seen, rel_req_seen;
 
