@@ -159,10 +159,13 @@ class Netlist:
 
         # nextpnr lists, for every clocked input, the arrival time of each
         # launching domain from clock edge to pin, but not which domain it is
+        self.arrivals = defaultdict(list)
+        self.constraints = {}
+        if report is None:
+            return
         if "detailed_net_timings" not in report:
             raise CheckError("report has no detailed_net_timings section "
                              "(run nextpnr with --detailed-timing-report)")
-        self.arrivals = defaultdict(list)
         for net in report["detailed_net_timings"]:
             for endpoint in net.get("endpoints", []):
                 delay = endpoint["delay"]
@@ -170,8 +173,6 @@ class Netlist:
                 self.arrivals[(endpoint["cell"], endpoint["port"])].append((low, high))
         if not self.arrivals:
             raise CheckError("report lists no endpoint arrival times")
-
-        self.constraints = {}
         for clock, figures in report.get("fmax", {}).items():
             if figures.get("constraint"):
                 self.constraints[clock] = 1000.0 / figures["constraint"]
@@ -564,11 +565,13 @@ def classify(crossings, rows):
     return unlisted
 
 
-def judge(rows, clocks, overrides):
+def judge(rows, clocks, overrides, bounds=True):
     """Check every listed crossing against its row's method"""
     faults = []
     for row in rows:
-        method = METHODS[row["method"]]
+        method = dict(METHODS[row["method"]])
+        if not bounds:
+            method.update(bound=False, skew=False)
         row["worst"] = None
         row["limit"] = None
         row["skew"] = None
@@ -669,7 +672,9 @@ def print_unlisted(unlisted):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="routed netlist from nextpnr --write")
-    parser.add_argument("--report", required=True, help="nextpnr --report with --detailed-timing-report")
+    parser.add_argument("--report", help="nextpnr --report with --detailed-timing-report")
+    parser.add_argument("--structure-only", action="store_true",
+                        help="check a packed netlist without a report, leaving the delays unbounded")
     parser.add_argument("--table", default="flow/crossings.tsv", help="allowed crossings")
     parser.add_argument("--timing-db", default=DEFAULT_TIMING_DB, help="Trellis cell timing of the speed grade")
     parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
@@ -686,10 +691,13 @@ def main():
                 raise CheckError(f"--period {item}: expected CLOCK=NS")
 
         # Read the inputs
-        say(f"crossings: reading {args.netlist} and {args.report}")
+        if args.structure_only == bool(args.report):
+            raise CheckError("give either --report or --structure-only")
+        say(f"crossings: reading {args.netlist} and {args.report or 'no report'}")
         rows = load_table(args.table)
         timing = Timing(args.timing_db)
-        netlist = Netlist(load_json(args.netlist, "routed netlist"), load_json(args.report, "report"))
+        report = load_json(args.report, "report") if args.report else None
+        netlist = Netlist(load_json(args.netlist, "netlist"), report)
         say(f"crossings: {len(netlist.cells)} cells, {len(netlist.arrivals)} timed endpoints, "
             f"{len(rows)} table rows")
 
@@ -707,7 +715,7 @@ def main():
 
         # Classify and bound
         unlisted = classify(crossings, rows)
-        faults = judge(rows, clocks, overrides)
+        faults = judge(rows, clocks, overrides, bounds=not args.structure_only)
         stale = [row for row in rows if not row["hits"]]
     except CheckError as error:
         say(f"crossings: error: {error}")
@@ -732,6 +740,10 @@ def main():
     if unlisted or stale or faults:
         say(f"crossings: FAIL ({len(unlisted)} unlisted, {len(stale)} stale rows, {len(faults)} faults)")
         return 1
+    if args.structure_only:
+        say(f"crossings: PASS for structure only ({len(crossings)} crossing pins in {len(rows)} rows, "
+            "delays not bounded without a routed report)")
+        return 0
     say(f"crossings: PASS ({len(crossings)} crossing pins in {len(rows)} rows)")
     return 0
 

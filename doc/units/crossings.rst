@@ -21,9 +21,13 @@ Running the check
      - checks ``build/flow/seed$(SEED)/routed.json`` and ``report.json`` from
        ``make pnr`` against flow/crossings.tsv. Set ``CROSSINGS_RUN`` to check
        another run directory.
+   * - ``make crossings-pack``
+     - packs ``build/flow/prach_top.json`` without placing it and checks its
+       crossings with ``--structure-only``. Every check but the delay bounds
+       runs, so it fits CI, where the design is not routed.
    * - ``make crossings-test``
      - runs flow/tests/test_check_crossings.py, which places and routes a
-       small design five times (under a minute)
+       small design five times (about 55 s)
 
 The check needs nextpnr's ``--write`` netlist and its ``--report`` written
 with ``--detailed-timing-report``, which flow/pnr.sh passes. It exits with 0
@@ -31,6 +35,10 @@ and ``crossings: PASS`` when every crossing is listed and meets its method,
 with 1 and ``crossings: FAIL`` and the reasons when not, and with 2 when it
 cannot run (a missing file, a report without net timings, a bad table row, a
 clock without a period). A run that ends in 2 is a failure.
+
+With ``--structure-only`` no report is read and the pass line says that the
+delays were not bounded. Only a run with the routed report counts for a
+release.
 
 The output gives the clocks with their periods and nets, one line per table
 row with the number of crossing pins, the worst arrival and its limit and the
@@ -295,7 +303,13 @@ on a planted fault.
    * - reset row on a data pin
      - a synchronizer row changed to method reset
      - FAIL, unlisted pin and stale row
-   * - missing report, report without net timings, unknown method
+   * - structure only
+     - the 2000 MHz clk_slow run without its report, and the unsynchronized
+       crossing without its report
+     - PASS for structure only with delays not bounded, and FAIL with 1
+       unlisted pin
+   * - missing report, report without net timings, unknown method,
+       both ``--report`` and ``--structure-only``
      - broken inputs
      - exit 2, the check could not run
 

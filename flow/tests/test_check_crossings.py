@@ -55,8 +55,8 @@ def build(name, defines=(), extra_lpf=""):
 
 
 def check(out, table=TABLE, extra=()):
-    command = [sys.executable, CHECK, "--netlist", f"{out}/routed.json",
-               "--report", f"{out}/report.json", "--table", table, *extra]
+    report = [] if "--structure-only" in extra else ["--report", f"{out}/report.json"]
+    command = [sys.executable, CHECK, "--netlist", f"{out}/routed.json", *report, "--table", table, *extra]
     result = run(command)
     print(result.stdout)
     return result
@@ -65,6 +65,11 @@ def check(out, table=TABLE, extra=()):
 @pytest.fixture(scope="module")
 def clean():
     return build("clean")
+
+
+@pytest.fixture(scope="module")
+def tiny():
+    return build("tiny", extra_lpf='FREQUENCY NET "clk_slow" 2000 MHZ;\n')
 
 
 def row_figures(text, pattern):
@@ -104,10 +109,11 @@ def test_gray_worst_matches_nextpnr(clean):
 # Planted faults, one check each
 def test_unsynchronized_crossing_fails():
     out = build("unsync", defines=["PLANT_UNSYNC"])
-    result = check(out)
-    assert result.returncode == 1
-    assert re.search(r"clk_fast -> clk_pin: raw \(TRELLIS_FF\.\w+, 1 bits", result.stdout)
-    assert "crossings: FAIL (1 unlisted, 0 stale rows, 0 faults)" in result.stdout
+    for extra in ([], ["--structure-only"]):
+        result = check(out, extra=extra)
+        assert result.returncode == 1
+        assert re.search(r"clk_fast -> clk_pin: raw \(TRELLIS_FF\.\w+, 1 bits", result.stdout)
+        assert "crossings: FAIL (1 unlisted, 0 stale rows, 0 faults)" in result.stdout
 
 
 def test_logic_before_first_flop_fails():
@@ -126,9 +132,8 @@ def test_stale_row_fails(clean, tmp_path):
     assert "stale row at line 11: clk_slow -> clk_pin u_missing.meta matches nothing" in result.stdout
 
 
-def test_long_routed_delay_fails():
-    out = build("tiny", extra_lpf='FREQUENCY NET "clk_slow" 2000 MHZ;\n')
-    result = check(out)
+def test_long_routed_delay_fails(tiny):
+    result = check(tiny)
     assert result.returncode == 1
     assert re.search(r"line 7 \(gray\): u_fifo\.u_to_rd\.meta\[\d+\] .* over the 0\.500 ns period of clk_slow",
                      result.stdout)
@@ -167,7 +172,21 @@ def test_reset_row_takes_no_data_pin(clean, tmp_path):
     assert "stale row at line 3" in result.stdout
 
 
+def test_structure_only_leaves_delays_open(tiny):
+    result = check(tiny, extra=["--structure-only"])
+    assert result.returncode == 0
+    assert "PASS for structure only" in result.stdout
+    assert "delays not bounded" in result.stdout
+
+
 # Inputs the check cannot use
+def test_report_and_structure_only_conflict(clean):
+    result = run([sys.executable, CHECK, "--netlist", f"{clean}/routed.json", "--report",
+                  f"{clean}/report.json", "--structure-only", "--table", TABLE])
+    assert result.returncode == 2
+    assert "give either --report or --structure-only" in result.stdout
+
+
 def test_missing_report_fails(clean, tmp_path):
     result = run([sys.executable, CHECK, "--netlist", f"{clean}/routed.json",
                   "--report", str(tmp_path / "none.json"), "--table", TABLE])
