@@ -348,8 +348,8 @@ Known limits
   the SDRAM budget. READ_LATENCY (6 cycles from the column command decision to
   the word in dq_in) fits a simulation with the SDRAM clock 1.5 ns after
   clk_sdram and no board delay, and must be set from the final budget.
-- bridge_ctrl reaches 121.9 MHz out of context (runs/ooc-bridge.md), below both
-  the 190 MHz target and the 142.857 MHz clock.
+- bridge_ctrl reaches 117 to 122 MHz out of context (runs/ooc-bridge.md), below
+  both the 190 MHz target and the 142.857 MHz clock.
 - Only a smoke test has been run: three streamed slots of 16 bins through the
   SDRAM model, replayed bit for bit and released. Core reset, radio loss, burst
   mode and a full ring have not been simulated.

@@ -143,6 +143,7 @@ module bridge_ctrl #(
   logic        burst_damage;
   logic        close_now;
   logic        open_step;
+  logic        ring_full, replay_pending, replay_above_mark;
 
   // lane heads
   logic [1:0]  head_kind  [4];
@@ -296,7 +297,7 @@ module bridge_ctrl #(
           end
         end
 
-        if (store_want && stored != 10'(RING_SLOTS)) begin
+        if (store_want && !ring_full) begin
           slot_store     <= 1'b1;
           slot_gap       <= gap_pending || missed;
           slot_gap_first <= (gap_pending || missed) ? missed_first : 12'd0;
@@ -529,7 +530,7 @@ module bridge_ctrl #(
 
       case (replay_state)
         REPLAY_IDLE: begin
-          if (!hold && !core_in_reset && cfg_replay && replayed < stored && !read_words_pending && !rel_busy
+          if (!hold && !core_in_reset && cfg_replay && replay_pending && !read_words_pending && !rel_busy
               && !read_job_active && {1'b0, rp_count} + 13'd2 <= 13'(REPLAY_DEPTH)) begin
             replay_state   <= REPLAY_META;
             replay_current <= replay_entry;
@@ -671,8 +672,9 @@ module bridge_ctrl #(
   assign replay_kill = rel_apply && rel_kill;
   assign rewind      = hold && !core_in_reset && quiet == 11'(QUIET_CYCLES) && !rel_busy
                        && inflight == 0 && !read_job_active;
-  // a close waits for a release, which has its new stored count ready
-  assign close_now   = slot_closing && !job_write_active && !write_issue && !rel_busy;
+  // A close waits for a write burst and for a release, which has its new stored
+  // count ready. No write burst starts while the slot is closing.
+  assign close_now   = slot_closing && !job_write_active && !rel_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -696,7 +698,7 @@ module bridge_ctrl #(
 
       // a header never meets a rewind or a release
       if (rewind) begin
-        mark         <= replayed > mark ? replayed : mark;
+        mark         <= replay_above_mark ? replayed : mark;
         replayed     <= '0;
         replay_entry <= release_ptr;
         stored       <= stored + 10'(close_now && slot_store);
@@ -718,8 +720,24 @@ module bridge_ctrl #(
     end
   end
 
-  assign st_in_use        = 9'(stored) + 9'(slot_open && slot_store);
-  assign st_ring_full     = stored == 10'(RING_SLOTS);
+  // Compare the counters a cycle late. A release keeps rel_busy for a cycle
+  // after it applies, and a close or header is followed by idle cycles, so
+  // every user sees settled flags.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_full         <= 1'b0;
+      replay_pending    <= 1'b0;
+      replay_above_mark <= 1'b0;
+      st_in_use         <= '0;
+    end else begin
+      ring_full         <= stored == 10'(RING_SLOTS);
+      replay_pending    <= replayed < stored;
+      replay_above_mark <= replayed > mark;
+      st_in_use         <= 9'(stored) + 9'(slot_open && slot_store);
+    end
+  end
+
+  assign st_ring_full     = ring_full;
   assign st_burst_running = burst_left != 0;
 
   // --------------------------------------------------------------------------

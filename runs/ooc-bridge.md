@@ -28,6 +28,8 @@ does not yet close in the full design either.
 | 11 | region end and next position registered | 116.39 | stored count update on release |
 | 12 | new stored count prepared before the release is applied | 116.51 | region end compare shared with the length subtractor |
 | 13 | region end from the remaining words | 121.94 | stored, replayed and mark counters: compares and updates, 23 cells |
+| 14 | ring full, replay pending, above-mark and entries-in-use flags registered | 121.46 | header and close decisions into the stored and replayed sums |
+| 15 | redundant write-issue term dropped from the close | 117.19 | release precompute: stored, replayed and mark minus the distance, two carry chains in one stage |
 
 Run 13, from the log:
 
@@ -52,10 +54,13 @@ into the command engine. Each step above moved one such chain a cycle earlier,
 where the protocol leaves room (the engine is busy for at least nine cycles after
 every issue, and a release is frozen across its stages).
 
-The remaining path is the ring counter block. The stored, replayed and mark counts
-(10 bits) are compared with each other (`replayed < stored`, `stored != 341`,
-`replayed > mark`) and updated in the same cycle by close, header and release.
-The next step is to keep those compares as registered flags updated with the
-counters, as was done for the release counts. That change has not been made or run.
+The remaining paths are in the ring counters. Runs 13 to 15 move between
+117 and 122 MHz as the placement changes, with the critical path in the 10-bit
+counter arithmetic: the release stage that subtracts the distance plus one from
+the stored, replayed and mark counts, and the sums that follow a header or a
+close. The next step is to split the release precompute over two cycles (the
+counters are frozen during a release, so this costs one cycle per release) and
+to prepare the incremented counts a cycle ahead. Neither has been made or run.
+The committed RTL is that of run 15.
 
 Not checked: the full design with bridge_top and its I/O cells, other seeds, hold.
