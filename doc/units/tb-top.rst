@@ -368,7 +368,7 @@ Results
    * - ``make tb-core-full``
      - full_n251 passes with every stall setting (32,128 correlator lines, 34 candidates, 4 records)
    * - ``make tb-top-short`` on the first complete top level
-     - 1 passed, 14 failed, about 8 minutes. Every test configures the chip, receives records and checks its registers, but every slot arrives with no user. Cause: the bridge replays zeros. The lane entries into the bridge are right (lane 0 starts 1a0000010, 0d701503e, 08fdffb1f as in replay.hex), the SDRAM model holds the right words (ring slot 0 region 0 reads d701503e 8fdffb1f fbbffc03 36fc4039), and the replay entries after the two header words are 000000000. The SDRAM read data path of the bridge is the suspect. top_reset_core shows 3 replayed slots and none lost, top_reset_rpt none lost. top_reset_sdram shows SDRAM model violations after the reset (a write burst wrapping from column 511 to 0, tRAS above 100 us). top_reset_fh timed out with the ring never empty.
+     - 1 passed, 14 failed, about 8 minutes. Every test configures the chip, receives records and checks its registers, but every slot arrives with no user. Cause: the bridge replays zeros. The lane entries into the bridge are right (lane 0 starts 1a0000010, 0d701503e, 08fdffb1f as in replay.hex), the SDRAM model holds the right words (ring slot 0 region 0 reads d701503e 8fdffb1f fbbffc03 36fc4039), and the replay entries after the two header words are 000000000. The SDRAM read data path of the bridge is the suspect. The rerun on the bridge with register burst bounds gives the same picture. Apart from the missing users: top_reset_core shows 3 replayed slots and none lost, top_reset_rpt none lost, top_clock_loss relocks 224 us after the clock returns and accounts for every lost slot with a gap flag, top_reset_fh loses 9 of 24 slots, each covered by a gap flag. top_reset_sdram shows SDRAM model violations after the reset (a write burst wrapping from column 511 to 0, a bank open for more than 100 us) and stores no slot after it.
    * - ``make tb-top-full``
      - not run
    * - ``make tb-top-standin``

@@ -469,6 +469,11 @@ module tb_top;
       if (polls % 50 == 0)
         $display("%0t tb_top: waiting for the ring to drain, BRIDGE_STATUS %h, %0d stored, %0d released",
                  $realtime, status, stored, released);
+      if (polls == 250) begin
+        fail($sformatf("ring not drained 5 ms after the stream: %0d stored, %0d released",
+                       stored, released));
+        break;
+      end
       #20us;
     end
     #20us;
