@@ -12,7 +12,7 @@ CF_CORR_SRCS  := rtl/core/prach_pkg.sv rtl/lib/lib_rom.sv rtl/lib/lib_divider.sv
 CF_FRONT_SRCS := $(CF_CORR_SRCS) $(filter-out rtl/core/prach_pkg.sv,$(CF_LANES_SRCS)) \
                  rtl/core/core_unpack.sv rtl/core/core_regs.sv
 
-.PHONY: corefront-lint corefront-ooc corefront-ooc-synth corefront-replicas
+.PHONY: corefront-lint corefront-ooc corefront-ooc-synth corefront-replicas corefront-regions
 
 # The package serves every core unit, so each unit leaves some of it unused.
 corefront-lint:
@@ -20,6 +20,9 @@ corefront-lint:
 	    echo "corefront-lint: $$top"; \
 	    verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$top $(CF_FRONT_SRCS) || exit 1; \
 	done
+	@echo "corefront-lint: prach_core with the back end"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module prach_core rtl/core/prach_pkg.sv \
+	    $(filter-out rtl/core/prach_pkg.sv,$(wildcard rtl/core/*.sv)) $(wildcard rtl/lib/*.sv)
 	@echo "corefront-lint: icarus"
 	@mkdir -p $(CF_BUILD)
 	iverilog -g2012 -o $(CF_BUILD)/front.vvp $(CF_FRONT_SRCS)
@@ -127,6 +130,12 @@ $(CF_OOC_JSON): $(CF_LANES_SRCS) mk/corefront.mk
 	$(file >$(CF_BUILD)/ooc/ooc_lanes.sv,$(CF_OOC_HARNESS))
 	yosys -l $(CF_BUILD)/ooc/synth.log -p "read_slang -D SYNTHESIS --top ooc_lanes $(CF_LANES_SRCS) $(CF_BUILD)/ooc/ooc_lanes.sv; \
 	    synth_ecp5 -top ooc_lanes -nowidelut -json $@; stat"
+
+# the lane regions for any place and route that contains prach_core
+corefront-regions:
+	$(shell mkdir -p $(CF_BUILD)/ooc)
+	$(file >$(CF_BUILD)/ooc/lane_regions.py,$(CF_LANE_REGIONS))
+	@echo "corefront-regions: wrote $(CF_BUILD)/ooc/lane_regions.py"
 
 # each mid and leaf replica of the broadcast tree must survive synthesis
 corefront-replicas: $(CF_OOC_JSON)

@@ -241,6 +241,18 @@ register at each level forms the result.
    * - bank_full to the first request that sees the written data
      - 0 cycles
 
+Placement
+~~~~~~~~~
+
+Left to itself, nextpnr places the three multipliers and two block RAMs of a
+lane in unrelated parts of the die, and routing then stalls. Each lane is
+therefore held in a placement region between a multiplier row and the block
+RAM row above it. ``make corefront-regions`` writes the pre-place script that
+sets the regions (build/corefront/ooc/lane_regions.py), and the full design's
+place and route must run it with ``--pre-place``. It finds the lane cells by
+the ``u_lanes.g_lane[N].`` part of their names. The run record is
+runs/ooc-lanes.md.
+
 Core registers
 --------------
 
