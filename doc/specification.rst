@@ -920,53 +920,76 @@ register.
 SDRAM
 ~~~~~
 
-The controller launches command, address and write data from I/O registers on
-clk_sdram (period 7.0 ns). The SDRAM clock leaves through an ODDRX1F on PLL A's
-second output at 180 degrees, so the SDRAM samples 3.5 ns after the FPGA
-launches. Read data is captured in the I/O registers on PLL A's third output
-(clk_sdram_rd) and re-registered into clk_sdram.
+An ECP5 I/O cell has one clock for its input and output registers, so the data
+pins cannot capture on one phase and launch on another inside the cell. The
+controller therefore launches command, address, dqm and cke from I/O-cell
+registers on clk_sdram (period 7.0 ns), launches write data and the data output
+enable from fabric flops on clk_sdram placed beside the pins, and captures read
+data in the I/O-cell input registers on PLL A's third output (clk_sdram_rd),
+from which it is re-registered into clk_sdram. The SDRAM clock leaves through an
+ODDRX1F on PLL A's second output. PLL A steps its phases by 1/32 of the period
+(0.219 ns).
 
-.. list-table:: Write and command path
+.. list-table:: Assumed figures
    :header-rows: 1
 
    * - Figure
      - Value
    * - SDRAM input setup tIS, hold tIH
      - 1.5 ns, 0.8 ns (assumed)
-   * - skew between sd_clk and the other outputs (same I/O type, same banks)
-     - 0.5 ns (assumed)
-   * - sd_clk phase allowed
-     - from -5.0 ns (setup: 7.0 - 0.5 - 1.5) to -1.3 ns (hold: 0.5 + 0.8) before the data
-   * - phase used
-     - -3.5 ns (180 degrees), so setup margin 1.5 ns and hold margin 2.2 ns
-
-.. list-table:: Read path
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - output register to pad, sd_clk
-     - 4.0 ns (assumed)
-   * - board trace each way
-     - 0.5 ns (assumed)
    * - SDRAM access time tAC at CL3, output hold tOH
      - 5.5 ns, 2.5 ns (assumed)
-   * - data window at the FPGA pad, modulo 7.0 ns after a clk_sdram edge
-     - 0.0 to 4.0 ns (3.5 + 4.0 + 0.5 + 5.5 + 0.5 = 14.0 and 3.5 + 4.0 + 7.0 + 0.5 + 2.5 + 0.5 = 18.0)
+   * - skew between outputs of the same kind in the same banks
+     - 0.5 ns (assumed)
+   * - I/O register or ODDRX1F to pad
+     - 4.0 ns (assumed)
+   * - extra delay of a fabric-launched output over an I/O-register one
+     - 0.5 to 2.5 ns (assumed, to be replaced by the routed figure)
+   * - board trace each way
+     - 0.5 ns (assumed)
    * - input buffer to I/O register, clock insertion to the I/O register
      - 1.0 ns, 1.5 ns (assumed)
    * - I/O register setup and hold
      - 0.5 ns each (assumed)
    * - PLL A jitter at a 3.571 MHz phase detector
      - 0.3 ns peak to peak (assumed)
-   * - capture phase
-     - 1.75 ns after clk_sdram (90 degrees, the PLL's phase step is 1/32 of the period), so the register's clock arrives at 3.25 ns
-   * - margin
-     - setup 1.75 ns (3.25 - 1.0 - 0.5) and hold 1.25 ns (5.0 - 3.25 - 0.5) before jitter, 1.6 ns and 1.1 ns after it
 
-With capture on clk_sdram itself the register sees the window from 1.0 to 5.0 ns
-and the clock at 1.5 ns, so the setup margin would be 0.0 ns. This is the case
-that the separate capture phase removes.
+.. list-table:: Write and command path
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - SDRAM clock after launch, command from I/O registers
+     - 2.0 ns (setup: 1.5 + 0.5) to 5.7 ns (hold: 7.0 - 0.8 - 0.5)
+   * - SDRAM clock after launch, data from fabric flops
+     - 4.5 ns (2.0 + 2.5) to 6.2 ns (5.7 + 0.5)
+   * - phase used
+     - 23/32 of the period, 5.03 ns (258.75 degrees)
+   * - margins
+     - command setup 3.03 ns and hold 0.67 ns, data setup 0.53 ns and hold 1.17 ns
+
+.. list-table:: Read path
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - data window at the FPGA pad, modulo 7.0 ns after a clk_sdram edge
+     - 1.53 to 5.53 ns (5.03 + 4.0 + 0.5 + 5.5 + 0.5 = 15.53, and 5.03 + 7.0 + 4.0 + 0.5 + 2.5 + 0.5 = 19.53)
+   * - window at the input register
+     - 2.53 to 6.53 ns
+   * - capture phase
+     - 14/32 of the period, 3.06 ns (157.5 degrees), so the register's clock arrives at 4.56 ns
+   * - margins
+     - setup 1.53 ns (4.56 - 2.53 - 0.5) and hold 1.47 ns (6.53 - 4.56 - 0.5) before jitter, 1.38 ns and 1.32 ns after it
+   * - re-register into clk_sdram
+     - 3.94 ns from the capture edge to the next clk_sdram edge, a direct flop-to-flop path bounded by the crossing check
+
+With every data register on clk_sdram and the SDRAM clock at 180 degrees, the
+input register would see the window from 1.0 to 5.0 ns and its clock at 1.5 ns,
+so the setup margin would be 0.0 ns. This is the case that the separate capture
+phase removes. The write data margin depends on the fabric output delay, which
+nextpnr does not time: the routed check reports the delay of every data pin's
+output net, and the phase must be moved when it leaves the assumed range.
 
 Fronthaul
 ~~~~~~~~~
