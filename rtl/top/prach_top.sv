@@ -53,8 +53,8 @@ module prach_top (
 
   // PLLs
   lib_pll_a #(
-    .SDRAM_CLOCK_PHASE (16),
-    .CAPTURE_PHASE     (8)
+    .SDRAM_CLOCK_PHASE (23),
+    .CAPTURE_PHASE     (14)
   ) u_pll_a (
     .clki   (clk25),
     .rst    (1'b0),
@@ -232,6 +232,10 @@ module prach_top (
 
   lib_sync2 u_core_reset_sd (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_core_n), .q(core_in_reset_sd));
 
+  // a receiver held in reset closes the slot in progress like a lost clock
+  logic fh_held_sd;
+  lib_sync2 u_fh_reset_sd (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_fh_n), .q(fh_held_sd));
+
   bridge_top u_bridge (
     .clk_sdram     (clk_sdram),
     .clk_sdram_rd  (clk_sdram_rd),
@@ -245,7 +249,7 @@ module prach_top (
     .rp_count      (rp_wr_count),
     .lane_count    (lf_count),
     .core_in_reset (core_in_reset_sd),
-    .fh_clock_lost (fh_clock_lost),
+    .fh_clock_lost (fh_clock_lost | fh_held_sd),
     .rel_req       (rel_req),
     .rel_index     (rel_index),
     .rel_ack       (rel_ack),
