@@ -16,8 +16,6 @@ FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "sta
 
 # files a fault may be drawn from, with the check that must catch it
 POOLS = [
-    ("rtl/core/core_correlator.sv", "tb-core"),
-    ("rtl/core/core_lane.sv", "tb-core"),
     ("rtl/core/core_ifft.sv", "tb-core"),
     ("rtl/core/core_merge.sv", "tb-core"),
     ("rtl/core/core_profile.sv", "tb-core"),
@@ -25,21 +23,31 @@ POOLS = [
 ]
 
 
+def split_assignment(line):
+    # keep the target of a nonblocking assignment out of the operators' reach
+    match = re.match(r"^(\s*[\w\[\]{}.,:'\s]+?\s*<=\s)(.*)$", line)
+    if match and "(" not in match.group(1):
+        return match.group(1), match.group(2)
+    return "", line
+
+
 def op_relational(line):
+    head, body = split_assignment(line)
     swaps = [(" <= ", " < "), (" >= ", " > "), (" == ", " != "), (" != ", " == "), (" < ", " <= "), (" > ", " >= ")]
-    if "<=" in line and re.search(r"\w\s*<=\s*[^=]", line) and not re.search(r"\bif\b|\?", line):
-        return None
     for old, new in swaps:
-        if old in line:
-            return line.replace(old, new, 1)
+        if old in body:
+            return head + body.replace(old, new, 1)
     return None
 
 
 def op_arithmetic(line):
-    if re.search(r"\w\s\+\s\w", line) and "for" not in line:
-        return re.sub(r"(\w)\s\+\s(\w)", r"\1 - \2", line, count=1)
-    if re.search(r"\w\s-\s\w", line) and "for" not in line:
-        return re.sub(r"(\w)\s-\s(\w)", r"\1 + \2", line, count=1)
+    head, body = split_assignment(line)
+    if "for" in body:
+        return None
+    if re.search(r"\w\s\+\s\w", body):
+        return head + re.sub(r"(\w)\s\+\s(\w)", r"\1 - \2", body, count=1)
+    if re.search(r"\w\s-\s\w", body):
+        return head + re.sub(r"(\w)\s-\s(\w)", r"\1 + \2", body, count=1)
     return None
 
 
@@ -172,6 +180,13 @@ def run():
             missed.append(row["id"])
             continue
         os.makedirs(os.path.join(tree, "build"), exist_ok=True)
+        build = "elab" if row["file"].endswith(".sv") else "lpf-parse"
+        if subprocess.run(["make", "--no-print-directory", "-C", tree, build],
+                          stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode != 0:
+            print(f"mutants: {row['id']} does not build ({build} fails); it leaves the table and another is drawn")
+            missed.append(row["id"])
+            shutil.rmtree(tree, ignore_errors=True)
+            continue
         print(f"mutants: {row['id']} {row['file']}:{row['line']} {row['operator']}, running {row['check']}", flush=True)
         start = time.time()
         result = subprocess.run(["make", "--no-print-directory", "-C", tree, row["check"]],

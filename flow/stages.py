@@ -4,38 +4,43 @@
 import os
 import subprocess
 import sys
+import threading
 import time
 
+# stage: (stages it waits for, extra make arguments)
 STAGES = {
-    "ci": [
-        "lint",
-        "tables-check",
-        "model-test",
-        "lib-check",
-        "tb-core",
-        "tb-bridge",
-        "tb-fh",
-        "tb-top-short",
-        "synth",
-        "pack",
-        "pin-check",
-        "mutants",
-    ],
-    "release": [
-        "stats-noise",
-        "stats-users",
-        "model-murphi",
-        "tb-core-full",
-        "tb-bridge-full",
-        "tb-top-full",
-        "pnr-seeds",
-    ],
+    "ci": {
+        "synth": ([], []),
+        "pack": (["synth"], []),
+        "pin-check": (["synth"], []),
+        "mutants": (["synth", "pin-check", "tb-core"], []),
+        "lint": ([], []),
+        "tables-check": ([], []),
+        "model-test": ([], []),
+        "lib-check": ([], []),
+        "crossings-test": ([], []),
+        "tb-models": ([], []),
+        "tb-core": ([], []),
+        "tb-bridge": ([], []),
+        "tb-fh": ([], []),
+        "tb-top-short": ([], ["TBTOP_JOBS=6"]),
+    },
+    "release": {
+        "stats-noise": ([], []),
+        "stats-users": (["stats-noise"], []),
+        "model-murphi": ([], []),
+        "tb-core-full": ([], []),
+        "tb-bridge-full": ([], []),
+        "tb-top-full": ([], []),
+        "pnr-seeds": ([], []),
+    },
 }
 
 KNOWN_FILE = "flow/known_failures.txt"
+LOG_DIR = "build/stages"
 
 
-def read_known():
+def read_known(all_stages):
     known = {}
     if not os.path.exists(KNOWN_FILE):
         return known
@@ -47,6 +52,8 @@ def read_known():
             stage, _, reason = line.partition(" ")
             if not reason.strip():
                 sys.exit(f"{KNOWN_FILE}: stage {stage} has no reason")
+            if stage not in all_stages:
+                sys.exit(f"{KNOWN_FILE}: unknown stage {stage}")
             known[stage] = reason.strip()
     return known
 
@@ -55,36 +62,62 @@ def main():
     if len(sys.argv) != 2 or sys.argv[1] not in STAGES:
         sys.exit("usage: stages.py ci|release")
     stages = STAGES[sys.argv[1]]
-    known = read_known()
-    for stage in known:
-        if stage not in sum(STAGES.values(), []):
-            sys.exit(f"{KNOWN_FILE}: unknown stage {stage}")
+    known = read_known({name for group in STAGES.values() for name in group})
+    os.makedirs(LOG_DIR, exist_ok=True)
 
-    os.makedirs("build", exist_ok=True)
-    passed, failed, expected = [], [], []
-    for index, stage in enumerate(stages, 1):
-        print(f"== [{index}/{len(stages)}] {stage}", flush=True)
+    results = {}
+    done = {name: threading.Event() for name in stages}
+    lock = threading.Lock()
+    start_all = time.time()
+
+    def run(name):
+        needs, extra = stages[name]
+        for need in needs:
+            done[need].wait()
+        blocked = [need for need in needs if not results.get(need)]
+        log = os.path.join(LOG_DIR, name + ".log")
+        if blocked:
+            with lock:
+                print(f"== {name}: FAIL, not run because {', '.join(blocked)} failed", flush=True)
+            results[name] = False
+            done[name].set()
+            return
+        with lock:
+            print(f"== {name}: start at {time.time() - start_all:.0f} s", flush=True)
         start = time.time()
-        result = subprocess.run(["make", "--no-print-directory", stage])
+        with open(log, "w") as handle:
+            status = subprocess.run(["make", "--no-print-directory", name] + extra,
+                                    stdout=handle, stderr=subprocess.STDOUT).returncode
         seconds = time.time() - start
-        ok = result.returncode == 0
-        if ok:
-            passed.append(stage)
-            print(f"== {stage}: pass in {seconds:.0f} s", flush=True)
-        elif stage in known:
-            expected.append(stage)
-            print(f"== {stage}: FAIL in {seconds:.0f} s, listed as a known issue: {known[stage]}", flush=True)
-        else:
-            failed.append(stage)
-            print(f"== {stage}: FAIL in {seconds:.0f} s", flush=True)
+        results[name] = status == 0
+        with lock:
+            if status == 0:
+                print(f"== {name}: pass in {seconds:.0f} s", flush=True)
+            else:
+                note = f", listed as a known issue: {known[name]}" if name in known else ""
+                print(f"== {name}: FAIL in {seconds:.0f} s{note}; last lines of {log}:", flush=True)
+                with open(log) as handle:
+                    for line in handle.readlines()[-30:]:
+                        print("   " + line.rstrip())
+        done[name].set()
 
-    for stage in known:
-        if stage in passed:
-            print(f"note: {stage} is listed as a known failure but passed; remove it from {KNOWN_FILE}")
+    threads = [threading.Thread(target=run, args=(name,)) for name in stages]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+
+    passed = [name for name in stages if results[name]]
+    expected = [name for name in stages if not results[name] and name in known]
+    failed = [name for name in stages if not results[name] and name not in known]
+    for name in known:
+        if name in passed:
+            print(f"note: {name} is listed as a known failure but passed; remove it from {KNOWN_FILE}")
     if expected:
         print("known failures: " + ", ".join(expected))
     if failed:
         print("unexpected failures: " + ", ".join(failed))
+    print(f"total {time.time() - start_all:.0f} s")
     print(f"{len(passed)} passed, {len(failed) + len(expected)} failed")
     sys.exit(1 if failed else 0)
 

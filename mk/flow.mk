@@ -14,7 +14,7 @@ RTL_PRIMS   := $(sort $(wildcard rtl/lib/sim/*.sv))
 SYN_SRCS    := $(RTL_PKG) $(RTL_LIB) $(RTL_TECH) $(RTL_UNITS)
 SIM_SRCS    := $(SYN_SRCS) $(RTL_PRIMS)
 
-.PHONY: lint synth pack pin-check pnr pnr-seeds flow-test
+.PHONY: lint elab lpf-parse synth pack pin-check pnr pnr-seeds flow-test mutants
 
 # lint every RTL file through the top level
 lint:
@@ -22,6 +22,13 @@ lint:
 	@echo "lint: $(words $(SIM_SRCS)) files"
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps -Irtl/gen --top-module $(TOP) $(wildcard rtl/*/*.vlt) $(SIM_SRCS)
 	@echo "lint: clean"
+
+# elaborate only, for planted faults that must still build
+elab:
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --timing --timescale 1ps/1ps -Irtl/gen --top-module $(TOP) $(SIM_SRCS)
+
+lpf-parse:
+	$(PYTHON) -c "import sys; sys.path.insert(0, 'flow'); import check_pins; e = check_pins.parse_lpf('$(LPF)')[2]; sys.exit(1 if any('not understood' in x for x in e) else 0)"
 
 # synthesize for the device
 $(FLOW_DIR)/$(TOP).json: $(SYN_SRCS) $(wildcard rtl/gen/*.hex) flow/synth.tcl

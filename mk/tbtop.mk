@@ -50,7 +50,8 @@ TBTOP_RTL_ALL    = $(sort $(wildcard rtl/lib/*.sv rtl/tech/ecp5/*.sv rtl/lib/sim
 TBTOP_TOP_SRCS   = $(filter %_pkg.sv,$(TBTOP_RTL_ALL)) $(filter-out %_pkg.sv,$(TBTOP_RTL_ALL))
 # The RTL's lint belongs to the lint target, so this build stops on errors only.
 TBTOP_TOP_VL_FLAGS := -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps
-TBTOP_TOP_RUN    = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_DIR)/top --jobs 2 \
+TBTOP_JOBS       ?= 2
+TBTOP_TOP_RUN    = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_DIR)/top --jobs $(TBTOP_JOBS) \
                    --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS)" --set top_srcs="$(TBTOP_TOP_SRCS)" \
                    --set model_srcs="$(TBTOP_MODEL_SRCS)"
 
