@@ -136,6 +136,10 @@ def draw(count, seed, need_constraint):
         options = candidates(path)
         if not options:
             continue
+        taken = {(row["file"], row["line"], row["operator"]) for row in rows + drawn}
+        options = [option for option in options if (path, str(option[0]), option[1]) not in taken]
+        if not options:
+            continue
         number, name, original, mutated = rng.choice(options)
         row = {"id": str(next_id), "file": path, "line": str(number), "operator": name,
                "original": original.strip(), "mutated": mutated.strip(), "check": check, "status": "drawn"}
