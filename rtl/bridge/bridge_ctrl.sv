@@ -2,7 +2,7 @@
 
 module bridge_ctrl #(
   parameter int INIT_CYCLES  = 14_300,   // 100 us power-up wait at 7 ns
-  parameter int READ_LATENCY = 6         // column command decision to read word in dq_in
+  parameter int READ_LATENCY = 7         // column command decision to read word in sd_dq_in
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -128,7 +128,7 @@ module bridge_ctrl #(
 
   // signals shared between the writer, replay, release and engine
   typedef enum logic [2:0] { ENG_INIT, ENG_IDLE, ENG_BURST, ENG_REFRESH } eng_state_t;
-  typedef enum logic [2:0] { INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH0, INIT_REFRESH1, INIT_MODE, INIT_END } init_step_t;
+  typedef enum logic [2:0] { INIT_FIRST, INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH0, INIT_REFRESH1, INIT_MODE, INIT_END } init_step_t;
 
   eng_state_t  eng_state;
   logic [13:0] init_count;
@@ -756,6 +756,28 @@ module bridge_ctrl #(
   logic        write_pick_valid;
   logic [1:0]  write_last;
 
+  // command registers and the pins' value while the domain is in reset
+  logic       cmd_cke, cmd_cs_n, running;
+  logic [2:0] cmd_code;
+  logic       sdram_started;
+
+  // Set once the part is initialised and cleared only by configuration, so a
+  // later reset knows that the part may be in a burst.
+  initial sdram_started = 1'b0;
+  always_ff @(posedge clk) if (st_init_done) sdram_started <= 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) running <= 1'b0;
+    else running <= 1'b1;
+  end
+
+  // A burst of a running part would wrap in its row while the domain is held,
+  // so BURST TERMINATE is sent throughout the reset. A part that was never
+  // initialised sees CKE low and no command.
+  assign sd_cke  = running ? cmd_cke : sdram_started;
+  assign sd_cs_n = running ? cmd_cs_n : !sdram_started;
+  assign sd_cmd  = running ? cmd_code : (sdram_started ? CMD_TERMINATE : CMD_NOP);
+
   assign job_write_active = eng_state == ENG_BURST && job_write;
   assign read_job_active  = eng_state == ENG_BURST && !job_write;
   assign st_init_done     = eng_state != ENG_INIT;
@@ -838,7 +860,7 @@ module bridge_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eng_state     <= ENG_INIT;
-      init_step     <= INIT_WAIT;
+      init_step     <= INIT_FIRST;
       eng_count     <= '0;
       init_count    <= '0;
       data_phase_q  <= 1'b0;
@@ -854,18 +876,18 @@ module bridge_ctrl #(
       refresh_timer <= '0;
       refresh_due   <= 1'b0;
       write_last    <= '0;
-      sd_cke        <= 1'b0;
-      sd_cs_n       <= 1'b1;
-      sd_cmd        <= CMD_NOP;
+      cmd_cke       <= 1'b0;
+      cmd_cs_n      <= 1'b1;
+      cmd_code      <= CMD_NOP;
       sd_ba         <= '0;
       sd_a          <= '0;
       sd_dq_out     <= '0;
       sd_dq_oe      <= 1'b0;
       sd_dqm        <= 4'hF;
     end else begin
-      sd_cke    <= 1'b1;
-      sd_cs_n   <= 1'b0;
-      sd_cmd    <= CMD_NOP;
+      cmd_cke   <= 1'b1;
+      cmd_cs_n  <= 1'b0;
+      cmd_code  <= CMD_NOP;
       sd_dq_oe  <= 1'b0;
       sd_dqm    <= 4'h0;
       eng_count  <= eng_count + 7'd1;
@@ -887,24 +909,35 @@ module bridge_ctrl #(
       case (eng_state)
         ENG_INIT: begin
           case (init_step)
+            // After a reset of a running controller the part may be in a
+            // full-page burst with a row open, so close every bank first.
+            INIT_FIRST: begin
+              if (!sdram_started) init_step <= INIT_WAIT;
+              else if (init_count == 14'(T_RFC)) begin
+                cmd_code   <= CMD_PRECHARGE;
+                sd_a       <= 13'h0400;
+                init_count <= '0;
+                init_step  <= INIT_WAIT;
+              end
+            end
             INIT_WAIT: if (init_count == 14'(INIT_CYCLES)) begin
-              sd_cmd    <= CMD_PRECHARGE;
+              cmd_code    <= CMD_PRECHARGE;
               sd_a      <= 13'h0400;
               init_count <= '0;
               init_step <= INIT_PRECHARGE;
             end
             INIT_PRECHARGE: if (init_count == 14'(T_RP - 1)) begin
-              sd_cmd    <= CMD_REFRESH;
+              cmd_code    <= CMD_REFRESH;
               init_count <= '0;
               init_step <= INIT_REFRESH0;
             end
             INIT_REFRESH0: if (init_count == 14'(T_RFC - 1)) begin
-              sd_cmd    <= CMD_REFRESH;
+              cmd_code    <= CMD_REFRESH;
               init_count <= '0;
               init_step <= INIT_REFRESH1;
             end
             INIT_REFRESH1: if (init_count == 14'(T_RFC - 1)) begin
-              sd_cmd    <= CMD_MODE;
+              cmd_code    <= CMD_MODE;
               sd_ba     <= '0;
               sd_a      <= MODE_WORD;
               init_count <= '0;
@@ -921,7 +954,7 @@ module bridge_ctrl #(
         ENG_IDLE: begin
           eng_count <= 7'd1;
           if (refresh_due) begin
-            sd_cmd      <= CMD_REFRESH;
+            cmd_code      <= CMD_REFRESH;
             refresh_due <= 1'b0;
             eng_state   <= ENG_REFRESH;
           end else if (write_issue || read_issue) begin
@@ -935,7 +968,7 @@ module bridge_ctrl #(
             job_last_word <= 7'(T_RCD - 1) + next_len;
             job_end       <= next_precharge + 7'(T_RP - 1);
             if (write_issue) write_last <= next_lane;
-            sd_cmd    <= CMD_ACTIVE;
+            cmd_code    <= CMD_ACTIVE;
             sd_ba     <= next_addr[10:9];
             sd_a      <= {1'b0, next_addr[22:11]};
             eng_state <= ENG_BURST;
@@ -946,8 +979,8 @@ module bridge_ctrl #(
           if (eng_count == 7'(T_RCD)) begin
             sd_ba <= job_addr[10:9];
             sd_a  <= {4'b0000, job_addr[8:0]};
-            if (job_write) sd_cmd <= CMD_WRITE;
-            else if (job_entry_stored) sd_cmd <= CMD_READ;
+            if (job_write) cmd_code <= CMD_WRITE;
+            else if (job_entry_stored) cmd_code <= CMD_READ;
             else job_cancel <= 1'b1;
           end
           // mask every write cycle outside the lane's words, up to the precharge
@@ -958,9 +991,9 @@ module bridge_ctrl #(
             sd_dqm    <= burst_pop[job_lane] ? 4'h0 : 4'hF;
           end
           // end a write burst right after its last word, so write recovery starts there
-          if (job_write && eng_count == job_last_word + 7'd1) sd_cmd <= CMD_TERMINATE;
+          if (job_write && eng_count == job_last_word + 7'd1) cmd_code <= CMD_TERMINATE;
           if (eng_count == job_precharge) begin
-            sd_cmd <= CMD_PRECHARGE;
+            cmd_code <= CMD_PRECHARGE;
             sd_a   <= '0;
           end
           if (eng_count == job_end) eng_state <= ENG_IDLE;

@@ -2,9 +2,7 @@
 
 module bridge_top (
   input  logic         clk_sdram,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic         clk_sdram_rd,   // read capture phase, unused until the data cell takes it
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic         clk_sdram_rd,
   input  logic         rst_n,
 
   input  logic [3:0]   lane_valid,
@@ -130,23 +128,25 @@ module bridge_top (
     .sd_dq_in         (dq_in)
   );
 
-  // SDRAM pins, every one through its I/O register
+  // command, address, mask and clock enable pins
   lib_io_out_reg #(.W(24)) u_cmd_pins (
     .clk (clk_sdram),
     .d   ({cmd_cke, cmd_cs_n, cmd, cmd_ba, cmd_a, dq_mask}),
     .pin ({sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm})
   );
 
-  // The data cell has one clock, so read data is captured on clk_sdram until
-  // the cell gets a separate input clock for the clk_sdram_rd phase.
-  lib_io_bidir_reg #(.W(32)) u_dq_pins (
-    .clk (clk_sdram),
-    .d   (dq_out),
-    .oe  ({32{dq_oe}}),
-    .q   (dq_capture),
-    .pin (sd_dq)
+  // Capture read data in the I/O cell on clk_sdram_rd. The write data and its
+  // enable leave from fabric flops on clk_sdram, because an I/O cell has one clock.
+  lib_io_bidir_in_reg #(.W(32)) u_dq_pins (
+    .clk    (clk_sdram),
+    .clk_in (clk_sdram_rd),
+    .d      (dq_out),
+    .oe     ({32{dq_oe}}),
+    .q      (dq_capture),
+    .pin    (sd_dq)
   );
 
+  // move the capture into clk_sdram, 3.9 ns after the capture edge
   always_ff @(posedge clk_sdram) dq_in <= dq_capture;
 
   // register port, 0x1000 to 0x103F

@@ -23,3 +23,37 @@ module lib_io_bidir_reg #(
   end
 
 endmodule
+
+// An ECP5 I/O cell takes one clock, so a pin whose input is sampled on another
+// phase keeps only its input register in the cell. The output and enable
+// registers are fabric flops on clk and must be placed next to the pin.
+// verilator lint_off DECLFILENAME
+// The split-clock variant shares the file of the single-clock cell.
+module lib_io_bidir_in_reg #(
+  parameter int W = 1
+) (
+  input  logic         clk,
+  input  logic         clk_in,
+  input  logic [W-1:0] d,
+  input  logic [W-1:0] oe,
+  output logic [W-1:0] q,
+  inout  wire  [W-1:0] pin
+);
+
+  logic [W-1:0] pad_out;
+  logic [W-1:0] pad_tristate;
+  logic [W-1:0] pad_in;
+
+  // register the data and the inverted enable in fabric
+  always_ff @(posedge clk) begin
+    pad_out      <= d;
+    pad_tristate <= ~oe;
+  end
+
+  for (genvar i = 0; i < W; i++) begin : g_bit
+    BB u_buf (.I(pad_out[i]), .T(pad_tristate[i]), .O(pad_in[i]), .B(pin[i]));
+    IFS1P3DX u_in (.D(pad_in[i]), .SP(1'b1), .SCLK(clk_in), .CD(1'b0), .Q(q[i]));
+  end
+
+endmodule
+// verilator lint_on DECLFILENAME
