@@ -13,7 +13,7 @@ BRIDGE_CELL_SIMS := rtl/lib/sim/OFS1P3DX.sv rtl/lib/sim/IFS1P3DX.sv rtl/lib/sim/
 
 export MURPHI_BUILD := $(BRIDGE_BUILD)/murphi
 
-.PHONY: model-murphi model-murphi-plant bridge-lint bridge-ooc
+.PHONY: model-murphi model-murphi-plant bridge-lint bridge-ooc bridge-io-map bridge-io-map-plant
 
 # The message model runs in three configurations, so each one finishes in time.
 model-murphi:
@@ -64,3 +64,31 @@ bridge-ooc: $(BRIDGE_BUILD)/ooc/bridge_ctrl.json
 	@$(PYTHON) -c "import json,sys; r=json.load(open('$(BRIDGE_BUILD)/ooc/report.json')); \
 	    f=[v['achieved'] for k,v in r['fmax'].items()]; print('bridge-ooc: fmax', f); \
 	    sys.exit(0 if f and min(f) >= $(BRIDGE_OOC_FREQ) else 1)"
+
+# The dq pins keep their input register in the I/O cell on clk_in, and their
+# output and enable registers in fabric on clk.
+BRIDGE_IO_CELLS  := read_verilog -lib +/ecp5/cells_sim.v; \
+                    read_slang --empty-blackboxes -v $(shell yosys-config --datdir)/ecp5/cells_bb.v
+BRIDGE_IO_ASSERT := select -assert-count 1 w:clk_in %co:+[CLK] t:TRELLIS_FF %i a:syn_useioff %i; \
+                    select -assert-count 2 w:clk %co:+[CLK] t:TRELLIS_FF %i; \
+                    select -assert-none w:clk %co:+[CLK] t:TRELLIS_FF %i a:syn_useioff %i; \
+                    select -assert-count 1 t:TRELLIS_IO
+
+bridge-io-map:
+	@mkdir -p $(BRIDGE_BUILD)
+	@echo "bridge-io-map: lib_io_bidir_in_reg needs one I/O cell flop on clk_in and two fabric flops on clk"
+	yosys -q -l $(BRIDGE_BUILD)/io_map.log -p "$(BRIDGE_IO_CELLS) rtl/tech/ecp5/lib_io_bidir_reg.sv \
+	    --top lib_io_bidir_in_reg; synth_ecp5 -top lib_io_bidir_in_reg; $(BRIDGE_IO_ASSERT)"
+	@echo "bridge-io-map: passed"
+
+# The same check on a copy whose input register is a fabric flop must fail.
+bridge-io-map-plant:
+	@mkdir -p $(BRIDGE_BUILD)/plant
+	sed 's/IFS1P3DX u_in (.D(pad_in\[i\]), .SP(1.b1), .SCLK(clk_in), .CD(1.b0), .Q(q\[i\]));/always_ff @(posedge clk_in) q[i] <= pad_in[i];/' \
+	    rtl/tech/ecp5/lib_io_bidir_reg.sv > $(BRIDGE_BUILD)/plant/lib_io_bidir_reg.sv
+	@! cmp -s rtl/tech/ecp5/lib_io_bidir_reg.sv $(BRIDGE_BUILD)/plant/lib_io_bidir_reg.sv || \
+	    { echo "bridge-io-map-plant: input register line not found"; exit 1; }
+	@if yosys -q -l $(BRIDGE_BUILD)/plant/io_map.log -p "$(BRIDGE_IO_CELLS) $(BRIDGE_BUILD)/plant/lib_io_bidir_reg.sv \
+	    --top lib_io_bidir_in_reg; synth_ecp5 -top lib_io_bidir_in_reg; $(BRIDGE_IO_ASSERT)" > /dev/null 2>&1; then \
+	    echo "bridge-io-map-plant: fabric input register NOT caught"; exit 1; \
+	else echo "bridge-io-map-plant: fabric input register caught: $$(grep -m1 'Assertion failed' $(BRIDGE_BUILD)/plant/io_map.log)"; fi

@@ -21,7 +21,7 @@ Ports
      - clock and reset of the domain
    * - clk_sdram_rd
      - in
-     - read capture phase of PLL A, not used yet (see Known limits)
+     - read capture phase of PLL A, clocks the dq input registers
    * - lane_valid[3:0], lane_ready[3:0], lane_data[135:0]
      - in, out, in
      - read side of the four lane FIFOs, lane L in bits 34L+33 to 34L
@@ -45,7 +45,7 @@ Ports
      - local register port, 0x1000 to 0x103F, ack one cycle after req
    * - sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm, sd_dq
      - out, inout
-     - SDRAM pins, every one through an I/O cell register
+     - SDRAM pins. Command, address, dqm and cke leave from I/O cell registers, dq from fabric flops (see Read path)
 
 BRIDGE_CTRL resets to 0, so capture and replay are off until you enable them.
 BURST_LENGTH resets to 250. Slot counters wrap at 2^32. LANE_HIGH_WATER
@@ -113,6 +113,67 @@ dropped. The rewind waits until core_in_reset has been low and the release
 line quiet for 1,024 cycles (7.2 us) with no read in flight. It then sets the
 mark to the larger of the mark and the replayed count, and the replay restarts
 at the release pointer.
+
+Read path and pin timing
+------------------------
+
+An ECP5 I/O cell takes a single clock, so the dq pins cannot hold an output
+register on clk_sdram and an input register on clk_sdram_rd. The dq input
+registers stay in the I/O cells on clk_sdram_rd, and the write data and its
+enable leave from fabric flops on clk_sdram (lib_io_bidir_in_reg). These flops
+must be placed next to their pins. The command, address, dqm and cke pins keep
+their I/O cell registers on clk_sdram. Each captured word is registered once
+more on clk_sdram, 3.94 ns after the capture edge, which is a plain
+flop-to-flop path.
+
+PLL A puts the SDRAM clock at 23/32 of the period (5.03 ns after clk_sdram) and
+the capture clock at 14/32 (3.06 ns). The figures below are the budget's
+assumed board values, not measurements.
+
+.. list-table:: Pin timing at 7 ns
+   :header-rows: 1
+
+   * - Path
+     - Window
+     - Margin at the chosen phase
+   * - command from I/O registers
+     - SDRAM clock 2.0 to 5.7 ns after launch (tIS 1.5 and tIH 0.8, each plus 0.5 skew)
+     - 0.67 ns hold
+   * - write data from fabric flops, 0.5 to 2.5 ns more
+     - SDRAM clock 4.5 to 6.2 ns after launch
+     - 0.53 ns setup
+   * - read data at the input register
+     - 2.53 to 6.53 ns after a clk_sdram edge (5.03 + 4.0 output delay + 0.5 trace + tAC 5.5 + 0.5 trace + 1.0 input buffer, until tOH 2.5)
+     - capture at 3.06 + 1.5 insertion = 4.56 ns, 2.0 ns each side before the register's setup and hold
+
+READ_LATENCY counts the clk_sdram cycles from the cycle in which the engine
+decides the column command (cycle c) to the cycle in which it takes the word
+from the re-register. The READ enters the controller's command register at
+edge c+1 and the pin register at edge c+2, called E. Its SDRAM clock edge
+reaches the part at E + 9.53 ns, and with CAS latency 3 the first word is valid
+at the input register from E + 30.53 to E + 34.53 ns. The capture edge at
+E + 32.56 ns takes it, and the re-register holds it from edge c+7 (E + 35 ns).
+The engine samples it at edge c+8, so READ_LATENCY is 7. The later words follow
+one per cycle.
+
+The testbenches fold the board into the SDRAM model's read timing and run the
+RTL without delays. The relative shift of the read data against the capture
+clock is 4.0 + 0.5 + 0.5 + 1.0 - 1.5 = 4.5 ns, so the model runs with
+tAC = 10.0 ns and tOH = 7.0 ns. With the phases above the first word is then
+valid from E + 29.03 to E + 33.03 ns and is captured at E + 31.06 ns, in the
+same cycle as on the board.
+
+Reset of a running part
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A clk_sdram reset can hit a full-page burst, which would then run on and wrap
+in its row with a bank open. A flag that only configuration clears records
+that the part was initialised. While the domain is held in reset with the flag
+set, the command pins present BURST TERMINATE with CKE high, so a burst ends at
+the first edge. After the release the controller waits 10 cycles (tRFC and
+tRAS of a command just before the reset), sends PRECHARGE ALL, and then runs
+the initialisation from the 100 us wait. A part that was never initialised
+sees CKE low and no command until the wait has passed, as at power-up.
 
 Scheduler and efficiency
 ------------------------
@@ -327,6 +388,9 @@ Decisions
 - A release is in range only for an entry sent to the core at least once.
 - The rewind waits for 1,024 quiet cycles, which requires the report link to
   finish a record's release within 7 us of taking the record from its FIFO.
+- After a clk_sdram reset of a part that was initialised, BURST TERMINATE is
+  presented with CKE high while the domain is held, and PRECHARGE ALL comes 10
+  cycles after the release, ahead of the 100 us wait.
 - A write burst that finds no data word at the lane head masks that word and
   marks the slot damaged. A short frame's last burst starts only once the lane
   FIFO holds the burst's length, which at the latest is the next frame.
@@ -343,14 +407,13 @@ pipeline model leaves out the writer's lane handling and the header contents.
 Known limits
 ------------
 
-- Read data is captured on clk_sdram, because lib_io_bidir_reg has one clock.
-  The input register needs its own clock (clk_sdram_rd) for the capture phase of
-  the SDRAM budget. READ_LATENCY (6 cycles from the column command decision to
-  the word in dq_in) fits a simulation with the SDRAM clock 1.5 ns after
-  clk_sdram and no board delay, and must be set from the final budget.
+- The fabric dq output flops are not constrained to the pins' neighbourhood,
+  so the 0.5 to 2.5 ns assumed for them has not been checked in a placed design.
 - bridge_ctrl reaches 117 to 122 MHz out of context (runs/ooc-bridge.md), below
   both the 190 MHz target and the 142.857 MHz clock.
-- Only a smoke test has been run: three streamed slots of 16 bins through the
-  SDRAM model, replayed bit for bit and released. Core reset, radio loss, burst
-  mode and a full ring have not been simulated.
+- ``make tb-bridge`` (7 passed) and ``make tb-bridge-full`` (14 passed, as
+  built and with the SDRAM throttled) pass with READ_LATENCY 7. Their SDRAM
+  clock and capture clock are still at the earlier 3.5 ns and 1.75 ns, which
+  put the capture in the same cycle. Core reset, radio loss, burst-mode arming
+  during a frame and a full ring have not been simulated in the unit testbench.
 
