@@ -103,7 +103,7 @@ The full design needs the same regions. `make corefront-regions` writes the
 script, the full place and route must run it with `--pre-place`, and it finds
 the lane cells by the `u_lanes.g_lane[N].` part of their names wherever
 `prach_core` sits. The three bands cover every multiplier site, and each
-region keeps one or two multipliers and two or more block RAM sites free for
+region keeps at least one multiplier and two block RAM sites free for
 other units' cells, which the regions do not exclude.
 
 The check in `make corefront-ooc` was seen to fail on attempt 3, where both
