@@ -91,13 +91,6 @@ module bridge_ctrl #(
   localparam logic [1:0] KIND_EOF   = 2'd2;
 
   // ring arithmetic
-  function automatic logic [8:0] ring_add(input logic [8:0] entry, input logic [9:0] count);
-    logic [9:0] sum;
-    sum = {1'b0, entry} + count;
-    if (sum >= 10'(RING_SLOTS)) sum = sum - 10'(RING_SLOTS);
-    return sum[8:0];
-  endfunction
-
   function automatic logic [8:0] ring_dist(input logic [8:0] first, input logic [8:0] last);
     logic [9:0] diff;
     diff = {1'b0, last} - {1'b0, first};
@@ -124,7 +117,7 @@ module bridge_ctrl #(
 
   // ring registers
   logic [8:0] release_ptr, write_entry, replay_entry;
-  logic [9:0] stored, replayed, mark;
+  logic [8:0] stored, replayed, mark;
 
   // signals shared between the writer, replay, release and engine
   typedef enum logic [2:0] { ENG_INIT, ENG_IDLE, ENG_BURST, ENG_REFRESH } eng_state_t;
@@ -143,7 +136,7 @@ module bridge_ctrl #(
   logic        burst_damage;
   logic        close_now;
   logic        open_step;
-  logic        ring_full, replay_pending, replay_above_mark;
+  logic        ring_full, replay_pending, replay_above_mark, replay_below_mark;
 
   // lane heads
   logic [1:0]  head_kind  [4];
@@ -534,13 +527,13 @@ module bridge_ctrl #(
               && !read_job_active && {1'b0, rp_count} + 13'd2 <= 13'(REPLAY_DEPTH)) begin
             replay_state   <= REPLAY_META;
             replay_current <= replay_entry;
-            replay_flag    <= replayed < mark;
           end
         end
         // register the block RAM output, whose clock-to-output is slow
         REPLAY_META: begin
           replay_state <= REPLAY_HEADER0;
           meta         <= meta_rdata;
+          replay_flag  <= replay_below_mark;
         end
         REPLAY_HEADER0: replay_state <= REPLAY_HEADER1;
         REPLAY_HEADER1: begin
@@ -588,76 +581,70 @@ module bridge_ctrl #(
   end
 
   // --------------------------------------------------------------------------
-  // release
+  // release: check the index, then free one entry per cycle up to it
 
-  typedef enum logic [2:0] { REL_IDLE, REL_DISTANCE, REL_CHECK, REL_APPLY, REL_DONE } rel_state_t;
+  typedef enum logic [2:0] { REL_IDLE, REL_OFFSET, REL_DISTANCE, REL_CHECK, REL_WALK, REL_DONE } rel_state_t;
 
   rel_state_t  rel_state;
   logic [8:0]  rel_entry;
+  logic [9:0]  rel_offset;
   logic [8:0]  rel_distance;
-  logic [9:0]  rel_sent;
+  logic [8:0]  rel_sent;
   logic        rel_entry_ok;
   logic        rel_in_range;
-  logic [8:0]  rel_count;
-  logic        rel_kill;
-  logic [8:0]  rel_next_release;
-  logic [9:0]  rel_next_replayed;
-  logic [9:0]  rel_next_mark;
-  logic [9:0]  rel_next_stored;
+  logic        rel_step;
   logic        header_busy;
   logic        read_before_column;
 
-  // A release starts after a header pair in progress, and applies outside the
-  // window between a read's activate and its column command, whose occupancy
-  // test is registered. The ring counters stay frozen from start to apply.
+  // A release starts after a header pair in progress, and each step waits
+  // outside the window between a read's activate and its column command, whose
+  // occupancy test is registered. No close, header or rewind runs meanwhile.
   assign header_busy = replay_state == REPLAY_META || replay_state == REPLAY_HEADER0
                        || replay_state == REPLAY_HEADER1;
 
   assign rel_busy = rel_state != REL_IDLE || rel_valid;
   assign rel_done = rel_state == REL_DONE;
+  assign rel_step = rel_state == REL_WALK && rel_in_range && !read_before_column;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rel_state         <= REL_IDLE;
-      rel_entry         <= '0;
-      rel_distance      <= '0;
-      rel_sent          <= '0;
-      rel_entry_ok      <= 1'b0;
-      rel_in_range      <= 1'b0;
-      rel_count         <= '0;
-      rel_kill          <= 1'b0;
-      rel_next_release  <= '0;
-      rel_next_replayed <= '0;
-      rel_next_mark     <= '0;
-      rel_next_stored   <= '0;
-      ev_release_error  <= 1'b0;
+      rel_state        <= REL_IDLE;
+      rel_entry        <= '0;
+      rel_offset       <= '0;
+      rel_distance     <= '0;
+      rel_sent         <= '0;
+      rel_entry_ok     <= 1'b0;
+      rel_in_range     <= 1'b0;
+      ev_release_error <= 1'b0;
     end else begin
       ev_release_error <= 1'b0;
       case (rel_state)
         REL_IDLE: if (rel_valid) begin
           rel_entry <= rel_index;
-          rel_state <= REL_DISTANCE;
+          rel_state <= REL_OFFSET;
         end
-        REL_DISTANCE: if (!header_busy) begin
-          rel_distance <= ring_dist(release_ptr, rel_entry);
-          rel_sent     <= replayed > mark ? replayed : mark;
+        REL_OFFSET: if (!header_busy) begin
+          rel_offset   <= {1'b0, rel_entry} - {1'b0, release_ptr};
+          rel_sent     <= replay_above_mark ? replayed : mark;
           rel_entry_ok <= rel_entry <= RING_LAST;
+          rel_state    <= REL_DISTANCE;
+        end
+        REL_DISTANCE: begin
+          rel_distance <= rel_offset[9] ? rel_offset[8:0] + 9'(RING_SLOTS) : rel_offset[8:0];
           rel_state    <= REL_CHECK;
         end
+        // only an entry sent to the core at least once can be released
         REL_CHECK: begin
-          // only an entry sent to the core at least once can be released
-          rel_in_range      <= rel_entry_ok && 10'(rel_distance) < rel_sent;
-          rel_count         <= rel_distance + 9'd1;
-          rel_kill          <= replayed <= 10'(rel_distance) + 10'd1;
-          rel_next_release  <= ring_add(release_ptr, 10'(rel_distance) + 10'd1);
-          rel_next_replayed <= replayed - 10'(rel_distance) - 10'd1;
-          rel_next_mark     <= mark > 10'(rel_distance) + 10'd1 ? mark - 10'(rel_distance) - 10'd1 : 10'd0;
-          rel_next_stored   <= stored - 10'(rel_distance) - 10'd1;
-          rel_state         <= REL_APPLY;
+          rel_in_range <= rel_entry_ok && rel_distance < rel_sent;
+          rel_state    <= REL_WALK;
         end
-        REL_APPLY: if (!read_before_column) begin
-          if (!rel_in_range) ev_release_error <= 1'b1;
-          rel_state <= REL_DONE;
+        REL_WALK: begin
+          if (!rel_in_range) begin
+            ev_release_error <= 1'b1;
+            rel_state        <= REL_DONE;
+          end else if (rel_step && release_ptr == rel_entry) begin
+            rel_state <= REL_DONE;
+          end
         end
         default: rel_state <= REL_IDLE;
       endcase
@@ -665,15 +652,23 @@ module bridge_ctrl #(
   end
 
   // --------------------------------------------------------------------------
-  // ring counters: rewind or release, then the writer and replay steps
+  // ring counters: rewind or a release step, then the writer and replay steps
 
-  logic rel_apply;
-  assign rel_apply   = rel_state == REL_APPLY && rel_in_range && !read_before_column;
-  assign replay_kill = rel_apply && rel_kill;
+  function automatic logic [8:0] ring_next(input logic [8:0] entry);
+    return entry == RING_LAST ? 9'd0 : entry + 9'd1;
+  endfunction
+
+  logic replayed_low, mark_zero;
+  assign replayed_low = replayed[8:1] == 8'd0;
+  assign mark_zero    = mark == 9'd0;
+
+  // A step that frees the entry under replay, or one not yet replayed again,
+  // stops the replay.
+  assign replay_kill = rel_step && replayed_low;
   assign rewind      = hold && !core_in_reset && quiet == 11'(QUIET_CYCLES) && !rel_busy
                        && inflight == 0 && !read_job_active;
-  // A close waits for a write burst and for a release, which has its new stored
-  // count ready. No write burst starts while the slot is closing.
+  // A close waits for a write burst and for a release. No write burst starts
+  // while the slot is closing.
   assign close_now   = slot_closing && !job_write_active && !rel_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -692,48 +687,46 @@ module bridge_ctrl #(
       ev_stored   <= close_now && slot_store;
       ev_damaged  <= close_now && slot_store && meta_wdata[25];
       ev_replayed <= advance;
-      ev_released <= rel_apply ? rel_count : 9'd0;
+      ev_released <= 9'(rel_step);
 
-      if (close_now && slot_store) write_entry <= ring_add(write_entry, 10'd1);
+      if (close_now && slot_store) write_entry <= ring_next(write_entry);
 
       // a header never meets a rewind or a release
       if (rewind) begin
         mark         <= replay_above_mark ? replayed : mark;
         replayed     <= '0;
         replay_entry <= release_ptr;
-        stored       <= stored + 10'(close_now && slot_store);
-      end else if (rel_apply) begin
-        release_ptr <= rel_next_release;
-        stored      <= rel_next_stored;
-        mark        <= rel_next_mark;
-        if (rel_kill) begin
-          replayed     <= '0;
-          replay_entry <= rel_next_release;
-        end else begin
-          replayed     <= rel_next_replayed;
-        end
+        stored       <= stored + 9'(close_now && slot_store);
+      end else if (rel_step) begin
+        release_ptr <= ring_next(release_ptr);
+        stored      <= stored - 9'd1;
+        if (!mark_zero) mark <= mark - 9'd1;
+        if (replayed[0] || !replayed_low) replayed <= replayed - 9'd1;
+        if (replayed == 9'd0) replay_entry <= ring_next(release_ptr);
       end else begin
-        stored   <= stored + 10'(close_now && slot_store);
-        replayed <= replayed + 10'(advance);
-        if (advance) replay_entry <= ring_add(replay_entry, 10'd1);
+        stored   <= stored + 9'(close_now && slot_store);
+        replayed <= replayed + 9'(advance);
+        if (advance) replay_entry <= ring_next(replay_entry);
       end
     end
   end
 
-  // Compare the counters a cycle late. A release keeps rel_busy for a cycle
-  // after it applies, and a close or header is followed by idle cycles, so
-  // every user sees settled flags.
+  // Compare the counters a cycle late. A release stays busy for a cycle after
+  // its last step, and a close or header is followed by idle cycles, so every
+  // user sees settled flags.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_full         <= 1'b0;
       replay_pending    <= 1'b0;
       replay_above_mark <= 1'b0;
+      replay_below_mark <= 1'b0;
       st_in_use         <= '0;
     end else begin
-      ring_full         <= stored == 10'(RING_SLOTS);
-      replay_pending    <= replayed < stored;
+      ring_full         <= stored == 9'(RING_SLOTS);
+      replay_pending    <= replayed != stored;
       replay_above_mark <= replayed > mark;
-      st_in_use         <= 9'(stored) + 9'(slot_open && slot_store);
+      replay_below_mark <= replayed < mark;
+      st_in_use         <= stored + 9'(slot_open && slot_store);
     end
   end
 
@@ -827,16 +820,21 @@ module bridge_ctrl #(
   assign read_issue  = eng_state == ENG_IDLE && !refresh_due && !next_write && next_read
                        && replay_state == REPLAY_DATA && !replay_kill && !hold && !core_in_reset;
 
-  // occupancy test of the entry being read, for a release that lands after scheduling
+  // Test whether the entry under replay is still stored, in three registered
+  // stages. A release step waits while a read sits between activate and column
+  // command, and a step in the issue cycle that frees the entry kills the read.
   logic       job_entry_stored;
-  logic [8:0] job_distance;
+  logic [9:0] current_offset;
+  logic [8:0] current_distance;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_distance     <= '0;
+      current_offset   <= '0;
+      current_distance <= '0;
       job_entry_stored <= 1'b0;
     end else begin
-      job_distance     <= ring_dist(release_ptr, job_entry);
-      job_entry_stored <= 10'(job_distance) < stored;
+      current_offset   <= {1'b0, replay_current} - {1'b0, release_ptr};
+      current_distance <= current_offset[9] ? current_offset[8:0] + 9'(RING_SLOTS) : current_offset[8:0];
+      job_entry_stored <= current_distance < stored;
     end
   end
 
@@ -1053,7 +1051,7 @@ module bridge_ctrl #(
         $error("bridge_ctrl: burst at column %0d of %0d words crosses the row end", job_addr[8:0], job_len);
       if (job_write && !(slot_open && slot_store && job_entry == write_entry))
         $error("bridge_ctrl: write to ring entry %0d, which is not being written", job_entry);
-      if (!job_write && !read_cancel && 10'(ring_dist(release_ptr, job_entry)) >= stored)
+      if (!job_write && !read_cancel && ring_dist(release_ptr, job_entry) >= stored)
         $error("bridge_ctrl: read of free ring entry %0d", job_entry);
     end
     if (rst_n && rp_valid && !rp_ready && !core_in_reset && !hold)
