@@ -10,14 +10,17 @@ crossings:
 	$(PYTHON) flow/check_crossings.py --table flow/crossings.tsv \
 	    --netlist $(CROSSINGS_RUN)/routed.json --report $(CROSSINGS_RUN)/report.json
 
-# check the crossings of the packed netlist, delays unbounded
-$(CROSSINGS_DIR)/packed.json: $(BUILD)/flow/$(TOP).json constraints/prach.lpf
-	@mkdir -p $(CROSSINGS_DIR)
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/prach.lpf --json $< \
-	    --pack-only --write $@ --log $(CROSSINGS_DIR)/pack.log > /dev/null
+# check the crossings of the synthesized netlist after packing, delays
+# unbounded; run it after make synth
+CROSSINGS_NETLIST ?= $(BUILD)/flow/$(TOP).json
 
-crossings-pack: $(CROSSINGS_DIR)/packed.json
-	$(PYTHON) flow/check_crossings.py --table flow/crossings.tsv --structure-only --netlist $<
+crossings-pack:
+	@mkdir -p $(CROSSINGS_DIR)
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/prach.lpf \
+	    --json $(CROSSINGS_NETLIST) --pack-only --write $(CROSSINGS_DIR)/packed.json \
+	    --log $(CROSSINGS_DIR)/pack.log > /dev/null
+	$(PYTHON) flow/check_crossings.py --table flow/crossings.tsv --structure-only \
+	    --netlist $(CROSSINGS_DIR)/packed.json
 
 # the check on small designs with planted faults
 crossings-test:

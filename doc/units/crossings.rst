@@ -22,9 +22,10 @@ Running the check
        ``make pnr`` against flow/crossings.tsv. Set ``CROSSINGS_RUN`` to check
        another run directory.
    * - ``make crossings-pack``
-     - packs ``build/flow/prach_top.json`` without placing it and checks its
-       crossings with ``--structure-only``. Every check but the delay bounds
-       runs, so it fits CI, where the design is not routed.
+     - packs ``build/flow/prach_top.json`` from ``make synth`` without
+       placing it and checks its crossings with ``--structure-only``. Every
+       check but the delay bounds runs, so it fits CI, where the design is not
+       routed. Set ``CROSSINGS_NETLIST`` to check another netlist.
    * - ``make crossings-test``
      - runs flow/tests/test_check_crossings.py, which places and routes a
        small design five times (about 55 s)
@@ -205,10 +206,10 @@ has no arrival time in the report.
 Crossings of the design
 -----------------------
 
-flow/crossings.tsv lists 33 rows. On the packed netlist of the current design
-they cover 551 crossing pins with no unlisted crossing, no stale row and no
-structural fault. The delay bounds need a routed run and were not yet
-checked on the full design.
+flow/crossings.tsv lists 35 rows. On the packed netlist of the current design
+(``make crossings-pack``) they cover 584 crossing pins with no unlisted
+crossing, no stale row and no structural fault. The delay bounds need a routed
+run and were not yet checked on the full design.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +226,9 @@ checked on the full design.
    * - receiver status, error counters, delay taps
      - sync, gray, level
      - 166
-   * - trace events, core in-reset, slot release
+   * - trace events, clk_core and clk_fh in-reset levels, slot release
      - sync
-     - 11
+     - 12
    * - register bus requests, acknowledges, domain status
      - sync
      - 10
@@ -237,6 +238,13 @@ checked on the full design.
    * - domain resets from the host and the relock sequencer, IDDRX2F reset
      - reset
      - 19
+   * - SDRAM read data from clk_sdram_rd
+     - phase
+     - 32
+
+With CAPTURE_PHASE 14, clk_sdram_rd is 1.75 VCO cycles (3.06 ns) after
+clk_sdram, so the read data has a 3.94 ns window from the I/O register to
+u_bridge.dq_in.
 
 The delay taps from the eye trainer pass its trained multiplexer before
 u_sync_tap, so they are listed as a level and not as a synchronizer.
