@@ -135,7 +135,11 @@ Register map
 ------------
 
 Addresses are byte addresses. Every register is 32 bits, and bits not listed
-read as 0 and ignore writes. The top four address bits select the target domain.
+read as 0 and ignore writes. The top four address bits select the target
+domain: 0 clk_host, 1 clk_sdram, 2, 4, 5 and 8 to 15 clk_core, 3 clk_rpt. An
+address in 0x6000 to 0x7FFF ends with error bit 1 (a read returns 0xDEADDEAD).
+Unlisted addresses inside a domain read 0 and ignore writes. Every register
+resets to 0 unless its table gives another reset value.
 
 .. list-table:: Host registers (clk_host, 0x0000)
    :header-rows: 1
@@ -155,7 +159,7 @@ read as 0 and ignore writes. The top four address bits select the target domain.
    * - 0x0008
      - RESET_CTRL
      - RW
-     - bit 0 hold clk_fh, bit 1 hold clk_sdram, bit 2 hold clk_core, bit 3 hold clk_rpt in reset; bit 8 pulse the clk_host reset (reads 0)
+     - bit 0 hold clk_fh, bit 1 hold clk_sdram, bit 2 hold clk_core, bit 3 hold clk_rpt in reset; bit 8 pulse the clk_host reset (reads 0). The status word of that write is sent first, then clk_host is reset for 15 cycles, which also clears RESET_CTRL and so releases every hold
    * - 0x000C
      - RESET_STATUS
      - RO
@@ -163,7 +167,7 @@ read as 0 and ignore writes. The top four address bits select the target domain.
    * - 0x0010
      - BUS_STATUS
      - RO
-     - 15:0 timeouts since reset, 19:16 targets still busy after a timeout
+     - 15:0 timeouts since reset (saturating; an access refused because its target is still busy is not counted), bit 17 clk_sdram, bit 18 clk_core, bit 19 clk_rpt target still busy after a timeout
    * - 0x0014
      - BUS_LAST_TIMEOUT
      - RO
@@ -183,7 +187,7 @@ read as 0 and ignore writes. The top four address bits select the target domain.
    * - 0x1004
      - BURST_LENGTH
      - RW
-     - 8:0 slots in a burst, 1 to 341
+     - 8:0 slots in a burst, 1 to 341 (0 stores one slot); resets to 250
    * - 0x1008
      - BRIDGE_STATUS
      - RO
@@ -223,7 +227,7 @@ read as 0 and ignore writes. The top four address bits select the target domain.
    * - 0x1040
      - RX_CTRL
      - RW
-     - bit 0 receiver enable, bit 1 retrain (reads 0), bit 2 automatic relock enable (1 after reset)
+     - bit 0 receiver enable, bit 1 retrain (reads 0), bit 2 automatic relock enable; resets to 0x5
    * - 0x1044
      - RX_STATUS
      - RO
@@ -315,7 +319,7 @@ read as 0 and ignore writes. The top four address bits select the target domain.
    * - 0x3000
      - RPT_CTRL
      - RW
-     - bit 0 enable (1 after reset)
+     - bit 0 enable; resets to 1
    * - 0x3004
      - RECORDS_SENT
      - RO
@@ -324,6 +328,115 @@ read as 0 and ignore writes. The top four address bits select the target domain.
      - RELEASES_SENT
      - RO
      - count since reset
+
+Trace
+-----
+
+The trace writes one 32-bit entry in every clk_core cycle in which a recorded
+event fires: bits 23:0 hold the events and bits 31:24 the clk_core cycles since
+the previous entry, saturating at 255. The memory holds 8,192 entries. Once
+armed it fills as a ring. The first trigger event writes the trigger entry,
+capture stops TRACE_POST entries later, and the oldest entry is then at
+TRACE_START. Events from clk_sdram and clk_rpt are sent at most once every 16
+source cycles, so events close together there merge into one.
+
+.. list-table:: Trace registers (clk_core, 0x8000)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x8000
+     - TRACE_CTRL
+     - RW
+     - bit 0 arm (reads 1 while capture runs), bit 1 trigger now, bit 2 stop; bits 1 and 2 read 0
+   * - 0x8004
+     - TRACE_STATUS
+     - RO
+     - 12:0 next write index, bit 16 running, bit 17 triggered, bit 18 wrapped
+   * - 0x8008
+     - TRACE_RECORD
+     - RW
+     - 23:0 events that write an entry
+   * - 0x800C
+     - TRACE_TRIGGER
+     - RW
+     - 23:0 events that trigger
+   * - 0x8010
+     - TRACE_POST
+     - RW
+     - 12:0 entries written after the trigger entry
+   * - 0x8014
+     - TRACE_START
+     - RO
+     - 12:0 index of the oldest entry, 0 until the ring wraps
+   * - 0x8018
+     - TRACE_TRIGGER_INDEX
+     - RO
+     - 12:0 index of the trigger entry
+   * - 0x801C
+     - TRACE_PAGE
+     - RW
+     - bit 0 selects entries 0 to 4,095 or 4,096 to 8,191
+   * - 0xC000 to 0xFFFC
+     - TRACE_DATA
+     - RO
+     - entry 4,096 TRACE_PAGE + (address - 0xC000) / 4; 0xDEADDEAD while capture runs
+
+.. list-table:: Trace events
+   :header-rows: 1
+
+   * - Bit
+     - Event
+   * - 0
+     - replay header word taken by the core
+   * - 1
+     - USER record written
+   * - 2
+     - SLOT record written
+   * - 3
+     - replay stream starved while a slot is in progress (first cycle)
+   * - 4
+     - report FIFO full (first cycle)
+   * - 5
+     - occasion start
+   * - 6
+     - accumulator bank full
+   * - 7
+     - accumulator bank free
+   * - 8
+     - slot skipped for its bin count
+   * - 9
+     - slot aborted by a header
+   * - 10
+     - USER record accepted by the report FIFO
+   * - 11
+     - SLOT record accepted by the report FIFO
+   * - 12
+     - active weight set switched
+   * - 13
+     - core locked onto the replay stream
+   * - 14
+     - occasion 1 start
+   * - 15
+     - replayed occasion start
+   * - 16
+     - release acknowledged by the bridge (clk_sdram)
+   * - 17
+     - slot header written into the replay FIFO (clk_sdram)
+   * - 18
+     - radio clock lost (clk_sdram)
+   * - 19
+     - clk_core reset seen by the bridge (clk_sdram)
+   * - 20
+     - SOF taken from lane 0's FIFO (clk_sdram)
+   * - 21
+     - EOF taken from lane 0's FIFO (clk_sdram)
+   * - 22
+     - record taken by the report link (clk_rpt)
+   * - 23
+     - release request raised (clk_rpt)
 
 Report link
 -----------
@@ -358,3 +471,9 @@ Requests that meet
      - times out with an error; a write can take effect after the reset ends
    * - two host commands
      - answered in the order received
+   * - clk_core reset and replay
+     - the core registers reset to 0, including CORE_CTRL. To lose no slot, clear BRIDGE_CTRL bit 3 (replay), reset the core, write ZC_OCC0/1, THRESHOLD, SIDELOBE_RATIO and a full weight set with its commit, enable the core, then set bit 3 again. The bridge replays every unreleased slot with the replayed flag
+   * - clk_host reset and commands
+     - commands fetched before the reset are lost; send the next command after the reset ends. The write that pulses the reset gets its status word first
+   * - access in the first cycle after a domain's reset ends
+     - completes normally; a request raised while the target was in reset is taken once it leaves reset, unless the master has already timed it out, in which case it still completes but returns nothing to the host
