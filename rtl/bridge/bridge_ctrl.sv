@@ -174,7 +174,11 @@ module bridge_ctrl #(
   logic [11:0] slot_gap_first, slot_gap_count;
 
   logic        last_sof_known;
-  logic [11:0] last_sof;
+  logic [11:0] last_sof, last_sof_next;
+  logic        gap_sum_step, gap_last_step;
+  logic        gap_missed, gap_store, gap_drop;
+  logic [11:0] gap_diff, gap_diff_drop, gap_new_first, gap_count_sat;
+  logic [12:0] gap_sum;
   logic        gap_pending;
   logic [11:0] gap_first, gap_count;
   logic [8:0]  burst_left;
@@ -227,6 +231,8 @@ module bridge_ctrl #(
   logic [3:0] ctl_pop;
   logic       store_want;
 
+  assign gap_count_sat = gap_sum[12] ? 12'hFFF : gap_sum[11:0];
+
   always_comb begin
     store_want = 1'b0;
     if (cfg_capture) begin
@@ -256,6 +262,16 @@ module bridge_ctrl #(
       slot_gap_count <= '0;
       last_sof_known <= 1'b0;
       last_sof       <= '0;
+      last_sof_next  <= '0;
+      gap_sum_step   <= 1'b0;
+      gap_last_step  <= 1'b0;
+      gap_missed     <= 1'b0;
+      gap_store      <= 1'b0;
+      gap_drop       <= 1'b0;
+      gap_diff       <= '0;
+      gap_diff_drop  <= '0;
+      gap_new_first  <= '0;
+      gap_sum        <= '0;
       gap_pending    <= 1'b0;
       gap_first      <= '0;
       gap_count      <= '0;
@@ -270,17 +286,21 @@ module bridge_ctrl #(
       ev_dropped   <= 1'b0;
       open_step    <= 1'b0;
 
-      // decide on the new slot one cycle after its SOF, to keep the gap sums off the SOF path
-      if (open_step) begin : open_slot
-        logic        missed;
-        logic [11:0] missed_first, missed_count;
-        logic [12:0] count_sum;
-        missed       = last_sof_known && slot_number != last_sof + 12'd1;
-        missed_first = gap_pending ? gap_first : last_sof + 12'd1;
-        count_sum    = {1'b0, gap_count} + (missed ? {1'b0, slot_number - last_sof - 12'd1} : 13'd0);
-        missed_count = count_sum[12] ? 12'hFFF : count_sum[11:0];
+      // Decide on storing the new slot one cycle after its SOF, and work out its
+      // gap fields over the two cycles after that. A close waits for them.
+      gap_sum_step  <= open_step;
+      gap_last_step <= gap_sum_step;
+
+      if (open_step) begin
+        gap_missed     <= last_sof_known && slot_number != last_sof_next;
+        gap_diff       <= slot_number - last_sof_next;
+        gap_diff_drop  <= slot_number - last_sof;
+        gap_new_first  <= gap_pending ? gap_first : last_sof_next;
+        gap_store      <= store_want && !ring_full;
+        gap_drop       <= store_want && ring_full;
         last_sof_known <= 1'b1;
         last_sof       <= slot_number;
+        last_sof_next  <= slot_number + 12'd1;
 
         if (cfg_burst_mode && cfg_capture) begin
           if (burst_left != 0) burst_left <= burst_left - 9'd1;
@@ -290,28 +310,29 @@ module bridge_ctrl #(
           end
         end
 
-        if (store_want && !ring_full) begin
-          slot_store     <= 1'b1;
-          slot_gap       <= gap_pending || missed;
-          slot_gap_first <= (gap_pending || missed) ? missed_first : 12'd0;
-          slot_gap_count <= (gap_pending || missed) ? missed_count : 12'd0;
+        // a full ring drops the slot and counts it as missed
+        slot_store <= store_want && !ring_full;
+        ev_dropped <= store_want && ring_full;
+      end
+
+      // add the numbers missed since the last SOF, and the dropped slot itself
+      if (gap_sum_step) begin
+        if (gap_drop) gap_sum <= {1'b0, gap_count} + (gap_missed ? {1'b0, gap_diff_drop} : 13'd1);
+        else gap_sum <= {1'b0, gap_count} + (gap_missed ? {1'b0, gap_diff} : 13'd0);
+      end
+
+      if (gap_last_step) begin
+        if (gap_store) begin
+          slot_gap       <= gap_pending || gap_missed;
+          slot_gap_first <= (gap_pending || gap_missed) ? gap_new_first : 12'd0;
+          slot_gap_count <= (gap_pending || gap_missed) ? gap_count_sat : 12'd0;
           gap_pending    <= 1'b0;
           gap_first      <= '0;
           gap_count      <= '0;
-        end else begin
-          slot_store <= 1'b0;
-          if (missed) begin
-            gap_pending <= 1'b1;
-            gap_first   <= missed_first;
-            gap_count   <= missed_count;
-          end
-          // a full ring drops the slot and counts it as missed
-          if (store_want) begin
-            ev_dropped  <= 1'b1;
-            gap_pending <= 1'b1;
-            gap_first   <= (gap_pending || missed) ? missed_first : slot_number;
-            gap_count   <= missed_count == 12'hFFF ? 12'hFFF : missed_count + 12'd1;
-          end
+        end else if (gap_missed || gap_drop) begin
+          gap_pending <= 1'b1;
+          gap_first   <= (gap_pending || gap_missed) ? gap_new_first : slot_number;
+          gap_count   <= gap_count_sat;
         end
       end
 
@@ -658,18 +679,19 @@ module bridge_ctrl #(
     return entry == RING_LAST ? 9'd0 : entry + 9'd1;
   endfunction
 
-  logic replayed_low, mark_zero;
+  logic replayed_low, mark_zero, kill_possible;
   assign replayed_low = replayed[8:1] == 8'd0;
   assign mark_zero    = mark == 9'd0;
 
   // A step that frees the entry under replay, or one not yet replayed again,
   // stops the replay.
-  assign replay_kill = rel_step && replayed_low;
+  assign replay_kill   = rel_step && replayed_low;
+  assign kill_possible = rel_state == REL_WALK && replayed_low;
   assign rewind      = hold && !core_in_reset && quiet == 11'(QUIET_CYCLES) && !rel_busy
                        && inflight == 0 && !read_job_active;
   // A close waits for a write burst and for a release. No write burst starts
   // while the slot is closing.
-  assign close_now   = slot_closing && !job_write_active && !rel_busy;
+  assign close_now   = slot_closing && !job_write_active && !rel_busy && !gap_sum_step && !gap_last_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -774,7 +796,13 @@ module bridge_ctrl #(
   assign job_write_active = eng_state == ENG_BURST && job_write;
   assign read_job_active  = eng_state == ENG_BURST && !job_write;
   assign st_init_done     = eng_state != ENG_INIT;
-  assign read_before_column = read_job_active && eng_count <= 7'(T_RCD);
+
+  // a read between its activate and its column command, registered
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) read_before_column <= 1'b0;
+    else if (read_issue) read_before_column <= 1'b1;
+    else if (eng_count == 7'(T_RCD)) read_before_column <= 1'b0;
+  end
 
   // round robin over lanes with a burst ready
   always_comb begin
@@ -817,8 +845,10 @@ module bridge_ctrl #(
   assign write_issue = eng_state == ENG_IDLE && !refresh_due && next_write
                        && slot_open && !slot_closing && !open_step;
   assign issue_lane  = next_lane;
+  // A walking release with no replayed entry left ahead of it may kill the
+  // replay in this cycle, so no read starts then.
   assign read_issue  = eng_state == ENG_IDLE && !refresh_due && !next_write && next_read
-                       && replay_state == REPLAY_DATA && !replay_kill && !hold && !core_in_reset;
+                       && replay_state == REPLAY_DATA && !kill_possible && !hold && !core_in_reset;
 
   // Test whether the entry under replay is still stored, in three registered
   // stages. A release step waits while a read sits between activate and column
