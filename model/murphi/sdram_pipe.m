@@ -134,7 +134,6 @@ var
   send_header: boolean;
   advance: 0..1;
   closed: 0..1;
-  n: count_t;
   top: word_t;
   fifo_seen: 0..FIFO;
   inflight_seen: 0..LAT;
@@ -214,7 +213,8 @@ begin
       start_entry := ring_add(release, stored);
       start_burst := write_burst;
     elsif !hold & !core_reset & replay_burst < BURSTS
-          & fifo_seen + inflight_seen + 1 <= FIFO then
+          & fifo_seen + inflight_seen + 1 <= FIFO & !rel_valid then
+      -- no read starts while a release walks the ring
       start := J_READ;
       start_entry := ring_add(release, replayed - 1);
       start_burst := replay_burst;
@@ -255,8 +255,8 @@ begin
     undefine write_burst;
   end;
 
-  -- update the ring counters; a release waits while a read sits between its
-  -- activate and its column command, and never meets a header
+  -- update the ring counters; a release step waits while a read sits between
+  -- its activate and its column command, and never meets a header
   if rel_valid & job = J_READ & job_left >= BUSY - 1 then
     replayed := replayed + advance;
     stored := stored + closed;
@@ -267,31 +267,31 @@ begin
     hold := false;
     quiet := 0;
   elsif rel_valid then
+    -- free one entry per cycle, up to the released one
     if ring_dist(release, rel_index) < max_count(replayed + advance, mark) then
-      n := ring_dist(release, rel_index) + 1;
-      for i := 0 to RING - 1 do
-        if i < n then undefine mem[ring_add(release, i)]; end;
-      end;
-      if replayed + advance <= n then
+      undefine mem[release];
+      if replayed + advance <= 1 then
         replayed := 0;
         replay_burst := BURSTS;
       else
-        replayed := replayed + advance - n;
+        replayed := replayed + advance - 1;
       end;
-      if mark > n then mark := mark - n; else mark := 0; end;
-      release := ring_add(release, n);
-      stored := stored + closed - n;
+      if mark > 0 then mark := mark - 1; end;
+      if release = rel_index then
+        rel_valid := false;
+        undefine rel_index;
+      end;
+      release := ring_add(release, 1);
+      stored := stored + closed - 1;
     else
+      rel_valid := false;
+      undefine rel_index;
       replayed := replayed + advance;
       stored := stored + closed;
     end;
   else
     replayed := replayed + advance;
     stored := stored + closed;
-  end;
-  if !(rel_valid & job = J_READ & job_left >= BUSY - 1) then
-    rel_valid := false;
-    undefine rel_index;
   end;
 
   -- register the occupancy test of the entry being read

@@ -106,12 +106,14 @@ module bridge_ctrl #(
     return 23'({region, 11'd0}) + 23'({region, 10'd0});
   endfunction
 
-  // words of a lane region, 12 N with N clamped to the core's range
-  function automatic logic [11:0] region_words(input logic [7:0] count);
-    logic [7:0] clamped;
-    clamped = count;
-    if (count < 8'(MIN_BINS)) clamped = 8'(MIN_BINS);
-    if (count > 8'(MAX_BINS)) clamped = 8'(MAX_BINS);
+  // N clamped to the core's range, then the 12 N words of a lane region
+  function automatic logic [7:0] bins_clamp(input logic [7:0] count);
+    if (count < 8'(MIN_BINS)) return 8'(MIN_BINS);
+    if (count > 8'(MAX_BINS)) return 8'(MAX_BINS);
+    return count;
+  endfunction
+
+  function automatic logic [11:0] region_words(input logic [7:0] clamped);
     return {1'b0, clamped, 3'b000} + {2'b00, clamped, 2'b00};
   endfunction
 
@@ -170,6 +172,7 @@ module bridge_ctrl #(
   logic [11:0] slot_number;
   logic [7:0]  slot_bins;
   logic [11:0] slot_words;
+  logic [7:0]  slot_clamped;
   logic        slot_damaged, slot_gap;
   logic [11:0] slot_gap_first, slot_gap_count;
 
@@ -256,6 +259,7 @@ module bridge_ctrl #(
       slot_number    <= '0;
       slot_bins      <= '0;
       slot_words     <= '0;
+      slot_clamped   <= '0;
       slot_damaged   <= 1'b0;
       slot_gap       <= 1'b0;
       slot_gap_first <= '0;
@@ -282,7 +286,7 @@ module bridge_ctrl #(
       open_step      <= 1'b0;
     end else begin
       ctl_lane     <= ctl_lane + 2'd1;
-      slot_settled <= slot_open && !open_step;
+      slot_settled <= slot_open && !open_step && !gap_sum_step && !gap_last_step;
       ev_dropped   <= 1'b0;
       open_step    <= 1'b0;
 
@@ -290,6 +294,10 @@ module bridge_ctrl #(
       // gap fields over the two cycles after that. A close waits for them.
       gap_sum_step  <= open_step;
       gap_last_step <= gap_sum_step;
+
+      // size the lane regions over the same two cycles
+      if (open_step) slot_clamped <= bins_clamp(slot_bins);
+      if (gap_sum_step) slot_words <= region_words(slot_clamped);
 
       if (open_step) begin
         gap_missed     <= last_sof_known && slot_number != last_sof_next;
@@ -363,7 +371,6 @@ module bridge_ctrl #(
                 slot_open      <= 1'b1;
                 slot_number    <= ctl_word[23:12];
                 slot_bins      <= ctl_word[7:0];
-                slot_words     <= region_words(ctl_word[7:0]);
                 slot_damaged   <= 1'b0;
                 slot_store     <= 1'b0;
                 for (int l = 0; l < 4; l++) begin
@@ -482,6 +489,7 @@ module bridge_ctrl #(
   logic [2:0]  replay_region;
   logic [11:0] replay_pos;
   logic [11:0] replay_words;
+  logic [7:0]  replay_clamped;
   logic [22:0] replay_addr;
   logic [6:0]  replay_len;
   logic [6:0]  replay_precharge;
@@ -527,6 +535,7 @@ module bridge_ctrl #(
       replay_region  <= '0;
       replay_pos     <= '0;
       replay_words   <= '0;
+      replay_clamped <= '0;
       replay_flag    <= 1'b0;
       meta           <= '0;
       hold           <= 1'b0;
@@ -556,12 +565,15 @@ module bridge_ctrl #(
           meta         <= meta_rdata;
           replay_flag  <= replay_below_mark;
         end
-        REPLAY_HEADER0: replay_state <= REPLAY_HEADER1;
+        REPLAY_HEADER0: begin
+          replay_state   <= REPLAY_HEADER1;
+          replay_clamped <= bins_clamp(meta[33:26]);
+        end
         REPLAY_HEADER1: begin
           replay_state  <= REPLAY_SETTLE;
           replay_region <= '0;
           replay_pos    <= '0;
-          replay_words  <= region_words(meta[33:26]);
+          replay_words  <= region_words(replay_clamped);
         end
         // wait for the registered address, length and precharge of the first burst
         REPLAY_SETTLE: begin
@@ -679,19 +691,28 @@ module bridge_ctrl #(
     return entry == RING_LAST ? 9'd0 : entry + 9'd1;
   endfunction
 
-  logic replayed_low, mark_zero, kill_possible;
+  logic replayed_low, mark_zero, reads_blocked;
   assign replayed_low = replayed[8:1] == 8'd0;
   assign mark_zero    = mark == 9'd0;
 
   // A step that frees the entry under replay, or one not yet replayed again,
   // stops the replay.
-  assign replay_kill   = rel_step && replayed_low;
-  assign kill_possible = rel_state == REL_WALK && replayed_low;
+  assign replay_kill = rel_step && replayed_low;
+
+  // The walk starts three cycles after the request, so this flag is in time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reads_blocked <= 1'b0;
+    else reads_blocked <= rel_busy;
+  end
   assign rewind      = hold && !core_in_reset && quiet == 11'(QUIET_CYCLES) && !rel_busy
                        && inflight == 0 && !read_job_active;
-  // A close waits for a write burst and for a release. No write burst starts
-  // while the slot is closing.
-  assign close_now   = slot_closing && !job_write_active && !rel_busy && !gap_sum_step && !gap_last_step;
+  // A close waits for a write burst and for the gap fields, and is registered.
+  // No write burst starts while the slot is closing, so nothing changes in the
+  // cycle between the decision and the close.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) close_now <= 1'b0;
+    else close_now <= slot_closing && !close_now && !job_write_active && !gap_sum_step && !gap_last_step;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -713,22 +734,23 @@ module bridge_ctrl #(
 
       if (close_now && slot_store) write_entry <= ring_next(write_entry);
 
-      // a header never meets a rewind or a release
+      // A header never meets a rewind or a release step. The sums come from
+      // the registers alone, so the decisions only steer the selection.
+      if (close_now && slot_store) stored <= stored + 9'd1;
       if (rewind) begin
         mark         <= replay_above_mark ? replayed : mark;
         replayed     <= '0;
         replay_entry <= release_ptr;
-        stored       <= stored + 9'(close_now && slot_store);
       end else if (rel_step) begin
         release_ptr <= ring_next(release_ptr);
-        stored      <= stored - 9'd1;
+        // a close may meet a release step, and then the count stays
+        stored      <= (close_now && slot_store) ? stored : stored - 9'd1;
         if (!mark_zero) mark <= mark - 9'd1;
         if (replayed[0] || !replayed_low) replayed <= replayed - 9'd1;
         if (replayed == 9'd0) replay_entry <= ring_next(release_ptr);
-      end else begin
-        stored   <= stored + 9'(close_now && slot_store);
-        replayed <= replayed + 9'(advance);
-        if (advance) replay_entry <= ring_next(replay_entry);
+      end else if (advance) begin
+        replayed     <= replayed + 9'd1;
+        replay_entry <= ring_next(replay_entry);
       end
     end
   end
@@ -845,10 +867,10 @@ module bridge_ctrl #(
   assign write_issue = eng_state == ENG_IDLE && !refresh_due && next_write
                        && slot_open && !slot_closing && !open_step;
   assign issue_lane  = next_lane;
-  // A walking release with no replayed entry left ahead of it may kill the
-  // replay in this cycle, so no read starts then.
+  // A release step can stop the replay in any cycle of its walk, so no read
+  // starts while a release is in progress.
   assign read_issue  = eng_state == ENG_IDLE && !refresh_due && !next_write && next_read
-                       && replay_state == REPLAY_DATA && !kill_possible && !hold && !core_in_reset;
+                       && replay_state == REPLAY_DATA && !reads_blocked && !hold && !core_in_reset;
 
   // Test whether the entry under replay is still stored, in three registered
   // stages. A release step waits while a read sits between activate and column
@@ -1052,11 +1074,17 @@ module bridge_ctrl #(
 
   assign read_words_pending = read_tag != 0;
 
+  // Register the reservation change of an issue or cancel before adding it.
+  // The count lags by two cycles, which the engine's busy time covers.
+  logic [11:0] inflight_delta, job_len_negative;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rp_valid <= 1'b0;
-      rp_data  <= '0;
-      inflight <= '0;
+      rp_valid         <= 1'b0;
+      rp_data          <= '0;
+      inflight         <= '0;
+      inflight_delta   <= '0;
+      job_len_negative <= '0;
     end else begin
       rp_valid <= 1'b0;
       if (read_tag[READ_LATENCY-1]) begin
@@ -1066,9 +1094,11 @@ module bridge_ctrl #(
         rp_valid <= !core_in_reset;
         rp_data  <= header_word;
       end
-      inflight <= inflight + (read_issue ? 12'(replay_len) : 12'd0)
-                  - (read_cancel ? 12'(job_len) : 12'd0)
-                  - 12'(read_tag[READ_LATENCY-1]);
+      job_len_negative <= 12'd0 - 12'(job_len);
+      if (read_issue) inflight_delta <= 12'(replay_len);
+      else if (read_cancel) inflight_delta <= job_len_negative;
+      else inflight_delta <= '0;
+      inflight <= inflight + inflight_delta - 12'(read_tag[READ_LATENCY-1]);
     end
   end
 
