@@ -27,16 +27,16 @@ module tb_bridge #(
     forever #(SDRAM_PS / 2) clk_sdram = ~clk_sdram;
   end
 
-  // capture phase 90 degrees, SDRAM clock 180 degrees after clk_sdram
+  // capture phase 14/32 and SDRAM clock 23/32 of a period after clk_sdram
   initial begin
     clk_sdram_rd = 1'b0;
-    #(SDRAM_PS / 4);
+    #(SDRAM_PS * 14 / 32);
     forever #(SDRAM_PS / 2) clk_sdram_rd = ~clk_sdram_rd;
   end
 
   initial begin
     sd_clk = 1'b0;
-    #(SDRAM_PS / 2);
+    #(SDRAM_PS * 23 / 32);
     forever #(SDRAM_PS / 2) sd_clk = ~sd_clk;
   end
 
@@ -150,9 +150,9 @@ module tb_bridge #(
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dq, .sd_dqm);
 
-  // The board's round trip is folded into the read data timing: data is valid
-  // at the capture register 13.5 ns to 17.5 ns after the clk_sdram edge that
-  // launched the command, as in the specification's SDRAM budget.
+  // Fold the board's round trip into the read data timing: output delay,
+  // traces and input buffer (6.0 ns) less the capture clock's insertion
+  // (1.5 ns) are added to tAC and tOH, as in the specification's SDRAM budget.
   sdram_model #(.T_AC_PS(READ_AC_PS), .T_OH_PS(READ_OH_PS), .THROTTLE_CK(longint'(THROTTLE_CK))) u_sdram (
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a(sd_a[11:0]), .sd_dq, .sd_dqm);
 

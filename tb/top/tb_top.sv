@@ -103,7 +103,10 @@ module tb_top;
     .fh_clk_p(fh_clk_p), .fh_clk_n(fh_clk_n), .fh_data_p(fh_data_p), .fh_data_n(fh_data_n)
   );
 
-  sdram_model u_sdram (
+  // Fold the board's round trip into the read data timing: output delay,
+  // traces and input buffer (6.0 ns) less the capture clock's insertion
+  // (1.5 ns) are added to tAC and tOH, as in the specification's SDRAM budget.
+  sdram_model #(.T_AC_PS(10000), .T_OH_PS(7000)) u_sdram (
     .sd_clk(sd_clk), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n),
     .sd_cas_n(sd_cas_n), .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dq(sd_dq),
     .sd_dqm(sd_dqm)
