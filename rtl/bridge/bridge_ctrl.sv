@@ -191,7 +191,7 @@ module bridge_ctrl #(
   logic [1:0]  ctl_lane;
 
   // control words and discarded data, one lane per cycle
-  logic        ctl_take, ctl_burst_word, ctl_others_busy;
+  logic        ctl_take, ctl_others_busy;
   logic [1:0]  ctl_kind;
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] ctl_word;    // reserved SOF bits
@@ -201,13 +201,50 @@ module bridge_ctrl #(
   assign lanes_done = lane_state[0] == LANE_DONE && lane_state[1] == LANE_DONE
                       && lane_state[2] == LANE_DONE && lane_state[3] == LANE_DONE;
 
+  logic [3:0] lane_in_burst, lane_take;
+  logic       ctl_valid_early, ctl_mismatch;
+  logic [3:0] lane_accepts;
+  logic       open_settle;
+
+  // A lane whose frame goes to the ring has its data words left for the
+  // engine. The flag is a cycle old: a lane's own state changes only at its
+  // own turn or at a close, and the slot's store decision lands at the end of
+  // open_step, so the control path also waits for the cycle after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_accepts <= '0;
+      open_settle  <= 1'b0;
+    end else begin
+      open_settle <= open_step;
+      for (int l = 0; l < 4; l++)
+        lane_accepts[l] <= slot_open && slot_store && lane_state[l] == LANE_FRAME && !lane_full[l];
+    end
+  end
+
+  // Look at the next lane's head a cycle early. A head that was valid then is
+  // the same word now, because only a write burst pops it in between, and that
+  // keeps the lane from the control path. The slot fields change only at an
+  // open, which is followed by open_step.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_valid_early <= 1'b0;
+      ctl_mismatch    <= 1'b0;
+    end else begin
+      ctl_valid_early <= lane_valid[ctl_lane + 2'd1];
+      ctl_mismatch    <= head_word[ctl_lane + 2'd1][23:12] != slot_number
+                         || head_word[ctl_lane + 2'd1][7:0] != slot_bins;
+    end
+  end
+
+  // judge every lane head at once, then pick the lane of this cycle
   always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_take[l] = !lane_in_burst[l] && !(head_kind[l] == KIND_DATA && lane_accepts[l]);
+    end
     ctl_kind = head_kind[ctl_lane];
     ctl_word = head_word[ctl_lane];
-    ctl_burst_word = ctl_kind == KIND_DATA && slot_open && slot_store
-                     && lane_state[ctl_lane] == LANE_FRAME && !lane_full[ctl_lane];
-    ctl_take = lane_valid[ctl_lane] && !(job_write_active && job_lane == ctl_lane)
-               && !ctl_burst_word && !slot_closing && !(slot_open && lanes_done) && !open_step;
+    ctl_take = ctl_valid_early && lane_take[ctl_lane] && !slot_closing && !(slot_open && lanes_done)
+               && !open_step && !open_settle;
     ctl_others_busy = 1'b0;
     for (int l = 0; l < 4; l++) begin
       if (l != 32'(ctl_lane) && lane_state[l] != LANE_DONE && lane_valid[l]) ctl_others_busy = 1'b1;
@@ -383,7 +420,7 @@ module bridge_ctrl #(
                 open_step <= 1'b1;
               end
             end else if (lane_state[ctl_lane] == LANE_IDLE) begin
-              if (ctl_word[23:12] != slot_number || ctl_word[7:0] != slot_bins) slot_damaged <= 1'b1;
+              if (ctl_mismatch) slot_damaged <= 1'b1;
               lane_state[ctl_lane] <= LANE_FRAME;
             end else if (lane_state[ctl_lane] == LANE_FRAME) begin
               // a new frame without EOF ends this lane's frame, the SOF stays
@@ -467,7 +504,9 @@ module bridge_ctrl #(
   assign meta_wdata = {slot_number, slot_bins, slot_damaged | burst_damage | fh_clock_lost,
                        slot_gap, slot_gap_first, slot_gap_count};
 
-  lib_ram_1clk #(.W(46), .AW(9)) u_meta (
+  // A read never needs the word written in the same cycle, since an entry is
+  // replayed only after the cycle that closes it.
+  lib_ram_1clk #(.W(46), .AW(9), .READ_OLD(1'b0)) u_meta (
     .clk     (clk),
     .wr_en   (meta_we),
     .wr_addr (write_entry),
@@ -528,6 +567,11 @@ module bridge_ctrl #(
 
   assign meta_re = replay_state == REPLAY_IDLE;
 
+  // Register the block RAM output in every cycle, with no logic in front,
+  // because its clock-to-output takes most of the period. The output holds
+  // from the read in the last idle cycle until the next idle state.
+  always_ff @(posedge clk) meta <= meta_rdata;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_state   <= REPLAY_IDLE;
@@ -537,7 +581,6 @@ module bridge_ctrl #(
       replay_words   <= '0;
       replay_clamped <= '0;
       replay_flag    <= 1'b0;
-      meta           <= '0;
       hold           <= 1'b0;
       quiet          <= '0;
     end else begin
@@ -559,10 +602,8 @@ module bridge_ctrl #(
             replay_current <= replay_entry;
           end
         end
-        // register the block RAM output, whose clock-to-output is slow
         REPLAY_META: begin
           replay_state <= REPLAY_HEADER0;
-          meta         <= meta_rdata;
           replay_flag  <= replay_below_mark;
         end
         REPLAY_HEADER0: begin
@@ -784,6 +825,7 @@ module bridge_ctrl #(
   logic        job_write;
   logic [10:0] job_addr;
   logic [6:0]  job_len;
+  logic [6:0]  job_last_word, job_terminate, job_end;
   logic [8:0]  job_entry;
   logic [6:0]  job_precharge;
   logic        job_cancel;
@@ -864,6 +906,16 @@ module bridge_ctrl #(
     end
   end
 
+  // A lane in a write burst is flagged from the issue on, as job_write_active
+  // and job_lane would show it, but from a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) lane_in_burst <= '0;
+    else for (int l = 0; l < 4; l++) begin
+      if (write_issue) lane_in_burst[l] <= next_lane == 2'(l);
+      else if (eng_count == job_end) lane_in_burst[l] <= 1'b0;
+    end
+  end
+
   assign write_issue = eng_state == ENG_IDLE && !refresh_due && next_write
                        && slot_open && !slot_closing && !open_step;
   assign issue_lane  = next_lane;
@@ -892,7 +944,6 @@ module bridge_ctrl #(
 
   logic [3:0] burst_pop;
   logic       data_phase;
-  logic [6:0] job_last_word, job_end;
   logic       data_phase_q;
   assign data_phase = data_phase_q;
 
@@ -915,6 +966,7 @@ module bridge_ctrl #(
       init_count    <= '0;
       data_phase_q  <= 1'b0;
       job_last_word <= '0;
+      job_terminate <= '0;
       job_end       <= '0;
       job_write     <= 1'b0;
       job_addr      <= '0;
@@ -1016,6 +1068,7 @@ module bridge_ctrl #(
             job_cancel <= 1'b0;
             job_precharge <= next_precharge;
             job_last_word <= 7'(T_RCD - 1) + next_len;
+            job_terminate <= 7'(T_RCD) + next_len;
             job_end       <= next_precharge + 7'(T_RP - 1);
             if (write_issue) write_last <= next_lane;
             cmd_code    <= CMD_ACTIVE;
@@ -1041,7 +1094,7 @@ module bridge_ctrl #(
             sd_dqm    <= burst_pop[job_lane] ? 4'h0 : 4'hF;
           end
           // end a write burst right after its last word, so write recovery starts there
-          if (job_write && eng_count == job_last_word + 7'd1) cmd_code <= CMD_TERMINATE;
+          if (job_write && eng_count == job_terminate) cmd_code <= CMD_TERMINATE;
           if (eng_count == job_precharge) begin
             cmd_code <= CMD_PRECHARGE;
             sd_a   <= '0;
