@@ -84,12 +84,16 @@ ring. They go into the next stored slot and are cleared.
 Ring and replay
 ---------------
 
-The ring keeps three pointers as counts from the release pointer: stored
-entries (the write entry follows them) and replayed entries (the replay entry
-follows them). An entry is free, writing, stored or replayed by its position
-against these counts, so there is no state array. A fourth count, the mark,
-holds how many entries from the release pointer were sent to the core before a
-rewind; a slot replayed inside the mark carries the replayed flag.
+The ring keeps three 9-bit pointers (release, write and replay entry, each
+wrapping from 340 to 0) and three 9-bit counts taken from the release pointer:
+stored entries, replayed entries and the mark. An entry is free, writing,
+stored or replayed by its position against these counts, so there is no state
+array. The mark holds how many entries from the release pointer were sent to
+the core before a rewind, and a slot replayed inside the mark carries the
+replayed flag. Every count moves by one at a time (a close, a header, a release
+step), and the flags that the scheduler and the writer read (ring full, replay
+pending, above and below the mark) are compared one cycle after the counts
+change.
 
 The replay sequencer reads the entry's metadata, pushes H0 and H1, and then
 reads the eight regions in bursts. A read burst is issued only when the replay
@@ -100,13 +104,20 @@ flight, so the words of one slot never follow the next slot's header.
 A release is sampled when the synchronized rel_req is high, and rel_index is
 taken then, since it is stable by that time. An index is in range when its
 distance from the release pointer is below the larger of the replayed count
-and the mark, that is, when the entry was sent to the core at least once. Every
-entry up to it is then released. Any other index is ignored and counted in
-RELEASE_ERRORS. If the release covers the entry under replay, the replay stops
-at the next burst boundary and the core aborts that slot at the next header. A
-release waits for a header pair in progress, and it is applied outside the
-window between a read's activate and its column command. If the entry of a
-scheduled read was released, the read becomes a NOP.
+and the mark, that is, when the entry was sent to the core at least once. The
+test takes three registered cycles (offset, wrap, compare). Any other index is
+ignored and counted in RELEASE_ERRORS. An index in range is then released one
+entry per cycle, from the release pointer up to the index, and each step adds
+one to SLOTS_RELEASED. A step waits while a read sits between its activate and
+its column command. No read starts, no header goes out and no rewind happens
+while a release is in progress, and a close that meets a step leaves the stored
+count as it is.
+
+A step that leaves no replayed entry ahead of the release pointer stops the
+replay at the next burst boundary, and the core aborts the cut slot at the next
+header. The occupancy of the entry under replay is tested in three registered
+stages from the replay entry, and a read whose entry is no longer stored at its
+column command becomes a NOP.
 
 On core_in_reset the replay stops at once and read words still in flight are
 dropped. The rewind waits until core_in_reset has been low and the release

@@ -3,13 +3,13 @@
 `make bridge-ooc` synthesizes bridge_ctrl (slot writer, ring, replay, release and
 command engine) with `synth_ecp5 -nowidelut` and places and routes it with
 `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 190 --seed 1`.
-bridge_top adds the release synchronizer, eleven registers and the SDRAM I/O cells;
-it was left out because its I/O buffers do not belong in an out-of-context run,
-so its counters are not in these figures.
+`BRIDGE_OOC_SEED` picks another seed. bridge_top adds the release synchronizer,
+eleven registers and the SDRAM I/O cells. It was left out because its I/O buffers
+do not belong in an out-of-context run, so its counters are not in these figures.
 
 The target is 190 MHz, a third above the 142.857 MHz of clk_sdram. It is not met.
-The best run reaches 121.9 MHz, which is also below the real clock, so bridge_ctrl
-does not yet close in the full design either.
+The committed RTL (run 30) reaches 164 to 170 MHz over seeds 1 to 3, which is
+15 to 20 % above the real clock, against 117 to 122 MHz before run 16.
 
 ## Runs
 
@@ -30,37 +30,75 @@ does not yet close in the full design either.
 | 13 | region end from the remaining words | 121.94 | stored, replayed and mark counters: compares and updates, 23 cells |
 | 14 | ring full, replay pending, above-mark and entries-in-use flags registered | 121.46 | header and close decisions into the stored and replayed sums |
 | 15 | redundant write-issue term dropped from the close | 117.19 | release precompute: stored, replayed and mark minus the distance, two carry chains in one stage |
+| 16 | read path: capture on clk_sdram_rd, READ_LATENCY 7, reset sequence (no change to the ring) | 121.91 | two carry chains in series between flops that synthesis named after st_ring_full, not traced to source lines |
+| 17 | release walks one entry per cycle, 9-bit counts moved by one, index test in three registered stages, occupancy test from the replay entry | 113.51 | gap sums at the slot decision: slot number minus last SOF, plus the gap count, plus one for a dropped slot (three carry chains) |
+| 18 | gap sums over the two cycles after the slot decision, close waits for them | 136.59 | read-before-column compare of the burst counter, release step, replay stop, read issue, into the engine |
+| 19 | read-before-column window registered, reads held when a step may stop the replay | 129.95 | engine state through the write-burst test of the control path into the writer (8 LUTs) |
+| 20 | reservation change (issue or cancel) registered before it is added | 144.40 | close decision (4 LUTs) into the stored count adder |
+| 21 | counter sums formed from the registers, decisions only select | 149.75 | bin clamp compare and 12 N sum in one cycle into slot_words |
+| 22 | clamp and region size in separate cycles (write and replay) | 145.24 | replayed count test, read issue, engine registers (7 LUTs) |
+| 23 | reads held during a whole release (registered flag) | 149.72 | engine state, close decision, ring counters (6 LUTs) |
+| 24 | close registered; a close may meet a release step | 149.77 | engine state, control-path take, writer (7 LUTs) |
+| 25 | lanes in a write burst flagged from a register, every lane head judged at once | 164.15 | metadata RAM output, read bypass LUT, meta register |
+| 26 | meta registered in every cycle | 156.52 | same, the bypass LUT of READ_OLD remains |
+| 27 | metadata RAM without read bypass (READ_OLD 0) | 166.89 | metadata RAM output straight into a flop: 4.26 ns plus 1.73 ns of routing |
+| 28 | next lane's valid and SOF fields checked a cycle early | 165.23 (seed 2: 171.44, seed 3: 166.28) | writer flop to writer flop, 6 LUTs |
+| 29 | per-lane "frame goes to the ring" flags registered, control path waits a cycle after the slot decision | 174.28 | terminate cycle sum (job_last_word + 1) compared with the burst counter |
+| 30 | terminate cycle stored at issue | 167.56 (seed 2: 164.23, seed 3: 170.39) | seeds 1 and 3: metadata RAM output into its flop; seed 2: writer, 6 LUTs |
 
-Run 13, from the log:
+Runs 1 to 15 are those of the first version of the controller. Run 30, from the log:
 
 ```
 Info: 	              DP16KD:       2/    208     0%
-Info: 	          MULT18X18D:       0/    156     0%
-Info: 	          TRELLIS_FF:    1058/  83640     1%
-Info: 	        TRELLIS_COMB:    2448/  83640     2%
-ERROR: Max frequency for clock 'clk': 121.94 MHz (FAIL at 190.00 MHz)
-Info:   clk-to-q  0.40  0.40 Source st_ring_full_..._TRELLIS_FF_Q.Q
-Info:      setup  0.00  8.20 Source st_ring_full_..._TRELLIS_FF_Q.DI
+Info: 	          TRELLIS_FF:    1040/  83640     1%
+ERROR: Max frequency for clock 'clk': 167.56 MHz (FAIL at 190.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source u_meta.g_no_collision.mem.0.0.DOB11
+Info:    routing  1.71  5.97 Net meta_rdata[29] (64,22) -> (63,5)
+Info:      setup  0.00  5.97 Source meta_TRELLIS_FF_Q_41.M
 ```
 
-Synthesis gives 1,276 LUT4, 421 CCU2C, 1,058 flip-flops and 2 DP16KD (the
-metadata RAM, 512 x 46).
+Synthesis gives 1,287 LUT4, 392 CCU2C, 1,040 flip-flops and 2 DP16KD.
 
-## Cause and what is left
+| | Run 15 | Run 30 |
+|---|---|---|
+| Fmax, seed 1 | 117.19 MHz | 167.56 MHz |
+| Fmax, seeds 2 and 3 | not run | 164.23, 170.39 MHz |
+| Deepest logic | 23 cells, two carry chains in series | 6 LUTs, or the RAM output alone |
+| LUT4, CCU2C, flip-flops | 1,276, 421, 1,058 (run 13) | 1,287, 392, 1,040 |
 
-Most of the slack went into single-cycle arithmetic that feeds a decision in the
-same cycle: a RAM output into a multiplier, ring distances into compares, sums
-into the command engine. Each step above moved one such chain a cycle earlier,
-where the protocol leaves room (the engine is busy for at least nine cycles after
-every issue, and a release is frozen across its stages).
+## Cause and fix
 
-The remaining paths are in the ring counters. Runs 13 to 15 move between
-117 and 122 MHz as the placement changes, with the critical path in the 10-bit
-counter arithmetic: the release stage that subtracts the distance plus one from
-the stored, replayed and mark counts, and the sums that follow a header or a
-close. The next step is to split the release precompute over two cycles (the
-counters are frozen during a release, so this costs one cycle per release) and
-to prepare the incremented counts a cycle ahead. Neither has been made or run.
-The committed RTL is that of run 15.
+The ring kept its counts relative to the release pointer and changed them by
+the size of a release in one cycle, so every release, close and header went
+through a subtraction and a compare of 10-bit values before the next decision.
+The release now walks the ring one entry per cycle, so every count moves by
+one, the index test runs once in three registered stages, and the remaining
+compares produce registered flags a cycle after the counts change. A release
+takes one cycle per entry, which the report link's four-phase handshake hides.
 
-Not checked: the full design with bridge_top and its I/O cells, other seeds, hold.
+The other deep paths were decisions feeding an adder in the same cycle (gap
+sums, reservation count, stored count, region size, terminate cycle). Each now
+has its sum formed from registers, with the decision only selecting, or is
+spread over the cycles that the protocol leaves free after a slot decision.
+The control path looks at the next lane's head one cycle ahead, which is safe
+because only a write burst can pop that head in between and the lane is then
+excluded.
+
+The names in the critical paths come from `synth_ecp5`'s automatic naming, so
+each path from run 17 on was traced through the source lines that Yosys keeps on
+flops and carry cells. LUTs carry no source line, so their function is inferred.
+
+## What is left
+
+Two kinds of path now limit the clock. The metadata RAM's output takes 4.26 ns
+to leave the DP16KD, and its flop is placed 1.6 to 1.7 ns of routing away, so
+this path alone stops at about 170 MHz. It needs the block RAM's output
+register, which lib_ram_1clk does not offer. A second flop stage directly after
+the RAM was tried and gave 160.85 to 169.38 MHz over the three seeds, with the
+same path in seed 2, so it was not kept. The writer's control path still has
+six LUT levels from its lane state through the take decision into the slot
+registers. Taking it further means splitting the decision from its action by
+a cycle, with the following lane's decision blocked meanwhile.
+
+Not checked: the full design with bridge_top and its I/O cells, hold, and the
+clk_sdram_rd to clk_sdram transfer of the read data (3.94 ns by the budget).
