@@ -9,6 +9,9 @@ FLAG_NAMES = {DAMAGED: "damaged", REPLAYED: "replayed", GAP: "gap"}
 USER, SLOT = 1, 2
 
 
+RING_SLOTS = 341
+
+
 def read_records(path):
     try:
         with open(path) as handle:
@@ -99,6 +102,16 @@ def main():
         model[slot] = records
         order.append(slot)
 
+    # slots that never arrive were never stored, so every later slot sits that
+    # many ring entries lower than the model's numbering
+    arrived = {slot for slot, records, complete in group(got) if complete}
+    ring_shift = {}
+    missing = 0
+    for slot in order:
+        ring_shift[slot] = missing
+        if slot not in arrived:
+            missing += 1
+
     errors = []
     seen = {}
     covered = set()
@@ -131,6 +144,11 @@ def main():
             continue
         mine = [masked(r, extra, bool(extra & GAP)) for r in records]
         theirs = [masked(r, extra, bool(extra & GAP)) for r in model[slot]]
+        if ring_shift[slot] and theirs and kind(theirs[-1]) == SLOT:
+            words = list(theirs[-1])
+            ring = ((words[1] >> 16) - ring_shift[slot]) % RING_SLOTS
+            words[1] = (ring << 16) | (words[1] & 0xFFFF)
+            theirs[-1] = tuple(words)
         if mine != theirs:
             errors.append("slot %d: records differ from the model (%d received, %d expected)" %
                           (slot, len(mine), len(theirs)))
