@@ -63,3 +63,7 @@ pnr-seeds: $(FLOW_DIR)/$(TOP).json
 # planted faults, drawn into tests/mutants.tsv before they are run
 mutants: $(FLOW_DIR)/$(TOP).json
 	PIN_NETLIST=$(abspath $(FLOW_DIR)/$(TOP).json) $(PYTHON) flow/mutants.py run
+
+# I/O-cell registers of the SDRAM and USB pins on the routed design
+io-regs:
+	$(PYTHON) flow/check_io_regs.py $(FLOW_DIR)/seed$(SEED)/routed.json --report $(FLOW_DIR)/seed$(SEED)/report.json
