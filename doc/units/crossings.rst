@@ -209,7 +209,9 @@ Crossings of the design
 flow/crossings.tsv lists 35 rows. On the packed netlist of the current design
 (``make crossings-pack``) they cover 584 crossing pins with no unlisted
 crossing, no stale row and no structural fault. The delay bounds need a routed
-run and were not yet checked on the full design.
+run and were not yet checked on the full design. A routed out-of-context run
+of core_trace, with its two trace event synchronizer rows, passes with 8
+crossing pins.
 
 .. list-table::
    :header-rows: 1
