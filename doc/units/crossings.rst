@@ -323,6 +323,9 @@ on a planted fault.
      - broken inputs
      - exit 2, the check could not run
 
+The 2000 MHz run is routed with ``--timing-allow-fail``, because its planted
+constraint cannot be met. No other run uses that option.
+
 The 36-bit mapping of the block RAM is covered by the clean design. With the
 mapping removed, the 16 read data flops behind the RAM show up as unlisted
 crossings and the test fails.
