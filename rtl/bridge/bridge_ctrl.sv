@@ -358,6 +358,14 @@ module bridge_ctrl #(
         // a full ring drops the slot and counts it as missed
         slot_store <= store_want && !ring_full;
         ev_dropped <= store_want && ring_full;
+
+        // Start the lane regions here rather than at the SOF, which is on the
+        // longest path. Nothing reads them before the slot settles.
+        for (int l = 0; l < 4; l++) begin
+          lane_pos[l]  <= '0;
+          lane_occ[l]  <= 1'b0;
+          lane_full[l] <= 1'b0;
+        end
       end
 
       // add the numbers missed since the last SOF, and the dropped slot itself
@@ -410,11 +418,6 @@ module bridge_ctrl #(
                 slot_bins      <= ctl_word[7:0];
                 slot_damaged   <= 1'b0;
                 slot_store     <= 1'b0;
-                for (int l = 0; l < 4; l++) begin
-                  lane_pos[l]  <= '0;
-                  lane_occ[l]  <= 1'b0;
-                  lane_full[l] <= 1'b0;
-                end
                 lane_state[ctl_lane] <= LANE_FRAME;
 
                 open_step <= 1'b1;
@@ -488,8 +491,8 @@ module bridge_ctrl #(
       lane_next_pos[l]   <= lane_pos[l] + 12'(lane_len[l]);
       lane_region_end[l] <= slot_words - lane_pos[l] <= 12'(BURST_WORDS);
       // precharge after write recovery, never before tRAS
-      lane_precharge[l] <= (lane_len[l] + 7'(T_RCD + T_WR - 1) > 7'(T_RAS))
-                           ? lane_len[l] + 7'(T_RCD + T_WR - 1) : 7'(T_RAS);
+      lane_precharge[l] <= (T_RAS > T_RCD + T_WR - 1 && lane_len[l] <= 7'(T_RAS - T_RCD - T_WR + 1))
+                           ? 7'(T_RAS) : lane_len[l] + 7'(T_RCD + T_WR - 1);
     end
   end
 
@@ -562,7 +565,7 @@ module bridge_ctrl #(
     replay_next_pos   <= replay_pos + 12'(replay_len);
     replay_region_end <= replay_words - replay_pos <= 12'(BURST_WORDS);
     // precharge ends the read burst, never before tRAS
-    replay_precharge <= (replay_len + 7'(T_RCD) > 7'(T_RAS)) ? replay_len + 7'(T_RCD) : 7'(T_RAS);
+    replay_precharge <= (T_RAS > T_RCD && replay_len <= 7'(T_RAS - T_RCD)) ? 7'(T_RAS) : replay_len + 7'(T_RCD);
   end
 
   assign meta_re = replay_state == REPLAY_IDLE;
@@ -825,9 +828,10 @@ module bridge_ctrl #(
   logic        job_write;
   logic [10:0] job_addr;
   logic [6:0]  job_len;
-  logic [6:0]  job_last_word, job_terminate, job_end;
+  logic [6:0]  job_last_word, job_end_early;
+  logic        at_column, at_terminate, at_precharge, at_end;
   logic [8:0]  job_entry;
-  logic [6:0]  job_precharge;
+  logic [6:0]  job_precharge_early;
   logic        job_cancel;
   logic [10:0] refresh_timer;
   logic        refresh_due;
@@ -865,7 +869,7 @@ module bridge_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) read_before_column <= 1'b0;
     else if (read_issue) read_before_column <= 1'b1;
-    else if (eng_count == 7'(T_RCD)) read_before_column <= 1'b0;
+    else if (at_column) read_before_column <= 1'b0;
   end
 
   // round robin over lanes with a burst ready
@@ -912,7 +916,7 @@ module bridge_ctrl #(
     if (!rst_n) lane_in_burst <= '0;
     else for (int l = 0; l < 4; l++) begin
       if (write_issue) lane_in_burst[l] <= next_lane == 2'(l);
-      else if (eng_count == job_end) lane_in_burst[l] <= 1'b0;
+      else if (at_end) lane_in_burst[l] <= 1'b0;
     end
   end
 
@@ -942,6 +946,23 @@ module bridge_ctrl #(
     end
   end
 
+  // Mark the column, terminate, precharge and last cycles of a burst one cycle
+  // ahead, so the command registers see single flops. No event falls on the
+  // first cycle of a burst.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_column    <= 1'b0;
+      at_terminate <= 1'b0;
+      at_precharge <= 1'b0;
+      at_end       <= 1'b0;
+    end else begin
+      at_column    <= eng_state == ENG_BURST && eng_count == 7'(T_RCD - 1);
+      at_terminate <= eng_state == ENG_BURST && job_write && eng_count == job_last_word;
+      at_precharge <= eng_state == ENG_BURST && eng_count == job_precharge_early;
+      at_end       <= eng_state == ENG_BURST && eng_count == job_end_early;
+    end
+  end
+
   logic [3:0] burst_pop;
   logic       data_phase;
   logic       data_phase_q;
@@ -966,14 +987,13 @@ module bridge_ctrl #(
       init_count    <= '0;
       data_phase_q  <= 1'b0;
       job_last_word <= '0;
-      job_terminate <= '0;
-      job_end       <= '0;
+      job_end_early <= '0;
       job_write     <= 1'b0;
       job_addr      <= '0;
       job_len       <= '0;
       job_lane      <= '0;
       job_entry     <= '0;
-      job_precharge <= '0;
+      job_precharge_early <= '0;
       job_cancel    <= 1'b0;
       refresh_timer <= '0;
       refresh_due   <= 1'b0;
@@ -1066,10 +1086,9 @@ module bridge_ctrl #(
             job_lane   <= next_lane;
             job_entry  <= write_issue ? write_entry : replay_current;
             job_cancel <= 1'b0;
-            job_precharge <= next_precharge;
+            job_precharge_early <= next_precharge - 7'd1;
             job_last_word <= 7'(T_RCD - 1) + next_len;
-            job_terminate <= 7'(T_RCD) + next_len;
-            job_end       <= next_precharge + 7'(T_RP - 1);
+            job_end_early <= next_precharge + 7'(T_RP - 2);
             if (write_issue) write_last <= next_lane;
             cmd_code    <= CMD_ACTIVE;
             sd_ba     <= next_addr[10:9];
@@ -1079,7 +1098,7 @@ module bridge_ctrl #(
         end
 
         ENG_BURST: begin
-          if (eng_count == 7'(T_RCD)) begin
+          if (at_column) begin
             sd_ba <= job_addr[10:9];
             sd_a  <= {4'b0000, job_addr[8:0]};
             if (job_write) cmd_code <= CMD_WRITE;
@@ -1094,12 +1113,12 @@ module bridge_ctrl #(
             sd_dqm    <= burst_pop[job_lane] ? 4'h0 : 4'hF;
           end
           // end a write burst right after its last word, so write recovery starts there
-          if (job_write && eng_count == job_terminate) cmd_code <= CMD_TERMINATE;
-          if (eng_count == job_precharge) begin
+          if (at_terminate) cmd_code <= CMD_TERMINATE;
+          if (at_precharge) begin
             cmd_code <= CMD_PRECHARGE;
             sd_a   <= '0;
           end
-          if (eng_count == job_end) eng_state <= ENG_IDLE;
+          if (at_end) eng_state <= ENG_IDLE;
         end
 
         default: begin
@@ -1109,7 +1128,7 @@ module bridge_ctrl #(
     end
   end
 
-  assign read_cancel = eng_state == ENG_BURST && !job_write && eng_count == 7'(T_RCD) && !job_entry_stored;
+  assign read_cancel = at_column && !job_write && !job_entry_stored;
 
   // --------------------------------------------------------------------------
   // read return and replay push
