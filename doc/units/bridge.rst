@@ -274,11 +274,13 @@ events.
 
 sdram_pipe.m models the controller cycle by cycle: the registered ring counters,
 the scheduler, a command engine of three cycles, a read return pipeline of two
-cycles, the replay FIFO reservation, the release applied a cycle after it is
-sampled, the core reset hold and the write path. Its only stalls are those of
-the RTL: the header waits for reads in flight and for a pending release, a
-release waits while a read sits between activate and column command, and a read
-whose entry was released becomes a NOP. It checks write and read ownership,
+cycles, the replay FIFO reservation, the release walking one entry per cycle
+from the cycle after it is sampled, the core reset hold and the write path. Its
+only stalls are those of the RTL: the header waits for reads in flight and for
+a pending release, no read starts during a release, a release step waits while
+a read sits between activate and column command, and a read whose entry was
+released becomes a NOP. The message model keeps the release of a whole range
+as one step, because each step of the walk is itself a valid release. It checks write and read ownership,
 that replayed words follow their header in order and come from the slot that
 wrote them, and that the reservation counts exactly the reads in flight.
 
@@ -292,19 +294,19 @@ wrote them, and that the reservation counts exactly the reads in flight.
    * - ring_mode
      - 3 entries, one mode change
      - 16,242,827
-     - no error, 167 s
+     - no error, 179 s
    * - ring_radio
      - 2 entries, one radio or receiver fault
      - 9,854,331
-     - no error, 87 s
+     - no error, 99 s
    * - ring_resets
      - 3 entries, one clk_core or clk_rpt reset
      - 22,846,504
-     - no error, 248 s
+     - no error, 257 s
    * - pipe
      - 3 entries, 2 bursts per entry
-     - 1,609,800
-     - no error, 90 s
+     - 1,813,296
+     - no error, 82 s
    * - plant_rewind
      - ring_resets with the rewind's quiet-line guard removed
      - 
@@ -313,6 +315,14 @@ wrote them, and that the reservation counts exactly the reads in flight.
      - pipe with the header's wait for reads in flight removed
      - 
      - caught: replay words out of order
+
+The figures are those of the release walk. Two further faults were planted in
+the pipeline model and were not caught: the step's wait for a read between
+activate and column command removed, and that removed together with the hold
+on read starts during a release. The model tests the occupancy of the read's
+entry after the release of the same cycle, so these two guards only protect the
+RTL's occupancy test, which is three cycles old, and the model does not show
+them.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -402,6 +412,15 @@ Decisions
 - After a clk_sdram reset of a part that was initialised, BURST TERMINATE is
   presented with CKE high while the domain is held, and PRECHARGE ALL comes 10
   cycles after the release, ahead of the 100 us wait.
+- A release frees one entry per cycle after a three-cycle index test, so a
+  release of k entries keeps rel_ack low for about k + 5 cycles, and
+  SLOTS_RELEASED counts each entry as it is freed. No replay read starts while
+  a release is in progress.
+- The control path judges a lane head only if it was already valid in the
+  previous cycle, so a word that has just arrived waits for the lane's next
+  turn (four cycles).
+- READ_LATENCY is 7 for the PLL A phases 23/32 and 14/32 and the budget's board
+  figures. It is a parameter of bridge_ctrl.
 - A write burst that finds no data word at the lane head masks that word and
   marks the slot damaged. A short frame's last burst starts only once the lane
   FIFO holds the burst's length, which at the latest is the next frame.
@@ -420,8 +439,10 @@ Known limits
 
 - The fabric dq output flops are not constrained to the pins' neighbourhood,
   so the 0.5 to 2.5 ns assumed for them has not been checked in a placed design.
-- bridge_ctrl reaches 117 to 122 MHz out of context (runs/ooc-bridge.md), below
-  both the 190 MHz target and the 142.857 MHz clock.
+- bridge_ctrl reaches 168 to 173 MHz out of context over three seeds
+  (runs/ooc-bridge.md), above the 142.857 MHz clock and below the 190 MHz
+  target. The metadata RAM's output path (4.26 ns clock to output) needs the
+  DP16KD output register, which lib_ram_1clk does not offer.
 - ``make tb-bridge`` (7 passed) and ``make tb-bridge-full`` (14 passed, as
   built and with the SDRAM throttled) pass with READ_LATENCY 7. Their SDRAM
   clock and capture clock are still at the earlier 3.5 ns and 1.75 ns, which
