@@ -374,7 +374,7 @@ Testbench cases
      - the slot is replayed again with the replayed flag
    * - bridge_release_before_column
      - release the entry of a read burst between ACTIVE and READ
-     - the READ is not issued and no word is pushed for it
+     - the release steps wait for the READ, the burst's words are pushed, the replay stops at the burst boundary, and no read starts until the release is done
    * - bridge_release_range
      - release indices of a free entry, of a stored entry never replayed, and 341 to 511
      - each ignored and counted, ring unchanged
