@@ -11,7 +11,7 @@ mkdir -p "$out"
 echo "pnr: seed $seed into $out"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --lpf constraints/prach.lpf --json "$netlist" \
-    --placer "${PLACER:-heap}" --seed "$seed" --pre-place flow/lane_regions.py \
+    --placer "${PLACER:-heap}" --seed "$seed" ${PREPLACE:+--pre-place "$PREPLACE"} \
     --textcfg "$out/prach_top.config" --report "$out/report.json" \
     --detailed-timing-report --write "$out/routed.json" \
     --log "$out/nextpnr.log" ${PNR_EXTRA:-} || status=$?
