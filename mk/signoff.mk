@@ -1,0 +1,48 @@
+# Release checks: RTL line coverage, gate-level smoke test, four-state start-up
+
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_COV := $(SIGNOFF_DIR)/coverage
+
+.PHONY: coverage netlist-smoke four-state
+
+# RTL line coverage under the core cases and the short top-level suite
+COVERAGE_TARGET ?= 90
+COVERAGE_JOBS   ?= 3
+COVERAGE_RTL     = $(filter-out rtl/lib/sim/%,$(sort $(wildcard rtl/*/*.sv rtl/tech/ecp5/*.sv)))
+
+coverage:
+	@rm -rf $(SIGNOFF_COV)/dat && mkdir -p $(SIGNOFF_COV)/dat
+	@status=0; \
+	for case in $(TBTOP_CORE_CASES); do \
+	  echo "coverage: core case $$case"; \
+	  $(PYTHON) tb/signoff/coverage.py run tb/core/suite_core.json --build $(SIGNOFF_COV)/core/$$case \
+	    --dat-dir $(SIGNOFF_COV)/dat --prefix core_$${case}_ --without icarus \
+	    --set case=$$case --set timeout_us=20000 --set vl_dir=$(SIGNOFF_COV)/core/vl \
+	    --set vl_tb_flags="$(TBTOP_VL_FLAGS) --coverage-line" --set core_srcs="$(TBTOP_CORE_SRCS)" || status=1; \
+	done; \
+	echo "coverage: top-level short suite"; \
+	$(PYTHON) tb/signoff/coverage.py run tb/top/suite_top.json --build $(SIGNOFF_COV)/top \
+	  --dat-dir $(SIGNOFF_COV)/dat --prefix top_ --without full --without icarus --jobs $(COVERAGE_JOBS) \
+	  --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS) --coverage-line" --set top_srcs="$(TBTOP_TOP_SRCS)" \
+	  --set model_srcs="$(TBTOP_MODEL_SRCS)" || status=1; \
+	ls $(SIGNOFF_COV)/dat/*.dat > /dev/null || exit 1; \
+	verilator_coverage --write-info $(SIGNOFF_COV)/merged.info $(SIGNOFF_COV)/dat/*.dat || exit 1; \
+	$(PYTHON) tb/signoff/coverage.py report $(SIGNOFF_COV)/merged.info --target $(COVERAGE_TARGET) \
+	  --table $(SIGNOFF_COV)/coverage.md --sources $(COVERAGE_RTL) || status=1; \
+	exit $$status
+
+# gate-level smoke test and four-state start-up, each with its planted fault
+SIGNOFF_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+# TRELLIS_IO and TRELLIS_FF replace the buffer and I/O register models after synthesis.
+SIGNOFF_PRIMS   = $(filter-out $(addprefix rtl/lib/sim/,BB.sv IB.sv OB.sv ILVDS.sv OLVDS.sv IFS1P3DX.sv OFS1P3DX.sv), \
+                    $(sort $(wildcard rtl/lib/sim/*.sv)))
+SIGNOFF_RUN     = $(PYTHON) tb/tools/run_suite.py tb/signoff/suite_signoff.json --build $(SIGNOFF_DIR) \
+                  --jobs 2 --set syn_srcs="$(SYN_SRCS)" --set cells_dir=$(SIGNOFF_CELLS) \
+                  --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS)" --set model_srcs="$(TBTOP_MODEL_SRCS)" \
+                  --set prim_srcs="$(SIGNOFF_PRIMS)" --set top_srcs="$(TBTOP_TOP_SRCS)"
+
+netlist-smoke:
+	$(SIGNOFF_RUN) --only netlist_
+
+four-state:
+	$(SIGNOFF_RUN) --only four_state
