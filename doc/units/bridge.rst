@@ -168,7 +168,8 @@ The engine samples it at edge c+8, so READ_LATENCY is 7. The later words follow
 one per cycle.
 
 The testbenches fold the board into the SDRAM model's read timing and run the
-RTL without delays. The relative shift of the read data against the capture
+RTL without delays, with the SDRAM clock and the capture clock at the phases
+above. The relative shift of the read data against the capture
 clock is 4.0 + 0.5 + 0.5 + 1.0 - 1.5 = 4.5 ns, so the model runs with
 tAC = 10.0 ns and tOH = 7.0 ns. With the phases above the first word is then
 valid from E + 29.03 to E + 33.03 ns and is captured at E + 31.06 ns, in the
@@ -444,8 +445,8 @@ Known limits
   target. The metadata RAM's output path (4.26 ns clock to output) needs the
   DP16KD output register, which lib_ram_1clk does not offer.
 - ``make tb-bridge`` (7 passed) and ``make tb-bridge-full`` (14 passed, as
-  built and with the SDRAM throttled) pass with READ_LATENCY 7. Their SDRAM
-  clock and capture clock are still at the earlier 3.5 ns and 1.75 ns, which
-  put the capture in the same cycle. Core reset, radio loss, burst-mode arming
-  during a frame and a full ring have not been simulated in the unit testbench.
+  built and with the SDRAM throttled) pass with READ_LATENCY 7, the SDRAM clock
+  at 23/32 and the capture clock at 14/32. With READ_LATENCY 8 every replayed
+  word is wrong. Core reset, radio loss, burst-mode arming during a frame and a
+  full ring have not been simulated in the unit testbench.
 
