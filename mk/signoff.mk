@@ -36,13 +36,13 @@ SIGNOFF_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 # TRELLIS_IO and TRELLIS_FF replace the buffer and I/O register models after synthesis.
 SIGNOFF_PRIMS   = $(filter-out $(addprefix rtl/lib/sim/,BB.sv IB.sv OB.sv ILVDS.sv OLVDS.sv IFS1P3DX.sv OFS1P3DX.sv), \
                     $(sort $(wildcard rtl/lib/sim/*.sv)))
-SIGNOFF_RUN     = $(PYTHON) tb/tools/run_suite.py tb/signoff/suite_signoff.json --build $(SIGNOFF_DIR) \
+SIGNOFF_RUN     = $(PYTHON) tb/tools/run_suite.py tb/signoff/suite_signoff.json \
                   --jobs 2 --set syn_srcs="$(SYN_SRCS)" --set cells_dir=$(SIGNOFF_CELLS) \
                   --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS)" --set model_srcs="$(TBTOP_MODEL_SRCS)" \
                   --set prim_srcs="$(SIGNOFF_PRIMS)" --set top_srcs="$(TBTOP_TOP_SRCS)"
 
 netlist-smoke:
-	$(SIGNOFF_RUN) --only netlist_
+	$(SIGNOFF_RUN) --build $(SIGNOFF_DIR) --only netlist_
 
 four-state:
-	$(SIGNOFF_RUN) --only four_state
+	$(SIGNOFF_RUN) --build $(SIGNOFF_DIR)/four-state --only four_state

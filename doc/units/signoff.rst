@@ -1,0 +1,157 @@
+Release checks
+==============
+
+Three checks run outside CI before a release: line coverage of the RTL under the
+CI testbenches, a smoke test of the synthesized netlist, and a four-state run of
+the whole chip from power-up. Each runs in well under 30 minutes on 3 cores and
+exits with a non-zero code when it fails. Each check also has a planted fault
+that it must catch. The results are kept in ``runs/coverage.md``,
+``runs/netlist-smoke.md`` and ``runs/four-state.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Contents
+     - Run time
+   * - ``make coverage``
+     - core testbench on the five CI cases, short top-level suite, Verilator with ``--coverage-line``
+     - about 7 minutes
+   * - ``make netlist-smoke``
+     - synthesis, gate-level build, normal traffic on the netlist and the same run with a stuck-at fault
+     - see the run record
+   * - ``make four-state``
+     - Icarus run of the chip from power-up to the end of SDRAM initialisation, and the same run with a planted X
+     - about 1 minute
+
+Outputs go to ``build/signoff/``.
+
+Line coverage
+-------------
+
+``tb/signoff/coverage.py run`` runs a suite exactly as ``tb/tools/run_suite.py``
+does (same builds, steps and pass rules) but adds
+``+verilator+coverage+file+`` to every simulation, so that each run writes its
+own coverage file. The Verilator builds get ``--coverage-line`` on top of the
+flags of ``make tb-core`` and ``make tb-top-short``. The runs are the core cases
+``short_n16``, ``weight_swap``, ``short_n32_two_users``, ``strong_between_beams``
+and ``noise_only_n16`` (three stall settings each) and every short top-level
+test. A test that fails is listed and makes the target fail, but its coverage
+still counts.
+
+``verilator_coverage --write-info`` merges the files into one lcov file.
+``coverage.py report`` then reads the ``DA`` records of the files under
+``rtl/``, leaving out ``rtl/lib/sim/``. A line counts as hit when any coverage
+point on it was reached. The figure is the number of hit lines over the lines
+that carry a coverage point, so declarations, comments and files that hold only
+instances (``fh_rx.sv``, most of ``rtl/tech/ecp5/``) do not count. The report
+lists every file and unit, and the largest runs of consecutive unreached lines.
+The target fails below 90 % (``COVERAGE_TARGET``) and when the lcov file holds no
+RTL line.
+
+Toggle coverage was not collected.
+
+Gate-level smoke test
+---------------------
+
+``tb/signoff/netlist.tcl`` sources ``flow/synth.tcl`` with the flow's source
+list, so the netlist is the one that the flow places, and then writes it with
+``write_verilog -noattr``. The netlist is flat.
+
+The cells come from two places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Model
+   * - LUT4, CCU2C, TRELLIS_FF, TRELLIS_IO, TRELLIS_DPR16X4, DP16KD
+     - ``cells_sim.v`` of the Yosys installation (``yosys-config --datdir``/ecp5)
+   * - EHXPLLL, CLKDIVF, ECLKSYNCB, DELAYF, IDDRX2F, ODDRX1F
+     - ``rtl/lib/sim/``, as in the RTL runs
+   * - MULT18X18D
+     - ``tb/signoff/MULT18X18D.sv``
+
+Yosys ships no simulation model of MULT18X18D, so ``tb/signoff/MULT18X18D.sv``
+models the unregistered signed or unsigned 18 by 18 product that synth_ecp5
+maps to. It stops the run if a register parameter is not ``NONE`` or if a shift
+input is used. The buffer and I/O register models of ``rtl/lib/sim`` are not
+used, because synthesis replaces them with TRELLIS_IO and TRELLIS_FF.
+
+The top-level testbench reads stage probes inside the core and forces reset
+synchronizer inputs, and none of these names survive flattening.
+``tb/signoff/netlist_tb.py`` therefore writes a copy of ``tb/top/tb_top.sv`` in
+which those probe points refer to the constant signals of
+``tb/signoff/netlist_probes.sv``. It fails if any reference into the chip
+remains. The run uses ``+test=drift`` with no frequency offset, which is the
+normal-traffic sequence of ``top_normal`` on model case ``top_n16`` without the
+stage files. The received reports are compared with the model by
+``check_reports.py`` with no allowance, as in the RTL run, and the testbench's
+own checks (registers, RECORDS_SENT, receiver and USB errors, SDRAM protocol)
+apply unchanged.
+
+The planted fault holds bit 33 of ``\u_report_link.record`` at 0 with a
+``force`` under ``+plant_stuck``. The test ``netlist_stuck_record_bit`` must
+end with ``check_reports: FAIL``.
+
+Four-state run
+--------------
+
+``tb/signoff/tb_four_state.sv`` holds ``prach_top`` with the same board models
+as the top-level testbench and runs in Icarus, where every flop starts at X. It
+holds the board reset for 1 us, polls RESET_STATUS until both PLLs are locked
+and every domain is out of reset, writes and reads SCRATCH, reads one register
+in each domain (ID, BRIDGE_STATUS, RX_STATUS, CORE_CTRL, RPT_CTRL), waits for
+BRIDGE_STATUS bit 18 (SDRAM initialised) and idles for 10 us more. The radio
+plays the idle lead of model case ``top_n16``, so no slot starts.
+
+``tb/signoff/four_state.py`` reads ``rtl/top/prach_top.sv`` and writes the
+checker. It checks:
+
+* every output of ``prach_top``. The bidirectional buses (``sd_dq``,
+  ``usb_data``, ``usb_be``) are checked at their I/O cells: the registered
+  output enable must always be known, and the output data only on the bits
+  whose enable is on.
+* every port of an instance in ``prach_top`` whose name contains ``valid``,
+  ``ready``, ``req`` or ``ack``.
+
+Each signal belongs to a domain reset. For an instance port this is the reset
+port with the same prefix (``wr_rst_n`` for ``wr_valid``), else the instance's
+``rst_n``, else its only domain reset. The signal is sampled on every rising
+edge of that domain's clock once the reset has been high for more than 10
+cycles. A generated output whose domain is not in the script's table stops the
+generator, so a new port cannot go unchecked. The run fails on any X or Z, on a
+signal that was never sampled, or when the testbench sequence did not finish.
+The list of signals is written to ``build/signoff/four-state/four_state/signals.tsv``.
+
+.. list-table:: Domain resets
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+   * - ``por_rst_n``, ``rst_host_n``
+     - ``clk_host``
+   * - ``rst_fh_n``
+     - ``clk_fh``
+   * - ``rst_sdram_n``
+     - ``clk_sdram``
+   * - ``rst_core_n``
+     - ``clk_core``
+   * - ``rst_rpt_n``
+     - ``clk_rpt``
+
+``led_n`` depends on every domain and is checked once all of them are out of
+reset. The planted fault (``+plant_x``) forces the report FIFO's read valid to X
+for 1 us at 30 us. The test ``four_state_planted_x`` must report it.
+
+Decisions
+---------
+
+* Coverage counts lines with a Verilator coverage point only, so the 90 % is
+  taken over 2,959 lines, not over every source line.
+* The gate-level run checks the reports and the testbench's register and link
+  checks, not the stage files, because the probe points do not exist in a flat
+  netlist.
+* The four-state check starts per domain 10 clock cycles after that domain's
+  reset is released, and a port whose instance has several resets belongs to
+  the reset with the same name prefix.

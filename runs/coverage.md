@@ -1,0 +1,50 @@
+# RTL line coverage
+
+`make coverage` was run on commit 41b0e48 with 3 cores in about 7 minutes. Verilator 5.046 with
+`--coverage-line`, files under `rtl/` without `rtl/lib/sim/`. Every run passed: the five core cases
+with their four tests each (20) and the 15 tests of the short top-level suite, 35 in all.
+
+```
+coverage: PASS line coverage 93.5 % (2766 of 2959), target 90.0 %
+```
+
+The 90 % target is met. Lines are those that carry a Verilator coverage point. Toggle coverage was not
+collected.
+
+| Unit | Lines hit | Lines | Coverage |
+|---|---:|---:|---:|
+| rtl/bridge | 616 | 647 | 95.2 % |
+| rtl/core | 1137 | 1235 | 92.1 % |
+| rtl/fh | 395 | 433 | 91.2 % |
+| rtl/host | 476 | 501 | 95.0 % |
+| rtl/lib | 120 | 121 | 99.2 % |
+| rtl/tech | 3 | 3 | 100.0 % |
+| rtl/top | 19 | 19 | 100.0 % |
+| total | 2766 | 2959 | 93.5 % |
+
+Files below 90 %: core_trace.sv 52.6 %, rx_ctrl.sv 84.9 %, core_back_bf.sv and
+core_back_twiddle.sv 86.5 %, core_unpack.sv 87.3 %, bridge_top.sv 88.4 %. The per-file table is
+written to `build/signoff/coverage/coverage.md`.
+
+## Largest unreached blocks
+
+| Block | Lines | Why no CI test reaches it |
+|---|---:|---|
+| rtl/core/core_trace.sv:113-137, 198-210 | 31 | trace capture is never armed or configured; its registers are not in the interface document and no test uses them |
+| rtl/core/core_merge.sv:491-508 | 13 | SLOT record of a skipped slot |
+| rtl/core/core_unpack.sv:219-235 | 13 | skip of a slot whose bin count is not accepted (`bins_ok` low); every case has valid bin counts |
+| rtl/fh/rx_ctrl.sv:164-173, 200-206 | 17 | receiver held by the host (RX_CTRL enable cleared) and retrain requests; no test disables the receiver or asks for a retrain |
+| rtl/bridge/bridge_ctrl.sv:428-440, 385-388, 448-451 | 16 | framing faults: SOF inside a frame, lanes without a frame, gap after a dropped slot; top_crc flips line bits only |
+| rtl/host/report_link.sv:121-127 | 6 | `encode_data` is never called; the encoder uses `encode_6b` and `encode_4b` directly, so this function is dead code |
+| saturation branches in core_back_bf.sv:56-61, core_back_twiddle.sv:90-95, core_correlator.sv:160-165, core_lane.sv:112-117 | 20 | no case drives an overflow |
+
+## Check seen to fail
+
+The report step with a target above the measured figure, and with an lcov file that holds no RTL line:
+
+```
+$ tb/signoff/coverage.py report build/signoff/coverage/merged.info --target 95 --sources ...
+coverage: FAIL line coverage 93.5 % (2766 of 2959) below the target of 95.0 %      (exit 1)
+$ tb/signoff/coverage.py report empty.info --sources rtl/top/prach_top.sv
+coverage: FAIL no RTL lines in empty.info                                          (exit 1)
+```
