@@ -36,10 +36,15 @@ SIGNOFF_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 # TRELLIS_IO and TRELLIS_FF replace the buffer and I/O register models after synthesis.
 SIGNOFF_PRIMS   = $(filter-out $(addprefix rtl/lib/sim/,BB.sv IB.sv OB.sv ILVDS.sv OLVDS.sv IFS1P3DX.sv OFS1P3DX.sv), \
                     $(sort $(wildcard rtl/lib/sim/*.sv)))
+SIGNOFF_MODELS  = tb/signoff/TRELLIS_IO.sv tb/signoff/MULT18X18D.sv $(SIGNOFF_PRIMS)
+# The netlist's input pins reach TRELLIS_IO's inout pad (ASSIGNIN), the Yosys cell
+# models hold specify blocks and an initial '<=', and bit-level wires of the flat
+# netlist look like combinational loops to Verilator (UNOPTFLAT, speed only).
+SIGNOFF_VL_FLAGS := $(TBTOP_TOP_VL_FLAGS) -Wno-ASSIGNIN -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-UNOPTFLAT
 SIGNOFF_RUN     = $(PYTHON) tb/tools/run_suite.py tb/signoff/suite_signoff.json \
                   --jobs 2 --set syn_srcs="$(SYN_SRCS)" --set cells_dir=$(SIGNOFF_CELLS) \
-                  --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS)" --set model_srcs="$(TBTOP_MODEL_SRCS)" \
-                  --set prim_srcs="$(SIGNOFF_PRIMS)" --set top_srcs="$(TBTOP_TOP_SRCS)"
+                  --set vl_tb_flags="$(SIGNOFF_VL_FLAGS)" --set model_srcs="$(TBTOP_MODEL_SRCS)" \
+                  --set cell_models="$(SIGNOFF_MODELS)" --set top_srcs="$(TBTOP_TOP_SRCS)"
 
 netlist-smoke:
 	$(SIGNOFF_RUN) --build $(SIGNOFF_DIR) --only netlist_
