@@ -636,10 +636,30 @@ Clock crossings
      - clk_core
      - trace events
      - lib_pulse_sync
-   * - clk_core
+   * - clk_core, clk_fh
+     - clk_sdram
+     - domain in reset (core rewind, receiver held)
+     - lib_sync2 on levels
+   * - clk_sdram
+     - clk_rpt
+     - release acknowledge
+     - lib_sync2, four-phase
+   * - clk_sdram, clk_core, clk_rpt
      - clk_host
-     - trace readout
-     - the register bus; the trace memory is read in clk_core, and only while capture is stopped
+     - register acknowledge and read data, domains in reset
+     - lib_sync2 on ack and levels; read data held stable before ack rises
+   * - clk_fh
+     - clk_sdram
+     - trained delay taps
+     - lib_sync2 on a level that changes once per training
+   * - clk_sdram
+     - clk_fh
+     - IDDRX2F reset from the relock sequencer
+     - static level while clk_fh is stopped
+   * - clk_sdram_rd
+     - clk_sdram
+     - SDRAM read data
+     - direct flop to flop, 3.94 ns from the capture edge to the next clk_sdram edge, bounded in the routed check
 
 Resets
 ------

@@ -13,6 +13,7 @@ STAGES = {
         "synth": ([], []),
         "pack": (["synth"], []),
         "pin-check": (["synth"], []),
+        "crossings-pack": (["synth"], []),
         "mutants": (["synth", "pin-check", "tb-core"], []),
         "lint": ([], []),
         "tables-check": ([], []),
@@ -33,6 +34,8 @@ STAGES = {
         "tb-bridge-full": ([], []),
         "tb-top-full": ([], []),
         "pnr-seeds": ([], []),
+        "crossings": (["pnr-seeds"], []),
+        "io-regs": (["pnr-seeds"], []),
     },
 }
 
