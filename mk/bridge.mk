@@ -13,7 +13,7 @@ BRIDGE_CELL_SIMS := rtl/lib/sim/OFS1P3DX.sv rtl/lib/sim/IFS1P3DX.sv rtl/lib/sim/
 
 export MURPHI_BUILD := $(BRIDGE_BUILD)/murphi
 
-.PHONY: model-murphi model-murphi-plant bridge-lint bridge-ooc bridge-io-map bridge-io-map-plant
+.PHONY: model-murphi model-murphi-plant bridge-lint bridge-ooc bridge-io-map bridge-io-map-plant bridge-reset-plant
 
 # The message model runs in three configurations, so each one finishes in time.
 model-murphi:
@@ -92,3 +92,22 @@ bridge-io-map-plant:
 	    --top lib_io_bidir_in_reg; synth_ecp5 -top lib_io_bidir_in_reg; $(BRIDGE_IO_ASSERT)" > /dev/null 2>&1; then \
 	    echo "bridge-io-map-plant: fabric input register NOT caught"; exit 1; \
 	else echo "bridge-io-map-plant: fabric input register caught: $$(grep -m1 'Assertion failed' $(BRIDGE_BUILD)/plant/io_map.log)"; fi
+
+# The SDRAM reset test of the top-level suite on a copy without the burst
+# terminate during reset and the early PRECHARGE ALL must report violations.
+BRIDGE_PLANT_RESET := $(BRIDGE_BUILD)/plant_reset
+
+bridge-reset-plant:
+	@mkdir -p $(BRIDGE_PLANT_RESET)
+	sed -e 's/  assign sd_cmd  = running ? cmd_code : (sdram_started ? CMD_TERMINATE : CMD_NOP);/  assign sd_cmd  = running ? cmd_code : CMD_NOP;/' \
+	    -e "s/              if (!sdram_started) init_step <= INIT_WAIT;/              if (1'b1) init_step <= INIT_WAIT;/" \
+	    rtl/bridge/bridge_ctrl.sv > $(BRIDGE_PLANT_RESET)/bridge_ctrl.sv
+	@[ $$(diff rtl/bridge/bridge_ctrl.sv $(BRIDGE_PLANT_RESET)/bridge_ctrl.sv | grep -c '^>') -eq 2 ] || \
+	    { echo "bridge-reset-plant: reset lines not found"; exit 1; }
+	@if $(MAKE) --no-print-directory BUILD=$(BRIDGE_PLANT_RESET) TBTOP_JOBS=1 TBTOP_ONLY=top_reset_sdram \
+	    TBTOP_TOP_SRCS="$(subst rtl/bridge/bridge_ctrl.sv,$(BRIDGE_PLANT_RESET)/bridge_ctrl.sv,$(TBTOP_TOP_SRCS))" \
+	    tb-top-short > $(BRIDGE_PLANT_RESET)/suite.log 2>&1; then \
+	    echo "bridge-reset-plant: SDRAM reset without terminate NOT caught"; exit 1; fi
+	@grep -h "sdram_model: \(write\|read\) burst wrapped\|tRAS max" $(BRIDGE_PLANT_RESET)/tbtop/top/logs/top_reset_sdram.log \
+	    | sed 's/.*sdram_model: /bridge-reset-plant: caught: /' | grep . || \
+	    { echo "bridge-reset-plant: the test failed without the expected SDRAM violation"; exit 1; }

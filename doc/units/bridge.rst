@@ -164,8 +164,9 @@ edge c+1 and the pin register at edge c+2, called E. Its SDRAM clock edge
 reaches the part at E + 9.53 ns, and with CAS latency 3 the first word is valid
 at the input register from E + 30.53 to E + 34.53 ns. The capture edge at
 E + 32.56 ns takes it, and the re-register holds it from edge c+7 (E + 35 ns).
-The engine samples it at edge c+8, so READ_LATENCY is 7. The later words follow
-one per cycle.
+The engine samples the re-register at edge c + READ_LATENCY + 1, so the word
+held from edge c+7 gives READ_LATENCY = 7. The later words follow one per
+cycle.
 
 The testbenches fold the board into the SDRAM model's read timing and run the
 RTL without delays, with the SDRAM clock and the capture clock at the phases
@@ -186,6 +187,12 @@ the first edge. After the release the controller waits 10 cycles (tRFC and
 tRAS of a command just before the reset), sends PRECHARGE ALL, and then runs
 the initialisation from the 100 us wait. A part that was never initialised
 sees CKE low and no command until the wait has passed, as at power-up.
+
+The top-level test top_reset_sdram holds clk_sdram in reset in the middle of
+the lane traffic. ``make bridge-reset-plant`` runs it on a copy without the
+terminate during reset and without the early PRECHARGE ALL, and the SDRAM model
+then reports a write burst wrapping from column 511 to 0 and a bank open for
+100 us. With both in place the test passes with no SDRAM violation.
 
 Scheduler and efficiency
 ------------------------
