@@ -135,7 +135,9 @@ enable leave from fabric flops on clk_sdram (lib_io_bidir_in_reg). These flops
 must be placed next to their pins. The command, address, dqm and cke pins keep
 their I/O cell registers on clk_sdram. Each captured word is registered once
 more on clk_sdram, 3.94 ns after the capture edge, which is a plain
-flop-to-flop path.
+flop-to-flop path. ``make bridge-io-map`` checks that synthesis puts exactly
+one flop per dq pin into the I/O cell, on clk_in, and two in the fabric, on clk
+(``make bridge-io-map-plant`` shows the check failing on a fabric input flop).
 
 PLL A puts the SDRAM clock at 23/32 of the period (5.03 ns after clk_sdram) and
 the capture clock at 14/32 (3.06 ns). The figures below are the budget's
