@@ -75,7 +75,7 @@ LIB_FIFO_RUNS  := +wr_period=6667+rd_period=7000+seed=1 \
 
 # each fault: a line of lib_async_fifo.sv and its faulty replacement
 LIB_FIFO_FAULTS := \
-    's/else if (rd_flags_w == R_RUN) wr_state <= W_RUN;/else wr_state <= W_RUN;/' \
+    's/else if (rd_flags_w == R_RUN) wr_state_next = W_RUN;/else wr_state_next = W_RUN;/' \
     's/assign rd_valid = (rd_state == R_RUN) \&\& !wr_hold_r \&\& !rd_empty;/assign rd_valid = !rd_empty;/' \
     's/{~rd_ptr_gray_w\[AW:AW-1\], rd_ptr_gray_w\[AW-2:0\]}/{rd_ptr_gray_w[AW:AW-1], rd_ptr_gray_w[AW-2:0]}/' \
     's/if (rd_flags_w\[0\]) begin/if (1) begin/'

@@ -76,23 +76,33 @@ module lib_async_fifo #(
   // hold, and starts writing only after the read side has released too. It
   // never leaves W_HOLD on a request that is still pending, so a short read
   // reset is never mistaken for the acknowledge of an earlier one.
+  logic [1:0] wr_state_next;
+
+  always_comb begin
+    wr_state_next = wr_state;
+    case (wr_state)
+      W_HOLD:
+        if (rd_flags_w == R_ACK && rd_ptr_gray_w == '0) wr_state_next = W_WAIT;
+      W_WAIT:
+        if (rd_flags_w[1]) wr_state_next = W_HOLD;
+        else if (rd_flags_w == R_RUN) wr_state_next = W_RUN;
+      default:
+        if (rd_flags_w != R_RUN) wr_state_next = W_HOLD;
+    endcase
+  end
+
+  // The hold level crosses to the read side, so it comes from a flop of its
+  // own rather than a decode of the state, which could glitch between states.
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_state <= W_HOLD;
+      wr_hold  <= 1'b1;
     end else begin
-      case (wr_state)
-        W_HOLD:
-          if (rd_flags_w == R_ACK && rd_ptr_gray_w == '0) wr_state <= W_WAIT;
-        W_WAIT:
-          if (rd_flags_w[1]) wr_state <= W_HOLD;
-          else if (rd_flags_w == R_RUN) wr_state <= W_RUN;
-        default:
-          if (rd_flags_w != R_RUN) wr_state <= W_HOLD;
-      endcase
+      wr_state <= wr_state_next;
+      wr_hold  <= (wr_state_next == W_HOLD);
     end
   end
 
-  assign wr_hold  = (wr_state == W_HOLD);
   assign wr_full  = (wr_ptr_gray == {~rd_ptr_gray_w[AW:AW-1], rd_ptr_gray_w[AW-2:0]});
   assign wr_ready = (wr_state == W_RUN) && !rd_flags_w[0] && !wr_full;
   assign wr_push  = wr_valid && wr_ready;
