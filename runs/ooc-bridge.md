@@ -8,8 +8,8 @@ eleven registers and the SDRAM I/O cells. It was left out because its I/O buffer
 do not belong in an out-of-context run, so its counters are not in these figures.
 
 The target is 190 MHz, a third above the 142.857 MHz of clk_sdram. It is not met.
-The committed RTL (run 30) reaches 164 to 170 MHz over seeds 1 to 3, which is
-15 to 20 % above the real clock, against 117 to 122 MHz before run 16.
+The committed RTL (run 33) reaches 168 to 173 MHz over seeds 1 to 3, which is
+18 to 21 % above the real clock, against 117 to 122 MHz before run 16.
 
 ## Runs
 
@@ -45,26 +45,27 @@ The committed RTL (run 30) reaches 164 to 170 MHz over seeds 1 to 3, which is
 | 28 | next lane's valid and SOF fields checked a cycle early | 165.23 (seed 2: 171.44, seed 3: 166.28) | writer flop to writer flop, 6 LUTs |
 | 29 | per-lane "frame goes to the ring" flags registered, control path waits a cycle after the slot decision | 174.28 | terminate cycle sum (job_last_word + 1) compared with the burst counter |
 | 30 | terminate cycle stored at issue | 167.56 (seed 2: 164.23, seed 3: 170.39) | seeds 1 and 3: metadata RAM output into its flop; seed 2: writer, 6 LUTs |
+| 31 | lane positions cleared in the cycle after the SOF, off the SOF decision | 167.98 (seed 2: 167.11, seed 3: 170.88) | engine state through read issue into the command address enable (6 LUTs) |
+| 32 | column, terminate, precharge and last burst cycles flagged a cycle ahead | 166.72 (seed 2: 174.28, seed 3: 168.44) | seeds 1 and 2: metadata RAM output; seed 3: read length, precharge sum and compare |
+| 33 | precharge cycle from a constant compare of the length, sum in parallel | 169.06 (seed 2: 168.15, seed 3: 173.46) | seeds 1 and 2: metadata RAM output into its flop; seed 3: lane burst length into the region end (5 LUTs) |
 
-Runs 1 to 15 are those of the first version of the controller. Run 30, from the log:
+Runs 1 to 15 are those of the first version of the controller. Run 33, from the log:
 
 ```
-Info: 	              DP16KD:       2/    208     0%
-Info: 	          TRELLIS_FF:    1040/  83640     1%
-ERROR: Max frequency for clock 'clk': 167.56 MHz (FAIL at 190.00 MHz)
-Info:   clk-to-q  4.26  4.26 Source u_meta.g_no_collision.mem.0.0.DOB11
-Info:    routing  1.71  5.97 Net meta_rdata[29] (64,22) -> (63,5)
-Info:      setup  0.00  5.97 Source meta_TRELLIS_FF_Q_41.M
+ERROR: Max frequency for clock 'clk': 169.06 MHz (FAIL at 190.00 MHz)
+Info:   clk-to-q  4.10  4.10 Source u_meta.g_no_collision.mem.0.0.DOA17
+Info:    routing  1.82  5.91 Net meta_rdata[17] (64,22) -> (63,5)
+Info:                          Sink meta_TRELLIS_FF_Q_41.M
 ```
 
-Synthesis gives 1,287 LUT4, 392 CCU2C, 1,040 flip-flops and 2 DP16KD.
+Synthesis gives 1,268 LUT4, 390 CCU2C, 1,038 flip-flops and 2 DP16KD.
 
-| | Run 15 | Run 30 |
+| | Run 15 | Run 33 |
 |---|---|---|
-| Fmax, seed 1 | 117.19 MHz | 167.56 MHz |
-| Fmax, seeds 2 and 3 | not run | 164.23, 170.39 MHz |
-| Deepest logic | 23 cells, two carry chains in series | 6 LUTs, or the RAM output alone |
-| LUT4, CCU2C, flip-flops | 1,276, 421, 1,058 (run 13) | 1,287, 392, 1,040 |
+| Fmax, seed 1 | 117.19 MHz | 169.06 MHz |
+| Fmax, seeds 2 and 3 | not run | 168.15, 173.46 MHz |
+| Deepest logic | 23 cells, two carry chains in series | the RAM output alone, or 5 LUTs |
+| LUT4, CCU2C, flip-flops | 1,276, 421, 1,058 (run 13) | 1,268, 390, 1,038 |
 
 ## Cause and fix
 
@@ -90,15 +91,15 @@ flops and carry cells. LUTs carry no source line, so their function is inferred.
 
 ## What is left
 
-Two kinds of path now limit the clock. The metadata RAM's output takes 4.26 ns
-to leave the DP16KD, and its flop is placed 1.6 to 1.7 ns of routing away, so
-this path alone stops at about 170 MHz. It needs the block RAM's output
+Two kinds of path now limit the clock. The metadata RAM's output takes 4.1 to 4.26 ns
+to leave the DP16KD, and its flop is placed 1.6 to 1.8 ns of routing away, so
+this path alone stops at 167 to 174 MHz. It needs the block RAM's output
 register, which lib_ram_1clk does not offer. A second flop stage directly after
 the RAM was tried and gave 160.85 to 169.38 MHz over the three seeds, with the
-same path in seed 2, so it was not kept. The writer's control path still has
-six LUT levels from its lane state through the take decision into the slot
-registers. Taking it further means splitting the decision from its action by
-a cycle, with the following lane's decision blocked meanwhile.
+same path in seed 2, so it was not kept. Behind it, the writer's control path
+and the engine's issue path have five to six LUT levels. Taking them further
+means splitting the control decision from its action by a cycle, with the
+following lane's decision blocked meanwhile.
 
 Not checked: the full design with bridge_top and its I/O cells, hold, and the
 clk_sdram_rd to clk_sdram transfer of the read data (3.94 ns by the budget).
