@@ -489,6 +489,16 @@ The bridge writes each lane's words in bursts of up to 64 words starting at a
 multiple of 64 inside the region, so no burst crosses a row end. Replay reads
 the regions in the same bursts.
 
+The read data of a READ reaches clk_sdram READ_LATENCY = 7 cycles after the
+controller decides the column command, with the phases and assumed figures of
+the SDRAM budget below. doc/units/bridge.rst gives the derivation.
+
+After a reset of clk_sdram the SDRAM may still be in a full-page burst. If the
+part was initialised before, the controller drives BURST TERMINATE with CKE high
+while it is held in reset, PRECHARGE ALL ten cycles after the release, and then
+the normal initialisation. A part that was never initialised sees CKE low and
+no command.
+
 Every ring entry is in one of four states: free, writing, stored, replayed. The
 bridge keeps three pointers: write (the entry being written), replay (the next
 entry to replay) and release (the oldest entry not released). The release
@@ -785,6 +795,9 @@ Library cells
    * - lib_io_in_reg #(W), lib_io_out_reg #(W), lib_io_bidir_reg #(W)
      - (clk, pin, q), (clk, d, pin), (clk, d, oe, q, pin); single data rate registers in the I/O cell, without reset because an ECP5 I/O cell shares one set and reset line
      - I/O cell flops (IFS1P3DX, OFS1P3DX)
+   * - lib_io_bidir_in_reg #(W)
+     - (clk, clk_in, d, oe, q, pin); input register in the I/O cell on clk_in, output data and enable registers in fabric flops on clk, for pins that capture on another phase than they launch
+     - IFS1P3DX and fabric flops
 
 Core structure
 --------------
