@@ -71,10 +71,47 @@ Figures below come from the runs named in each line.
 | core back end out of context at 67 MHz | met: 98.4 and 104.3 MHz | runs/ooc-coreback.md |
 | receiver logic out of context at 200 MHz | met: 229.7 MHz | runs/ooc-fh.md |
 | host port at 133 MHz, report link at 200 MHz out of context | met: 146 to 153 MHz and 218 to 224 MHz | runs/ooc-host.md |
-| bridge out of context at 190 MHz | not met: best 174 MHz | runs/ooc-bridge.md |
+| bridge out of context at 190 MHz | not met: best 173.5 MHz, above the 142.857 MHz clock | runs/ooc-bridge.md |
+| slot-ring protocol models | pass: four rumur runs, each under five minutes, both planted faults caught | make model, doc/units/bridge.rst |
+| RTL line coverage of 90 % under the CI testbenches | met: 93.5 % | runs/coverage.md |
+| no unknown control output after reset (Icarus, four-state) | met: 93 signals, no X or Z | runs/four-state.md |
+| every port on its pin and I/O standard | met: pin check on the synthesized netlist | make pin-check, doc/pins.rst |
 | every clock met in the full design | see the place-and-route record | runs/pnr-full.md |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not yet built, with its
 reason.
+
+1. The bridge controller does not reach 190 MHz out of context, a third above
+   clk_sdram. After 33 recorded attempts it reaches 168 to 173 MHz. The limit
+   is the metadata block RAM's clock-to-output (4.1 to 4.3 ns) plus routing,
+   which needs the DP16KD output register that lib_ram_1clk does not offer yet.
+2. nextpnr-ecp5 0.11.1 reports no hold analysis, so hold is not checked on any
+   run. Paths to and from pins are not timed by nextpnr either; the interface
+   budgets in the specification rest on assumed board and device figures,
+   marked as such.
+3. The fronthaul receiver uses about 2,860 LUT cells in its lane logic and about
+   1,700 LUT equivalents in its clk_sdram control, against 2,400 in the
+   requirements' table. The table's figures are estimates and nothing was
+   trimmed.
+4. The bit-exact model does not model resets, the replayed flag, a full ring,
+   aborted slots or clock loss. The tests of those cases check the rules of the
+   specification (flags, counts, no loss) and compare every slot that is not
+   damaged with the model.
+5. The statistics were run at N = 251 and one noise level only. At that level
+   the profile saturates for an on-beam user above 21 dB per antenna per bin.
+6. The USB I/O registers have no preset, so until the first usb_clk edge after
+   configuration usb_rd_n and usb_oe_n are low; one word that the bridge chip
+   offers at that edge can be lost.
+7. A reset of clk_rpt alone loses the records queued in the report FIFO (up to
+   512 words), as the specification states. The next SLOT record releases the
+   slots before it.
+8. The Murphi models check deadlock freedom but not liveness (that the ring can
+   always drain); the liveness runs did not finish. Two guards of the release
+   walk are not exercised by the pipeline model.
+9. The receiver bench and the whole-chip suite run in Verilator. Icarus runs of
+   the whole chip exist only under TBTOP_ICARUS=1, and the receiver bench was
+   stopped in Icarus as about 40 times slower.
+10. The second candidate per beam and the noise floor averaged over two slots,
+    planned after the first release, are not built.
