@@ -36,7 +36,7 @@ SIGNOFF_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 # TRELLIS_IO and TRELLIS_FF replace the buffer and I/O register models after synthesis.
 SIGNOFF_PRIMS   = $(filter-out $(addprefix rtl/lib/sim/,BB.sv IB.sv OB.sv ILVDS.sv OLVDS.sv IFS1P3DX.sv OFS1P3DX.sv), \
                     $(sort $(wildcard rtl/lib/sim/*.sv)))
-SIGNOFF_MODELS  = tb/signoff/TRELLIS_IO.sv tb/signoff/MULT18X18D.sv $(SIGNOFF_PRIMS)
+SIGNOFF_MODELS  = tb/signoff/TRELLIS_IO.sv tb/signoff/MULT18X18D.sv tb/signoff/DP16KD.sv $(SIGNOFF_PRIMS)
 # The netlist's input pins reach TRELLIS_IO's inout pad (ASSIGNIN), the Yosys cell
 # models hold specify blocks and an initial '<=', and bit-level wires of the flat
 # netlist look like combinational loops to Verilator (UNOPTFLAT, speed only).

@@ -65,18 +65,35 @@ The cells come from two places:
 
    * - Cells
      - Model
-   * - LUT4, CCU2C, TRELLIS_FF, TRELLIS_IO, TRELLIS_DPR16X4, DP16KD
+   * - LUT4, LUT2, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4
      - ``cells_sim.v`` of the Yosys installation (``yosys-config --datdir``/ecp5)
    * - EHXPLLL, CLKDIVF, ECLKSYNCB, DELAYF, IDDRX2F, ODDRX1F
      - ``rtl/lib/sim/``, as in the RTL runs
-   * - MULT18X18D
-     - ``tb/signoff/MULT18X18D.sv``
+   * - MULT18X18D, DP16KD, TRELLIS_IO
+     - ``tb/signoff/``
 
-Yosys ships no simulation model of MULT18X18D, so ``tb/signoff/MULT18X18D.sv``
-models the unregistered signed or unsigned 18 by 18 product that synth_ecp5
-maps to. It stops the run if a register parameter is not ``NONE`` or if a shift
-input is used. The buffer and I/O register models of ``rtl/lib/sim`` are not
-used, because synthesis replaces them with TRELLIS_IO and TRELLIS_FF.
+``tb/signoff/cell_library.py`` lists the cell types that the netlist
+instantiates and copies the Yosys models of those that have no model of their
+own, with the cells that they use in turn. It fails on a cell that has no model
+anywhere.
+
+The Yosys library lacks three models that the run needs:
+
+* MULT18X18D has none. ``tb/signoff/MULT18X18D.sv`` models the unregistered
+  signed or unsigned 18 by 18 product that synth_ecp5 maps to, and stops the run
+  if a register parameter is not ``NONE`` or a shift input is used.
+* DP16KD is declared with its parameters but has no behaviour, so every block
+  RAM would read 0. ``tb/signoff/DP16KD.sv`` models the modes that synth_ecp5
+  uses: widths 1 to 18 on either port, the 36-bit mode with the write on port A
+  (byte enables on ADA3 to ADA0) and the read on port B (DOB high, DOA low), the
+  read-before-write and normal write modes, INITVAL contents, no output
+  register. It stops the run on a mode it does not model.
+* TRELLIS_IO compares T with z, which Verilator cannot build at the top level.
+  ``tb/signoff/TRELLIS_IO.sv`` drives an output pad at all times and never an
+  input pad.
+
+The buffer and I/O register models of ``rtl/lib/sim`` are not used, because
+synthesis replaces them with TRELLIS_IO and TRELLIS_FF.
 
 The top-level testbench reads stage probes inside the core and forces reset
 synchronizer inputs, and none of these names survive flattening.

@@ -1,6 +1,6 @@
 # Four-state power-up run
 
-`make four-state` was run on commit 41b0e48 with Icarus Verilog 13. It took 50 s per run.
+`make four-state` was run on commit 064d656 with Icarus Verilog 13. Each of the two runs took about 1 minute.
 
 The chip is held in board reset for 1 us, then both PLLs lock and every domain is out of reset at
 7.8 us. One register of each domain is read, SCRATCH is written and read back, and BRIDGE_STATUS
