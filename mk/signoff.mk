@@ -40,7 +40,7 @@ SIGNOFF_MODELS  = tb/signoff/TRELLIS_IO.sv tb/signoff/MULT18X18D.sv tb/signoff/D
 # The netlist's input pins reach TRELLIS_IO's inout pad (ASSIGNIN), the Yosys cell
 # models hold specify blocks and an initial '<=', and bit-level wires of the flat
 # netlist look like combinational loops to Verilator (UNOPTFLAT, speed only).
-SIGNOFF_VL_FLAGS := $(TBTOP_TOP_VL_FLAGS) -Wno-ASSIGNIN -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-UNOPTFLAT
+SIGNOFF_VL_FLAGS = $(TBTOP_TOP_VL_FLAGS) -Wno-ASSIGNIN -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-UNOPTFLAT
 SIGNOFF_RUN     = $(PYTHON) tb/tools/run_suite.py tb/signoff/suite_signoff.json \
                   --jobs 2 --set syn_srcs="$(SYN_SRCS)" --set cells_dir=$(SIGNOFF_CELLS) \
                   --set vl_tb_flags="$(SIGNOFF_VL_FLAGS)" --set model_srcs="$(TBTOP_MODEL_SRCS)" \
