@@ -506,6 +506,30 @@ pointer only moves when the report link returns a release with a ring index
 inside the occupied range. A release carries the ring index of the slot whose
 SLOT record was sent and releases every entry up to it.
 
+Protocol checks
+~~~~~~~~~~~~~~~
+
+The ring's ordering and replay rules were model-checked in Murphi before the
+bridge RTL was written (model/murphi/, `make model`). The message model covers
+the lane writers, the ring, replay, the core with its reset, the report link's
+releases and mode changes; the pipeline model covers the controller that reads
+the ring state and writes it later. They found four rules that the RTL keeps:
+
+* After a core reset the rewind waits until the release line has been quiet
+  for 1,024 clk_sdram cycles. Without it, a release of an entry replayed
+  before the reset arrived after the rewind and freed a reused entry that the
+  core never saw. The report link must therefore return a record's release
+  within 7 us of taking the record.
+* A slot whose header went out before the reset carries the replayed flag when
+  it is sent again.
+* A release never falls between the two header words, because the core takes
+  two headers in a row as the start of a slot.
+* A read whose entry is released after it was scheduled becomes a NOP.
+
+The models check ownership, data, order and deadlock, each run in under five
+minutes, and leave out liveness (whether the ring can always drain). Their
+sizes and what they leave out are in doc/units/bridge.rst.
+
 Capture modes
 ~~~~~~~~~~~~~
 
