@@ -165,7 +165,7 @@ Decisions
 ---------
 
 * Coverage counts lines with a Verilator coverage point only, so the 90 % is
-  taken over 2,959 lines, not over every source line.
+  taken over 2,964 lines, not over every source line.
 * The gate-level run checks the reports and the testbench's register and link
   checks, not the stage files, because the probe points do not exist in a flat
   netlist.

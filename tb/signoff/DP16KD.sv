@@ -96,11 +96,11 @@ module DP16KD #(
 
   // 1,024 slots of 18 bits, as the INITVAL parameters lay them out
   localparam [20479:0] INIT_ALL = {INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38, INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30, INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28, INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20, INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18, INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10, INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08, INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00};
-  logic [18431:0] mem;
+  logic [17:0] mem [1024];
 
   initial
     for (int slot = 0; slot < 1024; slot++)
-      mem[18 * slot +: 18] = INIT_ALL[20 * slot +: 18];
+      mem[slot] = INIT_ALL[20 * slot +: 18];
 
   // checks on the modes that are modelled
   initial begin
@@ -123,46 +123,49 @@ module DP16KD #(
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
 
-  // memory bit of data bit b of word n for a port of the given width
-  function automatic int bit_index(input int width, input int word, input int b);
-    case (width)
-      36: return 18 * (2 * word + b / 18) + b % 18;
-      18: return 18 * word + b;
-      9:  return 9 * word + b;
-      // widths without parity use the eight data bits of each byte
-      default: return (word * width + b) / 8 * 9 + (word * width + b) % 8;
-    endcase
-  endfunction
-
-  function automatic int shift(input int width);
-    case (width)
-      1: return 0;
-      2: return 1;
-      4: return 2;
-      9: return 3;
-      18: return 4;
-      default: return 5;
-    endcase
-  endfunction
-
-  // one port: write with byte enables, synchronous read
+  // one port: write with byte enables, return the word as it was
   task automatic access(input int width, input logic [13:0] address, input logic [35:0] data,
-                        input logic write, input string mode, output logic [35:0] read);
-    int word;
-    int used;
-    word = int'(address >> shift(width));
-    used = width > 18 ? 36 : width;
+                        input logic write, output logic [35:0] read);
+    int word, position, slot, offset;
     read = '0;
-    for (int b = 0; b < used; b++)
-      read[b] = mem[bit_index(width, word, b)];
-    if (write) begin
-      for (int b = 0; b < used; b++)
-        if (width < 18 || address[b / 9])
-          mem[bit_index(width, word, b)] = data[b];
-      if (mode != "READBEFOREWRITE")
-        for (int b = 0; b < used; b++)
-          read[b] = mem[bit_index(width, word, b)];
-    end
+    case (width)
+      36: begin
+        word = int'(address[13:5]);
+        read = {mem[2 * word + 1], mem[2 * word]};
+        if (write)
+          for (int part = 0; part < 4; part++)
+            if (address[part])
+              mem[2 * word + part / 2][9 * (part % 2) +: 9] = data[9 * part +: 9];
+      end
+      18: begin
+        word = int'(address[13:4]);
+        read[17:0] = mem[word];
+        if (write) begin
+          if (address[0])
+            mem[word][8:0] = data[8:0];
+          if (address[1])
+            mem[word][17:9] = data[17:9];
+        end
+      end
+      9: begin
+        word = int'(address[13:3]);
+        read[8:0] = mem[word / 2][9 * (word % 2) +: 9];
+        if (write)
+          mem[word / 2][9 * (word % 2) +: 9] = data[8:0];
+      end
+      default: begin
+        // widths without parity use the eight data bits of each byte
+        word = int'(address) >> (width == 4 ? 2 : width == 2 ? 1 : 0);
+        position = word * width;
+        slot = position / 16;
+        offset = 9 * ((position / 8) % 2) + position % 8;
+        for (int b = 0; b < width; b++) begin
+          read[b] = mem[slot][offset + b];
+          if (write)
+            mem[slot][offset + b] = data[b];
+        end
+      end
+    endcase
   endtask
 
   logic [35:0] read_a, read_b;
@@ -177,7 +180,9 @@ module DP16KD #(
     if (RSTA)
       out_a <= '0;
     else if (CEA) begin
-      access(DATA_WIDTH_A, ada, {dib, dia}, WEA, WRITEMODE_A, read_a);
+      access(DATA_WIDTH_A, ada, {dib, dia}, WEA, read_a);
+      if (WEA && WRITEMODE_A != "READBEFOREWRITE")
+        access(DATA_WIDTH_A, ada, 36'd0, 1'b0, read_a);
       out_a <= read_a[17:0];
     end
 
@@ -187,11 +192,13 @@ module DP16KD #(
       out_b_low <= '0;
     end else if (CEB) begin
       if (DATA_WIDTH_B == 36) begin
-        access(36, adb, 36'd0, 1'b0, WRITEMODE_B, read_b);
+        access(36, adb, 36'd0, 1'b0, read_b);
         out_b_low <= read_b[17:0];
         out_b <= read_b[35:18];
       end else begin
-        access(DATA_WIDTH_B, adb, {18'd0, dib}, WEB, WRITEMODE_B, read_b);
+        access(DATA_WIDTH_B, adb, {18'd0, dib}, WEB, read_b);
+        if (WEB && WRITEMODE_B != "READBEFOREWRITE")
+          access(DATA_WIDTH_B, adb, 36'd0, 1'b0, read_b);
         out_b <= read_b[17:0];
       end
     end

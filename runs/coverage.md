@@ -1,11 +1,11 @@
 # RTL line coverage
 
-`make coverage` was run on commit 41b0e48 with 3 cores in about 7 minutes. Verilator 5.046 with
+`make coverage COVERAGE_JOBS=2` was run on commit 80d085c in about 12 minutes, next to a gate-level build. Verilator 5.046 with
 `--coverage-line`, files under `rtl/` without `rtl/lib/sim/`. Every run passed: the five core cases
 with their four tests each (20) and the 15 tests of the short top-level suite, 35 in all.
 
 ```
-coverage: PASS line coverage 93.5 % (2766 of 2959), target 90.0 %
+coverage: PASS line coverage 93.5 % (2771 of 2964), target 90.0 %
 ```
 
 The 90 % target is met. Lines are those that carry a Verilator coverage point. Toggle coverage was not
@@ -17,14 +17,17 @@ collected.
 | rtl/core | 1137 | 1235 | 92.1 % |
 | rtl/fh | 395 | 433 | 91.2 % |
 | rtl/host | 476 | 501 | 95.0 % |
-| rtl/lib | 120 | 121 | 99.2 % |
+| rtl/lib | 125 | 126 | 99.2 % |
 | rtl/tech | 3 | 3 | 100.0 % |
 | rtl/top | 19 | 19 | 100.0 % |
-| total | 2766 | 2959 | 93.5 % |
+| total | 2771 | 2964 | 93.5 % |
 
 Files below 90 %: core_trace.sv 52.6 %, rx_ctrl.sv 84.9 %, core_back_bf.sv and
 core_back_twiddle.sv 86.5 %, core_unpack.sv 87.3 %, bridge_top.sv 88.4 %. The per-file table is
 written to `build/signoff/coverage/coverage.md`.
+
+The first run, on commit 41b0e48 with 3 cores, took about 7 minutes and gave 2766 of 2959 lines. The
+five added lines are in rtl/lib/lib_async_fifo.sv and are all reached.
 
 ## Largest unreached blocks
 
@@ -44,7 +47,7 @@ The report step with a target above the measured figure, and with an lcov file t
 
 ```
 $ tb/signoff/coverage.py report build/signoff/coverage/merged.info --target 95 --sources ...
-coverage: FAIL line coverage 93.5 % (2766 of 2959) below the target of 95.0 %      (exit 1)
+coverage: FAIL line coverage 93.5 % (2766 of 2959) below the target of 95.0 %      (exit 1, on the first run)
 $ tb/signoff/coverage.py report empty.info --sources rtl/top/prach_top.sv
 coverage: FAIL no RTL lines in empty.info                                          (exit 1)
 ```
