@@ -16,7 +16,11 @@ COLOURS = [
 
 def unit_of(cell_name, depth):
     parts = [part for part in re.split(r"[.]", cell_name.replace("\\", "")) if part.startswith("u_")]
-    return ".".join(parts[:depth]) if parts else "top"
+    if not parts:
+        return "top"
+    # split the core into its units, keep every other unit whole
+    keep = depth if parts[0] == "u_core" else 1
+    return ".".join(parts[:keep])
 
 
 def write_png(path, width, height, pixels):
@@ -53,8 +57,13 @@ def main():
     if not placed:
         raise SystemExit("no placed cells found in " + args.netlist)
 
-    units = sorted({unit for _, _, unit in placed})
-    colour = {unit: COLOURS[index % len(COLOURS)] for index, unit in enumerate(units)}
+    # colour the largest units, grey the small ones
+    sizes = {}
+    for _, _, unit in placed:
+        sizes[unit] = sizes.get(unit, 0) + 1
+    units = sorted(sizes, key=lambda unit: -sizes[unit])
+    colour = {unit: COLOURS[index] if index < len(COLOURS) and sizes[unit] >= 500 else (150, 150, 150)
+              for index, unit in enumerate(units)}
     columns = max(x for x, _, _ in placed) + 1
     rows = max(y for _, y, _ in placed) + 1
     scale = args.scale
