@@ -57,7 +57,9 @@ files with `make release` and `make pnr`.
 
 ## Status
 
-Figures below come from the runs named in each line.
+Figures below come from the runs named in each line. The synthesis and
+placement figures come from commit 064d656, the CI figures from the commit that
+carries this README.
 
 | Target | Result | Run |
 |---|---|---|
@@ -76,7 +78,8 @@ Figures below come from the runs named in each line.
 | RTL line coverage of 90 % under the CI testbenches | met: 93.5 % | runs/coverage.md |
 | no unknown control output after reset (Icarus, four-state) | met: 93 signals, no X or Z | runs/four-state.md |
 | every port on its pin and I/O standard | met: pin check on the synthesized netlist | make pin-check, doc/pins.rst |
-| every clock met in the full design | see the place-and-route record | runs/pnr-full.md |
+| full-size slot (251 bins) through the whole chip against the model | met: reports and every stage dump match | make tb-top-full |
+| every clock met in the full design, hold too, on four seeds | not met: no full-design run has finished routing; placed estimates 87.7 MHz for clk_rpt, 58.5 for clk_sdram, 117.8 for clk_fh against 150, 143 and 150 | runs/pnr-full.md |
 
 ## Known issues
 
@@ -113,5 +116,15 @@ reason.
 9. The receiver bench and the whole-chip suite run in Verilator. Icarus runs of
    the whole chip exist only under TBTOP_ICARUS=1, and the receiver bench was
    stopped in Icarus as about 40 times slower.
-10. The second candidate per beam and the noise floor averaged over two slots,
+10. No place and route of the whole design has finished routing (six attempts
+    in runs/pnr-full.md). The placer packs the design into part of the die, the
+    router cannot resolve the congestion, and the placed estimates miss
+    clk_rpt, clk_sdram and clk_fh. So timing closure, hold, the routed clock
+    crossing bounds (`make crossings`), the routed I/O register check
+    (`make io-regs`), the bitstream and the four-seed release run are all open.
+11. Of the ten testbench cases that the Murphi counterexamples name in
+    doc/units/bridge.rst, only the release outside the occupied range is a
+    bridge bench case. The core reset, clock loss and clk_rpt reset cases run in
+    the whole-chip suite; the others are not written yet.
+12. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
