@@ -107,9 +107,13 @@ stage files. The received reports are compared with the model by
 own checks (registers, RECORDS_SENT, receiver and USB errors, SDRAM protocol)
 apply unchanged.
 
-The planted fault holds bit 33 of ``\u_report_link.record`` at 0 with a
-``force`` under ``+plant_stuck``. The test ``netlist_stuck_record_bit`` must
-end with ``check_reports: FAIL``.
+The planted fault holds bit 88 of ``\u_report_link.record`` at 0 with a
+``force`` under ``+plant_stuck``. The net must have a driver and readers in the
+netlist, because a force on a name that synthesis kept only as a declaration
+changes nothing. The test ``netlist_stuck_record_bit`` must end with
+``check_reports: FAIL``. ``tb/signoff/tb_dp16kd.sv`` checks the block RAM model
+(contents, 36-bit byte enables, read before write) and must fail with
+``+plant``.
 
 Four-state run
 --------------

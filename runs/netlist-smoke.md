@@ -20,9 +20,13 @@ check_reports: PASS
 | Verilator build of the netlist (3 threads) | 29.5 minutes |
 | normal traffic, 2 ms simulated | 104 s (the RTL run takes 17 s) |
 
-The build is too slow for the 30-minute budget. Nearly all of it is one C++ unit that holds the
-block RAM model, which then kept its contents in one 18,432-bit vector. The model now keeps them as
-1,024 words of 18 bits (commit after 80d085c); the rebuild with it is listed below.
+The build is too slow for the 30-minute budget, so the target as a whole misses it. Nearly all of
+the build is the C++ compile of the two units that hold the cell model classes; a build with the
+Yosys DP16KD, which has no behaviour, took 9.3 minutes. The block RAM model was changed from one
+18,432-bit vector to 1,024 words of 18 bits (e54e7ea). A rebuild with it, on the same netlist, was
+started at 18:29 and was still compiling those two units after 15 minutes, so the change did not
+bring the build under budget and the rebuild did not complete. The cause of the slow compile is not
+found yet.
 
 ## Causes found on the way
 
@@ -38,7 +42,8 @@ block RAM model, which then kept its contents in one 18,432-bit vector. The mode
   (`ERROR wide word 1`).
 - `netlist_stuck_record_bit` with bit 33 of `\u_report_link.record` held at 0 was **not** caught,
   because synthesis kept no driver or reader of that bit, so the force did nothing. The target
-  now holds bit 88, whose net drives nine flops. Its result is below.
+  now holds bit 88, whose net is a flop output with readers. That run needs the rebuild above and
+  was not done, so the netlist comparison has not yet been seen to fail on a planted fault.
 
 ## Not checked
 
