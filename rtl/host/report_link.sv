@@ -117,16 +117,6 @@ module report_link (
     return {rd ^ unbalanced, c4};
   endfunction
 
-  // 8b/10b data symbol, returns {disparity after, abcdei fghj}
-  function automatic logic [10:0] encode_data(input logic [7:0] data, input logic rd);
-    logic [6:0] sub6;
-    logic [4:0] sub4;
-
-    sub6 = encode_6b(data[4:0], rd);
-    sub4 = encode_4b(data[7:5], data[4:0], sub6[6]);
-    return {sub4[4], sub6[5:0], sub4[3:0]};
-  endfunction
-
   // CRC-16, polynomial 0x1021, one byte MSB first
   function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
     logic [15:0] c;
