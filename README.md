@@ -77,6 +77,7 @@ carries this README.
 | slot-ring protocol models | pass: four rumur runs, each under five minutes, both planted faults caught | make model, doc/units/bridge.rst |
 | RTL line coverage of 90 % under the CI testbenches | met: 93.5 % | runs/coverage.md |
 | no unknown control output after reset (Icarus, four-state) | met: 93 signals, no X or Z | runs/four-state.md |
+| smoke test on the synthesized netlist | passed once: 102 records on top_n16 match the model, stage files not compared; the make target's own planted-fault check has not been seen to fail | runs/netlist-smoke.md |
 | every port on its pin and I/O standard | met: pin check on the synthesized netlist | make pin-check, doc/pins.rst |
 | full-size slot (251 bins) through the whole chip against the model | met: reports and every stage dump match | make tb-top-full |
 | every clock met in the full design, hold too, on four seeds | not met: no full-design run has finished routing; placed estimates 87.7 MHz for clk_rpt, 58.5 for clk_sdram, 117.8 for clk_fh against 150, 143 and 150 | runs/pnr-full.md |
@@ -113,18 +114,24 @@ reason.
 8. The Murphi models check deadlock freedom but not liveness (that the ring can
    always drain); the liveness runs did not finish. Two guards of the release
    walk are not exercised by the pipeline model.
-9. The receiver bench and the whole-chip suite run in Verilator. Icarus runs of
-   the whole chip exist only under TBTOP_ICARUS=1, and the receiver bench was
-   stopped in Icarus as about 40 times slower.
-10. No place and route of the whole design has finished routing (six attempts
+9. The receiver bench and the whole-chip suite run in Verilator. The whole-chip
+   Icarus runs under TBTOP_ICARUS=1 are invalid: Icarus 13 stops at the
+   testbench's `case (test_name)` with an operand width error and runs the
+   no-radio branch for every test. The receiver bench was stopped in Icarus as
+   about 40 times slower. The four-state run uses a bench of its own.
+10. The gate-level smoke test passed once, but `make netlist-smoke` takes about
+    30 minutes to build and its planted fault has not yet been seen caught.
+    Toggle coverage was not collected, and no test arms the trace capture
+    (core_trace has 52.6 % line coverage).
+11. No place and route of the whole design has finished routing (six attempts
     in runs/pnr-full.md). The placer packs the design into part of the die, the
     router cannot resolve the congestion, and the placed estimates miss
     clk_rpt, clk_sdram and clk_fh. So timing closure, hold, the routed clock
     crossing bounds (`make crossings`), the routed I/O register check
     (`make io-regs`), the bitstream and the four-seed release run are all open.
-11. Of the ten testbench cases that the Murphi counterexamples name in
+12. Of the ten testbench cases that the Murphi counterexamples name in
     doc/units/bridge.rst, only the release outside the occupied range is a
     bridge bench case. The core reset, clock loss and clk_rpt reset cases run in
     the whole-chip suite; the others are not written yet.
-12. The second candidate per beam and the noise floor averaged over two slots,
+13. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
