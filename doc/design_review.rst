@@ -56,7 +56,7 @@ bench.
      - medium
      - With only the SDRAM clock output shifted and read data captured on clk_sdram, the write and read windows overlap by about 1.0 ns at 143 MHz before PLL jitter and skew.
      - Read data is captured in the I/O registers on a separate PLL A phase and re-registered into clk_sdram.
-     - SDRAM budget in the specification (capture phase 157.5 degrees, SDRAM clock 258.75 degrees); flow/check_io_regs.py on the routed design checks the I/O-cell registers of every SDRAM pin. An ECP5 I/O cell has one clock, so the write data leaves from fabric flops
+     - SDRAM budget in the specification (capture phase 157.5 degrees, SDRAM clock 258.75 degrees); flow/check_io_regs.py checks the I/O-cell registers of every SDRAM pin on a routed design (shown failing on a small design; not yet run on the whole design, which has not finished routing). An ECP5 I/O cell has one clock, so the write data leaves from fabric flops
    * - R9
      - high
      - The core has consumed 5 slots (Gray 0111) when clk_core is reset alone. The asynchronous clear changes three bits at once, so clk_sdram can sample 0101 or 0100 and rewind past slots 6 and 7. A clean clear to 0 also reads as many slots consumed.
