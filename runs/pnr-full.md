@@ -40,6 +40,7 @@ the cause given, and each change was made for that cause.
 | 4 | heap, router2, none | 1 | router2 overuse fell from 43,982 to 21,149 wires in 7 iterations, then rose to 22,872 by iteration 9 (35 minutes); stopped |
 | 5 | heap, router2, lane block RAMs and multipliers in regions | 1 | placed, but the annealing refinement printed no progress after its tenth iteration for 35 minutes; stopped |
 | 6 | as 5 with the parallel refinement, and with density 0.6 | 1 | refinement printed no progress after its first iteration for 15 minutes; stopped |
+| 7 | heap with density 0.5 and 0.6, router2, none | 1, 2 | placed; seed 1 gave the same estimates as with the default density 0.9, so the option did not spread it; router2 overuse 24,489 and 21,123 wires after 4 iterations, still running when the work stopped |
 
 The lane runs out of context (runs/ooc-lanes.md) showed the cause of the
 routing congestion: without regions the placer spreads each lane's three
@@ -78,9 +79,10 @@ distance, not by the logic depth of the units.
 
 ## What is next
 
-* Spread the placement: the heap placer's density limit (0.9 by default) packs
-  a design that fills 38 % of the device into part of it. Runs with 0.5 and 0.6
-  were started last.
+* Spread the placement: the heap placer packs a design that fills 38 % of the
+  device into part of it, and lowering its density limit to 0.5 did not change
+  seed 1's placement. Regions that cover the whole die, one per unit, or the
+  static placer once its block RAM overlap is understood, are the next tries.
 * Keep the report link and the receiver next to their banks with regions on the
   right and left edges, which needs no legalization around the lanes.
 * Duplicate the weight-chain enable: synthesis merged the 32 lanes' copies into
