@@ -26,6 +26,9 @@ module core_lane (
 
   assign chain_out = next_weight;
 
+  // one copy per lane: kept apart so that synthesis does not merge the 32
+  // copies into one net with 1,600 enable loads across the die
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       chain_shift <= 1'b0;
