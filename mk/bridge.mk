@@ -13,7 +13,7 @@ BRIDGE_CELL_SIMS := rtl/lib/sim/OFS1P3DX.sv rtl/lib/sim/IFS1P3DX.sv rtl/lib/sim/
 
 export MURPHI_BUILD := $(BRIDGE_BUILD)/murphi
 
-.PHONY: model-murphi model-murphi-plant bridge-lint bridge-ooc bridge-io-map bridge-io-map-plant bridge-reset-plant
+.PHONY: model-murphi model-murphi-plant bridge-lint bridge-ooc bridge-ooc-seeds bridge-io-map bridge-io-map-plant bridge-reset-plant
 
 # The message model runs in three configurations, so each one finishes in time.
 model-murphi:
@@ -50,20 +50,77 @@ bridge-lint:
 	@echo "bridge-lint: clean"
 
 # The I/O cells stay out of the out-of-context run, so bridge_ctrl is the top.
+# The metadata RAM's DP16KD blocks must keep their output register.
+BRIDGE_OOC_RAMS  := select -assert-count 2 t:DP16KD r:REGMODE_A=OUTREG %i r:REGMODE_B=OUTREG %i
+
 $(BRIDGE_BUILD)/ooc/bridge_ctrl.json: $(BRIDGE_SRCS)
 	@mkdir -p $(BRIDGE_BUILD)/ooc
 	yosys -q -l $(BRIDGE_BUILD)/ooc/synth.log -p "read_slang -D SYNTHESIS --top bridge_ctrl $(BRIDGE_SRCS); \
-	    synth_ecp5 -top bridge_ctrl -nowidelut -json $@; tee -o $(BRIDGE_BUILD)/ooc/bridge_ctrl.stat stat"
+	    synth_ecp5 -top bridge_ctrl -nowidelut -json $@; tee -o $(BRIDGE_BUILD)/ooc/bridge_ctrl.stat stat; \
+	    $(BRIDGE_OOC_RAMS)"
+	@echo "bridge-ooc: both metadata DP16KD blocks have REGMODE OUTREG"
+
+# BRIDGE_OOC_OUTPUTS adds nextpnr outputs, for example --sdf for a path listing.
+BRIDGE_OOC_OUTPUTS ?=
+BRIDGE_OOC_PNR      = nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 \
+                      --json $(abspath $(BRIDGE_BUILD))/ooc/bridge_ctrl.json --freq $(BRIDGE_OOC_FREQ) --threads 1
+BRIDGE_OOC_CHECK    = $(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); \
+                      f = [v['achieved'] for v in r['fmax'].values()]; print(sys.argv[2], 'fmax', f); \
+                      sys.exit(0 if f and min(f) >= $(BRIDGE_OOC_FREQ) else 1)"
 
 bridge-ooc: $(BRIDGE_BUILD)/ooc/bridge_ctrl.json
-	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --json $< \
-	    --freq $(BRIDGE_OOC_FREQ) --seed $(BRIDGE_OOC_SEED) --threads 1 \
+	@rm -f $(BRIDGE_BUILD)/ooc/report.json $(BRIDGE_BUILD)/ooc/pnr.log
+	@$(BRIDGE_OOC_PNR) --seed $(BRIDGE_OOC_SEED) $(BRIDGE_OOC_OUTPUTS) \
 	    --report $(BRIDGE_BUILD)/ooc/report.json --detailed-timing-report \
-	    --log $(BRIDGE_BUILD)/ooc/pnr.log > /dev/null 2>&1
+	    --log $(BRIDGE_BUILD)/ooc/pnr.log > /dev/null 2>&1 || true
 	@grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD):" $(BRIDGE_BUILD)/ooc/pnr.log | tail -6
-	@$(PYTHON) -c "import json,sys; r=json.load(open('$(BRIDGE_BUILD)/ooc/report.json')); \
-	    f=[v['achieved'] for k,v in r['fmax'].items()]; print('bridge-ooc: fmax', f); \
-	    sys.exit(0 if f and min(f) >= $(BRIDGE_OOC_FREQ) else 1)"
+	@$(BRIDGE_OOC_CHECK) $(BRIDGE_BUILD)/ooc/report.json "bridge-ooc: seed $(BRIDGE_OOC_SEED)"
+
+# the same on several seeds side by side, one core each
+BRIDGE_OOC_SEEDS ?= 1 2 3
+
+bridge-ooc-seeds: $(BRIDGE_BUILD)/ooc/bridge_ctrl.json
+	@for seed in $(BRIDGE_OOC_SEEDS); do \
+	    dir=$(BRIDGE_BUILD)/ooc/seed$$seed; \
+	    mkdir -p $$dir && rm -f $$dir/report.json $$dir/pnr.log; \
+	    echo "bridge-ooc-seeds: seed $$seed started"; \
+	    ( cd $$dir && $(BRIDGE_OOC_PNR) --seed $$seed $(BRIDGE_OOC_OUTPUTS) \
+	        --report report.json --detailed-timing-report --log pnr.log > /dev/null 2>&1 ) & \
+	done; wait
+	@status=0; for seed in $(BRIDGE_OOC_SEEDS); do \
+	    grep -E "Critical path report|clk-to-q|Max frequency for clock" $(BRIDGE_BUILD)/ooc/seed$$seed/pnr.log | tail -3; \
+	    $(BRIDGE_OOC_CHECK) $(BRIDGE_BUILD)/ooc/seed$$seed/report.json "bridge-ooc-seeds: seed $$seed" || status=1; \
+	done; exit $$status
+
+# The metadata RAM's synthesized netlist, on the DP16KD model of the gate-level
+# runs, must give every read word on the same edge as lib_ram_1clk's model. The
+# planted netlist is built without the output register and must fail.
+BRIDGE_RAM_DIR   := $(BRIDGE_BUILD)/ram
+BRIDGE_RAM_SYNTH  = read_slang -D SYNTHESIS --top lib_ram_1clk -G W=46 -G AW=9 -G READ_OLD=0 \
+                    -G OUTPUT_REG=$(1) rtl/lib/lib_ram_1clk.sv; synth_ecp5 -top lib_ram_1clk; \
+                    rename lib_ram_1clk lib_ram_1clk_netlist; write_verilog -noattr $(2)
+BRIDGE_RAM_SIM    = iverilog -g2012 -s tb_meta_ram -o $(2) tb/bridge/tb_meta_ram.sv rtl/lib/lib_ram_1clk.sv \
+                    $(1) tb/signoff/DP16KD.sv
+
+.PHONY: bridge-ram-check
+
+bridge-ram-check:
+	@mkdir -p $(BRIDGE_RAM_DIR)
+	@echo "bridge-ram-check: synthesizing lib_ram_1clk with OUTPUT_REG"
+	yosys -q -l $(BRIDGE_RAM_DIR)/synth.log -p "$(call BRIDGE_RAM_SYNTH,1,$(BRIDGE_RAM_DIR)/netlist.v); \
+	    select -assert-count 2 t:DP16KD r:REGMODE_A=OUTREG %i r:REGMODE_B=OUTREG %i"
+	$(call BRIDGE_RAM_SIM,$(BRIDGE_RAM_DIR)/netlist.v,$(BRIDGE_RAM_DIR)/tb.vvp)
+	vvp -n $(BRIDGE_RAM_DIR)/tb.vvp | tee $(BRIDGE_RAM_DIR)/tb.log
+	@grep -q "^PASS tb_meta_ram" $(BRIDGE_RAM_DIR)/tb.log
+	@echo "bridge-ram-check: planted netlist without the output register"
+	yosys -q -l $(BRIDGE_RAM_DIR)/plant_synth.log -p "$(call BRIDGE_RAM_SYNTH,0,$(BRIDGE_RAM_DIR)/plant_netlist.v); \
+	    select -assert-count 2 t:DP16KD r:REGMODE_B=NOREG %i"
+	$(call BRIDGE_RAM_SIM,$(BRIDGE_RAM_DIR)/plant_netlist.v,$(BRIDGE_RAM_DIR)/plant_tb.vvp)
+	@if vvp -n $(BRIDGE_RAM_DIR)/plant_tb.vvp > $(BRIDGE_RAM_DIR)/plant_tb.log 2>&1; then \
+	    echo "bridge-ram-check: missing output register NOT caught"; exit 1; fi
+	@grep -m1 "^FAIL tb_meta_ram" $(BRIDGE_RAM_DIR)/plant_tb.log | sed 's/^/bridge-ram-check: caught: /' | grep . || \
+	    { echo "bridge-ram-check: the planted run failed without the expected message"; exit 1; }
+	@echo "bridge-ram-check: passed"
 
 # The dq pins keep their input register in the I/O cell on clk_in, and their
 # output and enable registers in fabric on clk.

@@ -449,10 +449,13 @@ Known limits
 
 - The fabric dq output flops are not constrained to the pins' neighbourhood,
   so the 0.5 to 2.5 ns assumed for them has not been checked in a placed design.
-- bridge_ctrl reaches 168 to 173 MHz out of context over three seeds
+- bridge_ctrl reaches 165.7 to 180.7 MHz out of context over three seeds
   (runs/ooc-bridge.md), above the 142.857 MHz clock and below the 190 MHz
-  target. The metadata RAM's output path (4.26 ns clock to output) needs the
-  DP16KD output register, which lib_ram_1clk does not offer.
+  target. The metadata RAM leaves through the DP16KD output register
+  (lib_ram_1clk OUTPUT_REG), and ``make bridge-ram-check`` shows the netlist
+  and the model giving each word on the same edge. The limit is now the
+  scheduler pick into the next job's fields, the writer's control decision
+  and the damaged flag into the RAM write data, five to six LUTs each.
 - ``make tb-bridge`` (7 passed) and ``make tb-bridge-full`` (14 passed, as
   built and with the SDRAM throttled) pass with READ_LATENCY 7, the SDRAM clock
   at 23/32 and the capture clock at 14/32. With READ_LATENCY 8 every replayed

@@ -68,7 +68,7 @@ Cells
        edge detector makes dst_pulse one destination cycle long, three to four
        destination edges after the source edge. A reset of the source side
        while its toggle is 1 gives one extra dst_pulse.
-   * - lib_ram_1clk #(W, AW, READ_OLD)
+   * - lib_ram_1clk #(W, AW, READ_OLD, OUTPUT_REG)
      - See below.
    * - lib_ram_2clk #(W, AW)
      - rd_data changes only after a clock edge with rd_en. A read of a word
@@ -132,6 +132,13 @@ one-cycle write delay and a bypass to get it. At W = 36 and AW = 9 this costs
 A unit that never reads the address it writes in the same cycle can set
 READ_OLD = 0 to get the bare DP16KD. The model then returns X for such a read,
 so a four-state simulation shows any case that the unit missed.
+
+OUTPUT_REG = 1 (default 0) puts the DP16KD output register after the read, so
+rd_data is the word read at an edge with rd_en one edge later, and follows it in
+every cycle. It needs READ_OLD = 0 and AW of 9 or less. Yosys never maps a
+register into a DP16KD, so under SYNTHESIS the cell instantiates the blocks
+itself in the 512 x 36 mode with REGMODE OUTREG, and declares the primitive for
+read_slang. The clock to output falls from about 4.2 ns to 0.7 ns.
 
 Divider
 ~~~~~~~

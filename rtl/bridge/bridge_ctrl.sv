@@ -127,12 +127,15 @@ module bridge_ctrl #(
 
   eng_state_t  eng_state;
   logic [13:0] init_count;
+  logic        init_clear;
+  logic        init_at_rfc, init_at_wait, init_at_rp, init_at_refresh, init_at_mode;
   logic [6:0]  eng_count;
   logic        write_issue, read_issue, read_cancel;
   logic [1:0]  issue_lane;
   logic        rel_busy;
   logic        read_job_active;
   logic [11:0] inflight;
+  logic        inflight_zero;
   logic        job_write_active;
   logic [1:0]  job_lane;
   logic        burst_damage;
@@ -508,8 +511,10 @@ module bridge_ctrl #(
                        slot_gap, slot_gap_first, slot_gap_count};
 
   // A read never needs the word written in the same cycle, since an entry is
-  // replayed only after the cycle that closes it.
-  lib_ram_1clk #(.W(46), .AW(9), .READ_OLD(1'b0)) u_meta (
+  // replayed only after the cycle that closes it. The block RAM's own output
+  // register takes the place of a fabric flop after it, because its clock to
+  // output and the route to the fabric fill most of the period.
+  lib_ram_1clk #(.W(46), .AW(9), .READ_OLD(1'b0), .OUTPUT_REG(1'b1)) u_meta (
     .clk     (clk),
     .wr_en   (meta_we),
     .wr_addr (write_entry),
@@ -541,6 +546,7 @@ module bridge_ctrl #(
   logic        replay_kill;
   logic        hold;
   logic [10:0] quiet;
+  logic        quiet_done;
   logic        header_push;
   logic [32:0] header_word;
   logic        advance;
@@ -570,10 +576,9 @@ module bridge_ctrl #(
 
   assign meta_re = replay_state == REPLAY_IDLE;
 
-  // Register the block RAM output in every cycle, with no logic in front,
-  // because its clock-to-output takes most of the period. The output holds
-  // from the read in the last idle cycle until the next idle state.
-  always_ff @(posedge clk) meta <= meta_rdata;
+  // The output register follows the read of the last idle cycle one cycle
+  // later and holds it until the cycle after the next idle state.
+  assign meta = meta_rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -586,14 +591,22 @@ module bridge_ctrl #(
       replay_flag    <= 1'b0;
       hold           <= 1'b0;
       quiet          <= '0;
+      quiet_done     <= 1'b0;
     end else begin
-      // hold replay from a core reset until the report link has been quiet
+      // Hold replay from a core reset until the report link has been quiet.
+      // quiet_done is quiet == QUIET_CYCLES, kept as a flop for the rewind.
       if (core_in_reset) begin
-        hold  <= 1'b1;
-        quiet <= '0;
+        hold       <= 1'b1;
+        quiet      <= '0;
+        quiet_done <= 1'b0;
       end else if (hold) begin
-        if (rel_busy || rel_line_busy || inflight != 0 || read_job_active) quiet <= '0;
-        else if (quiet != 11'(QUIET_CYCLES)) quiet <= quiet + 11'd1;
+        if (rel_busy || rel_line_busy || !inflight_zero || read_job_active) begin
+          quiet      <= '0;
+          quiet_done <= 1'b0;
+        end else if (!quiet_done) begin
+          quiet      <= quiet + 11'd1;
+          quiet_done <= quiet == 11'(QUIET_CYCLES - 1);
+        end
         if (rewind) hold <= 1'b0;
       end
 
@@ -748,8 +761,8 @@ module bridge_ctrl #(
     if (!rst_n) reads_blocked <= 1'b0;
     else reads_blocked <= rel_busy;
   end
-  assign rewind      = hold && !core_in_reset && quiet == 11'(QUIET_CYCLES) && !rel_busy
-                       && inflight == 0 && !read_job_active;
+  assign rewind      = hold && !core_in_reset && quiet_done && !rel_busy
+                       && inflight_zero && !read_job_active;
   // A close waits for a write burst and for the gap fields, and is registered.
   // No write burst starts while the slot is closing, so nothing changes in the
   // cycle between the decision and the close.
@@ -872,16 +885,27 @@ module bridge_ctrl #(
     else if (at_column) read_before_column <= 1'b0;
   end
 
-  // round robin over lanes with a burst ready
+  // Pick round robin over the lanes with a burst ready. The lanes that come
+  // before each lane are kept as masks with write_last, so the pick is one
+  // level of masking and the next job's fields an and-or of the lanes.
+  function automatic logic [15:0] lanes_ahead(input logic [1:0] last);
+    logic [15:0] ahead;
+    for (int l = 0; l < 4; l++)
+      for (int m = 0; m < 4; m++)
+        ahead[4*l + m] = 2'(2'(m) - last - 2'd1) < 2'(2'(l) - last - 2'd1);
+    return ahead;
+  endfunction
+
+  logic [15:0] write_ahead;
+  logic [3:0]  write_grant;
+
   always_comb begin
     write_pick = write_last;
-    write_pick_valid = 1'b0;
-    for (int step = 4; step >= 1; step--) begin
-      if (lane_burst_ok[2'(write_last + 2'(step))]) begin
-        write_pick = 2'(write_last + 2'(step));
-        write_pick_valid = 1'b1;
-      end
+    for (int l = 0; l < 4; l++) begin
+      write_grant[l] = lane_burst_ok[l] && (lane_burst_ok & write_ahead[4*l +: 4]) == 4'd0;
+      if (write_grant[l]) write_pick = 2'(l);
     end
+    write_pick_valid = lane_burst_ok != 4'd0;
   end
 
   // Choose the next job a cycle ahead from registered candidates, and check
@@ -904,10 +928,23 @@ module bridge_ctrl #(
       next_write <= write_pick_valid;
       next_read  <= replay_state == REPLAY_DATA && replay_room;
       next_lane  <= write_pick;
-      next_addr  <= write_pick_valid ? lane_addr[write_pick] : replay_addr;
-      next_len   <= write_pick_valid ? lane_len[write_pick] : replay_len;
-      next_precharge <= write_pick_valid ? lane_precharge[write_pick] : replay_precharge;
+      next_addr      <= write_pick_valid ? '0 : replay_addr;
+      next_len       <= write_pick_valid ? '0 : replay_len;
+      next_precharge <= write_pick_valid ? '0 : replay_precharge;
+      for (int l = 0; l < 4; l++) begin
+        if (write_grant[l]) begin
+          next_addr      <= lane_addr[l];
+          next_len       <= lane_len[l];
+          next_precharge <= lane_precharge[l];
+        end
+      end
     end
+  end
+
+  // the masks follow write_last, which takes next_lane at a write issue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) write_ahead <= lanes_ahead(2'd0);
+    else if (write_issue) write_ahead <= lanes_ahead(next_lane);
   end
 
   // A lane in a write burst is flagged from the issue on, as job_write_active
@@ -960,6 +997,37 @@ module bridge_ctrl #(
       at_terminate <= eng_state == ENG_BURST && job_write && eng_count == job_last_word;
       at_precharge <= eng_state == ENG_BURST && eng_count == job_precharge_early;
       at_end       <= eng_state == ENG_BURST && eng_count == job_end_early;
+    end
+  end
+
+  // Compare the init count a cycle ahead, so each step sees one flop. Each
+  // flag is init_count == its value, and a step that clears the count clears
+  // the flags with it.
+  assign init_clear = eng_state == ENG_INIT
+                      && ((init_step == INIT_FIRST && sdram_started && init_at_rfc)
+                          || (init_step == INIT_WAIT && init_at_wait)
+                          || (init_step == INIT_PRECHARGE && init_at_rp)
+                          || ((init_step == INIT_REFRESH0 || init_step == INIT_REFRESH1) && init_at_refresh));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_at_rfc     <= T_RFC == 0;
+      init_at_wait    <= INIT_CYCLES == 0;
+      init_at_rp      <= T_RP == 1;
+      init_at_refresh <= T_RFC == 1;
+      init_at_mode    <= T_MRD == 1;
+    end else if (init_clear) begin
+      init_at_rfc     <= T_RFC == 0;
+      init_at_wait    <= INIT_CYCLES == 0;
+      init_at_rp      <= T_RP == 1;
+      init_at_refresh <= T_RFC == 1;
+      init_at_mode    <= T_MRD == 1;
+    end else begin
+      init_at_rfc     <= init_count == 14'(T_RFC - 1);
+      init_at_wait    <= init_count == 14'(INIT_CYCLES - 1);
+      init_at_rp      <= init_count == 14'(T_RP - 2);
+      init_at_refresh <= init_count == 14'(T_RFC - 2);
+      init_at_mode    <= init_count == 14'(T_MRD - 2);
     end
   end
 
@@ -1035,37 +1103,37 @@ module bridge_ctrl #(
             // full-page burst with a row open, so close every bank first.
             INIT_FIRST: begin
               if (!sdram_started) init_step <= INIT_WAIT;
-              else if (init_count == 14'(T_RFC)) begin
+              else if (init_at_rfc) begin
                 cmd_code   <= CMD_PRECHARGE;
                 sd_a       <= 13'h0400;
                 init_count <= '0;
                 init_step  <= INIT_WAIT;
               end
             end
-            INIT_WAIT: if (init_count == 14'(INIT_CYCLES)) begin
+            INIT_WAIT: if (init_at_wait) begin
               cmd_code    <= CMD_PRECHARGE;
               sd_a      <= 13'h0400;
               init_count <= '0;
               init_step <= INIT_PRECHARGE;
             end
-            INIT_PRECHARGE: if (init_count == 14'(T_RP - 1)) begin
+            INIT_PRECHARGE: if (init_at_rp) begin
               cmd_code    <= CMD_REFRESH;
               init_count <= '0;
               init_step <= INIT_REFRESH0;
             end
-            INIT_REFRESH0: if (init_count == 14'(T_RFC - 1)) begin
+            INIT_REFRESH0: if (init_at_refresh) begin
               cmd_code    <= CMD_REFRESH;
               init_count <= '0;
               init_step <= INIT_REFRESH1;
             end
-            INIT_REFRESH1: if (init_count == 14'(T_RFC - 1)) begin
+            INIT_REFRESH1: if (init_at_refresh) begin
               cmd_code    <= CMD_MODE;
               sd_ba     <= '0;
               sd_a      <= MODE_WORD;
               init_count <= '0;
               init_step <= INIT_MODE;
             end
-            INIT_MODE: if (init_count == 14'(T_MRD - 1)) begin
+            INIT_MODE: if (init_at_mode) begin
               eng_state <= ENG_IDLE;
               init_step <= INIT_END;
             end
@@ -1148,13 +1216,17 @@ module bridge_ctrl #(
 
   // Register the reservation change of an issue or cancel before adding it.
   // The count lags by two cycles, which the engine's busy time covers.
-  logic [11:0] inflight_delta, job_len_negative;
+  logic [11:0] inflight_delta, job_len_negative, inflight_next;
+
+  // The zero test of the count is registered with it, for the rewind.
+  assign inflight_next = inflight + inflight_delta - 12'(read_tag[READ_LATENCY-1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rp_valid         <= 1'b0;
       rp_data          <= '0;
       inflight         <= '0;
+      inflight_zero    <= 1'b1;
       inflight_delta   <= '0;
       job_len_negative <= '0;
     end else begin
@@ -1170,7 +1242,8 @@ module bridge_ctrl #(
       if (read_issue) inflight_delta <= 12'(replay_len);
       else if (read_cancel) inflight_delta <= job_len_negative;
       else inflight_delta <= '0;
-      inflight <= inflight + inflight_delta - 12'(read_tag[READ_LATENCY-1]);
+      inflight      <= inflight_next;
+      inflight_zero <= inflight_next == 12'd0;
     end
   end
 

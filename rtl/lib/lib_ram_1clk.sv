@@ -3,7 +3,8 @@
 module lib_ram_1clk #(
   parameter int W  = 36,
   parameter int AW = 9,
-  parameter bit READ_OLD = 1'b1
+  parameter bit READ_OLD = 1'b1,
+  parameter bit OUTPUT_REG = 1'b0
 ) (
   input  logic          clk,
   input  logic          wr_en,
@@ -14,7 +15,82 @@ module lib_ram_1clk #(
   output logic [W-1:0]  rd_data
 );
 
-  if (READ_OLD) begin : g_read_old
+  if (OUTPUT_REG) begin : g_output_reg
+    // The output register sits in the block RAM, and a read of the address
+    // being written is undefined as without READ_OLD.
+    if (READ_OLD || AW > 9) begin : g_unsupported
+      $error("lib_ram_1clk: OUTPUT_REG needs READ_OLD = 0 and AW <= 9");
+    end
+
+`ifdef SYNTHESIS
+    // Yosys never maps a register into the DP16KD output, so the blocks are
+    // instantiated here in the 512 x 36 mode with REGMODE OUTREG.
+    localparam int BLOCKS = (W + 35) / 36;
+
+    logic [36*BLOCKS-1:0] wide_in, wide_out;
+    logic [8:0]           wr_row, rd_row;
+
+    assign wide_in = (36*BLOCKS)'(wr_data);
+    assign wr_row  = 9'(wr_addr);
+    assign rd_row  = 9'(rd_addr);
+    assign rd_data = wide_out[W-1:0];
+
+    for (genvar b = 0; b < BLOCKS; b++) begin : g_block
+      logic [35:0] di, dout;
+      assign di = wide_in[36*b +: 36];
+      assign wide_out[36*b +: 36] = dout;
+
+      DP16KD #(
+        .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+        .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+        .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+        .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+        .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+        .GSR("DISABLED")
+      ) u_ram (
+        // write port: byte enables on ADA0 to ADA3, row on ADA5 to ADA13
+        .CLKA(clk), .CEA(wr_en), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0),
+        .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .ADA0(1'b1), .ADA1(1'b1), .ADA2(1'b1), .ADA3(1'b1), .ADA4(1'b0),
+        .ADA5(wr_row[0]), .ADA6(wr_row[1]), .ADA7(wr_row[2]), .ADA8(wr_row[3]), .ADA9(wr_row[4]),
+        .ADA10(wr_row[5]), .ADA11(wr_row[6]), .ADA12(wr_row[7]), .ADA13(wr_row[8]),
+        .DIA0(di[0]), .DIA1(di[1]), .DIA2(di[2]), .DIA3(di[3]), .DIA4(di[4]), .DIA5(di[5]),
+        .DIA6(di[6]), .DIA7(di[7]), .DIA8(di[8]), .DIA9(di[9]), .DIA10(di[10]), .DIA11(di[11]),
+        .DIA12(di[12]), .DIA13(di[13]), .DIA14(di[14]), .DIA15(di[15]), .DIA16(di[16]), .DIA17(di[17]),
+        .DIB0(di[18]), .DIB1(di[19]), .DIB2(di[20]), .DIB3(di[21]), .DIB4(di[22]), .DIB5(di[23]),
+        .DIB6(di[24]), .DIB7(di[25]), .DIB8(di[26]), .DIB9(di[27]), .DIB10(di[28]), .DIB11(di[29]),
+        .DIB12(di[30]), .DIB13(di[31]), .DIB14(di[32]), .DIB15(di[33]), .DIB16(di[34]), .DIB17(di[35]),
+
+        // read port: both halves of the word leave through the output register
+        .CLKB(clk), .CEB(rd_en), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+        .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0), .ADB4(1'b0),
+        .ADB5(rd_row[0]), .ADB6(rd_row[1]), .ADB7(rd_row[2]), .ADB8(rd_row[3]), .ADB9(rd_row[4]),
+        .ADB10(rd_row[5]), .ADB11(rd_row[6]), .ADB12(rd_row[7]), .ADB13(rd_row[8]),
+        .DOA0(dout[0]), .DOA1(dout[1]), .DOA2(dout[2]), .DOA3(dout[3]), .DOA4(dout[4]), .DOA5(dout[5]),
+        .DOA6(dout[6]), .DOA7(dout[7]), .DOA8(dout[8]), .DOA9(dout[9]), .DOA10(dout[10]), .DOA11(dout[11]),
+        .DOA12(dout[12]), .DOA13(dout[13]), .DOA14(dout[14]), .DOA15(dout[15]), .DOA16(dout[16]), .DOA17(dout[17]),
+        .DOB0(dout[18]), .DOB1(dout[19]), .DOB2(dout[20]), .DOB3(dout[21]), .DOB4(dout[22]), .DOB5(dout[23]),
+        .DOB6(dout[24]), .DOB7(dout[25]), .DOB8(dout[26]), .DOB9(dout[27]), .DOB10(dout[28]), .DOB11(dout[29]),
+        .DOB12(dout[30]), .DOB13(dout[31]), .DOB14(dout[32]), .DOB15(dout[33]), .DOB16(dout[34]), .DOB17(dout[35])
+      );
+    end
+`else
+    logic [W-1:0] mem [0:(1<<AW)-1];
+    logic [W-1:0] word;
+
+    always_ff @(posedge clk) begin
+      if (wr_en) mem[wr_addr] <= wr_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rd_en) word <= (wr_en && wr_addr == rd_addr) ? 'x : mem[rd_addr];
+    end
+
+    // register the word once more in every cycle, as the output register does
+    always_ff @(posedge clk) rd_data <= word;
+`endif
+  end else if (READ_OLD) begin : g_read_old
     (* ram_style = "block" *) logic [W-1:0] mem [0:(1<<AW)-1];
 
     always_ff @(posedge clk) begin
@@ -39,3 +115,32 @@ module lib_ram_1clk #(
   end
 
 endmodule
+
+`ifdef SYNTHESIS
+// read_slang sees no parameters on a cell that Yosys has loaded, so the
+// block RAM is declared here, with the defaults of the ECP5 primitive.
+(* blackbox *)
+module DP16KD #(
+  parameter DATA_WIDTH_A = 18,
+  parameter DATA_WIDTH_B = 18,
+  parameter REGMODE_A = "NOREG",
+  parameter REGMODE_B = "NOREG",
+  parameter RESETMODE = "SYNC",
+  parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_A = "0b000",
+  parameter CSDECODE_B = "0b000",
+  parameter WRITEMODE_A = "NORMAL",
+  parameter WRITEMODE_B = "NORMAL",
+  parameter GSR = "ENABLED"
+) (
+  input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  CEA, OCEA, CLKA, WEA, RSTA, CSA2, CSA1, CSA0,
+  output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+  input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  CEB, OCEB, CLKB, WEB, RSTB, CSB2, CSB1, CSB0,
+  output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+endmodule
+`endif

@@ -3,7 +3,8 @@
 // The Yosys cell library gives DP16KD no behaviour, so every block RAM of a
 // netlist would read 0. This model covers the modes that synth_ecp5 maps to:
 // data widths 1 to 18 on both ports and the 36-bit mode (write on A, read on B),
-// no output register, no chip select decode, synchronous output reset.
+// with or without the output register, no chip select decode, synchronous
+// output reset.
 module DP16KD #(
   parameter DATA_WIDTH_A = 18,
   parameter DATA_WIDTH_B = 18,
@@ -104,8 +105,10 @@ module DP16KD #(
 
   // checks on the modes that are modelled
   initial begin
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "FAIL DP16KD: output register not modelled");
+    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+      $fatal(1, "FAIL DP16KD: register mode not modelled");
+    if (DATA_WIDTH_B == 36 && REGMODE_A != REGMODE_B)
+      $fatal(1, "FAIL DP16KD: 36-bit mode with one half registered");
     if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "FAIL DP16KD: chip select decode not modelled");
     if (CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
@@ -173,8 +176,30 @@ module DP16KD #(
   logic [17:0] out_b = '0;
   logic [17:0] out_b_low = '0;
 
-  assign doa = DATA_WIDTH_A == 36 ? out_b_low : out_a;
-  assign dob = out_b;
+  // The output register takes the read word one clock edge later, enabled by
+  // OCE. In the 36-bit mode both halves leave through port B's register.
+  logic [17:0] reg_a = '0;
+  logic [17:0] reg_b = '0;
+  logic [17:0] reg_b_low = '0;
+
+  always @(posedge CLKA)
+    if (RSTA)
+      reg_a <= '0;
+    else if (OCEA)
+      reg_a <= out_a;
+
+  always @(posedge CLKB)
+    if (RSTB) begin
+      reg_b <= '0;
+      reg_b_low <= '0;
+    end else if (OCEB) begin
+      reg_b <= out_b;
+      reg_b_low <= out_b_low;
+    end
+
+  assign doa = DATA_WIDTH_A == 36 ? (REGMODE_B == "OUTREG" ? reg_b_low : out_b_low)
+                                  : (REGMODE_A == "OUTREG" ? reg_a : out_a);
+  assign dob = REGMODE_B == "OUTREG" ? reg_b : out_b;
 
   always @(posedge CLKA)
     if (RSTA)

@@ -3,13 +3,16 @@
 `make bridge-ooc` synthesizes bridge_ctrl (slot writer, ring, replay, release and
 command engine) with `synth_ecp5 -nowidelut` and places and routes it with
 `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 190 --seed 1`.
-`BRIDGE_OOC_SEED` picks another seed. bridge_top adds the release synchronizer,
-eleven registers and the SDRAM I/O cells. It was left out because its I/O buffers
-do not belong in an out-of-context run, so its counters are not in these figures.
+`BRIDGE_OOC_SEED` picks another seed, and `make bridge-ooc-seeds` runs seeds 1 to 3
+side by side from one netlist. The synthesis fails unless both metadata DP16KD
+blocks carry REGMODE OUTREG. bridge_top adds the release synchronizer, eleven
+registers and the SDRAM I/O cells. It was left out because its I/O buffers do not
+belong in an out-of-context run, so its counters are not in these figures.
 
 The target is 190 MHz, a third above the 142.857 MHz of clk_sdram. It is not met.
-The committed RTL (run 33) reaches 168 to 173 MHz over seeds 1 to 3, which is
-18 to 21 % above the real clock, against 117 to 122 MHz before run 16.
+The committed RTL (run 34) reaches 165.7 to 180.7 MHz over seeds 1 to 3, against
+168.2 to 173.5 MHz for run 33. The number of endpoints that miss 190 MHz fell from
+62, 103 and 64 to 10, 29 and 3.
 
 ## Runs
 
@@ -48,24 +51,40 @@ The committed RTL (run 33) reaches 168 to 173 MHz over seeds 1 to 3, which is
 | 31 | lane positions cleared in the cycle after the SOF, off the SOF decision | 167.98 (seed 2: 167.11, seed 3: 170.88) | engine state through read issue into the command address enable (6 LUTs) |
 | 32 | column, terminate, precharge and last burst cycles flagged a cycle ahead | 166.72 (seed 2: 174.28, seed 3: 168.44) | seeds 1 and 2: metadata RAM output; seed 3: read length, precharge sum and compare |
 | 33 | precharge cycle from a constant compare of the length, sum in parallel | 169.06 (seed 2: 168.15, seed 3: 173.46) | seeds 1 and 2: metadata RAM output into its flop; seed 3: lane burst length into the region end (5 LUTs) |
+| 34 | metadata RAM output register in the DP16KD, rewind and init compares registered, round robin from masks kept with write_last | 180.73 (seed 2: 165.67, seed 3: 168.01) | seed 1: lane burst candidates through the pick into next_addr (5 LUTs); seed 2: writer control path into slot_bins enable (6 LUTs); seed 3: damaged flag into the metadata RAM write data (5 LUTs) |
 
-Runs 1 to 15 are those of the first version of the controller. Run 33, from the log:
+Runs 1 to 15 are those of the first version of the controller. Run 33 and run 34
+were run on the same three seeds, from the logs:
 
 ```
+run 33, seed 1
 ERROR: Max frequency for clock 'clk': 169.06 MHz (FAIL at 190.00 MHz)
 Info:   clk-to-q  4.10  4.10 Source u_meta.g_no_collision.mem.0.0.DOA17
 Info:    routing  1.82  5.91 Net meta_rdata[17] (64,22) -> (63,5)
 Info:                          Sink meta_TRELLIS_FF_Q_41.M
+
+run 34, seed 1
+Info:    routing  0.52  5.24 Net write_pick_valid_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_3_D[2] (50,16) -> (50,18)
+Info:      setup  0.00  5.53 Source next_addr_TRELLIS_FF_Q.DI
+Info: 1.29 ns logic, 4.24 ns routing
+ERROR: Max frequency for clock 'clk': 180.73 MHz (FAIL at 190.00 MHz)
+
+run 34, seed 3
+Info:      logic  0.18  4.36 Source meta_wdata_LUT4_Z.F
+Info:    routing  1.47  5.82 Net meta_wdata[25] (64,7) -> (69,22)
+Info:      setup  0.13  5.95 Source u_meta.g_output_reg.g_block[0].u_ram.DIB7
+ERROR: Max frequency for clock 'clk': 168.01 MHz (FAIL at 190.00 MHz)
 ```
 
-Synthesis gives 1,268 LUT4, 390 CCU2C, 1,038 flip-flops and 2 DP16KD.
+The metadata RAM now leaves through its output register, 0.70 ns clock to output
+(`IOPATH CLKB DOB9 (679:698:718)` in the SDF) against 4.25 ns without it.
 
-| | Run 15 | Run 33 |
+| | Run 33 | Run 34 |
 |---|---|---|
-| Fmax, seed 1 | 117.19 MHz | 169.06 MHz |
-| Fmax, seeds 2 and 3 | not run | 168.15, 173.46 MHz |
-| Deepest logic | 23 cells, two carry chains in series | the RAM output alone, or 5 LUTs |
-| LUT4, CCU2C, flip-flops | 1,276, 421, 1,058 (run 13) | 1,268, 390, 1,038 |
+| Fmax, seeds 1, 2, 3 | 169.06, 168.15, 173.46 MHz | 180.73, 165.67, 168.01 MHz |
+| Endpoints above 5.263 ns, seeds 1, 2, 3 | 62, 103, 64 | 10, 29, 3 |
+| Worst paths | metadata RAM output into its flop (46 endpoints), engine state into the sd_a enable, inflight count through the rewind into the ring counter enables, scheduler pick into next_addr | scheduler pick into next_addr, writer control path into the slot register enables, damaged flag into the RAM write data |
+| LUT4, CCU2C, flip-flops, DP16KD | 1,268, 390, 1,038, 2 | 1,348, 390, 1,014, 2 |
 
 ## Cause and fix
 
@@ -89,17 +108,51 @@ The names in the critical paths come from `synth_ecp5`'s automatic naming, so
 each path from run 17 on was traced through the source lines that Yosys keeps on
 flops and carry cells. LUTs carry no source line, so their function is inferred.
 
+## Run 34: the metadata RAM and the paths behind it
+
+The endpoint counts come from a listing of every register input of the routed
+netlist, computed from nextpnr's SDF (`BRIDGE_OOC_OUTPUTS="--sdf routed.sdf"`),
+because the nextpnr report names only the worst path. Register names were traced
+through the always block that Yosys keeps on each flop. In run 33, 46 of the 62
+failing endpoints of seed 1 were the metadata word, and the rest were the engine's
+command address enable (init count compares and the issue decision, 6 LUTs), the
+ring counter enables through the rewind (12-bit zero test of the in-flight count
+and the quiet counter compare, 6 LUTs) and the scheduler pick (5 LUTs).
+
+lib_ram_1clk got OUTPUT_REG. With it, synthesis instantiates DP16KD blocks in the
+512 x 36 mode with REGMODE_A and REGMODE_B set to OUTREG and OCE tied high, and the
+model registers the read word once more in every cycle. The `meta` flop after the
+RAM was removed, since the output register holds exactly what it held (the word
+read in the last idle cycle, one cycle later), so the replay sequencer's cycles and
+the ports are unchanged. `make bridge-ram-check` synthesizes the cell at the
+bridge's size, checks the parameter in the netlist, and runs the netlist on the
+gate-level DP16KD model against the RTL model for 4,000 cycles of random traffic
+(4,001 words equal). A netlist built without the register is planted and caught
+(3,015 of 4,001 words differ). A copy of the DP16KD model that ignores OUTREG was
+also caught by hand, with the same count.
+
+The rewind's quiet and in-flight tests, and the init step compares, are now flops
+that hold exactly the old compare (quiet == 1,024, inflight == 0, init_count equal
+to each step's value), so their decisions fall on the same cycles. The round robin
+keeps, with write_last, a mask of the lanes ahead of each lane, and the grant is a
+single masking step. These paths no longer appear among the failing endpoints.
+
 ## What is left
 
-Two kinds of path now limit the clock. The metadata RAM's output takes 4.1 to 4.26 ns
-to leave the DP16KD, and its flop is placed 1.6 to 1.8 ns of routing away, so
-this path alone stops at 167 to 174 MHz. It needs the block RAM's output
-register, which lib_ram_1clk does not offer. A second flop stage directly after
-the RAM was tried and gave 160.85 to 169.38 MHz over the three seeds, with the
-same path in seed 2, so it was not kept. Behind it, the writer's control path
-and the engine's issue path have five to six LUT levels. Taking them further
-means splitting the control decision from its action by a cycle, with the
-following lane's decision blocked meanwhile.
+190 MHz is missed by 0.27 ns (seed 1), 0.77 ns (seed 2) and 0.69 ns (seed 3). The
+remaining paths are logic of five to six LUTs in which routing takes 4.2 to 4.6 ns:
 
-Not checked: the full design with bridge_top and its I/O cells, hold, and the
-clk_sdram_rd to clk_sdram transfer of the read data (3.94 ns by the budget).
+- the scheduler pick from lane_burst_ok and write_last into next_addr, next_len and
+  next_precharge (seed 1, 10 endpoints), which needs the pick registered a cycle
+  earlier, and then the candidates judged a cycle earlier too;
+- the writer's control decision (ctl_take through the SOF case) into the enables of
+  slot_bins, slot_number and the lane states (seed 2, 21 endpoints), which needs the
+  decision split from its action by a cycle, with the next lane blocked meanwhile;
+- the damaged flag (burst_damage and fh_clock_lost) into the metadata RAM's write
+  data, whose DP16KD input sits across the device from the writer (seed 3), which
+  needs the write data registered with the close.
+
+Not checked: the full design with bridge_top and its I/O cells, hold, the
+clk_sdram_rd to clk_sdram transfer of the read data (3.94 ns by the budget), and
+`make netlist-smoke` on the whole design with the extended DP16KD model (the model's
+own test, `tb_dp16kd`, passes and its planted fault is caught).
