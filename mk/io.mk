@@ -76,9 +76,10 @@ LIB_FIFO_RUNS  := +wr_period=6667+rd_period=7000+seed=1 \
 # each fault: a line of lib_async_fifo.sv and its faulty replacement
 LIB_FIFO_FAULTS := \
     's/else if (rd_flags_w == R_RUN) wr_state_next = W_RUN;/else wr_state_next = W_RUN;/' \
-    's/assign rd_valid = (rd_state == R_RUN) \&\& !wr_hold_r \&\& !rd_empty;/assign rd_valid = !rd_empty;/' \
-    's/{~rd_ptr_gray_w\[AW:AW-1\], rd_ptr_gray_w\[AW-2:0\]}/{rd_ptr_gray_w[AW:AW-1], rd_ptr_gray_w[AW-2:0]}/' \
-    's/if (rd_flags_w\[0\]) begin/if (1) begin/'
+    's/else if (rd_state != R_RUN || wr_hold_r) out_count/else if (1 == 0) out_count/' \
+    's/wr_room  <= (wr_ptr - rd_ptr_w)/wr_room  <= 1 || (wr_ptr - rd_ptr_w)/' \
+    's/out_word\[0\] <= out_count\[1\] ? out_word\[1\] : ram_word;/out_word[0] <= ram_word;/' \
+    's/!rd_empty \&\& !out_count\[1\]/!rd_empty/'
 
 lib-fifo-test: lib-fifo-plant
 	@mkdir -p $(IO_BUILD)

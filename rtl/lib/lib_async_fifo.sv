@@ -46,7 +46,6 @@ module lib_async_fifo #(
   logic [AW:0] wr_ptr_gray;
   logic [AW:0] rd_ptr_gray_w;
   logic [1:0]  rd_flags_w;
-  logic        wr_full;
   logic        wr_push;
 
   logic [1:0]  rd_state;
@@ -103,8 +102,24 @@ module lib_async_fifo #(
     end
   end
 
-  assign wr_full  = (wr_ptr_gray == {~rd_ptr_gray_w[AW:AW-1], rd_ptr_gray_w[AW-2:0]});
-  assign wr_ready = (wr_state == W_RUN) && !rd_flags_w[0] && !wr_full;
+  // Decode the read pointer and test for room a cycle ahead, so that the push
+  // depends on flops only. The room test asks for two free words against a
+  // read pointer that is a cycle older, so the last word of the RAM is never
+  // used and the FIFO holds 2**AW - 1 words.
+  logic [AW:0] rd_ptr_w;
+  logic        wr_room;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      rd_ptr_w <= '0;
+      wr_room  <= 1'b0;
+    end else begin
+      rd_ptr_w <= from_gray(rd_ptr_gray_w);
+      wr_room  <= (wr_ptr - rd_ptr_w) < (AW + 1)'((1 << AW) - 1);
+    end
+  end
+
+  assign wr_ready = (wr_state == W_RUN) && !rd_flags_w[0] && wr_room;
   assign wr_push  = wr_valid && wr_ready;
 
   // The pointer seen by the read side has no reset. It is cleared only once
@@ -125,7 +140,7 @@ module lib_async_fifo #(
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) wr_count <= '0;
     else if (wr_state == W_HOLD) wr_count <= '0;
-    else wr_count <= wr_ptr + wr_push - from_gray(rd_ptr_gray_w);
+    else wr_count <= wr_ptr + wr_push - rd_ptr_w;
   end
 
   // Read side handshake
@@ -144,9 +159,20 @@ module lib_async_fifo #(
     end
   end
 
+  // The RAM is read ahead at the next pointer, and a two-word output stage
+  // takes each word as it appears. The stage asks for a word only when it
+  // holds fewer than two, so the RAM address never waits for rd_ready and the
+  // RAM output goes straight into a flop.
+  logic [1:0]   out_count;
+  logic [W-1:0] out_word [2];
+  logic [W-1:0] ram_word;
+  logic         out_pop;
+
   assign rd_empty = (wr_ptr_gray_r == rd_ptr_gray);
-  assign rd_valid = (rd_state == R_RUN) && !wr_hold_r && !rd_empty;
-  assign rd_pop   = rd_valid && rd_ready;
+  assign rd_pop   = (rd_state == R_RUN) && !wr_hold_r && !rd_empty && !out_count[1];
+  assign rd_valid = (out_count != 0) && (rd_state == R_RUN) && !wr_hold_r;
+  assign rd_data  = out_word[0];
+  assign out_pop  = rd_valid && rd_ready;
 
   // Likewise the read pointer is cleared only while the write side holds
   always_comb begin
@@ -160,10 +186,34 @@ module lib_async_fifo #(
     rd_ptr_gray <= to_gray(rd_ptr_next);
   end
 
+  // output stage, emptied whenever the read side leaves R_RUN
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) rd_count <= '0;
-    else if (rd_state != R_RUN) rd_count <= '0;
-    else rd_count <= from_gray(wr_ptr_gray_r) - rd_ptr_next;
+    if (!rd_rst_n) out_count <= '0;
+    else if (rd_state != R_RUN || wr_hold_r) out_count <= '0;
+    else out_count <= out_count + 2'(rd_pop) - 2'(out_pop);
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (out_pop) begin
+      out_word[0] <= out_count[1] ? out_word[1] : ram_word;
+    end else if (rd_pop && out_count == 2'd0) begin
+      out_word[0] <= ram_word;
+    end
+    if (rd_pop && (out_count == 2'd1) && !out_pop) out_word[1] <= ram_word;
+  end
+
+  // words in the FIFO and the output stage, after this cycle's pop
+  logic [AW:0] wr_ptr_r;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      wr_ptr_r <= '0;
+      rd_count <= '0;
+    end else begin
+      wr_ptr_r <= from_gray(wr_ptr_gray_r);
+      if (rd_state != R_RUN || wr_hold_r) rd_count <= '0;
+      else rd_count <= wr_ptr_r - rd_ptr + (AW + 1)'(out_count) - (AW + 1)'(out_pop);
+    end
   end
 
   // Storage, read ahead at the next pointer for first-word fall-through
@@ -175,7 +225,7 @@ module lib_async_fifo #(
     .rd_clk (rd_clk),
     .rd_en  (1'b1),
     .rd_addr(rd_ptr_next[AW-1:0]),
-    .rd_data(rd_data)
+    .rd_data(ram_word)
   );
 
 endmodule
