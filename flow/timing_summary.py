@@ -6,13 +6,14 @@ import os
 import re
 import sys
 
+# clock, its net in the routed design, target in MHz
 CLOCKS = {
-    "clk_fh": 150.0,
-    "eclk_fh": 300.0,
-    "clk_sdram": 143.0,
-    "clk_host": 100.0,
-    "clk_core": 50.0,
-    "clk_rpt": 150.0,
+    "clk_fh": ("clk_fh", 150.0),
+    "eclk_fh": ("eclk_fh", 300.0),
+    "clk_sdram": ("clk_sdram", 143.0),
+    "clk_host": ("usb_clk", 100.0),
+    "clk_core": ("clk_core", 50.0),
+    "clk_rpt": ("clk_rpt", 150.0),
 }
 CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL", "IOLOGIC", "SIOLOGIC"]
 
@@ -33,10 +34,10 @@ def summarise(run_dir):
     fmax = {}
     for net, figures in report["fmax"].items():
         fmax[clock_name(net)] = (figures["achieved"], figures["constraint"])
-    for clock, target in CLOCKS.items():
-        matches = [name for name in fmax if name == clock or name.endswith(clock)]
+    for clock, (net, target) in CLOCKS.items():
+        matches = [name for name in fmax if name == net]
         if not matches:
-            problems.append(f"{run_dir}: clock {clock} not found in the report")
+            problems.append(f"{run_dir}: clock {clock} ({net}) has no timed path in the report")
             continue
         achieved, constraint = fmax[matches[0]]
         if constraint + 0.01 < target:
@@ -62,8 +63,8 @@ def main():
             print(f"| {run} | " + " | ".join("no result" for _ in CLOCKS) + " |")
             continue
         cells = []
-        for clock in CLOCKS:
-            matches = [name for name in summary["fmax"] if name == clock or name.endswith(clock)]
+        for clock, (net, _) in CLOCKS.items():
+            matches = [name for name in summary["fmax"] if name == net]
             if matches:
                 achieved, constraint = summary["fmax"][matches[0]]
                 cells.append(f"{achieved:.1f} / {constraint:.1f}")

@@ -77,7 +77,7 @@ LIB_FIFO_RUNS  := +wr_period=6667+rd_period=7000+seed=1 \
 LIB_FIFO_FAULTS := \
     's/else if (rd_flags_w == R_RUN) wr_state_next = W_RUN;/else wr_state_next = W_RUN;/' \
     's/else if (rd_state != R_RUN || wr_hold_r) out_count/else if (1 == 0) out_count/' \
-    's/wr_room  <= (wr_ptr - rd_ptr_w)/wr_room  <= 1 || (wr_ptr - rd_ptr_w)/' \
+    's/assign wr_room  = pushed ? room_if_push : room_if_idle;/assign wr_room  = room_if_idle;/' \
     's/out_word\[0\] <= out_count\[1\] ? out_word\[1\] : ram_word;/out_word[0] <= ram_word;/' \
     's/!rd_empty \&\& !out_count\[1\]/!rd_empty/'
 

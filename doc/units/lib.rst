@@ -156,10 +156,18 @@ Async FIFO
 The FIFO holds 2**AW words of W bits in a lib_ram_2clk. Each side keeps a
 binary and a Gray pointer of AW + 1 bits, and the Gray pointer crosses to the
 other side through lib_sync2. The read side reads the RAM at the next read
-pointer on every cycle, so rd_data shows the head word whenever rd_valid is
-high (first-word fall-through). wr_count and rd_count are the fill as each
-side sees it, one cycle late. Both can exceed the true fill by the words still
-crossing, and never fall below it.
+pointer on every cycle and moves each word into a two-word output stage as
+soon as the stage has room, so rd_data and rd_valid come from flops and
+rd_ready reaches neither the RAM address nor the pointers. A word takes one
+read cycle more than it would without the stage.
+
+The write side decodes the crossed read pointer into a flop and tests for room
+a cycle ahead, once for a cycle with a push and once for a cycle without, so
+wr_ready also comes from flops. wr_count is the fill as the write side
+sees it and can exceed the true fill by the reads still crossing. rd_count
+counts the words in the RAM and in the output stage after this cycle's pop,
+and can fall short of the true fill by the writes still crossing. Neither
+side can therefore overrun or underrun the FIFO by trusting its own count.
 
 A reset on either side empties the FIFO and resets the other side as well.
 The two sides agree on it with a four-phase handshake whose levels cross
@@ -234,10 +242,17 @@ high in reset (more than four cycles after the reset of the other side), and
 a FIFO that does not drain to the last word. It is compiled with
 LIB_SYNC2_SKEW, which makes each changing bit of every lib_sync2 arrive one
 cycle late at random, as metastability can. ``make lib-fifo-test`` runs it at
-the clock ratios below, after checking that four faults planted in copies of
-the FIFO (a write side that does not wait for the read side, a read side that
-ignores the hold, a wrong full flag, and a pointer cleared before the other
-side holds) each make it fail.
+the clock ratios below, after checking that five faults planted in copies of
+the FIFO (a write side that does not wait for the read side, an output stage
+that keeps its words over a reset, a room test that ignores the word just
+pushed, an output stage that drops its second word, and one that takes a
+third word) each make it fail.
+
+A pointer cleared before the other side holds was a planted fault of the
+bench before the output stage was added. It is no longer caught: the stage
+delays every word by a cycle, and the hold reaches the read side before a
+pointer that arrives one cycle early can deliver a word. The guard stays in
+the RTL, and nothing else checks it.
 
 .. list-table::
    :header-rows: 1

@@ -102,23 +102,30 @@ module lib_async_fifo #(
     end
   end
 
-  // Decode the read pointer and test for room a cycle ahead, so that the push
-  // depends on flops only. The room test asks for two free words against a
-  // read pointer that is a cycle older, so the last word of the RAM is never
-  // used and the FIFO holds 2**AW - 1 words.
+  // Decode the read pointer and test for room a cycle ahead, with and without
+  // a push in this cycle, so that wr_ready depends on flops only. The read
+  // pointer used is a cycle older, which errs on the safe side.
   logic [AW:0] rd_ptr_w;
+  logic        room_if_push;
+  logic        room_if_idle;
+  logic        pushed;
   logic        wr_room;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      rd_ptr_w <= '0;
-      wr_room  <= 1'b0;
+      rd_ptr_w     <= '0;
+      room_if_push <= 1'b0;
+      room_if_idle <= 1'b0;
+      pushed       <= 1'b0;
     end else begin
-      rd_ptr_w <= from_gray(rd_ptr_gray_w);
-      wr_room  <= (wr_ptr - rd_ptr_w) < (AW + 1)'((1 << AW) - 1);
+      rd_ptr_w     <= from_gray(rd_ptr_gray_w);
+      room_if_push <= (wr_ptr - rd_ptr_w) < (AW + 1)'((1 << AW) - 1);
+      room_if_idle <= (wr_ptr - rd_ptr_w) < (AW + 1)'(1 << AW);
+      pushed       <= wr_push;
     end
   end
 
+  assign wr_room  = pushed ? room_if_push : room_if_idle;
   assign wr_ready = (wr_state == W_RUN) && !rd_flags_w[0] && wr_room;
   assign wr_push  = wr_valid && wr_ready;
 
