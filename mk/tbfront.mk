@@ -106,7 +106,7 @@ TBF_BRIDGE_SRCS := rtl/core/prach_pkg.sv rtl/bridge/bridge_ctrl.sv rtl/bridge/br
                    rtl/tech/ecp5/lib_io_out_reg.sv rtl/tech/ecp5/lib_io_bidir_reg.sv \
                    rtl/lib/sim/OFS1P3DX.sv rtl/lib/sim/IFS1P3DX.sv rtl/lib/sim/BB.sv rtl/lib/sim/OB.sv
 TBF_BRIDGE_TB   := tb/models/sdram_model.sv tb/bridge/lane_feeder.sv tb/bridge/replay_sink.sv \
-                   tb/bridge/release_driver.sv tb/bridge/tb_bridge.sv
+                   tb/bridge/release_driver.sv tb/bridge/bridge_monitor.sv tb/bridge/tb_bridge.sv
 
 $(TBF_BUILD)/bridge/tb_bridge: $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
 	@mkdir -p $(TBF_BUILD)
@@ -141,12 +141,40 @@ define tbf_bridge_run
 	[ -z "$$line" ] || { passed=$$((passed + $$(echo $$line | cut -d' ' -f1))); failed=$$((failed + $$(echo $$line | cut -d' ' -f3))); };
 endef
 
+# synthetic lane entries of the ring cases
+$(TBF_BUILD)/cases/bridge/%/lane0.ent: tests/cases/bridge/%.json tb/bridge/synth_lanes.py
+	$(PYTHON) tb/bridge/synth_lanes.py $< --out $(dir $@)
+
+# ring cases named by the protocol models' counterexamples, as case:plusargs;
+# the fast core clock keeps the replay level with the lanes. lane_missing fails
+# on the present bridge_ctrl (doc/units/bridge.rst, Known limits).
+TBF_RING_CASES := \
+    release_before_column:+core_ps=5000 \
+    release_under_replay: \
+    reset_in_header: \
+    stale_release: \
+    ring_full:+core_ps=10000 \
+    stream_to_burst: \
+    lane_missing:+core_ps=10000 \
+    radio_loss_mid_slot:
+
 .PHONY: tb-bridge tb-bridge-full tb-bridge-plant
 
-# short runs for CI: the SDRAM model's own checks, then streaming capture of 16-bin slots
-tb-bridge: tb-sdram-model $(TBF_BUILD)/bridge/tb_bridge $(TBF_BUILD)/cases/bridge_short_n16/lane0.ent
+# short runs for CI: the SDRAM model's own checks, streaming capture of 16-bin
+# slots, then the ring cases
+tb-bridge: tb-sdram-model $(TBF_BUILD)/bridge/tb_bridge $(TBF_BUILD)/cases/bridge_short_n16/lane0.ent \
+           $(foreach run,$(TBF_RING_CASES),$(TBF_BUILD)/cases/bridge/$(firstword $(subst :, ,$(run)))/lane0.ent)
 	@status=0; passed=0; failed=0; \
 	$(call tbf_bridge_run,$(TBF_BUILD)/bridge/tb_bridge,bridge_short_n16,capture,tb_bridge_short) \
+	for run in $(TBF_RING_CASES); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr ',' ' '); \
+	  echo "tb_bridge_$$name: $$name on bridge/$$name"; \
+	  $(TBF_BUILD)/bridge/tb_bridge +case=$(TBF_BUILD)/cases/bridge/$$name +test=$$name $$args $(TBF_RUN) \
+	    > $(TBF_BUILD)/tb_bridge_$$name.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(TBF_BUILD)/tb_bridge_$$name.log; \
+	  line=$$(grep -E "^[0-9]+ passed, [0-9]+ failed" $(TBF_BUILD)/tb_bridge_$$name.log) || { status=1; failed=$$((failed + 1)); echo "tb_bridge_$$name: ended without a result"; continue; }; \
+	  passed=$$((passed + $$(echo $$line | cut -d' ' -f1))); failed=$$((failed + $$(echo $$line | cut -d' ' -f3))); \
+	done; \
 	echo "$$passed passed, $$failed failed"; [ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
 # full-size slots at the real slot rate (R1 and R7), then with the SDRAM throttled to 70 %
@@ -189,3 +217,87 @@ tb-bridge-plant: $(TBF_BUILD)/bridge/tb_bridge $(TBF_BUILD)/bridge_plant/tb_brid
 	if grep -q "^FAIL SDRAM rules kept" $(TBF_BUILD)/plant_region.log; then caught=$$((caught + 1)); \
 	  grep "^FAIL SDRAM rules kept" $(TBF_BUILD)/plant_region.log; else echo "tb-bridge-plant: not caught"; fi; \
 	echo "tb-bridge-plant: $$caught of 2 planted faults caught"; [ $$caught -eq 2 ]
+
+# Planted faults of the ring cases, each in its own copy of bridge_ctrl, as
+# name:case:expected FAIL line. Each copy must make its case print that FAIL.
+TBF_RING_PLANTS := \
+    reads_nop:release_before_column:release?steps?wait \
+    reads_in_release:release_before_column:no?read?starts \
+    no_kill:release_under_replay:no?read?of?a?released \
+    wrong_entry:release_under_replay:replay?moves?to?the?next \
+    no_cut:release_under_replay:the?core?takes?each \
+    no_replayed_flag:reset_in_header:slot?of?entry?6?replayed \
+    range_open:stale_release:the?second?release \
+    drop_uncounted:ring_full:both?slots?dropped \
+    drop_no_gap:ring_full:next?stored?slot \
+    stream_all:stream_to_burst:slot?5?finished \
+    burst_endless:stream_to_burst:burst?over \
+    no_close:lane_missing:slot?closes \
+    damage_dropped:lane_missing:slot?without?lane?2 \
+    loss_undamaged:radio_loss_mid_slot:slot?4?stored?damaged
+
+TBF_PLANT_reads_nop         := s/job_entry_stored <= current_distance < stored;/job_entry_stored <= 1'b0;/
+TBF_PLANT_reads_in_release  := s/ \&\& !reads_blocked \&\& !hold/ \&\& !hold/
+TBF_PLANT_no_kill           := s/assign replay_kill = rel_step \&\& replayed_low;/assign replay_kill = 1'b0;/
+TBF_PLANT_wrong_entry       := s/replay_current <= replay_entry;/replay_current <= replay_entry == 9'd5 ? 9'd6 : replay_entry;/
+TBF_PLANT_no_cut            := s/assign replay_kill = rel_step \&\& replayed_low;/assign replay_kill = 1'b0;/;s/job_entry_stored <= current_distance < stored;/job_entry_stored <= 1'b1;/
+TBF_PLANT_no_replayed_flag  := s/replay_flag  <= replay_below_mark;/replay_flag  <= 1'b0;/
+TBF_PLANT_range_open        := s/rel_in_range <= rel_entry_ok \&\& rel_distance < rel_sent;/rel_in_range <= rel_entry_ok;/
+TBF_PLANT_drop_uncounted    := s/ev_dropped <= store_want \&\& ring_full;/ev_dropped <= 1'b0;/
+TBF_PLANT_drop_no_gap       := s/{1'b0, gap_diff_drop} : 13'd1)/{1'b0, gap_diff} : 13'd0)/
+TBF_PLANT_stream_all        := s/store_want = !slot_number\[0\];/store_want = 1'b1;/
+TBF_PLANT_burst_endless     := s/assign st_burst_running = burst_left != 0;/assign st_burst_running = 1'b1;/
+TBF_PLANT_no_close          := /the lanes that never sent a frame are missing/{n;n;s/slot_closing <= 1'b1;/slot_closing <= 1'b0;/}
+TBF_PLANT_damage_dropped    := s/slot_damaged | burst_damage | fh_clock_lost,/1'b0,/
+TBF_PLANT_loss_undamaged    := s/if (fh_clock_lost) slot_damaged <= 1'b1;/if (1'b0) slot_damaged <= 1'b1;/;s/slot_damaged | burst_damage | fh_clock_lost,/slot_damaged | burst_damage,/
+
+# wrong expected words, as case:expected FAIL line
+TBF_RING_DATA_PLANTS := \
+    release_before_column:replayed?words?and?headers \
+    release_under_replay:no?word?of?a?cut?slot \
+    reset_in_header:no?slot?lost \
+    stale_release:no?slot?lost \
+    radio_loss_mid_slot:every?other?slot
+
+$(TBF_BUILD)/ring_plant/%/tb_bridge: rtl/bridge/bridge_ctrl.sv $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
+	@mkdir -p $(dir $@)
+	sed -e "$(TBF_PLANT_$*)" rtl/bridge/bridge_ctrl.sv > $(dir $@)bridge_ctrl.sv
+	@! cmp -s rtl/bridge/bridge_ctrl.sv $(dir $@)bridge_ctrl.sv || { echo "tb-bridge-ring-plant: $* changed nothing"; exit 1; }
+	$(TBF_VL_TB) --Mdir $(dir $@) -o tb_bridge --top-module tb_bridge $(TBF_BRIDGE_TB) $(dir $@)bridge_ctrl.sv \
+	  $(filter-out rtl/bridge/bridge_ctrl.sv,$(TBF_BRIDGE_SRCS)) > $(dir $@)build.log
+
+.PHONY: tb-bridge-ring-plant
+
+# run each planted copy on its case (make -j4 builds the copies side by side)
+tb-bridge-ring-plant: $(TBF_BUILD)/bridge/tb_bridge $(foreach plant,$(TBF_RING_PLANTS),$(TBF_BUILD)/ring_plant/$(firstword $(subst :, ,$(plant)))/tb_bridge) \
+                      $(foreach run,$(TBF_RING_CASES),$(TBF_BUILD)/cases/bridge/$(firstword $(subst :, ,$(run)))/lane0.ent)
+	@caught=0; total=0; \
+	for plant in $(TBF_RING_PLANTS); do \
+	  name=$${plant%%:*}; rest=$${plant#*:}; case=$${rest%%:*}; line=$$(echo $${rest#*:} | tr '?' ' '); \
+	  args=$$(for run in $(TBF_RING_CASES); do [ "$${run%%:*}" = "$$case" ] && echo $${run#*:} | tr ',' ' '; done); \
+	  total=$$((total + 1)); \
+	  echo "tb-bridge-ring-plant: $$name on $$case"; \
+	  $(TBF_BUILD)/ring_plant/$$name/tb_bridge +case=$(TBF_BUILD)/cases/bridge/$$case +test=$$case $$args $(TBF_RUN) \
+	    > $(TBF_BUILD)/ring_plant/$$name/run.log 2>&1; \
+	  if grep -q "^FAIL $$line" $(TBF_BUILD)/ring_plant/$$name/run.log; then caught=$$((caught + 1)); \
+	    grep "^FAIL $$line" $(TBF_BUILD)/ring_plant/$$name/run.log; \
+	  else echo "tb-bridge-ring-plant: $$name not caught"; fi; \
+	done; \
+	for run in $(TBF_RING_DATA_PLANTS); do \
+	  case=$${run%%:*}; line=$$(echo $${run#*:} | tr '?' ' '); \
+	  args=$$(for ring in $(TBF_RING_CASES); do [ "$${ring%%:*}" = "$$case" ] && echo $${ring#*:} | tr ',' ' '; done); \
+	  total=$$((total + 1)); \
+	  echo "tb-bridge-ring-plant: wrong word expected in the second slot of $$case"; \
+	  rm -rf $(TBF_BUILD)/ring_plant/data_$$case && mkdir -p $(TBF_BUILD)/ring_plant/data_$$case; \
+	  cp $(TBF_BUILD)/cases/bridge/$$case/lane*.ent $(TBF_BUILD)/ring_plant/data_$$case/; \
+	  $(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); \
+	    heads = [n for n, l in enumerate(lines) if l.startswith("1 ")]; i = heads[3] + 11; f = lines[i].split(); \
+	    f[1] = "%08x" % (int(f[1], 16) ^ 1); lines[i] = " ".join(f); open(sys.argv[2], "w").write("\n".join(lines))' \
+	    $(TBF_BUILD)/cases/bridge/$$case/replay.hex $(TBF_BUILD)/ring_plant/data_$$case/replay.hex; \
+	  $(TBF_BUILD)/bridge/tb_bridge +case=$(TBF_BUILD)/ring_plant/data_$$case +test=$$case $$args $(TBF_RUN) \
+	    > $(TBF_BUILD)/ring_plant/data_$$case/run.log 2>&1; \
+	  if grep -q "^FAIL $$line" $(TBF_BUILD)/ring_plant/data_$$case/run.log; then caught=$$((caught + 1)); \
+	    grep "^FAIL $$line" $(TBF_BUILD)/ring_plant/data_$$case/run.log; \
+	  else echo "tb-bridge-ring-plant: not caught"; fi; \
+	done; \
+	echo "tb-bridge-ring-plant: $$caught of $$total planted faults caught"; [ $$caught -eq $$total ]

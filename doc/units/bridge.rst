@@ -367,42 +367,72 @@ window.
 Testbench cases
 ~~~~~~~~~~~~~~~
 
+Each counterexample of the models became a testbench case. Nine of them run in
+the bridge testbench under ``make tb-bridge``, and the clk_rpt reset runs in
+the whole-chip suite. The Run column gives what the case did in its last run
+and its result.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Stimulus
      - Expected
+     - Run
    * - bridge_stale_release
      - hold the report link's release of slot k, reset clk_core, let slot k replay again, then deliver both releases
      - no slot lost, the second release counted in RELEASE_ERRORS, slot k reported twice with the replayed flag on the second
+     - tb-bridge, 16 slots, k = 5, core held in reset for 2 us: RELEASE_ERRORS 1, slot 5 whole twice, flag only on the second, no slot lost; pass. The whole-chip top_reset_core resets the core as well
    * - bridge_release_under_replay
      - release an entry while its regions are being read
      - replay moves to the next entry, the core aborts the cut slot, no word of it follows the next header
+     - tb-bridge, 20 slots at core pace, entries 4, 9 and 14 released through the clk_rpt handshake after 8 of their 24 read bursts: cut after 576, 512 and 512 words, next header names the next entry; pass
    * - bridge_reset_in_header
      - assert core_in_reset between H0 and H1
      - the slot is replayed again with the replayed flag
+     - tb-bridge, 16 slots, core_in_reset raised in the cycle after H0 of entry 6 (H1 still leaves in that cycle): slot 6 whole again with the flag, as are the unreleased slots 4 and 5; pass
    * - bridge_release_before_column
      - release the entry of a read burst between ACTIVE and READ
      - the release steps wait for the READ, the burst's words are pushed, the replay stops at the burst boundary, and no read starts until the release is done
+     - tb-bridge, 19 releases driven on clk_sdram, one cycle later each time around the next read burst, 4 of them sampled between ACTIVE and READ; pass
    * - bridge_release_range
      - release indices of a free entry, of a stored entry never replayed, and 341 to 511
      - each ignored and counted, ring unchanged
+     - tb-bridge, only entry 300 with the ring empty: RELEASE_ERRORS 1, ring empty; pass. The other indices are not run
    * - bridge_radio_loss_mid_slot
      - drop the radio clock half way through a stored frame
      - slot stored with the damaged flag, next slot flagged with a gap when numbers were skipped
+     - tb-bridge, clk_fh stopped half way through slot 4, fh_clock_lost and the clk_fh reset held for 25 us, lanes back at slot 7: slot 4 damaged, slot 7 with gap from 5, count 2; pass. The whole-chip top_clock_loss runs the receiver's own relock
    * - bridge_lane_missing
      - one lane sends no frame for a slot
      - slot closes at that lane's next SOF, damaged
+     - tb-bridge, lane 2 sends nothing in slot 603 of eight: slot 603 closes 12 cycles after lane 2's next SOF, damaged; fails, see Known limits
    * - bridge_stream_to_burst
      - arm burst mode in the middle of a streamed frame
      - the frame finishes in streaming mode, the burst starts at the next SOF
+     - tb-bridge, burst of 4 armed after 185 words of the odd slot 5: slots 0, 2, 4, 6, 7, 8, 9 stored and nothing else; pass
    * - bridge_ring_full
      - stop releases until all 341 entries are in use, then send two more slots
      - both dropped and counted, the next stored slot has the gap flag, count 2
+     - tb-bridge, 344 slots, a burst of 341 then one of 3: SLOTS_DROPPED 2 with 341 in use, slot 343 with gap from 341, count 2; pass (27 s)
    * - bridge_rpt_reset
      - reset clk_rpt with records queued
      - the next release frees every entry up to it, nothing else is lost
+     - whole-chip suite, top_reset_rpt
+
+The ring cases take their lane entries from tests/cases/bridge/, which
+tb/bridge/synth_lanes.py turns into lane entries and the expected replay
+stream. Every data word carries its slot number, lane and position, so a word
+in the wrong slot or region is seen. The lanes enter the bench as in lock, so
+a missing frame or a stopped clock is made in the lane feeders. The release
+and reset cases drive the bridge's ports directly where the timing matters.
+bridge_release_before_column drives rel_req on clk_sdram and times each step
+from the SLOTS_RELEASED event of bridge_ctrl, and bridge_reset_in_header raises
+core_in_reset at a chosen edge. bridge_release_before_column runs the core at
+200 MHz and bridge_ring_full and bridge_lane_missing at 100 MHz, so that the
+replay keeps up with the lanes. ``make tb-bridge-ring-plant`` builds 14 copies
+of bridge_ctrl, each with one fault, and corrupts one expected word in five
+cases, and fails unless every check that the case was written for reports FAIL.
 
 Decisions
 ~~~~~~~~~
@@ -453,9 +483,20 @@ Known limits
   (runs/ooc-bridge.md), above the 142.857 MHz clock and below the 190 MHz
   target. The metadata RAM's output path (4.26 ns clock to output) needs the
   DP16KD output register, which lib_ram_1clk does not offer.
-- ``make tb-bridge`` (7 passed) and ``make tb-bridge-full`` (14 passed, as
-  built and with the SDRAM throttled) pass with READ_LATENCY 7, the SDRAM clock
-  at 23/32 and the capture clock at 14/32. With READ_LATENCY 8 every replayed
-  word is wrong. Core reset, radio loss, burst-mode arming during a frame and a
-  full ring have not been simulated in the unit testbench.
-
+- ``make tb-bridge`` (52 passed, 2 failed) and ``make tb-bridge-full`` (14
+  passed, as built and with the SDRAM throttled) run with READ_LATENCY 7, the
+  SDRAM clock at 23/32 and the capture clock at 14/32. With READ_LATENCY 8
+  every replayed word is wrong.
+- bridge_lane_missing fails. When lane 2 sends no frame in slot 603, slot 603
+  closes at lane 2's next SOF and is damaged, as expected, but that SOF does
+  not start lane 2's frame of slot 604. Slots 604 to 606 are then stored
+  damaged with lane 2's regions unwritten (1,152 words and three headers
+  differ), and the last
+  slot, 607, never closes, so SLOTS_DAMAGED reads 4 and one entry stays in use.
+  The specification marks a slot damaged only for a fault of its own, and lane
+  2's frames of 604 to 607 are whole.
+- The release index test takes three cycles after the sample and reads are
+  held from the sample on, so a step can never fall between a read's ACTIVE and
+  READ. bridge_release_before_column therefore checks the release sampled in
+  that window, and the step's wait for the column command is not exercised.
+- bridge_release_range runs only a release of entry 300 with the ring empty.

@@ -60,6 +60,21 @@ module lane_feeder #(
     running = 1'b0;
   endtask
 
+  // leave the frame in progress and go on with the next SOF in the file
+  task automatic skip_to_next_sof();
+    while (next < entry_block.size() && entry_kind[next] != 2'd1) next++;
+  endtask
+
+  // entry index of the SOF of a slot number, -1 if the lane does not send it
+  function automatic int sof_of(input logic [11:0] slot);
+    logic [31:0] data;
+    foreach (entry_kind[i]) begin
+      data = entry_data[i];
+      if (entry_kind[i] == 2'd1 && data[23:12] == slot) return i;
+    end
+    return -1;
+  endfunction
+
   function automatic bit done();
     return next >= entry_block.size();
   endfunction

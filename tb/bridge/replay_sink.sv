@@ -21,6 +21,15 @@ module replay_sink (
   int          got_slot [$];
   bit          got_replayed [$];
   int          got_errors [$];
+  int          got_cut [$];
+  bit          got_done [$];
+  logic [31:0] done_h0 [$];
+
+  // words left out of the comparison: expected slot index, first word, count
+  int          skip_slot [$];
+  int          skip_first [$];
+  int          skip_count [$];
+  bit          full_pace;
 
   // pace: accept on 3 of 4 cycles as the core does, plus random stalls
   int          stall_percent;
@@ -98,6 +107,21 @@ module replay_sink (
     return -1;
   endfunction
 
+  function automatic bit skipped(input int slot, input int word);
+    foreach (skip_slot[i])
+      if (skip_slot[i] == slot && word >= skip_first[i] && word < skip_first[i] + skip_count[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // received copies of an expected slot, and how many of them came whole
+  function automatic int copies(input int slot, input bit whole);
+    int count;
+    count = 0;
+    foreach (got_slot[i])
+      if (got_slot[i] == slot && (!whole || got_done[i])) count++;
+    return count;
+  endfunction
+
   function automatic logic [11:0] slot_number(input int index);
     logic [31:0] h0;
     h0 = slot_h0[index];
@@ -106,6 +130,7 @@ module replay_sink (
 
   initial begin
     stall_percent = 0;
+    full_pace = 1'b0;
     random_state = 7;
     pace = 0;
     expect_next = 0;
@@ -131,15 +156,20 @@ module replay_sink (
     end else begin
       random_state <= random_state * 1103515245 + 12345;
       pace <= (pace + 1) % 4;
-      ready <= pace != 3 && (stall_percent == 0 || ((random_state >>> 8) & 127) * 100 / 128 >= stall_percent);
+      ready <= (pace != 3 || full_pace) && (stall_percent == 0 || ((random_state >>> 8) & 127) * 100 / 128 >= stall_percent);
     end
   end
 
   // compare every accepted entry
   // The checker updates its scoreboard in place, so it assigns with '='.
   /* verilator lint_off BLKSEQ */
-  always @(posedge clk) begin : compare
+  always @(posedge clk or negedge rst_n) begin : compare
     logic [31:0] expected_h0;
+    // The core drops entries after its reset until the next header pair.
+    if (!rst_n) begin
+      current = -1;
+      header_count = 0;
+    end else begin
     if (rst_n && ready && !valid && current >= 0) stall_cycles++;
     if (rst_n && current >= 0) busy_cycles++;
     if (rst_n && valid && ready) begin
@@ -152,13 +182,15 @@ module replay_sink (
           if (current >= 0 && position < slot_words[current]) begin
             $display("replay_sink: slot %0d cut after %0d of %0d words", slot_number(current), position,
                      slot_words[current]);
-            got_errors[got_errors.size() - 1] = got_errors[got_errors.size() - 1] + 1;
+            got_cut[got_cut.size() - 1] = position;
           end
           current = find_slot(header0);
           position = 0;
           got_slot.push_back(current);
           got_replayed.push_back(header0[21]);
           got_errors.push_back(0);
+          got_cut.push_back(-1);
+          got_done.push_back(1'b0);
           if (current < 0) begin
             errors++;
             $display("replay_sink: header %h names no expected slot", header0);
@@ -186,7 +218,7 @@ module replay_sink (
         if (current < 0 || position >= slot_words[current]) begin
           stray++;
         end else begin
-          if (entry[31:0] != expected_word[slot_first[current] + position]) begin
+          if (!skipped(current, position) && entry[31:0] != expected_word[slot_first[current] + position]) begin
             if (got_errors[got_errors.size() - 1] < 4)
               $display("replay_sink: slot %0d word %0d is %h, expected %h", slot_number(current), position,
                        entry[31:0], expected_word[slot_first[current] + position]);
@@ -196,10 +228,13 @@ module replay_sink (
           position++;
           if (position == slot_words[current]) begin
             complete++;
+            got_done[got_done.size() - 1] = 1'b1;
+            done_h0.push_back(header0);
             current = -1;
           end
         end
       end
+    end
     end
   end
 

@@ -9,7 +9,6 @@ module tb_bridge #(
 );
 
   localparam longint SDRAM_PS = 7000;
-  localparam longint CORE_PS  = 20000;
   localparam longint RPT_PS   = 6667;
 
   // run settings, from plusargs
@@ -17,10 +16,12 @@ module tb_bridge #(
   string  test;
   real    fh_ppm;
   int     release_delay_us;
+  longint core_ps;
 
   // clocks
   logic clk_sdram, clk_sdram_rd, sd_clk, clk_fh, clk_core, clk_rpt;
   real  fh_half_ps;
+  bit   fh_stop;
 
   initial begin
     clk_sdram = 1'b0;
@@ -49,14 +50,17 @@ module tb_bridge #(
     #(1234);
     forever begin
       #(fh_half_ps);
-      clk_fh = ~clk_fh;
+      if (!fh_stop || clk_fh) clk_fh = ~clk_fh;
     end
   end
 
+  // core clock, 50 MHz unless a case needs a faster consumer
   initial begin
+    core_ps = 20000;
+    if ($value$plusargs("core_ps=%d", core_ps)) ;
     clk_core = 1'b0;
     #(3100);
-    forever #(CORE_PS / 2) clk_core = ~clk_core;
+    forever #(core_ps / 2) clk_core = ~clk_core;
   end
 
   initial begin
@@ -66,11 +70,11 @@ module tb_bridge #(
   end
 
   // resets, each released on its own clock
-  logic rst_n, core_hold;
+  logic rst_n, core_hold, fh_hold;
   logic rst_sdram_n, rst_fh_n, rst_core_n, rst_rpt_n;
 
   lib_reset_sync u_sdram_reset (.clk(clk_sdram), .arst_n(rst_n), .rst_n(rst_sdram_n));
-  lib_reset_sync u_fh_reset (.clk(clk_fh), .arst_n(rst_n), .rst_n(rst_fh_n));
+  lib_reset_sync u_fh_reset (.clk(clk_fh), .arst_n(rst_n & ~fh_hold), .rst_n(rst_fh_n));
   lib_reset_sync u_core_reset (.clk(clk_core), .arst_n(rst_n & ~core_hold), .rst_n(rst_core_n));
   lib_reset_sync u_rpt_reset (.clk(clk_rpt), .arst_n(rst_n), .rst_n(rst_rpt_n));
 
@@ -119,14 +123,17 @@ module tb_bridge #(
 
   replay_sink u_sink (.clk(clk_core), .rst_n(rst_core_n), .valid(core_valid), .ready(core_ready), .entry(core_entry));
 
-  // core reset level into clk_sdram
-  logic core_in_reset;
-  lib_sync2 #(.W(1)) u_core_level (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_core_n), .q(core_in_reset));
+  // core reset level into clk_sdram, or forced at a chosen clk_sdram edge
+  logic core_level, core_force, core_in_reset;
+  lib_sync2 #(.W(1)) u_core_level (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_core_n), .q(core_level));
+  assign core_in_reset = core_level | core_force;
 
-  // slot release from the report link
-  logic       rel_req, rel_ack;
-  logic [8:0] rel_index;
-  release_driver u_release (.clk(clk_rpt), .rst_n(rst_rpt_n), .rel_req, .rel_index, .rel_ack);
+  // slot release from the report link, or driven on clk_sdram for exact timing
+  logic       rpt_req, rel_req, rel_ack, direct_req, direct_release;
+  logic [8:0] rpt_index, rel_index, direct_index;
+  release_driver u_release (.clk(clk_rpt), .rst_n(rst_rpt_n), .rel_req(rpt_req), .rel_index(rpt_index), .rel_ack);
+  assign rel_req = direct_release ? direct_req : rpt_req;
+  assign rel_index = direct_release ? direct_index : rpt_index;
 
   // register port
   logic        reg_req, reg_we, reg_ack;
@@ -155,6 +162,10 @@ module tb_bridge #(
   // (1.5 ns) are added to tAC and tOH, as in the specification's SDRAM budget.
   sdram_model #(.T_AC_PS(READ_AC_PS), .T_OH_PS(READ_OH_PS), .THROTTLE_CK(longint'(THROTTLE_CK))) u_sdram (
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a(sd_a[11:0]), .sd_dq, .sd_dqm);
+
+  bridge_monitor u_monitor (
+    .clk(clk_sdram), .rst_n(rst_sdram_n), .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a,
+    .rp_valid, .rp_ready, .rp_data, .release_step(u_bridge.ev_released), .rel_ack, .lane_valid, .lane_data);
 
   int address_bit_errors;
   always @(posedge sd_clk) if (sd_a[12] !== 1'b0 && rst_sdram_n && !sd_cs_n) address_bit_errors++;
@@ -197,12 +208,15 @@ module tb_bridge #(
   endtask
 
   // release each slot some time after the checker has taken all of it
+  // A release waits while it names hold_index, so the ones after it wait too.
   bit auto_release;
   int released;
+  int hold_index;
   always @(posedge clk_core) begin : releaser
     logic [31:0] h0;
-    if (auto_release && released < u_sink.complete) begin
-      h0 = u_sink.slot_h0[u_sink.got_slot[released]];
+    if (auto_release && released < u_sink.done_h0.size() &&
+        int'(u_sink.done_h0[released][31:23]) != hold_index) begin
+      h0 = u_sink.done_h0[released];
       fork
         begin
           #(longint'(release_delay_us) * 1_000_000);
@@ -326,6 +340,233 @@ module tb_bridge #(
           $sformatf("no lane FIFO overflow (%0d), sd_a[12] low (%0d)", lane_overflows, address_bit_errors));
   endtask
 
+  // ring cases
+  longint t_rise, t_ack, last_burst;
+  int     loss_sof;
+  int     targets [$];
+  longint target_ack [$];
+  int     bursts_at_release [$];
+  int     acks_before, cut_errors, order_errors, boundary_errors, header_index, target_entry, missing_index;
+
+  task automatic configure(input logic [31:0] control, input logic [31:0] burst_length);
+    status = '0;
+    while (!status[18]) begin
+      #(10_000_000);
+      read_register(16'h1008, status);
+    end
+    $display("tb_bridge: SDRAM initialised at %0.1f us", $realtime / 1.0e6);
+    write_register(16'h1004, burst_length);
+    write_register(16'h1000, control);
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (u_monitor.cycle < target) @(negedge clk_sdram);
+  endtask
+
+  // release on clk_sdram, so that its timing against the command pins is exact
+  task automatic release_now(input logic [8:0] index, output longint rise, output longint acked);
+    direct_index = index;
+    @(negedge clk_sdram);
+    direct_req = 1'b1;
+    rise = u_monitor.cycle;
+    while (!rel_ack) @(negedge clk_sdram);
+    acked = u_monitor.cycle;
+    direct_req = 1'b0;
+    while (rel_ack) @(negedge clk_sdram);
+  endtask
+
+  // wait for whole slots at the checker, up to a time limit in microseconds
+  task automatic wait_slots_replayed(input int count, input real limit_us);
+    real t_limit;
+    t_limit = $realtime + limit_us * 1.0e6;
+    while (u_sink.complete < count && $realtime < t_limit) #(5_000_000);
+  endtask
+
+  task automatic report_sink();
+    $display("tb_bridge: sink took %0d whole slots, %0d headers, %0d words, %0d errors, %0d stray",
+             u_sink.complete, u_sink.got_slot.size(), u_sink.words, u_sink.errors, u_sink.stray);
+    for (int i = 0; i < u_sink.got_slot.size(); i++)
+      if (u_sink.got_cut[i] >= 0 || u_sink.got_replayed[i])
+        $display("tb_bridge: header %0d names slot %0d, replayed flag %0d, %0s", i,
+                 u_sink.got_slot[i] < 0 ? -1 : int'(u_sink.slot_number(u_sink.got_slot[i])),
+                 u_sink.got_replayed[i], u_sink.got_cut[i] < 0 ? "not cut" : $sformatf("cut after %0d words", u_sink.got_cut[i]));
+  endtask
+
+  // every expected slot came whole at least once
+  function automatic bit none_lost();
+    for (int i = 0; i < u_sink.slots_expected(); i++)
+      if (u_sink.copies(i, 1'b1) == 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic finish_ring(input int slots);
+    #(100_000_000);
+    read_counters();
+    check(released_count == 32'(slots) && status[8:0] == 9'd0,
+          $sformatf("every entry released at the end (SLOTS_RELEASED %0d of %0d, in use %0d)", released_count, slots,
+                    status[8:0]));
+    common_checks();
+  endtask
+
+  // release the entry under replay in a sweep of offsets around its next read
+  // burst, so that some releases land between ACTIVE and READ
+  longint trial_rise [$];
+  longint trial_ack [$];
+  int     trial_entry [$];
+
+  task automatic release_sweep(input int trials);
+    int     entry;
+    int     first;
+    longint period;
+    longint target;
+    longint rise;
+    longint acked;
+    real    t_limit;
+    for (int t = 0; t < trials; t++) begin
+      entry = t;
+
+      // wait for the first two read bursts of the entry
+      t_limit = $realtime + 200.0e6;
+      do begin
+        @(negedge clk_sdram);
+        first = -1;
+        for (int i = 0; i < u_monitor.burst_entry.size(); i++)
+          if (u_monitor.burst_entry[i] == entry) begin
+            if (first < 0) first = i;
+            else break;
+          end
+      end while ((first < 0 || u_monitor.burst_entry.size() < first + 2 ||
+                  u_monitor.burst_entry[first + 1] != entry) && $realtime < t_limit);
+      if ($realtime >= t_limit) begin
+        $display("tb_bridge: entry %0d never read twice", entry);
+        break;
+      end
+
+      // aim at the third burst, one cycle later each trial over eight cycles
+      period = u_monitor.burst_active[first + 1] - u_monitor.burst_active[first];
+      target = u_monitor.burst_active[first + 1] + period - 6 + longint'(t) % 8;
+      wait_cycle(target - 1);
+      release_now(9'(entry), rise, acked);
+      trial_entry.push_back(entry);
+      trial_rise.push_back(rise);
+      trial_ack.push_back(acked);
+    end
+  endtask
+
+  // Facts of each release of the sweep. Cycles are clk_sdram edges. A command
+  // seen at the pins after edge p was decided in cycle p - 2, a release raised
+  // after edge e is sampled in cycle e + 2 behind the two synchronizer flops,
+  // and the step event seen after edge s shows a step decided in cycle s - 1.
+  int sweep_hits, sweep_step_errors, sweep_word_errors, sweep_boundary_errors, sweep_start_errors;
+  int sweep_next_errors;
+
+  task automatic check_sweep(input string label);
+    int     reads;
+    int     without_read;
+    int     words;
+    longint step;
+    longint sample;
+    longint last_active;
+    bit     hit;
+    string  where;
+    sweep_hits = 0;
+    sweep_step_errors = 0;
+    sweep_word_errors = 0;
+    sweep_boundary_errors = 0;
+    sweep_start_errors = 0;
+    sweep_next_errors = 0;
+    foreach (trial_rise[t]) begin
+      sample = trial_rise[t] + 2;
+      step = -1;
+      foreach (u_monitor.step_cycle[i])
+        if (u_monitor.step_cycle[i] >= trial_rise[t] && u_monitor.step_cycle[i] <= trial_ack[t]) begin
+          step = u_monitor.step_cycle[i] - 1;
+          break;
+        end
+      header_index = u_monitor.last_header_of(trial_entry[t]);
+      words = header_index < 0 ? -1 : u_monitor.header_words[header_index];
+      reads = u_monitor.reads_of(trial_entry[t], 1'b0);
+      without_read = u_monitor.reads_of(trial_entry[t], 1'b1);
+      last_active = -1;
+      hit = 1'b0;
+      foreach (u_monitor.burst_entry[i]) begin
+        if (u_monitor.burst_entry[i] == trial_entry[t]) begin
+          last_active = u_monitor.burst_active[i];
+
+          // release sampled after the ACTIVE and before the READ of this burst
+          if (u_monitor.burst_active[i] - 2 < sample && sample < u_monitor.burst_active[i] + 1) begin
+            hit = 1'b1;
+            if (step < 0 || u_monitor.burst_read[i] < 0 || step < u_monitor.burst_read[i] - 2) begin
+              sweep_step_errors++;
+              $display("tb_bridge: %s entry %0d: step in cycle %0d, READ of the burst at the pins after edge %0d",
+                       label, trial_entry[t], step, u_monitor.burst_read[i]);
+            end
+          end
+        end
+
+        // no read decided after the sample until rel_ack rises
+        if (u_monitor.burst_active[i] - 2 > sample && u_monitor.burst_active[i] - 2 < trial_ack[t]) begin
+          sweep_start_errors++;
+          $display("tb_bridge: %s entry %0d: read of entry %0d decided in cycle %0d, release sampled %0d, acknowledged %0d",
+                   label, trial_entry[t], u_monitor.burst_entry[i], u_monitor.burst_active[i] - 2, sample,
+                   trial_ack[t]);
+        end
+      end
+      if (hit) sweep_hits++;
+
+      if (words != 64 * reads || without_read != 0) sweep_word_errors++;
+      if (words < 0 || words % 64 != 0 || words >= 8 * 12 * 16 || last_active > trial_ack[t] + 2)
+        sweep_boundary_errors++;
+      if (header_index < 0 || header_index + 1 >= u_monitor.header_h0.size() ||
+          int'(u_monitor.header_h0[header_index + 1][31:23]) != trial_entry[t] + 1)
+        sweep_next_errors++;
+      where = hit ? ", between ACTIVE and READ" : "";
+      $display("tb_bridge: %s entry %0d: release sampled in cycle %0d%s, step %0d, ack %0d, %0d reads, %0d without READ, %0d words pushed, last ACTIVE %0d",
+               label, trial_entry[t], sample, where, step, trial_ack[t], reads,
+               without_read, words, last_active);
+    end
+  endtask
+
+  // replayed flag of the first and the last whole copy of an expected slot
+  function automatic int replayed_flag_of(input int slot);
+    for (int i = u_sink.got_slot.size() - 1; i >= 0; i--)
+      if (u_sink.got_slot[i] == slot && u_sink.got_done[i]) return int'(u_sink.got_replayed[i]);
+    return -1;
+  endfunction
+
+  function automatic int first_flag_of(input int slot);
+    foreach (u_sink.got_slot[i])
+      if (u_sink.got_slot[i] == slot && u_sink.got_done[i]) return int'(u_sink.got_replayed[i]);
+    return -1;
+  endfunction
+
+  task automatic wait_all_whole(input real limit_us);
+    real t_limit;
+    t_limit = $realtime + limit_us * 1.0e6;
+    while (!none_lost() && $realtime < t_limit) #(5_000_000);
+  endtask
+
+  task automatic release_through_link(input logic [8:0] index);
+    u_release.release_slot(index);
+    #(1_000_000);
+    while (!u_release.idle()) #(1_000_000);
+  endtask
+
+  function automatic bit is_target(input int k);
+    foreach (targets[i]) if (targets[i] == k) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // end a case that waits for an event that never comes
+  initial begin : watchdog
+    longint limit_us;
+    limit_us = 15000;
+    if ($value$plusargs("limit_us=%d", limit_us)) ;
+    #(limit_us * 1_000_000);
+    $display("FAIL %s ran past its time limit of %0d us", test, limit_us);
+    $fatal(1, "tb_bridge: time limit");
+  end
+
   int expected_slots;
   real t_end;
 
@@ -336,9 +577,16 @@ module tb_bridge #(
     reg_wdata = '0;
     fh_clock_lost = 1'b0;
     core_hold = 1'b0;
+    fh_hold = 1'b0;
+    fh_stop = 1'b0;
+    core_force = 1'b0;
+    direct_release = 1'b0;
+    direct_req = 1'b0;
+    direct_index = '0;
     rst_n = 1'b0;
     auto_release = 1'b1;
     released = 0;
+    hold_index = -1;
     lane_overflows = 0;
     address_bit_errors = 0;
     frame_window = 1'b0;
@@ -412,6 +660,302 @@ module tb_bridge #(
         check(value == errors + 1 && status[8:0] == 9'd0 && u_release.sent == released + 1,
               $sformatf("release of entry 300 with the ring empty: RELEASE_ERRORS %0d, in use %0d", value,
                         status[8:0]));
+      end
+
+      // release the entry of a read burst between its ACTIVE and its READ
+      "release_before_column": begin
+        auto_release = 1'b0;
+        direct_release = 1'b1;
+        u_sink.full_pace = 1'b1;
+        configure(32'h7, 32'd341);
+        start_feeders();
+        while (!feeders_done()) #(20_000_000);
+        #(20_000_000);
+        read_register(16'h100C, stored);
+        $display("tb_bridge: %0d slots stored with replay off, replay on at %0.1f us", stored, $realtime / 1.0e6);
+        write_register(16'h1000, 32'hB);
+        release_sweep(expected_slots - 1);
+        t_end = $realtime + 1.0e9;
+        while (u_sink.copies(expected_slots - 1, 1'b1) == 0 && $realtime < t_end) #(1_000_000);
+        release_now(9'(expected_slots - 1), t_rise, t_ack);
+        check_sweep("release_before_column");
+        check(sweep_hits > 0 && sweep_step_errors == 0,
+              $sformatf("release steps wait for the READ (%0d of %0d releases sampled between ACTIVE and READ, %0d steps early)",
+                        sweep_hits, trial_rise.size(), sweep_step_errors));
+        check(sweep_word_errors == 0,
+              $sformatf("every read burst of a released entry has its READ and pushes 64 words (%0d entries differ)",
+                        sweep_word_errors));
+        check(sweep_boundary_errors == 0 && sweep_next_errors == 0,
+              $sformatf("replay of a released entry stops at a burst boundary and goes on with the next entry (%0d read on, %0d not next)",
+                        sweep_boundary_errors, sweep_next_errors));
+        check(sweep_start_errors == 0,
+              $sformatf("no read starts while a release is in progress (%0d reads started)", sweep_start_errors));
+        report_sink();
+        check(u_sink.errors == 0 && u_sink.stray == 0 && u_sink.header_errors == 0,
+              $sformatf("replayed words and headers match their slots (%0d errors, %0d stray)", u_sink.errors,
+                        u_sink.stray));
+        finish_ring(expected_slots);
+      end
+
+      // release an entry while its regions are read, at the core's own pace
+      "release_under_replay": begin
+        auto_release = 1'b0;
+        configure(32'hF, 32'd341);
+        start_feeders();
+        targets = {4, 9, 14};
+        for (int k = 0; k < expected_slots; k++) begin
+          if (is_target(k + 1)) begin
+            // The bridge reads ahead of the core, so entry k + 1 is already
+            // being read while the core takes slot k.
+            k++;
+            t_end = $realtime + 0.3e9;
+            while (u_monitor.reads_of(k, 1'b0) + u_monitor.reads_of(k, 1'b1) == 0 && $realtime < t_end)
+              @(negedge clk_sdram);
+            acks_before = u_monitor.ack_cycle.size();
+            bursts_at_release.push_back(u_monitor.reads_of(k, 1'b0) + u_monitor.reads_of(k, 1'b1));
+            release_through_link(9'(k));
+            target_ack.push_back(u_monitor.ack_cycle.size() > acks_before ? u_monitor.ack_cycle[acks_before] : -1);
+            $display("tb_bridge: entry %0d released after %0d of its 24 read bursts", k,
+                     bursts_at_release[bursts_at_release.size() - 1]);
+          end else begin
+            t_end = $realtime + 0.3e9;
+            while (u_sink.copies(k, 1'b1) == 0 && $realtime < t_end) #(1_000_000);
+            release_through_link(9'(k));
+          end
+        end
+        report_sink();
+        cut_errors = 0;
+        order_errors = 0;
+        boundary_errors = 0;
+        foreach (targets[i]) begin
+          header_index = u_monitor.last_header_of(targets[i]);
+          last_burst = -1;
+          foreach (u_monitor.burst_entry[j])
+            if (u_monitor.burst_entry[j] == targets[i]) last_burst = u_monitor.burst_active[j];
+          if (header_index < 0 || header_index + 1 >= u_monitor.header_h0.size() ||
+              int'(u_monitor.header_h0[header_index + 1][31:23]) != targets[i] + 1)
+            order_errors++;
+          if (header_index < 0 || u_monitor.header_words[header_index] % 64 != 0 || u_monitor.header_words[header_index] >= 8 * 12 * 16 ||
+              target_ack[i] < 0 || last_burst > target_ack[i] + 1)
+            boundary_errors++;
+          if (u_sink.copies(targets[i], 1'b0) != 1 || u_sink.copies(targets[i], 1'b1) != 0 ||
+              bursts_at_release[i] < 1 || bursts_at_release[i] >= 24)
+            cut_errors++;
+          $display("tb_bridge: entry %0d: %0d words pushed, last ACTIVE %0d, release done %0d, next header entry %0d",
+                   targets[i], header_index < 0 ? -1 : u_monitor.header_words[header_index], last_burst, target_ack[i],
+                   header_index < 0 || header_index + 1 >= u_monitor.header_h0.size() ? -1 : int'(u_monitor.header_h0[header_index + 1][31:23]));
+        end
+        check(order_errors == 0, $sformatf("replay moves to the next entry after each release (%0d of %0d differ)",
+                                           order_errors, targets.size()));
+        check(boundary_errors == 0, $sformatf("no read of a released entry after the release, cut at a burst boundary (%0d differ)",
+                                              boundary_errors));
+        check(cut_errors == 0, $sformatf("the core takes each released slot once, cut short (%0d differ)", cut_errors));
+        check(u_sink.errors == 0 && u_sink.stray == 0 && u_sink.header_errors == 0 &&
+              u_sink.complete == expected_slots - targets.size(),
+              $sformatf("no word of a cut slot follows the next header, other slots whole (%0d whole, %0d errors, %0d stray)",
+                        u_sink.complete, u_sink.errors, u_sink.stray));
+        finish_ring(expected_slots);
+      end
+
+      // reset the core in the cycle between H0 and H1 of one slot
+      "reset_in_header": begin
+        release_delay_us = 2;
+        configure(32'hF, 32'd341);
+        start_feeders();
+        target_entry = 6;
+        forever begin
+          @(negedge clk_sdram);
+          if (rp_valid && rp_ready && rp_data[32] && !u_monitor.expect_h1 && int'(rp_data[31:23]) == target_entry) break;
+        end
+        // H0 moves at the next edge, the reset level is seen at the one after
+        @(negedge clk_sdram);
+        core_force = 1'b1;
+        core_hold = 1'b1;
+        @(negedge clk_sdram);
+        @(negedge clk_sdram);
+        $display("tb_bridge: core reset level raised at %0.3f us after H0 of entry %0d, H1 %s", $realtime / 1.0e6,
+                 target_entry, u_monitor.expect_h1 ? "not pushed" : "pushed in the same cycle");
+        #(2_000_000);
+        core_hold = 1'b0;
+        #(200_000);
+        core_force = 1'b0;
+        wait_all_whole(3000.0);
+        #(100_000_000);
+        report_sink();
+        check(u_sink.copies(target_entry, 1'b1) == 1 && replayed_flag_of(target_entry) == 1,
+              $sformatf("slot of entry %0d replayed whole with the replayed flag after the reset (flag %0d)",
+                        target_entry, replayed_flag_of(target_entry)));
+        check(none_lost() && u_sink.errors == 0 && u_sink.stray == 0 && u_sink.header_errors == 0,
+              $sformatf("no slot lost and every replayed word matches (%0d errors, %0d stray)", u_sink.errors,
+                        u_sink.stray));
+        finish_ring(expected_slots);
+      end
+
+      // hold the release of slot k over a core reset, then deliver both
+      "stale_release": begin
+        release_delay_us = 2;
+        target_entry = 5;
+        hold_index = target_entry;
+        configure(32'hF, 32'd341);
+        start_feeders();
+        t_end = $realtime + 2.0e9;
+        while (u_sink.copies(target_entry, 1'b1) == 0 && $realtime < t_end) #(100_000);
+        #(1_000_000);
+        read_register(16'h1028, errors);
+        $display("tb_bridge: slot of entry %0d taken, its release held, core reset at %0.3f us", target_entry,
+                 $realtime / 1.0e6);
+        core_hold = 1'b1;
+        #(2_000_000);
+        core_hold = 1'b0;
+        t_end = $realtime + 2.0e9;
+        while (u_sink.copies(target_entry, 1'b1) < 2 && $realtime < t_end) #(100_000);
+        $display("tb_bridge: slot of entry %0d taken again at %0.3f us, both releases delivered", target_entry,
+                 $realtime / 1.0e6);
+        hold_index = -1;
+        wait_all_whole(3000.0);
+        #(100_000_000);
+        report_sink();
+        read_register(16'h1028, value);
+        check(value == errors + 1,
+              $sformatf("the second release of entry %0d is counted in RELEASE_ERRORS (%0d, before %0d)", target_entry,
+                        value, errors));
+        check(u_sink.copies(target_entry, 1'b1) == 2 && replayed_flag_of(target_entry) == 1 &&
+              first_flag_of(target_entry) == 0,
+              $sformatf("slot of entry %0d taken twice, replayed flag only on the second (%0d copies)", target_entry,
+                        u_sink.copies(target_entry, 1'b1)));
+        check(none_lost() && u_sink.errors == 0 && u_sink.stray == 0 && u_sink.header_errors == 0,
+              $sformatf("no slot lost and every replayed word matches (%0d errors, %0d stray)", u_sink.errors,
+                        u_sink.stray));
+        finish_ring(expected_slots);
+      end
+
+      // fill all 341 entries, then two more slots arrive
+      "ring_full": begin
+        auto_release = 1'b0;
+        configure(32'hF, 32'd341);
+        start_feeders();
+        // arm the second burst once the first has ended
+        do begin
+          #(2_000_000);
+          read_register(16'h1008, status);
+        end while (status[16] || status[8:0] < 9'd340);
+        write_register(16'h1004, 32'd3);
+        write_register(16'h1000, 32'hF);
+        $display("tb_bridge: first burst ended at %0.1f us with %0d entries in use, second burst armed",
+                 $realtime / 1.0e6, status[8:0]);
+        do begin
+          #(2_000_000);
+          read_register(16'h1018, dropped);
+        end while (dropped < 2 && !feeders_done());
+        read_register(16'h1008, status);
+        read_register(16'h100C, stored);
+        $display("tb_bridge: %0d dropped, %0d stored, %0d in use, ring full %0d at %0.1f us", dropped, stored,
+                 status[8:0], status[17], $realtime / 1.0e6);
+        check(dropped == 32'd2 && stored == 32'd341 && status[8:0] == 9'd341 && status[17],
+              $sformatf("both slots dropped and counted with all 341 entries in use (SLOTS_DROPPED %0d, SLOTS_STORED %0d, in use %0d)",
+                        dropped, stored, status[8:0]));
+        release_through_link(9'd340);
+        wait_slots_replayed(expected_slots, 2000.0);
+        #(20_000_000);
+        report_sink();
+        check(u_sink.complete == expected_slots && u_sink.errors == 0 && u_sink.stray == 0 &&
+              u_sink.header_errors == 0,
+              $sformatf("next stored slot has the gap flag, H1 %h, every slot whole (%0d of %0d, %0d header errors)",
+                        u_sink.slot_h1[expected_slots - 1], u_sink.complete, expected_slots, u_sink.header_errors));
+        release_through_link(9'd0);
+        finish_ring(expected_slots);
+      end
+
+      // arm a burst half way through a streamed frame of an odd slot
+      "stream_to_burst": begin
+        configure(32'h9, 32'd4);
+        start_feeders();
+        forever begin
+          @(negedge clk_sdram);
+          if (lane_valid[0] && lane_ready[0] && lane_data[33:32] == 2'd1 && lane_data[23:12] == 12'd5) break;
+        end
+        #(11_000_000);
+        write_register(16'h1000, 32'hF);
+        $display("tb_bridge: burst of 4 armed at %0.2f us, lane 0 has sent %0d words of slot 5", $realtime / 1.0e6,
+                 u_feeder0.next - u_feeder0.sof_of(12'd5));
+        wait_slots_replayed(expected_slots, 2000.0);
+        #(100_000_000);
+        report_sink();
+        read_register(16'h1008, status);
+        check(u_sink.complete == expected_slots && u_sink.got_slot.size() == expected_slots && u_sink.errors == 0 &&
+              u_sink.stray == 0 && u_sink.header_errors == 0,
+              $sformatf("slot 5 finished in streaming mode, burst stored slots 6 to 9 (%0d headers, %0d whole, %0d expected)",
+                        u_sink.got_slot.size(), u_sink.complete, expected_slots));
+        check(!status[16], "burst over after BURST_LENGTH slots");
+        finish_ring(expected_slots);
+      end
+
+      // one lane sends no frame in one slot
+      "lane_missing": begin
+        configure(32'hF, 32'd341);
+        // The missing lane's regions hold whatever the SDRAM had there.
+        missing_index = 3;
+        u_sink.skip_slot = '{missing_index, missing_index};
+        u_sink.skip_first = '{2 * 192, 6 * 192};
+        u_sink.skip_count = '{192, 192};
+        start_feeders();
+        wait_slots_replayed(expected_slots, 2000.0);
+        #(100_000_000);
+        report_sink();
+        header_index = u_monitor.last_header_of(missing_index);
+        t_rise = u_monitor.sof_seen(2, int'(u_sink.slot_number(missing_index + 1)));
+        $display("tb_bridge: lane 2 SOF of the next slot at the bridge in cycle %0d, H0 of entry %0d pushed in cycle %0d",
+                 t_rise, missing_index, header_index < 0 ? -1 : u_monitor.header_cycle[header_index]);
+        check(header_index >= 0 && t_rise >= 0 && u_monitor.header_cycle[header_index] >= t_rise &&
+              u_monitor.header_cycle[header_index] < t_rise + 2000,
+              "slot closes at the missing lane's next SOF");
+        check(header_index >= 0 && u_monitor.header_h0[header_index][20] &&
+              u_monitor.header_h0[header_index][19:8] == u_sink.slot_number(missing_index),
+              $sformatf("slot without lane 2 stored with the damaged flag (H0 %h)",
+                        header_index < 0 ? 32'h0 : u_monitor.header_h0[header_index]));
+        read_counters();
+        check(u_sink.complete == expected_slots && u_sink.errors == 0 && u_sink.stray == 0 &&
+              u_sink.header_errors == 0 && damaged == 32'd1,
+              $sformatf("the slots after it stored whole and undamaged (%0d of %0d whole, %0d headers and %0d entries in all differ, SLOTS_DAMAGED %0d)",
+                        u_sink.complete, expected_slots, u_sink.header_errors, u_sink.errors, damaged));
+        finish_ring(expected_slots);
+      end
+
+      // stop the radio clock half way through a stored frame
+      "radio_loss_mid_slot": begin
+        configure(32'hF, 32'd341);
+        start_feeders();
+        loss_sof = u_feeder0.sof_of(12'd4);
+        while (u_feeder0.next < loss_sof + 12 * 16) #(100_000);
+        fh_stop = 1'b1;
+        $display("tb_bridge: radio clock stopped at %0.2f us in slot 4", $realtime / 1.0e6);
+        #(448_000);
+        fh_clock_lost = 1'b1;
+        fh_hold = 1'b1;
+        #(20_000_000);
+        u_feeder0.skip_to_next_sof();
+        u_feeder1.skip_to_next_sof();
+        u_feeder2.skip_to_next_sof();
+        u_feeder3.skip_to_next_sof();
+        fh_stop = 1'b0;
+        #(5_000_000);
+        fh_hold = 1'b0;
+        fh_clock_lost = 1'b0;
+        $display("tb_bridge: radio clock back, lanes restart at slot 7 at %0.2f us", $realtime / 1.0e6);
+        u_sink.skip_slot = '{4};
+        u_sink.skip_first = '{0};
+        u_sink.skip_count = '{8 * 192};
+        wait_slots_replayed(expected_slots, 2000.0);
+        #(100_000_000);
+        report_sink();
+        read_counters();
+        check(u_sink.complete == expected_slots && u_sink.got_slot.size() == expected_slots &&
+              u_sink.header_errors == 0 && damaged == 32'd1,
+              $sformatf("slot 4 stored damaged, slot 7 carries the gap from 5, count 2 (%0d header errors, SLOTS_DAMAGED %0d)",
+                        u_sink.header_errors, damaged));
+        check(u_sink.errors == 0 && u_sink.stray == 0,
+              $sformatf("every other slot matches (%0d errors, %0d stray)", u_sink.errors, u_sink.stray));
+        finish_ring(expected_slots);
       end
 
       default: $fatal(1, "tb_bridge: unknown test %s", test);
