@@ -155,6 +155,7 @@ TBF_RING_CASES := \
     stale_release: \
     ring_full:+core_ps=10000 \
     stream_to_burst: \
+    release_range: \
     lane_missing:+core_ps=10000 \
     radio_loss_mid_slot:
 
@@ -224,10 +225,13 @@ TBF_RING_PLANTS := \
     reads_nop:release_before_column:release?steps?wait \
     reads_in_release:release_before_column:no?read?starts \
     no_kill:release_under_replay:no?read?of?a?released \
+    no_kill:release_before_column:replay?of?a?released \
     wrong_entry:release_under_replay:replay?moves?to?the?next \
     no_cut:release_under_replay:the?core?takes?each \
     no_replayed_flag:reset_in_header:slot?of?entry?6?replayed \
+    no_replayed_flag:stale_release:slot?of?entry?5?taken \
     range_open:stale_release:the?second?release \
+    range_open:release_range:releases?of?a?stored \
     drop_uncounted:ring_full:both?slots?dropped \
     drop_no_gap:ring_full:next?stored?slot \
     stream_all:stream_to_burst:slot?5?finished \

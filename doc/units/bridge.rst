@@ -398,7 +398,7 @@ and its result.
    * - bridge_release_range
      - release indices of a free entry, of a stored entry never replayed, and 341 to 511
      - each ignored and counted, ring unchanged
-     - tb-bridge, only entry 300 with the ring empty: RELEASE_ERRORS 1, ring empty; pass. The other indices are not run
+     - tb-bridge, eight slots: entry 2 stored with replay off, then with all eight replayed and unreleased the free entry 100 and indices 341, 400 and 511, five errors counted, none freed, all eight replayed whole; and entry 300 with the ring empty after the capture test; pass
    * - bridge_radio_loss_mid_slot
      - drop the radio clock half way through a stored frame
      - slot stored with the damaged flag, next slot flagged with a gap when numbers were skipped
@@ -432,7 +432,8 @@ core_in_reset at a chosen edge. bridge_release_before_column runs the core at
 200 MHz and bridge_ring_full and bridge_lane_missing at 100 MHz, so that the
 replay keeps up with the lanes. ``make tb-bridge-ring-plant`` builds 14 copies
 of bridge_ctrl, each with one fault, and corrupts one expected word in five
-cases, and fails unless every check that the case was written for reports FAIL.
+cases. It fails unless each planted fault makes the check it was aimed at
+report FAIL.
 
 Decisions
 ~~~~~~~~~
@@ -483,7 +484,7 @@ Known limits
   (runs/ooc-bridge.md), above the 142.857 MHz clock and below the 190 MHz
   target. The metadata RAM's output path (4.26 ns clock to output) needs the
   DP16KD output register, which lib_ram_1clk does not offer.
-- ``make tb-bridge`` (52 passed, 2 failed) and ``make tb-bridge-full`` (14
+- ``make tb-bridge`` (58 passed, 2 failed, 87 s) and ``make tb-bridge-full`` (14
   passed, as built and with the SDRAM throttled) run with READ_LATENCY 7, the
   SDRAM clock at 23/32 and the capture clock at 14/32. With READ_LATENCY 8
   every replayed word is wrong.
@@ -499,4 +500,6 @@ Known limits
   held from the sample on, so a step can never fall between a read's ACTIVE and
   READ. bridge_release_before_column therefore checks the release sampled in
   that window, and the step's wait for the column command is not exercised.
-- bridge_release_range runs only a release of entry 300 with the ring empty.
+- bridge_release_range runs its indices above 340 with the release pointer at
+  0, where the distance test alone rejects them, so the test of the index
+  against 340 is not exercised.

@@ -209,21 +209,23 @@ module tb_bridge #(
 
   // release each slot some time after the checker has taken all of it
   // A release waits while it names hold_index, so the ones after it wait too.
-  bit auto_release;
-  int released;
-  int hold_index;
+  bit         auto_release;
+  int         released;
+  int         hold_index;
+  longint     release_due [$];
+  logic [8:0] release_entry [$];
   always @(posedge clk_core) begin : releaser
     logic [31:0] h0;
     if (auto_release && released < u_sink.done_h0.size() &&
         int'(u_sink.done_h0[released][31:23]) != hold_index) begin
       h0 = u_sink.done_h0[released];
-      fork
-        begin
-          #(longint'(release_delay_us) * 1_000_000);
-          u_release.release_slot(h0[31:23]);
-        end
-      join_none
+      release_due.push_back($time + longint'(release_delay_us) * 1_000_000);
+      release_entry.push_back(h0[31:23]);
       released++;
+    end
+    if (release_due.size() > 0 && $time >= release_due[0]) begin
+      void'(release_due.pop_front());
+      u_release.release_slot(release_entry.pop_front());
     end
   end
 
@@ -346,6 +348,9 @@ module tb_bridge #(
   int     targets [$];
   longint target_ack [$];
   int     bursts_at_release [$];
+  int     range_indices [$] = '{100, 341, 400, 511};
+  logic [31:0] range_errors;
+  bit     range_ok;
   int     acks_before, cut_errors, order_errors, boundary_errors, header_index, target_entry, missing_index;
 
   task automatic configure(input logic [31:0] control, input logic [31:0] burst_length);
@@ -695,6 +700,44 @@ module tb_bridge #(
               $sformatf("replayed words and headers match their slots (%0d errors, %0d stray)", u_sink.errors,
                         u_sink.stray));
         finish_ring(expected_slots);
+      end
+
+      // release entries outside the occupied range, before and after replay
+      "release_range": begin
+        hold_index = 0;
+        configure(32'h7, 32'd341);
+        start_feeders();
+        while (!feeders_done()) #(20_000_000);
+        #(20_000_000);
+        read_counters();
+        range_errors = errors;
+        range_ok = stored == 32'(expected_slots) && status[8:0] == 9'(expected_slots);
+
+        // a stored entry that was never replayed
+        release_through_link(9'd2);
+        read_counters();
+        range_ok &= errors == range_errors + 1 && released_count == 0 && status[8:0] == 9'(expected_slots);
+
+        // replay every slot with its releases held, then free entries and indices past the ring
+        write_register(16'h1000, 32'hB);
+        t_end = $realtime + 1.0e9;
+        while (!none_lost() && $realtime < t_end) #(5_000_000);
+        foreach (range_indices[i]) release_through_link(9'(range_indices[i]));
+        read_counters();
+        $display("tb_bridge: %0d releases out of range, RELEASE_ERRORS %0d, SLOTS_RELEASED %0d, in use %0d",
+                 range_indices.size() + 1, errors - range_errors, released_count, status[8:0]);
+        check(range_ok && errors == range_errors + 32'(range_indices.size()) + 1 && released_count == 0 &&
+              status[8:0] == 9'(expected_slots),
+              $sformatf("releases of a stored entry never replayed, a free entry and 341 to 511 ignored and counted (RELEASE_ERRORS %0d, in use %0d)",
+                        errors - range_errors, status[8:0]));
+        hold_index = -1;
+        check(none_lost() && u_sink.complete == expected_slots && u_sink.errors == 0 && u_sink.stray == 0 &&
+              u_sink.header_errors == 0,
+              $sformatf("ring unchanged, every slot replayed whole once (%0d of %0d, %0d errors)", u_sink.complete,
+                        expected_slots, u_sink.errors));
+        finish_ring(expected_slots);
+        check(errors == range_errors + 32'(range_indices.size()) + 1,
+              $sformatf("the held releases all in range (RELEASE_ERRORS %0d at the end)", errors - range_errors));
       end
 
       // release an entry while its regions are read, at the core's own pace

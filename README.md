@@ -134,7 +134,6 @@ reason.
     next frames are lost, so the following slots are stored damaged and the
     last slot never closes (doc/units/bridge.rst, Known limits). Nine of the
     ten cases that the Murphi counterexamples name run in the bridge bench,
-    bridge_release_range only for one index, and the clk_rpt reset case runs
-    in the whole-chip suite.
+    and the clk_rpt reset case runs in the whole-chip suite.
 13. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
