@@ -123,3 +123,27 @@ missing = [name for name in hard if name not in placed]
 if missing:
     raise SystemExit("floorplan: no rule for %s" % ", ".join(missing))
 print("floorplan: %d block RAMs and multipliers bound" % len(placed))
+
+# Keep the flip-flops of the units that serve a bank next to it. Only
+# flip-flops are bound to regions; their logic follows them, and no carry
+# chain has to be legalized inside a region. Synthesis names a flip-flop after
+# its register.
+import os
+
+SOFT_REGIONS = [
+    ("report", r"^(u_report_link|u_rpt_target)\.", (90, 66, 125, 94)),
+    ("host", r"^u_host\.", (80, 0, 125, 26)),
+    ("receiver", r"^u_fh_rx\.", (0, 62, 50, 94)),
+    ("receiver_control", r"^u_rx_ctrl\.", (0, 36, 45, 72)),
+]
+if os.environ.get("SOFT_REGIONS", "1") == "1":
+    for region, pattern, (x0, y0, x1, y1) in SOFT_REGIONS:
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        count = 0
+        for name, cell in ctx.cells:
+            if str(cell.type) == "TRELLIS_FF" and re.search(pattern, str(name)):
+                ctx.constrainCellToRegion(str(name), region)
+                count += 1
+        if count == 0:
+            raise SystemExit("floorplan: no flip-flop for region %s" % region)
+        print("floorplan: %d flip-flops in region %s" % (count, region))

@@ -36,7 +36,7 @@ Ports
      - clk_core reset level, synchronized by the top level
    * - fh_clock_lost
      - in
-     - radio clock lost, from the receiver control
+     - radio clock lost or clk_fh in reset, registered by the top level a cycle after the receiver control
    * - rel_req, rel_index[8:0], rel_ack
      - in, in, out
      - four-phase release from the report link, rel_req raw from clk_rpt

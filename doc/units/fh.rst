@@ -299,7 +299,7 @@ Registers
        every lane
 
 Every other address from 0x1040 to 0x107C reads 0 and ignores writes.
-reg_ack follows reg_req by one cycle.
+The local port is registered on arrival, and reg_ack follows reg_req by two cycles.
 
 Clock crossings
 ---------------

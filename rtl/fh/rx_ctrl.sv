@@ -97,9 +97,30 @@ module rx_ctrl #(
   logic ctrl_enable;
   logic ctrl_auto;
   logic retrain;
-  logic selected;
+  // Register the local port on arrival, because the target that drives it
+  // sits across the die. The answer comes a cycle later, which the four-phase
+  // target waits for.
+  logic        port_req;
+  logic        port_we;
+  logic [15:0] port_addr;
+  logic [2:0]  port_wdata;
+  logic        selected;
 
-  assign selected = (reg_addr[15:6] == 10'h041);
+  always_ff @(posedge clk_sdram or negedge rst_n) begin
+    if (!rst_n) begin
+      port_req   <= 1'b0;
+      port_we    <= 1'b0;
+      port_addr  <= '0;
+      port_wdata <= '0;
+    end else begin
+      port_req   <= reg_req;
+      port_we    <= reg_we;
+      port_addr  <= reg_addr;
+      port_wdata <= reg_wdata[2:0];
+    end
+  end
+
+  assign selected = (port_addr[15:6] == 10'h041);
 
   always_ff @(posedge clk_sdram or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,10 +129,10 @@ module rx_ctrl #(
       retrain     <= 1'b0;
     end else begin
       retrain <= 1'b0;
-      if (reg_req && reg_we && selected && reg_addr[5:0] == 6'h00) begin
-        ctrl_enable <= reg_wdata[0];
-        retrain     <= reg_wdata[1];
-        ctrl_auto   <= reg_wdata[2];
+      if (port_req && port_we && selected && port_addr[5:0] == 6'h00) begin
+        ctrl_enable <= port_wdata[0];
+        retrain     <= port_wdata[1];
+        ctrl_auto   <= port_wdata[2];
       end
     end
   end
@@ -278,7 +299,7 @@ module rx_ctrl #(
 
   always_comb begin
     read_value = '0;
-    case (reg_addr[5:0])
+    case (port_addr[5:0])
       6'h00: read_value = {29'd0, ctrl_auto, 1'b0, ctrl_enable};
       6'h04: read_value = {19'd0, (state >= S_STOP) && (state <= S_TRAIN), state, clock_present,
                            eye_trained, block_lock};
@@ -306,8 +327,8 @@ module rx_ctrl #(
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= reg_req && selected;
-      reg_rdata <= (reg_req && selected && !reg_we) ? read_value : '0;
+      reg_ack   <= port_req && selected;
+      reg_rdata <= (port_req && selected && !port_we) ? read_value : '0;
     end
   end
 

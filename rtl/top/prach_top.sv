@@ -236,6 +236,15 @@ module prach_top (
   logic fh_held_sd;
   lib_sync2 u_fh_reset_sd (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_fh_n), .q(fh_held_sd));
 
+  // Register the radio-down level next to the bridge, because the clock
+  // monitor sits in the receiver control across the die.
+  logic fh_down;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) fh_down <= 1'b1;
+    else fh_down <= fh_clock_lost | fh_held_sd;
+  end
+
   bridge_top u_bridge (
     .clk_sdram     (clk_sdram),
     .clk_sdram_rd  (clk_sdram_rd),
@@ -249,7 +258,7 @@ module prach_top (
     .rp_count      (rp_wr_count),
     .lane_count    (lf_count),
     .core_in_reset (core_in_reset_sd),
-    .fh_clock_lost (fh_clock_lost | fh_held_sd),
+    .fh_clock_lost (fh_down),
     .rel_req       (rel_req),
     .rel_index     (rel_index),
     .rel_ack       (rel_ack),
