@@ -62,14 +62,16 @@ whether they fit the ring or not (BURST_LENGTH 0 stores one slot). A slot that
 should be stored while all 341 entries are in use is dropped and counted as
 missed.
 
-The other lanes join the slot with their own SOF. A lane SOF whose slot number
-or bin count differs from the opening SOF marks the slot damaged. Data words
-of a stored frame stay at the lane head until the command engine writes them.
-An EOF with a bad CRC or length, an abort, a word beyond 24 N, or a missing
-word marks the slot damaged. The slot closes when every lane has ended its
-frame, when fh_clock_lost is seen, or when a lane that has ended presents its
-next SOF while no unfinished lane has a word waiting. The last rule closes a
-slot that a lane never joined, as damaged.
+The other lanes join the slot with their own SOF until the first lane ends its
+frame. A lane SOF whose slot number or bin count differs from the opening SOF
+marks the slot damaged. Data words of a stored frame stay at the lane head
+until the command engine writes them. An EOF with a bad CRC or length, an
+abort, a word beyond 24 N, or a missing word marks the slot damaged. The slot
+closes when every lane has ended its frame, when fh_clock_lost is seen, or when
+a lane that is not in its frame presents an SOF after some lane has ended,
+while no lane in its frame has a word waiting. The last rule closes a slot that
+a lane never joined, as damaged. Its SOF is left at the lane head, so a lane
+that missed one slot joins the next one with the same SOF.
 
 The ring entry is written in bursts of up to 64 words at offsets that are
 multiples of 64 inside the lane region, so no burst crosses a row end. The
@@ -406,7 +408,7 @@ and its result.
    * - bridge_lane_missing
      - one lane sends no frame for a slot
      - slot closes at that lane's next SOF, damaged
-     - tb-bridge, lane 2 sends nothing in slot 603 of eight: slot 603 closes 12 cycles after lane 2's next SOF, damaged; fails, see Known limits
+     - tb-bridge, lane 2 sends nothing in slot 603 of eight: H0 of slot 603 is pushed 8 cycles after lane 2's next SOF, damaged, and that SOF starts lane 2's frame of 604; slots 604 to 607 whole and undamaged, SLOTS_DAMAGED 1; pass
    * - bridge_stream_to_burst
      - arm burst mode in the middle of a streamed frame
      - the frame finishes in streaming mode, the burst starts at the next SOF
@@ -440,9 +442,13 @@ Decisions
 
 - A slot opens on the first lane SOF, which is lane 0 except within the lane
   skew, and BRIDGE_CTRL is sampled then.
-- A slot closes when a lane that has ended shows its next SOF and no unfinished
-  lane has a word waiting. A slot without that SOF stays open, so the last slot
-  before the radio stops closes at the next SOF or at a clock loss.
+- Once a lane has ended its frame, an SOF on any lane that is not in its frame
+  belongs to the next slot. It closes the slot when no lane in its frame has a
+  word waiting, and it is not taken, so a lane that sent no frame in one slot
+  joins the next slot with its own SOF and that slot is not damaged. Before any
+  lane has ended, an SOF with another number joins the slot and marks it
+  damaged. A slot without such an SOF stays open, so the last slot before the
+  radio stops closes at the next SOF or at a clock loss.
 - The first SOF after a clk_sdram reset sets the reference for the gap count. A
   gap of a multiple of 4,096 slots is not seen.
 - A slot dropped on a full ring still counts towards BURST_LENGTH.
@@ -474,6 +480,9 @@ most one mode change or one fault per run. They leave out the clk_sdram reset,
 the SDRAM timing itself, refresh, lane FIFO overflow, the replay enable bit,
 the capture enable bit and the gap counts (only the flag is checked). The
 pipeline model leaves out the writer's lane handling and the header contents.
+The message model's writer keeps the earlier close rule, in which a lane that
+never joined takes its next SOF into the open slot. Its checks skip the words
+of a damaged slot, so the difference does not show there.
 
 Known limits
 ------------
@@ -487,18 +496,14 @@ Known limits
   and the model giving each word on the same edge. The limit is now the
   scheduler pick into the next job's fields, the writer's control decision
   and the damaged flag into the RAM write data, five to six LUTs each.
-- ``make tb-bridge`` (58 passed, 2 failed, 87 s) and ``make tb-bridge-full`` (14
+- ``make tb-bridge`` (60 passed, 0 failed, 82 s) and ``make tb-bridge-full`` (14
   passed, as built and with the SDRAM throttled) run with READ_LATENCY 7, the
   SDRAM clock at 23/32 and the capture clock at 14/32. With READ_LATENCY 8
   every replayed word is wrong.
-- bridge_lane_missing fails. When lane 2 sends no frame in slot 603, slot 603
-  closes at lane 2's next SOF and is damaged, as expected, but that SOF does
-  not start lane 2's frame of slot 604. Slots 604 to 606 are then stored
-  damaged with lane 2's regions unwritten (1,152 words and three headers
-  differ), and the last
-  slot, 607, never closes, so SLOTS_DAMAGED reads 4 and one entry stays in use.
-  The specification marks a slot damaged only for a fault of its own, and lane
-  2's frames of 604 to 607 are whole.
+- In bridge_lane_missing the four lanes are in step, and slot 603 is closed by
+  the SOF of lane 0, whose turn comes first. A close by the SOF of the lane that
+  never joined, and two lanes missing in one slot, are not covered by a bench
+  case.
 - The release index test takes three cycles after the sample and reads are
   held from the sample on, so a step can never fall between a read's ACTIVE and
   READ. bridge_release_before_column therefore checks the release sampled in

@@ -171,7 +171,7 @@ module bridge_ctrl #(
   logic [11:0] lane_next_pos  [4];
   logic        lane_region_end [4];
 
-  logic        slot_open, slot_store, slot_closing, slot_settled;
+  logic        slot_open, slot_store, slot_closing, slot_settled, slot_ended;
   logic [11:0] slot_number;
   logic [7:0]  slot_bins;
   logic [11:0] slot_words;
@@ -250,7 +250,7 @@ module bridge_ctrl #(
                && !open_step && !open_settle;
     ctl_others_busy = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      if (l != 32'(ctl_lane) && lane_state[l] != LANE_DONE && lane_valid[l]) ctl_others_busy = 1'b1;
+      if (lane_state[l] == LANE_FRAME && lane_valid[l]) ctl_others_busy = 1'b1;
     end
   end
 
@@ -296,6 +296,7 @@ module bridge_ctrl #(
       slot_store     <= 1'b0;
       slot_closing   <= 1'b0;
       slot_settled   <= 1'b0;
+      slot_ended     <= 1'b0;
       slot_number    <= '0;
       slot_bins      <= '0;
       slot_words     <= '0;
@@ -409,9 +410,13 @@ module bridge_ctrl #(
         slot_store   <= 1'b0;
         slot_closing <= 1'b0;
         slot_damaged <= 1'b0;
+        slot_ended   <= 1'b0;
         for (int l = 0; l < 4; l++) lane_state[l] <= LANE_IDLE;
       end else if (ctl_take) begin
         case (ctl_kind)
+          // Once a lane has ended its frame, an SOF on a lane that never
+          // joined starts that lane's next frame. It closes the slot like the
+          // next SOF of a lane that has ended, and stays at the head.
           KIND_SOF: begin
             if (!slot_open) begin
               if (!fh_clock_lost) begin
@@ -425,12 +430,13 @@ module bridge_ctrl #(
 
                 open_step <= 1'b1;
               end
-            end else if (lane_state[ctl_lane] == LANE_IDLE) begin
+            end else if (lane_state[ctl_lane] == LANE_IDLE && !slot_ended) begin
               if (ctl_mismatch) slot_damaged <= 1'b1;
               lane_state[ctl_lane] <= LANE_FRAME;
             end else if (lane_state[ctl_lane] == LANE_FRAME) begin
               // a new frame without EOF ends this lane's frame, the SOF stays
               slot_damaged <= 1'b1;
+              slot_ended   <= 1'b1;
               lane_state[ctl_lane] <= LANE_DONE;
             end else if (!ctl_others_busy) begin
               // the lanes that never sent a frame are missing
@@ -445,12 +451,14 @@ module bridge_ctrl #(
           KIND_EOF: begin
             if (slot_open && lane_state[ctl_lane] == LANE_FRAME) begin
               if (!ctl_word[0] || !ctl_word[1] || (slot_store && !lane_full[ctl_lane])) slot_damaged <= 1'b1;
+              slot_ended <= 1'b1;
               lane_state[ctl_lane] <= LANE_DONE;
             end
           end
           default: begin
             if (slot_open && lane_state[ctl_lane] == LANE_FRAME) begin
               slot_damaged <= 1'b1;
+              slot_ended   <= 1'b1;
               lane_state[ctl_lane] <= LANE_DONE;
             end
           end
@@ -478,7 +486,7 @@ module bridge_ctrl #(
     ctl_pop = '0;
     if (!close_now && ctl_take) begin
       case (ctl_kind)
-        KIND_SOF:  ctl_pop[ctl_lane] = !slot_open ? !fh_clock_lost : lane_state[ctl_lane] == LANE_IDLE;
+        KIND_SOF:  ctl_pop[ctl_lane] = !slot_open ? !fh_clock_lost : lane_state[ctl_lane] == LANE_IDLE && !slot_ended;
         default:   ctl_pop[ctl_lane] = 1'b1;
       endcase
     end

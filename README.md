@@ -129,11 +129,5 @@ reason.
     clk_rpt, clk_sdram and clk_fh. So timing closure, hold, the routed clock
     crossing bounds (`make crossings`), the routed I/O register check
     (`make io-regs`), the bitstream and the four-seed release run are all open.
-12. bridge_lane_missing fails in `make tb-bridge`. After a lane sends no
-    frame in one slot, that slot closes damaged as specified, but the lane's
-    next frames are lost, so the following slots are stored damaged and the
-    last slot never closes (doc/units/bridge.rst, Known limits). Nine of the
-    ten cases that the Murphi counterexamples name run in the bridge bench,
-    and the clk_rpt reset case runs in the whole-chip suite.
-13. The second candidate per beam and the noise floor averaged over two slots,
+12. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
