@@ -14,7 +14,7 @@ RTL_PRIMS   := $(sort $(wildcard rtl/lib/sim/*.sv))
 SYN_SRCS    := $(RTL_PKG) $(RTL_LIB) $(RTL_TECH) $(RTL_UNITS)
 SIM_SRCS    := $(SYN_SRCS) $(RTL_PRIMS)
 
-.PHONY: lint elab lpf-parse synth pack pin-check pnr pnr-seeds flow-test mutants
+.PHONY: lint elab lpf-parse synth pack pin-check pnr pnr-report pnr-seeds flow-test mutants
 
 # lint every RTL file through the top level
 lint:
@@ -51,9 +51,21 @@ pin-check: $(PIN_NETLIST)
 	$(PYTHON) flow/check_pins.py --lpf $(LPF) --netlist $(PIN_NETLIST) --top $(TOP) --table $(FLOW_DIR)/pins.rst
 	cmp -s $(FLOW_DIR)/pins.rst doc/pins.rst || { echo "doc/pins.rst is out of date: copy $(FLOW_DIR)/pins.rst"; exit 1; }
 
-# place and route on the committed seed
+# place and route on the committed seed. nextpnr finishes even when timing
+# fails, so that the figures can be read; flow/timing_summary.py judges them.
+export PNR_EXTRA ?= --timing-allow-fail
+
 pnr: $(FLOW_DIR)/$(TOP).json
 	flow/pnr.sh $< $(SEED) $(FLOW_DIR)/seed$(SEED)
+
+# figures, worst paths and placement picture of the committed seed's run
+PNR_RUN ?= $(FLOW_DIR)/seed$(SEED)
+pnr-report:
+	$(PYTHON) flow/worst_paths.py $(PNR_RUN)/report.json > $(PNR_RUN)/worst_paths.md
+	$(PYTHON) flow/worst_paths.py --cross $(PNR_RUN)/report.json > $(PNR_RUN)/worst_paths_cross.md
+	$(PYTHON) flow/placement_png.py $(PNR_RUN)/routed.json $(PNR_RUN)/placement.png > $(PNR_RUN)/placement_legend.txt
+	cat $(PNR_RUN)/worst_paths.md
+	$(PYTHON) flow/timing_summary.py $(PNR_RUN)
 
 # the committed seed and three others side by side
 pnr-seeds: $(FLOW_DIR)/$(TOP).json

@@ -146,8 +146,7 @@ $(TBF_BUILD)/cases/bridge/%/lane0.ent: tests/cases/bridge/%.json tb/bridge/synth
 	$(PYTHON) tb/bridge/synth_lanes.py $< --out $(dir $@)
 
 # ring cases named by the protocol models' counterexamples, as case:plusargs;
-# the fast core clock keeps the replay level with the lanes. lane_missing fails
-# on the present bridge_ctrl (doc/units/bridge.rst, Known limits).
+# the fast core clock keeps the replay level with the lanes
 TBF_RING_CASES := \
     release_before_column:+core_ps=5000 \
     release_under_replay: \

@@ -489,7 +489,7 @@ Known limits
 
 - The fabric dq output flops are not constrained to the pins' neighbourhood,
   so the 0.5 to 2.5 ns assumed for them has not been checked in a placed design.
-- bridge_ctrl reaches 165.7 to 180.7 MHz out of context over three seeds
+- bridge_ctrl reaches 170.4 to 182.3 MHz out of context over three seeds
   (runs/ooc-bridge.md), above the 142.857 MHz clock and below the 190 MHz
   target. The metadata RAM leaves through the DP16KD output register
   (lib_ram_1clk OUTPUT_REG), and ``make bridge-ram-check`` shows the netlist

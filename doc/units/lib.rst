@@ -158,7 +158,9 @@ binary and a Gray pointer of AW + 1 bits, and the Gray pointer crosses to the
 other side through lib_sync2. The read side reads the RAM at the next read
 pointer on every cycle and moves each word into a two-word output stage as
 soon as the stage has room, so rd_data and rd_valid come from flops and
-rd_ready reaches neither the RAM address nor the pointers. A word takes one
+rd_ready reaches neither the RAM address nor the pointers. The empty flag is
+kept for the next cycle from the binary pointers, so the pop that moves the
+RAM address depends on flops only. A word takes one
 read cycle more than it would without the stage.
 
 The write side decodes the crossed read pointer into a flop and tests for room

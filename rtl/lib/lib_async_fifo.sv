@@ -175,7 +175,6 @@ module lib_async_fifo #(
   logic [W-1:0] ram_word;
   logic         out_pop;
 
-  assign rd_empty = (wr_ptr_gray_r == rd_ptr_gray);
   assign rd_pop   = (rd_state == R_RUN) && !wr_hold_r && !rd_empty && !out_count[1];
   assign rd_valid = (out_count != 0) && (rd_state == R_RUN) && !wr_hold_r;
   assign rd_data  = out_word[0];
@@ -209,15 +208,20 @@ module lib_async_fifo #(
     if (rd_pop && (out_count == 2'd1) && !out_pop) out_word[1] <= ram_word;
   end
 
-  // words in the FIFO and the output stage, after this cycle's pop
+  // Decode the write pointer into a flop and keep the empty flag for the next
+  // cycle, so that the pop depends on flops only. The write pointer compared
+  // is a cycle older, which errs on the safe side. rd_count counts the words
+  // in the FIFO and the output stage after this cycle's pop.
   logic [AW:0] wr_ptr_r;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       wr_ptr_r <= '0;
+      rd_empty <= 1'b1;
       rd_count <= '0;
     end else begin
       wr_ptr_r <= from_gray(wr_ptr_gray_r);
+      rd_empty <= (rd_state != R_RUN) || (rd_ptr_next == wr_ptr_r);
       if (rd_state != R_RUN || wr_hold_r) rd_count <= '0;
       else rd_count <= wr_ptr_r - rd_ptr + (AW + 1)'(out_count) - (AW + 1)'(out_pop);
     end

@@ -10,7 +10,7 @@ registers and the SDRAM I/O cells. It was left out because its I/O buffers do no
 belong in an out-of-context run, so its counters are not in these figures.
 
 The target is 190 MHz, a third above the 142.857 MHz of clk_sdram. It is not met.
-The committed RTL (run 34) reaches 165.7 to 180.7 MHz over seeds 1 to 3, against
+The committed RTL (run 35) reaches 170.4 to 182.3 MHz over seeds 1 to 3, against
 168.2 to 173.5 MHz for run 33. The number of endpoints that miss 190 MHz fell from
 62, 103 and 64 to 10, 29 and 3.
 
@@ -52,6 +52,7 @@ The committed RTL (run 34) reaches 165.7 to 180.7 MHz over seeds 1 to 3, against
 | 32 | column, terminate, precharge and last burst cycles flagged a cycle ahead | 166.72 (seed 2: 174.28, seed 3: 168.44) | seeds 1 and 2: metadata RAM output; seed 3: read length, precharge sum and compare |
 | 33 | precharge cycle from a constant compare of the length, sum in parallel | 169.06 (seed 2: 168.15, seed 3: 173.46) | seeds 1 and 2: metadata RAM output into its flop; seed 3: lane burst length into the region end (5 LUTs) |
 | 34 | metadata RAM output register in the DP16KD, rewind and init compares registered, round robin from masks kept with write_last | 180.73 (seed 2: 165.67, seed 3: 168.01) | seed 1: lane burst candidates through the pick into next_addr (5 LUTs); seed 2: writer control path into slot_bins enable (6 LUTs); seed 3: damaged flag into the metadata RAM write data (5 LUTs) |
+| 35 | a lane that never joined the open slot no longer joins it after another lane has ended; only lanes in a frame hold the close | 182.28 (seed 2: 171.76, seed 3: 170.39) | every seed: damaged flag into the metadata RAM write data (5 LUTs) |
 
 Runs 1 to 15 are those of the first version of the controller. Run 33 and run 34
 were run on the same three seeds, from the logs:
