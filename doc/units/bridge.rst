@@ -42,7 +42,7 @@ Ports
      - four-phase release from the report link, rel_req raw from clk_rpt
    * - reg_req, reg_we, reg_addr[15:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
      - in, out
-     - local register port, 0x1000 to 0x103F, ack one cycle after req
+     - local register port, 0x1000 to 0x103F, registered on arrival, ack two cycles after req
    * - sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm, sd_dq
      - out, inout
      - SDRAM pins. Command, address, dqm and cke leave from I/O cell registers, dq from fabric flops (see Read path)

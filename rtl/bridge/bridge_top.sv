@@ -163,8 +163,30 @@ module bridge_top (
     end
   end
 
-  assign hw_clear_replay = reg_req && reg_we && reg_addr[5:2] == 4'h8;
-  assign hw_clear_lane   = reg_req && reg_we && reg_addr[5:2] == 4'h9;
+  // Register the local port on arrival, because the target that drives it
+  // sits across the die. The answer comes a cycle later, which the four-phase
+  // target waits for.
+  logic        port_req;
+  logic        port_we;
+  logic [5:2]  port_addr;
+  logic [8:0]  port_wdata;
+
+  always_ff @(posedge clk_sdram or negedge rst_n) begin
+    if (!rst_n) begin
+      port_req   <= 1'b0;
+      port_we    <= 1'b0;
+      port_addr  <= '0;
+      port_wdata <= '0;
+    end else begin
+      port_req   <= reg_req;
+      port_we    <= reg_we;
+      port_addr  <= reg_addr[5:2];
+      port_wdata <= reg_wdata[8:0];
+    end
+  end
+
+  assign hw_clear_replay = port_req && port_we && port_addr[5:2] == 4'h8;
+  assign hw_clear_lane   = port_req && port_we && port_addr[5:2] == 4'h9;
 
   always_ff @(posedge clk_sdram or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,7 +207,7 @@ module bridge_top (
       reg_rdata         <= '0;
     end else begin
       cfg_arm <= 1'b0;
-      reg_ack <= reg_req;
+      reg_ack <= port_req;
 
       slots_stored   <= slots_stored + 32'(ev_stored);
       slots_replayed <= slots_replayed + 32'(ev_replayed);
@@ -204,21 +226,21 @@ module bridge_top (
         end
       end
 
-      if (reg_req && reg_we) begin
-        case (reg_addr[5:2])
+      if (port_req && port_we) begin
+        case (port_addr[5:2])
           4'h0: begin
-            cfg_capture    <= reg_wdata[0];
-            cfg_burst_mode <= reg_wdata[1];
-            cfg_arm        <= reg_wdata[2];
-            cfg_replay     <= reg_wdata[3];
+            cfg_capture    <= port_wdata[0];
+            cfg_burst_mode <= port_wdata[1];
+            cfg_arm        <= port_wdata[2];
+            cfg_replay     <= port_wdata[3];
           end
-          4'h1: cfg_burst_length <= reg_wdata[8:0];
+          4'h1: cfg_burst_length <= port_wdata[8:0];
           default: ;
         endcase
       end
 
-      if (reg_req) begin
-        case (reg_addr[5:2])
+      if (port_req) begin
+        case (port_addr[5:2])
           4'h0: reg_rdata <= {28'd0, cfg_replay, 1'b0, cfg_burst_mode, cfg_capture};
           4'h1: reg_rdata <= {23'd0, cfg_burst_length};
           4'h2: reg_rdata <= {13'd0, st_init_done, st_ring_full, st_burst_running, 7'd0, st_in_use};
