@@ -8,9 +8,9 @@
 # Lane l takes three multipliers of one block and two block RAMs of the same
 # block in the RAM row below. The lanes snake through the multiplier rows in
 # weight-chain order, 11 + 11 + 10, so neighbours on a chain are neighbours on
-# the die. The back end takes the right-hand blocks, the receiver's FIFOs the
-# bottom left next to bank 6, the bridge the top left next to the SDRAM, and
-# the report FIFO the bottom right next to bank 3.
+# the die. The back end takes the right-hand blocks, the lane FIFOs the left
+# edge between bank 6 and the SDRAM pins, the bridge the top left next to the
+# SDRAM, and the report FIFO the bottom right next to bank 3.
 
 import re
 
@@ -99,7 +99,7 @@ UNITS = [
     (r"u_core\.u_corr\.|u_core\.u_unpack\.", (50, 40)),
     (r"^u_bridge\.", (8, 22)),
     (r"^u_replay_fifo\.", (20, 22)),
-    (r"^g_lane_fifo\[", (6, 82)),
+    (r"^g_lane_fifo\[", (8, 46)),
     (r"^u_host\.", (118, 22)),
     (r"^u_report_fifo\.", (120, 82)),
     (r"u_core\.u_back\.", (112, 40)),
@@ -147,3 +147,26 @@ if os.environ.get("SOFT_REGIONS", "1") == "1":
         if count == 0:
             raise SystemExit("floorplan: no flip-flop for region %s" % region)
         print("floorplan: %d flip-flops in region %s" % (count, region))
+
+# Put the fabric output and enable flops of each pin beside its I/O cell, for
+# the pins whose output registers cannot sit in the cell (the SDRAM dq pins).
+pin_flops = set()
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_IO" or not str(name).startswith("u_bridge.u_dq_pins."):
+        continue
+    # the I/O cell is bound to its pin's bel by the constraints at packing
+    location = ctx.getBelLocation(str(cell.attrs["BEL"]))
+    x0, y0 = max(1, location.x - 3), max(1, location.y - 3)
+    x1, y1 = min(124, location.x + 3), min(93, location.y + 3)
+    region = "pin_%s" % str(name).replace(".", "_")
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    for port in ("I", "T"):
+        net = cell.ports[port].net
+        driver = net.driver.cell if net is not None else None
+        if driver is None or str(driver.type) != "TRELLIS_FF":
+            raise SystemExit("floorplan: %s.%s is not driven by a flip-flop" % (name, port))
+        ctx.constrainCellToRegion(str(driver.name), region)
+        pin_flops.add(str(driver.name))
+if len(pin_flops) != 64:
+    raise SystemExit("floorplan: %d distinct dq output flops found, 64 expected" % len(pin_flops))
+print("floorplan: %d dq output flops beside their pins" % len(pin_flops))

@@ -131,17 +131,22 @@ BRIDGE_IO_ASSERT := select -assert-count 1 w:clk_in %co:+[CLK] t:TRELLIS_FF %i a
                     select -assert-none w:clk %co:+[CLK] t:TRELLIS_FF %i a:syn_useioff %i; \
                     select -assert-count 1 t:TRELLIS_IO
 
+BRIDGE_IO_BUS_ASSERT := select -assert-count 8 w:clk %co:+[CLK] t:TRELLIS_FF %i
+
 bridge-io-map:
 	@mkdir -p $(BRIDGE_BUILD)
 	@echo "bridge-io-map: lib_io_bidir_in_reg needs one I/O cell flop on clk_in and two fabric flops on clk"
 	yosys -q -l $(BRIDGE_BUILD)/io_map.log -p "$(BRIDGE_IO_CELLS) rtl/tech/ecp5/lib_io_bidir_reg.sv \
 	    --top lib_io_bidir_in_reg; synth_ecp5 -top lib_io_bidir_in_reg; $(BRIDGE_IO_ASSERT)"
+	@echo "bridge-io-map: four pins with one enable keep eight fabric flops, one pair beside each pin"
+	yosys -q -l $(BRIDGE_BUILD)/io_bus.log -p "$(BRIDGE_IO_CELLS) rtl/tech/ecp5/lib_io_bidir_reg.sv \
+	    tests/cases/bridge_io_bus.sv --top bridge_io_bus; synth_ecp5 -top bridge_io_bus; $(BRIDGE_IO_BUS_ASSERT)"
 	@echo "bridge-io-map: passed"
 
 # The same check on a copy whose input register is a fabric flop must fail.
 bridge-io-map-plant:
 	@mkdir -p $(BRIDGE_BUILD)/plant
-	sed 's/IFS1P3DX u_in (.D(pad_in\[i\]), .SP(1.b1), .SCLK(clk_in), .CD(1.b0), .Q(q\[i\]));/always_ff @(posedge clk_in) q[i] <= pad_in[i];/' \
+	sed 's/IFS1P3DX u_in (.D(in_bit), .SP(1.b1), .SCLK(clk_in), .CD(1.b0), .Q(q\[i\]));/always_ff @(posedge clk_in) q[i] <= in_bit;/' \
 	    rtl/tech/ecp5/lib_io_bidir_reg.sv > $(BRIDGE_BUILD)/plant/lib_io_bidir_reg.sv
 	@! cmp -s rtl/tech/ecp5/lib_io_bidir_reg.sv $(BRIDGE_BUILD)/plant/lib_io_bidir_reg.sv || \
 	    { echo "bridge-io-map-plant: input register line not found"; exit 1; }
@@ -149,6 +154,13 @@ bridge-io-map-plant:
 	    --top lib_io_bidir_in_reg; synth_ecp5 -top lib_io_bidir_in_reg; $(BRIDGE_IO_ASSERT)" > /dev/null 2>&1; then \
 	    echo "bridge-io-map-plant: fabric input register NOT caught"; exit 1; \
 	else echo "bridge-io-map-plant: fabric input register caught: $$(grep -m1 'Assertion failed' $(BRIDGE_BUILD)/plant/io_map.log)"; fi
+	sed 's/^    (\* keep \*)$$//' rtl/tech/ecp5/lib_io_bidir_reg.sv > $(BRIDGE_BUILD)/plant/lib_io_bidir_nokeep.sv
+	@! cmp -s rtl/tech/ecp5/lib_io_bidir_reg.sv $(BRIDGE_BUILD)/plant/lib_io_bidir_nokeep.sv || \
+	    { echo "bridge-io-map-plant: keep line not found"; exit 1; }
+	@if yosys -q -l $(BRIDGE_BUILD)/plant/io_bus.log -p "$(BRIDGE_IO_CELLS) $(BRIDGE_BUILD)/plant/lib_io_bidir_nokeep.sv \
+	    tests/cases/bridge_io_bus.sv --top bridge_io_bus; synth_ecp5 -top bridge_io_bus; $(BRIDGE_IO_BUS_ASSERT)" > /dev/null 2>&1; then \
+	    echo "bridge-io-map-plant: merged enable flops NOT caught"; exit 1; \
+	else echo "bridge-io-map-plant: merged enable flops caught: $$(grep -m1 'Assertion failed' $(BRIDGE_BUILD)/plant/io_bus.log)"; fi
 
 # The SDRAM reset test of the top-level suite on a copy without the burst
 # terminate during reset and the early PRECHARGE ALL must report violations.

@@ -33,7 +33,7 @@ LIB_MAP_CHECKS := \
 
 .PHONY: lib-check lib-lint lib-map lib-fifo-test lib-fifo-plant
 
-lib-check: lib-lint lib-map lib-fifo-test
+lib-check: lib-lint lib-map lib-fifo-test bridge-io-map bridge-io-map-plant
 	@echo "lib-check: passed"
 
 lib-lint:

@@ -40,19 +40,31 @@ module lib_io_bidir_in_reg #(
   inout  wire  [W-1:0] pin
 );
 
+  // bus views of the flops, read by the four-state testbench
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [W-1:0] pad_out;
   logic [W-1:0] pad_tristate;
-  logic [W-1:0] pad_in;
-
-  // register the data and the inverted enable in fabric
-  always_ff @(posedge clk) begin
-    pad_out      <= d;
-    pad_tristate <= ~oe;
-  end
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar i = 0; i < W; i++) begin : g_bit
-    BB u_buf (.I(pad_out[i]), .T(pad_tristate[i]), .O(pad_in[i]), .B(pin[i]));
-    IFS1P3DX u_in (.D(pad_in[i]), .SP(1'b1), .SCLK(clk_in), .CD(1'b0), .Q(q[i]));
+    logic out_bit;
+    logic tristate_bit;
+    logic in_bit;
+
+    // Register the data and the inverted enable in fabric, one pair per pin.
+    // The keep stops synthesis from merging the enables of a bus into one
+    // flop, which could not sit beside every pin.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      out_bit      <= d[i];
+      tristate_bit <= !oe[i];
+    end
+
+    assign pad_out[i]      = out_bit;
+    assign pad_tristate[i] = tristate_bit;
+
+    BB u_buf (.I(out_bit), .T(tristate_bit), .O(in_bit), .B(pin[i]));
+    IFS1P3DX u_in (.D(in_bit), .SP(1'b1), .SCLK(clk_in), .CD(1'b0), .Q(q[i]));
   end
 
 endmodule
