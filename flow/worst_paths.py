@@ -12,14 +12,39 @@ def short(name, width=70):
     return name if len(name) <= width else name[:width - 3] + "..."
 
 
+def print_resets(report, name):
+    nets = report.get("detailed_net_timings")
+    if not nets:
+        sys.exit("worst_paths: no detailed_net_timings in " + name)
+    globals_ = [net for net in nets if net["net"].startswith("reset_global_")]
+    if not globals_:
+        sys.exit("worst_paths: no reset_global net in " + name)
+
+    # The net into each DCCA is not in nextpnr's report, so only the global
+    # net from the DCCA to the flip-flops is listed.
+    print("| Reset global | Loads | DCCA to the nearest load (ns) | DCCA to the farthest load (ns) |")
+    print("|---|---|---|---|")
+    for net in sorted(globals_, key=lambda item: item["net"]):
+        delays = [endpoint["delay"] for endpoint in net["endpoints"]]
+        if not delays:
+            sys.exit("worst_paths: no loads on " + net["net"])
+        nearest = min(min(delay) if isinstance(delay, list) else delay for delay in delays)
+        farthest = max(max(delay) if isinstance(delay, list) else delay for delay in delays)
+        print(f"| {net['net']} ({net['driver']}) | {len(delays)} | {nearest:.2f} | {farthest:.2f} |")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="report.json written with --detailed-timing-report")
     parser.add_argument("--cross", action="store_true", help="list the cross-domain paths too")
+    parser.add_argument("--resets", action="store_true", help="list the routed delays of the reset globals")
     args = parser.parse_args()
 
     with open(args.report) as handle:
         report = json.load(handle)
+    if args.resets:
+        print_resets(report, args.report)
+        return
     paths = report.get("critical_paths")
     if not paths:
         sys.exit("worst_paths: no critical paths in " + args.report)

@@ -63,6 +63,7 @@ PNR_RUN ?= $(FLOW_DIR)/seed$(SEED)
 pnr-report:
 	$(PYTHON) flow/worst_paths.py $(PNR_RUN)/report.json > $(PNR_RUN)/worst_paths.md
 	$(PYTHON) flow/worst_paths.py --cross $(PNR_RUN)/report.json > $(PNR_RUN)/worst_paths_cross.md
+	$(PYTHON) flow/worst_paths.py --resets $(PNR_RUN)/report.json > $(PNR_RUN)/reset_globals.md
 	$(PYTHON) flow/placement_png.py $(PNR_RUN)/routed.json $(PNR_RUN)/placement.png > $(PNR_RUN)/placement_legend.txt
 	cat $(PNR_RUN)/worst_paths.md
 	$(PYTHON) flow/timing_summary.py $(PNR_RUN)
