@@ -487,8 +487,10 @@ of a damaged slot, so the difference does not show there.
 Known limits
 ------------
 
-- The fabric dq output flops are not constrained to the pins' neighbourhood,
-  so the 0.5 to 2.5 ns assumed for them has not been checked in a placed design.
+- The fabric dq output and enable flops are one pair per pin, and the
+  floorplan (flow/floorplan.py) places each pair within three tiles of its pin.
+  In the routed design of runs/pnr-full.md they reach their pads in 1.11 to
+  1.61 ns, inside the 0.5 to 2.5 ns that the write budget assumes.
 - bridge_ctrl reaches 170.4 to 182.3 MHz out of context over three seeds
   (runs/ooc-bridge.md), above the 142.857 MHz clock and below the 190 MHz
   target. The metadata RAM leaves through the DP16KD output register

@@ -58,8 +58,8 @@ files with `make release` and `make pnr`.
 ## Status
 
 Figures below come from the runs named in each line. The synthesis and
-placement figures come from commit 064d656, the CI figures from the commit that
-carries this README.
+place-and-route figures come from commit 711c056, the CI figures from the commit
+that carries this README.
 
 | Target | Result | Run |
 |---|---|---|
@@ -73,14 +73,16 @@ carries this README.
 | core back end out of context at 67 MHz | met: 98.4 and 104.3 MHz | runs/ooc-coreback.md |
 | receiver logic out of context at 200 MHz | met: 229.7 MHz | runs/ooc-fh.md |
 | host port at 133 MHz, report link at 200 MHz out of context | met: 146 to 153 MHz and 218 to 224 MHz | runs/ooc-host.md |
-| bridge out of context at 190 MHz | not met: best 173.5 MHz, above the 142.857 MHz clock | runs/ooc-bridge.md |
+| bridge out of context at 190 MHz | not met: 170.4 to 182.3 MHz over three seeds, above the 142.857 MHz clock | runs/ooc-bridge.md |
 | slot-ring protocol models | pass: four rumur runs, each under five minutes, both planted faults caught | make model, doc/units/bridge.rst |
 | RTL line coverage of 90 % under the CI testbenches | met: 93.5 % | runs/coverage.md |
 | no unknown control output after reset (Icarus, four-state) | met: 93 signals, no X or Z | runs/four-state.md |
 | smoke test on the synthesized netlist | passed once: 102 records on top_n16 match the model, stage files not compared; the make target's own planted-fault check has not been seen to fail | runs/netlist-smoke.md |
 | every port on its pin and I/O standard | met: pin check on the synthesized netlist | make pin-check, doc/pins.rst |
 | full-size slot (251 bins) through the whole chip against the model | met: reports and every stage dump match | make tb-top-full |
-| every clock met in the full design, hold too, on four seeds | not met: no full-design run has finished routing; placed estimates 87.7 MHz for clk_rpt, 58.5 for clk_sdram, 117.8 for clk_fh against 150, 143 and 150 | runs/pnr-full.md |
+| whole design placed and routed on the device | met: routed on seeds 1, 2 and 4, bitstream packed; seed 3 stopped in legalization | runs/pnr-full.md |
+| every clock met in the full design, hold too, on four seeds | not met: seed 1 reaches 143.7 MHz on clk_fh (150), 92.4 on clk_sdram (143) and 129.4 on clk_rpt (150); clk_core (68.8 of 50) and the host clock (134.8 of 100) pass; hold not analysed | runs/pnr-full.md |
+| clock crossings and I/O registers in the routed design | met: 584 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.11 to 1.61 ns from fabric flop to pad against the assumed 0.5 to 2.5 ns | make crossings, make io-regs |
 
 ## Known issues
 
@@ -88,9 +90,10 @@ Each item is a missed target, a failing test or a part not yet built, with its
 reason.
 
 1. The bridge controller does not reach 190 MHz out of context, a third above
-   clk_sdram. After 33 recorded attempts it reaches 168 to 173 MHz. The limit
-   is the metadata block RAM's clock-to-output (4.1 to 4.3 ns) plus routing,
-   which needs the DP16KD output register that lib_ram_1clk does not offer yet.
+   clk_sdram. After 35 recorded runs it reaches 170.4 to 182.3 MHz over three
+   seeds. The metadata RAM now leaves through the DP16KD output register, and
+   the limit is a five-LUT path from the damaged flag into the metadata write
+   data.
 2. nextpnr-ecp5 0.11.1 reports no hold analysis, so hold is not checked on any
    run. Paths to and from pins are not timed by nextpnr either; the interface
    budgets in the specification rest on assumed board and device figures,
@@ -123,11 +126,24 @@ reason.
     30 minutes to build and its planted fault has not yet been seen caught.
     Toggle coverage was not collected, and no test arms the trace capture
     (core_trace has 52.6 % line coverage).
-11. No place and route of the whole design has finished routing (six attempts
-    in runs/pnr-full.md). The placer packs the design into part of the die, the
-    router cannot resolve the congestion, and the placed estimates miss
-    clk_rpt, clk_sdram and clk_fh. So timing closure, hold, the routed clock
-    crossing bounds (`make crossings`), the routed I/O register check
-    (`make io-regs`), the bitstream and the four-seed release run are all open.
+11. Timing is not met in the whole design (runs/pnr-full.md, commit 711c056):
+    clk_sdram reaches 92 to 95 MHz against 143, clk_rpt 129 to 133 against 150
+    and clk_fh 134 to 149 against 150. Routing is 70 to 85 % of every failing
+    path, so paths need about five LUT levels or fewer. The worst paths run
+    through the async FIFO's pop and push into its pointer carry chains and
+    through the bridge's decision on the lane heads. Seed 3 stayed in the
+    static placer's final legalization and was stopped, cause unknown.
 12. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
+13. The place and route needs flow/floorplan.py. Without bound block RAMs the
+    static placer never legalizes them (26.9 % overlap after 1,580
+    iterations), and the heap placer packs the design into 60 % of the die,
+    where router2 cannot resolve the congestion.
+14. The async FIFO bench no longer catches a pointer cleared before the other
+    side holds: the output stage delays each word by a cycle, which hides a
+    pointer that crosses one cycle early. The guard is in the RTL and nothing
+    else checks it.
+15. The slot-ring message model keeps the bridge writer's earlier close rule,
+    in which a lane that never joined takes its next SOF into the open slot.
+    Its checks skip the words of damaged slots, so the models were not rerun
+    on the new rule.
