@@ -86,15 +86,32 @@ module tb_top;
   realtime relock_ns = -1.0;
   bit     script_done = 1'b0;
 
-  // test selection, kept as flags because Icarus compares strings unreliably
-  bit     is_no_radio = 1'b0;
-  bit     is_clock_loss = 1'b0;
-  bit     is_bus_timeout = 1'b0;
-  bit     is_normal = 1'b0;
-  bit     is_reset_rpt = 1'b0;
-  bit     is_crc = 1'b0;
-  bit     is_reset_fh = 1'b0;
-  bit     is_reset_sdram = 1'b0;
+  // Icarus 13 cannot take a string as a case expression, so the name is
+  // turned into a test code with '==' once and every branch uses the code.
+  typedef enum int {
+    TEST_UNKNOWN, TEST_NORMAL, TEST_STALLS, TEST_CRC, TEST_DRIFT, TEST_CLOCK_LOSS,
+    TEST_RESET_FH, TEST_RESET_SDRAM, TEST_RESET_CORE, TEST_RESET_RPT, TEST_RESET_HOST,
+    TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP
+  } test_t;
+
+  test_t test = TEST_UNKNOWN;
+
+  function automatic test_t test_code(input string name);
+    if (name == "normal") return TEST_NORMAL;
+    if (name == "stalls") return TEST_STALLS;
+    if (name == "crc") return TEST_CRC;
+    if (name == "drift") return TEST_DRIFT;
+    if (name == "clock_loss") return TEST_CLOCK_LOSS;
+    if (name == "reset_fh") return TEST_RESET_FH;
+    if (name == "reset_sdram") return TEST_RESET_SDRAM;
+    if (name == "reset_core") return TEST_RESET_CORE;
+    if (name == "reset_rpt") return TEST_RESET_RPT;
+    if (name == "reset_host") return TEST_RESET_HOST;
+    if (name == "no_radio") return TEST_NO_RADIO;
+    if (name == "bus_timeout") return TEST_BUS_TIMEOUT;
+    if (name == "weight_swap") return TEST_WEIGHT_SWAP;
+    return TEST_UNKNOWN;
+  endfunction
 
   // oscillator
   always #(20.0 * (1.0 + osc_ppm * 1.0e-6)) clk25 = ~clk25;
@@ -600,17 +617,9 @@ module tb_top;
     void'($value$plusargs("usb_stall=%d", usb_stall));
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("osc_ppm=%f", osc_ppm));
-    case (test_name)
-      "no_radio": is_no_radio = 1'b1;
-      "clock_loss": is_clock_loss = 1'b1;
-      "bus_timeout": is_bus_timeout = 1'b1;
-      "normal": is_normal = 1'b1;
-      "reset_rpt": is_reset_rpt = 1'b1;
-      "crc": is_crc = 1'b1;
-      "reset_fh": is_reset_fh = 1'b1;
-      "reset_sdram": is_reset_sdram = 1'b1;
-      default: ;
-    endcase
+    test = test_code(test_name);
+    if (test == TEST_UNKNOWN)
+      $fatal(1, "FAIL tb_top: unknown test %s", test_name);
     model_slot_records = model_slot_count({model_dir, "/reports.hex"});
     reports_path = {out_dir, "/reports.hex"};
     u_rpt.open_file(reports_path);
@@ -619,11 +628,11 @@ module tb_top;
     // Read the stream figures before the radio's first slot is due.
     wait (u_radio.loaded === 1'b1);
     read_params();
-    if (is_no_radio) begin
+    if (test == TEST_NO_RADIO) begin
       clock_on_ns = sof_ns(0) / 2.0;
       u_radio.clock_gap(0, longint'(clock_on_ns * 1000.0));
     end
-    if (is_clock_loss) begin
+    if (test == TEST_CLOCK_LOSS) begin
       clock_off_ns = (sof_ns(1) + sof_ns(2)) / 2.0;
       clock_on_ns = clock_off_ns + 2.0 * (sof_ns(1) - sof_ns(0));
       u_radio.clock_gap(longint'(clock_off_ns * 1000.0), longint'(clock_on_ns * 1000.0));
@@ -639,7 +648,7 @@ module tb_top;
 
     $display("%0t tb_top: bring-up", $realtime);
     // Without the radio clock the clk_fh domain cannot leave reset.
-    if (is_no_radio) begin
+    if (test == TEST_NO_RADIO) begin
       poll_reg(RESET_STATUS, 32'h3e, 32'h30, 500.0, "PLL lock and reset release");
       expect_reg(RESET_STATUS, 32'h1, 32'h1, "clk_fh in reset without the radio clock");
     end else
@@ -649,20 +658,20 @@ module tb_top;
     expect_reg(SCRATCH, 32'hffff_ffff, 32'ha5a5_0f0f, "SCRATCH");
     expect_reg(RPT_CTRL, 32'h1, 32'h1, "report link enabled after reset");
     expect_reg(RX_CTRL, 32'h4, 32'h4, "automatic relock after reset");
-    if (is_no_radio) begin
+    if (test == TEST_NO_RADIO) begin
       read_all_domains("radio absent");
       expect_reg(RX_STATUS, 32'h100, 32'h0, "radio clock absent");
     end
-    if (is_bus_timeout)
+    if (test == TEST_BUS_TIMEOUT)
       bus_timeout();
     poll_reg(BRIDGE_STATUS, 32'h40000, 32'h40000, 500.0, "SDRAM initialised");
 
     $display("%0t tb_top: configuring the core", $realtime);
-    if (is_normal)
+    if (test == TEST_NORMAL)
       open_probes();
     configure_core();
     start_capture(stored_slots);
-    if (is_no_radio) begin
+    if (test == TEST_NO_RADIO) begin
       while ($realtime < clock_on_ns)
         #5us;
       // Every access during the relock must complete.
@@ -692,9 +701,9 @@ module tb_top;
     join_none
 
     // test actions in mid-traffic
-    case (test_name)
-      "normal", "drift", "crc", "no_radio", "bus_timeout", "weight_swap": ;
-      "stalls": begin
+    case (test)
+      TEST_NORMAL, TEST_DRIFT, TEST_CRC, TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP: ;
+      TEST_STALLS: begin
         wait_occasions(3);
         $display("%0t tb_top: report link disabled", $realtime);
         write_reg(RPT_CTRL, 32'h0);
@@ -702,7 +711,7 @@ module tb_top;
         write_reg(RPT_CTRL, 32'h1);
         $display("%0t tb_top: report link enabled", $realtime);
       end
-      "clock_loss": begin
+      TEST_CLOCK_LOSS: begin
         while ($realtime < clock_on_ns)
           #5us;
         poll_reg(RX_STATUS, 32'hf, 32'hf, SLOT_LIMIT_NS / 1000.0, "relock");
@@ -712,16 +721,16 @@ module tb_top;
         if (relock_ns > SLOT_LIMIT_NS)
           fail("relock slower than 20 slots");
       end
-      "reset_fh":   reset_domain(0, RX_STATUS, 32'h0, 32'h0);
-      "reset_sdram": reset_domain(1, RX_CTRL, 32'h4, 32'h4);
-      "reset_core": reset_domain(2, THRESHOLD, 32'hffff_ffff, 32'h0);
-      "reset_rpt":  reset_domain(3, RPT_CTRL, 32'hffff_ffff, 32'h1);
-      "reset_host": begin
+      TEST_RESET_FH: reset_domain(0, RX_STATUS, 32'h0, 32'h0);
+      TEST_RESET_SDRAM: reset_domain(1, RX_CTRL, 32'h4, 32'h4);
+      TEST_RESET_CORE: reset_domain(2, THRESHOLD, 32'hffff_ffff, 32'h0);
+      TEST_RESET_RPT: reset_domain(3, RPT_CTRL, 32'hffff_ffff, 32'h1);
+      TEST_RESET_HOST: begin
         wait_occasions(3);
         host_reset_and_read();
         expect_reg(SCRATCH, 32'hffff_ffff, 32'h0, "SCRATCH after the clk_host reset");
       end
-      default: $fatal(1, "FAIL tb_top: unknown test %s", test_name);
+      default: $fatal(1, "FAIL tb_top: test %s has no mid-traffic branch", test_name);
     endcase
 
     // let every slot through
@@ -739,9 +748,9 @@ module tb_top;
     $display("%0t tb_top: %0d records received, %0d SLOT records in the model, SLOTS_PROCESSED %0d",
              $realtime, u_rpt.records, model_slot_records, value);
     // RECORDS_SENT restarts with a report link reset.
-    if (!is_reset_rpt)
+    if (test != TEST_RESET_RPT)
       expect_reg(RECORDS_SENT, 32'hffff_ffff, 32'(u_rpt.records), "records sent against records received");
-    if (is_crc) begin
+    if (test == TEST_CRC) begin
       crc_total = 32'd0;
       for (int lane = 0; lane < 4; lane++) begin
         read_reg(RX_CRC_ERRORS0 + 16'(4 * lane), value);
@@ -754,8 +763,8 @@ module tb_top;
       if (value == 32'd0)
         fail("no damaged slot counted");
     end
-    if (!is_crc && !is_clock_loss && !is_reset_fh &&
-        !is_reset_sdram) begin
+    if (test != TEST_CRC && test != TEST_CLOCK_LOSS && test != TEST_RESET_FH &&
+        test != TEST_RESET_SDRAM) begin
       crc_total = 32'd0;
       for (int lane = 0; lane < 4; lane++) begin
         read_reg(RX_CRC_ERRORS0 + 16'(4 * lane), value);
@@ -764,13 +773,13 @@ module tb_top;
       if (crc_total != 32'd0)
         fail($sformatf("%0d CRC errors on a clean stream", crc_total));
     end
-    if (is_clock_loss || is_no_radio) begin
+    if (test == TEST_CLOCK_LOSS || test == TEST_NO_RADIO) begin
       read_reg(RX_RELOCK_TIME, value);
       $display("tb_top: RX_RELOCK_TIME %0d, %0.1f us", value, value * 1024.0 * 7.0 / 1000.0);
       if (real'(value) * 1024.0 * 7.0 > SLOT_LIMIT_NS)
         fail("RX_RELOCK_TIME above 20 slots");
     end
-    if (is_clock_loss) begin
+    if (test == TEST_CLOCK_LOSS) begin
       expect_reg(RX_CLOCK_LOSSES, 32'hffff_ffff, 32'd1, "clock losses");
       read_reg(RX_RELOCKS, value);
       if (value == 32'd0)
