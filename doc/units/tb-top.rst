@@ -33,8 +33,8 @@ Make targets
      - core testbench on ``full_n251`` (251 bins), outside CI
      - about 40 seconds
    * - ``make tb-top-short``
-     - top-level suite on short slots, Verilator (``TBTOP_ICARUS=1`` adds the Icarus run)
-     - see the run record
+     - top-level suite on short slots, Verilator (``TBTOP_ICARUS=1`` adds an Icarus run of every test, ``TBTOP_ICARUS=1 TBTOP_ONLY=_icarus`` runs only those)
+     - about 4 minutes with ``TBTOP_JOBS=6``, Icarus about 40 minutes per test on 16-bin slots
    * - ``make tb-top-full``
      - top-level run of one full-size slot, outside CI
      - see the run record
@@ -287,7 +287,7 @@ records received, requires no receiver or USB error, and the suite runs
    * - top_no_radio
      - top_n16
      - power-up with the radio clock absent for half the lead, reads of every domain, RX_STATUS read every 2 us during the relock with no error (review R3)
-     - trace capture, whose registers are not yet in the interface document
+     - trace capture with the radio absent
    * - top_bus_timeout
      - top_n16
      - read of the report link in reset: error bit 0 and 0xDEADDEAD after at least 1,024 clk_host cycles, the next read error bit 2 at once, BUS_STATUS and BUS_LAST_TIMEOUT, host registers alive. After the release and the late acknowledge, RPT_CTRL reads 1 and RECORDS_SENT 0, so the late answer did not complete a later access
@@ -296,6 +296,18 @@ records received, requires no receiver or USB error, and the suite runs
      - top_weight_swap_n16
      - a new weight set committed during the slot before the scheduled one, records exact with the new set index (review R5)
      - a commit after the preload
+   * - top_trace_events
+     - top_n16
+     - trace of the whole run, see below
+     - a ring that wraps, page 1, events 3, 4, 12 and 13
+   * - top_trace_trigger
+     - top_n16
+     - trigger, post-trigger count, trigger now and stop, see below
+     - a trigger during a wrapped capture
+   * - top_unknown_test_fails
+     - top_n16
+     - ``+test=bogus`` must stop the run with ``unknown test bogus``
+     -
    * - top_checker_catches_change
      - top_n16
      - a changed model record must make check_reports fail
@@ -311,6 +323,51 @@ sets. Only the tests that do not depend on the bridge are run with it.
 The probes of the stage files are placed at ``u_dut.u_core``. If the top level
 names the core instance differently, only the ``CORE`` define in
 ``tb/top/tb_top.sv`` changes.
+
+The testbench turns ``+test`` into a test code with string equality once, and
+every branch tests the code. Icarus 13 cannot use a string as a case expression
+(it stops with an operand width error and takes the first branch), so no
+``case`` on the name is left. A name that selects no test stops the run at time
+0 with ``FAIL tb_top: unknown test``, and a test code without a mid-traffic
+branch stops it as well.
+
+Trace capture tests
+-------------------
+
+Both trace tests drive the trace only through the USB FIFO model. After the
+core script and the capture setup they check the reset value of every trace
+register, write all ones to each and read back the field widths of the
+interface document (TRACE_RECORD and TRACE_TRIGGER 23:0, TRACE_POST 12:0,
+TRACE_PAGE bit 0, the read-only registers unchanged). The trace is then armed
+before the first SOF, and TRACE_STATUS must read exactly 0x10000 (running,
+next index 0). While capture runs, single reads at 0xC000 and 0xFFFC and a
+16-word burst at 0xC100 must return 0xDEADDEAD with no error bit. The entries
+are read back in bursts of 256 words and written to ``trace.hex`` in the
+test's output folder.
+
+The expected entries come from the scenario and the model's ``reports.hex``.
+Timestamps are checked against the core's report port (``rf_valid``,
+``rf_ready``, ``rf_data``), which the testbench times in clk_core cycles. The
+entry times are rebuilt from the 8-bit deltas, and the gap between two
+accepted records must equal the port's gap when no delta on the way is 255,
+and be at least the sum of the deltas when one is. Every delta after the first
+entry must be at least 1.
+
+.. list-table:: Trace tests
+   :header-rows: 1
+
+   * - Test
+     - Setup
+     - Checks
+   * - top_trace_events
+     - TRACE_RECORD 0xFFCFE7, TRACE_TRIGGER bit 2, TRACE_POST 8,191, stopped with TRACE_CTRL bit 2 after the ring has drained
+     - before the stop: TRACE_CTRL 1, TRACE_STATUS running and triggered, reads 0xDEADDEAD. After it: TRACE_CTRL 0, TRACE_STATUS triggered only, TRACE_START 0, TRACE_TRIGGER_INDEX at the first entry with bit 2. Every entry non-empty and inside TRACE_RECORD. Entries per event for S slots and U USER records: bits 0, 5, 6, 7 2S each; bits 1, 10 U; bits 2, 11, 14, 16, 17, 20, 21, 23 S; bit 22 U + S; bits 8, 9, 15, 18, 19 none. RELEASES_SENT equals S. Order: occasion starts alternate between occasions 0 and 1 (bit 14), records written and records accepted each follow the model's record types, SOF and EOF alternate, EOF k before header k written (bit 17), both header words of slot k before its occasion 0 starts, occasion start before bank full before bank free, SLOT record written before accepted and before its release request and acknowledge, record k taken by the link after it was written. Timestamps as above
+   * - top_trace_trigger
+     - TRACE_RECORD bits 10 and 11, TRACE_TRIGGER bit 11, TRACE_POST 10
+     - the capture ends by itself: TRACE_STATUS 0x20000 plus next index U0 + 11 (U0 the USER records of the first slot), TRACE_CTRL 0, TRACE_TRIGGER_INDEX U0, TRACE_START 0. Entries 0 to U0 + 10 hold exactly bit 10 or bit 11 in the model's record order, timestamps as above. TRACE_STATUS is unchanged after the run. With the chip idle: trigger now gives TRACE_STATUS 0x30001 and TRACE_TRIGGER_INDEX 0 and keeps the capture running, stop gives 0x20001 and an entry 0 with no event, and a stop before any trigger gives 0
+
+Neither test fills the 8,192 entries (the short run gives about 350), so a
+wrapped ring, TRACE_START above 0, status bit 18 and page 1 are not exercised.
 
 Decisions
 ---------
@@ -346,6 +403,21 @@ specification.
   bit 16 set) while it waits for the SOFs it still expects. The testbench takes
   the ring as drained when SLOTS_STORED equals SLOTS_RELEASED after the stream
   has ended.
+* Trace event 0 fires for each header word, so a slot gives two entries with
+  it. Event 14 sets bit 5 in the same entry, because occasion 1 starting is an
+  occasion start.
+* An entry holds only the events that TRACE_RECORD selects. An entry written
+  by trigger now holds the recorded events of that cycle, none on an idle chip.
+* Arming starts the write index at 0, as TRACE_START reads 0 until the ring
+  wraps.
+* A read of the trace memory while capture runs is answered normally with
+  0xDEADDEAD and no error bit, since none of the status word's errors applies.
+* The interface document does not say which word of a record marks it as
+  written or accepted. The timestamp check therefore accepts gaps that match
+  either the first words or the last words, for every record of the run.
+* The report link takes one record per frame, so records taken (event 22) are
+  far more than 16 clk_rpt cycles apart and never merge. One release request
+  and one acknowledge (events 23 and 16) are expected per SLOT record.
 * A weight set needs 2,048 register writes, about 450 us through the USB FIFO,
   so a scheduled set must be written at least that long before the occasion that
   triggers its commit. A script that reaches its wait after that occasion has

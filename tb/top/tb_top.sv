@@ -43,6 +43,15 @@ module tb_top;
   localparam logic [15:0] RPT_CTRL         = 16'h3000;
   localparam logic [15:0] RECORDS_SENT     = 16'h3004;
   localparam logic [15:0] RELEASES_SENT    = 16'h3008;
+  localparam logic [15:0] TRACE_CTRL       = 16'h8000;
+  localparam logic [15:0] TRACE_STATUS     = 16'h8004;
+  localparam logic [15:0] TRACE_RECORD     = 16'h8008;
+  localparam logic [15:0] TRACE_TRIGGER    = 16'h800c;
+  localparam logic [15:0] TRACE_POST       = 16'h8010;
+  localparam logic [15:0] TRACE_START      = 16'h8014;
+  localparam logic [15:0] TRACE_TRIGGER_INDEX = 16'h8018;
+  localparam logic [15:0] TRACE_PAGE       = 16'h801c;
+  localparam logic [15:0] TRACE_DATA       = 16'hc000;
 
   localparam logic [31:0] ID_VALUE = 32'h5052_4143;
   localparam real SLOT_LIMIT_NS = 10.0e6;
@@ -91,7 +100,7 @@ module tb_top;
   typedef enum int {
     TEST_UNKNOWN, TEST_NORMAL, TEST_STALLS, TEST_CRC, TEST_DRIFT, TEST_CLOCK_LOSS,
     TEST_RESET_FH, TEST_RESET_SDRAM, TEST_RESET_CORE, TEST_RESET_RPT, TEST_RESET_HOST,
-    TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP
+    TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -110,6 +119,8 @@ module tb_top;
     if (name == "no_radio") return TEST_NO_RADIO;
     if (name == "bus_timeout") return TEST_BUS_TIMEOUT;
     if (name == "weight_swap") return TEST_WEIGHT_SWAP;
+    if (name == "trace_events") return TEST_TRACE_EVENTS;
+    if (name == "trace_trigger") return TEST_TRACE_TRIGGER;
     return TEST_UNKNOWN;
   endfunction
 
@@ -598,6 +609,8 @@ module tb_top;
     read_reg(RELEASES_SENT, value);
   endtask
 
+  `include "trace_checks.svh"
+
   // main sequence
   initial begin
     logic [31:0] value;
@@ -671,6 +684,18 @@ module tb_top;
       open_probes();
     configure_core();
     start_capture(stored_slots);
+    if (test == TEST_TRACE_EVENTS || test == TEST_TRACE_TRIGGER) begin
+      load_model_types();
+      trace_registers();
+    end
+    if (test == TEST_TRACE_EVENTS)
+      trace_arm(EVENTS_RECORDED, 24'(1 << EV_SLOT_WRITTEN), 8191);
+    if (test == TEST_TRACE_TRIGGER)
+      trace_arm(RECORDS_ACCEPTED, 24'(1 << EV_SLOT_ACCEPTED), TRIGGER_POST);
+    if (test == TEST_TRACE_EVENTS || test == TEST_TRACE_TRIGGER) begin
+      expect_trace_register(TRACE_STATUS, 32'h0001_0000, "capture running, nothing written");
+      expect_trace_busy("armed");
+    end
     if (test == TEST_NO_RADIO) begin
       while ($realtime < clock_on_ns)
         #5us;
@@ -702,7 +727,9 @@ module tb_top;
 
     // test actions in mid-traffic
     case (test)
-      TEST_NORMAL, TEST_DRIFT, TEST_CRC, TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP: ;
+      TEST_NORMAL, TEST_DRIFT, TEST_CRC, TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP,
+      TEST_TRACE_EVENTS: ;
+      TEST_TRACE_TRIGGER: trace_trigger_capture();
       TEST_STALLS: begin
         wait_occasions(3);
         $display("%0t tb_top: report link disabled", $realtime);
@@ -742,6 +769,10 @@ module tb_top;
 
     if (!script_done)
       fail("the register script did not finish");
+    if (test == TEST_TRACE_EVENTS)
+      trace_events_check();
+    if (test == TEST_TRACE_TRIGGER)
+      trace_trigger_end();
 
     // counters against the records
     read_reg(SLOTS_PROCESSED, value);
