@@ -81,7 +81,9 @@ module radio_model_tb;
       2'd2: word = expected2[index];
       default: word = expected3[index];
     endcase
-    return word[6'(35 - n % 36)];
+    // Convert to unsigned, because the signed 6-bit cast turns bits 35 to 32
+    // into negative indices.
+    return word[$unsigned(6'(35 - n % 36))];
   endfunction
 
   real bit_ps;

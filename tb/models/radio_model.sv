@@ -97,7 +97,9 @@ module radio_model #(
       block = block % longint'(stream_blocks[lane]);
     end
     word = block_of(lane, block);
-    return word[6'(BLOCK_BITS - 1 - n % BLOCK_BITS)];
+    // The size cast keeps the sign of the longint, so bits 35 to 32 would index
+    // -29 to -32 (an X in Icarus) without the unsigned conversion.
+    return word[$unsigned(6'(BLOCK_BITS - 1 - n % BLOCK_BITS))];
   endfunction
 
   task automatic load_lane(input int lane);

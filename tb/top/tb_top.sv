@@ -718,6 +718,17 @@ module tb_top;
     else
       poll_reg(RX_STATUS, 32'hf, 32'hf, (sof_ns(0) - $realtime) / 1000.0, "block lock before the first SOF");
     $display("%0t tb_top: first SOF due at %0.1f us", $realtime, sof_ns(0) / 1000.0);
+
+    // Stop a stream that stalls before the core at once, rather than at the
+    // time-out many slots later.
+    fork
+      begin
+        while ($realtime < sof_ns(1) + 100000.0)
+          #1us;
+        if (occasions_started == 0)
+          $fatal(1, "FAIL tb_top %s: no occasion started 100 us after the second SOF", test_name);
+      end
+    join_none
     fork
       begin
         run_script(1'b1);

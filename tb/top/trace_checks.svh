@@ -220,8 +220,10 @@
   // accepted records with the report port. Which word of a record counts as
   // its acceptance is open, so the deltas must match either the first words
   // or the last words throughout.
+  int accepted [8192];
+
   task automatic check_record_times(input int first_entry);
-    int     accepted [$];
+    int     accepted_count;
     longint span;
     bit     saturated;
     int     exact;
@@ -230,18 +232,21 @@
     longint first_gap;
     longint last_gap;
 
+    accepted_count = 0;
     for (int i = first_entry; i < trace_count; i++)
-      if ((trace_entries[i][23:0] & RECORDS_ACCEPTED) != 0)
-        accepted.push_back(i);
-    if (record_first_cycle.size() < accepted.size() || record_last_cycle.size() < accepted.size()) begin
+      if ((trace_entries[i][23:0] & RECORDS_ACCEPTED) != 0) begin
+        accepted[accepted_count] = i;
+        accepted_count++;
+      end
+    if (record_first_cycle.size() < accepted_count || record_last_cycle.size() < accepted_count) begin
       fail($sformatf("%0d accepted records in the trace, %0d seen at the report port",
-                     accepted.size(), record_last_cycle.size()));
+                     accepted_count, record_last_cycle.size()));
       return;
     end
     exact = 0;
     first_wrong = 0;
     last_wrong = 0;
-    for (int k = 1; k < accepted.size(); k++) begin
+    for (int k = 1; k < accepted_count; k++) begin
       span = 0;
       saturated = 1'b0;
       for (int i = accepted[k-1] + 1; i <= accepted[k]; i++) begin
@@ -261,7 +266,7 @@
       end
     end
     $display("tb_top: %0d record gaps timed exactly, %0d through a saturated delta; mismatches %0d (first words) %0d (last words)",
-             exact, accepted.size() - 1 - exact, first_wrong, last_wrong);
+             exact, accepted_count - 1 - exact, first_wrong, last_wrong);
     if (exact == 0)
       fail("no record gap short enough to time exactly");
     if (first_wrong != 0 && last_wrong != 0)
