@@ -34,7 +34,7 @@ Make targets
      - about 40 seconds
    * - ``make tb-top-short``
      - top-level suite on short slots, Verilator (``TBTOP_ICARUS=1`` adds an Icarus run of every test, ``TBTOP_ICARUS=1 TBTOP_ONLY=_icarus`` runs only those)
-     - about 4 minutes with ``TBTOP_JOBS=6``, Icarus about 40 minutes per test on 16-bin slots
+     - about 5 minutes with ``TBTOP_JOBS=6``, Icarus 16 to 53 minutes per test
    * - ``make tb-top-full``
      - top-level run of one full-size slot, outside CI
      - see the run record
@@ -445,6 +445,50 @@ Results
      - not run
    * - ``make tb-top-standin``
      - 9 passed, 0 failed in 3 minutes (build 64 s, each test 18 to 51 s). top_normal: 102 records and every stage file equal to the model, 2 ms simulated in 17 s (93 us/s). Passed as well: stalls, reset_host, reset_rpt (10 slots, none lost), bus_timeout (timeout after 10.44 us), weight_swap (5 slots exact with set 6 from slot 3), no_radio (block lock 227 us after the radio clock appeared), clock_loss (relock 138 us after the clock returned, RX_RELOCK_TIME 19), drift at +100 and -100 ppm. With the stand-in these show the host port, core, report link and receiver only, not the bridge.
+   * - ``make tb-top-short TBTOP_JOBS=6`` with the trace tests (Verilator)
+     - 17 passed, 1 failed in 4 minutes 48 seconds. top_trace_events fails, see below. top_trace_trigger passes: the capture stops by itself with TRACE_STATUS 0x20029, so 41 entries (30 USER records of slot 0, the SLOT record as trigger entry at index 30, 10 more), 38 record gaps timed exactly and 2 through a saturated delta.
+   * - top_trace_events
+     - fails on one rule. Event 16 (release acknowledged by the bridge) is logged twice per release: 6 entries for 3 releases while RELEASES_SENT reads 3, each pair 5 or 6 clk_core cycles apart (entries 119 and 120, 233 and 234, 346 and 347). The extra entry also lands before the next SLOT record, so the order check of the acknowledge fails as well. Everything else agrees with the interface document: 348 entries, the trigger at entry 115, every other count, the order rules and 96 record gaps timed exactly. The acknowledge enters the trace as the level of rel_ack (``sdram_events`` bit 0 in rtl/top/prach_top.sv) rather than as its rising edge, so the event sender passes it again after its 16-cycle hold-off while the acknowledge is still high. The RTL is not changed here, and the test stays in the suite as a miss.
+   * - Icarus, first attempt after the test-code change
+     - every whole-chip run stalled before the first slot: after 2,100 s the runs on 16-bin slots had simulated 4.1 ms and written no correlator output, where Verilator ends them at 1.84 ms. The radio model sent X for bits 35 to 32 of every block (the sync header), because the signed 6-bit cast of a longint index turned them into negative indices. The receiver locked on the unknown headers, so the block lock check passed, and never passed a frame. The radio model and its own check now index with an unsigned value, and the check fails in Icarus on the old model. Runs that stall like this now stop 100 us after the second SOF.
+   * - ``make tb-top-short TBTOP_ICARUS=1 TBTOP_ONLY=_icarus TBTOP_JOBS=6`` after the radio model fix
+     - 16 passed, 1 failed in 85 minutes, see the table below. Icarus simulated 1 to 2 us of the chip per second on a shared machine, against about 60 us per second in Verilator.
+
+.. list-table:: Icarus whole-chip runs, 6 side by side
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Run time
+   * - top_normal_icarus
+     - passed, records and every stage file equal to the model
+     - 970 s
+   * - top_stalls_icarus, top_reset_host_icarus
+     - passed
+     - 973 s, 980 s
+   * - top_crc_icarus, top_drift_fast_radio_icarus, top_drift_slow_radio_icarus, top_no_radio_icarus, top_bus_timeout_icarus
+     - passed
+     - 1,135 s, 1,165 s, 1,382 s, 1,381 s, 1,332 s
+   * - top_reset_rpt_icarus, top_reset_sdram_icarus, top_clock_loss_icarus, top_reset_core_icarus, top_reset_fh_icarus
+     - passed
+     - 2,465 s, 2,714 s, 2,882 s, 3,020 s, 3,193 s
+   * - top_trace_events_icarus
+     - failed, with the same two errors as in Verilator (event 16 twice per release)
+     - 1,267 s
+   * - top_unknown_test_fails_icarus
+     - the unknown name stops the run at time 0
+     - 1 s
+   * - top_trace_trigger_icarus, top_weight_swap_icarus
+     - passed
+     - 1,101 s, 1,677 s
+
+Checks seen to fail on planted faults: every check of the trace tests, through a
+patched copy of the testbench that corrupts what the host reads back (each
+trace register in turn, an entry's delta, event bits moved to another entry or
+cleared, a record type swapped, a read from an unmapped address, the report
+port times dropped), 36 runs that each failed with the message of the check it
+aimed at. The stall check fired at 846 us in a run that never set up the
+capture, and ``+test=bogus`` stops both simulators (top_unknown_test_fails).
 
 Checks seen to fail on real faults during these runs: the report checker on
 records formed with the old weight set when the commit came too late, the
