@@ -160,7 +160,9 @@ pointer on every cycle and moves each word into a two-word output stage as
 soon as the stage has room, so rd_data and rd_valid come from flops and
 rd_ready reaches neither the RAM address nor the pointers. The empty flag is
 kept for the next cycle from the binary pointers, so the pop that moves the
-RAM address depends on flops only. A word takes one
+RAM address depends on flops only. Each side also keeps its pointer plus one and
+that value's Gray code in flops, so a push or a pop only enables or selects
+them and no carry chain follows it. A word takes one
 read cycle more than it would without the stage.
 
 The write side decodes the crossed read pointer into a flop and tests for room

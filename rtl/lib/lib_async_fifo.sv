@@ -50,7 +50,7 @@ module lib_async_fifo #(
 
   logic [1:0]  rd_state;
   logic [AW:0] rd_ptr;
-  logic [AW:0] rd_ptr_next;
+  logic [AW-1:0] rd_addr_next;
   logic [AW:0] rd_ptr_gray;
   logic [AW:0] wr_ptr_gray_r;
   logic        wr_hold_r;
@@ -132,22 +132,33 @@ module lib_async_fifo #(
   // The pointer seen by the read side has no reset. It is cleared only once
   // the read side holds, because a jump to zero while the read side still
   // runs would cross as several changing bits and look like new words.
+  // The next pointer and its Gray code are kept in flops, so a push only
+  // enables the pointer flops and no carry chain follows it.
+  logic [AW:0] wr_ptr_inc;
+  logic [AW:0] wr_count_idle;
+  logic [AW:0] wr_count_push;
+
   always_ff @(posedge wr_clk) begin
     if (wr_state == W_HOLD) begin
       if (rd_flags_w[0]) begin
         wr_ptr      <= '0;
+        wr_ptr_inc  <= (AW + 1)'(1);
         wr_ptr_gray <= '0;
       end
-    end else begin
-      wr_ptr      <= wr_ptr + wr_push;
-      wr_ptr_gray <= to_gray(wr_ptr + wr_push);
+    end else if (wr_push) begin
+      wr_ptr      <= wr_ptr_inc;
+      wr_ptr_inc  <= wr_ptr_inc + 1'b1;
+      wr_ptr_gray <= to_gray(wr_ptr_inc);
     end
   end
+
+  assign wr_count_idle = wr_ptr - rd_ptr_w;
+  assign wr_count_push = wr_ptr_inc - rd_ptr_w;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) wr_count <= '0;
     else if (wr_state == W_HOLD) wr_count <= '0;
-    else wr_count <= wr_ptr + wr_push - rd_ptr_w;
+    else wr_count <= wr_push ? wr_count_push : wr_count_idle;
   end
 
   // Read side handshake
@@ -180,16 +191,31 @@ module lib_async_fifo #(
   assign rd_data  = out_word[0];
   assign out_pop  = rd_valid && rd_ready;
 
-  // Likewise the read pointer is cleared only while the write side holds
+  // Likewise the read pointer is cleared only while the write side holds. The
+  // next pointer and its Gray code are kept in flops, so a pop only selects.
+  logic [AW:0] rd_ptr_inc;
+  logic [AW:0] rd_gray_inc;
+
   always_comb begin
-    if (rd_state == R_RUN) rd_ptr_next = rd_ptr + rd_pop;
-    else if (wr_hold_r)    rd_ptr_next = '0;
-    else                   rd_ptr_next = rd_ptr;
+    if (rd_state == R_RUN) rd_addr_next = rd_pop ? rd_ptr_inc[AW-1:0] : rd_ptr[AW-1:0];
+    else if (wr_hold_r)    rd_addr_next = '0;
+    else                   rd_addr_next = rd_ptr[AW-1:0];
   end
 
   always_ff @(posedge rd_clk) begin
-    rd_ptr      <= rd_ptr_next;
-    rd_ptr_gray <= to_gray(rd_ptr_next);
+    if (rd_state == R_RUN) begin
+      if (rd_pop) begin
+        rd_ptr      <= rd_ptr_inc;
+        rd_ptr_inc  <= rd_ptr_inc + 1'b1;
+        rd_ptr_gray <= rd_gray_inc;
+        rd_gray_inc <= to_gray(rd_ptr_inc + 1'b1);
+      end
+    end else if (wr_hold_r) begin
+      rd_ptr      <= '0;
+      rd_ptr_inc  <= (AW + 1)'(1);
+      rd_ptr_gray <= '0;
+      rd_gray_inc <= to_gray((AW + 1)'(1));
+    end
   end
 
   // output stage, emptied whenever the read side leaves R_RUN
@@ -213,6 +239,11 @@ module lib_async_fifo #(
   // is a cycle older, which errs on the safe side. rd_count counts the words
   // in the FIFO and the output stage after this cycle's pop.
   logic [AW:0] wr_ptr_r;
+  logic [AW:0] rd_count_idle;
+  logic [AW:0] rd_count_pop;
+
+  assign rd_count_idle = wr_ptr_r - rd_ptr + (AW + 1)'(out_count);
+  assign rd_count_pop  = rd_count_idle - 1'b1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -221,9 +252,9 @@ module lib_async_fifo #(
       rd_count <= '0;
     end else begin
       wr_ptr_r <= from_gray(wr_ptr_gray_r);
-      rd_empty <= (rd_state != R_RUN) || (rd_ptr_next == wr_ptr_r);
+      rd_empty <= (rd_state != R_RUN) || (rd_pop ? rd_ptr_inc == wr_ptr_r : rd_ptr == wr_ptr_r);
       if (rd_state != R_RUN || wr_hold_r) rd_count <= '0;
-      else rd_count <= wr_ptr_r - rd_ptr + (AW + 1)'(out_count) - (AW + 1)'(out_pop);
+      else rd_count <= out_pop ? rd_count_pop : rd_count_idle;
     end
   end
 
@@ -235,7 +266,7 @@ module lib_async_fifo #(
     .wr_data(wr_data),
     .rd_clk (rd_clk),
     .rd_en  (1'b1),
-    .rd_addr(rd_ptr_next[AW-1:0]),
+    .rd_addr(rd_addr_next),
     .rd_data(ram_word)
   );
 

@@ -364,14 +364,18 @@ module prach_top (
   logic [15:0] core_events;
   logic [1:0]  rpt_events;
   logic        clock_lost_seen, core_reset_seen, rp_stall_seen, rf_stall_seen, rel_req_seen;
+  logic        rel_ack_seen;
 
+  // each level event is recorded on its rising edge only
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
       clock_lost_seen <= 1'b0;
       core_reset_seen <= 1'b0;
+      rel_ack_seen    <= 1'b0;
     end else begin
       clock_lost_seen <= fh_clock_lost;
       core_reset_seen <= core_in_reset_sd;
+      rel_ack_seen    <= rel_ack;
     end
   end
 
@@ -381,7 +385,7 @@ module prach_top (
     core_in_reset_sd & ~core_reset_seen,
     fh_clock_lost & ~clock_lost_seen,
     rp_wr_valid & rp_wr_ready & rp_wr_data[32],
-    rel_ack
+    rel_ack & ~rel_ack_seen
   };
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin

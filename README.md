@@ -117,15 +117,22 @@ reason.
 8. The Murphi models check deadlock freedom but not liveness (that the ring can
    always drain); the liveness runs did not finish. Two guards of the release
    walk are not exercised by the pipeline model.
-9. The receiver bench and the whole-chip suite run in Verilator. The whole-chip
-   Icarus runs under TBTOP_ICARUS=1 are invalid: Icarus 13 stops at the
-   testbench's `case (test_name)` with an operand width error and runs the
-   no-radio branch for every test. The receiver bench was stopped in Icarus as
-   about 40 times slower. The four-state run uses a bench of its own.
+9. The whole-chip short suite runs in Verilator in CI. Its Icarus runs
+   (`make tb-top-short TBTOP_ICARUS=1 TBTOP_ONLY=_icarus`) take 16 to 53
+   minutes per test and were run once by hand: 16 passed and
+   top_trace_events_icarus failed, before the trace event fault below was
+   fixed, and they were not rerun after it. In that Icarus run the receiver
+   reached block lock on unknown sync headers from a faulty radio model; the
+   model is fixed, and why the lock logic accepted unknown headers was not
+   examined. The receiver bench was stopped in Icarus as about 40 times
+   slower. The four-state run uses a bench of its own.
 10. The gate-level smoke test passed once, but `make netlist-smoke` takes about
     30 minutes to build and its planted fault has not yet been seen caught.
-    Toggle coverage was not collected, and no test arms the trace capture
-    (core_trace has 52.6 % line coverage).
+    Toggle coverage was not collected. The trace tests (top_trace_events,
+    top_trace_trigger) do not cover a ring that wraps, TRACE_START above 0,
+    page 1 of the trace memory, events 3, 4, 12 and 13 or the 16-cycle merge,
+    and core_trace's line coverage was not measured again after they were
+    added.
 11. Timing is not met in the whole design (runs/pnr-full.md, commit 711c056):
     clk_sdram reaches 92 to 95 MHz against 143, clk_rpt 129 to 133 against 150
     and clk_fh 134 to 149 against 150. Routing is 70 to 85 % of every failing
