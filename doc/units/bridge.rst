@@ -408,7 +408,7 @@ and its result.
    * - bridge_lane_missing
      - one lane sends no frame for a slot
      - slot closes at that lane's next SOF, damaged
-     - tb-bridge, lane 2 sends nothing in slot 603 of eight: H0 of slot 603 is pushed 8 cycles after lane 2's next SOF, damaged, and that SOF starts lane 2's frame of 604; slots 604 to 607 whole and undamaged, SLOTS_DAMAGED 1; pass
+     - tb-bridge, lane 2 sends nothing in slot 603 of eight: H0 of slot 603 is pushed after lane 2's next SOF, damaged, and that SOF starts lane 2's frame of 604; slots 604 to 607 whole and undamaged, SLOTS_DAMAGED 1; pass
    * - bridge_stream_to_burst
      - arm burst mode in the middle of a streamed frame
      - the frame finishes in streaming mode, the burst starts at the next SOF
@@ -463,9 +463,16 @@ Decisions
   release of k entries keeps rel_ack low for about k + 5 cycles, and
   SLOTS_RELEASED counts each entry as it is freed. No replay read starts while
   a release is in progress.
-- The control path judges a lane head only if it was already valid in the
-  previous cycle, so a word that has just arrived waits for the lane's next
-  turn (four cycles).
+- The control path serves each lane every fourth cycle in four registered
+  steps: it picks the lane's head and state, judges them against the slot,
+  decides, and acts (pops the head and changes the slot) three cycles after
+  the pick. It acts only on a head that was valid at the pick, so a word that
+  has just arrived is acted on three to six cycles later.
+- A lane waits for its next turn when the state it was judged on may have
+  changed since: after an open in the last four cycles, the end of a lane's
+  frame in the last two, a close in the last three, a missing lane just found,
+  or while the slot is closing or fh_clock_lost is seen. A lane with a data
+  word for the engine, in a write burst or picked for one is not served.
 - READ_LATENCY is 7 for the PLL A phases 23/32 and 14/32 and the budget's board
   figures. It is a parameter of bridge_ctrl.
 - A write burst that finds no data word at the lane head masks that word and
@@ -489,13 +496,16 @@ Known limits
 
 - The fabric dq output flops are not constrained to the pins' neighbourhood,
   so the 0.5 to 2.5 ns assumed for them has not been checked in a placed design.
-- bridge_ctrl reaches 170.4 to 182.3 MHz out of context over three seeds
-  (runs/ooc-bridge.md), above the 142.857 MHz clock and below the 190 MHz
-  target. The metadata RAM leaves through the DP16KD output register
+- bridge_ctrl reaches 183.8, 191.5 and 187.0 MHz out of context on seeds 1
+  to 3 (runs/ooc-bridge.md), above the 142.857 MHz clock and on two seeds below
+  the 190 MHz target. The metadata RAM leaves through the DP16KD output register
   (lib_ram_1clk OUTPUT_REG), and ``make bridge-ram-check`` shows the netlist
-  and the model giving each word on the same edge. The limit is now the
-  scheduler pick into the next job's fields, the writer's control decision
-  and the damaged flag into the RAM write data, five to six LUTs each.
+  and the model giving each word on the same edge. The writer's control path
+  runs in four registered steps, and lane_ready is one LUT from registers. The
+  limit is now the scheduler pick into the next job's fields, the engine's
+  issue decision into the command register enables and the reservation count,
+  five to six LUTs each. The whole design has not been placed and routed with
+  this controller.
 - ``make tb-bridge`` (60 passed, 0 failed, 82 s) and ``make tb-bridge-full`` (14
   passed, as built and with the SDRAM throttled) run with READ_LATENCY 7, the
   SDRAM clock at 23/32 and the capture clock at 14/32. With READ_LATENCY 8

@@ -131,7 +131,6 @@ module bridge_ctrl #(
   logic        init_at_rfc, init_at_wait, init_at_rp, init_at_refresh, init_at_mode;
   logic [6:0]  eng_count;
   logic        write_issue, read_issue, read_cancel;
-  logic [1:0]  issue_lane;
   logic        rel_busy;
   logic        read_job_active;
   logic [11:0] inflight;
@@ -139,6 +138,9 @@ module bridge_ctrl #(
   logic        job_write_active;
   logic [1:0]  job_lane;
   logic        burst_damage;
+  logic        next_write;
+  logic [1:0]  next_lane;
+  logic [3:0]  next_write_lane, write_issue_lane, write_issued;
   logic        close_now;
   logic        open_step;
   logic        ring_full, replay_pending, replay_above_mark, replay_below_mark;
@@ -188,76 +190,181 @@ module bridge_ctrl #(
   logic        gap_pending;
   logic [11:0] gap_first, gap_count;
   logic [8:0]  burst_left;
+  logic        burst_running;
   logic        burst_armed;
 
   logic [22:0] write_base;
   logic [1:0]  ctl_lane;
 
-  // control words and discarded data, one lane per cycle
-  logic        ctl_take, ctl_others_busy;
-  logic [1:0]  ctl_kind;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [31:0] ctl_word;    // reserved SOF bits
-  // verilator lint_on UNUSEDSIGNAL
-
   logic lanes_done;
   assign lanes_done = lane_state[0] == LANE_DONE && lane_state[1] == LANE_DONE
                       && lane_state[2] == LANE_DONE && lane_state[3] == LANE_DONE;
 
-  logic [3:0] lane_in_burst, lane_take;
-  logic       ctl_valid_early, ctl_mismatch;
-  logic [3:0] lane_accepts;
-  logic       open_settle;
+  logic [3:0] lane_in_burst;
+  logic [3:0] lane_burst_ok;
 
-  // A lane whose frame goes to the ring has its data words left for the
-  // engine. The flag is a cycle old: a lane's own state changes only at its
-  // own turn or at a close, and the slot's store decision lands at the end of
-  // open_step, so the control path also waits for the cycle after it.
+  // The control path serves one lane per cycle in four steps, each into
+  // registers: pick the lane's head and state, judge them against the slot,
+  // decide unless an event of the last cycles may have changed the outcome,
+  // and act (pop the head and change the slot). ctl_pick and ctl_next are
+  // one-hot copies of ctl_lane + 3 and ctl_lane + 1, the lanes of the pick
+  // and the decision.
+  logic [3:0] ctl_pick, ctl_next;
+  logic [3:0] act_pop;
+  logic       act_frame, act_done, act_join, act_open, act_end, act_close, act_damage, act_hold;
+  logic       open_settle, closing_before;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_accepts <= '0;
-      open_settle  <= 1'b0;
+      ctl_pick <= 4'b1000;
+      ctl_next <= 4'b0010;
     end else begin
-      open_settle <= open_step;
+      ctl_pick <= {ctl_pick[2:0], ctl_pick[3]};
+      ctl_next <= {ctl_next[2:0], ctl_next[3]};
+    end
+  end
+
+  // Pick. A lane in a write burst, or about to get one, is left alone, and so
+  // is a data word that waits for the engine. The head picked is then still
+  // the same word when the lane acts three cycles later, because only the
+  // lane's own turn and a write burst can pop it.
+  logic        pick_valid, pick_busy, pick_waits, pick_sof, pick_data, pick_eof_ok, pick_full;
+  lane_state_t pick_state;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid  <= 1'b0;
+      pick_busy   <= 1'b0;
+      pick_waits  <= 1'b0;
+      pick_sof    <= 1'b0;
+      pick_data   <= 1'b0;
+      pick_eof_ok <= 1'b0;
+      pick_full   <= 1'b0;
+      pick_state  <= LANE_IDLE;
+    end else begin
+      pick_valid  <= 1'b0;
+      pick_busy   <= 1'b0;
+      pick_waits  <= 1'b0;
+      pick_sof    <= 1'b0;
+      pick_data   <= 1'b0;
+      pick_eof_ok <= 1'b0;
+      pick_full   <= 1'b0;
+      pick_state  <= LANE_IDLE;
+      for (int l = 0; l < 4; l++) begin
+        if (ctl_pick[l]) begin
+          pick_valid  <= lane_valid[l];
+          pick_busy   <= lane_in_burst[l] || lane_burst_ok[l] || next_write_lane[l];
+          pick_waits  <= head_kind[l] == KIND_DATA && slot_store && lane_state[l] == LANE_FRAME && !lane_full[l];
+          pick_sof    <= head_kind[l] == KIND_SOF;
+          pick_data   <= head_kind[l] == KIND_DATA;
+          pick_eof_ok <= head_kind[l] == KIND_EOF && head_word[l][0] && head_word[l][1];
+          pick_full   <= lane_full[l];
+          pick_state  <= lane_state[l];
+        end
+      end
+    end
+  end
+
+  // Judge. Once a lane has ended its frame, an SOF on a lane that never
+  // joined starts that lane's next frame. It closes the slot like the next SOF
+  // of a lane that has ended, and stays at the head.
+  logic judge_ready, judge_pop, judge_open, judge_join, judge_done, judge_close, judge_damage;
+  logic others_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judge_ready  <= 1'b0;
+      judge_pop    <= 1'b0;
+      judge_open   <= 1'b0;
+      judge_join   <= 1'b0;
+      judge_done   <= 1'b0;
+      judge_close  <= 1'b0;
+      judge_damage <= 1'b0;
+      others_busy  <= 1'b0;
+    end else begin
+      judge_ready <= pick_valid && !pick_busy && !pick_waits;
+
+      // open a slot with the settings of this moment, or join it
+      judge_open <= pick_sof && !slot_open && !fh_clock_lost;
+      judge_join <= pick_sof && slot_open && pick_state == LANE_IDLE && !slot_ended;
+      judge_pop  <= !pick_sof || (slot_open ? pick_state == LANE_IDLE && !slot_ended : !fh_clock_lost);
+
+      // An SOF in a frame ends the frame and stays. A word other than data or
+      // SOF ends it too, and only a good EOF of a full frame leaves the slot
+      // undamaged.
+      judge_done   <= pick_state == LANE_FRAME && !pick_data;
+      judge_damage <= pick_state == LANE_FRAME
+                      && (pick_sof || (pick_data ? slot_store : !pick_eof_ok || (slot_store && !pick_full)));
+
+      // an SOF of the next slot closes this one, unless a lane in its frame
+      // still has a word waiting
+      judge_close <= pick_sof && slot_open && pick_state != LANE_FRAME
+                     && (pick_state == LANE_DONE || slot_ended);
+      others_busy <= 1'b0;
       for (int l = 0; l < 4; l++)
-        lane_accepts[l] <= slot_open && slot_store && lane_state[l] == LANE_FRAME && !lane_full[l];
+        if (lane_state[l] == LANE_FRAME && lane_valid[l]) others_busy <= 1'b1;
     end
   end
 
-  // Look at the next lane's head a cycle early. A head that was valid then is
-  // the same word now, because only a write burst pops it in between, and that
-  // keeps the lane from the control path. The slot fields change only at an
-  // open, which is followed by open_step.
+  // Decide. The judgment rests on the lane state of three cycles ago and the
+  // slot state of two, so the lane waits for its next turn after any event
+  // that may have changed them since: an open in the last four cycles, a lane
+  // that ended in the last two, a close in the last three, a missing lane
+  // just found, or a clock loss. The hold after a lane's end also covers the
+  // cycles between the end of the last lane and slot_closing.
+  logic ctl_wait, ctl_hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl_valid_early <= 1'b0;
-      ctl_mismatch    <= 1'b0;
+      open_settle    <= 1'b0;
+      closing_before <= 1'b0;
+      ctl_wait       <= 1'b0;
     end else begin
-      ctl_valid_early <= lane_valid[ctl_lane + 2'd1];
-      ctl_mismatch    <= head_word[ctl_lane + 2'd1][23:12] != slot_number
-                         || head_word[ctl_lane + 2'd1][7:0] != slot_bins;
+      open_settle    <= open_step;
+      closing_before <= slot_closing;
+      ctl_wait       <= act_open || open_step || open_settle || act_end || slot_closing || closing_before;
     end
   end
 
-  // judge every lane head at once, then pick the lane of this cycle
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      lane_take[l] = !lane_in_burst[l] && !(head_kind[l] == KIND_DATA && lane_accepts[l]);
+  assign ctl_hold = !judge_ready || ctl_wait || act_hold || slot_closing || (slot_open && fh_clock_lost);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      act_pop    <= '0;
+      act_frame  <= 1'b0;
+      act_done   <= 1'b0;
+      act_join   <= 1'b0;
+      act_open   <= 1'b0;
+      act_end    <= 1'b0;
+      act_close  <= 1'b0;
+      act_damage <= 1'b0;
+      act_hold   <= 1'b0;
+    end else begin
+      act_pop    <= !ctl_hold && judge_pop ? ctl_next : 4'b0000;
+      act_frame  <= !ctl_hold && (judge_open || judge_join);
+      act_done   <= !ctl_hold && judge_done;
+      act_join   <= !ctl_hold && judge_join;
+      act_open   <= !ctl_hold && judge_open;
+      act_end    <= !ctl_hold && judge_done;
+      act_close  <= !ctl_hold && judge_close && !others_busy;
+      act_damage <= !ctl_hold && (judge_damage || (judge_close && !others_busy));
+      act_hold   <= !ctl_hold && (judge_open || judge_done || (judge_close && !others_busy));
     end
-    ctl_kind = head_kind[ctl_lane];
-    ctl_word = head_word[ctl_lane];
-    ctl_take = ctl_valid_early && lane_take[ctl_lane] && !slot_closing && !(slot_open && lanes_done)
-               && !open_step && !open_settle;
-    ctl_others_busy = 1'b0;
-    for (int l = 0; l < 4; l++) begin
-      if (lane_state[l] == LANE_FRAME && lane_valid[l]) ctl_others_busy = 1'b1;
-    end
+  end
+
+  // Compare every lane head with the open slot for a lane that joins
+  logic [3:0] head_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) head_match <= '0;
+    else for (int l = 0; l < 4; l++)
+      head_match[l] <= head_word[l][23:12] == slot_number && head_word[l][7:0] == slot_bins;
   end
 
   // Register the burst candidates to shorten the scheduler path. They are one
   // cycle old, which is safe because a lane's own burst keeps the engine busy
   // far longer, and a close waits for the engine.
-  logic [3:0] lane_burst_ok, lane_enough;
+  logic [3:0] lane_enough;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_burst_ok <= '0;
@@ -271,7 +378,6 @@ module bridge_ctrl #(
     end
   end
 
-  logic [3:0] ctl_pop;
   logic       store_want;
 
   assign gap_count_sat = gap_sum[12] ? 12'hFFF : gap_sum[11:0];
@@ -280,7 +386,7 @@ module bridge_ctrl #(
     store_want = 1'b0;
     if (cfg_capture) begin
       if (!cfg_burst_mode) store_want = !slot_number[0];
-      else store_want = burst_left != 0 || burst_armed;
+      else store_want = burst_running || burst_armed;
     end
   end
 
@@ -292,6 +398,7 @@ module bridge_ctrl #(
         lane_occ[l]   <= 1'b0;
         lane_full[l]  <= 1'b0;
       end
+      write_issued   <= '0;
       slot_open      <= 1'b0;
       slot_store     <= 1'b0;
       slot_closing   <= 1'b0;
@@ -321,12 +428,14 @@ module bridge_ctrl #(
       gap_first      <= '0;
       gap_count      <= '0;
       burst_left     <= '0;
+      burst_running  <= 1'b0;
       burst_armed    <= 1'b0;
       ctl_lane       <= '0;
       ev_dropped     <= 1'b0;
       open_step      <= 1'b0;
     end else begin
       ctl_lane     <= ctl_lane + 2'd1;
+      write_issued <= write_issue_lane;
       slot_settled <= slot_open && !open_step && !gap_sum_step && !gap_last_step;
       ev_dropped   <= 1'b0;
       open_step    <= 1'b0;
@@ -352,10 +461,13 @@ module bridge_ctrl #(
         last_sof_next  <= slot_number + 12'd1;
 
         if (cfg_burst_mode && cfg_capture) begin
-          if (burst_left != 0) burst_left <= burst_left - 9'd1;
-          else if (burst_armed) begin
-            burst_left  <= cfg_burst_length == 0 ? 9'd0 : cfg_burst_length - 9'd1;
-            burst_armed <= 1'b0;
+          if (burst_running) begin
+            burst_left    <= burst_left - 9'd1;
+            burst_running <= burst_left != 9'd1;
+          end else if (burst_armed) begin
+            burst_left    <= cfg_burst_length == 0 ? 9'd0 : cfg_burst_length - 9'd1;
+            burst_running <= cfg_burst_length > 9'd1;
+            burst_armed   <= 1'b0;
           end
         end
 
@@ -393,7 +505,7 @@ module bridge_ctrl #(
         end
       end
 
-      if (cfg_arm && burst_left == 0) burst_armed <= 1'b1;
+      if (cfg_arm && !burst_running) burst_armed <= 1'b1;
 
       // flag a masked word written by the engine
       if (burst_damage) slot_damaged <= 1'b1;
@@ -412,62 +524,34 @@ module bridge_ctrl #(
         slot_damaged <= 1'b0;
         slot_ended   <= 1'b0;
         for (int l = 0; l < 4; l++) lane_state[l] <= LANE_IDLE;
-      end else if (ctl_take) begin
-        case (ctl_kind)
-          // Once a lane has ended its frame, an SOF on a lane that never
-          // joined starts that lane's next frame. It closes the slot like the
-          // next SOF of a lane that has ended, and stays at the head.
-          KIND_SOF: begin
-            if (!slot_open) begin
-              if (!fh_clock_lost) begin
-                // open a slot with the settings of this moment
-                slot_open      <= 1'b1;
-                slot_number    <= ctl_word[23:12];
-                slot_bins      <= ctl_word[7:0];
-                slot_damaged   <= 1'b0;
-                slot_store     <= 1'b0;
-                lane_state[ctl_lane] <= LANE_FRAME;
+      end else begin
+        // open a slot with the settings of this moment
+        if (act_open) begin
+          slot_open    <= 1'b1;
+          slot_number  <= head_word[ctl_lane][23:12];
+          slot_bins    <= head_word[ctl_lane][7:0];
+          slot_damaged <= 1'b0;
+          slot_store   <= 1'b0;
+          open_step    <= 1'b1;
+        end
 
-                open_step <= 1'b1;
-              end
-            end else if (lane_state[ctl_lane] == LANE_IDLE && !slot_ended) begin
-              if (ctl_mismatch) slot_damaged <= 1'b1;
-              lane_state[ctl_lane] <= LANE_FRAME;
-            end else if (lane_state[ctl_lane] == LANE_FRAME) begin
-              // a new frame without EOF ends this lane's frame, the SOF stays
-              slot_damaged <= 1'b1;
-              slot_ended   <= 1'b1;
-              lane_state[ctl_lane] <= LANE_DONE;
-            end else if (!ctl_others_busy) begin
-              // the lanes that never sent a frame are missing
-              slot_damaged <= 1'b1;
-              slot_closing <= 1'b1;
-            end
-          end
-          KIND_DATA: begin
-            // a word past the end of a stored frame
-            if (slot_open && slot_store && lane_state[ctl_lane] == LANE_FRAME) slot_damaged <= 1'b1;
-          end
-          KIND_EOF: begin
-            if (slot_open && lane_state[ctl_lane] == LANE_FRAME) begin
-              if (!ctl_word[0] || !ctl_word[1] || (slot_store && !lane_full[ctl_lane])) slot_damaged <= 1'b1;
-              slot_ended <= 1'b1;
-              lane_state[ctl_lane] <= LANE_DONE;
-            end
-          end
-          default: begin
-            if (slot_open && lane_state[ctl_lane] == LANE_FRAME) begin
-              slot_damaged <= 1'b1;
-              slot_ended   <= 1'b1;
-              lane_state[ctl_lane] <= LANE_DONE;
-            end
-          end
-        endcase
+        // a lane that joins with another number or bin count
+        if (act_damage || (act_join && (head_match & act_pop) == '0)) slot_damaged <= 1'b1;
+        if (act_end) slot_ended <= 1'b1;
+
+        // the lanes that never sent a frame are missing
+        if (act_close) begin
+          slot_closing <= 1'b1;
+        end
+
+        if (act_frame) lane_state[ctl_lane] <= LANE_FRAME;
+        if (act_done) lane_state[ctl_lane] <= LANE_DONE;
       end
 
-      // advance a lane's write position when its burst is issued
+      // Advance a lane's write position in the cycle after its burst is
+      // issued. Nothing uses it before the burst ends.
       for (int l = 0; l < 4; l++) begin
-        if (write_issue && issue_lane == 2'(l)) begin
+        if (write_issued[l]) begin
           if (lane_region_end[l]) begin
             lane_pos[l] <= '0;
             lane_occ[l] <= 1'b1;
@@ -477,18 +561,6 @@ module bridge_ctrl #(
           end
         end
       end
-    end
-  end
-
-  // The SOF is taken only when the control path acts on it. Data words of a
-  // stored frame wait at the head for the engine.
-  always_comb begin
-    ctl_pop = '0;
-    if (!close_now && ctl_take) begin
-      case (ctl_kind)
-        KIND_SOF:  ctl_pop[ctl_lane] = !slot_open ? !fh_clock_lost : lane_state[ctl_lane] == LANE_IDLE && !slot_ended;
-        default:   ctl_pop[ctl_lane] = 1'b1;
-      endcase
     end
   end
 
@@ -764,11 +836,9 @@ module bridge_ctrl #(
   // stops the replay.
   assign replay_kill = rel_step && replayed_low;
 
-  // The walk starts three cycles after the request, so this flag is in time.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) reads_blocked <= 1'b0;
-    else reads_blocked <= rel_busy;
-  end
+  // The walk starts three cycles after the request, so a read held by the
+  // flag of the cycle before is in time.
+  assign reads_blocked = rel_busy;
   assign rewind      = hold && !core_in_reset && quiet_done && !rel_busy
                        && inflight_zero && !read_job_active;
   // A close waits for a write burst and for the gap fields, and is registered.
@@ -851,6 +921,8 @@ module bridge_ctrl #(
   logic [6:0]  job_len;
   logic [6:0]  job_last_word, job_end_early;
   logic        at_column, at_terminate, at_precharge, at_end;
+  logic        at_first_word, at_last_word;
+  logic [6:0]  job_last_early;
   logic [8:0]  job_entry;
   logic [6:0]  job_precharge_early;
   logic        job_cancel;
@@ -918,23 +990,27 @@ module bridge_ctrl #(
 
   // Choose the next job a cycle ahead from registered candidates, and check
   // only the cheap live conditions when the engine is idle.
-  logic        next_write, next_read;
-  logic [1:0]  next_lane;
+  logic        next_read;
   logic [22:0] next_addr;
   logic [6:0]  next_len;
   logic [6:0]  next_precharge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_write     <= 1'b0;
-      next_read      <= 1'b0;
-      next_lane      <= '0;
-      next_addr      <= '0;
-      next_len       <= '0;
-      next_precharge <= '0;
+      next_write      <= 1'b0;
+      next_write_lane <= '0;
+      next_read       <= 1'b0;
+      next_lane       <= '0;
+      next_addr       <= '0;
+      next_len        <= '0;
+      next_precharge  <= '0;
     end else begin
-      next_write <= write_pick_valid;
-      next_read  <= replay_state == REPLAY_DATA && replay_room;
+      next_write      <= write_pick_valid;
+      next_write_lane <= write_grant;
+      // A release step can stop the replay in any cycle of its walk, so no
+      // read starts while a release is in progress. The hold and the release
+      // are taken a cycle early, as they were the cycle before the issue.
+      next_read  <= replay_state == REPLAY_DATA && replay_room && !reads_blocked && !hold && !core_in_reset;
       next_lane  <= write_pick;
       next_addr      <= write_pick_valid ? '0 : replay_addr;
       next_len       <= write_pick_valid ? '0 : replay_len;
@@ -949,10 +1025,11 @@ module bridge_ctrl #(
     end
   end
 
-  // the masks follow write_last, which takes next_lane at a write issue
+  // The masks follow write_last a cycle later, which the next pick never
+  // sees, since the engine is busy with the burst just issued.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) write_ahead <= lanes_ahead(2'd0);
-    else if (write_issue) write_ahead <= lanes_ahead(next_lane);
+    else write_ahead <= lanes_ahead(write_last);
   end
 
   // A lane in a write burst is flagged from the issue on, as job_write_active
@@ -965,13 +1042,23 @@ module bridge_ctrl #(
     end
   end
 
-  assign write_issue = eng_state == ENG_IDLE && !refresh_due && next_write
-                       && slot_open && !slot_closing && !open_step;
-  assign issue_lane  = next_lane;
-  // A release step can stop the replay in any cycle of its walk, so no read
-  // starts while a release is in progress.
+  // A slot takes write bursts while it is open, not closing and past its
+  // open step. The flag is formed a cycle ahead from the events that change
+  // those three.
+  logic slot_writable;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) slot_writable <= 1'b0;
+    else slot_writable <= slot_open && !slot_closing && !close_now && !act_open && !act_close
+                          && !fh_clock_lost && !lanes_done;
+  end
+
+  assign write_issue = eng_state == ENG_IDLE && !refresh_due && next_write && slot_writable;
+  always_comb begin
+    for (int l = 0; l < 4; l++)
+      write_issue_lane[l] = eng_state == ENG_IDLE && !refresh_due && next_write_lane[l] && slot_writable;
+  end
   assign read_issue  = eng_state == ENG_IDLE && !refresh_due && !next_write && next_read
-                       && replay_state == REPLAY_DATA && !reads_blocked && !hold && !core_in_reset;
+                       && replay_state == REPLAY_DATA && !core_in_reset;
 
   // Test whether the entry under replay is still stored, in three registered
   // stages. A release step waits while a read sits between activate and column
@@ -996,15 +1083,19 @@ module bridge_ctrl #(
   // first cycle of a burst.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      at_column    <= 1'b0;
-      at_terminate <= 1'b0;
-      at_precharge <= 1'b0;
-      at_end       <= 1'b0;
+      at_column     <= 1'b0;
+      at_first_word <= 1'b0;
+      at_last_word  <= 1'b0;
+      at_terminate  <= 1'b0;
+      at_precharge  <= 1'b0;
+      at_end        <= 1'b0;
     end else begin
-      at_column    <= eng_state == ENG_BURST && eng_count == 7'(T_RCD - 1);
-      at_terminate <= eng_state == ENG_BURST && job_write && eng_count == job_last_word;
-      at_precharge <= eng_state == ENG_BURST && eng_count == job_precharge_early;
-      at_end       <= eng_state == ENG_BURST && eng_count == job_end_early;
+      at_column     <= eng_state == ENG_BURST && eng_count == 7'(T_RCD - 1);
+      at_first_word <= eng_state == ENG_BURST && eng_count == 7'(T_RCD - 2);
+      at_last_word  <= eng_state == ENG_BURST && eng_count == job_last_early;
+      at_terminate  <= eng_state == ENG_BURST && job_write && eng_count == job_last_word;
+      at_precharge  <= eng_state == ENG_BURST && eng_count == job_precharge_early;
+      at_end        <= eng_state == ENG_BURST && eng_count == job_end_early;
     end
   end
 
@@ -1039,21 +1130,29 @@ module bridge_ctrl #(
     end
   end
 
-  logic [3:0] burst_pop;
+  logic [3:0] burst_lane, burst_take;
+  logic       burst_miss;
   logic       data_phase;
   logic       data_phase_q;
   assign data_phase = data_phase_q;
 
+  // A write burst pops its lane on the head's kind alone, and the lane in its
+  // data phase comes from a register. The FIFO ignores a pop while it is
+  // empty, and the mask and the damaged flag look at lane_valid too.
   always_comb begin
-    burst_pop = '0;
-    burst_damage = 1'b0;
-    if (data_phase && job_write) begin
-      if (lane_valid[job_lane] && head_kind[job_lane] == KIND_DATA) burst_pop[job_lane] = 1'b1;
-      else burst_damage = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      burst_take[l] = burst_lane[l] && lane_valid[l] && head_kind[l] == KIND_DATA;
+      lane_ready[l] = act_pop[l] || (burst_lane[l] && head_kind[l] == KIND_DATA);
     end
+    burst_miss = data_phase && job_write && burst_take == '0;
   end
 
-  assign lane_ready = burst_pop | ctl_pop;
+  // A masked word marks the slot a cycle later, which is still before the
+  // close, since a close waits for the write burst to end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) burst_damage <= 1'b0;
+    else burst_damage <= burst_miss;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1062,7 +1161,9 @@ module bridge_ctrl #(
       eng_count     <= '0;
       init_count    <= '0;
       data_phase_q  <= 1'b0;
+      burst_lane    <= '0;
       job_last_word <= '0;
+      job_last_early <= '0;
       job_end_early <= '0;
       job_write     <= 1'b0;
       job_addr      <= '0;
@@ -1092,8 +1193,14 @@ module bridge_ctrl #(
       init_count <= init_count + 14'd1;
 
       // the data phase runs from the column command to the last word
-      if (eng_state == ENG_BURST && eng_count == 7'(T_RCD - 1)) data_phase_q <= 1'b1;
-      if (eng_state == ENG_BURST && eng_count == job_last_word) data_phase_q <= 1'b0;
+      if (at_first_word) begin
+        data_phase_q <= 1'b1;
+        for (int l = 0; l < 4; l++) burst_lane[l] <= job_write && job_lane == 2'(l);
+      end
+      if (at_last_word) begin
+        data_phase_q <= 1'b0;
+        burst_lane   <= '0;
+      end
 
       if (eng_state != ENG_INIT) begin
         if (refresh_timer == 11'(REFRESH_INTERVAL - 1)) begin
@@ -1164,6 +1271,7 @@ module bridge_ctrl #(
             job_cancel <= 1'b0;
             job_precharge_early <= next_precharge - 7'd1;
             job_last_word <= 7'(T_RCD - 1) + next_len;
+            job_last_early <= 7'(T_RCD - 2) + next_len;
             job_end_early <= next_precharge + 7'(T_RP - 2);
             if (write_issue) write_last <= next_lane;
             cmd_code    <= CMD_ACTIVE;
@@ -1186,7 +1294,7 @@ module bridge_ctrl #(
           if (data_phase && job_write) begin
             sd_dq_out <= head_word[job_lane];
             sd_dq_oe  <= 1'b1;
-            sd_dqm    <= burst_pop[job_lane] ? 4'h0 : 4'hF;
+            sd_dqm    <= burst_take != '0 ? 4'h0 : 4'hF;
           end
           // end a write burst right after its last word, so write recovery starts there
           if (at_terminate) cmd_code <= CMD_TERMINATE;

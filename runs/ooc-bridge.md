@@ -9,10 +9,9 @@ blocks carry REGMODE OUTREG. bridge_top adds the release synchronizer, eleven
 registers and the SDRAM I/O cells. It was left out because its I/O buffers do not
 belong in an out-of-context run, so its counters are not in these figures.
 
-The target is 190 MHz, a third above the 142.857 MHz of clk_sdram. It is not met.
-The committed RTL (run 35) reaches 170.4 to 182.3 MHz over seeds 1 to 3, against
-168.2 to 173.5 MHz for run 33. The number of endpoints that miss 190 MHz fell from
-62, 103 and 64 to 10, 29 and 3.
+The target is 190 MHz, a third above the 142.857 MHz of clk_sdram. It is met on
+seed 2 only. The committed RTL (run 37) reaches 183.8, 191.5 and 187.0 MHz on seeds
+1 to 3, against 182.3, 171.8 and 170.4 MHz for run 35.
 
 ## Runs
 
@@ -53,6 +52,9 @@ The committed RTL (run 35) reaches 170.4 to 182.3 MHz over seeds 1 to 3, against
 | 33 | precharge cycle from a constant compare of the length, sum in parallel | 169.06 (seed 2: 168.15, seed 3: 173.46) | seeds 1 and 2: metadata RAM output into its flop; seed 3: lane burst length into the region end (5 LUTs) |
 | 34 | metadata RAM output register in the DP16KD, rewind and init compares registered, round robin from masks kept with write_last | 180.73 (seed 2: 165.67, seed 3: 168.01) | seed 1: lane burst candidates through the pick into next_addr (5 LUTs); seed 2: writer control path into slot_bins enable (6 LUTs); seed 3: damaged flag into the metadata RAM write data (5 LUTs) |
 | 35 | a lane that never joined the open slot no longer joins it after another lane has ended; only lanes in a frame hold the close | 182.28 (seed 2: 171.76, seed 3: 170.39) | every seed: damaged flag into the metadata RAM write data (5 LUTs) |
+| 36 | writer control path in three registered steps (lane head flags, decision, action); lane_ready and the write burst pop from registers; damaged flag of a masked word registered | 184.50 (seed 2: 183.39, seed 3: 181.75) | not traced; the netlist still has 81 register inputs behind 6 LUTs, most of them the decision |
+| 37 | control path in four registered steps (pick, judge, decide, act); engine issue from a registered slot-writable flag and a per-lane pick; reads held by the release a cycle early; data phase, lane positions and round-robin masks from registered flags | 183.76 (seed 2: 191.46, seed 3: 186.95) | seed 1: scheduler pick into next_len (5 LUTs); seed 2: reservation count sum into the replay sequencer; seed 3: lane_len carry chain into lane_region_end |
+| 38 | judge takes the wait test, sd_dqm in its own register, replay start tested a cycle early (not committed) | 183.79 (seed 2: 179.44, seed 3: 170.07) | seed 2: scheduler pick into next_addr; seed 3: engine issue into the sd_a enable (6 LUTs) |
 
 Runs 1 to 15 are those of the first version of the controller. Run 33 and run 34
 were run on the same three seeds, from the logs:
@@ -138,22 +140,74 @@ to each step's value), so their decisions fall on the same cycles. The round rob
 keeps, with write_last, a mask of the lanes ahead of each lane, and the grant is a
 single masking step. These paths no longer appear among the failing endpoints.
 
+## Runs 36 to 38: the writer control path from the lane heads
+
+In the whole design the worst clk_sdram path ran from the lane FIFO's output
+register (the head word) through the writer's control decision into lane_ready and
+back into the FIFO's read count, about 10 LUTs, most of them spent on routing:
+
+```
+clk-to-q 0.40 g_lane_fifo[3].u_fifo.out_word[0]_TRELLIS_FF_Q_66.Q
+...
+setup 0.00 u_bridge.u_ctrl.lane_region_end[1]_..._TRELLIS_FF_Q_1.DI
+10.84 ns, 2.89 ns logic, 7.95 ns routing
+```
+
+Out of context the same decision was short enough, because its hops are short
+there. The depth was counted on the synthesized netlists with a script that walks
+LUT4 cells from register to register (a carry chain counts as one level). In the
+whole design abc9 trades depth for area up to its own critical delay, so a cone
+with many inputs grows there even when it is shallow out of context. The fix
+therefore keeps every cone of the control path small rather than only short.
+
+The control path now serves a lane in four registered steps. The pick registers
+the lane's head kind, the EOF check, the lane state and whether the lane is in or
+about to get a write burst. The judge classifies the head against the slot. The
+decide step gates the judgment with a hold for any event of the last cycles that
+the judgment could not see (an open in the last four cycles, a lane's end in the
+last two, a close in the last three, a missing lane just found, a clock loss),
+and registers one-hot pops and the slot actions, which the act step applies. A
+head is still the same word three cycles after its pick, because the lane FIFO's
+output stage holds it until it is popped, and only the lane's own turn and a write
+burst of that lane can pop it. lane_ready is now one LUT from registers, and a
+write burst pops its lane on the head's kind alone. The engine takes its write
+issue from a slot-writable flag formed a cycle ahead from the events that change
+it, reads are held by the release a cycle early, and the data phase, the lane
+positions and the round-robin masks come from registers.
+
+Run 38 moved three more tests into registers. It lost on seeds 2 and 3 out of
+context and left 16 register inputs at 7 LUTs in the whole design, so it was not
+committed.
+
+| | Run 35 | Run 37 |
+|---|---|---|
+| Fmax, seeds 1, 2, 3 | 182.28, 171.76, 170.39 MHz | 183.76, 191.46, 186.95 MHz |
+| LUT levels out of context, register to register | 6 (73 inputs at 6) | 6 (7 inputs at 6) |
+| LUT levels out of context, lane_data to lane_ready | 6 | 1 |
+| LUT levels in the whole-design netlist, from the lane heads | 11 | 6 (1 input at 6) |
+| LUT levels in the whole-design netlist, paths to or from bridge_ctrl registers | 10 | 7 (2 inputs at 7) |
+| LUT4, CCU2C, flip-flops, DP16KD | 1,359, 390, 1,015, 2 | 1,327, 394, 1,074, 2 |
+
+The benches pass with it: `make tb-bridge` 60 passed, `make tb-bridge-full`
+14 passed (replay FIFO high water 2,030 words, lane FIFO 97 and 110 with the SDRAM
+throttled, core stalls at most 2 and 4 cycles), `make tb-bridge-plant` 2 of 2 and
+`make tb-bridge-ring-plant` 22 of 22 planted faults caught.
+
 ## What is left
 
-190 MHz is missed by 0.27 ns (seed 1), 0.77 ns (seed 2) and 0.69 ns (seed 3). The
-remaining paths are logic of five to six LUTs in which routing takes 4.2 to 4.6 ns:
+190 MHz is missed by 0.18 ns on seed 1 and 0.09 ns on seed 3. The remaining deep
+paths are outside the writer's control path:
 
 - the scheduler pick from lane_burst_ok and write_last into next_addr, next_len and
-  next_precharge (seed 1, 10 endpoints), which needs the pick registered a cycle
-  earlier, and then the candidates judged a cycle earlier too;
-- the writer's control decision (ctl_take through the SOF case) into the enables of
-  slot_bins, slot_number and the lane states (seed 2, 21 endpoints), which needs the
-  decision split from its action by a cycle, with the next lane blocked meanwhile;
-- the damaged flag (burst_damage and fh_clock_lost) into the metadata RAM's write
-  data, whose DP16KD input sits across the device from the writer (seed 3), which
-  needs the write data registered with the close.
+  next_precharge (5 LUTs), which needs the pick registered a cycle earlier;
+- the engine's issue decision into the command, address and job register enables
+  (6 LUTs out of context, 7 in the whole design), and the init step compares;
+- the release step into the replay sequencer, and the reservation count sum;
+- in the whole design, lane_valid (two LUTs inside the lane FIFO) into the mask
+  and the damaged flag of a write burst (7 LUTs).
 
-Not checked: the full design with bridge_top and its I/O cells, hold, the
-clk_sdram_rd to clk_sdram transfer of the read data (3.94 ns by the budget), and
-`make netlist-smoke` on the whole design with the extended DP16KD model (the model's
-own test, `tb_dp16kd`, passes and its planted fault is caught).
+Not checked: a place and route of the whole design with this RTL (only its
+synthesis was counted), hold, the clk_sdram_rd to clk_sdram transfer of the read
+data (3.94 ns by the budget), `make netlist-smoke` on the whole design, and the
+failing-endpoint counts from the SDF listing used for run 34. bridge_top's lane high-water compare reaches 8 LUTs in the
+whole-design netlist and was not changed.
