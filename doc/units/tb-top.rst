@@ -449,6 +449,8 @@ Results
      - 17 passed, 1 failed in 4 minutes 48 seconds. top_trace_events fails, see below. top_trace_trigger passes: the capture stops by itself with TRACE_STATUS 0x20029, so 41 entries (30 USER records of slot 0, the SLOT record as trigger entry at index 30, 10 more), 38 record gaps timed exactly and 2 through a saturated delta.
    * - top_trace_events
      - fails on one rule. Event 16 (release acknowledged by the bridge) is logged twice per release: 6 entries for 3 releases while RELEASES_SENT reads 3, each pair 5 or 6 clk_core cycles apart (entries 119 and 120, 233 and 234, 346 and 347). The extra entry also lands before the next SLOT record, so the order check of the acknowledge fails as well. Everything else agrees with the interface document: 348 entries, the trigger at entry 115, every other count, the order rules and 96 record gaps timed exactly. The acknowledge enters the trace as the level of rel_ack (``sdram_events`` bit 0 in rtl/top/prach_top.sv) rather than as its rising edge, so the event sender passes it again after its 16-cycle hold-off while the acknowledge is still high. The RTL is not changed here, and the test stays in the suite as a miss.
+   * - ``make tb-top-short TBTOP_JOBS=6`` after the top level records the acknowledge on its rising edge (Verilator)
+     - 18 passed, 0 failed, top_trace_events included. The Icarus runs were not repeated.
    * - Icarus, first attempt after the test-code change
      - every whole-chip run stalled before the first slot: after 2,100 s the runs on 16-bin slots had simulated 4.1 ms and written no correlator output, where Verilator ends them at 1.84 ms. The radio model sent X for bits 35 to 32 of every block (the sync header), because the signed 6-bit cast of a longint index turned them into negative indices. The receiver locked on the unknown headers, so the block lock check passed, and never passed a frame. The radio model and its own check now index with an unsigned value, and the check fails in Icarus on the old model. Runs that stall like this now stop 100 us after the second SOF.
    * - ``make tb-top-short TBTOP_ICARUS=1 TBTOP_ONLY=_icarus TBTOP_JOBS=6`` after the radio model fix

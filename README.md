@@ -73,7 +73,7 @@ that carries this README.
 | core back end out of context at 67 MHz | met: 98.4 and 104.3 MHz | runs/ooc-coreback.md |
 | receiver logic out of context at 200 MHz | met: 229.7 MHz | runs/ooc-fh.md |
 | host port at 133 MHz, report link at 200 MHz out of context | met: 146 to 153 MHz and 218 to 224 MHz | runs/ooc-host.md |
-| bridge out of context at 190 MHz | not met: 170.4 to 182.3 MHz over three seeds, above the 142.857 MHz clock | runs/ooc-bridge.md |
+| bridge out of context at 190 MHz | not met on two of three seeds: 183.8, 191.5 and 187.0 MHz, above the 142.857 MHz clock | runs/ooc-bridge.md |
 | slot-ring protocol models | pass: four rumur runs, each under five minutes, both planted faults caught | make model, doc/units/bridge.rst |
 | RTL line coverage of 90 % under the CI testbenches | met: 93.5 % | runs/coverage.md |
 | no unknown control output after reset (Icarus, four-state) | met: 93 signals, no X or Z | runs/four-state.md |
@@ -89,11 +89,10 @@ that carries this README.
 Each item is a missed target, a failing test or a part not yet built, with its
 reason.
 
-1. The bridge controller does not reach 190 MHz out of context, a third above
-   clk_sdram. After 35 recorded runs it reaches 170.4 to 182.3 MHz over three
-   seeds. The metadata RAM now leaves through the DP16KD output register, and
-   the limit is a five-LUT path from the damaged flag into the metadata write
-   data.
+1. The bridge controller reaches 190 MHz out of context on one seed of three
+   (183.8, 191.5 and 187.0 MHz, run 37 of 38 recorded). The limit is the scheduler
+   pick into the next job's fields and the engine's issue decision into the
+   command register enables, five to six LUT levels each.
 2. nextpnr-ecp5 0.11.1 reports no hold analysis, so hold is not checked on any
    run. Paths to and from pins are not timed by nextpnr either; the interface
    budgets in the specification rest on assumed board and device figures,
