@@ -36,6 +36,7 @@ STAGES = {
         "pnr-seeds": ([], []),
         "crossings": (["pnr-seeds"], []),
         "io-regs": (["pnr-seeds"], []),
+        "pnr-report": (["pnr-seeds"], []),
     },
 }
 

@@ -47,6 +47,7 @@ Full-size runs are outside CI:
 make release        # statistics, Murphi models, full-size simulations, four place-and-route seeds
 make model          # the slot-ring protocol models (rumur)
 make pnr            # one place and route on the committed seed (flow/seed.txt)
+make pnr-report     # its figures, worst paths, reset globals and placement picture
 make stats-noise    # 10,000 noise-only slots
 make stats-users    # detection, duplicates and estimator errors with 1 to 8 users
 make tb-top-full    # one full-size slot (251 bins) through the whole chip
