@@ -150,6 +150,27 @@ in which wr_ready is high again. SOF blocks are ignored until then. The data
 of an abort word gives its reason: bit 0 a FIFO overflow, bit 1 an invalid
 header, bit 2 lost lock.
 
+Pipeline and timing
+-------------------
+
+The lane logic is a pipeline of five registers. The header of a block is
+sorted as the block is taken from the gearbox, the payload is descrambled in
+the next cycle, and the block is then weighed against the frame state and its
+payload compared with the CRC. The word is decided in the fourth register and
+written to the lane FIFO from the fifth. The frame state and the lock change
+at least five cycles before the next block is weighed against them, so
+weighing it a cycle before the decision gives the same word.
+
+The limits of the lock counters, the frame length and the trainer's timers are
+compared a cycle early and the result is registered. This is exact because a
+block counter moves only once per block, blocks come at least eight cycles
+apart, and each timer counts up from zero only in its own state.
+
+Keep every register input in fh_rx_core within five LUT levels of the flops
+that feed it. In the full design each level costs 0.6 to 0.9 ns with its
+routing, so a deeper cone misses the 6.67 ns period of clk_fh although the
+receiver passes out of context (runs/ooc-fh.md).
+
 Eye training
 ------------
 

@@ -46,19 +46,34 @@ module fh_lane (
   logic [1:0]  bit_offset;
   logic [3:0]  block_phase;
   logic        slip;
-  logic [35:0] block;
+  logic [35:0] next_block;
+  logic [31:0] line;
+  logic        header_data;
+  logic        header_control;
+
+  assign next_block = history[35 + int'(bit_offset) -: 36];
 
   always_ff @(posedge clk_fh or negedge rst_n) begin
     if (!rst_n) begin
-      history     <= '0;
-      bit_offset  <= '0;
-      block_phase <= '0;
-      block_valid <= 1'b0;
-      block       <= '0;
+      history        <= '0;
+      bit_offset     <= '0;
+      block_phase    <= '0;
+      block_valid    <= 1'b0;
+      line           <= '0;
+      header_data    <= 1'b0;
+      header_control <= 1'b0;
+      header_good    <= 1'b0;
     end else begin
       history     <= {history[35:0], q[0], q[1], q[2], q[3]};
       block_valid <= (block_phase == 4'd8);
-      if (block_phase == 4'd8) block <= history[35 + int'(bit_offset) -: 36];
+
+      // Sort the header as the block is taken, so it reaches the lock from flops
+      if (block_phase == 4'd8) begin
+        line           <= next_block[31:0];
+        header_data    <= (next_block[35:32] == SYNC_DATA);
+        header_control <= (next_block[35:32] == SYNC_CONTROL);
+        header_good    <= (next_block[35:32] == SYNC_DATA) || (next_block[35:32] == SYNC_CONTROL);
+      end
 
       // Move the block boundary one bit earlier per slip. Wrapping the bit
       // offset from 3 to 0 moves it three bits later, so the phase also
@@ -73,17 +88,13 @@ module fh_lane (
     end
   end
 
-  logic [3:0]  header;
-  logic [31:0] line;
-
-  assign header      = block[35:32];
-  assign line        = block[31:0];
-  assign header_good = (header == SYNC_DATA) || (header == SYNC_CONTROL);
-
   // Block lock
   logic [6:0] good_count;
   logic [6:0] window_count;
   logic [4:0] bad_count;
+  logic       good_last;
+  logic       window_last;
+  logic       bad_last;
 
   always_ff @(posedge clk_fh or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,14 +103,23 @@ module fh_lane (
       good_count   <= '0;
       window_count <= '0;
       bad_count    <= '0;
+      good_last    <= 1'b0;
+      window_last  <= 1'b0;
+      bad_last     <= 1'b0;
     end else begin
+      // Compare the counts ahead of the next block. They change only in the
+      // cycle after a block, and blocks come at least eight cycles apart.
+      good_last   <= (good_count == 7'(LOCK_GOOD - 1));
+      window_last <= (window_count == 7'(WINDOW - 1));
+      bad_last    <= (bad_count == 5'(UNLOCK_BAD - 1));
+
       slip <= 1'b0;
       if (block_valid) begin
         if (!locked) begin
           if (!header_good) begin
             slip       <= 1'b1;
             good_count <= '0;
-          end else if (good_count == 7'(LOCK_GOOD - 1)) begin
+          end else if (good_last) begin
             locked       <= 1'b1;
             good_count   <= '0;
             window_count <= '0;
@@ -108,14 +128,14 @@ module fh_lane (
             good_count <= good_count + 1'b1;
           end
         end else begin
-          if (!header_good && bad_count == 5'(UNLOCK_BAD - 1)) begin
+          if (!header_good && bad_last) begin
             locked <= 1'b0;
-          end else if (window_count == 7'(WINDOW - 1)) begin
+          end else if (window_last) begin
             window_count <= '0;
             bad_count    <= '0;
           end else begin
             window_count <= window_count + 1'b1;
-            bad_count    <= bad_count + 5'(!header_good);
+            if (!header_good) bad_count <= bad_count + 1'b1;
           end
         end
       end
@@ -140,63 +160,66 @@ module fh_lane (
   logic        long_frame;
   logic [12:0] data_blocks;
   logic [12:0] expected_blocks;
+  logic        room;
+  logic        room_low;
+  logic        room_high;
   logic        abort_pending;
   logic [2:0]  abort_reason;
-  logic        emit;
-  logic [1:0]  lane_kind_next;
-  logic [31:0] lane_data_next;
-  logic        emit_start;
-  logic        decided;
-  logic [1:0]  decided_kind;
-  logic [31:0] decided_data;
-  logic        crc_good;
-  logic        length_good;
-  logic        is_control;
-  logic        is_data;
-  logic        is_sof;
-  logic        is_bad;
-  logic [31:0] word;
   logic        crc_error_event;
   logic        header_error_event;
 
   // CRC-32, one byte per cycle, least significant byte first
+  logic        crc_start;
+  logic        decided;
+  logic [1:0]  decided_kind;
+  logic [31:0] decided_data;
   logic [31:0] crc;
   logic [31:0] crc_word;
   logic [2:0]  crc_bytes_left;
-  logic        crc_start;
-  logic        crc_restart;
   logic [31:0] crc_next;
 
   always_comb begin
-    crc_next = (crc_restart ? 32'hFFFF_FFFF : crc) ^ {24'd0, crc_word[7:0]};
+    crc_next = crc ^ {24'd0, crc_word[7:0]};
     for (int i = 0; i < 8; i++) crc_next = crc_next[0] ? (crc_next >> 1) ^ 32'hEDB8_8320 : crc_next >> 1;
   end
 
+  // Preset the CRC as the SOF word is taken, so the byte steps need no restart
   always_ff @(posedge clk_fh or negedge rst_n) begin
     if (!rst_n) begin
       crc            <= '1;
       crc_word       <= '0;
       crc_bytes_left <= '0;
-      crc_restart    <= 1'b0;
     end else if (crc_start) begin
+      if (decided_kind == KIND_SOF) crc <= '1;
       crc_word       <= decided_data;
       crc_bytes_left <= 3'd4;
-      crc_restart    <= (decided_kind == KIND_SOF);
     end else if (crc_bytes_left != 0) begin
       crc            <= crc_next;
       crc_word       <= crc_word >> 8;
       crc_bytes_left <= crc_bytes_left - 1'b1;
-      crc_restart    <= 1'b0;
     end
   end
 
   // Frame checks
-  // Classify the block and compare its payload with the CRC a cycle later.
-  // Blocks come nine cycles apart, so the CRC of the previous word is ready.
+  // Classify the block, then weigh it against the frame state and compare its
+  // payload with the CRC a cycle later. The frame state and the lock change at
+  // least five cycles before the next block is weighed, so weighing it a cycle
+  // ahead of the decision gives the same word.
   logic        sorted_control;
   logic        sorted_data;
   logic        sorted_bad;
   logic [31:0] sorted_word;
+  logic [31:0] word;
+  logic        sof_candidate;
+  logic        sof_fields;
+  logic        take_data;
+  logic        take_eof;
+  logic        take_bad;
+  logic        take_frame;
+  logic        take_lost;
+  logic        frame_data;
+  logic [3:0]  crc_byte_good;
+  logic        length_good;
 
   always_ff @(posedge clk_fh or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,73 +227,84 @@ module fh_lane (
       sorted_data    <= 1'b0;
       sorted_bad     <= 1'b0;
       sorted_word    <= '0;
-      is_control     <= 1'b0;
-      is_data        <= 1'b0;
-      is_sof         <= 1'b0;
-      is_bad         <= 1'b0;
+      room_low       <= 1'b0;
+      room_high      <= 1'b0;
       word           <= '0;
-      crc_good       <= 1'b0;
+      sof_candidate  <= 1'b0;
+      sof_fields     <= 1'b0;
+      take_data      <= 1'b0;
+      take_eof       <= 1'b0;
+      take_bad       <= 1'b0;
+      take_frame     <= 1'b0;
+      take_lost      <= 1'b0;
+      frame_data     <= 1'b0;
+      crc_byte_good  <= '0;
       length_good    <= 1'b0;
     end else begin
-      sorted_control <= block_valid && (header == SYNC_CONTROL);
-      sorted_data    <= block_valid && (header == SYNC_DATA);
+      sorted_control <= block_valid && header_control;
+      sorted_data    <= block_valid && header_data;
       sorted_bad     <= block_valid && !header_good;
       if (block_valid) sorted_word <= payload;
+      room_low       <= (data_blocks[6:0] != expected_blocks[6:0]);
+      room_high      <= (data_blocks[12:7] != expected_blocks[12:7]);
 
-      is_control  <= sorted_control;
-      is_data     <= sorted_data;
-      is_sof      <= sorted_control && (sorted_word[31:24] == 8'hA0) && (sorted_word[11:8] == 4'h0);
-      is_bad      <= sorted_bad;
-      word        <= sorted_word;
-      crc_good    <= (sorted_word == ~crc);
-      length_good <= (data_blocks == expected_blocks) && !long_frame;
+      // Sort the block by what it does to the frame
+      word          <= sorted_word;
+      sof_candidate <= sorted_control && !in_frame && locked;
+      sof_fields    <= (sorted_word[31:24] == 8'hA0) && (sorted_word[11:8] == 4'h0);
+      take_data     <= sorted_data && in_frame && locked && room;
+      take_eof      <= sorted_control && in_frame && locked;
+      take_bad      <= sorted_bad && in_frame && locked;
+      take_frame    <= (sorted_control || sorted_bad || (sorted_data && room)) && in_frame && locked;
+      take_lost     <= (sorted_control || sorted_bad || sorted_data) && in_frame && !locked;
+      frame_data    <= sorted_data && in_frame;
+      for (int i = 0; i < 4; i++) crc_byte_good[i] <= (sorted_word[8 * i +: 8] == ~crc[8 * i +: 8]);
+      length_good   <= !room && !long_frame;
     end
   end
 
+  assign room = room_low || room_high;
+
   // Choose the word that this block produces
+  logic        take_sof;
+  logic        take_word;
+  logic        emit;
+  logic        emit_start;
+  logic [1:0]  lane_kind_next;
+  logic [31:0] lane_data_next;
+
+  assign take_sof   = sof_candidate && sof_fields;
+  assign take_word  = take_sof || take_data;
+  assign emit       = trained && !abort_pending && (take_sof || take_frame || take_lost);
+  assign emit_start = trained && !abort_pending && take_word;
+
   always_comb begin
-    emit           = 1'b0;
-    lane_kind_next = KIND_DATA;
-    lane_data_next = word;
-    emit_start     = 1'b0;
-    if (trained && locked && !abort_pending) begin
-      if (!in_frame) begin
-        if (is_sof) begin
-          emit           = 1'b1;
-          lane_kind_next = KIND_SOF;
-          emit_start     = 1'b1;
-        end
-      end else if (is_bad) begin
-        emit           = 1'b1;
-        lane_kind_next = KIND_ABORT;
-        lane_data_next = 32'(1) << ABORT_HEADER;
-      end else if (is_control) begin
-        emit           = 1'b1;
-        lane_kind_next = KIND_EOF;
-        lane_data_next = {30'd0, length_good, crc_good};
-      end else if (is_data && data_blocks != expected_blocks) begin
-        emit           = 1'b1;
-        emit_start     = 1'b1;
-      end
-    end else if (trained && !locked && in_frame && !abort_pending && (is_control || is_data || is_bad)) begin
-      emit           = 1'b1;
-      lane_kind_next = KIND_ABORT;
-      lane_data_next = 32'(1) << ABORT_LOCK;
-    end
+    lane_kind_next    = emit ? {take_bad || take_eof || take_lost, take_sof || take_bad || take_lost} : KIND_ABORT;
+    lane_data_next    = word & {32{take_word}};
+    lane_data_next[0] = (word[0] && take_word) || (take_eof && (crc_byte_good == 4'hF));
+    lane_data_next[ABORT_HEADER] = (word[1] && take_word) || (take_eof && length_good) || take_bad;
+    lane_data_next[ABORT_LOCK]   = (word[2] && take_word) || take_lost;
   end
 
   // Register the decision, and act on it in the next cycle
+  logic dropped;
+  logic write;
+
+  assign write = lane_ready && (decided || abort_pending);
+
   always_ff @(posedge clk_fh or negedge rst_n) begin
     if (!rst_n) begin
       decided      <= 1'b0;
       decided_kind <= KIND_DATA;
       decided_data <= '0;
       crc_start    <= 1'b0;
+      dropped      <= 1'b0;
     end else begin
       decided      <= emit;
       decided_kind <= lane_kind_next;
       decided_data <= lane_data_next;
       crc_start    <= emit_start;
+      dropped      <= frame_data && !emit;
     end
   end
 
@@ -288,7 +322,6 @@ module fh_lane (
       crc_error_event    <= 1'b0;
       header_error_event <= 1'b0;
     end else begin
-      lane_valid         <= 1'b0;
       crc_error_event    <= 1'b0;
       header_error_event <= trained && locked && block_valid && !header_good;
 
@@ -307,23 +340,24 @@ module fh_lane (
             crc_error_event <= (decided_kind == KIND_EOF) && !decided_data[0];
           end
         endcase
-      end else if (in_frame && is_data && !emit) begin
+      end else if (dropped) begin
         long_frame <= 1'b1;
       end
 
-      // Write the word, or turn a refused word into an abort
-      if (decided && lane_ready) begin
-        lane_valid <= 1'b1;
-        lane_kind  <= decided_kind;
-        lane_data  <= decided_data;
-      end else if (decided) begin
+      // Write the word, or the abort that a refused word left pending.
+      // Without a decided word the decided kind is already KIND_ABORT.
+      lane_valid <= write;
+      if (write) begin
+        lane_kind <= decided_kind;
+        lane_data <= decided ? decided_data : 32'(abort_reason);
+      end
+
+      // Turn a refused word into an abort
+      if (decided && !lane_ready) begin
         in_frame      <= 1'b0;
         abort_pending <= 1'b1;
         abort_reason  <= 3'(1 << ABORT_OVERFLOW);
       end else if (abort_pending && lane_ready) begin
-        lane_valid    <= 1'b1;
-        lane_kind     <= KIND_ABORT;
-        lane_data     <= 32'(abort_reason);
         abort_pending <= 1'b0;
       end
     end

@@ -43,10 +43,18 @@ module fh_trainer #(
   logic [3:0]  verdict;
   logic [3:0]  longer;
   logic        measured;
+  logic        settle_end;
+  logic        timeout;
+  logic        last_tap;
+  logic        place_end;
+  logic        complete;
+  logic [3:0]  clean_last;
+  logic [3:0]  settled;
 
   // A lane's tap is good once it is locked and shows CLEAN_BLOCKS good headers
-  // in a row, and bad at its first bad header or at the time-out.
-  assign measured = ((decided | ~sweeping) == 4'hF) || (timer == 11'(TIMEOUT_CYCLES - 1));
+  // in a row, and bad at its first bad header or at the time-out. A lane is
+  // settled once it is decided or not swept.
+  assign measured = (settled == 4'hF) || timeout;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) verdict[lane] = decided[lane] && good[lane];
@@ -60,6 +68,7 @@ module fh_trainer #(
       timer     <= '0;
       steps     <= '0;
       decided   <= '0;
+      settled   <= '0;
       good      <= '0;
       loadn     <= 4'hF;
       move      <= '0;
@@ -94,9 +103,10 @@ module fh_trainer #(
         T_SETTLE: begin
           timer   <= timer + 1'b1;
           decided <= '0;
+          settled <= ~sweeping;
           good    <= '0;
           for (int lane = 0; lane < 4; lane++) clean[lane] <= '0;
-          if (timer == 11'(SETTLE_CYCLES - 1)) begin
+          if (settle_end) begin
             timer <= '0;
             state <= T_MEASURE;
           end
@@ -109,22 +119,24 @@ module fh_trainer #(
             if (sweeping[lane] && !decided[lane] && block_valid[lane]) begin
               if (!header_good[lane]) begin
                 decided[lane] <= 1'b1;
+                settled[lane] <= 1'b1;
               end else if (locked[lane]) begin
                 clean[lane] <= clean[lane] + 1'b1;
-                if (clean[lane] == 6'(CLEAN_BLOCKS - 1)) begin
+                if (clean_last[lane]) begin
                   decided[lane] <= 1'b1;
+                  settled[lane] <= 1'b1;
                   good[lane]    <= 1'b1;
                 end
               end
             end
           end
-          if (measured) begin
-            timer <= '0;
-            state <= T_JUDGE;
-          end
+          if (measured) state <= T_JUDGE;
         end
 
+        // Clear the timer here rather than on the verdict, to keep the
+        // verdict out of the timer's input
         T_JUDGE: begin
+          timer <= '0;
           for (int lane = 0; lane < 4; lane++) begin
             if (verdict[lane]) begin
               run_length[lane] <= run_length[lane] + 1'b1;
@@ -137,7 +149,7 @@ module fh_trainer #(
               run_length[lane] <= '0;
             end
           end
-          state <= (tap_index == 7'd127) ? T_CHOOSE : T_STEP;
+          state <= last_tap ? T_CHOOSE : T_STEP;
         end
 
         // Step every swept lane one tap later
@@ -165,14 +177,36 @@ module fh_trainer #(
             for (int lane = 0; lane < 4; lane++)
               move[lane] <= sweeping[lane] && (7'(steps >> 1) < chosen[lane]);
           end
-          if (steps == 8'd255) begin
+          if (place_end) begin
             trained <= trained | sweeping;
-            state   <= ((trained | sweeping) == 4'hF) ? T_DONE : T_LOAD;
+            state   <= complete ? T_DONE : T_LOAD;
           end
         end
 
         default: ;
       endcase
+    end
+  end
+
+  // Compare the counters a cycle early. The timer and the step count only
+  // count up in their states and start from zero, a lane's clean count moves
+  // only on a block, and the tap index, sweep and trained lanes hold still
+  // while the flag that watches them is used.
+  always_ff @(posedge clk_fh or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_end <= 1'b0;
+      timeout    <= 1'b0;
+      last_tap   <= 1'b0;
+      place_end  <= 1'b0;
+      complete   <= 1'b0;
+      clean_last <= '0;
+    end else begin
+      settle_end <= (timer == 11'(SETTLE_CYCLES - 2));
+      timeout    <= (timer == 11'(TIMEOUT_CYCLES - 2));
+      last_tap   <= (tap_index == 7'd127);
+      place_end  <= (steps == 8'd254);
+      complete   <= ((trained | sweeping) == 4'hF);
+      for (int lane = 0; lane < 4; lane++) clean_last[lane] <= (clean[lane] == 6'(CLEAN_BLOCKS - 1));
     end
   end
 

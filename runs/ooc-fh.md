@@ -50,6 +50,84 @@ Note that about 2,800 LUTs for fh_rx_core alone is above the 2,400 LUTs that the
 requirements' table estimates for the receiver, before rx_ctrl is counted.
 The registers were not trimmed.
 
+## LUT depth for the full design
+
+In the whole-design place and route clk_fh reached only 123 to 127 MHz. Its
+worst paths ran inside fh_lane, for example from the frame state through the
+word decision back into a frame-state enable (10 LUTs, 8.14 ns, 5.94 ns of it
+routing). Out of context the same logic passed at 229.7 MHz because its hops
+are short there. In the full design each LUT level costs 0.6 to 0.9 ns with
+its routing, so only cones of about five levels meet 6.67 ns.
+
+The depth was counted by walking the synthesized netlist from flop to flop (a
+LUT4 is one level, a carry chain one level at its entry) on three netlists:
+the one of `make fh-ooc`, fh_rx_core synthesized with `-nowidelut` as in
+flow/synth.tcl, and the fh_rx part of `make synth`. In the full netlist ABC
+spends the slack that the design's longer paths give it, so wide cones came
+out much deeper there than out of context:
+
+    9 levels: frame state -> word decision -> frame-state enable
+    8 levels: sorted_control -> decided, emit_start
+    6 levels: trainer state -> trainer state
+
+The fix keeps every cone narrow instead of relying on ABC:
+
+- The header is sorted into three flags as the gearbox takes the block, so
+  `header_good` and the block classes come from flops.
+- The lock counters, the frame length (`data_blocks != expected_blocks`, in
+  two halves) and the trainer's timer, step, tap and clean counts are compared
+  a cycle early into flags. Each counter moves at most once per block or counts
+  up from zero in its own state, so the flags are exact.
+- The block is weighed against the frame state and the lock a cycle before the
+  decision (`take_*` flags), and the CRC is compared byte by byte into four
+  flags. The decision itself is then a few gates on `trained`,
+  `abort_pending` and those flags.
+- A data block beyond the frame length sets `long_frame` a cycle later
+  through a registered `dropped` flag, the CRC is preset when the SOF word is
+  taken rather than muxed into every byte step, and the decided kind is
+  already KIND_ABORT when no word was decided, so the lane FIFO's `wr_ready`
+  meets only an enable at the output register.
+- The trainer keeps a settled flag per lane (decided or not swept) for the end
+  of a measurement, and clears its timer in T_JUDGE rather than on the
+  verdict.
+
+No port changes its timing. A side-by-side Verilator bench (not committed)
+drove the old and new fh_lane with the same scrambled frames, bit errors,
+slips, FIFO refusals, `trained` changes and resets, and compared every output
+in every cycle: 2,000,000 cycles on each of four seeds, about 2,000 SOF, 1,000
+EOF, 900 abort and 300 bad-CRC words per seed, no difference. A second bench
+did the same for fh_trainer on three seeds of 3,000,000 cycles with time-outs,
+lanes without an eye and repeated training, again without a difference. Both
+benches were seen to fail on planted faults (a lock-loss abort that ignored
+data blocks, the CRC preset removed, the time-out flag a cycle late).
+
+| Netlist | Before: deepest cone | Before: cones over 5 | After: deepest cone | After: cones over 5 |
+|---|---|---|---|---|
+| `make fh-ooc` (wide LUTs) | 4 | 0 | 3 | 0 |
+| fh_rx_core with `-nowidelut` | 5 | 0 | 4 | 0 |
+| fh_rx in `make synth` | 9 | 25 | 5 | 0 |
+
+| `make fh-ooc` seed | Before (MHz) | Before: critical path | After (MHz) | After: critical path |
+|---|---|---|---|---|
+| 1 | 229.7 | 6 LUT4, payload to the CRC compare | 257.5 | trainer counter, carry chain and 2 LUT4 |
+| 2 | 239.6 | 6 LUT4, payload to the CRC compare | 267.0 | trainer counter carry chain |
+| 3 | 236.4 | 4 LUT4, trainer to the word decision | 261.7 | trainer counter carry chain |
+
+The seeds were run with `make fh-ooc FH_OOC_SEED=n` (the target's default
+is seed 1). fh_rx_core now uses 2,712 TRELLIS_COMB and 2,159 TRELLIS_FF out of
+context, against 2,858 and 2,102 before. The eight deepest cones left in the
+full netlist have five levels and all sit in the CRC byte step (32-bit CRC and
+data byte into the CRC register). Registering the data byte's share of the
+step a cycle ahead was tried, but it cost about 280 LUTs and 90 flip-flops in
+fh_rx_core, so it was left out before its full netlist was measured.
+
+ABC gives a different full netlist after every change anywhere in the design,
+so the depth above belongs to the netlist of this commit. During the work one
+intermediate netlist put the trainer's timer at six levels behind its
+measurement verdict, which is why the timer is now cleared in T_JUDGE. The
+whole-design place and route was not repeated for this record, so the
+full-design clk_fh figure after the change is not known from it.
+
 ## Input cells on pins
 
 A stand-in top (not committed) held fh_clocking and fh_rx, reduced the lane
