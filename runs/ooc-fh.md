@@ -124,9 +124,20 @@ fh_rx_core, so it was left out before its full netlist was measured.
 ABC gives a different full netlist after every change anywhere in the design,
 so the depth above belongs to the netlist of this commit. During the work one
 intermediate netlist put the trainer's timer at six levels behind its
-measurement verdict, which is why the timer is now cleared in T_JUDGE. The
-whole-design place and route was not repeated for this record, so the
-full-design clk_fh figure after the change is not known from it.
+measurement verdict, which is why the timer is now cleared in T_JUDGE.
+
+`make pnr` on the committed seed (1) with the netlist of this commit brought
+clk_fh to 147.1 MHz, still short of 150 MHz:
+
+    Warning: Max frequency for clock                '$glbnet$clk_fh': 147.10 MHz (FAIL at 150.01 MHz)
+
+Its worst path no longer touches the receiver. It runs inside the write side
+of lane FIFO 0 (lib_async_fifo), from the synchronized read pointer through
+the Gray-to-binary decode into `rd_ptr_w`: 9 LUTs, 6.80 ns, of which 2.02 ns
+logic and 4.78 ns routing. The decode is a serial XOR chain, so that file is
+the next one to change. nextpnr reports only the worst path per clock, so the
+margin of the receiver's own paths in the full design is not known beyond
+being under 6.80 ns. Seeds 2 to 4 were not run.
 
 ## Input cells on pins
 
