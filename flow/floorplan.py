@@ -130,20 +130,41 @@ print("floorplan: %d block RAMs and multipliers bound" % len(placed))
 # its register.
 import os
 
+# The report link and host port regions take every flip-flop of their clock,
+# because some of their registers are named after the nets they drive into
+# another unit.
 SOFT_REGIONS = [
-    ("report", r"^(u_report_link|u_rpt_target)\.", (90, 66, 125, 94)),
-    ("host", r"^u_host\.", (80, 0, 125, 26)),
-    ("receiver", r"^u_fh_rx\.", (0, 62, 50, 94)),
-    ("receiver_control", r"^u_rx_ctrl\.", (0, 36, 45, 72)),
+    ("report", r"^(u_report_link|u_rpt_target)\.", "clk_rpt", (90, 66, 125, 94)),
+    ("host", r"^u_host\.", "usb_clk", (80, 0, 125, 26)),
+    ("receiver", r"^u_fh_rx\.", None, (0, 62, 50, 94)),
+    ("receiver_control", r"^u_rx_ctrl\.", None, (0, 36, 45, 72)),
 ]
+
+
+def clock_of(cell):
+    net = cell.ports["CLK"].net if "CLK" in cell.ports else None
+    return str(net.name) if net is not None else ""
+
+
 if os.environ.get("SOFT_REGIONS", "1") == "1":
-    for region, pattern, (x0, y0, x1, y1) in SOFT_REGIONS:
+    counts = {}
+    for region, pattern, clock, (x0, y0, x1, y1) in SOFT_REGIONS:
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
-        count = 0
-        for name, cell in ctx.cells:
-            if str(cell.type) == "TRELLIS_FF" and re.search(pattern, str(name)):
-                ctx.constrainCellToRegion(str(name), region)
-                count += 1
+        counts[region] = 0
+
+    # a region's clock decides before any name
+    for name, cell in ctx.cells:
+        if str(cell.type) != "TRELLIS_FF":
+            continue
+        clock = clock_of(cell)
+        by_clock = [region for region, _, region_clock, _ in SOFT_REGIONS
+                    if region_clock is not None and region_clock in clock]
+        by_name = [region for region, pattern, _, _ in SOFT_REGIONS if re.search(pattern, str(name))]
+        chosen = (by_clock or by_name or [None])[0]
+        if chosen is not None:
+            ctx.constrainCellToRegion(str(name), chosen)
+            counts[chosen] += 1
+    for region, count in counts.items():
         if count == 0:
             raise SystemExit("floorplan: no flip-flop for region %s" % region)
         print("floorplan: %d flip-flops in region %s" % (count, region))

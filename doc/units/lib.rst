@@ -162,7 +162,10 @@ rd_ready reaches neither the RAM address nor the pointers. The empty flag is
 kept for the next cycle from the binary pointers, so the pop that moves the
 RAM address depends on flops only. Each side also keeps its pointer plus one and
 that value's Gray code in flops, so a push or a pop only enables or selects
-them and no carry chain follows it. A word takes one
+them and no carry chain follows it. Each crossed Gray pointer is decoded into
+binary in two registered steps, the upper half first, and the decode is held
+at zero while its side holds, since the other side's pointer is zero when
+the handshake ends. A word takes one
 read cycle more than it would without the stage.
 
 The write side decodes the crossed read pointer into a flop and tests for room

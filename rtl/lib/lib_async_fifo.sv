@@ -33,11 +33,22 @@ module lib_async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [AW:0] from_gray(input logic [AW:0] gray);
-    logic [AW:0] value;
+  // A crossed Gray pointer is decoded in two registered steps, the upper bits
+  // first, so that no XOR chain spans the whole pointer.
+  localparam int SPLIT = (AW + 1) / 2;
+
+  function automatic logic [AW:SPLIT] upper_from_gray(input logic [AW:0] gray);
+    logic [AW:SPLIT] value;
     value[AW] = gray[AW];
-    for (int i = AW - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = AW - 1; i >= SPLIT; i--) value[i] = value[i+1] ^ gray[i];
     return value;
+  endfunction
+
+  function automatic logic [SPLIT-1:0] lower_from_gray(input logic upper, input logic [SPLIT-1:0] gray);
+    logic [SPLIT:0] value;
+    value[SPLIT] = upper;
+    for (int i = SPLIT - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value[SPLIT-1:0];
   endfunction
 
   logic [1:0]  wr_state;
@@ -104,21 +115,35 @@ module lib_async_fifo #(
 
   // Decode the read pointer and test for room a cycle ahead, with and without
   // a push in this cycle, so that wr_ready depends on flops only. The read
-  // pointer used is a cycle older, which errs on the safe side.
-  logic [AW:0] rd_ptr_w;
-  logic        room_if_push;
-  logic        room_if_idle;
-  logic        pushed;
-  logic        wr_room;
+  // pointer used is a few cycles older, which errs on the safe side. The
+  // decode is held at zero in W_HOLD, because the read pointer is zero when
+  // the write side leaves it and stays zero until words have been written.
+  logic [AW:SPLIT]  rd_upper_w;
+  logic [SPLIT-1:0] rd_lower_gray_w;
+  logic [AW:0]      rd_ptr_w;
+  logic             room_if_push;
+  logic             room_if_idle;
+  logic             pushed;
+  logic             wr_room;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      rd_ptr_w     <= '0;
-      room_if_push <= 1'b0;
-      room_if_idle <= 1'b0;
-      pushed       <= 1'b0;
+      rd_upper_w      <= '0;
+      rd_lower_gray_w <= '0;
+      rd_ptr_w        <= '0;
+      room_if_push    <= 1'b0;
+      room_if_idle    <= 1'b0;
+      pushed          <= 1'b0;
     end else begin
-      rd_ptr_w     <= from_gray(rd_ptr_gray_w);
+      if (wr_state == W_HOLD) begin
+        rd_upper_w      <= '0;
+        rd_lower_gray_w <= '0;
+        rd_ptr_w        <= '0;
+      end else begin
+        rd_upper_w      <= upper_from_gray(rd_ptr_gray_w);
+        rd_lower_gray_w <= rd_ptr_gray_w[SPLIT-1:0];
+        rd_ptr_w        <= {rd_upper_w, lower_from_gray(rd_upper_w[SPLIT], rd_lower_gray_w)};
+      end
       room_if_push <= (wr_ptr - rd_ptr_w) < (AW + 1)'((1 << AW) - 1);
       room_if_idle <= (wr_ptr - rd_ptr_w) < (AW + 1)'(1 << AW);
       pushed       <= wr_push;
@@ -238,20 +263,33 @@ module lib_async_fifo #(
   // cycle, so that the pop depends on flops only. The write pointer compared
   // is a cycle older, which errs on the safe side. rd_count counts the words
   // in the FIFO and the output stage after this cycle's pop.
-  logic [AW:0] wr_ptr_r;
-  logic [AW:0] rd_count_idle;
-  logic [AW:0] rd_count_pop;
+  logic [AW:SPLIT]  wr_upper_r;
+  logic [SPLIT-1:0] wr_lower_gray_r;
+  logic [AW:0]      wr_ptr_r;
+  logic [AW:0]      rd_count_idle;
+  logic [AW:0]      rd_count_pop;
 
   assign rd_count_idle = wr_ptr_r - rd_ptr + (AW + 1)'(out_count);
   assign rd_count_pop  = rd_count_idle - 1'b1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      wr_ptr_r <= '0;
-      rd_empty <= 1'b1;
-      rd_count <= '0;
+      wr_upper_r      <= '0;
+      wr_lower_gray_r <= '0;
+      wr_ptr_r        <= '0;
+      rd_empty        <= 1'b1;
+      rd_count        <= '0;
     end else begin
-      wr_ptr_r <= from_gray(wr_ptr_gray_r);
+      // held at zero outside R_RUN, as the write pointer is zero on entry
+      if (rd_state != R_RUN) begin
+        wr_upper_r      <= '0;
+        wr_lower_gray_r <= '0;
+        wr_ptr_r        <= '0;
+      end else begin
+        wr_upper_r      <= upper_from_gray(wr_ptr_gray_r);
+        wr_lower_gray_r <= wr_ptr_gray_r[SPLIT-1:0];
+        wr_ptr_r        <= {wr_upper_r, lower_from_gray(wr_upper_r[SPLIT], wr_lower_gray_r)};
+      end
       rd_empty <= (rd_state != R_RUN) || (rd_pop ? rd_ptr_inc == wr_ptr_r : rd_ptr == wr_ptr_r);
       if (rd_state != R_RUN || wr_hold_r) rd_count <= '0;
       else rd_count <= out_pop ? rd_count_pop : rd_count_idle;
