@@ -72,7 +72,7 @@ that carries this README.
 | SDRAM efficiency and queue depths (R7) | met: replay FIFO high water 2,030 of 2,048 at full rate, core stalls at most 5 cycles at 70 % | tb-bridge-full |
 | broadcast and lanes out of context at 67 MHz | met: 85.5 and 89.1 MHz | runs/ooc-lanes.md |
 | core back end out of context at 67 MHz | met: 98.4 and 104.3 MHz | runs/ooc-coreback.md |
-| receiver logic out of context at 200 MHz | met: 229.7 MHz | runs/ooc-fh.md |
+| receiver logic out of context at 200 MHz | met: 257.5, 267.0 and 261.7 MHz on seeds 1 to 3 | runs/ooc-fh.md |
 | host port at 133 MHz, report link at 200 MHz out of context | met: 146 to 153 MHz and 218 to 224 MHz | runs/ooc-host.md |
 | bridge out of context at 190 MHz | not met on two of three seeds: 183.8, 191.5 and 187.0 MHz, above the 142.857 MHz clock | runs/ooc-bridge.md |
 | slot-ring protocol models | pass: four rumur runs, each under five minutes, both planted faults caught | make model, doc/units/bridge.rst |
@@ -98,7 +98,7 @@ reason.
    run. Paths to and from pins are not timed by nextpnr either; the interface
    budgets in the specification rest on assumed board and device figures,
    marked as such.
-3. The fronthaul receiver uses about 2,860 LUT cells in its lane logic and about
+3. The fronthaul receiver uses about 2,710 LUT cells in its lane logic and about
    1,700 LUT equivalents in its clk_sdram control, against 2,400 in the
    requirements' table. The table's figures are estimates and nothing was
    trimmed.
