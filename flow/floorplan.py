@@ -177,8 +177,8 @@ for name, cell in ctx.cells:
         continue
     # the I/O cell is bound to its pin's bel by the constraints at packing
     location = ctx.getBelLocation(str(cell.attrs["BEL"]))
-    x0, y0 = max(1, location.x - 3), max(1, location.y - 3)
-    x1, y1 = min(124, location.x + 3), min(93, location.y + 3)
+    x0, y0 = max(1, location.x - 5), max(1, location.y - 5)
+    x1, y1 = min(124, location.x + 5), min(93, location.y + 5)
     region = "pin_%s" % str(name).replace(".", "_")
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     for port in ("I", "T"):

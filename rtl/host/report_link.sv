@@ -330,10 +330,18 @@ module report_link (
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic serial;
+    logic oddr_rst;
+
+    // Give each output cell a reset flop of its own, so that the reset reaches
+    // the pin from a flop placed beside it rather than across the die.
+    always_ff @(posedge clk_rpt or negedge rst_n) begin
+      if (!rst_n) oddr_rst <= 1'b1;
+      else oddr_rst <= 1'b0;
+    end
 
     lib_oddr_x1 u_oddr (
       .sclk (clk_rpt),
-      .rst  (!rst_n),
+      .rst  (oddr_rst),
       .d0   (shifter[l][9]),
       .d1   (shifter[l][8]),
       .q    (serial)
