@@ -59,7 +59,7 @@ files with `make release` and `make pnr`.
 ## Status
 
 Figures below come from the runs named in each line. The synthesis and
-place-and-route figures come from commit 711c056, the CI figures from the commit
+place-and-route figures come from commit 64ca41a, the CI figures from the commit
 that carries this README.
 
 | Target | Result | Run |
@@ -81,9 +81,9 @@ that carries this README.
 | smoke test on the synthesized netlist | passed once: 102 records on top_n16 match the model, stage files not compared; the make target's own planted-fault check has not been seen to fail | runs/netlist-smoke.md |
 | every port on its pin and I/O standard | met: pin check on the synthesized netlist | make pin-check, doc/pins.rst |
 | full-size slot (251 bins) through the whole chip against the model | met: reports and every stage dump match | make tb-top-full |
-| whole design placed and routed on the device | met: routed on seeds 1, 2 and 4, bitstream packed; seed 3 stopped in legalization | runs/pnr-full.md |
-| every clock met in the full design, hold too, on four seeds | not met: seed 1 reaches 143.7 MHz on clk_fh (150), 92.4 on clk_sdram (143) and 129.4 on clk_rpt (150); clk_core (68.8 of 50) and the host clock (134.8 of 100) pass; hold not analysed | runs/pnr-full.md |
-| clock crossings and I/O registers in the routed design | met: 584 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.11 to 1.61 ns from fabric flop to pad against the assumed 0.5 to 2.5 ns | make crossings, make io-regs |
+| whole design placed and routed on the device | met: routed on all four seeds, bitstreams packed | runs/pnr-full.md |
+| every clock met in the full design, hold too, on four seeds | not met: on seed 1 clk_sdram reaches 103.6 MHz against 143; clk_fh (178.4 of 150), clk_rpt (152.2 of 150), clk_core (68.7 of 50) and the host clock (115.3 of 100) pass; clk_rpt misses on seed 2 (139.8); hold not analysed | runs/pnr-full.md |
+| clock crossings and I/O registers in the routed design | met: 584 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.16 to 1.78 ns from fabric flop to pad against the assumed 0.5 to 2.5 ns | make crossings, make io-regs |
 
 ## Known issues
 
@@ -120,7 +120,7 @@ reason.
 9. The whole-chip short suite runs in Verilator in CI. Its Icarus runs
    (`make tb-top-short TBTOP_ICARUS=1 TBTOP_ONLY=_icarus`) take 16 to 53
    minutes per test and were run once by hand: 16 passed and
-   top_trace_events_icarus failed, before the trace event fault below was
+   top_trace_events_icarus failed, before the trace event fault was
    fixed, and they were not rerun after it. In that Icarus run the receiver
    reached block lock on unknown sync headers from a faulty radio model; the
    model is fixed, and why the lock logic accepted unknown headers was not
@@ -133,19 +133,21 @@ reason.
     page 1 of the trace memory, events 3, 4, 12 and 13 or the 16-cycle merge,
     and core_trace's line coverage was not measured again after they were
     added.
-11. Timing is not met in the whole design (runs/pnr-full.md, commit 711c056):
-    clk_sdram reaches 92 to 95 MHz against 143, clk_rpt 129 to 133 against 150
-    and clk_fh 134 to 149 against 150. Routing is 70 to 85 % of every failing
-    path, so paths need about five LUT levels or fewer. The worst paths run
-    through the async FIFO's pop and push into its pointer carry chains and
-    through the bridge's decision on the lane heads. Seed 3 stayed in the
-    static placer's final legalization and was stopped, cause unknown.
+11. clk_sdram misses its target in the whole design (runs/pnr-full.md, commit
+    64ca41a): 100.4 to 103.6 MHz against 143 over four seeds, and clk_rpt
+    misses on seed 2 (139.8 MHz against 150). Routing is 70 to 85 % of every
+    path, so paths need about five LUT levels or fewer. The worst clk_sdram
+    path on every seed is nine LUT levels inside the receiver control, from its
+    register port through the register decode and the relock sequencer.
 12. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
 13. The place and route needs flow/floorplan.py. Without bound block RAMs the
     static placer never legalizes them (26.9 % overlap after 1,580
     iterations), and the heap placer packs the design into 60 % of the die,
-    where router2 cannot resolve the congestion.
+    where router2 cannot resolve the congestion. With the floorplan, the
+    static placer's final legalization stalled on one to three seeds of four
+    in three runs; it stopped stalling when the dq flop regions were widened,
+    which is the likely but unproven cause.
 14. The async FIFO bench no longer catches a pointer cleared before the other
     side holds: the output stage delays each word by a cycle, which hides a
     pointer that crosses one cycle early. The guard is in the RTL and nothing
