@@ -506,8 +506,8 @@ Known limits
   runs in four registered steps, and lane_ready is one LUT from registers. The
   limit is now the scheduler pick into the next job's fields, the engine's
   issue decision into the command register enables and the reservation count,
-  five to six LUTs each. In the routed whole design of runs/pnr-full.md no
-  bridge path is among the worst clk_sdram paths.
+  five to six LUTs each. In the routed whole design of runs/pnr-full.md the
+  worst clk_sdram path lies in the receiver control, not in the bridge.
 - ``make tb-bridge`` (60 passed, 0 failed, 82 s) and ``make tb-bridge-full`` (14
   passed, as built and with the SDRAM throttled) run with READ_LATENCY 7, the
   SDRAM clock at 23/32 and the capture clock at 14/32. With READ_LATENCY 8
