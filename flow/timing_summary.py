@@ -48,9 +48,16 @@ def summarise(run_dir):
 
 
 def main():
-    runs = sys.argv[1:]
+    args = sys.argv[1:]
+    committed = None
+    if args[:1] == ["--committed"]:
+        if len(args) < 2:
+            sys.exit("usage: timing_summary.py [--committed RUN_DIR] RUN_DIR...")
+        committed = args[1]
+        args = args[1:]
+    runs = args
     if not runs:
-        sys.exit("usage: timing_summary.py RUN_DIR...")
+        sys.exit("usage: timing_summary.py [--committed RUN_DIR] RUN_DIR...")
     all_problems = []
     print("| Run | " + " | ".join(CLOCKS) + " |")
     print("|---|" + "---|" * len(CLOCKS))
@@ -85,8 +92,14 @@ def main():
     passing = [run for run, summary in results.items() if summary is not None
                and not [p for p in all_problems if p.startswith(run + ":")]]
     print(f"\n{len(passing)} of {len(runs)} runs meet every clock")
-    sys.exit(0 if len(passing) == len(runs) else 1)
+    if committed is None:
+        sys.exit(0 if len(passing) == len(runs) else 1)
 
+    # release rule: the committed seed and at least one other
+    others = [run for run in passing if run != committed]
+    print(f"committed run {committed}: {'meets every clock' if committed in passing else 'FAILS'}")
+    print(f"other runs meeting every clock: {len(others)}")
+    sys.exit(0 if committed in passing and others else 1)
 
 if __name__ == "__main__":
     main()

@@ -14,7 +14,7 @@ RTL_PRIMS   := $(sort $(wildcard rtl/lib/sim/*.sv))
 SYN_SRCS    := $(RTL_PKG) $(RTL_LIB) $(RTL_TECH) $(RTL_UNITS)
 SIM_SRCS    := $(SYN_SRCS) $(RTL_PRIMS)
 
-.PHONY: lint elab lpf-parse synth pack pin-check pnr pnr-report pnr-seeds flow-test mutants
+.PHONY: lint elab lpf-parse synth pack pin-check pnr pnr-report pnr-seeds pnr-diagnostic flow-test mutants
 
 # lint every RTL file through the top level
 lint:
@@ -51,9 +51,9 @@ pin-check: $(PIN_NETLIST)
 	$(PYTHON) flow/check_pins.py --lpf $(LPF) --netlist $(PIN_NETLIST) --top $(TOP) --table $(FLOW_DIR)/pins.rst
 	cmp -s $(FLOW_DIR)/pins.rst doc/pins.rst || { echo "doc/pins.rst is out of date: copy $(FLOW_DIR)/pins.rst"; exit 1; }
 
-# place and route on the committed seed. nextpnr finishes even when timing
-# fails, so that the figures can be read; flow/timing_summary.py judges them.
-export PNR_EXTRA ?= --timing-allow-fail
+# place and route on the committed seed. nextpnr stops with an error when a
+# clock misses its target; its report and SDF are written before that.
+export PNR_EXTRA ?=
 
 pnr: $(FLOW_DIR)/$(TOP).json
 	flow/pnr.sh $< $(SEED) $(FLOW_DIR)/seed$(SEED)
@@ -68,10 +68,18 @@ pnr-report:
 	cat $(PNR_RUN)/worst_paths.md
 	$(PYTHON) flow/timing_summary.py $(PNR_RUN)
 
-# the committed seed and three others side by side
+# the committed seed and three others side by side, judged as a release:
+# every clock met on the committed seed and on at least one other
 pnr-seeds: $(FLOW_DIR)/$(TOP).json
 	for seed in $(SEED) $(OTHER_SEEDS); do flow/pnr.sh $< $$seed $(FLOW_DIR)/seed$$seed & done; wait
-	$(PYTHON) flow/timing_summary.py $(foreach s,$(SEED) $(OTHER_SEEDS),$(FLOW_DIR)/seed$(s))
+	$(PYTHON) flow/timing_summary.py --committed $(FLOW_DIR)/seed$(SEED) $(foreach s,$(OTHER_SEEDS),$(FLOW_DIR)/seed$(s))
+
+# Diagnostic runs only: nextpnr writes the routed netlist although timing
+# fails, so that a failing run can be read. No record calls these met.
+pnr-diagnostic: $(FLOW_DIR)/$(TOP).json
+	for seed in $(SEED) $(OTHER_SEEDS); do \
+	  PNR_EXTRA=--timing-allow-fail flow/pnr.sh $< $$seed $(FLOW_DIR)/diagnostic/seed$$seed & done; wait
+	$(PYTHON) flow/timing_summary.py $(foreach s,$(SEED) $(OTHER_SEEDS),$(FLOW_DIR)/diagnostic/seed$(s))
 
 # planted faults, drawn into tests/mutants.tsv before they are run
 mutants: $(FLOW_DIR)/$(TOP).json
