@@ -16,7 +16,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --pre-pack flow/promote_resets.py --pre-place flow/floorplan.py \
     --placer "${PLACER:-static}" --router router2 --seed "$seed" \
     --textcfg "$out/prach_top.config" --report "$out/report.json" \
-    --detailed-timing-report --write "$out/routed.json" \
+    --detailed-timing-report --write "$out/routed.json" --sdf "$out/prach_top.sdf" \
     --log "$out/nextpnr.log" ${PNR_EXTRA:-} || status=$?
 
 # pack the bitstream when routing finished
