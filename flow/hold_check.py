@@ -476,7 +476,7 @@ class Analysis:
                         entry["endpoint"] = f"{cell}.{data}"
                     counted = True
                     item = (-slack, len(heap), node, tag, capture["clock"], value, required, requirement,
-                            capture["high"], hold[1], credit)
+                            capture["high"], hold[1], credit, clock_port)
                     if len(heap) < keep:
                         heapq.heappush(heap, item)
                     elif item > heap[0]:
@@ -540,7 +540,7 @@ def write_report(path, analysis, clocks, title, seconds):
     lines += ["## Worst paths", ""]
     for rank, item in enumerate(analysis.worst, 1):
         slack = -item[0]
-        node, tag, capture_clock, value, required, requirement, capture, hold, credit = item[2:]
+        node, tag, capture_clock, value, required, requirement, capture, hold, credit, _ = item[2:]
         lines.append(f"{rank}. slack {slack:.3f} ns, {tag[0]} to {capture_clock}, {node[0]}.{node[1]}: "
                      f"arrival {value:.3f}, required {required:.3f} (edge {requirement:.3f} + capture clock "
                      f"{capture:.3f} + hold {hold:.3f} - common path {credit:.3f})")
@@ -587,15 +587,20 @@ def write_report(path, analysis, clocks, title, seconds):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--sdf", required=True, help="SDF written by nextpnr --sdf")
-    parser.add_argument("--netlist", required=True, help="routed netlist written by nextpnr --write")
-    parser.add_argument("--lpf", required=True, help="constraints with the clock frequencies")
+    parser.add_argument("--sdf", help="SDF written by nextpnr --sdf")
+    parser.add_argument("--netlist", help="routed netlist written by nextpnr --write")
+    parser.add_argument("--lpf", help="constraints with the clock frequencies")
+    parser.add_argument("--summary", nargs="+", metavar="RUN", help="tabulate the hold.json of several runs")
     parser.add_argument("--asynchronous", action="append", default=[], metavar="CLOCK:CLOCK",
                         help="two clocks of one source that the design treats as asynchronous")
     parser.add_argument("--report", help="write the report in Markdown to this file")
     parser.add_argument("--json", help="write the figures as JSON to this file")
     parser.add_argument("--paths", type=int, default=10, help="number of worst paths to list")
     args = parser.parse_args()
+    if args.summary:
+        return summary(args.summary)
+    if not (args.sdf and args.netlist and args.lpf):
+        parser.error("--sdf, --netlist and --lpf are needed")
     start = time.time()
 
     try:
@@ -650,6 +655,9 @@ def main():
     for (label, driver, kind, port), count in sorted(clocks.general.items()):
         say(f"hold: clock {label} reaches {count} {kind}.{port} pins from {driver}, not from a clock buffer")
 
+    negative = [(group, entry) for group, entry in analysis.groups.items() if entry["worst"] < 0]
+    unknown = [label for label in analysis.unchecked if label not in KNOWN_UNCHECKED]
+    result = "pass" if analysis.groups and not negative and not unknown else "fail"
     if args.report:
         write_report(args.report, analysis, clocks, args.sdf, seconds)
     if args.json:
@@ -659,20 +667,20 @@ def main():
             "endpoints": analysis.endpoints,
             "unchecked": {label: len(nodes) for label, nodes in analysis.unchecked.items()},
             "worst": [{"slack": -item[0], "cell": item[2][0], "pin": item[2][1], "launch": item[3][0],
-                       "capture": item[4]}
+                       "capture": item[4], "clock_pin": item[11]}
                       for item in analysis.worst],
+            "result": result,
         }
         with open(args.json, "w") as handle:
             json.dump(figures, handle, indent=1)
 
-    negative = [(group, entry) for group, entry in analysis.groups.items() if entry["worst"] < 0]
-    unknown = [label for label in analysis.unchecked if label not in KNOWN_UNCHECKED]
     if not analysis.groups:
         say("hold: FAIL (no endpoint was checked)")
         return 2
     if negative or unknown:
         for (launch, capture, place), entry in negative:
-            say(f"hold: violation: {launch} -> {capture}: worst slack {entry['worst']:.3f} ns")
+            say(f"hold: violation: {launch} -> {capture} ({place}): worst slack {entry['worst']:.3f} ns "
+                f"at {entry['endpoint']}")
         say(f"hold: FAIL ({len(negative)} clock pairs with negative slack, {len(unknown)} unchecked classes not known)")
         return 1
     worst = min(entry["worst"] for entry in analysis.groups.values())
@@ -680,6 +688,38 @@ def main():
     say(f"hold: PASS ({analysis.endpoints} endpoints, worst slack {worst:.3f} ns, "
         f"{unchecked} endpoints in {len(analysis.unchecked)} known classes not checked) in {seconds:.0f} s")
     return 0
+
+
+def summary(runs):
+    """Worst slack of every clock pair in several runs"""
+    results, status = {}, 0
+    for run in runs:
+        path = os.path.join(run, "hold.json")
+        if not os.path.isfile(path):
+            say(f"hold: {path} not found, the check did not run on {run}")
+            status = 2
+            continue
+        with open(path) as handle:
+            results[run] = json.load(handle)
+    groups = sorted({group for figures in results.values() for group in figures["groups"]})
+    names = [os.path.basename(run.rstrip("/")) for run in results]
+    say("| Launch clock | Capture clock | Capture cells | " + " | ".join(names) + " |")
+    say("|---|---|---|" + "---|" * len(names))
+    for group in groups:
+        cells = []
+        for figures in results.values():
+            entry = figures["groups"].get(group)
+            cells.append("-" if entry is None else f"{entry['worst']:.3f} ({entry['endpoints']})")
+            if entry is not None and entry["worst"] < 0:
+                status = max(status, 1)
+        say("| " + " | ".join(group.split(">")) + " | " + " | ".join(cells) + " |")
+    for run, figures in results.items():
+        unchecked = ", ".join(f"{label} {count}" for label, count in sorted(figures["unchecked"].items()))
+        say(f"{os.path.basename(run.rstrip('/'))}: {figures['endpoints']} endpoints, not checked: {unchecked or 'none'}, "
+            f"result {figures['result']}")
+        if figures["result"] != "pass":
+            status = max(status, 1)
+    return status
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 """Late clock planted in a copy of an SDF"""
 
 import argparse
+import json
 import os
 import sys
 
@@ -18,10 +19,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", help="SDF to copy")
     parser.add_argument("target", help="planted copy")
-    parser.add_argument("--sink", required=True, metavar="CELL/PIN", help="clock pin whose net is made late")
+    parser.add_argument("--sink", metavar="CELL/PIN", help="clock pin whose net is made late")
+    parser.add_argument("--worst", metavar="JSON", help="take the capture clock pin of the worst path in hold.json")
     parser.add_argument("--add", type=float, default=3.0, help="extra delay in ns")
     args = parser.parse_args()
 
+    if args.worst:
+        try:
+            with open(args.worst) as handle:
+                worst = json.load(handle)["worst"][0]
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            sys.exit(f"plant_sdf: no worst path in {args.worst}: {error}")
+        args.sink = f"{worst['cell']}/{worst['clock_pin']}"
+    if not args.sink:
+        sys.exit("plant_sdf: give --sink or --worst")
     cell, _, pin = args.sink.rpartition("/")
     changed = 0
     try:

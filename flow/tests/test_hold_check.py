@@ -49,7 +49,7 @@ def test_hand_written_violation_fails():
     result = check(sdf=os.path.join(CASES, "violation.sdf"))
     assert result.returncode == 1
     assert worst(result.stdout) == (2, -0.192)
-    assert "hold: violation: clk -> clk: worst slack -0.192 ns" in result.stdout
+    assert "hold: violation: clk -> clk (fabric): worst slack -0.192 ns at third.M" in result.stdout
 
 
 def test_planted_late_capture_clock_fails(tmp_path):
