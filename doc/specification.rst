@@ -972,7 +972,8 @@ a measured or datasheet-checked number for the board. Replace it with the board
 and datasheet figures before a board is built. nextpnr does not time paths to
 and from pins, so these budgets are kept by the I/O register placement and the
 clock phases, and the routed check confirms that every pin below uses its I/O
-register.
+register. ``make io-timing`` gives the parts of each path that nextpnr does route and
+time, and marks the others as not available.
 
 SDRAM
 ~~~~~
@@ -1183,5 +1184,7 @@ repeat it.
      - the model, signal levels, stage accuracy, estimator bias, taper and calibration
    * - doc/units/crossings.rst
      - the routed crossing check
+   * - doc/units/hold.rst
+     - the routed hold check and the routed interface figures
    * - doc/units/tb-front.rst, doc/units/tb-top.rst, doc/units/signoff.rst
      - the testbench models, the benches and what each test covers
