@@ -4,7 +4,6 @@
 import argparse
 import heapq
 import json
-import math
 import os
 import re
 import sys
@@ -146,8 +145,11 @@ class Clocks:
         low = sum(item[1] for item in segments)
         high = sum(item[2] for item in segments)
         cell_info = self.routed.cells[cell]
+        parameters = cell_info.get("parameters", {})
         parameter = INVERT_PARAMETER.get(cell_info["type"], {}).get(port)
-        inverted = bool(parameter) and cell_info.get("parameters", {}).get(parameter) == "INV"
+        inverted = bool(parameter) and parameters.get(parameter) == "INV"
+        if cell_info["type"] in ("IOLOGIC", "SIOLOGIC") and parameters.get("CLKOMUX", "CLK") != parameters.get("CLKIMUX", "CLK"):
+            raise TimingError(f"{cell}: input and output registers on opposite clock edges are not supported")
         result = {"clock": label, "low": low, "high": high, "segments": segments, "inverted": inverted}
         if clock.trunk is None:
             clock.trunk = [item[0] for item in segments]
@@ -353,10 +355,18 @@ class Analysis:
                 starts.append(((cell, target), tag, pin["low"] + low, (cell, source)))
 
         # Register outputs without a clock-to-output arc
+        launched = {start[0] for start in starts}
         for cell, info in self.routed.cells.items():
             clock_ports = self.register_clock_pins(cell)
             if info["type"] == "TRELLIS_COMB" and "WCK" in clock_ports:
                 starts.append(((cell, "F"), ("untimed", "TRELLIS_COMB.F write-through"), 0.0, None))
+            elif clock_ports:
+                for port, bits in info.get("connections", {}).items():
+                    if info.get("port_directions", {}).get(port) != "output" or port in ("IOLDO", "IOLTO") \
+                            or (cell, port) in launched or not bits or not self.routed.sinks.get(bits[0]):
+                        continue
+                    label = f"{info['type']}.{re.sub(r'[0-9]+$', '', port)} without clock-to-output arc"
+                    starts.append(((cell, port), ("untimed", label), 0.0, None))
             if info["type"] == "IOLOGIC" and info.get("parameters", {}).get("MODE") == "IDDRXN":
                 for port, bits in info.get("connections", {}).items():
                     if port.startswith("RXDATA") and bits and self.routed.sinks.get(bits[0]):

@@ -3,7 +3,11 @@
 import json
 import os
 import re
+import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_crossings import CheckError, Netlist  # noqa: E402
 
 
 class TimingError(Exception):
@@ -153,7 +157,7 @@ class Sdf:
         return cell[1]
 
 
-class Routed:
+class Routed(Netlist):
     """Cells, nets and parameters of nextpnr's routed JSON"""
 
     def __init__(self, path):
@@ -162,44 +166,15 @@ class Routed:
         try:
             with open(path) as handle:
                 design = json.load(handle)
+            super().__init__(design, None)
         except json.JSONDecodeError as error:
             raise TimingError(f"routed netlist {path} is not JSON: {error}")
-        modules = design.get("modules", {})
+        except CheckError as error:
+            raise TimingError(f"routed netlist {path}: {error}")
+        modules = design["modules"]
         tops = [m for m in modules.values() if m.get("attributes", {}).get("top")]
-        module = tops[0] if len(tops) == 1 else next(iter(modules.values()), None)
-        if not module or not module.get("cells"):
-            raise TimingError(f"routed netlist {path} has no cells")
-        self.cells = module["cells"]
+        module = tops[0] if len(tops) == 1 else list(modules.values())[0]
         self.ports = module.get("ports", {})
-        self.driver = {}
-        self.sinks = defaultdict(list)
-        for name, cell in self.cells.items():
-            directions = cell.get("port_directions", {})
-            for port, bits in cell.get("connections", {}).items():
-                for bit in bits:
-                    if not isinstance(bit, int):
-                        continue
-                    if directions.get(port) == "output":
-                        self.driver[bit] = (name, port)
-                    else:
-                        self.sinks[bit].append((name, port))
-        self.names = {}
-        for name, net in module.get("netnames", {}).items():
-            bits = net.get("bits", [])
-            for index, bit in enumerate(bits):
-                if not isinstance(bit, int):
-                    continue
-                label = name if len(bits) == 1 else f"{name}[{index}]"
-                rank = (net.get("hide_name", 0), label.startswith("$"), len(label))
-                if bit not in self.names or rank < self.names[bit][0]:
-                    self.names[bit] = (rank, label)
-
-    def bit(self, cell, port):
-        bits = self.cells[cell].get("connections", {}).get(port, [])
-        return bits[0] if bits and isinstance(bits[0], int) else None
-
-    def net_name(self, bit):
-        return self.names.get(bit, (None, f"net{bit}"))[1]
 
     def pin_net(self, cell, port):
         bit = self.bit(cell, port)
