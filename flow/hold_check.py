@@ -360,7 +360,7 @@ class Analysis:
             clock_ports = self.register_clock_pins(cell)
             if info["type"] == "TRELLIS_COMB" and "WCK" in clock_ports:
                 starts.append(((cell, "F"), ("untimed", "TRELLIS_COMB.F write-through"), 0.0, None))
-            elif clock_ports:
+            elif any(self.routed.bit(cell, port) is not None for port in clock_ports):
                 for port, bits in info.get("connections", {}).items():
                     if info.get("port_directions", {}).get(port) != "output" or port in ("IOLDO", "IOLTO") \
                             or (cell, port) in launched or not bits or not self.routed.sinks.get(bits[0]):
