@@ -45,6 +45,7 @@ def test_clean_design_passes(tmp_path):
     assert "common path 0.020" in report
 
 
+# violation.sdf is clean.sdf with the clock net of third 0.3 ns later
 def test_hand_written_violation_fails():
     result = check(sdf=os.path.join(CASES, "violation.sdf"))
     assert result.returncode == 1
@@ -145,3 +146,24 @@ def test_inverted_edge_and_divided_clock():
     assert hold_check.hold_requirement(slow, False, slow, True) == pytest.approx(-10 / 3)
     assert hold_check.hold_requirement(fast, False, slow, False) == pytest.approx(0.0)
     assert hold_check.hold_requirement(slow, False, fast, False) == pytest.approx(0.0)
+
+
+# Interface figures and the planting script on bad inputs
+def test_io_timing_fails_without_interface_ports(tmp_path):
+    command = [sys.executable, os.path.join(ROOT, "flow", "io_timing.py"), "--sdf", CLEAN, "--netlist", NETLIST,
+               "--lpf", LPF]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "io-timing: FAIL, no port matches" in result.stdout
+    command[command.index(NETLIST)] = str(tmp_path / "absent.json")
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 2
+
+
+def test_plant_needs_exactly_one_net(tmp_path):
+    result = subprocess.run([sys.executable, PLANT, CLEAN, str(tmp_path / "planted.sdf"), "--sink", "nothing/CLK"],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
+    assert "0 nets end at nothing/CLK" in result.stderr
+    assert not (tmp_path / "planted.sdf").exists()
