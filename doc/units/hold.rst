@@ -143,8 +143,11 @@ never counted as met. Other limits of the model hold for every figure:
   between loads, and has no arcs through ECLKSYNCB, CLKDIVF and
   TRELLIS_ECLKBUF. The real skew of a global network is not in the slack, so
   the worst slack is the margin left for it.
-* The SDF gives every I/O cell register a setup of 0.10 ns and a hold of
-  0 ns on every pin, which look like fixed values rather than device data.
+* The SDF gives every I/O cell a clock-to-output of 0.5 ns and a setup of
+  0.10 ns and a hold of 0 ns on every pin, which look like fixed values
+  rather than device data. It also has a CLK to INDD arc, so an IDDRX2F's DI
+  pin appears as an endpoint launched by its own CLK, although its data comes
+  from the pad.
 * Paths from I/O pads are not register-to-register paths and are not
   checked here. ``make io-timing`` gives their routed parts.
 
