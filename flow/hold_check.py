@@ -245,6 +245,10 @@ class Clocks:
         return vco_period * divide, vco_period * phase
 
 
+def edge_name(clock, inverted):
+    return f"{clock} falling" if inverted else clock
+
+
 def common_prefix(first, second):
     length = 0
     for a, b in zip(first, second):
@@ -469,7 +473,7 @@ class Analysis:
                         self.crossings[(tag[0], capture["clock"])] += 1
                         continue
                     place = "I/O cell" if self.routed.cells[cell]["type"] in ("IOLOGIC", "SIOLOGIC") else "fabric"
-                    group = (tag[0], capture["clock"], place)
+                    group = (edge_name(tag[0], tag[1]), edge_name(capture["clock"], capture["inverted"]), place)
                     if kind == "unknown":
                         self.unchecked[f"no relation {tag[0]} to {capture['clock']}"].add(node)
                         continue

@@ -167,3 +167,20 @@ def test_plant_needs_exactly_one_net(tmp_path):
     assert result.returncode != 0
     assert "0 nets end at nothing/CLK" in result.stderr
     assert not (tmp_path / "planted.sdf").exists()
+
+
+def test_inverted_capture_clock(tmp_path):
+    design = json.load(open(NETLIST))
+    design["modules"]["top"]["cells"]["third"]["parameters"]["CLKMUX"] = "INV"
+    netlist = tmp_path / "design.json"
+    netlist.write_text(json.dumps(design))
+    result = check(netlist=netlist)
+    assert result.returncode == 0
+    assert re.search(r"clk +-> clk falling +fabric +requirement +-5.000 ns +1 endpoints +worst +5.108 ns", result.stdout)
+
+    # Without a period the half-cycle relation cannot be computed
+    lpf = tmp_path / "design.lpf"
+    lpf.write_text("")
+    result = check(netlist=netlist, lpf=lpf)
+    assert result.returncode == 1
+    assert "hold: unchecked: no relation clk to clk: 1 endpoints (NOT A KNOWN CLASS)" in result.stdout
