@@ -62,7 +62,8 @@ pin's constraint: the VCO period is the reference period times CLKI_DIV,
 divided by CLKFB_DIV and by the feedback output's divider, and an output's
 phase is CPHASE plus FPHASE/8 VCO periods. A CLKDIVF output has its input's
 period times DIV. A clock pin whose cell inverts it (CLKMUX, CLKAMUX, CLKBMUX
-set to INV) is taken half a period later.
+set to INV) is taken half a period later, and its clock is listed as, for
+example, ``clk_core falling``.
 
 Relations
 ~~~~~~~~~

@@ -42,7 +42,9 @@ artifact and has no hold meaning.
 clk_sdram_rd into clk_sdram has a hold requirement of -3.062 ns from the PLL A
 phases (capture 14/32 of a period after clk_sdram). No path from clk_sdram
 into clk_sdram_rd or clk_sdram_out was found, and eclk_fh reaches only the
-IDDRX2F cells. The check took 51 to 66 s per seed with the four side by side.
+IDDRX2F cells. The check took 36 to 66 s per seed with the four side by side
+(two runs). The five block RAMs with an inverted clock select have it on an
+unconnected port, so no falling-edge pair occurs.
 
 From the committed seed's `hold.md`:
 
@@ -90,10 +92,12 @@ cell rows rest on them.
 | clean.sdf with second/CLK 3 ns late (flow/plant_sdf.py) | exit 1, -2.493 ns |
 | seed 1 SDF with the clock net of its worst endpoint 3 ns late (`make hold-plant HOLD_RUN=build/pnr/seed1`) | exit 1, -2.641 ns at u_fh_rx.u_core.g_lane[3].u_lane.payload_LUT4_Z_4_C_TRELLIS_FF_Q_1.M |
 
-flow/tests/test_hold_check.py (13 tests, all pass) also shows the check
+flow/tests/test_hold_check.py (14 tests, all pass) also shows the check
 ending with 2 on a truncated SDF, an unparsed SDF line, a missing netlist, an
 unknown cell type with a clock pin and a reloaded SDF, and with 1 when a hold
-value is missing from the SDF.
+value is missing from the SDF or a falling-edge capture has no period to
+relate it to. It shows io_timing.py failing on a netlist without the
+interface ports and on a missing netlist.
 
 ## Reloaded SDF
 
