@@ -44,7 +44,19 @@ def summarise(run_dir):
             problems.append(f"{run_dir}: {clock} constrained at {constraint:.2f} MHz, below {target} MHz")
         if achieved < constraint:
             problems.append(f"{run_dir}: {clock} reaches {achieved:.2f} MHz against {constraint:.2f} MHz")
-    return {"fmax": fmax, "utilization": report["utilization"], "paths": report.get("critical_paths", [])}, problems
+    hold = None
+    hold_path = os.path.join(run_dir, "hold.json")
+    if not os.path.exists(hold_path):
+        problems.append(f"{run_dir}: hold not analysed, no hold.json")
+    else:
+        with open(hold_path) as handle:
+            hold = json.load(handle)
+        worst = min((group["worst"] for group in hold["groups"].values()), default=None)
+        hold["worst_slack"] = worst
+        if hold["result"] != "pass":
+            problems.append(f"{run_dir}: hold check result {hold['result']}, worst slack {worst} ns")
+    return {"fmax": fmax, "utilization": report["utilization"], "paths": report.get("critical_paths", []),
+            "hold": hold}, problems
 
 
 def main():
@@ -59,15 +71,15 @@ def main():
     if not runs:
         sys.exit("usage: timing_summary.py [--committed RUN_DIR] RUN_DIR...")
     all_problems = []
-    print("| Run | " + " | ".join(CLOCKS) + " |")
-    print("|---|" + "---|" * len(CLOCKS))
+    print("| Run | " + " | ".join(CLOCKS) + " | hold (ns) |")
+    print("|---|" + "---|" * (len(CLOCKS) + 1))
     results = {}
     for run in runs:
         summary, problems = summarise(run)
         all_problems += problems
         results[run] = summary
         if summary is None:
-            print(f"| {run} | " + " | ".join("no result" for _ in CLOCKS) + " |")
+            print(f"| {run} | " + " | ".join("no result" for _ in CLOCKS) + " | no result |")
             continue
         cells = []
         for clock, (net, _) in CLOCKS.items():
@@ -77,6 +89,12 @@ def main():
                 cells.append(f"{achieved:.1f} / {constraint:.1f}")
             else:
                 cells.append("missing")
+        hold = summary["hold"]
+        if hold is None:
+            cells.append("not analysed")
+        else:
+            cells.append(f"{hold['worst_slack']:.3f}, {hold['result']}" if hold["worst_slack"] is not None
+                         else f"no pairs, {hold['result']}")
         print(f"| {os.path.basename(run)} | " + " | ".join(cells) + " |")
     for run, summary in results.items():
         if summary is None:

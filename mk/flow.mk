@@ -69,9 +69,10 @@ pnr-report:
 	$(PYTHON) flow/timing_summary.py $(PNR_RUN)
 
 # the committed seed and three others side by side, judged as a release:
-# every clock met on the committed seed and on at least one other
+# every clock, hold too, met on the committed seed and on at least one other
 pnr-seeds: $(FLOW_DIR)/$(TOP).json
 	for seed in $(SEED) $(OTHER_SEEDS); do flow/pnr.sh $< $$seed $(FLOW_DIR)/seed$$seed & done; wait
+	$(MAKE) --no-print-directory hold-seeds || true
 	$(PYTHON) flow/timing_summary.py --committed $(FLOW_DIR)/seed$(SEED) $(foreach s,$(OTHER_SEEDS),$(FLOW_DIR)/seed$(s))
 
 # Diagnostic runs only: nextpnr writes the routed netlist although timing

@@ -1,6 +1,10 @@
 # Hold check and interface figures of the routed design
 
 HOLD_RUN   ?= $(FLOW_DIR)/seed$(SEED)
+
+# A run that missed a clock has its netlist from the identical diagnostic
+# rerun that flow/pnr.sh makes.
+routed_of = $(firstword $(wildcard $(1)/routed.json $(1)/diagnostic/routed.json) $(1)/routed.json)
 HOLD_PLANT := $(BUILD)/hold/plant
 
 # PLL B's two outputs meet only in the report FIFO, which the specification
@@ -11,15 +15,16 @@ HOLD_CHECK  = $(PYTHON) flow/hold_check.py --lpf $(LPF) --asynchronous clk_core:
 
 # check the committed seed's routed result
 hold:
-	$(HOLD_CHECK) --sdf $(HOLD_RUN)/prach_top.sdf --netlist $(HOLD_RUN)/routed.json \
+	$(HOLD_CHECK) --sdf $(HOLD_RUN)/prach_top.sdf --netlist $(call routed_of,$(HOLD_RUN)) \
 	    --report $(HOLD_RUN)/hold.md --json $(HOLD_RUN)/hold.json
 
 # the four seeds side by side, then one table
 hold-seeds:
 	@for seed in $(SEED) $(OTHER_SEEDS); do \
 	    run=$(FLOW_DIR)/seed$$seed; rm -f $$run/hold.json; \
+	    netlist=$$run/routed.json; [ -f $$netlist ] || netlist=$$run/diagnostic/routed.json; \
 	    echo "hold-seeds: seed $$seed started"; \
-	    $(HOLD_CHECK) --sdf $$run/prach_top.sdf --netlist $$run/routed.json \
+	    $(HOLD_CHECK) --sdf $$run/prach_top.sdf --netlist $$netlist \
 	        --report $$run/hold.md --json $$run/hold.json > $$run/hold.log 2>&1 & \
 	done; wait
 	@for seed in $(SEED) $(OTHER_SEEDS); do tail -1 $(FLOW_DIR)/seed$$seed/hold.log | sed "s/^/seed $$seed: /"; done
@@ -30,7 +35,7 @@ hold-seeds:
 hold-plant: hold
 	@mkdir -p $(HOLD_PLANT)
 	$(PYTHON) flow/plant_sdf.py $(HOLD_RUN)/prach_top.sdf $(HOLD_PLANT)/prach_top.sdf --worst $(HOLD_RUN)/hold.json --add 3
-	@$(HOLD_CHECK) --sdf $(HOLD_PLANT)/prach_top.sdf --netlist $(HOLD_RUN)/routed.json \
+	@$(HOLD_CHECK) --sdf $(HOLD_PLANT)/prach_top.sdf --netlist $(call routed_of,$(HOLD_RUN)) \
 	    --report $(HOLD_PLANT)/hold.md --json $(HOLD_PLANT)/hold.json > $(HOLD_PLANT)/hold.log 2>&1; \
 	status=$$?; grep "hold: violation\|hold: FAIL" $(HOLD_PLANT)/hold.log; \
 	[ $$status -eq 1 ] || { echo "hold-plant: late capture clock NOT caught (exit $$status)"; exit 1; }
@@ -46,5 +51,5 @@ hold-test:
 
 # routed figures of the interface budgets
 io-timing:
-	$(PYTHON) flow/io_timing.py --sdf $(HOLD_RUN)/prach_top.sdf --netlist $(HOLD_RUN)/routed.json \
+	$(PYTHON) flow/io_timing.py --sdf $(HOLD_RUN)/prach_top.sdf --netlist $(call routed_of,$(HOLD_RUN)) \
 	    --lpf $(LPF) --report $(HOLD_RUN)/io_timing.md
