@@ -1,6 +1,7 @@
 """Model command line"""
 
 import argparse
+import os
 import sys
 import time
 
@@ -43,15 +44,38 @@ def command_show(args):
 
 
 def command_calibrate(args):
-    stats.calibrate(args.cores, args.out, args.noise_slots, args.user_slots, args.frozen)
+    setup = args.setup
+    frozen = args.frozen
+    # Keep model/calibration.json for its own N and sigma unless a file is named.
+    if frozen is None:
+        default = (setup["bins"], setup["sigma"], setup["roots"]) == (stats.BINS, stats.SIGMA, stats.ROOTS)
+        frozen = sc.CALIBRATION_FILE if default else os.path.join(args.out, "calibration.json")
+    command = "python3 -m model stats-calibrate"
+    if setup["roots"] != stats.ROOTS:
+        command += " --bins %d --nzc %d" % (setup["bins"], setup["roots"][0][1])
+    if setup["sigma"] != stats.SIGMA:
+        command += " --sigma %g" % setup["sigma"]
+    try:
+        stats.calibrate(args.cores, args.out, args.noise_slots, args.user_slots, frozen, setup, command)
+    except stats.CalibrationError as error:
+        print("calibrate: FAILED, %s" % error, flush=True)
+        return 1
+    return 0
 
 
 def command_noise(args):
-    stats.noise_run(args.cores, args.out, args.slots)
+    stats.noise_run(args.cores, args.out, args.slots, run_setup=args.setup, calibration_file=args.calibration)
 
 
 def command_users(args):
-    stats.users_run(args.cores, args.out, args.slots_per_config)
+    stats.users_run(args.cores, args.out, args.slots_per_config, run_setup=args.setup,
+                    calibration_file=args.calibration)
+
+
+def add_setup_options(parser):
+    parser.add_argument("--bins", type=int, default=stats.BINS, help="bins per occasion N")
+    parser.add_argument("--nzc", type=int, help="ZC length, by default the smallest prime of at least N and 17")
+    parser.add_argument("--sigma", type=float, default=stats.SIGMA, help="noise per I and Q in input LSBs")
 
 
 def main(argv=None):
@@ -69,20 +93,31 @@ def main(argv=None):
     calibrate_parser.add_argument("--out", default="build/model/stats")
     calibrate_parser.add_argument("--noise-slots", type=int, default=4000)
     calibrate_parser.add_argument("--user-slots", type=int, default=250)
-    calibrate_parser.add_argument("--frozen", default=sc.CALIBRATION_FILE)
+    calibrate_parser.add_argument("--frozen", help="output registers, by default model/calibration.json at N = %d "
+                                  "and sigma %g, else OUT/calibration.json" % (stats.BINS, stats.SIGMA))
+    add_setup_options(calibrate_parser)
     calibrate_parser.set_defaults(handler=command_calibrate)
     noise_parser = commands.add_parser("stats-noise", help="false alarms over noise-only slots")
     noise_parser.add_argument("--cores", type=int, default=2)
     noise_parser.add_argument("--out", default="build/model/stats")
     noise_parser.add_argument("--slots", type=int, default=10000)
+    noise_parser.add_argument("--calibration", default=sc.CALIBRATION_FILE)
+    add_setup_options(noise_parser)
     noise_parser.set_defaults(handler=command_noise)
     users_parser = commands.add_parser("stats-users", help="detection, duplicates and errors with users")
     users_parser.add_argument("--cores", type=int, default=2)
     users_parser.add_argument("--out", default="build/model/stats")
     users_parser.add_argument("--slots-per-config", type=int, default=200)
+    users_parser.add_argument("--calibration", default=sc.CALIBRATION_FILE)
+    add_setup_options(users_parser)
     users_parser.set_defaults(handler=command_users)
     args = parser.parse_args(argv)
-    args.handler(args)
+    if hasattr(args, "bins"):
+        try:
+            args.setup = stats.setup(args.bins, args.sigma, args.nzc)
+        except ValueError as error:
+            parser.error(str(error))
+    return args.handler(args)
 
 
 if __name__ == "__main__":

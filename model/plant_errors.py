@@ -57,6 +57,12 @@ PLANTS = [
     ("stats.py", "duplicates += len(found) - 1", "duplicates += 0"),
     ("stats.py", "if tail(middle) > 1.0 - confidence:", "if tail(middle) > confidence:"),
     ("stats.py", "-((-256 * p0) // np.maximum(floor, 1)) - 1", "-((-256 * p0) // np.maximum(floor, 1))"),
+    ("stats.py", "np.where(p0 > 0, MAX_THRESHOLD, -1)", "1 << 16"),
+    ("stats.py", "value = sigma * (rng.standard_normal((dp.ANTENNAS, bins))",
+     "value = sigma * (rng.standard_normal((dp.ANTENNAS, BINS))"),
+    ("stats.py", 'root, nzc = task["roots"][occasion]', "root, nzc = ROOTS[occasion]"),
+    ("stats.py", "if threshold > MAX_THRESHOLD:", "if threshold > 1 << 17:"),
+    ("__main__.py", "frozen = sc.CALIBRATION_FILE if default else", "frozen = sc.CALIBRATION_FILE if True else"),
 ]
 
 

@@ -15,6 +15,7 @@ BINS = 251
 SIGMA = 26.0
 ROOTS = ((25, 251), (129, 251))
 SLOTS_PER_TASK = 10
+MAX_THRESHOLD = 65535
 
 # Calibration targets
 CALIBRATION_FALSE_ALARM = 0.0003
@@ -30,11 +31,31 @@ DELAY_WINDOW = 2.0
 
 # Slot processing, vectorised over a batch of occasions
 
-def occasion_signal(rng, users, root, nzc, sigma):
-    k = np.arange(BINS)
+def is_prime(value):
+    return value > 1 and all(value % d for d in range(2, int(value ** 0.5) + 1))
+
+
+def occasion_roots(bins, nzc=None):
+    """Roots of both occasions; N_ZC is the smallest prime of at least max(17, bins) unless given."""
+    if not dp.MIN_BINS <= bins <= dp.MAX_BINS:
+        raise ValueError("bins %d must be %d to %d" % (bins, dp.MIN_BINS, dp.MAX_BINS))
+    if nzc is None:
+        nzc = max(17, bins)
+        while not is_prime(nzc):
+            nzc += 1
+    if not (17 <= nzc <= 251 and is_prime(nzc)):
+        raise ValueError("nzc %d must be a prime from 17 to 251" % nzc)
+    roots = tuple((root % nzc, nzc) for root, _ in ROOTS)
+    if any(root == 0 for root, _ in roots):
+        raise ValueError("nzc %d divides a root of %s" % (nzc, [root for root, _ in ROOTS]))
+    return roots
+
+
+def occasion_signal(rng, users, root, nzc, sigma, bins=BINS):
+    k = np.arange(bins)
     antenna = np.arange(dp.ANTENNAS)
-    value = sigma * (rng.standard_normal((dp.ANTENNAS, BINS)) + 1j * rng.standard_normal((dp.ANTENNAS, BINS)))
-    reference = zc_reference(root, nzc, BINS)
+    value = sigma * (rng.standard_normal((dp.ANTENNAS, bins)) + 1j * rng.standard_normal((dp.ANTENNAS, bins)))
+    reference = zc_reference(root, nzc, bins)
     for user in users:
         amplitude = math.sqrt(10.0 ** (user["snr_db"] / 10.0) * 2.0 * sigma ** 2)
         gain = amplitude * np.exp(1j * rng.uniform(0.0, 2.0 * np.pi))
@@ -45,17 +66,24 @@ def occasion_signal(rng, users, root, nzc, sigma):
 
 
 def process_batch(samples_i, samples_q, root, nzc, wr, wi, threshold_factor):
-    c, s = dp.root_generator(root, nzc, BINS)
+    bins = samples_i.shape[-1]
+    c, s = dp.root_generator(root, nzc, bins)
     y_re, y_im, y_sum = dp.correlator(samples_i, samples_q, c, s)
     acc_re, acc_im = dp.beam_lanes(y_re, y_im, y_sum, wr, wi)
-    x_re, x_im = dp.ifft(acc_re, acc_im, BINS)
+    x_re, x_im = dp.ifft(acc_re, acc_im, bins)
     profile = dp.power(x_re, x_im)
     floor = dp.noise_floor(profile)
     threshold = dp.beam_threshold(floor, threshold_factor)
     cell, is_candidate, pm, p0, pp = dp.peak_search(profile, threshold)
-    # Largest THRESHOLD at which each beam is still a candidate
-    critical = np.where(floor > 0, -((-256 * p0) // np.maximum(floor, 1)) - 1, 1 << 16)
+    critical = critical_threshold(floor, p0)
     return profile, floor, cell, is_candidate, pm, p0, pp, critical
+
+
+def critical_threshold(floor, p0):
+    """Largest 16-bit THRESHOLD at which each beam is still a candidate, -1 for none."""
+    # A zero floor gives T = 0 at every THRESHOLD, so the beam is a candidate whenever its peak is not zero.
+    critical = np.where(floor > 0, -((-256 * p0) // np.maximum(floor, 1)) - 1, np.where(p0 > 0, MAX_THRESHOLD, -1))
+    return np.minimum(critical, MAX_THRESHOLD)
 
 
 def run_task(task):
@@ -64,8 +92,8 @@ def run_task(task):
     wr, wi = dp.weight_set()
     occasions = []
     for occasion in (0, 1):
-        root, nzc = ROOTS[occasion]
-        batch = [occasion_signal(rng, task["users"][2 * slot + occasion], root, nzc, task["sigma"])
+        root, nzc = task["roots"][occasion]
+        batch = [occasion_signal(rng, task["users"][2 * slot + occasion], root, nzc, task["sigma"], task["bins"])
                  for slot in range(task["slots"])]
         samples_i = np.stack([b[0] for b in batch])
         samples_q = np.stack([b[1] for b in batch])
@@ -82,7 +110,7 @@ def run_task(task):
                 users = dp.beam_merge(candidates, profile, ratio)
                 reports[ratio] = [(u["beam"], u["cell"], u["angle"], u["delay"]) for u in users]
             results.append({"users": task["users"][2 * slot + occasion], "candidates": len(candidates),
-                            "critical": critical.tolist(), "reports": reports})
+                            "critical": critical.tolist(), "floor": floor.tolist(), "reports": reports})
     return results
 
 
@@ -146,25 +174,40 @@ def match_reports(users, reports):
 
 # Calibration
 
-def noise_tasks(slots, seed, threshold, ratios, sigma=SIGMA):
+def setup(bins=BINS, sigma=SIGMA, nzc=None):
+    """Occasion length, noise level and roots of a statistics run."""
+    if not sigma > 0:
+        raise ValueError("sigma %r must be positive" % sigma)
+    return {"bins": int(bins), "sigma": float(sigma), "roots": occasion_roots(int(bins), nzc)}
+
+
+def noise_tasks(slots, seed, threshold, ratios, run_setup=None):
+    run_setup = run_setup or setup()
     tasks = []
     for index in range(0, slots, SLOTS_PER_TASK):
         count = min(SLOTS_PER_TASK, slots - index)
-        tasks.append({"seed": [seed, index], "slots": count, "users": [[] for _ in range(2 * count)],
-                      "threshold": threshold, "ratios": ratios, "sigma": sigma})
+        tasks.append(dict(run_setup, seed=[seed, index], slots=count, users=[[] for _ in range(2 * count)],
+                          threshold=threshold, ratios=ratios))
     return tasks
 
 
-def user_tasks(configs, slots_per_config, seed, threshold, ratios, placement):
+def user_tasks(configs, slots_per_config, seed, threshold, ratios, placement, run_setup=None):
+    run_setup = run_setup or setup()
     tasks = []
     for number, (count, snr_db) in enumerate(configs):
         rng = np.random.default_rng([seed, number])
         for index in range(0, slots_per_config, SLOTS_PER_TASK):
             slots = min(SLOTS_PER_TASK, slots_per_config - index)
             users = [placement(rng, count, snr_db) for _ in range(2 * slots)]
-            tasks.append({"seed": [seed, number, index], "slots": slots, "users": users, "threshold": threshold,
-                          "ratios": ratios, "sigma": SIGMA, "config": (count, snr_db)})
+            tasks.append(dict(run_setup, seed=[seed, number, index], slots=slots, users=users, threshold=threshold,
+                              ratios=ratios, config=(count, snr_db)))
     return tasks
+
+
+def describe(run_setup):
+    return "N = %d, N_ZC = %d, roots %d and %d, sigma %g" % (
+        run_setup["bins"], run_setup["roots"][0][1], run_setup["roots"][0][0], run_setup["roots"][1][0],
+        run_setup["sigma"])
 
 
 def set_placement(rng, count, snr_db):
@@ -178,28 +221,66 @@ def random_placement(rng, count, snr_db):
             for _ in range(count)]
 
 
-def calibrate(cores, out_folder, noise_slots=4000, user_slots=250, frozen_file=CALIBRATION_FILE):
+class CalibrationError(RuntimeError):
+    pass
+
+
+def write_frozen(path, frozen, command):
+    lines = ['{"generated_by": %s,' % json.dumps("%s (model/stats.py)" % command)]
+    items = list(frozen.items())
+    for index, (key, value) in enumerate(items):
+        lines.append(" %s: %s%s" % (json.dumps(key), json.dumps(value), "," if index + 1 < len(items) else "}"))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def calibrate(cores, out_folder, noise_slots=4000, user_slots=250, frozen_file=CALIBRATION_FILE, run_setup=None,
+              command="python3 -m model stats-calibrate"):
+    run_setup = run_setup or setup()
+    bins = run_setup["bins"]
     os.makedirs(out_folder, exist_ok=True)
-    summary = {"sigma": SIGMA, "bins": BINS, "noise_slots": noise_slots, "noise_seed": 7001}
+    summary = {"sigma": run_setup["sigma"], "bins": bins, "nzc": run_setup["roots"][0][1],
+               "noise_slots": noise_slots, "noise_seed": 7001}
+    summary_file = os.path.join(out_folder, "calibrate.json")
+    print("calibrate: %s" % describe(run_setup), flush=True)
 
     # Pick THRESHOLD from the largest critical factor per beam and slot
-    occasions, seconds = run_tasks(noise_tasks(noise_slots, 7001, 65535, [0]), cores, "calibrate noise")
+    occasions, seconds = run_tasks(noise_tasks(noise_slots, 7001, MAX_THRESHOLD, [0], run_setup), cores,
+                                   "calibrate noise")
     critical = np.array([o["critical"] for o in occasions]).reshape(noise_slots, 2, dp.BEAMS).max(axis=1).ravel()
+    floors = np.array([o["floor"] for o in occasions])
+    summary["floor_mean"] = float(floors.mean())
+    summary["floor_zero_share"] = float(np.mean(floors == 0))
     allowed = int(CALIBRATION_FALSE_ALARM * critical.size)
     threshold = int(np.sort(critical)[::-1][allowed]) + 1
     summary["noise_seconds"] = round(seconds, 1)
+    summary["user_limit"] = 256 * bins
+    print("calibrate: floor mean %.2f, zero in %.4f of beam-occasions" % (
+        summary["floor_mean"], summary["floor_zero_share"]), flush=True)
+    if threshold > MAX_THRESHOLD:
+        summary["threshold"] = None
+        summary["false_alarm_rate_at_max"] = float(np.mean(critical >= MAX_THRESHOLD))
+        with open(summary_file, "w") as handle:
+            json.dump(summary, handle, indent=2)
+        raise CalibrationError("no 16-bit THRESHOLD meets %.4f %%, %.5f of beam-slots are candidates at %d" % (
+            100 * CALIBRATION_FALSE_ALARM, summary["false_alarm_rate_at_max"], MAX_THRESHOLD))
     summary["threshold"] = threshold
     summary["calibration_false_alarm_rate"] = float(np.mean(critical >= threshold))
     print("calibrate: THRESHOLD %d (%.2f, %.2f dB), false alarm rate %.5f on %d beam-slots" % (
         threshold, threshold / 256, 10 * math.log10(threshold / 256), summary["calibration_false_alarm_rate"],
         critical.size), flush=True)
+    if threshold >= summary["user_limit"]:
+        with open(summary_file, "w") as handle:
+            json.dump(summary, handle, indent=2)
+        raise CalibrationError("THRESHOLD %d is not below 256 N = %d, so no user can be a candidate" % (
+            threshold, summary["user_limit"]))
 
     # Pick SIDELOBE_RATIO from the taper's sidelobe and the smallest margin that meets the duplicate target
     margins = [3, 4, 5, 6, 8, 10, 12, 14, 16]
     ratios = [int(round(10 ** ((dp.DEFAULT_TAPER_DB - g) / 10.0))) for g in margins]
     configs = [(1, snr) for snr in (-15.0, -10.0, -5.0, 0.0, 5.0, 10.0, 15.0, 20.0)]
-    occasions, seconds = run_tasks(user_tasks(configs, user_slots, 7002, threshold, ratios, random_placement),
-                                   cores, "calibrate users")
+    occasions, seconds = run_tasks(user_tasks(configs, user_slots, 7002, threshold, ratios, random_placement,
+                                              run_setup), cores, "calibrate users")
     summary["user_slots_per_snr"] = user_slots
     summary["user_seed"] = 7002
     summary["user_seconds"] = round(seconds, 1)
@@ -207,6 +288,7 @@ def calibrate(cores, out_folder, noise_slots=4000, user_slots=250, frozen_file=C
     chosen = None
     for margin, ratio in zip(margins, ratios):
         worst = 0.0
+        least_detected = None
         for count, snr_db in configs:
             detected = duplicates = 0
             for o in occasions:
@@ -216,53 +298,60 @@ def calibrate(cores, out_folder, noise_slots=4000, user_slots=250, frozen_file=C
                 detected += d
                 duplicates += dup
             worst = max(worst, duplicates / max(detected, 1))
-        table.append({"margin_db": margin, "ratio": ratio, "worst_duplicate_share": worst})
-        print("calibrate: margin %2d dB, R %5d, worst duplicate share %.4f" % (margin, ratio, worst), flush=True)
-        if chosen is None and worst <= CALIBRATION_DUPLICATES:
+            least_detected = detected if least_detected is None else min(least_detected, detected)
+        table.append({"margin_db": margin, "ratio": ratio, "worst_duplicate_share": worst,
+                      "least_detected": least_detected})
+        print("calibrate: margin %2d dB, R %5d, worst duplicate share %.4f, fewest detected at one SNR %d" % (
+            margin, ratio, worst, least_detected), flush=True)
+        if chosen is None and worst <= CALIBRATION_DUPLICATES and least_detected > 0:
             chosen = (margin, ratio)
-    if chosen is None:
-        chosen = (margins[-1], ratios[-1])
-        print("calibrate: no margin meets the duplicate target, taking the largest", flush=True)
     summary["margin_table"] = table
     summary["taper_sidelobe_db"] = dp.DEFAULT_TAPER_DB
+    if chosen is None:
+        with open(summary_file, "w") as handle:
+            json.dump(summary, handle, indent=2)
+        raise CalibrationError("no margin gives detected users without duplicates at every SNR")
     summary["margin_db"], summary["sidelobe_ratio"] = chosen
 
-    with open(os.path.join(out_folder, "calibrate.json"), "w") as handle:
+    with open(summary_file, "w") as handle:
         json.dump(summary, handle, indent=2)
-    frozen = {"threshold": threshold, "sidelobe_ratio": chosen[1], "sigma": SIGMA, "bins": BINS,
-              "taper_sidelobe_db": dp.DEFAULT_TAPER_DB, "margin_db": chosen[0],
+    frozen = {"threshold": threshold, "sidelobe_ratio": chosen[1], "sigma": run_setup["sigma"], "bins": bins,
+              "nzc": run_setup["roots"][0][1], "taper_sidelobe_db": dp.DEFAULT_TAPER_DB, "margin_db": chosen[0],
               "noise_seed": 7001, "user_seed": 7002}
-    lines = ['{"generated_by": "python3 -m model stats-calibrate (model/stats.py)",']
-    items = list(frozen.items())
-    for index, (key, value) in enumerate(items):
-        lines.append(" %s: %s%s" % (json.dumps(key), json.dumps(value), "," if index + 1 < len(items) else "}"))
-    with open(frozen_file, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    write_frozen(frozen_file, frozen, command)
     print("calibrate: wrote %s" % frozen_file, flush=True)
     return summary
 
 
-def frozen_registers():
-    with open(CALIBRATION_FILE) as handle:
+def frozen_registers(path=CALIBRATION_FILE):
+    """THRESHOLD, SIDELOBE_RATIO and the calibration's own N and sigma."""
+    with open(path) as handle:
         calibration = json.load(handle)
-    return calibration["threshold"], calibration["sidelobe_ratio"]
+    return calibration["threshold"], calibration["sidelobe_ratio"], calibration["bins"], calibration["sigma"]
 
 
 # Noise-only run
 
-def noise_run(cores, out_folder, slots=10000, seed=8001):
+def noise_run(cores, out_folder, slots=10000, seed=8001, run_setup=None, calibration_file=CALIBRATION_FILE):
+    run_setup = run_setup or setup()
     os.makedirs(out_folder, exist_ok=True)
-    threshold, ratio = frozen_registers()
-    occasions, seconds = run_tasks(noise_tasks(slots, seed, threshold, [ratio]), cores, "noise")
+    threshold, ratio, calibrated_bins, calibrated_sigma = frozen_registers(calibration_file)
+    print("noise: %s, THRESHOLD %d and R %d from %s (N = %d, sigma %g)" % (
+        describe(run_setup), threshold, ratio, calibration_file, calibrated_bins, calibrated_sigma), flush=True)
+    occasions, seconds = run_tasks(noise_tasks(slots, seed, threshold, [ratio], run_setup), cores, "noise")
     reports = np.array([len(o["reports"][ratio]) for o in occasions]).reshape(slots, 2)
     candidates = np.array([o["candidates"] for o in occasions]).reshape(slots, 2)
+    floors = np.array([o["floor"] for o in occasions])
     beam_slots = slots * dp.BEAMS
     false_alarms = int(reports.sum())
     summary = {
-        "slots": slots, "seed": seed, "threshold": threshold, "sidelobe_ratio": ratio, "sigma": SIGMA, "bins": BINS,
-        "cores": cores, "seconds": round(seconds, 1), "beam_slots": beam_slots,
+        "slots": slots, "seed": seed, "threshold": threshold, "sidelobe_ratio": ratio,
+        "calibration": os.path.relpath(calibration_file), "calibrated_bins": calibrated_bins,
+        "calibrated_sigma": calibrated_sigma, "sigma": run_setup["sigma"], "bins": run_setup["bins"],
+        "roots": run_setup["roots"], "cores": cores, "seconds": round(seconds, 1), "beam_slots": beam_slots,
         "false_alarms": false_alarms, "candidates": int(candidates.sum()),
         "slots_with_false_alarm": int(np.count_nonzero(reports.sum(axis=1))),
+        "floor_mean": float(floors.mean()), "floor_zero_share": float(np.mean(floors == 0)),
         "rate": false_alarms / beam_slots,
         "upper_bound_95": binomial_upper_bound(false_alarms, beam_slots),
         "target": FALSE_ALARM_TARGET,
@@ -270,6 +359,8 @@ def noise_run(cores, out_folder, slots=10000, seed=8001):
     summary["met"] = summary["upper_bound_95"] < FALSE_ALARM_TARGET
     with open(os.path.join(out_folder, "noise.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
+    print("noise: floor mean %.2f, zero in %.4f of beam-occasions" % (
+        summary["floor_mean"], summary["floor_zero_share"]), flush=True)
     print("noise: %d false alarms in %d beam-slots, rate %.6f, 95%% upper bound %.6f, %.0f s on %d cores" % (
         false_alarms, beam_slots, summary["rate"], summary["upper_bound_95"], seconds, cores), flush=True)
     return summary
@@ -281,12 +372,16 @@ USER_COUNTS = (1, 2, 4, 8)
 USER_SNRS = (-35.0, -30.0, -27.0, -24.0, -20.0, -15.0, -10.0, -5.0, 0.0, 5.0, 10.0, 15.0, 20.0)
 
 
-def users_run(cores, out_folder, slots_per_config=100, seed=9001):
+def users_run(cores, out_folder, slots_per_config=100, seed=9001, run_setup=None,
+              calibration_file=CALIBRATION_FILE):
+    run_setup = run_setup or setup()
     os.makedirs(out_folder, exist_ok=True)
-    threshold, ratio = frozen_registers()
+    threshold, ratio, calibrated_bins, calibrated_sigma = frozen_registers(calibration_file)
+    print("users: %s, THRESHOLD %d and R %d from %s (N = %d, sigma %g)" % (
+        describe(run_setup), threshold, ratio, calibration_file, calibrated_bins, calibrated_sigma), flush=True)
     configs = [(count, snr) for count in USER_COUNTS for snr in USER_SNRS]
-    occasions, seconds = run_tasks(user_tasks(configs, slots_per_config, seed, threshold, [ratio], set_placement),
-                                   cores, "users")
+    occasions, seconds = run_tasks(user_tasks(configs, slots_per_config, seed, threshold, [ratio], set_placement,
+                                              run_setup), cores, "users")
     rows = []
     for count, snr_db in configs:
         users = detected = duplicates = unmatched = 0
@@ -316,7 +411,9 @@ def users_run(cores, out_folder, slots_per_config=100, seed=9001):
     total_detected = sum(r["detected"] for r in rows)
     total_duplicates = sum(r["duplicates"] for r in rows)
     summary = {"slots_per_config": slots_per_config, "seed": seed, "threshold": threshold, "sidelobe_ratio": ratio,
-               "sigma": SIGMA, "bins": BINS, "cores": cores, "seconds": round(seconds, 1), "rows": rows,
+               "calibration": os.path.relpath(calibration_file), "calibrated_bins": calibrated_bins,
+               "calibrated_sigma": calibrated_sigma, "sigma": run_setup["sigma"], "bins": run_setup["bins"],
+               "roots": run_setup["roots"], "cores": cores, "seconds": round(seconds, 1), "rows": rows,
                "detected": total_detected, "duplicates": total_duplicates,
                "duplicate_share": total_duplicates / max(total_detected, 1),
                "upper_bound_95": binomial_upper_bound(total_duplicates, max(total_detected, 1)),
