@@ -43,3 +43,16 @@ stats-noise:
 
 stats-users:
 	$(MODEL_PY) -m model stats-users --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats
+
+# Other occasion lengths at the calibrated registers, outside CI
+STATS_LENGTHS ?= 139 64 16
+
+.PHONY: stats-lengths
+
+stats-lengths:
+	status=0; \
+	for bins in $(STATS_LENGTHS); do \
+	  $(MODEL_PY) -m model stats-noise --bins $$bins --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats-n$$bins || status=1; \
+	done; \
+	$(MODEL_PY) -m model stats-users --bins 139 --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats-n139 || status=1; \
+	exit $$status

@@ -64,12 +64,17 @@ def command_calibrate(args):
 
 
 def command_noise(args):
-    stats.noise_run(args.cores, args.out, args.slots, run_setup=args.setup, calibration_file=args.calibration)
+    summary = stats.noise_run(args.cores, args.out, args.slots, run_setup=args.setup,
+                              calibration_file=args.calibration)
+    print("noise: target %s" % ("met" if summary["met"] else "NOT met"), flush=True)
+    return 0 if summary["met"] else 1
 
 
 def command_users(args):
-    stats.users_run(args.cores, args.out, args.slots_per_config, run_setup=args.setup,
-                    calibration_file=args.calibration)
+    summary = stats.users_run(args.cores, args.out, args.slots_per_config, run_setup=args.setup,
+                              calibration_file=args.calibration)
+    print("users: target %s" % ("met" if summary["met"] else "NOT met"), flush=True)
+    return 0 if summary["met"] else 1
 
 
 def add_setup_options(parser):

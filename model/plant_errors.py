@@ -63,6 +63,7 @@ PLANTS = [
     ("stats.py", 'root, nzc = task["roots"][occasion]', "root, nzc = ROOTS[occasion]"),
     ("stats.py", "if threshold > MAX_THRESHOLD:", "if threshold > 1 << 17:"),
     ("__main__.py", "frozen = sc.CALIBRATION_FILE if default else", "frozen = sc.CALIBRATION_FILE if True else"),
+    ("stats.py", "false_alarms = int(alarmed.sum())", "false_alarms = int(reports.sum())"),
 ]
 
 

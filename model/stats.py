@@ -129,14 +129,16 @@ def run_tasks(tasks, cores, label):
 
 def binomial_upper_bound(count, trials, confidence=0.95):
     """Exact one-sided Clopper-Pearson upper bound, by bisection on the binomial tail."""
+    if count >= trials:
+        return 1.0
+    k = np.arange(count + 1)
+    log_choose = np.concatenate(([0.0], np.cumsum(np.log(trials - k[1:] + 1.0) - np.log(k[1:]))))
+
     def tail(p):
         # P(X <= count) for X ~ Bin(trials, p), summed in log space
-        total = 0.0
-        log_p, log_q = math.log(p), math.log1p(-p)
-        for k in range(count + 1):
-            total += math.exp(math.lgamma(trials + 1) - math.lgamma(k + 1) - math.lgamma(trials - k + 1)
-                              + k * log_p + (trials - k) * log_q)
-        return total
+        terms = log_choose + k * math.log(p) + (trials - k) * math.log1p(-p)
+        top = terms.max()
+        return math.exp(top) * float(np.sum(np.exp(terms - top)))
     low, high = 1e-12, 1.0 - 1e-12
     for _ in range(200):
         middle = 0.5 * (low + high)
@@ -339,17 +341,22 @@ def noise_run(cores, out_folder, slots=10000, seed=8001, run_setup=None, calibra
     print("noise: %s, THRESHOLD %d and R %d from %s (N = %d, sigma %g)" % (
         describe(run_setup), threshold, ratio, calibration_file, calibrated_bins, calibrated_sigma), flush=True)
     occasions, seconds = run_tasks(noise_tasks(slots, seed, threshold, [ratio], run_setup), cores, "noise")
+    # Count a beam-slot once when either occasion reports a user in that beam
+    alarmed = np.zeros((slots, dp.BEAMS), dtype=bool)
+    for index, o in enumerate(occasions):
+        for report in o["reports"][ratio]:
+            alarmed[index // 2, report[0]] = True
     reports = np.array([len(o["reports"][ratio]) for o in occasions]).reshape(slots, 2)
     candidates = np.array([o["candidates"] for o in occasions]).reshape(slots, 2)
     floors = np.array([o["floor"] for o in occasions])
     beam_slots = slots * dp.BEAMS
-    false_alarms = int(reports.sum())
+    false_alarms = int(alarmed.sum())
     summary = {
         "slots": slots, "seed": seed, "threshold": threshold, "sidelobe_ratio": ratio,
         "calibration": os.path.relpath(calibration_file), "calibrated_bins": calibrated_bins,
         "calibrated_sigma": calibrated_sigma, "sigma": run_setup["sigma"], "bins": run_setup["bins"],
         "roots": run_setup["roots"], "cores": cores, "seconds": round(seconds, 1), "beam_slots": beam_slots,
-        "false_alarms": false_alarms, "candidates": int(candidates.sum()),
+        "false_alarms": false_alarms, "reports": int(reports.sum()), "candidates": int(candidates.sum()),
         "slots_with_false_alarm": int(np.count_nonzero(reports.sum(axis=1))),
         "floor_mean": float(floors.mean()), "floor_zero_share": float(np.mean(floors == 0)),
         "rate": false_alarms / beam_slots,

@@ -16,6 +16,10 @@ def test_binomial_upper_bound():
     assert abs(stats.binomial_upper_bound(0, 100) - (1 - 0.05 ** (1 / 100))) < 1e-6
     # One-sided 95 % Clopper-Pearson bound for 5 of 1,000 is 0.01051.
     assert abs(stats.binomial_upper_bound(5, 1000) - 0.01051) < 5e-5
+    # With all but one trial counted, the bound solves 1 - p**n = 0.05.
+    assert abs(stats.binomial_upper_bound(999, 1000) - 0.95 ** (1 / 1000)) < 1e-9
+    assert stats.binomial_upper_bound(1000, 1000) == 1.0
+    assert abs(stats.binomial_upper_bound(115, 320000) - 0.000420) < 5e-6
 
 
 def test_batch_path_matches_occasion_path():
@@ -99,13 +103,13 @@ def test_critical_threshold_with_zero_floor():
 
 def test_command_line_passes_setup(monkeypatch, tmp_path):
     seen = {}
-    monkeypatch.setattr(stats, "noise_run", lambda *args, **kwargs: seen.update(noise=kwargs))
-    monkeypatch.setattr(stats, "users_run", lambda *args, **kwargs: seen.update(users=kwargs))
+    monkeypatch.setattr(stats, "noise_run", lambda *args, **kwargs: seen.update(noise=kwargs) or {"met": True})
+    monkeypatch.setattr(stats, "users_run", lambda *args, **kwargs: seen.update(users=kwargs) or {"met": False})
     monkeypatch.setattr(stats, "calibrate", lambda *args: seen.update(calibrate=args))
-    model_main(["stats-noise", "--bins", "64", "--sigma", "52", "--calibration", "other.json"])
+    assert model_main(["stats-noise", "--bins", "64", "--sigma", "52", "--calibration", "other.json"]) == 0
     assert seen["noise"]["run_setup"] == {"bins": 64, "sigma": 52.0, "roots": ((25, 67), (62, 67))}
     assert seen["noise"]["calibration_file"] == "other.json"
-    model_main(["stats-users", "--bins", "139"])
+    assert model_main(["stats-users", "--bins", "139"]) == 1
     assert seen["users"]["run_setup"]["roots"] == ((25, 139), (129, 139))
 
     # Calibrate away from N = 251 and write into the output folder by default
@@ -136,3 +140,11 @@ def test_frozen_file_round_trip(tmp_path):
     stats.write_frozen(str(path), {"threshold": 3000, "sidelobe_ratio": 200, "sigma": 26.0, "bins": 139}, "command")
     assert stats.frozen_registers(str(path)) == (3000, 200, 139, 26.0)
     assert stats.frozen_registers() == (4000, 251, 251, 26.0)
+
+
+def test_noise_run_counts_each_beam_slot_once(tmp_path):
+    # Every beam of both occasions reports at N = 16 and sigma 26, yet a beam-slot counts once.
+    summary = stats.noise_run(1, str(tmp_path), slots=10, run_setup=stats.setup(16, 26.0))
+    assert summary["beam_slots"] == 320 and summary["false_alarms"] == 320
+    assert summary["reports"] > 320 and not summary["met"]
+    assert summary["upper_bound_95"] == 1.0
