@@ -252,7 +252,8 @@ of 1/256, the beam's threshold is ``T = usat((F THRESHOLD) >> 8, 24)``.
 Note that F contains the users' own energy. A single user with no noise spreads
 over about 256 / N cells, so its peak is about N times F, and it can only be a
 candidate while THRESHOLD is below 256 N (4,096 at N = 16). The calibrated value
-for N = 251 is in model/calibration.json.
+for N = 251 is in model/calibration.json. "Threshold and occasion length" below
+gives the occasion lengths and noise levels for which it holds.
 
 Peak search
 ~~~~~~~~~~~
@@ -305,6 +306,216 @@ tau (in profile cells, fractional allowed) as
 ``x_a(k) = g z(k) exp(-j 2 pi k tau / 256) exp(+j pi a sin(theta))``. The SNR is
 per antenna per bin: ``|g|**2 / (2 sigma**2)``, with sigma the noise standard
 deviation of each of I and Q. Samples are rounded to 12 bits and saturated.
+
+Threshold and occasion length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+THRESHOLD is a ratio to the floor, so the gain of the chain cancels and only
+the shape of a noise-only profile matters. Take exact arithmetic first. The
+IFFT of N bins of noise x(k) gives ``sum over n of |X[n]|**2 = sum over k of
+|x(k)|**2 / 256`` (Parseval), and by the Cauchy-Schwarz inequality no cell
+exceeds N times the mean over the 256 cells. For complex Gaussian noise the
+ratio of one cell to that mean is N times a Beta(1, N - 1) variable, so a cell
+exceeds ``gamma = THRESHOLD / 256`` times the mean with probability
+
+.. code-block:: text
+
+   p_cell = (1 - gamma / N)**(N - 1)      for gamma < N, else 0
+
+The 256 cells carry only N independent values, and a beam's false-alarm
+probability per occasion is below 256 p_cell. For THRESHOLD 4000 (gamma = 15.6)
+p_cell is 1.1e-7 at N = 251, 7.1e-8 at N = 139, 2.2e-8 at N = 64 and 3.5e-25
+at N = 16. In exact arithmetic the rate therefore falls as N falls, and the
+value calibrated at N = 251 would hold at every shorter occasion.
+
+The hardware truncates twice. P drops the low 8 bits of ``|X|**2``, and F drops
+the low 8 bits of the sum of P. Each truncation takes about half an LSB off
+the floor, so F sits about one LSB below the mean cell power
+
+.. code-block:: text
+
+   E[P] = N sigma**2 T2 / 2**19
+
+(T2 = 30.37 is the sum of the squared taper of the default weights, see
+doc/units/model.rst, "Signal levels"). The factor actually applied is close to
+``gamma (1 - 1 / E[P])``. At the calibration point (N = 251, sigma = 26,
+E[P] = 9.8) this is 14.0 instead of 15.6, which is why the measured rate there
+is several times ``2 x 256 p_cell``. Because E[P] falls in proportion to N at
+a fixed noise level, the floor loses resolution on short occasions. Below
+E[P] of about 1 the floor is 0 in nearly every beam, T is 0, and every beam
+whose peak is not zero is a candidate whatever THRESHOLD is.
+
+One THRESHOLD therefore holds across N only while E[P] stays at or above its
+value at the calibration, that is for
+
+.. code-block:: text
+
+   sigma >= 26 sqrt(251 / N)
+
+which is 34.9 at N = 139, 51.5 at N = 64 and 103 at N = 16. Under that
+condition the calibrated THRESHOLD 4000 keeps false alarms under 0.1 % at every
+N from 16 to 251, measured at N = 139, 64 and 16 on the boundary. At sigma = 26
+it held at N = 170, 200 and 251 and failed at N = 155 and below. Note that the
+rate does not change smoothly with N at a fixed sigma, because F is an integer,
+so a length between two measured ones is not covered. The false-alarm rate per
+beam per slot over 10,000 noise-only slots at THRESHOLD 4000 was:
+
+.. list-table:: False alarms at THRESHOLD 4000 (runs/stats-lengths.md)
+   :header-rows: 1
+
+   * - N
+     - sigma
+     - E[P]
+     - Rate
+     - 95 % upper bound
+     - Requirement
+   * - 251
+     - 26
+     - 9.8
+     - 0.036 %
+     - 0.042 %
+     - met
+   * - 200
+     - 26
+     - 7.8
+     - 0.038 %
+     - 0.045 %
+     - met
+   * - 170
+     - 26
+     - 6.7
+     - 0.063 %
+     - 0.071 %
+     - met
+   * - 155
+     - 26
+     - 6.1
+     - 0.092 %
+     - 0.101 %
+     - not met
+   * - 139
+     - 26
+     - 5.4
+     - 0.113 %
+     - 0.123 %
+     - not met
+   * - 64
+     - 26
+     - 2.5
+     - 8.8 %
+     - 8.9 %
+     - not met
+   * - 16
+     - 26
+     - 0.63
+     - 99.7 %
+     - 99.7 %
+     - not met
+   * - 139
+     - 35
+     - 9.9
+     - 0.023 %
+     - 0.027 %
+     - met
+   * - 64
+     - 52
+     - 10.0
+     - 0.010 %
+     - 0.013 %
+     - met
+   * - 16
+     - 103
+     - 9.8
+     - 0 in 320,000
+     - 0.0009 %
+     - met
+
+The lengths were chosen as follows. N = 139 is the length of the short NR
+random-access preamble (3GPP TS 38.211, "Physical channels and modulation",
+clause 6.3.3.1), the only NR preamble length within 251 bins. The long
+preamble (839) does not fit. N = 16 is the shortest occasion allowed and the
+length of the short test scenarios, and N = 64 lies between. N = 200, 170 and
+155 place the point at sigma = 26 where the threshold stops holding.
+
+Short occasions have three further limits. First, a user can never exceed
+N times the floor, so THRESHOLD 4000 (15.6) leaves little room at N = 16. There,
+at sigma = 103, half the users are detected near -2 dB per antenna per bin,
+against -28 dB at N = 251. Second, raising sigma to keep the floor resolved
+costs headroom, because the lane accumulators saturate when ``g T1 > 2**15``
+(T1 = 40.42), that is above an on-beam SNR of
+``20 log10(2**15 / (T1 sigma sqrt(2)))``, 26.9 dB at sigma = 26 and 14.9 dB at
+sigma = 103. Beyond it the profile is distorted and users are reported more
+than once. Finally, the sidelobe rule and the grouping compare cells within
+one cell of each other. At N = 64 and below the delay main lobe is 4 cells wide
+or more, and a noisy peak in another beam can sit 2 cells away from the user's
+own, so it survives both rules at any SIDELOBE_RATIO. At N = 16 and sigma = 103
+the duplicates came to 1.9 % of detected users, against the 1 % requirement.
+
+Calibrating THRESHOLD
+~~~~~~~~~~~~~~~~~~~~~
+
+If your radio delivers less noise than ``26 sqrt(251 / N)`` per I and Q, or you
+want the full sensitivity of a short occasion, calibrate THRESHOLD and
+SIDELOBE_RATIO for your N and sigma with the model:
+
+.. code-block:: text
+
+   python3 -m model stats-calibrate --bins N --sigma S --cores 3 --out FOLDER
+
+The inputs are N, the noise sigma S per I and Q in input LSBs as measured on
+noise-only slots, and optionally ``--nzc`` (by default the smallest prime of
+at least N and 17). The command runs 4,000 noise-only slots (seed 7001) and
+finds, for every beam and slot, the largest THRESHOLD at which the beam is
+still a candidate in either occasion, ``ceil(256 P / F) - 1``. THRESHOLD is set
+one above the value exceeded by 0.03 % of the 128,000 beam-slots, a factor of
+three below the 0.1 % requirement. SIDELOBE_RATIO is then
+``round(10**((34 - G) / 10))`` for the smallest margin G of 3 to 16 dB that
+gives no duplicate among 500 single users at each SNR from -15 to 20 dB
+(seed 7002). The registers are written to FOLDER/calibration.json, the
+figures to FOLDER/calibrate.json. The command fails, and writes no registers,
+when no 16-bit THRESHOLD meets the target, when THRESHOLD is not below 256 N,
+or when no margin meets its rule.
+
+Check the result on fresh seeds with ``stats-noise`` (10,000 slots, seed 8001)
+and ``stats-users`` (seed 9001), both with ``--bins N --sigma S --calibration
+FOLDER/calibration.json``. Each exits with status 1 when the 95 % upper bound
+misses its requirement. The calibrations run so far gave:
+
+.. list-table:: Calibrations (runs/stats-lengths.md)
+   :header-rows: 1
+
+   * - N
+     - sigma
+     - THRESHOLD
+     - SIDELOBE_RATIO
+   * - 251
+     - 26
+     - 4000
+     - 251
+   * - 139
+     - 26
+     - 4416
+     - 251
+   * - 139
+     - 35
+     - 3954
+     - 251
+   * - 64
+     - 26
+     - 6912
+     - none, the margin rule fails
+   * - 64
+     - 52
+     - 3670
+     - none, the margin rule fails
+   * - 16
+     - 26
+     - none, the floor is 0
+     - not reached
+   * - 16
+     - 103
+     - 2780
+     - none, the margin rule fails
 
 Slot and occasion descriptors
 -----------------------------

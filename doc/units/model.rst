@@ -157,7 +157,10 @@ Calibration
 
 ``make stats-calibrate`` picks the two registers from seeds of its own and
 writes them to model/calibration.json, which every later statistics run reads.
-It works at N = 251 and sigma = 26.
+It works at N = 251 and sigma = 26. For another occasion length or noise level,
+``python3 -m model stats-calibrate --bins N --sigma S`` writes its registers into
+its output folder instead. The specification ("Threshold and occasion length")
+says when the N = 251 values hold elsewhere.
 
 THRESHOLD comes from 4,000 noise-only slots (seed 7001). For each beam and
 slot, the largest THRESHOLD at which the beam is still a candidate in either

@@ -14,7 +14,7 @@ needed, nothing else).
 | `python3 -m model run SCENARIO.json --out FOLDER` | writes the model files of one scenario |
 | `python3 -m model show FOLDER/reports.hex` | prints report records as text |
 | `python3 model/gen_tables.py --out rtl/gen` | writes the root generator and twiddle tables |
-| `python3 -m model stats-calibrate`, `stats-noise`, `stats-users` | statistics runs (`--cores N`) |
+| `python3 -m model stats-calibrate`, `stats-noise`, `stats-users` | statistics runs (`--cores`, `--bins`, `--nzc`, `--sigma`) |
 
 | Make target | What it does |
 |---|---|
@@ -23,11 +23,50 @@ needed, nothing else).
 | `make model-plant` | plants 43 errors in copies of the model and fails unless the tests catch each one (about 2 minutes) |
 | `make model-cases` | runs every scenario in tests/cases into build/model/cases |
 | `make stats-calibrate`, `stats-noise`, `stats-users` | statistics runs on `MODEL_CORES` cores (12 by default) |
+| `make stats-lengths` | noise-only runs at N = 139, 64 and 16 (`STATS_LENGTHS`) and a user run at N = 139, all at the calibrated registers and sigma = 26 |
 
 `make stats-calibrate` writes model/calibration.json (THRESHOLD 4000 and
-SIDELOBE_RATIO 251), which the other statistics runs and any scenario with
-`"registers": "calibration"` read. The runs and their figures are recorded in
-runs/stats-noise.md and runs/stats-users.md.
+SIDELOBE_RATIO 251, for N = 251 and sigma = 26), which the other statistics
+runs and any scenario with `"registers": "calibration"` read. The runs and
+their figures are recorded in runs/stats-noise.md and runs/stats-users.md.
+Runs at other occasion lengths are in runs/stats-lengths.md.
+
+## Statistics at another occasion length
+
+Every statistics command takes the occasion length and the noise level:
+
+| Option | Meaning | Default |
+|---|---|---|
+| `--bins N` | bins per occasion, 16 to 251 | 251 |
+| `--nzc P` | ZC length of both occasions, a prime from 17 to 251 | smallest prime of at least N and 17 |
+| `--sigma S` | noise per I and Q in input LSBs | 26 |
+| `--calibration FILE` | registers read by `stats-noise` and `stats-users` | model/calibration.json |
+| `--frozen FILE` | registers written by `stats-calibrate` | model/calibration.json at N = 251 and sigma 26, else OUT/calibration.json |
+
+The roots are 25 and 129, taken modulo N_ZC. The noise level matters as much
+as N, because the floor is truncated to an integer and its mean grows with
+N sigma**2 (see the specification, "Threshold and occasion length"). Use the
+sigma that your radio delivers at the fronthaul input.
+
+To calibrate THRESHOLD and SIDELOBE_RATIO for N = 139 at sigma 26 and check
+the result on fresh seeds, run
+
+    python3 -m model stats-calibrate --bins 139 --sigma 26 --cores 3 --out build/model/cal-n139
+    python3 -m model stats-noise --bins 139 --sigma 26 --cores 3 \
+        --calibration build/model/cal-n139/calibration.json --out build/model/cal-n139
+    python3 -m model stats-users --bins 139 --sigma 26 --cores 3 \
+        --calibration build/model/cal-n139/calibration.json --out build/model/cal-n139
+
+The calibration targets 0.03 % false alarms per beam-slot over 4,000
+noise-only slots, a third of the requirement, and no duplicate among 500
+single users per SNR. It writes calibration.json (the two registers with N,
+N_ZC, sigma and seeds) and calibrate.json (the floor mean, the false-alarm rate
+reached and the margin table). For N = 139 at sigma 26 it gave THRESHOLD 4416
+and SIDELOBE_RATIO 251 (runs/stats-lengths.md). It exits with status 1, and writes no
+registers, when no 16-bit THRESHOLD reaches its 0.03 % target, when the
+THRESHOLD found is not below 256 N, or when no margin gives detected users
+without duplicates. `stats-noise` and `stats-users` exit with status 1 when
+the 95 % upper bound misses the requirement.
 
 ## Code
 

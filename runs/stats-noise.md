@@ -68,8 +68,10 @@ in 19 s.
 
 ## Not covered
 
-The runs hold only for N = 251 and this noise level. THRESHOLD is a factor on
-the floor, but the floor is truncated to an integer near 10 here, and a
-different N or sigma changes the rate. No run was made at other bin counts.
-Note that at N = 16 a single user can only be detected with THRESHOLD under
-4,096, so the short test scenarios use their own register values.
+The runs above hold only for N = 251 and this noise level. THRESHOLD is a
+factor on the floor, but the floor is truncated to an integer near 10 here, and
+a different N or sigma changes the rate. Note that at N = 16 a single user can
+only be detected with THRESHOLD under 4,096, so the short test scenarios use
+their own register values. Runs at N = 200 down to 16 and at other noise levels
+are recorded in runs/stats-lengths.md. At sigma = 26 THRESHOLD 4000 misses the
+target from N = 155 down.

@@ -68,4 +68,6 @@ cells have no bias.
 Users at the same delay in different beams were not placed. For them the
 sidelobe rule drops a user more than 24 dB weaker than another one within one
 cell. No user was placed beyond beam positions 1.0 and 30.25, where the angle
-offset of beams 0 and 31 is forced to 0.
+offset of beams 0 and 31 is forced to 0. Runs with users at N = 139, 64 and 16
+are recorded in runs/stats-lengths.md. The duplicate target is met at N = 139
+and 64 and missed at N = 16.
