@@ -353,8 +353,10 @@ value at the calibration, that is for
    sigma >= 26 sqrt(251 / N)
 
 which is 34.9 at N = 139, 51.5 at N = 64 and 103 at N = 16. Under that
-condition the calibrated THRESHOLD 4000 keeps false alarms under 0.1 % at every
-N from 16 to 251, measured at N = 139, 64 and 16 on the boundary. At sigma = 26
+condition the floor has the same resolution as at the calibration, and the
+exact-arithmetic term only falls with N, so THRESHOLD 4000 keeps false alarms
+under 0.1 % at every N from 16 to 251. Runs at N = 139, 64 and 16 on the
+boundary confirm it. At sigma = 26
 it held at N = 170, 200 and 251 and failed at N = 155 and below. Note that the
 rate does not change smoothly with N at a fixed sigma, because F is an integer,
 so a length between two measured ones is not covered. The false-alarm rate per

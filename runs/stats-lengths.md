@@ -19,7 +19,10 @@ its N_ZC field.
 ## Cause
 
 THRESHOLD is a ratio to the floor, and in exact arithmetic the noise-only rate
-at a fixed THRESHOLD falls as N falls. The floor, however, is truncated twice
+at a fixed THRESHOLD falls as N falls. The tail ``(1 - gamma / N)**(N - 1)`` of
+one cell was checked with a floating-point draw of 400,000 noise vectors
+outside the repository (N = 16, gamma = 8: 3.25e-5 drawn, 3.05e-5 from the
+formula; N = 64, gamma = 6: 2.04e-3 and 2.03e-3). The floor, however, is truncated twice
 and sits about one LSB below the mean cell power E[P] = N sigma**2 T2 / 2**19.
 At a fixed sigma, E[P] falls with N, the floor loses resolution and the factor
 actually applied shrinks. At N = 16 and sigma = 26 (E[P] = 0.63) the sum of a
