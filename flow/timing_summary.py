@@ -24,6 +24,37 @@ def clock_name(net):
     return name
 
 
+# An edge clock that reaches only I/O gearing and the clock divider has no
+# fabric path for nextpnr to time; the I/O gearing is listed as unchecked by
+# the hold check.
+EDGE_CLOCKS = {"eclk_fh"}
+EDGE_LOADS = {("IOLOGIC", "ECLK"), ("CLKDIVF", "CLKI"), ("TRELLIS_ECLKBUF", "ECLKI")}
+
+
+def edge_clock_loads(run_dir, net):
+    """Cell inputs on an edge clock, from the routed netlist"""
+    path = os.path.join(run_dir, "routed.json")
+    if not os.path.exists(path):
+        path = os.path.join(run_dir, "diagnostic", "routed.json")
+    if not os.path.exists(path):
+        return None, f"{run_dir}: no routed netlist to read the loads of {net}"
+    with open(path) as handle:
+        module = next(iter(json.load(handle)["modules"].values()))
+    bits = {bit for name, info in module["netnames"].items()
+            if name == net or name.startswith(net + "$eclk") for bit in info["bits"]}
+    loads = {}
+    for cell in module["cells"].values():
+        for port, connected in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input" and any(bit in bits for bit in connected):
+                loads[(cell["type"], port)] = loads.get((cell["type"], port), 0) + 1
+    if not loads:
+        return None, f"{run_dir}: {net} has no load in the routed netlist"
+    other = sorted(set(loads) - EDGE_LOADS)
+    if other:
+        return None, f"{run_dir}: {net} reaches {other}, which nextpnr does not time"
+    return ", ".join(f"{count} {kind}.{port}" for (kind, port), count in sorted(loads.items())), None
+
+
 def summarise(run_dir):
     path = os.path.join(run_dir, "report.json")
     if not os.path.exists(path):
@@ -36,6 +67,13 @@ def summarise(run_dir):
         fmax[clock_name(net)] = (figures["achieved"], figures["constraint"])
     for clock, (net, target) in CLOCKS.items():
         matches = [name for name in fmax if name == net]
+        if not matches and clock in EDGE_CLOCKS:
+            loads, problem = edge_clock_loads(run_dir, net)
+            if problem:
+                problems.append(problem)
+            else:
+                print(f"{run_dir}: {clock} has no path that nextpnr times, its loads are {loads}")
+            continue
         if not matches:
             problems.append(f"{run_dir}: clock {clock} ({net}) has no timed path in the report")
             continue
@@ -87,6 +125,8 @@ def main():
             if matches:
                 achieved, constraint = summary["fmax"][matches[0]]
                 cells.append(f"{achieved:.1f} / {constraint:.1f}")
+            elif clock in EDGE_CLOCKS:
+                cells.append("no fabric path")
             else:
                 cells.append("missing")
         hold = summary["hold"]
