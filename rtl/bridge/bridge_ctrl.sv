@@ -140,7 +140,7 @@ module bridge_ctrl #(
   logic        burst_damage;
   logic        next_write;
   logic [1:0]  next_lane;
-  logic [3:0]  next_write_lane, write_issue_lane, write_issued;
+  logic [3:0]  next_write_lane, write_issue_lane, write_issued, write_granted;
   logic        close_now;
   logic        open_step;
   logic        ring_full, replay_pending, replay_above_mark, replay_below_mark;
@@ -171,6 +171,8 @@ module bridge_ctrl #(
   logic [6:0]  lane_len   [4];
   logic [6:0]  lane_precharge [4];
   logic [11:0] lane_next_pos  [4];
+  logic [11:0] lane_left      [4];
+  logic [11:0] lane_next_left [4];
   logic        lane_region_end [4];
 
   logic        slot_open, slot_store, slot_closing, slot_settled, slot_ended;
@@ -253,7 +255,7 @@ module bridge_ctrl #(
       for (int l = 0; l < 4; l++) begin
         if (ctl_pick[l]) begin
           pick_valid  <= lane_valid[l];
-          pick_busy   <= lane_in_burst[l] || lane_burst_ok[l] || next_write_lane[l];
+          pick_busy   <= lane_in_burst[l] || lane_burst_ok[l] || write_granted[l] || next_write_lane[l];
           pick_waits  <= head_kind[l] == KIND_DATA && slot_store && lane_state[l] == LANE_FRAME && !lane_full[l];
           pick_sof    <= head_kind[l] == KIND_SOF;
           pick_data   <= head_kind[l] == KIND_DATA;
@@ -395,6 +397,7 @@ module bridge_ctrl #(
       for (int l = 0; l < 4; l++) begin
         lane_state[l] <= LANE_IDLE;
         lane_pos[l]   <= '0;
+        lane_left[l]  <= '0;
         lane_occ[l]   <= 1'b0;
         lane_full[l]  <= 1'b0;
       end
@@ -447,7 +450,10 @@ module bridge_ctrl #(
 
       // size the lane regions over the same two cycles
       if (open_step) slot_clamped <= bins_clamp(slot_bins);
-      if (gap_sum_step) slot_words <= region_words(slot_clamped);
+      if (gap_sum_step) begin
+        slot_words <= region_words(slot_clamped);
+        for (int l = 0; l < 4; l++) lane_left[l] <= region_words(slot_clamped);
+      end
 
       if (open_step) begin
         gap_missed     <= last_sof_known && slot_number != last_sof_next;
@@ -553,26 +559,30 @@ module bridge_ctrl #(
       for (int l = 0; l < 4; l++) begin
         if (write_issued[l]) begin
           if (lane_region_end[l]) begin
-            lane_pos[l] <= '0;
-            lane_occ[l] <= 1'b1;
+            lane_pos[l]  <= '0;
+            lane_left[l] <= slot_words;
+            lane_occ[l]  <= 1'b1;
             if (lane_occ[l]) lane_full[l] <= 1'b1;
           end else begin
-            lane_pos[l] <= lane_next_pos[l];
+            lane_pos[l]  <= lane_next_pos[l];
+            lane_left[l] <= lane_next_left[l];
           end
         end
       end
     end
   end
 
-  // lane burst addresses, registered ahead of use
+  // Register the lane burst addresses ahead of use. The words left in the
+  // region are kept beside the position, so the length and the region end
+  // are bit tests rather than a subtraction and a compare.
   always_ff @(posedge clk) begin
     write_base <= entry_base(write_entry);
     for (int l = 0; l < 4; l++) begin
       lane_addr[l] <= write_base + region_offset({lane_occ[l], 2'(l)}) + 23'(lane_pos[l]);
-      lane_len[l]  <= (slot_words - lane_pos[l] >= 12'(BURST_WORDS)) ? 7'(BURST_WORDS)
-                      : 7'(slot_words - lane_pos[l]);
+      lane_len[l]  <= lane_left[l][11:6] != 6'd0 ? 7'(BURST_WORDS) : 7'(lane_left[l]);
       lane_next_pos[l]   <= lane_pos[l] + 12'(lane_len[l]);
-      lane_region_end[l] <= slot_words - lane_pos[l] <= 12'(BURST_WORDS);
+      lane_next_left[l]  <= lane_left[l] - 12'(lane_len[l]);
+      lane_region_end[l] <= lane_left[l][11:7] == 5'd0 && (!lane_left[l][6] || lane_left[l][5:0] == 6'd0);
       // precharge after write recovery, never before tRAS
       lane_precharge[l] <= (T_RAS > T_RCD + T_WR - 1 && lane_len[l] <= 7'(T_RAS - T_RCD - T_WR + 1))
                            ? 7'(T_RAS) : lane_len[l] + 7'(T_RCD + T_WR - 1);
@@ -621,6 +631,7 @@ module bridge_ctrl #(
   logic [6:0]  replay_len;
   logic [6:0]  replay_precharge;
   logic [11:0] replay_next_pos;
+  logic [11:0] replay_left, replay_next_left;
   logic        replay_region_end;
   logic        replay_flag;
   logic        replay_kill;
@@ -637,19 +648,33 @@ module bridge_ctrl #(
 
   localparam int QUIET_CYCLES = 1024;
 
-  // The room test is one cycle old, which only errs on the safe side.
+  // The room test is one cycle old, which only errs on the safe side. It
+  // keeps one word more than a burst free, because a word in rp_data has left
+  // the in-flight count and is not yet in rp_count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) replay_room <= 1'b0;
-    else replay_room <= {1'b0, rp_count} + 13'(inflight) + 13'(BURST_WORDS) <= 13'(REPLAY_DEPTH);
+    else replay_room <= {1'b0, rp_count} + 13'(inflight) <= 13'(REPLAY_DEPTH - BURST_WORDS - 1);
+  end
+
+  // Test the start of the next slot a cycle ahead. The tested state was idle
+  // then, so no read could start or return a word in between, and the count
+  // keeps one word more free for a word pushed in that cycle. A core reset
+  // or hold ends the replay state in any cycle anyway.
+  logic replay_start_ok;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) replay_start_ok <= 1'b0;
+    else replay_start_ok <= replay_state == REPLAY_IDLE && !hold && cfg_replay && replay_pending
+                            && !read_words_pending && !rel_busy && !read_job_active
+                            && rp_count <= 12'(REPLAY_DEPTH - 3);
   end
 
   always_ff @(posedge clk) begin
     replay_base <= entry_base(replay_current);
     replay_addr <= replay_base + region_offset(replay_region) + 23'(replay_pos);
-    replay_len  <= (replay_words - replay_pos >= 12'(BURST_WORDS)) ? 7'(BURST_WORDS)
-                   : 7'(replay_words - replay_pos);
+    replay_len  <= replay_left[11:6] != 6'd0 ? 7'(BURST_WORDS) : 7'(replay_left);
     replay_next_pos   <= replay_pos + 12'(replay_len);
-    replay_region_end <= replay_words - replay_pos <= 12'(BURST_WORDS);
+    replay_next_left  <= replay_left - 12'(replay_len);
+    replay_region_end <= replay_left[11:7] == 5'd0 && (!replay_left[6] || replay_left[5:0] == 6'd0);
     // precharge ends the read burst, never before tRAS
     replay_precharge <= (T_RAS > T_RCD && replay_len <= 7'(T_RAS - T_RCD)) ? 7'(T_RAS) : replay_len + 7'(T_RCD);
   end
@@ -666,6 +691,7 @@ module bridge_ctrl #(
       replay_current <= '0;
       replay_region  <= '0;
       replay_pos     <= '0;
+      replay_left    <= '0;
       replay_words   <= '0;
       replay_clamped <= '0;
       replay_flag    <= 1'b0;
@@ -692,8 +718,7 @@ module bridge_ctrl #(
 
       case (replay_state)
         REPLAY_IDLE: begin
-          if (!hold && !core_in_reset && cfg_replay && replay_pending && !read_words_pending && !rel_busy
-              && !read_job_active && {1'b0, rp_count} + 13'd2 <= 13'(REPLAY_DEPTH)) begin
+          if (replay_start_ok && !rel_busy && !core_in_reset) begin
             replay_state   <= REPLAY_META;
             replay_current <= replay_entry;
           end
@@ -711,6 +736,7 @@ module bridge_ctrl #(
           replay_region <= '0;
           replay_pos    <= '0;
           replay_words  <= region_words(replay_clamped);
+          replay_left   <= region_words(replay_clamped);
         end
         // wait for the registered address, length and precharge of the first burst
         REPLAY_SETTLE: begin
@@ -725,10 +751,12 @@ module bridge_ctrl #(
           if (read_issue) begin
             if (replay_region_end) begin
               replay_pos <= '0;
+              replay_left <= replay_words;
               replay_region <= replay_region + 3'd1;
               if (replay_region == 3'd7) replay_state <= REPLAY_IDLE;
             end else begin
               replay_pos <= replay_next_pos;
+              replay_left <= replay_next_left;
             end
           end else if (replay_kill) begin
             replay_state <= REPLAY_IDLE;
@@ -954,8 +982,9 @@ module bridge_ctrl #(
   assign sd_cs_n = running ? cmd_cs_n : !sdram_started;
   assign sd_cmd  = running ? cmd_code : (sdram_started ? CMD_TERMINATE : CMD_NOP);
 
-  assign job_write_active = eng_state == ENG_BURST && job_write;
-  assign read_job_active  = eng_state == ENG_BURST && !job_write;
+  // eng_idle, job_write_active and read_job_active are flops that follow
+  // eng_state, so the issue decision starts from single registers.
+  logic eng_idle;
   assign st_init_done     = eng_state != ENG_INIT;
 
   // a read between its activate and its column command, registered
@@ -988,12 +1017,27 @@ module bridge_ctrl #(
     write_pick_valid = lane_burst_ok != 4'd0;
   end
 
-  // Choose the next job a cycle ahead from registered candidates, and check
-  // only the cheap live conditions when the engine is idle.
+  // Choose the next job two cycles ahead from registered candidates: grant
+  // a lane, then form the job's fields from the registered grant. The engine
+  // checks only the cheap live conditions when it is idle.
+  logic        write_granted_any;
+  logic [1:0]  write_granted_lane;
   logic        next_read;
   logic [22:0] next_addr;
   logic [6:0]  next_len;
   logic [6:0]  next_precharge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_granted      <= '0;
+      write_granted_any  <= 1'b0;
+      write_granted_lane <= '0;
+    end else begin
+      write_granted      <= write_grant;
+      write_granted_any  <= write_pick_valid;
+      write_granted_lane <= write_pick;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1005,18 +1049,20 @@ module bridge_ctrl #(
       next_len        <= '0;
       next_precharge  <= '0;
     end else begin
-      next_write      <= write_pick_valid;
-      next_write_lane <= write_grant;
+      next_write      <= write_granted_any;
+      next_write_lane <= write_granted;
       // A release step can stop the replay in any cycle of its walk, so no
       // read starts while a release is in progress. The hold and the release
-      // are taken a cycle early, as they were the cycle before the issue.
-      next_read  <= replay_state == REPLAY_DATA && replay_room && !reads_blocked && !hold && !core_in_reset;
-      next_lane  <= write_pick;
-      next_addr      <= write_pick_valid ? '0 : replay_addr;
-      next_len       <= write_pick_valid ? '0 : replay_len;
-      next_precharge <= write_pick_valid ? '0 : replay_precharge;
+      // are taken a cycle early, as they were the cycle before the issue. A
+      // read is never next while a write is, so the issue needs no priority.
+      next_read  <= replay_state == REPLAY_DATA && replay_room && !reads_blocked && !hold && !core_in_reset
+                    && !write_granted_any;
+      next_lane  <= write_granted_lane;
+      next_addr      <= write_granted_any ? '0 : replay_addr;
+      next_len       <= write_granted_any ? '0 : replay_len;
+      next_precharge <= write_granted_any ? '0 : replay_precharge;
       for (int l = 0; l < 4; l++) begin
-        if (write_grant[l]) begin
+        if (write_granted[l]) begin
           next_addr      <= lane_addr[l];
           next_len       <= lane_len[l];
           next_precharge <= lane_precharge[l];
@@ -1052,13 +1098,15 @@ module bridge_ctrl #(
                           && !fh_clock_lost && !lanes_done;
   end
 
-  assign write_issue = eng_state == ENG_IDLE && !refresh_due && next_write && slot_writable;
+  // A read is next only while the replay was in its data state a cycle
+  // before with no core reset or hold, and only a core reset can end that
+  // state in the cycle after, so the read checks core_in_reset alone.
+  assign write_issue = eng_idle && !refresh_due && next_write && slot_writable;
   always_comb begin
     for (int l = 0; l < 4; l++)
-      write_issue_lane[l] = eng_state == ENG_IDLE && !refresh_due && next_write_lane[l] && slot_writable;
+      write_issue_lane[l] = eng_idle && !refresh_due && next_write_lane[l] && slot_writable;
   end
-  assign read_issue  = eng_state == ENG_IDLE && !refresh_due && !next_write && next_read
-                       && replay_state == REPLAY_DATA && !core_in_reset;
+  assign read_issue  = eng_idle && !refresh_due && next_read && !core_in_reset;
 
   // Test whether the entry under replay is still stored, in three registered
   // stages. A release step waits while a read sits between activate and column
@@ -1157,6 +1205,9 @@ module bridge_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eng_state     <= ENG_INIT;
+      eng_idle      <= 1'b0;
+      job_write_active <= 1'b0;
+      read_job_active  <= 1'b0;
       init_step     <= INIT_FIRST;
       eng_count     <= '0;
       init_count    <= '0;
@@ -1250,9 +1301,13 @@ module bridge_ctrl #(
             end
             INIT_MODE: if (init_at_mode) begin
               eng_state <= ENG_IDLE;
+              eng_idle  <= 1'b1;
               init_step <= INIT_END;
             end
-            default: eng_state <= ENG_IDLE;
+            default: begin
+              eng_state <= ENG_IDLE;
+              eng_idle  <= 1'b1;
+            end
           endcase
         end
 
@@ -1262,6 +1317,7 @@ module bridge_ctrl #(
             cmd_code      <= CMD_REFRESH;
             refresh_due <= 1'b0;
             eng_state   <= ENG_REFRESH;
+            eng_idle    <= 1'b0;
           end else if (write_issue || read_issue) begin
             job_write  <= write_issue;
             job_addr   <= next_addr[10:0];
@@ -1278,6 +1334,9 @@ module bridge_ctrl #(
             sd_ba     <= next_addr[10:9];
             sd_a      <= {1'b0, next_addr[22:11]};
             eng_state <= ENG_BURST;
+            eng_idle  <= 1'b0;
+            job_write_active <= write_issue;
+            read_job_active  <= !write_issue;
           end
         end
 
@@ -1302,11 +1361,19 @@ module bridge_ctrl #(
             cmd_code <= CMD_PRECHARGE;
             sd_a   <= '0;
           end
-          if (at_end) eng_state <= ENG_IDLE;
+          if (at_end) begin
+            eng_state        <= ENG_IDLE;
+            eng_idle         <= 1'b1;
+            job_write_active <= 1'b0;
+            read_job_active  <= 1'b0;
+          end
         end
 
         default: begin
-          if (eng_count == 7'(T_RFC - 1)) eng_state <= ENG_IDLE;
+          if (eng_count == 7'(T_RFC - 1)) begin
+            eng_state <= ENG_IDLE;
+            eng_idle  <= 1'b1;
+          end
         end
       endcase
     end
@@ -1320,7 +1387,7 @@ module bridge_ctrl #(
   logic [READ_LATENCY-1:0] read_tag;
   logic                    read_word;
 
-  assign read_word = eng_state == ENG_BURST && !job_write && data_phase
+  assign read_word = read_job_active && data_phase
                      && !(job_cancel || read_cancel);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1334,7 +1401,9 @@ module bridge_ctrl #(
   // The count lags by two cycles, which the engine's busy time covers.
   logic [11:0] inflight_delta, job_len_negative, inflight_next;
 
-  // The zero test of the count is registered with it, for the rewind.
+  // The zero test of the count follows it a cycle later. A read job covers
+  // every cycle from its issue until its count is up, so the rewind and the
+  // quiet count never see a stale zero.
   assign inflight_next = inflight + inflight_delta - 12'(read_tag[READ_LATENCY-1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1359,7 +1428,7 @@ module bridge_ctrl #(
       else if (read_cancel) inflight_delta <= job_len_negative;
       else inflight_delta <= '0;
       inflight      <= inflight_next;
-      inflight_zero <= inflight_next == 12'd0;
+      inflight_zero <= inflight == 12'd0;
     end
   end
 
@@ -1377,6 +1446,9 @@ module bridge_ctrl #(
     end
     if (rst_n && rp_valid && !rp_ready && !core_in_reset && !hold)
       $error("bridge_ctrl: replay fifo refused a word despite the reservation");
+    if (rst_n && (eng_idle != (eng_state == ENG_IDLE) || job_write_active != (eng_state == ENG_BURST && job_write)
+                  || read_job_active != (eng_state == ENG_BURST && !job_write)))
+      $error("bridge_ctrl: engine flags disagree with state %0d", eng_state);
     if (rst_n && replayed > stored)
       $error("bridge_ctrl: replay count %0d above stored count %0d", replayed, stored);
   end
