@@ -229,43 +229,48 @@ module bridge_ctrl #(
   // Pick. A lane in a write burst, or about to get one, is left alone, and so
   // is a data word that waits for the engine. The head picked is then still
   // the same word when the lane acts three cycles later, because only the
-  // lane's own turn and a write burst can pop it.
-  logic        pick_valid, pick_busy, pick_waits, pick_sof, pick_data, pick_eof_ok, pick_full;
+  // lane's own turn and a write burst can pop it. The pick only selects the
+  // lane's bits, and the judge decodes them.
+  logic        pick_valid, pick_busy, pick_full, pick_store;
+  logic [1:0]  pick_kind, pick_check;
   lane_state_t pick_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_valid  <= 1'b0;
-      pick_busy   <= 1'b0;
-      pick_waits  <= 1'b0;
-      pick_sof    <= 1'b0;
-      pick_data   <= 1'b0;
-      pick_eof_ok <= 1'b0;
-      pick_full   <= 1'b0;
-      pick_state  <= LANE_IDLE;
+      pick_valid <= 1'b0;
+      pick_busy  <= 1'b0;
+      pick_full  <= 1'b0;
+      pick_store <= 1'b0;
+      pick_kind  <= KIND_DATA;
+      pick_check <= '0;
+      pick_state <= LANE_IDLE;
     end else begin
-      pick_valid  <= 1'b0;
-      pick_busy   <= 1'b0;
-      pick_waits  <= 1'b0;
-      pick_sof    <= 1'b0;
-      pick_data   <= 1'b0;
-      pick_eof_ok <= 1'b0;
-      pick_full   <= 1'b0;
-      pick_state  <= LANE_IDLE;
+      pick_valid <= 1'b0;
+      pick_busy  <= 1'b0;
+      pick_full  <= 1'b0;
+      pick_store <= slot_store;
+      pick_kind  <= KIND_DATA;
+      pick_check <= '0;
+      pick_state <= LANE_IDLE;
       for (int l = 0; l < 4; l++) begin
         if (ctl_pick[l]) begin
-          pick_valid  <= lane_valid[l];
-          pick_busy   <= lane_in_burst[l] || lane_burst_ok[l] || write_granted[l] || next_write_lane[l];
-          pick_waits  <= head_kind[l] == KIND_DATA && slot_store && lane_state[l] == LANE_FRAME && !lane_full[l];
-          pick_sof    <= head_kind[l] == KIND_SOF;
-          pick_data   <= head_kind[l] == KIND_DATA;
-          pick_eof_ok <= head_kind[l] == KIND_EOF && head_word[l][0] && head_word[l][1];
-          pick_full   <= lane_full[l];
-          pick_state  <= lane_state[l];
+          pick_valid <= lane_valid[l];
+          pick_busy  <= lane_in_burst[l] || lane_burst_ok[l] || write_granted[l] || next_write_lane[l];
+          pick_full  <= lane_full[l];
+          pick_kind  <= head_kind[l];
+          pick_check <= head_word[l][1:0];
+          pick_state <= lane_state[l];
         end
       end
     end
   end
+
+  // decode the picked head
+  logic pick_sof, pick_data, pick_eof_ok, pick_waits;
+  assign pick_sof    = pick_kind == KIND_SOF;
+  assign pick_data   = pick_kind == KIND_DATA;
+  assign pick_eof_ok = pick_kind == KIND_EOF && pick_check == 2'b11;
+  assign pick_waits  = pick_data && pick_store && pick_state == LANE_FRAME && !pick_full;
 
   // Judge. Once a lane has ended its frame, an SOF on a lane that never
   // joined starts that lane's next frame. It closes the slot like the next SOF
@@ -634,7 +639,7 @@ module bridge_ctrl #(
   logic [11:0] replay_left, replay_next_left;
   logic        replay_region_end;
   logic        replay_flag;
-  logic        replay_kill;
+  logic        replay_kill, replay_stop;
   logic        hold;
   logic [10:0] quiet;
   logic        quiet_done;
@@ -740,11 +745,11 @@ module bridge_ctrl #(
         end
         // wait for the registered address, length and precharge of the first burst
         REPLAY_SETTLE: begin
-          if (replay_kill) replay_state <= REPLAY_IDLE;
+          if (replay_stop) replay_state <= REPLAY_IDLE;
           else replay_state <= REPLAY_SETTLE2;
         end
         REPLAY_SETTLE2: begin
-          if (replay_kill) replay_state <= REPLAY_IDLE;
+          if (replay_stop) replay_state <= REPLAY_IDLE;
           else replay_state <= REPLAY_DATA;
         end
         default: begin
@@ -758,7 +763,7 @@ module bridge_ctrl #(
               replay_pos <= replay_next_pos;
               replay_left <= replay_next_left;
             end
-          end else if (replay_kill) begin
+          end else if (replay_stop) begin
             replay_state <= REPLAY_IDLE;
           end
         end
@@ -863,6 +868,13 @@ module bridge_ctrl #(
   // A step that frees the entry under replay, or one not yet replayed again,
   // stops the replay.
   assign replay_kill = rel_step && replayed_low;
+
+  // End the replay state a cycle after the step. No read starts during a
+  // release, so nothing is issued in between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) replay_stop <= 1'b0;
+    else replay_stop <= replay_kill;
+  end
 
   // The walk starts three cycles after the request, so a read held by the
   // flag of the cycle before is in time.
@@ -1187,12 +1199,15 @@ module bridge_ctrl #(
   // A write burst pops its lane on the head's kind alone, and the lane in its
   // data phase comes from a register. The FIFO ignores a pop while it is
   // empty, and the mask and the damaged flag look at lane_valid too.
+  // burst_lane is one-hot during a write's data phase and zero otherwise, so
+  // a miss is a test of each lane on its own.
   always_comb begin
+    burst_miss = 1'b0;
     for (int l = 0; l < 4; l++) begin
       burst_take[l] = burst_lane[l] && lane_valid[l] && head_kind[l] == KIND_DATA;
       lane_ready[l] = act_pop[l] || (burst_lane[l] && head_kind[l] == KIND_DATA);
+      if (burst_lane[l] && !(lane_valid[l] && head_kind[l] == KIND_DATA)) burst_miss = 1'b1;
     end
-    burst_miss = data_phase && job_write && burst_take == '0;
   end
 
   // A masked word marks the slot a cycle later, which is still before the
@@ -1239,9 +1254,11 @@ module bridge_ctrl #(
       cmd_cs_n  <= 1'b0;
       cmd_code  <= CMD_NOP;
       sd_dq_oe  <= 1'b0;
-      sd_dqm    <= 4'h0;
       eng_count  <= eng_count + 7'd1;
       init_count <= init_count + 14'd1;
+
+      // mask every write cycle outside the lane's words, up to the precharge
+      sd_dqm <= {4{job_write_active && burst_take == '0}};
 
       // the data phase runs from the column command to the last word
       if (at_first_word) begin
@@ -1348,12 +1365,9 @@ module bridge_ctrl #(
             else if (job_entry_stored) cmd_code <= CMD_READ;
             else job_cancel <= 1'b1;
           end
-          // mask every write cycle outside the lane's words, up to the precharge
-          if (job_write) sd_dqm <= 4'hF;
           if (data_phase && job_write) begin
             sd_dq_out <= head_word[job_lane];
             sd_dq_oe  <= 1'b1;
-            sd_dqm    <= burst_take != '0 ? 4'h0 : 4'hF;
           end
           // end a write burst right after its last word, so write recovery starts there
           if (at_terminate) cmd_code <= CMD_TERMINATE;
