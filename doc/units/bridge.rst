@@ -99,9 +99,12 @@ change.
 
 The replay sequencer reads the entry's metadata, pushes H0 and H1, and then
 reads the eight regions in bursts. A read burst is issued only when the replay
-FIFO has room for 64 words beyond its count and the words already in flight,
-so a pushed word is never refused. The header waits until no read word is in
-flight, so the words of one slot never follow the next slot's header.
+FIFO has room for 65 words beyond its count and the words already in flight,
+so a pushed word is never refused. The one word beyond the burst covers the
+word in the push register, which has left the in-flight count and is not yet
+in the FIFO's count. The header waits until no read word is in flight, so the
+words of one slot never follow the next slot's header. The start of a slot is
+tested a cycle ahead, in an idle cycle, and needs room for three words.
 
 A release is sampled when the synchronized rel_req is high, and rel_index is
 taken then, since it is stable by that time. An index is in range when its
@@ -201,10 +204,22 @@ then reports a write burst wrapping from column 511 to 0 and a bank open for
 Scheduler and efficiency
 ------------------------
 
-The command engine runs one job at a time, chosen a cycle ahead from
-registered candidates: an overdue refresh, then a write burst of the lanes in
-round-robin order, then a replay read. Every burst opens its row and closes it
-with PRECHARGE, so no bank is left open between jobs.
+The command engine runs one job at a time: an overdue refresh, then a write
+burst of the lanes in round-robin order, then a replay read. The job is chosen
+two cycles ahead. The round robin grants a lane from the registered burst
+candidates into a register, and the next job's address, length and precharge
+cycle are selected from that grant a cycle later. A read is next only when no
+write is. In an idle cycle the engine then issues from flops alone (idle flag,
+next job, slot writable, refresh due and core_in_reset). Every burst opens its
+row and closes it with PRECHARGE, so no bank is left open between jobs.
+
+A burst can be issued two cycles after its lane's candidate flag is set, one
+cycle later than with the pick and the fields in one step. A lane is not a
+candidate during its own burst, so when it is the only lane ready it follows
+its own burst after three idle cycles instead of two. With four lanes in turn
+the other lanes fill those cycles, and ``make tb-bridge-full`` shows the same
+share of data cycles with and without the grant register (69.1 % as built and
+66.3 % throttled).
 
 .. list-table:: Command timing at 7 ns (datasheet figures in brackets)
    :header-rows: 1
@@ -246,7 +261,7 @@ lasts 1/0.7 as long, the wait grows to 418 cycles, and the peak to
 64 + 49 = 113 words. Replay reads never delay a write by more than the job in
 progress, because writes come first.
 
-The replay FIFO is filled to between 1,984 and 2,048 words whenever reads get
+The replay FIFO is filled to between 1,983 and 2,047 words whenever reads get
 engine time. At the controller's own efficiency the reads get 47.7 % of a
 frame's cycles, 62 Mwords/s against the core's 37.5 Mwords/s, so the fill
 stays near the top. A read waits at most for four write bursts, a refresh and
@@ -256,7 +271,7 @@ never falls below about 1,800 words.
 At 70 % the SDRAM gives 100 Mwords/s. The writes take 66.7 Mwords/s during a
 frame, which leaves 33.3 Mwords/s of replay against 37.5 Mwords/s consumed.
 Over 0.362 ms the replay FIFO falls by 4.17 Mwords/s x 0.362 ms = 1,508 words,
-from at least 1,984 to about 476, so the core never starves. In the 0.138 ms
+from at least 1,983 to about 475, so the core never starves. In the 0.138 ms
 between frames the replay refills at up to 62.5 Mwords/s, 8,600 words, so each
 frame starts with a full FIFO.
 
@@ -464,9 +479,9 @@ Decisions
   SLOTS_RELEASED counts each entry as it is freed. No replay read starts while
   a release is in progress.
 - The control path serves each lane every fourth cycle in four registered
-  steps: it picks the lane's head and state, judges them against the slot,
-  decides, and acts (pops the head and changes the slot) three cycles after
-  the pick. It acts only on a head that was valid at the pick, so a word that
+  steps: it picks the lane's head bits and state, judges them against the
+  slot, decides, and acts (pops the head and changes the slot) three cycles
+  after the pick. The pick only selects, and the judge decodes the head. It acts only on a head that was valid at the pick, so a word that
   has just arrived is acted on three to six cycles later.
 - A lane waits for its next turn when the state it was judged on may have
   changed since: after an open in the last four cycles, the end of a lane's
@@ -475,6 +490,18 @@ Decisions
   word for the engine, in a write burst or picked for one is not served.
 - READ_LATENCY is 7 for the PLL A phases 23/32 and 14/32 and the budget's board
   figures. It is a parameter of bridge_ctrl.
+- The engine keeps its idle state and whether a write or a read burst runs in
+  flops beside eng_state, and a simulation check compares them every cycle.
+- The replay start, the in-flight zero test used by the rewind and the quiet
+  count, and the replay room are each one cycle older than the state they
+  test. Each errs on the late side only: the start is tested in an idle cycle,
+  in which no read can start or return a word, and a read job covers every
+  cycle from its issue until its words are counted in flight.
+- The replay state ends a cycle after the release step that frees its entry.
+  No read starts during a release, so nothing is issued in between.
+- Each lane and the replay keep the words left in the region beside the
+  position, so a burst's length and the region end are bit tests of a
+  register. The tests assume 64-word bursts.
 - A write burst that finds no data word at the lane head masks that word and
   marks the slot damaged. A short frame's last burst starts only once the lane
   FIFO holds the burst's length, which at the latest is the next frame.
@@ -498,17 +525,19 @@ Known limits
   floorplan (flow/floorplan.py) places each pair within three tiles of its pin.
   In the routed design of runs/pnr-full.md they reach their pads in 1.11 to
   1.61 ns, inside the 0.5 to 2.5 ns that the write budget assumes.
-- bridge_ctrl reaches 183.8, 191.5 and 187.0 MHz out of context on seeds 1
-  to 3 (runs/ooc-bridge.md), above the 142.857 MHz clock and on two seeds below
-  the 190 MHz target. The metadata RAM leaves through the DP16KD output register
+- bridge_ctrl reaches 222.3, 217.7 and 216.6 MHz out of context on seeds 1
+  to 3 (run 41 of runs/ooc-bridge.md), above the 190 MHz target on every seed.
+  Every register input is at most five LUT levels from a register, counting a
+  carry chain as one level. On seed 1, 25 are at five: nine in the ring
+  counters (the replay pointer after a rewind or a release step), 15 in the
+  command engine (command code, init counter and job fields) and one burst
+  cycle flag. The metadata RAM leaves through the DP16KD output register
   (lib_ram_1clk OUTPUT_REG), and ``make bridge-ram-check`` shows the netlist
-  and the model giving each word on the same edge. The writer's control path
-  runs in four registered steps, and lane_ready is one LUT from registers. The
-  limit is now the scheduler pick into the next job's fields, the engine's
-  issue decision into the command register enables and the reservation count,
-  five to six LUTs each. In the routed whole design of runs/pnr-full.md the
-  worst clk_sdram path lies in the receiver control, not in the bridge.
-- ``make tb-bridge`` (60 passed, 0 failed, 82 s) and ``make tb-bridge-full`` (14
+  and the model giving each word on the same edge. In the routed whole design
+  of runs/pnr-full.md the worst clk_sdram path lies in the receiver control,
+  not in the bridge, and no whole-design place and route has been run with
+  this RTL.
+- ``make tb-bridge`` (60 passed, 0 failed) and ``make tb-bridge-full`` (14
   passed, as built and with the SDRAM throttled) run with READ_LATENCY 7, the
   SDRAM clock at 23/32 and the capture clock at 14/32. With READ_LATENCY 8
   every replayed word is wrong.

@@ -10,8 +10,8 @@ registers and the SDRAM I/O cells. It was left out because its I/O buffers do no
 belong in an out-of-context run, so its counters are not in these figures.
 
 The target is 190 MHz, a third above the 142.857 MHz of clk_sdram. It is met on
-seed 2 only. The committed RTL (run 37) reaches 183.8, 191.5 and 187.0 MHz on seeds
-1 to 3, against 182.3, 171.8 and 170.4 MHz for run 35.
+all three seeds. The committed RTL (run 41) reaches 222.3, 217.7 and 216.6 MHz on
+seeds 1 to 3, against 183.8, 191.5 and 187.0 MHz for run 37.
 
 ## Runs
 
@@ -55,6 +55,9 @@ seed 2 only. The committed RTL (run 37) reaches 183.8, 191.5 and 187.0 MHz on se
 | 36 | writer control path in three registered steps (lane head flags, decision, action); lane_ready and the write burst pop from registers; damaged flag of a masked word registered | 184.50 (seed 2: 183.39, seed 3: 181.75) | not traced; the netlist still has 81 register inputs behind 6 LUTs, most of them the decision |
 | 37 | control path in four registered steps (pick, judge, decide, act); engine issue from a registered slot-writable flag and a per-lane pick; reads held by the release a cycle early; data phase, lane positions and round-robin masks from registered flags | 183.76 (seed 2: 191.46, seed 3: 186.95) | seed 1: scheduler pick into next_len (5 LUTs); seed 2: reservation count sum into the replay sequencer; seed 3: lane_len carry chain into lane_region_end |
 | 38 | judge takes the wait test, sd_dqm in its own register, replay start tested a cycle early (not committed) | 183.79 (seed 2: 179.44, seed 3: 170.07) | seed 2: scheduler pick into next_addr; seed 3: engine issue into the sd_a enable (6 LUTs) |
+| 39 | none, run 37's RTL again (commit 11977c9) with a listing of every register input from the routed SDF | 183.76 (seed 2: 191.46, seed 3: 186.95) | seed 1: lane_burst_ok through the grant into next_addr and next_precharge (5 LUTs); seed 2: in-flight count through the room sum into replay_room (5 LUTs); seed 3: lane_len through the region subtraction into lane_region_end (5 LUTs) |
+| 40 | grant registered before the next job's fields; engine idle and job flags in flops; replay start tested a cycle ahead; words left in the region kept per lane and for the replay; room test from one sum | 211.82 (seed 2: 212.36, seed 3: 228.05) | seed 1: release walk into the ring counters (4 LUTs); seed 2: sdram_started through the issue into the sd_a enables (4 LUTs); seed 3: replay sequencer (hold and quiet flags) through the rewind into replay_entry (4 LUTs) |
+| 41 | pick selects raw head bits and the judge decodes them; replay stops a cycle after the freeing step; write mask and masked-word flag tested per lane | 222.27 (seed 2: 217.68, seed 3: 216.64) | seeds 1 and 3: in-flight count through the room sum into replay_room (3 LUTs); seed 2: engine state into the sd_a enables (4 LUTs) |
 
 Runs 1 to 15 are those of the first version of the controller. Run 33 and run 34
 were run on the same three seeds, from the logs:
@@ -193,21 +196,144 @@ The benches pass with it: `make tb-bridge` 60 passed, `make tb-bridge-full`
 throttled, core stalls at most 2 and 4 cycles), `make tb-bridge-plant` 2 of 2 and
 `make tb-bridge-ring-plant` 22 of 22 planted faults caught.
 
+## Runs 39 to 41: the scheduler, the engine issue and the replay side
+
+Run 39 placed run 37's netlist again on seeds 1 to 3 with `BRIDGE_OOC_OUTPUTS="--sdf
+routed.sdf --write routed.json"` and gave the same figures. Every register input was
+then listed with its routed arrival and the number of LUTs on its deepest cone, from
+the SDF's interconnect and cell delays (a carry chain counts as one level). The
+listing agrees with nextpnr on the worst path of each seed (5.442, 5.223 and
+5.349 ns). The script that walks the SDF is not in the repository, and its depth
+count was checked against a walk of the synthesized netlist, which gives the same
+maximum on every run. Register names in the netlist are automatic, so endpoints
+were traced through the always block that Yosys keeps on each flop.
+
+```
+run 39, seed 1
+Info:   clk-to-q  0.40  0.40 Source write_grant_LUT4_Z_3_D_LUT4_Z_B_TRELLIS_FF_Q_1_DI_...
+Info:      setup  0.00  5.44 Source sdram_started_LUT4_D_Z_LUT4_C_Z_TRELLIS_FF_DI_1_Q_...
+Info: 1.29 ns logic, 4.15 ns routing
+ERROR: Max frequency for clock 'clk': 183.76 MHz (FAIL at 190.00 MHz)
+
+run 39, seed 3
+Info:   clk-to-q  0.40  0.40 Source lane_len[3]_TRELLIS_FF_Q_6_DI_CCU2C_S0_CIN_CCU2C_COUT_S1_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.35 Source lane_region_end[3]_TRELLIS_FF_Q.DI
+ERROR: Max frequency for clock 'clk': 186.95 MHz (FAIL at 190.00 MHz)
+```
+
+In run 39, 114 register inputs had a cone of five or six LUTs, the same on every
+seed. They fell into six groups: the scheduler's grant into next_addr, next_len,
+next_precharge and the per-lane issue flags; the engine's issue decision into the
+enables of sd_a and sd_ba, with eng_state decoded from its recoded flops on the
+way (six levels); the replay start test into the replay state; the in-flight count
+through two adders into its zero test and through two more into the room test;
+the subtraction of the lane position from the region size into lane_len (through
+the flops' synchronous set) and lane_region_end; and the release and rewind
+into the ring counters.
+
+The fixes, in run 40, were these:
+
+- The round robin's grant is registered, and the next job's fields are an and-or
+  of the registered grant a cycle later. A read is next only when no write is, so
+  the issue needs no priority between them. A burst can be issued one cycle later
+  than before, and a lane that follows its own burst waits three idle cycles
+  instead of two.
+- eng_idle, job_write_active and read_job_active are flops beside eng_state, so
+  write_issue and read_issue are one LUT each. The read checks only core_in_reset
+  live, because next_read already held the replay's data state a cycle earlier
+  and only a core reset ends that state in the next cycle. A simulation check
+  compares the flags with eng_state in every cycle.
+- The replay start is tested in an idle cycle into a register. The room test of
+  the header keeps one word more (2,045 words in the FIFO at most).
+- The in-flight zero test reads the count a cycle later, and the room test is one
+  sum against a constant. The room test now keeps 65 words free rather than 64,
+  because a word in the push register has left the in-flight count and is not yet
+  in rp_count. The old test could admit a burst with one word too few when the
+  core stalls with the FIFO near full. No bench hit that case.
+- Each lane and the replay keep the words left in the region beside the
+  position, so a burst's length and the region end are bit tests.
+
+Run 41 moved the pick's head decode into the judge (the pick selects raw bits),
+ended the replay state a cycle after the freeing release step, and wrote the
+write mask and the masked-word flag as a test of each lane. Reads are held
+during a whole release, so the later stop issues nothing in between.
+
+| | Run 39 (commit 11977c9) | Run 40 (commit 298e30d) | Run 41 (commit dea0a60) |
+|---|---|---|---|
+| Fmax, seed 1 | 183.76 MHz | 211.82 MHz | 222.27 MHz |
+| Fmax, seed 2 | 191.46 MHz | 212.36 MHz | 217.68 MHz |
+| Fmax, seed 3 | 186.95 MHz | 228.05 MHz | 216.64 MHz |
+| Register inputs above 5.263 ns, seeds 1, 2, 3 | 3, 0, 2 | 0, 0, 0 | 0, 0, 0 |
+| Register inputs above 4.5 ns, seeds 1, 2, 3 | 121, 124, 95 | 3, 4, 0 | 0, 6, 1 |
+| Deepest cone, LUT levels (register inputs at that depth) | 6 (7) | 5 (10) | 5 (25) |
+| Register inputs at five or six levels | 114 | 10 | 25 |
+| LUT4, CCU2C, flip-flops, DP16KD | 1,327, 394, 1,074, 2 | 1,435, 385, 1,205, 2 | 1,436, 385, 1,207, 2 |
+
+```
+run 41, seed 1
+Info:   clk-to-q  0.40  0.40 Source inflight_next_CCU2C_S1_B0_TRELLIS_FF_Q.Q
+Info:      setup  0.00  4.50 Source read_issue_LUT4_Z_A_TRELLIS_FF_Q_DI_LUT4_Z_A_TRELLIS_FF_Q.DI
+Info: 2.16 ns logic, 2.33 ns routing
+Info: Max frequency for clock 'clk': 222.27 MHz (PASS at 190.00 MHz)
+
+run 41, seed 2
+Info:      setup  0.00  4.59 Source sd_a_TRELLIS_FF_Q_11.CE
+Info: 1.12 ns logic, 3.48 ns routing
+Info: Max frequency for clock 'clk': 217.68 MHz (PASS at 190.00 MHz)
+```
+
+The worst paths of run 41 are the room test (in-flight count through one carry
+chain and a compare, 3 LUTs) and the engine's command enables (4 LUTs). Run 41
+has more inputs at five levels than run 40, because abc maps the engine block
+differently. On seed 1 they are nine inputs of the ring counters (the replay
+pointer after a rewind or a release step), 15 of the engine (command code, init
+counter and job fields) and one burst cycle flag.
+
+The whole design was synthesized with each version (flow/synth.tcl, not placed),
+and the cones into bridge_ctrl's flops were counted in the flattened netlist.
+The deepest ones start at the lane FIFOs' read state, two LUTs inside the FIFO
+before lane_valid.
+
+| Cones into bridge_ctrl flops, whole-design netlist | Commit 11977c9 | Commit 298e30d | Commit dea0a60 |
+|---|---|---|---|
+| at 8 LUT levels | 2 | 0 | 0 |
+| at 7 | 9 | 2 | 1 |
+| at 6 | 97 | 2 | 6 |
+| at 5 | 70 | 109 | 66 |
+
+In commit dea0a60 the input at seven levels is the masked-word flag of a write
+burst and the six at six are the write mask and pick registers, all from
+lane_valid.
+
+The benches pass on commit dea0a60: `make tb-bridge` 60 passed, and `make
+tb-bridge-full` 14 passed. Against commit 11977c9 run in the same session, the
+replay FIFO high water is 2,028 words (2,030 before) as built and 2,025 (2,026)
+throttled, the lane FIFO 98 (98) and 110 (110), the core stalls at most 2 (2) and
+5 (4) cycles against the budget of 17,850, and the share of SDRAM cycles that
+carry data is unchanged (69.1 % and 66.3 %). The SDRAM model was seen to catch a
+timing fault planted in copies of bridge_ctrl on the short capture case: tRCD of
+2 cycles (175 violations, "tRCD: WRITE 14000 ps after activate"), tWR of 1 (144,
+"tWR: bank 2 precharged 7000 ps after write data"), tRP of 2 (102, "tRP: ACTIVE
+14000 ps after precharge") and, on the full case, no refresh at all ("9
+refreshes owed"). A copy whose eng_idle stays set through a refresh made the
+engine flag check report 6,732 errors.
+
 ## What is left
 
-190 MHz is missed by 0.18 ns on seed 1 and 0.09 ns on seed 3. The remaining deep
-paths are outside the writer's control path:
+190 MHz is met on all three seeds with at least 26 MHz to spare. The deepest
+cones left are at five LUT levels: the ring counters after a rewind or a release
+step, and the engine's command code, counters and job fields. In the whole-design
+netlist the cones from the lane FIFOs' read state through lane_valid reach six
+and seven levels, two of them inside the FIFO.
 
-- the scheduler pick from lane_burst_ok and write_last into next_addr, next_len and
-  next_precharge (5 LUTs), which needs the pick registered a cycle earlier;
-- the engine's issue decision into the command, address and job register enables
-  (6 LUTs out of context, 7 in the whole design), and the init step compares;
-- the release step into the replay sequencer, and the reservation count sum;
-- in the whole design, lane_valid (two LUTs inside the lane FIFO) into the mask
-  and the damaged flag of a write burst (7 LUTs).
+A REFRESH_INTERVAL above 2,047 wraps the 11-bit refresh timer and shortens the
+interval instead. A planted interval of 2,400 cycles was therefore not caught, and
+the refresh plant above removes the refresh instead.
 
 Not checked: a place and route of the whole design with this RTL (only its
 synthesis was counted), hold, the clk_sdram_rd to clk_sdram transfer of the read
-data (3.94 ns by the budget), `make netlist-smoke` on the whole design, and the
-failing-endpoint counts from the SDF listing used for run 34. bridge_top's lane high-water compare reaches 8 LUTs in the
+data (3.94 ns by the budget), `make netlist-smoke` on the whole design, the
+Murphi models after this change (they model the ring's order and stalls, not
+these register steps), and the top-level suite, including `make
+bridge-reset-plant`. bridge_top's lane high-water compare reaches 8 LUTs in the
 whole-design netlist and was not changed.
