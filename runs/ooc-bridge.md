@@ -316,7 +316,11 @@ timing fault planted in copies of bridge_ctrl on the short capture case: tRCD of
 "tWR: bank 2 precharged 7000 ps after write data"), tRP of 2 (102, "tRP: ACTIVE
 14000 ps after precharge") and, on the full case, no refresh at all ("9
 refreshes owed"). A copy whose eng_idle stays set through a refresh made the
-engine flag check report 6,732 errors.
+engine flag check report 6,732 errors. `make tb-bridge-plant` caught 2 of 2 and
+`make tb-bridge-ring-plant` 22 of 22 planted faults, every sed line of the plants
+still matching. The whole-chip test top_reset_sdram passed (`make tb-top-short
+TBTOP_ONLY=top_reset_sdram`), and `make bridge-reset-plant` caught its planted
+copy (a write burst wrapped from column 511 to 0, and tRAS max).
 
 ## What is left
 
@@ -334,6 +338,6 @@ Not checked: a place and route of the whole design with this RTL (only its
 synthesis was counted), hold, the clk_sdram_rd to clk_sdram transfer of the read
 data (3.94 ns by the budget), `make netlist-smoke` on the whole design, the
 Murphi models after this change (they model the ring's order and stalls, not
-these register steps), and the top-level suite, including `make
-bridge-reset-plant`. bridge_top's lane high-water compare reaches 8 LUTs in the
-whole-design netlist and was not changed.
+these register steps), and the top-level suite beyond top_reset_sdram.
+bridge_top's lane high-water compare reaches 8 LUTs in the whole-design netlist
+and was not changed.
