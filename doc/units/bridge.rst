@@ -481,8 +481,9 @@ Decisions
 - The control path serves each lane every fourth cycle in four registered
   steps: it picks the lane's head bits and state, judges them against the
   slot, decides, and acts (pops the head and changes the slot) three cycles
-  after the pick. The pick only selects, and the judge decodes the head. It acts only on a head that was valid at the pick, so a word that
-  has just arrived is acted on three to six cycles later.
+  after the pick. The pick only selects, and the judge decodes the head. It
+  acts only on a head that was valid at the pick, so a word that has just
+  arrived is acted on three to six cycles later.
 - A lane waits for its next turn when the state it was judged on may have
   changed since: after an open in the last four cycles, the end of a lane's
   frame in the last two, a close in the last three, a missing lane just found,
