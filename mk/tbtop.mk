@@ -61,7 +61,7 @@ TBTOP_STANDIN_SRCS = $(filter-out rtl/bridge/%,$(TBTOP_TOP_SRCS)) tb/top/bridge_
 TBTOP_STANDIN_TESTS = top_normal top_stalls top_reset_host top_reset_rpt top_bus_timeout \
                       top_weight_swap top_no_radio top_drift_fast_radio top_drift_slow_radio
 
-.PHONY: tb-top-short tb-top-full tb-top-standin
+.PHONY: tb-top-short tb-top-full tb-top-long tb-top-standin
 
 # TBTOP_ONLY picks tests by name, for example TBTOP_ONLY="top_normal top_crc".
 tb-top-short:
@@ -70,6 +70,10 @@ tb-top-short:
 
 tb-top-full:
 	$(TBTOP_TOP_RUN) --only top_full_n251
+
+# wrapped trace ring, 80 slots, outside CI
+tb-top-long:
+	$(TBTOP_TOP_RUN) --only top_trace_wrap
 
 tb-top-standin:
 	$(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_DIR)/top_standin --jobs 2 \

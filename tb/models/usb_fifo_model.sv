@@ -290,6 +290,13 @@ module usb_fifo_model #(
     to_fpga.push_back(word);
   endtask
 
+  // Offer the queued words from now on rather than one clock-to-out after the
+  // next edge, so that a test can place a word at a chosen edge.
+  task automatic present();
+    usb_rxf_n  = (to_fpga.size() == 0) || (rx_hold > 0);
+    drive_word = (to_fpga.size() != 0) ? to_fpga[0] : filler;
+  endtask
+
   function automatic int error_count();
     return protocol_errors + response_errors;
   endfunction

@@ -100,7 +100,8 @@ module tb_top;
   typedef enum int {
     TEST_UNKNOWN, TEST_NORMAL, TEST_STALLS, TEST_CRC, TEST_DRIFT, TEST_CLOCK_LOSS,
     TEST_RESET_FH, TEST_RESET_SDRAM, TEST_RESET_CORE, TEST_RESET_RPT, TEST_RESET_HOST,
-    TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER
+    TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER,
+    TEST_TRACE_SWITCH, TEST_TRACE_STARVED, TEST_TRACE_WRAP, TEST_USB_POWER_UP, TEST_USB_HOST_RESET
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -121,6 +122,11 @@ module tb_top;
     if (name == "weight_swap") return TEST_WEIGHT_SWAP;
     if (name == "trace_events") return TEST_TRACE_EVENTS;
     if (name == "trace_trigger") return TEST_TRACE_TRIGGER;
+    if (name == "trace_switch") return TEST_TRACE_SWITCH;
+    if (name == "trace_starved") return TEST_TRACE_STARVED;
+    if (name == "trace_wrap") return TEST_TRACE_WRAP;
+    if (name == "usb_power_up") return TEST_USB_POWER_UP;
+    if (name == "usb_host_reset") return TEST_USB_HOST_RESET;
     return TEST_UNKNOWN;
   endfunction
 
@@ -609,6 +615,7 @@ module tb_top;
     read_reg(RELEASES_SENT, value);
   endtask
 
+  `include "usb_checks.svh"
   `include "trace_checks.svh"
 
   // main sequence
@@ -682,6 +689,8 @@ module tb_top;
     $display("%0t tb_top: configuring the core", $realtime);
     if (test == TEST_NORMAL)
       open_probes();
+    if (test == TEST_TRACE_SWITCH)
+      trace_switch_setup();
     configure_core();
     start_capture(stored_slots);
     if (test == TEST_TRACE_EVENTS || test == TEST_TRACE_TRIGGER) begin
@@ -696,6 +705,10 @@ module tb_top;
       expect_trace_register(TRACE_STATUS, 32'h0001_0000, "capture running, nothing written");
       expect_trace_busy("armed");
     end
+    if (test == TEST_TRACE_STARVED)
+      trace_starved_setup();
+    if (test == TEST_TRACE_WRAP)
+      trace_wrap_setup();
     if (test == TEST_NO_RADIO) begin
       while ($realtime < clock_on_ns)
         #5us;
@@ -739,7 +752,10 @@ module tb_top;
     // test actions in mid-traffic
     case (test)
       TEST_NORMAL, TEST_DRIFT, TEST_CRC, TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP,
-      TEST_TRACE_EVENTS: ;
+      TEST_TRACE_EVENTS, TEST_TRACE_WRAP, TEST_USB_POWER_UP: ;
+      TEST_TRACE_SWITCH: trace_switch_traffic();
+      TEST_TRACE_STARVED: trace_starved_traffic();
+      TEST_USB_HOST_RESET: usb_host_resets();
       TEST_TRACE_TRIGGER: trace_trigger_capture();
       TEST_STALLS: begin
         wait_occasions(3);
@@ -784,6 +800,12 @@ module tb_top;
       trace_events_check();
     if (test == TEST_TRACE_TRIGGER)
       trace_trigger_end();
+    if (test == TEST_TRACE_SWITCH)
+      trace_switch_check();
+    if (test == TEST_TRACE_STARVED)
+      trace_starved_check();
+    if (test == TEST_TRACE_WRAP)
+      trace_wrap_check();
 
     // counters against the records
     read_reg(SLOTS_PROCESSED, value);
@@ -806,7 +828,7 @@ module tb_top;
         fail("no damaged slot counted");
     end
     if (test != TEST_CRC && test != TEST_CLOCK_LOSS && test != TEST_RESET_FH &&
-        test != TEST_RESET_SDRAM) begin
+        test != TEST_RESET_SDRAM && test != TEST_TRACE_STARVED) begin
       crc_total = 32'd0;
       for (int lane = 0; lane < 4; lane++) begin
         read_reg(RX_CRC_ERRORS0 + 16'(4 * lane), value);

@@ -532,3 +532,519 @@
     expect_trace_register(TRACE_STATUS, 32'h0, "stopped before the trigger, nothing written");
     $display("%0t tb_top: trigger now and stop checked", $realtime);
   endtask
+
+  // Trace of the switch run: weight switch, first lock, report FIFO full and
+  // the events of clk_sdram and clk_rpt.
+  localparam logic [15:0] SLOTS_ABORTED = 16'h2024;
+
+  localparam logic [23:0] SWITCH_RECORDED = 24'hff_7c35;
+  localparam logic [23:0] STARVED_RECORDED = 24'h00_42ed;
+
+  // entries that hold the event and only those, in order
+  function automatic int entry_after(input int event_bit, input int first);
+    for (int i = first; i < trace_count; i++)
+      if (trace_entries[i][event_bit])
+        return i;
+    return -1;
+  endfunction
+
+  // n-th occasion 0 start (bit 5 without bit 14)
+  function automatic int occasion0_entry(input int n);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < trace_count; i++)
+      if (trace_entries[i][EV_OCC_START] && !trace_entries[i][EV_OCC1_START]) begin
+        if (seen == n)
+          return i;
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  // Stop a capture that is still running and read what it holds.
+  task automatic trace_stop_and_read(input string what);
+    logic [31:0] status;
+    write_reg(TRACE_CTRL, 32'h4);
+    read_reg(TRACE_STATUS, status);
+    $display("%0t tb_top: trace stopped (%s), TRACE_STATUS %h", $realtime, what, status);
+    if (status[18:16] != 3'b010)
+      fail($sformatf("TRACE_STATUS after stop %h: running %b triggered %b wrapped %b, expected 0 1 0",
+                     status, status[16], status[17], status[18]));
+    expect_trace_register(TRACE_START, 32'h0, "TRACE_START without a wrap");
+    read_trace(status[12:0]);
+  endtask
+
+  // Entries hold nothing outside the recorded events, and none is empty.
+  task automatic expect_recorded_only(input logic [23:0] recorded, input int skip_entry);
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < trace_count; i++)
+      if (i != skip_entry &&
+          (trace_entries[i][23:0] == 24'd0 || (trace_entries[i][23:0] & ~recorded) != 24'd0)) begin
+        if (wrong < 5)
+          $display("tb_top: entry %0d %h is empty or holds an event not recorded", i, trace_entries[i]);
+        wrong++;
+      end
+    if (wrong != 0)
+      fail($sformatf("%0d trace entries empty or with events outside TRACE_RECORD", wrong));
+  endtask
+
+  // Source events of clk_sdram and clk_rpt as they enter the trace senders
+  bit     source_capture = 1'b0;
+  longint sdram_cycle = 0;
+  longint rpt_cycle = 0;
+  longint sdram_event_cycle [$];
+  logic [5:0] sdram_event_bits [$];
+  longint rpt_event_cycle [$];
+  logic [1:0] rpt_event_bits [$];
+
+  always @(posedge u_dut.clk_sdram) begin
+    sdram_cycle++;
+    if (source_capture && u_dut.rst_sdram_n && u_dut.sdram_events != 6'd0) begin
+      sdram_event_cycle.push_back(sdram_cycle);
+      sdram_event_bits.push_back(u_dut.sdram_events);
+    end
+  end
+
+  always @(posedge u_dut.clk_rpt) begin
+    rpt_cycle++;
+    if (source_capture && u_dut.rst_rpt_n && u_dut.rpt_events != 2'd0) begin
+      rpt_event_cycle.push_back(rpt_cycle);
+      rpt_event_bits.push_back(u_dut.rpt_events);
+    end
+  end
+
+  // The trace entries that carry one source domain's events must be the source
+  // events cut into runs of consecutive source cycles, each run within 17 source
+  // cycles (one 16-cycle hold-off and the sender's register), and no two such
+  // entries may be closer than 5 clk_core cycles (16 source cycles are 5.3 or
+  // more clk_core cycles). Found by a search over every cut, since a run may
+  // hold the same event twice.
+  task automatic check_merge(input string domain, input int low, input int width,
+                             input longint source_cycle [$], input logic [23:0] source_bits [$]);
+    int          entry_index [$];
+    logic [23:0] entry_bits [$];
+    bit          reach [];
+    int          n;
+    int          m;
+    int          close_pairs;
+    int          gap;
+    logic [23:0] mask;
+    logic [23:0] run;
+
+    mask = 24'(((1 << width) - 1) << low);
+    for (int i = 0; i < trace_count; i++)
+      if ((trace_entries[i][23:0] & mask) != 24'd0) begin
+        entry_index.push_back(i);
+        entry_bits.push_back(trace_entries[i][23:0] & mask);
+      end
+    n = source_cycle.size();
+    m = entry_bits.size();
+    if (has_plant("merge_lost") && m > 0) begin
+      entry_bits.delete(m - 1);
+      m--;
+    end
+
+    // rate
+    close_pairs = 0;
+    for (int k = 1; k < m; k++) begin
+      gap = 0;
+      for (int i = entry_index[k-1] + 1; i <= entry_index[k]; i++)
+        gap += trace_entries[i][31:24];
+      if (has_plant("merge_rate") && k == 1)
+        gap = 4;
+      if (gap < 5) begin
+        if (close_pairs < 5)
+          $display("tb_top: %s entries %0d and %0d are %0d clk_core cycles apart", domain,
+                   entry_index[k-1], entry_index[k], gap);
+        close_pairs++;
+      end
+    end
+    if (close_pairs != 0)
+      fail($sformatf("%0d pairs of %s trace entries closer than 16 source cycles", close_pairs, domain));
+
+    // cuts of the source events into the entries
+    reach = new[(n + 1) * (m + 1)];
+    reach[0] = 1'b1;
+    for (int i = 0; i < n; i++)
+      for (int j = 0; j < m; j++) begin
+        if (!reach[i * (m + 1) + j])
+          continue;
+        run = 24'd0;
+        for (int k = i; k < n; k++) begin
+          if ((source_bits[k] & ~entry_bits[j]) != 24'd0 || source_cycle[k] - source_cycle[i] > 17)
+            break;
+          run |= source_bits[k];
+          if (run == entry_bits[j])
+            reach[(k + 1) * (m + 1) + j + 1] = 1'b1;
+        end
+      end
+    $display("tb_top: %s events in %0d source cycles, %0d trace entries, %0d source cycles merged",
+             domain, n, m, n - m);
+    if (n == 0)
+      fail($sformatf("no %s event seen at the source", domain));
+    else if (!reach[n * (m + 1) + m])
+      fail($sformatf("%s trace entries are not the source events in order, merged within 16 cycles",
+                     domain));
+  endtask
+
+  task automatic trace_switch_setup();
+    load_model_types();
+    write_reg(RPT_CTRL, 32'h0);
+    $display("%0t tb_top: report link disabled", $realtime);
+    trace_arm(SWITCH_RECORDED, 24'(1 << EV_LOCKED), 8191);
+    source_capture = 1'b1;
+  endtask
+
+  // Hold the report link off until the report FIFO has refused records for 20 us.
+  task automatic trace_switch_traffic();
+    int refused;
+    refused = 0;
+    for (int cycles = 0; cycles < 250000 && refused < 1000; cycles++) begin
+      @(posedge `PROBE_CLK);
+      refused = (`CORE.rf_valid && !`CORE.rf_ready) ? refused + 1 : 0;
+    end
+    if (refused < 1000)
+      fail("the report FIFO never refused a record with the link off");
+    $display("%0t tb_top: report FIFO full, %0d records accepted, report link enabled", $realtime,
+             record_first_cycle.size());
+    write_reg(RPT_CTRL, 32'h1);
+  endtask
+
+  task automatic trace_switch_check();
+    logic [31:0] value;
+    int          first_full;
+    int          first_taken;
+    int          accepted_before;
+    int          previous;
+    int          wrong;
+    int          lock;
+    int          switch1;
+    int          commit_after;
+    int          start_before;
+
+    expect_trace_register(TRACE_CTRL, 32'h1, "TRACE_CTRL while capture runs");
+    trace_stop_and_read("switch run");
+    source_capture = 1'b0;
+    if (has_plant("switch_lost"))
+      for (int i = 0; i < trace_count; i++)
+        trace_entries[i][EV_WEIGHT_SWITCH] = 1'b0;
+    if (has_plant("lock_twice"))
+      trace_entries[trace_count - 1][EV_LOCKED] = 1'b1;
+    if (has_plant("full_accept")) begin
+      first_full = entry_of(EV_REPORT_FULL, 0);
+      if (first_full >= 0)
+        trace_entries[first_full + 1][EV_USER_ACCEPTED] = 1'b1;
+    end
+    expect_recorded_only(SWITCH_RECORDED, -1);
+    check_deltas();
+
+    // first lock, the trigger
+    lock = entry_of(EV_LOCKED, 0);
+    read_reg(TRACE_TRIGGER_INDEX, value);
+    expect_event_count(EV_LOCKED, 1, "core locked onto the replay stream once");
+    if (value[12:0] != 13'(lock))
+      fail($sformatf("TRACE_TRIGGER_INDEX %0d, lock at entry %0d", value[12:0], lock));
+    if (lock < entry_of(EV_HEADER_TAKEN, 0) || lock > entry_of(EV_OCC_START, 0))
+      fail($sformatf("lock at entry %0d, first header word at %0d, first occasion start at %0d", lock,
+                     entry_of(EV_HEADER_TAKEN, 0), entry_of(EV_OCC_START, 0)));
+
+    // Two commits: the script's set 0 before the stream, and set 6 during occasion 1
+    // of slot 2, which must switch before occasion 0 of slot 3.
+    expect_event_count(EV_WEIGHT_SWITCH, 2, "active weight set switched");
+    switch1 = entry_of(EV_WEIGHT_SWITCH, 1);
+    if (entry_of(EV_WEIGHT_SWITCH, 0) > entry_of(EV_OCC_START, 0))
+      fail($sformatf("first weight switch at entry %0d, after the first occasion start at %0d",
+                     entry_of(EV_WEIGHT_SWITCH, 0), entry_of(EV_OCC_START, 0)));
+    commit_after = entry_of(EV_OCC1_START, 2);
+    start_before = occasion0_entry(3);
+    if (switch1 < 0 || switch1 <= commit_after || (start_before >= 0 && switch1 >= start_before))
+      fail($sformatf("second weight switch at entry %0d, expected after occasion 1 of slot 2 (%0d) and before occasion 0 of slot 3 (%0d)",
+                     switch1, commit_after, start_before));
+    expect_reg(WEIGHT_STATUS, 32'hf, 32'h6, "active weight set after the run");
+
+    // report FIFO full with the link off
+    first_full = entry_of(EV_REPORT_FULL, 0);
+    first_taken = entry_of(EV_RECORD_TAKEN, 0);
+    if (first_full < 0 || first_taken < first_full) begin
+      fail($sformatf("report FIFO full at entry %0d, first record taken at entry %0d", first_full,
+                     first_taken));
+    end else begin
+      accepted_before = 0;
+      for (int i = 0; i < first_full; i++)
+        if ((trace_entries[i][23:0] & RECORDS_ACCEPTED) != 24'd0)
+          accepted_before++;
+      $display("tb_top: report FIFO full at entry %0d after %0d records accepted, link takes its first record at entry %0d",
+               first_full, accepted_before, first_taken);
+      wrong = 0;
+      for (int i = first_full + 1; i < first_taken; i++)
+        if ((trace_entries[i][23:0] & (RECORDS_ACCEPTED | 24'(1 << EV_REPORT_FULL))) != 24'd0)
+          wrong++;
+      if (wrong != 0)
+        fail($sformatf("%0d entries with a record accepted or the FIFO full again before the link took a record",
+                       wrong));
+      if (accepted_before == 0)
+        fail("report FIFO full before any record was accepted");
+    end
+    previous = first_full;
+    for (int i = first_full + 1; first_full >= 0 && i < trace_count; i++)
+      if (trace_entries[i][EV_REPORT_FULL]) begin
+        if (entry_after(EV_RECORD_TAKEN, previous) > i || entry_after(EV_RECORD_TAKEN, previous) < 0)
+          fail($sformatf("report FIFO full at entries %0d and %0d with no record taken between", previous, i));
+        previous = i;
+      end
+    expect_record_sequence(EV_USER_ACCEPTED, EV_SLOT_ACCEPTED, "records accepted");
+
+    // events of the other domains
+    begin
+      logic [23:0] bits [$];
+      foreach (sdram_event_bits[k]) bits.push_back(24'(sdram_event_bits[k]) << 16);
+      check_merge("clk_sdram", 16, 6, sdram_event_cycle, bits);
+      bits.delete();
+      foreach (rpt_event_bits[k]) bits.push_back(24'(rpt_event_bits[k]) << 22);
+      check_merge("clk_rpt", 22, 2, rpt_event_cycle, bits);
+    end
+    $display("%0t tb_top: trace of the switch run checked", $realtime);
+  endtask
+
+  // Starvation and abort: clk_sdram is reset in occasion 0 of the second slot.
+  task automatic trace_starved_setup();
+    trace_arm(STARVED_RECORDED, 24'(1 << EV_ABORTED), 8191);
+  endtask
+
+  task automatic trace_starved_traffic();
+    wait_occasions(3);
+    $display("%0t tb_top: occasion 0 of slot 1 started, clk_sdram held in reset", $realtime);
+    write_reg(RESET_CTRL, 32'h2);
+    #7us;
+    write_reg(RESET_CTRL, 32'h0);
+    poll_reg(RESET_STATUS, 32'h2, 32'h0, 100.0, "clk_sdram out of reset");
+    poll_reg(BRIDGE_STATUS, 32'h40000, 32'h40000, 500.0, "SDRAM initialised again");
+    start_capture(stored_slots);
+  endtask
+
+  task automatic trace_starved_check();
+    logic [31:0] value;
+    int          abort;
+    int          start;
+    int          starved;
+    int          outside;
+    bit          in_slot;
+    bit          header_seen;
+    bit          open_occasions [$];
+
+    trace_stop_and_read("starved run");
+    if (has_plant("starved_late")) begin
+      abort = entry_of(EV_ABORTED, 0);
+      for (int i = 0; i < trace_count; i++)
+        trace_entries[i][EV_STARVED] = 1'b0;
+      if (abort >= 0)
+        trace_entries[abort + 1][EV_STARVED] = 1'b1;
+    end
+    expect_recorded_only(STARVED_RECORDED, -1);
+    check_deltas();
+
+    // one abort, the trigger, after a starved cycle inside the occasion hit
+    expect_event_count(EV_ABORTED, 1, "slot aborted by a header");
+    expect_reg(SLOTS_ABORTED, 32'hffff_ffff, 32'd1, "SLOTS_ABORTED");
+    abort = entry_of(EV_ABORTED, 0);
+    read_reg(TRACE_TRIGGER_INDEX, value);
+    if (value[12:0] != 13'(abort))
+      fail($sformatf("TRACE_TRIGGER_INDEX %0d, abort at entry %0d", value[12:0], abort));
+    start = -1;
+    for (int i = 0; i < abort; i++)
+      if (trace_entries[i][EV_OCC_START] && !trace_entries[i][EV_OCC1_START])
+        start = i;
+    starved = -1;
+    for (int i = start + 1; start >= 0 && i < abort; i++)
+      if (trace_entries[i][EV_STARVED])
+        starved = i;
+    $display("tb_top: occasion 0 hit at entry %0d, starved at entry %0d, aborted at entry %0d", start,
+             starved, abort);
+    if (starved < 0)
+      fail("no starved cycle between the occasion hit by the reset and the abort");
+    if (abort >= 0 && entry_after(EV_HEADER_TAKEN, abort) < 0)
+      fail("no header word taken after the abort");
+    if (abort >= 0 && entry_after(EV_OCC1_START, start) >= 0 && entry_after(EV_OCC1_START, start) < abort)
+      fail("occasion 1 of the aborted slot started");
+
+    // The aborted occasion never raises bank full.
+    if (entry_count(EV_BANK_FULL) != entry_count(EV_OCC_START) - 1)
+      fail($sformatf("%0d banks full for %0d occasion starts, expected one fewer", entry_count(EV_BANK_FULL),
+                     entry_count(EV_OCC_START)));
+    if (entry_count(EV_SLOT_WRITTEN) != entry_count(EV_BANK_FULL) / 2)
+      fail($sformatf("%0d SLOT records written for %0d banks full", entry_count(EV_SLOT_WRITTEN),
+                     entry_count(EV_BANK_FULL)));
+
+    // Every starved cycle lies inside a slot: after a header word and before
+    // the bank of its occasion 1 is full.
+    // A slot is in progress from a header word until its occasion 1 starts, and
+    // then until that occasion's bank is full. Bank full events follow the
+    // occasion starts in order, except for the aborted occasion.
+    header_seen = 1'b0;
+    outside = 0;
+    open_occasions.delete();
+    for (int i = 0; i < trace_count; i++) begin
+      if (trace_entries[i][EV_ABORTED]) begin
+        header_seen = 1'b0;
+        if (open_occasions.size() != 0)
+          void'(open_occasions.pop_back());
+      end
+      if (trace_entries[i][EV_HEADER_TAKEN])
+        header_seen = 1'b1;
+      if (trace_entries[i][EV_OCC_START]) begin
+        open_occasions.push_back(trace_entries[i][EV_OCC1_START]);
+        if (trace_entries[i][EV_OCC1_START])
+          header_seen = 1'b0;
+      end
+      in_slot = header_seen;
+      foreach (open_occasions[k])
+        if (open_occasions[k])
+          in_slot = 1'b1;
+      if (trace_entries[i][EV_STARVED] && !in_slot) begin
+        if (outside < 5)
+          $display("tb_top: starved at entry %0d outside a slot", i);
+        outside++;
+      end
+      if (trace_entries[i][EV_BANK_FULL] && open_occasions.size() != 0)
+        void'(open_occasions.pop_front());
+    end
+    $display("tb_top: %0d starved entries in all", entry_count(EV_STARVED));
+    if (outside != 0)
+      fail($sformatf("%0d starved entries outside a slot in progress", outside));
+    $display("%0t tb_top: trace of the starved run checked", $realtime);
+  endtask
+
+  // Wrapped ring: every event recorded, the trigger on the first SLOT record
+  // written and 8,191 entries after it, so the oldest entry is the trigger entry.
+  task automatic trace_wrap_setup();
+    load_model_types();
+    trace_arm(24'hff_ffff, 24'(1 << EV_SLOT_WRITTEN), 8191);
+  endtask
+
+  task automatic trace_wrap_check();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] window [8192];
+    int          start;
+    int          users_before;
+    int          n;
+    int          kind;
+    int          wrong;
+    int          last_occasion;
+    int          last_frame;
+    int          skipped;
+
+    read_reg(TRACE_STATUS, status);
+    $display("%0t tb_top: wrapped capture, TRACE_STATUS %h", $realtime, status);
+    if (status[18:16] != 3'b110)
+      fail($sformatf("TRACE_STATUS %h: running %b triggered %b wrapped %b, expected 0 1 1", status,
+                     status[16], status[17], status[18]));
+    expect_trace_register(TRACE_CTRL, 32'h0, "TRACE_CTRL after the capture");
+    read_reg(TRACE_START, value);
+    start = value[12:0];
+    if (has_plant("wrap_start"))
+      start = (start + 1) % 8192;
+    if (value[31:13] != 19'd0 || start != status[12:0] || start == 0)
+      fail($sformatf("TRACE_START %h, next write index %0d: the oldest entry of a wrapped ring is the next one written",
+                     value, status[12:0]));
+    expect_trace_register(TRACE_TRIGGER_INDEX, 32'(start), "trigger entry is the oldest after 8,191 more");
+
+    read_trace(8192);
+    expect_trace_register(TRACE_PAGE, 32'h1, "TRACE_PAGE after reading page 1");
+    for (int i = 0; i < 8192; i++)
+      window[i] = trace_entries[(start + i) % 8192];
+    if (has_plant("wrap_page"))
+      for (int i = 0; i < 4096; i++)
+        window[(4096 - start + i) % 8192] = trace_entries[i];
+    for (int i = 0; i < 8192; i++)
+      trace_entries[i] = window[i];
+    save_trace();
+
+    if (!trace_entries[0][EV_SLOT_WRITTEN])
+      fail($sformatf("oldest entry %h does not hold the SLOT record that triggered", trace_entries[0]));
+    expect_recorded_only(24'hff_ffff, -1);
+    check_deltas();
+    if (trace_entries[0][31:24] == 8'd0)
+      fail("the trigger entry has a zero delta");
+
+    // records written and accepted from the first SLOT record on, in the model's order
+    users_before = 0;
+    while (users_before < model_types.size() && model_types[users_before] == 1)
+      users_before++;
+    skipped = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      n = users_before;
+      wrong = 0;
+      for (int i = 0; i < trace_count; i++) begin
+        logic user;
+        logic slot;
+        user = trace_entries[i][pass ? EV_USER_ACCEPTED : EV_USER_WRITTEN];
+        slot = trace_entries[i][pass ? EV_SLOT_ACCEPTED : EV_SLOT_WRITTEN];
+        if (!user && !slot)
+          continue;
+        // A USER record of the trigger slot may still be accepted in the first entries.
+        if (pass == 1 && n == users_before && user && !slot && i < 8) begin
+          skipped++;
+          continue;
+        end
+        kind = slot ? 2 : 1;
+        if ((user && slot) || n >= model_types.size() || model_types[n] != kind) begin
+          if (wrong == 0)
+            $display("tb_top: record %0d %s in the wrapped trace at entry %0d is type %0d, model %0d", n,
+                     pass ? "accepted" : "written", i, kind, (n < model_types.size()) ? model_types[n] : 0);
+          wrong++;
+        end
+        n++;
+      end
+      $display("tb_top: records %0d to %0d %s in the wrapped trace", users_before, n - 1,
+               pass ? "accepted" : "written");
+      if (wrong != 0)
+        fail($sformatf("%0d records %s in the wrapped trace differ from the model", wrong,
+                       pass ? "accepted" : "written"));
+      if (n - users_before < 100)
+        fail($sformatf("only %0d records in the wrapped trace", n - users_before));
+    end
+
+    // occasions alternate, SOF and EOF alternate, order inside each occasion
+    last_occasion = -1;
+    last_frame = -1;
+    wrong = 0;
+    for (int i = 0; i < trace_count; i++) begin
+      if (trace_entries[i][EV_OCC_START]) begin
+        if (last_occasion == int'(trace_entries[i][EV_OCC1_START]))
+          wrong++;
+        last_occasion = trace_entries[i][EV_OCC1_START];
+      end
+      if (trace_entries[i][EV_OCC1_START] && !trace_entries[i][EV_OCC_START])
+        wrong++;
+      if (trace_entries[i][EV_SOF] && trace_entries[i][EV_EOF])
+        wrong++;
+      else if (trace_entries[i][EV_SOF] || trace_entries[i][EV_EOF]) begin
+        if (last_frame == int'(trace_entries[i][EV_EOF]))
+          wrong++;
+        last_frame = trace_entries[i][EV_EOF];
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("%0d occasion or frame events out of turn in the wrapped trace", wrong));
+
+    check_record_times_from(0, users_before - skipped);
+    $display("%0t tb_top: wrapped trace checked", $realtime);
+  endtask
+
+  // As check_record_times, with the first accepted record of the trace being
+  // record `first_record` of the run.
+  task automatic check_record_times_from(input int first_entry, input int first_record);
+    longint first_copy [$];
+    longint last_copy [$];
+    first_copy = record_first_cycle;
+    last_copy = record_last_cycle;
+    for (int k = 0; k < first_record; k++) begin
+      void'(record_first_cycle.pop_front());
+      void'(record_last_cycle.pop_front());
+    end
+    check_record_times(first_entry);
+    record_first_cycle = first_copy;
+    record_last_cycle = last_copy;
+  endtask
