@@ -752,7 +752,8 @@ module tb_top;
     // test actions in mid-traffic
     case (test)
       TEST_NORMAL, TEST_DRIFT, TEST_CRC, TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP,
-      TEST_TRACE_EVENTS, TEST_TRACE_WRAP, TEST_USB_POWER_UP: ;
+      TEST_TRACE_EVENTS, TEST_USB_POWER_UP: ;
+      TEST_TRACE_WRAP: trace_wrap_traffic();
       TEST_TRACE_SWITCH: trace_switch_traffic();
       TEST_TRACE_STARVED: trace_starved_traffic();
       TEST_USB_HOST_RESET: usb_host_resets();
@@ -775,7 +776,7 @@ module tb_top;
         if (relock_ns > SLOT_LIMIT_NS)
           fail("relock slower than 20 slots");
       end
-      TEST_RESET_FH: reset_domain(0, RX_STATUS, 32'h0, 32'h0);
+      TEST_RESET_FH: reset_domain(0, RX_STATUS, 32'h1ff, 32'h100);
       TEST_RESET_SDRAM: reset_domain(1, RX_CTRL, 32'h4, 32'h4);
       TEST_RESET_CORE: reset_domain(2, THRESHOLD, 32'hffff_ffff, 32'h0);
       TEST_RESET_RPT: reset_domain(3, RPT_CTRL, 32'hffff_ffff, 32'h1);

@@ -732,9 +732,9 @@
     if (has_plant("lock_twice"))
       trace_entries[trace_count - 1][EV_LOCKED] = 1'b1;
     if (has_plant("full_accept")) begin
-      first_full = entry_of(EV_REPORT_FULL, 0);
-      if (first_full >= 0)
-        trace_entries[first_full + 1][EV_USER_ACCEPTED] = 1'b1;
+      first_taken = entry_of(EV_RECORD_TAKEN, 0);
+      if (first_taken >= 0)
+        trace_entries[first_taken][EV_RECORD_TAKEN] = 1'b0;
     end
     expect_recorded_only(SWITCH_RECORDED, -1);
     check_deltas();
@@ -840,7 +840,12 @@
         trace_entries[i][EV_STARVED] = 1'b0;
       if (abort >= 0)
         trace_entries[abort + 1][EV_STARVED] = 1'b1;
+      trace_entries[trace_count - 1][EV_STARVED] = 1'b1;
     end
+    if (has_plant("abort_twice"))
+      trace_entries[trace_count - 1][EV_ABORTED] = 1'b1;
+    if (has_plant("bank_extra"))
+      trace_entries[0][EV_BANK_FULL] = 1'b1;
     expect_recorded_only(STARVED_RECORDED, -1);
     check_deltas();
 
@@ -920,6 +925,26 @@
   task automatic trace_wrap_setup();
     load_model_types();
     trace_arm(24'hff_ffff, 24'(1 << EV_SLOT_WRITTEN), 8191);
+  endtask
+
+  // Wait for the capture to end by itself, long before the ring drains.
+  task automatic trace_wrap_traffic();
+    logic [31:0] status;
+    realtime     start;
+    bit          wrapped;
+    start = $realtime;
+    wrapped = 1'b0;
+    do begin
+      #50us;
+      read_reg(TRACE_STATUS, status);
+      if (status[18] && !wrapped)
+        $display("%0t tb_top: trace ring wrapped, TRACE_STATUS %h", $realtime, status);
+      wrapped = status[18];
+    end while (status[16] && $realtime - start < 40.0e6);
+    if (status[16])
+      fail($sformatf("wrapped capture still running after 40 ms, TRACE_STATUS %h", status));
+    else
+      $display("%0t tb_top: wrapped capture ended, TRACE_STATUS %h", $realtime, status);
   endtask
 
   task automatic trace_wrap_check();
