@@ -38,6 +38,9 @@ Make targets
    * - ``make tb-top-full``
      - top-level run of one full-size slot, outside CI
      - see the run record
+   * - ``make tb-top-long``
+     - top_trace_wrap, 80 short slots until the trace ring wraps, outside CI
+     - about 10 minutes
    * - ``make tb-top-standin``
      - nine top-level tests with ``tb/top/bridge_standin.sv`` in place of rtl/bridge
      - 3 minutes
@@ -274,7 +277,7 @@ records received, requires no receiver or USB error, and the suite runs
      - the order of STOP and RST at the primitives
    * - top_reset_fh, top_reset_sdram, top_reset_core, top_reset_rpt
      - top_long_n16 (fronthaul), top_traffic_n16
-     - the domain held in reset in mid-traffic. For clk_sdram, clk_core and clk_rpt a read is put in flight while the domain is held and the reset synchronizer's input is then forced high under it, so the target finds the request in its first cycle out of reset. For clk_fh the release and a read of RX_STATUS are queued back to back. The read must answer correctly and no target may stay busy. Core: replayed flags required, later slots exact (review R4). SDRAM and fronthaul: damaged, gap and lost slots accepted. Report link: lost records accepted
+     - the domain held in reset in mid-traffic. For clk_sdram, clk_core and clk_rpt a read is put in flight while the domain is held and the reset synchronizer's input is then forced high under it, so the target finds the request in its first cycle out of reset. For clk_fh the release and a read of RX_STATUS are queued back to back, and the read must show no block lock, no trained eye and the radio clock present. The read must answer correctly and no target may stay busy. Core: replayed flags required, later slots exact (review R4). SDRAM and fronthaul: damaged, gap and lost slots accepted. Report link: lost records accepted
      - which slots are lost
    * - top_reset_host
      - top_n16
@@ -304,6 +307,18 @@ records received, requires no receiver or USB error, and the suite runs
      - top_n16
      - trigger, post-trigger count, trigger now and stop, see below
      - a trigger during a wrapped capture
+   * - top_trace_switch, top_trace_starved
+     - top_weight_swap_n16, top_long_n16
+     - see the trace capture tests below
+     -
+   * - top_usb_power_up
+     - top_n16
+     - a read of ID is offered before the first usb_clk edge and stays offered through the board reset. No word may move at an edge at which the host port is in reset, and the read must be answered exactly once after the reset ends
+     - a word offered while the FPGA is being configured
+   * - top_usb_host_reset
+     - top_n16
+     - five clk_host resets through RESET_CTRL bit 8 in mid-traffic. A read of ID is first offered two edges before the releasing edge, one edge before, at it, and at the edge after it (twice). Each must be answered exactly once, no word may move while the port is in reset, and SCRATCH reads 0 afterwards
+     - a command cut by the reset
    * - top_unknown_test_fails
      - top_n16
      - ``+test=bogus`` must stop the run with ``unknown test bogus``
@@ -366,8 +381,63 @@ entry must be at least 1.
      - TRACE_RECORD bits 10 and 11, TRACE_TRIGGER bit 11, TRACE_POST 10
      - the capture ends by itself: TRACE_STATUS 0x20000 plus next index U0 + 11 (U0 the USER records of the first slot), TRACE_CTRL 0, TRACE_TRIGGER_INDEX U0, TRACE_START 0. Entries 0 to U0 + 10 hold exactly bit 10 or bit 11 in the model's record order, timestamps as above. TRACE_STATUS is unchanged after the run. With the chip idle: trigger now gives TRACE_STATUS 0x30001 and TRACE_TRIGGER_INDEX 0 and keeps the capture running, stop gives 0x20001 and an entry 0 with no event, and a stop before any trigger gives 0
 
-Neither test fills the 8,192 entries (the short run gives about 350), so a
-wrapped ring, TRACE_START above 0, status bit 18 and page 1 are not exercised.
+Neither test fills the 8,192 entries (the short run gives about 350). The
+wrapped ring, TRACE_START above 0, status bit 18 and page 1 are covered by
+top_trace_wrap, and events 3, 4, 12 and 13 and the 16-cycle merge by the two
+tests below. A short run writes about 116 entries per slot, so a wrap needs
+about 72 slots of 330 us each, which is why top_trace_wrap runs outside CI.
+
+.. list-table:: Further trace tests
+   :header-rows: 1
+
+   * - Test
+     - Setup
+     - Checks
+   * - top_trace_switch
+     - armed before the core script, TRACE_RECORD 0xFF7C35, TRACE_TRIGGER bit 13, TRACE_POST 8,191. RPT_CTRL is 0 from before the script until the core's report port has been refused for 20 us, then 1. Stopped after the ring has drained
+     - event 13 exactly once, between the first header word and the first occasion start, at TRACE_TRIGGER_INDEX. Event 12 twice: the script's commit before the first occasion start, and set 6 after occasion 1 of slot 2 starts and before occasion 0 of slot 3. WEIGHT_STATUS 6 at the end. Event 4 before the link takes its first record, with no record accepted and no second event 4 until then, and a record taken between any two later events 4. Records accepted in the model's order. Events of clk_sdram and clk_rpt against the source, see below
+   * - top_trace_starved
+     - TRACE_RECORD 0x0042ED, TRACE_TRIGGER bit 9, TRACE_POST 8,191. clk_sdram is held in reset for 7 us from the first clk_core cycle of occasion 0 of slot 1, then capture is set up again
+     - event 9 exactly once, at TRACE_TRIGGER_INDEX, and SLOTS_ABORTED 1. An event 3 between the occasion hit by the reset and the abort, a header word after the abort, occasion 1 of the aborted slot never started. Banks full one fewer than occasion starts, SLOT records half the banks full. Every event 3 inside a slot in progress, from a header word until its occasion 1 starts and then until that bank is full
+   * - top_trace_wrap (``make tb-top-long``)
+     - top_trace_wrap_n16 (80 slots, written by tests/cases/make_top_trace_wrap.py), every event recorded, TRACE_TRIGGER bit 2, TRACE_POST 8,191
+     - the capture ends by itself with TRACE_STATUS running 0, triggered 1, wrapped 1, and TRACE_START and TRACE_TRIGGER_INDEX equal to the next write index, above 0. All 8,192 entries are read through both pages (TRACE_PAGE reads 1 afterwards) and unrolled from TRACE_START. The oldest entry holds the triggering SLOT record. Every entry is non-empty with a delta of at least 1. Records written and accepted follow the model from the first SLOT record on, at least 100 of each. Occasion starts alternate between occasions 0 and 1, SOF and EOF alternate, and record gaps match the report port as above
+
+The events of clk_sdram and clk_rpt are also taken at the inputs of the trace
+(``sdram_events`` and ``rpt_events`` of prach_top) in their own clocks while
+top_trace_switch captures. The entries that carry one domain's events must be
+those source events in order, cut into runs that each span at most 17 source
+cycles (one 16-cycle hold-off and a register). Two such entries must be at
+least 5 clk_core cycles apart, since 16 cycles of clk_sdram or clk_rpt last
+5.3 clk_core cycles or more. A search over every cut decides this, because a
+run can hold the same event twice. The test prints how many source cycles were
+merged.
+
+Resets and the first access
+---------------------------
+
+The requirements ask for each domain's reset alone in mid-traffic with an
+access in the first cycle after the reset ends. This table lists what the
+tests do at that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Test
+     - Access at the first cycle after the reset
+   * - clk_sdram, clk_core, clk_rpt
+     - top_reset_sdram, top_reset_core, top_reset_rpt
+     - a register read held by the master while the target is in reset, found by the target in its first cycle
+   * - clk_host (register bus)
+     - top_reset_host
+     - a read of ID put into the bridge chip in the first clock after the reset
+   * - clk_host (USB FIFO port)
+     - top_usb_host_reset, top_usb_power_up
+     - a command word offered two edges before, one edge before, at and one edge after the releasing edge, and from before the first usb_clk edge
+   * - clk_fh
+     - top_reset_fh
+     - none in the domain. clk_fh has no register target. The RX_STATUS read queued behind the release reaches clk_sdram shortly after the release and must read bits 8:0 as 0x100, since training reruns after the reset, but it is not timed to the first clk_fh cycle. The fronthaul lanes carry a word in every cycle, so the receiver always sees data in its first cycle, but no test checks that cycle's word
 
 Decisions
 ---------
@@ -408,6 +478,14 @@ specification.
   occasion start.
 * An entry holds only the events that TRACE_RECORD selects. An entry written
   by trigger now holds the recorded events of that cycle, none on an idle chip.
+* Event 13 marks the core locking onto the replay stream after it was
+  unlocked, so a clean run gives it once, at the first header pair.
+* Event 12 fires at every switch of the weight copies, including a commit that
+  keeps the set index, because the weights in use change.
+* A 16-cycle hold-off starts when the sender passes events on, and events that
+  fire during it leave together when it ends. Events that fire with the sender
+  idle leave at once, so two events a few cycles apart can still make two
+  entries.
 * Arming starts the write index at 0, as TRACE_START reads 0 until the ring
   wraps.
 * A read of the trace memory while capture runs is answered normally with
@@ -455,6 +533,16 @@ Results
      - every whole-chip run stalled before the first slot: after 2,100 s the runs on 16-bin slots had simulated 4.1 ms and written no correlator output, where Verilator ends them at 1.84 ms. The radio model sent X for bits 35 to 32 of every block (the sync header), because the signed 6-bit cast of a longint index turned them into negative indices. The receiver locked on the unknown headers, so the block lock check passed, and never passed a frame. The radio model and its own check now index with an unsigned value, and the check fails in Icarus on the old model. Runs that stall like this now stop 100 us after the second SOF.
    * - ``make tb-top-short TBTOP_ICARUS=1 TBTOP_ONLY=_icarus TBTOP_JOBS=6`` after the radio model fix
      - 16 passed, 1 failed in 85 minutes, see the table below. Icarus simulated 1 to 2 us of the chip per second on a shared machine, against about 60 us per second in Verilator.
+   * - ``make tb-top-short TBTOP_JOBS=3`` on the four new short tests (Verilator)
+     - 1 passed, 3 failed, 46 to 84 s per test. top_usb_host_reset passes, the other three fail as described in the next rows.
+   * - top_usb_power_up
+     - fails as expected on this RTL. At the first usb_clk edge (5 ns) usb_oe_n, usb_rd_n and usb_wr_n are low, because their I/O registers have no preset and start at 0. The bridge model hands over the offered read (0x20000000) at that edge while rst_host_n is low, and the read is never answered. With the model's protocol checks on from time zero, the same edge also shows rd_n low without oe_n low before it and wr_n low while oe_n is low. The rest of the run passes (102 records exact).
+   * - top_usb_host_reset
+     - passes. The clk_host reset lasts 18 usb_clk edges. Reads first offered at 28, 18 and 8 ns before the releasing edge and 2 ns after it are each answered exactly once, with no further word in the next 4 us, and no word moves while the port is in reset.
+   * - top_trace_switch
+     - fails on three rules, described below. Everything else agrees: the report FIFO refuses records after 128 accepted (entry 173) and accepts none until the link takes its first record (entry 174), records are accepted in the model's order, and the 25 clk_sdram source events make 22 entries (3 merged by the hold-off) while the 164 clk_rpt events make 164 entries, all in order and at least 5 clk_core cycles apart. The second weight switch lies between occasion 1 of slot 2 (entry 80) and occasion 0 of slot 3 (entry 107), at entry 83.
+   * - top_trace_starved
+     - fails on one rule, unrecorded events in entries. Everything else agrees: occasion 0 of slot 1 starts at entry 10, the stream starves at entry 11, the slot is aborted at entry 14 (the trigger), SLOTS_ABORTED reads 1, and each of the 3 starved entries lies inside a slot in progress.
 
 .. list-table:: Icarus whole-chip runs, 6 side by side
    :header-rows: 1
@@ -497,3 +585,43 @@ records formed with the old weight set when the commit came too late, the
 weight script wait on an occasion that had already started, the read after a
 clk_host reset when the read was queued before the reset, and the timeout count
 when the testbench counted a busy answer as a timeout.
+
+Findings of the new trace tests
+-------------------------------
+
+Three rules of the trace tests fail on this RTL. Each is kept in the suite as
+a miss, and the RTL is not changed here.
+
+1. Entries hold events that TRACE_RECORD does not select (top_trace_switch
+   entry 4 holds event 3 next to event 13, top_trace_starved entries 0, 2, 40
+   and 60 hold events 17, 13 and 22 next to recorded ones). core_trace writes
+   every event of the cycle into the entry and uses TRACE_RECORD only to decide
+   whether to write. The interface document says only that bits 23:0 hold the
+   events. Either the entry is masked with TRACE_RECORD, or the interface
+   document states that an entry holds every event of its cycle and the
+   decision above changes.
+2. Event 12 is logged once instead of twice. It fires when the active set
+   index changes (``weight_active`` against its copy in prach_core), so the
+   script's first commit, which switches the copies but keeps index 0, leaves
+   no entry. A commit of new weights under the same index is invisible in the
+   trace.
+3. Event 13 is logged five times for five slots, one cycle after each slot's
+   second header word. It fires on the rising edge of the unpacker's header
+   lock, which falls at the end of every slot. The interface document names it
+   the core locking onto the replay stream and does not say whether that
+   happens once or once per slot.
+
+Checks of the new tests seen to fail: top_usb_power_up on the RTL as it is
+(word taken in reset, never answered). With ``+plant=`` on the
+top_usb_host_reset run, an answer word inverted (``usb_answer``) and a second
+answer added (``usb_twice``) each failed all five resets with their own
+message. On top_trace_switch, the planted faults ``merge_lost`` (one entry of
+each domain dropped), ``merge_rate`` (two entries 4 cycles apart),
+``switch_lost``, ``lock_twice`` and ``full_accept`` (the link's first record
+taken removed, so a record is accepted while the FIFO is full) each gave the
+message of its check. On top_trace_starved, ``starved_late`` (starvation moved
+after the abort and to the last entry), ``abort_twice`` and ``bank_extra``
+did the same. The register comparisons of SLOTS_ABORTED, WEIGHT_STATUS and
+TRACE_TRIGGER_INDEX, the header after the abort and the occasion 1 of the
+aborted slot were not planted.
+

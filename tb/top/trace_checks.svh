@@ -533,14 +533,13 @@
     $display("%0t tb_top: trigger now and stop checked", $realtime);
   endtask
 
-  // Trace of the switch run: weight switch, first lock, report FIFO full and
-  // the events of clk_sdram and clk_rpt.
   localparam logic [15:0] SLOTS_ABORTED = 16'h2024;
 
+  // events recorded by the switch run and the starved run
   localparam logic [23:0] SWITCH_RECORDED = 24'hff_7c35;
   localparam logic [23:0] STARVED_RECORDED = 24'h00_42ed;
 
-  // entries that hold the event and only those, in order
+  // first entry from `first` on that holds the event, -1 when there is none
   function automatic int entry_after(input int event_bit, input int first);
     for (int i = first; i < trace_count; i++)
       if (trace_entries[i][event_bit])
@@ -807,7 +806,8 @@
     $display("%0t tb_top: trace of the switch run checked", $realtime);
   endtask
 
-  // Starvation and abort: clk_sdram is reset in occasion 0 of the second slot.
+  // Starve the core by resetting clk_sdram in occasion 0 of the second slot, so
+  // the next header aborts that slot.
   task automatic trace_starved_setup();
     trace_arm(STARVED_RECORDED, 24'(1 << EV_ABORTED), 8191);
   endtask
