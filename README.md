@@ -110,7 +110,7 @@ reason.
    the profile saturates for an on-beam user above 21 dB per antenna per bin.
 6. The USB I/O registers have no preset, so until the first usb_clk edge after
    configuration usb_rd_n and usb_oe_n are low; one word that the bridge chip
-   offers at that edge can be lost.
+   offers at that edge is lost, and top_usb_power_up fails on it.
 7. A reset of clk_rpt alone loses the records queued in the report FIFO (up to
    512 words), as the specification states. The next SLOT record releases the
    slots before it.
@@ -128,11 +128,9 @@ reason.
    slower. The four-state run uses a bench of its own.
 10. The gate-level smoke test passed once, but `make netlist-smoke` takes about
     30 minutes to build and its planted fault has not yet been seen caught.
-    Toggle coverage was not collected. The trace tests (top_trace_events,
-    top_trace_trigger) do not cover a ring that wraps, TRACE_START above 0,
-    page 1 of the trace memory, events 3, 4, 12 and 13 or the 16-cycle merge,
-    and core_trace's line coverage was not measured again after they were
-    added.
+    Toggle coverage was not collected. core_trace's line coverage is 98.7 %
+    with the trace tests (runs/coverage.md). The wrapped ring runs outside CI
+    (`make tb-top-long`, about 10 minutes), and TRACE_POST 0 is not tested.
 11. clk_sdram misses its target in the whole design (runs/pnr-full.md, commit
     64ca41a): 100.4 to 103.6 MHz against 143 over four seeds, and clk_rpt
     misses on seed 2 (139.8 MHz against 150). Routing is 70 to 85 % of every
@@ -156,3 +154,6 @@ reason.
     in which a lane that never joined takes its next SOF into the open slot.
     Its checks skip the words of damaged slots, so the models were not rerun
     on the new rule.
+16. top_trace_switch and top_trace_starved fail on three trace rules. Entries
+    hold events outside TRACE_RECORD, event 12 fires only when the set index
+    changes, and event 13 fires once per slot (doc/units/tb-top.rst).

@@ -51,3 +51,23 @@ coverage: FAIL line coverage 93.5 % (2766 of 2959) below the target of 95.0 %   
 $ tb/signoff/coverage.py report empty.info --sources rtl/top/prach_top.sv
 coverage: FAIL no RTL lines in empty.info                                          (exit 1)
 ```
+
+## core_trace after the trace and USB reset tests
+
+The table above predates the trace tests, so core_trace was measured again on the committed
+testbench with the top-level tests alone (no core cases, which do not hold core_trace). The
+coverage build was `tb/signoff/coverage.py run` with `--coverage-line`, 3 jobs, on the short suite
+and top_trace_wrap. Verilator writes no coverage file when a run ends in `$fatal`, so
+top_trace_switch, top_trace_starved, top_usb_power_up and top_trace_wrap were run once more on a
+coverage build whose final check ends with `$finish` after its FAIL line. That copy of tb_top.sv was
+not committed, and the stimulus and checks were the same.
+
+| Tests | core_trace lines | All RTL lines (top-level tests only) |
+|---|---:|---:|
+| the 16 simulations of the short suite before the new tests | 76 of 78, 97.4 % | 3053 of 3185, 95.9 % |
+| with top_trace_switch, top_trace_starved, top_usb_power_up, top_usb_host_reset | 76 of 78, 97.4 % | 3057 of 3185, 96.0 % |
+| with top_trace_wrap as well | 77 of 78, 98.7 % | 3058 of 3185, 96.0 % |
+
+The wrapped ring reaches line 125 (the wrapped flag). Line 133, the stop at once when TRACE_POST
+is 0, is reached by no test. The four short tests add three lines in bridge_ctrl.sv and one in
+core_regs.sv, and top_trace_wrap adds only line 125.
