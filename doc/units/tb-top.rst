@@ -541,6 +541,8 @@ Results
      - passes. The clk_host reset lasts 18 usb_clk edges. Reads first offered at 28, 18 and 8 ns before the releasing edge and 2 ns after it are each answered exactly once, with no further word in the next 4 us, and no word moves while the port is in reset.
    * - top_trace_switch
      - fails on three rules, described below. Everything else agrees: the report FIFO refuses records after 128 accepted (entry 173) and accepts none until the link takes its first record (entry 174), records are accepted in the model's order, and the 25 clk_sdram source events make 22 entries (3 merged by the hold-off) while the 164 clk_rpt events make 164 entries, all in order and at least 5 clk_core cycles apart. The second weight switch lies between occasion 1 of slot 2 (entry 80) and occasion 0 of slot 3 (entry 107), at entry 83.
+   * - ``make tb-top-short TBTOP_JOBS=3`` with the new tests (Verilator)
+     - 19 passed, 3 failed in 11 minutes including the build. top_usb_power_up, top_trace_switch and top_trace_starved fail as described here, every other test passes. top_reset_fh reads RX_STATUS 0x100 right after the release
    * - ``make tb-top-long``
      - top_trace_wrap passes in 547 s (29.4 ms simulated). The ring wraps at 25.4 ms and the capture ends at 25.9 ms with TRACE_STATUS 0x60095, so TRACE_START and TRACE_TRIGGER_INDEX are 149. The window holds records 31 to 2,405 written and accepted in the model's order, and 2,224 record gaps timed exactly plus 150 through a saturated delta. The 80 slots give about 8,800 entries against the 8,341 needed, a margin of about 4 slots. The first attempt, which left the capture to the end of the run, stopped waiting for the ring 5 ms after the stream with 21 of 80 slots released, before the ring had wrapped. Its status, TRACE_START, TRACE_TRIGGER_INDEX and sequence checks all failed on the unwrapped capture
    * - top_trace_starved
