@@ -747,7 +747,8 @@ register port that the domain's units share: ``reg_req`` (one-cycle pulse),
 ``reg_we``, ``reg_addr[15:0]`` and ``reg_wdata[31:0]``, stable from reg_req until
 the answer, and ``reg_ack`` (one-cycle pulse, in the same cycle as reg_req or
 later) with ``reg_rdata[31:0]``. A unit answers only the addresses it owns; the
-domain's glue answers every other address at once with 0. Address bits 15:12
+domain's glue answers every other address with 0, at once (in clk_sdram one
+cycle after reg_req). Address bits 15:12
 select the domain: 0 clk_host, 1 clk_sdram, 2, 4, 5 and 8 to 15 clk_core, 3
 clk_rpt.
 

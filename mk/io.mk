@@ -140,3 +140,34 @@ fh-ooc: $(IO_BUILD)/ooc/fh_rx_core.json
 .PHONY: fh-check
 fh-check: fh-lint fh-ooc
 	@echo "fh-check: passed"
+
+# Receiver control out of context: three seeds side by side, one core each,
+# judged against 190 MHz (a third above clk_sdram), and no cone over five LUTs
+RX_CTRL_OOC_DIR   := $(IO_BUILD)/ooc_rx_ctrl
+RX_CTRL_OOC_FREQ  ?= 190
+RX_CTRL_OOC_SEEDS ?= 1 2 3
+RX_CTRL_SRCS      := rtl/lib/lib_sync2.sv rtl/fh/rx_ctrl.sv
+
+.PHONY: rx-ctrl-ooc-seeds
+
+$(RX_CTRL_OOC_DIR)/rx_ctrl.json: $(RX_CTRL_SRCS)
+	@mkdir -p $(RX_CTRL_OOC_DIR)
+	yosys -q -l $(RX_CTRL_OOC_DIR)/synth.log -p "read_slang --top rx_ctrl $(RX_CTRL_SRCS); \
+	    synth_ecp5 -top rx_ctrl -nowidelut -json $@; tee -o $(RX_CTRL_OOC_DIR)/rx_ctrl.stat stat"
+
+rx-ctrl-ooc-seeds: $(RX_CTRL_OOC_DIR)/rx_ctrl.json
+	$(PYTHON) flow/logic_depth.py $< --clock clk_sdram --paths 3 --fail-over
+	@for seed in $(RX_CTRL_OOC_SEEDS); do \
+	    dir=$(RX_CTRL_OOC_DIR)/seed$$seed; \
+	    mkdir -p $$dir && rm -f $$dir/report.json $$dir/pnr.log; \
+	    echo "rx-ctrl-ooc-seeds: seed $$seed started"; \
+	    nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --json $(abspath $<) \
+	        --freq $(RX_CTRL_OOC_FREQ) --seed $$seed --threads 1 \
+	        --report $$dir/report.json --log $$dir/pnr.log > /dev/null 2>&1 & \
+	done; wait
+	@status=0; for seed in $(RX_CTRL_OOC_SEEDS); do \
+	    grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF):" $(RX_CTRL_OOC_DIR)/seed$$seed/pnr.log | tail -3; \
+	    $(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); \
+	        f = [v['achieved'] for v in r['fmax'].values()]; print('rx-ctrl-ooc-seeds: seed', sys.argv[2], 'fmax', f); \
+	        sys.exit(0 if f and min(f) >= $(RX_CTRL_OOC_FREQ) else 1)" $(RX_CTRL_OOC_DIR)/seed$$seed/report.json $$seed || status=1; \
+	done; exit $$status

@@ -49,7 +49,9 @@ Ports
 
 BRIDGE_CTRL resets to 0, so capture and replay are off until you enable them.
 BURST_LENGTH resets to 250. Slot counters wrap at 2^32. LANE_HIGH_WATER
-saturates at 511, since a lane FIFO can hold 512 words.
+saturates at 511, since a lane FIFO can hold 512 words. It takes the largest
+of the four lane fills in two registered steps, so it follows a fill three
+cycles later, and a write that clears it also empties those steps.
 
 Slot writer
 -----------

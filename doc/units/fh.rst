@@ -171,6 +171,66 @@ that feed it. In the full design each level costs 0.6 to 0.9 ns with its
 routing, so a deeper cone misses the 6.67 ns period of clk_fh although the
 receiver passes out of context (runs/ooc-fh.md).
 
+Control pipeline
+----------------
+
+rx_ctrl runs in clk_sdram at 143 MHz, and in the full design a path meets the
+7 ns period only with about five LUT levels or fewer. Every register input in
+rx_ctrl is therefore kept within five LUT levels (``make logic-depth`` and
+``make rx-ctrl-ooc-seeds`` count them), with the following registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Cost
+   * - port_req, port_we, port_addr, port_wdata, selected
+     - the local port on arrival, with the address bits 15:6 compared
+     - one cycle on every access
+   * - write_ctrl, read_select, answer
+     - the write strobe of RX_CTRL, one select per readable address, the
+       acknowledge
+     - one cycle on every access
+   * - reg_ack, reg_rdata
+     - the answer, an AND-OR of the selected source
+     -
+   * - clock_present, clock_stable, first_change
+     - the monitor's compares of quiet and changes, taken from their next
+       values
+     - none
+   * - restart
+     - ctrl_enable and (ctrl_auto or retrain), loaded from the same next values
+     - none
+   * - in_state
+     - one flop per relock state, the 3-bit code for RX_STATUS is encoded
+       from it a cycle later
+     - RX_STATUS bits 12:9 lag one cycle
+   * - step_done, start_seen, start_timeout
+     - the end of each 16-cycle step, four changes and the 128-cycle timeout
+       in S_START, a cycle early from counters that rest at zero outside
+       their states
+     - none
+   * - all_locked
+     - block lock on every lane
+     - S_TRAIN ends one cycle later
+   * - start_event, stop_event, lock_event, loss_event
+     - the sequencer's events for the relock time and the counts
+     - RX_RELOCKS, RX_CLOCK_LOSSES and RX_RELOCK_TIME change one cycle after
+       the state
+   * - nibbles, binary, previous, delta
+     - each error count decoded from Gray code in two steps of at most four
+       inputs per bit (each nibble alone, then the parities of the nibbles
+       above), its value a cycle earlier, and their difference, which is
+       added to the 32-bit total
+     - two cycles on the error counters
+
+A flag marked "none" holds exactly the value that the compare would give in
+the same cycle, so the sequence keeps its cycle counts. An access is answered
+three cycles after reg_req, which rb_target waits for. all_locked adds one
+clk_sdram cycle (7 ns) to the relock time, which leaves the figures below
+unchanged.
+
 Eye training
 ------------
 
@@ -320,7 +380,8 @@ Registers
        every lane
 
 Every other address from 0x1040 to 0x107C reads 0 and ignores writes.
-The local port is registered on arrival, and reg_ack follows reg_req by two cycles.
+The local port is registered on arrival, and reg_ack follows reg_req by three
+cycles (see Control pipeline).
 
 Clock crossings
 ---------------
@@ -335,8 +396,9 @@ Clock crossings
    * - running, block_lock, eye_trained
      - lib_sync2 on levels
    * - crc_errors_gray, header_errors_gray (16 bits per lane)
-     - lib_sync2 on Gray counts, two more cycles of delay, then counted up in
-       clk_sdram while running has been high for eight cycles
+     - lib_sync2 on Gray counts, one more cycle of delay, decoded to binary
+       in two steps, and the change since the previous cycle added to the
+       total while running has been high for eight cycles
    * - delay_tap
      - lib_sync2, read only while eye_trained of the lane is high, when the
        tap no longer changes
@@ -345,14 +407,16 @@ Clock crossings
    * - fh_reset_req
      - asynchronous assertion into the clk_fh lib_reset_sync
 
-A clk_fh reset zeroes the Gray counters. Because the counts reach the
-counting logic two cycles after the running flag, the counting has stopped
-before the zeroed values arrive, and it resumes from the new values.
+A clk_fh reset zeroes the Gray counters. Because the decoded counts appear
+three cycles after the running flag, the counting has stopped before the zeroed
+values arrive, and it resumes from the new values.
 
 Verification
 ------------
 
-``make fh-ooc`` places and routes fh_rx_core out of context at 200 MHz
+``make fh-ooc`` places and routes fh_rx_core out of context at 200 MHz, and
+``make rx-ctrl-ooc-seeds`` places and routes rx_ctrl on three seeds at
+190 MHz after checking that no cone is deeper than five LUT levels
 (runs/ooc-fh.md). The development smoke test (not committed) ran fh_clocking, fh_rx and rx_ctrl
 with lib_async_fifo lane FIFOs on the radio model at +100 ppm, with lane skews
 of 0, 1.25, 2.5 and 3.75 bit times and 50 ps jitter, on the fh_realtime_n16

@@ -335,7 +335,9 @@ answered, control registers one cycle after trc_req and memory reads two.
      - clk_rpt units
      - rpt_events, with clk_rpt and rst_rpt_n
 
-Events from clk_sdram and clk_rpt are collected in their own domain and sent at
+The top level registers the clk_sdram events before the sender, so they reach
+it one clk_sdram cycle after the handshake that they record. Events from
+clk_sdram and clk_rpt are collected in their own domain and sent at
 most every 16 source cycles through lib_pulse_sync, which keeps the
 synchronizer's pulses more than four clk_core cycles apart. Events that fire
 within that time reach the trace together in one entry. A reset of one side of

@@ -157,7 +157,8 @@ The FIFO holds 2**AW words of W bits in a lib_ram_2clk. Each side keeps a
 binary and a Gray pointer of AW + 1 bits, and the Gray pointer crosses to the
 other side through lib_sync2. The read side reads the RAM at the next read
 pointer on every cycle and moves each word into a two-word output stage as
-soon as the stage has room, so rd_data and rd_valid come from flops and
+soon as the stage has room, so rd_data comes from flops, rd_valid is one
+LUT from flops (a flag that the stage holds a word, and the crossed hold), and
 rd_ready reaches neither the RAM address nor the pointers. The empty flag is
 kept for the next cycle from the binary pointers, so the pop that moves the
 RAM address depends on flops only. Each side also keeps its pointer plus one and
@@ -173,7 +174,9 @@ a cycle ahead, once for a cycle with a push and once for a cycle without, so
 wr_ready also comes from flops. wr_count is the fill as the write side
 sees it and can exceed the true fill by the reads still crossing. rd_count
 counts the words in the RAM and in the output stage after this cycle's pop,
-and can fall short of the true fill by the writes still crossing. Neither
+and can fall short of the true fill by the writes still crossing and by one
+more cycle of writes, because the pointer difference behind it is kept in a
+flop so that a single carry chain follows the pop. Neither
 side can therefore overrun or underrun the FIFO by trusting its own count.
 
 A reset on either side empties the FIFO and resets the other side as well.

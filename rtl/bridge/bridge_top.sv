@@ -155,6 +155,8 @@ module bridge_top (
   logic [11:0] replay_high_water;
   logic [8:0]  lane_high_water;
   logic [8:0]  lane_fill [4];
+  logic [8:0]  pair_peak [2];
+  logic [8:0]  lane_peak;
   logic        hw_clear_replay, hw_clear_lane;
 
   always_comb begin
@@ -203,6 +205,9 @@ module bridge_top (
       release_errors    <= '0;
       replay_high_water <= '0;
       lane_high_water   <= '0;
+      pair_peak[0]      <= '0;
+      pair_peak[1]      <= '0;
+      lane_peak         <= '0;
       reg_ack           <= 1'b0;
       reg_rdata         <= '0;
     end else begin
@@ -219,11 +224,18 @@ module bridge_top (
       if (hw_clear_replay) replay_high_water <= '0;
       else if (rp_count > replay_high_water) replay_high_water <= rp_count;
 
-      if (hw_clear_lane) lane_high_water <= '0;
-      else begin
-        for (int l = 0; l < 4; l++) begin
-          if (lane_fill[l] > lane_high_water) lane_high_water <= lane_fill[l];
-        end
+      // Take the largest lane fill in two registered steps, then compare.
+      // A clear empties the steps, so no fill from before it is kept.
+      if (hw_clear_lane) begin
+        pair_peak[0]    <= '0;
+        pair_peak[1]    <= '0;
+        lane_peak       <= '0;
+        lane_high_water <= '0;
+      end else begin
+        pair_peak[0] <= lane_fill[1] > lane_fill[0] ? lane_fill[1] : lane_fill[0];
+        pair_peak[1] <= lane_fill[3] > lane_fill[2] ? lane_fill[3] : lane_fill[2];
+        lane_peak    <= pair_peak[1] > pair_peak[0] ? pair_peak[1] : pair_peak[0];
+        if (lane_peak > lane_high_water) lane_high_water <= lane_peak;
       end
 
       if (port_req && port_we) begin

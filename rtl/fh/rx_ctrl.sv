@@ -36,15 +36,6 @@ module rx_ctrl #(
   output logic        fh_clock_lost
 );
 
-  localparam logic [2:0] S_RUN     = 3'd0;
-  localparam logic [2:0] S_LOST    = 3'd1;
-  localparam logic [2:0] S_STOP    = 3'd2;
-  localparam logic [2:0] S_RESET   = 3'd3;
-  localparam logic [2:0] S_RELEASE = 3'd4;
-  localparam logic [2:0] S_START   = 3'd5;
-  localparam logic [2:0] S_TRAIN   = 3'd6;
-  localparam logic [2:0] S_HOLD    = 3'd7;
-
   // Cross the status from clk_fh
   logic         toggle;
   logic         running;
@@ -67,42 +58,45 @@ module rx_ctrl #(
     .d({fh_header_errors_gray, fh_crc_errors_gray}), .q(counters_gray)
   );
 
-  // Clock monitor
+  // Clock monitor. The present, stable and first-change flags are flops that
+  // hold exactly what a compare of quiet and changes would give, computed a
+  // cycle early from the counters' next values.
   logic       toggle_last;
   logic       toggle_change;
   logic [6:0] quiet;
   logic [6:0] changes;
   logic       clock_present;
   logic       clock_stable;
+  logic       first_change;
 
   assign toggle_change = toggle ^ toggle_last;
-  assign clock_present = (quiet != 7'(LOSS_CYCLES));
-  assign clock_stable  = (changes == 7'(PRESENT_CHANGES));
 
   always_ff @(posedge clk_sdram or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_last <= 1'b0;
-      quiet       <= 7'(LOSS_CYCLES);
-      changes     <= '0;
+      toggle_last   <= 1'b0;
+      quiet         <= 7'(LOSS_CYCLES);
+      changes       <= '0;
+      clock_present <= 1'b0;
+      clock_stable  <= 1'b0;
+      first_change  <= 1'b0;
     end else begin
       toggle_last <= toggle;
       if (toggle_change) quiet <= '0;
       else if (clock_present) quiet <= quiet + 1'b1;
+      clock_present <= toggle_change || (clock_present && quiet != 7'(LOSS_CYCLES - 1));
+
       if (!clock_present) changes <= '0;
       else if (toggle_change && !clock_stable) changes <= changes + 1'b1;
+      clock_stable <= clock_present && (clock_stable || (toggle_change && changes == 7'(PRESENT_CHANGES - 1)));
+      first_change <= clock_present && (toggle_change && !clock_stable ? changes == 7'd0 : changes == 7'd1);
     end
   end
 
-  // Registers written by the host
-  logic ctrl_enable;
-  logic ctrl_auto;
-  logic retrain;
-  // Register the local port on arrival, because the target that drives it
-  // sits across the die. The answer comes a cycle later, which the four-phase
-  // target waits for.
+  // Register port arrival. The target that drives the port sits across the
+  // die, so every input is registered first.
   logic        port_req;
   logic        port_we;
-  logic [15:0] port_addr;
+  logic [5:0]  port_addr;
   logic [2:0]  port_wdata;
   logic        selected;
 
@@ -112,129 +106,200 @@ module rx_ctrl #(
       port_we    <= 1'b0;
       port_addr  <= '0;
       port_wdata <= '0;
+      selected   <= 1'b0;
     end else begin
       port_req   <= reg_req;
       port_we    <= reg_we;
-      port_addr  <= reg_addr;
+      port_addr  <= reg_addr[5:0];
       port_wdata <= reg_wdata[2:0];
+      selected   <= reg_addr[15:6] == 10'h041;
     end
   end
 
-  assign selected = (port_addr[15:6] == 10'h041);
+  // Decode the access into registered strobes
+  localparam int READS = 15;
+
+  logic             write_ctrl;
+  logic             answer;
+  logic [READS-1:0] read_select;
+  logic [2:0]       write_data;
+
+  always_ff @(posedge clk_sdram or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ctrl  <= 1'b0;
+      answer      <= 1'b0;
+      read_select <= '0;
+      write_data  <= '0;
+    end else begin
+      write_ctrl <= port_req && selected && port_we && port_addr == 6'h00;
+      answer     <= port_req && selected;
+      write_data <= port_wdata;
+      for (int slot = 0; slot < READS; slot++)
+        read_select[slot] <= port_req && selected && !port_we && port_addr == 6'(4 * slot);
+    end
+  end
+
+  // Control bits written by the host. restart is kept as a flop equal to
+  // ctrl_enable && (ctrl_auto || retrain), loaded from the same next values.
+  logic ctrl_enable;
+  logic ctrl_auto;
+  logic retrain;
+  logic restart;
 
   always_ff @(posedge clk_sdram or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b1;
       ctrl_auto   <= 1'b1;
       retrain     <= 1'b0;
+      restart     <= 1'b1;
     end else begin
       retrain <= 1'b0;
-      if (port_req && port_we && selected && port_addr[5:0] == 6'h00) begin
-        ctrl_enable <= port_wdata[0];
-        retrain     <= port_wdata[1];
-        ctrl_auto   <= port_wdata[2];
+      restart <= ctrl_enable && ctrl_auto;
+      if (write_ctrl) begin
+        ctrl_enable <= write_data[0];
+        retrain     <= write_data[1];
+        ctrl_auto   <= write_data[2];
+        restart     <= write_data[0] && (write_data[1] || write_data[2]);
       end
     end
   end
 
-  // Relock sequencer
-  logic [2:0]  state;
-  logic [4:0]  step;
-  logic [7:0]  start_wait;
-  logic [2:0]  start_changes;
+  // Relock sequencer, one flop per state
+  localparam logic [2:0] S_RUN     = 3'd0;
+  localparam logic [2:0] S_LOST    = 3'd1;
+  localparam logic [2:0] S_STOP    = 3'd2;
+  localparam logic [2:0] S_RESET   = 3'd3;
+  localparam logic [2:0] S_RELEASE = 3'd4;
+  localparam logic [2:0] S_START   = 3'd5;
+  localparam logic [2:0] S_TRAIN   = 3'd6;
+  localparam logic [2:0] S_HOLD    = 3'd7;
+
+  logic [7:0] in_state;
+  logic [7:0] next_state;
+  logic [2:0] state;
+
+  // step, start_wait and start_changes count only in their own states and
+  // rest at zero elsewhere, so each end flag is registered a cycle early.
+  logic [4:0] step;
+  logic       step_done;
+  logic [7:0] start_wait;
+  logic       start_timeout;
+  logic [2:0] start_changes;
+  logic       start_seen;
+  logic       all_locked;
+
+  // Decide the transitions
+  logic lost_to_stop, lost_to_hold, hold_to_lost, hold_to_stop;
+  logic running_lost, running_to_hold, running_retrain, train_to_run;
+
+  assign lost_to_stop    = in_state[S_LOST] && clock_stable && restart;
+  assign lost_to_hold    = in_state[S_LOST] && clock_stable && !restart;
+  assign hold_to_lost    = in_state[S_HOLD] && !clock_present;
+  assign hold_to_stop    = in_state[S_HOLD] && clock_present && restart;
+  assign running_lost    = (in_state[S_TRAIN] || in_state[S_RUN]) && !clock_present;
+  assign running_to_hold = (in_state[S_TRAIN] || in_state[S_RUN]) && clock_present && !ctrl_enable;
+  assign running_retrain = (in_state[S_TRAIN] || in_state[S_RUN]) && clock_present && ctrl_enable && retrain;
+  assign train_to_run    = in_state[S_TRAIN] && clock_present && ctrl_enable && !retrain && all_locked;
+
+  always_comb begin
+    next_state[S_LOST]    = (in_state[S_LOST] && !clock_stable) || hold_to_lost || running_lost ||
+                            (in_state[S_START] && !start_seen && start_timeout);
+    next_state[S_HOLD]    = lost_to_hold || (in_state[S_HOLD] && clock_present && !restart) || running_to_hold;
+    next_state[S_STOP]    = lost_to_stop || hold_to_stop || running_retrain || (in_state[S_STOP] && !step_done);
+    next_state[S_RESET]   = (in_state[S_STOP] && step_done) || (in_state[S_RESET] && !step_done);
+    next_state[S_RELEASE] = (in_state[S_RESET] && step_done) || (in_state[S_RELEASE] && !step_done);
+    next_state[S_START]   = (in_state[S_RELEASE] && step_done) || (in_state[S_START] && !start_seen && !start_timeout);
+    next_state[S_TRAIN]   = (in_state[S_START] && start_seen) ||
+                            (in_state[S_TRAIN] && clock_present && ctrl_enable && !retrain && !all_locked);
+    next_state[S_RUN]     = train_to_run || (in_state[S_RUN] && clock_present && ctrl_enable && !retrain);
+  end
+
+  always_ff @(posedge clk_sdram or negedge rst_n) begin
+    if (!rst_n) begin
+      in_state      <= 8'(1) << S_LOST;
+      state         <= S_LOST;
+      step          <= '0;
+      step_done     <= 1'b0;
+      start_wait    <= '0;
+      start_timeout <= 1'b0;
+      start_changes <= '0;
+      start_seen    <= 1'b0;
+      all_locked    <= 1'b0;
+    end else begin
+      in_state   <= next_state;
+      all_locked <= block_lock == 4'hF;
+
+      // Encode the state for RX_STATUS a cycle later
+      for (int code = 0; code < 8; code++)
+        if (in_state[code]) state <= 3'(code);
+
+      if (in_state[S_STOP] || in_state[S_RESET] || in_state[S_RELEASE]) begin
+        step      <= step_done ? 5'd0 : step + 1'b1;
+        step_done <= !step_done && step == 5'(STEP_CYCLES - 2);
+      end else begin
+        step      <= '0;
+        step_done <= 1'b0;
+      end
+
+      if (in_state[S_START]) begin
+        start_wait    <= start_wait + 1'b1;
+        start_timeout <= start_wait == 8'(2 * LOSS_CYCLES - 1);
+        if (toggle_change) start_changes <= start_changes + 1'b1;
+        start_seen    <= toggle_change ? start_changes == 3'd3 : start_changes == 3'd4;
+      end else begin
+        start_wait    <= '0;
+        start_timeout <= 1'b0;
+        start_changes <= '0;
+        start_seen    <= 1'b0;
+      end
+    end
+  end
+
+  // Relock time and counts. The sequencer's events are registered first, so
+  // timing, relock_cycles and the counts follow them one cycle later with the
+  // same values. timing_now is what timing would be without that register.
   logic [31:0] relock_cycles;
   logic [31:0] relock_time;
   logic [31:0] relocks;
   logic [31:0] clock_losses;
   logic        timing;
-  logic        restart;
+  logic        timing_now;
+  logic        start_event, stop_event, lock_event, loss_event;
 
-  assign restart = ctrl_enable && (ctrl_auto || retrain);
+  assign timing_now = !stop_event && (start_event || timing);
 
   always_ff @(posedge clk_sdram or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= S_LOST;
-      step          <= '0;
-      start_wait    <= '0;
-      start_changes <= '0;
+      start_event   <= 1'b0;
+      stop_event    <= 1'b0;
+      lock_event    <= 1'b0;
+      loss_event    <= 1'b0;
       relock_cycles <= '0;
       relock_time   <= '0;
       relocks       <= '0;
       clock_losses  <= '0;
       timing        <= 1'b0;
     end else begin
-      step <= step + 1'b1;
-      if (timing) relock_cycles <= relock_cycles + 1'b1;
+      // Record the events of this cycle
+      start_event <= (in_state[S_LOST] && first_change && !timing_now) || hold_to_stop || running_retrain;
+      stop_event  <= (in_state[S_LOST] && !clock_present) || (in_state[S_HOLD] && !hold_to_stop) ||
+                     running_lost || train_to_run;
+      lock_event  <= train_to_run;
+      loss_event  <= hold_to_lost || running_lost;
 
-      case (state)
+      // Act on them, a loss in S_LOST winning over a start
+      if (start_event) relock_cycles <= '0;
+      else if (timing) relock_cycles <= relock_cycles + 1'b1;
 
-        // Wait for the radio clock to run steadily
-        S_LOST: begin
-          if (changes == 7'd1 && !timing) begin
-            timing        <= 1'b1;
-            relock_cycles <= '0;
-          end
-          if (!clock_present) timing <= 1'b0;
-          if (clock_stable) begin
-            state <= restart ? S_STOP : S_HOLD;
-            step  <= '0;
-          end
-        end
+      if (stop_event) timing <= 1'b0;
+      else if (start_event) timing <= 1'b1;
 
-        // Held by the host or waiting for a retrain
-        S_HOLD: begin
-          timing <= 1'b0;
-          if (!clock_present) begin
-            state        <= S_LOST;
-            clock_losses <= clock_losses + 1'b1;
-          end else if (restart) begin
-            state         <= S_STOP;
-            step          <= '0;
-            timing        <= 1'b1;
-            relock_cycles <= '0;
-          end
-        end
+      if (loss_event) clock_losses <= clock_losses + 1'b1;
 
-        // Stop the edge clock, reset the divider and the gearing, restart
-        S_STOP:    if (step == 5'(STEP_CYCLES - 1)) begin state <= S_RESET;   step <= '0; end
-        S_RESET:   if (step == 5'(STEP_CYCLES - 1)) begin state <= S_RELEASE; step <= '0; end
-        S_RELEASE: if (step == 5'(STEP_CYCLES - 1)) begin
-          state         <= S_START;
-          start_wait    <= '0;
-          start_changes <= '0;
-        end
-
-        // Release the clk_fh reset once clk_fh is seen toggling
-        S_START: begin
-          start_wait <= start_wait + 1'b1;
-          if (toggle_change) start_changes <= start_changes + 1'b1;
-          if (start_changes == 3'd4) state <= S_TRAIN;
-          else if (start_wait == 8'(2 * LOSS_CYCLES)) state <= S_LOST;
-        end
-
-        // Receiver trains its eyes and locks every lane
-        S_TRAIN, S_RUN: begin
-          if (!clock_present) begin
-            state        <= S_LOST;
-            clock_losses <= clock_losses + 1'b1;
-            timing       <= 1'b0;
-          end else if (!ctrl_enable) begin
-            state <= S_HOLD;
-          end else if (retrain) begin
-            state         <= S_STOP;
-            step          <= '0;
-            timing        <= 1'b1;
-            relock_cycles <= '0;
-          end else if (state == S_TRAIN && block_lock == 4'hF) begin
-            state       <= S_RUN;
-            relocks     <= relocks + 1'b1;
-            relock_time <= relock_cycles;
-            timing      <= 1'b0;
-          end
-        end
-
-        default: state <= S_LOST;
-      endcase
+      if (lock_event) begin
+        relocks     <= relocks + 1'b1;
+        relock_time <= relock_cycles;
+      end
     end
   end
 
@@ -245,81 +310,89 @@ module rx_ctrl #(
       fh_reset_req  <= 1'b1;
       fh_clock_lost <= 1'b1;
     end else begin
-      eclk_stop     <= (state == S_STOP) || (state == S_RESET) || (state == S_RELEASE);
-      div_rst       <= (state == S_RESET);
-      fh_reset_req  <= (state != S_TRAIN) && (state != S_RUN);
-      fh_clock_lost <= (state != S_TRAIN) && (state != S_RUN);
+      eclk_stop     <= in_state[S_STOP] || in_state[S_RESET] || in_state[S_RELEASE];
+      div_rst       <= in_state[S_RESET];
+      fh_reset_req  <= !in_state[S_TRAIN] && !in_state[S_RUN];
+      fh_clock_lost <= !in_state[S_TRAIN] && !in_state[S_RUN];
     end
   end
 
-  // Error counters. The crossing copies run two cycles behind the running
-  // flag, so a clk_fh reset stops the accumulation before its zeroed
+  // Error counters. The decoded counts appear three cycles behind the
+  // running flag, so a clk_fh reset stops the accumulation before its zeroed
   // counters arrive, and the counts resume from the new values.
-  logic [127:0] counters_late;
   logic [127:0] counters_gray_delay;
-  logic [3:0]   settle;
-  logic [15:0]  seen [8];
+  logic [15:0]  nibbles [8];
+  logic [15:0]  binary [8];
+  logic [15:0]  previous [8];
+  logic [15:0]  delta [8];
   logic [31:0]  totals [8];
-  logic [15:0]  current [8];
+  logic [3:0]   settle;
 
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      current[index][15] = counters_late[16 * index + 15];
-      for (int i = 14; i >= 0; i--) current[index][i] = current[index][i+1] ^ counters_late[16 * index + i];
+  // Gray to binary in two steps of at most four inputs per bit: each nibble
+  // decoded on its own, then the parities of the nibbles above added
+  function automatic logic [15:0] nibble_decode(input logic [15:0] gray);
+    logic [15:0] value;
+    for (int i = 0; i < 16; i++) value[i] = ^(gray[i - i % 4 +: 4] >> (i % 4));
+    return value;
+  endfunction
+
+  function automatic logic [15:0] nibble_join(input logic [15:0] value);
+    logic [15:0] result;
+    for (int i = 0; i < 16; i++) begin
+      result[i] = value[i];
+      for (int upper = i / 4 + 1; upper < 4; upper++) result[i] = result[i] ^ value[4 * upper];
     end
-  end
+    return result;
+  endfunction
 
   always_ff @(posedge clk_sdram or negedge rst_n) begin
     if (!rst_n) begin
       counters_gray_delay <= '0;
-      counters_late       <= '0;
       settle              <= '0;
       for (int index = 0; index < 8; index++) begin
-        seen[index]   <= '0;
-        totals[index] <= '0;
+        nibbles[index]  <= '0;
+        binary[index]   <= '0;
+        previous[index] <= '0;
+        delta[index]    <= '0;
+        totals[index]   <= '0;
       end
     end else begin
       counters_gray_delay <= counters_gray;
-      counters_late       <= counters_gray_delay;
       if (!running) settle <= '0;
       else if (settle != 4'd8) settle <= settle + 1'b1;
+
+      // Decode, difference, then accumulate, one register apart
       for (int index = 0; index < 8; index++) begin
-        if (settle != 4'd8) begin
-          seen[index] <= current[index];
-        end else if (seen[index] != current[index]) begin
-          seen[index]   <= seen[index] + 1'b1;
-          totals[index] <= totals[index] + 1'b1;
-        end
+        nibbles[index]  <= nibble_decode(counters_gray_delay[16 * index +: 16]);
+        binary[index]   <= nibble_join(nibbles[index]);
+        previous[index] <= binary[index];
+        delta[index]    <= settle == 4'd8 ? binary[index] - previous[index] : 16'd0;
+        totals[index]   <= totals[index] + 32'(delta[index]);
       end
     end
   end
 
-  // Register reads
+  // Register reads, selected a cycle ahead and combined as an AND-OR
+  logic [31:0] read_source [READS];
   logic [31:0] read_value;
 
   always_comb begin
+    read_source[0] = {29'd0, ctrl_auto, 1'b0, ctrl_enable};
+    read_source[1] = {19'd0, (state >= S_STOP) && (state <= S_TRAIN), state, clock_present, eye_trained, block_lock};
+    read_source[2] = '0;
+    for (int lane = 0; lane < 4; lane++)
+      read_source[2][8 * lane +: 7] = eye_trained[lane] ? delay_tap[7 * lane +: 7] : 7'd0;
+    read_source[3] = '0;
+    for (int index = 0; index < 8; index++) read_source[4 + index] = totals[index];
+    read_source[12] = relocks;
+    read_source[13] = clock_losses;
+    read_source[14] = relock_time >> 10;
+  end
+
+  always_comb begin
     read_value = '0;
-    case (port_addr[5:0])
-      6'h00: read_value = {29'd0, ctrl_auto, 1'b0, ctrl_enable};
-      6'h04: read_value = {19'd0, (state >= S_STOP) && (state <= S_TRAIN), state, clock_present,
-                           eye_trained, block_lock};
-      6'h08: begin
-        for (int lane = 0; lane < 4; lane++)
-          read_value[8 * lane +: 7] = eye_trained[lane] ? delay_tap[7 * lane +: 7] : 7'd0;
-      end
-      6'h10: read_value = totals[0];
-      6'h14: read_value = totals[1];
-      6'h18: read_value = totals[2];
-      6'h1C: read_value = totals[3];
-      6'h20: read_value = totals[4];
-      6'h24: read_value = totals[5];
-      6'h28: read_value = totals[6];
-      6'h2C: read_value = totals[7];
-      6'h30: read_value = relocks;
-      6'h34: read_value = clock_losses;
-      6'h38: read_value = relock_time >> 10;
-      default: read_value = '0;
-    endcase
+    for (int slot = 0; slot < READS; slot++)
+      if (read_select[slot]) read_value = read_value | read_source[slot];
   end
 
   always_ff @(posedge clk_sdram or negedge rst_n) begin
@@ -327,8 +400,8 @@ module rx_ctrl #(
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= port_req && selected;
-      reg_rdata <= (port_req && selected && !port_we) ? read_value : '0;
+      reg_ack   <= answer;
+      reg_rdata <= read_value;
     end
   end
 

@@ -210,9 +210,10 @@ module lib_async_fifo #(
   logic [W-1:0] out_word [2];
   logic [W-1:0] ram_word;
   logic         out_pop;
+  logic         out_filled;
 
   assign rd_pop   = (rd_state == R_RUN) && !wr_hold_r && !rd_empty && !out_count[1];
-  assign rd_valid = (out_count != 0) && (rd_state == R_RUN) && !wr_hold_r;
+  assign rd_valid = out_filled && !wr_hold_r;
   assign rd_data  = out_word[0];
   assign out_pop  = rd_valid && rd_ready;
 
@@ -250,6 +251,13 @@ module lib_async_fifo #(
     else out_count <= out_count + 2'(rd_pop) - 2'(out_pop);
   end
 
+  // Keep out_count != 0 in R_RUN as a flop, so that rd_valid is one LUT from
+  // flops. A run that continues without the hold gives R_RUN next.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) out_filled <= 1'b0;
+    else out_filled <= (rd_state == R_RUN) && !wr_hold_r && (out_count + 2'(rd_pop) - 2'(out_pop)) != 2'd0;
+  end
+
   always_ff @(posedge rd_clk) begin
     if (out_pop) begin
       out_word[0] <= out_count[1] ? out_word[1] : ram_word;
@@ -262,15 +270,19 @@ module lib_async_fifo #(
   // Decode the write pointer into a flop and keep the empty flag for the next
   // cycle, so that the pop depends on flops only. The write pointer compared
   // is a cycle older, which errs on the safe side. rd_count counts the words
-  // in the FIFO and the output stage after this cycle's pop.
+  // in the FIFO and the output stage after this cycle's pop, with the write
+  // pointer two cycles older. The pointer difference is kept in a flop,
+  // taken against the read pointer of the next cycle, so that the counts with
+  // and without a pop come from one carry chain each and the pop only selects.
   logic [AW:SPLIT]  wr_upper_r;
   logic [SPLIT-1:0] wr_lower_gray_r;
   logic [AW:0]      wr_ptr_r;
+  logic [AW:0]      stored;
   logic [AW:0]      rd_count_idle;
   logic [AW:0]      rd_count_pop;
 
-  assign rd_count_idle = wr_ptr_r - rd_ptr + (AW + 1)'(out_count);
-  assign rd_count_pop  = rd_count_idle - 1'b1;
+  assign rd_count_idle = stored + (AW + 1)'(out_count);
+  assign rd_count_pop  = stored + (AW + 1)'(out_count - 2'd1);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -278,6 +290,7 @@ module lib_async_fifo #(
       wr_lower_gray_r <= '0;
       wr_ptr_r        <= '0;
       rd_empty        <= 1'b1;
+      stored          <= '0;
       rd_count        <= '0;
     end else begin
       // held at zero outside R_RUN, as the write pointer is zero on entry
@@ -291,6 +304,7 @@ module lib_async_fifo #(
         wr_ptr_r        <= {wr_upper_r, lower_from_gray(wr_upper_r[SPLIT], wr_lower_gray_r)};
       end
       rd_empty <= (rd_state != R_RUN) || (rd_pop ? rd_ptr_inc == wr_ptr_r : rd_ptr == wr_ptr_r);
+      stored <= rd_pop ? wr_ptr_r - rd_ptr_inc : wr_ptr_r - rd_ptr;
       if (rd_state != R_RUN || wr_hold_r) rd_count <= '0;
       else rd_count <= out_pop ? rd_count_pop : rd_count_idle;
     end

@@ -211,7 +211,13 @@ module prach_top (
 
   assign br_sel      = sd_reg_addr[15:6] == 10'b0001_0000_00;
   assign rx_sel      = sd_reg_addr[15:6] == 10'b0001_0000_01;
-  assign sd_glue_ack = sd_reg_req & ~br_sel & ~rx_sel;
+
+  // Answer the unowned addresses a cycle later, off the path from the address compare
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) sd_glue_ack <= 1'b0;
+    else sd_glue_ack <= sd_reg_req & ~br_sel & ~rx_sel;
+  end
+
   assign sd_reg_ack  = br_reg_ack | rx_reg_ack | sd_glue_ack;
   assign sd_reg_rdata = br_reg_ack ? br_reg_rdata : rx_reg_ack ? rx_reg_rdata : 32'h0;
 
@@ -379,14 +385,19 @@ module prach_top (
     end
   end
 
-  assign sdram_events = {
-    lf_valid[0] & lf_ready[0] & (lf_data[33:32] == 2'd2),
-    lf_valid[0] & lf_ready[0] & (lf_data[33:32] == 2'd1),
-    core_in_reset_sd & ~core_reset_seen,
-    fh_clock_lost & ~clock_lost_seen,
-    rp_wr_valid & rp_wr_ready & rp_wr_data[32],
-    rel_ack & ~rel_ack_seen
-  };
+  // Register the clk_sdram events, because the FIFO handshakes behind them
+  // already take two LUT levels and the sender adds its own.
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) sdram_events <= '0;
+    else sdram_events <= {
+      lf_valid[0] & lf_ready[0] & (lf_data[33:32] == 2'd2),
+      lf_valid[0] & lf_ready[0] & (lf_data[33:32] == 2'd1),
+      core_in_reset_sd & ~core_reset_seen,
+      fh_clock_lost & ~clock_lost_seen,
+      rp_wr_valid & rp_wr_ready & rp_wr_data[32],
+      rel_ack & ~rel_ack_seen
+    };
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
