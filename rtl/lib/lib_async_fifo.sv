@@ -186,10 +186,14 @@ module lib_async_fifo #(
     else wr_count <= wr_push ? wr_count_push : wr_count_idle;
   end
 
-  // Read side handshake
+  // Read side handshake. rd_run is a copy of rd_state == R_RUN in a flop of
+  // its own, so that the pop and the pointers see one input for it.
+  logic rd_run;
+
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_state <= R_REQ;
+      rd_run   <= 1'b0;
     end else begin
       case (rd_state)
         R_REQ:
@@ -199,6 +203,7 @@ module lib_async_fifo #(
         default:
           if (wr_hold_r) rd_state <= R_ACK;
       endcase
+      rd_run <= !wr_hold_r && (rd_state == R_RUN || (rd_state == R_ACK && wr_ptr_gray_r == '0));
     end
   end
 
@@ -212,7 +217,7 @@ module lib_async_fifo #(
   logic         out_pop;
   logic         out_filled;
 
-  assign rd_pop   = (rd_state == R_RUN) && !wr_hold_r && !rd_empty && !out_count[1];
+  assign rd_pop   = rd_run && !wr_hold_r && !rd_empty && !out_count[1];
   assign rd_valid = out_filled && !wr_hold_r;
   assign rd_data  = out_word[0];
   assign out_pop  = rd_valid && rd_ready;
@@ -223,13 +228,13 @@ module lib_async_fifo #(
   logic [AW:0] rd_gray_inc;
 
   always_comb begin
-    if (rd_state == R_RUN) rd_addr_next = rd_pop ? rd_ptr_inc[AW-1:0] : rd_ptr[AW-1:0];
+    if (rd_run) rd_addr_next = rd_pop ? rd_ptr_inc[AW-1:0] : rd_ptr[AW-1:0];
     else if (wr_hold_r)    rd_addr_next = '0;
     else                   rd_addr_next = rd_ptr[AW-1:0];
   end
 
   always_ff @(posedge rd_clk) begin
-    if (rd_state == R_RUN) begin
+    if (rd_run) begin
       if (rd_pop) begin
         rd_ptr      <= rd_ptr_inc;
         rd_ptr_inc  <= rd_ptr_inc + 1'b1;
@@ -255,7 +260,7 @@ module lib_async_fifo #(
   // flops. A run that continues without the hold gives R_RUN next.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) out_filled <= 1'b0;
-    else out_filled <= (rd_state == R_RUN) && !wr_hold_r && (out_count + 2'(rd_pop) - 2'(out_pop)) != 2'd0;
+    else out_filled <= rd_run && !wr_hold_r && (out_count + 2'(rd_pop) - 2'(out_pop)) != 2'd0;
   end
 
   always_ff @(posedge rd_clk) begin
@@ -294,7 +299,7 @@ module lib_async_fifo #(
       rd_count        <= '0;
     end else begin
       // held at zero outside R_RUN, as the write pointer is zero on entry
-      if (rd_state != R_RUN) begin
+      if (!rd_run) begin
         wr_upper_r      <= '0;
         wr_lower_gray_r <= '0;
         wr_ptr_r        <= '0;
@@ -303,9 +308,9 @@ module lib_async_fifo #(
         wr_lower_gray_r <= wr_ptr_gray_r[SPLIT-1:0];
         wr_ptr_r        <= {wr_upper_r, lower_from_gray(wr_upper_r[SPLIT], wr_lower_gray_r)};
       end
-      rd_empty <= (rd_state != R_RUN) || (rd_pop ? rd_ptr_inc == wr_ptr_r : rd_ptr == wr_ptr_r);
+      rd_empty <= !rd_run || (rd_pop ? rd_ptr_inc == wr_ptr_r : rd_ptr == wr_ptr_r);
       stored <= rd_pop ? wr_ptr_r - rd_ptr_inc : wr_ptr_r - rd_ptr;
-      if (rd_state != R_RUN || wr_hold_r) rd_count <= '0;
+      if (!rd_run || wr_hold_r) rd_count <= '0;
       else rd_count <= out_pop ? rd_count_pop : rd_count_idle;
     end
   end
