@@ -51,6 +51,7 @@ make pnr-report     # its figures, worst paths, reset globals and placement pict
 make stats-noise    # 10,000 noise-only slots
 make stats-users    # detection, duplicates and estimator errors with 1 to 8 users
 make tb-top-full    # one full-size slot (251 bins) through the whole chip
+make logic-depth    # LUT levels in front of every flop of the synthesized netlist, per clock
 ```
 
 Build outputs go to build/. Every result can be rebuilt from the committed
@@ -137,8 +138,12 @@ reason.
     64ca41a): 100.4 to 103.6 MHz against 143 over four seeds, and clk_rpt
     misses on seed 2 (139.8 MHz against 150). Routing is 70 to 85 % of every
     path, so paths need about five LUT levels or fewer. The worst clk_sdram
-    path on every seed is nine LUT levels inside the receiver control, from its
-    register port through the register decode and the relock sequencer.
+    path on every seed was nine LUT levels inside the receiver control, from its
+    register port through the register decode and the relock sequencer. Since
+    then every clk_sdram cone outside bridge_ctrl is within five LUT levels in
+    the synthesized netlist, and 51 flops in bridge_ctrl are at six or seven
+    (make logic-depth, runs/ooc-fh.md). The whole design has not been placed
+    and routed again.
 12. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
 13. The place and route needs flow/floorplan.py. Without bound block RAMs the

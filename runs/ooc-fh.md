@@ -160,3 +160,82 @@ stand-in's own 130-input XOR tree to a pin at the far edge, which says
 nothing about the receiver. Timing of the data pins against the forwarded
 clock (the IDDRX2F capture window) was not analysed, because nextpnr does not
 time the edge-clock inputs; the eye training covers it at run time.
+
+## Receiver control in clk_sdram
+
+The whole-design place and route of commit 64ca41a (runs/pnr-full.md) left
+clk_sdram at 100.4 to 103.6 MHz against 143 MHz, and its worst path on every
+seed ran nine LUTs through rx_ctrl: from the registered register port through
+the address decode and the RX_CTRL write into the relock sequencer. In the
+full device a clk_sdram path meets 7 ns only with about five LUT levels.
+`make logic-depth` (flow/logic_depth.py) counts the LUT levels in front of
+every flop of the synthesized netlist, and at commit 11977c9 it found 657
+clk_sdram flops deeper than five levels, 454 of them in rx_ctrl, where the
+Gray decode of the error counters fed the compare and the increment in one
+cycle (ten levels) and the port decode fed the sequencer (nine).
+
+rx_ctrl now registers the port decode (one select per readable address and
+the RX_CTRL write strobe), keeps one flop per relock state, takes the
+monitor's compares, restart and the end of each sequencer step from their
+next values so that they cost no cycle, registers the events that drive the
+relock time and counts, and decodes each error count in two steps of at most
+four inputs per bit before a difference is added to the total. An access is
+answered three cycles after reg_req instead of two (doc/units/fh.rst, Control
+pipeline). Outside rx_ctrl, the lane FIFOs' read side keeps a filled flag, a
+copy of `rd_state == R_RUN` and the pointer difference behind rd_count in
+flops, bridge_top takes the lane high water in two registered steps, and the
+top registers the clk_sdram trace events and the answer to unowned
+addresses.
+
+`make rx-ctrl-ooc-seeds` synthesizes rx_ctrl with `synth_ecp5 -nowidelut`,
+checks that no cone is deeper than five levels, and places and routes it with
+`nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 190`
+on seeds 1 to 3 side by side. The before column is the rx_ctrl of commit
+11977c9 through the same commands.
+
+| Seed | Before (MHz) | After (MHz) |
+|---|---|---|
+| 1 | 135.30 | 267.52 |
+| 2 | 143.47 | 240.67 |
+| 3 | 140.49 | 283.21 |
+
+    ERROR: Max frequency for clock 'clk_sdram': 135.30 MHz (FAIL at 190.00 MHz)
+    Info: Max frequency for clock 'clk_sdram': 267.52 MHz (PASS at 190.00 MHz)
+
+Before, the critical path of seed 1 ran from a flop of the error counters through
+eight LUTs into the clock enable of the counters (7.39 ns, of which 5.55 ns
+routing). After, rx_ctrl has 1,471 flops (1,189
+before) and its deepest cone out of context is three levels. The target's
+depth check was seen to fail on the rx_ctrl of commit 11977c9 (448 cones over
+five levels, exit status 2 from make).
+
+Depth of the whole-design netlist (`make synth`, then `make logic-depth`),
+clk_sdram flops deeper than five LUT levels:
+
+| Where | 11977c9 | This change |
+|---|---|---|
+| rx_ctrl | 454 | 0 |
+| lib_async_fifo (lane FIFO read side) | 110 | 0 |
+| bridge_top | 9 | 0 |
+| trace_event_sender (clk_sdram side) | 8 | 0 |
+| bridge_ctrl | 76 | 51 |
+| total | 657 | 51 |
+
+The 51 left are all in bridge_ctrl: 33 in the SDRAM engine block (six and
+seven levels), 11 in the replay block (seven), and single flops in the
+release walk, the scheduler, the initialisation timers and the in-flight
+count. Outside bridge_ctrl the deepest clk_sdram cones are five levels (79
+flops, in lib_async_fifo, bridge_top and rx_ctrl).
+
+ABC maps the whole design against its deepest cone, so it can stretch a small
+cone to any depth below that of the worst clk_core path. Intermediate
+netlists of this work put the lane FIFO's read side at six to eight levels
+behind bridge_ctrl's lane_ready, and the error counter decode at nine, although
+both were three levels out of context, and a change elsewhere in the design
+can move them again. `scratchpad -set abc9.D 1500` before synth_ecp5 gave an
+identical netlist, because ABC drops a delay target that it cannot meet
+everywhere. The counts above belong to the netlist of this commit.
+
+Not run: the whole-design place and route, so the effect on the clk_sdram
+frequency of the full device is not known. bridge_top has no out-of-context
+target, because it holds bridge_ctrl and the SDRAM I/O cells.
