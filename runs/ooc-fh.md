@@ -209,6 +209,11 @@ before) and its deepest cone out of context is three levels. The target's
 depth check was seen to fail on the rx_ctrl of commit 11977c9 (448 cones over
 five levels, exit status 2 from make).
 
+The unit tests of the counting tool (flow/tests/test_logic_depth.py, run by
+`make pin-check`) were seen to fail on two planted faults in a copy of the
+tool: the exit from a carry chain counted as no level (one test failed), and
+the shallower input taken where branches join (five tests failed).
+
 Depth of the whole-design netlist (`make synth`, then `make logic-depth`),
 clk_sdram flops deeper than five LUT levels:
 
