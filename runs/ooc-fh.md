@@ -227,9 +227,9 @@ clk_sdram flops deeper than five LUT levels:
 | total | 657 | 51 |
 
 The 51 left are all in bridge_ctrl: 33 in the SDRAM engine block (six and
-seven levels), 11 in the replay block (seven), and single flops in the
-release walk, the scheduler, the initialisation timers and the in-flight
-count. Outside bridge_ctrl the deepest clk_sdram cones are five levels (79
+seven levels), 11 in the replay block (seven), 3 in the initialisation
+timers (six), and single flops in the lane state block, the replay room test,
+the release walk and the in-flight count. Outside bridge_ctrl the deepest clk_sdram cones are five levels (79
 flops, in lib_async_fifo, bridge_top and rx_ctrl).
 
 ABC maps the whole design against its deepest cone, so it can stretch a small
