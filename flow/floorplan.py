@@ -12,11 +12,64 @@
 # edge between bank 6 and the SDRAM pins, the bridge the top left next to the
 # SDRAM, and the report FIFO the bottom right next to bank 3.
 
+import os
 import re
 
+# The rules below are plain literals, because flow/floorplan_table.py reads
+# them from this file to write the tables of doc/floorplan.rst.
+
+# lane chain through the multiplier rows
 MULT_ROWS = (10, 34, 58)
 RAM_ROW_BELOW = {10: 22, 34: 46, 58: 70}
 LANES_PER_ROW = (11, 11, 10)
+ROW_REVERSED = (False, True, False)
+
+# lane cells and their place in a block of four sites
+LANE_CELL = r"u_core\.u_lanes\.g_lane\[(\d+)\]\.u_lane\.(u_bank_a|u_bank_b|y_re3|y_im3|y_sum3)"
+LANE_SITES = {
+    "y_sum3": ("MULT18X18D", 0),
+    "y_re3": ("MULT18X18D", 1),
+    "y_im3": ("MULT18X18D", 2),
+    "u_bank_a": ("DP16KD", 0),
+    "u_bank_b": ("DP16KD", 1),
+}
+LANE_SPARE_RAM = 2
+
+# Weight group g feeds the shift chain of lanes 8g to 8g + 7, so its block
+# RAMs go to the spare RAM site of lane 8g.
+WEIGHT_GROUP = r"u_core\.u_lanes\.u_weights\.g_copy\[\d+\]\.g_group\[(\d+)\]"
+LANES_PER_WEIGHT_GROUP = 8
+
+# other units, nearest free site to the unit's point, first rule wins
+UNITS = [
+    ("correlator and unpacker", r"u_core\.u_corr\.|u_core\.u_unpack\.", (50, 40)),
+    ("bridge", r"^u_bridge\.", (8, 22)),
+    ("replay FIFO", r"^u_replay_fifo\.", (20, 22)),
+    ("lane FIFOs", r"^g_lane_fifo\[", (8, 46)),
+    ("host port", r"^u_host\.", (118, 22)),
+    ("report FIFO", r"^u_report_fifo\.", (120, 82)),
+    ("back end", r"u_core\.u_back\.", (112, 40)),
+    ("trace", r"^u_trace\.", (92, 82)),
+]
+
+# Keep the flip-flops of the units that serve a bank next to it. Only
+# flip-flops are bound to regions; their logic follows them, and no carry
+# chain has to be legalized inside a region. Synthesis names a flip-flop after
+# its register. The report link and host port regions take every flip-flop of
+# their clock, because some of their registers are named after the nets they
+# drive into another unit.
+SOFT_REGIONS = [
+    ("report", r"^(u_report_link|u_rpt_target)\.", "clk_rpt", (90, 66, 125, 94)),
+    ("host", r"^u_host\.", "usb_clk", (80, 0, 125, 26)),
+    ("receiver", r"^u_fh_rx\.", None, (0, 62, 50, 94)),
+    ("receiver_control", r"^u_rx_ctrl\.", None, (0, 36, 45, 72)),
+]
+
+# dq output and enable flops within a few tiles of their pin
+DQ_PIN_CELL = "u_bridge.u_dq_pins."
+DQ_REACH = 5
+DQ_FLOPS = 64
+FABRIC = (1, 1, 124, 93)
 
 
 # free sites by type
@@ -57,7 +110,7 @@ def bind_nearest(cell_name, kind, x, y, row=None):
 lane_place = []
 for row_index, count in enumerate(LANES_PER_ROW):
     order = list(range(count))
-    if row_index == 1:
+    if ROW_REVERSED[row_index]:
         order.reverse()
     for block in order:
         lane_place.append((MULT_ROWS[row_index], block))
@@ -71,7 +124,7 @@ hard = sorted(kind_of)
 placed = set()
 
 # lanes
-lane_cell = re.compile(r"u_core\.u_lanes\.g_lane\[(\d+)\]\.u_lane\.(u_bank_a|u_bank_b|y_re3|y_im3|y_sum3)")
+lane_cell = re.compile(LANE_CELL)
 for name in hard:
     found = lane_cell.search(name)
     if not found:
@@ -81,8 +134,8 @@ for name in hard:
     row, block = lane_place[lane]
     mults = blocks("MULT18X18D", row)[block]
     rams = blocks("DP16KD", RAM_ROW_BELOW[row])[block]
-    site = {"y_sum3": mults[0], "y_re3": mults[1], "y_im3": mults[2],
-            "u_bank_a": rams[0], "u_bank_b": rams[1]}[part]
+    kind, index = LANE_SITES[part]
+    site = (mults if kind == "MULT18X18D" else rams)[index]
     bind(name, site[2])
     placed.add(name)
 
@@ -90,30 +143,20 @@ for name in hard:
 def lane_ram_point(lane):
     row, block = lane_place[lane]
     rams = blocks("DP16KD", RAM_ROW_BELOW[row])[block]
-    return rams[2][0], rams[2][1]
+    return rams[LANE_SPARE_RAM][0], rams[LANE_SPARE_RAM][1]
 
 
 # everything else by unit, nearest free site to the unit's point
-weight_group = re.compile(r"u_core\.u_lanes\.u_weights\.g_copy\[\d+\]\.g_group\[(\d+)\]")
-UNITS = [
-    (r"u_core\.u_corr\.|u_core\.u_unpack\.", (50, 40)),
-    (r"^u_bridge\.", (8, 22)),
-    (r"^u_replay_fifo\.", (20, 22)),
-    (r"^g_lane_fifo\[", (8, 46)),
-    (r"^u_host\.", (118, 22)),
-    (r"^u_report_fifo\.", (120, 82)),
-    (r"u_core\.u_back\.", (112, 40)),
-    (r"^u_trace\.", (92, 82)),
-]
+weight_group = re.compile(WEIGHT_GROUP)
 for name in hard:
     if name in placed:
         continue
     found = weight_group.search(name)
     if found:
-        x, y = lane_ram_point(8 * int(found.group(1)))
+        x, y = lane_ram_point(LANES_PER_WEIGHT_GROUP * int(found.group(1)))
         bind_nearest(name, kind_of[name], x, y)
         placed.add(name)
-for pattern, (x, y) in UNITS:
+for _, pattern, (x, y) in UNITS:
     for name in hard:
         if name not in placed and re.search(pattern, name):
             bind_nearest(name, kind_of[name], x, y)
@@ -124,23 +167,7 @@ if missing:
     raise SystemExit("floorplan: no rule for %s" % ", ".join(missing))
 print("floorplan: %d block RAMs and multipliers bound" % len(placed))
 
-# Keep the flip-flops of the units that serve a bank next to it. Only
-# flip-flops are bound to regions; their logic follows them, and no carry
-# chain has to be legalized inside a region. Synthesis names a flip-flop after
-# its register.
-import os
-
-# The report link and host port regions take every flip-flop of their clock,
-# because some of their registers are named after the nets they drive into
-# another unit.
-SOFT_REGIONS = [
-    ("report", r"^(u_report_link|u_rpt_target)\.", "clk_rpt", (90, 66, 125, 94)),
-    ("host", r"^u_host\.", "usb_clk", (80, 0, 125, 26)),
-    ("receiver", r"^u_fh_rx\.", None, (0, 62, 50, 94)),
-    ("receiver_control", r"^u_rx_ctrl\.", None, (0, 36, 45, 72)),
-]
-
-
+# flip-flops of the bank-side units
 def clock_of(cell):
     net = cell.ports["CLK"].net if "CLK" in cell.ports else None
     return str(net.name) if net is not None else ""
@@ -173,12 +200,12 @@ if os.environ.get("SOFT_REGIONS", "1") == "1":
 # the pins whose output registers cannot sit in the cell (the SDRAM dq pins).
 pin_flops = set()
 for name, cell in ctx.cells:
-    if str(cell.type) != "TRELLIS_IO" or not str(name).startswith("u_bridge.u_dq_pins."):
+    if str(cell.type) != "TRELLIS_IO" or not str(name).startswith(DQ_PIN_CELL):
         continue
     # the I/O cell is bound to its pin's bel by the constraints at packing
     location = ctx.getBelLocation(str(cell.attrs["BEL"]))
-    x0, y0 = max(1, location.x - 5), max(1, location.y - 5)
-    x1, y1 = min(124, location.x + 5), min(93, location.y + 5)
+    x0, y0 = max(FABRIC[0], location.x - DQ_REACH), max(FABRIC[1], location.y - DQ_REACH)
+    x1, y1 = min(FABRIC[2], location.x + DQ_REACH), min(FABRIC[3], location.y + DQ_REACH)
     region = "pin_%s" % str(name).replace(".", "_")
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     for port in ("I", "T"):
@@ -188,6 +215,6 @@ for name, cell in ctx.cells:
             raise SystemExit("floorplan: %s.%s is not driven by a flip-flop" % (name, port))
         ctx.constrainCellToRegion(str(driver.name), region)
         pin_flops.add(str(driver.name))
-if len(pin_flops) != 64:
-    raise SystemExit("floorplan: %d distinct dq output flops found, 64 expected" % len(pin_flops))
+if len(pin_flops) != DQ_FLOPS:
+    raise SystemExit("floorplan: %d distinct dq output flops found, %d expected" % (len(pin_flops), DQ_FLOPS))
 print("floorplan: %d dq output flops beside their pins" % len(pin_flops))
