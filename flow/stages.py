@@ -35,6 +35,7 @@ STAGES = {
         "tb-bridge-full": ([], []),
         "tb-top-full": ([], []),
         "pnr-seeds": ([], []),
+        "utilisation-units": (["pnr-seeds"], []),
         "crossings": (["pnr-seeds"], []),
         "io-regs": (["pnr-seeds"], []),
         "pnr-report": (["pnr-seeds"], []),
