@@ -32,7 +32,7 @@ multipliers or four block RAMs.
      - lanes, then correlator, unpacker and back end in the free sites
    * - 22, 46, 70
      - DP16KD
-     - lane accumulator banks and weight store, then bridge, FIFOs, host port and back end
+     - lane accumulator banks and weight store, then root table, bridge, FIFOs, host port and back end
    * - 82
      - DP16KD
      - trace memory and report FIFO
@@ -91,15 +91,16 @@ where the SDRAM command pins of bank 0 meet the dq pins of bank 7. The lane
 FIFOs are bound on the left edge at y 46, between the fronthaul pins of
 bank 6 below and the SDRAM pins above, because their write side runs on the
 receiver's clk_fh and their read side on the bridge's clk_sdram. The receiver
-control runs on clk_sdram but drives the receiver's DELAYF and clock-stop
-cells, so its region (0, 36 to 45, 72) lies between the bridge and the
-receiver region and overlaps the receiver region by eleven rows.
+control runs on clk_sdram, but it sends the receiver its controls and drives
+the ECLKSYNCB stop and CLKDIVF reset. Its region (0, 36 to 45, 72) therefore
+lies between the bridge and the receiver region, and overlaps the receiver
+region by eleven rows.
 
 The host port is bound at the top right (118, 22) next to the USB pins of
 banks 1 and 2. The report FIFO and the report region are at the bottom right
 beside bank 3. The trace memory uses the bottom RAM row (y 82), which the
-lanes leave free, and is bound from (92, 82) between the back end and the
-report link. The back end (IFFT, power, profile store, peak search and merge)
+lanes leave free, and is bound from (92, 82) below the back end and left of
+the report FIFO. The back end (IFFT, power, profile store, peak search and merge)
 takes the free multiplier and RAM sites on the right of the rows, from
 (112, 40).
 
@@ -107,7 +108,7 @@ Flip-flop regions
 -----------------
 
 Only flip-flops are held in regions. Their LUTs follow them during placement,
-and no carry chain has to be legalized inside a region edge. A flip-flop goes
+and no carry chain has to be legalized inside a region. A flip-flop goes
 to the first region whose clock drives it, and otherwise to the first region
 whose name pattern matches it. The report and host regions take every
 flip-flop of clk_rpt and usb_clk, because some of their registers are named
@@ -116,8 +117,8 @@ pattern.
 
 An ECP5 I/O cell takes one clock, and the dq input register in the cell runs
 on the read-capture phase of PLL A. Each dq pin therefore has a fabric output
-flop and a fabric enable flop on clk_sdram. Both are held
-within five tiles of their pin, in a region named after the pin's I/O cell.
+flop and a fabric enable flop on clk_sdram. Both are held within five tiles
+of their pin, in a region named after the pin's I/O cell.
 The routed delay from these flops to the pads is checked by ``make io-regs``
 against the write budget of the specification.
 
@@ -137,9 +138,9 @@ Checking the document
 ---------------------
 
 ``make floorplan-doc-check`` synthesizes the design if needed and runs
-nextpnr with flow/promote_resets.py, flow/floorplan.py and
-flow/floorplan_sites.py, exactly as flow/pnr.sh starts a run. The last
-script writes every bound hard-block site to build/handoff/floorplan_sites.tsv
+nextpnr with the pre-pack and pre-place scripts of flow/pnr.sh
+(flow/promote_resets.py and flow/floorplan.py), followed by
+flow/floorplan_sites.py. The last script writes every bound hard-block site to build/handoff/floorplan_sites.tsv
 and ends nextpnr before placement, which takes about 25 seconds.
 flow/floorplan_table.py then reads the rules from flow/floorplan.py as
 literals, checks every lane site against its row, assigns every hard block to
@@ -148,6 +149,11 @@ hard block matches no rule, when a line of the site list is not understood,
 or when the result differs from this document. After a change of the
 floorplan or of a unit's memories, you copy build/handoff/floorplan.rst over
 this file and review the difference.
+
+The instance column of the last table is the part of a cell's name up to its
+last ``u_`` component. Synthesis names a multiplier after a net beside it, so
+the two squares of the power stage are listed under
+``u_core.u_back.u_ifft.g_stage[3].u_bf2``, whose outputs they square.
 
 The sites of a unit other than the lanes are taken nearest to its point in
 the order of the sorted cell names, so a block RAM added to a unit can shift
