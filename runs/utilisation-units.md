@@ -121,6 +121,10 @@ RAMs, and the four lane FIFO memories are counted in the FIFO row here.
 
 ## Runs and checks
 
+A second run of `make utilisation-units` from an empty build folder at commit
+6707e1f redid both syntheses (292 s for the kept one) and printed the same
+tables, line for line.
+
 The first run used `synth_ecp5 -noflatten` alone. read_slang had already
 inlined every module except the bridge, the host port and their
 bidirectional pin wrappers, so prach_top itself held 20,333 LUT4, and that run
