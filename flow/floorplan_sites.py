@@ -1,7 +1,4 @@
 # Bound hard-block sites (nextpnr --pre-place script, after floorplan.py)
-#
-# Ends nextpnr before placement, so a run with this script is an evaluation
-# of the floorplan alone and writes no placed netlist.
 
 import os
 import sys
@@ -25,7 +22,8 @@ for name, cell in ctx.cells:
     location = ctx.getBelLocation(cell.bel)
     rows.append("%s\t%s\t%s\t%d\t%d\n" % (name, kind, cell.bel, location.x, location.y))
 
-# leave nextpnr here, with an error when the floorplan left a block unbound
+# End nextpnr here, before placement, so that the run evaluates the floorplan
+# alone. It ends with an error when the floorplan left a block unbound.
 if unbound or not rows:
     print("floorplan_sites: %d hard blocks bound, %d not bound" % (len(rows), len(unbound)))
     sys.stdout.flush()
