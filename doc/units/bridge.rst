@@ -525,7 +525,7 @@ Known limits
 ------------
 
 - The fabric dq output and enable flops are one pair per pin, and the
-  floorplan (flow/floorplan.py) places each pair within three tiles of its pin.
+  floorplan (flow/floorplan.py) places each pair within five tiles of its pin.
   In the routed design of runs/pnr-full.md they reach their pads in 1.11 to
   1.61 ns, inside the 0.5 to 2.5 ns that the write budget assumes.
 - bridge_ctrl reaches 222.3, 217.7 and 216.6 MHz out of context on seeds 1

@@ -248,10 +248,11 @@ Left to itself, nextpnr places the three multipliers and two block RAMs of a
 lane in unrelated parts of the die, and routing then stalls. Each lane is
 therefore held in a placement region between a multiplier row and the block
 RAM row above it. ``make corefront-regions`` writes the pre-place script that
-sets the regions (build/corefront/ooc/lane_regions.py), and the full design's
-place and route must run it with ``--pre-place``. It finds the lane cells by
-the ``u_lanes.g_lane[N].`` part of their names. The run record is
-runs/ooc-lanes.md.
+sets the regions (build/corefront/ooc/lane_regions.py) for the out-of-context
+runs. It finds the lane cells by the ``u_lanes.g_lane[N].`` part of their
+names. The run record is runs/ooc-lanes.md. The whole design does not use
+these regions; flow/floorplan.py binds each lane's multipliers and block RAMs
+instead (doc/floorplan.rst).
 
 Core registers
 --------------
