@@ -14,8 +14,9 @@ def command_run(args):
     scenario = sc.load(args.scenario)
     print("model: running %s (%d slots)" % (args.scenario, len(scenario["slots"])), flush=True)
     output = model_run.run(scenario)
-    print("model: %d slots stored, %d records" % (len(output["stored"]), len(output["records"])), flush=True)
-    model_run.write_outputs(scenario, output, args.out)
+    print("model: %d slots stored, %d records, computed in %.1f s" %
+          (len(output["stored"]), len(output["records"]), time.time() - start), flush=True)
+    model_run.write_outputs(scenario, output, args.out, stages=not args.no_stages)
     print("model: wrote %s in %.1f s" % (args.out, time.time() - start), flush=True)
 
 
@@ -60,6 +61,8 @@ def main(argv=None):
     run_parser = commands.add_parser("run", help="run a scenario and write the model files")
     run_parser.add_argument("scenario")
     run_parser.add_argument("--out", required=True)
+    run_parser.add_argument("--no-stages", action="store_true",
+                            help="write no replay.hex and no stage files, for long runs")
     run_parser.set_defaults(handler=command_run)
     show_parser = commands.add_parser("show", help="print a reports.hex file as text")
     show_parser.add_argument("reports")

@@ -40,7 +40,7 @@ def bridge(scenario, streams):
     """Stored slots as the bridge writes them: header fields and the eight region word lists."""
     parsed = [fr.parse_lane(blocks) for blocks in streams]
     set_per_slot = sc.weight_set_per_slot(scenario)
-    burst = scenario.get("capture", "streaming") == "burst"
+    capture = sc.capture_per_slot(scenario)
     stored = []
     last_slot = None
     gap_first = gap_count = 0
@@ -55,7 +55,7 @@ def bridge(scenario, streams):
             gap_count += (number - last_slot - 1) % 4096
         last_slot = number
 
-        if not (burst or number % 2 == 0):
+        if not (capture[index] == "burst" or number % 2 == 0):
             continue
         damaged = any(not (f["crc_good"] and f["length_good"]) or f["slot"] != number or f["bins"] != slot["bins"]
                       for f in lane_frames)
@@ -142,7 +142,7 @@ def write_table(path, names, rows):
             handle.write(" ".join(field(value, bits) for value, bits in row) + "\n")
 
 
-def write_outputs(scenario, output, folder):
+def write_outputs(scenario, output, folder, stages=True):
     os.makedirs(folder, exist_ok=True)
     threshold_factor, ratio = sc.register_values(scenario)
     resolved = dict(scenario)
@@ -159,6 +159,13 @@ def write_outputs(scenario, output, folder):
 
     for lane, blocks in enumerate(output["streams"]):
         write_table(os.path.join(folder, "lane%d.blk" % lane), ["block"], [((block, 36),) for block in blocks])
+
+    write_table(os.path.join(folder, "reports.hex"), ["w0", "w1", "w2", "w3"],
+                [tuple((word, 32) for word in record) for record in output["records"]])
+
+    # Long runs leave out the replay stream and stage files, which take most of the time.
+    if not stages:
+        return
 
     write_table(os.path.join(folder, "replay.hex"), ["hdr", "word"],
                 [((hdr, 1), (word, 32)) for hdr, word in replay_entries(output["stored"])])
@@ -187,5 +194,3 @@ def write_outputs(scenario, output, folder):
                 [((slot, 12), (occ, 1), (c["beam"], 5), (c["cell"], 8), (c["pm"], 24), (c["p0"], 24),
                  (c["pp"], 24), (c["floor"], 24))
                 for slot, occ, bins, r in per_occasion() for c in r["candidates"]])
-    write_table(os.path.join(folder, "reports.hex"), ["w0", "w1", "w2", "w3"],
-                [tuple((word, 32) for word in record) for record in output["records"]])

@@ -46,6 +46,10 @@ def validate(scenario):
                  "nzc %d must be a prime from 17 to 251" % nzc)
         _require(1 <= occasion["root"] < nzc, "root must be 1 to nzc-1")
     _require(scenario.get("capture", "streaming") in ("streaming", "burst"), "capture is streaming or burst")
+    numbers = [slot["slot"] for slot in scenario["slots"]]
+    for entry in scenario.get("capture_schedule", []):
+        _require(entry["capture"] in ("streaming", "burst"), "capture is streaming or burst")
+        _require(entry["from_slot"] in numbers, "capture schedule names slot %d, which is not sent" % entry["from_slot"])
     sets = {entry["index"] for entry in scenario.get("weight_sets", [{"index": 0}])}
     _require(all(0 <= index < 16 for index in sets), "weight set index is 0 to 15")
     for entry in scenario.get("weight_schedule", []):
@@ -78,6 +82,17 @@ def weight_set_per_slot(scenario):
     """Set index used by each slot of the list, in stream order."""
     schedule = {entry["from_slot"]: entry["set"] for entry in scenario.get("weight_schedule", [])}
     current = min(entry["index"] for entry in scenario.get("weight_sets", [{"index": 0}]))
+    result = []
+    for slot in scenario["slots"]:
+        current = schedule.get(slot["slot"], current)
+        result.append(current)
+    return result
+
+
+def capture_per_slot(scenario):
+    """Capture mode of each slot of the list, in stream order."""
+    schedule = {entry["from_slot"]: entry["capture"] for entry in scenario.get("capture_schedule", [])}
+    current = scenario.get("capture", "streaming")
     result = []
     for slot in scenario["slots"]:
         current = schedule.get(slot["slot"], current)

@@ -58,3 +58,12 @@ def test_every_file_has_its_fields(tmp_path):
     assert read_rows(tmp_path / "reports.hex")[1][-1][0][0] == "2"
     with open(tmp_path / "scenario.json") as handle:
         assert json.load(handle)["registers"] == {"threshold": 1024, "sidelobe_ratio": 100}
+
+
+def test_no_stages_writes_the_files_of_a_long_run(tmp_path):
+    output = model_run.run(SCENARIO)
+    model_run.write_outputs(SCENARIO, output, str(tmp_path), stages=False)
+    written = sorted(path.name for path in tmp_path.iterdir())
+    assert written == ["lane0.blk", "lane1.blk", "lane2.blk", "lane3.blk", "reports.hex", "scenario.json",
+                       "weights.hex"]
+    assert len(read_rows(tmp_path / "reports.hex")[1]) == len(output["records"])

@@ -110,3 +110,11 @@ def test_noise_free_user_is_found_where_it_was_placed():
     # The parabola on power pulls a quarter-beam offset 0.16 beams back towards the beam.
     assert abs((users[0][1] >> 16) / 256 - 9.25) < 0.2 and abs((users[0][1] & 0xFFFF) / 256 - 50.4) < 0.3
     assert abs((users[1][1] >> 16) / 256 - 20.0) < 0.02 and abs((users[1][1] & 0xFFFF) / 256 - 200.0) < 0.02
+
+
+def test_capture_schedule_switches_burst_to_streaming():
+    s = scenario([7, 8, 9, 10, 11, 12])
+    s["capture_schedule"] = [{"from_slot": 10, "capture": "streaming"}]
+    output = model_run.run(s)
+    stored = [(slot["slot"], slot["ring"], slot["gap_count"]) for slot in output["stored"]]
+    assert stored == [(7, 0, 0), (8, 1, 0), (9, 2, 0), (10, 3, 0), (12, 4, 0)]

@@ -12,6 +12,7 @@ needed, nothing else).
 | Command | What it does |
 |---|---|
 | `python3 -m model run SCENARIO.json --out FOLDER` | writes the model files of one scenario |
+| `python3 -m model run SCENARIO.json --out FOLDER --no-stages` | writes only scenario.json, weights.hex, the lane files and reports.hex, for runs of hundreds of slots |
 | `python3 -m model show FOLDER/reports.hex` | prints report records as text |
 | `python3 model/gen_tables.py --out rtl/gen` | writes the root generator and twiddle tables |
 | `python3 -m model stats-calibrate`, `stats-noise`, `stats-users` | statistics runs (`--cores N`) |
@@ -71,6 +72,7 @@ A scenario is one JSON object. Unknown keys are ignored.
 | `weight_sets` | list of `{"index": 0..15, "taper": ..., "steer_offset": ...}`; default one set 0 |
 | `weight_schedule` | list of `{"from_slot": slot number, "set": index}`; the set applies from that slot of the list on; before the first entry the lowest index is used |
 | `capture` | `"streaming"` (only even slot numbers are stored) or `"burst"` (every slot is stored) |
+| `capture_schedule` | list of `{"from_slot": slot number, "capture": mode}`; the mode applies from that slot of the list on, as a BRIDGE_CTRL write between two SOFs does |
 | `lanes` | `{"lead_idle_blocks": idles before the first slot (64), "blocks_per_slot": blocks per slot and lane}` |
 | `slots` | list, in the order sent, of `{"slot": number, "bins": N, "users": [...], "bit_errors": [...]}` |
 
