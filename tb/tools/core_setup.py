@@ -16,6 +16,17 @@ WEIGHT_STATUS = 0x2018
 WEIGHTS = 0x4000
 
 
+def capture_per_slot(scenario):
+    """Capture mode of each slot, as model/scenario.py gives it."""
+    schedule = {entry["from_slot"]: entry["capture"] for entry in scenario.get("capture_schedule", [])}
+    current = scenario.get("capture", "streaming")
+    result = []
+    for slot in scenario["slots"]:
+        current = schedule.get(slot["slot"], current)
+        result.append(current)
+    return result
+
+
 def read_weights(path):
     sets = {}
     with open(path) as handle:
@@ -54,15 +65,26 @@ def main():
 
     # stream figures for the top-level testbench
     numbers = [slot["slot"] for slot in scenario["slots"]]
-    burst = scenario.get("capture", "streaming") == "burst"
-    stored = [n for n in numbers if burst or n % 2 == 0]
+    capture = capture_per_slot(scenario)
+    burst = capture[0] == "burst"
+    stored = [n for n, mode in zip(numbers, capture) if mode == "burst" or n % 2 == 0]
+    switches = [index for index in range(1, len(numbers)) if capture[index] != capture[index - 1]]
+    if len(switches) > 1:
+        raise SystemExit("core_setup: the testbench takes one change of capture mode, the scenario has %d"
+                         % len(switches))
+    first_phase = switches[0] if switches else len(numbers)
     lanes = scenario.get("lanes", {})
     lines = ["# script for %s" % scenario.get("name", args.model)]
     lines.append("param lead_blocks %x" % lanes.get("lead_idle_blocks", 64))
     lines.append("param slot_blocks %x" % lanes.get("blocks_per_slot", 24 * max(s["bins"] for s in scenario["slots"]) + 2))
     lines.append("param slots %x" % len(numbers))
+    lines.append("param first_slot %x" % numbers[0])
     lines.append("param stored %x" % len(stored))
     lines.append("param burst %x" % int(burst))
+    lines.append("param burst_length %x" % len([n for n in stored if numbers.index(n) < first_phase]))
+    if switches:
+        lines.append("param switch_index %x" % switches[0])
+        lines.append("param switch_burst %x" % int(capture[switches[0]] == "burst"))
 
     # configuration before the first slot
     lines += weight_writes(sets[first_set])
