@@ -75,3 +75,43 @@ tb-top-standin:
 	$(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_DIR)/top_standin --jobs 2 \
 	  --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS)" --set top_srcs="$(TBTOP_STANDIN_SRCS)" \
 	  --set model_srcs="$(TBTOP_MODEL_SRCS)" $(foreach t,$(TBTOP_STANDIN_TESTS),--only $(t)) --without icarus
+
+# Long full-size runs, outside CI. They build in their own folder, so a short
+# suite can rebuild its simulator while they run.
+TBTOP_LONG_DIR := $(TBTOP_DIR)/long
+
+# The SDRAM runs at 70 % or below when the model and a build copy of the
+# controller both take 11 more clocks of tRCD, tRP, tRC and tRFC (see
+# doc/units/tb-top.rst for the measured figure).
+TBTOP_THROTTLE_CK := 11
+TBTOP_THROTTLE_CTRL := $(TBTOP_LONG_DIR)/throttle/bridge_ctrl.sv
+
+$(TBTOP_THROTTLE_CTRL): rtl/bridge/bridge_ctrl.sv
+	@mkdir -p $(dir $@)
+	sed -e 's/localparam int T_RCD  = 3;/localparam int T_RCD  = 3 + $(TBTOP_THROTTLE_CK);/' \
+	    -e 's/localparam int T_RP   = 3;/localparam int T_RP   = 3 + $(TBTOP_THROTTLE_CK);/' \
+	    -e 's/localparam int T_RFC  = 10;/localparam int T_RFC  = 10 + $(TBTOP_THROTTLE_CK);/' $< > $@
+	@[ $$(grep -c "+ $(TBTOP_THROTTLE_CK);" $@) -eq 3 ] || { echo "tb-top-stream: tRCD, tRP or tRFC not found in bridge_ctrl"; rm -f $@; exit 1; }
+
+TBTOP_LONG_RUN = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_LONG_DIR) \
+                 --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS)" --set top_srcs="$(TBTOP_TOP_SRCS)" \
+                 --set throttle_srcs="$(subst rtl/bridge/bridge_ctrl.sv,$(TBTOP_THROTTLE_CTRL),$(TBTOP_TOP_SRCS))" \
+                 --set throttle_ck=$(TBTOP_THROTTLE_CK) --set model_srcs="$(TBTOP_MODEL_SRCS)"
+
+.PHONY: tb-top-stream tb-top-burst tb-top-switch tb-top-long-plant
+
+# 40 slots at +100 and -100 ppm, side by side, SDRAM throttled
+tb-top-stream: $(TBTOP_THROTTLE_CTRL)
+	$(TBTOP_LONG_RUN) --jobs 2 --only top_long_stream
+
+# 256 slots in one burst and 24 streaming slots after it, about an hour
+tb-top-burst:
+	$(TBTOP_LONG_RUN) --only top_long_burst
+
+# 16 slots in a burst, then 20 streaming slots
+tb-top-switch:
+	$(TBTOP_LONG_RUN) --only top_long_switch
+
+# planted faults that the long runs' checks must catch
+tb-top-long-plant:
+	$(TBTOP_LONG_RUN) --jobs $(TBTOP_JOBS) --only top_plant_

@@ -38,6 +38,9 @@ Make targets
    * - ``make tb-top-full``
      - top-level run of one full-size slot, outside CI
      - see the run record
+   * - ``make tb-top-stream``, ``tb-top-burst``, ``tb-top-switch``
+     - long full-size runs, outside CI, see below
+     - runs/full-length.md
    * - ``make tb-top-standin``
      - nine top-level tests with ``tb/top/bridge_standin.sv`` in place of rtl/bridge
      - 3 minutes
@@ -330,6 +333,157 @@ every branch tests the code. Icarus 13 cannot use a string as a case expression
 ``case`` on the name is left. A name that selects no test stops the run at time
 0 with ``FAIL tb_top: unknown test``, and a test code without a mid-traffic
 branch stops it as well.
+
+Long runs
+---------
+
+The long runs put full-size slots (251 bins, both occasions) through the whole
+chip at the real slot rate and compare every report with the model. They run
+outside CI and build in ``build/tbtop/long/``, so a short suite can rebuild its
+own simulator meanwhile. The scenarios come from ``tb/tools/long_cases.py``,
+which writes them into tests/cases with one to three users in each occasion of
+every slot, drawn from one seed per case. Each model build first runs the
+generator with ``--check`` and fails if a committed case differs from it. The
+model is run with ``--no-stages``, so only the lane files and reports.hex are
+written, and no stage file is compared.
+
+Every slot takes 8,333 blocks (300,000 bit times, 0.5 ms at 600 Mb/s), of which
+the frame takes 6,026, so each lane is loaded to 72.3 %. The lanes are skewed by
+0, 4, 1.5 and 3 bit times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Test
+     - Case
+     - Radio
+     - SDRAM
+   * - ``make tb-top-stream``
+     - top_long_stream_fast, top_long_stream_slow, side by side
+     - top_stream_n251: 40 slots in streaming capture, 20 stored
+     - +100 ppm and -100 ppm
+     - throttled
+   * - ``make tb-top-burst``
+     - top_long_burst
+     - top_burst_n251: a burst of 256 slots, then 24 slots in streaming capture, 268 stored
+     - +100 ppm
+     - as built
+   * - ``make tb-top-switch``
+     - top_long_switch
+     - top_switch_n251: a burst of 16 slots, then 20 slots in streaming capture, 26 stored
+     - -100 ppm
+     - as built
+   * - ``make tb-top-long-plant``
+     - the planted faults below
+     - top_switch_n251
+     - -100 ppm
+     - as built
+
+A scenario's ``capture_schedule`` names the slot from which streaming capture
+applies. The testbench writes BURST_LENGTH with the number of burst slots, and
+writes BRIDGE_CTRL with streaming capture halfway through the last burst slot,
+between two SOFs. It fails if BRIDGE_STATUS still shows the burst running at
+that moment, or if the write ends less than 10 us before the next SOF. The host
+port is never reset.
+
+Throttle
+~~~~~~~~
+
+The SDRAM model cannot refuse a command, so the throttle of
+doc/units/tb-front.rst is used. ``make tb-top-stream`` builds the chip with a
+copy of rtl/bridge/bridge_ctrl.sv in which tRCD, tRP and tRFC are 11 clocks
+longer, and runs the model with ``+sdram_throttle_ck=11``. A 64-word write then
+takes 64 + 7 + 22 = 93 clocks from ACTIVE to the next ACTIVE (68.8 %) and a read
+92 (69.6 %). Ten clocks would give 70.3 % and 71.1 %, above the 70 % of the
+requirements.
+
+The model counts a cycle as busy from an ACTIVE until tRP has passed after its
+PRECHARGE, and during tRFC after a refresh. Data beats over busy cycles is the
+efficiency that the part allows, whether or not the controller has work. It is
+measured over the whole run, and the streaming tests fail when it is above
+70 % (``+efficiency_max=70``). In streaming capture the SDRAM is never
+saturated, so data beats over all cycles (the utilisation) stays far lower.
+
+Figures
+~~~~~~~
+
+Every figure is measured in the simulation, printed as ``tb_top: figure`` lines
+and written to ``figures.txt`` in the test's folder. Progress goes to
+``progress.log`` there every 5 ms of simulated time, because the suite runner
+writes the log only when a test ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured from
+   * - fronthaul payload rate
+     - data words that the receiver passes to the lane FIFOs, times 32 bits, per slot period between the first and the last SOF on lane 0
+   * - fronthaul frame rate
+     - data words of the first slot over the time from its SOF to the last lane's EOF
+   * - SDRAM words written and read per second, utilisation, efficiency
+     - the SDRAM model's beat, cycle and busy-cycle counters, over the time from the first SOF to the end
+   * - SDRAM frame efficiency
+     - beats over cycles between lane 0's SOF and EOF as the bridge takes them, for every frame that was written
+   * - replay FIFO and lane FIFO high water
+     - REPLAY_HIGH_WATER and LANE_HIGH_WATER, read at the end
+   * - core input cycles per slot
+     - clk_core cycles from the first header word that the core takes to the slot's last sample word, against 32,128 (0.643 ms)
+   * - replay empty cycles
+     - clk_core cycles inside a slot with the replay FIFO empty
+   * - core slot spacing
+     - clk_core cycles between the first header words of consecutive stored slots
+   * - slot-to-report latency
+     - from the last lane's EOF of a slot at the receiver output to its SLOT record at the report link receiver
+   * - report record rate
+     - records over the time between the first and the last record, and the closest two records
+   * - ring high water
+     - BRIDGE_STATUS bits 8:0, polled every 50 us over the host port
+   * - burst drain time
+     - from the last EOF of the last burst slot to its SLOT record at the report link receiver
+
+Checks
+~~~~~~
+
+Beyond the checks of every top-level test (records sent against received, no
+link, USB or SDRAM error, no CRC error), a long run fails when:
+
+* check_reports.py finds any slot whose records differ from the model's, a
+  stored slot that is missing, or a flag that the model does not give,
+* fewer complete frames arrive on any lane than the scenario sends,
+* SLOTS_STORED or SLOTS_PROCESSED differs from the model's stored slots, or the
+  testbench saw a different number of slots start at the core,
+* SLOTS_DAMAGED is not 0,
+* the mode change is late (above), or the burst's last slot has no SLOT record,
+* the throttled SDRAM allows more than 70 %.
+
+SLOTS_DROPPED, RELEASE_ERRORS and SLOTS_ABORTED are printed as figures and not
+checked, because no planted fault was found that makes them count. A dropped,
+aborted or wrongly released slot shows in check_reports.py as a lost slot or a
+gap flag.
+
+.. list-table:: Planted faults (``make tb-top-long-plant``)
+   :header-rows: 1
+
+   * - Test
+     - Fault
+     - Caught by
+   * - top_plant_drop_slot
+     - capture enable cleared for 200 us across the SOF of an even slot four slots after the mode change
+     - SLOTS_STORED and SLOTS_PROCESSED, slots started at the core
+   * - top_plant_late_switch
+     - the mode change written 50 us after the SOF of the slot after the first streaming slot, so an even slot is not stored
+     - the mode change check
+   * - top_plant_clock_gap
+     - the radio clock removed for 1 us, 100 us into the frame of that even slot
+     - SLOTS_DAMAGED
+   * - top_plant_efficiency
+     - the as-built controller with ``+efficiency_max=70``
+     - the efficiency check
+   * - top_plant_checker_lost_slot
+     - the sixth slot's records deleted from a copy of the model's reports.hex, checked against the original
+     - check_reports.py, lost slot
 
 Trace capture tests
 -------------------

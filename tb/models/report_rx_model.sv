@@ -30,6 +30,7 @@ module report_rx_model #(
   int     ignored_errors = 0;
   int     file = 0;
   logic [127:0] record_queue [$];
+  realtime      record_time [$];
 
   // decode table: {valid, k, rd_out, byte} indexed by {rd_in, code}
   logic [10:0] decode_table [2048];
@@ -161,6 +162,7 @@ module report_rx_model #(
       if (good0 && good1) begin
         record = {bytes0, bytes1};
         record_queue.push_back(record);
+        record_time.push_back($realtime);
         records++;
         if (file != 0) begin
           $fdisplay(file, "%08h %08h %08h %08h", record[127:96], record[95:64],

@@ -127,6 +127,7 @@ module sdram_model #(
   int     mode_loads;
   int     terminates;
   longint refresh_interval_max;
+  longint busy_cycles;
 
   // last messages, for testbenches that expect a violation
   string  recent [16];
@@ -216,6 +217,7 @@ module sdram_model #(
     mode_loads = 0;
     terminates = 0;
     refresh_interval_max = 0;
+    busy_cycles = 0;
     mode_loaded = 1'b0;
     cas_latency = 3;
     burst_length = 1;
@@ -357,6 +359,7 @@ module sdram_model #(
     logic [31:0] word;
     logic [31:0] bus;
     longint      owed;
+    bit          busy;
 
     t_clock_previous = t_clock_rise;
     t_clock_rise = $time;
@@ -515,6 +518,14 @@ module sdram_model #(
       burst_index++;
       if (burst_index >= burst_beats) burst_active = 1'b0;
     end
+
+    // Count the cycles from an ACTIVE to the end of tRP after its PRECHARGE, and
+    // refresh with tRFC, so data beats over busy cycles gives the efficiency
+    // that the part allows whether or not the controller is saturated.
+    busy = burst_active || pipe_valid[1] || pipe_valid[2] || $time - t_refresh < t_rfc;
+    for (int b = 0; b < 4; b++)
+      if (open_bank[b] || $time - t_precharge[b] < t_rp) busy = 1'b1;
+    if (init_done && busy) busy_cycles++;
 
     // drop read data still in the pipeline on a WRITE
     if (command == CMD_WRITE)

@@ -100,7 +100,8 @@ module tb_top;
   typedef enum int {
     TEST_UNKNOWN, TEST_NORMAL, TEST_STALLS, TEST_CRC, TEST_DRIFT, TEST_CLOCK_LOSS,
     TEST_RESET_FH, TEST_RESET_SDRAM, TEST_RESET_CORE, TEST_RESET_RPT, TEST_RESET_HOST,
-    TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER
+    TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER,
+    TEST_LONG
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -121,6 +122,7 @@ module tb_top;
     if (name == "weight_swap") return TEST_WEIGHT_SWAP;
     if (name == "trace_events") return TEST_TRACE_EVENTS;
     if (name == "trace_trigger") return TEST_TRACE_TRIGGER;
+    if (name == "long") return TEST_LONG;
     return TEST_UNKNOWN;
   endfunction
 
@@ -166,6 +168,7 @@ module tb_top;
   endtask
 
   `include "core_probes.svh"
+  `include "long_checks.svh"
 
   bit occasion_seen [8192];
 
@@ -263,6 +266,10 @@ module tb_top;
       if (name == "slots") scenario_slots = data;
       if (name == "stored") stored_slots = data;
       if (name == "burst") burst = data[0];
+      if (name == "burst_length") burst_length = data;
+      if (name == "switch_index") switch_index = data;
+      if (name == "switch_burst") switch_burst = data[0];
+      if (name == "first_slot") first_slot_number = data;
     end
     $fclose(handle);
     $display("tb_top: %0d slots of %0d blocks after %0d idle blocks, %0d stored, %s capture",
@@ -346,7 +353,7 @@ module tb_top;
   task automatic start_capture(input int slots);
     write_reg(RX_CTRL, 32'h5);
     if (burst)
-      write_reg(BURST_LENGTH, 32'(slots));
+      write_reg(BURST_LENGTH, 32'(burst_length >= 0 ? burst_length : slots));
     write_reg(BRIDGE_CTRL, {28'd0, 1'b1, 1'b0, burst, 1'b1});
     if (burst)
       write_reg(BRIDGE_CTRL, {28'd0, 1'b1, 1'b1, burst, 1'b1});
@@ -487,12 +494,17 @@ module tb_top;
     logic [31:0] status;
     logic [31:0] stored;
     logic [31:0] released;
+    int          limit;
     while ($realtime < stream_end_ns)
       #10us;
+    limit = 250;
     for (int polls = 1; ; polls++) begin
       read_reg(BRIDGE_STATUS, status);
       read_reg(SLOTS_STORED, stored);
       read_reg(SLOTS_RELEASED, released);
+      // A long run may end the stream with a backlog, so it gets 1 ms per entry more.
+      if (polls == 1 && test == TEST_LONG)
+        limit = 250 + 50 * int'(status[8:0]);
       // A burst that lost slots keeps an entry open for the slots it still
       // expects, so only stored and released counts decide once the stream ended.
       if (stored != 0 && stored == released)
@@ -500,9 +512,9 @@ module tb_top;
       if (polls % 50 == 0)
         $display("%0t tb_top: waiting for the ring to drain, BRIDGE_STATUS %h, %0d stored, %0d released",
                  $realtime, status, stored, released);
-      if (polls == 250) begin
-        fail($sformatf("ring not drained 5 ms after the stream: %0d stored, %0d released",
-                       stored, released));
+      if (polls == limit) begin
+        fail($sformatf("ring not drained %0d ms after the stream: %0d stored, %0d released",
+                       limit / 50, stored, released));
         break;
       end
       #20us;
@@ -630,6 +642,7 @@ module tb_top;
     void'($value$plusargs("usb_stall=%d", usb_stall));
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("osc_ppm=%f", osc_ppm));
+    void'($value$plusargs("efficiency_max=%f", efficiency_max));
     test = test_code(test_name);
     if (test == TEST_UNKNOWN)
       $fatal(1, "FAIL tb_top: unknown test %s", test_name);
@@ -741,6 +754,7 @@ module tb_top;
       TEST_NORMAL, TEST_DRIFT, TEST_CRC, TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP,
       TEST_TRACE_EVENTS: ;
       TEST_TRACE_TRIGGER: trace_trigger_capture();
+      TEST_LONG: long_traffic();
       TEST_STALLS: begin
         wait_occasions(3);
         $display("%0t tb_top: report link disabled", $realtime);
@@ -784,6 +798,8 @@ module tb_top;
       trace_events_check();
     if (test == TEST_TRACE_TRIGGER)
       trace_trigger_end();
+    if (test == TEST_LONG)
+      long_end();
 
     // counters against the records
     read_reg(SLOTS_PROCESSED, value);
