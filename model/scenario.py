@@ -92,11 +92,11 @@ def weight_set_per_slot(scenario):
 def capture_per_slot(scenario):
     """Capture mode of each slot of the list, in stream order."""
     schedule = {entry["from_slot"]: entry["capture"] for entry in scenario.get("capture_schedule", [])}
-    current = scenario.get("capture", "streaming")
+    mode = scenario.get("capture", "streaming")
     result = []
     for slot in scenario["slots"]:
-        current = schedule.get(slot["slot"], current)
-        result.append(current)
+        mode = schedule.get(slot["slot"], mode)
+        result.append(mode)
     return result
 
 

@@ -114,7 +114,7 @@ def test_noise_free_user_is_found_where_it_was_placed():
 
 def test_capture_schedule_switches_burst_to_streaming():
     s = scenario([7, 8, 9, 10, 11, 12])
-    s["capture_schedule"] = [{"from_slot": 10, "capture": "streaming"}]
+    s["capture_schedule"] = [{"from_slot": 9, "capture": "streaming"}]
     output = model_run.run(s)
     stored = [(slot["slot"], slot["ring"], slot["gap_count"]) for slot in output["stored"]]
-    assert stored == [(7, 0, 0), (8, 1, 0), (9, 2, 0), (10, 3, 0), (12, 4, 0)]
+    assert stored == [(7, 0, 0), (8, 1, 0), (10, 2, 0), (12, 3, 0)]

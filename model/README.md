@@ -21,7 +21,7 @@ needed, nothing else).
 |---|---|
 | `make tables-check` | regenerates the tables into build/model/tables and fails if rtl/gen differs |
 | `make model-test` | runs the unit tests in model/tests (about 5 s) |
-| `make model-plant` | plants 37 errors in copies of the model and fails unless the tests catch each one (about 2 minutes) |
+| `make model-plant` | plants 38 errors in copies of the model and fails unless the tests catch each one (about 2 minutes) |
 | `make model-cases` | runs every scenario in tests/cases into build/model/cases |
 | `make stats-calibrate`, `stats-noise`, `stats-users` | statistics runs on `MODEL_CORES` cores (12 by default) |
 
