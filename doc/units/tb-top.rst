@@ -478,6 +478,9 @@ gap flag.
    * - top_plant_clock_gap
      - the radio clock removed for 1 us, 100 us into the frame of that even slot
      - SLOTS_DAMAGED
+   * - top_plant_burst_length
+     - BURST_LENGTH one slot longer than the burst, from an edited copy of the register script
+     - the burst still running at the mode change, and no SLOT record of the slot that the testbench takes as the burst's last
    * - top_plant_efficiency
      - the as-built controller with ``+efficiency_max=70``
      - the efficiency check
