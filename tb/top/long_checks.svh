@@ -1,6 +1,6 @@
 // Long-run figures and checks
 
-// Included in tb_top after the register tasks.
+// Included inside tb_top, which defines the register tasks, sof_ns and fail.
 
   localparam int  NUMBERS = 4096;
   localparam real SLOT_WORK_CYCLES = 32128.0;
@@ -19,6 +19,7 @@
   int    switch_index = -1;
   bit    switch_burst = 1'b0;
   int    first_slot_number = 0;
+  bit    capture_burst = 1'b0;
   int    figures_file = 0;
   int    progress_file = 0;
 
@@ -161,9 +162,9 @@
     while ($realtime < sof_ns(index) - 100000.0)
       #5us;
     progress($sformatf("planted fault: capture off across the SOF of slot index %0d", index));
-    write_reg(BRIDGE_CTRL, {28'd0, 1'b1, 1'b0, burst, 1'b0});
+    write_reg(BRIDGE_CTRL, {28'd0, 1'b1, 1'b0, capture_burst, 1'b0});
     #200us;
-    write_reg(BRIDGE_CTRL, {28'd0, 1'b1, 1'b0, burst, 1'b1});
+    write_reg(BRIDGE_CTRL, {28'd0, 1'b1, 1'b0, capture_burst, 1'b1});
   endtask
 
   // mode change between two SOFs, as the interface document requires
@@ -181,6 +182,7 @@
         fail($sformatf("burst still running before slot index %0d, BRIDGE_STATUS %h", switch_index, status));
     end
     write_reg(BRIDGE_CTRL, {28'd0, 1'b1, 1'b0, switch_burst, 1'b1});
+    capture_burst = switch_burst;
     progress($sformatf("capture switched to %s before slot index %0d", switch_burst ? "burst" : "streaming",
                        switch_index));
     if ($realtime > sof_ns(switch_index) - 10000.0)
@@ -196,6 +198,7 @@
     progress_file = $fopen({out_dir, "/progress.log"}, "w");
     if (figures_file == 0 || progress_file == 0)
       $fatal(1, "FAIL tb_top: cannot write figures.txt or progress.log in %s", out_dir);
+    capture_burst = burst;
     ring_watch = 1'b1;
     fork
       watch_ring();
