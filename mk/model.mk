@@ -23,7 +23,9 @@ model-test:
 model-plant:
 	$(MODEL_PY) model/plant_errors.py --work $(MODEL_BUILD)/plant
 
-MODEL_CASES := $(basename $(notdir $(wildcard tests/cases/*.json)))
+# The long top-level cases (hundreds of full-size slots) run with their own targets.
+MODEL_LONG_CASES := top_stream_n251 top_burst_n251 top_switch_n251
+MODEL_CASES := $(filter-out $(MODEL_LONG_CASES),$(basename $(notdir $(wildcard tests/cases/*.json))))
 
 model-cases: $(addprefix $(MODEL_BUILD)/cases/,$(addsuffix /reports.hex,$(MODEL_CASES)))
 

@@ -99,6 +99,32 @@ a run of four slots.
 
 ## Planted faults
 
+`make tb-top-long-plant TBTOP_JOBS=3` ran the planted faults on the switch
+case. The first run of top_plant_drop_slot restored burst capture after its
+200 us gap, so it lost eight slots instead of one. The testbench now restores
+the mode in force, and top_plant_drop_slot and top_plant_burst_length were run
+again with the testbench of commit 83eebea in a separate build folder. The lost-slot
+plant of check_reports.py was first judged on a line that the 30-line error
+limit hid, and is now judged on the summary line. Every fault was caught:
+
+| Test | Lines that caught it |
+|---|---|
+| top_plant_drop_slot | `slots stored: register 100c reads 00000019, expected 0000001a`, the same for SLOTS_PROCESSED, `25 slots replayed into the core, 26 stored by the model` |
+| top_plant_late_switch | `mode change written at 9273.7 us, less than 10 us before the SOF at 8720.6 us`, SLOTS_STORED and SLOTS_PROCESSED 25 of 26 |
+| top_plant_clock_gap | `35 complete frames on every lane, 36 sent`, `damaged slots: register 101c reads 00000001` |
+| top_plant_burst_length | `burst still running before slot index 16, BRIDGE_STATUS 00050005`, `no SLOT record of the burst's last slot 2017` |
+| top_plant_efficiency | `SDRAM efficiency 89.81 % above the throttled 70.0 %` |
+| top_plant_checker_lost_slot | `26 model slots, 25 received, 5 matched, 1 lost`, and the ring index of every later slot |
+
+check_reports.py was also run by hand on the reports of the first three
+simulated faults. It finds slot 2022 lost (drop_slot), slot 2018 lost
+(late_switch) and an unexpected damaged flag on slot 2022 (clock_gap).
+
+The guard of the throttled build copy was seen to fail on a copy of
+bridge_ctrl.sv with the tRP line reformatted (`tRCD, tRP or tRFC not found in
+bridge_ctrl`), and `tb/tools/long_cases.py --check` on a case with two spaces
+appended (`differs from its generator`).
+
 ## Not checked
 
 * No stage file (correlator, lanes, IFFT, profile, floor, candidates) is
