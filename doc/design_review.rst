@@ -51,7 +51,7 @@ bench.
      - medium
      - During a frame the lanes write 2.133 Gb/s, which with 1.2 Gb/s of replay is 72.9 % of the raw 4.571 Gb/s, above the 70 % figure for 0.362 ms per slot.
      - Write priority, a replay FIFO of 2,048 words, the efficiency and every queue depth derived in the specification.
-     - tb-bridge-full: at full rate 69.1 % of SDRAM cycles carry data, replay FIFO high water 2,030 of 2,048, lane FIFO 97 of 512, longest core stall 2 cycles; throttled to 70 %, lane FIFO 110 and longest core stall 5 cycles, no overflow
+     - tb-bridge-full: at full rate 69.1 % of SDRAM cycles carry data, replay FIFO high water 2,030 of 2,048, lane FIFO 97 of 512, longest core stall 2 cycles; throttled to 70 %, lane FIFO 110 and longest core stall 5 cycles, no overflow. Whole chip: tb-top-stream with the SDRAM throttled and tb-top-burst (runs/full-length.md)
    * - R8
      - medium
      - With only the SDRAM clock output shifted and read data captured on clk_sdram, the write and read windows overlap by about 1.0 ns at 143 MHz before PLL jitter and skew.

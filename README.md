@@ -52,7 +52,7 @@ make stats-noise    # 10,000 noise-only slots
 make stats-users    # detection, duplicates and estimator errors with 1 to 8 users
 make tb-top-full    # one full-size slot (251 bins) through the whole chip
 make tb-top-stream  # 40 full-size slots in streaming capture at +100 and -100 ppm, SDRAM throttled
-make tb-top-burst   # a burst of 256 full-size slots, then streaming (about two hours)
+make tb-top-burst   # a burst of 256 full-size slots, then streaming (about 75 minutes)
 make tb-top-switch  # a burst of 16 slots, then 20 streaming slots, no host reset
 make tb-top-long-plant  # planted faults that the long runs must catch
 ```
@@ -85,8 +85,9 @@ that carries this README.
 | smoke test on the synthesized netlist | passed once: 102 records on top_n16 match the model, stage files not compared; the make target's own planted-fault check has not been seen to fail | runs/netlist-smoke.md |
 | every port on its pin and I/O standard | met: pin check on the synthesized netlist | make pin-check, doc/pins.rst |
 | full-size slot (251 bins) through the whole chip against the model | met: reports and every stage dump match | make tb-top-full |
-| 20 stored slots of 40 in streaming capture at +-100 ppm, four bit times of skew, SDRAM at 70 % | met: every report equal to the model's, 1.542 Gb/s of payload, SDRAM efficiency 67.3 %, 32,137 core cycles (0.643 ms) per slot, 835 us mean slot-to-report latency | runs/full-length.md |
-| burst of 16 slots, then streaming, without a host reset | met: 26 stored slots, every report equal to the model's | runs/full-length.md |
+| 20 stored slots of 40 in streaming capture at +-100 ppm, four bit times of skew, SDRAM throttled to 70 % | met: every report equal to the model's, 1.542 Gb/s of payload, measured SDRAM efficiency 67.3 %, 32,137 core cycles (0.643 ms) per slot, 835 us mean slot-to-report latency | runs/full-length.md |
+| burst of 250 or more slots captured without a gap, then replayed | met: 256 slots in one burst at +100 ppm, then 24 streaming slots, every report of the 268 stored slots equal to the model's, ring high water 59, burst drained 37.2 ms after its last slot | runs/full-length.md |
+| burst, then streaming, without a host reset | met: 16-slot burst then 20 streaming slots, 26 stored slots equal to the model's, and the tail of the 256-slot burst | runs/full-length.md |
 | whole design placed and routed on the device | met: routed on all four seeds, bitstreams packed | runs/pnr-full.md |
 | every clock met in the full design, hold too, on four seeds | not met: on seed 1 clk_sdram reaches 103.6 MHz against 143; clk_fh (178.4 of 150), clk_rpt (152.2 of 150), clk_core (68.7 of 50) and the host clock (115.3 of 100) pass; clk_rpt misses on seed 2 (139.8); hold not analysed | runs/pnr-full.md |
 | clock crossings and I/O registers in the routed design | met: 584 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.16 to 1.78 ns from fabric flop to pad against the assumed 0.5 to 2.5 ns | make crossings, make io-regs |

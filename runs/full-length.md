@@ -15,7 +15,11 @@ slot lost and no flag, and every run passed its own checks.
 top_long_stream_fast: check_reports: 20 model slots, 20 received, 20 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
 top_long_stream_slow: check_reports: 20 model slots, 20 received, 20 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
 top_long_switch:      check_reports: 26 model slots, 26 received, 26 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+top_long_burst:       check_reports: 268 model slots, 268 received, 268 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
 ```
+
+The short suite (`make tb-top-short TBTOP_JOBS=3`) passed 18 of 18 with the
+testbench of commit 83eebea.
 
 ## Streaming
 
@@ -77,9 +81,43 @@ it is odd, and slots 2018 to 2036 were stored, 26 slots in all.
 
 ## Burst
 
-`make tb-top-burst` runs a burst of 256 slots (1000 to 1255) at +100 ppm with
-the SDRAM as built, and then 24 slots in streaming capture. Its result is
-below.
+`make tb-top-burst` ran a burst of 256 consecutive slots (1000 to 1255) at
++100 ppm with the SDRAM as built, and then 24 slots in streaming capture (1256
+to 1279, 12 stored), with the mode change written halfway through slot 1255 and
+no host reset. Every one of the 256 burst slots was stored without a gap while
+the core replayed at its own pace, and all 268 stored slots were replayed to
+the end.
+
+```
+check_reports: 268 model slots, 268 received, 268 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+- Verilator: $finish at 174ms; walltime 4458.561 s; speed 51.166 us/s
+```
+
+| Figure | Value |
+|---|---|
+| slot period, fronthaul payload rate, frame rate | 499.93 us, 1.542 Gb/s, 2.133 Gb/s |
+| SDRAM words written and read | 6,457,728 each (24,096 per stored slot) |
+| SDRAM words per second, first SOF to end of run | 37.36 M written, 37.36 M read |
+| SDRAM efficiency, busy cycles | 89.9 % (as built) |
+| data beats over cycles during written frames, mean and highest | 72.4 %, 72.6 % |
+| replay FIFO high water, lane FIFO high water | 2,031 of 2,048, 98 of 512 |
+| replay FIFO empty inside a slot, longest | 3 cycles |
+| core input per slot | 32,131 to 32,133 cycles (0.6427 ms) |
+| core slot spacing, shortest and mean | 32,132 cycles (0.6426 ms), back to back |
+| ring high water | 59 entries, at 127.2 ms |
+| last burst slot complete | 128.56 ms |
+| burst drain time, to that slot's SLOT record | 37.22 ms |
+| slot-to-report latency, min, mean, max | 0.83, 19.76, 37.37 ms |
+| report records, average rate, closest two | 1,325, 7,707 per second, 433.3 ns |
+| simulated time, wall time | 173.55 ms, 4,459 s (1 h 14 min) |
+
+During the burst the core took a slot every 32,132 cycles while a new one
+arrived every 499.93 us, so the ring grew by about one entry every 4.5 slots
+and peaked at 59 entries of 341. In burst capture the writes and the replay
+overlap in every frame, so the frames carry data in 72.4 % of the SDRAM cycles
+against the 72.9 % of demand that doc/design_review.rst derives (finding R7). The streaming tail
+released the backlog further, and the last burst slot's records left the chip
+37.2 ms after its frame ended. The ring was empty at the end of the run.
 
 ## Model generation
 
@@ -136,4 +174,11 @@ appended (`differs from its generator`).
   bench (`make tb-bridge-full`) does.
 * The SDRAM words per second are averaged from the first SOF to the end of the
   run, which includes the drain after the stream. The per-stream figure in the
-  table divides the same counter by 40 slot periods.
+  streaming table divides the same counter by 40 slot periods.
+* The longer drain limit of the long runs (5 ms plus 1 ms per ring entry in use
+  when the stream ends) was not seen to fail.
+* The long runs were not run in Icarus, and no run repeated the burst at
+  -100 ppm or with the throttled SDRAM.
+* The burst's ring high water (59 entries) comes from polls every 50 us, so a
+  peak shorter than that could be missed. The ring changes once per slot, so
+  this is unlikely to hide more than one entry.
