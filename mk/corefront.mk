@@ -40,6 +40,7 @@ module ooc_lanes (input clk, input rst_n, output reg result);
   reg [225:0] stimulus;
   wire [31:0] weight_ctrl_rdata;
   wire [3:0] weight_active;
+  wire weight_switched;
   wire [1:0] loader_ready;
   wire bank_full, bank_full_id, drain_out_valid;
   wire [63:0] bank_full_desc;
@@ -47,7 +48,7 @@ module ooc_lanes (input clk, input rst_n, output reg result);
   always @(posedge clk) begin
     lfsr <= {lfsr[254:0], lfsr[255] ^ lfsr[253] ^ lfsr[250] ^ lfsr[245]};
     stimulus <= lfsr[225:0];
-    result <= ^{weight_ctrl_rdata, weight_active, loader_ready, bank_full, bank_full_id,
+    result <= ^{weight_ctrl_rdata, weight_active, weight_switched, loader_ready, bank_full, bank_full_id,
                 bank_full_desc, drain_out_valid, drain_re, drain_im};
   end
   core_lanes u_lanes (
@@ -56,7 +57,7 @@ module ooc_lanes (input clk, input rst_n, output reg result);
     .y_first(stimulus[16]), .y_last(stimulus[17]), .y_re(stimulus[33:18]), .y_im(stimulus[49:34]),
     .y_sum(stimulus[66:50]), .weight_we(stimulus[67]), .weight_index(stimulus[78:68]),
     .weight_data(stimulus[110:79]), .weight_ctrl_we(stimulus[111]), .weight_ctrl_wdata(stimulus[143:112]),
-    .weight_ctrl_rdata(weight_ctrl_rdata), .weight_active(weight_active),
+    .weight_ctrl_rdata(weight_ctrl_rdata), .weight_active(weight_active), .weight_switched(weight_switched),
     .loader_restart(stimulus[144]), .occ_claim(stimulus[145]), .loader_ready(loader_ready),
     .occ_start(stimulus[146]), .occ_desc(stimulus[210:147]),
     .bank_full(bank_full), .bank_full_id(bank_full_id), .bank_full_desc(bank_full_desc),

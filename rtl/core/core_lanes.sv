@@ -25,6 +25,7 @@ module core_lanes
   input  logic [31:0] weight_ctrl_wdata,
   output logic [31:0] weight_ctrl_rdata,
   output logic [3:0]  weight_active,
+  output logic        weight_switched,
 
   // occasion sequencing
   input  logic        loader_restart,
@@ -92,6 +93,7 @@ module core_lanes
     .ctrl_wdata   (weight_ctrl_wdata),
     .ctrl_rdata   (weight_ctrl_rdata),
     .active_index (weight_active),
+    .switched     (weight_switched),
     .restart      (loader_restart),
     .occ_claim    (occ_claim),
     .loader_ready (loader_ready),

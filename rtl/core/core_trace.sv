@@ -72,8 +72,11 @@ module core_trace (
   logic              page;
   logic [7:0]        delta;
   logic              arm, force_trigger, stop;
+  logic [EVENTS-1:0] record_hits, trigger_hits;
+  logic              force_hit;
   logic              hit_record, hit_trigger;
   logic              write_entry;
+  logic [EVENTS-1:0] entry_events;
 
   logic              ctrl_access;
   logic              mem_access;
@@ -84,16 +87,42 @@ module core_trace (
   assign force_trigger = ctrl_access && trc_we && trc_addr[13:0] == 14'h0000 && trc_wdata[1];
   assign stop          = ctrl_access && trc_we && trc_addr[13:0] == 14'h0000 && trc_wdata[2];
 
-  assign hit_record  = |(events & record_mask);
-  assign hit_trigger = |(events & trigger_mask) || force_trigger;
-  assign write_entry = running && (hit_record || !triggered && hit_trigger);
-
   // ------------------------------------------------------------------
   // Capture
   // ------------------------------------------------------------------
 
+  // Register the masked events so the memory write enable starts from flops.
+  // Every entry is written one cycle after its events, and the cycle count
+  // moves with it. Events of the arm cycle are dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_hits  <= '0;
+      trigger_hits <= '0;
+      force_hit    <= 1'b0;
+    end else if (arm) begin
+      record_hits  <= '0;
+      trigger_hits <= '0;
+      force_hit    <= 1'b0;
+    end else begin
+      record_hits  <= events & record_mask;
+      trigger_hits <= events & trigger_mask;
+      force_hit    <= force_trigger;
+    end
+  end
+
+  assign hit_record  = |record_hits;
+  assign hit_trigger = |trigger_hits || force_hit;
+  assign write_entry = running && (hit_record || !triggered && hit_trigger);
+
+  // An entry holds the recorded events, and the trigger entry the trigger
+  // events as well. Before the trigger any trigger event makes the trigger
+  // entry, so the mux needs only the triggered flag.
+  assign entry_events = triggered ? record_hits : record_hits | trigger_hits;
+
   // Before the trigger the buffer wraps freely, so it keeps the newest
   // entries. After the trigger entry, post_count more entries are written.
+  // A write in the cycle of a stop still counts, because its events came
+  // before the stop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running       <= 1'b0;
@@ -116,8 +145,6 @@ module core_trace (
         wrapped     <= 1'b0;
         write_index <= '0;
         delta       <= '0;
-      end else if (stop) begin
-        running <= 1'b0;
       end else if (running) begin
         if (write_entry) begin
           write_index <= write_index + 1'b1;
@@ -136,6 +163,9 @@ module core_trace (
           if (post_left == 1)
             running <= 1'b0;
         end
+
+        if (stop)
+          running <= 1'b0;
       end
     end
   end
@@ -150,7 +180,7 @@ module core_trace (
     .clk     (clk),
     .wr_en   (write_entry),
     .wr_addr (write_index),
-    .wr_data ({delta, events}),
+    .wr_data ({delta, entry_events}),
     .rd_en   (mem_access && !running),
     .rd_addr ({page, trc_addr[13:2]}),
     .rd_data (mem_rd_data)

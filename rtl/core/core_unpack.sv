@@ -21,6 +21,7 @@ module core_unpack
   input  logic        bank_free,
   input  logic        bank_free_id,
   output logic        synced,
+  output logic        lock_found,
   output logic        abort_pulse,
   output logic        loader_restart,
   output logic        occ_claim,
@@ -60,6 +61,7 @@ module core_unpack
   logic [5:0]  flush_left;
   logic [1:0]  bank_busy;
   logic        occ_open;
+  logic        locked;
 
   // header fields
   logic [7:0]  head_bins;
@@ -133,11 +135,14 @@ module core_unpack
       skip_desc      <= '0;
       abort_pulse    <= 1'b0;
       loader_restart <= 1'b0;
+      locked         <= 1'b0;
+      lock_found     <= 1'b0;
     end else begin
       occ_start      <= 1'b0;
       skip_valid     <= 1'b0;
       abort_pulse    <= 1'b0;
       loader_restart <= 1'b0;
+      lock_found     <= 1'b0;
 
       if (bank_free)
         bank_busy[bank_free_id] <= 1'b0;
@@ -145,13 +150,19 @@ module core_unpack
       if (abort_now) begin
         state       <= S_ABORT;
         abort_pulse <= 1'b1;
+        locked      <= 1'b0;
         flush_left  <= 6'(FLUSH_CYCLES - 1);
       end else begin
         case (state)
+          // a word dropped here means the stream is no longer followed
           S_H0: begin
-            if (live && rp_valid && rp_data[32] && enable) begin
-              h0    <= rp_data[31:0];
-              state <= S_H1;
+            if (live && rp_valid) begin
+              if (rp_data[32] && enable) begin
+                h0    <= rp_data[31:0];
+                state <= S_H1;
+              end else begin
+                locked <= 1'b0;
+              end
             end
           end
 
@@ -168,15 +179,18 @@ module core_unpack
                 occ_desc[D_BINS +: 8]       <= head_bins;
                 occ_desc[D_GAP_FIRST +: 12] <= rp_data[31:20];
                 occ_desc[D_GAP_COUNT +: 12] <= rp_data[19:8];
-                bin_count      <= head_bins;
-                occ       <= 1'b0;
-                skip_left <= skip_words;
+                bin_count  <= head_bins;
+                occ        <= 1'b0;
+                skip_left  <= skip_words;
+                locked     <= 1'b1;
+                lock_found <= !locked;
                 if (bins_ok)
                   state <= S_WAIT;
                 else
                   state <= S_SKIP;
               end else begin
-                state <= S_H0;
+                locked <= 1'b0;
+                state  <= S_H0;
               end
             end
           end

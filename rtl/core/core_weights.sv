@@ -15,6 +15,7 @@ module core_weights (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]  ctrl_rdata,
   output logic [3:0]   active_index,
+  output logic         switched,
 
   // sequencing
   input  logic         restart,
@@ -81,6 +82,7 @@ module core_weights (
       pending      <= 1'b0;
       shadow_index <= '0;
       active_index <= '0;
+      switched     <= 1'b0;
       read_copy    <= 1'b0;
       boot         <= 1'b1;
       run          <= 1'b0;
@@ -92,8 +94,9 @@ module core_weights (
       hold         <= 1'b0;
       hold_occ     <= 1'b0;
     end else begin
-      boot   <= 1'b0;
-      finish <= {finish[1:0], run && count == 3'd7};
+      boot     <= 1'b0;
+      switched <= 1'b0;
+      finish   <= {finish[1:0], run && count == 3'd7};
 
       if (ctrl_we) begin
         shadow_index <= ctrl_wdata[11:8];
@@ -113,6 +116,7 @@ module core_weights (
         if (start_switch && (pending || (ctrl_we && ctrl_wdata[0]))) begin
           read_copy    <= !read_copy;
           active_index <= ctrl_we ? ctrl_wdata[11:8] : shadow_index;
+          switched     <= 1'b1;
           pending      <= 1'b0;
         end
       end else if (run) begin

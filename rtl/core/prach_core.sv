@@ -47,6 +47,7 @@ module prach_core (
   logic [31:0] weight_ctrl_wdata;
   logic [31:0] weight_ctrl_rdata;
   logic [3:0]  weight_active;
+  logic        weight_switched;
   logic        slot_count_inc;
   logic        user_count_inc;
   logic        abort_pulse;
@@ -89,6 +90,7 @@ module prach_core (
   logic        bank_free;
   logic        bank_free_id;
   logic        synced;
+  logic        lock_found;
   logic        loader_restart;
   logic        occ_claim;
   logic        occ_start;
@@ -117,6 +119,7 @@ module prach_core (
     .bank_free      (bank_free),
     .bank_free_id   (bank_free_id),
     .synced         (synced),
+    .lock_found     (lock_found),
     .abort_pulse    (abort_pulse),
     .loader_restart (loader_restart),
     .occ_claim      (occ_claim),
@@ -205,6 +208,7 @@ module prach_core (
     .weight_ctrl_wdata (weight_ctrl_wdata),
     .weight_ctrl_rdata (weight_ctrl_rdata),
     .weight_active     (weight_active),
+    .weight_switched   (weight_switched),
     .loader_restart    (loader_restart),
     .occ_claim         (occ_claim),
     .loader_ready      (loader_ready),
@@ -256,24 +260,11 @@ module prach_core (
   assign rf_data = {rec_first, rec_word};
 
   // trace events
-  logic       synced_seen;
-  logic [3:0] set_seen;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      synced_seen <= 1'b0;
-      set_seen    <= '0;
-    end else begin
-      synced_seen <= synced;
-      set_seen    <= weight_active;
-    end
-  end
-
   assign events = {
     occ_start & occ_desc[prach_pkg::D_FLAGS + prach_pkg::FLAG_REPLAYED],
     occ_start & occ_desc[prach_pkg::D_OCC],
-    synced & ~synced_seen,
-    weight_active != set_seen,
+    lock_found,
+    weight_switched,
     slot_count_inc,
     user_count_inc,
     abort_pulse,
