@@ -332,11 +332,23 @@ resets to 0 unless its table gives another reset value.
 Trace
 -----
 
-The trace writes one 32-bit entry in every clk_core cycle in which a recorded
-event fires: bits 23:0 hold the events and bits 31:24 the clk_core cycles since
-the previous entry, saturating at 255. The memory holds 8,192 entries. Once
-armed it fills as a ring. The first trigger event writes the trigger entry,
-capture stops TRACE_POST entries later, and the oldest entry is then at
+The trace writes one 32-bit entry for every clk_core cycle in which an event
+selected by TRACE_RECORD fires. Bits 23:0 of the entry hold the events of that
+cycle masked with TRACE_RECORD. The first cycle in which an event selected by
+TRACE_TRIGGER fires (or TRACE_CTRL bit 1 is written) writes the trigger entry,
+whether or not its events are recorded. This entry holds the events of its
+cycle that TRACE_RECORD or TRACE_TRIGGER selects, so it always shows what
+triggered it. An entry written by TRACE_CTRL bit 1 alone holds no trigger
+event.
+
+Bits 31:24 hold the clk_core cycles from the cycle of the previous entry's
+events to the cycle of this entry's events, saturating at 255. For the first
+entry after arming they count from the cycle of the TRACE_CTRL write that armed
+the capture. Events in that cycle, and in the cycle of a stop, are not
+recorded.
+
+The memory holds 8,192 entries. Once armed it fills as a ring. Capture stops
+TRACE_POST entries after the trigger entry, and the oldest entry is then at
 TRACE_START. Events from clk_sdram and clk_rpt are sent at most once every 16
 source cycles, so events close together there merge into one.
 
@@ -414,9 +426,9 @@ source cycles, so events close together there merge into one.
    * - 11
      - SLOT record accepted by the report FIFO
    * - 12
-     - active weight set switched
+     - weight commit took effect: the store switched copies for the preload of antenna 0 of occasion 0, whether or not the set index changed
    * - 13
-     - core locked onto the replay stream
+     - core locked onto the replay stream: the first header pair taken after a clk_core reset, an abort, or replay words dropped while the core looked for a header
    * - 14
      - occasion 1 start
    * - 15
@@ -437,6 +449,13 @@ source cycles, so events close together there merge into one.
      - record taken by the report link (clk_rpt)
    * - 23
      - release request raised (clk_rpt)
+
+Event 13 fires once per acquisition, not once per slot (event 0 marks every
+header word). The core stays locked while it takes slot after slot, and a
+stall of the replay stream inside a slot does not end the lock. When the bridge
+restarts the replay after the stream starved, the new header aborts the slot in
+progress (event 9), and event 13 fires again at that header pair. Words that
+the core drops while CORE_CTRL bit 0 is clear also end the lock.
 
 Report link
 -----------

@@ -257,20 +257,34 @@ domain. Addresses other than its three registers read 0.
 Trace
 -----
 
-``core_trace`` writes one 32-bit entry in every clk_core cycle in which a
-recorded event fires. Bits 23:0 of an entry hold the 24 events and bits 31:24
-the clk_core cycles since the previous entry (since arming for the first),
-saturating at 255. The memory holds 8,192 entries in 16 block RAMs. It is read
-through the clk_core register port, so the readout needs no clock crossing of
-its own and the memory is a lib_ram_1clk.
+``core_trace`` keeps the entries that the Trace section of doc/interface.rst
+defines: the events of a cycle masked with TRACE_RECORD, the trigger events
+added in the trigger entry, and an 8-bit cycle count. The memory holds 8,192
+entries in 16 block RAMs. It is read through the clk_core register port, so the
+readout needs no clock crossing of its own and the memory is a lib_ram_1clk.
+
+The events are masked with TRACE_RECORD and TRACE_TRIGGER and registered
+(record_hits, trigger_hits, with force_hit for TRACE_CTRL bit 1) before any
+decision is taken. The write enable, the write index and the trigger logic
+therefore start from flops, and every entry is written one clk_core cycle after
+its events. Because the delay is the same for every entry, the cycle count
+between entries is exact. The count restarts at 0 on the arming write, so the
+first entry counts from that write. The arming write clears the stage, which
+drops the events of its own cycle, and a write in the cycle of a stop still
+counts, because its events came before the stop.
 
 After TRACE_CTRL bit 0 is written, the memory fills as a ring and keeps the
-newest entries. The first cycle in which a trigger event fires (or TRACE_CTRL
-bit 1 is written) writes the trigger entry, whether or not its events are
-recorded. Capture stops after TRACE_POST more entries, or at once on TRACE_CTRL
-bit 2. The oldest entry is then at TRACE_START. The memory holds TRACE_STATUS
-bits 12:0 entries, or all 8,192 once the wrapped bit is set, and the newest
-entry sits just before the next write index.
+newest entries. Capture stops after TRACE_POST more entries past the trigger
+entry, or on TRACE_CTRL bit 2. The oldest entry is then at TRACE_START. The
+memory holds TRACE_STATUS bits 12:0 entries, or all 8,192 once the wrapped bit
+is set, and the newest entry sits just before the next write index.
+
+Events 12 and 13 come from flops in the core. ``core_weights`` raises
+``switched`` in the cycle after it swaps its copies, which is the cycle in
+which WEIGHT_STATUS shows the committed index. ``core_unpack`` keeps a
+``locked`` flag, set when it takes a header pair and cleared by an abort, by
+its reset and by a word that it drops in S_H0 or S_H1. ``lock_found`` is raised
+with S_WAIT or S_SKIP when the flag was clear.
 
 .. list-table:: Trace registers (clk_core)
    :header-rows: 1
