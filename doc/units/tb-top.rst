@@ -379,7 +379,7 @@ entry must be at least 1.
      - before the stop: TRACE_CTRL 1, TRACE_STATUS running and triggered, reads 0xDEADDEAD. After it: TRACE_CTRL 0, TRACE_STATUS triggered only, TRACE_START 0, TRACE_TRIGGER_INDEX at the first entry with bit 2. Every entry non-empty and inside TRACE_RECORD. Entries per event for S slots and U USER records: bits 0, 5, 6, 7 2S each; bits 1, 10 U; bits 2, 11, 14, 16, 17, 20, 21, 23 S; bit 22 U + S; bits 8, 9, 15, 18, 19 none. RELEASES_SENT equals S. Order: occasion starts alternate between occasions 0 and 1 (bit 14), records written and records accepted each follow the model's record types, SOF and EOF alternate, EOF k before header k written (bit 17), both header words of slot k before its occasion 0 starts, occasion start before bank full before bank free, SLOT record written before accepted and before its release request and acknowledge, record k taken by the link after it was written. Timestamps as above
    * - top_trace_trigger
      - TRACE_RECORD bits 10 and 11, TRACE_TRIGGER bit 11, TRACE_POST 10
-     - the capture ends by itself: TRACE_STATUS 0x20000 plus next index U0 + 11 (U0 the USER records of the first slot), TRACE_CTRL 0, TRACE_TRIGGER_INDEX U0, TRACE_START 0. Entries 0 to U0 + 10 hold exactly bit 10 or bit 11 in the model's record order, timestamps as above. TRACE_STATUS is unchanged after the run. With the chip idle: trigger now gives TRACE_STATUS 0x30001 and TRACE_TRIGGER_INDEX 0 and keeps the capture running, stop gives 0x20001 and an entry 0 with no event, and a stop before any trigger gives 0
+     - the capture ends by itself: TRACE_STATUS 0x20000 plus next index U0 + 11 (U0 the USER records of the first slot), TRACE_CTRL 0, TRACE_TRIGGER_INDEX U0, TRACE_START 0. Entries 0 to U0 + 10 hold exactly bit 10 or bit 11 in the model's record order, timestamps as above. TRACE_STATUS is unchanged after the run. With the chip idle: trigger now gives TRACE_STATUS 0x30001 and TRACE_TRIGGER_INDEX 0 and keeps the capture running, stop gives 0x20001 and an entry 0 with no event, and a stop before any trigger gives 0. Then, armed with every event but 12 recorded, TRACE_TRIGGER bit 12 and TRACE_POST 0, a commit of the active set index is taken at once (WEIGHT_CTRL bit 0 reads 0, WEIGHT_STATUS unchanged), TRACE_STATUS reads 0x20001, TRACE_TRIGGER_INDEX 0, and entry 0 holds exactly bit 12
 
 Neither test fills the 8,192 entries (the short run gives about 350). The
 wrapped ring, TRACE_START above 0, status bit 18 and page 1 are covered by
@@ -397,8 +397,8 @@ about 72 slots of 330 us each, which is why top_trace_wrap runs outside CI.
      - armed before the core script, TRACE_RECORD 0xFF7C35, TRACE_TRIGGER bit 13, TRACE_POST 8,191. RPT_CTRL is 0 from before the script until the core's report port has been refused for 20 us, then 1. Stopped after the ring has drained
      - event 13 exactly once, between the first header word and the first occasion start, at TRACE_TRIGGER_INDEX. Event 12 twice: the script's commit before the first occasion start, and set 6 after occasion 1 of slot 2 starts and before occasion 0 of slot 3. WEIGHT_STATUS 6 at the end. Event 4 before the link takes its first record, with no record accepted and no second event 4 until then, and a record taken between any two later events 4. Records accepted in the model's order. Events of clk_sdram and clk_rpt against the source, see below
    * - top_trace_starved
-     - TRACE_RECORD 0x0042ED, TRACE_TRIGGER bit 9, TRACE_POST 8,191. clk_sdram is held in reset for 7 us from the first clk_core cycle of occasion 0 of slot 1, then capture is set up again
-     - event 9 exactly once, at TRACE_TRIGGER_INDEX, and SLOTS_ABORTED 1. An event 3 between the occasion hit by the reset and the abort, a header word after the abort, occasion 1 of the aborted slot never started. Banks full one fewer than occasion starts, SLOT records half the banks full. Every event 3 inside a slot in progress, from a header word until its occasion 1 starts and then until that bank is full
+     - TRACE_RECORD 0x0062ED, TRACE_TRIGGER bit 9, TRACE_POST 8,191. clk_sdram is held in reset for 7 us from the first clk_core cycle of occasion 0 of slot 1, then capture is set up again
+     - event 9 exactly once, at TRACE_TRIGGER_INDEX, and SLOTS_ABORTED 1. An event 3 between the occasion hit by the reset and the abort, a header word after the abort, occasion 1 of the aborted slot never started. Banks full one fewer than occasion starts, SLOT records half the banks full. Every event 3 inside a slot in progress, from a header word until its occasion 1 starts and then until that bank is full. Event 13 exactly twice: after the second header word and before the first occasion start, and after the second header word that follows the abort and before the next occasion start
    * - top_trace_wrap (``make tb-top-long``)
      - top_trace_wrap_n16 (80 slots, written by tests/cases/make_top_trace_wrap.py), every event recorded, TRACE_TRIGGER bit 2, TRACE_POST 8,191
      - the capture ends by itself with TRACE_STATUS running 0, triggered 1, wrapped 1, and TRACE_START and TRACE_TRIGGER_INDEX equal to the next write index, above 0. All 8,192 entries are read through both pages (TRACE_PAGE reads 1 afterwards) and unrolled from TRACE_START. The oldest entry holds the triggering SLOT record. Every entry is non-empty with a delta of at least 1. Records written and accepted follow the model from the first SLOT record on, at least 100 of each. Occasion starts alternate between occasions 0 and 1, SOF and EOF alternate, and record gaps match the report port as above
@@ -476,12 +476,6 @@ specification.
 * Trace event 0 fires for each header word, so a slot gives two entries with
   it. Event 14 sets bit 5 in the same entry, because occasion 1 starting is an
   occasion start.
-* An entry holds only the events that TRACE_RECORD selects. An entry written
-  by trigger now holds the recorded events of that cycle, none on an idle chip.
-* Event 13 marks the core locking onto the replay stream after it was
-  unlocked, so a clean run gives it once, at the first header pair.
-* Event 12 fires at every switch of the weight copies, including a commit that
-  keeps the set index, because the weights in use change.
 * A 16-cycle hold-off starts when the sender passes events on, and events that
   fire during it leave together when it ends. Events that fire with the sender
   idle leave at once, so two events a few cycles apart can still make two

@@ -37,6 +37,7 @@ module tb_top;
   localparam logic [15:0] RX_RELOCK_TIME   = 16'h1078;
   localparam logic [15:0] CORE_CTRL        = 16'h2000;
   localparam logic [15:0] THRESHOLD        = 16'h200c;
+  localparam logic [15:0] WEIGHT_CTRL      = 16'h2014;
   localparam logic [15:0] WEIGHT_STATUS    = 16'h2018;
   localparam logic [15:0] SLOTS_PROCESSED  = 16'h201c;
   localparam logic [15:0] USERS_REPORTED   = 16'h2020;

@@ -531,13 +531,40 @@
     expect_trace_register(TRACE_CTRL, 32'h0, "TRACE_CTRL after a stop before the trigger");
     expect_trace_register(TRACE_STATUS, 32'h0, "stopped before the trigger, nothing written");
     $display("%0t tb_top: trigger now and stop checked", $realtime);
+
+    trace_commit_same_set();
+  endtask
+
+  // With the loader holding antenna 0 of occasion 0, a commit takes effect at
+  // once. It keeps the set index here, and event 12 must still fire. The event
+  // is left out of TRACE_RECORD, so only the trigger entry can hold it.
+  task automatic trace_commit_same_set();
+    logic [31:0] active;
+    logic [23:0] trigger;
+    trigger = 24'(1 << EV_WEIGHT_SWITCH);
+    read_reg(WEIGHT_STATUS, active);
+    trace_arm(~trigger, trigger, 0);
+    write_reg(WEIGHT_CTRL, {20'd0, active[3:0], 8'h01});
+    $display("%0t tb_top: weight set %0d committed again on the idle chip", $realtime, active[3:0]);
+    expect_reg(WEIGHT_CTRL, 32'h1, 32'h0, "commit taken at once on the idle chip");
+    expect_reg(WEIGHT_STATUS, 32'hf, 32'(active[3:0]), "set index kept by the commit");
+    expect_trace_register(TRACE_STATUS, 32'h0002_0001, "commit wrote the trigger entry and ended the capture");
+    expect_trace_register(TRACE_TRIGGER_INDEX, 32'h0, "trigger entry of the commit at entry 0");
+    read_trace(1);
+    if (has_plant("commit_entry"))
+      trace_entries[0][EV_WEIGHT_SWITCH] = 1'b0;
+    if (trace_entries[0][23:0] != trigger)
+      fail($sformatf("trigger entry of the commit %h, expected only the weight switch %h", trace_entries[0],
+                     trigger));
+    else
+      $display("%0t tb_top: commit with the same set index traced as event 12 in the trigger entry", $realtime);
   endtask
 
   localparam logic [15:0] SLOTS_ABORTED = 16'h2024;
 
   // events recorded by the switch run and the starved run
   localparam logic [23:0] SWITCH_RECORDED = 24'hff_7c35;
-  localparam logic [23:0] STARVED_RECORDED = 24'h00_42ed;
+  localparam logic [23:0] STARVED_RECORDED = 24'h00_62ed;
 
   // first entry from `first` on that holds the event, -1 when there is none
   function automatic int entry_after(input int event_bit, input int first);
@@ -829,6 +856,8 @@
     int          start;
     int          starved;
     int          outside;
+    int          lock;
+    int          header;
     bit          in_slot;
     bit          header_seen;
     bit          open_occasions [$];
@@ -846,6 +875,10 @@
       trace_entries[trace_count - 1][EV_ABORTED] = 1'b1;
     if (has_plant("bank_extra"))
       trace_entries[0][EV_BANK_FULL] = 1'b1;
+    if (has_plant("lock_kept"))
+      for (int i = 1; i < trace_count; i++)
+        if (entry_of(EV_LOCKED, 0) < i)
+          trace_entries[i][EV_LOCKED] = 1'b0;
     expect_recorded_only(STARVED_RECORDED, -1);
     check_deltas();
 
@@ -872,6 +905,24 @@
       fail("no header word taken after the abort");
     if (abort >= 0 && entry_after(EV_OCC1_START, start) >= 0 && entry_after(EV_OCC1_START, start) < abort)
       fail("occasion 1 of the aborted slot started");
+
+    // The core locks at the first header pair and again at the header pair
+    // after the abort, and stays locked through the slots in between.
+    expect_event_count(EV_LOCKED, 2, "core locked at the first slot and after the abort");
+    lock = entry_of(EV_LOCKED, 0);
+    header = entry_of(EV_HEADER_TAKEN, 1);
+    if (lock < 0 || header < 0 || lock <= header || lock > occasion0_entry(0))
+      fail($sformatf("first lock at entry %0d, second header word at %0d, first occasion start at %0d", lock,
+                     header, occasion0_entry(0)));
+    lock = entry_of(EV_LOCKED, 1);
+    header = (abort >= 0) ? entry_after(EV_HEADER_TAKEN, abort) : -1;
+    if (header >= 0)
+      header = entry_after(EV_HEADER_TAKEN, header + 1);
+    $display("tb_top: locks at entries %0d and %0d, second header word after the abort at entry %0d",
+             entry_of(EV_LOCKED, 0), lock, header);
+    if (lock < 0 || header < 0 || lock <= header || lock > entry_after(EV_OCC_START, header))
+      fail($sformatf("lock after the abort at entry %0d, second header word after it at %0d, next occasion start at %0d",
+                     lock, header, entry_after(EV_OCC_START, header)));
 
     // The aborted occasion never raises bank full.
     if (entry_count(EV_BANK_FULL) != entry_count(EV_OCC_START) - 1)
