@@ -83,6 +83,8 @@ def main():
     parser.add_argument("--allow", default="", help="comma list: damaged, gap, replayed, lost, incomplete")
     parser.add_argument("--require", default="", help="comma list of flags that must appear")
     parser.add_argument("--min-slots", type=int, default=1, help="complete slots that must arrive")
+    parser.add_argument("--ring-restart", action="store_true",
+                        help="a clk_sdram reset may clear the ring once, so ring indices start again at 0")
     args = parser.parse_args()
     allow = {a for a in args.allow.split(",") if a}
     require = {a for a in args.require.split(",") if a}
@@ -111,6 +113,10 @@ def main():
         ring_shift[slot] = missing
         if slot not in arrived:
             missing += 1
+
+    # After a clk_sdram reset the ring starts again at entry 0, so the first
+    # slot received at entry 0 against a higher model entry restarts the count.
+    restart = None
 
     errors = []
     seen = {}
@@ -144,9 +150,16 @@ def main():
             continue
         mine = [masked(r, extra, bool(extra & GAP)) for r in records]
         theirs = [masked(r, extra, bool(extra & GAP)) for r in model[slot]]
-        if ring_shift[slot] and theirs and kind(theirs[-1]) == SLOT:
+        if theirs and kind(theirs[-1]) == SLOT:
             words = list(theirs[-1])
             ring = ((words[1] >> 16) - ring_shift[slot]) % RING_SLOTS
+            if args.ring_restart and restart is None and ring != 0 and kind(mine[-1]) == SLOT \
+                    and mine[-1][1] >> 16 == 0:
+                restart = slot
+                print("check_reports: ring restarts at 0 with slot %d" % slot)
+            if restart is not None:
+                between = order[order.index(restart):order.index(slot)]
+                ring = sum(1 for s in between if s in arrived) % RING_SLOTS
             words[1] = (ring << 16) | (words[1] & 0xFFFF)
             theirs[-1] = tuple(words)
         if mine != theirs:
