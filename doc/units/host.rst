@@ -286,6 +286,10 @@ which WEIGHT_STATUS shows the committed index. ``core_unpack`` keeps a
 its reset and by a word that it drops in S_H0 or S_H1. ``lock_found`` is raised
 with S_WAIT or S_SKIP when the flag was clear.
 
+Neither synthesis nor place and route has been run since the event stage was
+added, so the trace memory write enable in runs/pnr-full.md is the path before
+the change.
+
 .. list-table:: Trace registers (clk_core)
    :header-rows: 1
 

@@ -541,6 +541,8 @@ Results
      - top_trace_wrap passes in 547 s (29.4 ms simulated). The ring wraps at 25.4 ms and the capture ends at 25.9 ms with TRACE_STATUS 0x60095, so TRACE_START and TRACE_TRIGGER_INDEX are 149. The window holds records 31 to 2,405 written and accepted in the model's order, and 2,224 record gaps timed exactly plus 150 through a saturated delta. The 80 slots give about 8,800 entries against the 8,341 needed, a margin of about 4 slots. The first attempt, which left the capture to the end of the run, stopped waiting for the ring 5 ms after the stream with 21 of 80 slots released, before the ring had wrapped. Its status, TRACE_START, TRACE_TRIGGER_INDEX and sequence checks all failed on the unwrapped capture
    * - top_trace_starved
      - fails on one rule, unrecorded events in entries. Everything else agrees: occasion 0 of slot 1 starts at entry 10, the stream starves at entry 11, the slot is aborted at entry 14 (the trigger), SLOTS_ABORTED reads 1, and each of the 3 starved entries lies inside a slot in progress.
+   * - ``make tb-top-short TBTOP_JOBS=3`` after the trace fixes (Verilator)
+     - 21 passed, 1 failed, top_usb_power_up as expected (USB word 20000000 taken while the host port is in reset). top_trace_switch: 372 entries, event 13 once, event 12 twice, the report FIFO full at entry 170 after 128 records, 22 clk_sdram entries for 25 source cycles and 164 clk_rpt entries. top_trace_starved: abort at entry 14, locks at entries 2 and 17 (second header word after the abort at 16), reports pass with ``--ring-restart``. top_trace_trigger: the idle commit of set 0 gives entry 0 with bit 12 alone
 
 .. list-table:: Icarus whole-chip runs, 6 side by side
    :header-rows: 1
@@ -587,27 +589,42 @@ when the testbench counted a busy answer as a timeout.
 Findings of the new trace tests
 -------------------------------
 
-Three rules of the trace tests fail on this RTL. Each is kept in the suite as
-a miss, and the RTL is not changed here.
+Three rules of the trace tests failed on the first RTL, and the RTL and the
+interface document were changed to meet them.
 
-1. Entries hold events that TRACE_RECORD does not select (top_trace_switch
-   entry 4 holds event 3 next to event 13, top_trace_starved entries 0, 2, 40
-   and 60 hold events 17, 13 and 22 next to recorded ones). core_trace writes
-   every event of the cycle into the entry and uses TRACE_RECORD only to decide
-   whether to write. The interface document says only that bits 23:0 hold the
-   events. Either the entry is masked with TRACE_RECORD, or the interface
-   document states that an entry holds every event of its cycle and the
-   decision above changes.
-2. Event 12 is logged once instead of twice. It fires when the active set
-   index changes (``weight_active`` against its copy in prach_core), so the
-   script's first commit, which switches the copies but keeps index 0, leaves
-   no entry. A commit of new weights under the same index is invisible in the
-   trace.
-3. Event 13 is logged five times for five slots, one cycle after each slot's
-   second header word. It fires on the rising edge of the unpacker's header
-   lock, which falls at the end of every slot. The interface document names it
-   the core locking onto the replay stream and does not say whether that
-   happens once or once per slot.
+1. Entries held events that TRACE_RECORD does not select (top_trace_switch
+   entry 4 held event 3 next to event 13, top_trace_starved entries 0, 2, 40
+   and 60 held events 17, 13 and 22 next to recorded ones), because core_trace
+   wrote every event of the cycle and used TRACE_RECORD only to decide whether
+   to write. core_trace now masks the events, and the trigger entry adds the
+   trigger events of its cycle.
+2. Event 12 was logged once instead of twice. It fired when the active set
+   index changed, so the script's first commit, which switches the copies but
+   keeps index 0, left no entry. It now comes from the weight store's swap.
+3. Event 13 was logged five times for five slots, on the rising edge of the
+   unpacker's header lock, which falls at the end of every slot. It now fires
+   once per acquisition.
+
+Once its trace checks passed, top_trace_starved reached its report check and
+failed on five slots: the slots stored after the clk_sdram reset carry ring
+indices 0 to 4, where the checker expected 1 to 5. The specification's reset
+table says that the reset clears the ring pointers, and the same five errors
+appear when the checker is run on the reports of the first RTL, so the checker
+was wrong. It now takes ``--ring-restart``, which lets the ring start again at
+entry 0 once, and only top_trace_starved passes it.
+
+Checks seen to fail for these changes: with the trigger events left out of the
+entry (``entry_events`` set to the recorded events alone), top_trace_trigger
+fails with "trigger entry of the commit 23000000, expected only the weight
+switch 001000". With the abort no longer clearing the lock, top_trace_starved
+fails with "trace event 13 (core locked at the first slot and after the
+abort): 1 entries, expected 2" and on the lock's place after the abort. The
+checker with ``--ring-restart`` fails on a received ring index raised by one
+after the restart (1 problem) and on a restart slot not at entry 0
+(4 problems). Without the option it fails the unchanged reports with 5
+problems. The testbench plants ``commit_entry`` (bit 12 cleared in the read
+entry) and ``lock_kept`` (every lock after the first removed) fail the same
+checks with their own messages.
 
 Checks of the new tests seen to fail: top_usb_power_up on the RTL as it is
 (word taken in reset, never answered). With ``+plant=`` on the

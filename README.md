@@ -150,6 +150,3 @@ reason.
     in which a lane that never joined takes its next SOF into the open slot.
     Its checks skip the words of damaged slots, so the models were not rerun
     on the new rule.
-16. top_trace_switch and top_trace_starved fail on three trace rules. Entries
-    hold events outside TRACE_RECORD, event 12 fires only when the set index
-    changes, and event 13 fires once per slot (doc/units/tb-top.rst).
