@@ -4,7 +4,8 @@ HOST_DIR  := $(BUILD)/host
 HOST_LIB  := rtl/core/prach_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 HOST_SIM  := $(sort $(wildcard rtl/tech/ecp5/*.sv rtl/lib/sim/*.sv))
 HOST_VLT  := --lint-only -Wall --timescale 1ns/1ps rtl/host/lint.vlt
-HOST_PNR  := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1
+HOST_NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
+HOST_PNR  := $(HOST_NEXTPNR) --seed 1
 
 .PHONY: host-lint host-ooc
 
@@ -45,3 +46,38 @@ host-ooc: $(HOST_DIR)/ooc/host_top.json $(HOST_DIR)/ooc/report_link.json $(HOST_
 	  sed -n '/Routing complete/,$$p' $(HOST_DIR)/ooc/$${unit}_pnr.log | grep "Max frequency" \
 	    || { echo "host-ooc: no routed timing for $$unit"; exit 1; }; \
 	done
+
+# host_top and report_link on several seeds, three side by side, one core each
+HOST_OOC_SEEDS ?= 1 2 3
+HOST_OOC_CHECK  = $(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); \
+                  f = [v['achieved'] for v in r['fmax'].values()]; print(sys.argv[2], 'fmax', f); \
+                  sys.exit(0 if f and min(f) >= float(sys.argv[3]) else 1)"
+
+.PHONY: host-ooc-seeds host-depth host-depth-full
+
+host-ooc-seeds: $(HOST_DIR)/ooc/host_top.json $(HOST_DIR)/ooc/report_link.json
+	@status=0; for unit in report_link:200 host_top:133; do \
+	  name=$${unit%%:*}; freq=$${unit##*:}; \
+	  for seed in $(HOST_OOC_SEEDS); do \
+	    dir=$(HOST_DIR)/ooc/$$name-seed$$seed; \
+	    mkdir -p $$dir && rm -f $$dir/report.json $$dir/pnr.log; \
+	    echo "host-ooc-seeds: $$name at $$freq MHz, seed $$seed started"; \
+	    ( $(HOST_NEXTPNR) --seed $$seed --threads 1 --json $(HOST_DIR)/ooc/$$name.json --freq $$freq \
+	        --report $$dir/report.json --detailed-timing-report --log $$dir/pnr.log > /dev/null 2>&1 ) & \
+	  done; wait; \
+	  for seed in $(HOST_OOC_SEEDS); do \
+	    dir=$(HOST_DIR)/ooc/$$name-seed$$seed; \
+	    grep -E "Max frequency for clock" $$dir/pnr.log | tail -1 || echo "host-ooc-seeds: no timing in $$dir/pnr.log"; \
+	    $(HOST_OOC_CHECK) $$dir/report.json "host-ooc-seeds: $$name seed $$seed" $$freq || status=1; \
+	  done; \
+	done; exit $$status
+
+# LUT levels between registers of each clock, out of context and in the whole
+# design's netlist (make synth). A cone deeper than the limit fails.
+host-depth: $(HOST_DIR)/ooc/host_top.json $(HOST_DIR)/ooc/report_link.json
+	$(PYTHON) flow/lut_depth.py $(HOST_DIR)/ooc/report_link.json --clock '^clk_rpt$$' --limit 4 --show 5
+	$(PYTHON) flow/lut_depth.py $(HOST_DIR)/ooc/host_top.json --clock '^clk_host$$' --limit 4 --show 5
+
+host-depth-full: $(FLOW_DIR)/$(TOP).json
+	$(PYTHON) flow/lut_depth.py $< --clock '^clk_rpt$$' --limit 5 --show 10
+	$(PYTHON) flow/lut_depth.py $< --clock '^usb_clk$$' --limit 5 --show 10
