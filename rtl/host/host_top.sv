@@ -88,7 +88,9 @@ module host_top (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  lib_io_out_reg #(.W(3)) u_io_ctrl (
+  // The strobes start high from configuration and stay high while rst_n is
+  // low, because every next value is inactive in reset.
+  lib_io_out_reg #(.W(3), .INIT(3'b111)) u_io_ctrl (
     .clk (clk_host),
     .d   ({rd_next, wr_next, oe_next}),
     .pin ({usb_rd_n, usb_wr_n, usb_oe_n})
@@ -130,29 +132,37 @@ module host_top (
   logic [31:0] rx_mem [RX_DEPTH];
   logic [2:0]  rx_wr_ptr, rx_rd_ptr;
   logic [3:0]  rx_count;
-  logic        rx_push, rx_pop, rx_valid;
+  logic        rx_push, rx_load, rx_pop, rx_valid;
   logic [31:0] rx_word;
 
-  assign rx_push  = !rxf_q && !rd_seen && !oe_seen;
-  assign rx_valid = (rx_count != 0);
-  assign rx_word  = rx_mem[rx_rd_ptr];
+  assign rx_push = !rxf_q && !rd_seen && !oe_seen;
 
   always_ff @(posedge clk_host) begin
     if (rx_push)
       rx_mem[rx_wr_ptr] <= din_q;
   end
 
+  // The oldest word waits in rx_word for the command parser, and is refilled
+  // in the cycle after the parser takes it, which keeps the count's cone small.
+  assign rx_load = (rx_count != 0) && !rx_valid;
+
   always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       rx_wr_ptr <= '0;
       rx_rd_ptr <= '0;
       rx_count  <= '0;
+      rx_valid  <= 1'b0;
+      rx_word   <= '0;
     end else begin
       if (rx_push)
         rx_wr_ptr <= rx_wr_ptr + 3'd1;
-      if (rx_pop)
+      if (rx_load) begin
         rx_rd_ptr <= rx_rd_ptr + 3'd1;
-      rx_count <= rx_count + 4'(rx_push) - 4'(rx_pop);
+        rx_word   <= rx_mem[rx_rd_ptr];
+        rx_valid  <= 1'b1;
+      end else if (rx_pop)
+        rx_valid <= 1'b0;
+      rx_count <= rx_count + 4'(rx_push) - 4'(rx_load);
     end
   end
 
@@ -163,6 +173,7 @@ module host_top (
   typedef enum logic [1:0] {DIR_IDLE, DIR_READ, DIR_WRITE} dir_t;
 
   dir_t        dir;
+  logic        reset_pending;
   logic        tx_valid, tx_pop, tx_busy;
   logic [31:0] tx_word;
   logic        rx_room;
@@ -175,10 +186,12 @@ module host_top (
       dir <= DIR_IDLE;
     else begin
       case (dir)
+        // Take no word once a clk_host reset is pending, so that no word is
+        // moving on the bus when the reset starts.
         DIR_IDLE:
           if (tx_busy)
             dir <= DIR_WRITE;
-          else if (!rxf_q && rx_room)
+          else if (!rxf_q && rx_room && !reset_pending)
             dir <= DIR_READ;
         DIR_READ:
           if (tx_busy)
@@ -264,52 +277,89 @@ module host_top (
     .q     (port_ack)
   );
 
-  // decode the target domain
+  // Decode the address of an access in the two cycles after acc_start, and
+  // start it as acc_go. The address stays put until acc_done.
   typedef enum logic [1:0] {DOM_HOST, DOM_TARGET, DOM_NONE} dom_t;
 
-  dom_t       acc_dom;
-  logic [1:0] acc_target;
+  dom_t               acc_dom;
+  logic [TARGETS-1:0] target_sel;
+  logic               acc_decode;
+  logic               acc_go;
+  logic               host_page;
+  logic [2:0]         host_index;
+  logic               target_ack;
+  logic [31:0]        target_rdata;
 
-  always_comb begin
-    acc_dom    = DOM_TARGET;
-    acc_target = 2'd1;
-    case (acc_addr[15:12])
-      4'h0:       acc_dom    = DOM_HOST;
-      4'h1:       acc_target = 2'd0;
-      4'h3:       acc_target = 2'd2;
-      4'h6, 4'h7: acc_dom    = DOM_NONE;
-      default:    acc_target = 2'd1;
-    endcase
+  always_ff @(posedge clk_host or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_dom    <= DOM_HOST;
+      target_sel <= '0;
+      acc_decode <= 1'b0;
+      acc_go     <= 1'b0;
+      host_page  <= 1'b0;
+      host_index <= '0;
+    end else begin
+      acc_decode <= acc_start;
+      acc_go     <= acc_decode;
+      host_page  <= (acc_addr[11:5] == 7'd0 && acc_addr[1:0] == 2'd0);
+      host_index <= acc_addr[4:2];
+      acc_dom    <= DOM_TARGET;
+      target_sel <= 3'b010;
+      case (acc_addr[15:12])
+        4'h0:       acc_dom    <= DOM_HOST;
+        4'h1:       target_sel <= 3'b001;
+        4'h3:       target_sel <= 3'b100;
+        4'h6, 4'h7: acc_dom    <= DOM_NONE;
+        default:    ;
+      endcase
+    end
+  end
+
+  // Sample the addressed target's ack and read data in every cycle. The read
+  // data is used only once the ack is high, and the target holds it from
+  // before ack rises until req falls.
+  always_ff @(posedge clk_host or negedge rst_n) begin
+    if (!rst_n)
+      target_ack <= 1'b0;
+    else
+      target_ack <= |(port_ack & target_sel);
+  end
+
+  always_ff @(posedge clk_host) begin
+    target_rdata <= '0;
+    for (int t = 0; t < TARGETS; t++)
+      if (target_sel[t])
+        target_rdata <= port_rdata[t];
   end
 
   // ------------------------------------------------------------------
   // Access engine
   // ------------------------------------------------------------------
 
-  typedef enum logic [1:0] {ACC_IDLE, ACC_ARM, ACC_REQ} acc_state_t;
+  typedef enum logic [1:0] {ACC_IDLE, ACC_ARM, ACC_REQ, ACC_HOST} acc_state_t;
 
   acc_state_t  acc_state;
   logic [9:0]  acc_timer;
   logic        acc_expired;
   logic [31:0] host_rdata;
   logic        host_write;
-  logic        reset_pending;
   logic        timeout_now;
   logic [15:0] timeout_count;
+  logic        timeout_saturated;
   logic [15:0] last_timeout_addr;
 
   logic [31:0] scratch;
   logic [3:0]  hold;
   logic [5:0]  status_sync;
 
-  assign acc_expired = (acc_timer == 10'(TIMEOUT - 1));
-  assign timeout_now = acc_expired && (acc_state == ACC_ARM && port_ack[acc_target]
-                                    || acc_state == ACC_REQ && !port_ack[acc_target]);
+  assign timeout_now = acc_expired && (acc_state == ACC_ARM && target_ack
+                                    || acc_state == ACC_REQ && !target_ack);
 
   always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       acc_state         <= ACC_IDLE;
       acc_timer         <= '0;
+      acc_expired       <= 1'b0;
       acc_done          <= 1'b0;
       acc_rdata         <= '0;
       acc_err           <= '0;
@@ -317,6 +367,7 @@ module host_top (
       port_we           <= '0;
       port_hold         <= '0;
       timeout_count     <= '0;
+      timeout_saturated <= 1'b0;
       last_timeout_addr <= '0;
       for (int t = 0; t < TARGETS; t++) begin
         port_addr[t]  <= '0;
@@ -335,21 +386,20 @@ module host_top (
 
       case (acc_state)
         ACC_IDLE: begin
-          acc_timer <= '0;
-          if (acc_start) begin
+          acc_timer   <= '0;
+          acc_expired <= 1'b0;
+          if (acc_go) begin
             acc_err   <= '0;
             acc_rdata <= FAIL_WORD;
             case (acc_dom)
-              DOM_HOST: begin
-                acc_rdata <= acc_we ? 32'd0 : host_rdata;
-                acc_done  <= 1'b1;
-              end
+              DOM_HOST:
+                acc_state <= ACC_HOST;
               DOM_NONE: begin
                 acc_err[1] <= 1'b1;
                 acc_done   <= 1'b1;
               end
               default: begin
-                if (port_hold[acc_target]) begin
+                if ((port_hold & target_sel) != 0) begin
                   acc_err[2] <= 1'b1;
                   acc_done   <= 1'b1;
                 end else
@@ -359,15 +409,27 @@ module host_top (
           end
         end
 
+        // answer from the registered copy of the selected host register
+        ACC_HOST: begin
+          acc_rdata <= acc_we ? 32'd0 : host_rdata;
+          acc_done  <= 1'b1;
+          acc_state <= ACC_IDLE;
+        end
+
         // wait for the acknowledge of an earlier access to fall
         ACC_ARM: begin
-          acc_timer <= acc_timer + 10'd1;
-          if (!port_ack[acc_target]) begin
-            port_req[acc_target]   <= 1'b1;
-            port_we[acc_target]    <= acc_we;
-            port_addr[acc_target]  <= acc_addr;
-            port_wdata[acc_target] <= acc_wdata;
-            acc_state              <= ACC_REQ;
+          acc_timer   <= acc_timer + 10'd1;
+          acc_expired <= (acc_timer == 10'(TIMEOUT - 2));
+          if (!target_ack) begin
+            for (int t = 0; t < TARGETS; t++) begin
+              if (target_sel[t]) begin
+                port_req[t]   <= 1'b1;
+                port_we[t]    <= acc_we;
+                port_addr[t]  <= acc_addr;
+                port_wdata[t] <= acc_wdata;
+              end
+            end
+            acc_state <= ACC_REQ;
           end else if (acc_expired) begin
             acc_err[0] <= 1'b1;
             acc_done   <= 1'b1;
@@ -377,17 +439,18 @@ module host_top (
 
         // rdata has been stable since before ack rose at the target
         ACC_REQ: begin
-          acc_timer <= acc_timer + 10'd1;
-          if (port_ack[acc_target]) begin
-            port_req[acc_target] <= 1'b0;
-            acc_rdata            <= acc_we ? 32'd0 : port_rdata[acc_target];
-            acc_done             <= 1'b1;
-            acc_state            <= ACC_IDLE;
+          acc_timer   <= acc_timer + 10'd1;
+          acc_expired <= (acc_timer == 10'(TIMEOUT - 2));
+          if (target_ack) begin
+            port_req  <= port_req & ~target_sel;
+            acc_rdata <= acc_we ? 32'd0 : target_rdata;
+            acc_done  <= 1'b1;
+            acc_state <= ACC_IDLE;
           end else if (acc_expired) begin
-            port_hold[acc_target] <= 1'b1;
-            acc_err[0]            <= 1'b1;
-            acc_done              <= 1'b1;
-            acc_state             <= ACC_IDLE;
+            port_hold  <= port_hold | target_sel;
+            acc_err[0] <= 1'b1;
+            acc_done   <= 1'b1;
+            acc_state  <= ACC_IDLE;
           end
         end
 
@@ -396,8 +459,9 @@ module host_top (
 
       // count timeouts
       if (timeout_now) begin
-        if (timeout_count != 16'hFFFF)
+        if (!timeout_saturated)
           timeout_count <= timeout_count + 16'd1;
+        timeout_saturated <= (timeout_count >= 16'hFFFE);
         last_timeout_addr <= acc_addr;
       end
     end
@@ -414,20 +478,28 @@ module host_top (
     .q     (status_sync)
   );
 
-  always_comb begin
-    host_rdata = 32'd0;
-    case (acc_addr[11:0])
-      12'h000: host_rdata = ID_VALUE;
-      12'h004: host_rdata = scratch;
-      12'h008: host_rdata = {28'd0, hold};
-      12'h00C: host_rdata = {26'd0, status_sync};
-      12'h010: host_rdata = {12'd0, port_hold, 1'b0, timeout_count};
-      12'h014: host_rdata = {16'd0, last_timeout_addr};
-      default: host_rdata = 32'd0;
-    endcase
+  // select a host register in the second decode cycle
+  logic [5:0] host_select;
+
+  always_ff @(posedge clk_host or negedge rst_n) begin
+    if (!rst_n)
+      host_select <= '0;
+    else begin
+      host_select <= '0;
+      if (host_page && host_index <= 3'd5)
+        host_select[host_index] <= 1'b1;
+    end
   end
 
-  assign host_write = acc_start && acc_state == ACC_IDLE && acc_dom == DOM_HOST && acc_we;
+  always_ff @(posedge clk_host)
+    host_rdata <= ({32{host_select[0]}} & ID_VALUE)
+                | ({32{host_select[1]}} & scratch)
+                | ({32{host_select[2]}} & {28'd0, hold})
+                | ({32{host_select[3]}} & {26'd0, status_sync})
+                | ({32{host_select[4]}} & {12'd0, port_hold, 1'b0, timeout_count})
+                | ({32{host_select[5]}} & {16'd0, last_timeout_addr});
+
+  assign host_write = acc_go && acc_state == ACC_IDLE && acc_dom == DOM_HOST && acc_we;
 
   always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
@@ -435,15 +507,13 @@ module host_top (
       hold          <= '0;
       reset_pending <= 1'b0;
     end else if (host_write) begin
-      case (acc_addr[11:0])
-        12'h004: scratch <= acc_wdata;
-        12'h008: begin
-          hold <= acc_wdata[3:0];
-          if (acc_wdata[8])
-            reset_pending <= 1'b1;
-        end
-        default: ;
-      endcase
+      if (host_select[1])
+        scratch <= acc_wdata;
+      if (host_select[2]) begin
+        hold <= acc_wdata[3:0];
+        if (acc_wdata[8])
+          reset_pending <= 1'b1;
+      end
     end
   end
 
@@ -465,11 +535,17 @@ module host_top (
   logic [7:0]  cmd_count;
   logic [7:0]  cmd_index;
   logic [7:0]  send_index;
+  logic        cmd_last;
+  logic        send_last;
+  logic        fetch_wait;
   logic [3:0]  cmd_err;
   logic        ram_wr_en, ram_rd_en;
   logic [31:0] ram_rd_data;
 
-  lib_ram_1clk #(.W(32), .AW(8)) u_read_buffer (
+  // The buffer is never read where it is being written, so it needs no
+  // read-old bypass, and its output register keeps the block RAM's clock to
+  // output off the path into tx_word.
+  lib_ram_1clk #(.W(32), .AW(8), .READ_OLD(1'b0), .OUTPUT_REG(1'b1)) u_read_buffer (
     .clk     (clk_host),
     .wr_en   (ram_wr_en),
     .wr_addr (cmd_index),
@@ -494,6 +570,9 @@ module host_top (
       cmd_index  <= '0;
       send_index <= '0;
       cmd_err    <= '0;
+      cmd_last   <= 1'b0;
+      send_last  <= 1'b0;
+      fetch_wait <= 1'b0;
       acc_start  <= 1'b0;
       acc_we     <= 1'b0;
       acc_addr   <= '0;
@@ -502,6 +581,11 @@ module host_top (
       tx_word    <= '0;
     end else begin
       acc_start <= 1'b0;
+
+      // Compare the indices a cycle ahead. Each moves at least two cycles
+      // before the acc_done or tx_pop that reads the result.
+      cmd_last  <= (cmd_index == cmd_count);
+      send_last <= (send_index == cmd_count);
 
       case (cmd_state)
         // decode a command word
@@ -540,7 +624,7 @@ module host_top (
         CMD_ACCESS: begin
           if (acc_done) begin
             cmd_err[2:0] <= cmd_err[2:0] | acc_err;
-            if (cmd_index == cmd_count)
+            if (cmd_last)
               cmd_state <= CMD_STATUS;
             else begin
               cmd_index <= cmd_index + 8'd1;
@@ -568,8 +652,11 @@ module host_top (
         end
 
         // send the read words from the buffer
-        CMD_FETCH:
-          cmd_state <= CMD_LOAD;
+        CMD_FETCH: begin
+          fetch_wait <= !fetch_wait;
+          if (fetch_wait)
+            cmd_state <= CMD_LOAD;
+        end
 
         CMD_LOAD: begin
           tx_word   <= ram_rd_data;
@@ -581,7 +668,7 @@ module host_top (
           if (tx_pop) begin
             tx_valid   <= 1'b0;
             send_index <= send_index + 8'd1;
-            if (send_index == cmd_count)
+            if (send_last)
               cmd_state <= CMD_DONE;
             else
               cmd_state <= CMD_FETCH;

@@ -17,12 +17,15 @@ module lib_io_in_reg #(
 endmodule
 
 module lib_io_out_reg #(
-  parameter int W = 1
+  parameter int           W    = 1,
+  parameter logic [W-1:0] INIT = '0
 ) (
   input  logic         clk,
   input  logic [W-1:0] d,
   output logic [W-1:0] pin
 );
+  initial pin = INIT;
+
   always_ff @(posedge clk)
     pin <= d;
 endmodule
@@ -37,7 +40,7 @@ module lib_io_bidir_reg #(
   inout  wire  [W-1:0] pin
 );
   logic [W-1:0] out_q;
-  logic [W-1:0] oe_q;
+  logic [W-1:0] oe_q = '0;
 
   always_ff @(posedge clk) begin
     out_q <= d;

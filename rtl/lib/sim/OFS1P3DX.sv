@@ -1,10 +1,7 @@
 // Output register model
 
 module OFS1P3DX #(
-  // verilator lint_off UNUSEDPARAM
-  // Global set/reset is not modelled
   parameter GSR = "ENABLED"
-  // verilator lint_on UNUSEDPARAM
 ) (
   input  logic D,
   input  logic SP,
@@ -12,6 +9,9 @@ module OFS1P3DX #(
   input  logic CD,
   output logic Q
 );
+  // global set/reset at configuration clears Q
+  initial Q = (GSR == "ENABLED") ? 1'b0 : 1'bx;
+
   always @(posedge SCLK or posedge CD) begin
     if (CD) Q <= 1'b0;
     else if (SP) Q <= D;

@@ -14,10 +14,12 @@ module lib_io_bidir_reg #(
   logic [W-1:0] pad_tristate;
   logic [W-1:0] pad_in;
 
-  // Register the inverted enable, since the buffer's T input is active high
+  // Register the inverted enable, since the buffer's T input is active high.
+  // The enable register is a preset one, so the pin is not driven from
+  // configuration until the first clock edge.
   for (genvar i = 0; i < W; i++) begin : g_bit
     OFS1P3DX u_out (.D(d[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pad_out[i]));
-    OFS1P3DX u_tri (.D(!oe[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pad_tristate[i]));
+    OFS1P3BX u_tri (.D(!oe[i]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pad_tristate[i]));
     BB u_buf (.I(pad_out[i]), .T(pad_tristate[i]), .O(pad_in[i]), .B(pin[i]));
     IFS1P3DX u_in (.D(pad_in[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(q[i]));
   end
