@@ -56,9 +56,13 @@ module usb_fifo_model #(
   assign usb_data = (usb_oe_n === 1'b0) ? drive_word : 32'hzzzz_zzzz;
   assign usb_be   = (usb_oe_n === 1'b0) ? 4'hf : 4'hz;
 
+  // Offer a word queued at time 0 from the first usb_clk edge on.
   initial begin
     usb_rxf_n = 1'b1;
     usb_txe_n = 1'b1;
+    #(TCO_NS);
+    usb_rxf_n  = (to_fpga.size() == 0);
+    drive_word = (to_fpga.size() != 0) ? to_fpga[0] : filler;
   end
 
   function automatic int random_below(input int limit);

@@ -35,7 +35,11 @@ module tb_host_link;
   logic [15:0] rpt_addr;
   logic [31:0] rpt_wdata, rpt_rdata;
   logic        hold_fh, hold_sdram, hold_core, hold_rpt, host_rst_req;
-  logic        rst_host_n, rst_sdram_n, rst_core_n, rst_rpt_n;
+  logic        rst_sdram_n, rst_core_n, rst_rpt_n;
+  // The monitor below samples the host reset on usb_clk.
+  /* verilator lint_off SYNCASYNCNET */
+  logic        rst_host_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   lib_reset_sync u_host_sync  (.clk(usb_clk),   .arst_n(rst_n & ~host_rst_req), .rst_n(rst_host_n));
   lib_reset_sync u_sdram_sync (.clk(clk_sdram), .arst_n(rst_n & ~hold_sdram),   .rst_n(rst_sdram_n));
@@ -173,6 +177,56 @@ module tb_host_link;
     end
   endtask
 
+  // Queue a read of ID before the first usb_clk edge, so that the bridge chip
+  // offers it from configuration on while the host port is in reset.
+  localparam logic [31:0] FIRST_COMMAND = 32'h2A00_0000;
+
+  initial u_usb.send_word(FIRST_COMMAND);
+
+  // Watch the strobes at every usb_clk edge of a host reset, and note whether
+  // a word was offered at the first edge and at the first edge after a reset.
+  int   edges = 0;
+  int   reset_edges = 0;
+  int   offered_in_reset = 0;
+  int   resets_ended = 0;
+  bit   offered_at_first_edge = 1'b0;
+  bit   offered_after_reset [4];
+  logic host_in_reset = 1'b1;
+
+  always @(posedge usb_clk) begin
+    edges++;
+    if (edges == 1)
+      offered_at_first_edge = (usb_rxf_n === 1'b0);
+    if (rst_host_n !== 1'b1) begin
+      reset_edges++;
+      if (usb_rxf_n === 1'b0)
+        offered_in_reset++;
+      if (usb_rd_n !== 1'b1 || usb_oe_n !== 1'b1 || usb_wr_n !== 1'b1)
+        check(1'b0, $sformatf("strobes rd_n=%b oe_n=%b wr_n=%b in host reset, edge %0d",
+                              usb_rd_n, usb_oe_n, usb_wr_n, edges));
+      if (u_host.u_io_data.pad_tristate !== '1)
+        check(1'b0, $sformatf("usb_data driven in host reset, edge %0d", edges));
+    end else if (host_in_reset) begin
+      if (resets_ended < 4)
+        offered_after_reset[resets_ended] = (usb_rxf_n === 1'b0);
+      resets_ended++;
+    end
+    host_in_reset = (rst_host_n !== 1'b1);
+  end
+
+  // Take the answer to one read of ID and check that no other word follows.
+  task automatic expect_one_answer(input logic [31:0] command, input string when);
+    logic [31:0] status;
+    logic [31:0] value;
+    bit          ok;
+    u_usb.pop_response(status, ok);
+    check(ok && status == {command[31:24], 24'h0}, $sformatf("%s: status %h", when, status));
+    u_usb.pop_response(value, ok);
+    check(ok && value == 32'h5052_4143, $sformatf("%s: ID %h", when, value));
+    repeat (200) @(posedge usb_clk);
+    check(u_usb.from_fpga.size() == 0, $sformatf("%s: %0d words more", when, u_usb.from_fpga.size()));
+  endtask
+
   initial begin
     logic [7:0]  errors;
     logic [31:0] value;
@@ -186,10 +240,36 @@ module tb_host_link;
       sdram_file[i] = 32'h5d00_0000 + i;
       core_file[i] = 32'hc0e0_0000 + i;
     end
+    u_usb.checks_on = 1'b1;
     #200ns;
     rst_n = 1'b1;
-    #200ns;
-    u_usb.checks_on = 1'b1;
+
+    $display("tb_host_link: word offered from the first usb_clk edge");
+    expect_one_answer(FIRST_COMMAND, "first word");
+    check(offered_at_first_edge, "no word offered at the first usb_clk edge");
+    check(resets_ended == 1 && offered_after_reset[0], "no word offered at the first edge after reset");
+    check(reset_edges >= 20, $sformatf("host port in reset for %0d edges only", reset_edges));
+    check(u_usb.words_to_fpga == 1, $sformatf("%0d words taken for one", u_usb.words_to_fpga));
+    check(offered_in_reset >= 20, $sformatf("word offered at %0d edges of the reset", offered_in_reset));
+    offered_in_reset = 0;
+
+    $display("tb_host_link: word offered during a host reset");
+    u_usb.reg_write(16'h0008, 32'h0000_0100, errors);
+    check(errors == 8'h00, $sformatf("RESET_CTRL write errors %h", errors));
+    u_usb.send_word(32'h2B00_0000);
+    fork
+      wait (resets_ended == 2);
+      begin
+        #5us;
+        check(1'b0, "host reset did not end");
+      end
+    join_any
+    disable fork;
+    expect_one_answer(32'h2B00_0000, "word after the host reset");
+    check(offered_after_reset[1], "no word offered at the first edge after the host reset");
+    check(offered_in_reset > 0, "no word offered during the host reset");
+    $display("tb_host_link: word offered at %0d edges of the host reset", offered_in_reset);
+    check(u_usb.words_to_fpga == 4, $sformatf("%0d words taken for four", u_usb.words_to_fpga));
 
     $display("tb_host_link: host registers");
     u_usb.reg_read(16'h0000, value, errors);
