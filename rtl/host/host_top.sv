@@ -142,18 +142,20 @@ module host_top (
       rx_mem[rx_wr_ptr] <= din_q;
   end
 
-  // The oldest word waits in rx_word for the command parser, and is refilled
-  // in the cycle after the parser takes it, which keeps the count's cone small.
-  assign rx_load = (rx_count != 0) && !rx_valid;
-
+  // The oldest word waits in rx_word for the command parser. The refill is
+  // decided a cycle ahead into rx_load, which keeps the count's cone small:
+  // the FIFO cannot empty in that cycle, because only rx_load pops it.
   always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       rx_wr_ptr <= '0;
       rx_rd_ptr <= '0;
       rx_count  <= '0;
+      rx_load   <= 1'b0;
       rx_valid  <= 1'b0;
       rx_word   <= '0;
     end else begin
+      rx_load <= !rx_load && (!rx_valid || rx_pop) && rx_count != 0;
+
       if (rx_push)
         rx_wr_ptr <= rx_wr_ptr + 3'd1;
       if (rx_load) begin
