@@ -93,6 +93,22 @@ never drives usb_data while usb_oe_n is low. A word moves from the FPGA to the
 chip at each rising edge at which usb_wr_n and usb_txe_n are both low. All four
 byte enables are driven high on writes and ignored on reads.
 
+usb_rd_n, usb_wr_n and usb_oe_n are high, and usb_data and usb_be are not
+driven, from the end of configuration until the host port leaves reset, and
+from the first usb_clk edge of every later clk_host reset until it ends. While the host port is in reset
+it takes no word, so a word that the chip offers then (usb_rxf_n low) stays in
+the chip and is taken once the port is out of reset. The first word can
+therefore be offered at the first usb_clk edge after configuration or after a
+host reset, and it is taken exactly once.
+
+A write that sets RESET_CTRL bit 8 stops the port from taking words when it
+executes. Its status word is sent, and the clk_host reset starts a few cycles
+after that word has left, with usb_rd_n and usb_oe_n high since before it, so
+no word is on the bus when the reset starts. Words that the host sends behind
+that write may already have been taken into the port before it executed, and
+the reset drops them. The host must therefore wait for the status word before
+it sends the next command, which is then taken after the reset.
+
 The host sends commands and the FPGA answers each one in order.
 
 .. list-table:: Command word

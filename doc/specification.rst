@@ -728,7 +728,7 @@ left reset: the write side drops ready and the read side drops valid.
      - records in the FIFO are lost; the core holds its record output until the FIFO leaves reset; the next SLOT record sent releases every slot up to it
    * - clk_host
      - host port, register bus master
-     - an access in progress is abandoned; the master starts no access while a target's acknowledge is still high
+     - an access in progress is abandoned; the master starts no access while a target's acknowledge is still high; the USB port takes no word until the reset ends
 
 Register bus
 ~~~~~~~~~~~~
@@ -1086,6 +1086,20 @@ USB FIFO
 
 The bridge chip drives usb_clk at 100 MHz (10 ns). Inputs are captured and
 outputs launched in I/O registers on usb_clk.
+
+The output registers of usb_rd_n, usb_wr_n and usb_oe_n, and the output enable
+registers of usb_data and usb_be, are preset registers (OFS1P3BX, written to
+the bitstream as REGSET SET). The global set/reset of configuration sets them,
+so the strobes are high and the bus is released before the first usb_clk edge,
+while the host port is still in reset. In reset every next value of these
+registers is inactive, and each usb_clk edge loads it, so the port takes no
+word until its reset ends and then takes the word that the chip offered.
+
+A reset from the board pin is asserted asynchronously, so the edge that follows
+it can still complete a read. usb_reset_n follows the same pin without a
+synchronizer and holds the bridge chip in reset as well, so both ends of the
+bus restart together. A reset from RESET_CTRL bit 8 starts only after the port
+has stopped reading, as the interface document states.
 
 .. list-table::
    :header-rows: 1

@@ -39,16 +39,23 @@ Host port
 Every USB pin passes through an I/O cell register (lib_io_bidir_reg,
 lib_io_out_reg, lib_io_in_reg). The logic keeps a copy of each output register
 and of its value one edge later, so it knows exactly which edges moved a word
-although usb_rxf_n and usb_txe_n arrive one cycle late.
+although usb_rxf_n and usb_txe_n arrive one cycle late. The registers of the
+three strobes and of the data output enable are preset registers, set by the
+global set/reset at configuration, and the copies reset to the same inactive
+values. In reset every next value is inactive, so the pins stay inactive from
+configuration until the port leaves reset.
 
 Reading from the bridge, usb_oe_n goes low first and usb_rd_n follows one cycle
 later at the earliest. Up to three words can still arrive after the logic
 decides to stop, so usb_rd_n is low only while the 8-word receive FIFO holds at
-most four words. Writing to the bridge, each word is presented with a one-cycle
-usb_wr_n pulse and is repeated when usb_txe_n was high at that edge. This gives
-one word every three cycles, far above the rate at which register accesses
-produce data. One idle cycle separates usb_oe_n going high from the FPGA driving
-usb_data, and the FPGA releasing usb_data from usb_oe_n going low.
+most four words. The oldest word waits in a register in front of the FIFO, from
+which the command parser decodes it. No read starts while a clk_host reset is
+pending, so that the reset never cuts a word off the bus. Writing to the bridge,
+each word is presented with a one-cycle usb_wr_n pulse and is repeated when
+usb_txe_n was high at that edge. This gives one word every three cycles, far
+above the rate at which register accesses produce data. One idle cycle separates
+usb_oe_n going high from the FPGA driving usb_data, and the FPGA releasing
+usb_data from usb_oe_n going low.
 
 Commands are taken one at a time. A write command executes each data word as it
 arrives and then sends its status word. A read command runs all its accesses
@@ -111,11 +118,15 @@ usb_clk comes from the bridge chip and stops while that chip is in reset.
 Register bus master
 ~~~~~~~~~~~~~~~~~~~
 
-Address bits 15:12 select the target. Host registers answer in one cycle.
+Address bits 15:12 select the target. The address of an access is decoded into
+the target select and the host register select in the two cycles after the
+parser starts it, and the access engine starts in the third. Host registers
+answer one cycle after that, from a registered copy of the selected register.
 Every other access raises req on the target's port and waits for the
-synchronized ack. The 1,024-cycle timeout counts from the start of the access.
-It includes any wait for the ack of the previous access to that target to fall,
-because a new request is never raised while it is high.
+synchronized ack, which the engine sees one cycle later through a register of
+the selected target's ack. The 1,024-cycle timeout counts from the start of the
+access. It includes any wait for the ack of the previous access to that target
+to fall, because a new request is never raised while it is high.
 
 .. list-table:: Outcome of one register access
    :header-rows: 1
@@ -199,13 +210,25 @@ Report link
 
 ``report_link`` reads whole records from the report FIFO into a 4-word buffer
 and starts a frame only when all four words are there, so a reset of the FIFO
-can never cut a frame short. A word that arrives without a W0 before it is
-dropped, and a W0 always starts a new record. The finished record is copied into
-the frame shifters, so the next record can be collected while one is sent.
+can never cut a frame short. fifo_ready is a flip-flop that is high in at most
+every second cycle, and a word taken passes through a one-word register before
+it is stored, so neither the FIFO's read logic nor the buffer depends on the
+other's decision in the same cycle. A record of four words takes at least eight
+cycles, against the 65 cycles of a frame and the K28.5 after it. A word that
+arrives without a W0 before it is dropped, and a W0 always starts a new record.
+The finished record is copied into the frame shifters, so the next record can be
+collected while one is sent.
 
-A symbol takes five clk_rpt cycles. The next symbol is chosen in phase 1, the
-6b and 4b sub-blocks are encoded in phases 2 and 3, and the 10-bit code is
-loaded into the lane shifter in phase 4. The shifter gives bits a and b of the
+A symbol takes five clk_rpt cycles, counted by a one-hot phase register. The
+step of the sequencer (load a frame, send a byte, send a CRC byte, end the
+frame or send an idle) is decided into one flag per step in phase 0 and acts in
+phase 1, and each lane picks its next data byte in phase 0 as well. In phase 1
+the lane looks both sub-blocks up at negative disparity, together with their
+disparity flags. The running disparity is applied to the 6b sub-block (or a
+control symbol is chosen) in phase 2 and to the 4b sub-block in phase 3, and the
+10-bit code is loaded into the lane shifter in phase 4. Every decision is taken
+from flip-flops a cycle ahead, which keeps every clk_rpt cone at a few LUT
+levels. The shifter gives bits a and b of the
 code to d0 and d1 of lib_oddr_x1, so bit a leaves first. Both lanes share the
 sequencer, so their frames start on the same symbol. At least one K28.5 is sent
 between two frames. The first symbol after reset is K28.5 with negative running
@@ -252,7 +275,7 @@ domain. Addresses other than its three registers read 0.
      - local register port
    * - reg_ack, reg_rdata[31:0]
      - out
-     - local answer, one cycle after reg_req
+     - local answer, two cycles after reg_req
 
 Trace
 -----
@@ -361,11 +384,9 @@ are these:
    handshakes.
 8. The trace memory is read through the clk_core register port. The crossing
    table's trace readout row becomes the register bus.
-9. The USB strobes and the usb_data output enable come from I/O cell
-   registers without a preset. Until the first usb_clk edge after
-   configuration, usb_rd_n and usb_oe_n are low and usb_data is driven, so a
-   word that the bridge offers at that edge can be lost. Registers that preset
-   to the inactive level would close this gap.
+9. The USB strobes and the usb_data output enable come from preset I/O cell
+   registers, so they are inactive from configuration. The port takes no word
+   in reset, and none once a clk_host reset is pending.
 
 Verification
 ------------
@@ -376,4 +397,16 @@ reference checked for disparity, run length, comma position and code
 uniqueness) and core_trace were run in Icarus during development. They are not
 part of the repository, and the system testbenches cover these units.
 ``make host-lint`` lints each unit with Verilator, and ``make host-ooc`` places
-and routes each unit out of context. The results are in runs/ooc-host.md.
+and routes each unit out of context (``make host-ooc-seeds`` runs host_top and
+report_link on three seeds side by side). ``make host-depth`` counts the LUT
+levels of every cone in the out-of-context netlists with flow/lut_depth.py and
+fails above four, and ``make host-depth-full`` does the same on the whole
+design's netlist with a limit of five. The results are in runs/ooc-host.md.
+
+The host link bench (tb/top/tb_host_link.sv, ``make tb-models``) runs host_top,
+three rb_target and report_link against the bridge chip and report receiver
+models. It offers a read command from the first usb_clk edge while the port is
+in reset, and again during a clk_host reset requested through RESET_CTRL, and
+checks that each is answered exactly once, that the chip took exactly one word
+for each, and that the strobes are inactive and usb_data is released at every
+edge of a host reset.

@@ -73,7 +73,7 @@ that carries this README.
 | broadcast and lanes out of context at 67 MHz | met: 85.5 and 89.1 MHz | runs/ooc-lanes.md |
 | core back end out of context at 67 MHz | met: 98.4 and 104.3 MHz | runs/ooc-coreback.md |
 | receiver logic out of context at 200 MHz | met: 257.5, 267.0 and 261.7 MHz on seeds 1 to 3 | runs/ooc-fh.md |
-| host port at 133 MHz, report link at 200 MHz out of context | met: 146 to 153 MHz and 218 to 224 MHz | runs/ooc-host.md |
+| host port at 133 MHz, report link at 200 MHz out of context | met: 266 to 287 MHz and 270 to 331 MHz on seeds 1 to 3 | runs/ooc-host.md |
 | bridge out of context at 190 MHz | not met on two of three seeds: 183.8, 191.5 and 187.0 MHz, above the 142.857 MHz clock | runs/ooc-bridge.md |
 | slot-ring protocol models | pass: four rumur runs, each under five minutes, both planted faults caught | make model, doc/units/bridge.rst |
 | RTL line coverage of 90 % under the CI testbenches | met: 93.5 % | runs/coverage.md |
@@ -108,16 +108,13 @@ reason.
    damaged with the model.
 5. The statistics were run at N = 251 and one noise level only. At that level
    the profile saturates for an on-beam user above 21 dB per antenna per bin.
-6. The USB I/O registers have no preset, so until the first usb_clk edge after
-   configuration usb_rd_n and usb_oe_n are low; one word that the bridge chip
-   offers at that edge can be lost.
-7. A reset of clk_rpt alone loses the records queued in the report FIFO (up to
+6. A reset of clk_rpt alone loses the records queued in the report FIFO (up to
    512 words), as the specification states. The next SLOT record releases the
    slots before it.
-8. The Murphi models check deadlock freedom but not liveness (that the ring can
+7. The Murphi models check deadlock freedom but not liveness (that the ring can
    always drain); the liveness runs did not finish. Two guards of the release
    walk are not exercised by the pipeline model.
-9. The whole-chip short suite runs in Verilator in CI. Its Icarus runs
+8. The whole-chip short suite runs in Verilator in CI. Its Icarus runs
    (`make tb-top-short TBTOP_ICARUS=1 TBTOP_ONLY=_icarus`) take 16 to 53
    minutes per test and were run once by hand: 16 passed and
    top_trace_events_icarus failed, before the trace event fault was
@@ -126,33 +123,36 @@ reason.
    model is fixed, and why the lock logic accepted unknown headers was not
    examined. The receiver bench was stopped in Icarus as about 40 times
    slower. The four-state run uses a bench of its own.
-10. The gate-level smoke test passed once, but `make netlist-smoke` takes about
+9. The gate-level smoke test passed once, but `make netlist-smoke` takes about
     30 minutes to build and its planted fault has not yet been seen caught.
     Toggle coverage was not collected. The trace tests (top_trace_events,
     top_trace_trigger) do not cover a ring that wraps, TRACE_START above 0,
     page 1 of the trace memory, events 3, 4, 12 and 13 or the 16-cycle merge,
     and core_trace's line coverage was not measured again after they were
     added.
-11. clk_sdram misses its target in the whole design (runs/pnr-full.md, commit
+10. clk_sdram misses its target in the whole design (runs/pnr-full.md, commit
     64ca41a): 100.4 to 103.6 MHz against 143 over four seeds, and clk_rpt
     misses on seed 2 (139.8 MHz against 150). Routing is 70 to 85 % of every
     path, so paths need about five LUT levels or fewer. The worst clk_sdram
     path on every seed is nine LUT levels inside the receiver control, from its
     register port through the register decode and the relock sequencer.
-12. The second candidate per beam and the noise floor averaged over two slots,
+    The report link and host port have since been brought to five LUT levels
+    or fewer per cone in the whole-design netlist (runs/ooc-host.md), but the
+    whole design was not placed and routed again after that change.
+11. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
-13. The place and route needs flow/floorplan.py. Without bound block RAMs the
+12. The place and route needs flow/floorplan.py. Without bound block RAMs the
     static placer never legalizes them (26.9 % overlap after 1,580
     iterations), and the heap placer packs the design into 60 % of the die,
     where router2 cannot resolve the congestion. With the floorplan, the
     static placer's final legalization stalled on one to three seeds of four
     in three runs; it stopped stalling when the dq flop regions were widened,
     which is the likely but unproven cause.
-14. The async FIFO bench no longer catches a pointer cleared before the other
+13. The async FIFO bench no longer catches a pointer cleared before the other
     side holds: the output stage delays each word by a cycle, which hides a
     pointer that crosses one cycle early. The guard is in the RTL and nothing
     else checks it.
-15. The slot-ring message model keeps the bridge writer's earlier close rule,
+14. The slot-ring message model keeps the bridge writer's earlier close rule,
     in which a lane that never joined takes its next SOF into the open slot.
     Its checks skip the words of damaged slots, so the models were not rerun
     on the new rule.

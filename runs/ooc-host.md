@@ -60,3 +60,106 @@ three units. nextpnr 0.11.1 then either stopped with an assertion in router1
 (`Failed to route arc 0.0 of net 'clk_global', from X0/Y0/G_CLKO_TDCC1`), so
 these runs do not show the effect of the global clock tree. Hold time is not
 reported by these runs, and the full-design runs remain the reference for it.
+
+## LUT levels of clk_rpt and usb_clk (commits d134953 to 803f0cd)
+
+In the whole-design place and route of commit 64ca41a (runs/pnr-full.md)
+clk_rpt reached 139.8 to 157.1 MHz against 150, and usb_clk 115.3 to 122.4 MHz
+against 100. Routing was 70 to 85 % of every path, and the worst paths had eight
+LUT levels (the report link's release delay and symbol phase) and seven (the
+host access address into the host read data register). Out of context the same
+logic passed, because its hops are short there.
+
+flow/lut_depth.py counts the LUT levels from register to register of one clock
+in a synthesized netlist (a carry chain counts once, where data enters it) and
+lists every cone, not only the worst. On the whole-design netlist of commit
+11977c9 (`make synth`, Yosys 0.69) it found:
+
+    clk_rpt: 2,024 register inputs, 119 above five levels, the deepest nine
+      9 levels: u_report_link.release_delay (report_link.sv:216) -> sequencer flops (report_link.sv:216)
+      6 levels: u_report_fifo.rd_state -> u_report_link.record[*] CE, rel_req
+    usb_clk: 1,435 register inputs, 53 above five levels, the deepest eight
+      8 levels: u_host.acc_addr[10] -> u_host.acc_rdata[5]
+      7 levels: u_host.acc_addr[15] -> read buffer write enable
+      6 levels: u_host.acc_addr[15] -> rb_core_req, host register enables
+
+The logic was not changed in function. Each decision that fed a wide cone is
+now taken a cycle ahead into a flip-flop:
+
+- The report link counts its five symbol phases one-hot and decides the step
+  of the next symbol (load, byte, CRC byte, end, idle, release due) in phase 0
+  into one flag each, which act in phase 1. The 8b/10b sub-blocks and their
+  disparity flags are looked up a phase before the running disparity is
+  applied, the flags by value rather than counted from the looked-up code, and
+  the CRC byte step is split into two registered halves.
+- fifo_ready of the link is a flop that rises at most every second cycle and
+  depends on flops only, and a word taken passes a one-word inbox before the
+  record buffer. The register port decodes its address in a cycle of its own,
+  so reg_ack comes two cycles after reg_req.
+- The host port decodes the address of an access in the two cycles after the
+  parser starts it, into the target select and the host register select, and
+  answers host registers from a registered copy. The selected target's ack is
+  registered, the timeout flag and the last-index comparisons are flops, the
+  parser reads its word from a register refilled a cycle after a pop, and the
+  read buffer uses the block RAM's output register (lib_ram_1clk OUTPUT_REG),
+  which removes the 4.26 ns clock to output from the path into tx_word.
+
+The release handshake keeps its protocol. rel_req rises with rel_index held, two
+symbols after the K29.7 of a SLOT record was chosen, and falls after rel_ack, as
+before.
+
+Whole-design netlist, LUT levels per register input (`make host-depth-full`):
+
+| Clock | Commit | Inputs | 4 | 5 | 6 | 7 | 8 | 9 |
+|---|---|---|---|---|---|---|---|---|
+| clk_rpt | 11977c9 | 2,024 | 387 | 152 | 105 | 1 | 7 | 6 |
+| clk_rpt | b266409 | 2,373 | 118 | 11 | 0 | 0 | 0 | 0 |
+| clk_rpt | 803f0cd | 2,373 | 152 | 14 | 0 | 0 | 0 | 0 |
+| usb_clk | 11977c9 | 1,435 | 82 | 137 | 40 | 12 | 1 | 0 |
+| usb_clk | b266409 | 1,539 | 48 | 3 | 2 | 0 | 0 | 0 |
+| usb_clk | 803f0cd | 1,541 | 47 | 2 | 0 | 0 | 0 | 0 |
+
+The two usb_clk inputs at six levels on b266409 were the receive count (count,
+not empty, refill, count); commit 803f0cd decides the refill a cycle ahead. On
+803f0cd twelve of the fourteen clk_rpt inputs at five levels lie inside the
+report FIFO's read side (lib_async_fifo: rd_state through rd_valid and the pop
+into the output stage and the block RAM read address), which this work did not
+change. The other two are the report link's CRC feedback (crc_mix into
+crc_stepped, a nine-input XOR per bit that ABC shares between bits). The two
+usb_clk inputs at five levels run from the register bus ack synchronizer
+through the access engine into acc_start and acc_decode. Every clk_rpt and
+usb_clk cone is five LUT levels or fewer, and most are four or fewer.
+
+Out of context (`make host-ooc-seeds`, nextpnr-ecp5 0.11.1, one thread per
+seed, three seeds side by side; `make host-depth` on the same netlists):
+
+| Unit | Commit | Target | Seed 1 | Seed 2 | Seed 3 | Deepest cone | LUT4 | FF | DP16KD |
+|---|---|---|---|---|---|---|---|---|---|
+| report_link | 11977c9 | 200 MHz | 199.32 FAIL | 212.04 | 208.81 | 5 | 562 | 513 | 0 |
+| report_link | 803f0cd | 200 MHz | 330.91 | 269.91 | 281.77 | 3 | 566 | 652 | 0 |
+| host_top | 11977c9 | 133 MHz | 152.72 | 146.11 | 151.49 | 6 | 580 | 585 | 1 |
+| host_top | 803f0cd | 133 MHz | 266.10 | 287.11 | 280.03 | 3 | 588 | 633 | 1 |
+
+LUT4 and FF are nextpnr's TRELLIS_COMB and TRELLIS_FF counts on seed 1. The
+report_link figures of the earlier table (218 to 224 MHz) predate commit
+64ca41a; the same target on commit 11977c9 misses 200 MHz on seed 1. The worst
+paths on 11977c9 were the release delay into the record buffer enables (five
+LUTs, 5.02 ns, seed 1) and the read buffer's block RAM output into tx_word (4.26
+ns clock to output, 6.84 ns, seed 2). On 803f0cd they are the frame end flag into
+the CRC enables (two LUTs, 3.70 ns, report_link seed 2) and the access decode
+into the USB flag register enables (three LUTs, 3.76 ns, host_top seed 1).
+
+`make host-depth` fails on the netlists of commit 11977c9 (report_link: 310
+inputs above four levels), which is how the check was seen to fail. Its own
+tests (flow/tests/test_lut_depth.py) plant a chain above the limit, a carry
+chain, an unknown cell type and a clock with no registers; with the comparison
+made `>=` or the carry counted per cell, the tests failed as they should.
+
+### Not checked
+
+The whole design was not placed and routed again, so the clk_rpt and usb_clk
+margins on the device are not known. The depth counts are the measure used
+instead. ABC spends slack in the whole-design netlist, so its cones come out
+deeper than out of context (usb_clk: four levels out of context, six in the
+whole design on b266409), and only the whole-design count is the reference.
+Hold is not analysed.
