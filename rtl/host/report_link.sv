@@ -225,8 +225,8 @@ module report_link (
 
   // One symbol takes five cycles, one-hot in phase. The step of the symbol is
   // decided in phase 0 and acts in phase 1. Each lane looks its symbol up in
-  // phase 2, applies the running disparity in phase 3 and loads the shifter
-  // in phase 4.
+  // phase 1, applies the running disparity in phases 2 and 3 and loads the
+  // shifter in phase 4.
   logic [4:0]  phase;
   logic        in_frame;
   logic        idle_sent;
