@@ -17,6 +17,11 @@ RULES = [
 ]
 # outputs launched from fabric flops, whose routed delay is reported
 FABRIC_OUTPUTS = r"sd_dq\[\d+\]$"
+# I/O cell registers that global set/reset must leave high at configuration
+PRESETS = [
+    (r"usb_(rd_n|wr_n|oe_n)$", "OUTREG.REGSET"),
+    (r"usb_(data|be)\[\d+\]$", "TSREG.REGSET"),
+]
 
 
 def location(bel):
@@ -71,6 +76,11 @@ def main():
             errors.append(f"{port}: input register not in the I/O cell")
         if kind in ("output", "both") and not has_output:
             errors.append(f"{port}: output register not in the I/O cell")
+        for pattern, setting in PRESETS:
+            if re.match(pattern, port):
+                if parameters.get(setting) != "SET" or parameters.get("GSR") != "ENABLED":
+                    errors.append(f"{port}: {setting} {parameters.get(setting)} with GSR "
+                                  f"{parameters.get('GSR')}, expected SET with GSR ENABLED")
         clock_bits = cell["connections"].get("CLK", [])
         clock_net = net_name.get(clock_bits[0], "") if clock_bits else ""
         clock_net = re.sub(r"^\$glbnet\$", "", clock_net)
