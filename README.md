@@ -137,8 +137,9 @@ reason.
     path on every seed is nine LUT levels inside the receiver control, from its
     register port through the register decode and the relock sequencer.
     The report link and host port have since been brought to five LUT levels
-    or fewer per cone in the whole-design netlist (runs/ooc-host.md), but the
-    whole design was not placed and routed again after that change.
+    or fewer per cone in the whole-design netlist; on commit 803f0cd clk_rpt
+    reaches 171.4 and 164.6 MHz on seeds 2 and 3, and seed 1 stalled in
+    placement (runs/ooc-host.md).
 11. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
 12. The place and route needs flow/floorplan.py. Without bound block RAMs the

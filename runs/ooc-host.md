@@ -155,11 +155,49 @@ tests (flow/tests/test_lut_depth.py) plant a chain above the limit, a carry
 chain, an unknown cell type and a clock with no registers; with the comparison
 made `>=` or the carry counted per cell, the tests failed as they should.
 
+## Whole design, commit 803f0cd
+
+The netlist of 803f0cd was placed and routed with flow/pnr.sh
+(`--timing-allow-fail`, as in runs/pnr-full.md) on seeds 1, 2 and 3 side by
+side. Seeds 2 and 3 routed. Seed 1 stayed in the static placer's strict
+legalisation (41,802 cells, 9.9 % of the logic overlapping) and was stopped
+after about 18 minutes with nothing printed, the stall already listed in the
+README. Maximum frequency after routing, in MHz:
+
+| Clock | Target | 64ca41a seed 2 | 803f0cd seed 2 | 64ca41a seed 3 | 803f0cd seed 3 |
+|---|---|---|---|---|---|
+| clk_rpt | 150 | 139.8, fail | 171.4, pass | 157.1, pass | 164.6, pass |
+| clk_host (usb_clk) | 100 | 116.0, pass | 127.4, pass | 119.9, pass | 121.9, pass |
+| clk_fh | 150 | 171.2 | 189.1 | 179.4 | 177.3 |
+| clk_sdram | 143 | 102.1, fail | 91.4, fail | 100.4, fail | 96.8, fail |
+| clk_core | 50 | 69.6 | 70.9 | 73.1 | 71.8 |
+
+```
+Info: Max frequency for clock               '$glbnet$clk_rpt': 171.41 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock '$glbnet$usb_clk$TRELLIS_IO_IN': 127.36 MHz (PASS at 100.00 MHz)
+```
+
+The worst clk_rpt path of seed 2 is no longer in the report link: it is the
+clk_rpt reset from its synchronizer into a trace event sender's toggle flop (one
+LUT, 5.83 ns, 4.97 ns of it routing). On seed 3 it is the report FIFO's read
+state into its block RAM read address inside lib_async_fifo (five LUTs, 6.08
+ns). The worst usb_clk path on both seeds ends at the usb_data enable registers
+in the I/O cells (four LUTs, 7.85 and 8.20 ns, 6.6 to 7.0 ns routing), because
+one enable decision fans out to 36 pins along the top edge. clk_sdram moved
+from 100.4 to 103.6 MHz to 91.4 to 96.8 MHz; this work did not touch its logic,
+and the change is that of a different placement.
+
+`make crossings` passes on seed 2 (584 crossing pins in 35 rows, the host's
+read data now captured by target_rdata), and flow/check_io_regs.py passes on
+seed 2 with its new preset rule: the three USB strobes carry OUTREG.REGSET SET
+and the 36 usb_data and usb_be pins TSREG.REGSET SET, with GSR enabled.
+
 ### Not checked
 
-The whole design was not placed and routed again, so the clk_rpt and usb_clk
-margins on the device are not known. The depth counts are the measure used
-instead. ABC spends slack in the whole-design netlist, so its cones come out
-deeper than out of context (usb_clk: four levels out of context, six in the
-whole design on b266409), and only the whole-design count is the reference.
-Hold is not analysed.
+Seed 1, the committed seed, did not finish placement, so the committed seed has
+no routed figures for this commit. Only two seeds routed, against the four that
+a release needs. Hold is not analysed. ABC spends slack in the whole-design
+netlist, so its cones come out deeper than out of context (usb_clk: four levels
+out of context, six in the whole design on b266409), and only the whole-design
+count is the reference. That the preset registers really start high after
+configuration rests on the device's global set/reset; no device was loaded.
