@@ -79,7 +79,7 @@ that carries this README.
 | broadcast and lanes out of context at 67 MHz | met: 85.5 and 89.1 MHz | runs/ooc-lanes.md |
 | core back end out of context at 67 MHz | met: 98.4 and 104.3 MHz | runs/ooc-coreback.md |
 | receiver logic out of context at 200 MHz | met: 257.5, 267.0 and 261.7 MHz on seeds 1 to 3 | runs/ooc-fh.md |
-| host port at 133 MHz, report link at 200 MHz out of context | met: 146 to 153 MHz and 218 to 224 MHz | runs/ooc-host.md |
+| host port at 133 MHz, report link at 200 MHz out of context | met: 266 to 287 MHz and 270 to 331 MHz on seeds 1 to 3 | runs/ooc-host.md |
 | bridge out of context at 190 MHz | met: 222.3, 217.7 and 216.6 MHz on seeds 1 to 3 (run 41), every register input within five LUT levels | runs/ooc-bridge.md |
 | slot-ring protocol models | pass: four rumur runs, each under five minutes, both planted faults caught | make model, doc/units/bridge.rst |
 | RTL line coverage of 90 % under the CI testbenches | met: 93.5 % | runs/coverage.md |
@@ -113,10 +113,7 @@ reason.
    damaged with the model.
 4. The statistics were run at N = 251 and one noise level only. At that level
    the profile saturates for an on-beam user above 21 dB per antenna per bin.
-5. The USB I/O registers have no preset, so until the first usb_clk edge after
-   configuration usb_rd_n and usb_oe_n are low; one word that the bridge chip
-   offers at that edge is lost, and top_usb_power_up fails on it.
-7. A reset of clk_rpt alone loses the records queued in the report FIFO (up to
+5. A reset of clk_rpt alone loses the records queued in the report FIFO (up to
    512 words), as the specification states. The next SLOT record releases the
    slots before it.
 7. The Murphi models check deadlock freedom but not liveness (that the ring can
