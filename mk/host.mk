@@ -75,9 +75,8 @@ host-ooc-seeds: $(HOST_DIR)/ooc/host_top.json $(HOST_DIR)/ooc/report_link.json
 # LUT levels between registers of each clock, out of context and in the whole
 # design's netlist (make synth). A cone deeper than the limit fails.
 host-depth: $(HOST_DIR)/ooc/host_top.json $(HOST_DIR)/ooc/report_link.json
-	$(PYTHON) flow/lut_depth.py $(HOST_DIR)/ooc/report_link.json --clock '^clk_rpt$$' --limit 4 --show 5
-	$(PYTHON) flow/lut_depth.py $(HOST_DIR)/ooc/host_top.json --clock '^clk_host$$' --limit 4 --show 5
+	$(PYTHON) flow/logic_depth.py $(HOST_DIR)/ooc/report_link.json --clock clk_rpt --max 4 --paths 5 --fail-over
+	$(PYTHON) flow/logic_depth.py $(HOST_DIR)/ooc/host_top.json --clock clk_host --max 4 --paths 5 --fail-over
 
 host-depth-full: $(FLOW_DIR)/$(TOP).json
-	$(PYTHON) flow/lut_depth.py $< --clock '^clk_rpt$$' --limit 5 --show 10
-	$(PYTHON) flow/lut_depth.py $< --clock '^usb_clk$$' --limit 5 --show 10
+	$(PYTHON) flow/logic_depth.py $< --clock clk_rpt --clock usb_clk --max 5 --paths 10 --fail-over

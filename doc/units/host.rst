@@ -419,7 +419,7 @@ part of the repository, and the system testbenches cover these units.
 ``make host-lint`` lints each unit with Verilator, and ``make host-ooc`` places
 and routes each unit out of context (``make host-ooc-seeds`` runs host_top and
 report_link on three seeds side by side). ``make host-depth`` counts the LUT
-levels of every cone in the out-of-context netlists with flow/lut_depth.py and
+levels of every cone in the out-of-context netlists with flow/logic_depth.py and
 fails above four, and ``make host-depth-full`` does the same on the whole
 design's netlist with a limit of five. The results are in runs/ooc-host.md.
 

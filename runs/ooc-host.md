@@ -70,7 +70,8 @@ LUT levels (the report link's release delay and symbol phase) and seven (the
 host access address into the host read data register). Out of context the same
 logic passed, because its hops are short there.
 
-flow/lut_depth.py counts the LUT levels from register to register of one clock
+flow/lut_depth.py (since merged into flow/logic_depth.py, which `make host-depth`
+now runs) counted the LUT levels from register to register of one clock
 in a synthesized netlist (a carry chain counts once, where data enters it) and
 lists every cone, not only the worst. On the whole-design netlist of commit
 11977c9 (`make synth`, Yosys 0.69) it found:
