@@ -584,6 +584,9 @@ module tb_top;
     logic [31:0] value;
     realtime     start;
 
+    // A clk_rpt reset can cut an idle comma, so the receiver's errors are
+    // not counted until the link runs again.
+    u_rpt.ignore_errors = 1'b1;
     write_reg(RESET_CTRL, 32'h8);
     #1us;
     start = $realtime;
@@ -611,6 +614,9 @@ module tb_top;
     poll_reg(BUS_STATUS, 32'h000f_0000, 32'd0, 100.0, "late acknowledge");
     expect_reg(RPT_CTRL, 32'hffff_ffff, 32'd1, "first read after the late acknowledge");
     expect_reg(RECORDS_SENT, 32'hffff_ffff, 32'd0, "records after the reset");
+    #10us;
+    u_rpt.drop_unpaired();
+    u_rpt.ignore_errors = 1'b0;
   endtask
 
   // every domain with the radio absent
