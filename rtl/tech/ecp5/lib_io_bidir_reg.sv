@@ -50,8 +50,13 @@ module lib_io_bidir_in_reg #(
 
   for (genvar i = 0; i < W; i++) begin : g_bit
     logic out_bit;
-    logic tristate_bit;
     logic in_bit;
+
+    // Start with the pin released, since configuration loads each flop's
+    // initial value and clk may not run for some microseconds after.
+    /* verilator lint_off PROCASSINIT */
+    logic tristate_bit = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     // Register the data and the inverted enable in fabric, one pair per pin.
     // The keep stops synthesis from merging the enables of a bus into one
