@@ -13,6 +13,30 @@ from sdf_timing import Graph, Routed, Sdf, TimingError, lpf_frequencies  # noqa:
 NOT_MODELED = "not available"
 IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
 
+# routed rows of the specification's interface budgets, in its order
+BUDGET_ROWS = [
+    "clk_sdram_out phase after clk_sdram",
+    "PLL A to the sd_clk ODDRX1F clock pin",
+    "sd_clk I/O cell to pad",
+    "PLL A to the command I/O register clock pins",
+    "command I/O cell to pad",
+    "dq write data, PLL A to pad through the fabric flops",
+    "dq output enable, PLL A to pad through the fabric flops",
+    "clk_sdram_rd phase after clk_sdram",
+    "PLL A to the dq input register clock pins",
+    "dq pad to I/O cell",
+    "PLL A through the dq input registers to the clk_sdram flops",
+    "fh_clk_p pad to the IDDRX2F ECLK pins",
+    "fh_clk_p pad to the IDDRX2F CLK pins through CLKDIVF",
+    "fh_data pad to I/O cell",
+    "DELAYF output to IDDRX2F DI",
+    "usb_clk pad to the I/O register clock pins",
+    "USB input pad to I/O cell",
+    "USB I/O cell to output pad",
+    "PLL B to the ODDRX1F clock pins",
+    "report lane I/O cell to pad",
+]
+
 
 def say(text):
     print(text, flush=True)
@@ -104,10 +128,10 @@ def clock_rows(table, interfaces, label, cells, port):
     pins = [interfaces.clock_at(cell, port) for cell in cells]
     if not pins:
         table.add(label, 0, None, "no cells found")
-        return None
+        return 0, None
     figures = span([(pin["low"], pin["high"]) for pin in pins])
     table.add(label, len(pins), figures, f"{pins[0]['clock']} through {via(pins[0])}")
-    return figures
+    return len(pins), figures
 
 
 def input_rows(table, interfaces, label, pads):
@@ -115,6 +139,7 @@ def input_rows(table, interfaces, label, pads):
     table.add(f"{label}: input buffer and package", len(pads), None, "nextpnr has no pad or buffer delay")
     table.add(f"{label}: pad to I/O cell (PADDI)", len(nets), span(nets))
     table.add(f"{label}: I/O cell input to register", len(nets), None, "no PADDI arc or check in the SDF")
+    return len(nets), span(nets)
 
 
 def output_rows(table, interfaces, label, pads, pin="IOLDO"):
@@ -122,6 +147,7 @@ def output_rows(table, interfaces, label, pads, pin="IOLDO"):
     table.add(f"{label}: I/O register clock to output", len(pads), None, "no clock-to-output arc in the SDF")
     table.add(f"{label}: I/O cell to pad ({pin})", len([n for n in nets if n]), span(nets))
     table.add(f"{label}: output buffer and package", len(pads), None, "nextpnr has no pad or buffer delay")
+    return len([n for n in nets if n]), span(nets)
 
 
 def fabric_output_rows(table, interfaces, label, pads, pin):
@@ -144,6 +170,7 @@ def fabric_output_rows(table, interfaces, label, pads, pin):
         totals.append((clock["low"] + arc[0] + low, clock["high"] + arc[1] + high))
     note = "clock insertion, clock to Q and net" + (f"; {missing} pads not driven by a timed flop" if missing else "")
     table.add(f"{label}: fabric flop clock pin to pad ({pin})", len(totals), span(totals), note)
+    return len(totals), span(totals)
 
 
 def phase(clocks, name, reference):
@@ -160,8 +187,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed netlist written by nextpnr --write")
     parser.add_argument("--lpf", required=True, help="constraints with the clock frequencies")
     parser.add_argument("--report", help="write the tables in Markdown to this file")
+    parser.add_argument("--rows", help="write the budget rows, tab-separated, to this file")
     args = parser.parse_args()
 
+    budget = {}
     try:
         say(f"io-timing: reading {args.sdf} and {args.netlist}")
         sdf = Sdf(args.sdf)
@@ -183,9 +212,10 @@ def main():
         usb_out = [interfaces.pads[p] for p in interfaces.ports(r"usb_(data\[\d+\]|rd_n|wr_n|oe_n|be\[\d+\])")]
         usb_cells = sorted({interfaces.io_logic(pad) for pad in usb_in + usb_out} - {None})
         table.add("usb_clk input buffer and package", 1, None, "nextpnr has no pad or buffer delay")
-        clock_rows(table, interfaces, "usb_clk pad to I/O register clock pins", usb_cells, "CLK")
-        input_rows(table, interfaces, "inputs", usb_in)
-        output_rows(table, interfaces, "outputs", usb_out)
+        budget["usb_clk pad to the I/O register clock pins"] = \
+            clock_rows(table, interfaces, "usb_clk pad to I/O register clock pins", usb_cells, "CLK")
+        budget["USB input pad to I/O cell"] = input_rows(table, interfaces, "inputs", usb_in)
+        budget["USB I/O cell to output pad"] = output_rows(table, interfaces, "outputs", usb_out)
         tables.append(table)
 
         # SDRAM
@@ -194,22 +224,29 @@ def main():
         clock_pad = [interfaces.pads[p] for p in interfaces.ports(r"sd_clk")]
         command = [interfaces.pads[p] for p in interfaces.ports(r"sd_(a\[\d+\]|ba\[\d+\]|dqm\[\d+\]|cke|cs_n|ras_n|cas_n|we_n)")]
         data = [interfaces.pads[p] for p in interfaces.ports(r"sd_dq\[\d+\]")]
-        table.add("clk_sdram_out phase after clk_sdram", 1, phase(clocks, "clk_sdram_out", "clk_sdram"),
-                  "PLL A output phases")
-        clock_rows(table, interfaces, "SDRAM clock: PLL output to ODDRX1F clock pin",
-                   [interfaces.io_logic(pad) for pad in clock_pad if interfaces.io_logic(pad)], "CLK")
-        output_rows(table, interfaces, "SDRAM clock", clock_pad)
-        clock_rows(table, interfaces, "command and address: PLL output to I/O register clock pins",
-                   [interfaces.io_logic(pad) for pad in command if interfaces.io_logic(pad)], "CLK")
-        output_rows(table, interfaces, "command and address", command)
-        fabric_output_rows(table, interfaces, "dq write data", data, "I")
-        fabric_output_rows(table, interfaces, "dq output enable", data, "T")
+        figures = phase(clocks, "clk_sdram_out", "clk_sdram")
+        table.add("clk_sdram_out phase after clk_sdram", 1, figures, "PLL A output phases")
+        budget["clk_sdram_out phase after clk_sdram"] = 1, figures
+        budget["PLL A to the sd_clk ODDRX1F clock pin"] = \
+            clock_rows(table, interfaces, "SDRAM clock: PLL output to ODDRX1F clock pin",
+                       [interfaces.io_logic(pad) for pad in clock_pad if interfaces.io_logic(pad)], "CLK")
+        budget["sd_clk I/O cell to pad"] = output_rows(table, interfaces, "SDRAM clock", clock_pad)
+        budget["PLL A to the command I/O register clock pins"] = \
+            clock_rows(table, interfaces, "command and address: PLL output to I/O register clock pins",
+                       [interfaces.io_logic(pad) for pad in command if interfaces.io_logic(pad)], "CLK")
+        budget["command I/O cell to pad"] = output_rows(table, interfaces, "command and address", command)
+        budget["dq write data, PLL A to pad through the fabric flops"] = \
+            fabric_output_rows(table, interfaces, "dq write data", data, "I")
+        budget["dq output enable, PLL A to pad through the fabric flops"] = \
+            fabric_output_rows(table, interfaces, "dq output enable", data, "T")
         table.add("dq output buffer and package", len(data), None, "nextpnr has no pad or buffer delay")
-        table.add("clk_sdram_rd phase after clk_sdram", 1, phase(clocks, "clk_sdram_rd", "clk_sdram"),
-                  "PLL A output phases")
+        figures = phase(clocks, "clk_sdram_rd", "clk_sdram")
+        table.add("clk_sdram_rd phase after clk_sdram", 1, figures, "PLL A output phases")
+        budget["clk_sdram_rd phase after clk_sdram"] = 1, figures
         read_cells = [interfaces.io_logic(pad) for pad in data if interfaces.io_logic(pad)]
-        clock_rows(table, interfaces, "read capture: PLL output to dq input register clock pins", read_cells, "CLK")
-        input_rows(table, interfaces, "dq read data", data)
+        budget["PLL A to the dq input register clock pins"] = \
+            clock_rows(table, interfaces, "read capture: PLL output to dq input register clock pins", read_cells, "CLK")
+        budget["dq pad to I/O cell"] = input_rows(table, interfaces, "dq read data", data)
         rereg = []
         for cell in read_cells:
             arc = interfaces.arc(cell, "CLK", "INFF")
@@ -219,15 +256,17 @@ def main():
                     rereg.append((launch["low"] + arc[0] + low, launch["high"] + arc[1] + high))
         table.add("dq input register clock pin to the clk_sdram flops", len(rereg), span(rereg),
                   "clock insertion, clock to INFF and net")
+        budget["PLL A through the dq input registers to the clk_sdram flops"] = len(rereg), span(rereg)
         tables.append(table)
 
         # Report link
         say("io-timing: report link")
         table = Table("Report link on clk_rpt")
         lanes = [interfaces.pads[p] for p in interfaces.ports(r"rpt_p\[\d+\]")]
-        clock_rows(table, interfaces, "PLL output to ODDRX1F clock pins",
-                   [interfaces.io_logic(pad) for pad in lanes if interfaces.io_logic(pad)], "CLK")
-        output_rows(table, interfaces, "lanes", lanes)
+        budget["PLL B to the ODDRX1F clock pins"] = \
+            clock_rows(table, interfaces, "PLL output to ODDRX1F clock pins",
+                       [interfaces.io_logic(pad) for pad in lanes if interfaces.io_logic(pad)], "CLK")
+        budget["report lane I/O cell to pad"] = output_rows(table, interfaces, "lanes", lanes)
         tables.append(table)
 
         # Fronthaul
@@ -236,16 +275,26 @@ def main():
         lanes = [interfaces.pads[p] for p in interfaces.ports(r"fh_data_p\[\d+\]")]
         gearing = [interfaces.io_logic(pad) for pad in lanes if interfaces.io_logic(pad)]
         table.add("fh_clk_p input buffer and package", 1, None, "nextpnr has no pad or buffer delay")
-        clock_rows(table, interfaces, "forwarded clock pad to IDDRX2F ECLK", gearing, "ECLK")
-        clock_rows(table, interfaces, "forwarded clock pad to IDDRX2F CLK through CLKDIVF", gearing, "CLK")
-        input_rows(table, interfaces, "data", lanes)
+        budget["fh_clk_p pad to the IDDRX2F ECLK pins"] = \
+            clock_rows(table, interfaces, "forwarded clock pad to IDDRX2F ECLK", gearing, "ECLK")
+        budget["fh_clk_p pad to the IDDRX2F CLK pins through CLKDIVF"] = \
+            clock_rows(table, interfaces, "forwarded clock pad to IDDRX2F CLK through CLKDIVF", gearing, "CLK")
+        budget["fh_data pad to I/O cell"] = input_rows(table, interfaces, "data", lanes)
         direct = [interfaces.net((cell, "DI")) for cell in gearing]
         table.add("data: DELAYF output (INDD) to IDDRX2F DI", len([d for d in direct if d]), span(direct))
+        budget["DELAYF output to IDDRX2F DI"] = len([d for d in direct if d]), span(direct)
         table.add("data: DELAYF delay", len(lanes), None, "trained at run time, 25 ps steps")
         tables.append(table)
     except TimingError as error:
         say(f"io-timing: error: {error}")
         return 2
+
+    # Keep the budget rows in the order of the specification's budgets.
+    rows = Table("Budget rows")
+    for label in BUDGET_ROWS:
+        count, figures = budget[label]
+        rows.add(label, count, figures)
+    tables.append(rows)
 
     lines = [f"# Interface figures of {args.sdf}", ""]
     for table in tables:
@@ -259,12 +308,21 @@ def main():
     if args.report:
         with open(args.report, "w") as handle:
             handle.write(text + "\n")
+    if args.rows:
+        with open(args.rows, "w") as handle:
+            for label, count, figures, _ in rows.rows:
+                low, high = (f"{value:.3f}" for value in figures) if figures else (NOT_MODELED, NOT_MODELED)
+                handle.write(f"{label}\t{count}\t{low}\t{high}\n")
     if interfaces.missing:
         say("io-timing: FAIL, no port matches " + ", ".join(interfaces.missing))
         return 1
     empty = [row[0] for table in tables for row in table.rows if row[1] == 0]
     if empty:
         say("io-timing: FAIL, no cells found for " + "; ".join(empty))
+        return 1
+    unrouted = [row[0] for row in rows.rows if row[2] is None]
+    if unrouted:
+        say("io-timing: FAIL, no routed figure for the budget rows " + "; ".join(unrouted))
         return 1
     say("io-timing: done")
     return 0

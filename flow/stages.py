@@ -47,7 +47,7 @@ STAGES = {
         "netlist-smoke": (["synth"], []),
         "pnr-seeds": (["synth"], []),
         "hold-plant": (["pnr-seeds"], []),
-        "io-timing": (["pnr-seeds"], []),
+        "io-budget-check": (["pnr-seeds"], []),
         "utilisation-units": (["pnr-seeds"], []),
         "crossings": (["pnr-seeds"], []),
         "io-regs": (["pnr-seeds"], []),

@@ -11,7 +11,7 @@ HOLD_PLANT := $(BUILD)/hold/plant
 # lists as an asynchronous crossing.
 HOLD_CHECK  = $(PYTHON) flow/hold_check.py --lpf $(LPF) --asynchronous clk_core:clk_rpt
 
-.PHONY: hold hold-seeds hold-plant hold-test io-timing
+.PHONY: hold hold-seeds hold-plant hold-test io-timing io-budget-check io-budget-test
 
 # check the committed seed's routed result
 hold:
@@ -49,7 +49,19 @@ hold-plant: hold
 hold-test:
 	$(PYTHON) -m pytest -q flow/tests/test_hold_check.py
 
+# Set IO_TIMING_DIR to write the figures of a run that is read only.
+IO_TIMING_DIR ?= $(HOLD_RUN)
+
 # routed figures of the interface budgets
 io-timing:
+	@mkdir -p $(IO_TIMING_DIR)
 	$(PYTHON) flow/io_timing.py --sdf $(HOLD_RUN)/prach_top.sdf --netlist $(call routed_of,$(HOLD_RUN)) \
-	    --lpf $(LPF) --report $(HOLD_RUN)/io_timing.md
+	    --lpf $(LPF) --report $(IO_TIMING_DIR)/io_timing.md --rows $(IO_TIMING_DIR)/io_budget.tsv
+
+# the routed rows of the specification's budgets against that run
+io-budget-check: io-timing
+	$(PYTHON) flow/io_budget_check.py --spec doc/specification.rst --rows $(IO_TIMING_DIR)/io_budget.tsv
+
+# the comparison on edited figures and rows
+io-budget-test:
+	$(PYTHON) -m pytest -q flow/tests/test_io_budget_check.py

@@ -30,8 +30,15 @@ Running the checks
      - runs flow/tests/test_hold_check.py on the hand-written design in
        tests/cases/hold (a few seconds)
    * - ``make io-timing``
-     - writes ``io_timing.md`` with one table per interface for the run in
-       ``HOLD_RUN``
+     - writes ``io_timing.md`` with one table per interface and
+       ``io_budget.tsv`` with the budget rows for the run in ``HOLD_RUN``,
+       into ``IO_TIMING_DIR`` (``HOLD_RUN`` unless set)
+   * - ``make io-budget-check``
+     - runs ``make io-timing`` and compares its budget rows with the routed
+       tables of the specification's interface budgets (flow/io_budget_check.py)
+   * - ``make io-budget-test``
+     - runs flow/tests/test_io_budget_check.py on edited copies of the
+       specification's rows (a few seconds)
 
 The check exits with 0 and ``hold: PASS`` when every checked endpoint has a
 slack of zero or more and every path class it could not time is a known one.
@@ -177,3 +184,15 @@ clock-to-output of I/O registers, the path inside the I/O cell from PADDI to
 its input register, the DELAYF setting and the delay of the clock cells named
 above. The target fails when a port group of the specification's budgets has
 no pins in the netlist.
+
+The report ends with a table of budget rows, the routed figures that the
+specification's budgets use, in their order (``BUDGET_ROWS`` in
+flow/io_timing.py), and ``--rows`` writes the same rows tab-separated.
+io-timing fails when a budget row has no routed figure. ``make
+io-budget-check`` reads every list-table of the specification titled
+"Routed figures" and fails with 1 when a row's label, order or pin count
+differs from the run, or its minimum or maximum differs by more than 0.01 ns.
+It exits with 2 when it cannot run: a missing file, no such table, a table
+without the columns Path, Pins, Min (ns) and Max (ns), or a figure that is
+not a number. Check a run that is read only with, for example, ``make
+io-budget-check HOLD_RUN=<run> IO_TIMING_DIR=build/io``.
