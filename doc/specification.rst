@@ -1181,13 +1181,49 @@ that pending slot without a record, because the unpacker aborted it.
 External interface timing
 -------------------------
 
-Every figure marked "assumed" below is a typical value for the device class, not
-a measured or datasheet-checked number for the board. Replace it with the board
-and datasheet figures before a board is built. nextpnr does not time paths to
-and from pins, so these budgets are kept by the I/O register placement and the
-clock phases, and the routed check confirms that every pin below uses its I/O
-register. ``make io-timing`` gives the parts of each path that nextpnr does route and
-time, and marks the others as not available.
+Each budget below joins the routed figures of one place and route with the
+figures that nextpnr does not model. Every figure marked "assumed" is a typical
+value for the device class or the board, not checked against a datasheet or
+measured, and its row names the document or measurement that would replace it.
+Replace them before a board is built.
+
+The routed figures come from commit 3d1f3e4, seed 1 (``make io-timing``). They
+are nextpnr's own delays: the global and edge clock networks have one fixed
+delay to every load, and pads, buffers, the package, the clock-to-output of an
+I/O register and the clock cells ECLKSYNCB and CLKDIVF have none. Because
+nextpnr does not time paths to and from pins, these budgets are kept by the I/O
+register placement (``make io-regs``) and the clock phases.
+
+``make io-timing`` ends its report with a table of budget rows, in the order of
+the routed tables below. To refresh the routed figures from another run, copy
+that table into the routed tables here and recompute the margins.
+``make io-budget-check HOLD_RUN=<run>`` fails when a routed row here differs
+from the run by more than 0.01 ns, or when a row is missing, extra or moved.
+
+.. list-table:: Assumed figures of the 3.3 V I/O cells (SDRAM, USB FIFO)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source of the real figure
+   * - I/O register or ODDRX1F clock to output, to the I/O cell output
+     - 0.5 ns (assumed)
+     - ECP5 family data sheet, external switching characteristics
+   * - output buffer and package, LVCMOS33
+     - 3.4 ns (assumed)
+     - ECP5 family data sheet and the package's IBIS model
+   * - input buffer and package, LVCMOS33, data or clock
+     - 0.5 ns (assumed)
+     - ECP5 family data sheet and the package's IBIS model
+   * - I/O cell input path from PADDI to the input register
+     - 0.45 ns (assumed)
+     - ECP5 family data sheet
+   * - I/O register setup and hold
+     - 0.5 ns each (assumed)
+     - ECP5 family data sheet
+   * - board trace each way
+     - 0.5 ns (assumed)
+     - board layout
 
 SDRAM
 ~~~~~
@@ -1202,66 +1238,133 @@ from which it is re-registered into clk_sdram. The SDRAM clock leaves through an
 ODDRX1F on PLL A's second output. PLL A steps its phases by 1/32 of the period
 (0.219 ns).
 
-.. list-table:: Assumed figures
+.. list-table:: Routed figures (commit 3d1f3e4, seed 1)
+   :header-rows: 1
+
+   * - Path
+     - Pins
+     - Min (ns)
+     - Max (ns)
+   * - clk_sdram_out phase after clk_sdram
+     - 1
+     - 5.031
+     - 5.031
+   * - PLL A to the sd_clk ODDRX1F clock pin
+     - 1
+     - 0.150
+     - 0.150
+   * - sd_clk I/O cell to pad
+     - 1
+     - 0.100
+     - 0.100
+   * - PLL A to the command I/O register clock pins
+     - 23
+     - 0.150
+     - 0.150
+   * - command I/O cell to pad
+     - 23
+     - 0.100
+     - 0.100
+   * - dq write data, PLL A to pad through the fabric flops
+     - 32
+     - 1.058
+     - 1.983
+   * - dq output enable, PLL A to pad through the fabric flops
+     - 32
+     - 0.653
+     - 1.781
+   * - clk_sdram_rd phase after clk_sdram
+     - 1
+     - 3.062
+     - 3.062
+   * - PLL A to the dq input register clock pins
+     - 32
+     - 0.150
+     - 0.150
+   * - dq pad to I/O cell
+     - 32
+     - 0.050
+     - 0.050
+   * - PLL A through the dq input registers to the clk_sdram flops
+     - 32
+     - 0.944
+     - 1.760
+
+The fabric rows run from PLL A's output through the clock network, the flop's
+clock to output and the routed net to the pad. The last row runs from PLL A's
+clk_sdram_rd output through the input register (nextpnr's fixed 0.5 ns from
+clock to INFF) to the clk_sdram flops.
+
+.. list-table:: Assumed SDRAM figures
    :header-rows: 1
 
    * - Figure
      - Value
+     - Source of the real figure
    * - SDRAM input setup tIS, hold tIH
      - 1.5 ns, 0.8 ns (assumed)
+     - SDRAM data sheet
    * - SDRAM access time tAC at CL3, output hold tOH
      - 5.5 ns, 2.5 ns (assumed)
+     - SDRAM data sheet
    * - skew between outputs of the same kind in the same banks
      - 0.5 ns (assumed)
-   * - I/O register or ODDRX1F to pad
-     - 4.0 ns (assumed)
-   * - extra delay of a fabric-launched output over an I/O-register one
-     - 0.5 to 2.5 ns (assumed, to be replaced by the routed figure)
-   * - board trace each way
-     - 0.5 ns (assumed)
-   * - input buffer to I/O register, clock insertion to the I/O register
-     - 1.0 ns, 1.5 ns (assumed)
-   * - I/O register setup and hold
-     - 0.5 ns each (assumed)
+     - ECP5 family data sheet and board layout
    * - PLL A jitter at a 3.571 MHz phase detector
      - 0.3 ns peak to peak (assumed)
+     - ECP5 family data sheet, PLL characteristics
+
+All times below are taken from a clk_sdram edge at PLL A's output.
 
 .. list-table:: Write and command path
    :header-rows: 1
 
    * - Figure
      - Value
-   * - SDRAM clock after launch, command from I/O registers
-     - 2.0 ns (setup: 1.5 + 0.5) to 5.7 ns (hold: 7.0 - 0.8 - 0.5)
-   * - SDRAM clock after launch, data from fabric flops
-     - 4.5 ns (2.0 + 2.5) to 6.2 ns (5.7 + 0.5)
+   * - SDRAM clock at the SDRAM pin
+     - 9.681 ns (5.031 + 0.150 + 0.5 + 0.100 + 3.4 + 0.5)
+   * - command at the SDRAM pin
+     - 4.650 ns (0.150 + 0.5 + 0.100 + 3.4 + 0.5), so the clock follows by 5.031 ns
+   * - write data at the SDRAM pin
+     - 4.958 to 5.883 ns (1.058 to 1.983 + 3.4 + 0.5)
    * - phase used
-     - 23/32 of the period, 5.03 ns (258.75 degrees)
-   * - margins
-     - command setup 3.03 ns and hold 0.67 ns, data setup 0.53 ns and hold 1.17 ns
+     - 23/32 of the period, 5.031 ns (258.75 degrees)
+   * - command margins
+     - setup 3.03 ns (5.031 - 1.5 - 0.5), hold 0.67 ns (7.0 - 5.031 - 0.8 - 0.5)
+   * - write data margins
+     - setup 1.80 ns (9.681 - 5.883 - 1.5 - 0.5), hold 0.98 ns (7.0 + 4.958 - 9.681 - 0.8 - 0.5)
+
+The clock and the command reach their I/O cells with the same routed delays,
+so only the phase and the skew remain between them. The output enable reaches
+its pads within the range of the write data.
 
 .. list-table:: Read path
    :header-rows: 1
 
    * - Figure
      - Value
-   * - data window at the FPGA pad, modulo 7.0 ns after a clk_sdram edge
-     - 1.53 to 5.53 ns (5.03 + 4.0 + 0.5 + 5.5 + 0.5 = 15.53, and 5.03 + 7.0 + 4.0 + 0.5 + 2.5 + 0.5 = 19.53)
+   * - data window at the FPGA pad, modulo 7.0 ns
+     - 1.681 to 5.681 ns (9.681 + 5.5 + 0.5 = 15.681, and 9.681 + 7.0 + 2.5 + 0.5 = 19.681)
    * - window at the input register
-     - 2.53 to 6.53 ns
+     - 2.681 to 6.681 ns (0.5 + 0.050 + 0.45 later)
    * - capture phase
-     - 14/32 of the period, 3.06 ns (157.5 degrees), so the register's clock arrives at 4.56 ns
+     - 14/32 of the period, 3.062 ns (157.5 degrees), so the register's clock arrives at 3.212 ns
    * - margins
-     - setup 1.53 ns (4.56 - 2.53 - 0.5) and hold 1.47 ns (6.53 - 4.56 - 0.5) before jitter, 1.38 ns and 1.32 ns after it
+     - setup 0.03 ns (3.212 - 2.681 - 0.5) and hold 2.97 ns (6.681 - 3.212 - 0.5) before jitter, -0.12 ns and 2.82 ns after it
    * - re-register into clk_sdram
-     - 3.94 ns from the capture edge to the next clk_sdram edge, a direct flop-to-flop path bounded by the crossing check
+     - data at the clk_sdram flops 4.006 to 4.822 ns (3.062 + 0.944 to 1.760), their clock at 0.150 and 7.150 ns, so setup 2.33 ns and hold 3.62 ns against the flop's 0 ns setup and 0.232 ns hold; the crossing check bounds the same path
+
+The read setup margin is negative after jitter. The SDRAM clock output and the
+capture register get the same routed clock delay, so the window at the register
+opens only 0.53 ns before the capture edge. A later capture phase centres it:
+at 20/32 (4.375 ns) the margins would be 1.19 ns of setup and 1.51 ns of hold
+after jitter, and the re-register path would keep 1.02 ns. The design still
+uses 14/32.
 
 With every data register on clk_sdram and the SDRAM clock at 180 degrees, the
-input register would see the window from 1.0 to 5.0 ns and its clock at 1.5 ns,
-so the setup margin would be 0.0 ns. This is the case that the separate capture
-phase removes. The write data margin depends on the fabric output delay, which
-nextpnr does not time: the routed check reports the delay of every data pin's
-output net, and the phase must be moved when it leaves the assumed range.
+window at the input register would be 1.15 to 5.15 ns and the register's clock
+would arrive at 0.15 ns, 1.0 ns before the window opens and 2.0 ns after the
+previous one closes. This is the case that the separate capture phase removes.
 
 Fronthaul
 ~~~~~~~~~
@@ -1272,25 +1375,63 @@ between the forwarded clock and each lane drops out of the budget. The DELAYF
 range of 128 x 25 ps = 3.2 ns covers about two unit intervals, so a window
 between two data edges is always inside the range.
 
+.. list-table:: Routed figures (commit 3d1f3e4, seed 1)
+   :header-rows: 1
+
+   * - Path
+     - Pins
+     - Min (ns)
+     - Max (ns)
+   * - fh_clk_p pad to the IDDRX2F ECLK pins
+     - 4
+     - 0.350
+     - 0.350
+   * - fh_clk_p pad to the IDDRX2F CLK pins through CLKDIVF
+     - 4
+     - 0.500
+     - 0.500
+   * - fh_data pad to I/O cell
+     - 4
+     - 0.050
+     - 0.050
+   * - DELAYF output to IDDRX2F DI
+     - 4
+     - 0.100
+     - 0.100
+
+Every routed figure is the same on the four lanes, so the routed paths add a
+static phase of 0.200 ns between the clock at ECLK and the data at DI (before
+the DELAYF setting and the unmodeled buffers, ECLKSYNCB and CLKDIVF), which the
+training removes, and no lane-to-lane spread. The 0.150 ns between ECLK and CLK
+is inside the IDDRX2F gearing, which the SDF does not time.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
+     - Source of the real figure
    * - unit interval
      - 1,667 ps
+     -
    * - radio transmit jitter and skew within a lane
      - 200 ps (assumed)
+     - radio unit data sheet
    * - channel inter-symbol interference
      - 250 ps (assumed)
+     - cable and board channel measurement
    * - IDDRX2F setup and hold window
      - 300 ps (assumed)
+     - ECP5 family data sheet, high-speed I/O interfaces
    * - forwarded clock and ECLK jitter
      - 100 ps (assumed)
+     - radio unit and ECP5 family data sheets
    * - DELAYF step error, half a tap each side
-     - 25 ps
+     - 25 ps (tap of 25 ps assumed)
+     - ECP5 family data sheet
    * - margin left
      - 792 ps, 396 ps each side of the sampling point
+     -
 
 Lane to lane skew of up to four bit times and the radio's frequency offset are
 handled in logic: per-lane block lock removes the skew, and the lane FIFOs and
@@ -1316,33 +1457,88 @@ synchronizer and holds the bridge chip in reset as well, so both ends of the
 bus restart together. A reset from RESET_CTRL bit 8 starts only after the port
 has stopped reading, as the interface document states.
 
+.. list-table:: Routed figures (commit 3d1f3e4, seed 1)
+   :header-rows: 1
+
+   * - Path
+     - Pins
+     - Min (ns)
+     - Max (ns)
+   * - usb_clk pad to the I/O register clock pins
+     - 41
+     - 0.250
+     - 0.250
+   * - USB input pad to I/O cell
+     - 34
+     - 0.050
+     - 0.050
+   * - USB I/O cell to output pad
+     - 39
+     - 0.100
+     - 0.100
+
+The times below are taken from a usb_clk edge at the FPGA's usb_clk pin, and
+the usb_clk trace is taken as 0 ns. A real trace adds its delay to the input
+setup margin and takes it from the output setup margin.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
+     - Source of the real figure
    * - chip clock to output
      - 7.0 ns (assumed)
+     - bridge chip data sheet
    * - chip input setup, hold
      - 3.0 ns, 0.5 ns (assumed)
-   * - FPGA clock insertion plus I/O register to pad
-     - 4.5 ns (assumed)
-   * - FPGA input register setup after insertion
-     - 0.5 ns (assumed)
-   * - board trace
-     - 0.5 ns (assumed)
-   * - input margin
-     - 10.0 - 7.0 - 0.5 - 0.5 = 2.0 ns
-   * - output margin
-     - 10.0 - 4.5 - 0.5 - 3.0 = 2.0 ns
+     - bridge chip data sheet
+   * - usb_clk at the I/O registers
+     - 0.750 ns (0.5 + 0.250)
+     -
+   * - input data at the I/O registers
+     - 8.500 ns (7.0 + 0.5 + 0.5 + 0.050 + 0.45)
+     -
+   * - output at the chip pin
+     - 5.250 ns (0.750 + 0.5 + 0.100 + 3.4 + 0.5)
+     -
+   * - input setup margin
+     - 10.750 - 8.500 - 0.5 = 1.75 ns
+     -
+   * - output setup and hold margins
+     - 10.0 - 5.250 - 3.0 = 1.75 ns, 5.250 - 0.5 = 4.75 ns
+     -
+
+The input hold margin is not budgeted, because the chip's minimum clock to
+output is not among the assumed figures.
 
 Report link
 ~~~~~~~~~~~
 
 The report lanes leave through ODDRX1F on clk_rpt at 300 Mb/s with no forwarded
-clock, so the receiver recovers the clock. The unit interval is 3,333 ps. ODDR
-duty-cycle distortion of 150 ps (assumed) and PLL B jitter of 150 ps (assumed)
-leave an eye of about 3.0 ns at the pins.
+clock, so the receiver recovers the clock. The unit interval is 3,333 ps.
+
+.. list-table:: Routed figures (commit 3d1f3e4, seed 1)
+   :header-rows: 1
+
+   * - Path
+     - Pins
+     - Min (ns)
+     - Max (ns)
+   * - PLL B to the ODDRX1F clock pins
+     - 2
+     - 0.150
+     - 0.150
+   * - report lane I/O cell to pad
+     - 2
+     - 0.100
+     - 0.100
+
+Both lanes get the same routed delays, so the routed paths add no skew between
+them. ODDR duty-cycle distortion of 150 ps (assumed, ECP5 family data sheet,
+LVDS outputs) and PLL B jitter of 150 ps (assumed, ECP5 family data sheet, PLL
+characteristics) leave an eye of 3,033 ps at the pins. The skew of the two
+output buffers and their package paths is not modeled.
 
 Clock and reset plan
 --------------------

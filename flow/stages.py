@@ -21,6 +21,7 @@ STAGES = {
         "model-test": ([], []),
         "lib-check": ([], []),
         "crossings-test": ([], []),
+        "io-budget-test": ([], []),
         "tb-models": ([], []),
         "tb-core": ([], []),
         "tb-bridge": ([], []),
