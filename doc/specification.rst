@@ -1348,18 +1348,18 @@ its pads within the range of the write data.
    * - window at the input register
      - 2.681 to 6.681 ns (0.5 + 0.050 + 0.45 later)
    * - capture phase
-     - 14/32 of the period, 3.062 ns (157.5 degrees), so the register's clock arrives at 3.212 ns
+     - 20/32 of the period, 4.375 ns (225 degrees), so the register's clock arrives at 4.525 ns
    * - margins
-     - setup 0.03 ns (3.212 - 2.681 - 0.5) and hold 2.97 ns (6.681 - 3.212 - 0.5) before jitter, -0.12 ns and 2.82 ns after it
+     - setup 1.34 ns (4.525 - 2.681 - 0.5) and hold 1.66 ns (6.681 - 4.525 - 0.5) before jitter, 1.19 ns and 1.51 ns after it
    * - re-register into clk_sdram
-     - data at the clk_sdram flops 4.006 to 4.822 ns (3.062 + 0.944 to 1.760), their clock at 0.150 and 7.150 ns, so setup 2.33 ns and hold 3.62 ns against the flop's 0 ns setup and 0.232 ns hold; the crossing check bounds the same path
+     - data at the clk_sdram flops 5.319 to 6.135 ns (4.375 + 0.944 to 1.760), their clock at 7.150 ns, so setup 1.02 ns against the flop's 0 ns setup, and hold 4.94 ns against the edge at 0.150 ns and the flop's 0.232 ns hold; the crossing check bounds the same path
 
-The read setup margin is negative after jitter. The SDRAM clock output and the
-capture register get the same routed clock delay, so the window at the register
-opens only 0.53 ns before the capture edge. A later capture phase centres it:
-at 20/32 (4.375 ns) the margins would be 1.19 ns of setup and 1.51 ns of hold
-after jitter, and the re-register path would keep 1.02 ns. The design still
-uses 14/32.
+The SDRAM clock output and the capture register get the same routed clock
+delay, so the window at the register follows the SDRAM clock phase alone. At
+the earlier capture phase of 14/32 (3.062 ns) the window opened only 0.53 ns
+before the capture edge, which left -0.12 ns of setup after jitter on the
+routed figures; 20/32 centres the capture edge in the window and still leaves
+1.02 ns for the re-register into clk_sdram.
 
 With every data register on clk_sdram and the SDRAM clock at 180 degrees, the
 window at the input register would be 1.15 to 5.15 ns and the register's clock

@@ -141,14 +141,15 @@ registers stay in the I/O cells on clk_sdram_rd, and the write data and its
 enable leave from fabric flops on clk_sdram (lib_io_bidir_in_reg). These flops
 must be placed next to their pins. The command, address, dqm and cke pins keep
 their I/O cell registers on clk_sdram. Each captured word is registered once
-more on clk_sdram, 3.94 ns after the capture edge, which is a plain
+more on clk_sdram, 2.63 ns after the capture edge, which is a plain
 flop-to-flop path. ``make bridge-io-map`` checks that synthesis puts exactly
 one flop per dq pin into the I/O cell, on clk_in, and two in the fabric, on clk
 (``make bridge-io-map-plant`` shows the check failing on a fabric input flop).
 
 PLL A puts the SDRAM clock at 23/32 of the period (5.03 ns after clk_sdram) and
-the capture clock at 14/32 (3.06 ns). The figures below are the budget's
-assumed board values, not measurements.
+the capture clock at 20/32 (4.38 ns). The figures below are the budget's
+earlier assumed board values, not measurements; the specification's SDRAM
+budget holds the routed figures and the margins at these phases.
 
 .. list-table:: Pin timing at 7 ns
    :header-rows: 1
@@ -491,8 +492,8 @@ Decisions
   frame in the last two, a close in the last three, a missing lane just found,
   or while the slot is closing or fh_clock_lost is seen. A lane with a data
   word for the engine, in a write burst or picked for one is not served.
-- READ_LATENCY is 7 for the PLL A phases 23/32 and 14/32 and the budget's board
-  figures. It is a parameter of bridge_ctrl.
+- READ_LATENCY is 7 for the PLL A phases 23/32 and 20/32 and the budget's board
+  figures, as it was at 14/32: both capture edges fall in the same data window. It is a parameter of bridge_ctrl.
 - The engine keeps its idle state and whether a write or a read burst runs in
   flops beside eng_state, and a simulation check compares them every cycle.
 - The replay start, the in-flight zero test used by the rewind and the quiet
@@ -527,7 +528,8 @@ Known limits
 - The fabric dq output and enable flops are one pair per pin, and the
   floorplan (flow/floorplan.py) places each pair within five tiles of its pin.
   In the routed design of runs/pnr-full.md they reach their pads in 1.11 to
-  1.61 ns, inside the 0.5 to 2.5 ns that the write budget assumes.
+  1.61 ns. The specification's write budget takes the whole routed path from
+  PLL A through these flops to the pad.
 - bridge_ctrl reaches 222.3, 217.7 and 216.6 MHz out of context on seeds 1
   to 3 (run 41 of runs/ooc-bridge.md), above the 190 MHz target on every seed.
   Every register input is at most five LUT levels from a register, counting a
@@ -542,7 +544,8 @@ Known limits
   this RTL.
 - ``make tb-bridge`` (60 passed, 0 failed) and ``make tb-bridge-full`` (14
   passed, as built and with the SDRAM throttled) run with READ_LATENCY 7, the
-  SDRAM clock at 23/32 and the capture clock at 14/32. With READ_LATENCY 8
+  SDRAM clock at 23/32 and the capture clock at 14/32 (60 passed again with the
+  capture clock at 20/32). With READ_LATENCY 8
   every replayed word is wrong.
 - In bridge_lane_missing the four lanes are in step, and slot 603 is closed by
   the SOF of lane 0, whose turn comes first. A close by the SOF of the lane that

@@ -93,10 +93,10 @@ the launch edge.
      - 0 ns
    * - clk_sdram_rd
      - clk_sdram
-     - -3.06 ns (the capture phase is 14/32 of the period)
+     - -4.38 ns (the capture phase is 20/32 of the period)
    * - clk_sdram
      - clk_sdram_rd
-     - -3.94 ns
+     - -2.63 ns
    * - eclk_fh
      - clk_fh
      - 0 ns, with CLKDIVF aligning every second eclk_fh edge

@@ -54,7 +54,7 @@ module prach_top (
   // PLLs
   lib_pll_a #(
     .SDRAM_CLOCK_PHASE (23),
-    .CAPTURE_PHASE     (14)
+    .CAPTURE_PHASE     (20)
   ) u_pll_a (
     .clki   (clk25),
     .rst    (1'b0),

@@ -28,10 +28,10 @@ module tb_bridge #(
     forever #(SDRAM_PS / 2) clk_sdram = ~clk_sdram;
   end
 
-  // capture phase 14/32 and SDRAM clock 23/32 of a period after clk_sdram
+  // capture phase 20/32 and SDRAM clock 23/32 of a period after clk_sdram
   initial begin
     clk_sdram_rd = 1'b0;
-    #(SDRAM_PS * 14 / 32);
+    #(SDRAM_PS * 20 / 32);
     forever #(SDRAM_PS / 2) clk_sdram_rd = ~clk_sdram_rd;
   end
 
