@@ -73,13 +73,16 @@ LIB_FIFO_RUNS  := +wr_period=6667+rd_period=7000+seed=1 \
                   +wr_period=6667+rd_period=20000+seed=3 \
                   +wr_period=6667+rd_period=20000+seed=4+wr_busy=10
 
-# each fault: a line of lib_async_fifo.sv and its faulty replacement
+# each fault: a line of lib_async_fifo.sv and its faulty replacement. The last
+# two clear a crossing pointer before the other side holds.
 LIB_FIFO_FAULTS := \
     's/else if (rd_flags_w == R_RUN) wr_state_next = W_RUN;/else wr_state_next = W_RUN;/' \
     's/else if (rd_state != R_RUN || wr_hold_r) out_count/else if (1 == 0) out_count/' \
     's/assign wr_room  = pushed ? room_if_push : room_if_idle;/assign wr_room  = room_if_idle;/' \
     's/out_word\[0\] <= out_count\[1\] ? out_word\[1\] : ram_word;/out_word[0] <= ram_word;/' \
-    's/!rd_empty \&\& !out_count\[1\]/!rd_empty/'
+    's/!rd_empty \&\& !out_count\[1\]/!rd_empty/' \
+    's/if (rd_flags_w\[0\]) begin/if (1) begin/' \
+    's/end else if (wr_hold_r) begin/end else begin/'
 
 lib-fifo-test: lib-fifo-plant
 	@mkdir -p $(IO_BUILD)

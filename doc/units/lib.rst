@@ -248,18 +248,31 @@ reset and delivered more than four read cycles after it, wr_ready or rd_valid
 high in reset (more than four cycles after the reset of the other side), and
 a FIFO that does not drain to the last word. It is compiled with
 LIB_SYNC2_SKEW, which makes each changing bit of every lib_sync2 arrive one
-cycle late at random, as metastability can. ``make lib-fifo-test`` runs it at
-the clock ratios below, after checking that five faults planted in copies of
-the FIFO (a write side that does not wait for the read side, an output stage
-that keeps its words over a reset, a room test that ignores the word just
-pushed, an output stage that drops its second word, and one that takes a
-third word) each make it fail.
+cycle late at random, as metastability can.
 
-A pointer cleared before the other side holds was a planted fault of the
-bench before the output stage was added. It is no longer caught: the stage
-delays every word by a cycle, and the hold reaches the read side before a
-pointer that arrives one cycle early can deliver a word. The guard stays in
-the RTL, and nothing else checks it.
+The bench also watches both crossing Gray pointers at their source. Each
+change must be a step to the Gray successor, or a clear to zero while the
+other side holds (rd_state shows hold for the write pointer, wr_hold for the
+read pointer). A pointer cleared too early cannot be seen in the words,
+because the output stage delays every word by a cycle and the hold reaches
+the read side before such a pointer can deliver one. The bench also fails
+when a run sees no clear of either pointer, and each run prints the clears
+that it saw (22 of the write pointer and 20 of the read pointer in the run at
+the last clock ratio below).
+
+``make lib-fifo-test`` runs the bench at the clock ratios below, after
+checking that seven faults planted in copies of the FIFO each make it fail:
+
+1. a write side that does not wait for the read side,
+2. an output stage that keeps its words over a reset,
+3. a room test that ignores the word just pushed,
+4. an output stage that drops its second word,
+5. an output stage that takes a third word,
+6. a write pointer cleared before the read side holds,
+7. a read pointer cleared before the write side holds.
+
+Faults 6 and 7 pass the word checks on all four ratios and are caught only
+by the pointer watch.
 
 .. list-table::
    :header-rows: 1

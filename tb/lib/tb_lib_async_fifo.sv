@@ -111,6 +111,47 @@ module tb_lib_async_fifo;
     if (rd_valid) rd_valid_ones++;
   end
 
+  // Crossing pointers
+  // A Gray pointer may only step to its successor, or fall to zero while the
+  // partner holds. The output stage hides a pointer that jumps one cycle early,
+  // so the pointers are watched at their source rather than through the words.
+  function automatic logic [AW:0] gray_next(input logic [AW:0] gray);
+    logic [AW:0] value;
+    value[AW] = gray[AW];
+    for (int i = AW - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    value = value + 1'b1;
+    return value ^ (value >> 1);
+  endfunction
+
+  logic [AW:0] wr_gray_last;
+  logic [AW:0] rd_gray_last;
+  int          wr_gray_clears = 0;
+  int          rd_gray_clears = 0;
+
+  always @(dut.wr_ptr_gray) begin
+    if (!$isunknown(wr_gray_last) && dut.wr_ptr_gray != gray_next(wr_gray_last)) begin
+      if (dut.wr_ptr_gray != '0)
+        fail($sformatf("write pointer jumps from %b to %b", wr_gray_last, dut.wr_ptr_gray));
+      else if (dut.rd_state[0] !== 1'b1)
+        fail($sformatf("write pointer cleared from %b while the read side runs", wr_gray_last));
+      else
+        wr_gray_clears++;
+    end
+    wr_gray_last = dut.wr_ptr_gray;
+  end
+
+  always @(dut.rd_ptr_gray) begin
+    if (!$isunknown(rd_gray_last) && dut.rd_ptr_gray != gray_next(rd_gray_last)) begin
+      if (dut.rd_ptr_gray != '0)
+        fail($sformatf("read pointer jumps from %b to %b", rd_gray_last, dut.rd_ptr_gray));
+      else if (dut.wr_hold !== 1'b1)
+        fail($sformatf("read pointer cleared from %b while the write side runs", rd_gray_last));
+      else
+        rd_gray_clears++;
+    end
+    rd_gray_last = dut.rd_ptr_gray;
+  end
+
   always @(negedge wr_rst_n) begin wr_reset_fall = $realtime; reset_times.push_back($realtime); end
   always @(negedge rd_rst_n) begin rd_reset_fall = $realtime; reset_times.push_back($realtime); end
 
@@ -173,9 +214,13 @@ module tb_lib_async_fifo;
     if (rd_valid || rd_count != 0 || wr_count != 0) fail("FIFO not empty after the drain");
     if (wr_ready_ones == 0 || rd_valid_ones == 0) fail("no traffic seen");
     if (reset_times.size() < 24) fail("fewer resets than planned");
+    if (wr_gray_clears == 0 || rd_gray_clears == 0)
+      fail($sformatf("pointer clears seen: write %0d, read %0d", wr_gray_clears, rd_gray_clears));
 
     $display("tb_lib_async_fifo: %0d words sent, %0d received, %0d lost to %0d resets",
              sent, received, losses, reset_times.size());
+    $display("tb_lib_async_fifo: pointers cleared while the partner held: write %0d, read %0d",
+             wr_gray_clears, rd_gray_clears);
     if (errors == 0) $display("tb_lib_async_fifo: PASS");
     else begin
       $display("tb_lib_async_fifo: FAIL, %0d errors", errors);
