@@ -49,13 +49,15 @@ TBF_FH_SRCS := rtl/fh/fh_clocking.sv rtl/fh/fh_rx.sv rtl/fh/fh_rx_core.sv rtl/fh
                rtl/tech/ecp5/lib_lvds_in.sv rtl/tech/ecp5/lib_delay.sv rtl/tech/ecp5/lib_iddr_x2.sv \
                rtl/tech/ecp5/lib_eclk_sync.sv rtl/tech/ecp5/lib_clk_div2.sv rtl/lib/sim/ILVDS.sv \
                rtl/lib/sim/DELAYF.sv rtl/lib/sim/IDDRX2F.sv rtl/lib/sim/ECLKSYNCB.sv rtl/lib/sim/CLKDIVF.sv
-TBF_FH_TB   := tb/models/radio_model.sv tb/fh/lane_monitor.sv tb/fh/tb_fh.sv
+TBF_FH_TB   := tb/models/radio_model.sv tb/fh/lane_monitor.sv tb/fh/lock_checker.sv tb/fh/tb_fh.sv
 TBF_FH_CASE := $(TBF_BUILD)/cases/fh_realtime_n16
 
-# receiver runs: lane skew, frequency offset, CRC error, clock removal and relock
+# receiver runs: lane skew, frequency offset, CRC error, clock removal and relock,
+# then invalid sync headers on a lane of its own
 TBF_FH_RUNS := \
     plus100:+radio_ppm=100,+radio_skew0=0.0,+radio_skew1=1.3,+radio_skew2=2.6,+radio_skew3=3.9 \
-    minus100:+radio_ppm=-100,+radio_skew0=4.0,+radio_skew1=2.7,+radio_skew2=1.4,+radio_skew3=0.1
+    minus100:+radio_ppm=-100,+radio_skew0=4.0,+radio_skew1=2.7,+radio_skew2=1.4,+radio_skew3=0.1 \
+    headers:+headers
 
 .PHONY: tb-fh
 
@@ -67,12 +69,19 @@ $(TBF_BUILD)/fh/tb_fh: $(TBF_FH_SRCS) $(TBF_FH_TB)
 	$(TBF_VL_TB) --Mdir $(TBF_BUILD)/fh -o tb_fh --top-module tb_fh $(TBF_FH_TB) $(TBF_FH_SRCS) \
 	  > $(TBF_BUILD)/fh_build.log
 
-tb-fh: $(TBF_BUILD)/fh/tb_fh $(TBF_FH_CASE)/lane0.ent
+# Unknown headers exist only in four states, so the header case runs in Icarus too.
+$(TBF_BUILD)/fh/tb_fh.vvp: $(TBF_FH_SRCS) $(TBF_FH_TB)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -s tb_fh -o $@ $(TBF_FH_TB) $(TBF_FH_SRCS) > $(TBF_BUILD)/fh_icarus_build.log 2>&1 || \
+	  { cat $(TBF_BUILD)/fh_icarus_build.log; exit 1; }
+
+tb-fh: $(TBF_BUILD)/fh/tb_fh $(TBF_BUILD)/fh/tb_fh.vvp $(TBF_FH_CASE)/lane0.ent
 	@status=0; passed=0; failed=0; \
-	for run in $(TBF_FH_RUNS); do \
+	for run in $(TBF_FH_RUNS) icarus_headers:+headers; do \
 	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr ',' ' '); \
+	  sim="$(TBF_BUILD)/fh/tb_fh"; [ "$${name#icarus_}" = "$$name" ] || sim="vvp -n $(TBF_BUILD)/fh/tb_fh.vvp"; \
 	  echo "tb-fh: run $$name ($$args)"; \
-	  $(TBF_BUILD)/fh/tb_fh +radio_dir=$(TBF_FH_CASE) $$args $(TBF_RUN) > $(TBF_BUILD)/tb_fh_$$name.log 2>&1 || status=1; \
+	  $$sim +radio_dir=$(TBF_FH_CASE) $$args $(TBF_RUN) > $(TBF_BUILD)/tb_fh_$$name.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL)" $(TBF_BUILD)/tb_fh_$$name.log; \
 	  line=$$(grep -E "^[0-9]+ passed, [0-9]+ failed" $(TBF_BUILD)/tb_fh_$$name.log) || { status=1; failed=$$((failed + 1)); echo "tb-fh: run $$name ended without a result"; continue; }; \
 	  passed=$$((passed + $$(echo $$line | cut -d' ' -f1))); failed=$$((failed + $$(echo $$line | cut -d' ' -f3))); \
@@ -82,9 +91,29 @@ tb-fh: $(TBF_BUILD)/fh/tb_fh $(TBF_FH_CASE)/lane0.ent
 
 .PHONY: tb-fh-plant
 
-# each planted fault must make tb-fh fail: a wrong word expected on lane 2, and
-# the automatic relock turned off
-tb-fh-plant: $(TBF_BUILD)/fh/tb_fh $(TBF_FH_CASE)/lane0.ent
+# lock faults in copies of fh_lane: every header taken as good (two states),
+# and an unknown header taken as good (four states, the branch order before the fix)
+TBF_FH_LOCK_ANY     := s/header_good    <= (next_block\[35:32\] == SYNC_DATA) || (next_block\[35:32\] == SYNC_CONTROL);/header_good    <= 1'b1;/
+TBF_FH_LOCK_UNKNOWN := s/^          if (header_good) begin/          if (header_good !== 1'b0) begin/
+
+$(TBF_BUILD)/plant_lock/any/tb_fh: $(TBF_FH_SRCS) $(TBF_FH_TB)
+	@mkdir -p $(dir $@)
+	sed -e "$(TBF_FH_LOCK_ANY)" rtl/fh/fh_lane.sv > $(dir $@)fh_lane.sv
+	@! cmp -s rtl/fh/fh_lane.sv $(dir $@)fh_lane.sv || { echo "tb-fh-plant: header fault changed nothing"; exit 1; }
+	$(TBF_VL_TB) --Mdir $(dir $@) -o tb_fh --top-module tb_fh $(TBF_FH_TB) $(dir $@)fh_lane.sv \
+	  $(filter-out rtl/fh/fh_lane.sv,$(TBF_FH_SRCS)) > $(dir $@)build.log
+
+$(TBF_BUILD)/plant_lock/unknown/tb_fh.vvp: $(TBF_FH_SRCS) $(TBF_FH_TB)
+	@mkdir -p $(dir $@)
+	sed -e "$(TBF_FH_LOCK_UNKNOWN)" rtl/fh/fh_lane.sv > $(dir $@)fh_lane.sv
+	@[ $$(grep -c "header_good !== 1'b0" $(dir $@)fh_lane.sv) -eq 2 ] || { echo "tb-fh-plant: unknown-header fault not placed twice"; exit 1; }
+	iverilog -g2012 -s tb_fh -o $@ $(TBF_FH_TB) $(dir $@)fh_lane.sv $(filter-out rtl/fh/fh_lane.sv,$(TBF_FH_SRCS)) \
+	  > $(dir $@)build.log 2>&1 || { cat $(dir $@)build.log; exit 1; }
+
+# each planted fault must make tb-fh fail: a wrong word expected on lane 2, the
+# automatic relock turned off, and the two lock faults above
+tb-fh-plant: $(TBF_BUILD)/fh/tb_fh $(TBF_FH_CASE)/lane0.ent $(TBF_BUILD)/plant_lock/any/tb_fh \
+             $(TBF_BUILD)/plant_lock/unknown/tb_fh.vvp
 	@rm -rf $(TBF_BUILD)/plant_fh && mkdir -p $(TBF_BUILD)/plant_fh
 	@cp $(TBF_FH_CASE)/lane*.blk $(TBF_FH_CASE)/lane*.ent $(TBF_BUILD)/plant_fh/
 	@$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); f = lines[99].split(); \
@@ -99,7 +128,15 @@ tb-fh-plant: $(TBF_BUILD)/fh/tb_fh $(TBF_FH_CASE)/lane0.ent
 	if $(TBF_BUILD)/fh/tb_fh +radio_dir=$(TBF_FH_CASE) +radio_ppm=100 +plant_manual_relock $(TBF_RUN) \
 	  > $(TBF_BUILD)/plant_fh/relock.log 2>&1; then echo "tb-fh-plant: not caught"; \
 	else grep -E "^FAIL" $(TBF_BUILD)/plant_fh/relock.log; caught=$$((caught + 1)); fi; \
-	echo "tb-fh-plant: $$caught of 2 planted faults caught"; [ $$caught -eq 2 ]
+	echo "tb-fh-plant: every header taken as good"; \
+	$(TBF_BUILD)/plant_lock/any/tb_fh +radio_dir=$(TBF_FH_CASE) +headers $(TBF_RUN) > $(TBF_BUILD)/plant_lock/any.log 2>&1; \
+	if grep -q "^FAIL lock rule" $(TBF_BUILD)/plant_lock/any.log; then grep -m2 "^FAIL lock rule" $(TBF_BUILD)/plant_lock/any.log; \
+	  caught=$$((caught + 1)); else echo "tb-fh-plant: not caught"; fi; \
+	echo "tb-fh-plant: unknown header taken as good, in Icarus"; \
+	vvp -n $(TBF_BUILD)/plant_lock/unknown/tb_fh.vvp +radio_dir=$(TBF_FH_CASE) +headers > $(TBF_BUILD)/plant_lock/unknown.log 2>&1; \
+	if grep -q "^FAIL lock rule" $(TBF_BUILD)/plant_lock/unknown.log; then grep -m2 "^FAIL lock rule" $(TBF_BUILD)/plant_lock/unknown.log; \
+	  caught=$$((caught + 1)); else echo "tb-fh-plant: not caught"; fi; \
+	echo "tb-fh-plant: $$caught of 4 planted faults caught"; [ $$caught -eq 4 ]
 
 TBF_BRIDGE_SRCS := rtl/core/prach_pkg.sv rtl/bridge/bridge_ctrl.sv rtl/bridge/bridge_top.sv \
                    rtl/lib/lib_sync2.sv rtl/lib/lib_reset_sync.sv rtl/lib/lib_async_fifo.sv rtl/lib/lib_ram_2clk.sv rtl/lib/lib_ram_1clk.sv \

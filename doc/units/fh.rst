@@ -102,6 +102,12 @@ headers in a row give lock. While locked, 16 invalid headers within a window
 of 64 blocks drop lock and hunting starts again. The lane keeps its delay
 tap when it loses lock and does not retrain on its own.
 
+The lock takes its good branches under ``if (header_good)`` and puts the slip
+and the bad count in the else branches. A header with unknown bits then counts
+as bad in a four-state simulator, which takes the else branch of an X
+condition. The reverse order counted such headers as good and let a lane lock
+on them in Icarus.
+
 The descrambler runs over the payload of every block that the gearbox
 delivers, so it is in step again two blocks after a slip. Each payload bit is
 ``d(i) = s(i) xor s(i-39) xor s(i-58)``, and because both taps reach into

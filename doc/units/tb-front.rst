@@ -223,12 +223,35 @@ for good frames on every lane again.
    * - after relock
      - frames keep matching to the end of the run (14 slots)
 
-``make tb-fh`` builds the testbench with Verilator and runs it twice: at
-+100 ppm with lane skews of 0.0, 1.3, 2.6 and 3.9 bit times, and at -100 ppm
-with 4.0, 2.7, 1.4 and 0.1. Each run takes about 35 s. ``make tb-fh-plant``
-shows the checks failing on two planted faults: a wrong word expected on lane 2
-(the frames check fails) and the automatic relock turned off after the first
-lock (the relock check fails).
+A lock checker (tb/fh/lock_checker.sv) watches the block lock of every lane.
+It takes the header that the gearbox sorts at block phase 8 and, after the
+lock has acted on it, fails the run when a header other than 1001 or 0110 was
+counted toward lock. While hunting, such a header must leave the good count at
+zero and the lane unlocked. While locked, it must raise the bad count, drop the
+lock, or fall on the last block of a window. Lock must also follow 64 valid
+headers in a row. The checker compares with ``===``, so a header with an X or
+Z bit is invalid. Each run prints what every checker saw, for example 181 bad
+headers refused while hunting, 91 counted as bad while locked and 5 locks on
+lane 0 in the +100 ppm run.
+
+The header case (``+headers``) feeds a fifth fh_lane, which the testbench
+drives block by block on a clock of its own, and does not use the radio. The
+lane is reset before each of the 14 invalid headers, each sent on 200 blocks
+with random payloads, and must not lock. Under a four-state simulator five
+unknown headers follow (xxxx, zzzz, 1x01, 0z10, x00x). The lane must then lock
+on valid headers within 400 blocks and lose lock again when every second
+header is invalid (0000 in Verilator, xxxx in Icarus).
+
+``make tb-fh`` builds the testbench with Verilator and runs it three times: at
++100 ppm with lane skews of 0.0, 1.3, 2.6 and 3.9 bit times, at -100 ppm
+with 4.0, 2.7, 1.4 and 0.1, and the header case. It then runs the header case
+in Icarus, which is the run that sees unknown headers. ``make tb-fh-plant``
+shows the checks failing on four planted faults: a wrong word expected on lane
+2 (the frames check fails), the automatic relock turned off after the first
+lock (the relock check fails), a copy of fh_lane that takes every header as
+good (the lock checker fails in Verilator), and a copy whose lock tests
+``header_good !== 1'b0``, which takes an unknown header as good in Icarus as
+the lock did before its branches were reordered (the lock checker fails).
 
 The lane output does not flag the slot that the clock loss hits. clk_fh stops
 with the radio clock, and the sequencer then resets the domain, so the frame in
@@ -307,8 +330,9 @@ the time of the run. Model self-tests were also run in Icarus.
      - 8 passed, 0 failed (Verilator and Icarus)
      - fails on a wrong expected skew (``+radio_skew1=2.25``)
    * - tb-fh
-     - 11 passed, 5 failed
-     - lanes with a DELAYF tap above 66 lose block lock once data blocks arrive, see below
+     - 57 passed, 0 failed (three Verilator runs and the Icarus header case)
+     - measured at the commit that added the lock checker, 4 minutes with the
+       Icarus build
    * - tb-bridge
      - 6 passed, 1 failed
      - every replayed word is wrong, see below
@@ -316,7 +340,7 @@ the time of the run. Model self-tests were also run in Icarus.
      - 12 passed, 2 failed
      - the same read-path fault on full-size slots, R7 figures below
    * - tb-fh-plant, tb-bridge-plant
-     - 2 of 2 and 2 of 2 planted faults caught
+     - 4 of 4 and 2 of 2 planted faults caught
      -
 
 Receiver failure
@@ -336,9 +360,31 @@ a build copy of DELAYF, both runs pass 8 of 8 checks, relocking 1.43 slots after
 the clock returns (RX_RELOCK_TIME 39). The model needs a queued delay, as the
 SDRAM model uses for its read data.
 
-Under Icarus the receiver testbench runs about 40 times slower than Verilator
-and was stopped. A 0.7 ms trial locked every lane (taps 67) but showed no frame
-at the lane outputs; this was not investigated.
+Under Icarus the whole receiver testbench runs about 40 times slower than
+Verilator and was stopped. A 0.7 ms trial locked every lane (taps 67) but
+showed no frame at the lane outputs; this was not investigated. The header case
+alone takes about 50 s in Icarus and is part of ``make tb-fh``.
+
+Lock on unknown headers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole-chip Icarus run with a faulty radio model reached block lock on sync
+headers with unknown bits. The cause was the lock's branch order in fh_lane.
+header_good is the OR of two comparisons, so an unknown header makes it X. The
+lock tested ``if (!header_good)`` for the bad branch, and Icarus takes the else
+branch of an X condition, which counted the block as good. Verilator has no X,
+so its runs could not show it. The lock now tests ``if (header_good)`` for the
+good branches in both the hunting and the locked state, which leaves the logic
+unchanged in two states, and an unknown header takes the bad branch. With the
+old fh_lane the Icarus header case fails on all five unknown headers, the lock
+checker reports 967 violations (the first one ``header 1xxx counted toward lock
+(good_count 1, locked 0)``), and the lane stays locked through 64 blocks of
+every second header unknown.
+
+The same X optimism remains in fh_trainer, which counts a clean block on
+``else if (locked[lane])`` after ``if (!header_good[lane])``, and in the frame
+checks, which classify a block from header_data, header_control and
+header_good. Neither can reach lock on its own, and neither was changed.
 
 Bridge failure
 ~~~~~~~~~~~~~~

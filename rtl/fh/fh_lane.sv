@@ -113,29 +113,41 @@ module fh_lane (
       window_last <= (window_count == 7'(WINDOW - 1));
       bad_last    <= (bad_count == 5'(UNLOCK_BAD - 1));
 
+      // Take the good branch only on a header known to be good. An unknown
+      // header_good then counts as bad in a four-state simulator, which would
+      // otherwise take the else branch of a negated test and count it as good.
       slip <= 1'b0;
       if (block_valid) begin
         if (!locked) begin
-          if (!header_good) begin
+          if (header_good) begin
+            if (good_last) begin
+              locked       <= 1'b1;
+              good_count   <= '0;
+              window_count <= '0;
+              bad_count    <= '0;
+            end else begin
+              good_count <= good_count + 1'b1;
+            end
+          end else begin
             slip       <= 1'b1;
             good_count <= '0;
-          end else if (good_last) begin
-            locked       <= 1'b1;
-            good_count   <= '0;
-            window_count <= '0;
-            bad_count    <= '0;
-          end else begin
-            good_count <= good_count + 1'b1;
           end
         end else begin
-          if (!header_good && bad_last) begin
+          if (header_good) begin
+            if (window_last) begin
+              window_count <= '0;
+              bad_count    <= '0;
+            end else begin
+              window_count <= window_count + 1'b1;
+            end
+          end else if (bad_last) begin
             locked <= 1'b0;
           end else if (window_last) begin
             window_count <= '0;
             bad_count    <= '0;
           end else begin
             window_count <= window_count + 1'b1;
-            if (!header_good) bad_count <= bad_count + 1'b1;
+            bad_count    <= bad_count + 1'b1;
           end
         end
       end

@@ -76,6 +76,55 @@ module tb_fh;
   lane_monitor #(.LANE(3)) u_monitor3 (.clk(clk_fh), .rst_n(rst_fh_n), .lane_valid(lane_valid[3]),
     .lane_kind(lane_kind[7:6]), .lane_data(lane_data[127:96]));
 
+  // block lock rule on every lane
+  lock_checker #(.NAME("lane 0")) u_lock0 (.clk(clk_fh), .rst_n(rst_fh_n),
+    .block_phase(u_rx.u_core.g_lane[0].u_lane.block_phase), .next_header(u_rx.u_core.g_lane[0].u_lane.next_block[35:32]),
+    .block_valid(u_rx.u_core.g_lane[0].u_lane.block_valid), .locked(u_rx.u_core.g_lane[0].u_lane.locked),
+    .good_count(u_rx.u_core.g_lane[0].u_lane.good_count), .window_count(u_rx.u_core.g_lane[0].u_lane.window_count),
+    .bad_count(u_rx.u_core.g_lane[0].u_lane.bad_count));
+  lock_checker #(.NAME("lane 1")) u_lock1 (.clk(clk_fh), .rst_n(rst_fh_n),
+    .block_phase(u_rx.u_core.g_lane[1].u_lane.block_phase), .next_header(u_rx.u_core.g_lane[1].u_lane.next_block[35:32]),
+    .block_valid(u_rx.u_core.g_lane[1].u_lane.block_valid), .locked(u_rx.u_core.g_lane[1].u_lane.locked),
+    .good_count(u_rx.u_core.g_lane[1].u_lane.good_count), .window_count(u_rx.u_core.g_lane[1].u_lane.window_count),
+    .bad_count(u_rx.u_core.g_lane[1].u_lane.bad_count));
+  lock_checker #(.NAME("lane 2")) u_lock2 (.clk(clk_fh), .rst_n(rst_fh_n),
+    .block_phase(u_rx.u_core.g_lane[2].u_lane.block_phase), .next_header(u_rx.u_core.g_lane[2].u_lane.next_block[35:32]),
+    .block_valid(u_rx.u_core.g_lane[2].u_lane.block_valid), .locked(u_rx.u_core.g_lane[2].u_lane.locked),
+    .good_count(u_rx.u_core.g_lane[2].u_lane.good_count), .window_count(u_rx.u_core.g_lane[2].u_lane.window_count),
+    .bad_count(u_rx.u_core.g_lane[2].u_lane.bad_count));
+  lock_checker #(.NAME("lane 3")) u_lock3 (.clk(clk_fh), .rst_n(rst_fh_n),
+    .block_phase(u_rx.u_core.g_lane[3].u_lane.block_phase), .next_header(u_rx.u_core.g_lane[3].u_lane.next_block[35:32]),
+    .block_valid(u_rx.u_core.g_lane[3].u_lane.block_valid), .locked(u_rx.u_core.g_lane[3].u_lane.locked),
+    .good_count(u_rx.u_core.g_lane[3].u_lane.good_count), .window_count(u_rx.u_core.g_lane[3].u_lane.window_count),
+    .bad_count(u_rx.u_core.g_lane[3].u_lane.bad_count));
+
+  // A lane of its own for the header case, fed block by block from the bench
+  logic       header_clk;
+  logic       header_rst_n;
+  logic [3:0] header_q;
+  logic       header_block_valid, header_good_flag, header_locked;
+
+  initial begin
+    header_clk = 1'b0;
+    forever #(6667 / 2) header_clk = ~header_clk;
+  end
+
+  fh_lane u_header_lane (
+    .clk_fh(header_clk), .rst_n(header_rst_n), .q(header_q), .trained(1'b1),
+    .block_valid(header_block_valid), .header_good(header_good_flag), .locked(header_locked),
+    .lane_valid(), .lane_kind(), .lane_data(), .lane_ready(1'b1),
+    .crc_errors_gray(), .header_errors_gray());
+
+  lock_checker #(.NAME("header lane")) u_lock_header (.clk(header_clk), .rst_n(header_rst_n),
+    .block_phase(u_header_lane.block_phase), .next_header(u_header_lane.next_block[35:32]),
+    .block_valid(header_block_valid), .locked(header_locked), .good_count(u_header_lane.good_count),
+    .window_count(u_header_lane.window_count), .bad_count(u_header_lane.bad_count));
+
+  function automatic int lock_violations();
+    return u_lock0.violations + u_lock1.violations + u_lock2.violations + u_lock3.violations +
+           u_lock_header.violations;
+  endfunction
+
   int passed = 0;
   int failed = 0;
 
@@ -164,6 +213,73 @@ module tb_fh;
     return latest;
   endfunction
 
+  // Send one block, most significant bit first, four bits per cycle with q[0] earliest
+  task automatic send_block(input logic [3:0] header, input logic [31:0] payload);
+    logic [35:0] block;
+    logic [3:0]  nibble;
+    block = {header, payload};
+    for (int n = 0; n < 9; n++) begin
+      nibble = block[35 - 4 * n -: 4];
+      @(negedge header_clk);
+      header_q = {nibble[0], nibble[1], nibble[2], nibble[3]};
+    end
+  endtask
+
+  // Feed blocks whose headers the lock must never count, then good ones
+  task automatic header_case();
+    logic [3:0] bad_headers [$];
+    int         locked_blocks;
+    bit         reached;
+    logic [3:0] unknown;
+
+    // every invalid header, then unknown and partly unknown ones
+    for (int value = 0; value < 16; value++)
+      if (value != 9 && value != 6) bad_headers.push_back(4'(value));
+    // A two-state simulator turns X and Z into valid headers, so these need four states.
+    unknown = 4'bxxxx;
+    if ($isunknown(unknown)) begin
+      bad_headers.push_back(4'bxxxx);
+      bad_headers.push_back(4'bzzzz);
+      bad_headers.push_back(4'b1x01);
+      bad_headers.push_back(4'b0z10);
+      bad_headers.push_back(4'bx00x);
+    end else begin
+      $display("tb_fh: two-state simulator, unknown headers left to the four-state run");
+      unknown = 4'b0000;
+    end
+
+    foreach (bad_headers[i]) begin
+      header_rst_n = 1'b0;
+      header_q = '0;
+      repeat (4) @(negedge header_clk);
+      header_rst_n = 1'b1;
+      reached = 1'b0;
+      for (int block = 0; block < 200; block++) begin
+        send_block(bad_headers[i], $urandom);
+        if (header_locked !== 1'b0) reached = 1'b1;
+      end
+      check(!reached, $sformatf("no lock on 200 blocks with header %b", bad_headers[i]));
+    end
+
+    // good headers must still lock, and unknown ones must then break the lock
+    reached = 1'b0;
+    for (int block = 0; block < 400 && !reached; block++) begin
+      send_block(block % 5 == 0 ? 4'b0110 : 4'b1001, $urandom);
+      reached = header_locked === 1'b1;
+    end
+    check(reached, "lock on good headers");
+    locked_blocks = 0;
+    for (int block = 0; block < 64 && header_locked === 1'b1; block++) begin
+      send_block(block % 2 == 0 ? unknown : 4'b1001, $urandom);
+      locked_blocks++;
+    end
+    check(header_locked === 1'b0, $sformatf("lock lost after %0d blocks, every second header %b", locked_blocks, unknown));
+
+    $display("tb_fh: %s", u_lock_header.summary());
+    check(lock_violations() == 0, $sformatf("no invalid or unknown header counted toward lock (%0d violations)",
+                                            lock_violations()));
+  endtask
+
   logic [31:0] status, taps, crc_count, relocks_before, relocks_after, losses, relock_register;
   int          good_before, wrong_before, cut_before, least_before;
   real         gap_off, gap_on, relock_slots, locked_time;
@@ -175,6 +291,15 @@ module tb_fh;
     reg_wdata = '0;
     lost_time = -1.0;
     rst_n = 1'b0;
+    header_rst_n = 1'b0;
+    header_q = '0;
+    if ($test$plusargs("headers")) begin
+      $display("tb_fh: header case, lock on invalid and unknown sync headers");
+      header_case();
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed != 0) $fatal(1, "tb_fh failed");
+      $finish;
+    end
     if (!$value$plusargs("radio_dir=%s", folder)) $fatal(1, "tb_fh: +radio_dir is required");
     ppm = 0.0;
     if ($value$plusargs("radio_ppm=%f", ppm)) ;
@@ -274,6 +399,12 @@ module tb_fh;
     $display("tb_fh: %s", u_monitor1.summary());
     $display("tb_fh: %s", u_monitor2.summary());
     $display("tb_fh: %s", u_monitor3.summary());
+    $display("tb_fh: %s", u_lock0.summary());
+    $display("tb_fh: %s", u_lock1.summary());
+    $display("tb_fh: %s", u_lock2.summary());
+    $display("tb_fh: %s", u_lock3.summary());
+    check(lock_violations() == 0 && u_lock0.refused_hunting > 0 && u_lock0.locks > 0,
+          $sformatf("no invalid or unknown header counted toward lock (%0d violations)", lock_violations()));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_fh failed");
     $finish;
