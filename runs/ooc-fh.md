@@ -160,3 +160,40 @@ stand-in's own 130-input XOR tree to a pin at the far edge, which says
 nothing about the receiver. Timing of the data pins against the forwarded
 clock (the IDDRX2F capture window) was not analysed, because nextpnr does not
 time the edge-clock inputs; the eye training covers it at run time.
+
+## Lock branch order
+
+The block lock in fh_lane now takes its good branches under `if (header_good)`,
+so a header with unknown bits counts as bad in a four-state simulator
+(doc/units/tb-front.rst, "Lock on unknown headers"). The logic is the same in
+two states, but synthesis maps it afresh. `make fh-ooc FH_OOC_SEED=n` was run
+for seeds 1 to 3 on commit fc865ad, the seeds 2 and 3 with the same nextpnr
+command on the same netlist:
+
+    Info: Max frequency for clock 'clk_fh': 260.76 MHz (PASS at 200.00 MHz)
+    Info: Max frequency for clock 'clk_fh': 263.57 MHz (PASS at 200.00 MHz)
+    Info: Max frequency for clock 'clk_fh': 263.02 MHz (PASS at 200.00 MHz)
+
+| `make fh-ooc` seed | Before, commit 688b5e4 (MHz) | After, commit fc865ad (MHz) |
+|---|---|---|
+| 1 | 257.5 | 260.8 |
+| 2 | 267.0 | 263.6 |
+| 3 | 261.7 | 263.0 |
+
+fh_rx_core uses 2,720 TRELLIS_COMB and 2,159 TRELLIS_FF, against 2,712 and
+2,159 before. The LUT depth was counted with `flow/lut_depth.py`, which walks
+the Yosys JSON netlist from flop to flop (a LUT4 is one level, a carry chain
+one level where a LUT input enters it, PFUMX and L6MUX21 none) and fails when
+a cone is deeper than the limit. It was seen to fail on a 4,096-input XOR
+reduction (8 levels).
+
+| Netlist | Before: deepest clk_fh cone | Before: cones over 5 | After: deepest | After: cones over 5 |
+|---|---|---|---|---|
+| `make fh-ooc` | not counted with this script | | 3 | 0 |
+| whole design (flow/synth.tcl, `make netlist-smoke`) | 5 | 0 | 5 | 0 |
+
+The whole-design netlists are those that `make netlist-smoke` writes, from
+commit 11977c9 (before) and from the tree of fc865ad (after). Their deepest
+clk_fh cones (94 flop inputs at five levels after, 67 before) are the
+synchronous clears of the lane FIFOs' write address and pointer flops, not the
+receiver. The full place and route was not rerun.
