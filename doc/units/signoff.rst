@@ -18,7 +18,7 @@ that it must catch. The results are kept in ``runs/coverage.md``,
      - core testbench on the five CI cases, short top-level suite, Verilator with ``--coverage-line``
      - about 7 minutes
    * - ``make netlist-smoke``
-     - synthesis, gate-level build, normal traffic on the netlist and the same run with a stuck-at fault
+     - synthesis, gate-level build, normal traffic on the netlist with its reports and three stage files compared, and two runs with a stuck-at fault
      - see the run record
    * - ``make four-state``
      - Icarus run of the chip from power-up to the end of SDRAM initialisation, and the same run with a planted X
@@ -96,24 +96,33 @@ The buffer and I/O register models of ``rtl/lib/sim`` are not used, because
 synthesis replaces them with TRELLIS_IO and TRELLIS_FF.
 
 The top-level testbench reads stage probes inside the core and forces reset
-synchronizer inputs, and none of these names survive flattening.
-``tb/signoff/netlist_tb.py`` therefore writes a copy of ``tb/top/tb_top.sv`` in
-which those probe points refer to the constant signals of
-``tb/signoff/netlist_probes.sv``. It fails if any reference into the chip
-remains. The run uses ``+test=drift`` with no frequency offset, which is the
-normal-traffic sequence of ``top_normal`` on model case ``top_n16`` without the
-stage files. The received reports are compared with the model by
-``check_reports.py`` with no allowance, as in the RTL run, and the testbench's
-own checks (registers, RECORDS_SENT, receiver and USB errors, SDRAM protocol)
-apply unchanged.
+synchronizer inputs. ``tb/signoff/netlist_tb.py`` writes a copy of
+``tb/top/tb_top.sv`` for the netlist. It inlines the include files and points
+every core probe at the net of the same name in the flat netlist (for example
+``u_dut.\u_core.u_ifft.out_valid``), because synthesis keeps the names of the
+nets that survive. A probe whose net was removed or merged reads a zero in
+``tb/signoff/netlist_probes.sv``, and the reset forces use its constant
+signals. The script lists every probe that reads zero and fails if any other
+reference into the chip remains.
 
-The planted fault holds bit 88 of ``\u_report_link.record`` at 0 with a
-``force`` under ``+plant_stuck``. The net must have a driver and readers in the
-netlist, because a force on a name that synthesis kept only as a declaration
-changes nothing. The test ``netlist_stuck_record_bit`` must end with
-``check_reports: FAIL``. ``tb/signoff/tb_dp16kd.sv`` checks the block RAM model
-(contents, 36-bit byte enables, read before write) and must fail with
-``+plant``.
+The test ``netlist_smoke`` runs ``+test=normal`` on model case ``top_n16``,
+checks the reports with ``check_reports.py`` with no allowance, as in the RTL
+run, and compares corr.hex, ifft.hex, profile.hex and reports.hex with the
+model. lanes.hex, floor.hex and cand.hex are not compared: core_back leaves the
+floor's bank, beam and threshold and the candidate's neighbour powers
+unconnected, so synthesis removes them, and two lane drain probes are merged
+into other nets. The testbench's own checks (registers, RECORDS_SENT, receiver
+and USB errors, SDRAM protocol) apply unchanged.
+
+Two faults are planted with a ``force`` on a netlist net. Each net must have a
+driver and readers in the netlist, because a force on a name that synthesis
+kept only as a declaration changes nothing. ``netlist_stuck_record_bit`` holds
+bit 88 of ``\u_report_link.record`` at 0 under ``+plant_stuck`` and must end
+with ``check_reports: FAIL``. ``netlist_stuck_corr_bit`` holds bit 5 of
+``\u_core.u_corr.y_re`` at 0 under ``+plant_corr`` and must end with
+``compare: FAIL`` on the stage files. ``tb/signoff/tb_dp16kd.sv`` checks the
+block RAM model (contents, 36-bit byte enables, read before write) and must
+fail with ``+plant``.
 
 Four-state run
 --------------

@@ -20,6 +20,7 @@ module netlist_probes;
   logic        host_reset = 1'b1;
   logic        reset_in = 1'b1;
   logic        reset_out = 1'b1;
+  logic [127:0] zero = '0;
 
   netlist_probes_corr u_corr ();
   netlist_probes_back u_back ();
