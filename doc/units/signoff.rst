@@ -99,7 +99,7 @@ The top-level testbench reads stage probes inside the core and forces reset
 synchronizer inputs. ``tb/signoff/netlist_tb.py`` writes a copy of
 ``tb/top/tb_top.sv`` for the netlist. It inlines the include files and points
 every core probe at the net of the same name in the flat netlist (for example
-``u_dut.\u_core.u_ifft.out_valid``), because synthesis keeps the names of the
+``u_dut.\u_core.u_back.u_ifft.out_valid``), because synthesis keeps the names of the
 nets that survive. A probe whose net was removed or merged reads a zero in
 ``tb/signoff/netlist_probes.sv``, and the reset forces use its constant
 signals. The script lists every probe that reads zero and fails if any other

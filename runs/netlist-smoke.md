@@ -8,8 +8,8 @@ the netlist must each fail a comparison.
 
 ## Run of the stage comparison
 
-The run was made on the tree of commit 4d538a7 with the testbench changes of the commit that
-adds this record (tb/signoff only), with Yosys 0.69 and Verilator 5.046. The netlist has 22,375
+The run was made on the tree of commit 7ec3eab (the RTL of fc865ad), with Yosys 0.69 and
+Verilator 5.046. The netlist has 22,375
 LUT4, 30,382 TRELLIS_FF, 4,390 CCU2C, 134 DP16KD and 118 MULT18X18D.
 
 | Test | Result | Time |
