@@ -11,7 +11,7 @@ all: test
 -include mk/*.mk
 
 # slot-ring protocol models, outside CI
-model: model-murphi
+model: model-murphi model-murphi-liveness
 
 # CI entry point
 test ci:

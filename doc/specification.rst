@@ -513,7 +513,7 @@ The ring's ordering and replay rules were model-checked in Murphi before the
 bridge RTL was written (model/murphi/, `make model`). The message model covers
 the lane writers, the ring, replay, the core with its reset, the report link's
 releases and mode changes; the pipeline model covers the controller that reads
-the ring state and writes it later. They found four rules that the RTL keeps:
+the ring state and writes it later. They found the rules below, which the RTL keeps:
 
 * After a core reset the rewind waits until the release line has been quiet
   for 1,024 clk_sdram cycles. Without it, a release of an entry replayed
@@ -525,10 +525,22 @@ the ring state and writes it later. They found four rules that the RTL keeps:
 * A release never falls between the two header words, because the core takes
   two headers in a row as the start of a slot.
 * A read whose entry is released after it was scheduled becomes a NOP.
+* A lane joins the open slot with its SOF only until the first lane has ended
+  its frame. After that, an SOF on a lane outside its frame belongs to the
+  next slot, closes the open one as damaged and stays at the lane head. With
+  the earlier rule, in which such a lane took its next SOF into the open slot,
+  one lane without lock damaged two slots, the one it missed and the next.
+* The rule above needs every lane's SOF of a slot to reach the bridge before
+  any lane's EOF of that slot, which a lane skew of four bit times against a
+  frame of 24 N + 2 blocks gives. An SOF that came later would close the slot
+  as damaged although its number matches, and open a second slot with the
+  same number.
+* A clk_fh reset, by the host or by the relock sequencer, closes the open slot
+  as damaged, as a clock loss does.
 
-The models check ownership, data, order and deadlock, each run in under five
-minutes, and leave out liveness (whether the ring can always drain). Their
-sizes and what they leave out are in doc/units/bridge.rst.
+The models check ownership, data, order and deadlock, and the message model
+also checks that the ring can always drain. Each run takes under five minutes.
+Their sizes and what they leave out are in doc/units/bridge.rst.
 
 Capture modes
 ~~~~~~~~~~~~~
@@ -547,6 +559,13 @@ long frame, lost block lock, a FIFO overflow or a slot number or bin count that
 differs from lane 0, or when the radio clock is lost during it. A damaged slot is
 still replayed and processed, and all its records carry the flag. Regions that
 the radio did not fill hold stale data.
+
+A slot opens at the first SOF and closes when every lane has ended its frame
+(EOF, abort or an SOF in the frame), when the radio clock is lost or clk_fh is
+reset, or when, after some lane has ended, an SOF arrives on a lane outside its
+frame. That SOF is not taken into the closing slot, so a lane that sent no
+frame in one slot joins the next one and only the slot that it missed is
+damaged.
 
 The bridge remembers the slot number of the last SOF seen on lane 0, stored or
 not. When the next SOF's number is not one more (modulo 4096), the missing slots

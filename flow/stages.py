@@ -30,6 +30,7 @@ STAGES = {
         "stats-noise": ([], []),
         "stats-users": (["stats-noise"], []),
         "model-murphi": ([], []),
+        "model-murphi-liveness": ([], []),
         "tb-core-full": ([], []),
         "tb-bridge-full": ([], []),
         "tb-top-full": ([], []),

@@ -13,7 +13,7 @@ BRIDGE_CELL_SIMS := rtl/lib/sim/OFS1P3DX.sv rtl/lib/sim/IFS1P3DX.sv rtl/lib/sim/
 
 export MURPHI_BUILD := $(BRIDGE_BUILD)/murphi
 
-.PHONY: model-murphi model-murphi-plant bridge-lint bridge-ooc bridge-ooc-seeds bridge-io-map bridge-io-map-plant bridge-reset-plant
+.PHONY: model-murphi model-murphi-plant model-murphi-liveness bridge-lint bridge-ooc bridge-ooc-seeds bridge-io-map bridge-io-map-plant bridge-reset-plant
 
 # The message model runs in three configurations, so each one finishes in time.
 model-murphi:
@@ -27,7 +27,24 @@ model-murphi:
 	$(BRIDGE_MURPHI) $(BRIDGE_PIPE) pipe pass
 	@echo "model-murphi: every model passed"
 
-# Each planted fault removes one guard, and its model must report the named error.
+# Liveness (the ring can always drain) on the three message configurations, with
+# a planted fault that never frees an entry
+model-murphi-liveness:
+	$(BRIDGE_MURPHI) $(BRIDGE_RING) live_mode pass -e 's/^-- liveness /liveness /' \
+	    -e 's/^  RADIO_FAULTS: 1;/  RADIO_FAULTS: 0;/'
+	$(BRIDGE_MURPHI) $(BRIDGE_RING) live_radio pass -e 's/^-- liveness /liveness /' \
+	    -e 's/^  RING: 3;/  RING: 2;/' -e 's/^  CHANGES: 1;/  CHANGES: 0;/'
+	$(BRIDGE_MURPHI) $(BRIDGE_RING) live_resets pass -e 's/^-- liveness /liveness /' \
+	    -e 's/^  RADIO_FAULTS: 1;/  RADIO_FAULTS: 0;/' -e 's/^  RESETS: 0;/  RESETS: 1;/' \
+	    -e 's/^  CHANGES: 1;/  CHANGES: 0;/'
+	$(BRIDGE_MURPHI) $(BRIDGE_RING) plant_no_release 'liveness property "the ring can drain" violated' \
+	    -e 's/^-- liveness /liveness /' -e 's/^  RADIO_FAULTS: 1;/  RADIO_FAULTS: 0;/' \
+	    -e 's/^  CHANGES: 1;/  CHANGES: 0;/' -e 's/^  do_release(rel_index);/  release_errors := release_errors;/'
+	@echo "model-murphi-liveness: every run passed and the planted fault was caught"
+
+# Each planted fault removes one guard or corrupts one step, and its model must
+# report the named error. plant_join is the writer's earlier close rule, in
+# which a lane that never joined takes its next SOF into the open slot.
 model-murphi-plant:
 	$(BRIDGE_MURPHI) $(BRIDGE_RING) plant_rewind "release of a slot that the core never finished" \
 	    -e 's/^  RADIO_FAULTS: 1;/  RADIO_FAULTS: 0;/' -e 's/^  RESETS: 0;/  RESETS: 1;/' \
@@ -35,6 +52,12 @@ model-murphi-plant:
 	    -e 's/replay_hold & !core_reset & link_state = N_IDLE & !rel_req & !rel_ack/replay_hold \& !core_reset/'
 	$(BRIDGE_MURPHI) $(BRIDGE_PIPE) plant_header "replay words out of order" \
 	    -e 's/& inflight_seen = 0 & fifo_seen < FIFO/\& fifo_seen < FIFO/'
+	$(BRIDGE_MURPHI) $(BRIDGE_RING) plant_join "slot damaged without a fault in its radio slot" \
+	    -e 's/^  RING: 3;/  RING: 2;/' -e 's/^  CHANGES: 1;/  CHANGES: 0;/' \
+	    -e 's/elsif lane_state\[l\] = L_IDLE & !slot_ended() then/elsif lane_state[l] = L_IDLE then/'
+	$(BRIDGE_MURPHI) $(BRIDGE_RING) plant_damaged_word "word of a damaged slot from another frame" \
+	    -e 's/^  RING: 3;/  RING: 2;/' -e 's/^  CHANGES: 1;/  CHANGES: 0;/' \
+	    -e 's/mem\[write_entry()\]\[l\]\[lane_word\[l\]\] := m.value;/mem[write_entry()][l][lane_word[l]] := (cur_damaged ? (m.value + 1) % STALE : m.value);/'
 	@echo "model-murphi-plant: every planted fault was caught"
 
 bridge-lint:

@@ -266,23 +266,41 @@ Protocol models
 Two Murphi models were written before the RTL and checked with rumur, and
 ``make model-murphi`` runs them (``make model-murphi-plant`` runs the planted
 faults). Each run must end with no error within 300 s on two threads. Deadlock
-is rumur's default check, a state from which no rule makes progress. Liveness
-properties (the ring can always drain) were tried and did not finish in time, so
-they are not part of the runs.
+is rumur's default check, a state from which no rule makes progress.
+``make model-murphi-liveness`` also checks that the ring can always drain: from
+every reachable state of the message model, a state with no stored entry must
+be reachable. It runs the three configurations of the message model with that
+property, and a copy whose release frees nothing must violate it.
 
 slot_ring.m models the messages: two lanes with one data word per lane and
 slot, a ring of 3 entries, slot numbers modulo 2, lane, replay and report
 FIFOs of one entry, the bridge's writer, ring, replay and release, the core, the
 report link with its four-phase release, the core reset with rewind, and the
-host's mode changes. The core checks every replayed word against the slot
-number of its header unless the slot is damaged. The checks are ownership
-(writes only to the writing entry, replay only of stored entries, release only
-of stored or replayed entries), data, order (a slot finished by the core has
-every older entry finished, releases move in order), no loss (every released
-entry was finished by the core), the replayed flag against each entry's
-history, and the gap flag after a skipped number or a full-ring drop. To finish
-in time it runs in three configurations, each with a budget of environment
-events.
+host's mode changes. The writer follows the close rule of bridge_ctrl: a lane
+joins with its SOF until the first lane has ended its frame, and after that an
+SOF on a lane outside its frame closes the slot as damaged once no lane in its
+frame has a word waiting, and stays at the lane head. A clk_fh reset reaches
+the writer as a clock loss, as fh_down does in prach_top.
+
+The checks are ownership (writes only to the writing entry, replay only of
+stored entries, release only of stored or replayed entries), data, order (a
+slot finished by the core has every older entry finished, releases move in
+order), no loss (every released entry was finished by the core), the replayed
+flag against each entry's history, and the gap flag after a skipped number or
+a full-ring drop. The core checks every replayed word against the slot number
+of its header. In a damaged slot each word must be stale or come from the
+frame with which its lane joined, never from another lane or another frame.
+A slot may be damaged only when a fault hit the radio's slot in which the
+writer opened it. To finish in time the model runs in three configurations,
+each with a budget of environment events.
+
+The model bounds the lane skew in two ways, because the idle blocks between
+frames and the frame itself are far longer than the four bit times of skew
+that the receiver allows. The radio starts a slot only once the writer has
+taken every word of the one before, and it sends no EOF until every lane's SOF
+has been taken (or that lane has skipped the slot). A slot whose lanes have
+all ended closes whole, ahead of a clock loss or the next SOF, as the RTL
+starts the close in the cycle after the last lane ends.
 
 sdram_pipe.m models the controller cycle by cycle: the registered ring counters,
 the scheduler, a command engine of three cycles, a read return pipeline of two
@@ -296,7 +314,7 @@ as one step, because each step of the walk is itself a valid release. It checks 
 that replayed words follow their header in order and come from the slot that
 wrote them, and that the reservation counts exactly the reads in flight.
 
-.. list-table:: Results (two threads)
+.. list-table:: Results (two threads, rumur v2025.02.02, on the commit that made the writer follow bridge_ctrl's close rule)
    :header-rows: 1
 
    * - Run
@@ -305,28 +323,52 @@ wrote them, and that the reservation counts exactly the reads in flight.
      - Result
    * - ring_mode
      - 3 entries, one mode change
-     - 16,242,827
-     - no error, 179 s
+     - 2,147,855
+     - no error, 25 s
    * - ring_radio
      - 2 entries, one radio or receiver fault
-     - 9,854,331
-     - no error, 99 s
+     - 2,998,127
+     - no error, 29 s
    * - ring_resets
      - 3 entries, one clk_core or clk_rpt reset
-     - 22,846,504
-     - no error, 257 s
+     - 2,915,958
+     - no error, 37 s
    * - pipe
      - 3 entries, 2 bursts per entry
      - 1,813,296
-     - no error, 82 s
+     - no error, 96 s
+   * - live_mode, live_radio, live_resets
+     - the three ring runs with the liveness property
+     - as above
+     - no error, 76 s, 82 s and 85 s
    * - plant_rewind
      - ring_resets with the rewind's quiet-line guard removed
-     - 
+     -
      - caught: release of a slot that the core never finished
    * - plant_header
      - pipe with the header's wait for reads in flight removed
-     - 
+     -
      - caught: replay words out of order
+   * - plant_join
+     - ring_radio with the earlier close rule, in which a lane that never joined takes its next SOF into the open slot
+     -
+     - caught: slot damaged without a fault in its radio slot
+   * - plant_damaged_word
+     - ring_radio with every word written into a damaged slot changed
+     -
+     - caught: word of a damaged slot from another frame
+   * - plant_no_release
+     - live_mode without a mode change, with a release that frees nothing
+     -
+     - caught: liveness property "the ring can drain" violated
+
+The ring runs had 9.9 to 22.8 million states before the skew bounds, and took
+99 to 257 s. A safety run at the ring_radio size without the bounds, in which
+the writer already followed the current rule, found a slot closed as damaged
+by the late SOF of its own number (the first case under Known limits) within
+292 states. Liveness was first tried at 2 entries with no fault, mode change or
+reset (85,139 states, 6 s on one thread), then at the ring_radio size on one
+thread (2,998,127 states, 175 s), before the target was written.
 
 The figures are those of the release walk. Two further faults were planted in
 the pipeline model and were not caught: the step's wait for a read between
@@ -365,6 +407,24 @@ Read of a released entry (pipeline model). A release between scheduling and
 the column command leaves the read on a free entry. The read then becomes a
 NOP, and the registered occupancy test needs the release to wait during that
 window.
+
+Earlier close rule. A lane without lock in one slot sent its next SOF while the
+slot was still open, and the writer took it into that slot. The slot it missed
+was damaged, as it must be, and the next slot then lacked that lane's frame
+and was damaged too, although no fault hit it. The writer now closes the slot
+at that SOF and leaves the SOF for the next slot, as bridge_ctrl does.
+
+Late SOF. The current rule closes the slot at an SOF on a lane that has not
+joined once another lane has ended, whatever the SOF's number. An SOF that
+arrives after another lane's EOF of the same slot therefore closes its own
+slot as damaged and opens a second slot with the same number. Only a skew of a
+whole frame produces it, so the model bounds the skew (see above) and the
+specification states the requirement.
+
+clk_fh reset. The first model let the host reset clk_fh without telling the
+writer, and a lane that had not joined then carried its next frame into the
+old slot. In prach_top the reset reaches the bridge as fh_down, which closes
+the slot as a clock loss does, so the model now does the same.
 
 Testbench cases
 ~~~~~~~~~~~~~~~
@@ -487,9 +547,9 @@ most one mode change or one fault per run. They leave out the clk_sdram reset,
 the SDRAM timing itself, refresh, lane FIFO overflow, the replay enable bit,
 the capture enable bit and the gap counts (only the flag is checked). The
 pipeline model leaves out the writer's lane handling and the header contents.
-The message model's writer keeps the earlier close rule, in which a lane that
-never joined takes its next SOF into the open slot. Its checks skip the words
-of a damaged slot, so the difference does not show there.
+The message model leaves out lane skew beyond the bounds above, so it does not
+check what the writer does when one lane's SOF arrives after another lane's EOF
+(see Known limits).
 
 Known limits
 ------------
@@ -516,6 +576,15 @@ Known limits
   the SOF of lane 0, whose turn comes first. A close by the SOF of the lane that
   never joined, and two lanes missing in one slot, are not covered by a bench
   case.
+- The message model's counterexamples to the close rule have no bench case
+  yet. The first is a late SOF: lane 1 holds back its SOF of a slot until lane
+  0 has sent that slot's EOF. The rule then closes the slot as damaged without
+  lane 1, and lane 1's SOF opens a second slot with the same number, which is
+  damaged in turn when the next SOF arrives without lane 0. The second is a
+  clk_fh reset while a lane has not yet joined: the slot must close at once as
+  damaged, and the lane's next SOF must open the next slot, whole. The model
+  now bounds the skew so that the first case cannot arise, and checks the
+  second.
 - The release index test takes three cycles after the sample and reads are
   held from the sample on, so a step can never fall between a read's ACTIVE and
   READ. bridge_release_before_column therefore checks the release sampled in

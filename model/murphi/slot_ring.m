@@ -111,6 +111,11 @@ var
   ghost_replayed: array [entry_t] of boolean;
   ghost_core_reset: boolean;
   core_stale: boolean;
+  ghost_frame: array [entry_t] of array [lane_t] of slotnum_t;  -- SOF number each lane joined with
+  radio_gen: boolean;           -- toggles with every radio slot
+  radio_fault_here: boolean;    -- a fault hit the radio's current slot
+  radio_fault_before: boolean;  -- a fault hit the radio's previous slot
+  open_gen: boolean;            -- radio_gen when the open slot was opened
 
 -- ring arithmetic
 function ring_add(e: entry_t; n: count_t): entry_t;
@@ -136,6 +141,19 @@ end;
 function max_count(a: count_t; b: count_t): count_t;
 begin
   if a > b then return a; else return b; end;
+end;
+
+-- some lane has ended its frame in the open slot
+function slot_ended(): boolean;
+begin
+  return exists k: lane_t do lane_state[k] = L_DONE end;
+end;
+
+-- a radio or receiver fault hit the radio's current slot
+procedure radio_fault();
+begin
+  faults := faults + 1;
+  radio_fault_here := true;
 end;
 
 -- fifo helpers
@@ -208,8 +226,10 @@ end;
 
 -- close the slot in progress
 procedure close_slot(damaged: boolean);
-var e: entry_t;
+var e: entry_t; hit: boolean;
 begin
+  if radio_gen = open_gen then hit := radio_fault_here; else hit := radio_fault_before; end;
+  assert hit | !(cur_damaged | damaged) "slot damaged without a fault in its radio slot";
   if store then
     e := write_entry();
     assert entry_state[e] = E_WRITING "closing an entry that is not being written";
@@ -221,6 +241,7 @@ begin
   store := false;
   undefine cur_slot;
   cur_damaged := false;
+  undefine open_gen;
   for l: lane_t do
     lane_state[l] := L_IDLE;
     undefine lane_word[l];
@@ -251,6 +272,7 @@ begin
   end;
 
   open := true;
+  open_gen := radio_gen;
   cur_slot := s;
   cur_damaged := false;
   store := false;
@@ -266,6 +288,7 @@ begin
       gap_pending := false;
       ghost_consumed[e] := false;
       ghost_replayed[e] := false;
+      undefine ghost_frame[e];
       store := true;
     else
       gap_pending := true;
@@ -289,6 +312,7 @@ begin
         mark_stale(ring_add(release, i));
         undefine meta[ring_add(release, i)];
         undefine mem[ring_add(release, i)];
+        undefine ghost_frame[ring_add(release, i)];
       end;
     end;
     -- stop a replay that reads a released entry
@@ -361,6 +385,11 @@ begin
   release_errors := 0;
   ghost_missed := false;
   ghost_core_reset := false;
+  undefine ghost_frame;
+  radio_gen := false;
+  radio_fault_here := false;
+  radio_fault_before := false;
+  undefine open_gen;
   faults := 0;
   resets := 0;
   changes := 0;
@@ -384,7 +413,7 @@ ruleset l: lane_t do
     radio_up & radio_pos[l] = R_SOF & faults < RADIO_FAULTS
   ==>
   begin
-    faults := faults + 1;
+    radio_fault();
     radio_pos[l] := R_DONE;
   end;
 
@@ -400,12 +429,15 @@ ruleset l: lane_t do
     end;
   end;
 
+  -- A frame is far longer than the lane skew, so every lane's SOF reaches the
+  -- writer before any lane's EOF. The close rule depends on it.
   ruleset good: boolean do
     rule "radio sends EOF"
-      radio_up & radio_pos[l] = R_EOF & lane_fifo[l].count < LANE_DEPTH & (good | faults < RADIO_FAULTS)
+      radio_up & radio_pos[l] = R_EOF & lane_fifo[l].count < LANE_DEPTH & (good | faults < RADIO_FAULTS) &
+      forall k: lane_t do radio_pos[k] != R_SOF & !(lane_fifo[k].count > 0 & lane_fifo[k].item[0].kind = K_SOF) end
     ==>
     begin
-      if !good then faults := faults + 1; end;
+      if !good then radio_fault(); end;
       lane_push(l, K_EOF, radio_slot, good);
       radio_pos[l] := R_DONE;
     end;
@@ -415,18 +447,24 @@ ruleset l: lane_t do
     radio_up & radio_pos[l] = R_DATA & lane_fifo[l].count < LANE_DEPTH & faults < RADIO_FAULTS
   ==>
   begin
-    faults := faults + 1;
+    radio_fault();
     lane_push(l, K_ABORT, radio_slot, false);
     radio_pos[l] := R_DONE;
     undefine radio_idx[l];
   end;
 end;
 
+-- The idle blocks between frames last far longer than the lane skew, so a
+-- slot starts only once the bridge has taken every word of the one before.
 ruleset skip: 1..2 do
   rule "radio starts the next slot"
-    radio_up & forall l: lane_t do radio_pos[l] = R_DONE end & (skip = 1 | faults < RADIO_FAULTS)
+    radio_up & forall l: lane_t do radio_pos[l] = R_DONE & lane_fifo[l].count = 0 end &
+    (skip = 1 | faults < RADIO_FAULTS)
   ==>
   begin
+    radio_fault_before := radio_fault_here;
+    radio_fault_here := false;
+    radio_gen := !radio_gen;
     if skip = 2 then faults := faults + 1; end;
     radio_skipped := skip = 2 | !radio_sent_sof;
     radio_slot := (radio_slot + skip) % SLOTNUM;
@@ -439,7 +477,7 @@ rule "radio clock lost"
   radio_up & faults < RADIO_FAULTS
 ==>
 begin
-  faults := faults + 1;
+  radio_fault();
   radio_up := false;
   clock_lost := true;
   for l: lane_t do
@@ -461,6 +499,9 @@ ruleset skip: 1..2 do
     !radio_up & !open & forall l: lane_t do lane_fifo[l].count = 0 end
   ==>
   begin
+    radio_fault_before := radio_fault_here;
+    radio_fault_here := false;
+    radio_gen := !radio_gen;
     radio_up := true;
     clock_lost := false;
     radio_skipped := skip = 2 | !radio_sent_sof;
@@ -470,11 +511,14 @@ ruleset skip: 1..2 do
   end;
 end;
 
+-- The bridge sees a clk_fh reset like a clock loss (fh_down in prach_top).
 rule "host resets clk_fh"
   radio_up & faults < RADIO_FAULTS
 ==>
 begin
-  faults := faults + 1;
+  radio_fault();
+  radio_up := false;
+  clock_lost := true;
   for l: lane_t do
     lane_flush(l);
     radio_pos[l] := R_DONE;
@@ -506,8 +550,10 @@ end;
 ------------------------------------------------------------------------------
 -- bridge writer
 
+-- A slot whose lanes have all ended starts to close in the next cycle, long
+-- before a clock loss is seen, so it closes whole.
 rule "bridge closes the slot on radio clock loss"
-  clock_lost & open
+  clock_lost & open & !forall l: lane_t do lane_state[l] = L_DONE end
 ==>
 begin
   close_slot(true);
@@ -529,21 +575,27 @@ ruleset l: lane_t do
           ghost_missed := true;
         end;
         open_slot(m.value);
+        if store then ghost_frame[write_entry()][l] := m.value; end;
         lane_state[l] := L_FRAME;
         lane_word[l] := 0;
-      elsif lane_state[l] = L_IDLE then
+      elsif lane_state[l] = L_IDLE & !slot_ended() then
+        -- a lane joins until the first lane has ended its frame
         lane_pop(l);
         if m.value != cur_slot then cur_damaged := true; end;
+        if store then ghost_frame[write_entry()][l] := m.value; end;
         lane_state[l] := L_FRAME;
         lane_word[l] := 0;
       elsif lane_state[l] = L_FRAME then
         -- a new frame without EOF ends this lane's frame, the SOF stays
         cur_damaged := true;
         lane_state[l] := L_DONE;
-      elsif exists k: lane_t do lane_state[k] != L_DONE & lane_fifo[k].count > 0 end then
-        -- wait for the slower lanes
+      elsif forall k: lane_t do lane_state[k] = L_DONE end then
+        -- a complete slot closes first, undamaged
+      elsif exists k: lane_t do lane_state[k] = L_FRAME & lane_fifo[k].count > 0 end then
+        -- wait for a lane in its frame that still has a word
       else
-        -- lanes that never started are missing
+        -- the SOF belongs to the next slot and stays, so the lanes that never
+        -- joined are missing from this one
         close_slot(true);
       end;
     case K_DATA:
@@ -680,6 +732,12 @@ begin
     core_pos := 0;
   elsif core_state = C_SLOT then
     assert core_damaged | m.value = core_slot * LANES + core_pos / WORDS "replayed word differs from the word written";
+    -- a damaged slot holds, per lane, the frame that the lane joined with or stale words
+    if core_damaged & !core_stale & m.value != STALE then
+      assert !isundefined(ghost_frame[core_ring][core_pos / WORDS]) "word of a damaged slot from a lane that never joined";
+      assert m.value = ghost_frame[core_ring][core_pos / WORDS] * LANES + core_pos / WORDS
+        "word of a damaged slot from another frame";
+    end;
     core_pos := core_pos + 1;
   end;
 end;
@@ -803,3 +861,7 @@ invariant "the writing entry exists only while a stored slot is open"
 
 invariant "release errors only follow a core reset"
   release_errors = 1 -> ghost_core_reset;
+
+-- The ring can always drain. Only make model-murphi-liveness checks it,
+-- because rumur's liveness passes triple the run time.
+-- liveness "the ring can drain" stored = 0;
