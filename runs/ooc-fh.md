@@ -166,7 +166,19 @@ time the edge-clock inputs; the eye training covers it at run time.
 The block lock in fh_lane now takes its good branches under `if (header_good)`,
 so a header with unknown bits counts as bad in a four-state simulator
 (doc/units/tb-front.rst, "Lock on unknown headers"). The logic is the same in
-two states, but synthesis maps it afresh. `make fh-ooc FH_OOC_SEED=n` was run
+two states, but synthesis maps it afresh.
+
+The two-state equivalence was proven with Yosys on fh_lane of commit 11977c9
+(module renamed to fh_lane_old) against fc865ad:
+
+    read_slang fh_lane_old.sv rtl/fh/fh_lane.sv --top fh_lane_old --top fh_lane
+    proc; opt_clean; async2sync; equiv_make fh_lane_old fh_lane equiv; hierarchy -top equiv
+    equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert
+
+All 623 `$equiv` cells were proven. The same script on a copy whose locked
+branch no longer raises the bad count stopped with `ERROR: Found 5 unproven
+$equiv cells`. The proof is not a make target, because it needs the old file
+from the history. `make fh-ooc FH_OOC_SEED=n` was run
 for seeds 1 to 3 on commit fc865ad, the seeds 2 and 3 with the same nextpnr
 command on the same netlist:
 
