@@ -265,7 +265,10 @@ Protocol models
 
 Two Murphi models were written before the RTL and checked with rumur, and
 ``make model-murphi`` runs them (``make model-murphi-plant`` runs the planted
-faults). Each run must end with no error within 300 s on two threads. Deadlock
+faults). Each run must end with no error within 300 s on two threads. A
+planted fault runs on one thread, because with two threads the pipeline
+model's plant_header reported a replay FIFO overflow instead of the expected
+order error in one run of four. Deadlock
 is rumur's default check, a state from which no rule makes progress.
 ``make model-murphi-liveness`` also checks that the ring can always drain: from
 every reachable state of the message model, a state with no stored entry must

@@ -10,7 +10,11 @@ mkdir -p "$out"
 echo "murphi $name: generate from $model"
 [ $# -eq 0 ] && set -- -e ''
 sed "$@" "$model" > "$out/$name.m" || exit 1
-rumur --threads 2 --output "$out/$name.c" "$out/$name.m" || exit 1
+# Run a planted fault on one thread, so that the first error found is always
+# the same. Two threads raced to different errors of the same fault.
+threads=2
+[ "$expect" = pass ] || threads=1
+rumur --threads $threads --output "$out/$name.c" "$out/$name.m" || exit 1
 
 echo "murphi $name: compile"
 cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || exit 1
