@@ -29,14 +29,14 @@ loaded, so the times below are wall times under load.
 | top_unknown_test_fails_icarus | a | not yet started | |
 | top_reset_host_icarus | b | passed | 1,084.1 |
 | top_drift_fast_radio_icarus | b | passed | 1,009.7 |
-| top_drift_slow_radio_icarus | b | running at the time of this record | |
-| top_no_radio_icarus | b | not yet started | |
+| top_drift_slow_radio_icarus | b | passed | 1,161.9 |
+| top_no_radio_icarus | b | running at the time of this record | |
 | top_bus_timeout_icarus | b | not yet started | |
 | top_weight_swap_icarus | b | not yet started | |
 | top_trace_events_icarus | b | not yet started | |
 | top_trace_trigger_icarus | b | not yet started | |
 
-Six of 17 tests have passed and none has failed so far. top_trace_events_icarus, the test that
+Seven of 17 tests have passed and none has failed so far. top_trace_events_icarus, the test that
 failed in the earlier run, has not run yet.
 
 A passing test ran its testbench to `PASS tb_top <test>` and `check_reports: PASS`, and
@@ -45,7 +45,7 @@ top_normal_icarus also compared every stage file with the model (corr 6,144, lan
 
 ## State of the run
 
-The run was still going when this record was written (02:10, commit of this record). It was left
+The run was still going when this record was written (02:15). It was left
 running:
 
 | Half | make process | Output folder | Summary of progress |
