@@ -33,6 +33,7 @@ STAGES = {
         "stats-users": (["stats-noise"], []),
         "model-murphi": ([], []),
         "model-murphi-plant": ([], []),
+        "model-murphi-liveness": ([], []),
         "tb-core-full": ([], []),
         "tb-bridge-full": ([], []),
         "tb-top-full": ([], []),

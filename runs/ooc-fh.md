@@ -244,3 +244,53 @@ everywhere. The counts above belong to the netlist of this commit.
 Not run: the whole-design place and route, so the effect on the clk_sdram
 frequency of the full device is not known. bridge_top has no out-of-context
 target, because it holds bridge_ctrl and the SDRAM I/O cells.
+
+## Lock branch order
+
+The block lock in fh_lane now takes its good branches under `if (header_good)`,
+so a header with unknown bits counts as bad in a four-state simulator
+(doc/units/tb-front.rst, "Lock on unknown headers"). The logic is the same in
+two states, but synthesis maps it afresh.
+
+The two-state equivalence was proven with Yosys on fh_lane of commit 11977c9
+(module renamed to fh_lane_old) against fc865ad:
+
+    read_slang fh_lane_old.sv rtl/fh/fh_lane.sv --top fh_lane_old --top fh_lane
+    proc; opt_clean; async2sync; equiv_make fh_lane_old fh_lane equiv; hierarchy -top equiv
+    equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert
+
+All 623 `$equiv` cells were proven. The same script on a copy whose locked
+branch no longer raises the bad count stopped with `ERROR: Found 5 unproven
+$equiv cells`. The proof is not a make target, because it needs the old file
+from the history. `make fh-ooc FH_OOC_SEED=n` was run
+for seeds 1 to 3 on commit fc865ad, the seeds 2 and 3 with the same nextpnr
+command on the same netlist:
+
+    Info: Max frequency for clock 'clk_fh': 260.76 MHz (PASS at 200.00 MHz)
+    Info: Max frequency for clock 'clk_fh': 263.57 MHz (PASS at 200.00 MHz)
+    Info: Max frequency for clock 'clk_fh': 263.02 MHz (PASS at 200.00 MHz)
+
+| `make fh-ooc` seed | Before, commit 688b5e4 (MHz) | After, commit fc865ad (MHz) |
+|---|---|---|
+| 1 | 257.5 | 260.8 |
+| 2 | 267.0 | 263.6 |
+| 3 | 261.7 | 263.0 |
+
+fh_rx_core uses 2,720 TRELLIS_COMB and 2,159 TRELLIS_FF, against 2,712 and
+2,159 before. The LUT depth was counted with a second counter, flow/lut_depth.py (since
+replaced by flow/logic_depth.py, which counts the same way), which walked
+the Yosys JSON netlist from flop to flop (a LUT4 is one level, a carry chain
+one level where a LUT input enters it, PFUMX and L6MUX21 none) and failed when
+a cone was deeper than the limit. It was seen to fail on a 4,096-input XOR
+reduction (8 levels).
+
+| Netlist | Before: deepest clk_fh cone | Before: cones over 5 | After: deepest | After: cones over 5 |
+|---|---|---|---|---|
+| `make fh-ooc` | not counted with this script | | 3 | 0 |
+| whole design (flow/synth.tcl, `make netlist-smoke`) | 5 | 0 | 5 | 0 |
+
+The whole-design netlists are those that `make netlist-smoke` writes, from
+commit 11977c9 (before) and from the tree of fc865ad (after). Their deepest
+clk_fh cones (94 flop inputs at five levels after, 67 before) are the
+synchronous clears of the lane FIFOs' write address and pointer flops, not the
+receiver. The full place and route was not rerun.
