@@ -96,6 +96,15 @@ the ECLKSYNCB stop and CLKDIVF reset. Its region (0, 36 to 45, 72) therefore
 lies between the bridge and the receiver region, and overlaps the receiver
 region by eleven rows.
 
+The bridge region (0, 0 to 62, 72) holds every flip-flop of the bridge in the
+left half of the die, around the SDRAM pins, the lane FIFOs and the replay
+FIFO. Without it the placer pulled the release synchronizer and part of the
+controller's release logic towards the report link at the bottom right, and
+clk_sdram's worst path ran 3.5 ns in one net from there back into the
+controller (commit 78a88c8, seeds 1 to 3). The release request and its index
+cross from clk_rpt, so only the crossing, which the crossing check bounds,
+spans the die.
+
 The host port is bound at the top right (118, 22) next to the USB pins of
 banks 1 and 2. The report FIFO and the report region are at the bottom right
 beside bank 3. The trace memory uses the bottom RAM row (y 82), which the
@@ -190,6 +199,10 @@ Regions
      - 0, 36 to 45, 72
      - none
      - ``^u_rx_ctrl\.``
+   * - bridge
+     - 0, 0 to 62, 72
+     - none
+     - ``^u_bridge\.``
    * - pin_<I/O cell>, one per dq pin
      - 5 tiles around the pin, inside 1, 1 to 124, 93
      - none
@@ -551,7 +564,7 @@ Instance sites
      - 0
      - X19/Y46/EBR3
    * - host port
-     - ``u_host.u_read_buffer``
+     - ``u_host.u_read_buffer.g_output_reg.g_block[0].u_ram``
      - 1
      - 0
      - X118/Y22/EBR2
