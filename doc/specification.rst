@@ -912,14 +912,29 @@ Resets
 ------
 
 Every domain has its own lib_reset_sync, asserted asynchronously and released on
-its own clock. The reset pin (rst_n_pin) resets every domain. The host can hold
-each domain other than clk_host in reset through RESET_CTRL, and can pulse the
-clk_host reset. The relock sequencer holds clk_fh in reset while it restarts the
-fronthaul clock.
+the third edge of its own clock. The reset pin (rst_n_pin) resets every domain.
+The host can hold each domain other than clk_host in reset through RESET_CTRL,
+and can pulse the clk_host reset. The relock sequencer holds clk_fh in reset
+while the radio clock is absent, while it restarts the fronthaul clock, and
+while the receiver is disabled. The inputs of each synchronizer and the release
+order are given in the clock and reset plan below.
 
 Every lib_async_fifo has a reset input on each side. A reset on either side
 resets both sides, and neither side accepts or offers a word until both have
 left reset: the write side drops ready and the read side drops valid.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* The USB port holds usb_rd_n, usb_wr_n and usb_oe_n high and releases the bus.
+* A register bus target holds its acknowledge low and does not sample the
+  request, so the master times the access out.
+* The SDRAM controller drives CKE low and no command before the part was first
+  initialised, BURST TERMINATE after, and never drives dq.
+* Each report lane's ODDRX1F is held in reset and the lane stays low.
+* The release handshake stays idle: clk_rpt drops rel_req in its reset, and
+  clk_sdram leaves a request unacknowledged until it is out of reset.
+* The fronthaul has no flow control. Words that arrive while clk_fh is in reset
+  are not taken, and the bridge closes the slot that they belong to as damaged.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -928,20 +943,20 @@ left reset: the write side drops ready and the read side drops valid.
      - What it clears
      - What the neighbours see
    * - clk_fh
-     - block lock, framing, eye training, lane FIFOs
-     - the bridge closes the slot in progress as damaged; training reruns after release
+     - block lock, framing, eye training, the clk_fh side of the error counters, lane FIFOs
+     - the bridge closes the slot in progress as damaged; the receiver totals in clk_sdram keep their values; training reruns after release
    * - clk_sdram
-     - ring pointers and metadata, SDRAM controller, receiver control, lane and replay FIFOs
-     - the core sees the replay stream stop and aborts its slot at the next header; unreleased slots are lost and the first stored slot after the reset carries the gap flag when slots were missed
+     - ring pointers and metadata, SDRAM controller, bridge and receiver registers, relock sequencer, lane and replay FIFOs
+     - the relock sequencer restarts in state 1 and holds clk_fh in reset, so the receiver restarts its clock, retrains and relocks; the SDRAM sees BURST TERMINATE while the domain is held if it was initialised before; the core sees the replay stream stop and aborts its slot at the next header; unreleased slots are lost; the gap count restarts at the first SOF after the reset, so slots missed during the reset are not flagged as a gap; a release still on its way frees nothing and counts as a release error
    * - clk_core
-     - unpacker, correlator, lanes, IFFT, profile, merge, trace, replay and report FIFOs
-     - the bridge flushes the replay FIFO and rewinds the replay pointer to the release pointer; every rewound slot is replayed with the replayed flag
+     - unpacker, correlator, lanes, IFFT, profile, merge, core and trace registers, replay and report FIFOs (the weight and trace memories keep their contents)
+     - the bridge flushes the replay FIFO, waits until the release line has been quiet for 1,024 clk_sdram cycles and rewinds the replay pointer to the release pointer; every rewound slot whose header had gone out before the reset is replayed with the replayed flag
    * - clk_rpt
      - report link, report FIFO
      - records in the FIFO are lost; the core holds its record output until the FIFO leaves reset; the next SLOT record sent releases every slot up to it
    * - clk_host
-     - host port, register bus master
-     - an access in progress is abandoned; the master starts no access while a target's acknowledge is still high; the USB port takes no word until the reset ends
+     - host port, register bus master, host registers
+     - RESET_CTRL clears, so every held domain is released; an access in progress is abandoned; the master starts no access while a target's acknowledge is still high; the USB port takes no word until the reset ends
 
 Register bus
 ~~~~~~~~~~~~
@@ -1543,35 +1558,104 @@ output buffers and their package paths is not modeled.
 Clock and reset plan
 --------------------
 
-.. list-table::
+.. list-table:: Clocks
    :header-rows: 1
 
-   * - Net
+   * - Clock
      - Source
+     - Frequency and phase
      - Network
+     - Drives
    * - clk25
      - pin A4, ULC_GPLL0T_IN
-     - PLL A and PLL B reference
+     - 25 MHz
+     - PLL inputs
+     - PLL A and PLL B reference only
    * - eclk_fh
      - fh_clk_p on pin G2 (PCLKT6_1) through ECLKSYNCB
-     - bank 6 edge clock, IDDRX2F only
+     - 300 MHz from the radio, within 100 ppm of the local clocks; no phase relation to them
+     - bank 6 edge clock
+     - IDDRX2F of the four lanes, CLKDIVF
    * - clk_fh
-     - CLKDIVF beside the ECLKSYNCB
+     - CLKDIVF divide by 2 beside the ECLKSYNCB
+     - 150 MHz, aligned to eclk_fh by the CLKDIVF
      - global
-   * - clk_sdram, sd_clk phase, clk_sdram_rd
-     - PLL A outputs CLKOP, CLKOS, CLKOS2
+     - receiver lanes, lane FIFO write sides, clock-presence counter
+   * - clk_sdram
+     - PLL A CLKOP
+     - 142.857 MHz (constrained at 143 MHz), the phase reference of PLL A
      - global
-   * - clk_core, clk_rpt
-     - PLL B outputs CLKOS, CLKOP
+     - receiver control and relock sequencer, bridge, SDRAM controller, lane FIFO read sides, replay FIFO write side, its register target
+   * - clk_sdram_out
+     - PLL A CLKOS
+     - 142.857 MHz, 23/32 of a period (258.75 degrees, 5.03 ns) after clk_sdram
      - global
+     - the ODDRX1F of sd_clk only
+   * - clk_sdram_rd
+     - PLL A CLKOS2
+     - 142.857 MHz, 14/32 of a period (157.5 degrees, 3.06 ns) after clk_sdram
+     - global
+     - the sd_dq input registers only
+   * - clk_core
+     - PLL B CLKOS
+     - 50 MHz
+     - global
+     - unpacker to merge, weight store, trace, replay FIFO read side, report FIFO write side, its register target
+   * - clk_rpt
+     - PLL B CLKOP
+     - 150 MHz, from the same VCO as clk_core and treated as unrelated to it
+     - global
+     - report link and its ODDRX1F, report FIFO read side, its register target
    * - clk_host
      - usb_clk on pin B12 (PCLKT1_0)
+     - 100 MHz from the bridge chip; no phase relation to the other clocks
      - global
+     - host port, register bus master, host registers
 
-Each domain's lib_reset_sync takes the board reset, the lock of the PLL that
-feeds it, and its hold bit of RESET_CTRL. The clk_fh reset also takes the relock
-sequencer's request. The pin plan with every port, its pin, bank and standard is
-in doc/pins.rst, generated by flow/check_pins.py.
+Neither PLL is ever reset (RST is tied low), so the board reset does not stop
+them. A PLL that loses lock resets the domains it feeds.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+
+   * - Domain
+     - Asserted by any of
+     - Synchronizer
+   * - clk_fh
+     - rst_n_pin low, RESET_CTRL bit 0, the relock sequencer's request (every relock state but 0 and 6, and while clk_sdram is in reset)
+     - lib_reset_sync on clk_fh in fh_clocking
+   * - clk_sdram
+     - rst_n_pin low, PLL A not locked, RESET_CTRL bit 1
+     - lib_reset_sync on clk_sdram
+   * - clk_core
+     - rst_n_pin low, PLL B not locked, RESET_CTRL bit 2
+     - lib_reset_sync on clk_core
+   * - clk_rpt
+     - rst_n_pin low, PLL B not locked, RESET_CTRL bit 3
+     - lib_reset_sync on clk_rpt
+   * - clk_host
+     - rst_n_pin low, the 15-cycle request of RESET_CTRL bit 8
+     - lib_reset_sync on usb_clk
+   * - clk_host reset pulse counter
+     - rst_n_pin low
+     - lib_reset_sync on usb_clk
+   * - clk_fh clock-presence counter
+     - rst_n_pin low
+     - lib_reset_sync on clk_fh
+
+Each synchronizer releases its domain on the third edge of the domain's clock
+after its last input is released. A domain whose clock has stopped therefore
+stays in reset, which is the case of clk_fh while the radio is absent.
+
+After the reset pin rises, clk_host leaves reset three usb_clk edges later,
+clk_sdram three edges after PLL A locks, and clk_core and clk_rpt three edges
+after PLL B locks. The order among these four is free, because every crossing
+between them is a two-sided lib_async_fifo, a four-phase handshake or a
+synchronized level, none of which passes a word until both sides are out of
+reset. clk_fh is always released last. The relock sequencer releases it only
+after clk_sdram is out of reset, the radio clock has been stable for 64 changes
+of the clock-presence toggle, ECLKSYNCB and CLKDIVF have been restarted, and
+clk_fh has toggled again (state 6 of RX_STATUS).
 
 Synthesis drives every asynchronous reset of a domain from one inverter after
 its lib_reset_sync. Each such net with 400 or more flip-flop loads (clk_core,
@@ -1579,6 +1663,9 @@ clk_sdram, clk_fh and clk_rpt) is moved onto a global network through a DCCA
 at place and route (flow/promote_resets.py), so the design uses 11 of the 16
 global networks. The routed delay of each reset from its synchronizer to the
 farthest flip-flop is given in runs/pnr-full.md.
+
+The pin plan with every port, its pin, bank and standard is in doc/pins.rst,
+generated by flow/check_pins.py.
 
 Unit notes
 ----------
