@@ -551,7 +551,7 @@ Instance sites
      - 0
      - X19/Y46/EBR3
    * - host port
-     - ``u_host.u_read_buffer``
+     - ``u_host.u_read_buffer.g_output_reg.g_block[0].u_ram``
      - 1
      - 0
      - X118/Y22/EBR2
