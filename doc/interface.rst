@@ -4,7 +4,8 @@ Random-access detector prototype: interface
 This document describes what you see at the ports and registers of the design.
 It is the reference for system-level tests. Each LVDS pair appears as its true
 (p) port only. The complement pin is implied by the LVDS I/O standard, so a
-testbench drives or reads the p port alone. Data formats inside the design, and
+testbench drives or reads the p port alone, and doc/pins.rst gives the
+complement pin of every pair for the board. Data formats inside the design, and
 the rules that make the reports, are in the specification
 (doc/specification.rst).
 
@@ -252,8 +253,7 @@ to the cycle in which it ends. The figures are derived from the RTL and were not
 measured. An access to another domain costs 4 usb_clk cycles of decode and
 request, then 5 or 6 cycles of the domain besides its answer (synchronizer,
 local request and acknowledge), then 3 or 4 usb_clk cycles to bring the
-acknowledge back.
-The next access to the same domain also waits until the domain has dropped the
+acknowledge back. The next access to the same domain also waits until the domain has dropped the
 acknowledge of the last one.
 
 An access that gets no acknowledge within 1,024 usb_clk cycles of its start ends
@@ -277,7 +277,7 @@ read as 0 and ignore writes. The top four address bits select the target
 domain: 0 clk_host, 1 clk_sdram, 2, 4, 5 and 8 to 15 clk_core, 3 clk_rpt. An
 address in 0x6000 to 0x7FFF ends with error bit 1 (a read returns 0xDEADDEAD).
 Unlisted addresses inside a domain read 0 and ignore writes. The reset column
-gives the value after the reset of the register's own domain. A register
+gives the value after the reset of the register's own domain. A bit that is
 written as 1 to start an action (a pulse bit) reads 0.
 
 .. list-table:: Host registers (clk_host, 0x0000)
