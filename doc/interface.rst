@@ -737,7 +737,7 @@ Requests that meet
    * - mode change and capture
      - BRIDGE_CTRL is sampled when a slot opens, at the first SOF of a slot on any lane (normally lane 0); the slot in progress finishes in the old mode
    * - two burst arms
-     - an arm is kept until a slot opens with capture enabled in burst mode, and a second arm before then has no further effect. An arm while BRIDGE_STATUS bit 16 is 1 is ignored. An arm in the cycle in which a slot opens starts the burst with the next slot. A pending arm is not visible in any register
+     - an arm is kept until a slot opens with capture enabled in burst mode, and a second arm before then has no further effect. An arm while BRIDGE_STATUS bit 16 is 1 is ignored. An arm that arrives as a slot opens starts the burst with that slot or the next one, depending on the cycle (the store decision is made one clk_sdram cycle after the slot opens). A pending arm is not visible in any register
    * - replay enable cleared while a slot is replayed
      - the slot in progress is replayed to its end and no new slot starts
    * - a release while the ring is full
