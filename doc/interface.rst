@@ -84,7 +84,7 @@ first clk_sdram edge, which is harmless because sd_cke is low then.
    * - sd_dq[31:0]
      - inout
      - LVCMOS33
-     - launched on clk_sdram, captured on PLL A CLKOS2 (157.5 degrees after clk_sdram)
+     - launched on clk_sdram, captured on PLL A CLKOS2 (225 degrees after clk_sdram)
      - not driven
      - SDRAM data
    * - sd_dqm[3:0]

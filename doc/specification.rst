@@ -906,7 +906,7 @@ Clock crossings
    * - clk_sdram_rd
      - clk_sdram
      - SDRAM read data
-     - direct flop to flop, 3.94 ns from the capture edge to the next clk_sdram edge, bounded in the routed check
+     - direct flop to flop, 2.625 ns from the capture edge to the next clk_sdram edge, bounded in the routed check
 
 Resets
 ------
@@ -1593,7 +1593,7 @@ Clock and reset plan
      - the ODDRX1F of sd_clk only
    * - clk_sdram_rd
      - PLL A CLKOS2
-     - 142.857 MHz, 14/32 of a period (157.5 degrees, 3.06 ns) after clk_sdram
+     - 142.857 MHz, 20/32 of a period (225 degrees, 4.375 ns) after clk_sdram
      - global
      - the sd_dq input registers only
    * - clk_core
