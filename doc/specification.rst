@@ -769,7 +769,8 @@ Damaged and missed slots
 
 A stored slot is marked damaged when any lane reports a CRC error, a short or
 long frame, lost block lock, a FIFO overflow or a slot number or bin count that
-differs from lane 0, or when the radio clock is lost during it. A damaged slot is
+differs from the SOF that opened the slot, or when the radio clock is lost
+during it. A damaged slot is
 still replayed and processed, and all its records carry the flag. Regions that
 the radio did not fill hold stale data.
 
@@ -780,8 +781,9 @@ frame. That SOF is not taken into the closing slot, so a lane that sent no
 frame in one slot joins the next one and only the slot that it missed is
 damaged.
 
-The bridge remembers the slot number of the last SOF seen on lane 0, stored or
-not. When the next SOF's number is not one more (modulo 4096), the missing slots
+The bridge remembers the slot number of the SOF that opened the last slot,
+stored or not. When the next opening SOF's number is not one more (modulo
+4096), the missing slots
 form a gap. The first missing number and the count are accumulated and given to
 the next stored slot, whose SLOT record carries them with the gap flag.
 

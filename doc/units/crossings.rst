@@ -244,8 +244,8 @@ crossing pins.
      - phase
      - 32
 
-With CAPTURE_PHASE 14, clk_sdram_rd is 1.75 VCO cycles (3.06 ns) after
-clk_sdram, so the read data has a 3.94 ns window from the I/O register to
+With CAPTURE_PHASE 20, clk_sdram_rd is 2.5 VCO cycles (4.38 ns) after
+clk_sdram, so the read data has a 2.63 ns window from the I/O register to
 u_bridge.dq_in.
 
 The delay taps from the eye trainer pass its trained multiplexer before

@@ -146,7 +146,7 @@ module bridge_top (
     .pin    (sd_dq)
   );
 
-  // move the capture into clk_sdram, 3.9 ns after the capture edge
+  // move the capture into clk_sdram, 2.6 ns after the capture edge
   always_ff @(posedge clk_sdram) dq_in <= dq_capture;
 
   // register port, 0x1000 to 0x103F
