@@ -31,9 +31,9 @@ LIB_MAP_CHECKS := \
     lib_io_in_reg:t:TRELLIS_FF+a:syn_useioff+%i \
     lib_io_out_reg:t:TRELLIS_FF+a:syn_useioff+%i
 
-.PHONY: lib-check lib-lint lib-map lib-fifo-test lib-fifo-plant
+.PHONY: lib-check lib-lint lib-map lib-fifo-test lib-fifo-plant lib-ram-2clk-check
 
-lib-check: lib-lint lib-map lib-fifo-test bridge-io-map bridge-io-map-plant
+lib-check: lib-lint lib-map lib-fifo-test lib-ram-2clk-check bridge-io-map bridge-io-map-plant
 	@echo "lib-check: passed"
 
 lib-lint:
@@ -65,29 +65,37 @@ lib-map: $(IO_BUILD)/lib_rom_check.hex
 	    synth_ecp5 -top lib_io_bidir_reg; select -assert-count 3 t:TRELLIS_FF a:syn_useioff %i; \
 	    select -assert-count 1 t:TRELLIS_IO"
 
-# Async FIFO: three clock ratios, then planted faults that the bench must catch
+# Async FIFO: three clock ratios with and without the RAM output register,
+# then planted faults that the bench must catch
 LIB_FIFO_TB    := tb/lib/tb_lib_async_fifo.sv
 LIB_FIFO_DEPS  := rtl/lib/lib_sync2.sv rtl/lib/lib_ram_2clk.sv rtl/lib/lib_reset_sync.sv
+LIB_FIFO_REGS  := 0 1
 LIB_FIFO_RUNS  := +wr_period=6667+rd_period=7000+seed=1 \
                   +wr_period=20000+rd_period=6667+seed=2 \
                   +wr_period=6667+rd_period=20000+seed=3 \
                   +wr_period=6667+rd_period=20000+seed=4+wr_busy=10
+LIB_FIFO_BUILD  = iverilog -g2012 -DLIB_SYNC2_SKEW -Ptb_lib_async_fifo.OUTPUT_REG=$(1) -o $(2) $(LIB_FIFO_TB) $(3) $(LIB_FIFO_DEPS)
 
 # each fault: a line of lib_async_fifo.sv and its faulty replacement
 LIB_FIFO_FAULTS := \
     's/else if (rd_flags_w == R_RUN) wr_state_next = W_RUN;/else wr_state_next = W_RUN;/' \
-    's/else if (rd_state != R_RUN || wr_hold_r) out_count/else if (1 == 0) out_count/' \
+    's/assign stage_flush = rd_state != R_RUN || wr_hold_r;/assign stage_flush = 1 == 0;/' \
     's/assign wr_room  = pushed ? room_if_push : room_if_idle;/assign wr_room  = room_if_idle;/' \
-    's/out_word\[0\] <= out_count\[1\] ? out_word\[1\] : ram_word;/out_word[0] <= ram_word;/' \
-    's/!rd_empty \&\& !out_count\[1\]/!rd_empty/'
+    's/if (shift) out_word\[i\] <= out_word\[(i + 1) % STAGE\];/if (shift) out_word[i] <= ram_word;/' \
+    's/!rd_empty \&\& stage_room/!rd_empty/' \
+    's/        landing <= rd_pop;/        landing <= rd_pop \&\& rd_empty;/' \
+    's/.OUTPUT_REG(OUTPUT_REG)) u_ram/.OUTPUT_REG(0)) u_ram/' \
+    's/assign word = rd_ready \&\& shift_ready\[i\] ? out_word\[(i + 1) % STAGE\] : ram_word;/assign word = ram_word;/'
 
 lib-fifo-test: lib-fifo-plant
 	@mkdir -p $(IO_BUILD)
-	iverilog -g2012 -DLIB_SYNC2_SKEW -o $(IO_BUILD)/tb_fifo.vvp $(LIB_FIFO_TB) rtl/lib/lib_async_fifo.sv $(LIB_FIFO_DEPS)
-	@for run in $(LIB_FIFO_RUNS); do \
-	    vvp -n $(IO_BUILD)/tb_fifo.vvp $$(echo $$run | tr '+' ' ' | sed 's/ / +/g') > $(IO_BUILD)/tb_fifo.log 2>&1; \
-	    cat $(IO_BUILD)/tb_fifo.log; \
-	    grep -q "tb_lib_async_fifo: PASS" $(IO_BUILD)/tb_fifo.log || exit 1; \
+	@for reg in $(LIB_FIFO_REGS); do \
+	    $(call LIB_FIFO_BUILD,$$reg,$(IO_BUILD)/tb_fifo_$$reg.vvp,rtl/lib/lib_async_fifo.sv) || exit 1; \
+	    for run in $(LIB_FIFO_RUNS); do \
+	        vvp -n $(IO_BUILD)/tb_fifo_$$reg.vvp $$(echo $$run | tr '+' ' ' | sed 's/ / +/g') > $(IO_BUILD)/tb_fifo.log 2>&1; \
+	        grep "^tb_lib_async_fifo" $(IO_BUILD)/tb_fifo.log; \
+	        grep -q "tb_lib_async_fifo: PASS" $(IO_BUILD)/tb_fifo.log || exit 1; \
+	    done; \
 	done
 
 lib-fifo-plant:
@@ -96,15 +104,51 @@ lib-fifo-plant:
 	    number=$$((number + 1)); copy=$(IO_BUILD)/plant/fifo_$$number.sv; \
 	    sed "$$fault" rtl/lib/lib_async_fifo.sv > $$copy; \
 	    if cmp -s $$copy rtl/lib/lib_async_fifo.sv; then echo "lib-fifo-plant: fault $$number matches no line"; exit 1; fi; \
-	    iverilog -g2012 -DLIB_SYNC2_SKEW -o $(IO_BUILD)/plant/fifo_$$number.vvp $(LIB_FIFO_TB) $$copy $(LIB_FIFO_DEPS) || exit 1; \
-	    caught=0; for run in $(LIB_FIFO_RUNS); do \
-	        if ! vvp -n $(IO_BUILD)/plant/fifo_$$number.vvp $$(echo $$run | tr '+' ' ' | sed 's/ / +/g') \
-	            > $(IO_BUILD)/plant/fifo_$$number.log 2>&1 || ! grep -q "PASS" $(IO_BUILD)/plant/fifo_$$number.log; then \
-	            caught=1; break; fi; \
+	    caught=0; for reg in $(LIB_FIFO_REGS); do \
+	        vvp=$(IO_BUILD)/plant/fifo_$${number}_$$reg.vvp; log=$(IO_BUILD)/plant/fifo_$$number.log; \
+	        $(call LIB_FIFO_BUILD,$$reg,$$vvp,$$copy) 2> /dev/null || exit 1; \
+	        for run in $(LIB_FIFO_RUNS); do \
+	            if ! vvp -n $$vvp $$(echo $$run | tr '+' ' ' | sed 's/ / +/g') > $$log 2>&1 || ! grep -q "PASS" $$log; then \
+	                caught=1; break; fi; \
+	        done; \
+	        if [ $$caught = 1 ]; then echo "lib-fifo-plant: fault $$number caught with OUTPUT_REG $$reg: $$(grep -m1 -E 'ERROR|FAIL' $$log)"; break; fi; \
 	    done; \
-	    if [ $$caught = 1 ]; then echo "lib-fifo-plant: fault $$number caught: $$(grep -m1 -E 'ERROR|FAIL' $(IO_BUILD)/plant/fifo_$$number.log)"; \
-	    else echo "lib-fifo-plant: fault $$number NOT caught"; exit 1; fi; \
+	    if [ $$caught = 0 ]; then echo "lib-fifo-plant: fault $$number NOT caught"; exit 1; fi; \
 	done
+
+# The dual-clock RAM with OUTPUT_REG must map to a DP16KD with REGMODE_B
+# OUTREG, alone and in the lane FIFO, and its netlist on the DP16KD model of
+# the gate-level runs must give every word on the same edge as the RTL model.
+# The planted netlist is built without the output register and must fail.
+LIB_RAM2_DIR    := $(IO_BUILD)/ram_2clk
+LIB_RAM2_SYNTH   = read_slang -D SYNTHESIS --top $(1) -G W=34 -G AW=9 -G OUTPUT_REG=$(2) \
+                   rtl/lib/lib_ram_2clk.sv rtl/lib/lib_ram_1clk.sv rtl/lib/lib_async_fifo.sv rtl/lib/lib_sync2.sv; \
+                   synth_ecp5 -top $(1)
+LIB_RAM2_OUTREG := select -assert-count 1 t:DP16KD r:REGMODE_A=OUTREG %i r:REGMODE_B=OUTREG %i
+LIB_RAM2_SIM     = iverilog -g2012 -s tb_ram_2clk -o $(2) tb/lib/tb_ram_2clk.sv rtl/lib/lib_ram_2clk.sv \
+                   $(1) tb/signoff/DP16KD.sv
+
+lib-ram-2clk-check:
+	@mkdir -p $(LIB_RAM2_DIR)
+	@echo "lib-ram-2clk-check: lib_ram_2clk and lib_async_fifo with OUTPUT_REG need REGMODE_B OUTREG"
+	TMPDIR=/tmp yosys -q -l $(LIB_RAM2_DIR)/fifo.log -p "$(call LIB_RAM2_SYNTH,lib_async_fifo,1); $(LIB_RAM2_OUTREG)"
+	TMPDIR=/tmp yosys -q -l $(LIB_RAM2_DIR)/synth.log -p "$(call LIB_RAM2_SYNTH,lib_ram_2clk,1); $(LIB_RAM2_OUTREG); \
+	    rename lib_ram_2clk lib_ram_2clk_netlist; write_verilog -noattr $(LIB_RAM2_DIR)/netlist.v"
+	$(call LIB_RAM2_SIM,$(LIB_RAM2_DIR)/netlist.v,$(LIB_RAM2_DIR)/tb.vvp)
+	vvp -n $(LIB_RAM2_DIR)/tb.vvp | tee $(LIB_RAM2_DIR)/tb.log
+	@grep -q "^PASS tb_ram_2clk" $(LIB_RAM2_DIR)/tb.log
+	@echo "lib-ram-2clk-check: planted netlist without the output register"
+	@if TMPDIR=/tmp yosys -q -l $(LIB_RAM2_DIR)/plant_map.log -p "$(call LIB_RAM2_SYNTH,lib_ram_2clk,0); $(LIB_RAM2_OUTREG)" \
+	    > /dev/null 2>&1; then echo "lib-ram-2clk-check: REGMODE NOREG NOT caught"; exit 1; fi
+	@echo "lib-ram-2clk-check: caught: the REGMODE selection fails on the planted netlist"
+	TMPDIR=/tmp yosys -q -l $(LIB_RAM2_DIR)/plant_synth.log -p "$(call LIB_RAM2_SYNTH,lib_ram_2clk,0); \
+	    rename lib_ram_2clk lib_ram_2clk_netlist; write_verilog -noattr $(LIB_RAM2_DIR)/plant_netlist.v"
+	$(call LIB_RAM2_SIM,$(LIB_RAM2_DIR)/plant_netlist.v,$(LIB_RAM2_DIR)/plant_tb.vvp)
+	@if vvp -n $(LIB_RAM2_DIR)/plant_tb.vvp > $(LIB_RAM2_DIR)/plant_tb.log 2>&1; then \
+	    echo "lib-ram-2clk-check: missing output register NOT caught"; exit 1; fi
+	@grep -m1 "^FAIL tb_ram_2clk" $(LIB_RAM2_DIR)/plant_tb.log | sed 's/^/lib-ram-2clk-check: caught: /' | grep . || \
+	    { echo "lib-ram-2clk-check: the planted run failed without the expected message"; exit 1; }
+	@echo "lib-ram-2clk-check: passed"
 
 # Fronthaul receiver: lint, out-of-context place and route of the logic behind the gearing
 FH_SRCS       := $(sort $(wildcard rtl/fh/*.sv))

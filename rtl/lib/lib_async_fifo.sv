@@ -2,7 +2,8 @@
 
 module lib_async_fifo #(
   parameter int W  = 34,
-  parameter int AW = 9
+  parameter int AW = 9,
+  parameter bit OUTPUT_REG = 1'b0
 ) (
   input  logic          wr_clk,
   input  logic          wr_rst_n,
@@ -207,20 +208,28 @@ module lib_async_fifo #(
     end
   end
 
-  // The RAM is read ahead at the next pointer, and a two-word output stage
-  // takes each word as it appears. The stage asks for a word only when it
-  // holds fewer than two, so the RAM address never waits for rd_ready and the
-  // RAM output goes straight into a flop.
+  // The RAM is read ahead at the next pointer, and the output stage takes
+  // each word as it appears, one cycle after its pop with OUTPUT_REG and in
+  // the pop's own cycle without. The stage asks for a word only while it
+  // holds, with the word in flight, fewer than STAGE words, so the RAM address
+  // never waits for rd_ready and the RAM output goes straight into a flop.
+  localparam int STAGE = OUTPUT_REG ? 3 : 2;
+
   logic [1:0]   out_count;
-  logic [W-1:0] out_word [2];
+  logic [1:0]   staged;
+  logic [W-1:0] out_word [STAGE];
   logic [W-1:0] ram_word;
+  logic         landing;
   logic         out_pop;
   logic         out_filled;
+  logic         stage_room;
 
-  assign rd_pop   = rd_run && !wr_hold_r && !rd_empty && !out_count[1];
+  // A pop that meets the hold is not a transfer, but the stage is emptied in
+  // that cycle anyway, so out_pop leaves the hold out.
+  assign rd_pop   = rd_run && !wr_hold_r && !rd_empty && stage_room;
   assign rd_valid = out_filled && !wr_hold_r;
   assign rd_data  = out_word[0];
-  assign out_pop  = rd_valid && rd_ready;
+  assign out_pop  = out_filled && rd_ready;
 
   // Likewise the read pointer is cleared only while the write side holds. The
   // next pointer and its Gray code are kept in flops, so a pop only selects.
@@ -249,27 +258,73 @@ module lib_async_fifo #(
     end
   end
 
-  // output stage, emptied whenever the read side leaves R_RUN
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) out_count <= '0;
-    else if (rd_state != R_RUN || wr_hold_r) out_count <= '0;
-    else out_count <= out_count + 2'(rd_pop) - 2'(out_pop);
-  end
+  // Count the stage, emptied whenever the read side leaves R_RUN. staged
+  // also counts the word in flight. Each count is formed for a cycle with a
+  // pop and one without from flops, and rd_ready only selects, so the pop
+  // stays at the end of every cone that it enters.
+  logic       stage_flush;
+  logic [1:0] count_idle, count_pop;
+  logic [1:0] staged_idle, staged_pop;
+
+  assign stage_flush = rd_state != R_RUN || wr_hold_r;
+  assign count_idle  = stage_flush ? 2'd0 : out_count + 2'(landing);
+  assign count_pop   = stage_flush ? 2'd0 : out_count + 2'(landing) - 2'd1;
+  assign staged_idle = stage_flush ? 2'd0 : staged + 2'(rd_pop);
+  assign staged_pop  = stage_flush ? 2'd0 : staged + 2'(rd_pop) - 2'd1;
 
   // Keep out_count != 0 in R_RUN as a flop, so that rd_valid is one LUT from
   // flops. A run that continues without the hold gives R_RUN next.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) out_filled <= 1'b0;
-    else out_filled <= rd_run && !wr_hold_r && (out_count + 2'(rd_pop) - 2'(out_pop)) != 2'd0;
+    if (!rd_rst_n) begin
+      out_count  <= '0;
+      staged     <= '0;
+      out_filled <= 1'b0;
+    end else begin
+      out_count  <= out_pop ? count_pop : count_idle;
+      staged     <= out_pop ? staged_pop : staged_idle;
+      out_filled <= rd_run && !wr_hold_r && (out_pop ? count_pop != 2'd0 : count_idle != 2'd0);
+    end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (out_pop) begin
-      out_word[0] <= out_count[1] ? out_word[1] : ram_word;
-    end else if (rd_pop && out_count == 2'd0) begin
-      out_word[0] <= ram_word;
+  // Track the word in flight and the room for one more
+  if (OUTPUT_REG) begin : g_in_flight
+    logic room;
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        landing <= 1'b0;
+        room    <= 1'b1;
+      end else begin
+        landing <= rd_pop;
+        room    <= out_pop ? staged_pop != 2'd3 : staged_idle != 2'd3;
+      end
     end
-    if (rd_pop && (out_count == 2'd1) && !out_pop) out_word[1] <= ram_word;
+
+    assign stage_room = room;
+  end else begin : g_no_flight
+    assign landing    = rd_pop;
+    assign stage_room = !staged[1];
+  end
+
+  // Shift the stage on a pop and put the landing word behind the last one.
+  // In R_RUN out_filled is out_count != 0, and outside it the stage is
+  // emptied, so the stage tests rd_ready against out_count alone and each
+  // enable is one LUT of rd_ready, out_count and landing.
+  for (genvar i = 0; i < STAGE; i++) begin : g_stage
+    logic shift;
+    logic take;
+
+    if (i + 1 < STAGE) begin : g_shift
+      assign shift = rd_ready && out_count > 2'(i + 1);
+    end else begin : g_last
+      assign shift = 1'b0;
+    end
+    assign take = landing && (rd_ready && out_count != 2'd0 ? out_count == 2'(i + 1) : out_count == 2'(i));
+
+    always_ff @(posedge rd_clk) begin
+      if (shift) out_word[i] <= out_word[(i + 1) % STAGE];
+      else if (take) out_word[i] <= ram_word;
+    end
   end
 
   // Decode the write pointer into a flop and keep the empty flag for the next
@@ -286,8 +341,8 @@ module lib_async_fifo #(
   logic [AW:0]      rd_count_idle;
   logic [AW:0]      rd_count_pop;
 
-  assign rd_count_idle = stored + (AW + 1)'(out_count);
-  assign rd_count_pop  = stored + (AW + 1)'(out_count - 2'd1);
+  assign rd_count_idle = stored + (AW + 1)'(staged);
+  assign rd_count_pop  = stored + (AW + 1)'(staged - 2'd1);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -316,7 +371,7 @@ module lib_async_fifo #(
   end
 
   // Storage, read ahead at the next pointer for first-word fall-through
-  lib_ram_2clk #(.W(W), .AW(AW)) u_ram (
+  lib_ram_2clk #(.W(W), .AW(AW), .OUTPUT_REG(OUTPUT_REG)) u_ram (
     .wr_clk (wr_clk),
     .wr_en  (wr_push),
     .wr_addr(wr_ptr[AW-1:0]),

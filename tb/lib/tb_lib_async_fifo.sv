@@ -2,7 +2,9 @@
 
 `timescale 1ps / 1ps
 
-module tb_lib_async_fifo;
+module tb_lib_async_fifo #(
+  parameter bit OUTPUT_REG = 1'b0
+);
 
   localparam int W  = 34;
   localparam int AW = 4;
@@ -33,7 +35,7 @@ module tb_lib_async_fifo;
   lib_reset_sync u_wr_reset (.clk(wr_clk), .arst_n(wr_arst_n), .rst_n(wr_rst_n));
   lib_reset_sync u_rd_reset (.clk(rd_clk), .arst_n(rd_arst_n), .rst_n(rd_rst_n));
 
-  lib_async_fifo #(.W(W), .AW(AW)) dut (
+  lib_async_fifo #(.W(W), .AW(AW), .OUTPUT_REG(OUTPUT_REG)) dut (
     .wr_clk, .wr_rst_n, .wr_valid, .wr_ready, .wr_data, .wr_count,
     .rd_clk, .rd_rst_n, .rd_valid, .rd_ready, .rd_data, .rd_count
   );
@@ -141,8 +143,8 @@ module tb_lib_async_fifo;
     void'($value$plusargs("rd_period=%d", rd_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("wr_busy=%d", wr_busy));
-    $display("tb_lib_async_fifo: write period %0d ps, read period %0d ps, write valid %0d %%, seed %0d",
-             wr_period, rd_period, wr_busy, seed);
+    $display("tb_lib_async_fifo: OUTPUT_REG %0d, write period %0d ps, read period %0d ps, write valid %0d %%, seed %0d",
+             OUTPUT_REG, wr_period, rd_period, wr_busy, seed);
     void'($urandom(seed));
 
     #(20 * (wr_period + rd_period));
