@@ -139,7 +139,7 @@ module prach_top (
     logic [9:0] wr_count;
     // verilator lint_on UNUSEDSIGNAL
 
-    lib_async_fifo #(.W(34), .AW(9)) u_fifo (
+    lib_async_fifo #(.W(34), .AW(9), .OUTPUT_REG(1)) u_fifo (
       .wr_clk   (clk_fh),
       .wr_rst_n (rst_fh_n),
       .wr_valid (lane_valid[lane]),

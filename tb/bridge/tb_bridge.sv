@@ -98,7 +98,7 @@ module tb_bridge #(
     .lane_kind(feed_kind[7:6]), .lane_data(feed_data[127:96]));
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_fifo
-    lib_async_fifo #(.W(34), .AW(9)) u_fifo (
+    lib_async_fifo #(.W(34), .AW(9), .OUTPUT_REG(1)) u_fifo (
       .wr_clk(clk_fh), .wr_rst_n(rst_fh_n), .wr_valid(feed_valid[lane]), .wr_ready(fifo_wr_ready[lane]),
       .wr_data({feed_kind[2 * lane +: 2], feed_data[32 * lane +: 32]}), .wr_count(),
       .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_valid(lane_valid[lane]), .rd_ready(lane_ready[lane]),
