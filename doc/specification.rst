@@ -994,14 +994,14 @@ Library cells
    * - lib_pulse_sync
      - src_clk, src_rst_n, src_pulse, dst_clk, dst_rst_n, dst_pulse; toggle based, src pulses at least 4 destination cycles apart
      - fabric flops
-   * - lib_async_fifo #(W, AW)
-     - wr_clk, wr_rst_n, wr_valid, wr_ready, wr_data, wr_count[AW:0]; rd_clk, rd_rst_n, rd_valid, rd_ready, rd_data, rd_count[AW:0]; depth 2**AW, first-word fall-through from a two-word output stage, two-sided reset
+   * - lib_async_fifo #(W, AW, OUTPUT_REG)
+     - wr_clk, wr_rst_n, wr_valid, wr_ready, wr_data, wr_count[AW:0]; rd_clk, rd_rst_n, rd_valid, rd_ready, rd_data, rd_count[AW:0]; depth 2**AW, first-word fall-through from a two-word output stage, two-sided reset; OUTPUT_REG = 1 reads through the RAM output register with a three-word stage and one more read cycle from write to rd_valid (lane FIFOs)
      - lib_ram_2clk and Gray pointers
    * - lib_ram_1clk #(W, AW, READ_OLD)
      - clk, wr_en, wr_addr, wr_data, rd_en, rd_addr, rd_data; read data one cycle after rd_en, unchanged otherwise; with READ_OLD = 1 (default) a read of the address being written returns the old data, with READ_OLD = 0 it is undefined and the user must avoid it
      - DP16KD pseudo dual port
-   * - lib_ram_2clk #(W, AW)
-     - wr_clk, wr_en, wr_addr, wr_data, rd_clk, rd_en, rd_addr, rd_data; as lib_ram_1clk with two clocks
+   * - lib_ram_2clk #(W, AW, OUTPUT_REG)
+     - wr_clk, wr_en, wr_addr, wr_data, rd_clk, rd_en, rd_addr, rd_data; as lib_ram_1clk with two clocks, and OUTPUT_REG as in lib_ram_1clk
      - DP16KD pseudo dual port
    * - lib_rom #(W, AW, FILE)
      - clk, rd_en, rd_addr, rd_data; contents from a generated hex file

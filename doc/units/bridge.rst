@@ -47,6 +47,14 @@ Ports
      - out, inout
      - SDRAM pins. Command, address, dqm and cke leave from I/O cell registers, dq from fabric flops (see Read path)
 
+lane_ready must stay one LUT from registers (act_pop, burst_lane and the
+head's kind), because it enables the lane FIFO's output stage. The lane FIFOs
+read through the DP16KD output register (lib_async_fifo OUTPUT_REG), so a word
+becomes visible to the bridge one clk_sdram cycle later than without it. The
+interface is otherwise unchanged, and a lane still delivers one word a cycle
+through a write burst. ``make tb-bridge-full`` gives the same high-water
+marks, stalls and SDRAM share with and without the register.
+
 BRIDGE_CTRL resets to 0, so capture and replay are off until you enable them.
 BURST_LENGTH resets to 250. Slot counters wrap at 2^32. LANE_HIGH_WATER
 saturates at 511, since a lane FIFO can hold 512 words. It takes the largest

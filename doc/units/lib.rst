@@ -70,16 +70,18 @@ Cells
        while its toggle is 1 gives one extra dst_pulse.
    * - lib_ram_1clk #(W, AW, READ_OLD, OUTPUT_REG)
      - See below.
-   * - lib_ram_2clk #(W, AW)
+   * - lib_ram_2clk #(W, AW, OUTPUT_REG)
      - rd_data changes only after a clock edge with rd_en. A read of a word
        that is being written in the other clock domain is undefined.
+       OUTPUT_REG = 1 (default 0) adds the DP16KD output register as in
+       lib_ram_1clk, so rd_data follows one rd_clk edge later.
    * - lib_rom #(W, AW, FILE)
      - Loads FILE with $readmemh. rd_data changes only after a clock edge with
        rd_en. FILE is a path relative to the directory in which the tool runs.
    * - lib_divider #(NW, DW)
      - See below.
-   * - lib_async_fifo #(W, AW)
-     - See below. AW must be 2 or more.
+   * - lib_async_fifo #(W, AW, OUTPUT_REG)
+     - See below. AW must be 2 or more, and 9 or less with OUTPUT_REG = 1.
    * - lib_pll_a #(SDRAM_CLOCK_PHASE, CAPTURE_PHASE)
      - clkop 142.857 MHz, clkos and clkos2 at the same frequency, each delayed
        from clkop by its parameter in steps of 1/8 VCO period (11.25 degrees,
@@ -140,6 +142,15 @@ register into a DP16KD, so under SYNTHESIS the cell instantiates the blocks
 itself in the 512 x 36 mode with REGMODE OUTREG, and declares the primitive for
 read_slang. The clock to output falls from about 4.2 ns to 0.7 ns.
 
+lib_ram_2clk takes the same OUTPUT_REG with AW of 9 or less, port A on wr_clk
+and port B on rd_clk. Its block declaration lives in lib_ram_1clk.sv, so you
+must read both files for synthesis. ``make lib-ram-2clk-check`` asserts
+REGMODE_B OUTREG on the mapped DP16KD of lib_ram_2clk and of lib_async_fifo
+(W = 34, AW = 9), and runs the lib_ram_2clk netlist against the RTL model on
+two unrelated clocks (tb/lib/tb_ram_2clk.sv, 4,033 words equal). A copy built
+with OUTPUT_REG = 0 fails both the REGMODE assertion and the comparison
+(3,008 of 4,033 words differ).
+
 Divider
 ~~~~~~~
 
@@ -156,24 +167,55 @@ Async FIFO
 The FIFO holds 2**AW words of W bits in a lib_ram_2clk. Each side keeps a
 binary and a Gray pointer of AW + 1 bits, and the Gray pointer crosses to the
 other side through lib_sync2. The read side reads the RAM at the next read
-pointer on every cycle and moves each word into a two-word output stage as
-soon as the stage has room, so rd_data comes from flops, rd_valid is one
-LUT from flops (a flag that the stage holds a word, and the crossed hold), and
-rd_ready reaches neither the RAM address nor the pointers. The empty flag is
-kept for the next cycle from the binary pointers, so the pop that moves the
-RAM address depends on flops only. Each side also keeps its pointer plus one and
-that value's Gray code in flops, so a push or a pop only enables or selects
-them and no carry chain follows it. Each crossed Gray pointer is decoded into
-binary in two registered steps, the upper half first, and the decode is held
-at zero while its side holds, since the other side's pointer is zero when
-the handshake ends. A word takes one
-read cycle more than it would without the stage.
+pointer on every cycle and moves each word into an output stage as soon as
+the stage has room, so rd_data comes from flops, rd_valid is one LUT from
+flops (a flag that the stage holds a word, and the crossed hold), and rd_ready
+reaches neither the RAM address nor the pointers. The empty flag is kept for
+the next cycle from the binary pointers, so the pop that moves the RAM address
+depends on flops only. Each side also keeps its pointer plus one and that
+value's Gray code in flops, so a push or a pop only enables or selects them and
+no carry chain follows it. Each crossed Gray pointer is decoded into binary in
+two registered steps, the upper half first, and the decode is held at zero
+while its side holds, since the other side's pointer is zero when the
+handshake ends.
+
+OUTPUT_REG passes the read through the DP16KD output register (see
+lib_ram_2clk), which cuts the RAM clock to output from about 4.4 ns to 0.7 ns
+in nextpnr's model. A popped word then lands in the stage a cycle after its
+pop, so it reaches rd_data one read cycle later than without the register,
+and the stage holds one more word. The stage itself adds one read cycle in
+both settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - OUTPUT_REG
+     - Stage words
+     - Popped word enters the stage
+     - Read cycles added to a word's way through the FIFO
+   * - 0 (default)
+     - 2
+     - at the end of the pop's cycle
+     - 1
+   * - 1
+     - 3
+     - at the end of the next cycle
+     - 2
+
+The stage asks for a word only while its words and the one in flight number
+fewer than the stage holds, so it never needs rd_ready to decide and still
+delivers one word a cycle while rd_ready stays high. The stage shifts towards
+rd_data on a pop, and the landing word goes behind the last one kept. Each
+stage register's enable and select are two LUT levels or fewer from rd_ready.
+The lane FIFOs use OUTPUT_REG = 1; the replay FIFO (AW = 11) cannot, and the
+report FIFO does not need it.
 
 The write side decodes the crossed read pointer into a flop and tests for room
 a cycle ahead, once for a cycle with a push and once for a cycle without, so
 wr_ready also comes from flops. wr_count is the fill as the write side
 sees it and can exceed the true fill by the reads still crossing. rd_count
-counts the words in the RAM and in the output stage after this cycle's pop,
+counts the words in the RAM, in flight and in the output stage after this
+cycle's pop,
 and can fall short of the true fill by the writes still crossing and by one
 more cycle of writes, because the pointer difference behind it is kept in a
 flop so that a single carry chain follows the pop. Neither
@@ -252,11 +294,16 @@ high in reset (more than four cycles after the reset of the other side), and
 a FIFO that does not drain to the last word. It is compiled with
 LIB_SYNC2_SKEW, which makes each changing bit of every lib_sync2 arrive one
 cycle late at random, as metastability can. ``make lib-fifo-test`` runs it at
-the clock ratios below, after checking that five faults planted in copies of
-the FIFO (a write side that does not wait for the read side, an output stage
-that keeps its words over a reset, a room test that ignores the word just
-pushed, an output stage that drops its second word, and one that takes a
-third word) each make it fail.
+the clock ratios below with OUTPUT_REG = 0 and 1, after checking that seven
+faults planted in copies of the FIFO each make it fail with one of the two
+settings. The faults are a write side that does not wait for the read side, an
+output stage that keeps its words over a reset, a room test that ignores the
+word just pushed, a stage that drops its second word, a stage that takes one
+word too many, an output register whose word is dropped, and a stage that
+takes the RAM word in the pop's cycle although the output register delays it.
+The first five are caught with OUTPUT_REG = 0 and the last two only with 1.
+The sixth is caught by the bench's time-out, because the lost words stall the
+drain.
 
 A pointer cleared before the other side holds was a planted fault of the
 bench before the output stage was added. It is no longer caught: the stage

@@ -341,3 +341,82 @@ Murphi models after this change (they model the ring's order and stalls, not
 these register steps), and the top-level suite beyond top_reset_sdram.
 bridge_top's lane high-water compare reaches 8 LUTs in the whole-design netlist
 and was not changed.
+
+## Lane FIFO read port: output register and a shallow pop
+
+The whole design of commit 3d1f3e4, placed on four seeds, reached 159.4,
+141.5, 133.7 and 138.6 MHz at clk_sdram against 143 MHz. Every worst path sat
+between the lane FIFOs and bridge_ctrl. On seeds 1 and 2 it was the lane
+FIFO's DP16KD read data straight into the output stage:
+
+```
+clk-to-q 4.26 g_lane_fifo[0].u_fifo.u_ram.mem.0.0 DOB15
+routing  2.59 -> g_lane_fifo[0].u_fifo.rd_state_..._LUT4.C
+logic    0.18
+routing  0.03 -> g_lane_fifo[0].u_fifo.out_word[0]_TRELLIS_FF_Q_65.DI
+```
+
+On seeds 3 and 4 it ran from a bridge_ctrl register through five LUTs at
+(13,50), (20,36), (11,40) and (11,44), one of them in the sd_dqm cone, into
+the clock enable of out_word[0] in lane FIFO 1. The logic-depth report of that
+netlist listed 8 clk_sdram endpoints deeper than five levels, 7 of them in
+lib_async_fifo.
+
+The fix has three parts. lib_ram_2clk and lib_async_fifo take OUTPUT_REG, and
+the lane FIFOs set it, so the RAM output leaves through the DP16KD output
+register. The word then lands a cycle after its pop, and the stage grows to
+three words and asks for a word only while it holds, with the word in flight,
+fewer than three. The room for that test is a register, so the pop is one LUT
+of registers. The stage counts are formed for a cycle with and without a pop
+and rd_ready only selects. Each stage enable is one LUT of rd_ready, out_count
+and the landing flag, which relies on out_filled being out_count != 0 in
+R_RUN. bridge_ctrl is unchanged, and its lane_ready is already one LUT of
+act_pop, burst_lane and the head's kind.
+
+`make bridge-ooc-seeds` on bridge_ctrl gives 222.27, 217.68 and 216.64 MHz on
+seeds 1 to 3, the same as run 41, since bridge_ctrl did not change. The report
+FIFO was left as it is. In the four routed runs of commit 3d1f3e4 its RAM
+output goes straight into the out_word[0] flops with no LUT between, and
+arrives 5.64 to 5.98 ns after the clk_rpt edge against 6.67 ns (slack 0.69 to
+1.03 ns). Every failing clk_rpt path of those runs lies in u_report_link.
+
+| Whole-design netlist, clk_sdram | 3d1f3e4 | main 745fd58 | this change |
+|---|---|---|---|
+| endpoints deeper than 5 levels | 8 | 27 | 13 |
+| of them in lib_async_fifo | 7 | 0 | 3 |
+| of them in bridge_ctrl or bridge_top | 1 | 27 | 10 |
+| deepest out_word clock enable | 5 | 4 | 3 |
+| deepest out_word data input | not listed | not listed | 4 |
+| deepest lane FIFO RAM output to a flop | 1 LUT, 4.26 ns clock to out | same | DP16KD output register |
+
+The 3d1f3e4 column is read from its own logic-depth report. The other two are
+`make synth` and `make logic-depth` of this session, the main column on an
+export of main at 745fd58. The RTL of the bridge, the library and the top level
+is the same in 3d1f3e4 and 745fd58, so the change from 8 to 27 comes from ABC
+alone. The whole design goes through a single ABC run, which recovers area on
+every path shorter than the deepest one in the design, so a cone of few inputs
+can still come out six or seven LUTs deep. In this netlist the three lane FIFO
+endpoints over five are the empty flag and the stage counts, six levels from
+the crossed hold through the pop. The bridge ones are the engine's init flags
+(7), replay_entry after a release (6), a write grant from the lane 3 head (6)
+and two register decodes of bridge_top (6).
+
+The benches agree with the register in place. `make tb-bridge` gives 60
+passed and `make tb-bridge-full` 14 passed. In tb-bridge-full the replay FIFO
+high water is 2,029 as built and 2,025 throttled, the lane FIFO 98 and 110, the
+core stalls at most 2 and 5 cycles against the budget of 17,850, and 69.1 % and
+66.3 % of SDRAM cycles carry data, exactly as on main run in the same session.
+`make lib-check` runs the FIFO bench with OUTPUT_REG 0 and 1 and catches 8
+planted faults, three of them in the new path (the output register's word
+dropped, the RAM built without the register behind a stage that expects it,
+and a stage that shifts in the RAM word instead of its second word). One of
+them is caught only by the bench's time-out. `make lib-ram-2clk-check` asserts
+REGMODE_B OUTREG on the mapped DP16KD and compares the netlist with the model
+on two clocks, and its copy without the register fails both.
+
+Not checked: a place and route of the whole design with this RTL, so the
+figures above are LUT levels and not routed delays; hold; the clock that
+nextpnr assigns to the DOA half of a 36-bit DP16KD read through port B's
+output register, which the DP16KD model of tb/signoff assumes is CLKB; and the
+logic-depth target of no clk_sdram endpoint over five levels, which is missed
+by 13.
