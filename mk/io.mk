@@ -85,7 +85,7 @@ LIB_FIFO_FAULTS := \
     's/!rd_empty \&\& stage_room/!rd_empty/' \
     's/        landing <= rd_pop;/        landing <= rd_pop \&\& rd_empty;/' \
     's/.OUTPUT_REG(OUTPUT_REG)) u_ram/.OUTPUT_REG(0)) u_ram/' \
-    's/assign word = rd_ready \&\& shift_ready\[i\] ? out_word\[(i + 1) % STAGE\] : ram_word;/assign word = ram_word;/'
+    's/(rd_ready \&\& out_count != 2.d0 ?/(rd_ready ?/'
 
 lib-fifo-test: lib-fifo-plant
 	@mkdir -p $(IO_BUILD)

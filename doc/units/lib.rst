@@ -294,16 +294,16 @@ high in reset (more than four cycles after the reset of the other side), and
 a FIFO that does not drain to the last word. It is compiled with
 LIB_SYNC2_SKEW, which makes each changing bit of every lib_sync2 arrive one
 cycle late at random, as metastability can. ``make lib-fifo-test`` runs it at
-the clock ratios below with OUTPUT_REG = 0 and 1, after checking that seven
+the clock ratios below with OUTPUT_REG = 0 and 1, after checking that eight
 faults planted in copies of the FIFO each make it fail with one of the two
 settings. The faults are a write side that does not wait for the read side, an
 output stage that keeps its words over a reset, a room test that ignores the
 word just pushed, a stage that drops its second word, a stage that takes one
-word too many, an output register whose word is dropped, and a stage that
-takes the RAM word in the pop's cycle although the output register delays it.
-The first five are caught with OUTPUT_REG = 0 and the last two only with 1.
-The sixth is caught by the bench's time-out, because the lost words stall the
-drain.
+word too many, an output register whose word is dropped, a RAM built without
+the register behind a stage that expects it, and a stage that counts a pop
+while it is empty and so drops the landing word. The sixth and seventh exist
+only with OUTPUT_REG = 1, and the sixth is caught by the bench's time-out,
+because the lost words stall the drain.
 
 A pointer cleared before the other side holds was a planted fault of the
 bench before the output stage was added. It is no longer caught: the stage

@@ -409,8 +409,9 @@ core stalls at most 2 and 5 cycles against the budget of 17,850, and 69.1 % and
 `make lib-check` runs the FIFO bench with OUTPUT_REG 0 and 1 and catches 8
 planted faults, three of them in the new path (the output register's word
 dropped, the RAM built without the register behind a stage that expects it,
-and a stage that shifts in the RAM word instead of its second word). One of
-them is caught only by the bench's time-out. `make lib-ram-2clk-check` asserts
+and a stage that counts a pop while it is empty, which the one-LUT enables
+rely on never happening). The first of the three is caught only by the
+bench's time-out. `make lib-ram-2clk-check` asserts
 REGMODE_B OUTREG on the mapped DP16KD and compares the netlist with the model
 on two clocks, and its copy without the register fails both.
 
