@@ -415,6 +415,14 @@ bench's time-out. `make lib-ram-2clk-check` asserts
 REGMODE_B OUTREG on the mapped DP16KD and compares the netlist with the model
 on two clocks, and its copy without the register fails both.
 
+`make crossings-pack` on this netlist passes for structure (584 crossing pins
+in 35 rows), with the lane FIFO RAMs read on CLKB. `make tb-top-short
+TBTOP_JOBS=4` ended 1 passed, 21 failed, because the top-level bench does not
+compile: tb/top/usb_checks.svh and tb/top/long_checks.svh both declare `plant`,
+and tb/top/trace_checks.svh and long_checks.svh both declare SLOTS_ABORTED. An
+export of main at 745fd58 fails the same way, so no top-level test has run with
+this change.
+
 Not checked: a place and route of the whole design with this RTL, so the
 figures above are LUT levels and not routed delays; hold; the clock that
 nextpnr assigns to the DOA half of a 36-bit DP16KD read through port B's
