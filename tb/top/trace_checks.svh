@@ -560,7 +560,6 @@
       $display("%0t tb_top: commit with the same set index traced as event 12 in the trigger entry", $realtime);
   endtask
 
-  localparam logic [15:0] SLOTS_ABORTED = 16'h2024;
 
   // events recorded by the switch run and the starved run
   localparam logic [23:0] SWITCH_RECORDED = 24'hff_7c35;

@@ -1,8 +1,7 @@
 // USB FIFO port around resets
 
-  // fault planted into the checks of this file and trace_checks.svh
-  string plant = "";
-
+  // Faults planted into the checks of this file and trace_checks.svh come in
+  // +plant, read into the plant string of long_checks.svh.
   function automatic bit has_plant(input string name);
     for (int i = 0; i + name.len() <= plant.len(); i++)
       if (plant.substr(i, i + name.len() - 1) == name)
