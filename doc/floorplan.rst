@@ -544,22 +544,22 @@ Instance sites
      - 0
      - X26/Y22/EBR2, X28/Y22/EBR3, X35/Y22/EBR2, X37/Y22/EBR3
    * - lane FIFOs
-     - ``g_lane_fifo[0].u_fifo.u_ram``
+     - ``g_lane_fifo[0].u_fifo.u_ram.g_output_reg.g_block[0].u_ram``
      - 1
      - 0
      - X8/Y46/EBR2
    * - lane FIFOs
-     - ``g_lane_fifo[1].u_fifo.u_ram``
+     - ``g_lane_fifo[1].u_fifo.u_ram.g_output_reg.g_block[0].u_ram``
      - 1
      - 0
      - X10/Y46/EBR3
    * - lane FIFOs
-     - ``g_lane_fifo[2].u_fifo.u_ram``
+     - ``g_lane_fifo[2].u_fifo.u_ram.g_output_reg.g_block[0].u_ram``
      - 1
      - 0
      - X17/Y46/EBR2
    * - lane FIFOs
-     - ``g_lane_fifo[3].u_fifo.u_ram``
+     - ``g_lane_fifo[3].u_fifo.u_ram.g_output_reg.g_block[0].u_ram``
      - 1
      - 0
      - X19/Y46/EBR3
