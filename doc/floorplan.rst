@@ -96,9 +96,9 @@ the ECLKSYNCB stop and CLKDIVF reset. Its region (0, 36 to 45, 72) therefore
 lies between the bridge and the receiver region, and overlaps the receiver
 region by eleven rows.
 
-The bridge region (0, 0 to 62, 72) holds every flip-flop of the bridge in the
-left half of the die, around the SDRAM pins, the lane FIFOs and the replay
-FIFO. Without it the placer pulled the release synchronizer and part of the
+The bridge region (0, 0 to 62, 72) holds every flip-flop of the bridge and of
+the clk_sdram register target in the left half of the die, around the SDRAM
+pins, the lane FIFOs and the replay FIFO. Without it the placer pulled the release synchronizer and part of the
 controller's release logic towards the report link at the bottom right, and
 clk_sdram's worst path ran 3.5 ns in one net from there back into the
 controller (commit 78a88c8, seeds 1 to 3). The release request and its index
@@ -202,7 +202,7 @@ Regions
    * - bridge
      - 0, 0 to 62, 72
      - none
-     - ``^u_bridge\.``
+     - ``^(u_bridge|u_sdram_target)\.``
    * - pin_<I/O cell>, one per dq pin
      - 5 tiles around the pin, inside 1, 1 to 124, 93
      - none

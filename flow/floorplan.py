@@ -60,13 +60,13 @@ UNITS = [
 # drive into another unit. The bridge region keeps the release synchronizer
 # and the controller's release logic on the SDRAM side of the die; left free,
 # the placer pulled them towards the report link, 40 tiles from the logic
-# they feed.
+# they feed. The clk_sdram register target goes with them.
 SOFT_REGIONS = [
     ("report", r"^(u_report_link|u_rpt_target)\.", "clk_rpt", (90, 66, 125, 94)),
     ("host", r"^u_host\.", "usb_clk", (80, 0, 125, 26)),
     ("receiver", r"^u_fh_rx\.", None, (0, 62, 50, 94)),
     ("receiver_control", r"^u_rx_ctrl\.", None, (0, 36, 45, 72)),
-    ("bridge", r"^u_bridge\.", None, (0, 0, 62, 72)),
+    ("bridge", r"^(u_bridge|u_sdram_target)\.", None, (0, 0, 62, 72)),
 ]
 
 # dq output and enable flops within a few tiles of their pin

@@ -44,19 +44,38 @@ module rx_ctrl #(
   logic [27:0]  delay_tap;
   logic [127:0] counters_gray;
 
+  logic [9:0]   status_sync;
+  logic [27:0]  delay_tap_sync;
+  logic [127:0] counters_sync;
+
   lib_sync2 #(.W(10)) u_sync_status (
     .clk(clk_sdram), .rst_n,
     .d({fh_toggle, fh_running, fh_block_lock, fh_eye_trained}),
-    .q({toggle, running, block_lock, eye_trained})
+    .q(status_sync)
   );
 
   // The taps are read only while their lane shows trained, when they are stable
-  lib_sync2 #(.W(28)) u_sync_tap (.clk(clk_sdram), .rst_n, .d(fh_delay_tap), .q(delay_tap));
+  lib_sync2 #(.W(28)) u_sync_tap (.clk(clk_sdram), .rst_n, .d(fh_delay_tap), .q(delay_tap_sync));
 
   lib_sync2 #(.W(128)) u_sync_counters (
     .clk(clk_sdram), .rst_n,
-    .d({fh_header_errors_gray, fh_crc_errors_gray}), .q(counters_gray)
+    .d({fh_header_errors_gray, fh_crc_errors_gray}), .q(counters_sync)
   );
+
+  // Register every synchronizer output once more. The synchronizers sit
+  // next to the receiver, and this stage lets the placer put the copies
+  // beside the logic that reads them.
+  always_ff @(posedge clk_sdram or negedge rst_n) begin
+    if (!rst_n) begin
+      {toggle, running, block_lock, eye_trained} <= '0;
+      delay_tap     <= '0;
+      counters_gray <= '0;
+    end else begin
+      {toggle, running, block_lock, eye_trained} <= status_sync;
+      delay_tap     <= delay_tap_sync;
+      counters_gray <= counters_sync;
+    end
+  end
 
   // Clock monitor. The present, stable and first-change flags are flops that
   // hold exactly what a compare of quiet and changes would give, computed a
