@@ -191,6 +191,10 @@ rx_ctrl is therefore kept within five LUT levels (``make logic-depth`` and
    * - Register
      - Holds
      - Cost
+   * - toggle, running, block_lock, eye_trained, delay_tap, counters_gray
+     - a copy of every synchronizer output, so that the synchronizers can sit
+       beside the receiver and the copies beside the logic that reads them
+     - one cycle on every status seen from clk_fh
    * - port_req, port_we, port_addr, port_wdata, selected
      - the local port on arrival, with the address bits 15:6 compared
      - one cycle on every access
