@@ -56,7 +56,7 @@ bench.
      - medium
      - With only the SDRAM clock output shifted and read data captured on clk_sdram, the write and read windows overlap by about 1.0 ns at 143 MHz before PLL jitter and skew.
      - Read data is captured in the I/O registers on a separate PLL A phase and re-registered into clk_sdram.
-     - SDRAM budget in the specification on the routed figures of commit 3d1f3e4, seed 1 (make io-timing, checked against the document by make io-budget-check). Command margins 3.03 ns setup and 0.67 ns hold. Write data leaves from fabric flops, because an ECP5 I/O cell has one clock, and reaches its pads 1.058 to 1.983 ns after PLL A's output, for 1.80 ns setup and 0.98 ns hold. The read capture at 14/32 had 0.03 ns of setup before jitter and -0.12 ns after it on those figures, because the routed clock delay is the same on the SDRAM clock output and the capture registers, so the capture phase moved to 20/32: 1.19 ns of setup and 1.51 ns of hold after jitter, 1.02 ns left for the re-register into clk_sdram (tb-bridge passes with READ_LATENCY 7 at both phases). make io-regs (flow/check_io_regs.py) on the whole design finds every SDRAM pin's I/O-cell register on its clock, and the dq output nets at 1.16 to 1.78 ns on commit 64ca41a (runs/pnr-full.md) and 1.11 to 1.83 ns on commit 3d1f3e4, seed 1
+     - SDRAM budget in the specification on the routed figures of commit 62e2a99, seed 1 (make io-timing, checked against the document by make io-budget-check). Command margins 3.03 ns setup and 0.67 ns hold. Write data leaves from fabric flops, because an ECP5 I/O cell has one clock, and reaches its pads 1.091 to 2.018 ns after PLL A's output, for 1.76 ns setup and 1.01 ns hold. The read capture at 14/32 had 0.03 ns of setup before jitter and -0.12 ns after it on the routed figures of commit 3d1f3e4, because the routed clock delay is the same on the SDRAM clock output and the capture registers, so the capture phase moved to 20/32: 1.19 ns of setup and 1.51 ns of hold after jitter, 1.04 ns left for the re-register into clk_sdram (tb-bridge passes with READ_LATENCY 7 at both phases). make io-regs (flow/check_io_regs.py) on the whole design finds every SDRAM pin's I/O-cell register on its clock, and the dq output nets at 1.16 to 1.78 ns on commit 64ca41a (runs/pnr-full.md) and 1.16 to 1.87 ns on commit 62e2a99, seed 1 (runs/pnr-closure.md)
    * - R9
      - high
      - The core has consumed 5 slots (Gray 0111) when clk_core is reset alone. The asynchronous clear changes three bits at once, so clk_sdram can sample 0101 or 0100 and rewind past slots 6 and 7. A clean clear to 0 also reads as many slots consumed.
