@@ -12,22 +12,40 @@ hold-seeds`) and judges the four seeds with `flow/timing_summary.py
 (flow/seed.txt, seed 1) and on at least one other. constraints/prach.lpf keeps
 all six clocks at the specification's frequencies.
 
-RESULT_PARAGRAPH
+On commit 62e2a99 the committed seed 1 meets every clock, hold too, and so do
+seeds 2 and 4. Seed 3 misses clk_sdram (140.9 MHz against 143). Hold is met on
+all four seeds with a worst slack of 0.359 ns. This is the release rule of the
+requirements, judged by the run itself:
+
+```
+| seed1 | 170.5 / 150.0 | no fabric path | 157.5 / 143.0 | 127.0 / 100.0 | 87.7 / 50.0 | 172.5 / 150.0 | 0.359, pass |
+| seed2 | 198.1 / 150.0 | no fabric path | 154.3 / 143.0 | 114.4 / 100.0 | 88.2 / 50.0 | 170.6 / 150.0 | 0.359, pass |
+| seed3 | 186.7 / 150.0 | no fabric path | 140.9 / 143.0 | 122.6 / 100.0 | 84.7 / 50.0 | 159.2 / 150.0 | 0.359, pass |
+| seed4 | 169.9 / 150.0 | no fabric path | 149.2 / 143.0 | 118.7 / 100.0 | 85.1 / 50.0 | 170.9 / 150.0 | 0.359, pass |
+committed run build/flow/seed1: meets every clock
+other runs meeting every clock: 2
+```
+
+The columns are clk_fh, eclk_fh, clk_sdram, clk_host (usb_clk), clk_core and
+clk_rpt, achieved against constrained MHz. Seed 3 ended with nextpnr's error
+`Max frequency for clock '$glbnet$clk_sdram': 140.93 MHz (FAIL at 143.00 MHz)`;
+seeds 1, 2 and 4 ended normally. Each seed took 13 to 15 minutes with the four
+side by side, and the hold check 35 s per seed.
 
 ## Before and after
 
 Maximum frequency after routing in MHz, seeds 1 (committed), 2, 3 and 4.
 A bold figure misses its target.
 
-| Clock (target) | 64ca41a (runs/pnr-full.md) | 3d1f3e4 | 78a88c8 | 91fde45 | 8bc4fc4 | FINAL_COMMIT |
+| Clock (target) | 64ca41a (runs/pnr-full.md) | 3d1f3e4 | 78a88c8 | 91fde45 | 8bc4fc4 | 62e2a99 |
 |---|---|---|---|---|---|---|
-| clk_fh (150) | 178.4, 171.2, 179.4, 191.1 | 191.1, 160.1, 176.3, 186.7 | 174.5, 175.9, 167.1, 161.3 | 191.3, 174.5, 176.8, 180.5 | 173.5, 179.5, 176.2, 186.3 | FINAL_FH |
-| clk_sdram (143) | **103.6, 102.1, 100.4, 103.5** | 159.4, **141.5, 133.7, 138.6** | **141.3**, 144.3, 152.4, **142.7** | 143.5, 150.6, 147.6, 148.1 | **138.2**, 145.1, **136.7**, 151.4 | FINAL_SDRAM |
-| clk_rpt (150) | 152.2, **139.8**, 157.1, 151.7 | **139.0, 138.7, 133.7, 139.1** | 174.0, 170.6, 160.2, 162.7 | 167.6, 163.8, 161.0, 170.0 | 172.6, 162.6, 168.3, 166.9 | FINAL_RPT |
-| clk_host, usb_clk (100) | 115.3, 116.0, 119.9, 122.4 | 122.5, 116.2, 123.7, 122.7 | 124.2, 130.1, 129.4, 123.3 | 115.1, 127.1, 123.6, 123.3 | 124.6, 119.4, 119.7, 128.2 | FINAL_HOST |
-| clk_core (50) | 68.7, 69.6, 73.1, 74.4 | 86.9, 83.5, 79.7, 74.2 | 86.4, 83.3, 84.5, 85.1 | 85.8, 83.1, 88.1, 84.5 | 79.4, 85.5, 84.8, 80.0 | FINAL_CORE |
-| hold, worst slack (ns) | not analysed | 0.359 on every seed | 0.359 | 0.359 | 0.359 | FINAL_HOLD |
-| seeds meeting every clock | 0 | 0 | 2 (not seed 1) | 4 | 2 (not seed 1) | FINAL_SEEDS |
+| clk_fh (150) | 178.4, 171.2, 179.4, 191.1 | 191.1, 160.1, 176.3, 186.7 | 174.5, 175.9, 167.1, 161.3 | 191.3, 174.5, 176.8, 180.5 | 173.5, 179.5, 176.2, 186.3 | 170.5, 198.1, 186.7, 169.9 |
+| clk_sdram (143) | **103.6, 102.1, 100.4, 103.5** | 159.4, **141.5, 133.7, 138.6** | **141.3**, 144.3, 152.4, **142.7** | 143.5, 150.6, 147.6, 148.1 | **138.2**, 145.1, **136.7**, 151.4 | 157.5, 154.3, **140.9**, 149.2 |
+| clk_rpt (150) | 152.2, **139.8**, 157.1, 151.7 | **139.0, 138.7, 133.7, 139.1** | 174.0, 170.6, 160.2, 162.7 | 167.6, 163.8, 161.0, 170.0 | 172.6, 162.6, 168.3, 166.9 | 172.5, 170.6, 159.2, 170.9 |
+| clk_host, usb_clk (100) | 115.3, 116.0, 119.9, 122.4 | 122.5, 116.2, 123.7, 122.7 | 124.2, 130.1, 129.4, 123.3 | 115.1, 127.1, 123.6, 123.3 | 124.6, 119.4, 119.7, 128.2 | 127.0, 114.4, 122.6, 118.7 |
+| clk_core (50) | 68.7, 69.6, 73.1, 74.4 | 86.9, 83.5, 79.7, 74.2 | 86.4, 83.3, 84.5, 85.1 | 85.8, 83.1, 88.1, 84.5 | 79.4, 85.5, 84.8, 80.0 | 87.7, 88.2, 84.7, 85.1 |
+| hold, worst slack (ns) | not analysed | 0.359 on every seed | 0.359 | 0.359 | 0.359 | 0.359 |
+| seeds meeting every clock | 0 | 0 | 2 (not seed 1) | 4 | 2 (not seed 1) | 3 (seeds 1, 2 and 4) |
 
 eclk_fh (300 MHz) reaches only the four IDDRX2F cells, the CLKDIVF and its
 edge clock buffer, so nextpnr times no path on it. timing_summary.py checks
@@ -38,15 +56,26 @@ classes below.
 Endpoints deeper than five LUT levels in the synthesized netlist
 (`make logic-depth`, flow/logic_depth.py):
 
-| Clock | 11977c9 | 3d1f3e4 | 78a88c8 | 91fde45 | 8bc4fc4 | FINAL_COMMIT |
+| Clock | 11977c9 | 3d1f3e4 | 78a88c8 | 91fde45 | 8bc4fc4 | 62e2a99 |
 |---|---|---|---|---|---|---|
-| clk_sdram | 657 | 8 | 10 | 33 | 33 | FINAL_D_SDRAM |
-| clk_sdram outside bridge_ctrl | 581 | 7 | 5 | 2 | 5 | FINAL_D_SDRAM_OUT |
-| clk_rpt | 119 | 17 | 0 | 1 | 0 | FINAL_D_RPT |
-| usb_clk | 53 | 34 | 0 | 0 | 0 | FINAL_D_USB |
-| clk_fh | 0 | 0 | 0 | 0 | 0 | FINAL_D_FH |
+| clk_sdram | 657 | 8 | 10 | 33 | 33 | 25 |
+| clk_sdram outside bridge_ctrl | 581 | 7 | 5 | 2 | 5 | 25_OUT |
+| clk_rpt | 119 | 17 | 0 | 1 | 0 | 0 |
+| usb_clk | 53 | 34 | 0 | 0 | 0 | 0 |
+| clk_fh | 0 | 0 | 0 | 0 | 0 | 0 |
 
-DEPTH_PARAGRAPH
+On commit 62e2a99, 25 clk_sdram endpoints are deeper than five LUT levels, all
+at six: 21 in bridge_ctrl and 4 in the lane FIFOs' read side. The count moves
+between netlists without a change to those units (8, 10 and 33 on the three
+commits before, with the bridge and FIFO RTL the same on the first two),
+because the whole design goes through one ABC mapping, which recovers area on
+every cone that is shallower than the design's deepest path, and clk_core has
+paths of ten levels. Out of context every one of these units maps within five
+levels. A synthesis of the tree of commit 8bc4fc4 with the hierarchy kept for
+bridge_ctrl, bridge_top, rx_ctrl, lib_async_fifo, report_link and host_top, so
+that each is mapped on its own, gave 6 clk_sdram endpoints over five levels
+against 33; it was not placed and is not the flow. clk_core, at 50 MHz,
+keeps about 1,200 endpoints deeper than five levels and reaches 84 to 88 MHz.
 
 ## What changed and why
 
@@ -96,26 +125,130 @@ ERROR: Max frequency for clock             '$glbnet$clk_sdram': 138.20 MHz (FAIL
 | posedge $glbnet$clk_sdram | 7.24 | 0.76 | 6.48 | 2 | 5.66 | u_rx_ctrl.u_sync_status.meta_...Q (45,72) | u_rx_ctrl.write_ctrl_....DI (38,50) |
 ```
 
-FINAL_CHANGE_PARAGRAPH
+Commit 62e2a99 registers every synchronizer output in the receiver control once
+more (status, delay taps and error counters, 166 flops), so that the
+synchronizers stay next to the receiver and the copies sit beside the logic
+that reads them, at one cycle more latency on every status seen from clk_fh.
+It also puts the clk_sdram register target (u_sdram_target) into the bridge
+region. Seed 1 rose from 138.2 to 157.5 MHz on clk_sdram. Seed 3 misses on the
+register target's own address decode, five LUTs from its address register to
+its write strobe, with the target spread from (55, 43) to (46, 54):
+
+```
+ERROR: Max frequency for clock             '$glbnet$clk_sdram': 140.93 MHz (FAIL at 143.00 MHz)
+| posedge $glbnet$clk_sdram | 7.10 | 1.12 | 5.98 | 4 | 3.02 | u_sdram_target.reg_addr_...Q (55,43) | u_sdram_target.reg_we_....DI (46,54) |
+```
+
+The same decode is the worst clk_sdram path of seed 1, at 6.35 ns.
 
 ## Hold
 
-HOLD_SECTION
+`make hold-seeds` (run by `make pnr-seeds`), worst slack in ns with the number
+of endpoints, commit 62e2a99:
+
+| Launch clock | Capture clock | Capture cells | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| clk_core | clk_core | fabric | 0.359 (42012) | 0.359 (42012) | 0.359 (42012) | 0.359 (42012) |
+| clk_fh | clk_fh | I/O cell | 0.600 (12) | 0.600 (12) | 0.600 (12) | 0.600 (12) |
+| clk_fh | clk_fh | fabric | 0.359 (6531) | 0.359 (6531) | 0.359 (6531) | 0.359 (6531) |
+| clk_rpt | clk_rpt | I/O cell | 0.782 (6) | 0.616 (6) | 0.616 (6) | 0.616 (6) |
+| clk_rpt | clk_rpt | fabric | 0.359 (2305) | 0.359 (2305) | 0.359 (2305) | 0.359 (2305) |
+| clk_sdram | clk_sdram | I/O cell | 1.321 (23) | 1.147 (23) | 1.175 (23) | 1.328 (23) |
+| clk_sdram | clk_sdram | fabric | 0.359 (9216) | 0.359 (9216) | 0.359 (9216) | 0.359 (9216) |
+| clk_sdram_rd | clk_sdram | fabric | 5.061 (32) | 5.073 (32) | 5.061 (32) | 5.061 (32) |
+| usb_clk | usb_clk | I/O cell | 1.394 (71) | 1.384 (71) | 1.384 (71) | 1.418 (71) |
+| usb_clk | usb_clk | fabric | 0.359 (1520) | 0.359 (1520) | 0.359 (1520) | 0.361 (1520) |
+
+Each seed has 61,728 checked endpoints. The clk_sdram_rd row is the dq capture
+into clk_sdram at the capture phase of 20/32, related through PLL A's
+parameters; clk_sdram_out drives only the SDRAM clock's ODDRX1F and has no
+register pair. clk_core and clk_rpt come from PLL B but meet only in the report
+FIFO, a crossing that `make crossings` bounds. The method, the related-clock
+rules and the model limits are in doc/units/hold.rst, and the first run of the
+check, on commit 64ca41a, in runs/hold-64ca41a.md. `make hold-plant` on seed 1
+makes one capture clock net 3 ns late in a copy of the SDF and fails at that
+endpoint:
+
+```
+hold: violation: clk_fh -> clk_fh (fabric): worst slack -2.641 ns at u_fh_rx.u_core.g_lane[3].u_lane.scrambled_TRELLIS_FF_Q_22.M
+hold-plant: caught at u_fh_rx.u_core.g_lane[3].u_lane.scrambled_TRELLIS_FF_Q_22 slack -2.641
+```
+
+Two classes are not checked, on every seed: the 16 endpoints of the IDDRX2F
+gearing from eclk_fh into clk_fh, which have no arcs or checks in nextpnr's
+SDF, and 32 distributed-RAM read outputs after a write, for which the SDF has
+no arc from the write clock.
 
 ## Utilisation of the committed seed
 
-UTIL_SECTION
+| Resource | Used | Device |
+|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 33,534 | 83,640 (40 %) |
+| TRELLIS_FF | 31,279 | 83,640 (37 %) |
+| DP16KD | 134 | 208 (64 %) |
+| MULT18X18D | 118 | 156 (76 %) |
+| TRELLIS_IO | 116 | 365 (32 %) |
+| IOLOGIC, SIOLOGIC | 46, 57 | 224, 141 |
+| EHXPLLL | 2 | 4 |
+
+Against commit 64ca41a the design has 377 more TRELLIS_COMB and 1,061 more
+flip-flops, most of them pipeline registers of the changes above. Five reset
+nets with 400 or more loads are on global networks (flow/promote_resets.py):
+
+| Reset global | Loads | DCCA to the farthest load (ns) |
+|---|---|---|
+| reset_global_0 | 5,808 | 6.26 |
+| reset_global_1 | 2,363 | 3.11 |
+| reset_global_2 | 763 | 5.01 |
+| reset_global_3 | 3,279 | 2.30 |
+| reset_global_4 | 436 | 1.82 |
 
 ## Worst paths of the committed seed
 
-WORST_SECTION
+From `make pnr-report` (flow/worst_paths.py):
+
+| Clock | Total (ns) | Logic | Routing | LUTs | Start | End |
+|---|---|---|---|---|---|---|
+| clk_sdram | 6.35 | 1.30 | 5.05 | 5 | u_sdram_target address register (54, 41) | u_sdram_target write strobe (46, 51) |
+| clk_rpt | 5.80 | 4.44 | 1.35 | 1 | u_report_fifo block RAM output (120, 82) | report FIFO output stage (116, 81) |
+| usb_clk | 7.87 | 1.22 | 6.66 | 4 | u_host access start (117, 18) | USB data output enable in its I/O cell (85, 0) |
+| clk_fh | 5.87 | 1.94 | 3.93 | 3 | lane FIFO 1 write pointer (8, 51) | lane FIFO 1 block RAM write enable (8, 54) |
+| clk_core | 11.40 | 1.84 | 9.56 | 8 | u_core_target address register (87, 20) | core register decode (89, 76) |
+
+`make crossings` passes on seed 1 (584 crossing pins in 35 rows), and
+`make io-regs` passes (92 port bits with their I/O-cell registers on the right
+clocks, the 32 dq outputs 1.16 to 1.87 ns from fabric flop to pad).
+`make io-budget-check` passes: the 20 routed rows of the interface budgets in
+doc/specification.rst are this run's figures.
 
 ## Placement
 
 ![placement](pnr-closure-placement.png)
 
-PLACEMENT_SECTION
+Seed 1 of commit 62e2a99 (flow/placement_png.py, one dot per placed cell): the
+lanes (red) over the whole die, the back end (green) on the right, the bridge
+(yellow) in its region at the top left next to the SDRAM pins, the lane FIFOs
+(cyan) on the left edge, the receiver control (orange) between them and the
+receiver (blue) at the bottom left, the report link (brown) and report FIFO at
+the bottom right, and the host port (teal) at the top right. The floorplan is
+described in doc/floorplan.rst.
 
 ## What failed or went unchecked
 
-UNCHECKED_SECTION
+* Seed 3 misses clk_sdram (140.9 MHz) on the clk_sdram register target's
+  address decode. The release rule (committed seed and at least one other) is
+  met; seed 3 is reported as failing.
+* clk_sdram keeps 25 endpoints at six LUT levels in the synthesized netlist,
+  and the count depends on the whole design's mapping (above).
+* nextpnr gives every global clock network one fixed delay to every load, so
+  the hold check sees no clock skew and the 0.359 ns worst slack is the only
+  margin for it. The I/O cell figures rest on nextpnr's flat 0.5 ns clock to
+  output and 0 ns hold.
+* The IDDRX2F gearing and distributed-RAM write-through are not checked for
+  hold (48 endpoints per seed), and eclk_fh has no timed path.
+* Paths from and to pins outside the FPGA are budgeted by hand in
+  doc/specification.rst with the routed figures of this run; board and
+  device figures there are assumed and marked.
+* The bitstreams were packed (ecppack) but not loaded into a device.
+* These runs came from the working folders of each commit; they are not the
+  release run from a clean checkout.
