@@ -35,6 +35,12 @@ def spec_copy(tmp_path, old, new):
     return path
 
 
+def row_text(row, low):
+    """The rows of a documented budget line up to its min figure"""
+    label, count = row[0], row[1]
+    return f"   * - {label}\n     - {count}\n     - {low}\n"
+
+
 def documented():
     return io_budget_check.spec_rows(SPEC)[1]
 
@@ -64,12 +70,14 @@ def test_run_within_tolerance_passes_and_beyond_fails(tmp_path):
 
 
 def test_edited_figure_in_the_document_fails(tmp_path):
-    write_rows(tmp_path / "rows.tsv", documented())
-    spec = spec_copy(tmp_path, "     - 1.058\n", "     - 1.078\n")
+    rows = documented()
+    write_rows(tmp_path / "rows.tsv", rows)
+    label, count, low, _ = rows[5]
+    edited = low + 0.02
+    spec = spec_copy(tmp_path, row_text(rows[5], f"{low:.3f}"), row_text(rows[5], f"{edited:.3f}"))
     result = check(spec, tmp_path / "rows.tsv")
     assert result.returncode == 1
-    assert "'dq write data, PLL A to pad through the fabric flops' min: 1.078 ns documented, 1.058 ns in the run" \
-        in result.stdout
+    assert f"'{label}' min: {edited:.3f} ns documented, {low:.3f} ns in the run" in result.stdout
 
 
 def test_missing_moved_or_miscounted_row_fails(tmp_path):
@@ -88,7 +96,8 @@ def test_unreadable_input_cannot_pass(tmp_path):
     assert check(SPEC, tmp_path / "absent.tsv").returncode == 2
     (tmp_path / "bad.tsv").write_text("clk_sdram_out phase after clk_sdram\t1\tnot available\tnot available\n")
     assert check(SPEC, tmp_path / "bad.tsv").returncode == 2
-    spec = spec_copy(tmp_path, "     - 0.944\n", "     - about 0.9\n")
+    row = documented()[10]
+    spec = spec_copy(tmp_path, row_text(row, f"{row[2]:.3f}"), row_text(row, "about 0.9"))
     assert check(spec, tmp_path / "rows.tsv").returncode == 2
     (tmp_path / "plain.rst").write_text("Title\n=====\n\nNo tables.\n")
     assert check(tmp_path / "plain.rst", tmp_path / "rows.tsv").returncode == 2
