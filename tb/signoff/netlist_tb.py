@@ -101,6 +101,11 @@ def main():
     if missing:
         sys.exit("netlist_tb: FAIL no define for %s in %s" % (", ".join(sorted(missing)), source))
 
+    # Drop the RTL-only monitors of the long and trace tests, which watch nets
+    # that synthesis does not keep. The smoke test runs neither.
+    text, dropped = re.subn(r"^`ifndef NETLIST_SIM\n.*?^`endif // NETLIST_SIM\n", "", text, flags=re.M | re.S)
+    print("netlist_tb: %d RTL-only monitor blocks left out" % dropped)
+
     # no reference into the chip may remain
     inside = re.findall(r"u_dut\.\w+", text)
     if inside:

@@ -31,6 +31,7 @@
   realtime fh_eof_at [4][NUMBERS];
   longint  fh_words_at_sof [NUMBERS];
 
+`ifndef NETLIST_SIM
   always @(posedge u_dut.clk_fh)
     for (int lane = 0; lane < 4; lane++)
       if (u_dut.lane_valid[lane] && u_dut.lane_ready[lane]) begin
@@ -47,6 +48,7 @@
           fh_frames[lane]++;
         end
       end
+`endif // NETLIST_SIM
 
   function automatic realtime frame_complete(input int index);
     realtime last;
@@ -62,6 +64,7 @@
   bit      in_window = 1'b0;
   real     window_efficiency [$];
 
+`ifndef NETLIST_SIM
   always @(posedge u_dut.clk_sdram)
     if (u_dut.lf_valid[0] && u_dut.lf_ready[0]) begin
       if (u_dut.lf_data[33:32] == 2'd1) begin
@@ -77,6 +80,7 @@
                                       / real'(u_sdram.cycles - window_cycles_start));
       end
     end
+`endif // NETLIST_SIM
 
   // replay stream at the core, per slot number
   longint long_cycle = 0;
@@ -90,6 +94,7 @@
   longint replay_empty [NUMBERS];
   longint record_written [NUMBERS];
 
+`ifndef NETLIST_SIM
   always @(posedge `PROBE_CLK) begin
     long_cycle++;
     if (replay_in_slot && !u_dut.rp_valid)
@@ -119,6 +124,7 @@
     if (u_dut.rf_valid && u_dut.rf_ready && u_dut.rf_data[32] && u_dut.rf_data[31:28] == 4'd2)
       record_written[u_dut.rf_data[11:0]] = long_cycle;
   end
+`endif // NETLIST_SIM
 
   task automatic progress(input string text);
     $display("%0t tb_top: %s", $realtime, text);

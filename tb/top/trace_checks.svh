@@ -623,6 +623,7 @@
   longint rpt_event_cycle [$];
   logic [1:0] rpt_event_bits [$];
 
+`ifndef NETLIST_SIM
   always @(posedge u_dut.clk_sdram) begin
     sdram_cycle++;
     if (source_capture && u_dut.rst_sdram_n && u_dut.sdram_events != 6'd0) begin
@@ -630,7 +631,9 @@
       sdram_event_bits.push_back(u_dut.sdram_events);
     end
   end
+`endif // NETLIST_SIM
 
+`ifndef NETLIST_SIM
   always @(posedge u_dut.clk_rpt) begin
     rpt_cycle++;
     if (source_capture && u_dut.rst_rpt_n && u_dut.rpt_events != 2'd0) begin
@@ -638,6 +641,7 @@
       rpt_event_bits.push_back(u_dut.rpt_events);
     end
   end
+`endif // NETLIST_SIM
 
   // The trace entries that carry one source domain's events must be the source
   // events cut into runs of consecutive source cycles, each run within 17 source
