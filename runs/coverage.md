@@ -1,5 +1,35 @@
 # RTL line coverage
 
+## Commit e2d8b12
+
+`make coverage` was run on commit e2d8b12 from a clean checkout with an empty
+build folder, in about 15 minutes next to the long runs and the place and
+route. Every run passed: the five core cases with their four tests each (20)
+and the 22 tests of the short top-level suite, 42 in all.
+
+```
+coverage: PASS line coverage 96.7 % (3328 of 3440), target 90.0 %
+```
+
+| Unit | Lines hit | Lines | Coverage |
+|---|---:|---:|---:|
+| rtl/bridge | 789 | 814 | 96.9 % |
+| rtl/core | 1191 | 1255 | 94.9 % |
+| rtl/fh | 501 | 507 | 98.8 % |
+| rtl/host | 591 | 607 | 97.4 % |
+| rtl/lib | 215 | 216 | 99.5 % |
+| rtl/tech | 5 | 5 | 100.0 % |
+| rtl/top | 36 | 36 | 100.0 % |
+| total | 3328 | 3440 | 96.7 % |
+
+No unit and no file is below 80 %. Files below 90 %: bridge_top.sv,
+core_back_bf.sv and core_back_twiddle.sv 86.5 %, core_unpack.sv 86.2 %.
+core_trace.sv is at 98.9 %. The long runs (`make tb-top-stream`,
+`tb-top-burst`, `tb-top-switch`) and the wrapped trace ring (`make
+tb-top-long`) are not part of this figure. Toggle coverage was not collected.
+
+## Earlier runs
+
 `make coverage COVERAGE_JOBS=2` was run on commit 80d085c in about 12 minutes, next to a gate-level build. Verilator 5.046 with
 `--coverage-line`, files under `rtl/` without `rtl/lib/sim/`. Every run passed: the five core cases
 with their four tests each (20) and the 15 tests of the short top-level suite, 35 in all.

@@ -30,7 +30,10 @@ The columns are clk_fh, eclk_fh, clk_sdram, clk_host (usb_clk), clk_core and
 clk_rpt, achieved against constrained MHz. Seed 3 ended with nextpnr's error
 `Max frequency for clock '$glbnet$clk_sdram': 140.93 MHz (FAIL at 143.00 MHz)`;
 seeds 1, 2 and 4 ended normally. Each seed took 13 to 15 minutes with the four
-side by side, and the hold check 35 s per seed.
+side by side, and the hold check 35 s per seed. `make pnr-seeds` was run again
+on commit e2d8b12, whose RTL, constraints and flow are those of 62e2a99, from a
+clean checkout with an empty build folder, and gave the same figures on every
+seed, hold included.
 
 ## Before and after
 

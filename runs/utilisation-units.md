@@ -1,5 +1,46 @@
 # Utilisation per unit
 
+## Commit e2d8b12
+
+`make utilisation-units` was run on commit e2d8b12 from a clean checkout with
+an empty build folder. The method is the one described under commit de257c0
+below. With the hierarchy kept:
+
+| Unit | LUT4 equivalents | Flip-flops | DP16KD | MULT18X18D | Estimate LUTs | Estimate RAMs | Estimate mults |
+|---|---|---|---|---|---|---|---|
+| Fronthaul receiver (4 lanes) | 3,774 | 3,810 | 0 | 0 | 2,400 | 4 | 0 |
+| Speed bridge, SDRAM controller | 2,759 | 1,664 | 2 | 0 | 4,200 | 4 | 0 |
+| Root generator, correlator, staging | 1,600 | 3,660 | 10 | 4 | 2,800 | 66 | 3 |
+| Beam lanes (32) | 14,816 | 13,839 | 64 | 96 | 17,600 | 16 | 96 |
+| Beam IFFT and power | 5,484 | 3,648 | 6 | 14 | 3,800 | 6 | 12 |
+| Profile store, noise floor, peak search | 448 | 530 | 24 | 2 | 5,200 | 33 | 2 |
+| Beam merge, angle and delay estimator | 1,488 | 1,154 | 2 | 2 | 4,600 | 2 | 2 |
+| Host port, register bus, report link | 1,522 | 1,782 | 1 | 0 | 3,600 | 3 | 0 |
+| Trace capture | 488 | 339 | 16 | 0 | 4,000 | 16 | 0 |
+| Crossing FIFOs (lane, replay, report) | 1,973 | 1,778 | 9 | 0 | | | |
+| Clocking, reset synchronizers, glue | 81 | 33 | 0 | 0 | | | |
+| Total | 34,433 | 32,237 | 134 | 118 | 48,200 | 150 | 115 |
+
+| Cell | Hierarchy kept | Flattened | Change |
+|---|---|---|---|
+| LUT4 equivalents | 34,433 | 31,514 | +9.3 % |
+| LUT4 | 24,039 | 22,620 | +6.3 % |
+| CCU2C | 5,181 | 4,431 | +16.9 % |
+| Flip-flops | 32,237 | 31,443 | +2.5 % |
+| DP16KD | 134 | 134 | +0.0 % |
+| MULT18X18D | 118 | 118 | +0.0 % |
+
+Against commit 64ca41a the receiver control now counts in the fronthaul row
+with its registered port decode and copy stages (3,810 flip-flops against
+3,358), the lane FIFOs gained their output register stage (1,973 LUT4
+equivalents against 1,653), and the trace and host rows follow their register
+changes. The fronthaul receiver (3,774 against 2,400) and the beam IFFT and
+power unit (5,484 against 3,800) are above the requirements' estimates;
+nothing was padded or trimmed. The flattened build that is placed and routed
+uses 31,514 LUT4 equivalents and 31,443 flip-flops.
+
+## Commit de257c0
+
 `make utilisation-units` was run at commit de257c0. Its RTL is that of commit
 64ca41a (nothing under rtl/ changed between them), so the flattened figures
 below equal those of runs/pnr-full.md. Yosys 0.69 synthesized prach_top twice:
