@@ -22,22 +22,22 @@ loaded, so the times below are wall times under load.
 | top_stalls_icarus | a | passed | 1,898.0 |
 | top_crc_icarus | a | passed, 4 of 4 slots matched | 1,565.8 |
 | top_clock_loss_icarus | a | passed, relock 224.2 us after the clock returned (0.45 slots), 12 of 13 received slots matched, 1 damaged, gap flagged | 3,294.7 |
-| top_reset_fh_icarus | a | running at the time of this record | |
-| top_reset_sdram_icarus | a | not yet started | |
-| top_reset_core_icarus | a | not yet started | |
-| top_reset_rpt_icarus | a | not yet started | |
-| top_unknown_test_fails_icarus | a | not yet started | |
+| top_reset_fh_icarus | a | stopped while running, no result | |
+| top_reset_sdram_icarus | a | not run | |
+| top_reset_core_icarus | a | not run | |
+| top_reset_rpt_icarus | a | not run | |
+| top_unknown_test_fails_icarus | a | not run | |
 | top_reset_host_icarus | b | passed | 1,084.1 |
 | top_drift_fast_radio_icarus | b | passed | 1,009.7 |
 | top_drift_slow_radio_icarus | b | passed | 1,161.9 |
-| top_no_radio_icarus | b | running at the time of this record | |
-| top_bus_timeout_icarus | b | not yet started | |
-| top_weight_swap_icarus | b | not yet started | |
-| top_trace_events_icarus | b | not yet started | |
-| top_trace_trigger_icarus | b | not yet started | |
+| top_no_radio_icarus | b | stopped while running, no result | |
+| top_bus_timeout_icarus | b | not run | |
+| top_weight_swap_icarus | b | not run | |
+| top_trace_events_icarus | b | not run | |
+| top_trace_trigger_icarus | b | not run | |
 
-Seven of 17 tests have passed and none has failed so far. top_trace_events_icarus, the test that
-failed in the earlier run, has not run yet.
+Seven of 17 tests passed and none failed. top_trace_events_icarus, the test that
+failed in the earlier run, did not run.
 
 A passing test ran its testbench to `PASS tb_top <test>` and `check_reports: PASS`, and
 top_normal_icarus also compared every stage file with the model (corr 6,144, lanes 3,072, ifft
@@ -45,19 +45,14 @@ top_normal_icarus also compared every stage file with the model (corr 6,144, lan
 
 ## State of the run
 
-The run was still going when this record was written (02:15). It was left
-running:
-
-| Half | make process | Output folder | Summary of progress |
-|---|---|---|---|
-| a | 8523 | build/icarus-a/tbtop/top (logs/ holds one log per test) | build/icarus-a.out |
-| b | 3153 | build/icarus-b/tbtop/top | build/icarus-b.out |
-
-build/ is a link to /var/cache/madiun-prach/wt-verifopen. At the times above the remaining tests
-need about three more hours. top_clock_loss_icarus took 3,295 s under load against the suite's
-time-out of 3,600 s per test, so top_reset_fh_icarus and top_reset_sdram_icarus, which run the same
-long case, may end in a time-out on a loaded machine. Such an end is a failure of the run, not a
-pass.
+The run was stopped before it finished: both halves ended with the work that
+had started them, while top_reset_fh_icarus and top_no_radio_icarus were
+running, and wrote no result for those two. The eight tests behind them never
+started. The table above is therefore the whole result: 7 of 17 passed, none
+failed, 10 not run. top_clock_loss_icarus took 3,295 s under load against the
+suite's time-out of 3,600 s per test, so top_reset_fh_icarus and
+top_reset_sdram_icarus, which run the same long case, may end in a time-out on
+a loaded machine; such an end is a failure of the run, not a pass.
 
 ## Not checked
 
