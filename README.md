@@ -70,27 +70,28 @@ files with `make release`.
 
 ## Status
 
-Figures below come from the runs named in each line. The place-and-route,
-hold and interface figures come from commit 62e2a99 (runs/pnr-closure.md), the
-CI figures from the commit that carries this README. The release run of
-`make release` from a clean checkout has not been made yet, so the other
-figures come from the commits that their records name.
+Figures below come from the runs named in each line. The release stages were
+run one by one from a clean checkout of commit e2d8b12 with an empty build
+folder (known issue 3); the place-and-route, hold and interface figures come
+from that run, whose RTL, constraints and flow are those of commit 62e2a99
+(runs/pnr-closure.md). The CI figures come from the commit that carries this
+README.
 
 | Target | Result | Run |
 |---|---|---|
-| every clock met in the full design, hold too, on the committed seed and at least one other, all four reported without allow-fail | met on commit 62e2a99: seeds 1 (committed), 2 and 4 meet every clock; seed 3 misses clk_sdram at 140.9 MHz. Seed 1: clk_fh 170.5 of 150, clk_sdram 157.5 of 143, clk_rpt 172.5 of 150, usb_clk 127.0 of 100, clk_core 87.7 of 50 MHz; eclk_fh has no fabric path | runs/pnr-closure.md |
+| every clock met in the full design, hold too, on the committed seed and at least one other, all four reported without allow-fail | met on commits 62e2a99 and e2d8b12: seeds 1 (committed), 2 and 4 meet every clock; seed 3 misses clk_sdram at 140.9 MHz. Seed 1: clk_fh 170.5 of 150, clk_sdram 157.5 of 143, clk_rpt 172.5 of 150, usb_clk 127.0 of 100, clk_core 87.7 of 50 MHz; eclk_fh has no fabric path | runs/pnr-closure.md |
 | hold on every seed | met: worst slack 0.359 ns on all four seeds, 61,728 endpoints each; 48 endpoints per seed in two classes unchecked (known issue 2); the check fails on a planted 3 ns late clock | runs/pnr-closure.md, runs/hold-64ca41a.md |
 | clock crossings and I/O registers in the routed design | met on seed 1: 584 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.16 to 1.87 ns from fabric flop to pad | make crossings, make io-regs |
 | interface budgets with routed figures | met: SDRAM write 1.76 ns setup, 1.01 ns hold; read capture at 20/32 1.19 ns setup, 1.51 ns hold after jitter; USB 1.75 ns; report link eye 3.0 ns; the 20 routed rows equal the committed seed's run, the rest marked as assumed | doc/specification.rst, make io-budget-check |
-| false alarms under 0.1 % per beam per slot over 10,000 noise-only slots | met at N = 251: 115 in 320,000 beam-slots, 0.036 %, 95 % upper bound 0.042 %; at N = 170 and 200 too, not at N = 155 or below with the same noise level (known issue 5) | runs/stats-noise.md, runs/stats-lengths.md |
-| duplicates under 1 % of detected users | met at N = 251: 11 of 64,863, 0.017 %, 95 % upper bound 0.028 %; at N = 139 and 64 too, not at N = 16 | runs/stats-users.md, runs/stats-lengths.md |
+| false alarms under 0.1 % per beam per slot over 10,000 noise-only slots | met at N = 251, again on commit e2d8b12: 115 in 320,000 beam-slots, 0.036 %, 95 % upper bound 0.042 %; at N = 170 and 200 too, not at N = 155 or below with the same noise level (known issue 5) | runs/stats-noise.md, runs/stats-lengths.md |
+| duplicates under 1 % of detected users | met at N = 251, again on commit e2d8b12: 11 of 64,863, 0.017 %, 95 % upper bound 0.028 %; at N = 139 and 64 too, not at N = 16 | runs/stats-users.md, runs/stats-lengths.md |
 | RTL matches the model on every test slot | met on the core bench (5 short cases, 4 stall settings each, and the 251-bin slot), the top-level suite and the long runs | tb-core, tb-core-full, tb-top-short, runs/full-length.md |
 | relock within 20 slots without host action | met: 1.43 slots in tb-fh at +-100 ppm | tb-fh |
 | lane skew up to four bit times and +-100 ppm | met in tb-fh, the top-level drift tests and the streaming runs | tb-fh, top_drift_*, runs/full-length.md |
 | SDRAM efficiency and queue depths (R7) | met: replay FIFO high water 2,029 of 2,048 at full rate, core stalls at most 5 cycles at 70 % | tb-bridge-full |
-| 20 stored slots of 40 in streaming capture at +-100 ppm, four bit times of skew, SDRAM throttled to 70 % | met: every report equal to the model's, 1.542 Gb/s of payload, measured SDRAM efficiency 67.3 %, 32,137 core cycles (0.643 ms) per slot, 835 us mean slot-to-report latency | runs/full-length.md |
-| burst of 250 or more slots captured without a gap, then replayed | met: 256 slots in one burst at +100 ppm, then 24 streaming slots, every report of the 268 stored slots equal to the model's, ring high water 59, burst drained 37.2 ms after its last slot | runs/full-length.md |
-| burst, then streaming, without a host reset | met: 16-slot burst then 20 streaming slots, 26 stored slots equal to the model's, and the tail of the 256-slot burst | runs/full-length.md |
+| 20 stored slots of 40 in streaming capture at +-100 ppm, four bit times of skew, SDRAM throttled to 70 % | met on commit e2d8b12: every report equal to the model's, 1.542 Gb/s of payload, 23.8 M SDRAM words written and read per second, measured SDRAM efficiency 67.3 %, 0.643 ms of core input per slot, 835 us mean slot-to-report latency, replay FIFO high water 2,025 | runs/full-length.md |
+| burst of 250 or more slots captured without a gap, then replayed | met on commit e2d8b12: 256 slots in one burst at +100 ppm, then 24 streaming slots, every report of the 268 stored slots equal to the model's, ring high water 59, burst drained 37.2 ms after its capture | runs/full-length.md |
+| burst, then streaming, without a host reset | met on commit e2d8b12: 16-slot burst then 20 streaming slots, 26 stored slots equal to the model's | runs/full-length.md |
 | full-size slot (251 bins) through the whole chip against the model | met: reports and every stage dump match | make tb-top-full |
 | no transfer taken while the logic behind a port is in reset, access in the first cycle after each reset | met: USB word offered from the first usb_clk edge and around five host resets taken exactly once; first-cycle accesses after the clk_sdram, clk_core, clk_rpt and clk_host resets | top_usb_power_up, top_usb_host_reset, top_reset_* |
 | broadcast and lanes out of context at 67 MHz | met: 85.5 and 89.1 MHz | runs/ooc-lanes.md |
@@ -98,10 +99,10 @@ figures come from the commits that their records name.
 | receiver logic out of context at 200 MHz, receiver control at 190 MHz | met: 260.8, 263.6 and 263.0 MHz; 267.5, 240.7 and 283.2 MHz on seeds 1 to 3 | runs/ooc-fh.md |
 | host port at 133 MHz, report link at 200 MHz out of context | met: 266 to 287 MHz and 270 to 331 MHz on seeds 1 to 3 | runs/ooc-host.md |
 | bridge out of context at 190 MHz | met: 222.3, 217.7 and 216.6 MHz on seeds 1 to 3 | runs/ooc-bridge.md |
-| slot-ring protocol models | pass: three ring runs and the pipeline run, and liveness (the ring can drain) on the three ring sizes, each under 100 s; every planted fault caught | make model, doc/units/bridge.rst |
-| RTL line coverage of 90 % under the CI testbenches | met on an earlier commit: 93.5 % overall, core_trace 98.7 % with the trace tests; not measured on this commit | runs/coverage.md |
-| no unknown control output after reset (Icarus, four-state) | met: 93 signals, no X or Z | runs/four-state.md |
-| smoke test on the synthesized netlist | passed: 102 records, corr, ifft, profile and reports equal the model's; a stuck record bit and a stuck correlator bit are caught; lanes, floor and cand not compared | runs/netlist-smoke.md |
+| slot-ring protocol models | pass on commit e2d8b12: three ring runs and the pipeline run (149 s, the longest), and liveness (the ring can drain) on the three ring sizes; every planted fault caught | make model, doc/units/bridge.rst |
+| RTL line coverage of 90 % under the CI testbenches | met on commit e2d8b12: 96.7 % (3,328 of 3,440 lines), no unit below 94.9 %, no file below 86 % | runs/coverage.md |
+| no unknown control output after reset (Icarus, four-state) | met, last rerun on commit e2d8b12 with its planted fault caught | runs/four-state.md, make four-state |
+| smoke test on the synthesized netlist | not met on commit 9f8f0bb: the netlist runs stop with no occasion started in the core (known issue 3); it last passed on commit fc865ad's RTL, where a stuck record bit and a stuck correlator bit were caught | runs/netlist-smoke.md |
 | every port on its pin and I/O standard | met: pin check on the synthesized netlist | make pin-check, doc/pins.rst |
 
 ## Known issues
@@ -123,15 +124,18 @@ reason.
    write, for which the SDF has no arcs, and eclk_fh has no path that nextpnr
    times. The interface budgets keep assumed board, package and data sheet
    figures, each marked with its source.
-3. The release run has not been made: `make release` from a clean checkout with
-   build/ empty, coverage on the release commit and the per-unit utilisation
-   of the release. The long runs (runs/full-length.md), coverage
-   (runs/coverage.md) and utilisation per unit (runs/utilisation-units.md) come
-   from earlier commits, whose RTL differs from this one in the receiver
-   control, bridge, lane FIFOs, report link, host port and trace.
-4. The fronthaul receiver (3,842 LUT4 equivalents with the hierarchy kept) and
+3. `make release` has not yet run to its end as one command, so no release is
+   named. Its stages were run one by one from a clean checkout of commit
+   e2d8b12 with an empty build folder, and each passed except these:
+   `make netlist-smoke` did not build there, because the long and trace
+   tests' monitors of RTL nets had reached the netlist bench; with that fixed
+   (commit 9f8f0bb) it builds, but every netlist run stops with no occasion
+   started in the core, while the same test passes in RTL simulation. The
+   cause was not found (runs/netlist-smoke.md), so the gate-level smoke test
+   fails on this design. `make tb-top-long-plant` was not run.
+4. The fronthaul receiver (3,774 LUT4 equivalents with the hierarchy kept) and
    the beam IFFT and power unit (5,484) are above the requirements' estimates
-   of 2,400 and 3,800 (runs/utilisation-units.md, commit 64ca41a's RTL). The
+   of 2,400 and 3,800 (runs/utilisation-units.md, commit e2d8b12). The
    table's figures are estimates and nothing was trimmed.
 5. The calibrated THRESHOLD 4000 holds for occasions of 170 bins and more at
    the calibration's noise level, and for shorter occasions only while the
@@ -164,7 +168,7 @@ reason.
     provoked by any test; a starvation between slots does not end the core's
     lock, so event 13 fires again only after an abort or a reset.
 12. The long runs compare reports only, not stage files; the burst was not
-    repeated at -100 ppm or with the SDRAM throttled; in streaming capture the
+    run at -100 ppm or with the SDRAM throttled; in streaming capture the
     throttled SDRAM is never saturated; SLOTS_DROPPED, RELEASE_ERRORS and
     SLOTS_ABORTED are printed but not checked.
 13. The second candidate per beam and the noise floor averaged over two slots,

@@ -18,6 +18,45 @@ top_long_switch:      check_reports: 26 model slots, 26 received, 26 matched, 0 
 top_long_burst:       check_reports: 268 model slots, 268 received, 268 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
 ```
 
+## Rerun on commit e2d8b12
+
+The streaming, switch and burst runs were repeated on commit e2d8b12 from a clean
+checkout with an empty build folder, with the RTL of the timing closure
+(runs/pnr-closure.md): the pipelined receiver control, bridge controller,
+report link and host port, the lane FIFOs read through the block RAM output
+register and the capture phase of 20/32. Every stored slot's records equal the
+model's, with no slot lost and no flag.
+
+```
+top_long_stream_fast: check_reports: 20 model slots, 20 received, 20 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+top_long_stream_slow: check_reports: 20 model slots, 20 received, 20 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+top_long_switch:      check_reports: 26 model slots, 26 received, 26 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+```
+
+| Figure | Stream +100 ppm | Stream -100 ppm | Switch |
+|---|---|---|---|
+| fronthaul payload rate | 1.542 Gb/s | 1.542 Gb/s | 1.542 Gb/s |
+| SDRAM words written and read per second | 23.82 M each | 23.82 M each | |
+| SDRAM efficiency (data beats over busy cycles) | 67.34 %, throttled | 67.34 %, throttled | 89.81 %, as built |
+| core input per slot, worst | 0.6427 ms | 0.6427 ms | 0.6427 ms |
+| slot-to-report latency, min / mean / max | 826 / 835 / 846 us | 823 / 834 / 847 us | 823 / 1,696 / 2,967 us |
+| replay FIFO high water (of 2,048) | 2,025 | 2,025 | 2,029 |
+| ring high water | 2 | 2 | 6 |
+
+`make tb-top-burst` passed on the same checkout in 3,609 s: 256 slots in one
+burst at +100 ppm, then 24 streaming slots, every record of the 268 stored
+slots equal to the model's. SDRAM 37.37 M words written and read per second,
+89.91 % efficiency as built, ring high water 59 entries at 127.2 ms, the burst
+drained 37.22 ms after it was captured, replay FIFO high water 2,029 words,
+0.6427 ms of core input per slot, no slot dropped or aborted and no release
+error.
+
+```
+top_long_burst:       check_reports: 268 model slots, 268 received, 268 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+```
+
+## Commit 5fa6f8c
+
 The short suite (`make tb-top-short TBTOP_JOBS=3`) passed 18 of 18 with the
 testbench of commit 83eebea.
 

@@ -6,6 +6,38 @@ on `top_n16` then runs on the netlist, its reports are checked against the model
 files whose nets survive synthesis are compared with the model's. Two stuck-at faults planted in
 the netlist must each fail a comparison.
 
+## Run of commit 9f8f0bb
+
+On commit e2d8b12 the netlist bench did not build: the monitors that the long
+runs and the trace tests keep on RTL nets (lane and replay streams, report
+FIFO writes, the clk_sdram and clk_rpt trace events) had reached it, and
+netlist_tb.py stopped with `FAIL references into the chip remain`. Commit
+9f8f0bb puts those monitors into NETLIST_SIM blocks, which netlist_tb.py
+leaves out. The run on 9f8f0bb then built (about 35 minutes), but all three
+netlist runs stopped at the same check, 100 us after the second SOF, with no
+occasion started in the core:
+
+```
+[845945000000] %Fatal: tb_top.sv:2524: Assertion failed in tb_top.unnamedblk76: FAIL tb_top normal: no occasion started 100 us after the second SOF
+[1/5] netlist_smoke FAILED, exit code 1 (51.7 s)
+[2/5] netlist_stuck_corr_bit FAILED, no line 'compare: FAIL' (50.6 s)
+[3/5] netlist_stuck_record_bit FAILED, no line 'check_reports: FAIL' (56.4 s)
+[4/5] netlist_dp16kd_model PASS, passed (0.1 s)
+[5/5] netlist_dp16kd_model_planted PASS, fault caught (0.0 s)
+```
+
+The receiver reached block lock before the first SOF and the radio streams
+ran to their end, so the netlist stops between the lane FIFOs and the core.
+The same test passes in RTL simulation on the same commit (top_normal in
+`make tb-top-short`). The probe of the occasion start reads a netlist net that
+an assign drives from the core's event vector, so the probe itself is not the
+suspect. The cause was not found. Candidates, none checked: the lane FIFOs now
+read through the DP16KD output register, whose gate-level model
+(tb/signoff/DP16KD.sv) was not run against that mode in this bench, and the
+flip-flops that now start from an initial value (the dq enable flops and the
+USB preset registers). The gate-level smoke test is therefore failing on this
+commit and stays in the release stages as a failure.
+
 ## Run of the stage comparison
 
 The run was made on the tree of commit 7ec3eab (the RTL of fc865ad), with Yosys 0.69 and
