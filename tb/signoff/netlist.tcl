@@ -1,6 +1,6 @@
 # Gate-level netlist for simulation
 
-# synthesize exactly as the flow does
+# synthesize as the flow does; KEEP_NETS names the probe nets to keep with their drivers
 source flow/synth.tcl
 
 # write the mapped cells as plain Verilog

@@ -2,6 +2,7 @@
 """Write the top-level testbench with its probes moved off the chip."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -31,18 +32,59 @@ def netlist_names(path):
     return names
 
 
+def driven_names(path):
+    """Net names of the JSON netlist whose every bit has a driver: a cell output,
+    an input port or a constant. Synthesis can keep a name as a bare declaration
+    after the logic behind it was remapped, and such a net reads zero."""
+    with open(path) as handle:
+        design = json.load(handle)
+    # Yosys writes an attribute value as a string of binary digits
+    tops = [module for module in design["modules"].values()
+            if int(str(module.get("attributes", {}).get("top", "0")), 2) != 0]
+    if len(tops) != 1:
+        sys.exit("netlist_tb: FAIL %s has %d top modules" % (path, len(tops)))
+    top = tops[0]
+    driven = set()
+    for port in top["ports"].values():
+        if port["direction"] in ("input", "inout"):
+            driven.update(bit for bit in port["bits"] if isinstance(bit, int))
+    for cell in top["cells"].values():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) in ("output", "inout"):
+                driven.update(bit for bit in bits if isinstance(bit, int))
+    names = set()
+    for name, net in top["netnames"].items():
+        if all(not isinstance(bit, int) or bit in driven for bit in net["bits"]):
+            names.add(name)
+    return names
+
+
+PROBE_REF = r"`(CORE|BACK)((?:\.\w+)+)"
+RTL_ONLY = r"^`ifndef NETLIST_SIM\n.*?^`endif // NETLIST_SIM\n"
+
+
+def flat_name(macro, path):
+    return ("u_core" if macro == "CORE" else "u_core.u_back") + path
+
+
+def probe_nets(text):
+    """Flat names of the core nets that the testbench's probes read, define lines left out."""
+    body = re.sub(r"^`define .*$", "", text, flags=re.M)
+    return sorted({flat_name(macro, path) for macro, path in re.findall(PROBE_REF, body)})
+
+
 def point_at_netlist(text, names, kept, lost):
     """Point each core probe at its net if it survived synthesis, else at a zero."""
     def replace(match):
         macro, path = match.group(1), match.group(2)
-        flat = ("u_core" if macro == "CORE" else "u_core.u_back") + path
+        flat = flat_name(macro, path)
         if flat in names:
             kept.add(flat)
             return "u_dut.\\%s " % flat
         lost.add(flat)
         return "u_probes.zero"
 
-    return re.sub(r"`(CORE|BACK)((?:\.\w+)+)", replace, text)
+    return re.sub(PROBE_REF, replace, text)
 
 
 def inline_includes(text, folders):
@@ -67,17 +109,40 @@ def main():
     parser.add_argument("--plant", nargs=2, action="append", default=[], metavar=("NAME", "NET"),
                         help="netlist net held at --stuck-value under +plant_NAME")
     parser.add_argument("--netlist", help="flat netlist whose surviving core nets the stage probes read")
+    parser.add_argument("--json", help="the same netlist in Yosys JSON, to keep only probe nets with a driver")
+    parser.add_argument("--require", action="append", default=[], metavar="NET",
+                        help="probe net that must have a driver in the netlist, or the bench is not written")
+    parser.add_argument("--list-probes", metavar="FILE",
+                        help="only write the flat names of the probed core nets to FILE, for synthesis to keep")
+    parser.add_argument("--require-listed", metavar="FILE",
+                        help="every net named in FILE must have a driver in the netlist")
     parser.add_argument("--include-dir", action="append", default=["tb/core", "tb/top"],
                         help="folder of the testbench's include files")
     args = parser.parse_args()
     source, target = args.source, args.target
     text = open(source).read()
 
+    if args.list_probes:
+        nets = probe_nets(re.sub(RTL_ONLY, "", inline_includes(text, args.include_dir), flags=re.M | re.S))
+        if not nets:
+            sys.exit("netlist_tb: FAIL no core probes found in %s" % source)
+        with open(args.list_probes, "w") as handle:
+            handle.write("".join(net + "\n" for net in nets))
+        print("netlist_tb: %d probe nets listed in %s" % (len(nets), args.list_probes))
+        return
+    if args.require_listed:
+        args.require += open(args.require_listed).read().split()
+
     # read the stage probes from the netlist wherever their nets survived
     if args.netlist:
         names = netlist_names(args.netlist)
         if not names:
             sys.exit("netlist_tb: FAIL no wires found in %s" % args.netlist)
+        if args.json:
+            driven = driven_names(args.json)
+            undriven = sorted(name for name in names - driven if name.startswith("u_core."))
+            names &= driven
+            print("netlist_tb: %d core net names declared without a driver" % len(undriven))
         text = inline_includes(text, args.include_dir)
         kept, lost = set(), set()
         text = point_at_netlist(text, names, kept, lost)
@@ -88,6 +153,10 @@ def main():
         print("netlist_tb: %d probe nets read from the netlist" % len(kept))
         for flat in sorted(lost):
             print("netlist_tb: %s removed or renamed by synthesis, probe reads zero" % flat)
+        needed = sorted(set(args.require) - kept)
+        if needed:
+            sys.exit("netlist_tb: FAIL required probe nets without a driver in the netlist: %s"
+                     % ", ".join(needed))
 
     # redefine every probe point
     seen = set()
@@ -103,7 +172,7 @@ def main():
 
     # Drop the RTL-only monitors of the long and trace tests, which watch nets
     # that synthesis does not keep. The smoke test runs neither.
-    text, dropped = re.subn(r"^`ifndef NETLIST_SIM\n.*?^`endif // NETLIST_SIM\n", "", text, flags=re.M | re.S)
+    text, dropped = re.subn(RTL_ONLY, "", text, flags=re.M | re.S)
     print("netlist_tb: %d RTL-only monitor blocks left out" % dropped)
 
     # no reference into the chip may remain
