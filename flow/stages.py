@@ -57,6 +57,16 @@ STAGES = {
     },
 }
 
+# Stages that only start once these have ended, whatever their result. The
+# Murphi runs have a 300 s limit each, so the statistics (12 processes) and the
+# coverage builds wait until they are through.
+AFTER = {
+    "release": {
+        "stats-noise": ["model-murphi", "model-murphi-plant", "model-murphi-liveness"],
+        "coverage": ["model-murphi", "model-murphi-plant", "model-murphi-liveness"],
+    },
+}
+
 KNOWN_FILE = "flow/known_failures.txt"
 LOG_DIR = "build/stages"
 
@@ -91,9 +101,11 @@ def main():
     lock = threading.Lock()
     start_all = time.time()
 
+    after = AFTER.get(sys.argv[1], {})
+
     def run(name):
         needs, extra = stages[name]
-        for need in needs:
+        for need in needs + after.get(name, []):
             done[need].wait()
         blocked = [need for need in needs if not results.get(need)]
         log = os.path.join(LOG_DIR, name + ".log")

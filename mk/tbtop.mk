@@ -51,7 +51,9 @@ TBTOP_TOP_SRCS   = $(filter %_pkg.sv,$(TBTOP_RTL_ALL)) $(filter-out %_pkg.sv,$(T
 # The RTL's lint belongs to the lint target, so this build stops on errors only.
 TBTOP_TOP_VL_FLAGS := -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps
 TBTOP_JOBS       ?= 2
-TBTOP_TOP_RUN    = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_DIR)/top --jobs $(TBTOP_JOBS) \
+# make release runs tb-top-full and tb-top-long side by side, so each builds in a folder of its own
+TBTOP_TOP_BUILD  = $(TBTOP_DIR)/top
+TBTOP_TOP_RUN    = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_TOP_BUILD) --jobs $(TBTOP_JOBS) \
                    --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS)" --set top_srcs="$(TBTOP_TOP_SRCS)" \
                    --set model_srcs="$(TBTOP_MODEL_SRCS)"
 
@@ -68,10 +70,12 @@ tb-top-short:
 	$(TBTOP_TOP_RUN) --without full $(if $(TBTOP_ICARUS),,--without icarus) \
 	  $(foreach t,$(TBTOP_ONLY),--only $(t))
 
+tb-top-full: TBTOP_TOP_BUILD = $(TBTOP_DIR)/full
 tb-top-full:
 	$(TBTOP_TOP_RUN) --only top_full_n251
 
 # wrapped trace ring, 80 slots, outside CI
+tb-top-long: TBTOP_TOP_BUILD = $(TBTOP_DIR)/trace_wrap
 tb-top-long:
 	$(TBTOP_TOP_RUN) --only top_trace_wrap
 
@@ -97,7 +101,8 @@ $(TBTOP_THROTTLE_CTRL): rtl/bridge/bridge_ctrl.sv
 	    -e 's/localparam int T_RFC  = 10;/localparam int T_RFC  = 10 + $(TBTOP_THROTTLE_CK);/' $< > $@
 	@[ $$(grep -c "+ $(TBTOP_THROTTLE_CK);" $@) -eq 3 ] || { echo "tb-top-stream: tRCD, tRP or tRFC not found in bridge_ctrl"; rm -f $@; exit 1; }
 
-TBTOP_LONG_RUN = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_LONG_DIR) \
+# Each long target builds in a folder of its own ($@), because make release runs them side by side.
+TBTOP_LONG_RUN = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $(TBTOP_LONG_DIR)/$@ \
                  --set vl_tb_flags="$(TBTOP_TOP_VL_FLAGS)" --set top_srcs="$(TBTOP_TOP_SRCS)" \
                  --set throttle_srcs="$(subst rtl/bridge/bridge_ctrl.sv,$(TBTOP_THROTTLE_CTRL),$(TBTOP_TOP_SRCS))" \
                  --set throttle_ck=$(TBTOP_THROTTLE_CK) --set model_srcs="$(TBTOP_MODEL_SRCS)"

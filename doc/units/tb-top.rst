@@ -354,8 +354,10 @@ Long runs
 
 The long runs put full-size slots (251 bins, both occasions) through the whole
 chip at the real slot rate and compare every report with the model. They run
-outside CI and build in ``build/tbtop/long/``, so a short suite can rebuild its
-own simulator meanwhile. The scenarios come from ``tb/tools/long_cases.py``,
+outside CI and each target builds in a folder of its own under
+``build/tbtop/long/`` (``build/tbtop/long/tb-top-burst/`` and so on), so a
+short suite can rebuild its own simulator meanwhile and ``make release`` can
+run them side by side. The scenarios come from ``tb/tools/long_cases.py``,
 which writes them into tests/cases with one to three users in each occasion of
 every slot, drawn from one seed per case. Each model build first runs the
 generator with ``--check`` and fails if a committed case differs from it. The

@@ -227,7 +227,11 @@
       $fatal(1, "FAIL tb_top: unknown planted fault %s", plant);
   endtask
 
-  function automatic real max_of(input real values [$]);
+  // Icarus 13 crashes on a queue that lives in an automatic task or function
+  // and passes no queue as an argument, so the routines below that hold or
+  // take a queue are static (each one is called from one process at a time)
+  // and the long runs stop at once under Icarus instead of using empty queues.
+  function real max_of(input real values [$]);
     real result;
     result = values[0];
     foreach (values[i])
@@ -236,7 +240,7 @@
     return result;
   endfunction
 
-  function automatic real min_of(input real values [$]);
+  function real min_of(input real values [$]);
     real result;
     result = values[0];
     foreach (values[i])
@@ -245,7 +249,7 @@
     return result;
   endfunction
 
-  function automatic real mean_of(input real values [$]);
+  function real mean_of(input real values [$]);
     real total;
     total = 0.0;
     foreach (values[i])
@@ -254,7 +258,7 @@
   endfunction
 
   // figures and the long tests' own checks
-  task automatic long_end();
+  task long_end();
     logic [31:0] value;
     realtime     first_sof, last_sof, span, last_complete, drained;
     real         latency [$];
@@ -267,6 +271,13 @@
     int          frames, burst_last, previous;
     logic [127:0] record;
 
+`ifdef __ICARUS__
+    $fatal(1, "FAIL tb_top: the long-run figures pass queues, which Icarus 13 does not; run them in Verilator");
+`endif
+    latency.delete();
+    input_cycles.delete();
+    spacing.delete();
+    empty_cycles.delete();
     ring_watch = 1'b0;
     frames = fh_frames[0];
     for (int lane = 1; lane < 4; lane++)

@@ -649,8 +649,11 @@
   // entries may be closer than 5 clk_core cycles (16 source cycles are 5.3 or
   // more clk_core cycles). Found by a search over every cut, since a run may
   // hold the same event twice.
-  task automatic check_merge(input string domain, input int low, input int width,
-                             input longint source_cycle [$], input logic [23:0] source_bits [$]);
+  // Static, like the other routines here that hold or take a queue: Icarus 13
+  // crashes on a queue in an automatic task and passes no queue argument, so
+  // the runs that use them stop at once under Icarus.
+  task check_merge(input string domain, input int low, input int width,
+                   input longint source_cycle [$], input logic [23:0] source_bits [$]);
     int          entry_index [$];
     logic [23:0] entry_bits [$];
     bit          reach [];
@@ -661,6 +664,11 @@
     logic [23:0] mask;
     logic [23:0] run;
 
+`ifdef __ICARUS__
+    $fatal(1, "FAIL tb_top: the trace merge check passes queues, which Icarus 13 does not; run it in Verilator");
+`endif
+    entry_index.delete();
+    entry_bits.delete();
     mask = 24'(((1 << width) - 1) << low);
     for (int i = 0; i < trace_count; i++)
       if ((trace_entries[i][23:0] & mask) != 24'd0) begin
@@ -740,7 +748,7 @@
     write_reg(RPT_CTRL, 32'h1);
   endtask
 
-  task automatic trace_switch_check();
+  task trace_switch_check();
     logic [31:0] value;
     int          first_full;
     int          first_taken;
@@ -827,6 +835,7 @@
     // events of the other domains
     begin
       logic [23:0] bits [$];
+      bits.delete();
       foreach (sdram_event_bits[k]) bits.push_back(24'(sdram_event_bits[k]) << 16);
       check_merge("clk_sdram", 16, 6, sdram_event_cycle, bits);
       bits.delete();
@@ -853,7 +862,7 @@
     start_capture(stored_slots);
   endtask
 
-  task automatic trace_starved_check();
+  task trace_starved_check();
     logic [31:0] value;
     int          abort;
     int          start;
@@ -865,6 +874,7 @@
     bit          header_seen;
     bit          open_occasions [$];
 
+    open_occasions.delete();
     trace_stop_and_read("starved run");
     if (has_plant("starved_late")) begin
       abort = entry_of(EV_ABORTED, 0);
@@ -1114,7 +1124,7 @@
 
   // As check_record_times, with the first accepted record of the trace being
   // record `first_record` of the run.
-  task automatic check_record_times_from(input int first_entry, input int first_record);
+  task check_record_times_from(input int first_entry, input int first_record);
     longint first_copy [$];
     longint last_copy [$];
     first_copy = record_first_cycle;
