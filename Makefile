@@ -5,7 +5,7 @@ PYTHON      ?= /usr/bin/python3
 BUILD       ?= build
 TOP         := prach_top
 
-.PHONY: all test ci release model help
+.PHONY: all test ci release release-record model help
 all: test
 
 -include mk/*.mk
@@ -20,6 +20,11 @@ test ci:
 # full-size runs, outside CI
 release:
 	$(PYTHON) flow/stages.py release
+
+# the record of the last make release, from build/stages/release.out and the files its stages wrote
+release-record:
+	$(PYTHON) flow/release_record.py --stages-output build/stages/release.out --build build \
+	  --out build/stages/release.md
 
 help:
 	@echo "make test      lint, model tests, short simulations, synthesis and packing (CI)"

@@ -95,6 +95,20 @@ def main():
     stages = STAGES[sys.argv[1]]
     known = read_known({name for group in STAGES.values() for name in group})
     os.makedirs(LOG_DIR, exist_ok=True)
+    # what is printed also goes to build/stages/<group>.out, which flow/release_record.py reads
+    summary = open(os.path.join(LOG_DIR, sys.argv[1] + ".out"), "w")
+
+    def say(text, flush=True):
+        print(text, flush=flush)
+        summary.write(text + "\n")
+        summary.flush()
+
+    try:
+        commit = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"], capture_output=True,
+                                text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        commit = "unknown"
+    say(f"commit {commit}")
 
     results = {}
     done = {name: threading.Event() for name in stages}
@@ -111,12 +125,12 @@ def main():
         log = os.path.join(LOG_DIR, name + ".log")
         if blocked:
             with lock:
-                print(f"== {name}: FAIL, not run because {', '.join(blocked)} failed", flush=True)
+                say(f"== {name}: FAIL, not run because {', '.join(blocked)} failed", flush=True)
             results[name] = False
             done[name].set()
             return
         with lock:
-            print(f"== {name}: start at {time.time() - start_all:.0f} s", flush=True)
+            say(f"== {name}: start at {time.time() - start_all:.0f} s", flush=True)
         start = time.time()
         with open(log, "w") as handle:
             status = subprocess.run(["make", "--no-print-directory", name] + extra,
@@ -125,13 +139,13 @@ def main():
         results[name] = status == 0
         with lock:
             if status == 0:
-                print(f"== {name}: pass in {seconds:.0f} s", flush=True)
+                say(f"== {name}: pass in {seconds:.0f} s", flush=True)
             else:
                 note = f", listed as a known issue: {known[name]}" if name in known else ""
-                print(f"== {name}: FAIL in {seconds:.0f} s{note}; last lines of {log}:", flush=True)
+                say(f"== {name}: FAIL in {seconds:.0f} s{note}; last lines of {log}:", flush=True)
                 with open(log) as handle:
                     for line in handle.readlines()[-30:]:
-                        print("   " + line.rstrip())
+                        say("   " + line.rstrip())
         done[name].set()
 
     threads = [threading.Thread(target=run, args=(name,)) for name in stages]
@@ -145,13 +159,13 @@ def main():
     failed = [name for name in stages if not results[name] and name not in known]
     for name in known:
         if name in passed:
-            print(f"note: {name} is listed as a known failure but passed; remove it from {KNOWN_FILE}")
+            say(f"note: {name} is listed as a known failure but passed; remove it from {KNOWN_FILE}")
     if expected:
-        print("known failures: " + ", ".join(expected))
+        say("known failures: " + ", ".join(expected))
     if failed:
-        print("unexpected failures: " + ", ".join(failed))
-    print(f"total {time.time() - start_all:.0f} s")
-    print(f"{len(passed)} passed, {len(failed) + len(expected)} failed")
+        say("unexpected failures: " + ", ".join(failed))
+    say(f"total {time.time() - start_all:.0f} s")
+    say(f"{len(passed)} passed, {len(failed) + len(expected)} failed")
     sys.exit(1 if failed else 0)
 
 

@@ -46,6 +46,7 @@ Full-size runs are outside CI:
 
 ```
 make release        # every full-size run below, the four place-and-route seeds and their checks
+make release-record # the record of the last make release (build/stages/release.md), from its logs
 make model          # the slot-ring protocol models (rumur), with liveness
 make pnr            # one place and route on the committed seed (flow/seed.txt)
 make pnr-seeds      # the committed seed and three others, hold checked, judged as a release
