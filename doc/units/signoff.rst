@@ -18,7 +18,7 @@ that it must catch. The results are kept in ``runs/coverage.md``,
      - core testbench on the five CI cases, short top-level suite, Verilator with ``--coverage-line``
      - about 7 minutes
    * - ``make netlist-smoke``
-     - synthesis, gate-level build, normal traffic on the netlist with its reports and three stage files compared, and two runs with a stuck-at fault
+     - synthesis, gate-level build, normal traffic on the netlist with its reports and all six stage files compared, and two runs with a stuck-at fault
      - see the run record
    * - ``make four-state``
      - Icarus run of the chip from power-up to the end of SDRAM initialisation, and the same run with a planted X
@@ -55,8 +55,18 @@ Gate-level smoke test
 ---------------------
 
 ``tb/signoff/netlist.tcl`` sources ``flow/synth.tcl`` with the flow's source
-list, so the netlist is the one that the flow places, and then writes it with
-``write_verilog -noattr``. The netlist is flat.
+list and writes the result with ``write_verilog -noattr``. The netlist is
+flat. It differs from the one that the flow places in one respect: the build
+first lists the core nets that the testbench's probes read
+(``netlist_tb.py --list-probes``, 49 nets) and passes the list in
+``KEEP_NETS``, and ``flow/synth.tcl`` sets the ``keep`` attribute on each of
+them before mapping. The flow's own synthesis never sets ``KEEP_NETS``.
+Without it, ABC may merge a probed flip-flop with an equivalent one and leave
+the probe's name as a declaration without a driver: on commit e2d8b12 the
+occasion-start net ``u_core.occ_start`` kept its name but no driver, the
+probe read 0 and every netlist run stopped at the check that an occasion has
+started, while the core itself processed the slot (its correlator, IFFT and
+profile outputs equalled the model's as far as the run went).
 
 The cells come from two places:
 
@@ -86,8 +96,9 @@ The Yosys library lacks three models that the run needs:
   RAM would read 0. ``tb/signoff/DP16KD.sv`` models the modes that synth_ecp5
   uses: widths 1 to 18 on either port, the 36-bit mode with the write on port A
   (byte enables on ADA3 to ADA0) and the read on port B (DOB high, DOA low), the
-  read-before-write and normal write modes, INITVAL contents, no output
-  register. It stops the run on a mode it does not model.
+  read-before-write and normal write modes, INITVAL contents, and the output
+  register (REGMODE OUTREG, used by the lane FIFOs and the bridge's metadata
+  RAM). It stops the run on a mode it does not model.
 * TRELLIS_IO compares T with z, which Verilator cannot build at the top level.
   ``tb/signoff/TRELLIS_IO.sv`` drives an output pad at all times and never an
   input pad.
@@ -99,20 +110,22 @@ The top-level testbench reads stage probes inside the core and forces reset
 synchronizer inputs. ``tb/signoff/netlist_tb.py`` writes a copy of
 ``tb/top/tb_top.sv`` for the netlist. It inlines the include files and points
 every core probe at the net of the same name in the flat netlist (for example
-``u_dut.\u_core.u_back.u_ifft.out_valid``), because synthesis keeps the names of the
-nets that survive. A probe whose net was removed or merged reads a zero in
+``u_dut.\u_core.u_back.u_ifft.out_valid``). It reads the JSON netlist as well
+and takes a name only if every bit of the net has a driver (a cell output, an
+input port or a constant). A probe whose net has none reads a zero in
 ``tb/signoff/netlist_probes.sv``, and the reset forces use its constant
-signals. The script lists every probe that reads zero and fails if any other
-reference into the chip remains.
+signals. The script lists every probe that reads zero, fails if one of the
+listed probe nets (``--require-listed``) has no driver, and fails if any other
+reference into the chip remains. Run on the netlist of commit e2d8b12, which
+was synthesized without ``KEEP_NETS``, it fails and names 13 probe nets
+without a driver, ``u_core.occ_start`` among them.
 
 The test ``netlist_smoke`` runs ``+test=normal`` on model case ``top_n16``,
 checks the reports with ``check_reports.py`` with no allowance, as in the RTL
-run, and compares corr.hex, ifft.hex, profile.hex and reports.hex with the
-model. lanes.hex, floor.hex and cand.hex are not compared: core_back leaves the
-floor's bank, beam and threshold and the candidate's neighbour powers
-unconnected, so synthesis removes them, and two lane drain probes are merged
-into other nets. The testbench's own checks (registers, RECORDS_SENT, receiver
-and USB errors, SDRAM protocol) apply unchanged.
+run, and compares all six stage files (corr.hex, lanes.hex, ifft.hex,
+profile.hex, floor.hex, cand.hex) and reports.hex with the model, as the RTL
+test top_normal does. The testbench's own checks (registers, RECORDS_SENT,
+receiver and USB errors, SDRAM protocol) apply unchanged.
 
 Two faults are planted with a ``force`` on a netlist net. Each net must have a
 driver and readers in the netlist, because a force on a name that synthesis
