@@ -34,7 +34,7 @@ Make targets
      - about 40 seconds
    * - ``make tb-top-short``
      - top-level suite on short slots, Verilator (``TBTOP_ICARUS=1`` adds an Icarus run of every test, ``TBTOP_ICARUS=1 TBTOP_ONLY=_icarus`` runs only those)
-     - about 5 minutes with ``TBTOP_JOBS=6``, Icarus 16 to 53 minutes per test
+     - about 5 minutes with ``TBTOP_JOBS=6``, Icarus 16 to 60 minutes per test on an idle machine, with a wall-clock limit of 3 hours per test
    * - ``make tb-top-full``
      - top-level run of one full-size slot, outside CI
      - see the run record
