@@ -24,7 +24,7 @@ release:
 # the record of the last make release, from build/stages/release.out and the files its stages wrote
 release-record:
 	$(PYTHON) flow/release_record.py --stages-output build/stages/release.out --build build \
-	  --out build/stages/release.md
+	  --out build/stages/release.md --picture build/stages/release-placement.png
 
 help:
 	@echo "make test      lint, model tests, short simulations, synthesis and packing (CI)"

@@ -21,7 +21,7 @@ STAGE_LINES = {
     "model-murphi-plant": [r"^murphi \S+: (planted fault caught|FAIL).*"],
     "model-murphi-liveness": [r"^murphi \S+: (pass|planted fault caught|FAIL).*"],
     "tb-core-full": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*", r"^\d+ passed, \d+ failed"],
-    "tb-bridge-full": [r"^\d+ passed, \d+ failed"],
+    "tb-bridge-full": [r"^tb_bridge: (high water|longest stall).*", r"^\d+ passed, \d+ failed"],
     "tb-top-full": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*"],
     "tb-top-long": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*"],
     "tb-top-stream": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*"],
@@ -31,11 +31,19 @@ STAGE_LINES = {
     "coverage": [r"^coverage: (PASS|FAIL) line coverage.*"],
     "four-state": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*"],
     "logic-depth": [r"^logic-depth: .* endpoints over \d+ levels.*"],
-    "netlist-smoke": [r"^netlist_tb: .*", r"^\[\d+/\d+\] \S+ (PASS|FAILED).*", r"^\d+ passed, \d+ failed"],
+    "netlist-smoke": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*", r"^\d+ passed, \d+ failed"],
     "hold-plant": [r"^hold-plant: .*"],
     "io-budget-check": [r"^io-budget-check: .*"],
     "crossings": [r"^crossings: (PASS|FAIL).*"],
     "io-regs": [r"^check_io_regs: .*"],
+}
+
+# lines copied from other files of the build folder, after the stage's own lines
+FILE_LINES = {
+    "netlist-smoke": [
+        ("signoff/logs/build_netlist.log", [r"^netlist_tb: .*"]),
+        ("signoff/logs/netlist_smoke.log", [r"^check_reports: .*", r"^compare.*"]),
+    ],
 }
 
 # long-run tests and the figures copied from their figures.txt
@@ -119,6 +127,7 @@ def main():
     parser.add_argument("--build", default="build", help="build folder of the run")
     parser.add_argument("--title", default="Release run")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--picture", help="copy the committed seed's placement picture here and name it")
     args = parser.parse_args()
 
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -155,6 +164,9 @@ def main():
             continue
         source = os.path.join(logs, name + ".log")
         lines = copied_lines(read(source), STAGE_LINES[name], source)
+        for path, patterns in FILE_LINES.get(name, []):
+            path = os.path.join(args.build, path)
+            lines += ["", "# from %s" % os.path.relpath(path, args.build)] + copied_lines(read(path), patterns, path)
         out += ["### %s" % name, "", "```"] + lines + ["```", ""]
 
     out += ["## Long runs", "",
@@ -189,6 +201,14 @@ def main():
     out += ["```"] + copied_lines(report, [r"^  (TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL|IOLOGIC|SIOLOGIC): .*"],
                                   source) + ["```", ""]
     out += ["Worst path per clock:", ""] + table_after(report, "| From | To | Total (ns)", source) + [""]
+    if args.picture:
+        picture = os.path.join(args.build, "flow", "seed1", "placement.png")
+        with open(picture if os.path.isfile(picture) else fail("%s not found" % picture), "rb") as source_file:
+            data = source_file.read()
+        with open(args.picture, "wb") as target_file:
+            target_file.write(data)
+        out += ["Placement of the committed seed (build/flow/seed1/placement.png): %s" %
+                os.path.relpath(args.picture, os.path.dirname(os.path.abspath(args.out))), ""]
 
     source = os.path.join(logs, "utilisation-units.log")
     units = read(source)

@@ -17,7 +17,7 @@ SAMPLE = {
     "model-murphi-plant": ["murphi plant_rewind: planted fault caught: release"],
     "model-murphi-liveness": ["murphi live_mode: pass, 2147855 states"],
     "tb-core-full": ["[1/1] core_full_n251_smooth PASS, passed (4.8 s)", "1 passed, 0 failed"],
-    "tb-bridge-full": ["14 passed, 0 failed"],
+    "tb-bridge-full": ["tb_bridge: high water, replay FIFO 2029, lane FIFO 98", "14 passed, 0 failed"],
     "tb-top-full": ["[1/1] top_full_n251 PASS, passed (41.4 s)"],
     "tb-top-long": ["[1/1] top_trace_wrap PASS, passed (556.4 s)"],
     "tb-top-stream": ["[1/2] top_long_stream_fast PASS, passed (667.8 s)"],
@@ -27,8 +27,7 @@ SAMPLE = {
     "coverage": ["coverage: PASS line coverage 96.7 % (3328 of 3440), target 90.0 %"],
     "four-state": ["[1/2] four_state PASS, passed (163.2 s)"],
     "logic-depth": ["logic-depth: clk_sdram endpoints over 5 levels: 25"],
-    "netlist-smoke": ["netlist_tb: 49 probe nets read from the netlist",
-                      "[1/5] netlist_smoke PASS, passed (104.5 s)", "5 passed, 0 failed"],
+    "netlist-smoke": ["[1/5] netlist_smoke PASS, passed (104.5 s)", "5 passed, 0 failed"],
     "hold-plant": ["hold-plant: caught at x slack -2.641"],
     "io-budget-check": ["io-budget-check: PASS, every row within 0.01 ns of the run"],
     "crossings": ["crossings: PASS (584 crossing pins in 35 rows)"],
@@ -51,6 +50,10 @@ def make_run(root, drop_line=None, drop_stage_result=None, drop_figures=None, co
     for name, lines in SAMPLE.items():
         lines = [line for line in lines if line != drop_line]
         (build / "stages" / (name + ".log")).write_text("\n".join(lines) + "\n")
+    (build / "signoff" / "logs").mkdir(parents=True)
+    (build / "signoff" / "logs" / "build_netlist.log").write_text("netlist_tb: 50 probe nets read from the netlist\n")
+    (build / "signoff" / "logs" / "netlist_smoke.log").write_text(
+        "check_reports: PASS\n" + ("" if drop_line == "compare: PASS 7 files" else "compare: PASS 7 files\n"))
     for target, test in release_record.LONG_RUNS:
         if test == drop_figures:
             continue
@@ -107,3 +110,10 @@ def test_dirty_tree_fails(tmp_path):
     result = run(tmp_path, build)
     assert result.returncode != 0
     assert "uncommitted changes" in result.stderr
+
+
+def test_missing_line_of_another_file_fails(tmp_path):
+    build = make_run(tmp_path, drop_line="compare: PASS 7 files")
+    result = run(tmp_path, build)
+    assert result.returncode != 0
+    assert "netlist_smoke.log" in result.stderr

@@ -69,41 +69,57 @@ make utilisation-units  # utilisation per unit with the hierarchy kept
 Build outputs go to build/. Every result can be rebuilt from the committed
 files with `make release`.
 
+## Release 1.0
+
+Release 1.0 is commit da0b196. `make release` ran to its end on it as one
+command, from a clean checkout with an empty build folder, in 4,282 s
+(1.2 h) with its 25 stages side by side: 25 of 25 stages passed
+(runs/release-1.0.md, written by `make release-record`). Every figure in the
+status table below comes from that run unless its line names another run.
+
+Met: every clock of the full design with hold on the committed seed and two
+others, the statistics targets at 251 bins, every slot of the streaming,
+burst and switch runs equal to the model, line coverage 96.7 %, the
+gate-level smoke test with all stage files and both planted faults, the
+protocol models with liveness, four-state start-up, the interface budgets.
+Open: the known issues below, among them seed 3's clk_sdram miss, two units
+above their LUT estimates, the threshold at short occasions and the second
+candidate per beam, which is not built.
+
 ## Status
 
-Figures below come from the runs named in each line. The release stages were
-run one by one from a clean checkout of commit e2d8b12 with an empty build
-folder (known issue 3); the place-and-route, hold and interface figures come
-from that run, whose RTL, constraints and flow are those of commit 62e2a99
-(runs/pnr-closure.md). The CI figures come from the commit that carries this
-README.
+Figures below come from the release run of commit da0b196 (runs/release-1.0.md)
+where a line names no other run. The CI figures come from the commit that
+carries this README.
 
 | Target | Result | Run |
 |---|---|---|
-| every clock met in the full design, hold too, on the committed seed and at least one other, all four reported without allow-fail | met on commits 62e2a99 and e2d8b12: seeds 1 (committed), 2 and 4 meet every clock; seed 3 misses clk_sdram at 140.9 MHz. Seed 1: clk_fh 170.5 of 150, clk_sdram 157.5 of 143, clk_rpt 172.5 of 150, usb_clk 127.0 of 100, clk_core 87.7 of 50 MHz; eclk_fh has no fabric path | runs/pnr-closure.md |
-| hold on every seed | met: worst slack 0.359 ns on all four seeds, 61,728 endpoints each; 48 endpoints per seed in two classes unchecked (known issue 2); the check fails on a planted 3 ns late clock | runs/pnr-closure.md, runs/hold-64ca41a.md |
-| clock crossings and I/O registers in the routed design | met on seed 1: 584 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.16 to 1.87 ns from fabric flop to pad | make crossings, make io-regs |
-| interface budgets with routed figures | met: SDRAM write 1.76 ns setup, 1.01 ns hold; read capture at 20/32 1.19 ns setup, 1.51 ns hold after jitter; USB 1.75 ns; report link eye 3.0 ns; the 20 routed rows equal the committed seed's run, the rest marked as assumed | doc/specification.rst, make io-budget-check |
-| false alarms under 0.1 % per beam per slot over 10,000 noise-only slots | met at N = 251, again on commit e2d8b12: 115 in 320,000 beam-slots, 0.036 %, 95 % upper bound 0.042 %; at N = 170 and 200 too, not at N = 155 or below with the same noise level (known issue 5) | runs/stats-noise.md, runs/stats-lengths.md |
-| duplicates under 1 % of detected users | met at N = 251, again on commit e2d8b12: 11 of 64,863, 0.017 %, 95 % upper bound 0.028 %; at N = 139 and 64 too, not at N = 16 | runs/stats-users.md, runs/stats-lengths.md |
+| every clock met in the full design, hold too, on the committed seed and at least one other, all four reported without allow-fail | met on commit da0b196 (release), as on 62e2a99 and e2d8b12: seeds 1 (committed), 2 and 4 meet every clock; seed 3 misses clk_sdram at 140.9 MHz. Seed 1: clk_fh 170.5 of 150, clk_sdram 157.5 of 143, clk_rpt 172.5 of 150, usb_clk 127.0 of 100, clk_core 87.7 of 50 MHz; eclk_fh has no fabric path | runs/release-1.0.md, runs/pnr-closure.md |
+| hold on every seed | met on commit da0b196 (release): worst slack 0.359 ns on all four seeds, 61,728 endpoints each; 48 endpoints per seed in two classes unchecked (known issue 2); the check fails on a planted 3 ns late clock | runs/release-1.0.md, runs/pnr-closure.md, runs/hold-64ca41a.md |
+| clock crossings and I/O registers in the routed design | met on commit da0b196 (release), seed 1: 584 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.16 to 1.87 ns from fabric flop to pad | runs/release-1.0.md |
+| interface budgets with routed figures | met on commit da0b196 (release): SDRAM write 1.76 ns setup, 1.01 ns hold; read capture at 20/32 1.19 ns setup, 1.51 ns hold after jitter; USB 1.75 ns; report link eye 3.0 ns; the 20 routed rows equal the committed seed's run, the rest marked as assumed | runs/release-1.0.md, doc/specification.rst |
+| false alarms under 0.1 % per beam per slot over 10,000 noise-only slots | met at N = 251 on commit da0b196 (release): 115 in 320,000 beam-slots, 0.036 %, 95 % upper bound 0.042 %; at N = 170 and 200 too, not at N = 155 or below with the same noise level (known issue 4) | runs/release-1.0.md, runs/stats-noise.md, runs/stats-lengths.md |
+| duplicates under 1 % of detected users | met at N = 251 on commit da0b196 (release): 11 of 64,863, 0.017 %, 95 % upper bound 0.028 %; at N = 139 and 64 too, not at N = 16 | runs/release-1.0.md, runs/stats-users.md, runs/stats-lengths.md |
 | RTL matches the model on every test slot | met on the core bench (5 short cases, 4 stall settings each, and the 251-bin slot), the top-level suite and the long runs | tb-core, tb-core-full, tb-top-short, runs/full-length.md |
 | relock within 20 slots without host action | met: 1.43 slots in tb-fh at +-100 ppm | tb-fh |
 | lane skew up to four bit times and +-100 ppm | met in tb-fh, the top-level drift tests and the streaming runs | tb-fh, top_drift_*, runs/full-length.md |
-| SDRAM efficiency and queue depths (R7) | met: replay FIFO high water 2,029 of 2,048 at full rate, core stalls at most 5 cycles at 70 % | tb-bridge-full |
-| 20 stored slots of 40 in streaming capture at +-100 ppm, four bit times of skew, SDRAM throttled to 70 % | met on commit e2d8b12: every report equal to the model's, 1.542 Gb/s of payload, 23.8 M SDRAM words written and read per second, measured SDRAM efficiency 67.3 %, 0.643 ms of core input per slot, 835 us mean slot-to-report latency, replay FIFO high water 2,025 | runs/full-length.md |
-| burst of 250 or more slots captured without a gap, then replayed | met on commit e2d8b12: 256 slots in one burst at +100 ppm, then 24 streaming slots, every report of the 268 stored slots equal to the model's, ring high water 59, burst drained 37.2 ms after its capture | runs/full-length.md |
-| burst, then streaming, without a host reset | met on commit e2d8b12: 16-slot burst then 20 streaming slots, 26 stored slots equal to the model's | runs/full-length.md |
-| full-size slot (251 bins) through the whole chip against the model | met: reports and every stage dump match | make tb-top-full |
+| SDRAM efficiency and queue depths (R7) | met on commit da0b196 (release): replay FIFO high water 2,029 of 2,048 at full rate, core stalls at most 5 cycles at 70 % | runs/release-1.0.md (build/stages/tb-bridge-full.log), make tb-bridge-full |
+| 20 stored slots of 40 in streaming capture at +-100 ppm, four bit times of skew, SDRAM throttled to 70 % | met on commit da0b196 (release): every report equal to the model's, 1.542 Gb/s of payload, 23.8 M SDRAM words written and read per second, measured SDRAM efficiency 67.3 %, 0.643 ms of core input per slot, 835 us mean slot-to-report latency, replay FIFO high water 2,025 | runs/release-1.0.md, runs/full-length.md |
+| burst of 250 or more slots captured without a gap, then replayed | met on commit da0b196 (release): 256 slots in one burst at +100 ppm, then 24 streaming slots, every report of the 268 stored slots equal to the model's, ring high water 59, burst drained 37.2 ms after its capture | runs/release-1.0.md, runs/full-length.md |
+| burst, then streaming, without a host reset | met on commit da0b196 (release): 16-slot burst then 20 streaming slots, 26 stored slots equal to the model's | runs/release-1.0.md, runs/full-length.md |
+| the long runs' checks catch planted faults | met on commit da0b196 (release): 6 of 6 caught (slot dropped, late weight switch, clock gap, SDRAM efficiency, burst length, a checker that loses a slot) | runs/release-1.0.md, make tb-top-long-plant |
+| trace ring wraps | met on commit da0b196 (release): top_trace_wrap passed | runs/release-1.0.md, make tb-top-long |
+| full-size slot (251 bins) through the whole chip against the model | met on commit da0b196 (release): reports and every stage dump match | runs/release-1.0.md, make tb-top-full |
 | no transfer taken while the logic behind a port is in reset, access in the first cycle after each reset | met: USB word offered from the first usb_clk edge and around five host resets taken exactly once; first-cycle accesses after the clk_sdram, clk_core, clk_rpt and clk_host resets | top_usb_power_up, top_usb_host_reset, top_reset_* |
 | broadcast and lanes out of context at 67 MHz | met: 85.5 and 89.1 MHz | runs/ooc-lanes.md |
 | core back end out of context at 67 MHz | met: 98.4 and 104.3 MHz | runs/ooc-coreback.md |
 | receiver logic out of context at 200 MHz, receiver control at 190 MHz | met: 260.8, 263.6 and 263.0 MHz; 267.5, 240.7 and 283.2 MHz on seeds 1 to 3 | runs/ooc-fh.md |
 | host port at 133 MHz, report link at 200 MHz out of context | met: 266 to 287 MHz and 270 to 331 MHz on seeds 1 to 3 | runs/ooc-host.md |
 | bridge out of context at 190 MHz | met: 222.3, 217.7 and 216.6 MHz on seeds 1 to 3 | runs/ooc-bridge.md |
-| slot-ring protocol models | pass on commit e2d8b12: three ring runs and the pipeline run (149 s, the longest), and liveness (the ring can drain) on the three ring sizes; every planted fault caught | make model, doc/units/bridge.rst |
-| RTL line coverage of 90 % under the CI testbenches | met on commit e2d8b12: 96.7 % (3,328 of 3,440 lines), no unit below 94.9 %, no file below 86 % | runs/coverage.md |
-| no unknown control output after reset (Icarus, four-state) | met, last rerun on commit e2d8b12 with its planted fault caught | runs/four-state.md, make four-state |
-| smoke test on the synthesized netlist | not met on commit 9f8f0bb: the netlist runs stop with no occasion started in the core (known issue 3); it last passed on commit fc865ad's RTL, where a stuck record bit and a stuck correlator bit were caught | runs/netlist-smoke.md |
+| slot-ring protocol models | pass on commit da0b196 (release): three ring runs and the pipeline run (136 s, the longest), and liveness (the ring can drain) on the three ring sizes; every planted fault caught | runs/release-1.0.md, make model, doc/units/bridge.rst |
+| RTL line coverage of 90 % under the CI testbenches | met on commit da0b196 (release): 96.7 % (3,328 of 3,440 lines), no unit below 94.9 %, no file below 86 % | runs/release-1.0.md, runs/coverage.md |
+| no unknown control output after reset (Icarus, four-state) | met on commit da0b196 (release), its planted fault caught | runs/release-1.0.md, runs/four-state.md, make four-state |
+| smoke test on the synthesized netlist | met on commit da0b196 (release): 3 slots, reports and all six stage files equal the model's; a stuck correlator bit and a stuck record bit caught | runs/release-1.0.md, runs/netlist-smoke.md |
 | every port on its pin and I/O standard | met: pin check on the synthesized netlist | make pin-check, doc/pins.rst |
 
 ## Known issues
@@ -111,7 +127,8 @@ README.
 Each item is a missed target, a failing test or a part not yet built, with its
 reason.
 
-1. Seed 3 of commit 62e2a99 misses clk_sdram (140.9 MHz against 143) on the
+1. Seed 3 misses clk_sdram (140.9 MHz against 143) on commits 62e2a99 and
+   e2d8b12 and in the release run of da0b196, on the
    clk_sdram register target's address decode, five LUTs from its address
    register to its write strobe. The committed seed and two others meet every
    clock. In the synthesized netlist 25 clk_sdram endpoints are at six LUT
@@ -125,73 +142,68 @@ reason.
    write, for which the SDF has no arcs, and eclk_fh has no path that nextpnr
    times. The interface budgets keep assumed board, package and data sheet
    figures, each marked with its source.
-3. `make release` has not yet run to its end as one command, so no release is
-   named. Its stages were run one by one from a clean checkout of commit
-   e2d8b12 with an empty build folder, and each passed except these:
-   `make netlist-smoke` did not build there, because the long and trace
-   tests' monitors of RTL nets had reached the netlist bench; with that fixed
-   (commit 9f8f0bb) it builds, but every netlist run stops with no occasion
-   started in the core, while the same test passes in RTL simulation. The
-   cause was not found (runs/netlist-smoke.md), so the gate-level smoke test
-   fails on this design. `make tb-top-long-plant` was not run.
-4. The fronthaul receiver (3,774 LUT4 equivalents with the hierarchy kept) and
+3. The fronthaul receiver (3,774 LUT4 equivalents with the hierarchy kept) and
    the beam IFFT and power unit (5,484) are above the requirements' estimates
-   of 2,400 and 3,800 (runs/utilisation-units.md, commit e2d8b12). The
+   of 2,400 and 3,800 (runs/utilisation-units.md, release run of
+   commit da0b196). The
    table's figures are estimates and nothing was trimmed.
-5. The calibrated THRESHOLD 4000 holds for occasions of 170 bins and more at
+4. The calibrated THRESHOLD 4000 holds for occasions of 170 bins and more at
    the calibration's noise level, and for shorter occasions only while the
    noise per I and Q is at least 26 sqrt(251 / N), because the floor is
    truncated. At N = 16 the duplicates reach 1.86 % (bound 2.00 %), because the
    merge compares cells within one cell of each other while noise moves a
    short occasion's peak by two (runs/stats-lengths.md).
-6. The bit-exact model does not model resets, the replayed flag, a full ring,
+5. The bit-exact model does not model resets, the replayed flag, a full ring,
    aborted slots or clock loss. The tests of those cases check the rules of the
    specification (flags, counts, no loss) and compare every slot that is not
    damaged with the model.
-7. A reset of clk_rpt alone loses the records queued in the report FIFO (up to
+6. A reset of clk_rpt alone loses the records queued in the report FIFO (up to
    512 words), as the specification states. The next SLOT record releases the
    slots before it.
-8. The slot-ring models bound the lane skew and assume that a radio slot starts
+7. The slot-ring models bound the lane skew and assume that a radio slot starts
    only after the writer has taken the previous one. Two of their cases are not
    yet bridge bench cases: an SOF that arrives a whole frame late (the bridge
    closes the slot as damaged and opens a second damaged slot with the same
    number) and a clk_fh reset before a lane has joined.
-9. The whole-chip suite in Icarus was run again on commit 11977c9, after the
-   trace event fix: 7 of 17 tests passed and none failed before the runs were
-   stopped; the other ten, with top_trace_events_icarus, did not finish
-   (runs/icarus-top.md). The receiver lock fix that followed (an unknown sync
-   header counted as good in four-state simulation) has run in the receiver
-   bench in Icarus, not in the whole-chip suite.
-10. The netlist smoke test does not compare the lanes, floor and cand stage
-    files, because synthesis removes some of their fields and merges two lane
-    probes into other nets. Its build takes about 50 minutes.
-11. Trace: TRACE_POST 0 is not tested; events 8, 15, 18 and 19 are not
+8. The whole-chip suite in Icarus ran again on commit acf6238, after a fault
+   of the testbench that made every Icarus run crash at start (a queue in
+   an automatic task, since commit ae86323) was fixed. Of 17 tests, 9 passed
+   and 5 ran past their 1-hour wall-clock limit while `make release` loaded
+   the machine; those 5 are being run again with a 3-hour limit, and the last
+   3 had not ended when this README was written (runs/icarus-top.md).
+9. The gate-level smoke test simulates a netlist synthesized with the `keep`
+   attribute on the 49 core nets that the testbench probes, so it is not
+   byte-equal to the netlist that the flow places; without it, ABC left
+   probed names without a driver (runs/netlist-smoke.md). It runs one
+   normal-traffic test, and its build takes about 33 minutes (1,995 s in the
+   release run).
+10. Trace: TRACE_POST 0 is not tested; events 8, 15, 18 and 19 are not
     provoked by any test; a starvation between slots does not end the core's
     lock, so event 13 fires again only after an abort or a reset.
-12. The long runs compare reports only, not stage files; the burst was not
+11. The long runs compare reports only, not stage files; the burst was not
     run at -100 ppm or with the SDRAM throttled; in streaming capture the
     throttled SDRAM is never saturated; SLOTS_DROPPED, RELEASE_ERRORS and
     SLOTS_ABORTED are printed but not checked.
-13. The second candidate per beam and the noise floor averaged over two slots,
+12. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
-14. The place and route needs flow/floorplan.py. Without bound block RAMs the
+13. The place and route needs flow/floorplan.py. Without bound block RAMs the
     static placer never legalizes them, and the heap placer packs the design
     into 60 % of the die, where router2 cannot resolve the congestion. The
     static placer's final legalization stalled on some seeds of earlier
     commits (runs/pnr-full.md); the cause was not proven.
-15. A REFRESH_INTERVAL above 2,047 wraps the bridge's 11-bit refresh timer and
+14. A REFRESH_INTERVAL above 2,047 wraps the bridge's 11-bit refresh timer and
     shortens the interval without an error.
-16. Behaviour that the specification states but a user may not expect: slots
+15. Behaviour that the specification states but a user may not expect: slots
     missed during a clk_sdram reset are not flagged as a gap; a domain reset
     between a write and its acknowledge makes the write execute again; host
     words sent behind a RESET_CTRL write of the host port are dropped until
     its status word returns; a trace read while capture runs returns
     0xDEADDEAD without an error bit; unaligned addresses read as the aligned
     address in some windows and as 0 in others.
-17. constraints/prach.lpf sets no termination on the LVDS inputs, and whether
+16. constraints/prach.lpf sets no termination on the LVDS inputs, and whether
     the board needs external 100 ohm resistors was not checked against the
     device documentation. sd_dq[31] sits in bank 0, apart from the other dq
     pins in bank 7.
-18. The FIFO bench does not check rd_count against the true fill, and the
+17. The FIFO bench does not check rd_count against the true fill, and the
     planted loss of the output register's word is caught only by the bench's
     time-out.

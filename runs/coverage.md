@@ -1,5 +1,14 @@
 # RTL line coverage
 
+## Release run on commit da0b196
+
+The `coverage` stage of `make release` on commit da0b196, from a clean checkout with an empty build folder, with all release stages side by side (runs/release-1.0.md) passed in 879 s with the same result as the run of commit e2d8b12 below: its
+coverage table (build/signoff/coverage/coverage.md) is byte-equal to that run's.
+
+```
+coverage: PASS line coverage 96.7 % (3328 of 3440), target 90.0 %
+```
+
 ## Commit e2d8b12
 
 `make coverage` was run on commit e2d8b12 from a clean checkout with an empty

@@ -1,5 +1,12 @@
 # Four-state power-up run
 
+## Release run on commit da0b196
+
+The `four-state` stage of `make release` on commit da0b196, from a clean checkout with an empty build folder, with all release stages side by side (runs/release-1.0.md) passed in 201 s: `four_state` passed (197.3 s) and `four_state_planted_x`
+caught its planted fault (188.7 s).
+
+## Earlier runs
+
 `make four-state` was run on commit 064d656 with Icarus Verilog 13. Each of the two runs took about 1 minute.
 
 The chip is held in board reset for 1 us, then both PLLs lock and every domain is out of reset at

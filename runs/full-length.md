@@ -18,6 +18,29 @@ top_long_switch:      check_reports: 26 model slots, 26 received, 26 matched, 0 
 top_long_burst:       check_reports: 268 model slots, 268 received, 268 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
 ```
 
+## Release run on commit da0b196
+
+The streaming, burst and switch runs ran as stages of `make release` on commit da0b196, from a
+clean checkout with an empty build folder, side by side with the other release stages
+(runs/release-1.0.md). Every stored slot's records equal the model's, with no slot lost and no
+flag. The four figures files are byte-equal to those of the rerun on commit e2d8b12 below, so
+every figure given there is also the release's; the table of all figures is in
+runs/release-1.0.md.
+
+```
+top_long_stream_fast: check_reports: 20 model slots, 20 received, 20 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+top_long_stream_slow: check_reports: 20 model slots, 20 received, 20 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+top_long_switch:      check_reports: 26 model slots, 26 received, 26 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+top_long_burst:       check_reports: 268 model slots, 268 received, 268 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+```
+
+| Test | Wall time in the release run |
+|---|---:|
+| top_long_stream_fast | 813.4 s |
+| top_long_stream_slow | 803.6 s |
+| top_long_switch | 686.9 s |
+| top_long_burst | 3,678.7 s (stage 4,282 s with the model and simulator builds) |
+
 ## Rerun on commit e2d8b12
 
 The streaming, switch and burst runs were repeated on commit e2d8b12 from a clean

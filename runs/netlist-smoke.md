@@ -1,44 +1,99 @@
 # Gate-level smoke test
 
-`make netlist-smoke` synthesizes prach_top with `flow/synth.tcl`, writes the flat netlist, and
-builds it in Verilator with the board models of the top-level testbench. The normal-traffic test
-on `top_n16` then runs on the netlist, its reports are checked against the model, and the stage
-files whose nets survive synthesis are compared with the model's. Two stuck-at faults planted in
-the netlist must each fail a comparison.
+`make netlist-smoke` synthesizes prach_top with `flow/synth.tcl`, keeping the core nets that the
+testbench probes, writes the flat netlist, and builds it in Verilator with the board models of the
+top-level testbench. The normal-traffic test on `top_n16` then runs on the netlist, its reports are
+checked against the model, and all six stage files and reports.hex are compared with the model's.
+Two stuck-at faults planted in the netlist must each fail a comparison.
 
-## Run of commit 9f8f0bb
+## Release run on commit da0b196
 
-On commit e2d8b12 the netlist bench did not build: the monitors that the long
-runs and the trace tests keep on RTL nets (lane and replay streams, report
-FIFO writes, the clk_sdram and clk_rpt trace events) had reached it, and
-netlist_tb.py stopped with `FAIL references into the chip remain`. Commit
-9f8f0bb puts those monitors into NETLIST_SIM blocks, which netlist_tb.py
-leaves out. The run on 9f8f0bb then built (about 35 minutes), but all three
-netlist runs stopped at the same check, 100 us after the second SOF, with no
-occasion started in the core:
+`make netlist-smoke` ran as a stage of `make release` on commit da0b196 from a clean checkout with
+an empty build folder (runs/release-1.0.md), side by side with the other release stages, and
+passed in 2,252 s. The build listed 49 probe nets, each kept with a driver; netlist_tb.py read 50
+probe nets (the 49 and the clock).
+
+| Test | Result | Time |
+|---|---|---:|
+| netlist_smoke | passed: 3 slots matched, reports and all six stage files equal the model's | 124.1 s |
+| netlist_stuck_corr_bit | caught: bit 5 of `u_core.u_corr.y_re` held at 0; corr.hex (3,065 records), ifft.hex (34,403) and profile.hex (843) differ | 130.3 s |
+| netlist_stuck_record_bit | caught: bit 88 of `u_report_link.record` held at 0; 0 of 3 slots match | 130.4 s |
+| netlist_dp16kd_model, netlist_dp16kd_model_planted | passed, and the planted fault caught | 0.1 s |
+| build of the netlist target (synthesis, Verilator build with 6 jobs) | done | 1,995.0 s |
 
 ```
-[845945000000] %Fatal: tb_top.sv:2524: Assertion failed in tb_top.unnamedblk76: FAIL tb_top normal: no occasion started 100 us after the second SOF
-[1/5] netlist_smoke FAILED, exit code 1 (51.7 s)
-[2/5] netlist_stuck_corr_bit FAILED, no line 'compare: FAIL' (50.6 s)
-[3/5] netlist_stuck_record_bit FAILED, no line 'check_reports: FAIL' (56.4 s)
-[4/5] netlist_dp16kd_model PASS, passed (0.1 s)
-[5/5] netlist_dp16kd_model_planted PASS, fault caught (0.0 s)
+check_reports: 3 model slots, 3 received, 3 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+compare corr.hex: 6144 records match
+compare lanes.hex: 3072 records match
+compare ifft.hex: 49152 records match
+compare profile.hex: 49152 records match
+compare floor.hex: 192 records match
+compare cand.hex: 118 records match
+compare reports.hex: 102 records match
+compare: PASS 7 files
 ```
 
-The receiver reached block lock before the first SOF and the radio streams
-ran to their end, so the netlist stops between the lane FIFOs and the core.
-The same test passes in RTL simulation on the same commit (top_normal in
-`make tb-top-short`). The probe of the occasion start reads a netlist net that
-an assign drives from the core's event vector, so the probe itself is not the
-suspect. The cause was not found. Candidates, none checked: the lane FIFOs now
-read through the DP16KD output register, whose gate-level model
-(tb/signoff/DP16KD.sv) was not run against that mode in this bench, and the
-flip-flops that now start from an initial value (the dq enable flops and the
-USB preset registers). The gate-level smoke test is therefore failing on this
-commit and stays in the release stages as a failure.
+## Run of commit b1e1fb7
 
-## Run of the stage comparison
+The first run after the cause below was found and fixed, from a `git archive` of commit b1e1fb7
+into an empty build folder (`make netlist-smoke`), on a machine shared with the Icarus suite and a
+CI run. The build listed 49 probe nets, synthesis kept each of them with a driver, and
+netlist_tb.py read 50 probe nets from the netlist (the 49 and the clock).
+
+| Test | Result | Time |
+|---|---|---:|
+| netlist_smoke | passed: 3 slots matched, all seven files equal the model's | 122.7 s |
+| netlist_stuck_corr_bit | caught: bit 5 of `u_core.u_corr.y_re` held at 0, corr.hex, ifft.hex and profile.hex differ | 121.0 s |
+| netlist_stuck_record_bit | caught: bit 88 of `u_report_link.record` held at 0, every slot's records differ | 108.4 s |
+| netlist_dp16kd_model, netlist_dp16kd_model_planted | passed, and the planted fault caught | 0.1 s |
+| build of the netlist target (synthesis, Verilator build with 6 jobs) | done | 1,677.3 s |
+
+```
+compare corr.hex: 6144 records match
+compare lanes.hex: 3072 records match
+compare ifft.hex: 49152 records match
+compare profile.hex: 49152 records match
+compare floor.hex: 192 records match
+compare cand.hex: 118 records match
+compare reports.hex: 102 records match
+compare: PASS 7 files
+```
+
+## Cause of the stop on commits 9f8f0bb and e2d8b12
+
+On commit 9f8f0bb (and the same RTL on e2d8b12) every netlist run stopped 100 us after the second
+SOF with `no occasion started`, while the RTL test passed. The record of that run named the lane
+FIFOs' output register and the flops with initial values as suspects and held the probe itself
+to be sound. The probe was the cause:
+
+- The stage files that the stopped run had written equalled the model's as far as they went:
+  corr.hex 2,048 of 6,144 records, ifft.hex and profile.hex 3,328 of 49,152, all equal. So the core
+  had started and processed the first slot.
+- In the JSON netlist of that build, the bits of `u_core.occ_start` (the net behind the testbench's
+  occasion counter and the slot numbers of the stage files) had no driver and no reader, nor had
+  `core_events[0]` to `[8]`, `[12]`, `[13]` and `[15]`. A Yosys run of `flow/synth.tcl` stopped
+  after each `synth_ecp5 -run` label showed the driver of `u_core.occ_start` present up to
+  `map_luts` and gone after it: the ABC mapping left the name as a bare declaration. The probe read
+  0 and the occasion counter stayed at zero.
+- The netlist names that netlist_tb.py took as surviving came from the Verilog netlist's wire
+  declarations, which include such bare names. 13 probe nets of that netlist had no driver, among
+  them the lane drain beam and the floor and candidate fields that the earlier record put down to
+  removed logic.
+
+The fix (commit b1e1fb7): the build lists the probed core nets and synthesis keeps each of them
+(`KEEP_NETS` in `flow/synth.tcl`, which the flow itself never sets), netlist_tb.py takes a probe
+only if every bit of its net has a driver in the JSON netlist, and it stops the build if a listed
+probe has none. Run on the netlist of e2d8b12 it stops with `netlist_tb: FAIL required probe nets
+without a driver in the netlist` and names the 13 nets. The simulated netlist therefore differs
+from the placed one by the `keep` attribute on 49 nets. With all probes driven, lanes.hex,
+floor.hex and cand.hex are compared as well.
+
+## Earlier runs
+
+These runs came before the probed nets were kept. What they say about lost probes was
+read from the Verilog netlist's declarations, before the cause above was known.
+
+### Run of the stage comparison (tree of 7ec3eab)
 
 The run was made on the tree of commit 7ec3eab (the RTL of fc865ad), with Yosys 0.69 and
 Verilator 5.046. The netlist has 22,375
@@ -78,7 +133,7 @@ comparison of the reports it now fails as it should.
 The build took 52 minutes on a shared machine, against 29.5 minutes in the first run, so the target
 still misses the 30-minute budget.
 
-## Stage files
+### Stage files of that run
 
 The flat netlist keeps the names of the nets that survive synthesis. `tb/signoff/netlist_tb.py
 --netlist` inlines the testbench's include files (core_probes.svh, trace_checks.svh) and points
@@ -98,7 +153,7 @@ The fields that remain of floor.hex (floor value) and cand.hex (cell, p0, floor)
 compared, because compare.py compares whole records. The candidates still reach the reports, which
 are compared.
 
-## Fault found on the way
+### Fault found on the way
 
 At commit 11977c9 the netlist build failed in Verilator with `Cannot find include file:
 'trace_checks.svh'`: the testbench includes a file from tb/top, and the netlist build searches only
@@ -108,7 +163,7 @@ fixed by pointing the probes at the netlist. The earlier passing run (commit 80d
 the testbench took in trace_checks.svh (0286a83) and the stop on a stream without occasions
 (ce54b52).
 
-## Causes found in earlier runs
+### Causes found in earlier runs
 
 | Run | Symptom | Cause and fix |
 |---|---|---|
@@ -119,5 +174,5 @@ the testbench took in trace_checks.svh (0286a83) and the stop on a stream withou
 
 ## Not checked
 
-The other top-level tests, lanes.hex, floor.hex and cand.hex (above), toggle coverage, and timing
-(the netlist has no delays). The Verilator build time was not reduced.
+The other top-level tests, toggle coverage, and timing (the netlist has no delays). The simulated
+netlist carries the `keep` attribute on the 49 probed nets, which the placed netlist does not.

@@ -1,5 +1,16 @@
 # Timing closure of the whole design
 
+## Release run on commit da0b196
+
+The `synth` and `pnr-seeds` stages of `make release` on commit da0b196, from a clean checkout with an empty build folder, with all release stages side by side (runs/release-1.0.md) passed (385 s and 1,398 s), and so did `hold-plant`,
+`io-budget-check`, `crossings`, `io-regs` and `pnr-report`. The routed netlist of seed 1 is
+byte-equal to that of the e2d8b12 run below, and every figure of the four seeds is the same:
+seeds 1, 2 and 4 meet every clock with hold, seed 3 misses clk_sdram at 140.9 MHz. The placement
+picture of the release is runs/release-1.0-placement.png, byte-equal to
+runs/pnr-closure-placement.png.
+
+## Earlier runs
+
 The whole design was synthesized (`make synth`, Yosys 0.69, `synth_ecp5
 -nowidelut`) and placed and routed on four seeds (`make pnr-seeds`,
 nextpnr-ecp5 0.11.1, LFE5U-85F-8 CABGA381) after each round of fixes below.

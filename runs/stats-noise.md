@@ -1,5 +1,16 @@
 # Noise floor statistics: calibration and false alarms
 
+## Release run on commit da0b196
+
+The `stats-noise` stage of `make release` on commit da0b196, from a clean checkout with an empty build folder, with all release stages side by side (runs/release-1.0.md) passed in 108 s with the figures below:
+
+```
+noise: 115 false alarms in 320000 beam-slots, rate 0.000359, 95% upper bound 0.000420, 106 s on 12 cores
+noise: target met
+```
+
+## Set-up and earlier runs
+
 The requirement is under 0.1 % false alarms per beam per slot over 10,000
 noise-only slots. Both occasions of a slot count, so a beam-slot has a false
 alarm when either occasion reports a user in that beam. Every run uses N = 251,

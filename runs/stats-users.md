@@ -1,5 +1,16 @@
 # Detection statistics with users
 
+## Release run on commit da0b196
+
+The `stats-users` stage of `make release` on commit da0b196, from a clean checkout with an empty build folder, with all release stages side by side (runs/release-1.0.md) passed in 123 s with the figures below:
+
+```
+users: 11 duplicates of 64863 detected users (0.0002, 95% upper bound 0.0003), 117 s on 12 cores
+users: target met
+```
+
+## Set-up and earlier runs
+
 The requirement is duplicates under 1 % of detected users. `make stats-users`
 ran after the calibration (THRESHOLD 4000, SIDELOBE_RATIO 251, see
 runs/stats-noise.md), at N = 251 and sigma = 26, on seed 9001, 12 cores, in

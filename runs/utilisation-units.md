@@ -1,5 +1,10 @@
 # Utilisation per unit
 
+## Release run on commit da0b196
+
+The `utilisation-units` stage of `make release` on commit da0b196, from a clean checkout with an empty build folder, with all release stages side by side (runs/release-1.0.md) passed in 241 s. Its table (build/units/utilisation_units.md)
+is byte-equal to the one of commit e2d8b12 below, so the figures below are those of the release.
+
 ## Commit e2d8b12
 
 `make utilisation-units` was run on commit e2d8b12 from a clean checkout with
