@@ -74,8 +74,10 @@ files with `make release`.
 Release 1.0 is commit da0b196. `make release` ran to its end on it as one
 command, from a clean checkout with an empty build folder, in 4,282 s
 (1.2 h) with its 25 stages side by side: 25 of 25 stages passed
-(runs/release-1.0.md, written by `make release-record`). Every figure in the
-status table below comes from that run unless its line names another run.
+(runs/release-1.0.md, written by `make release-record`). The machine ran six
+Icarus tests alongside, so the wall times are times under load. Every figure
+in the status table below comes from that run unless its line names another
+run.
 
 Met: every clock of the full design with hold on the committed seed and two
 others, the statistics targets at 251 bins, every slot of the streaming,
@@ -119,6 +121,7 @@ carries this README.
 | slot-ring protocol models | pass on commit da0b196 (release): three ring runs and the pipeline run (136 s, the longest), and liveness (the ring can drain) on the three ring sizes; every planted fault caught | runs/release-1.0.md, make model, doc/units/bridge.rst |
 | RTL line coverage of 90 % under the CI testbenches | met on commit da0b196 (release): 96.7 % (3,328 of 3,440 lines), no unit below 94.9 %, no file below 86 % | runs/release-1.0.md, runs/coverage.md |
 | no unknown control output after reset (Icarus, four-state) | met on commit da0b196 (release), its planted fault caught | runs/release-1.0.md, runs/four-state.md, make four-state |
+| whole-chip short suite in Icarus | met: 17 of 17 passed, 12 on commit acf6238 and the five tests of the 25 ms case on commit 265410d (RTL and testbench of the release commit, a 3-hour wall-clock limit per test) | runs/icarus-top.md |
 | smoke test on the synthesized netlist | met on commit da0b196 (release): 3 slots, reports and all six stage files equal the model's; a stuck correlator bit and a stuck record bit caught | runs/release-1.0.md, runs/netlist-smoke.md |
 | every port on its pin and I/O standard | met: pin check on the synthesized netlist | make pin-check, doc/pins.rst |
 
@@ -165,45 +168,39 @@ reason.
    yet bridge bench cases: an SOF that arrives a whole frame late (the bridge
    closes the slot as damaged and opens a second damaged slot with the same
    number) and a clk_fh reset before a lane has joined.
-8. The whole-chip suite in Icarus ran again on commit acf6238, after a fault
-   of the testbench that made every Icarus run crash at start (a queue in
-   an automatic task, since commit ae86323) was fixed. Of 17 tests, 9 passed
-   and 5 ran past their 1-hour wall-clock limit while `make release` loaded
-   the machine; those 5 are being run again with a 3-hour limit, and the last
-   3 had not ended when this README was written (runs/icarus-top.md).
-9. The gate-level smoke test simulates a netlist synthesized with the `keep`
+8. The gate-level smoke test simulates a netlist synthesized with the `keep`
    attribute on the 49 core nets that the testbench probes, so it is not
    byte-equal to the netlist that the flow places; without it, ABC left
    probed names without a driver (runs/netlist-smoke.md). It runs one
    normal-traffic test, and its build takes about 33 minutes (1,995 s in the
    release run).
-10. Trace: TRACE_POST 0 is not tested; events 8, 15, 18 and 19 are not
-    provoked by any test; a starvation between slots does not end the core's
-    lock, so event 13 fires again only after an abort or a reset.
-11. The long runs compare reports only, not stage files; the burst was not
+9. Trace: TRACE_POST 0 is not tested; events 8, 15, 18 and 19 are not
+   provoked by any test; a starvation between slots does not end the core's
+   lock, so event 13 fires again only after an abort or a reset.
+10. The long runs compare reports only, not stage files; the burst was not
     run at -100 ppm or with the SDRAM throttled; in streaming capture the
     throttled SDRAM is never saturated; SLOTS_DROPPED, RELEASE_ERRORS and
     SLOTS_ABORTED are printed but not checked.
-12. The second candidate per beam and the noise floor averaged over two slots,
+11. The second candidate per beam and the noise floor averaged over two slots,
     planned after the first release, are not built.
-13. The place and route needs flow/floorplan.py. Without bound block RAMs the
+12. The place and route needs flow/floorplan.py. Without bound block RAMs the
     static placer never legalizes them, and the heap placer packs the design
     into 60 % of the die, where router2 cannot resolve the congestion. The
     static placer's final legalization stalled on some seeds of earlier
     commits (runs/pnr-full.md); the cause was not proven.
-14. A REFRESH_INTERVAL above 2,047 wraps the bridge's 11-bit refresh timer and
+13. A REFRESH_INTERVAL above 2,047 wraps the bridge's 11-bit refresh timer and
     shortens the interval without an error.
-15. Behaviour that the specification states but a user may not expect: slots
+14. Behaviour that the specification states but a user may not expect: slots
     missed during a clk_sdram reset are not flagged as a gap; a domain reset
     between a write and its acknowledge makes the write execute again; host
     words sent behind a RESET_CTRL write of the host port are dropped until
     its status word returns; a trace read while capture runs returns
     0xDEADDEAD without an error bit; unaligned addresses read as the aligned
     address in some windows and as 0 in others.
-16. constraints/prach.lpf sets no termination on the LVDS inputs, and whether
+15. constraints/prach.lpf sets no termination on the LVDS inputs, and whether
     the board needs external 100 ohm resistors was not checked against the
     device documentation. sd_dq[31] sits in bank 0, apart from the other dq
     pins in bank 7.
-17. The FIFO bench does not check rd_count against the true fill, and the
+16. The FIFO bench does not check rd_count against the true fill, and the
     planted loss of the output register's word is caught only by the bench's
     time-out.

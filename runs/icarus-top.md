@@ -1,5 +1,68 @@
 # Whole-chip short suite in Icarus
 
+## Runs on commits acf6238 and 265410d
+
+### Fault found first
+
+On commit ba09151 every whole-chip test crashed in vvp within a second of its start, before any
+output (exit code -11). gdb placed the crash in `dobject_size_compiletf` of Icarus 13's system
+functions, called from `__vpiQueueVar::vpi_get` at compile clean-up: Icarus crashes on `size()`
+of a queue that lives in an automatic task or function, and passes an empty queue to a function
+whose argument is a queue (both seen on a ten-line case). A search over the first-parent commits
+found the crash first on commit ae86323, the merge that brought in trace_checks.svh; every
+Icarus run since then had crashed. Commit acf6238 makes the routines that hold or take a queue
+static (long_checks.svh: long_end, max_of, min_of, mean_of; trace_checks.svh: check_merge,
+trace_switch_check, trace_starved_check, check_record_times_from), clears their queues on entry,
+and stops at once under Icarus in the two routines that pass queues as arguments, which only the
+long runs and the trace switch run use (Verilator only).
+
+### Results
+
+The 17 `_icarus` tests of tb/top/suite_top.json ran from a `git archive` of commit acf6238 into an
+empty build folder, six side by side:
+
+    make tb-top-short TBTOP_ICARUS=1 TBTOP_JOBS=6 TBTOP_ONLY="<the 17 names>"
+
+The run took 7,468 s. It shared the machine with `make release` (runs/release-1.0.md) for most of
+that time, so the wall times below are times under load. Five tests that run the 25 ms case
+`top_long_n16` went past the suite's wall-clock limit of 3,600 s, which is a failure of the run,
+not a pass. Commit 265410d raises the limit of the Icarus tests to 10,800 s and changes nothing
+else that they use; those five ran again from a `git archive` of 265410d, five side by side, on a
+machine with the release run ended.
+
+| Test | Commit | Result | Wall time (s) |
+|---|---|---|---:|
+| top_normal_icarus | acf6238 | passed; reports and all six stage files equal the model's | 1,900.5 |
+| top_stalls_icarus | acf6238 | passed | 1,899.0 |
+| top_crc_icarus | acf6238 | passed | 2,407.2 |
+| top_clock_loss_icarus | acf6238 | no result, past the 3,600 s limit | |
+| top_reset_fh_icarus | acf6238 | no result, past the 3,600 s limit | |
+| top_reset_sdram_icarus | acf6238 | no result, past the 3,600 s limit | |
+| top_reset_core_icarus | acf6238 | no result, past the 3,600 s limit | |
+| top_reset_rpt_icarus | acf6238 | no result, past the 3,600 s limit | |
+| top_reset_host_icarus | acf6238 | passed | 1,979.1 |
+| top_drift_fast_radio_icarus | acf6238 | passed | 1,642.0 |
+| top_drift_slow_radio_icarus | acf6238 | passed | 1,746.4 |
+| top_no_radio_icarus | acf6238 | passed, block lock 229.4 us after the radio clock came | 1,647.9 |
+| top_bus_timeout_icarus | acf6238 | passed | 1,579.0 |
+| top_weight_swap_icarus | acf6238 | passed | 2,201.9 |
+| top_trace_events_icarus | acf6238 | passed | 1,612.0 |
+| top_trace_trigger_icarus | acf6238 | passed | 1,535.1 |
+| top_unknown_test_fails_icarus | acf6238 | passed, the unknown test name stops the run | 1.0 |
+| top_clock_loss_icarus | 265410d | passed; relock 227.6 us after the clock returned (0.46 slots), 12 of 13 received slots matched, 1 damaged, gap flagged | 4,685.7 |
+| top_reset_fh_icarus | 265410d | passed; 14 of 15 received slots matched, 1 damaged, gap flagged | 5,155.4 |
+| top_reset_sdram_icarus | 265410d | passed; 13 of 13 received slots matched | 4,745.4 |
+| top_reset_core_icarus | 265410d | passed; 10 of 10 slots matched, 3 flagged as replayed | 4,309.6 |
+| top_reset_rpt_icarus | 265410d | passed; 10 of 10 slots matched | 3,698.0 |
+
+All 17 tests passed: 12 on acf6238 and the five long-case tests on 265410d, which took 3,698 to
+5,155 s each with five side by side on a machine without other work. A passing test ran its
+testbench to `PASS tb_top <test>` and `check_reports: PASS` with the same allowances as its
+Verilator twin; top_normal_icarus also compared every stage file with the model (corr 6,144,
+lanes 3,072, ifft 49,152, profile 49,152, floor 192 and cand 118 records, all equal).
+
+## Run on commit 11977c9
+
 The short top-level suite was run again in Icarus Verilog on commit 11977c9, the first run after
 the trace event fix. The tests are the `_icarus` entries of tb/top/suite_top.json, the same
 scenarios as the Verilator suite on the four-state simulator. The tree of 11977c9 was exported
@@ -14,7 +77,7 @@ The first half (9 tests) started at 23:42, the second half (8 tests) at 01:18, 9
 to keep within three cores while the gate-level build ran. The machine was shared and heavily
 loaded, so the times below are wall times under load.
 
-## Results
+### Results of that run
 
 | Test | Half | Result | Wall time (s) |
 |---|---|---|---:|
@@ -43,7 +106,7 @@ A passing test ran its testbench to `PASS tb_top <test>` and `check_reports: PAS
 top_normal_icarus also compared every stage file with the model (corr 6,144, lanes 3,072, ifft
 49,152, profile 49,152, floor 192 and cand 118 records, all equal).
 
-## State of the run
+### State of that run
 
 The run was stopped before it finished: both halves ended with the work that
 had started them, while top_reset_fh_icarus and top_no_radio_icarus were
@@ -56,6 +119,6 @@ a loaded machine; such an end is a failure of the run, not a pass.
 
 ## Not checked
 
-The Icarus runs of the commits after 11977c9 were not made. They change fh_lane's lock branch
-order, which matters only to headers with unknown bits, and the testbenches, models and
-documents.
+The RTL and testbenches of acf6238 and 265410d are those of the release commit da0b196; 265410d
+differs from da0b196 in the Icarus time limits of tb/top/suite_top.json and in documents. The long
+runs, the trace switch, starved and wrap runs and the full-size slot run only in Verilator.
