@@ -74,7 +74,10 @@ files with `make release`.
 Release 1.0 is commit da0b196. `make release` ran to its end on it as one
 command, from a clean checkout with an empty build folder, in 4,282 s
 (1.2 h) with its 25 stages side by side: 25 of 25 stages passed
-(runs/release-1.0.md, written by `make release-record`). The machine ran six
+(runs/release-1.0.md). The record was written by `make release-record` with
+flow/release_record.py of a later commit: the script of da0b196 stopped with
+FAIL, because it looked for the netlist build's probe lines in the stage log,
+where they are not. The figures are those of the run. The machine ran six
 Icarus tests alongside, so the wall times are times under load. Every figure
 in the status table below comes from that run unless its line names another
 run.
@@ -83,7 +86,8 @@ Met: every clock of the full design with hold on the committed seed and two
 others, the statistics targets at 251 bins, every slot of the streaming,
 burst and switch runs equal to the model, line coverage 96.7 %, the
 gate-level smoke test with all stage files and both planted faults, the
-protocol models with liveness, four-state start-up, the interface budgets.
+protocol models with liveness, four-state start-up, the interface budgets,
+and the whole-chip short suite in Icarus (17 of 17, outside the release run).
 Open: the known issues below, among them seed 3's clk_sdram miss, two units
 above their LUT estimates, the threshold at short occasions and the second
 candidate per beam, which is not built.
