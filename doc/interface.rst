@@ -523,11 +523,38 @@ bridge treats the radio as lost and closes a slot in progress as damaged.
      - RO
      - 0
      - slots aborted by a header in mid-slot
+   * - 0x2028
+     - SECOND_RATIO
+     - RW
+     - 0
+     - 15:0 power ratio of the second candidate; 0 turns the second candidate off
+   * - 0x202C
+     - DELAY_RULES
+     - RW
+     - 0x0000_0201
+     - 2:0 delay window W, 13:8 second-candidate guard G, bit 16 manual (when 0, W and G follow N), bit 31 refused (RO)
+   * - 0x2030
+     - FLOOR_CTRL
+     - RW
+     - 0x0000_0801
+     - bit 0 average the floor over two slots, bit 4 manual power shift, 11:8 power shift s used when bit 4 is set
    * - 0x4000 to 0x5FFC
      - WEIGHTS
      - WO, reads 0
      - not reset
      - shadow weight w[b,a] at 0x4000 + 4 (64 b + a): 15:0 wr, 31:16 wi
+
+THRESHOLD, SIDELOBE_RATIO, SECOND_RATIO, DELAY_RULES and FLOOR_CTRL are sampled
+when the drain of an occasion starts, and that occasion keeps the sampled
+values to its last record, so a write in mid-occasion takes effect from the next
+occasion whose drain starts after it.
+
+DELAY_RULES refuses a write whose window is not 1 to 4 or whose guard is below
+twice its window, whatever bit 16 says. A refused write changes no field and
+sets bit 31. The next accepted write clears bit 31. The write ends with a
+normal status word, so read DELAY_RULES back to see whether it was taken. With
+bit 16 clear the core uses W(N) and G(N) of the specification for each
+occasion, and the stored fields only wait for bit 16.
 
 The weight memories are not reset. After a clk_core reset the active set is the
 copy that was active first after configuration, with index 0, and its contents

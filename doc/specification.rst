@@ -239,46 +239,233 @@ After the last stage X[n] sits at position rev8(n), the 8-bit bit reversal.
 Power and profile
 ~~~~~~~~~~~~~~~~~
 
-``P[n] = usat((X_re[n]**2 + X_im[n]**2) >> 8, 24)`` (truncating shift). The
-profile store keeps P for 32 beams x 256 cells in each of two banks.
+``P[n] = usat((X_re[n]**2 + X_im[n]**2 + h) >> s, 24)`` with the power shift
+s from 0 to 15, and ``h = 2**(s-1)`` for s of 1 or more and ``h = 0`` for s = 0,
+so P is rounded half up. The profile store keeps P for 32 beams x 256 cells in
+each of two banks.
+
+The shift follows N unless FLOOR_CTRL sets it by hand. The automatic shift is
+``s(N) = round(log2 N)``:
+
+.. list-table:: Automatic power shift
+   :header-rows: 1
+
+   * - N
+     - s(N)
+   * - 16 to 22
+     - 4
+   * - 23 to 45
+     - 5
+   * - 46 to 90
+     - 6
+   * - 91 to 181
+     - 7
+   * - 182 to 251
+     - 8
+
+Gain plan
+~~~~~~~~~
+
+With T1 and T2 the sums of the taper and of its square (40.42 and 30.37 for
+the default weights), the mean power of a noise-only cell is
+``E[P] = N sigma**2 T2 / 2**(11 + s)`` and a user of amplitude g on a beam's
+axis gives ``P = (g T1 N)**2 / 2**(12 + s)`` at its cell. Because s(N) keeps
+``N / 2**s`` between 0.71 and 1.41, E[P] at a given noise level stays within a
+factor of two over every N. The lane accumulators saturate when
+``g T1 > 2**15`` (g above 810) and P saturates when
+``g T1 N > 2**(18 + s / 2)``.
+
+The design supports noise levels sigma (per I and Q, in input LSBs) from 13 to
+52, with the calibration at 26. The strongest user is the largest g that
+saturates neither the lanes nor P.
+
+.. list-table:: Gain plan at the automatic shift
+   :header-rows: 1
+
+   * - N
+     - s
+     - E[P] at sigma 13
+     - E[P] at sigma 26
+     - E[P] at sigma 52
+     - Strongest user g
+     - Limited by
+   * - 16
+     - 4
+     - 2.5
+     - 10.0
+     - 40.1
+     - 810
+     - lanes
+   * - 64
+     - 6
+     - 2.5
+     - 10.0
+     - 40.1
+     - 810
+     - lanes
+   * - 139
+     - 7
+     - 2.7
+     - 10.9
+     - 43.5
+     - 528
+     - P
+   * - 251
+     - 8
+     - 2.5
+     - 9.8
+     - 39.3
+     - 413
+     - P
+
+At sigma 52 a user of amplitude 810 and the noise together stay below 1,100
+per I and Q, inside the 12-bit input. Below sigma 13 the mean cell power falls
+under 2.5 LSB and the integer P no longer resolves the noise distribution
+finely. Above sigma 52 the headroom for users shrinks in proportion.
 
 Noise floor and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floor of beam b is ``F = (sum over n of P[n]) >> 8`` (24 bits), accumulated
-while the profile is written. With THRESHOLD a 16-bit unsigned factor in units
-of 1/256, the beam's threshold is ``T = usat((F THRESHOLD) >> 8, 24)``.
+The floor of a beam is formed from its profile without the first candidate's
+main lobe, so that a user does not raise its own beam's threshold. Take n1,
+the first candidate's cell (see "Peak search"), and the guard G (SECOND_GUARD).
+The cells kept are those whose circular distance from n1 is more than G, which
+are ``C = 255 - 2 G`` cells. With S their sum of P,
 
-Note that F contains the users' own energy. A single user with no noise spreads
-over about 256 / N cells, so its peak is about N times F, and it can only be a
-candidate while THRESHOLD is below 256 N (4,096 at N = 16). The calibrated value
-for N = 251 is in model/calibration.json. "Threshold and occasion length" below
-gives the occasion lengths and noise levels for which it holds.
+.. code-block:: text
+
+   R_C = (2**20 + C // 2) // C
+   F   = usat((S R_C + 2**15) >> 16, 28)
+
+F is the beam's own floor in units of 1/16 LSB of P (24 integer bits and 4
+fraction bits). The circular distance of cells n and m is
+``min((n - m) mod 256, (m - n) mod 256)``.
+
+The floor used for the threshold is the mean of the beam's own floor in this
+slot and in the previous slot when the two-slot rule below allows it, and F
+alone otherwise:
+
+.. code-block:: text
+
+   Fu = (F + F_prev + 1) >> 1        averaged
+   Fu = F                            otherwise
+   T  = usat((Fu THRESHOLD) >> 8, 28)
+
+with THRESHOLD a 16-bit unsigned factor in units of 1/256. T is in 1/16 LSB,
+and a cell's power P passes the threshold when ``16 P > T``. The USER record
+reports ``min(Fu, 2**24 - 1)``, the floor used in 1/16 LSB.
+
+Two-slot floor
+~~~~~~~~~~~~~~
+
+The core keeps the own floor F of every beam of the last processed occasion 0
+and occasion 1 (2 x 32 values), with a tag per occasion: valid, ring index,
+slot number, bin count and weight set. The previous floor of occasion o is
+used for the occasion o of a slot only when every one of these holds:
+
+* FLOOR_CTRL bit 0 (AVERAGE) is set,
+* the tag of occasion o is valid,
+* the slot's ring index is the tag's plus one, modulo 341,
+* the slot number is one or two ahead of the tag's, modulo 4096,
+* the bin count and the weight set equal the tag's,
+* the slot's flags are 0 (not damaged, not replayed, no gap before it).
+
+The decision is taken once per occasion, when its drain starts, and then the
+tag of occasion o takes this slot's ring index, slot number, bin count and
+weight set, and is valid only when the slot's flags are 0. Each beam's own F
+replaces the stored one after its threshold is formed, whether or not
+averaging is on, so turning AVERAGE on takes effect at the next slot.
+
+The cases follow from that rule:
+
+.. list-table:: Two-slot floor cases
+   :header-rows: 1
+
+   * - Case
+     - Floor used
+   * - first slot after a clk_core reset (or configuration)
+     - own floor; the reset clears both tags
+   * - clk_core reset alone between two slots
+     - own floor; the bridge also replays rewound slots with the replayed flag
+   * - this or the previous slot damaged, replayed or after a gap
+     - own floor, in this slot and (for a flagged previous slot) the next
+   * - skipped slot (bin count outside 16 to 251) between two slots
+     - own floor; the skipped slot takes a ring entry, so the ring indexes are not adjacent
+   * - occasion aborted by a header in mid-slot
+     - the other occasion keeps its own tag; an occasion that was never drained leaves its tag as it was, and the next slot's ring index is not adjacent to it
+   * - slots dropped while CORE_CTRL bit 0 is clear
+     - own floor, because the ring indexes are not adjacent
+   * - bin count or weight set changed
+     - own floor
+   * - streaming capture
+     - averaged with the previous stored slot, two slot numbers back
+   * - burst capture
+     - averaged with the slot before
+   * - burst followed by streaming, no host action
+     - averaged across the change: the first streaming slot's ring entry follows the burst's last
+   * - AVERAGE clear
+     - own floor; the store is still written
 
 Peak search
 ~~~~~~~~~~~
 
-The peak of beam b is the cell n with the largest P[n], the lowest n on a tie.
-It is a candidate when ``P[n] > T``. A candidate carries its beam, its cell, P at
-cells n-1, n and n+1 (modulo 256) and F.
+The first candidate of a beam is its strongest cell n1, the lowest cell on a
+tie, with P1 = P[n1]. It is a candidate when ``16 P1 > T``.
+
+The second candidate is the strongest local maximum outside the guard. A cell
+n is a local maximum when ``P[n] > P[n-1]`` and ``P[n] >= P[n+1]``, with cells
+modulo 256, so cells 0 and 255 are neighbours. Among the local maxima whose
+circular distance from n1 is more than G, n2 is the one with the largest P,
+the lowest cell on a tie, and P2 = P[n2]. It is a candidate when all of these
+hold:
+
+* SECOND_RATIO is not 0,
+* the first candidate is a candidate,
+* a local maximum outside the guard exists,
+* ``16 P2 > T``,
+* ``P2 SECOND_RATIO >= P1`` (SECOND_RATIO a 16-bit unsigned power ratio).
+
+A candidate carries its beam, its rank (0 for the first, 1 for the second), its
+cell, P at its cell and at cells n-1 and n+1 (modulo 256), and the reported
+floor ``min(Fu, 2**24 - 1)``. A user at a fractional delay puts delay
+sidelobes into its own beam beyond the main lobe (at N = 139 and a user 0.49
+cell off a cell centre, cell n1 + 3 is a local maximum 12.4 dB below the
+peak), so SECOND_RATIO must stay below that ratio with a margin for noise.
+
+The guard G and the delay window W either follow N or are set by hand in
+DELAY_RULES. Their automatic values are:
+
+.. code-block:: text
+
+   W(N) = max(1, round(64 / N))                       4 at N = 16 to 18
+   G(N) = max(2 W(N), ceil(256 / N - 0.5))            16 at N = 16, 4 at 64, 2 at 139 and 251
+
+A user's main lobe reaches its first null 256 / N cells from its true delay,
+which lies within half a cell of n1, so G(N) leaves out the whole main lobe.
+A guard of at least twice the window keeps one candidate of beam b+1 from
+grouping with both candidates of beam b. The register refuses a setting that
+breaks it (doc/interface.rst).
 
 Beam merge
 ~~~~~~~~~~
 
-The merge takes the candidates of one occasion in ascending beam order. Two
-cells n and m are "within one cell" when ``(n - m) mod 256`` is 0, 1 or 255.
+The merge takes the candidates of one occasion, up to 64, in ascending beam
+order and within a beam rank 0 before rank 1. Two cells n and m are within
+the window when their circular distance is at most W.
 
 1. Sidelobe rule. For each candidate c, M is the largest P among all candidates
-   (c included) whose cell is within one cell of c's. The candidate is dropped
-   when ``P_c R < M``, with R = SIDELOBE_RATIO (16 bits, unsigned). R is
-   ``round(10**((S - G) / 10))``, where S is the taper's peak sidelobe
-   suppression in dB (a positive number) and G the margin in dB (positive, taken
-   off S). A candidate is thus dropped when it is weaker than the strongest one
-   at its delay by more than S - G dB. R = 0 turns the rule off, so nothing is
-   dropped.
+   (c included, of either rank, in every beam) whose cell is within the window
+   of c's. The candidate is dropped when ``P_c R < M``, with R =
+   SIDELOBE_RATIO (16 bits, unsigned). R is ``round(10**((S - G) / 10))``,
+   where S is the taper's peak sidelobe suppression in dB (a positive number)
+   and G the margin in dB (positive, taken off S). A candidate is thus dropped
+   when it is weaker than the strongest one at its delay by more than S - G dB.
+   R = 0 turns the rule off, so nothing is dropped.
 2. Grouping. A surviving candidate c is reported unless a surviving candidate d
-   in beam b_c - 1 or b_c + 1, within one cell of c, has ``P_d > P_c``, or
-   ``P_d = P_c`` and ``b_d < b_c``. Beams 0 and 31 are not adjacent.
+   of either rank in beam b_c - 1 or b_c + 1, with its cell within the window
+   of c's, has ``P_d > P_c``, or ``P_d = P_c`` and ``b_d < b_c``. Beams 0 and 31
+   are not adjacent, and the two candidates of one beam never group with each
+   other.
 3. Interpolation. For a reported candidate with beam b and cell n, the angle
    offset uses the profile of the same occasion, with ``Pm = P_(b-1)[n]``,
    ``P0 = P_b[n]`` and ``Pp = P_(b+1)[n]``. The delay offset uses
@@ -297,6 +484,14 @@ cells n and m are "within one cell" when ``(n - m) mod 256`` is 0, 1 or 255.
    and ``delay = (256 n + frac_delay) mod 65536`` (in 1/256 of a cell). Beam
    position p corresponds to ``sin(theta) = (p / 256 - 16) / 32``, and cell
    position d to a delay of d / 256 cells of the 256-point profile.
+
+Reported users leave in the candidates' order: ascending beam, the first
+candidate before the second. The rank goes into bit 18 of USER W0.
+
+With SECOND_RATIO 0, AVERAGE clear, W = 1, G = 2 and s = 8, the candidate and
+merge rules are those of release 1.0. The floor still leaves out the guard and
+keeps its fraction bits, and P is rounded, so release 1.0's reports are not
+reproduced bit for bit.
 
 Scenario conventions
 ~~~~~~~~~~~~~~~~~~~~
@@ -630,7 +825,11 @@ Every record is four 32-bit words. W0 is common to both types.
      - occasion
      - 1
    * - W0
-     - 18:12
+     - 18
+     - rank: 0 first candidate, 1 second
+     - 0
+   * - W0
+     - 17:12
      - 0
      - 0
    * - W0
@@ -663,12 +862,13 @@ Every record is four 32-bit words. W0 is common to both types.
      - 0 (31:24)
    * - W3
      - 23:0
-     - floor F
+     - floor used, ``min(Fu, 2**24 - 1)`` in 1/16 LSB
      - bin count (23:16), candidates in occasion 0 (15:8), in occasion 1 (7:0)
 
 For every slot that the core processes, the records leave in this order: the
-USER records of occasion 0 in ascending beam, those of occasion 1, then one SLOT
-record. The SLOT record is sent for every processed slot, with or without users.
+USER records of occasion 0 in ascending beam (within a beam the first candidate
+before the second), those of occasion 1, then one SLOT record. The candidate
+and user counts of the SLOT record go up to 64 per occasion. The SLOT record is sent for every processed slot, with or without users.
 It is the slot's end marker: once the report link has sent it, the slot's ring
 entry is released.
 
@@ -1154,11 +1354,11 @@ a plain text comparison decides a match.
      - profile cell
      - slot(12) occ(1) beam(5) cell(8) p(24)
    * - floor.hex
-     - beam
-     - slot(12) occ(1) beam(5) floor(24) threshold(24)
+     - beam: own floor F, floor used Fu and threshold T, all in 1/16 LSB
+     - slot(12) occ(1) beam(5) floor(28) used(28) threshold(28)
    * - cand.hex
-     - candidate, before the merge
-     - slot(12) occ(1) beam(5) cell(8) pm(24) p0(24) pp(24) floor(24)
+     - candidate, before the merge, rank 0 before rank 1
+     - slot(12) occ(1) beam(5) rank(1) cell(8) pm(24) p0(24) pp(24) floor(24)
    * - reports.hex
      - report record
      - w0(32) w1(32) w2(32) w3(32)
