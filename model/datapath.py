@@ -14,6 +14,8 @@ MAX_BINS = 251
 ACC_W = 18
 FFT_W = 18
 POW_W = 24
+FLOOR_W = 28
+RING_SLOTS = 341
 
 ZC_TABLE = np.array(gen_tables.zc_table(), dtype=np.int64)
 TWIDDLE_TABLE = np.array(gen_tables.twiddle_table(), dtype=np.int64)
@@ -210,62 +212,152 @@ def ifft(acc_re, acc_im, bins):
 
 # Power and profile
 
-def power(x_re, x_im):
-    return usat((x_re * x_re + x_im * x_im) >> 8, POW_W)
+def auto_power_shift(bins):
+    """s(N) = round(log2 N), taken exactly as 2**(2s-1) <= N**2 < 2**(2s+1)."""
+    return (int(2 * bins * bins).bit_length() - 1) // 2
+
+
+def power(x_re, x_im, shift):
+    shift = int(shift)
+    half = (1 << (shift - 1)) if shift > 0 else 0
+    return usat((x_re * x_re + x_im * x_im + half) >> shift, POW_W)
+
+
+# Delay window and second-candidate guard
+
+def auto_delay_window(bins):
+    """W(N) = max(1, round(64 / N)), half up."""
+    return max(1, (128 + bins) // (2 * bins))
+
+
+def auto_second_guard(bins):
+    """G(N) = max(2 W(N), ceil(256 / N - 0.5))."""
+    return max(2 * auto_delay_window(bins), (2 * FFT_LEN - 1 + bins) // (2 * bins))
+
+
+def resolve_occasion_settings(registers, bins):
+    """Window, guard and power shift that an occasion of N bins uses."""
+    if registers["delay_manual"]:
+        window, guard = int(registers["delay_window"]), int(registers["second_guard"])
+    else:
+        window, guard = auto_delay_window(bins), auto_second_guard(bins)
+    shift = int(registers["power_shift"]) if registers["shift_manual"] else auto_power_shift(bins)
+    return {"window": window, "guard": guard, "shift": shift}
+
+
+def circular_distance(n, m):
+    forward = (np.asarray(n, dtype=np.int64) - np.asarray(m, dtype=np.int64)) % FFT_LEN
+    distance = np.minimum(forward, FFT_LEN - forward)
+    return int(distance) if distance.ndim == 0 else distance
+
+
+def within_window(n, m, window):
+    return circular_distance(int(n), int(m)) <= int(window)
 
 
 # Noise floor and threshold
 
-def noise_floor(profile):
-    return np.sum(profile, axis=-1) >> 8
+def floor_reciprocal(count):
+    return ((1 << 20) + count // 2) // count
 
 
-def beam_threshold(floor, threshold_factor):
-    return usat((floor * int(threshold_factor)) >> 8, POW_W)
+def kept_cells(n1, guard):
+    """Cells more than the guard from n1, (..., 256) for n1 of shape (...)."""
+    cells = np.arange(FFT_LEN, dtype=np.int64)
+    return circular_distance(cells, np.asarray(n1, dtype=np.int64)[..., None]) > int(guard)
+
+
+def own_floor(profile, n1, guard):
+    """Mean of the cells outside the first candidate's guard, in 1/16 LSB."""
+    total = np.sum(np.where(kept_cells(n1, guard), profile, 0), axis=-1)
+    count = FFT_LEN - 1 - 2 * int(guard)
+    return usat((total * floor_reciprocal(count) + (1 << 15)) >> 16, FLOOR_W)
+
+
+def used_floor(own, previous, average):
+    own = np.asarray(own, dtype=np.int64)
+    if average and previous is not None:
+        return (own + np.asarray(previous, dtype=np.int64) + 1) >> 1
+    return own.copy()
+
+
+def beam_threshold(floor_used, threshold_factor):
+    return usat((np.asarray(floor_used, dtype=np.int64) * int(threshold_factor)) >> 8, FLOOR_W)
+
+
+def reported_floor(floor_used):
+    return np.minimum(floor_used, (1 << POW_W) - 1)
 
 
 # Peak search
 
-def peak_search(profile, threshold):
-    """Strongest cell per beam; returns (cell, is_candidate, pm, p0, pp)."""
-    cell = np.argmax(profile, axis=-1)
-    p0 = np.take_along_axis(profile, cell[..., None], axis=-1)[..., 0]
-    pm = np.take_along_axis(profile, ((cell - 1) % FFT_LEN)[..., None], axis=-1)[..., 0]
-    pp = np.take_along_axis(profile, ((cell + 1) % FFT_LEN)[..., None], axis=-1)[..., 0]
-    return cell, p0 > threshold, pm, p0, pp
+def local_maxima(profile):
+    profile = np.asarray(profile, dtype=np.int64)
+    before = np.roll(profile, 1, axis=-1)
+    after = np.roll(profile, -1, axis=-1)
+    return (profile > before) & (profile >= after)
+
+
+def candidate_cells(profile, threshold, guard, second_ratio, n1=None):
+    """Both candidates of every beam: (n1, first, n2, second), each of shape (...)."""
+    profile = np.asarray(profile, dtype=np.int64)
+    if n1 is None:
+        n1 = np.argmax(profile, axis=-1)
+    p1 = np.take_along_axis(profile, n1[..., None], axis=-1)[..., 0]
+    first = 16 * p1 > threshold
+
+    # Mark cells that cannot be the second candidate with -1, below every power.
+    allowed = local_maxima(profile) & kept_cells(n1, guard)
+    masked = np.where(allowed, profile, -1)
+    n2 = np.argmax(masked, axis=-1)
+    p2 = np.take_along_axis(masked, n2[..., None], axis=-1)[..., 0]
+    second = (int(second_ratio) != 0) & first & (p2 >= 0) & (16 * p2 > threshold) & (p2 * int(second_ratio) >= p1)
+    return n1, first, n2, second
+
+
+def peak_search(profile, threshold, guard, second_ratio, reported_floor):
+    """Candidates of one occasion in beam order, the first before the second."""
+    n1, first, n2, second = candidate_cells(profile, threshold, guard, second_ratio)
+    candidates = []
+    for beam in np.flatnonzero(first):
+        for rank, cell, kept in ((0, n1[beam], True), (1, n2[beam], second[beam])):
+            if not kept:
+                continue
+            row = profile[beam]
+            candidates.append({
+                "beam": int(beam), "rank": rank, "cell": int(cell),
+                "pm": int(row[(cell - 1) % FFT_LEN]), "p0": int(row[cell]), "pp": int(row[(cell + 1) % FFT_LEN]),
+                "floor": int(reported_floor[beam]),
+            })
+    return candidates
 
 
 # Beam merge
 
-def within_one_cell(n, m):
-    return (int(n) - int(m)) % FFT_LEN in (0, 1, FFT_LEN - 1)
-
-
-def sidelobe_rule(candidates, ratio):
+def sidelobe_rule(candidates, ratio, window):
     """Return the candidates that survive; each candidate is a dict with beam, cell, p0."""
-    if int(ratio) == 0:
+    if int(ratio) == 0 or not candidates:
         return list(candidates)
-    survivors = []
-    for c in candidates:
-        strongest = max(d["p0"] for d in candidates if within_one_cell(c["cell"], d["cell"]))
-        if c["p0"] * int(ratio) < strongest:
-            continue
-        survivors.append(c)
-    return survivors
+    cells = np.array([c["cell"] for c in candidates], dtype=np.int64)
+    powers = np.array([c["p0"] for c in candidates], dtype=np.int64)
+    near = circular_distance(cells[:, None], cells[None, :]) <= int(window)
+    strongest = np.max(np.where(near, powers[None, :], 0), axis=1)
+    keep = powers * int(ratio) >= strongest
+    return [c for c, kept in zip(candidates, keep) if kept]
 
 
-def grouping(survivors):
-    reported = []
-    for c in survivors:
-        beaten = False
-        for d in survivors:
-            if abs(d["beam"] - c["beam"]) != 1 or not within_one_cell(c["cell"], d["cell"]):
-                continue
-            if d["p0"] > c["p0"] or (d["p0"] == c["p0"] and d["beam"] < c["beam"]):
-                beaten = True
-        if not beaten:
-            reported.append(c)
-    return reported
+def grouping(survivors, window):
+    if not survivors:
+        return []
+    cells = np.array([c["cell"] for c in survivors], dtype=np.int64)
+    powers = np.array([c["p0"] for c in survivors], dtype=np.int64)
+    beams = np.array([c["beam"] for c in survivors], dtype=np.int64)
+    near = circular_distance(cells[:, None], cells[None, :]) <= int(window)
+    adjacent = np.abs(beams[:, None] - beams[None, :]) == 1
+    stronger = (powers[None, :] > powers[:, None]) | ((powers[None, :] == powers[:, None])
+                                                      & (beams[None, :] < beams[:, None]))
+    beaten = np.any(near & adjacent & stronger, axis=1)
+    return [c for c, lost in zip(survivors, beaten) if not lost]
 
 
 def interpolate(pm, p0, pp):
@@ -292,11 +384,11 @@ def estimate(candidate, profile):
     return angle, delay
 
 
-def beam_merge(candidates, profile, ratio):
-    """Return the reported users in ascending beam, each with angle and delay added."""
-    survivors = sidelobe_rule(candidates, ratio)
+def beam_merge(candidates, profile, ratio, window):
+    """Return the reported users in candidate order, each with angle and delay added."""
+    survivors = sidelobe_rule(candidates, ratio, window)
     users = []
-    for c in grouping(survivors):
+    for c in grouping(survivors, window):
         angle, delay = estimate(c, profile)
         user = dict(c)
         user["angle"] = angle
@@ -348,7 +440,8 @@ REC_SLOT = 2
 
 def user_record(descriptor, user, floor):
     d = descriptor_fields(descriptor)
-    w0 = REC_USER << 28 | d["flags"] << 24 | d["weight_set"] << 20 | d["occasion"] << 19 | d["slot"]
+    w0 = (REC_USER << 28 | d["flags"] << 24 | d["weight_set"] << 20 | d["occasion"] << 19
+          | (user["rank"] & 1) << 18 | d["slot"])
     w1 = (user["angle"] & 0xFFFF) << 16 | (user["delay"] & 0xFFFF)
     w2 = (user["beam"] & 0x1F) << 24 | (int(user["p0"]) & 0xFFFFFF)
     w3 = (user["cell"] & 0xFF) << 24 | (int(floor) & 0xFFFFFF)
@@ -365,27 +458,69 @@ def slot_record(descriptor, users, candidates):
     return w0, w1, w2, w3
 
 
+# Two-slot floor
+
+class FloorStore:
+    """Own floors of the last occasion 0 and 1, with the tag that decides whether they count."""
+
+    def __init__(self):
+        self.tags = [None, None]
+        self.floors = [None, None]
+
+    def reset(self):
+        self.tags = [None, None]
+
+    def begin(self, descriptor, average):
+        """Decide for the occasion of this descriptor; returns (use_previous, previous floors or None)."""
+        fields = descriptor_fields(descriptor)
+        occasion = fields["occasion"]
+        tag = self.tags[occasion]
+        use_previous = (bool(average) and tag is not None
+                        and fields["ring"] == (tag["ring"] + 1) % RING_SLOTS
+                        and (fields["slot"] - tag["slot"]) % 4096 in (1, 2)
+                        and fields["bins"] == tag["bins"] and fields["weight_set"] == tag["weight_set"]
+                        and fields["flags"] == 0)
+        previous = self.floors[occasion].copy() if use_previous else None
+
+        # Only a slot without flags leaves a valid tag.
+        if fields["flags"] == 0:
+            self.tags[occasion] = {key: fields[key] for key in ("ring", "slot", "bins", "weight_set")}
+        else:
+            self.tags[occasion] = None
+        return use_previous, previous
+
+    def store(self, occasion, own_floors):
+        self.floors[occasion] = np.array(own_floors, dtype=np.int64)
+
+
 # Whole occasion
 
-def process_occasion(samples_i, samples_q, root, nzc, wr, wi, threshold_factor, sidelobe_ratio):
+def process_occasion(samples_i, samples_q, root, nzc, wr, wi, registers, descriptor, floor_store):
     """Run one occasion; samples are (ANTENNAS, bins). Returns every intermediate result."""
     bins = samples_i.shape[-1]
+    settings = resolve_occasion_settings(registers, bins)
+    occasion = descriptor >> 51 & 1
+    averaged, previous = floor_store.begin(descriptor, registers["floor_average"])
+
     c, s = root_generator(root, nzc, bins)
     y_re, y_im, y_sum = correlator(samples_i, samples_q, c, s)
     acc_re, acc_im = beam_lanes(y_re, y_im, y_sum, wr, wi)
     x_re, x_im = ifft(acc_re, acc_im, bins)
-    profile = power(x_re, x_im)
-    floor = noise_floor(profile)
-    threshold = beam_threshold(floor, threshold_factor)
-    cell, is_candidate, pm, p0, pp = peak_search(profile, threshold)
-    candidates = [
-        {"beam": beam, "cell": int(cell[beam]), "pm": int(pm[beam]), "p0": int(p0[beam]),
-         "pp": int(pp[beam]), "floor": int(floor[beam])}
-        for beam in range(BEAMS) if is_candidate[beam]
-    ]
-    users = beam_merge(candidates, profile, sidelobe_ratio)
+    profile = power(x_re, x_im, settings["shift"])
+
+    # Floor and threshold from the cells outside the first candidate's guard
+    n1 = np.argmax(profile, axis=-1)
+    own = own_floor(profile, n1, settings["guard"])
+    used = used_floor(own, previous, averaged)
+    threshold = beam_threshold(used, registers["threshold"])
+    floor_store.store(occasion, own)
+
+    candidates = peak_search(profile, threshold, settings["guard"], registers["second_ratio"], reported_floor(used))
+    users = beam_merge(candidates, profile, registers["sidelobe_ratio"], settings["window"])
     return {
         "y_re": y_re, "y_im": y_im, "acc_re": acc_re, "acc_im": acc_im,
-        "x_re": x_re, "x_im": x_im, "profile": profile, "floor": floor, "threshold": threshold,
+        "x_re": x_re, "x_im": x_im, "profile": profile,
+        "own_floor": own, "floor_used": used, "threshold": threshold, "averaged": averaged,
+        "shift": settings["shift"], "window": settings["window"], "guard": settings["guard"],
         "candidates": candidates, "users": users,
     }

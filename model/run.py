@@ -9,7 +9,6 @@ from . import datapath as dp
 from . import frames as fr
 from . import scenario as sc
 
-RING_SLOTS = 341
 DEFAULT_LEAD_IDLES = 64
 
 
@@ -60,14 +59,19 @@ def bridge(scenario, streams):
         damaged = any(not (f["crc_good"] and f["length_good"]) or f["slot"] != number or f["bins"] != slot["bins"]
                       for f in lane_frames)
         bins = slot["bins"]
+
+        # Regions are sized for the clamped count. A longer frame overruns them, which damages the slot.
+        region = 12 * min(bins, dp.MAX_BINS)
+        damaged = damaged or sc.is_skipped(bins)
         regions = []
         for occasion in (0, 1):
             for frame in lane_frames:
-                regions.append(frame["words"][12 * bins * occasion:12 * bins * (occasion + 1)])
+                regions.append(frame["words"][region * occasion:region * (occasion + 1)])
         stored.append({
-            "slot": number, "bins": bins, "ring": len(stored) % RING_SLOTS, "damaged": damaged,
+            "slot": number, "bins": bins, "ring": len(stored) % dp.RING_SLOTS, "damaged": damaged,
             "gap_first": gap_first if gap_count else 0, "gap_count": min(gap_count, 4095),
-            "weight_set": set_per_slot[index], "regions": regions,
+            "weight_set": set_per_slot[index], "regions": regions, "skipped": sc.is_skipped(bins),
+            "core_reset_before": bool(slot.get("core_reset_before", False)),
         })
         gap_first = gap_count = 0
     return stored
@@ -84,36 +88,54 @@ def replay_entries(stored):
     return entries
 
 
+def occasion_samples(slot, occasion):
+    bins = slot["bins"]
+    samples_i = np.zeros((dp.ANTENNAS, bins), dtype=np.int64)
+    samples_q = np.zeros((dp.ANTENNAS, bins), dtype=np.int64)
+    for lane in range(fr.LANES):
+        i_values, q_values = fr.unpack_samples(slot["regions"][4 * occasion + lane], 16 * bins)
+        samples_i[16 * lane:16 * lane + 16] = i_values.reshape(16, bins)
+        samples_q[16 * lane:16 * lane + 16] = q_values.reshape(16, bins)
+    return samples_i, samples_q
+
+
 def core(scenario, stored):
-    """Process every stored slot; returns per-slot results and the report records."""
-    threshold_factor, ratio = sc.register_values(scenario)
+    """Process every stored slot, carrying the two-slot floor; returns per-slot results and the records."""
+    registers = sc.register_values(scenario)
     sets = sc.weight_sets(scenario)
+    floor_store = dp.FloorStore()
     results = []
     records = []
     for slot in stored:
+        if slot["core_reset_before"]:
+            floor_store.reset()
         bins = slot["bins"]
         flags = (dp.FLAG_DAMAGED if slot["damaged"] else 0) | (dp.FLAG_GAP if slot["gap_count"] else 0)
+        descriptors = [dp.occasion_descriptor(slot["slot"], occasion, flags, slot["weight_set"], slot["ring"],
+                                              bins, slot["gap_first"], slot["gap_count"]) for occasion in (0, 1)]
+
+        # A skipped slot gets its SLOT record only and leaves both floor tags alone.
+        if slot["skipped"]:
+            records.append(dp.slot_record(descriptors[1], [0, 0], [0, 0]))
+            results.append({"slot": slot, "occasions": []})
+            continue
+
         wr, wi = sets[slot["weight_set"]]
         occasions = []
         for occasion in (0, 1):
-            samples_i = np.zeros((dp.ANTENNAS, bins), dtype=np.int64)
-            samples_q = np.zeros((dp.ANTENNAS, bins), dtype=np.int64)
-            for lane in range(fr.LANES):
-                i_values, q_values = fr.unpack_samples(slot["regions"][4 * occasion + lane], 16 * bins)
-                samples_i[16 * lane:16 * lane + 16] = i_values.reshape(16, bins)
-                samples_q[16 * lane:16 * lane + 16] = q_values.reshape(16, bins)
+            samples_i, samples_q = occasion_samples(slot, occasion)
             root = scenario["occasions"][occasion]["root"]
             nzc = scenario["occasions"][occasion]["nzc"]
-            result = dp.process_occasion(samples_i, samples_q, root, nzc, wr, wi, threshold_factor, ratio)
-            result["descriptor"] = dp.occasion_descriptor(slot["slot"], occasion, flags, slot["weight_set"],
-                                                          slot["ring"], bins, slot["gap_first"], slot["gap_count"])
+            result = dp.process_occasion(samples_i, samples_q, root, nzc, wr, wi, registers,
+                                         descriptors[occasion], floor_store)
+            result["descriptor"] = descriptors[occasion]
             occasions.append(result)
 
         # Emit USER records of both occasions, then the SLOT record
         for result in occasions:
             for user in result["users"]:
                 records.append(dp.user_record(result["descriptor"], user, user["floor"]))
-        records.append(dp.slot_record(occasions[0]["descriptor"],
+        records.append(dp.slot_record(occasions[1]["descriptor"],
                                       [len(r["users"]) for r in occasions],
                                       [len(r["candidates"]) for r in occasions]))
         results.append({"slot": slot, "occasions": occasions})
@@ -144,9 +166,8 @@ def write_table(path, names, rows):
 
 def write_outputs(scenario, output, folder, stages=True):
     os.makedirs(folder, exist_ok=True)
-    threshold_factor, ratio = sc.register_values(scenario)
     resolved = dict(scenario)
-    resolved["registers"] = {"threshold": threshold_factor, "sidelobe_ratio": ratio}
+    resolved["registers"] = sc.register_values(scenario)
     with open(os.path.join(folder, "scenario.json"), "w") as handle:
         json.dump(resolved, handle, indent=2)
         handle.write("\n")
@@ -187,10 +208,11 @@ def write_outputs(scenario, output, folder, stages=True):
     write_table(os.path.join(folder, "profile.hex"), ["slot", "occ", "beam", "cell", "p"],
                 [((slot, 12), (occ, 1), (beam, 5), (n, 8), (r["profile"][beam, n], 24))
                 for slot, occ, bins, r in per_occasion() for beam in range(dp.BEAMS) for n in range(dp.FFT_LEN)])
-    write_table(os.path.join(folder, "floor.hex"), ["slot", "occ", "beam", "floor", "threshold"],
-                [((slot, 12), (occ, 1), (beam, 5), (r["floor"][beam], 24), (r["threshold"][beam], 24))
+    write_table(os.path.join(folder, "floor.hex"), ["slot", "occ", "beam", "floor", "used", "threshold"],
+                [((slot, 12), (occ, 1), (beam, 5), (r["own_floor"][beam], 28), (r["floor_used"][beam], 28),
+                  (r["threshold"][beam], 28))
                 for slot, occ, bins, r in per_occasion() for beam in range(dp.BEAMS)])
-    write_table(os.path.join(folder, "cand.hex"), ["slot", "occ", "beam", "cell", "pm", "p0", "pp", "floor"],
-                [((slot, 12), (occ, 1), (c["beam"], 5), (c["cell"], 8), (c["pm"], 24), (c["p0"], 24),
-                 (c["pp"], 24), (c["floor"], 24))
+    write_table(os.path.join(folder, "cand.hex"), ["slot", "occ", "beam", "rank", "cell", "pm", "p0", "pp", "floor"],
+                [((slot, 12), (occ, 1), (c["beam"], 5), (c["rank"], 1), (c["cell"], 8), (c["pm"], 24),
+                  (c["p0"], 24), (c["pp"], 24), (c["floor"], 24))
                 for slot, occ, bins, r in per_occasion() for c in r["candidates"]])

@@ -27,13 +27,65 @@ def load(path):
     return scenario
 
 
+# Register fields at their reset values, for the keys that a scenario may leave out
+REGISTER_DEFAULTS = {"second_ratio": 0, "delay_window": "auto", "second_guard": "auto", "floor_average": True,
+                     "power_shift": "auto"}
+RESET_WINDOW = 1
+RESET_GUARD = 2
+RESET_SHIFT = 8
+MAX_WINDOW = 4
+MAX_GUARD = 63
+MAX_SHIFT = 15
+SKIP_BINS = range(MAX_BINS + 1, 256)
+
+
+def _unsigned16(registers, key):
+    value = registers[key]
+    _require(isinstance(value, int) and not isinstance(value, bool) and 0 <= value < 1 << 16,
+             "%s must be an integer from 0 to 65535" % key)
+    return value
+
+
 def register_values(scenario):
-    """THRESHOLD and SIDELOBE_RATIO, from the scenario or from the frozen calibration."""
+    """Register fields as the core samples them, from the scenario or from model/calibration.json."""
     registers = scenario.get("registers", "calibration")
     if registers == "calibration":
         with open(CALIBRATION_FILE) as handle:
             registers = json.load(handle)
-    return int(registers["threshold"]), int(registers["sidelobe_ratio"])
+    _require(isinstance(registers, dict), 'registers is an object or "calibration"')
+    for key in ("threshold", "sidelobe_ratio"):
+        _require(key in registers, "registers need %s" % key)
+    given = dict(REGISTER_DEFAULTS, **registers)
+    values = {key: _unsigned16(given, key) for key in ("threshold", "sidelobe_ratio", "second_ratio")}
+
+    # DELAY_RULES, both fields automatic or both by hand
+    window, guard = given["delay_window"], given["second_guard"]
+    if window == "auto" and guard == "auto":
+        values.update(delay_manual=False, delay_window=RESET_WINDOW, second_guard=RESET_GUARD)
+    else:
+        _require(all(isinstance(v, int) and not isinstance(v, bool) for v in (window, guard)),
+                 'delay_window and second_guard are both "auto" or both integers')
+        _require(1 <= window <= MAX_WINDOW, "delay_window must be 1 to %d" % MAX_WINDOW)
+        _require(2 * window <= guard <= MAX_GUARD,
+                 "second_guard must be twice delay_window to %d, DELAY_RULES refuses %d" % (MAX_GUARD, guard))
+        values.update(delay_manual=True, delay_window=window, second_guard=guard)
+
+    # FLOOR_CTRL
+    _require(isinstance(given["floor_average"], bool), "floor_average is true or false")
+    values["floor_average"] = given["floor_average"]
+    shift = given["power_shift"]
+    if shift == "auto":
+        values.update(shift_manual=False, power_shift=RESET_SHIFT)
+    else:
+        _require(isinstance(shift, int) and not isinstance(shift, bool) and 0 <= shift <= MAX_SHIFT,
+                 'power_shift is "auto" or an integer from 0 to %d' % MAX_SHIFT)
+        values.update(shift_manual=True, power_shift=shift)
+    return values
+
+
+def is_skipped(bins):
+    """A bin count that the core skips; the model takes only those above 251."""
+    return bins in SKIP_BINS
 
 
 def validate(scenario):
@@ -56,13 +108,22 @@ def validate(scenario):
         _require(entry["set"] in sets, "weight schedule names an undefined set %d" % entry["set"])
     for slot in scenario["slots"]:
         _require(0 <= slot["slot"] < 4096, "slot number is 0 to 4095")
-        _require(MIN_BINS <= slot["bins"] <= MAX_BINS, "bins must be 16 to 251")
+        # Below 16 bins the replayed regions hold stale SDRAM words, which the model does not know.
+        _require(MIN_BINS <= slot["bins"] <= MAX_BINS or is_skipped(slot["bins"]),
+                 "bins must be 16 to 251, or 252 to 255 for a slot that the core skips")
+        _require(not (is_skipped(slot["bins"]) and slot.get("users")), "a skipped slot has no users")
+        _require(isinstance(slot.get("core_reset_before", False), bool), "core_reset_before is true or false")
         for user in slot.get("users", []):
             _require(user["occasion"] in (0, 1), "user occasion is 0 or 1")
             _require(("snr_db" in user) != ("amplitude" in user), "a user has snr_db or amplitude")
             _require(("beam" in user) != ("sin_theta" in user), "a user has beam or sin_theta")
             if "snr_db" in user:
                 _require(noise_sigma(scenario) > 0, "snr_db needs a noise sigma above 0")
+    capture = capture_per_slot(scenario)
+    for slot, mode in zip(scenario["slots"], capture):
+        if slot.get("core_reset_before"):
+            _require(mode == "burst" or slot["slot"] % 2 == 0,
+                     "core_reset_before on slot %d, which is not stored" % slot["slot"])
     register_values(scenario)
 
 

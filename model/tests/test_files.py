@@ -12,8 +12,8 @@ WIDTHS = {
     "lanes.hex": [3, 1, 2, 2, 5, 5],
     "ifft.hex": [3, 1, 2, 2, 5, 5],
     "profile.hex": [3, 1, 2, 2, 6],
-    "floor.hex": [3, 1, 2, 6, 6],
-    "cand.hex": [3, 1, 2, 2, 6, 6, 6, 6],
+    "floor.hex": [3, 1, 2, 7, 7, 7],
+    "cand.hex": [3, 1, 2, 1, 2, 6, 6, 6, 6],
     "reports.hex": [8, 8, 8, 8],
 }
 
@@ -57,7 +57,9 @@ def test_every_file_has_its_fields(tmp_path):
     assert counts["reports.hex"] == len(output["records"])
     assert read_rows(tmp_path / "reports.hex")[1][-1][0][0] == "2"
     with open(tmp_path / "scenario.json") as handle:
-        assert json.load(handle)["registers"] == {"threshold": 1024, "sidelobe_ratio": 100}
+        assert json.load(handle)["registers"] == {
+            "threshold": 1024, "sidelobe_ratio": 100, "second_ratio": 0, "delay_manual": False, "delay_window": 1,
+            "second_guard": 2, "floor_average": True, "shift_manual": False, "power_shift": 8}
 
 
 def test_no_stages_writes_the_files_of_a_long_run(tmp_path):

@@ -22,9 +22,9 @@ def test_slot_header_words():
 
 def test_user_record_layout():
     descriptor = dp.occasion_descriptor(77, 1, dp.FLAG_GAP, 3, 12, 139, 0, 0)
-    user = {"beam": 31, "cell": 200, "p0": 0xFEDCBA, "angle": 31 * 256, "delay": 65531}
+    user = {"beam": 31, "rank": 1, "cell": 200, "p0": 0xFEDCBA, "angle": 31 * 256, "delay": 65531}
     w0, w1, w2, w3 = dp.user_record(descriptor, user, 0x123456)
-    assert w0 == 1 << 28 | 4 << 24 | 3 << 20 | 1 << 19 | 77
+    assert w0 == 1 << 28 | 4 << 24 | 3 << 20 | 1 << 19 | 1 << 18 | 77
     assert w1 == (31 * 256) << 16 | 65531
     assert w2 == 31 << 24 | 0xFEDCBA
     assert w3 == 200 << 24 | 0x123456

@@ -154,12 +154,12 @@ def test_power_sqnr():
     rng = np.random.default_rng(15)
     x_re = np.round(rng.normal(0, 3000, 20000)).astype(np.int64)
     x_im = np.round(rng.normal(0, 3000, 20000)).astype(np.int64)
-    p = dp.power(x_re, x_im)
+    p = dp.power(x_re, x_im, 8)
     reference = (x_re.astype(float) ** 2 + x_im.astype(float) ** 2) / 256
     measured = sqnr_db(reference, p)
     print("power SQNR %.1f dB" % measured)
     assert measured > POWER_SQNR_DB
-    assert dp.power(np.array([131071]), np.array([131071]))[0] == (1 << 24) - 1
+    assert dp.power(np.array([131071]), np.array([131071]), 8)[0] == (1 << 24) - 1
 
 
 def test_floor_threshold_and_peak():
@@ -168,16 +168,29 @@ def test_floor_threshold_and_peak():
     profile[0, 7] = 300
     profile[0, 9] = 300
     profile[1, 255] = 50
-    floor = dp.noise_floor(profile)
-    assert list(floor) == [(10 * 254 + 600) >> 8, 0]
+    n1 = np.argmax(profile, axis=-1)
+    assert list(n1) == [7, 255]
+
+    # Guard 2 leaves out cells 5 to 9 of beam 0 and 253 to 1 of beam 1.
+    floor = dp.own_floor(profile, n1, 2)
+    assert dp.floor_reciprocal(251) == 4178
+    assert list(floor) == [(2510 * 4178 + (1 << 15)) >> 16, 0]
+    assert floor[0] == 160
     threshold = dp.beam_threshold(floor, 3584)
-    assert list(threshold) == [(12 * 3584) >> 8, 0]
-    cell, is_candidate, pm, p0, pp = dp.peak_search(profile, threshold)
-    assert list(cell) == [7, 255] and list(is_candidate) == [True, True]
-    assert (pm[0], p0[0], pp[0]) == (10, 300, 10)
-    assert (pm[1], p0[1], pp[1]) == (0, 50, 0)
-    _, is_candidate, *_ = dp.peak_search(profile, np.array([300, 49]))
-    assert list(is_candidate) == [False, True]
+    assert list(threshold) == [(160 * 3584) >> 8, 0]
+    candidates = dp.peak_search(profile, threshold, 2, 1, dp.reported_floor(floor))
+    assert [(c["beam"], c["rank"], c["cell"]) for c in candidates] == [(0, 0, 7), (1, 0, 255)]
+    assert (candidates[0]["pm"], candidates[0]["p0"], candidates[0]["pp"]) == (10, 300, 10)
+    assert (candidates[1]["pm"], candidates[1]["p0"], candidates[1]["pp"]) == (0, 50, 0)
+    assert [c["floor"] for c in candidates] == [160, 0]
+
+    # With guard 1 cell 9 lies outside the guard and is the second candidate.
+    candidates = dp.peak_search(profile, threshold, 1, 1, dp.reported_floor(floor))
+    assert [(c["beam"], c["rank"], c["cell"]) for c in candidates] == [(0, 0, 7), (0, 1, 9), (1, 0, 255)]
+
+    # A cell passes when 16 P > T.
+    candidates = dp.peak_search(profile, np.array([4800, 799]), 2, 0, dp.reported_floor(floor))
+    assert [c["beam"] for c in candidates] == [1]
 
 
 def literal_ifft(x):

@@ -13,6 +13,9 @@ THRESHOLD = 0x200C
 SIDELOBE_RATIO = 0x2010
 WEIGHT_CTRL = 0x2014
 WEIGHT_STATUS = 0x2018
+SECOND_RATIO = 0x2028
+DELAY_RULES = 0x202C
+FLOOR_CTRL = 0x2030
 WEIGHTS = 0x4000
 
 
@@ -25,6 +28,24 @@ def capture_per_slot(scenario):
         current = schedule.get(slot["slot"], current)
         result.append(current)
     return result
+
+
+def register_words(registers):
+    """SECOND_RATIO, DELAY_RULES and FLOOR_CTRL from the resolved registers of scenario.json."""
+    names = ("second_ratio", "delay_manual", "delay_window", "second_guard", "floor_average", "shift_manual",
+             "power_shift")
+    missing = [name for name in names if name not in registers]
+    if missing:
+        raise SystemExit("core_setup: scenario.json registers lack %s" % ", ".join(missing))
+    window = registers["delay_window"]
+    guard = registers["second_guard"]
+    if not (1 <= window <= 4 and 2 * window <= guard <= 63):
+        raise SystemExit("core_setup: DELAY_RULES would refuse window %d and guard %d" % (window, guard))
+    if not 0 <= registers["second_ratio"] <= 0xFFFF or not 0 <= registers["power_shift"] <= 15:
+        raise SystemExit("core_setup: second_ratio or power_shift out of range")
+    delay_rules = int(registers["delay_manual"]) << 16 | guard << 8 | window
+    floor_ctrl = registers["power_shift"] << 8 | int(registers["shift_manual"]) << 4 | int(registers["floor_average"])
+    return registers["second_ratio"], delay_rules, floor_ctrl
 
 
 def read_weights(path):
@@ -93,6 +114,10 @@ def main():
     lines.append("write %04x %08x" % (ZC_OCC1, (occasions[1]["nzc"] << 8) | occasions[1]["root"]))
     lines.append("write %04x %08x" % (THRESHOLD, registers["threshold"]))
     lines.append("write %04x %08x" % (SIDELOBE_RATIO, registers["sidelobe_ratio"]))
+    second_ratio, delay_rules, floor_ctrl = register_words(registers)
+    lines.append("write %04x %08x" % (SECOND_RATIO, second_ratio))
+    lines.append("write %04x %08x" % (DELAY_RULES, delay_rules))
+    lines.append("write %04x %08x" % (FLOOR_CTRL, floor_ctrl))
     lines.append("write %04x %08x" % (CORE_CTRL, 1))
     lines.append("start")
 
