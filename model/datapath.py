@@ -114,26 +114,51 @@ def weight_loader(wr, wi):
 
 # Beam lanes
 
-def beam_lanes(y_re, y_im, y_sum, wr, wi):
-    """Accumulate over antennas. y_* are (..., ANTENNAS, bins), w* are (BEAMS, ANTENNAS).
-
-    Returns (acc_re, acc_im) of shape (..., BEAMS, bins)."""
+def beam_lanes_saturating(y_re, y_im, y_sum, wr, wi):
+    """The lanes term by term, saturating after every addition."""
     wd, ws = weight_loader(wr, wi)
     acc_re = acc_im = None
     for antenna in range(ANTENNAS):
-        yr = y_re[..., None, antenna, :]
-        yi = y_im[..., None, antenna, :]
-        ysum = y_sum[..., None, antenna, :]
-        m1 = wr[:, antenna, None] * ysum
-        m2 = wd[:, antenna, None] * yr
-        m3 = ws[:, antenna, None] * yi
-        t_re = round_shift(m1 - m3, 16)
-        t_im = round_shift(m1 + m2, 16)
+        m1 = wr[:, antenna, None] * y_sum[..., None, antenna, :]
+        t_re = round_shift(m1 - ws[:, antenna, None] * y_im[..., None, antenna, :], 16)
+        t_im = round_shift(m1 + wd[:, antenna, None] * y_re[..., None, antenna, :], 16)
         if antenna == 0:
             acc_re, acc_im = t_re, t_im
         else:
             acc_re = sat(acc_re + t_re, ACC_W)
             acc_im = sat(acc_im + t_im, ACC_W)
+    return acc_re, acc_im
+
+
+def beam_lanes(y_re, y_im, y_sum, wr, wi):
+    """Accumulate over antennas. y_* are (..., ANTENNAS, bins), w* are (BEAMS, ANTENNAS).
+
+    Returns (acc_re, acc_im) of shape (..., BEAMS, bins)."""
+    wd, ws = weight_loader(wr, wi)
+    acc_re = acc_im = magnitude = None
+    for antenna in range(ANTENNAS):
+        m1 = wr[:, antenna, None] * y_sum[..., None, antenna, :]
+        t_re = m1 - ws[:, antenna, None] * y_im[..., None, antenna, :]
+        t_re += 1 << 15
+        t_re >>= 16
+        m1 += wd[:, antenna, None] * y_re[..., None, antenna, :]
+        m1 += 1 << 15
+        m1 >>= 16
+        if antenna == 0:
+            acc_re, acc_im = t_re, m1
+            magnitude = np.maximum(np.abs(t_re), np.abs(m1))
+        else:
+            acc_re += t_re
+            acc_im += m1
+            magnitude += np.maximum(np.abs(t_re), np.abs(m1))
+
+    # Saturation after every addition changes nothing while the sum of magnitudes fits, so the
+    # plain sum is exact there. The other accumulators are taken from the saturating form.
+    risky = magnitude > (1 << (ACC_W - 1)) - 1
+    if np.any(risky):
+        exact_re, exact_im = beam_lanes_saturating(y_re, y_im, y_sum, wr, wi)
+        acc_re[risky] = exact_re[risky]
+        acc_im[risky] = exact_im[risky]
     return acc_re, acc_im
 
 

@@ -72,6 +72,7 @@ def bridge(scenario, streams):
             "gap_first": gap_first if gap_count else 0, "gap_count": min(gap_count, 4095),
             "weight_set": set_per_slot[index], "regions": regions, "skipped": sc.is_skipped(bins),
             "core_reset_before": bool(slot.get("core_reset_before", False)),
+            "replayed": bool(slot.get("replayed", False)),
         })
         gap_first = gap_count = 0
     return stored
@@ -80,8 +81,8 @@ def bridge(scenario, streams):
 def replay_entries(stored):
     entries = []
     for slot in stored:
-        h0, h1 = dp.slot_header(slot["ring"], slot["gap_count"] > 0, False, slot["damaged"], slot["slot"],
-                                slot["bins"], slot["gap_first"], slot["gap_count"])
+        h0, h1 = dp.slot_header(slot["ring"], slot["gap_count"] > 0, slot["replayed"], slot["damaged"],
+                                slot["slot"], slot["bins"], slot["gap_first"], slot["gap_count"])
         entries += [(1, h0), (1, h1)]
         for region in slot["regions"]:
             entries += [(0, word) for word in region]
@@ -110,7 +111,8 @@ def core(scenario, stored):
         if slot["core_reset_before"]:
             floor_store.reset()
         bins = slot["bins"]
-        flags = (dp.FLAG_DAMAGED if slot["damaged"] else 0) | (dp.FLAG_GAP if slot["gap_count"] else 0)
+        flags = ((dp.FLAG_DAMAGED if slot["damaged"] else 0) | (dp.FLAG_REPLAYED if slot["replayed"] else 0)
+                 | (dp.FLAG_GAP if slot["gap_count"] else 0))
         descriptors = [dp.occasion_descriptor(slot["slot"], occasion, flags, slot["weight_set"], slot["ring"],
                                               bins, slot["gap_first"], slot["gap_count"]) for occasion in (0, 1)]
 

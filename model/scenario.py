@@ -112,7 +112,8 @@ def validate(scenario):
         _require(MIN_BINS <= slot["bins"] <= MAX_BINS or is_skipped(slot["bins"]),
                  "bins must be 16 to 251, or 252 to 255 for a slot that the core skips")
         _require(not (is_skipped(slot["bins"]) and slot.get("users")), "a skipped slot has no users")
-        _require(isinstance(slot.get("core_reset_before", False), bool), "core_reset_before is true or false")
+        for key in ("core_reset_before", "replayed"):
+            _require(isinstance(slot.get(key, False), bool), "%s is true or false" % key)
         for user in slot.get("users", []):
             _require(user["occasion"] in (0, 1), "user occasion is 0 or 1")
             _require(("snr_db" in user) != ("amplitude" in user), "a user has snr_db or amplitude")
@@ -121,9 +122,9 @@ def validate(scenario):
                 _require(noise_sigma(scenario) > 0, "snr_db needs a noise sigma above 0")
     capture = capture_per_slot(scenario)
     for slot, mode in zip(scenario["slots"], capture):
-        if slot.get("core_reset_before"):
-            _require(mode == "burst" or slot["slot"] % 2 == 0,
-                     "core_reset_before on slot %d, which is not stored" % slot["slot"])
+        for key in ("core_reset_before", "replayed"):
+            _require(not slot.get(key) or mode == "burst" or slot["slot"] % 2 == 0,
+                     "%s on slot %d, which is not stored" % (key, slot["slot"]))
     register_values(scenario)
 
 
