@@ -972,7 +972,10 @@ long frame, lost block lock, a FIFO overflow or a slot number or bin count that
 differs from the SOF that opened the slot, or when the radio clock is lost
 during it. A damaged slot is
 still replayed and processed, and all its records carry the flag. Regions that
-the radio did not fill hold stale data.
+the radio did not fill hold stale data. A slot whose bin count is outside 16 to
+251 is always damaged, because its frames never fill the regions of the
+clamped count exactly: above 251 the words beyond both regions are dropped,
+and below 16 the EOF arrives before the regions are full.
 
 A slot opens at the first SOF and closes when every lane has ended its frame
 (EOF, abort or an SOF in the frame), when the radio clock is lost or clk_fh is
@@ -1331,7 +1334,7 @@ a plain text comparison decides a match.
      - Fields (bits)
    * - scenario.json
      - the scenario
-     - configuration, users, seeds, register values, blocks per slot
+     - configuration, users, seeds, resolved register fields, blocks per slot
    * - weights.hex
      - weight, per weight set
      - set(4) beam(5) antenna(6) wr(16) wi(16)
@@ -1362,6 +1365,15 @@ a plain text comparison decides a match.
    * - reports.hex
      - report record
      - w0(32) w1(32) w2(32) w3(32)
+
+The stage files from corr.hex to cand.hex hold the occasions that the core
+drains, slot by slot in replay order and occasion 0 before occasion 1. A
+skipped slot (bin count outside 16 to 251) has lines only in replay.hex and
+reports.hex. In scenario.json the registers are the fields that the core
+samples: threshold, sidelobe_ratio, second_ratio, delay_manual, delay_window,
+second_guard, floor_average, shift_manual and power_shift. When a manual bit
+is clear its fields keep their reset values (window 1, guard 2, shift 8), and
+the core uses W(N), G(N) and s(N) instead.
 
 Generated tables
 ~~~~~~~~~~~~~~~~

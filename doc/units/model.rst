@@ -5,7 +5,7 @@ The model in model/ computes the detector's data path in integer numpy
 arithmetic, stage by stage, with every width, rounding and saturation of the
 specification. Each hardware stage is one function named after it
 (``root_generator``, ``correlator``, ``beam_lanes``, ``ifft``, ``power``,
-``noise_floor``, ``peak_search``, ``beam_merge`` and so on in
+``own_floor``, ``peak_search``, ``beam_merge`` and so on in
 model/datapath.py), so you can follow a value from the RTL into the model line
 by line. Floating point is used only to synthesize the radio's samples, to
 build the weight set and the tables, and in the statistics. model/README.md
@@ -22,53 +22,70 @@ first stage at which the RTL differs.
 Signal levels
 -------------
 
-The fixed-point chain has a gain that depends on N and on the taper. With
-``T1`` and ``T2`` the sums of the taper and of its square (40.42 and 30.37 for
-the default set), the mean noise power per profile cell is
+The fixed-point chain has a gain that depends on N, on the taper and on the
+power shift s. With ``T1`` and ``T2`` the sums of the taper and of its square
+(40.42 and 30.37 for the default set), the mean noise power per profile cell is
 
 .. code-block:: text
 
-   E[P] = N sigma**2 T2 / 2**19
+   E[P] = N sigma**2 T2 / 2**(11 + s)
 
-and a user with amplitude g on a beam gives ``P = (g T1 N)**2 / 2**20`` at its
-cell. The profile saturates at ``2**24 - 1`` when ``g T1 N > 2**22``, and the
-accumulators saturate when ``g T1 > 2**15``. The SNR of a peak over the mean
-noise power per cell is ``SNR + 10 log10(N T1**2 / T2)``, which is 41.3 dB for
-N = 251.
+and a user with amplitude g on a beam gives ``P = (g T1 N)**2 / 2**(12 + s)``
+at its cell. The automatic shift s(N) = round(log2 N) keeps E[P] within a
+factor of two over every N. The accumulators saturate when ``g T1 > 2**15``.
+The SNR of a peak over the mean noise power per cell is
+``SNR + 10 log10(N T1**2 / T2)``, which is 41.3 dB for N = 251.
 
-.. list-table:: Noise levels used by the scenarios
+.. list-table:: Noise levels used by the scenarios, automatic shift
    :header-rows: 1
 
    * - N
+     - s
      - sigma
      - E[P]
-     - On-beam SNR at which P saturates
      - On-beam SNR at which the lanes saturate
    * - 251
+     - 8
      - 26
      - 9.8
-     - 21.0 dB
      - 26.9 dB
    * - 64
+     - 6
      - 70
-     - 18.2
-     - 24.3 dB
+     - 72.6
      - 18.3 dB
    * - 32
+     - 5
      - 100
-     - 18.5
-     - 27.2 dB
+     - 148
      - 15.2 dB
    * - 16
+     - 4
      - 150
-     - 20.9
-     - 29.7 dB
+     - 334
      - 11.6 dB
 
-Note that the noise floor F contains the users' own energy. A single user
-without noise spreads over about 256 / N cells, so its peak is about N times
-F, and it can only be a candidate when THRESHOLD is below 256 N. At N = 16
-that is 4,096. The short scenarios therefore set THRESHOLD to 2,048.
+The short scenarios predate the gain plan, so their sigma lies above its
+supported range of 13 to 52. They still exercise every rule, but their false
+alarms are not those of a calibrated setting.
+
+Floor and candidates
+--------------------
+
+The floor of a beam leaves out the cells within the guard G of its strongest
+cell n1, so a single user no longer raises its own threshold. The model takes
+the mean of the other 255 - 2G cells with the specification's reciprocal and
+keeps four fraction bits. ``FloorStore`` holds the own floors and tags of the
+last occasion 0 and 1, and ``process_occasion`` asks it, before the floor is
+used, whether the previous slot counts. ``run.core`` carries one store over
+every stored slot of a scenario, so a scenario's slots must be compared as a
+sequence.
+
+The first candidate is the strongest cell and the second the strongest local
+maximum outside the guard. ``candidate_cells`` finds both for every beam with
+array operations on (..., 256) profiles, so the statistics can pass a batch of
+occasions. The merge compares cells within the delay window W of each other,
+over both ranks.
 
 Stage accuracy
 --------------
@@ -100,7 +117,7 @@ part.
      - 50 blocks uniform in +-2**16
      - SQNR above 60 dB, error below 12 LSB
      - 70.5 dB, 3.39 LSB (1.00 LSB rms)
-   * - power
+   * - power at s = 8
      - X with sigma 3,000
      - SQNR above 70 dB
      - 105.0 dB
@@ -193,6 +210,11 @@ These rules were needed to write the model and are not in the specification.
    * - Correlator saturation
      - Parts of conj(z) never exceed 2047, so the largest product rounds to
        32,752 and the 16-bit saturation never acts. The model keeps it.
+   * - Lane saturation
+     - The model sums the lane terms without saturating wherever the sum of
+       their magnitudes stays below 2**17, where saturation after every
+       addition cannot act. Other accumulators are summed term by term with
+       the saturation. The two forms are compared in the unit tests.
    * - Rounding of the default weights
      - Half away from zero, as for the tables.
    * - Scrambler
@@ -203,13 +225,23 @@ These rules were needed to write the model and are not in the specification.
    * - Gap of the first slot
      - The first slot of a stream has no predecessor, so it never has a gap.
    * - Bin counts outside 16 to 251
-     - Not modelled. Scenarios with such counts are rejected.
+     - 252 to 255 make a skipped slot. The bridge keeps the first 12 x 251
+       words of each lane in each region and marks the slot damaged, the core
+       sends a SLOT record with no users and leaves the floor tags alone.
+       Counts below 16 are refused, because their regions would hold stale
+       SDRAM words.
    * - Weight set per slot
      - A set given for a slot applies from that slot of the stream on, stored
        or not.
+   * - Register fields
+     - A scenario is run with one register setting for all its slots. A
+       DELAY_RULES setting that the register refuses is refused by the model.
+   * - clk_core reset
+     - ``core_reset_before`` clears both floor tags before the slot. The model
+       adds no replayed flag unless ``replayed`` is set on the slot.
 
 The model has no notion of time, so it leaves out everything that depends on
-it: resets and the replayed flag, slots dropped because the ring is full,
+it: when a reset lands in a slot, slots dropped because the ring is full,
 slots aborted by a header in mid-slot, clock loss and relock. The testbenches
 derive the expected records for these cases from the model's records of the
 slots concerned.
@@ -217,20 +249,24 @@ slots concerned.
 Verification
 ------------
 
-``make model-test`` runs 64 tests in about 5 seconds: CRC-32 check value and
+``make model-test`` runs the unit tests in model/tests: CRC-32 check value and
 byte order, scrambler taps, round trip and resynchronization, sample packing,
 lane frames parsed back to samples, short and long frames, planted bit errors,
 every stage's SQNR and the IFFT against the stage loops, saturation after every
-accumulator addition, floor, threshold and peak search, the sidelobe rule
-(with S = 30 dB and G = 3 dB, R = 501, a candidate 31 dB below the strongest at
-its delay is dropped and one 26 dB below is kept), grouping ties, interpolation
-edge cases, records, descriptors, header words, gaps and capture modes, and
-the field widths of every model file. The statistics code is tested too: the
-binomial bound, the matching rule, and the batch path against the occasion
-path.
+accumulator addition and the lanes against their saturating form, the floor
+without the guard, threshold and both candidates, the sidelobe rule (with
+S = 30 dB and G = 3 dB, R = 501, a candidate 31 dB below the strongest at its
+delay is dropped and one 26 dB below is kept), grouping ties, interpolation
+edge cases, records with the rank bit, descriptors, header words, gaps and
+capture modes, and the field widths of every model file. The statistics code
+is tested too: the binomial bound, the matching rule, and the batch path
+against the occasion path. The statistics tests still call the release 1.0
+data path functions and fail until the statistics code follows the new
+interface.
 
-``make model-plant`` copies the model 37 times, plants one error in each copy
-(rounding, saturation, multiplier form, phase recursion, twiddle order, +j
-sign, shifts, comparisons, tie rules, clamps, record fields, CRC, scrambler
-taps, packing, capture and gap rules, field widths) and runs the tests on it.
-All 37 were caught.
+``make model-plant`` copies the model, plants one error in each copy and runs
+the tests on it. Eight of its entries still name lines of the release 1.0
+data path (the lane rounding, the old ``power``, ``noise_floor``,
+``peak_search``, ``within_one_cell`` and three merge comparisons), so it stops
+at the first of those until the list is redrawn. A failing statistics test would
+also count as a catch there, so the list must run on a passing suite.

@@ -110,6 +110,20 @@ def test_lanes_saturate_after_every_addition():
     assert acc_re[1, 0] == 131071 - 4 * 16383
 
 
+def test_lanes_equal_the_saturating_form():
+    # Inputs from quiet to full scale, so some accumulators saturate and most do not.
+    rng = np.random.default_rng(17)
+    wr, wi = dp.weight_set()
+    for scale in (300, 3000, 32767):
+        y_re, y_im, y_sum = lane_inputs(18, bins=100, scale=scale)
+        y_re, y_im = sat(y_re, 16), sat(rng.permutation(y_im), 16)
+        fast = dp.beam_lanes(y_re, y_im, y_re + y_im, wr, wi)
+        exact = dp.beam_lanes_saturating(y_re, y_im, y_re + y_im, wr, wi)
+        print("scale %d: %d of %d accumulators saturated" % (scale, np.sum(np.abs(exact[0]) == 131071),
+                                                             exact[0].size))
+        assert np.array_equal(fast[0], exact[0]) and np.array_equal(fast[1], exact[1])
+
+
 def test_weight_set_default():
     wr, wi = dp.weight_set()
     assert wr.shape == (32, 64) and wr.max() <= 32767 and wr.min() >= -32767

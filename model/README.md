@@ -26,11 +26,15 @@ needed, nothing else).
 | `make stats-calibrate`, `stats-noise`, `stats-users` | statistics runs on `MODEL_CORES` cores (12 by default) |
 | `make stats-lengths` | noise-only runs at N = 139, 64 and 16 (`STATS_LENGTHS`) and a user run at N = 139, all at the calibrated registers and sigma = 26 |
 
-`make stats-calibrate` writes model/calibration.json (THRESHOLD 4000 and
-SIDELOBE_RATIO 251, for N = 251 and sigma = 26), which the other statistics
-runs and any scenario with `"registers": "calibration"` read. The runs and
-their figures are recorded in runs/stats-noise.md and runs/stats-users.md.
-Runs at other occasion lengths are in runs/stats-lengths.md.
+`make stats-calibrate` writes model/calibration.json, which the other
+statistics runs and any scenario with `"registers": "calibration"` read. It
+holds every register field of the scenario format below. The values in it now
+(THRESHOLD 4000, SIDELOBE_RATIO 251, SECOND_RATIO 8, automatic window, guard
+and shift, averaging on) are provisional, as its `note` says, because
+THRESHOLD 4000 and SIDELOBE_RATIO 251 were calibrated on the release 1.0 floor
+and SECOND_RATIO 8 has not been calibrated at all. The runs and their figures
+are recorded in runs/stats-noise.md and runs/stats-users.md. Runs at other
+occasion lengths are in runs/stats-lengths.md.
 
 ## Statistics at another occasion length
 
@@ -44,10 +48,11 @@ Every statistics command takes the occasion length and the noise level:
 | `--calibration FILE` | registers read by `stats-noise` and `stats-users` | model/calibration.json |
 | `--frozen FILE` | registers written by `stats-calibrate` | model/calibration.json at N = 251 and sigma 26, else OUT/calibration.json |
 
-The roots are 25 and 129, taken modulo N_ZC. The noise level matters as much
-as N, because the floor is truncated to an integer and its mean grows with
-N sigma**2 (see the specification, "Threshold and occasion length"). Use the
-sigma that your radio delivers at the fronthaul input.
+The roots are 25 and 129, taken modulo N_ZC. The automatic power shift keeps
+the mean noise-only cell power within a factor of two over every N at a given
+noise level, and the specification's gain plan supports sigma from 13 to 52
+(see "Gain plan"). Use the sigma that your radio delivers at the fronthaul
+input.
 
 To calibrate THRESHOLD and SIDELOBE_RATIO for N = 139 at sigma 26 and check
 the result on fresh seeds, run
@@ -77,10 +82,10 @@ Each hardware stage is one function in `datapath.py`, named after the stage.
 |---|---|
 | `fixed.py` | `round_shift`, `sat`, `usat` and the rounding used for tables and inputs |
 | `gen_tables.py` | ZC cosine and sine table, IFFT twiddle table |
-| `datapath.py` | `root_generator`, `correlator`, `weight_set`, `weight_loader`, `beam_lanes`, `ifft` (`ifft_stage`), `power`, `noise_floor`, `beam_threshold`, `peak_search`, `sidelobe_rule`, `grouping`, `interpolate`, `estimate`, `beam_merge`, descriptor, slot header and record words |
+| `datapath.py` | `root_generator`, `correlator`, `weight_set`, `weight_loader`, `beam_lanes`, `ifft` (`ifft_stage`), `power`, `own_floor`, `used_floor`, `beam_threshold`, `candidate_cells`, `peak_search`, `sidelobe_rule`, `grouping`, `interpolate`, `estimate`, `beam_merge`, `FloorStore`, `process_occasion`, descriptor, slot header and record words |
 | `frames.py` | sample packing, CRC-32, scrambler and descrambler, lane frames and their parser |
 | `scenario.py` | scenario checks, weight sets per slot, sample synthesis |
-| `run.py` | lane streams, bridge (storing, gap and damage flags, replay stream), core and the file writer |
+| `run.py` | lane streams, bridge (storing, gap and damage flags, replay stream), core with one `FloorStore` for the whole scenario, and the file writer |
 | `stats.py` | calibration, noise-only and user statistics |
 
 ## Weight set
@@ -106,14 +111,29 @@ A scenario is one JSON object. Unknown keys are ignored.
 | Key | Meaning |
 |---|---|
 | `occasions` | two objects `{"root": u, "nzc": N_ZC}` for occasion 0 and 1 (registers ZC_OCC0 and ZC_OCC1) |
-| `registers` | `{"threshold": THRESHOLD, "sidelobe_ratio": R}`, or the string `"calibration"` for the values in model/calibration.json |
+| `registers` | an object with the register fields below, or the string `"calibration"` for the values in model/calibration.json |
 | `noise` | `{"sigma": sigma, "seed": seed}`, sigma per I and Q in input LSBs |
 | `weight_sets` | list of `{"index": 0..15, "taper": ..., "steer_offset": ...}`; default one set 0 |
 | `weight_schedule` | list of `{"from_slot": slot number, "set": index}`; the set applies from that slot of the list on; before the first entry the lowest index is used |
 | `capture` | `"streaming"` (only even slot numbers are stored) or `"burst"` (every slot is stored) |
 | `capture_schedule` | list of `{"from_slot": slot number, "capture": mode}`; the mode applies from that slot of the list on, as a BRIDGE_CTRL write between two SOFs does |
 | `lanes` | `{"lead_idle_blocks": idles before the first slot (64), "blocks_per_slot": blocks per slot and lane}` |
-| `slots` | list, in the order sent, of `{"slot": number, "bins": N, "users": [...], "bit_errors": [...]}` |
+| `slots` | list, in the order sent, of `{"slot": number, "bins": N, "users": [...], "bit_errors": [...], "core_reset_before": bool, "replayed": bool}` |
+
+The register fields are those that the core samples for each occasion. A
+field that is left out takes its register's reset value.
+
+| Field | Register | Values | Default |
+|---|---|---|---|
+| `threshold` | THRESHOLD | 0 to 65535, required | |
+| `sidelobe_ratio` | SIDELOBE_RATIO | 0 to 65535, required | |
+| `second_ratio` | SECOND_RATIO | 0 to 65535, 0 turns the second candidate off | 0 |
+| `delay_window`, `second_guard` | DELAY_RULES | both `"auto"` (W(N) and G(N)), or both integers with W of 1 to 4 and 2 W <= G <= 63, which set the manual bit | `"auto"` |
+| `floor_average` | FLOOR_CTRL bit 0 | `true` or `false` | `true` |
+| `power_shift` | FLOOR_CTRL | `"auto"` (s(N)) or 0 to 15, which sets the manual bit | `"auto"` |
+
+A scenario that DELAY_RULES would refuse is rejected, because the core would
+keep its old fields.
 
 A user is `{"occasion": 0 or 1, "snr_db" or "amplitude", "beam" or "sin_theta",
 "delay": cells, "phase": radians}`. `beam` is a beam position (16 is
@@ -123,6 +143,22 @@ so `amplitude = sqrt(10**(snr_db/10) 2 sigma**2)`. A bit error
 `{"lane": L, "block": i, "bit": b}` flips bit b of block i of that slot's
 blocks on lane L (block 0 is the SOF) after the scrambler. Use data blocks
 only, so that the frame still parses.
+
+A slot with 252 to 255 bins is skipped by the core. Its frames carry 24 N
+data blocks, the bridge stores the first 12 x 251 words of each lane in each
+region and marks the slot damaged, and the core answers it with a damaged SLOT
+record with no users. Its floor tags stay as they were, and the next slot's
+ring index is not adjacent to them. Counts below 16 are refused, because the
+bridge would replay regions that hold stale SDRAM words, which the model does
+not know. A skipped slot has no users.
+
+`core_reset_before` means that clk_core is reset alone before the slot reaches
+the core. The model clears both floor tags before it, so the slot uses its
+own floor. The testbench that runs the scenario must make the reset happen
+there, while no header of the slot has left the bridge. If the bridge sends the
+slot again after the rewind, set `replayed` too, which puts the replayed flag
+into its header and records. Both keys are refused on a slot that is not
+stored.
 
 The random numbers come from one numpy generator seeded with `noise.seed`,
 drawn slot by slot and occasion by occasion, the missing user phases first and
@@ -147,7 +183,16 @@ These rules are the model's own.
   stored slot, as the specification says for the bridge.
 - corr.hex is in the order the correlator works (occasion, antenna, bin),
   lanes.hex in beam then bin order, ifft.hex and profile.hex in beam then
-  natural cell order, cand.hex and reports.hex in ascending beam.
-- scenario.json is the scenario with `registers` resolved to numbers.
+  natural cell order, cand.hex and reports.hex in ascending beam with the
+  first candidate before the second. floor.hex has a line per beam of every
+  processed occasion, with the own floor, the floor used and the threshold in
+  1/16 LSB.
+- A skipped slot has lines only in replay.hex and reports.hex.
+- The two-slot floor is carried over the stored slots of one scenario. The
+  first stored slot starts with both tags invalid, as after configuration.
+- scenario.json is the scenario with `registers` resolved into the nine
+  register fields (`delay_manual` and `shift_manual` are booleans, and the
+  stored fields keep their reset values while a manual bit is clear), which
+  tb/tools/core_setup.py turns into register writes.
 
 Bulk data is made at test time into build/ and is never committed.
