@@ -123,6 +123,16 @@ def test_lanes_equal_the_saturating_form():
                                                              exact[0].size))
         assert np.array_equal(fast[0], exact[0]) and np.array_equal(fast[1], exact[1])
 
+    # Only the imaginary part of beam 0 clips, so its own bound must catch it.
+    y_re = np.full((64, 16), 32767, dtype=np.int64)
+    y_im = np.zeros((64, 16), dtype=np.int64)
+    wr = np.zeros((32, 64), dtype=np.int64)
+    wi = np.zeros((32, 64), dtype=np.int64)
+    wi[0, :60] = 32767
+    wi[0, 60:] = -32767
+    fast = dp.beam_lanes(y_re, y_im, y_re + y_im, wr, wi)
+    assert fast[1][0, 0] == 131071 - 4 * 16383 and fast[0][0, 0] == 0
+
 
 def test_weight_set_default():
     wr, wi = dp.weight_set()
