@@ -310,7 +310,7 @@ def beam_threshold(floor_used, threshold_factor):
     return usat((np.asarray(floor_used, dtype=np.int64) * int(threshold_factor)) >> 8, FLOOR_W)
 
 
-def reported_floor(floor_used):
+def capped_floor(floor_used):
     return np.minimum(floor_used, (1 << POW_W) - 1)
 
 
@@ -323,11 +323,10 @@ def local_maxima(profile):
     return (profile > before) & (profile >= after)
 
 
-def candidate_cells(profile, threshold, guard, second_ratio, n1=None):
+def candidate_cells(profile, threshold, guard, second_ratio):
     """Both candidates of every beam: (n1, first, n2, second), each of shape (...)."""
     profile = np.asarray(profile, dtype=np.int64)
-    if n1 is None:
-        n1 = np.argmax(profile, axis=-1)
+    n1 = np.argmax(profile, axis=-1)
     p1 = np.take_along_axis(profile, n1[..., None], axis=-1)[..., 0]
     first = 16 * p1 > threshold
 
@@ -540,7 +539,7 @@ def process_occasion(samples_i, samples_q, root, nzc, wr, wi, registers, descrip
     threshold = beam_threshold(used, registers["threshold"])
     floor_store.store(occasion, own)
 
-    candidates = peak_search(profile, threshold, settings["guard"], registers["second_ratio"], reported_floor(used))
+    candidates = peak_search(profile, threshold, settings["guard"], registers["second_ratio"], capped_floor(used))
     users = beam_merge(candidates, profile, registers["sidelobe_ratio"], settings["window"])
     return {
         "y_re": y_re, "y_im": y_im, "acc_re": acc_re, "acc_im": acc_im,

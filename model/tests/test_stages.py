@@ -202,18 +202,18 @@ def test_floor_threshold_and_peak():
     assert floor[0] == 160
     threshold = dp.beam_threshold(floor, 3584)
     assert list(threshold) == [(160 * 3584) >> 8, 0]
-    candidates = dp.peak_search(profile, threshold, 2, 1, dp.reported_floor(floor))
+    candidates = dp.peak_search(profile, threshold, 2, 1, dp.capped_floor(floor))
     assert [(c["beam"], c["rank"], c["cell"]) for c in candidates] == [(0, 0, 7), (1, 0, 255)]
     assert (candidates[0]["pm"], candidates[0]["p0"], candidates[0]["pp"]) == (10, 300, 10)
     assert (candidates[1]["pm"], candidates[1]["p0"], candidates[1]["pp"]) == (0, 50, 0)
     assert [c["floor"] for c in candidates] == [160, 0]
 
     # With guard 1 cell 9 lies outside the guard and is the second candidate.
-    candidates = dp.peak_search(profile, threshold, 1, 1, dp.reported_floor(floor))
+    candidates = dp.peak_search(profile, threshold, 1, 1, dp.capped_floor(floor))
     assert [(c["beam"], c["rank"], c["cell"]) for c in candidates] == [(0, 0, 7), (0, 1, 9), (1, 0, 255)]
 
     # A cell passes when 16 P > T.
-    candidates = dp.peak_search(profile, np.array([4800, 799]), 2, 0, dp.reported_floor(floor))
+    candidates = dp.peak_search(profile, np.array([4800, 799]), 2, 0, dp.capped_floor(floor))
     assert [c["beam"] for c in candidates] == [1]
 
 
