@@ -425,9 +425,18 @@ hold:
 * ``16 P2 > T``,
 * ``P2 SECOND_RATIO >= P1`` (SECOND_RATIO a 16-bit unsigned power ratio).
 
+A second local maximum that meets every one of these conditions except the
+ratio test is kept as a suppressor. It goes to the merge as a rank-1 entry
+that takes part in the sidelobe rule and in grouping exactly as a candidate
+does, but it is never reported and the SLOT record does not count it. A user
+that is more than the ratio below the first user in its own beam still lights
+the far beams through their sidelobes, where the two users' levels are close
+and the noise can pass the ratio test, and without the suppressor nothing at
+that delay would drop the far beam's entry.
+
 A candidate carries its beam, its rank (0 for the first, 1 for the second), its
-cell, P at its cell and at cells n-1 and n+1 (modulo 256), and the reported
-floor ``min(Fu, 2**24 - 1)``. A user at a fractional delay puts delay
+report bit (0 for a suppressor), its cell, P at its cell and at cells n-1 and
+n+1 (modulo 256), and the reported floor ``min(Fu, 2**24 - 1)``. A user at a fractional delay puts delay
 sidelobes into its own beam beyond the main lobe (at N = 139 and a user 0.49
 cell off a cell centre, cell n1 + 3 is a local maximum 12.4 dB below the
 peak), so SECOND_RATIO must stay below that ratio with a margin for noise.
@@ -449,8 +458,10 @@ breaks it (doc/interface.rst).
 Beam merge
 ~~~~~~~~~~
 
-The merge takes the candidates of one occasion, up to 64, in ascending beam
-order and within a beam rank 0 before rank 1. Two cells n and m are within
+The merge takes the candidates and suppressors of one occasion, up to 64
+entries, in ascending beam order and within a beam rank 0 before rank 1. In the
+rules below a suppressor counts as a candidate, and it is left out only when
+the reports are sent. Two cells n and m are within
 the window when their circular distance is at most W.
 
 1. Sidelobe rule. For each candidate c, M is the largest P among all candidates
@@ -485,7 +496,7 @@ the window when their circular distance is at most W.
    position p corresponds to ``sin(theta) = (p / 256 - 16) / 32``, and cell
    position d to a delay of d / 256 cells of the 256-point profile.
 
-Reported users leave in the candidates' order: ascending beam, the first
+Reported users, the surviving candidates whose report bit is set, leave in the candidates' order: ascending beam, the first
 candidate before the second. The rank goes into bit 18 of USER W0.
 
 With SECOND_RATIO 0, AVERAGE clear, W = 1, G = 2 and s = 8, the candidate and
@@ -868,7 +879,8 @@ Every record is four 32-bit words. W0 is common to both types.
 For every slot that the core processes, the records leave in this order: the
 USER records of occasion 0 in ascending beam (within a beam the first candidate
 before the second), those of occasion 1, then one SLOT record. The candidate
-and user counts of the SLOT record go up to 64 per occasion. The SLOT record is sent for every processed slot, with or without users.
+and user counts of the SLOT record go up to 64 per occasion, and the candidate
+count leaves out suppressors. The SLOT record is sent for every processed slot, with or without users.
 It is the slot's end marker: once the report link has sent it, the slot's ring
 entry is released.
 
@@ -1360,8 +1372,8 @@ a plain text comparison decides a match.
      - beam: own floor F, floor used Fu and threshold T, all in 1/16 LSB
      - slot(12) occ(1) beam(5) floor(28) used(28) threshold(28)
    * - cand.hex
-     - candidate, before the merge, rank 0 before rank 1
-     - slot(12) occ(1) beam(5) rank(1) cell(8) pm(24) p0(24) pp(24) floor(24)
+     - candidate or suppressor (report 0), before the merge, rank 0 before rank 1
+     - slot(12) occ(1) beam(5) rank(1) report(1) cell(8) pm(24) p0(24) pp(24) floor(24)
    * - reports.hex
      - report record
      - w0(32) w1(32) w2(32) w3(32)

@@ -339,17 +339,29 @@ def candidate_cells(profile, threshold, guard, second_ratio):
     return n1, first, n2, second
 
 
+def suppressor_cells(profile, threshold, guard, second_ratio):
+    """Second local maxima that pass every test but the ratio: (n2, suppressor), each of shape (...)."""
+    profile = np.asarray(profile, dtype=np.int64)
+    n1, first, n2, second = candidate_cells(profile, threshold, guard, second_ratio)
+    masked = np.where(local_maxima(profile) & kept_cells(n1, guard), profile, -1)
+    p2 = np.take_along_axis(masked, n2[..., None], axis=-1)[..., 0]
+    eligible = (int(second_ratio) != 0) & first & (p2 >= 0) & (16 * p2 > threshold)
+    return n2, eligible & ~second
+
+
 def peak_search(profile, threshold, guard, second_ratio, reported_floor):
     """Candidates of one occasion in beam order, the first before the second."""
     n1, first, n2, second = candidate_cells(profile, threshold, guard, second_ratio)
+    _, suppressor = suppressor_cells(profile, threshold, guard, second_ratio)
     candidates = []
     for beam in np.flatnonzero(first):
-        for rank, cell, kept in ((0, n1[beam], True), (1, n2[beam], second[beam])):
+        for rank, cell, kept, report in ((0, n1[beam], True, True), (1, n2[beam], second[beam], True),
+                                         (1, n2[beam], suppressor[beam], False)):
             if not kept:
                 continue
             row = profile[beam]
             candidates.append({
-                "beam": int(beam), "rank": rank, "cell": int(cell),
+                "beam": int(beam), "rank": rank, "report": report, "cell": int(cell),
                 "pm": int(row[(cell - 1) % FFT_LEN]), "p0": int(row[cell]), "pp": int(row[(cell + 1) % FFT_LEN]),
                 "floor": int(reported_floor[beam]),
             })
@@ -413,6 +425,8 @@ def beam_merge(candidates, profile, ratio, window):
     survivors = sidelobe_rule(candidates, ratio, window)
     users = []
     for c in grouping(survivors, window):
+        if not c.get("report", True):
+            continue
         angle, delay = estimate(c, profile)
         user = dict(c)
         user["angle"] = angle

@@ -139,7 +139,7 @@ def core(scenario, stored):
                 records.append(dp.user_record(result["descriptor"], user, user["floor"]))
         records.append(dp.slot_record(occasions[1]["descriptor"],
                                       [len(r["users"]) for r in occasions],
-                                      [len(r["candidates"]) for r in occasions]))
+                                      [sum(c.get("report", True) for c in r["candidates"]) for r in occasions]))
         results.append({"slot": slot, "occasions": occasions})
     return results, records
 
@@ -214,7 +214,9 @@ def write_outputs(scenario, output, folder, stages=True):
                 [((slot, 12), (occ, 1), (beam, 5), (r["own_floor"][beam], 28), (r["floor_used"][beam], 28),
                   (r["threshold"][beam], 28))
                 for slot, occ, bins, r in per_occasion() for beam in range(dp.BEAMS)])
-    write_table(os.path.join(folder, "cand.hex"), ["slot", "occ", "beam", "rank", "cell", "pm", "p0", "pp", "floor"],
-                [((slot, 12), (occ, 1), (c["beam"], 5), (c["rank"], 1), (c["cell"], 8), (c["pm"], 24),
+    write_table(os.path.join(folder, "cand.hex"), ["slot", "occ", "beam", "rank", "report", "cell", "pm", "p0", "pp",
+                                                         "floor"],
+                [((slot, 12), (occ, 1), (c["beam"], 5), (c["rank"], 1), (int(c["report"]), 1), (c["cell"], 8),
+                  (c["pm"], 24),
                   (c["p0"], 24), (c["pp"], 24), (c["floor"], 24))
                 for slot, occ, bins, r in per_occasion() for c in r["candidates"]])

@@ -16,7 +16,7 @@ FORMATS = {
     "ifft.hex": [("slot", 12), ("occ", 1), ("beam", 5), ("cell", 8), ("re", 18), ("im", 18)],
     "profile.hex": [("slot", 12), ("occ", 1), ("beam", 5), ("cell", 8), ("p", 24)],
     "floor.hex": [("slot", 12), ("occ", 1), ("beam", 5), ("floor", 28), ("used", 28), ("threshold", 28)],
-    "cand.hex": [("slot", 12), ("occ", 1), ("beam", 5), ("rank", 1), ("cell", 8), ("pm", 24), ("p0", 24),
+    "cand.hex": [("slot", 12), ("occ", 1), ("beam", 5), ("rank", 1), ("report", 1), ("cell", 8), ("pm", 24), ("p0", 24),
                  ("pp", 24), ("floor", 24)],
     "reports.hex": [("w0", 32), ("w1", 32), ("w2", 32), ("w3", 32)],
 }
