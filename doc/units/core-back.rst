@@ -248,6 +248,72 @@ ends at 12,612 + L, which leaves 3,771 - L cycles. A lane bank is freed at
 7,953 + L and filled again 1,024 cycles later, long before the drain can take
 it.
 
+Budget of the change
+--------------------
+
+The second candidate, the floor without the first candidate's main lobe, the
+two-slot floor and the power shift were counted against the specification's
+budget before their RTL was written. The profile store, noise floor and peak
+search unit (u_profile) may grow by about 520 LUT4 equivalents, a tenth of its
+5,200-LUT estimate. Release 1.0 uses 448 LUT4 equivalents, 530 flip-flops,
+24 DP16KD and 2 MULT18X18D there (runs/utilisation-units.md). A 24-bit
+comparison or addition is counted as 12 CCU2C (24 LUT4 equivalents), and a
+2:1 multiplexer as one LUT4 per bit.
+
+.. list-table:: Estimated growth of u_profile
+   :header-rows: 1
+
+   * - Item
+     - LUT4 equivalents
+   * - scan read counter, phases and control
+     - 20
+   * - neighbour comparison (24 bits) with its wrap operand
+     - 50
+   * - comparison with the best second candidate (24 bits) with the cell 0 operand
+     - 50
+   * - right neighbour for the capture, three sources
+     - 40
+   * - guard test (8-bit distance, two comparisons)
+     - 30
+   * - floor sum S (32-bit accumulator, gating and restart)
+     - 90
+   * - multiplier operands (S, P2 or Fu by R_C, SECOND_RATIO or THRESHOLD)
+     - 80
+   * - wider partial-product adder (32 x 16 instead of 24 x 16)
+     - 15
+   * - F rounding and saturation
+     - 40
+   * - two-slot mean and its select
+     - 60
+   * - T saturation, two threshold tests, ratio test
+     - 90
+   * - reciprocal table R_C over the guard (64 x 13 bits)
+     - 70
+   * - per-bank SECOND_RATIO, guard, averaging and occasion select
+     - 25
+   * - rank select of the candidate outputs (cell, pm, p0, pp)
+     - 80
+   * - end sequencer and reported floor clamp
+     - 30
+   * - removed: write-pass floor sum, neighbour read address, threshold product saturation, candidate test
+     - -130
+   * - net growth
+     - 640
+
+The floor store (2 x 32 words of 28 bits) takes one DP16KD instead of 64
+distributed RAM words, so the unit uses 25 of its 33 block RAMs. No multiplier
+is added: the scan's three products share the two MULT18X18D of release 1.0's
+threshold product.
+
+The count is about 120 LUT4 equivalents above the budget. The largest items
+are the floor sum and the rank select, and 48 of the rank select's 80 feed
+only the cand_pm and cand_pp probes, which synthesis of the flattened design
+removes. The tags and the two-slot decision (about 60), the automatic W(N),
+G(N) and s(N) (about 40), the per-bank setting registers and the power shift
+of core_power (about 150, rounding and a 4-level shifter) land in the beam
+IFFT and power row of the utilisation table, because flow/utilisation_units.py
+gives core_back's own cells and u_power to that unit.
+
 Probe points
 ------------
 
