@@ -27,6 +27,13 @@ module core_back (
   // registers
   input  logic [15:0] cfg_threshold,
   input  logic [15:0] cfg_sidelobe_ratio,
+  input  logic [15:0] cfg_second_ratio,
+  input  logic [2:0]  cfg_delay_window,
+  input  logic [5:0]  cfg_second_guard,
+  input  logic        cfg_delay_manual,
+  input  logic        cfg_floor_average,
+  input  logic        cfg_shift_manual,
+  input  logic [3:0]  cfg_power_shift,
 
   // records
   output logic        rec_valid,
@@ -128,6 +135,71 @@ module core_back (
     end
   end
 
+  // Automatic delay window, guard and power shift from the bin count
+
+  function automatic logic [2:0] auto_window(input logic [7:0] bin_count);
+    if (bin_count <= 8'd18)      return 3'd4;
+    else if (bin_count <= 8'd25) return 3'd3;
+    else if (bin_count <= 8'd42) return 3'd2;
+    else                    return 3'd1;
+  endfunction
+
+  function automatic logic [5:0] auto_guard(input logic [7:0] bin_count);
+    if (bin_count <= 8'd16)       return 6'd16;
+    else if (bin_count <= 8'd17)  return 6'd15;
+    else if (bin_count <= 8'd18)  return 6'd14;
+    else if (bin_count <= 8'd20)  return 6'd13;
+    else if (bin_count <= 8'd22)  return 6'd12;
+    else if (bin_count <= 8'd24)  return 6'd11;
+    else if (bin_count <= 8'd26)  return 6'd10;
+    else if (bin_count <= 8'd30)  return 6'd9;
+    else if (bin_count <= 8'd34)  return 6'd8;
+    else if (bin_count <= 8'd39)  return 6'd7;
+    else if (bin_count <= 8'd46)  return 6'd6;
+    else if (bin_count <= 8'd56)  return 6'd5;
+    else if (bin_count <= 8'd73)  return 6'd4;
+    else if (bin_count <= 8'd102) return 6'd3;
+    else                     return 6'd2;
+  endfunction
+
+  function automatic logic [3:0] auto_shift(input logic [7:0] bin_count);
+    if (bin_count <= 8'd22)       return 4'd4;
+    else if (bin_count <= 8'd45)  return 4'd5;
+    else if (bin_count <= 8'd90)  return 4'd6;
+    else if (bin_count <= 8'd181) return 4'd7;
+    else                     return 4'd8;
+  endfunction
+
+  // Two-slot floor: one tag per occasion, decided when the drain starts
+
+  logic        tag_valid [2];
+  logic [8:0]  tag_ring [2];
+  logic [11:0] tag_slot [2];
+  logic [7:0]  tag_bins [2];
+  logic [3:0]  tag_wset [2];
+  logic        start_occ;
+  logic [8:0]  start_ring;
+  logic [11:0] start_slot;
+  logic [7:0]  start_bins;
+  logic [3:0]  start_wset;
+  logic        start_clean;
+  logic [8:0]  ring_after;
+  logic [11:0] slot_step;
+  logic        use_previous;
+
+  assign start_occ    = event_desc[prach_pkg::D_OCC];
+  assign start_ring   = event_desc[prach_pkg::D_RING +: 9];
+  assign start_slot   = event_desc[prach_pkg::D_SLOT +: 12];
+  assign start_bins   = event_desc[prach_pkg::D_BINS +: 8];
+  assign start_wset   = event_desc[prach_pkg::D_WSET +: 4];
+  assign start_clean  = event_desc[prach_pkg::D_FLAGS +: 4] == 4'd0;
+  assign ring_after   = tag_ring[start_occ] == 9'(prach_pkg::RING_SLOTS - 1) ? 9'd0
+                      : tag_ring[start_occ] + 9'd1;
+  assign slot_step    = start_slot - tag_slot[start_occ];
+  assign use_previous = cfg_floor_average && tag_valid[start_occ] && start_clean
+                     && start_ring == ring_after && (slot_step == 12'd1 || slot_step == 12'd2)
+                     && start_bins == tag_bins[start_occ] && start_wset == tag_wset[start_occ];
+
   // Drain sequencer
 
   // Occasions start on a 256-cycle grid, so every beam's data reaches the
@@ -142,6 +214,12 @@ module core_back (
   logic [1:0]  bank_busy;
   logic [15:0] threshold_bank [2];
   logic [15:0] ratio_bank [2];
+  logic [15:0] second_bank [2];
+  logic [2:0]  window_bank [2];
+  logic [5:0]  guard_bank [2];
+  logic [3:0]  shift_bank [2];
+  logic        average_bank [2];
+  logic        occasion_bank [2];
   logic        bank_done;
   logic        bank_done_id;
   logic        frame_end;
@@ -170,6 +248,12 @@ module core_back (
       for (int i = 0; i < 2; i++) begin
         threshold_bank[i] <= '0;
         ratio_bank[i]     <= '0;
+        second_bank[i]    <= '0;
+        window_bank[i]    <= 3'd1;
+        guard_bank[i]     <= 6'd2;
+        shift_bank[i]     <= 4'd8;
+        average_bank[i]   <= 1'b0;
+        occasion_bank[i]  <= 1'b0;
       end
     end else begin
       slot_bin <= slot_bin + 8'd1;
@@ -180,18 +264,43 @@ module core_back (
       if (start_occasion) begin
         running                   <= 1'b1;
         seq_beam                  <= '0;
-        seq_bins                  <= event_desc[prach_pkg::D_BINS +: 8];
+        seq_bins                  <= start_bins;
         seq_lane_bank             <= event_lane_bank;
         seq_bank                  <= next_bank;
         next_bank                 <= !next_bank;
         bank_busy[next_bank]      <= 1'b1;
         threshold_bank[next_bank] <= cfg_threshold;
         ratio_bank[next_bank]     <= cfg_sidelobe_ratio;
+        second_bank[next_bank]    <= cfg_second_ratio;
+        window_bank[next_bank]    <= cfg_delay_manual ? cfg_delay_window : auto_window(start_bins);
+        guard_bank[next_bank]     <= cfg_delay_manual ? cfg_second_guard : auto_guard(start_bins);
+        shift_bank[next_bank]     <= cfg_shift_manual ? cfg_power_shift : auto_shift(start_bins);
+        average_bank[next_bank]   <= use_previous;
+        occasion_bank[next_bank]  <= event_desc[prach_pkg::D_OCC];
       end else if (frame_end && running) begin
         if (seq_beam == 5'd31)
           running <= 1'b0;
         seq_beam <= seq_beam + 5'd1;
       end
+    end
+  end
+
+  // Take this slot into the tag of its occasion
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        tag_valid[i] <= 1'b0;
+        tag_ring[i]  <= '0;
+        tag_slot[i]  <= '0;
+        tag_bins[i]  <= '0;
+        tag_wset[i]  <= '0;
+      end
+    end else if (start_occasion) begin
+      tag_valid[start_occ] <= start_clean;
+      tag_ring[start_occ]  <= start_ring;
+      tag_slot[start_occ]  <= start_slot;
+      tag_bins[start_occ]  <= start_bins;
+      tag_wset[start_occ]  <= start_wset;
     end
   end
 
@@ -304,24 +413,27 @@ module core_back (
   logic [23:0] pow_value;
 
   core_power u_power (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (ifft_valid),
-    .in_bank   (ifft_bank),
-    .in_beam   (ifft_beam),
-    .in_pos    (ifft_pos),
-    .in_re     (ifft_re),
-    .in_im     (ifft_im),
-    .out_valid (pow_valid),
-    .out_bank  (pow_bank),
-    .out_beam  (pow_beam),
-    .out_cell  (pow_cell),
-    .out_power (pow_value)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (ifft_valid),
+    .in_bank     (ifft_bank),
+    .in_beam     (ifft_beam),
+    .in_pos      (ifft_pos),
+    .in_re       (ifft_re),
+    .in_im       (ifft_im),
+    .shift_bank0 (shift_bank[0]),
+    .shift_bank1 (shift_bank[1]),
+    .out_valid   (pow_valid),
+    .out_bank    (pow_bank),
+    .out_beam    (pow_beam),
+    .out_cell    (pow_cell),
+    .out_power   (pow_value)
   );
 
   logic        cand_valid;
   logic        cand_bank;
   logic [4:0]  cand_beam;
+  logic        cand_rank;
   logic [7:0]  cand_cell;
   logic [23:0] cand_p0;
   logic [23:0] cand_floor;
@@ -335,34 +447,44 @@ module core_back (
   /* verilator lint_off PINCONNECTEMPTY */
   // The floor outputs and the neighbour powers are probes for the testbench.
   core_profile u_profile (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .wr_valid        (pow_valid),
-    .wr_bank         (pow_bank),
-    .wr_beam         (pow_beam),
-    .wr_cell         (pow_cell),
-    .wr_power        (pow_value),
-    .threshold_bank0 (threshold_bank[0]),
-    .threshold_bank1 (threshold_bank[1]),
-    .floor_valid     (),
-    .floor_bank      (),
-    .floor_beam      (),
-    .floor_value     (),
-    .floor_threshold (),
-    .cand_valid      (cand_valid),
-    .cand_bank       (cand_bank),
-    .cand_beam       (cand_beam),
-    .cand_cell       (cand_cell),
-    .cand_pm         (),
-    .cand_p0         (cand_p0),
-    .cand_pp         (),
-    .cand_floor      (cand_floor),
-    .peak_done       (peak_done),
-    .peak_done_bank  (peak_done_bank),
-    .rd_en           (prof_rd_en),
-    .rd_bank         (prof_rd_bank),
-    .rd_addr         (prof_rd_addr),
-    .rd_data         (prof_rd_data)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .wr_valid           (pow_valid),
+    .wr_bank            (pow_bank),
+    .wr_beam            (pow_beam),
+    .wr_cell            (pow_cell),
+    .wr_power           (pow_value),
+    .threshold_bank0    (threshold_bank[0]),
+    .threshold_bank1    (threshold_bank[1]),
+    .second_ratio_bank0 (second_bank[0]),
+    .second_ratio_bank1 (second_bank[1]),
+    .guard_bank0        (guard_bank[0]),
+    .guard_bank1        (guard_bank[1]),
+    .average_bank0      (average_bank[0]),
+    .average_bank1      (average_bank[1]),
+    .occasion_bank0     (occasion_bank[0]),
+    .occasion_bank1     (occasion_bank[1]),
+    .floor_valid        (),
+    .floor_bank         (),
+    .floor_beam         (),
+    .floor_own          (),
+    .floor_used         (),
+    .floor_threshold    (),
+    .cand_valid         (cand_valid),
+    .cand_bank          (cand_bank),
+    .cand_beam          (cand_beam),
+    .cand_rank          (cand_rank),
+    .cand_cell          (cand_cell),
+    .cand_pm            (),
+    .cand_p0            (cand_p0),
+    .cand_pp            (),
+    .cand_floor         (cand_floor),
+    .peak_done          (peak_done),
+    .peak_done_bank     (peak_done_bank),
+    .rd_en              (prof_rd_en),
+    .rd_bank            (prof_rd_bank),
+    .rd_addr            (prof_rd_addr),
+    .rd_data            (prof_rd_data)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -372,6 +494,7 @@ module core_back (
     .cand_valid     (cand_valid),
     .cand_bank      (cand_bank),
     .cand_beam      (cand_beam),
+    .cand_rank      (cand_rank),
     .cand_cell      (cand_cell),
     .cand_p0        (cand_p0),
     .cand_floor     (cand_floor),
@@ -384,6 +507,8 @@ module core_back (
     .job_pop        (job_pop),
     .ratio_bank0    (ratio_bank[0]),
     .ratio_bank1    (ratio_bank[1]),
+    .window_bank0   (window_bank[0]),
+    .window_bank1   (window_bank[1]),
     .bank_done      (bank_done),
     .bank_done_id   (bank_done_id),
     .prof_rd_en     (prof_rd_en),

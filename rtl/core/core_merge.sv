@@ -8,6 +8,9 @@ module core_merge (
   input  logic        cand_valid,
   input  logic        cand_bank,
   input  logic [4:0]  cand_beam,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        cand_rank,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]  cand_cell,
   input  logic [23:0] cand_p0,
   input  logic [23:0] cand_floor,
@@ -22,6 +25,10 @@ module core_merge (
   output logic        job_pop,
   input  logic [15:0] ratio_bank0,
   input  logic [15:0] ratio_bank1,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]  window_bank0,
+  input  logic [2:0]  window_bank1,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        bank_done,
   output logic        bank_done_id,
 

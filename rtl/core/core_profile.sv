@@ -1,4 +1,4 @@
-// Profile store, noise floor and threshold
+// Profile store
 
 module core_profile (
   input  logic        clk,
@@ -11,21 +11,31 @@ module core_profile (
   input  logic [7:0]  wr_cell,
   input  logic [23:0] wr_power,
 
-  // THRESHOLD as sampled for the occasion in each bank
+  // settings sampled for the occasion in each profile bank
   input  logic [15:0] threshold_bank0,
   input  logic [15:0] threshold_bank1,
+  input  logic [15:0] second_ratio_bank0,
+  input  logic [15:0] second_ratio_bank1,
+  input  logic [5:0]  guard_bank0,
+  input  logic [5:0]  guard_bank1,
+  input  logic        average_bank0,
+  input  logic        average_bank1,
+  input  logic        occasion_bank0,
+  input  logic        occasion_bank1,
 
-  // floor per beam
+  // floors per beam, in 1/16 LSB
   output logic        floor_valid,
   output logic        floor_bank,
   output logic [4:0]  floor_beam,
-  output logic [23:0] floor_value,
-  output logic [23:0] floor_threshold,
+  output logic [27:0] floor_own,
+  output logic [27:0] floor_used,
+  output logic [27:0] floor_threshold,
 
   // candidates
   output logic        cand_valid,
   output logic        cand_bank,
   output logic [4:0]  cand_beam,
+  output logic        cand_rank,
   output logic [7:0]  cand_cell,
   output logic [23:0] cand_pm,
   output logic [23:0] cand_p0,
@@ -87,85 +97,45 @@ module core_profile (
   end
 `endif
 
-  // Sum the beam's powers on the write pass
-  logic [31:0] sum;
-  logic [2:0]  beam_end;
-  logic        end_bank;
-  logic [4:0]  end_beam;
-  logic [23:0] floor_q;
-  logic [15:0] factor_q;
-  logic [39:8] product;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum      <= '0;
-      beam_end <= '0;
-      end_bank <= 1'b0;
-      end_beam <= '0;
-    end else begin
-      if (wr_valid)
-        sum <= (wr_cell == 8'd0 ? 32'd0 : sum) + 32'(wr_power);
-      beam_end <= {beam_end[1:0], wr_valid && wr_cell == 8'hff};
-      if (wr_valid && wr_cell == 8'hff) begin
-        end_bank <= wr_bank;
-        end_beam <= wr_beam;
-      end
-    end
-  end
-
-  // Scale the floor by THRESHOLD
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      floor_q         <= '0;
-      factor_q        <= '0;
-      product         <= '0;
-      floor_valid     <= 1'b0;
-      floor_bank      <= 1'b0;
-      floor_beam      <= '0;
-      floor_value     <= '0;
-      floor_threshold <= '0;
-    end else begin
-      if (beam_end[0]) begin
-        floor_q  <= sum[31:8];
-        factor_q <= end_bank ? threshold_bank1 : threshold_bank0;
-      end
-      if (beam_end[1])
-        product <= 32'((40'(floor_q) * 40'(factor_q)) >> 8);
-      floor_valid <= beam_end[2];
-      if (beam_end[2]) begin
-        floor_bank      <= end_bank;
-        floor_beam      <= end_beam;
-        floor_value     <= floor_q;
-        floor_threshold <= (|product[39:32]) ? 24'hffffff : product[31:8];
-      end
-    end
-  end
-
   core_peak u_peak (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .wr_valid        (wr_valid),
-    .wr_bank         (wr_bank),
-    .wr_beam         (wr_beam),
-    .wr_cell         (wr_cell),
-    .wr_power        (wr_power),
-    .rd_en           (peak_rd_en),
-    .rd_bank         (peak_rd_bank),
-    .rd_addr         (peak_rd_addr),
-    .rd_data         (peak_rd_data),
-    .floor_valid     (floor_valid),
-    .floor_value     (floor_value),
-    .floor_threshold (floor_threshold),
-    .cand_valid      (cand_valid),
-    .cand_bank       (cand_bank),
-    .cand_beam       (cand_beam),
-    .cand_cell       (cand_cell),
-    .cand_pm         (cand_pm),
-    .cand_p0         (cand_p0),
-    .cand_pp         (cand_pp),
-    .cand_floor      (cand_floor),
-    .peak_done       (peak_done),
-    .peak_done_bank  (peak_done_bank)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .wr_valid           (wr_valid),
+    .wr_bank            (wr_bank),
+    .wr_beam            (wr_beam),
+    .wr_cell            (wr_cell),
+    .wr_power           (wr_power),
+    .rd_en              (peak_rd_en),
+    .rd_bank            (peak_rd_bank),
+    .rd_addr            (peak_rd_addr),
+    .rd_data            (peak_rd_data),
+    .threshold_bank0    (threshold_bank0),
+    .threshold_bank1    (threshold_bank1),
+    .second_ratio_bank0 (second_ratio_bank0),
+    .second_ratio_bank1 (second_ratio_bank1),
+    .guard_bank0        (guard_bank0),
+    .guard_bank1        (guard_bank1),
+    .average_bank0      (average_bank0),
+    .average_bank1      (average_bank1),
+    .occasion_bank0     (occasion_bank0),
+    .occasion_bank1     (occasion_bank1),
+    .floor_valid        (floor_valid),
+    .floor_bank         (floor_bank),
+    .floor_beam         (floor_beam),
+    .floor_own          (floor_own),
+    .floor_used         (floor_used),
+    .floor_threshold    (floor_threshold),
+    .cand_valid         (cand_valid),
+    .cand_bank          (cand_bank),
+    .cand_beam          (cand_beam),
+    .cand_rank          (cand_rank),
+    .cand_cell          (cand_cell),
+    .cand_pm            (cand_pm),
+    .cand_p0            (cand_p0),
+    .cand_pp            (cand_pp),
+    .cand_floor         (cand_floor),
+    .peak_done          (peak_done),
+    .peak_done_bank     (peak_done_bank)
   );
 
 endmodule

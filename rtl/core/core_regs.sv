@@ -26,6 +26,13 @@ module core_regs (
   output logic [15:0] zc_occ1,
   output logic [15:0] threshold,
   output logic [15:0] sidelobe_ratio,
+  output logic [15:0] second_ratio,
+  output logic [2:0]  delay_window,
+  output logic [5:0]  second_guard,
+  output logic        delay_manual,
+  output logic        floor_average,
+  output logic        shift_manual,
+  output logic [3:0]  power_shift,
 
   // weights
   output logic        weight_we,
@@ -52,6 +59,9 @@ module core_regs (
   localparam logic [15:0] SLOTS_PROCESSED = 16'h201C;
   localparam logic [15:0] USERS_REPORTED  = 16'h2020;
   localparam logic [15:0] SLOTS_ABORTED   = 16'h2024;
+  localparam logic [15:0] SECOND_RATIO    = 16'h2028;
+  localparam logic [15:0] DELAY_RULES     = 16'h202C;
+  localparam logic [15:0] FLOOR_CTRL      = 16'h2030;
 
   // pass the trace window through
   logic local_req;
@@ -76,6 +86,12 @@ module core_regs (
   logic [31:0] slots_aborted;
   logic        local_ack;
   logic [31:0] local_rdata;
+  logic        delay_refused;
+  logic        delay_refuse;
+
+  // Refuse a window outside 1 to 4 or a guard below twice the window
+  assign delay_refuse = reg_wdata[2:0] == 3'd0 || reg_wdata[2:0] > 3'd4
+                     || reg_wdata[13:8] < {2'b00, reg_wdata[2:0], 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,6 +100,14 @@ module core_regs (
       zc_occ1         <= '0;
       threshold       <= '0;
       sidelobe_ratio  <= '0;
+      second_ratio    <= '0;
+      delay_window    <= 3'd1;
+      second_guard    <= 6'd2;
+      delay_manual    <= 1'b0;
+      delay_refused   <= 1'b0;
+      floor_average   <= 1'b1;
+      shift_manual    <= 1'b0;
+      power_shift     <= 4'd8;
       slots_processed <= '0;
       users_reported  <= '0;
       slots_aborted   <= '0;
@@ -101,6 +125,20 @@ module core_regs (
           ZC_OCC1:        zc_occ1        <= reg_wdata[15:0];
           THRESHOLD:      threshold      <= reg_wdata[15:0];
           SIDELOBE_RATIO: sidelobe_ratio <= reg_wdata[15:0];
+          SECOND_RATIO:   second_ratio   <= reg_wdata[15:0];
+          DELAY_RULES: begin
+            delay_refused <= delay_refuse;
+            if (!delay_refuse) begin
+              delay_window <= reg_wdata[2:0];
+              second_guard <= reg_wdata[13:8];
+              delay_manual <= reg_wdata[16];
+            end
+          end
+          FLOOR_CTRL: begin
+            floor_average <= reg_wdata[0];
+            shift_manual  <= reg_wdata[4];
+            power_shift   <= reg_wdata[11:8];
+          end
           default: ;
         endcase
       end
@@ -119,6 +157,10 @@ module core_regs (
           SLOTS_PROCESSED: local_rdata <= slots_processed;
           USERS_REPORTED:  local_rdata <= users_reported;
           SLOTS_ABORTED:   local_rdata <= slots_aborted;
+          SECOND_RATIO:    local_rdata <= {16'd0, second_ratio};
+          DELAY_RULES:     local_rdata <= {delay_refused, 14'd0, delay_manual, 2'd0, second_guard,
+                                           5'd0, delay_window};
+          FLOOR_CTRL:      local_rdata <= {20'd0, power_shift, 3'd0, shift_manual, 3'd0, floor_average};
           default:         local_rdata <= '0;
         endcase
       end

@@ -40,6 +40,13 @@ module prach_core (
   logic [15:0] zc_occ1;
   logic [15:0] threshold;
   logic [15:0] sidelobe_ratio;
+  logic [15:0] second_ratio;
+  logic [2:0]  delay_window;
+  logic [5:0]  second_guard;
+  logic        delay_manual;
+  logic        floor_average;
+  logic        shift_manual;
+  logic [3:0]  power_shift;
   logic        weight_we;
   logic [10:0] weight_index;
   logic [31:0] weight_data;
@@ -72,6 +79,13 @@ module prach_core (
     .zc_occ1           (zc_occ1),
     .threshold         (threshold),
     .sidelobe_ratio    (sidelobe_ratio),
+    .second_ratio      (second_ratio),
+    .delay_window      (delay_window),
+    .second_guard      (second_guard),
+    .delay_manual      (delay_manual),
+    .floor_average     (floor_average),
+    .shift_manual      (shift_manual),
+    .power_shift       (power_shift),
     .weight_we         (weight_we),
     .weight_index      (weight_index),
     .weight_data       (weight_data),
@@ -249,6 +263,13 @@ module prach_core (
     .skip_desc          (skip_desc),
     .cfg_threshold      (threshold),
     .cfg_sidelobe_ratio (sidelobe_ratio),
+    .cfg_second_ratio   (second_ratio),
+    .cfg_delay_window   (delay_window),
+    .cfg_second_guard   (second_guard),
+    .cfg_delay_manual   (delay_manual),
+    .cfg_floor_average  (floor_average),
+    .cfg_shift_manual   (shift_manual),
+    .cfg_power_shift    (power_shift),
     .rec_valid          (rf_valid),
     .rec_ready          (rf_ready),
     .rec_first          (rec_first),
