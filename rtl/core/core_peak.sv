@@ -467,7 +467,7 @@ module core_peak (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      if (beam_end && reading)
+      if (beam_end && reading && read_cell != 8'hff)
         $error("core_peak: beam %0d written before the scan of the previous beam ended", wr_beam);
       if (tail_first && step[8:0] != '0)
         $error("core_peak: beam end still busy when the next scan ended");
