@@ -320,7 +320,7 @@ module core_peak (
   assign store_wr         = step[3];
 
   // Keep the own floor of every beam of the last occasion 0 and occasion 1
-  lib_ram_1clk #(.W(28), .AW(6)) u_store (
+  lib_ram_1clk #(.W(28), .AW(6), .READ_OLD(1'b0)) u_store (
     .clk     (clk),
     .wr_en   (store_wr),
     .wr_addr ({end_occasion, end_beam}),
@@ -330,8 +330,34 @@ module core_peak (
     .rd_data (previous)
   );
 
+  // These registers have no reset, so that their saturation maps onto the
+  // flip-flops' synchronous set. Each is written before it is read.
   always_ff @(posedge clk) begin
     product <= mul_a * mul_b;
+
+    // F = usat((S R_C + 2^15) >> 16, 28)
+    if (step[2]) begin
+      if (|own_rounded[31:28])
+        own <= '1;
+      else
+        own <= own_rounded[27:0];
+    end
+
+    // T = usat((Fu THRESHOLD) >> 8, 28)
+    if (step[6]) begin
+      if (|product[47:36])
+        threshold <= '1;
+      else
+        threshold <= product[35:8];
+    end
+
+    // reported floor min(Fu, 2^24 - 1)
+    if (step[7]) begin
+      if (|used[27:24])
+        cand_floor <= '1;
+      else
+        cand_floor <= used[23:0];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -350,9 +376,7 @@ module core_peak (
       end_have2 <= 1'b0;
       mul_a     <= '0;
       mul_b     <= '0;
-      own       <= '0;
       used      <= '0;
-      threshold <= '0;
       ratio_ok  <= 1'b0;
       pass2     <= 1'b0;
     end else begin
@@ -387,19 +411,11 @@ module core_peak (
         mul_b <= end_threshold;
       end
 
-      // F = usat((S R_C + 2^15) >> 16, 28)
-      if (step[2])
-        own <= (|own_rounded[31:28]) ? 28'hfffffff : own_rounded[27:0];
-
       // Fu, averaged with the stored floor when the two-slot rule allows
       if (step[3]) begin
         used     <= used_next;
-        ratio_ok <= product[39:0] >= 40'(end_p1);
+        ratio_ok <= (|product[39:24]) || product[23:0] >= end_p1;
       end
-
-      // T = usat((Fu THRESHOLD) >> 8, 28)
-      if (step[6])
-        threshold <= (|product[47:36]) ? 28'hfffffff : product[35:8];
 
       if (step[7])
         pass2 <= end_second_ratio != 16'd0 && pass1 && end_have2
@@ -427,7 +443,6 @@ module core_peak (
       cand_pm         <= '0;
       cand_p0         <= '0;
       cand_pp         <= '0;
-      cand_floor      <= '0;
       peak_done       <= 1'b0;
       peak_done_bank  <= 1'b0;
     end else begin
@@ -449,7 +464,6 @@ module core_peak (
         cand_pm    <= end_pm1;
         cand_p0    <= end_p1;
         cand_pp    <= end_pp1;
-        cand_floor <= (|used[27:24]) ? 24'hffffff : used[23:0];
       end else if (step[8]) begin
         cand_rank <= 1'b1;
         cand_cell <= end_n2;
