@@ -2,9 +2,9 @@ Core back end
 =============
 
 ``core_back`` takes each completed lane bank, drains its 32 beams through one
-256-point IFFT, writes the squared magnitudes into a profile bank, finds the
-floor, threshold and strongest cell of every beam on the way, and then merges
-the beam candidates of the occasion into USER records. It closes every slot with
+256-point IFFT, writes the squared magnitudes into a profile bank, scans every
+finished beam for its two candidates and its floor, and then merges the beam
+candidates of the occasion into USER records. It closes every slot with
 a SLOT record. Everything runs on clk_core, one point per cycle.
 
 .. list-table:: Instances
@@ -16,16 +16,17 @@ a SLOT record. Everything runs on clk_core, one point per cycle.
    * - (top)
      - core_back
      - event queue, drain sequencer, IFFT feed, merge job queue, per-bank
-       THRESHOLD and SIDELOBE_RATIO
+       settings, two-slot floor tags, automatic W(N), G(N) and s(N)
    * - u_ifft
      - core_ifft
      - four radix-2\ :sup:`2` stages of core_back_bf and core_back_twiddle
    * - u_power
      - core_power
-     - squared magnitude, bit-reversed position to cell
+     - squared magnitude with the power shift, bit-reversed position to cell
    * - u_profile
      - core_profile
-     - two profile banks, floor, threshold; contains u_peak (core_peak)
+     - two profile banks and their read ports; contains u_peak (core_peak)
+       with the scan, the floor store and the shared multiplier
    * - u_merge
      - core_merge
      - candidate store, sidelobe rule, grouping, interpolation, records
@@ -60,9 +61,15 @@ and reset.
    * - skip_valid, skip_desc[63:0]
      - in
      - a skipped slot, answered with a SLOT record without users
-   * - cfg_threshold[15:0], cfg_sidelobe_ratio[15:0]
+   * - cfg_threshold[15:0], cfg_sidelobe_ratio[15:0], cfg_second_ratio[15:0]
      - in
-     - THRESHOLD and SIDELOBE_RATIO
+     - THRESHOLD, SIDELOBE_RATIO and SECOND_RATIO
+   * - cfg_delay_window[2:0], cfg_second_guard[5:0], cfg_delay_manual
+     - in
+     - DELAY_RULES fields W, G and the manual bit
+   * - cfg_floor_average, cfg_shift_manual, cfg_power_shift[3:0]
+     - in
+     - FLOOR_CTRL fields
    * - rec_valid, rec_ready, rec_first, rec_word[31:0]
      - out, in, out, out
      - record words; a word is held while rec_ready is low
@@ -76,8 +83,8 @@ Drain and IFFT feed
 bank_full and skip_valid enter one event queue in arrival order. When both
 arrive in the same cycle the occasion is queued first. The drain sequencer takes
 an occasion from the queue, assigns it the next profile bank (the banks
-alternate per drained occasion, whatever the lane bank) and samples
-cfg_threshold and cfg_sidelobe_ratio for it. It then requests beam 0 bins 0 to
+alternate per drained occasion, whatever the lane bank) and samples the
+settings for it (see "Settings per occasion"). It then requests beam 0 bins 0 to
 255, beam 1 and so on, one slot per cycle, and raises drain_valid only for bins
 below N. A skipped slot goes from the queue straight to the merge's job queue,
 behind every occasion that was drained before it.
@@ -142,27 +149,143 @@ profile bank, beam) is kept for the last two input frames and handed to the
 output frame, which needs the pipeline latency to lie between 258 and 513
 cycles. An elaboration check stops the build otherwise.
 
-Power, profile, floor and threshold
------------------------------------
+Settings per occasion
+---------------------
 
-core_power squares both parts with two multipliers and clamps the sum, three
-cycles after the IFFT output. core_profile writes P into the profile bank at
-address {beam, cell}, with cell the bit reversal of out_pos, so a later reader
-finds the beam in natural cell order. Each bank is one lib_ram_1clk of 8,192
-words of 24 bits. The floor sum restarts at cell 0 (the first cell written) and
-closes at cell 255 (the last). Four cycles after the last write of a beam,
-floor_valid gives F and T, with THRESHOLD taken from the value sampled for the
-occasion in that bank.
+When the sequencer starts an occasion it keeps, for the profile bank that the
+occasion takes, THRESHOLD, SIDELOBE_RATIO, SECOND_RATIO, the window W, the
+guard G, the power shift s, the occasion number and the two-slot decision. W, G
+and s are the DELAY_RULES and FLOOR_CTRL fields when their manual bits are set,
+and otherwise come from comparator chains on the descriptor's bin count N.
 
-Peak search
------------
+.. list-table:: Automatic settings
+   :header-rows: 1
 
-core_peak follows the same write stream and keeps the largest P, taking a lower
-cell on a tie, because the cells arrive in bit-reversed order. After the last
-write of a beam it reads cells n-1 and n+1 of the bank and, when floor_valid
-arrives, marks a candidate if P > T. The candidate goes into the merge's
-candidate store (cell, P, F per beam and profile bank), and peak_done marks the
-occasion complete after beam 31.
+   * - N
+     - W
+     - G
+     - s
+   * - 16, 17, 18
+     - 4
+     - 16, 15, 14
+     - 4
+   * - 19 to 22
+     - 3
+     - 13 up to 20, then 12
+     - 4
+   * - 23 to 25
+     - 3
+     - 11 up to 24, then 10
+     - 5
+   * - 26 to 42
+     - 2
+     - 10 at 26, 9 up to 30, 8 up to 34, 7 up to 39, then 6
+     - 5
+   * - 43 to 45
+     - 1
+     - 6
+     - 5
+   * - 46 to 90
+     - 1
+     - 6 at 46, 5 up to 56, 4 up to 73, then 3
+     - 6
+   * - 91 to 181
+     - 1
+     - 3 up to 102, then 2
+     - 7
+   * - 182 to 251
+     - 1
+     - 2
+     - 8
+
+The two-slot decision compares the descriptor with the tag of its occasion
+(valid, ring index, slot number, bin count, weight set) as the specification's
+"Two-slot floor" states, and the tag then takes the descriptor's fields. The
+clk_core reset clears both tags. The merge gets SIDELOBE_RATIO and W of each
+bank, the peak search the rest, and core_power the shift.
+
+Power and profile
+-----------------
+
+core_power squares both parts with two multipliers, adds them and shifts the
+doubled sum right by s. It then adds one (for s of 1 or more) and drops one
+more bit, which is the specification's rounding half up, and clamps P to
+24 bits four cycles after the IFFT output. The shift is taken from the bank in
+the frame's tag, so an occasion that starts in the other bank never changes
+the shift of data in flight. core_profile writes P into the profile bank at
+address {beam, cell}, with cell the bit reversal of out_pos, so the scan finds
+the beam in natural cell order. Each bank is one lib_ram_1clk of 8,192 words
+of 24 bits.
+
+Peak search and floor
+---------------------
+
+core_peak follows the write stream and keeps the largest P and its cell n1,
+taking a lower cell on a tie, because the cells arrive in bit-reversed order.
+After the beam's last write it reads cells 0 to 255 of the beam from the bank,
+one a cycle, while the next beam is written. The bank's read port then carries
+exactly 256 reads in every 256-cycle beam, and the merge only ever reads the
+other bank. Each word is registered once more before the scan uses it.
+
+The scan keeps a window of three cells and compares each arriving cell with
+the one before it, so one 24-bit comparator gives both halves of the
+local-maximum test. Cell n is tested when cell n+1 arrives. A cell whose
+circular distance from n1 is more than G is added to the floor sum S, and a
+local maximum outside the guard replaces the second candidate when it is
+stronger. The powers at n-1 and n+1 are taken for n1 and for the second
+candidate as the window passes them.
+
+Cells 255 and 0 need cells 0 and 1, so the scan keeps those and tests cell 255
+and then cell 0 in the two cycles after cell 255 has arrived. In these cycles
+the next beam's cells 0 and 1 arrive, which test nothing, so the window and
+its comparator are free. Cell 0 is tested last and takes the second candidate
+on equal power, which keeps the lowest cell on a tie.
+
+The results then move into the end stage, which works while the next beam is
+scanned. One multiplier (32 x 16 bits, the two MULT18X18D of release 1.0's
+threshold product) serves all three products:
+
+.. list-table:: End stage
+   :header-rows: 1
+
+   * - Step
+     - Work
+   * - 0
+     - S and R_C (a 64-entry table over G) into the multiplier, read of the
+       beam's stored floor
+   * - 1
+     - P2 and SECOND_RATIO into the multiplier
+   * - 2
+     - ``F = usat((S R_C + 2**15) >> 16, 28)``
+   * - 3
+     - Fu, the ratio test ``P2 SECOND_RATIO >= P1``, F written into the
+       floor store
+   * - 4
+     - Fu and THRESHOLD into the multiplier
+   * - 6
+     - ``T = usat((Fu THRESHOLD) >> 8, 28)``
+   * - 7
+     - both threshold tests, floor_valid, the first candidate
+   * - 8
+     - the second candidate
+   * - 9
+     - peak_done after beam 31
+
+``16 P > T`` is tested as P against T >> 4, which gives the same result
+because 16 P is a multiple of 16. Fu is ``(F + F_prev + 1) >> 1`` with
+averaging and ``(2 F + 1) >> 1 = F`` without it, so one adder serves both. F,
+T and the reported floor have no reset, so that their saturation maps onto the
+flip-flops' synchronous set. The floor store is one lib_ram_1clk of 64 words
+of 28 bits at address {occasion, beam}. It is read in step 0 and written in
+step 3 of the same beam, and that word is next accessed by the next occasion
+with the same number, so the store runs without the read-during-write bypass.
+
+The candidates leave on cand_valid with cand_bank, cand_beam, cand_rank,
+cand_cell, cand_p0 and cand_floor (``min(Fu, 2**24 - 1)``), the first before
+the second of the same beam, at most one a cycle. peak_done and peak_done_bank
+follow the last beam's candidates by one cycle. The merge also gets
+ratio_bank0 and ratio_bank1 (SIDELOBE_RATIO) and window_bank0 and window_bank1
+(the W actually used) of each profile bank.
 
 Beam merge
 ----------
@@ -215,12 +338,14 @@ occasion, with L the drain latency of the lanes.
      - 1
    * - bank_free (beam 31, bin N-1 arrived)
      - 256 x 31 + N + L + 1 = 7,937 + N + L
-   * - first profile write (1 + L + 276 IFFT + 3 power)
-     - 280 + L
+   * - first profile write (1 + L + 276 IFFT + 4 power)
+     - 281 + L
    * - last profile write
-     - 8,471 + L
+     - 8,472 + L
+   * - candidates of beam 31 (scan 258, wrap 2, end stage 9)
+     - 8,741 + L and 8,742 + L
    * - peak_done of beam 31
-     - 8,476 + L
+     - 8,743 + L
    * - merge, worst case (32 candidates, 32 users, rec_ready high)
      - 1 + 32 x 38 + 32 x 91 + 6 = 4,135
    * - merge done, worst case
@@ -333,9 +458,10 @@ their names.
    * - u_back.u_power
      - out_valid, out_bank, out_beam, out_cell, out_power
    * - u_back.u_profile
-     - floor_valid, floor_bank, floor_beam, floor_value, floor_threshold;
-       cand_valid, cand_bank, cand_beam, cand_cell, cand_pm, cand_p0, cand_pp,
-       cand_floor; peak_done, peak_done_bank
+     - floor_valid, floor_bank, floor_beam, floor_own, floor_used,
+       floor_threshold (all three in 1/16 LSB); cand_valid, cand_bank,
+       cand_beam, cand_rank, cand_cell, cand_pm, cand_p0, cand_pp, cand_floor;
+       peak_done, peak_done_bank
 
 Resources and timing
 --------------------
