@@ -1299,7 +1299,7 @@ testbenches probe by name.
      - out_valid, out_beam[4:0], out_pos[7:0] (bit-reversed position), out_re[17:0], out_im[17:0]
    * - u_profile
      - core_profile
-     - power writes (beam, cell, P), floor per beam (beam, F, T), candidates
+     - power writes (beam, cell, P), floor per beam (beam, F, Fu, T), candidates (beam, rank, cell, P)
    * - u_merge
      - core_merge
      - report records
@@ -1399,9 +1399,15 @@ Core back end
    * - skip_valid, skip_desc[63:0]
      - in
      - a slot that the unpacker skipped; it gets a SLOT record with no users
-   * - cfg_threshold[15:0], cfg_sidelobe_ratio[15:0]
+   * - cfg_threshold[15:0], cfg_sidelobe_ratio[15:0], cfg_second_ratio[15:0]
      - in
-     - from THRESHOLD and SIDELOBE_RATIO, sampled once per occasion
+     - from THRESHOLD, SIDELOBE_RATIO and SECOND_RATIO, sampled once per occasion
+   * - cfg_delay_window[2:0], cfg_second_guard[5:0], cfg_delay_manual
+     - in
+     - from DELAY_RULES, sampled once per occasion; W(N) and G(N) replace W and G while cfg_delay_manual is low
+   * - cfg_floor_average, cfg_shift_manual, cfg_power_shift[3:0]
+     - in
+     - from FLOOR_CTRL, sampled once per occasion; s(N) replaces the shift while cfg_shift_manual is low
    * - rec_valid, rec_ready, rec_first, rec_word[31:0]
      - out, in, out, out
      - record words to the report FIFO
