@@ -439,6 +439,61 @@ of core_power (about 150, rounding and a 4-level shifter) land in the beam
 IFFT and power row of the utilisation table, because flow/utilisation_units.py
 gives core_back's own cells and u_power to that unit.
 
+The unit was then measured with the hierarchy kept: core_back alone through
+``read_slang --keep-hierarchy`` and ``synth_ecp5 -nowidelut -noflatten``, as
+flow/synth_units.tcl does for the whole design, with the cells of every
+instance under u_back.u_profile added up. The release 1.0 row is the RTL of
+commit da0b196, which commit 95ff4f7 left unchanged. Alone, its profile unit comes to 455 LUT4
+equivalents, against 448 in the whole design (runs/utilisation-units.md),
+because the whole design goes through one mapping.
+
+.. list-table:: Measured utilisation of u_profile
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - CCU2C
+     - LUT4 equivalents
+     - Flip-flops
+     - DP16KD
+     - MULT18X18D
+   * - release 1.0
+     - 329
+     - 63
+     - 455
+     - 530
+     - 24
+     - 2
+   * - first RTL of the change
+     - 931
+     - 171
+     - 1,273
+     - 1,177
+     - 25
+     - 2
+   * - saturation on the flip-flop set, 24-bit ratio test, store without bypass
+     - 823
+     - 163
+     - 1,149
+     - 1,113
+     - 25
+     - 2
+
+The unit grew by 694 LUT4 equivalents, above the estimate of 640 and about
+170 above the budget of 520. The budget is not met. core_peak alone takes
+992 of them. Synthesized alone, the reciprocal table takes 102 LUT4 against
+the 70 counted, and the scan and end stage hold the rest as counted. A
+lib_divider that forms R_C once per beam instead of the table was measured
+alone at 63 LUT4 equivalents, which saves about 40 but delays every beam's
+end by the 21 division steps, so it was not taken.
+
+The rest of the change lands in the beam IFFT and power row, which grew from
+5,483 to 5,900 LUT4 equivalents with the hierarchy kept. core_back's own cells
+went from 1,076 to 1,323 (per-bank settings, tags and two-slot decision,
+automatic W, G and s), and core_power from 65 to 235 (the shifter and the
+rounding). The flattened design of ``make synth`` uses 32,626 LUT4
+equivalents, 31,980 flip-flops, 135 DP16KD and 118 MULT18X18D.
+
 Probe points
 ------------
 
