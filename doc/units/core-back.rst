@@ -562,13 +562,84 @@ profile, floor, candidates, records and the count pulses matched on every run.
 An Icarus run of the same bench saw no unknown value on a control output, or on
 rec_word while rec_valid, after reset.
 
+The peak search, floor, two-slot floor and power shift were checked on the
+core testbench (make tb-core, Verilator) against the model of the changed
+rules. Until the merge with two candidates per beam is in place, reports.hex
+is not expected to match, because the release 1.0 merge keeps one candidate
+per beam and compares within one cell. Every other stage file must match.
+
+.. list-table:: Core testbench runs of the changed units
+   :header-rows: 1
+
+   * - Cases
+     - Runs
+     - Result
+   * - short_n16, weight_swap, short_n32_two_users, strong_between_beams,
+       noise_only_n16
+     - without stalls, with stalls, with heavy stalls
+     - corr, lanes, ifft, profile, floor and cand match in every run; reports
+       match in 3 cases and differ in short_n16 and short_n32_two_users
+   * - short_n16 in Icarus
+     - 20 % bubbles and stalls
+     - the six stage files match, reports differ as in Verilator
+   * - core2_adjacent_second_n32, core2_guard_edge_n251,
+       core2_sidelobe_ratio_n139, core2_strong_then_weak_n16,
+       core2_two_users_n16, core2_wrap_n64
+     - without stalls and with stalls
+     - the six stage files match in every run (26 second candidates, 10
+       candidates at cell 0 or 255, 184 averaged floors); reports differ
+
+The core2 cases were run from the core testbench's own branch, before they
+were part of this one. Faults planted one at a time in a copy of the RTL were
+caught by the stage files:
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Case
+     - Caught by
+   * - guard test ``>=`` instead of ``>``
+     - short_n16
+     - floor.hex (189 of 192), cand.hex
+   * - cell 255 compared with the next beam's cell 0
+     - core2_wrap_n64
+     - cand.hex (5 of 13)
+   * - cell 0 never tested
+     - core2_wrap_n64
+     - floor.hex (22 of 64), cand.hex
+   * - ring index of the previous slot taken as two back
+     - short_n16
+     - floor.hex (128 of 192), cand.hex
+   * - power shift without its rounding
+     - short_n16
+     - profile.hex, floor.hex, cand.hex
+
+Two planted faults were not caught, and both stay open: cell 0 taking the
+second candidate only when strictly stronger (no case has an exact tie with
+cell 0), and cell 0's right-hand test against the wrong neighbour
+(core2_wrap_n64 has no cell 0 whose result it changes).
+
+The registers were checked with a throwaway Icarus bench of core_regs alone
+(reset values, a DELAY_RULES write taken, three refused, the next accepted
+write clearing bit 31, FLOOR_CTRL and SECOND_RATIO fields), which failed when
+the guard test was planted out of the refusal rule. That bench is not part of
+the repository. No case runs the manual delay rules or a manual power shift
+through the core testbench yet.
+
 Decisions for the specification
 -------------------------------
 
 - Clock and reset ports are clk and rst_n. The IFFT, profile and merge
   instances sit under u_back in prach_core, not directly in it.
-- Profile banks alternate per drained occasion. THRESHOLD and SIDELOBE_RATIO
-  are sampled when the drain of the occasion starts.
+- Profile banks alternate per drained occasion. THRESHOLD, SIDELOBE_RATIO,
+  SECOND_RATIO, DELAY_RULES and FLOOR_CTRL are sampled when the drain of the
+  occasion starts, and the two-slot decision is taken in the same cycle.
+- The scan reads the beam in natural cell order from cell 0 and tests cells
+  255 and 0 after cell 255, which gives the same candidates as a test in cell
+  order because cell 0 takes a tie.
+- core_power takes four cycles instead of three, and the candidates of the
+  last beam arrive 267 cycles later than in release 1.0.
 - The drain latency L must be constant from reset and below 8,000 cycles.
 - skip_valid must come after the bank_full of every occasion ahead of it in the
   replay stream. The unpacker meets this because it raises skip_valid after the
