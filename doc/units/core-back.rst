@@ -443,9 +443,10 @@ The unit was then measured with the hierarchy kept: core_back alone through
 ``read_slang --keep-hierarchy`` and ``synth_ecp5 -nowidelut -noflatten``, as
 flow/synth_units.tcl does for the whole design, with the cells of every
 instance under u_back.u_profile added up. The release 1.0 row is the RTL of
-commit da0b196, which commit 95ff4f7 left unchanged. Alone, its profile unit comes to 455 LUT4
-equivalents, against 448 in the whole design (runs/utilisation-units.md),
-because the whole design goes through one mapping.
+commit da0b196, which commit 95ff4f7 left unchanged. Synthesized alone, its
+profile unit comes to 455 LUT4 equivalents, against 448 in the whole design
+(runs/utilisation-units.md), because the whole design goes through one
+mapping.
 
 .. list-table:: Measured utilisation of u_profile
    :header-rows: 1
