@@ -522,30 +522,50 @@ their names.
 Resources and timing
 --------------------
 
-Out of context on the LFE5U-85F-8 at 67 MHz (make coreback-ooc, seeds 1 and 2,
-see runs/ooc-coreback.md for the attempts):
+Out of context on the LFE5U-85F-8 at 67 MHz (make coreback-ooc, seeds 1 and 2),
+with the changed peak search, floor and power shift and the release 1.0 merge
+(runs/ooc-coreback.md has release 1.0's attempts):
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
-     - Used
+     - Release 1.0
+     - Changed
      - Where
    * - TRELLIS_COMB
      - 7,251
+     - 8,140
      - LUT4 and carry cells
    * - TRELLIS_FF
      - 4,848
+     - 5,352
      - 1,116 in the register delay lines
    * - DP16KD
      - 32
-     - 24 profile, 3 IFFT delay, 3 twiddle ROM, 2 candidate store
+     - 33
+     - 24 profile, 1 floor store, 3 IFFT delay, 3 twiddle ROM, 2 candidate store
    * - MULT18X18D
      - 18
-     - 12 twiddle, 2 power, 2 threshold, 2 sidelobe product
-   * - Fmax
-     - 98.4 and 104.3 MHz
-     - seeds 1 and 2
+     - 18
+     - 12 twiddle, 2 power, 2 floor and threshold products, 2 sidelobe product
+   * - Fmax, seed 1
+     - 98.4 MHz
+     - 96.36 MHz
+     -
+   * - Fmax, seed 2
+     - 104.3 MHz
+     - 99.30 MHz
+     -
+
+On both seeds the worst path is still the stage 0 BF II loop of the IFFT, from
+the feedback flop to the block RAM's data input (10.38 and 10.07 ns, 3.7 ns of
+logic). The first RTL of the change gave 96.70 and 96.85 MHz with the same
+worst path. Placed alone at 67 MHz on seed 1, u_profile reaches 115.74 MHz.
+Its worst path runs from the scan's cell register through the guard distance
+and the carry chain of the second-candidate comparison into have2 (8.64 ns,
+3.90 ns of logic, 4.74 ns of routing). Hold was not checked, as nextpnr-ecp5
+reports setup only.
 
 Verification
 ------------
