@@ -611,7 +611,15 @@ per beam and compares within one cell. Every other stage file must match.
        candidates at cell 0 or 255, 184 averaged floors); reports differ
 
 The core2 cases were run from the core testbench's own branch, before they
-were part of this one. Faults planted one at a time in a copy of the RTL were
+were part of this one. A copy of that branch, which already holds the merge
+with two candidates per beam, was also run with this RTL of the peak search,
+floor and power shift in place. There all 17 cases (the five above and twelve
+core2 cases, among them skipped, damaged and missed slots, clk_core resets
+between slots, a weight-set change and averaging off) passed without stalls,
+with stalls and with heavy stalls, reports included, and the 64-candidate
+merge ended at cycle 13,178 of 16,383. Two further scenarios written only for
+that run, with manual W 2, G 6, s 3 and averaging off, and with manual W 1,
+G 40 and s 0, matched on every file too. Faults planted one at a time in a copy of the RTL were
 caught by the stage files:
 
 .. list-table:: Planted faults
@@ -645,8 +653,8 @@ The registers were checked with a throwaway Icarus bench of core_regs alone
 (reset values, a DELAY_RULES write taken, three refused, the next accepted
 write clearing bit 31, FLOOR_CTRL and SECOND_RATIO fields), which failed when
 the guard test was planted out of the refusal rule. That bench is not part of
-the repository. No case runs the manual delay rules or a manual power shift
-through the core testbench yet.
+the repository. No case in the repository runs the manual delay rules or a manual power
+shift through the core testbench yet.
 
 Decisions for the specification
 -------------------------------
