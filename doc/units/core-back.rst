@@ -572,8 +572,8 @@ Verification
 
 make coreback-lint runs Verilator -Wall (clean), Icarus and Yosys read_slang on
 the unit. The official tests are the core testbench (make tb-core), which
-compares the stage dumps and records with the model. Its five cases and the
-full-size case at N = 251 (make tb-core-full) passed with this unit in place,
+compares the stage dumps and records with the model. In release 1.0 its five
+cases and the full-size case at N = 251 (make tb-core-full) passed,
 each without stalls, with stalls and with heavy stalls. During development the
 unit was also run alone against the model's data path functions, with the
 drain latency at 1, 3, 5, 12, 37 and 200 cycles, rec_ready high from 5 % to
