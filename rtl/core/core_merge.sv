@@ -8,6 +8,7 @@ module core_merge (
   input  logic        cand_valid,
   input  logic        cand_bank,
   input  logic [4:0]  cand_beam,
+  input  logic        cand_rank,
   input  logic [7:0]  cand_cell,
   input  logic [23:0] cand_p0,
   input  logic [23:0] cand_floor,
@@ -22,6 +23,8 @@ module core_merge (
   output logic        job_pop,
   input  logic [15:0] ratio_bank0,
   input  logic [15:0] ratio_bank1,
+  input  logic [2:0]  window_bank0,
+  input  logic [2:0]  window_bank1,
   output logic        bank_done,
   output logic        bank_done_id,
 
@@ -41,34 +44,55 @@ module core_merge (
 );
 
   typedef enum logic [4:0] {
-    S_IDLE, S_A_NEXT, S_A_SELF, S_A_SCAN, S_A_DRAIN, S_A_DECIDE,
-    S_B_NEXT, S_B_CUR, S_B_LEFT, S_B_RIGHT, S_B_GROUP, S_B_PROFILE,
-    S_FRAC_SETUP, S_FRAC_CHECK, S_FRAC_WAIT, S_USER, S_END, S_SKIP,
-    S_EMIT, S_FINISH
+    S_IDLE, S_CLEAR,
+    S_BUILD_NEXT, S_BUILD_LOOK, S_BUILD_OLD, S_BUILD_WRITE,
+    S_SIDE_NEXT, S_SIDE_SELF, S_SIDE_TABLE, S_SIDE_CAND, S_SIDE_LAST, S_SIDE_DECIDE,
+    S_GROUP_NEXT, S_GROUP_READ, S_GROUP_DECIDE,
+    S_PROFILE, S_FRAC_START, S_FRAC_WAIT, S_USER,
+    S_END, S_SKIP, S_EMIT, S_FINISH
   } state_t;
 
   state_t state;
 
-  // Candidate store: two banks of 32 beams
-  logic        cand_rd_en;
-  logic [5:0]  cand_rd_addr;
-  logic [55:0] cand_rd_data;
+  // Store: candidates at {00, bank, beam, rank}, cell table at {1, cell}
+  logic        store_wr_en;
+  logic [8:0]  store_wr_addr;
+  logic [55:0] store_wr_data;
+  logic        store_rd_en;
+  logic [8:0]  store_rd_addr;
+  logic [55:0] store_rd_data;
+  logic        table_wr;
+  logic [7:0]  table_wr_cell;
+  logic [6:0]  table_wr_word;
   logic [7:0]  rd_cell;
   logic [23:0] rd_power, rd_floor;
-  logic [31:0] mask [2];
-  logic [1:0]  ready;
+  logic        rd_valid;
+  logic [5:0]  rd_index;
 
-  lib_ram_1clk #(.W(56), .AW(6)) u_cand (
+  // Candidate writes never wait, so a table write waits for a free cycle.
+  assign store_wr_en   = cand_valid || table_wr;
+  assign store_wr_addr = cand_valid ? {2'b00, cand_bank, cand_beam, cand_rank} : {1'b1, table_wr_cell};
+  assign store_wr_data = {cand_cell, cand_p0, cand_floor[23:7], cand_valid ? cand_floor[6:0] : table_wr_word};
+
+  // The merge reads only its own bank and the table, and the peak search
+  // writes only the other bank, so no read meets a write of its address.
+  lib_ram_1clk #(.W(56), .AW(9), .READ_OLD(1'b0)) u_store (
     .clk     (clk),
-    .wr_en   (cand_valid),
-    .wr_addr ({cand_bank, cand_beam}),
-    .wr_data ({cand_cell, cand_p0, cand_floor}),
-    .rd_en   (cand_rd_en),
-    .rd_addr (cand_rd_addr),
-    .rd_data (cand_rd_data)
+    .wr_en   (store_wr_en),
+    .wr_addr (store_wr_addr),
+    .wr_data (store_wr_data),
+    .rd_en   (store_rd_en),
+    .rd_addr (store_rd_addr),
+    .rd_data (store_rd_data)
   );
 
-  assign {rd_cell, rd_power, rd_floor} = cand_rd_data;
+  assign {rd_cell, rd_power, rd_floor} = store_rd_data;
+  assign rd_valid = store_rd_data[6];
+  assign rd_index = store_rd_data[5:0];
+
+  // Presence masks and completed banks
+  logic [63:0] mask [2];
+  logic [1:0]  ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,7 +101,7 @@ module core_merge (
       ready   <= '0;
     end else begin
       if (cand_valid)
-        mask[cand_bank][cand_beam] <= 1'b1;
+        mask[cand_bank][{cand_beam, cand_rank}] <= 1'b1;
       if (peak_done)
         ready[peak_done_bank] <= 1'b1;
       if (bank_done) begin
@@ -87,68 +111,80 @@ module core_merge (
     end
   end
 
-  function automatic logic near(input logic [7:0] n, input logic [7:0] m);
-    logic [7:0] d;
-    d = n - m;
-    return d == 8'd0 || d == 8'd1 || d == 8'hff;
-  endfunction
-
   // Occasion in work
   logic        bank;
   logic [63:0] desc;
   logic [15:0] ratio;
-  logic [31:0] cands;
-  logic [31:0] survive;
-  logic [5:0]  beam;
-  logic [5:0]  other;
+  logic [2:0]  window;
+  logic [63:0] cands;
+  logic [63:0] survive;
+  logic [6:0]  index;
+  logic [5:0]  entry;
+  logic [4:0]  beam;
+  logic        past_end;
   logic [7:0]  n_cands;
   logic [7:0]  n_users;
 
-  // Sidelobe scan
+  assign entry    = index[5:0];
+  assign beam     = index[5:1];
+  assign past_end = index[6];
+
+  // Candidate in work and its comparisons
   logic [7:0]  self_cell;
   logic [23:0] self_power;
+  logic [23:0] self_floor;
   logic [39:0] self_scaled;
-  logic        scan_issue;
-  logic        scan_data;
-  logic        scan_hit;
-  logic [23:0] scan_power;
+  logic [7:0]  clear_cell;
+  logic        old_valid;
+  logic [3:0]  step;
+  logic [7:0]  scan_cell;
+  logic        hit_pending;
   logic [23:0] strongest;
-  logic [1:0]  drain;
-
-  // Grouping and interpolation
-  logic [23:0] cur_floor;
-  logic [7:0]  left_cell, right_cell;
-  logic [23:0] left_power, right_power;
   logic        beaten;
+  logic [5:0]  neighbour;
+  logic        neighbour_ok;
+  logic        neighbour_pending;
+  logic        neighbour_left;
+  logic [7:0]  offset;
+  logic [7:0]  distance;
+  logic        near;
+
+  // Circular distance of the read cell from the candidate's, against W
+  assign offset   = rd_cell - self_cell;
+  assign distance = offset[7] ? self_cell - rd_cell : offset;
+  assign near     = distance <= {5'd0, window};
+
+  assign scan_cell = self_cell - {5'd0, window} + {4'd0, step};
+
+  // Neighbours in grouping order: beam b-1 ranks 0 and 1, then beam b+1
+  always_comb begin
+    neighbour    = {step[1] ? beam + 5'd1 : beam - 5'd1, step[0]};
+    neighbour_ok = survive[neighbour] && (step[1] ? beam != 5'd31 : beam != 5'd0);
+  end
+
+  // Interpolation
   logic [2:0]  prof_step;
   logic [23:0] prof_value [4];
   logic        frac_delay;
-  logic [23:0] pm, p0, pp;
-  logic signed [24:0] num;
-  logic signed [27:0] den;
-  logic [7:0]  frac_mag;
+  logic        frac_start;
+  logic        frac_done;
   logic signed [8:0] frac;
   logic signed [8:0] frac_angle_q;
   logic signed [8:0] frac_delay_q;
 
-  // Divider
-  logic        div_start;
-  logic        div_done;
-  logic [31:0] div_quotient;
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  lib_divider #(.NW(32), .DW(26)) u_div (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (div_start),
-    .dividend  ({num[24] ? 24'(-num) : 24'(num), 8'd0}),
-    .divisor   (den[25:0]),
-    .busy      (),
-    .done      (div_done),
-    .quotient  (div_quotient),
-    .remainder ()
+  core_merge_frac u_frac (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (frac_start),
+    .force_zero (!frac_delay && (beam == 5'd0 || beam == 5'd31)),
+    .pm         (frac_delay ? prof_value[2] : prof_value[0]),
+    .p0         (self_power),
+    .pp         (frac_delay ? prof_value[3] : prof_value[1]),
+    .done       (frac_done),
+    .frac       (frac)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign frac_start = state == S_FRAC_START;
 
   // Pending occasion 0 of a slot
   logic        hold_valid;
@@ -163,133 +199,117 @@ module core_merge (
   logic        emit_slot;
   state_t      emit_return;
 
-  assign beaten = (beam != 6'd0 && survive[beam[4:0] - 5'd1] && near(left_cell, self_cell)
-                   && left_power >= self_power)
-               || (beam != 6'd31 && survive[beam[4:0] + 5'd1] && near(right_cell, self_cell)
-                   && right_power > self_power);
-
-  assign frac_mag = (div_quotient > 32'd128) ? 8'd128 : div_quotient[7:0];
-
-  // Candidate and profile read addresses
-  logic [4:0] index;
-  logic [4:0] other_index;
-  logic       past_end;
-  logic [1:0] prof_word;
-
-  assign index       = beam[4:0];
-  assign other_index = other[4:0];
-  assign past_end    = beam[5];
-  assign prof_word   = prof_step[1:0];
-
+  // Store reads and table writes of each state
   always_comb begin
-    cand_rd_en   = 1'b0;
-    cand_rd_addr = {bank, index};
+    store_rd_en   = 1'b0;
+    store_rd_addr = {2'b00, bank, entry};
+    table_wr      = 1'b0;
+    table_wr_cell = self_cell;
+    table_wr_word = {1'b1, entry};
     case (state)
-      S_A_NEXT:  cand_rd_en = !past_end && cands[index];
-      S_A_SCAN: begin
-        cand_rd_en   = 1'b1;
-        cand_rd_addr = {bank, other_index};
+      S_CLEAR: begin
+        table_wr      = !cand_valid;
+        table_wr_cell = clear_cell;
+        table_wr_word = '0;
       end
-      S_B_NEXT:  cand_rd_en = !past_end && survive[index];
-      S_B_CUR: begin
-        cand_rd_en   = 1'b1;
-        cand_rd_addr = {bank, index - 5'd1};
+      S_BUILD_NEXT, S_SIDE_NEXT:
+        store_rd_en = !past_end && cands[entry];
+      S_BUILD_LOOK: begin
+        store_rd_en   = 1'b1;
+        store_rd_addr = {1'b1, rd_cell};
       end
-      S_B_LEFT: begin
-        cand_rd_en   = 1'b1;
-        cand_rd_addr = {bank, index + 5'd1};
+      S_BUILD_OLD: begin
+        store_rd_en   = 1'b1;
+        store_rd_addr = {2'b00, bank, rd_index};
+      end
+      S_BUILD_WRITE:
+        table_wr = !cand_valid && (!old_valid || self_power > rd_power);
+      S_SIDE_TABLE: begin
+        store_rd_en   = 1'b1;
+        store_rd_addr = {1'b1, scan_cell};
+      end
+      S_SIDE_CAND: begin
+        store_rd_en   = rd_valid;
+        store_rd_addr = {2'b00, bank, rd_index};
+      end
+      S_GROUP_NEXT:
+        store_rd_en = !past_end && survive[entry];
+      S_GROUP_READ: begin
+        store_rd_en   = step != 4'd4;
+        store_rd_addr = {2'b00, bank, neighbour};
       end
       default: ;
     endcase
   end
 
-  assign prof_rd_en   = state == S_B_PROFILE && !prof_step[2];
+  assign prof_rd_en   = state == S_PROFILE && !prof_step[2];
   assign prof_rd_bank = bank;
   always_comb begin
-    case (prof_word)
-      2'd0:    prof_rd_addr = {index - 5'd1, self_cell};
-      2'd1:    prof_rd_addr = {index + 5'd1, self_cell};
-      2'd2:    prof_rd_addr = {index, self_cell - 8'd1};
-      default: prof_rd_addr = {index, self_cell + 8'd1};
+    case (prof_step[1:0])
+      2'd0:    prof_rd_addr = {beam - 5'd1, self_cell};
+      2'd1:    prof_rd_addr = {beam + 5'd1, self_cell};
+      2'd2:    prof_rd_addr = {beam, self_cell - 8'd1};
+      default: prof_rd_addr = {beam, self_cell + 8'd1};
     endcase
   end
 
-  // Strongest candidate within one cell, one beam a cycle
-  assign scan_issue = state == S_A_SCAN && cands[other[4:0]];
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_data   <= 1'b0;
-      scan_hit    <= 1'b0;
-      scan_power  <= '0;
+    if (!rst_n)
       self_scaled <= '0;
-    end else begin
-      scan_data   <= scan_issue;
-      scan_hit    <= scan_data && near(rd_cell, self_cell);
-      scan_power  <= rd_power;
+    else
       self_scaled <= self_power * ratio;
-    end
   end
 
   // Sequence the occasion
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= S_IDLE;
-      bank         <= 1'b0;
-      desc         <= '0;
-      ratio        <= '0;
-      cands        <= '0;
-      survive      <= '0;
-      beam         <= '0;
-      other        <= '0;
-      n_cands      <= '0;
-      n_users      <= '0;
-      self_cell    <= '0;
-      self_power   <= '0;
-      strongest    <= '0;
-      drain        <= '0;
-      cur_floor    <= '0;
-      left_cell    <= '0;
-      left_power   <= '0;
-      right_cell   <= '0;
-      right_power  <= '0;
-      prof_step    <= '0;
+      state             <= S_IDLE;
+      bank              <= 1'b0;
+      desc              <= '0;
+      ratio             <= '0;
+      window            <= '0;
+      cands             <= '0;
+      survive           <= '0;
+      index             <= '0;
+      n_cands           <= '0;
+      n_users           <= '0;
+      self_cell         <= '0;
+      self_power        <= '0;
+      self_floor        <= '0;
+      clear_cell        <= '0;
+      old_valid         <= 1'b0;
+      step              <= '0;
+      hit_pending       <= 1'b0;
+      strongest         <= '0;
+      beaten            <= 1'b0;
+      neighbour_pending <= 1'b0;
+      neighbour_left    <= 1'b0;
+      prof_step         <= '0;
       for (int i = 0; i < 4; i++) begin
         prof_value[i] <= '0;
         word[i]       <= '0;
       end
-      frac_delay   <= 1'b0;
-      pm           <= '0;
-      p0           <= '0;
-      pp           <= '0;
-      num          <= '0;
-      den          <= '0;
-      frac         <= '0;
-      frac_angle_q <= '0;
-      frac_delay_q <= '0;
-      div_start    <= 1'b0;
-      hold_valid   <= 1'b0;
-      hold_slot    <= '0;
-      hold_ring    <= '0;
-      hold_users   <= '0;
-      hold_cands   <= '0;
-      word_index   <= '0;
-      emit_slot    <= 1'b0;
-      emit_return  <= S_IDLE;
-      job_pop      <= 1'b0;
-      bank_done    <= 1'b0;
-      bank_done_id <= 1'b0;
-      user_count_inc <= 1'b0;
-      slot_count_inc <= 1'b0;
+      frac_delay        <= 1'b0;
+      frac_angle_q      <= '0;
+      frac_delay_q      <= '0;
+      hold_valid        <= 1'b0;
+      hold_slot         <= '0;
+      hold_ring         <= '0;
+      hold_users        <= '0;
+      hold_cands        <= '0;
+      word_index        <= '0;
+      emit_slot         <= 1'b0;
+      emit_return       <= S_IDLE;
+      job_pop           <= 1'b0;
+      bank_done         <= 1'b0;
+      bank_done_id      <= 1'b0;
+      user_count_inc    <= 1'b0;
+      slot_count_inc    <= 1'b0;
     end else begin
       job_pop        <= 1'b0;
       bank_done      <= 1'b0;
-      div_start      <= 1'b0;
       user_count_inc <= 1'b0;
       slot_count_inc <= 1'b0;
-
-      if (scan_hit && scan_power > strongest)
-        strongest <= scan_power;
 
       case (state)
         // Take the next job once its profile is complete
@@ -300,170 +320,198 @@ module core_merge (
               job_pop <= 1'b1;
               state   <= S_SKIP;
             end else if (ready[job_bank]) begin
-              bank    <= job_bank;
-              desc    <= job_desc;
-              ratio   <= job_bank ? ratio_bank1 : ratio_bank0;
-              cands   <= mask[job_bank];
-              survive <= '0;
-              beam    <= '0;
-              n_cands <= '0;
-              n_users <= '0;
-              job_pop <= 1'b1;
-              state   <= S_A_NEXT;
+              bank       <= job_bank;
+              desc       <= job_desc;
+              ratio      <= job_bank ? ratio_bank1 : ratio_bank0;
+              window     <= job_bank ? window_bank1 : window_bank0;
+              cands      <= mask[job_bank];
+              index      <= '0;
+              clear_cell <= '0;
+              n_cands    <= '0;
+              n_users    <= '0;
+              job_pop    <= 1'b1;
+              if ((job_bank ? ratio_bank1 : ratio_bank0) == 16'd0) begin
+                survive <= mask[job_bank];
+                state   <= S_GROUP_NEXT;
+              end else begin
+                survive <= '0;
+                state   <= S_CLEAR;
+              end
             end
           end
         end
 
-        // Sidelobe rule
-        S_A_NEXT: begin
-          if (beam[5]) begin
-            beam  <= '0;
-            state <= S_B_NEXT;
-          end else if (cands[beam[4:0]]) begin
-            n_cands <= n_cands + 8'd1;
-            state   <= S_A_SELF;
+        // Clear the cell table
+        S_CLEAR: begin
+          if (!cand_valid) begin
+            clear_cell <= clear_cell + 8'd1;
+            if (clear_cell == 8'hff)
+              state <= S_BUILD_NEXT;
+          end
+        end
+
+        // Enter each candidate where it is the strongest of its cell
+        S_BUILD_NEXT: begin
+          if (past_end) begin
+            index <= '0;
+            state <= S_SIDE_NEXT;
+          end else if (cands[entry]) begin
+            state <= S_BUILD_LOOK;
           end else begin
-            beam <= beam + 6'd1;
+            index <= index + 7'd1;
           end
         end
 
-        S_A_SELF: begin
+        S_BUILD_LOOK: begin
           self_cell  <= rd_cell;
           self_power <= rd_power;
-          strongest  <= '0;
-          other      <= '0;
-          state      <= S_A_SCAN;
+          state      <= S_BUILD_OLD;
         end
 
-        S_A_SCAN: begin
-          other <= other + 6'd1;
-          if (other[4:0] == 5'd31) begin
-            drain <= '0;
-            state <= S_A_DRAIN;
+        S_BUILD_OLD: begin
+          old_valid <= rd_valid;
+          state     <= S_BUILD_WRITE;
+        end
+
+        S_BUILD_WRITE: begin
+          if (table_wr || !(!old_valid || self_power > rd_power)) begin
+            index <= index + 7'd1;
+            state <= S_BUILD_NEXT;
           end
         end
 
-        S_A_DRAIN: begin
-          drain <= drain + 2'd1;
-          if (drain == 2'd2)
-            state <= S_A_DECIDE;
+        // Sidelobe rule: the strongest entry of the 2W + 1 cells around c
+        S_SIDE_NEXT: begin
+          if (past_end) begin
+            index <= '0;
+            state <= S_GROUP_NEXT;
+          end else if (cands[entry]) begin
+            state <= S_SIDE_SELF;
+          end else begin
+            index <= index + 7'd1;
+          end
         end
 
-        S_A_DECIDE: begin
-          survive[beam[4:0]] <= ratio == 16'd0 || self_scaled >= 40'(strongest);
-          beam  <= beam + 6'd1;
-          state <= S_A_NEXT;
+        S_SIDE_SELF: begin
+          self_cell   <= rd_cell;
+          self_power  <= rd_power;
+          strongest   <= '0;
+          hit_pending <= 1'b0;
+          step        <= '0;
+          state       <= S_SIDE_TABLE;
         end
 
-        // Grouping with the neighbour beams
-        S_B_NEXT: begin
-          if (beam[5])
-            state <= S_END;
-          else if (survive[beam[4:0]])
-            state <= S_B_CUR;
+        S_SIDE_TABLE: begin
+          if (hit_pending && rd_power > strongest)
+            strongest <= rd_power;
+          state <= S_SIDE_CAND;
+        end
+
+        S_SIDE_CAND: begin
+          hit_pending <= rd_valid;
+          step        <= step + 4'd1;
+          if (step == {window, 1'b0})
+            state <= S_SIDE_LAST;
           else
-            beam <= beam + 6'd1;
+            state <= S_SIDE_TABLE;
         end
 
-        S_B_CUR: begin
-          self_cell  <= rd_cell;
-          self_power <= rd_power;
-          cur_floor  <= rd_floor;
-          state      <= S_B_LEFT;
+        S_SIDE_LAST: begin
+          if (hit_pending && rd_power > strongest)
+            strongest <= rd_power;
+          state <= S_SIDE_DECIDE;
         end
 
-        S_B_LEFT: begin
-          left_cell  <= rd_cell;
-          left_power <= rd_power;
-          state      <= S_B_RIGHT;
+        S_SIDE_DECIDE: begin
+          survive[entry] <= self_scaled >= 40'(strongest);
+          index          <= index + 7'd1;
+          state          <= S_SIDE_NEXT;
         end
 
-        S_B_RIGHT: begin
-          right_cell  <= rd_cell;
-          right_power <= rd_power;
-          state       <= S_B_GROUP;
+        // Grouping with both candidates of beams b-1 and b+1
+        S_GROUP_NEXT: begin
+          if (past_end) begin
+            state <= S_END;
+          end else if (cands[entry]) begin
+            n_cands <= n_cands + 8'd1;
+            if (survive[entry]) begin
+              step              <= '0;
+              beaten            <= 1'b0;
+              neighbour_pending <= 1'b0;
+              state             <= S_GROUP_READ;
+            end else begin
+              index <= index + 7'd1;
+            end
+          end else begin
+            index <= index + 7'd1;
+          end
         end
 
-        S_B_GROUP: begin
+        S_GROUP_READ: begin
+          if (step == 4'd0) begin
+            self_cell  <= rd_cell;
+            self_power <= rd_power;
+            self_floor <= rd_floor;
+          end else if (neighbour_pending && near
+                       && (neighbour_left ? rd_power >= self_power : rd_power > self_power)) begin
+            beaten <= 1'b1;
+          end
+          neighbour_pending <= neighbour_ok;
+          neighbour_left    <= !step[1];
+          step              <= step + 4'd1;
+          if (step == 4'd4)
+            state <= S_GROUP_DECIDE;
+        end
+
+        S_GROUP_DECIDE: begin
           if (beaten) begin
-            beam  <= beam + 6'd1;
-            state <= S_B_NEXT;
+            index <= index + 7'd1;
+            state <= S_GROUP_NEXT;
           end else begin
             prof_step <= '0;
-            state     <= S_B_PROFILE;
+            state     <= S_PROFILE;
           end
         end
 
         // Beams b-1, b+1 at cell n, then cells n-1, n+1 of beam b
-        S_B_PROFILE: begin
+        S_PROFILE: begin
           prof_step <= prof_step + 3'd1;
           if (prof_step != 3'd0)
             prof_value[prof_step[1:0] - 2'd1] <= prof_rd_data;
           if (prof_step == 3'd4) begin
             frac_delay <= 1'b0;
-            state      <= S_FRAC_SETUP;
+            state      <= S_FRAC_START;
           end
         end
 
-        // Parabolic offset, angle first
-        S_FRAC_SETUP: begin
-          pm <= frac_delay ? prof_value[2] : prof_value[0];
-          pp <= frac_delay ? prof_value[3] : prof_value[1];
-          p0 <= self_power;
-          state <= S_FRAC_CHECK;
-        end
+        // Angle offset, then delay offset
+        S_FRAC_START: state <= S_FRAC_WAIT;
 
-        S_FRAC_CHECK: begin
-          num   <= 25'(pp) - 25'(pm);
-          den   <= signed'(28'({p0, 2'b00})) - signed'(28'({pm, 1'b0})) - signed'(28'({pp, 1'b0}));
-          drain <= '0;
-          state <= S_FRAC_WAIT;
-        end
-
-        // Divide, or take 0 for a flat or inverted parabola and for the edge beams
         S_FRAC_WAIT: begin
-          case (drain)
-            2'd0: begin
-              if (den <= 28'sd0 || (!frac_delay && (beam == 6'd0 || beam == 6'd31))) begin
-                frac  <= '0;
-                drain <= 2'd2;
-              end else begin
-                div_start <= 1'b1;
-                drain     <= 2'd1;
-              end
+          if (frac_done) begin
+            if (frac_delay) begin
+              frac_delay_q <= frac;
+              state        <= S_USER;
+            end else begin
+              frac_angle_q <= frac;
+              frac_delay   <= 1'b1;
+              state        <= S_FRAC_START;
             end
-            2'd1: drain <= 2'd3;
-            2'd3: begin
-              if (div_done) begin
-                frac  <= num[24] ? -9'(frac_mag) : 9'(frac_mag);
-                drain <= 2'd2;
-              end
-            end
-            default: begin
-              if (frac_delay) begin
-                frac_delay_q <= frac;
-                state        <= S_USER;
-              end else begin
-                frac_angle_q <= frac;
-                frac_delay   <= 1'b1;
-                state        <= S_FRAC_SETUP;
-              end
-            end
-          endcase
+          end
         end
 
         // USER record
         S_USER: begin
-          word[0] <= {prach_pkg::REC_USER, desc[prach_pkg::D_FLAGS +: 4], desc[prach_pkg::D_WSET +: 4], desc[prach_pkg::D_OCC], 7'd0,
-                      desc[prach_pkg::D_SLOT +: 12]};
-          word[1] <= {{3'd0, beam[4:0], 8'd0} + 16'(frac_angle_q), {self_cell, 8'd0} + 16'(frac_delay_q)};
-          word[2] <= {3'd0, beam[4:0], self_power};
-          word[3] <= {self_cell, cur_floor};
+          word[0] <= {prach_pkg::REC_USER, desc[prach_pkg::D_FLAGS +: 4], desc[prach_pkg::D_WSET +: 4],
+                      desc[prach_pkg::D_OCC], entry[0], 6'd0, desc[prach_pkg::D_SLOT +: 12]};
+          word[1] <= {{3'd0, beam, 8'd0} + 16'(frac_angle_q), {self_cell, 8'd0} + 16'(frac_delay_q)};
+          word[2] <= {3'd0, beam, self_power};
+          word[3] <= {self_cell, self_floor};
           word_index  <= '0;
           emit_slot   <= 1'b0;
-          emit_return <= S_B_NEXT;
+          emit_return <= S_GROUP_NEXT;
           n_users     <= n_users + 8'd1;
-          beam        <= beam + 6'd1;
+          index       <= index + 7'd1;
           state       <= S_EMIT;
         end
 
