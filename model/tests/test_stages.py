@@ -110,6 +110,30 @@ def test_lanes_saturate_after_every_addition():
     assert acc_re[1, 0] == 131071 - 4 * 16383
 
 
+def test_lanes_equal_the_saturating_form():
+    # Inputs from quiet to full scale, so some accumulators saturate and most do not.
+    rng = np.random.default_rng(17)
+    wr, wi = dp.weight_set()
+    for scale in (300, 3000, 32767):
+        y_re, y_im, y_sum = lane_inputs(18, bins=100, scale=scale)
+        y_re, y_im = sat(y_re, 16), sat(rng.permutation(y_im), 16)
+        fast = dp.beam_lanes(y_re, y_im, y_re + y_im, wr, wi)
+        exact = dp.beam_lanes_saturating(y_re, y_im, y_re + y_im, wr, wi)
+        print("scale %d: %d of %d accumulators saturated" % (scale, np.sum(np.abs(exact[0]) == 131071),
+                                                             exact[0].size))
+        assert np.array_equal(fast[0], exact[0]) and np.array_equal(fast[1], exact[1])
+
+    # Only the imaginary part of beam 0 clips, so its own bound must catch it.
+    y_re = np.full((64, 16), 32767, dtype=np.int64)
+    y_im = np.zeros((64, 16), dtype=np.int64)
+    wr = np.zeros((32, 64), dtype=np.int64)
+    wi = np.zeros((32, 64), dtype=np.int64)
+    wi[0, :60] = 32767
+    wi[0, 60:] = -32767
+    fast = dp.beam_lanes(y_re, y_im, y_re + y_im, wr, wi)
+    assert fast[1][0, 0] == 131071 - 4 * 16383 and fast[0][0, 0] == 0
+
+
 def test_weight_set_default():
     wr, wi = dp.weight_set()
     assert wr.shape == (32, 64) and wr.max() <= 32767 and wr.min() >= -32767
@@ -154,12 +178,12 @@ def test_power_sqnr():
     rng = np.random.default_rng(15)
     x_re = np.round(rng.normal(0, 3000, 20000)).astype(np.int64)
     x_im = np.round(rng.normal(0, 3000, 20000)).astype(np.int64)
-    p = dp.power(x_re, x_im)
+    p = dp.power(x_re, x_im, 8)
     reference = (x_re.astype(float) ** 2 + x_im.astype(float) ** 2) / 256
     measured = sqnr_db(reference, p)
     print("power SQNR %.1f dB" % measured)
     assert measured > POWER_SQNR_DB
-    assert dp.power(np.array([131071]), np.array([131071]))[0] == (1 << 24) - 1
+    assert dp.power(np.array([131071]), np.array([131071]), 8)[0] == (1 << 24) - 1
 
 
 def test_floor_threshold_and_peak():
@@ -168,16 +192,29 @@ def test_floor_threshold_and_peak():
     profile[0, 7] = 300
     profile[0, 9] = 300
     profile[1, 255] = 50
-    floor = dp.noise_floor(profile)
-    assert list(floor) == [(10 * 254 + 600) >> 8, 0]
+    n1 = np.argmax(profile, axis=-1)
+    assert list(n1) == [7, 255]
+
+    # Guard 2 leaves out cells 5 to 9 of beam 0 and 253 to 1 of beam 1.
+    floor = dp.own_floor(profile, n1, 2)
+    assert dp.floor_reciprocal(251) == 4178
+    assert list(floor) == [(2510 * 4178 + (1 << 15)) >> 16, 0]
+    assert floor[0] == 160
     threshold = dp.beam_threshold(floor, 3584)
-    assert list(threshold) == [(12 * 3584) >> 8, 0]
-    cell, is_candidate, pm, p0, pp = dp.peak_search(profile, threshold)
-    assert list(cell) == [7, 255] and list(is_candidate) == [True, True]
-    assert (pm[0], p0[0], pp[0]) == (10, 300, 10)
-    assert (pm[1], p0[1], pp[1]) == (0, 50, 0)
-    _, is_candidate, *_ = dp.peak_search(profile, np.array([300, 49]))
-    assert list(is_candidate) == [False, True]
+    assert list(threshold) == [(160 * 3584) >> 8, 0]
+    candidates = dp.peak_search(profile, threshold, 2, 1, dp.reported_floor(floor))
+    assert [(c["beam"], c["rank"], c["cell"]) for c in candidates] == [(0, 0, 7), (1, 0, 255)]
+    assert (candidates[0]["pm"], candidates[0]["p0"], candidates[0]["pp"]) == (10, 300, 10)
+    assert (candidates[1]["pm"], candidates[1]["p0"], candidates[1]["pp"]) == (0, 50, 0)
+    assert [c["floor"] for c in candidates] == [160, 0]
+
+    # With guard 1 cell 9 lies outside the guard and is the second candidate.
+    candidates = dp.peak_search(profile, threshold, 1, 1, dp.reported_floor(floor))
+    assert [(c["beam"], c["rank"], c["cell"]) for c in candidates] == [(0, 0, 7), (0, 1, 9), (1, 0, 255)]
+
+    # A cell passes when 16 P > T.
+    candidates = dp.peak_search(profile, np.array([4800, 799]), 2, 0, dp.reported_floor(floor))
+    assert [c["beam"] for c in candidates] == [1]
 
 
 def literal_ifft(x):
