@@ -16,7 +16,7 @@ CELLS = 256
 PMAX = (1 << 24) - 1
 BUDGET = 16383
 
-CASES = ("random", "ties", "wrap", "window_edge", "worst", "pairing")
+CASES = ("random", "ties", "wrap", "window_edge", "worst", "pairing", "table_clear")
 
 
 def fail(message):
@@ -168,6 +168,24 @@ def crafted(kind, rng, variant):
     return profile, cands, ratio, window
 
 
+def clear_occasion(rng, variant):
+    """Strong candidates at the last cells in one occasion and elsewhere in the next, whose
+    weak candidate near the last cells survives only if the table was cleared in between.
+    The next occasion's beam 0 candidates arrive while the table is being cleared."""
+    profile = noise_profile(rng, 20)
+    cands = [candidate(0, 0, 60, 300000, 1), candidate(0, 1, 190, 200000, 2)]
+    for beam in range(16, 24):
+        cell = 248 + beam - 16 if variant % 2 == 0 else 100 + beam - 16
+        cands.append(candidate(beam, 0, cell, PMAX - beam, 3))
+    if variant % 2 == 1:
+        cands.append(candidate(5, 0, 250, 1000, 4))
+    cands = place(profile, cands)
+    shape_neighbours(rng, profile, cands)
+    if variant % 2 == 1 and (5, 0) not in {(u["beam"], u["rank"]) for u in dp.beam_merge(cands, profile, 100, 4)}:
+        fail("the weak candidate of a table_clear occasion is not reported")
+    return profile, cands, 100, 4
+
+
 def check_crafted(kind, cands, ratio, window, profile):
     """Show that the rule the occasion was built for decides its outcome."""
     users = dp.beam_merge(cands, profile, ratio, window)
@@ -218,6 +236,10 @@ def build_case(name, seed):
                 check_crafted(name, cands, ratio, window, profile)
                 return profile, cands, ratio, window
             add_slot(make, 8192)
+    elif name == "table_clear":
+        for variant in range(0, 12, 2):
+            add_slot(lambda: clear_occasion(rng, variant), 8192, (0,))
+            add_slot(lambda: clear_occasion(rng, variant + 1), 8192, (1,))
     elif name == "pairing":
         add_slot(lambda: random_occasion(rng), 8192)
         add_skip(300)
