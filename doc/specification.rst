@@ -1213,7 +1213,11 @@ with clock enables, so no clock gate wrapper is needed. Every clock is ``clk`` o
 ``rst_n`` released synchronously. Ports are flat vectors. Packages hold
 parameters and field positions. Every block RAM, clock divider, synchronizer,
 divider and I/O cell is a wrapper from rtl/lib, mapped to ECP5 primitives in
-rtl/tech/ecp5 and modelled behaviourally in rtl/lib/sim.
+rtl/tech/ecp5 and modelled behaviourally in rtl/lib/sim. The one exception is
+the fraction division of the beam merge, which stops after eight quotient bits
+because frac saturates at 128 (``(|num| 256) // den >= 128`` exactly when
+``2 |num| >= den``). It is part of the merge, because lib_divider always runs
+the full width of its dividend.
 
 Library cells
 ~~~~~~~~~~~~~

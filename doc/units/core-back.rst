@@ -167,27 +167,215 @@ occasion complete after beam 31.
 Beam merge
 ----------
 
-The merge works one candidate pair per cycle, so no comparison spans more than
-two beams in a cycle. It takes the next job once the job's profile bank is
-complete.
+The merge takes the next job once the job's profile bank is complete and then
+works on one candidate at a time. Its candidate store is one lib_ram_1clk of
+512 words of 56 bits (two DP16KD). Words 0 to 127 hold the candidates at
+address {bank, beam, rank} as cell, P and reported floor, and a 64-bit mask per
+bank marks the entries written. Words 256 to 511 hold the cell table of the
+merge in work: per cell a valid bit and the 6-bit index {beam, rank} of the
+strongest candidate at that cell.
 
-1. Sidelobe rule. For each candidate c it reads every beam of the candidate
-   store, keeps M, the largest P within one cell of c, and drops c when
-   ``P_c R < M`` (R = 0 keeps every candidate).
-2. Grouping. For each survivor it reads beams b-1, b and b+1 and drops c when a
-   surviving neighbour within one cell is stronger, or equal and in beam b-1.
-3. Interpolation. It reads the profile at beams b-1 and b+1 of cell n and at
-   cells n-1 and n+1 of beam b, forms num and den for the angle and then for
-   the delay, and divides with one lib_divider (32-bit dividend
-   ``|num| 256``, 26-bit divisor ``den``). A flat or inverted parabola
-   (den <= 0) and the angle of beams 0 and 31 take 0 without a division.
-4. It sends the USER record and goes on with beam b+1.
+The peak search writes only the bank that is not being merged, and the merge
+reads only its own bank and the table, so a read never meets a write of its
+address and the store runs without READ_OLD. A candidate write always takes the
+write port. A table write waits for the next cycle without one, which delays
+the merge by at most one cycle per candidate of the next occasion.
+
+1. Table. The merge clears the 256 table words. It then enters each candidate
+   in turn: it reads the candidate, the table word at its cell and the
+   candidate that this word names, and writes its own index when the word is
+   invalid or its P is larger. Equal powers keep the earlier entry, which gives
+   the same M.
+2. Sidelobe rule. For each candidate c it reads the table at the 2W + 1 cells
+   from n - W to n + W (modulo 256) and, for every valid word, the candidate
+   that the word names. M is the largest P read, and c survives when
+   ``P_c R >= M``. The product uses the two MULT18X18D of release 1.0. With
+   R = 0 the merge skips the table and the rule and keeps every candidate.
+3. Grouping. For each survivor it reads its own entry and then beam b-1 ranks
+   0 and 1 and beam b+1 ranks 0 and 1 on consecutive cycles. As each word
+   arrives it drops c when that neighbour survived, lies within the window and
+   has ``P_d >= P_c`` (beam b-1) or ``P_d > P_c`` (beam b+1). Beam 0 has no
+   b-1 and beam 31 no b+1.
+4. Interpolation. It reads the profile at beams b-1 and b+1 of cell n and at
+   cells n-1 and n+1 of beam b, and core_merge_frac forms the angle offset and
+   then the delay offset.
+5. It sends the USER record and goes on with the next entry.
+
+core_merge_frac forms num and den from Pm, P0 and Pp, then runs a restoring
+division of ``|num| 256`` by den from the remainder ``|num|``, one quotient bit
+a cycle. Because ``(|num| 256) // den >= 128`` exactly when ``2 |num| >= den``,
+the first quotient bit decides saturation, and eight steps give
+``min(128, (|num| 256) // den)`` for every input. A flat or inverted parabola
+(den <= 0) and the angle of beams 0 and 31 give 0. The division is not a
+lib_divider, because that wrapper always runs the full width of its dividend.
+Every division takes 11 cycles whether or not its result is used, so the time
+per user does not depend on the data.
+
+Utilisation
+~~~~~~~~~~~
+
+The merge may grow by about 460 LUT4 equivalents, a tenth of its 4,600-LUT
+estimate. The growth was estimated before the RTL was written, with a 2:1
+multiplexer as one LUT4 per bit and a 24-bit comparison as 24 LUT4
+equivalents:
+
+.. list-table:: Estimated growth of u_merge
+   :header-rows: 1
+
+   * - Item
+     - LUT4 equivalents
+   * - table in the store's free words (write address and data select)
+     - 20
+   * - masks and survivors for 64 entries instead of 32
+     - 100
+   * - store addressing (entry walk, table cell, neighbours)
+     - 40
+   * - circular distance against W
+     - 30
+   * - grouping with both ranks and the beam b-1 rule
+     - 15
+   * - sequencer states and step counter
+     - 30
+   * - eight-step division instead of lib_divider (32-bit dividend, 26-bit divisor)
+     - -70
+   * - store without the READ_OLD bypass
+     - -60
+   * - net growth
+     - 105
+
+Measured out of context with the hierarchy kept (``make merge-units``, the
+method of flow/synth_units.tcl with core_merge as the top), before on the
+core_merge.sv of commit 95ff4f7 with its lib_divider:
+
+.. list-table:: Utilisation of core_merge
+   :header-rows: 1
+
+   * - Build
+     - LUT4
+     - CCU2C
+     - LUT4 equivalents
+     - Flip-flops
+     - DP16KD
+     - MULT18X18D
+   * - release 1.0 merge
+     - 1,087
+     - 198
+     - 1,483
+     - 1,154
+     - 2
+     - 2
+   * - two candidates per beam
+     - 1,400
+     - 166
+     - 1,732
+     - 929
+     - 2
+     - 2
+
+The merge grew by 249 LUT4 equivalents, inside the 460 of the budget but more
+than twice the estimate. The division saved nothing: core_merge_frac takes 303
+LUT4 equivalents, because it holds the num and den arithmetic that release
+1.0 kept in core_merge as well as its own 26-bit remainder and divisor, so only
+the step count fell. The rest of core_merge grew by about 260 against the 235
+counted. Keeping the mask of the bank in work in place of its 64-bit copy was
+tried and gave 1,774, because the copy is cheaper than a second level of the
+select, so the copy stays.
+
+Timing
+~~~~~~
+
+``make merge-ooc`` places and routes core_merge alone at 67 MHz:
+
+.. list-table:: core_merge out of context at 67 MHz
+   :header-rows: 1
+
+   * - Seed
+     - Fmax
+     - Worst path
+   * - 1
+     - 97.45 MHz
+     - store read data (rd_cell) through the circular distance and the window
+       comparison into the clock enable of beaten, 10.26 ns
+   * - 2
+     - 95.57 MHz
+     - store read data (rd_power) through the 24-bit comparison of grouping
+       into the clock enable of beaten, 10.46 ns
+
+Placed alone the unit uses 1,826 TRELLIS_COMB, 929 TRELLIS_FF, 2 DP16KD and
+2 MULT18X18D.
+
+Development bench
+~~~~~~~~~~~~~~~~~
+
+tb/merge is the unit's own development bench. The official tests of the merge
+are those of the core testbench. ``make tb-merge`` drives core_merge alone
+with candidate sets from tb/merge/merge_cases.py and a model of the two
+profile banks, and compares every record word with the model's beam_merge,
+user_record and slot_record and with the pairing rule below. Occasions follow
+the core's timing: the candidates of beam b arrive 797 + L + 256 b cycles after
+the occasion starts, peak_done at 8,736 + L with L = 8, occasions start at
+least 8,192 cycles apart, and a profile bank is filled again only after its
+bank_done. With jitter on, each candidate arrives up to 198 cycles earlier.
+rec_ready is high for the given share of the cycles.
+
+.. list-table:: Bench cases
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - random
+     - users over neighbouring beams at nearby cells, weak sidelobe candidates,
+       both ranks, every W, R from 0 to 65,535, flat, inverted and saturating
+       parabolas
+   * - ties
+     - equal P in neighbour beams, equal P at one cell, ``P_c R`` equal to M and
+       one below it, a rank 1 neighbour on a tie, a weak candidate that enters
+       a cell before a stronger one
+   * - wrap
+     - neighbours W cells apart across cell 0, beams 0 and 31 at cells 255 and 0
+   * - window_edge
+     - a stronger neighbour at exactly W and one at W + 1, a sidelobe source at
+       exactly W and one at W + 1
+   * - worst
+     - 64 candidates and 64 users per occasion at W = 4, occasions 8,192 cycles
+       apart
+   * - pairing
+     - skipped slots, an occasion 0 without its occasion 1 and the reverse
+   * - table_clear
+     - the next occasion's candidates arrive while the table is cleared, and a
+       stale word would drop a weak candidate
+
+The generator checks that each crafted occasion is decided by the rule that it
+was built for. Every run with rec_ready always high also checks that each merge
+ends by cycle 16,383 after its occasion's start. On the committed RTL all 14
+runs pass. ``make tb-merge-plant`` copies the unit, plants one fault at a time
+and runs the whole bench on the copy:
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Runs failed
+   * - beam b-1 beats c only when stronger (``>`` instead of ``>=``)
+     - 7 of 14
+   * - window comparison ``<`` instead of ``<=``
+     - 10 of 14
+   * - sidelobe maximum taken without the pending flag
+     - 9 of 14
+   * - table entry kept when a stronger candidate enters its cell
+     - 10 of 14
+   * - saturation only when quotient bits 7 and 6 are set
+     - 4 of 14
+   * - table clear advances during a candidate write
+     - 2 of 14 (table_clear)
 
 Records and slot pairing
 ------------------------
 
-USER records leave in ascending beam, occasion by occasion, in the order in
-which the occasions were drained. After occasion 0 the merge holds its user and
+USER records leave in candidate order (ascending beam, and within a beam the
+first candidate before the second), occasion by occasion, in the order in which
+the occasions were drained. The rank goes into bit 18 of W0, and the user and
+candidate counts of the SLOT record reach 64 per occasion. After occasion 0 the merge holds its user and
 candidate counts together with its slot number and ring index. After occasion 1
 of the same slot and ring index it sends the SLOT record, taking the flags,
 weight set, gap fields and bin count from occasion 1's descriptor. The held
@@ -221,20 +409,25 @@ occasion, with L the drain latency of the lanes.
      - 8,471 + L
    * - peak_done of beam 31
      - 8,476 + L
-   * - merge, worst case (32 candidates, 32 users, rec_ready high)
-     - 1 + 32 x 38 + 32 x 91 + 6 = 4,135
-   * - merge done, worst case
-     - about 12,612 + L
+   * - merge, worst case (64 candidates, 64 users, W = 4, rec_ready high)
+     - 1 + 256 + 257 + 1,409 + 2,497 + 6 = 4,426
+   * - merge done, worst case, from peak_done at about 8,736 + L
+     - at most 8,737 + L + 4,426 + 64 = 13,227 + L
 
-A candidate costs the sidelobe scan 38 cycles. A reported user costs 91:
-five to read the candidates, five to read the profile, two divisions of 38
-cycles each (32 quotient bits plus set-up), one to build the record and four to
-send it.
+The merge takes its job one cycle after peak_done. The clear takes 256 cycles,
+and the table build four per candidate. In the sidelobe rule each of the
+2W + 1 cells takes a table read and a candidate read, so a candidate costs
+4W + 6 cycles (22 at W = 4). A reported user costs 39: seven for its own read
+and the reads of its four neighbours, five to read the profile, two divisions
+of 11 cycles, one to build the record and four to send it. Each walk over the
+64 entries ends with one more cycle, and the end of the occasion with its SLOT
+record takes six. A table write waits one cycle for each candidate of the next
+occasion that arrives meanwhile, at most 64.
 
 At N = 251 the lanes need 64 x 251 = 16,064 cycles for an occasion, so
 occasions start at least 16,064 cycles apart (plus up to 255 cycles to reach
 the frame grid). The back end finishes an occasion, merge included, within
-12,612 + L cycles, so it is idle before the next drain starts and the two
+13,227 + L cycles, so it is idle before the next drain starts and the two
 profile banks never both wait for the merge. The drain itself is busy
 8,192 of every 16,064 cycles (51 %).
 
@@ -244,7 +437,9 @@ current drain runs, and the sequencer starts it directly after the current
 one's last request. A slot then takes 2 x 8,192 = 16,384 cycles (0.328 ms at
 50 MHz). Occasion k+2 reuses the profile bank of occasion k and starts at cycle
 16,384, so the merge of occasion k must be done by cycle 16,383. Its worst case
-ends at 12,612 + L, which leaves 3,771 - L cycles. A lane bank is freed at
+ends at 13,227 + L, which leaves 3,156 - L cycles. The development bench
+measured the end at cycle 13,174 with L = 8 and peak_done at 8,744 (make
+tb-merge, case worst, a merge of 4,427 cycles). A lane bank is freed at
 7,953 + L and filled again 1,024 cycles later, long before the drain can take
 it.
 
