@@ -21,9 +21,10 @@ MERGE_FAULTS := \
     'rtl/core/core_merge.sv|s/if (hit_pending \&\& rd_power > strongest)/if (rd_power > strongest)/' \
     'rtl/core/core_merge.sv|s/table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power);/table_wr = !cand_valid \&\& !old_valid;/' \
     'rtl/core/core_merge_frac.sv|s/else if (result\[7\])/else if (result[7] \&\& result[6])/' \
-    'rtl/core/core_merge.sv|s/          if (!cand_valid) begin/          if (1) begin/'
+    'rtl/core/core_merge.sv|s/          if (!cand_valid) begin/          if (1) begin/' \
+    'rtl/core/core_merge.sv|s/        table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power);/        begin table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power); store_rd_en = table_wr; store_rd_addr = {1'"'"'b1, self_cell}; end/'
 
-.PHONY: merge-lint tb-merge tb-merge-plant merge-units merge-ooc
+.PHONY: merge-lint tb-merge tb-merge-icarus tb-merge-plant merge-units merge-ooc
 
 merge-lint:
 	@echo "merge-lint: verilator"
@@ -39,25 +40,42 @@ merge-lint:
 MERGE_RTL_DIR ?= rtl
 MERGE_RUN_DIR ?= $(MERGE_BUILD)/bench
 
+MERGE_SIM ?= verilator
+ifeq ($(MERGE_SIM),icarus)
+MERGE_EXEC = vvp -n $(MERGE_RUN_DIR)/tb_merge.vvp
+else
+MERGE_EXEC = $(MERGE_RUN_DIR)/vl/tb_merge
+endif
+
 tb-merge:
 	@mkdir -p $(MERGE_RUN_DIR)
-	@echo "tb-merge: verilator build in $(MERGE_RUN_DIR)"
-	@verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-lint -Wno-style --top-module tb_merge \
-	    -Mdir $(MERGE_RUN_DIR)/vl -o tb_merge $(subst rtl/,$(MERGE_RTL_DIR)/,$(MERGE_SRCS)) $(MERGE_TB) \
-	    > $(MERGE_RUN_DIR)/build.log 2>&1 || { tail -20 $(MERGE_RUN_DIR)/build.log; exit 1; }
+	@echo "tb-merge: $(MERGE_SIM) build in $(MERGE_RUN_DIR)"
+	@if [ "$(MERGE_SIM)" = icarus ]; then \
+	    iverilog -g2012 -o $(MERGE_RUN_DIR)/tb_merge.vvp -s tb_merge \
+	        $(subst rtl/,$(MERGE_RTL_DIR)/,$(MERGE_SRCS)) $(MERGE_TB) > $(MERGE_RUN_DIR)/build.log 2>&1; \
+	else \
+	    verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-lint -Wno-style --top-module tb_merge \
+	        -Mdir $(MERGE_RUN_DIR)/vl -o tb_merge $(subst rtl/,$(MERGE_RTL_DIR)/,$(MERGE_SRCS)) $(MERGE_TB) \
+	        > $(MERGE_RUN_DIR)/build.log 2>&1; \
+	fi || { tail -20 $(MERGE_RUN_DIR)/build.log; exit 1; }
 	@passed=0; failed=0; for run in $(MERGE_RUNS); do \
 	    IFS=: read -r name seed ready jitter budget <<< "$$run"; \
 	    dir=$(MERGE_RUN_DIR)/$$name-$$seed; \
 	    $(PYTHON) tb/merge/merge_cases.py write --case $$name --seed $$seed --out $$dir || { failed=$$((failed + 1)); continue; }; \
-	    timeout 600 $(MERGE_RUN_DIR)/vl/tb_merge +stim=$$dir/stim.txt +profiles=$$dir/profiles.hex +out=$$dir/got.txt \
+	    timeout 600 $(MERGE_EXEC) +stim=$$dir/stim.txt +profiles=$$dir/profiles.hex +out=$$dir/got.txt \
 	        +ready_pct=$$ready +jitter=$$jitter +seed=$$seed > $$dir/run.log 2>&1; \
-	    grep "^tb_merge: ERROR" $$dir/run.log | head -5; \
+	    grep -E "^tb_merge: ERROR|%Error" $$dir/run.log | head -5; \
 	    if $(PYTHON) tb/merge/merge_cases.py check --dir $$dir --log $$dir/run.log \
 	        $$([ "$$budget" = budget ] && echo --budget) > $$dir/check.log 2>&1; then \
 	        passed=$$((passed + 1)); result=pass; else failed=$$((failed + 1)); result=FAIL; fi; \
 	    echo "tb-merge: $$name seed $$seed rec_ready $$ready % jitter $$jitter: $$result"; sed 's/^/    /' $$dir/check.log; \
 	done; \
 	echo "tb-merge: $$passed passed, $$failed failed"; [ $$failed = 0 ] && [ $$passed != 0 ]
+
+# four-state runs: an unknown record word differs from the model's
+tb-merge-icarus:
+	@$(MAKE) --no-print-directory tb-merge MERGE_SIM=icarus MERGE_RUN_DIR=$(MERGE_BUILD)/icarus \
+	    MERGE_RUNS="random:1:70:1:- worst:9:100:0:budget table_clear:13:100:0:budget pairing:12:20:1:-"
 
 # each planted fault must make at least one run fail
 tb-merge-plant:

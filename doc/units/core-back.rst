@@ -368,6 +368,14 @@ and runs the whole bench on the copy:
      - 4 of 14
    * - table clear advances during a candidate write
      - 2 of 14 (table_clear)
+   * - the table build reads the word that it writes
+     - 14 of 14 (the simulation check of the store)
+
+The store has a simulation check that stops the run when an address is read
+and written in the same cycle, because the RAM without READ_OLD leaves that
+read undefined and Verilator would not show it. ``make tb-merge-icarus`` runs
+four of the cases (random, worst, table_clear, pairing) in Icarus, where an
+unknown record word would differ from the model's. All four pass.
 
 Records and slot pairing
 ------------------------

@@ -86,6 +86,14 @@ module core_merge (
     .rd_data (store_rd_data)
   );
 
+`ifndef SYNTHESIS
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (store_rd_en && store_wr_en && store_rd_addr == store_wr_addr)
+      $error("core_merge: store address %0d read and written in one cycle", store_rd_addr);
+  end
+`endif
+
   assign {rd_cell, rd_power, rd_floor} = store_rd_data;
   assign rd_valid = store_rd_data[6];
   assign rd_index = store_rd_data[5:0];

@@ -80,6 +80,7 @@ module tb_merge;
   int    jitter = 0;
   int    seed = 1;
   int    errors = 0;
+  int    now = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -88,6 +89,9 @@ module tb_merge;
 
   task automatic read_stimulus();
     int fd, count, profile_count;
+    int beam, rank, cell_value, power_value, floor_value;
+    int skip, period, ratio, window, ncand, profile;
+    logic [63:0] desc;
     string keyword;
     fd = $fopen(stim_file, "r");
     if (fd == 0) begin
@@ -100,15 +104,25 @@ module tb_merge;
       $finish;
     end
     for (int k = 0; k < occasions; k++) begin
-      count = $fscanf(fd, "%s %d %d %h %d %d %d %d\n", keyword, occ_skip[k], occ_period[k], occ_desc[k],
-                      occ_ratio[k], occ_window[k], occ_ncand[k], occ_profile[k]);
-      if (count != 8 || keyword != "occ" || occ_ncand[k] > MAX_CANDS) begin
+      count = $fscanf(fd, "%s %d %d %h %d %d %d %d\n", keyword, skip, period, desc, ratio, window, ncand, profile);
+      occ_skip[k]    = skip != 0;
+      occ_period[k]  = period;
+      occ_desc[k]    = desc;
+      occ_ratio[k]   = ratio;
+      occ_window[k]  = window;
+      occ_ncand[k]   = ncand;
+      occ_profile[k] = profile;
+      if (count != 8 || keyword != "occ" || ncand > MAX_CANDS) begin
         $display("tb_merge: ERROR bad occasion line %0d in %s", k, stim_file);
         $finish;
       end
       for (int c = 0; c < occ_ncand[k]; c++) begin
-        count = $fscanf(fd, "%s %d %d %d %d %d\n", keyword, cand_beam_v[k][c], cand_rank_v[k][c],
-                        cand_cell_v[k][c], cand_p0_v[k][c], cand_floor_v[k][c]);
+        count = $fscanf(fd, "%s %d %d %d %d %d\n", keyword, beam, rank, cell_value, power_value, floor_value);
+        cand_beam_v[k][c]  = beam;
+        cand_rank_v[k][c]  = rank;
+        cand_cell_v[k][c]  = cell_value;
+        cand_p0_v[k][c]    = power_value;
+        cand_floor_v[k][c] = floor_value;
         if (count != 6 || keyword != "cand") begin
           $display("tb_merge: ERROR bad candidate line %0d of occasion %0d", c, k);
           $finish;
@@ -137,7 +151,6 @@ module tb_merge;
   end
 
   // Candidate events of the occasions in flight
-  int          now = 0;
   int          event_time [$];
   int          event_occ [$];
   int          event_cand [$];
