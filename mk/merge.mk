@@ -126,7 +126,9 @@ merge-ooc: $(MERGE_BUILD)/ooc/$(MERGE_TOP).json
 	    if [ -z "$$line" ]; then echo "merge-ooc: seed $$seed has no timing result"; status=1; continue; fi; \
 	    echo "merge-ooc: seed $$seed $$line"; \
 	    echo "$$line" | grep -q "(PASS at" || status=1; \
-	    grep -A3 "Critical path report for clock 'clk'" $(MERGE_BUILD)/ooc/pnr$$seed.log | tail -3; \
+	    awk "/Critical path report for clock 'clk'/ { path = 1 } path && /Source/ && !first { first = \$$0 } \
+	         path && /Sink/ { last = \$$0 } path && /ns logic/ { print first; print last; print; exit }" \
+	        $(MERGE_BUILD)/ooc/pnr$$seed.log | sed 's/^Info: */    /'; \
 	done; \
 	grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):" $(MERGE_BUILD)/ooc/pnr$(firstword $(MERGE_OOC_SEEDS)).log | tail -4; \
 	exit $$status
