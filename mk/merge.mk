@@ -21,10 +21,11 @@ MERGE_FAULTS := \
     'rtl/core/core_merge.sv|s/if (hit_pending \&\& rd_power > strongest)/if (rd_power > strongest)/' \
     'rtl/core/core_merge.sv|s/table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power);/table_wr = !cand_valid \&\& !old_valid;/' \
     'rtl/core/core_merge_frac.sv|s/else if (result\[7\])/else if (result[7] \&\& result[6])/' \
+    'rtl/core/core_merge_frac.sv|s/flat     <= zero || den <= 27.sd0;/flat     <= zero || den < 27'"'"'sd0;/' \
     'rtl/core/core_merge.sv|s/          if (!cand_valid) begin/          if (1) begin/' \
     'rtl/core/core_merge.sv|s/        table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power);/        begin table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power); store_rd_en = table_wr; store_rd_addr = {1'"'"'b1, self_cell}; end/'
 
-.PHONY: merge-lint tb-merge tb-merge-icarus tb-merge-plant merge-units merge-ooc
+.PHONY: merge-lint tb-merge tb-merge-frac tb-merge-icarus tb-merge-plant merge-units merge-ooc
 
 merge-lint:
 	@echo "merge-lint: verilator"
@@ -72,6 +73,17 @@ tb-merge:
 	done; \
 	echo "tb-merge: $$passed passed, $$failed failed"; [ $$failed = 0 ] && [ $$passed != 0 ]
 
+# the fraction unit alone against the specification's formula
+tb-merge-frac:
+	@mkdir -p $(MERGE_RUN_DIR)/frac
+	@echo "tb-merge-frac: verilator build in $(MERGE_RUN_DIR)/frac"
+	@verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-lint -Wno-style --top-module tb_merge_frac \
+	    -Mdir $(MERGE_RUN_DIR)/frac/vl -o tb_merge_frac $(MERGE_RTL_DIR)/core/core_merge_frac.sv tb/merge/tb_merge_frac.sv \
+	    > $(MERGE_RUN_DIR)/frac/build.log 2>&1 || { tail -20 $(MERGE_RUN_DIR)/frac/build.log; exit 1; }
+	@timeout 600 $(MERGE_RUN_DIR)/frac/vl/tb_merge_frac > $(MERGE_RUN_DIR)/frac/run.log 2>&1; \
+	grep "^tb_merge_frac:" $(MERGE_RUN_DIR)/frac/run.log | head -12; \
+	grep -q "^tb_merge_frac: PASS" $(MERGE_RUN_DIR)/frac/run.log
+
 # four-state runs: an unknown record word differs from the model's
 tb-merge-icarus:
 	@$(MAKE) --no-print-directory tb-merge MERGE_SIM=icarus MERGE_RUN_DIR=$(MERGE_BUILD)/icarus \
@@ -87,6 +99,12 @@ tb-merge-plant:
 	    cp rtl/lib/lib_ram_1clk.sv $$copy/lib; \
 	    sed -i "$$expr" $$copy/$${file#rtl/}; \
 	    if cmp -s $$copy/$${file#rtl/} $$file; then echo "tb-merge-plant: fault $$number matches no line of $$file"; missed=$$((missed + 1)); continue; fi; \
+	    if [ "$$file" = rtl/core/core_merge_frac.sv ]; then \
+	        if $(MAKE) --no-print-directory tb-merge-frac MERGE_RTL_DIR=$$copy MERGE_RUN_DIR=$(MERGE_BUILD)/plant/$$number/bench \
+	            > $(MERGE_BUILD)/plant/$$number/frac.log 2>&1; then \
+	            echo "tb-merge-plant: fault $$number NOT caught by tb-merge-frac"; missed=$$((missed + 1)); \
+	        else echo "tb-merge-plant: fault $$number caught by tb-merge-frac"; fi; \
+	    fi; \
 	    if $(MAKE) --no-print-directory tb-merge MERGE_RTL_DIR=$$copy MERGE_RUN_DIR=$(MERGE_BUILD)/plant/$$number/bench \
 	        > $(MERGE_BUILD)/plant/$$number/bench.log 2>&1; then \
 	        echo "tb-merge-plant: fault $$number NOT caught: $$file $$expr"; missed=$$((missed + 1)); \

@@ -349,13 +349,14 @@ The generator checks that each crafted occasion is decided by the rule that it
 was built for. Every run with rec_ready always high also checks that each merge
 ends by cycle 16,383 after its occasion's start. On the committed RTL all 14
 runs pass. ``make tb-merge-plant`` copies the unit, plants one fault at a time
-and runs the whole bench on the copy:
+and runs the whole bench on the copy, and tb-merge-frac as well for a fault in
+core_merge_frac:
 
 .. list-table:: Planted faults
    :header-rows: 1
 
    * - Fault
-     - Runs failed
+     - tb-merge runs failed
    * - beam b-1 beats c only when stronger (``>`` instead of ``>=``)
      - 7 of 14
    * - window comparison ``<`` instead of ``<=``
@@ -365,11 +366,19 @@ and runs the whole bench on the copy:
    * - table entry kept when a stronger candidate enters its cell
      - 10 of 14
    * - saturation only when quotient bits 7 and 6 are set
-     - 4 of 14
+     - 4 of 14, and tb-merge-frac
+   * - den = 0 divided instead of taken as flat
+     - 2 of 14, and tb-merge-frac
    * - table clear advances during a candidate write
      - 2 of 14 (table_clear)
    * - the table build reads the word that it writes
      - 14 of 14 (the simulation check of the store)
+
+``make tb-merge-frac`` drives core_merge_frac alone with 200,000 operand sets
+(full range, near full scale, small, and Pm and Pp within 4 of P0, with the
+angle of an edge beam forced to 0 in one of 16) and compares every fraction
+with the specification's formula in 64-bit integers, and its latency with 10
+cycles. 25,352 of the results saturate and 134,990 are 0. All match.
 
 The store has a simulation check that stops the run when an address is read
 and written in the same cycle, because the RAM without READ_OLD leaves that
