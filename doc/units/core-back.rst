@@ -312,8 +312,8 @@ are those of the core testbench. ``make tb-merge`` drives core_merge alone
 with candidate sets from tb/merge/merge_cases.py and a model of the two
 profile banks, and compares every record word with the model's beam_merge,
 user_record and slot_record and with the pairing rule below. Occasions follow
-the core's timing: the candidates of beam b arrive 797 + L + 256 b cycles after
-the occasion starts, peak_done at 8,736 + L with L = 8, occasions start at
+the core's timing: the candidates of beam b arrive 805 + L + 256 b cycles after
+the occasion starts (rank 1 a cycle later), peak_done at 8,743 + L with L = 8, occasions start at
 least 8,192 cycles apart, and a profile bank is filled again only after its
 bank_done. With jitter on, each candidate arrives up to 198 cycles earlier.
 rec_ready is high for the given share of the cycles.
@@ -428,8 +428,8 @@ occasion, with L the drain latency of the lanes.
      - 8,476 + L
    * - merge, worst case (64 candidates, 64 users, W = 4, rec_ready high)
      - 1 + 256 + 257 + 1,409 + 2,497 + 6 = 4,426
-   * - merge done, worst case, from peak_done at about 8,736 + L
-     - at most 8,737 + L + 4,426 + 64 = 13,227 + L
+   * - merge done, worst case, from peak_done at 8,743 + L
+     - at most 8,744 + L + 4,426 + 64 = 13,234 + L
 
 The merge takes its job one cycle after peak_done. The clear takes 256 cycles,
 and the table build four per candidate. In the sidelobe rule each of the
@@ -444,7 +444,7 @@ occasion that arrives meanwhile, at most 64.
 At N = 251 the lanes need 64 x 251 = 16,064 cycles for an occasion, so
 occasions start at least 16,064 cycles apart (plus up to 255 cycles to reach
 the frame grid). The back end finishes an occasion, merge included, within
-13,227 + L cycles, so it is idle before the next drain starts and the two
+13,234 + L cycles, so it is idle before the next drain starts and the two
 profile banks never both wait for the merge. The drain itself is busy
 8,192 of every 16,064 cycles (51 %).
 
@@ -454,9 +454,9 @@ current drain runs, and the sequencer starts it directly after the current
 one's last request. A slot then takes 2 x 8,192 = 16,384 cycles (0.328 ms at
 50 MHz). Occasion k+2 reuses the profile bank of occasion k and starts at cycle
 16,384, so the merge of occasion k must be done by cycle 16,383. Its worst case
-ends at 13,227 + L, which leaves 3,156 - L cycles. The development bench
-measured the end at cycle 13,174 with L = 8 and peak_done at 8,744 (make
-tb-merge, case worst, a merge of 4,427 cycles). A lane bank is freed at
+ends at 13,234 + L, which leaves 3,149 - L cycles. The development bench
+measured the end at cycle 13,182 with L = 8 and peak_done at 8,751 (make
+tb-merge, case worst, a merge of 4,428 cycles). A lane bank is freed at
 7,953 + L and filled again 1,024 cycles later, long before the drain can take
 it.
 

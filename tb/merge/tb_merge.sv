@@ -4,8 +4,8 @@ module tb_merge;
 
   // Occasion timing from its start, with L the lanes' drain latency
   localparam int LATENCY    = 8;
-  localparam int CAND_FIRST = 797 + LATENCY;
-  localparam int PEAK_DONE  = 8736 + LATENCY;
+  localparam int CAND_FIRST = 805 + LATENCY;
+  localparam int PEAK_DONE  = 8743 + LATENCY;
   localparam int MAX_OCC    = 64;
   localparam int MAX_CANDS  = 64;
   localparam int BANK_WORDS = 8192;
