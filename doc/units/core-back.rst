@@ -308,15 +308,15 @@ Development bench
 ~~~~~~~~~~~~~~~~~
 
 tb/merge is the unit's own development bench. The official tests of the merge
-are those of the core testbench. ``make tb-merge`` drives core_merge alone
-with candidate sets from tb/merge/merge_cases.py and a model of the two
-profile banks, and compares every record word with the model's beam_merge,
-user_record and slot_record and with the pairing rule below. Occasions follow
-the core's timing: the candidates of beam b arrive 805 + L + 256 b cycles after
-the occasion starts (rank 1 a cycle later), peak_done at 8,743 + L with L = 8, occasions start at
-least 8,192 cycles apart, and a profile bank is filled again only after its
-bank_done. With jitter on, each candidate arrives up to 198 cycles earlier.
-rec_ready is high for the given share of the cycles.
+are those of the core testbench. ``make tb-merge`` drives core_merge alone with
+candidate sets from tb/merge/merge_cases.py and a model of the two profile
+banks, and compares every record word with the model's beam_merge, user_record
+and slot_record and with the pairing rule below. Occasions follow the core's
+timing: the candidates of beam b arrive 805 + L + 256 b cycles after the
+occasion starts (rank 1 a cycle later), peak_done at 8,743 + L with L = 8,
+occasions start at least 8,192 cycles apart, and a profile bank is filled again
+only after its bank_done. With jitter on, each candidate arrives up to 198
+cycles earlier. rec_ready is high for the given share of the cycles.
 
 .. list-table:: Bench cases
    :header-rows: 1
