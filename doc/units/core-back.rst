@@ -272,8 +272,9 @@ core_merge.sv of commit 95ff4f7 with its lib_divider:
      - 2
      - 2
 
-The merge grew by 249 LUT4 equivalents, inside the 460 of the budget but more
-than twice the estimate. The division saved nothing: core_merge_frac takes 303
+Synthesized inside the whole design, release 1.0's merge counts 1,488
+(runs/utilisation-units.md), five more than alone. The merge grew by 249 LUT4
+equivalents, inside the 460 of the budget but more than twice the estimate. The division saved nothing: core_merge_frac takes 303
 LUT4 equivalents, because it holds the num and den arithmetic that release
 1.0 kept in core_merge as well as its own 26-bit remainder and divisor, so only
 the step count fell. The rest of core_merge grew by about 260 against the 235
