@@ -7,7 +7,7 @@ CB_TOP       := core_back
 CB_SRCS      := rtl/core/prach_pkg.sv rtl/lib/lib_ram_1clk.sv rtl/lib/lib_rom.sv \
                 rtl/lib/lib_divider.sv rtl/core/core_back_bf.sv rtl/core/core_back_twiddle.sv \
                 rtl/core/core_ifft.sv rtl/core/core_power.sv rtl/core/core_peak.sv \
-                rtl/core/core_profile.sv rtl/core/core_merge.sv rtl/core/core_back.sv
+                rtl/core/core_profile.sv rtl/core/core_merge_frac.sv rtl/core/core_merge.sv rtl/core/core_back.sv
 
 .PHONY: coreback-lint coreback-ooc coreback-ooc-synth
 
