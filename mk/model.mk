@@ -34,27 +34,33 @@ $(MODEL_BUILD)/cases/%/reports.hex: tests/cases/%.json model/*.py
 
 # Statistics, outside CI
 MODEL_CORES ?= 12
+STATS_OUT   ?= $(MODEL_BUILD)/stats
+STATS_ENV   := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1
 
-.PHONY: stats-calibrate stats-noise stats-users
+.PHONY: stats-calibrate stats-noise stats-users stats-points stats-lengths
 
 stats-calibrate:
-	$(MODEL_PY) -m model stats-calibrate --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats
+	$(STATS_ENV) $(MODEL_PY) -m model stats-calibrate --cores $(MODEL_CORES) --out $(MODEL_BUILD)/calibrate
 
 stats-noise:
-	$(MODEL_PY) -m model stats-noise --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats
+	$(STATS_ENV) $(MODEL_PY) -m model stats-noise --cores $(MODEL_CORES) --out $(STATS_OUT)
 
 stats-users:
-	$(MODEL_PY) -m model stats-users --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats
+	$(STATS_ENV) $(MODEL_PY) -m model stats-users --cores $(MODEL_CORES) --out $(STATS_OUT)
 
-# Other occasion lengths at the calibrated registers, outside CI
-STATS_LENGTHS ?= 139 64 16
+# Both runs from an empty folder, then the table of every point; a point without its two summaries fails
+STATS_POINTS := $(MODEL_BUILD)/stats-points
 
-.PHONY: stats-lengths
+stats-points:
+	rm -rf $(STATS_POINTS); status=0; \
+	$(STATS_ENV) $(MODEL_PY) -m model stats-noise --cores $(MODEL_CORES) --out $(STATS_POINTS) || status=1; \
+	$(STATS_ENV) $(MODEL_PY) -m model stats-users --cores $(MODEL_CORES) --out $(STATS_POINTS) || status=1; \
+	$(MODEL_PY) -m model stats-points --out $(STATS_POINTS) || status=1; \
+	exit $$status
+
+# The lowest mean cell power of each power-shift band, at the lowest input level, with the common registers
+STATS_LENGTHS ?= 23 46 91 182
 
 stats-lengths:
-	status=0; \
-	for bins in $(STATS_LENGTHS); do \
-	  $(MODEL_PY) -m model stats-noise --bins $$bins --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats-n$$bins || status=1; \
-	done; \
-	$(MODEL_PY) -m model stats-users --bins 139 --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats-n139 || status=1; \
-	exit $$status
+	$(STATS_ENV) $(MODEL_PY) -m model stats-noise --lengths $(STATS_LENGTHS) --sigmas 13 \
+	  --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats-lengths

@@ -45,19 +45,12 @@ def command_show(args):
 
 
 def command_calibrate(args):
-    setup = args.setup
-    frozen = args.frozen
-    # Keep model/calibration.json for its own N and sigma unless a file is named.
-    if frozen is None:
-        default = (setup["bins"], setup["sigma"], setup["roots"]) == (stats.BINS, stats.SIGMA, stats.ROOTS)
-        frozen = sc.CALIBRATION_FILE if default else os.path.join(args.out, "calibration.json")
+    frozen = args.frozen or sc.CALIBRATION_FILE
     command = "python3 -m model stats-calibrate"
-    if setup["roots"] != stats.ROOTS:
-        command += " --bins %d --nzc %d" % (setup["bins"], setup["roots"][0][1])
-    if setup["sigma"] != stats.SIGMA:
-        command += " --sigma %g" % setup["sigma"]
+    if tuple(args.lengths) != stats.LENGTHS:
+        command += " --lengths " + " ".join(str(n) for n in args.lengths)
     try:
-        stats.calibrate(args.cores, args.out, args.noise_slots, args.user_slots, frozen, setup, command)
+        stats.calibrate(args.cores, args.out, args.lengths, args.noise_slots, args.user_slots, frozen, command)
     except stats.CalibrationError as error:
         print("calibrate: FAILED, %s" % error, flush=True)
         return 1
@@ -65,23 +58,41 @@ def command_calibrate(args):
 
 
 def command_noise(args):
-    summary = stats.noise_run(args.cores, args.out, args.slots, run_setup=args.setup,
-                              calibration_file=args.calibration)
-    print("noise: target %s" % ("met" if summary["met"] else "NOT met"), flush=True)
-    return 0 if summary["met"] else 1
+    summaries = stats.run_points("noise", args.cores, args.out, args.lengths, args.sigmas, args.calibration,
+                                 args.common, slots=args.slots)
+    return 0 if stats.judge(summaries, "noise") else 1
 
 
 def command_users(args):
-    summary = stats.users_run(args.cores, args.out, args.slots_per_config, run_setup=args.setup,
-                              calibration_file=args.calibration)
-    print("users: target %s" % ("met" if summary["met"] else "NOT met"), flush=True)
-    return 0 if summary["met"] else 1
+    summaries = stats.run_points("users", args.cores, args.out, args.lengths, args.sigmas, args.calibration,
+                                 args.common, slots_per_level=args.slots_per_level, strong_slots=args.strong_slots)
+    return 0 if stats.judge(summaries, "users") else 1
 
 
-def add_setup_options(parser):
-    parser.add_argument("--bins", type=int, default=stats.BINS, help="bins per occasion N")
-    parser.add_argument("--nzc", type=int, help="ZC length, by default the smallest prime of at least N and 17")
-    parser.add_argument("--sigma", type=float, default=stats.SIGMA, help="noise per I and Q in input LSBs")
+def command_points(args):
+    table, met = stats.points_table(args.out, args.lengths, args.sigmas)
+    with open(os.path.join(args.out, "points.md"), "w") as handle:
+        handle.write(table)
+    print(table, end="", flush=True)
+    print("points: targets %s" % ("met at every point" if met else "NOT met"), flush=True)
+    return 0 if met else 1
+
+
+def add_point_options(parser):
+    parser.add_argument("--cores", type=int, default=2)
+    parser.add_argument("--out", default="build/model/stats")
+    parser.add_argument("--lengths", type=int, nargs="+", default=list(stats.LENGTHS), help="bins per occasion N")
+    parser.add_argument("--sigmas", type=float, nargs="+", default=list(stats.SIGMAS),
+                        help="noise per I and Q in input LSBs")
+
+
+def check_points(parser, args):
+    for bins in args.lengths:
+        for sigma in args.sigmas:
+            try:
+                stats.setup(bins, sigma)
+            except ValueError as error:
+                parser.error(str(error))
 
 
 def main(argv=None):
@@ -96,35 +107,34 @@ def main(argv=None):
     show_parser = commands.add_parser("show", help="print a reports.hex file as text")
     show_parser.add_argument("reports")
     show_parser.set_defaults(handler=command_show)
-    calibrate_parser = commands.add_parser("stats-calibrate", help="pick THRESHOLD and SIDELOBE_RATIO")
+    calibrate_parser = commands.add_parser("stats-calibrate",
+                                           help="pick THRESHOLD, SECOND_RATIO and SIDELOBE_RATIO per length")
     calibrate_parser.add_argument("--cores", type=int, default=2)
     calibrate_parser.add_argument("--out", default="build/model/stats")
+    calibrate_parser.add_argument("--lengths", type=int, nargs="+", default=list(stats.LENGTHS))
     calibrate_parser.add_argument("--noise-slots", type=int, default=4000)
-    calibrate_parser.add_argument("--user-slots", type=int, default=250)
-    calibrate_parser.add_argument("--frozen", help="output registers, by default model/calibration.json at N = %d "
-                                  "and sigma %g, else OUT/calibration.json" % (stats.BINS, stats.SIGMA))
-    add_setup_options(calibrate_parser)
-    calibrate_parser.set_defaults(handler=command_calibrate)
-    noise_parser = commands.add_parser("stats-noise", help="false alarms over noise-only slots")
-    noise_parser.add_argument("--cores", type=int, default=2)
-    noise_parser.add_argument("--out", default="build/model/stats")
+    calibrate_parser.add_argument("--user-slots", type=int, default=40, help="slots per family, SNR and sigma")
+    calibrate_parser.add_argument("--frozen", help="output registers, model/calibration.json by default")
+    calibrate_parser.set_defaults(handler=command_calibrate, sigmas=[stats.CALIBRATION_SIGMA])
+    noise_parser = commands.add_parser("stats-noise", help="false alarms over noise-only slots at every point")
+    add_point_options(noise_parser)
     noise_parser.add_argument("--slots", type=int, default=10000)
     noise_parser.add_argument("--calibration", default=sc.CALIBRATION_FILE)
-    add_setup_options(noise_parser)
+    noise_parser.add_argument("--common", action="store_true", help="use the common registers at every length")
     noise_parser.set_defaults(handler=command_noise)
-    users_parser = commands.add_parser("stats-users", help="detection, duplicates and errors with users")
-    users_parser.add_argument("--cores", type=int, default=2)
-    users_parser.add_argument("--out", default="build/model/stats")
-    users_parser.add_argument("--slots-per-config", type=int, default=200)
+    users_parser = commands.add_parser("stats-users", help="detection and duplicates with users at every point")
+    add_point_options(users_parser)
+    users_parser.add_argument("--slots-per-level", type=int, default=60, help="slots per family and SNR")
+    users_parser.add_argument("--strong-slots", type=int, default=300)
     users_parser.add_argument("--calibration", default=sc.CALIBRATION_FILE)
-    add_setup_options(users_parser)
+    users_parser.add_argument("--common", action="store_true", help="use the common registers at every length")
     users_parser.set_defaults(handler=command_users)
+    points_parser = commands.add_parser("stats-points", help="table of every point from the noise and user runs")
+    add_point_options(points_parser)
+    points_parser.set_defaults(handler=command_points)
     args = parser.parse_args(argv)
-    if hasattr(args, "bins"):
-        try:
-            args.setup = stats.setup(args.bins, args.sigma, args.nzc)
-        except ValueError as error:
-            parser.error(str(error))
+    if hasattr(args, "lengths"):
+        check_points(parser, args)
     return args.handler(args)
 
 

@@ -11,25 +11,108 @@ import numpy as np
 from . import datapath as dp
 from .scenario import CALIBRATION_FILE, quantize, zc_reference
 
-BINS = 251
-SIGMA = 26.0
 ROOTS = ((25, 251), (129, 251))
-SLOTS_PER_TASK = 10
-MAX_THRESHOLD = 65535
+LENGTHS = (16, 64, 139, 251)
+SIGMAS = (13.0, 26.0, 52.0)
+CALIBRATION_SIGMA = 26.0
+RING_SLOTS = 341
 
-# Calibration targets
-CALIBRATION_FALSE_ALARM = 0.0003
-CALIBRATION_DUPLICATES = 0.0
+# Every task starts with one slot that is not counted, so that each counted slot has its previous floor.
+SLOTS_PER_TASK = 25
+WARM_UP_SLOTS = 1
+
+MAX_REGISTER = 65535
+FLOOR_LIMIT = (1 << 24) - 1
+
+# Targets and the calibration's own margins
 FALSE_ALARM_TARGET = 0.001
 DUPLICATE_TARGET = 0.01
+CALIBRATION_FALSE_ALARM = 0.0003
+CALIBRATION_DUPLICATES = 0.0033
 
-# User placement, in beam positions and profile cells
-USER_BEAMS = (1.0, 4.25, 7.5, 10.75, 14.0, 17.25, 20.5, 23.75, 27.0, 30.25)
-USER_DELAYS = (10.0, 40.25, 70.5, 100.75, 130.0, 160.25, 190.5, 220.75)
-DELAY_WINDOW = 2.0
+# Seeds
+CALIBRATION_NOISE_SEED = 7001
+CALIBRATION_USER_SEED = 7002
+NOISE_SEED = 8001
+USER_SEED = 9001
+
+# Peak-cell SNR of a user over the mean noise cell power, in dB
+CELL_SNRS = (10.0, 13.0, 16.0, 20.0, 25.0, 30.0, 40.0, 50.0)
+
+# User families
+PAIR_SPREAD_DB = 12.0
+SEVERAL_USERS = 4
+
+# Candidate ratios of the calibration, largest first
+SECOND_RATIOS = (32, 24, 20, 16, 13, 10, 8, 6, 5, 4, 3, 2)
+SIDELOBE_MARGINS = (3, 4, 5, 6, 8, 10, 12, 14, 16)
 
 
-# Slot processing, vectorised over a batch of occasions
+# Gain plan
+
+def taper_sums():
+    """T1 and T2, the sums of the default taper and of its square."""
+    taper = dp.chebyshev_taper(dp.ANTENNAS, dp.DEFAULT_TAPER_DB)
+    return float(np.sum(taper)), float(np.sum(taper ** 2))
+
+
+def strongest_amplitude(bins, shift=None):
+    """Largest user amplitude g that saturates neither the lane accumulators nor P."""
+    shift = dp.auto_power_shift(bins) if shift is None else shift
+    t1, _ = taper_sums()
+    lanes = 2.0 ** 15 / t1
+    profile = 2.0 ** (18 + shift / 2.0) / (t1 * bins)
+    return min(lanes, profile)
+
+
+def strongest_snr_db(bins, sigma):
+    return 20.0 * math.log10(strongest_amplitude(bins) / (sigma * math.sqrt(2.0)))
+
+
+def cell_gain_db(bins):
+    """Peak cell power of an on-axis user over the mean noise cell power, per unit of SNR."""
+    t1, t2 = taper_sums()
+    return 10.0 * math.log10(bins * t1 * t1 / t2)
+
+
+def mean_cell_power(bins, sigma, shift=None):
+    shift = dp.auto_power_shift(bins) if shift is None else shift
+    _, t2 = taper_sums()
+    return bins * sigma * sigma * t2 / 2.0 ** (11 + shift)
+
+
+def snr_levels(bins, sigma, family="single"):
+    """Per-antenna per-bin SNRs of a family, from the peak-cell SNR grid up to its strongest level."""
+    top = family_top_snr_db(bins, sigma, family)
+    levels = [round(cell - cell_gain_db(bins), 2) for cell in CELL_SNRS]
+    return [level for level in levels if level < top - 0.5] + [round(top, 2)]
+
+
+# Registers
+
+def registers(threshold, sidelobe_ratio, second_ratio, floor_average=True):
+    """Register fields as the core samples them, with the window, guard and shift following N."""
+    return {"threshold": int(threshold), "sidelobe_ratio": int(sidelobe_ratio), "second_ratio": int(second_ratio),
+            "delay_manual": False, "delay_window": 1, "second_guard": 2, "floor_average": bool(floor_average),
+            "shift_manual": False, "power_shift": 8}
+
+
+def load_calibration(path=CALIBRATION_FILE):
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def calibrated_registers(bins, path=CALIBRATION_FILE):
+    """Registers for N bins: the entry of that length when the file has one, else the common values."""
+    calibration = load_calibration(path)
+    values = calibration
+    if bins is not None:
+        values = calibration.get("lengths", {}).get(str(bins), calibration)
+    return registers(values["threshold"], values["sidelobe_ratio"], values.get("second_ratio", 0),
+                     calibration.get("floor_average", True))
+
+
+# Signals
 
 def is_prime(value):
     return value > 1 and all(value % d for d in range(2, int(value ** 0.5) + 1))
@@ -51,7 +134,20 @@ def occasion_roots(bins, nzc=None):
     return roots
 
 
-def occasion_signal(rng, users, root, nzc, sigma, bins=BINS):
+def setup(bins=251, sigma=CALIBRATION_SIGMA, nzc=None):
+    """Occasion length, noise level and roots of a statistics run."""
+    if not sigma > 0:
+        raise ValueError("sigma %r must be positive" % sigma)
+    return {"bins": int(bins), "sigma": float(sigma), "roots": occasion_roots(int(bins), nzc)}
+
+
+def describe(run_setup):
+    return "N = %d, N_ZC = %d, roots %d and %d, sigma %g" % (
+        run_setup["bins"], run_setup["roots"][0][1], run_setup["roots"][0][0], run_setup["roots"][1][0],
+        run_setup["sigma"])
+
+
+def occasion_signal(rng, users, root, nzc, sigma, bins):
     k = np.arange(bins)
     antenna = np.arange(dp.ANTENNAS)
     value = sigma * (rng.standard_normal((dp.ANTENNAS, bins)) + 1j * rng.standard_normal((dp.ANTENNAS, bins)))
@@ -65,52 +161,103 @@ def occasion_signal(rng, users, root, nzc, sigma, bins=BINS):
     return quantize(value)
 
 
-def process_batch(samples_i, samples_q, root, nzc, wr, wi, threshold_factor):
+# Occasion processing
+
+def front_end(samples_i, samples_q, root, nzc, wr, wi, shift):
+    """Profiles of a batch of occasions (..., ANTENNAS, bins) -> (..., BEAMS, 256); this part keeps no state."""
     bins = samples_i.shape[-1]
     c, s = dp.root_generator(root, nzc, bins)
     y_re, y_im, y_sum = dp.correlator(samples_i, samples_q, c, s)
     acc_re, acc_im = dp.beam_lanes(y_re, y_im, y_sum, wr, wi)
     x_re, x_im = dp.ifft(acc_re, acc_im, bins)
-    profile = dp.power(x_re, x_im)
-    floor = dp.noise_floor(profile)
-    threshold = dp.beam_threshold(floor, threshold_factor)
-    cell, is_candidate, pm, p0, pp = dp.peak_search(profile, threshold)
-    critical = critical_threshold(floor, p0)
-    return profile, floor, cell, is_candidate, pm, p0, pp, critical
+    return dp.power(x_re, x_im, shift)
 
 
-def critical_threshold(floor, p0):
-    """Largest 16-bit THRESHOLD at which each beam is still a candidate, -1 for none."""
-    # A zero floor gives T = 0 at every THRESHOLD, so the beam is a candidate whenever its peak is not zero.
-    critical = np.where(floor > 0, -((-256 * p0) // np.maximum(floor, 1)) - 1, np.where(p0 > 0, MAX_THRESHOLD, -1))
-    return np.minimum(critical, MAX_THRESHOLD)
+def critical_threshold(floor_used, p1):
+    """Largest 16-bit THRESHOLD at which each beam's first candidate still passes, -1 for none."""
+    floor_used = np.asarray(floor_used, dtype=np.int64)
+    p1 = np.asarray(p1, dtype=np.int64)
+    # A zero floor gives T = 0 at every THRESHOLD, so the beam passes whenever its peak is not zero.
+    critical = np.where(floor_used > 0, -((-4096 * p1) // np.maximum(floor_used, 1)) - 1,
+                        np.where(p1 > 0, MAX_REGISTER, -1))
+    return np.minimum(critical, MAX_REGISTER)
+
+
+def with_second_ratio(candidates, ratio):
+    """Candidates found at SECOND_RATIO 65535, cut down to those that another SECOND_RATIO keeps."""
+    first = {c["beam"]: c["p0"] for c in candidates if c["rank"] == 0}
+    return [c for c in candidates
+            if c["rank"] == 0 or (ratio > 0 and c["p0"] * ratio >= first[c["beam"]])]
+
+
+def report_tuple(user):
+    return (int(user["beam"]), int(user["cell"]), int(user["rank"]), int(user["angle"]), int(user["delay"]),
+            int(user["p0"]))
+
+
+def back_end(profile, descriptor, store, base, settings, variants):
+    """Floor, both candidates and the merge of one occasion, for every (SECOND_RATIO, SIDELOBE_RATIO) variant.
+
+    base holds THRESHOLD and FLOOR_CTRL; the floor and the threshold do not depend on the ratios, so the
+    candidates are searched once at SECOND_RATIO 65535 and cut down for each variant."""
+    guard = settings["guard"]
+    window = settings["window"]
+    n1 = np.argmax(profile, axis=-1)
+    use_previous, previous = store.begin(descriptor, base["floor_average"])
+    own = dp.own_floor(profile, n1, guard)
+    used = dp.used_floor(own, previous, use_previous)
+    reported = np.minimum(used, FLOOR_LIMIT)
+    p1 = profile[np.arange(dp.BEAMS), n1]
+    threshold = dp.beam_threshold(used, base["threshold"])
+    widest = dp.peak_search(profile, threshold, guard, MAX_REGISTER, reported)
+    outcome = {"averaged": bool(use_previous), "critical": critical_threshold(used, p1), "floor_used": used,
+               "own_mean": float(own.mean()),
+               "used_mean": float(used.mean()), "reports": {}, "candidates": {}}
+    for second_ratio in sorted({v[0] for v in variants}):
+        candidates = with_second_ratio(widest, second_ratio)
+        outcome["candidates"][second_ratio] = len(candidates)
+        for variant in variants:
+            if variant[0] == second_ratio:
+                users = dp.beam_merge(candidates, profile, variant[1], window)
+                outcome["reports"][variant] = [report_tuple(u) for u in users]
+    store.store(int(dp.descriptor_fields(descriptor)["occasion"]), own)
+    return outcome
 
 
 def run_task(task):
-    """Process task["slots"] slots from task["seed"]; users is a list per occasion of user lists."""
+    """Run a sequence of slots through the core, carrying the two-slot floor; users is one pair of lists per slot."""
     rng = np.random.default_rng(task["seed"])
     wr, wi = dp.weight_set()
-    occasions = []
+    bins = task["bins"]
+    base = task["registers"]
+    settings = dp.resolve_occasion_settings(base, bins)
+    slots = len(task["users"])
+
+    # Draw slot by slot, occasion by occasion, then form the profiles of each occasion in one batch
+    samples = [[occasion_signal(rng, task["users"][slot][occasion], *task["roots"][occasion], task["sigma"], bins)
+                for occasion in (0, 1)] for slot in range(slots)]
+    profiles = []
     for occasion in (0, 1):
         root, nzc = task["roots"][occasion]
-        batch = [occasion_signal(rng, task["users"][2 * slot + occasion], root, nzc, task["sigma"], task["bins"])
-                 for slot in range(task["slots"])]
-        samples_i = np.stack([b[0] for b in batch])
-        samples_q = np.stack([b[1] for b in batch])
-        occasions.append(process_batch(samples_i, samples_q, root, nzc, wr, wi, task["threshold"]))
+        samples_i = np.stack([samples[slot][occasion][0] for slot in range(slots)])
+        samples_q = np.stack([samples[slot][occasion][1] for slot in range(slots)])
+        profiles.append(front_end(samples_i, samples_q, root, nzc, wr, wi, settings["shift"]))
 
+    # Process the slots in order through one floor store
+    store = dp.FloorStore()
     results = []
-    for slot in range(task["slots"]):
+    for slot in range(slots):
         for occasion in (0, 1):
-            profile, floor, cell, is_candidate, pm, p0, pp, critical = (a[slot] for a in occasions[occasion])
-            candidates = [{"beam": b, "cell": int(cell[b]), "pm": int(pm[b]), "p0": int(p0[b]), "pp": int(pp[b]),
-                           "floor": int(floor[b])} for b in range(dp.BEAMS) if is_candidate[b]]
-            reports = {}
-            for ratio in task["ratios"]:
-                users = dp.beam_merge(candidates, profile, ratio)
-                reports[ratio] = [(u["beam"], u["cell"], u["angle"], u["delay"]) for u in users]
-            results.append({"users": task["users"][2 * slot + occasion], "candidates": len(candidates),
-                            "critical": critical.tolist(), "floor": floor.tolist(), "reports": reports})
+            descriptor = dp.occasion_descriptor(slot % 4096, occasion, 0, 0, slot % RING_SLOTS, bins, 0, 0)
+            outcome = back_end(profiles[occasion][slot], descriptor, store, base, settings, task["variants"])
+            if slot < task["warm_up"]:
+                continue
+            outcome["critical"] = outcome["critical"].tolist()
+            outcome["floor_used"] = outcome["floor_used"].tolist()
+            outcome["users"] = task["users"][slot][occasion]
+            outcome["family"] = task.get("family")
+            outcome["level"] = task.get("level")
+            results.append(outcome)
     return results
 
 
@@ -125,10 +272,23 @@ def run_tasks(tasks, cores, label):
     return [occasion for result in done for occasion in result], time.time() - start
 
 
+def slot_tasks(run_setup, base, variants, seed, slot_users, family=None, level=None):
+    """Split a list of per-slot users into tasks of SLOTS_PER_TASK counted slots, each after a warm-up slot."""
+    tasks = []
+    for index in range(0, len(slot_users), SLOTS_PER_TASK):
+        counted = slot_users[index:index + SLOTS_PER_TASK]
+        warm_up = [[[], []]] * WARM_UP_SLOTS
+        tasks.append(dict(run_setup, seed=list(seed) + [index], users=warm_up + counted, warm_up=WARM_UP_SLOTS,
+                          registers=base, variants=variants, family=family, level=level))
+    return tasks
+
+
 # Confidence bound
 
 def binomial_upper_bound(count, trials, confidence=0.95):
     """Exact one-sided Clopper-Pearson upper bound, by bisection on the binomial tail."""
+    if trials <= 0:
+        return 1.0
     if count >= trials:
         return 1.0
     k = np.arange(count + 1)
@@ -151,80 +311,239 @@ def binomial_upper_bound(count, trials, confidence=0.95):
 
 # Matching of reports to users
 
-def match_reports(users, reports):
-    """Associate reports with users by delay; returns (detected, duplicates, unmatched, errors)."""
-    associated = [[] for _ in users]
+def match_window(bins):
+    """Cells from a user's delay within which a report is that user's: the main lobe to its first null."""
+    return max(2.0, 256.0 / bins)
+
+
+def circular_offset(a, b):
+    return (a - b + 128.0) % 256.0 - 128.0
+
+
+def match_reports(users, reports, bins):
+    """Attribute reports to users; returns (found per user, duplicates, unmatched, errors).
+
+    A report within the match window of a user's delay belongs to the nearest such user. A report outside
+    every window whose beam is within 1.5 beams of a user is a delay sidelobe of the nearest such user and
+    counts as its duplicate. Any other report is unmatched."""
+    window = match_window(bins)
+    found = [[] for _ in users]
+    sidelobes = [0 for _ in users]
     unmatched = 0
-    for beam, cell, angle, delay in reports:
+    for beam, cell, rank, angle, delay, power in reports:
         estimate = delay / 256.0
-        distances = [abs((estimate - u["delay"] + 128.0) % 256.0 - 128.0) for u in users]
-        if distances and min(distances) <= DELAY_WINDOW:
-            associated[int(np.argmin(distances))].append((angle / 256.0, estimate))
+        distances = [abs(circular_offset(estimate, u["delay"])) for u in users]
+        if distances and min(distances) <= window:
+            found[int(np.argmin(distances))].append((angle / 256.0, estimate))
+            continue
+        beams = [abs(beam - u["beam"]) for u in users]
+        if beams and min(beams) <= 1.5:
+            sidelobes[int(np.argmin(beams))] += 1
         else:
             unmatched += 1
-    detected = duplicates = 0
+    duplicates = sum(max(0, len(f) - 1) for f in found) + sum(sidelobes)
     errors = []
-    for user, found in zip(users, associated):
-        if not found:
-            continue
-        detected += 1
-        duplicates += len(found) - 1
-        angle, delay = min(found, key=lambda f: abs(f[0] - user["beam"]))
-        errors.append((angle - user["beam"], (delay - user["delay"] + 128.0) % 256.0 - 128.0))
-    return detected, duplicates, unmatched, errors
+    for user, reports_of_user in zip(users, found):
+        if reports_of_user:
+            angle, delay = min(reports_of_user, key=lambda f: abs(f[0] - user["beam"]))
+            errors.append((angle - user["beam"], circular_offset(delay, user["delay"])))
+    return [bool(f) for f in found], duplicates, unmatched, errors
 
 
-# Calibration
+# User scenarios
 
-def setup(bins=BINS, sigma=SIGMA, nzc=None):
-    """Occasion length, noise level and roots of a statistics run."""
-    if not sigma > 0:
-        raise ValueError("sigma %r must be positive" % sigma)
-    return {"bins": int(bins), "sigma": float(sigma), "roots": occasion_roots(int(bins), nzc)}
+def pair_separation(bins):
+    """Delay between two users in one beam: beyond the guard and at least two main lobes apart."""
+    return max(dp.auto_second_guard(bins) + 1, int(math.ceil(2 * 256 / bins)))
 
 
-def noise_tasks(slots, seed, threshold, ratios, run_setup=None):
-    run_setup = run_setup or setup()
+def family_top_snr_db(bins, sigma, family):
+    """Strongest level of a family whose users together stay inside the gain plan.
+
+    The users that share a beam sum to no more than the strongest user, and every user of the occasion
+    together with four sigma of noise stays inside the 12-bit input."""
+    strongest = strongest_amplitude(bins)
+    if family == "pair":
+        amplitude = strongest / 2.0
+    elif family in ("strong", "several"):
+        count = 2 if family == "strong" else SEVERAL_USERS
+        amplitude = min(strongest, (2047.0 - 4.0 * sigma) / count)
+    else:
+        amplitude = strongest
+    return 20.0 * math.log10(amplitude / (sigma * math.sqrt(2.0)))
+
+
+def place_single(rng, bins, snr_db):
+    return [{"beam": float(rng.uniform(1.0, 30.0)), "delay": float(rng.uniform(0.0, 256.0)), "snr_db": snr_db}]
+
+
+def place_midway(rng, bins, snr_db):
+    return [{"beam": float(rng.integers(1, 30)) + 0.5, "delay": float(rng.uniform(0.0, 256.0)), "snr_db": snr_db}]
+
+
+def place_pair(rng, bins, snr_db):
+    """Two users at one beam position pair_separation cells apart, the second 0 to PAIR_SPREAD_DB weaker."""
+    beam = float(rng.uniform(1.0, 30.0))
+    delay = float(rng.uniform(0.0, 256.0))
+    second = (delay + pair_separation(bins) * rng.choice((-1.0, 1.0)) + rng.uniform(0.0, 1.0)) % 256.0
+    return [{"beam": beam, "delay": delay, "snr_db": snr_db},
+            {"beam": beam, "delay": second, "snr_db": snr_db - float(rng.uniform(0.0, PAIR_SPREAD_DB))}]
+
+
+def place_several(rng, bins, snr_db, count=None):
+    count = count or SEVERAL_USERS
+    """Users at distinct beams two or more apart and delays a match window or more apart."""
+    users = []
+    while len(users) < count:
+        beam = float(rng.uniform(1.0, 30.0))
+        delay = float(rng.uniform(0.0, 256.0))
+        if all(abs(beam - u["beam"]) >= 2.0 or abs(circular_offset(delay, u["delay"])) > 2 * match_window(bins)
+               for u in users):
+            users.append({"beam": beam, "delay": delay, "snr_db": snr_db})
+    return users
+
+
+def place_strong(rng, bins, snr_db):
+    """Two strong users in different beams, one of them midway between beams."""
+    first = place_midway(rng, bins, snr_db)[0]
+    while True:
+        second = place_single(rng, bins, snr_db)[0]
+        if abs(second["beam"] - first["beam"]) >= 2.0:
+            return [first, second]
+
+
+FAMILIES = {"single": place_single, "midway": place_midway, "pair": place_pair, "several": place_several,
+            "strong": place_strong}
+
+
+def user_plan(bins, sigma, slots_per_level, strong_slots):
+    """(family, SNR, slots) of a user run: every family but strong over the SNR grid, strong at the top."""
+    plan = [(family, level, slots_per_level) for family in ("single", "midway", "pair", "several")
+            for level in snr_levels(bins, sigma, family)]
+    plan.append(("strong", family_top_snr_db(bins, sigma, "strong"), strong_slots))
+    return plan
+
+
+def user_tasks(run_setup, base, variants, seed, plan):
     tasks = []
-    for index in range(0, slots, SLOTS_PER_TASK):
-        count = min(SLOTS_PER_TASK, slots - index)
-        tasks.append(dict(run_setup, seed=[seed, index], slots=count, users=[[] for _ in range(2 * count)],
-                          threshold=threshold, ratios=ratios))
-    return tasks
-
-
-def user_tasks(configs, slots_per_config, seed, threshold, ratios, placement, run_setup=None):
-    run_setup = run_setup or setup()
-    tasks = []
-    for number, (count, snr_db) in enumerate(configs):
+    for number, (family, level, slots) in enumerate(plan):
         rng = np.random.default_rng([seed, number])
-        for index in range(0, slots_per_config, SLOTS_PER_TASK):
-            slots = min(SLOTS_PER_TASK, slots_per_config - index)
-            users = [placement(rng, count, snr_db) for _ in range(2 * slots)]
-            tasks.append(dict(run_setup, seed=[seed, number, index], slots=slots, users=users, threshold=threshold,
-                              ratios=ratios, config=(count, snr_db)))
+        slot_users = [[FAMILIES[family](rng, run_setup["bins"], level) for _ in (0, 1)] for _ in range(slots)]
+        tasks += slot_tasks(run_setup, base, variants, [seed, number], slot_users, family, level)
     return tasks
 
 
-def describe(run_setup):
-    return "N = %d, N_ZC = %d, roots %d and %d, sigma %g" % (
-        run_setup["bins"], run_setup["roots"][0][1], run_setup["roots"][0][0], run_setup["roots"][1][0],
-        run_setup["sigma"])
+def tally_users(occasions, variant, bins):
+    """Per (family, level) rows and totals of detection and duplicates."""
+    rows = {}
+    for o in occasions:
+        key = (o.get("sigma", 0.0), list(FAMILIES).index(o["family"]), o["level"])
+        row = rows.setdefault(key, {"family": o["family"], "snr_db": o["level"], "users": 0, "detected": 0,
+                                    "first": 0, "second": 0, "occasions": 0, "duplicates": 0, "unmatched": 0,
+                                    "errors": []})
+        found, duplicates, unmatched, errors = match_reports(o["users"], o["reports"][variant], bins)
+        row["occasions"] += 1
+        row["users"] += len(o["users"])
+        row["detected"] += sum(found)
+        row["first"] += int(found[0])
+        row["second"] += int(len(found) > 1 and found[1])
+        row["duplicates"] += duplicates
+        row["unmatched"] += unmatched
+        row["errors"] += errors
+    result = []
+    for key in sorted(rows):
+        row = rows[key]
+        if key[0]:
+            row["sigma"] = key[0]
+        errors = np.array(row.pop("errors")).reshape(-1, 2)
+        row["rms_angle_beams"] = float(np.sqrt(np.mean(errors[:, 0] ** 2))) if len(errors) else None
+        row["rms_delay_cells"] = float(np.sqrt(np.mean(errors[:, 1] ** 2))) if len(errors) else None
+        result.append(row)
+    return result
 
 
-def set_placement(rng, count, snr_db):
-    beams = rng.choice(USER_BEAMS, count, replace=False)
-    delays = rng.choice(USER_DELAYS, count, replace=False)
-    return [{"beam": float(b), "delay": float(d), "snr_db": snr_db} for b, d in zip(beams, delays)]
-
-
-def random_placement(rng, count, snr_db):
-    return [{"beam": float(rng.uniform(1.0, 30.0)), "delay": float(rng.uniform(0.0, 256.0)), "snr_db": snr_db}
-            for _ in range(count)]
+def worst_duplicate_share(rows):
+    return max((r["duplicates"] / r["detected"] if r["detected"] else 0.0) for r in rows)
 
 
 class CalibrationError(RuntimeError):
     pass
+
+
+# Calibration
+
+def calibrate_threshold(cores, run_setup, slots, seed=CALIBRATION_NOISE_SEED):
+    """THRESHOLD one above the critical value exceeded by CALIBRATION_FALSE_ALARM of the beam-slots."""
+    base = registers(MAX_REGISTER, 0, 0)
+    slot_users = [[[], []] for _ in range(slots)]
+    occasions, seconds = run_tasks(slot_tasks(run_setup, base, [(0, 0)], [seed], slot_users), cores,
+                                   "calibrate noise N = %d" % run_setup["bins"])
+    critical = np.array([o["critical"] for o in occasions]).reshape(slots, 2, dp.BEAMS).max(axis=1).ravel()
+    allowed = int(CALIBRATION_FALSE_ALARM * critical.size)
+    threshold = int(np.sort(critical)[::-1][allowed]) + 1
+    summary = {"noise_slots": slots, "noise_seed": seed, "noise_seconds": round(seconds, 1),
+               "own_floor_mean": float(np.mean([o["own_mean"] for o in occasions])) / 16.0,
+               "averaged_share": float(np.mean([o["averaged"] for o in occasions])),
+               "critical_quantiles": {str(q): int(np.quantile(critical, q)) for q in (0.5, 0.99, 0.999, 0.9997)}}
+    if threshold > MAX_REGISTER:
+        raise CalibrationError("no 16-bit THRESHOLD meets %.4f %% at N = %d" % (
+            100 * CALIBRATION_FALSE_ALARM, run_setup["bins"]))
+    summary["threshold"] = threshold
+    summary["calibration_false_alarm_rate"] = float(np.mean(critical >= threshold))
+    print("calibrate: N = %d THRESHOLD %d (%.2f, %.2f dB), rate %.5f on %d beam-slots, own floor mean %.2f LSB" % (
+        run_setup["bins"], threshold, threshold / 256, 10 * math.log10(threshold / 256),
+        summary["calibration_false_alarm_rate"], critical.size, summary["own_floor_mean"]), flush=True)
+    return summary
+
+
+def calibrate_ratios(cores, bins, threshold, slots_per_level, seed=CALIBRATION_USER_SEED):
+    """SECOND_RATIO and SIDELOBE_RATIO from single, midway and paired users at the three input levels."""
+    sidelobe_ratios = [int(round(10 ** ((dp.DEFAULT_TAPER_DB - g) / 10.0))) for g in SIDELOBE_MARGINS]
+    variants = [(second, sidelobe) for second in SECOND_RATIOS for sidelobe in sidelobe_ratios]
+    base = registers(threshold, 0, 0)
+    occasions = []
+    seconds = 0.0
+    for number, sigma in enumerate(SIGMAS):
+        run_setup = setup(bins, sigma)
+        plan = [(family, level, slots_per_level) for family in ("single", "midway", "pair")
+                for level in snr_levels(bins, sigma, family)]
+        result, elapsed = run_tasks(user_tasks(run_setup, base, variants, [seed, number], plan), cores,
+                                    "calibrate users N = %d sigma %g" % (bins, sigma))
+        for o in result:
+            o["sigma"] = sigma
+        occasions += result
+        seconds += elapsed
+
+    # Pooled duplicate share of each variant at each input level, and how often a pair's second user is found
+    table = []
+    for second, sidelobe in variants:
+        rows = tally_users(occasions, (second, sidelobe), bins)
+        shares = []
+        for sigma in SIGMAS:
+            level_rows = [r for r in rows if r["sigma"] == sigma]
+            shares.append(sum(r["duplicates"] for r in level_rows) / max(1, sum(r["detected"] for r in level_rows)))
+        pairs = [r for r in rows if r["family"] == "pair"]
+        table.append({"second_ratio": second, "sidelobe_ratio": sidelobe, "worst_duplicate_share": max(shares),
+                      "second_found": sum(r["second"] for r in pairs) / max(1, sum(r["occasions"] for r in pairs)),
+                      "detected": sum(r["detected"] for r in rows)})
+
+    # Take the largest SECOND_RATIO that meets the limit with some SIDELOBE_RATIO, then the largest such ratio
+    passing = [e for e in table if e["worst_duplicate_share"] <= CALIBRATION_DUPLICATES and e["detected"] > 0]
+    summary = {"user_slots_per_level": slots_per_level, "user_seed": seed, "user_seconds": round(seconds, 1),
+               "ratio_table": table, "second_ratio": None, "sidelobe_ratio": None}
+    if not passing:
+        return summary
+    chosen = max(passing, key=lambda e: (e["second_ratio"], e["sidelobe_ratio"]))
+    summary["second_ratio"] = chosen["second_ratio"]
+    summary["sidelobe_ratio"] = chosen["sidelobe_ratio"]
+    summary["sidelobe_margin_db"] = SIDELOBE_MARGINS[sidelobe_ratios.index(chosen["sidelobe_ratio"])]
+    summary["second_found"] = chosen["second_found"]
+    summary["calibration_duplicate_share"] = chosen["worst_duplicate_share"]
+    print("calibrate: N = %d SECOND_RATIO %d, SIDELOBE_RATIO %d (margin %d dB), duplicates %.4f at the worst "
+          "input level, second user of a pair found in %.3f" % (
+              bins, chosen["second_ratio"], chosen["sidelobe_ratio"], summary["sidelobe_margin_db"],
+              chosen["worst_duplicate_share"], chosen["second_found"]), flush=True)
+    return summary
 
 
 def write_frozen(path, frozen, command):
@@ -236,199 +555,190 @@ def write_frozen(path, frozen, command):
         handle.write("\n".join(lines) + "\n")
 
 
-def calibrate(cores, out_folder, noise_slots=4000, user_slots=250, frozen_file=CALIBRATION_FILE, run_setup=None,
+def calibrate(cores, out_folder, lengths=LENGTHS, noise_slots=4000, user_slots=40, frozen_file=CALIBRATION_FILE,
               command="python3 -m model stats-calibrate"):
-    run_setup = run_setup or setup()
-    bins = run_setup["bins"]
+    """Calibrate every length, then write the per-length values and the common ones that serve every length."""
     os.makedirs(out_folder, exist_ok=True)
-    summary = {"sigma": run_setup["sigma"], "bins": bins, "nzc": run_setup["roots"][0][1],
-               "noise_slots": noise_slots, "noise_seed": 7001}
-    summary_file = os.path.join(out_folder, "calibrate.json")
-    print("calibrate: %s" % describe(run_setup), flush=True)
+    entries = {}
+    for bins in lengths:
+        run_setup = setup(bins, CALIBRATION_SIGMA)
+        print("calibrate: %s" % describe(run_setup), flush=True)
+        summary = {"bins": bins, "nzc": run_setup["roots"][0][1], "sigma": CALIBRATION_SIGMA}
+        summary_file = os.path.join(out_folder, "calibrate-n%d.json" % bins)
+        try:
+            summary.update(calibrate_threshold(cores, run_setup, noise_slots))
+            summary.update(calibrate_ratios(cores, bins, summary["threshold"], user_slots))
+        finally:
+            with open(summary_file, "w") as handle:
+                json.dump(summary, handle, indent=2)
+        if summary["second_ratio"] is None:
+            raise CalibrationError("no SECOND_RATIO and SIDELOBE_RATIO keep duplicates within %.2f %% at N = %d" % (
+                100 * CALIBRATION_DUPLICATES, bins))
+        entries[str(bins)] = {"threshold": summary["threshold"], "second_ratio": summary["second_ratio"],
+                              "sidelobe_ratio": summary["sidelobe_ratio"]}
 
-    # Pick THRESHOLD from the largest critical factor per beam and slot
-    occasions, seconds = run_tasks(noise_tasks(noise_slots, 7001, MAX_THRESHOLD, [0], run_setup), cores,
-                                   "calibrate noise")
-    critical = np.array([o["critical"] for o in occasions]).reshape(noise_slots, 2, dp.BEAMS).max(axis=1).ravel()
-    floors = np.array([o["floor"] for o in occasions])
-    summary["floor_mean"] = float(floors.mean())
-    summary["floor_zero_share"] = float(np.mean(floors == 0))
-    allowed = int(CALIBRATION_FALSE_ALARM * critical.size)
-    threshold = int(np.sort(critical)[::-1][allowed]) + 1
-    summary["noise_seconds"] = round(seconds, 1)
-    summary["user_limit"] = 256 * bins
-    print("calibrate: floor mean %.2f, zero in %.4f of beam-occasions" % (
-        summary["floor_mean"], summary["floor_zero_share"]), flush=True)
-    if threshold > MAX_THRESHOLD:
-        summary["threshold"] = None
-        summary["false_alarm_rate_at_max"] = float(np.mean(critical >= MAX_THRESHOLD))
-        with open(summary_file, "w") as handle:
-            json.dump(summary, handle, indent=2)
-        raise CalibrationError("no 16-bit THRESHOLD meets %.4f %%, %.5f of beam-slots are candidates at %d" % (
-            100 * CALIBRATION_FALSE_ALARM, summary["false_alarm_rate_at_max"], MAX_THRESHOLD))
-    summary["threshold"] = threshold
-    summary["calibration_false_alarm_rate"] = float(np.mean(critical >= threshold))
-    print("calibrate: THRESHOLD %d (%.2f, %.2f dB), false alarm rate %.5f on %d beam-slots" % (
-        threshold, threshold / 256, 10 * math.log10(threshold / 256), summary["calibration_false_alarm_rate"],
-        critical.size), flush=True)
-    if threshold >= summary["user_limit"]:
-        with open(summary_file, "w") as handle:
-            json.dump(summary, handle, indent=2)
-        raise CalibrationError("THRESHOLD %d is not below 256 N = %d, so no user can be a candidate" % (
-            threshold, summary["user_limit"]))
-
-    # Pick SIDELOBE_RATIO from the taper's sidelobe and the smallest margin that meets the duplicate target
-    margins = [3, 4, 5, 6, 8, 10, 12, 14, 16]
-    ratios = [int(round(10 ** ((dp.DEFAULT_TAPER_DB - g) / 10.0))) for g in margins]
-    configs = [(1, snr) for snr in (-15.0, -10.0, -5.0, 0.0, 5.0, 10.0, 15.0, 20.0)]
-    occasions, seconds = run_tasks(user_tasks(configs, user_slots, 7002, threshold, ratios, random_placement,
-                                              run_setup), cores, "calibrate users")
-    summary["user_slots_per_snr"] = user_slots
-    summary["user_seed"] = 7002
-    summary["user_seconds"] = round(seconds, 1)
-    table = []
-    chosen = None
-    for margin, ratio in zip(margins, ratios):
-        worst = 0.0
-        least_detected = None
-        for count, snr_db in configs:
-            detected = duplicates = 0
-            for o in occasions:
-                if o["users"][0]["snr_db"] != snr_db:
-                    continue
-                d, dup, _, _ = match_reports(o["users"], o["reports"][ratio])
-                detected += d
-                duplicates += dup
-            worst = max(worst, duplicates / max(detected, 1))
-            least_detected = detected if least_detected is None else min(least_detected, detected)
-        table.append({"margin_db": margin, "ratio": ratio, "worst_duplicate_share": worst,
-                      "least_detected": least_detected})
-        print("calibrate: margin %2d dB, R %5d, worst duplicate share %.4f, fewest detected at one SNR %d" % (
-            margin, ratio, worst, least_detected), flush=True)
-        if chosen is None and worst <= CALIBRATION_DUPLICATES and least_detected > 0:
-            chosen = (margin, ratio)
-    summary["margin_table"] = table
-    summary["taper_sidelobe_db"] = dp.DEFAULT_TAPER_DB
-    if chosen is None:
-        with open(summary_file, "w") as handle:
-            json.dump(summary, handle, indent=2)
-        raise CalibrationError("no margin gives detected users without duplicates at every SNR")
-    summary["margin_db"], summary["sidelobe_ratio"] = chosen
-
-    with open(summary_file, "w") as handle:
-        json.dump(summary, handle, indent=2)
-    frozen = {"threshold": threshold, "sidelobe_ratio": chosen[1], "sigma": run_setup["sigma"], "bins": bins,
-              "nzc": run_setup["roots"][0][1], "taper_sidelobe_db": dp.DEFAULT_TAPER_DB, "margin_db": chosen[0],
-              "noise_seed": 7001, "user_seed": 7002}
+    # The common values are the most conservative of every length: highest THRESHOLD, lowest ratios.
+    frozen = {
+        "threshold": max(e["threshold"] for e in entries.values()),
+        "sidelobe_ratio": min(e["sidelobe_ratio"] for e in entries.values()),
+        "second_ratio": min(e["second_ratio"] for e in entries.values()),
+        "delay_window": "auto", "second_guard": "auto", "floor_average": True, "power_shift": "auto",
+        "lengths": entries, "sigma": CALIBRATION_SIGMA, "taper_sidelobe_db": dp.DEFAULT_TAPER_DB,
+        "noise_slots": noise_slots, "user_slots_per_level": user_slots,
+        "noise_seed": CALIBRATION_NOISE_SEED, "user_seed": CALIBRATION_USER_SEED,
+    }
     write_frozen(frozen_file, frozen, command)
     print("calibrate: wrote %s" % frozen_file, flush=True)
-    return summary
+    return frozen
 
 
-def frozen_registers(path=CALIBRATION_FILE):
-    """THRESHOLD, SIDELOBE_RATIO and the calibration's own N and sigma."""
-    with open(path) as handle:
-        calibration = json.load(handle)
-    return calibration["threshold"], calibration["sidelobe_ratio"], calibration["bins"], calibration["sigma"]
+# Statistics at one point of occasion length and input level
+
+def point_name(bins, sigma):
+    return "n%d-s%g" % (bins, sigma)
 
 
-# Noise-only run
-
-def noise_run(cores, out_folder, slots=10000, seed=8001, run_setup=None, calibration_file=CALIBRATION_FILE):
-    run_setup = run_setup or setup()
-    os.makedirs(out_folder, exist_ok=True)
-    threshold, ratio, calibrated_bins, calibrated_sigma = frozen_registers(calibration_file)
-    print("noise: %s, THRESHOLD %d and R %d from %s (N = %d, sigma %g)" % (
-        describe(run_setup), threshold, ratio, calibration_file, calibrated_bins, calibrated_sigma), flush=True)
-    occasions, seconds = run_tasks(noise_tasks(slots, seed, threshold, [ratio], run_setup), cores, "noise")
-    # Count a beam-slot once when either occasion reports a user in that beam
+def noise_point(cores, out_folder, run_setup, base, slots=10000, seed=NOISE_SEED):
+    """False alarms over noise-only slots; a beam-slot counts once when any report of either occasion is in it."""
+    variant = (base["second_ratio"], base["sidelobe_ratio"])
+    slot_users = [[[], []] for _ in range(slots)]
+    occasions, seconds = run_tasks(slot_tasks(run_setup, base, [variant], [seed], slot_users), cores,
+                                   "noise %s" % point_name(run_setup["bins"], run_setup["sigma"]))
     alarmed = np.zeros((slots, dp.BEAMS), dtype=bool)
+    candidate_alarmed = np.zeros((slots, dp.BEAMS), dtype=bool)
+    ranks = [0, 0]
     for index, o in enumerate(occasions):
-        for report in o["reports"][ratio]:
+        for report in o["reports"][variant]:
             alarmed[index // 2, report[0]] = True
-    reports = np.array([len(o["reports"][ratio]) for o in occasions]).reshape(slots, 2)
-    candidates = np.array([o["candidates"] for o in occasions]).reshape(slots, 2)
-    floors = np.array([o["floor"] for o in occasions])
+            ranks[report[2]] += 1
+        critical = np.array(o["critical"])
+        candidate_alarmed[index // 2] |= critical >= base["threshold"]
     beam_slots = slots * dp.BEAMS
     false_alarms = int(alarmed.sum())
     summary = {
-        "slots": slots, "seed": seed, "threshold": threshold, "sidelobe_ratio": ratio,
-        "calibration": os.path.relpath(calibration_file), "calibrated_bins": calibrated_bins,
-        "calibrated_sigma": calibrated_sigma, "sigma": run_setup["sigma"], "bins": run_setup["bins"],
-        "roots": run_setup["roots"], "cores": cores, "seconds": round(seconds, 1), "beam_slots": beam_slots,
-        "false_alarms": false_alarms, "reports": int(reports.sum()), "candidates": int(candidates.sum()),
-        "slots_with_false_alarm": int(np.count_nonzero(reports.sum(axis=1))),
-        "floor_mean": float(floors.mean()), "floor_zero_share": float(np.mean(floors == 0)),
-        "rate": false_alarms / beam_slots,
-        "upper_bound_95": binomial_upper_bound(false_alarms, beam_slots),
+        "bins": run_setup["bins"], "sigma": run_setup["sigma"], "roots": run_setup["roots"], "slots": slots,
+        "seed": seed, "registers": base, "cores": cores, "seconds": round(seconds, 1), "beam_slots": beam_slots,
+        "false_alarms": false_alarms, "candidate_beam_slots": int(candidate_alarmed.sum()),
+        "reports_first": ranks[0], "reports_second": ranks[1],
+        "candidates": int(sum(o["candidates"][variant[0]] for o in occasions)),
+        "averaged_share": float(np.mean([o["averaged"] for o in occasions])),
+        "floor_mean": float(np.mean([o["used_mean"] for o in occasions])) / 16.0,
+        "mean_cell_power": mean_cell_power(run_setup["bins"], run_setup["sigma"]),
+        "rate": false_alarms / beam_slots, "upper_bound_95": binomial_upper_bound(false_alarms, beam_slots),
         "target": FALSE_ALARM_TARGET,
     }
     summary["met"] = summary["upper_bound_95"] < FALSE_ALARM_TARGET
-    with open(os.path.join(out_folder, "noise.json"), "w") as handle:
+    with open(os.path.join(out_folder, "noise-%s.json" % point_name(run_setup["bins"], run_setup["sigma"])),
+              "w") as handle:
         json.dump(summary, handle, indent=2)
-    print("noise: floor mean %.2f, zero in %.4f of beam-occasions" % (
-        summary["floor_mean"], summary["floor_zero_share"]), flush=True)
-    print("noise: %d false alarms in %d beam-slots, rate %.6f, 95%% upper bound %.6f, %.0f s on %d cores" % (
-        false_alarms, beam_slots, summary["rate"], summary["upper_bound_95"], seconds, cores), flush=True)
+    print("noise: %s: %d false alarms in %d beam-slots (%d rank 1 reports), rate %.6f, 95%% upper bound %.6f, "
+          "floor mean %.2f LSB, %.0f s" % (
+              describe(run_setup), false_alarms, beam_slots, ranks[1], summary["rate"], summary["upper_bound_95"],
+              summary["floor_mean"], seconds), flush=True)
     return summary
 
 
-# Runs with users
+def users_point(cores, out_folder, run_setup, base, slots_per_level=60, strong_slots=300, seed=USER_SEED):
+    """Detection and duplicates of the user families over the SNR grid of this point."""
+    variant = (base["second_ratio"], base["sidelobe_ratio"])
+    bins = run_setup["bins"]
+    plan = user_plan(bins, run_setup["sigma"], slots_per_level, strong_slots)
+    occasions, seconds = run_tasks(user_tasks(run_setup, base, [variant], seed, plan), cores,
+                                   "users %s" % point_name(bins, run_setup["sigma"]))
+    rows = tally_users(occasions, variant, bins)
+    detected = sum(r["detected"] for r in rows)
+    duplicates = sum(r["duplicates"] for r in rows)
+    pairs = [r for r in rows if r["family"] == "pair"]
+    summary = {
+        "bins": bins, "sigma": run_setup["sigma"], "roots": run_setup["roots"], "seed": seed,
+        "slots_per_level": slots_per_level, "strong_slots": strong_slots, "registers": base, "cores": cores,
+        "seconds": round(seconds, 1), "match_window": match_window(bins), "pair_separation": pair_separation(bins),
+        "strongest_snr_db": strongest_snr_db(bins, run_setup["sigma"]), "rows": rows,
+        "users": sum(r["users"] for r in rows), "detected": detected, "duplicates": duplicates,
+        "unmatched": sum(r["unmatched"] for r in rows),
+        "duplicate_share": duplicates / max(detected, 1),
+        "upper_bound_95": binomial_upper_bound(duplicates, detected),
+        "pair_first": sum(r["first"] for r in pairs) / max(1, sum(r["occasions"] for r in pairs)),
+        "pair_second": sum(r["second"] for r in pairs) / max(1, sum(r["occasions"] for r in pairs)),
+        "target": DUPLICATE_TARGET,
+    }
+    summary["met"] = detected > 0 and summary["upper_bound_95"] < DUPLICATE_TARGET
+    with open(os.path.join(out_folder, "users-%s.json" % point_name(bins, run_setup["sigma"])), "w") as handle:
+        json.dump(summary, handle, indent=2)
+    for r in rows:
+        print("users: %s %-7s SNR %6.2f dB: found %.3f (first %.3f, second %s), duplicates %d of %d, unmatched %d" % (
+            point_name(bins, run_setup["sigma"]), r["family"], r["snr_db"], r["detected"] / r["users"],
+            r["first"] / r["occasions"], "%.3f" % (r["second"] / r["occasions"]) if r["family"] == "pair" else "-",
+            r["duplicates"], r["detected"], r["unmatched"]), flush=True)
+    print("users: %s: %d duplicates of %d detected users (%.4f, 95%% upper bound %.4f), pair found %.3f and %.3f, "
+          "%.0f s" % (describe(run_setup), duplicates, detected, summary["duplicate_share"], summary["upper_bound_95"],
+                      summary["pair_first"], summary["pair_second"], seconds), flush=True)
+    return summary
 
-USER_COUNTS = (1, 2, 4, 8)
-USER_SNRS = (-35.0, -30.0, -27.0, -24.0, -20.0, -15.0, -10.0, -5.0, 0.0, 5.0, 10.0, 15.0, 20.0)
+
+def point_list(lengths, sigmas):
+    return [(bins, sigma) for bins in lengths for sigma in sigmas]
 
 
-def users_run(cores, out_folder, slots_per_config=100, seed=9001, run_setup=None,
-              calibration_file=CALIBRATION_FILE):
-    run_setup = run_setup or setup()
+def run_points(kind, cores, out_folder, lengths=LENGTHS, sigmas=SIGMAS, calibration_file=CALIBRATION_FILE,
+               common=False, **options):
+    """Run the noise or user statistics at every point; returns the summaries."""
     os.makedirs(out_folder, exist_ok=True)
-    threshold, ratio, calibrated_bins, calibrated_sigma = frozen_registers(calibration_file)
-    print("users: %s, THRESHOLD %d and R %d from %s (N = %d, sigma %g)" % (
-        describe(run_setup), threshold, ratio, calibration_file, calibrated_bins, calibrated_sigma), flush=True)
-    configs = [(count, snr) for count in USER_COUNTS for snr in USER_SNRS]
-    occasions, seconds = run_tasks(user_tasks(configs, slots_per_config, seed, threshold, [ratio], set_placement,
-                                              run_setup), cores, "users")
-    rows = []
-    for count, snr_db in configs:
-        users = detected = duplicates = unmatched = 0
-        errors = []
-        for o in occasions:
-            if len(o["users"]) != count or o["users"][0]["snr_db"] != snr_db:
-                continue
-            d, dup, un, err = match_reports(o["users"], o["reports"][ratio])
-            users += len(o["users"])
-            detected += d
-            duplicates += dup
-            unmatched += un
-            errors += err
-        errors = np.array(errors).reshape(-1, 2)
-        rows.append({
-            "users_per_occasion": count, "snr_db": snr_db, "users": users, "detected": detected,
-            "detection": detected / users, "duplicates": duplicates,
-            "duplicate_share": duplicates / detected if detected else 0.0, "unmatched_reports": unmatched,
-            "rms_angle_beams": float(np.sqrt(np.mean(errors[:, 0] ** 2))) if len(errors) else None,
-            "rms_delay_cells": float(np.sqrt(np.mean(errors[:, 1] ** 2))) if len(errors) else None,
-        })
-        r = rows[-1]
-        print("users: K %d SNR %6.1f dB detection %.3f duplicates %d of %d, rms angle %s delay %s" % (
-            count, snr_db, r["detection"], duplicates, detected,
-            "%.3f" % r["rms_angle_beams"] if detected else "-", "%.3f" % r["rms_delay_cells"] if detected else "-"),
-            flush=True)
-    total_detected = sum(r["detected"] for r in rows)
-    total_duplicates = sum(r["duplicates"] for r in rows)
-    summary = {"slots_per_config": slots_per_config, "seed": seed, "threshold": threshold, "sidelobe_ratio": ratio,
-               "calibration": os.path.relpath(calibration_file), "calibrated_bins": calibrated_bins,
-               "calibrated_sigma": calibrated_sigma, "sigma": run_setup["sigma"], "bins": run_setup["bins"],
-               "roots": run_setup["roots"], "cores": cores, "seconds": round(seconds, 1), "rows": rows,
-               "detected": total_detected, "duplicates": total_duplicates,
-               "duplicate_share": total_duplicates / max(total_detected, 1),
-               "upper_bound_95": binomial_upper_bound(total_duplicates, max(total_detected, 1)),
-               "target": DUPLICATE_TARGET}
-    summary["met"] = summary["upper_bound_95"] < DUPLICATE_TARGET
-    with open(os.path.join(out_folder, "users.json"), "w") as handle:
-        json.dump(summary, handle, indent=2)
-    print("users: %d duplicates of %d detected users (%.4f, 95%% upper bound %.4f), %.0f s on %d cores" % (
-        total_duplicates, total_detected, summary["duplicate_share"], summary["upper_bound_95"], seconds, cores),
-        flush=True)
-    return summary
+    summaries = []
+    for bins, sigma in point_list(lengths, sigmas):
+        run_setup = setup(bins, sigma)
+        base = calibrated_registers(None if common else bins, calibration_file)
+        print("%s: %s, THRESHOLD %d, SECOND_RATIO %d, SIDELOBE_RATIO %d from %s" % (
+            kind, describe(run_setup), base["threshold"], base["second_ratio"], base["sidelobe_ratio"],
+            os.path.relpath(calibration_file)), flush=True)
+        point = noise_point if kind == "noise" else users_point
+        summaries.append(point(cores, out_folder, run_setup, base, **options))
+    return summaries
+
+
+def judge(summaries, kind):
+    """Print the worst point and return whether every point met its target."""
+    missed = [s for s in summaries if not s["met"]]
+    worst = max(summaries, key=lambda s: s["upper_bound_95"])
+    if kind == "noise":
+        print("noise: %d false alarms in %d beam-slots at the worst point (N = %d, sigma %g), rate %.6f, "
+              "95%% upper bound %.6f" % (worst["false_alarms"], worst["beam_slots"], worst["bins"], worst["sigma"],
+                                        worst["rate"], worst["upper_bound_95"]), flush=True)
+    else:
+        print("users: %d duplicates of %d detected users at the worst point (N = %d, sigma %g) (%.4f, "
+              "95%% upper bound %.4f)" % (worst["duplicates"], worst["detected"], worst["bins"], worst["sigma"],
+                                          worst["duplicate_share"], worst["upper_bound_95"]), flush=True)
+    for s in missed:
+        print("%s: N = %d, sigma %g misses the target, 95%% upper bound %.6f" % (
+            kind, s["bins"], s["sigma"], s["upper_bound_95"]), flush=True)
+    print("%s: target %s at %d of %d points" % (kind, "met" if not missed else "NOT met",
+                                               len(summaries) - len(missed), len(summaries)), flush=True)
+    return not missed
+
+
+def points_table(out_folder, lengths=LENGTHS, sigmas=SIGMAS):
+    """Markdown table of every point from the noise and user summaries; missing summaries fail the point."""
+    lines = ["| N | sigma | E[P] | THRESHOLD | False alarms | Rate | 95 % bound | Duplicates | Share | 95 % bound "
+             "| Pair first / second | Met |", "|---|---|---|---|---|---|---|---|---|---|---|---|"]
+    met_all = True
+    for bins, sigma in point_list(lengths, sigmas):
+        name = point_name(bins, sigma)
+        try:
+            with open(os.path.join(out_folder, "noise-%s.json" % name)) as handle:
+                noise = json.load(handle)
+            with open(os.path.join(out_folder, "users-%s.json" % name)) as handle:
+                users = json.load(handle)
+        except (OSError, ValueError) as error:
+            lines.append("| %d | %g | missing: %s |" % (bins, sigma, error))
+            met_all = False
+            continue
+        met = noise["met"] and users["met"]
+        met_all = met_all and met
+        lines.append("| %d | %g | %.1f | %d | %d of %d | %.4f %% | %.4f %% | %d of %d | %.3f %% | %.3f %% "
+                     "| %.3f / %.3f | %s |" % (
+                         bins, sigma, noise["mean_cell_power"], noise["registers"]["threshold"],
+                         noise["false_alarms"], noise["beam_slots"], 100 * noise["rate"],
+                         100 * noise["upper_bound_95"], users["duplicates"], users["detected"],
+                         100 * users["duplicate_share"], 100 * users["upper_bound_95"], users["pair_first"],
+                         users["pair_second"], "yes" if met else "no"))
+    return "\n".join(lines) + "\n", met_all
