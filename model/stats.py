@@ -528,12 +528,19 @@ def calibrate_ratios(cores, bins, threshold, slots_per_level, seed=CALIBRATION_U
                       "detected": sum(r["detected"] for r in rows)})
 
     # Take the largest SECOND_RATIO that meets the limit with some SIDELOBE_RATIO, then the largest such ratio
+    # When no variant meets the limit, take the lowest share (the largest ratios on a tie) and say so.
     passing = [e for e in table if e["worst_duplicate_share"] <= CALIBRATION_DUPLICATES and e["detected"] > 0]
     summary = {"user_slots_per_level": slots_per_level, "user_seed": seed, "user_seconds": round(seconds, 1),
-               "ratio_table": table, "second_ratio": None, "sidelobe_ratio": None}
-    if not passing:
-        return summary
-    chosen = max(passing, key=lambda e: (e["second_ratio"], e["sidelobe_ratio"]))
+               "ratio_table": table, "second_ratio": None, "sidelobe_ratio": None, "within_limit": bool(passing)}
+    if passing:
+        chosen = max(passing, key=lambda e: (e["second_ratio"], e["sidelobe_ratio"]))
+    else:
+        detecting = [e for e in table if e["detected"] > 0]
+        if not detecting:
+            return summary
+        chosen = min(detecting, key=lambda e: (e["worst_duplicate_share"], -e["second_ratio"], -e["sidelobe_ratio"]))
+        print("calibrate: N = %d, no variant keeps duplicates within %.2f %%, the lowest is %.2f %%" % (
+            bins, 100 * CALIBRATION_DUPLICATES, 100 * chosen["worst_duplicate_share"]), flush=True)
     summary["second_ratio"] = chosen["second_ratio"]
     summary["sidelobe_ratio"] = chosen["sidelobe_ratio"]
     summary["sidelobe_margin_db"] = SIDELOBE_MARGINS[sidelobe_ratios.index(chosen["sidelobe_ratio"])]
@@ -572,10 +579,9 @@ def calibrate(cores, out_folder, lengths=LENGTHS, noise_slots=4000, user_slots=4
             with open(summary_file, "w") as handle:
                 json.dump(summary, handle, indent=2)
         if summary["second_ratio"] is None:
-            raise CalibrationError("no SECOND_RATIO and SIDELOBE_RATIO keep duplicates within %.2f %% at N = %d" % (
-                100 * CALIBRATION_DUPLICATES, bins))
+            raise CalibrationError("no SECOND_RATIO and SIDELOBE_RATIO detect users at N = %d" % bins)
         entries[str(bins)] = {"threshold": summary["threshold"], "second_ratio": summary["second_ratio"],
-                              "sidelobe_ratio": summary["sidelobe_ratio"]}
+                              "sidelobe_ratio": summary["sidelobe_ratio"], "within_limit": summary["within_limit"]}
 
     # The common values are the most conservative of every length: highest THRESHOLD, lowest ratios.
     frozen = {
