@@ -49,8 +49,13 @@ def command_calibrate(args):
     command = "python3 -m model stats-calibrate"
     if tuple(args.lengths) != stats.LENGTHS:
         command += " --lengths " + " ".join(str(n) for n in args.lengths)
+    if args.delay_rules:
+        command += " --delay-rules %d %d" % tuple(args.delay_rules)
+    if args.keep_others:
+        command += " --keep-others"
     try:
-        stats.calibrate(args.cores, args.out, args.lengths, args.noise_slots, args.user_slots, frozen, command)
+        stats.calibrate(args.cores, args.out, args.lengths, args.noise_slots, args.user_slots, frozen, command,
+                        args.delay_rules, args.keep_others)
     except stats.CalibrationError as error:
         print("calibrate: FAILED, %s" % error, flush=True)
         return 1
@@ -115,6 +120,10 @@ def main(argv=None):
     calibrate_parser.add_argument("--noise-slots", type=int, default=4000)
     calibrate_parser.add_argument("--user-slots", type=int, default=40, help="slots per family, SNR and sigma")
     calibrate_parser.add_argument("--frozen", help="output registers, model/calibration.json by default")
+    calibrate_parser.add_argument("--delay-rules", type=int, nargs=2, metavar=("W", "G"),
+                                  help="delay window and guard set by hand in DELAY_RULES")
+    calibrate_parser.add_argument("--keep-others", action="store_true",
+                                  help="keep the entries of lengths not calibrated now")
     calibrate_parser.set_defaults(handler=command_calibrate, sigmas=[stats.CALIBRATION_SIGMA])
     noise_parser = commands.add_parser("stats-noise", help="false alarms over noise-only slots at every point")
     add_point_options(noise_parser)

@@ -9,7 +9,7 @@ import time
 import numpy as np
 
 from . import datapath as dp
-from .scenario import CALIBRATION_FILE, quantize, zc_reference
+from .scenario import CALIBRATION_FILE, quantize, register_values, zc_reference
 
 ROOTS = ((25, 251), (129, 251))
 LENGTHS = (16, 64, 139, 251)
@@ -90,11 +90,13 @@ def snr_levels(bins, sigma, family="single"):
 
 # Registers
 
-def registers(threshold, sidelobe_ratio, second_ratio, floor_average=True):
-    """Register fields as the core samples them, with the window, guard and shift following N."""
-    return {"threshold": int(threshold), "sidelobe_ratio": int(sidelobe_ratio), "second_ratio": int(second_ratio),
-            "delay_manual": False, "delay_window": 1, "second_guard": 2, "floor_average": bool(floor_average),
-            "shift_manual": False, "power_shift": 8}
+def registers(threshold, sidelobe_ratio, second_ratio, floor_average=True, delay_rules=None):
+    """Register fields as the core samples them; the window, guard and shift follow N unless delay_rules is (W, G)."""
+    fields = {"threshold": int(threshold), "sidelobe_ratio": int(sidelobe_ratio), "second_ratio": int(second_ratio),
+              "floor_average": bool(floor_average)}
+    if delay_rules:
+        fields.update(delay_window=int(delay_rules[0]), second_guard=int(delay_rules[1]))
+    return register_values({"registers": fields})
 
 
 def load_calibration(path=CALIBRATION_FILE):
@@ -108,8 +110,10 @@ def calibrated_registers(bins, path=CALIBRATION_FILE):
     values = calibration
     if bins is not None:
         values = calibration.get("lengths", {}).get(str(bins), calibration)
-    return registers(values["threshold"], values["sidelobe_ratio"], values.get("second_ratio", 0),
-                     calibration.get("floor_average", True))
+    fields = {key: values[key] for key in ("threshold", "sidelobe_ratio", "second_ratio", "delay_window",
+                                           "second_guard") if key in values}
+    fields["floor_average"] = calibration.get("floor_average", True)
+    return register_values({"registers": fields})
 
 
 # Signals
@@ -352,9 +356,9 @@ def match_reports(users, reports, bins):
 
 # User scenarios
 
-def pair_separation(bins):
+def pair_separation(bins, guard):
     """Delay between two users in one beam: beyond the guard and at least two main lobes apart."""
-    return max(dp.auto_second_guard(bins) + 1, int(math.ceil(2 * 256 / bins)))
+    return max(guard + 1, int(math.ceil(2 * 256 / bins)))
 
 
 def family_top_snr_db(bins, sigma, family):
@@ -373,24 +377,24 @@ def family_top_snr_db(bins, sigma, family):
     return 20.0 * math.log10(amplitude / (sigma * math.sqrt(2.0)))
 
 
-def place_single(rng, bins, snr_db):
+def place_single(rng, bins, snr_db, guard):
     return [{"beam": float(rng.uniform(1.0, 30.0)), "delay": float(rng.uniform(0.0, 256.0)), "snr_db": snr_db}]
 
 
-def place_midway(rng, bins, snr_db):
+def place_midway(rng, bins, snr_db, guard):
     return [{"beam": float(rng.integers(1, 30)) + 0.5, "delay": float(rng.uniform(0.0, 256.0)), "snr_db": snr_db}]
 
 
-def place_pair(rng, bins, snr_db):
+def place_pair(rng, bins, snr_db, guard):
     """Two users at one beam position pair_separation cells apart, the second 0 to PAIR_SPREAD_DB weaker."""
     beam = float(rng.uniform(1.0, 30.0))
     delay = float(rng.uniform(0.0, 256.0))
-    second = (delay + pair_separation(bins) * rng.choice((-1.0, 1.0)) + rng.uniform(0.0, 1.0)) % 256.0
+    second = (delay + pair_separation(bins, guard) * rng.choice((-1.0, 1.0)) + rng.uniform(0.0, 1.0)) % 256.0
     return [{"beam": beam, "delay": delay, "snr_db": snr_db},
             {"beam": beam, "delay": second, "snr_db": snr_db - float(rng.uniform(0.0, PAIR_SPREAD_DB))}]
 
 
-def place_several(rng, bins, snr_db, count=None):
+def place_several(rng, bins, snr_db, guard, count=None):
     count = count or SEVERAL_USERS
     """Users at distinct beams two or more apart and delays a match window or more apart."""
     users = []
@@ -403,11 +407,11 @@ def place_several(rng, bins, snr_db, count=None):
     return users
 
 
-def place_strong(rng, bins, snr_db):
+def place_strong(rng, bins, snr_db, guard):
     """Two strong users in different beams, one of them midway between beams."""
-    first = place_midway(rng, bins, snr_db)[0]
+    first = place_midway(rng, bins, snr_db, guard)[0]
     while True:
-        second = place_single(rng, bins, snr_db)[0]
+        second = place_single(rng, bins, snr_db, guard)[0]
         if abs(second["beam"] - first["beam"]) >= 2.0:
             return [first, second]
 
@@ -425,10 +429,11 @@ def user_plan(bins, sigma, slots_per_level, strong_slots):
 
 
 def user_tasks(run_setup, base, variants, seed, plan):
+    guard = dp.resolve_occasion_settings(base, run_setup["bins"])["guard"]
     tasks = []
     for number, (family, level, slots) in enumerate(plan):
         rng = np.random.default_rng([seed, number])
-        slot_users = [[FAMILIES[family](rng, run_setup["bins"], level) for _ in (0, 1)] for _ in range(slots)]
+        slot_users = [[FAMILIES[family](rng, run_setup["bins"], level, guard) for _ in (0, 1)] for _ in range(slots)]
         tasks += slot_tasks(run_setup, base, variants, [seed, number], slot_users, family, level)
     return tasks
 
@@ -472,9 +477,9 @@ class CalibrationError(RuntimeError):
 
 # Calibration
 
-def calibrate_threshold(cores, run_setup, slots, seed=CALIBRATION_NOISE_SEED):
+def calibrate_threshold(cores, run_setup, slots, seed=CALIBRATION_NOISE_SEED, delay_rules=None):
     """THRESHOLD one above the critical value exceeded by CALIBRATION_FALSE_ALARM of the beam-slots."""
-    base = registers(MAX_REGISTER, 0, 0)
+    base = registers(MAX_REGISTER, 0, 0, delay_rules=delay_rules)
     slot_users = [[[], []] for _ in range(slots)]
     occasions, seconds = run_tasks(slot_tasks(run_setup, base, [(0, 0)], [seed], slot_users), cores,
                                    "calibrate noise N = %d" % run_setup["bins"])
@@ -496,11 +501,11 @@ def calibrate_threshold(cores, run_setup, slots, seed=CALIBRATION_NOISE_SEED):
     return summary
 
 
-def calibrate_ratios(cores, bins, threshold, slots_per_level, seed=CALIBRATION_USER_SEED):
+def calibrate_ratios(cores, bins, threshold, slots_per_level, seed=CALIBRATION_USER_SEED, delay_rules=None):
     """SECOND_RATIO and SIDELOBE_RATIO from single, midway and paired users at the three input levels."""
     sidelobe_ratios = [int(round(10 ** ((dp.DEFAULT_TAPER_DB - g) / 10.0))) for g in SIDELOBE_MARGINS]
     variants = [(second, sidelobe) for second in SECOND_RATIOS for sidelobe in sidelobe_ratios]
-    base = registers(threshold, 0, 0)
+    base = registers(threshold, 0, 0, delay_rules=delay_rules)
     occasions = []
     seconds = 0.0
     for number, sigma in enumerate(SIGMAS):
@@ -563,18 +568,23 @@ def write_frozen(path, frozen, command):
 
 
 def calibrate(cores, out_folder, lengths=LENGTHS, noise_slots=4000, user_slots=40, frozen_file=CALIBRATION_FILE,
-              command="python3 -m model stats-calibrate"):
-    """Calibrate every length, then write the per-length values and the common ones that serve every length."""
+              command="python3 -m model stats-calibrate", delay_rules=None, keep_others=False):
+    """Calibrate the lengths, then write the per-length values and the common ones that serve every length.
+
+    With keep_others the entries of other lengths already in the file stay."""
     os.makedirs(out_folder, exist_ok=True)
     entries = {}
+    if keep_others and os.path.exists(frozen_file):
+        entries = {key: value for key, value in load_calibration(frozen_file).get("lengths", {}).items()
+                   if int(key) not in lengths}
     for bins in lengths:
         run_setup = setup(bins, CALIBRATION_SIGMA)
         print("calibrate: %s" % describe(run_setup), flush=True)
         summary = {"bins": bins, "nzc": run_setup["roots"][0][1], "sigma": CALIBRATION_SIGMA}
         summary_file = os.path.join(out_folder, "calibrate-n%d.json" % bins)
         try:
-            summary.update(calibrate_threshold(cores, run_setup, noise_slots))
-            summary.update(calibrate_ratios(cores, bins, summary["threshold"], user_slots))
+            summary.update(calibrate_threshold(cores, run_setup, noise_slots, delay_rules=delay_rules))
+            summary.update(calibrate_ratios(cores, bins, summary["threshold"], user_slots, delay_rules=delay_rules))
         finally:
             with open(summary_file, "w") as handle:
                 json.dump(summary, handle, indent=2)
@@ -582,6 +592,8 @@ def calibrate(cores, out_folder, lengths=LENGTHS, noise_slots=4000, user_slots=4
             raise CalibrationError("no SECOND_RATIO and SIDELOBE_RATIO detect users at N = %d" % bins)
         entries[str(bins)] = {"threshold": summary["threshold"], "second_ratio": summary["second_ratio"],
                               "sidelobe_ratio": summary["sidelobe_ratio"], "within_limit": summary["within_limit"]}
+        if delay_rules:
+            entries[str(bins)].update(delay_window=delay_rules[0], second_guard=delay_rules[1])
 
     # The common values are the most conservative of every length: highest THRESHOLD, lowest ratios.
     frozen = {
@@ -589,7 +601,7 @@ def calibrate(cores, out_folder, lengths=LENGTHS, noise_slots=4000, user_slots=4
         "sidelobe_ratio": min(e["sidelobe_ratio"] for e in entries.values()),
         "second_ratio": min(e["second_ratio"] for e in entries.values()),
         "delay_window": "auto", "second_guard": "auto", "floor_average": True, "power_shift": "auto",
-        "lengths": entries, "sigma": CALIBRATION_SIGMA, "taper_sidelobe_db": dp.DEFAULT_TAPER_DB,
+        "lengths": dict(sorted(entries.items(), key=lambda item: int(item[0]))), "sigma": CALIBRATION_SIGMA, "taper_sidelobe_db": dp.DEFAULT_TAPER_DB,
         "noise_slots": noise_slots, "user_slots_per_level": user_slots,
         "noise_seed": CALIBRATION_NOISE_SEED, "user_seed": CALIBRATION_USER_SEED,
     }
@@ -658,7 +670,8 @@ def users_point(cores, out_folder, run_setup, base, slots_per_level=60, strong_s
     summary = {
         "bins": bins, "sigma": run_setup["sigma"], "roots": run_setup["roots"], "seed": seed,
         "slots_per_level": slots_per_level, "strong_slots": strong_slots, "registers": base, "cores": cores,
-        "seconds": round(seconds, 1), "match_window": match_window(bins), "pair_separation": pair_separation(bins),
+        "seconds": round(seconds, 1), "match_window": match_window(bins),
+        "pair_separation": pair_separation(bins, dp.resolve_occasion_settings(base, bins)["guard"]),
         "strongest_snr_db": strongest_snr_db(bins, run_setup["sigma"]), "rows": rows,
         "users": sum(r["users"] for r in rows), "detected": detected, "duplicates": duplicates,
         "unmatched": sum(r["unmatched"] for r in rows),

@@ -50,7 +50,7 @@ def test_harness_matches_process_occasion():
         run_setup = stats.setup(bins, 26.0)
         base = stats.registers(3000, 100, 12)
         users = [[[], []], [[{"beam": 7.5, "delay": 30.3, "snr_db": 5.0}], []],
-                 [stats.place_pair(np.random.default_rng(3), bins, 0.0), [{"beam": 20.0, "delay": 99.0, "snr_db": -5.0}]],
+                 [stats.place_pair(np.random.default_rng(3), bins, 0.0, dp.auto_second_guard(bins)), [{"beam": 20.0, "delay": 99.0, "snr_db": -5.0}]],
                  [[], []]]
         task = stats.slot_tasks(run_setup, base, [(12, 100)], [4], users)[0]
         results = stats.run_task(task)
@@ -129,14 +129,16 @@ def test_match_reports():
 def test_pair_and_families_follow_the_rules():
     rng = np.random.default_rng(5)
     for bins in stats.LENGTHS:
-        assert stats.pair_separation(bins) > dp.auto_second_guard(bins)
-        for _ in range(50):
-            first, second = stats.place_pair(rng, bins, 10.0)
+        for guard in (dp.auto_second_guard(bins), 8):
+            assert stats.pair_separation(bins, guard) > guard
+            first, second = stats.place_pair(rng, bins, 10.0, guard)
             assert first["beam"] == second["beam"]
-            assert abs(stats.circular_offset(first["delay"], second["delay"])) > dp.auto_second_guard(bins)
+            assert abs(stats.circular_offset(first["delay"], second["delay"])) > guard
+        for _ in range(50):
+            second = stats.place_pair(rng, bins, 10.0, 2)[1]
             assert 10.0 - stats.PAIR_SPREAD_DB <= second["snr_db"] <= 10.0
-            assert stats.place_midway(rng, bins, 0.0)[0]["beam"] % 1.0 == 0.5
-            strong = stats.place_strong(rng, bins, 20.0)
+            assert stats.place_midway(rng, bins, 0.0, 2)[0]["beam"] % 1.0 == 0.5
+            strong = stats.place_strong(rng, bins, 20.0, 2)
             assert abs(strong[0]["beam"] - strong[1]["beam"]) >= 2.0
 
 
@@ -217,6 +219,14 @@ def test_calibrated_registers(tmp_path):
     common = stats.calibrated_registers(None, str(path))
     assert (common["second_ratio"], common["sidelobe_ratio"], common["floor_average"]) == (8, 100, True)
     assert not common["delay_manual"] and not common["shift_manual"]
+
+    # An entry with delay rules by hand sets DELAY_RULES bit 16
+    stats.write_frozen(str(path), {"threshold": 4200, "sidelobe_ratio": 100, "second_ratio": 8, "lengths": {
+        "139": {"threshold": 4000, "second_ratio": 8, "sidelobe_ratio": 100, "delay_window": 3, "second_guard": 6}}},
+        "command")
+    manual = stats.calibrated_registers(139, str(path))
+    assert manual["delay_manual"] and (manual["delay_window"], manual["second_guard"]) == (3, 6)
+    assert dp.resolve_occasion_settings(manual, 139)["guard"] == 6
 
 
 def test_command_line_passes_points(monkeypatch):
