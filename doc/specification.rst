@@ -505,214 +505,222 @@ deviation of each of I and Q. Samples are rounded to 12 bits and saturated.
 Threshold and occasion length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-THRESHOLD is a ratio to the floor, so the gain of the chain cancels and only
-the shape of a noise-only profile matters. Take exact arithmetic first. The
-IFFT of N bins of noise x(k) gives ``sum over n of |X[n]|**2 = sum over k of
-|x(k)|**2 / 256`` (Parseval), and by the Cauchy-Schwarz inequality no cell
-exceeds N times the mean over the 256 cells. For complex Gaussian noise the
-ratio of one cell to that mean is N times a Beta(1, N - 1) variable, so a cell
-exceeds ``gamma = THRESHOLD / 256`` times the mean with probability
+THRESHOLD is a factor on the floor used, so the gain of the chain cancels and
+only the shape of a noise-only profile matters. With the automatic power shift
+the mean noise-only cell power stays between 2.5 and 43.5 LSB over the gain
+plan, and the floor keeps four fraction bits, so the floor resolves the noise
+at every supported N and input level. The rate at a fixed THRESHOLD therefore
+hardly depends on the input level, and it moves with N only through the shape
+of the profile.
 
-.. code-block:: text
+A profile of N bins carries about N independent values over its 256 cells.
+The floor is the mean of the C = 255 - 2 G(N) cells outside the first
+candidate's guard, which hold about N C / 256 independent values in one slot
+and twice that with the two-slot floor. At N = 16 that is 28 values, so the
+floor varies by about 19 % (one standard deviation) from beam to beam, against
+4.5 % at N = 251. A noisier floor needs a higher factor for the same rate, which
+is why THRESHOLD rises at N = 16. The profile's strongest cell, on the other
+hand, is the largest of fewer independent values on a short occasion, which
+lowers the factor needed, and at N = 64 to 251 the two effects leave the
+calibrated factor within 0.1 dB.
 
-   p_cell = (1 - gamma / N)**(N - 1)      for gamma < N, else 0
+The statistics count a beam-slot as a false alarm when a USER record of either
+rank from either occasion of the slot falls in that beam, over 10,000 noise-only
+slots (320,000 beam-slots). The requirement is met when the one-sided 95 %
+Clopper-Pearson bound is under 0.1 %. The second candidate adds no false alarm
+of its own, because it is only tested when the first candidate of its beam
+passes. The rates measured with the calibrated registers (runs/stats-points.md)
+were:
 
-The 256 cells carry only N independent values, and a beam's false-alarm
-probability per occasion is below 256 p_cell. For THRESHOLD 4000 (gamma = 15.6)
-p_cell is 1.1e-7 at N = 251, 7.1e-8 at N = 139, 2.2e-8 at N = 64 and 3.5e-25
-at N = 16. In exact arithmetic the rate therefore falls as N falls, and the
-value calibrated at N = 251 would hold at every shorter occasion.
-
-The hardware truncates twice. P drops the low 8 bits of ``|X|**2``, and F drops
-the low 8 bits of the sum of P. Each truncation takes about half an LSB off
-the floor, so F sits about one LSB below the mean cell power
-
-.. code-block:: text
-
-   E[P] = N sigma**2 T2 / 2**19
-
-(T2 = 30.37 is the sum of the squared taper of the default weights, see
-doc/units/model.rst, "Signal levels"). The factor actually applied is close to
-``gamma (1 - 1 / E[P])``. At the calibration point (N = 251, sigma = 26,
-E[P] = 9.8) this is 14.0 instead of 15.6, which is why the measured rate there
-is several times ``2 x 256 p_cell``. Because E[P] falls in proportion to N at
-a fixed noise level, the floor loses resolution on short occasions. Below
-E[P] of about 1 the floor is 0 in nearly every beam, T is 0, and every beam
-whose peak is not zero is a candidate whatever THRESHOLD is.
-
-One THRESHOLD therefore holds across N only while E[P] stays at or above its
-value at the calibration, that is for
-
-.. code-block:: text
-
-   sigma >= 26 sqrt(251 / N)
-
-which is 34.9 at N = 139, 51.5 at N = 64 and 103 at N = 16. Under that
-condition the floor has the same resolution as at the calibration, and the
-exact-arithmetic term only falls with N, so THRESHOLD 4000 keeps false alarms
-under 0.1 % at every N from 16 to 251. Runs at N = 139, 64 and 16 on the
-boundary confirm it. At sigma = 26
-it held at N = 170, 200 and 251 and failed at N = 155 and below. Note that the
-rate does not change smoothly with N at a fixed sigma, because F is an integer,
-so a length between two measured ones is not covered. The false-alarm rate per
-beam per slot over 10,000 noise-only slots at THRESHOLD 4000 was:
-
-.. list-table:: False alarms at THRESHOLD 4000 (runs/stats-lengths.md)
+.. list-table:: False alarms per beam per slot
    :header-rows: 1
 
    * - N
-     - sigma
-     - E[P]
-     - Rate
-     - 95 % upper bound
-     - Requirement
+     - THRESHOLD
+     - sigma 13
+     - sigma 26
+     - sigma 52
+     - Largest 95 % bound
+   * - 16
+     - 4200
+     - 0.026 %
+     - 0.032 %
+     - 0.033 %
+     - 0.039 %
+   * - 64
+     - 3820
+     - 0.033 %
+     - 0.034 %
+     - 0.034 %
+     - 0.040 %
+   * - 139
+     - 3743
+     - 0.039 %
+     - 0.041 %
+     - 0.043 %
+     - 0.049 %
    * - 251
-     - 26
-     - 9.8
-     - 0.036 %
-     - 0.042 %
-     - met
-   * - 200
-     - 26
-     - 7.8
-     - 0.038 %
-     - 0.045 %
-     - met
-   * - 170
-     - 26
-     - 6.7
-     - 0.063 %
-     - 0.071 %
-     - met
-   * - 155
-     - 26
-     - 6.1
-     - 0.092 %
-     - 0.101 %
-     - not met
-   * - 139
-     - 26
-     - 5.4
-     - 0.113 %
-     - 0.123 %
-     - not met
-   * - 64
-     - 26
-     - 2.5
-     - 8.8 %
-     - 8.9 %
-     - not met
-   * - 16
-     - 26
-     - 0.63
-     - 99.7 %
-     - 99.7 %
-     - not met
-   * - 139
-     - 35
-     - 9.9
-     - 0.023 %
-     - 0.027 %
-     - met
-   * - 64
-     - 52
-     - 10.0
-     - 0.010 %
-     - 0.013 %
-     - met
-   * - 16
-     - 103
-     - 9.8
-     - 0 in 320,000
-     - 0.0009 %
-     - met
+     - 3769
+     - 0.035 %
+     - 0.032 %
+     - 0.032 %
+     - 0.041 %
 
-The lengths were chosen as follows. N = 139 is the length of the short NR
-random-access preamble (3GPP TS 38.211, "Physical channels and modulation",
-clause 6.3.3.1), the only NR preamble length within 251 bins. The long
-preamble (839) does not fit. N = 16 is the shortest occasion allowed and the
-length of the short test scenarios, and N = 64 lies between. N = 200, 170 and
-155 place the point at sigma = 26 where the threshold stops holding.
+Duplicates are counted over users placed by the model (see "Calibrating
+THRESHOLD" for the families). A USER record belongs to the user whose delay is
+nearest to its own, when that distance is at most ``max(2, 256 / N)`` cells,
+the main lobe to its first null. A record outside every such window whose beam
+is within 1.5 beams of a user is a delay sidelobe of that user. Every record of
+a user after its first, and every delay-sidelobe record, is a duplicate. Other
+records are unmatched and are listed apart. The requirement is met when the
+95 % bound of the duplicates over the detected users is under 1 %.
 
-Short occasions have three further limits. First, a user can never exceed
-N times the floor, so THRESHOLD 4000 (15.6) leaves little room at N = 16. There,
-at sigma = 103, half the users are detected near -2 dB per antenna per bin,
-against -28 dB at N = 251. Second, raising sigma to keep the floor resolved
-costs headroom, because the lane accumulators saturate when ``g T1 > 2**15``
-(T1 = 40.42), that is above an on-beam SNR of
-``20 log10(2**15 / (T1 sigma sqrt(2)))``, 26.9 dB at sigma = 26 and 14.9 dB at
-sigma = 103. Beyond it the profile is distorted and users are reported more
-than once. Finally, the sidelobe rule and the grouping compare cells within
-one cell of each other. At N = 64 and below the delay main lobe is 4 cells wide
-or more, and a noisy peak in another beam can sit 2 cells away from the user's
-own, so it survives both rules at any SIDELOBE_RATIO. At N = 16 and sigma = 103
-the duplicates came to 1.9 % of detected users, against the 1 % requirement.
+Three effects produce duplicates that no register setting removes.
+
+* The sidelobe rule compares a candidate only with candidates within W cells.
+  A second user that is not a candidate in its own beam (it fails
+  ``P2 SECOND_RATIO >= P1`` there, or lies on the first user's slope and is no
+  local maximum) still shows as a rank 1 candidate in far beams, where both
+  users appear through their sidelobes and the noise decides the ratio test.
+  Nothing within W cells is strong enough to drop it.
+* At N = 16 the main lobe is 32 cells wide. Two strong users 10 to 20 cells
+  apart in delay blend into one lobe in far beams, whose peak lies between
+  them and more than W = 4 cells from both, so it escapes the sidelobe rule.
+  DELAY_RULES does not accept a window above 4.
+* Grouping compares beams b - 1 and b + 1 only. A second user that passes its
+  ratio test in both neighbours of its own beam but not in that beam is
+  reported twice.
 
 Calibrating THRESHOLD
 ~~~~~~~~~~~~~~~~~~~~~
 
-If your radio delivers less noise than ``26 sqrt(251 / N)`` per I and Q, or you
-want the full sensitivity of a short occasion, calibrate THRESHOLD and
-SIDELOBE_RATIO for your N and sigma with the model:
+THRESHOLD, SECOND_RATIO and SIDELOBE_RATIO are calibrated on the bit-exact
+model for each of the occasion lengths N = 16, 64, 139 and 251 with
 
 .. code-block:: text
 
-   python3 -m model stats-calibrate --bins N --sigma S --cores 3 --out FOLDER
+   make stats-calibrate MODEL_CORES=5
 
-The inputs are N, the noise sigma S per I and Q in input LSBs as measured on
-noise-only slots, and optionally ``--nzc`` (by default the smallest prime of
-at least N and 17). The command runs 4,000 noise-only slots (seed 7001) and
-finds, for every beam and slot, the largest THRESHOLD at which the beam is
-still a candidate in either occasion, ``ceil(256 P / F) - 1``. THRESHOLD is set
-one above the value exceeded by 0.03 % of the 128,000 beam-slots, a factor of
-three below the 0.1 % requirement. SIDELOBE_RATIO is then
-``round(10**((34 - G) / 10))`` for the smallest margin G of 3 to 16 dB that
-gives no duplicate among 500 single users at each SNR from -15 to 20 dB
-(seed 7002). The registers are written to FOLDER/calibration.json, the
-figures to FOLDER/calibrate.json. The command fails, and writes no registers,
-when no 16-bit THRESHOLD meets the target, when THRESHOLD is not below 256 N,
-or when no margin meets its rule.
+which runs ``python3 -m model stats-calibrate`` and writes the registers into
+model/calibration.json and the figures into build/model/calibrate. Every run
+processes sequences of 25 slots after one slot that is not counted, through
+one floor store with FLOOR_CTRL AVERAGE set, so every counted occasion uses the
+two-slot floor. The window, guard and power shift follow N. The roots are 25
+and 129 modulo N_ZC, the smallest prime of at least N and 17, and the weights
+are the default set.
 
-Check the result on fresh seeds with ``stats-noise`` (10,000 slots, seed 8001)
-and ``stats-users`` (seed 9001), both with ``--bins N --sigma S --calibration
-FOLDER/calibration.json``. Each exits with status 1 when the 95 % upper bound
-misses its requirement. The calibrations run so far gave:
+1. THRESHOLD. 4,000 noise-only slots at sigma 26 (seed 7001) give, for every
+   beam and slot, the largest THRESHOLD at which the first candidate of either
+   occasion still passes, ``ceil(4096 P1 / Fu) - 1``. THRESHOLD is one above
+   the value exceeded by 0.03 % of the 128,000 beam-slots, a factor of three
+   below the requirement.
+2. The ratios. At that THRESHOLD, users of three families (one user anywhere,
+   one user midway between beams, two users in one beam) are run at sigma 13,
+   26 and 52, 40 slots per SNR level (seed 7002). Every pair of SECOND_RATIO
+   (2 to 32) and SIDELOBE_RATIO ``round(10**((34 - m) / 10))`` (margin m from 3
+   to 16 dB) is applied to the same profiles. For each pair the duplicate
+   share is pooled over the families and levels of each input level, and the
+   worst input level counts. The calibration takes the largest SECOND_RATIO,
+   then the largest SIDELOBE_RATIO, whose worst share is at most 0.33 %, a
+   third of the requirement. Where no pair reaches that, it takes the pair
+   with the lowest worst share (the larger ratios on a tie) and marks the
+   length with ``"within_limit": false``.
+3. Common values. The register keys of model/calibration.json hold the
+   highest THRESHOLD and the lowest SECOND_RATIO and SIDELOBE_RATIO of the
+   calibrated lengths, which are the most conservative and are used at any
+   other N. The values of each length are kept under ``"lengths"``, and the
+   statistics runs use them at that length.
 
-.. list-table:: Calibrations (runs/stats-lengths.md)
+The SNR levels of the user runs are peak-cell SNRs of 10, 13, 16, 20, 25, 30,
+40 and 50 dB over the mean noise cell power, converted to SNR per antenna per
+bin with the coherent gain ``10 log10(N T1**2 / T2)``, plus the strongest
+level of the family. The users of one occasion stay inside the gain plan: the
+users that share a beam sum to no more than the strongest user g, and all users
+of the occasion together with four sigma of noise stay inside the 12-bit input.
+
+.. list-table:: User families
+   :header-rows: 1
+
+   * - Family
+     - Users per occasion
+     - Placement
+   * - single
+     - 1
+     - beam position uniform in 1 to 30, delay uniform in 0 to 256 cells
+   * - midway
+     - 1
+     - beam position b + 0.5, delay uniform
+   * - pair
+     - 2
+     - one beam position, delays ``max(G + 1, ceil(512 / N))`` plus 0 to 1 cell apart, the second 0 to 12 dB weaker
+   * - several
+     - 4
+     - beams at least 2 apart or delays more than two match windows apart
+   * - strong
+     - 2
+     - at the strongest level only, one midway between beams and one anywhere, at least 2 beams apart
+
+The calibration at commit 66e7d9e gave:
+
+.. list-table:: Calibration (runs/stats-points.md)
    :header-rows: 1
 
    * - N
-     - sigma
      - THRESHOLD
+     - Factor
+     - SECOND_RATIO
      - SIDELOBE_RATIO
+     - Worst duplicate share
+     - Within 0.33 %
+   * - 16
+     - 4200
+     - 16.4 (12.2 dB)
+     - 6
+     - 251
+     - 0.71 %
+     - no
+   * - 64
+     - 3820
+     - 14.9 (11.7 dB)
+     - 4
+     - 251
+     - 1.57 %
+     - no
+   * - 139
+     - 3743
+     - 14.6 (11.7 dB)
+     - 8
+     - 251
+     - 1.87 %
+     - no
    * - 251
-     - 26
-     - 4000
+     - 3769
+     - 14.7 (11.7 dB)
+     - 32
      - 251
-   * - 139
-     - 26
-     - 4416
-     - 251
-   * - 139
-     - 35
-     - 3954
-     - 251
-   * - 64
-     - 26
-     - 6912
-     - none, the margin rule fails
-   * - 64
-     - 52
-     - 3670
-     - none, the margin rule fails
-   * - 16
-     - 26
-     - none, the floor is 0
-     - not reached
-   * - 16
-     - 103
-     - 2780
-     - none, the margin rule fails
+     - 1.77 %
+     - no
+
+No length reached the 0.33 % limit, and the duplicate share barely changed
+with the ratios (at N = 139 it was 1.9 % to 4.2 % for SECOND_RATIO 2 to 13),
+because the duplicates come from the effects listed in "Threshold and occasion
+length". The ratios chosen are therefore those of the lowest measured share,
+not a margin.
+
+Check the registers on fresh seeds with
+
+.. code-block:: text
+
+   make stats-points MODEL_CORES=5
+
+which runs ``stats-noise`` (10,000 noise-only slots per point, seed 8001) and
+``stats-users`` (60 slots per family and level, 300 slots of the strong family,
+seed 9001) at the twelve points N = 16, 64, 139 and 251 by sigma 13, 26 and
+52, writes the summaries and build/model/stats-points/points.md, and exits
+with status 1 when any point misses a requirement or lacks a summary.
+``make stats-lengths`` runs the false alarms at N = 23, 46, 91 and 182 and
+sigma 13 with the common registers, the lowest mean cell power of each
+power-shift band.
 
 Slot and occasion descriptors
 -----------------------------

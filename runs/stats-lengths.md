@@ -157,3 +157,14 @@ not covered. Users at N = 64 and 16 were run only at THRESHOLD 4000, not at the
 calibrated thresholds, which have no SIDELOBE_RATIO. Noise levels between
 sigma = 26 and the E[P] = 9.8 line were not run at N = 139, 64 and 16. Only the
 default weight set was used, and another taper changes T2 and so E[P].
+
+## Changed detector, commit 66e7d9e
+
+With the power shift, the floor's fraction bits and the floor without the
+first candidate's main lobe, the floor no longer truncates at short occasions
+(mean floor 2.27 LSB at N = 16 and sigma 13, against 0.00 in release 1.0 at
+sigma 26). THRESHOLD was calibrated at each of N = 16, 64, 139 and 251
+(4200, 3820, 3743, 3769), and false alarms are under 0.05 % at all twelve
+points of the gain plan (runs/stats-points.md). `make stats-lengths` now runs
+the false alarms at N = 23, 46, 91 and 182 at sigma 13, the lowest mean cell
+power of each power-shift band, with the common registers.

@@ -86,3 +86,15 @@ only be detected with THRESHOLD under 4,096, so the short test scenarios use
 their own register values. Runs at N = 200 down to 16 and at other noise levels
 are recorded in runs/stats-lengths.md. At sigma = 26 THRESHOLD 4000 misses the
 target from N = 155 down.
+
+## Changed detector, commit 66e7d9e
+
+The floor, the threshold and the candidates changed after release 1.0, and the
+figures above no longer describe the design. The runs of the changed detector
+are recorded in runs/stats-points.md. `make stats-noise` now runs 10,000
+noise-only slots at each of the twelve points (N = 16, 64, 139, 251 by
+sigma 13, 26, 52) with the per-length registers of model/calibration.json, in
+sequences of slots through the two-slot floor.
+
+    noise: 136 false alarms in 320000 beam-slots at the worst point (N = 139, sigma 52), rate 0.000425, 95% upper bound 0.000490
+    noise: target met at 12 of 12 points

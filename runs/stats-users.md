@@ -82,3 +82,16 @@ cell. No user was placed beyond beam positions 1.0 and 30.25, where the angle
 offset of beams 0 and 31 is forced to 0. Runs with users at N = 139, 64 and 16
 are recorded in runs/stats-lengths.md. The duplicate target is met at N = 139
 and 64 and missed at N = 16.
+
+## Changed detector, commit 416e750
+
+The user statistics of the changed detector are recorded in
+runs/stats-points.md. `make stats-users` now runs five user families (single,
+midway between beams, two users in one beam, four users, two strong users)
+over a peak-cell SNR grid up to the gain plan's strongest user, at each of the
+twelve points, and matches reports within the main lobe (`max(2, 256 / N)`
+cells) instead of 2 cells. The duplicate requirement is met at 4 of the 12
+points:
+
+    users: 197 duplicates of 7139 detected users at the worst point (N = 16, sigma 52) (0.0276, 95% upper bound 0.0310)
+    users: target NOT met at 4 of 12 points
