@@ -80,15 +80,20 @@ def test_harness_matches_process_occasion():
 
 def test_second_ratio_cut_matches_peak_search():
     rng = np.random.default_rng(11)
-    profile = rng.integers(0, 400, (dp.BEAMS, 256))
+    profile = rng.integers(0, 50, (dp.BEAMS, 256))
     profile[3, 40] = 9000
     profile[3, 100] = 2000
     profile[9, 7] = 5000
     profile[9, 200] = 4999
-    used = np.full(dp.BEAMS, 16 * 150)
+    # Beam 12 sits exactly on the ratio test at SECOND_RATIO 4.
+    profile[12, 60] = 6000
+    profile[12, 90] = 1500
+    used = np.full(dp.BEAMS, 16 * 20)
     threshold = dp.beam_threshold(used, 4000)
     widest = dp.peak_search(profile, threshold, 4, stats.MAX_REGISTER, used)
     assert any(c["rank"] == 1 for c in widest)
+    assert {"beam": 12, "rank": 1, "cell": 90} in [{k: c[k] for k in ("beam", "rank", "cell")}
+                                                   for c in stats.with_second_ratio(widest, 4)]
     for ratio in (0, 1, 2, 4, 5, 10, 100):
         assert stats.with_second_ratio(widest, ratio) == dp.peak_search(profile, threshold, 4, ratio, used)
 
@@ -149,6 +154,23 @@ def test_counted_slots_all_use_the_two_slot_floor(tmp_path):
     assert summary["beam_slots"] == 30 * dp.BEAMS
     off = stats.noise_point(1, str(tmp_path), run_setup, stats.registers(4000, 100, 10, floor_average=False), slots=4)
     assert off["averaged_share"] == 0.0
+
+
+def test_noise_point_counts_each_beam_slot_once(tmp_path):
+    run_setup = stats.setup(16, 26.0)
+    base = stats.registers(2000, 251, 6)
+    summary = stats.noise_point(1, str(tmp_path), run_setup, base, slots=12)
+
+    # Count the beam-slots with a report of either rank in either occasion straight from the tasks
+    variant = (6, 251)
+    alarmed = set()
+    slot = 0
+    for task in stats.slot_tasks(run_setup, base, [variant], [stats.NOISE_SEED], [[[], []]] * 12):
+        results = stats.run_task(task)
+        for index, outcome in enumerate(results):
+            alarmed |= {(slot + index // 2, report[0]) for report in outcome["reports"][variant]}
+        slot += len(results) // 2
+    assert 0 < summary["false_alarms"] == len(alarmed) < summary["beam_slots"]
 
 
 def test_noise_point_fails_on_a_low_threshold(tmp_path):

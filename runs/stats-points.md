@@ -132,9 +132,12 @@ points that missed, with the same seeds.
 
 The user runs place users on the default weight set only, with uniform random
 phases, and the strong family has two users. Occasion lengths other than the
-four points were checked for false alarms only (`make stats-lengths`). The
-match rule decides what a duplicate is, and a report 1.5 beams or more from
-every user and outside every user's delay window is counted as unmatched, not
-as a duplicate (12 to 41 per point, most at N = 251 and sigma 13 in the
-midway family at its top level). The calibration's user slots (40 per level)
-are few, so the ratio pairs of close shares are not told apart.
+four points were checked for false alarms only (`make stats-lengths`). A
+report 1.5 beams or more from every user and outside every user's delay window
+counts as unmatched, not as a duplicate. There were 9 to 82 per point, against
+21 to 33 false alarms that the noise-only rate predicts for the same slots. At
+N = 251 (sigma 13 and 26) and N = 139 (sigma 52) the excess is caused by the
+users, and counting every unmatched report as a duplicate would give 1.78 %,
+1.91 % and 1.16 % there (duplicates plus unmatched over detected users). The
+calibration's user slots (40 per level) are few, so ratio pairs of close shares
+are not told apart.
