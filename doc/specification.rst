@@ -529,42 +529,9 @@ rank from either occasion of the slot falls in that beam, over 10,000 noise-only
 slots (320,000 beam-slots). The requirement is met when the one-sided 95 %
 Clopper-Pearson bound is under 0.1 %. The second candidate adds no false alarm
 of its own, because it is only tested when the first candidate of its beam
-passes. The rates measured with the calibrated registers (runs/stats-points.md)
-were:
-
-.. list-table:: False alarms per beam per slot
-   :header-rows: 1
-
-   * - N
-     - THRESHOLD
-     - sigma 13
-     - sigma 26
-     - sigma 52
-     - Largest 95 % bound
-   * - 16
-     - 4200
-     - 0.026 %
-     - 0.032 %
-     - 0.033 %
-     - 0.039 %
-   * - 64
-     - 3820
-     - 0.033 %
-     - 0.034 %
-     - 0.034 %
-     - 0.040 %
-   * - 139
-     - 3743
-     - 0.039 %
-     - 0.041 %
-     - 0.043 %
-     - 0.049 %
-   * - 251
-     - 3769
-     - 0.035 %
-     - 0.032 %
-     - 0.032 %
-     - 0.041 %
+passes. With the registers of model/calibration.json the rate was 0.026 % to
+0.039 % at the twelve points N = 16, 64, 139 and 251 by sigma 13, 26 and 52,
+and no 95 % bound reached 0.046 % (runs/stats-points.md).
 
 Duplicates are counted over users placed by the model (see "Calibrating
 THRESHOLD" for the families). A USER record belongs to the user whose delay is
@@ -575,7 +542,11 @@ a user after its first, and every delay-sidelobe record, is a duplicate. Other
 records are unmatched and are listed apart. The requirement is met when the
 95 % bound of the duplicates over the detected users is under 1 %.
 
-Three effects produce duplicates that no register setting removes.
+With the registers of model/calibration.json the duplicate requirement is met
+at N = 139 for every input level and at N = 64 and 251 for sigma 52. It is
+missed at N = 16 (2.5 % to 2.8 %), and narrowly at N = 64 and 251 for sigma 13
+and 26 (0.83 % to 0.99 %, with bounds of 1.02 % to 1.19 %). Three effects
+produce duplicates that no register setting removes.
 
 * The sidelobe rule compares a candidate only with candidates within W cells.
   A second user that is not a candidate in its own beam (it fails
@@ -601,11 +572,12 @@ model for each of the occasion lengths N = 16, 64, 139 and 251 with
 
    make stats-calibrate MODEL_CORES=5
 
-which runs ``python3 -m model stats-calibrate`` and writes the registers into
-model/calibration.json and the figures into build/model/calibrate. Every run
+which runs ``python3 -m model stats-calibrate`` twice and writes the registers
+into model/calibration.json and the figures into build/model/calibrate and
+build/model/calibrate-manual. Every run
 processes sequences of 25 slots after one slot that is not counted, through
 one floor store with FLOOR_CTRL AVERAGE set, so every counted occasion uses the
-two-slot floor. The window, guard and power shift follow N. The roots are 25
+two-slot floor. The power shift follows N. The roots are 25
 and 129 modulo N_ZC, the smallest prime of at least N and 17, and the weights
 are the default set.
 
@@ -625,11 +597,22 @@ are the default set.
    third of the requirement. Where no pair reaches that, it takes the pair
    with the lowest worst share (the larger ratios on a tie) and marks the
    length with ``"within_limit": false``.
-3. Common values. The register keys of model/calibration.json hold the
+3. Window and guard by hand. The lengths N = 64, 139 and 251 are calibrated a
+   second time, steps 1 and 2 again, with DELAY_RULES set by hand to W = 4 and
+   G = 8 (``--delay-rules 4 8 --keep-others``). The wider window lets the
+   sidelobe rule compare a far-beam candidate with the strong users up to
+   4 cells away, and the wider guard keeps the first delay sidelobe (1.5 main
+   lobes from the peak, 2.8 cells at N = 139) out of the second candidate.
+   With that guard the first sidelobe outside it is more than 20 dB below the
+   peak, so SECOND_RATIO may exceed the 17.5 of "Peak search". N = 16 keeps its
+   automatic W = 4 and G = 16, because DELAY_RULES accepts no wider window.
+4. Common values. The register keys of model/calibration.json hold the
    highest THRESHOLD and the lowest SECOND_RATIO and SIDELOBE_RATIO of the
-   calibrated lengths, which are the most conservative and are used at any
-   other N. The values of each length are kept under ``"lengths"``, and the
-   statistics runs use them at that length.
+   calibrated lengths with the automatic window and guard. They are the most
+   conservative values and are meant for any other N. The values of each
+   length, with its DELAY_RULES where set by hand, are kept under
+   ``"lengths"``, and the statistics runs use them at that length. Set these
+   registers for the N that you configure.
 
 The SNR levels of the user runs are peak-cell SNRs of 10, 13, 16, 20, 25, 30,
 40 and 50 dB over the mean noise cell power, converted to SNR per antenna per
@@ -660,52 +643,67 @@ of the occasion together with four sigma of noise stay inside the 12-bit input.
      - 2
      - at the strongest level only, one midway between beams and one anywhere, at least 2 beams apart
 
-The calibration at commit 66e7d9e gave:
+The calibration gave the values below (runs/stats-points.md). The first row
+of each length is the automatic window and guard, the second the window and
+guard by hand, which model/calibration.json keeps.
 
-.. list-table:: Calibration (runs/stats-points.md)
+.. list-table:: Calibration
    :header-rows: 1
 
    * - N
+     - W, G
      - THRESHOLD
-     - Factor
      - SECOND_RATIO
      - SIDELOBE_RATIO
      - Worst duplicate share
-     - Within 0.33 %
    * - 16
-     - 4200
-     - 16.4 (12.2 dB)
+     - 4, 16
+     - 4200 (16.4, 12.2 dB)
      - 6
      - 251
      - 0.71 %
-     - no
    * - 64
-     - 3820
-     - 14.9 (11.7 dB)
+     - 1, 4
+     - 3820 (14.9, 11.7 dB)
      - 4
      - 251
      - 1.57 %
-     - no
+   * - 64
+     - 4, 8
+     - 3844 (15.0, 11.8 dB)
+     - 16
+     - 251
+     - 1.36 %
    * - 139
-     - 3743
-     - 14.6 (11.7 dB)
+     - 1, 2
+     - 3743 (14.6, 11.7 dB)
      - 8
      - 251
      - 1.87 %
-     - no
+   * - 139
+     - 4, 8
+     - 3777 (14.8, 11.7 dB)
+     - 24
+     - 63
+     - 1.78 %
    * - 251
-     - 3769
-     - 14.7 (11.7 dB)
+     - 1, 2
+     - 3769 (14.7, 11.7 dB)
      - 32
      - 251
      - 1.77 %
-     - no
+   * - 251
+     - 4, 8
+     - 3796 (14.8, 11.7 dB)
+     - 32
+     - 158
+     - 1.50 %
 
 No length reached the 0.33 % limit, and the duplicate share barely changed
-with the ratios (at N = 139 it was 1.9 % to 4.2 % for SECOND_RATIO 2 to 13),
-because the duplicates come from the effects listed in "Threshold and occasion
-length". The ratios chosen are therefore those of the lowest measured share,
-not a margin.
+with the ratios (at N = 139 with the automatic rules it was 1.9 % to 4.2 % for
+SECOND_RATIO 2 to 13), because the duplicates come from the effects listed in
+"Threshold and occasion length". The ratios chosen are therefore those of the
+lowest measured share, without the calibration's margin.
 
 Check the registers on fresh seeds with
 

@@ -126,9 +126,79 @@ points that missed, with the same seeds.
    alarms unchanged (the guard is the automatic one) and the pair found in
    0.818 / 0.456 as before. A window of 16 and a guard of 32 gave 1.10 % at
    sigma 13, because the guard then removes the second user of most pairs.
-3. ATTEMPT-1-RESULTS
+3. A window of 4 and a guard of 8 by hand at N = 64, 139 and 251, inside the
+   register range (causes: far-beam candidates 2 to 4 cells from the strong
+   users, and the first delay sidelobe just outside the automatic guard of 2
+   at N = 139 and 251). THRESHOLD and the ratios were calibrated again with
+   those rules, then the users and the noise were run at the nine points:
+
+       python3 -m model stats-calibrate --cores 5 --lengths 64 139 251 --delay-rules 4 8 --keep-others --frozen build/model/attempt1/calibration.json --out build/model/attempt1
+       python3 -m model stats-users --cores 5 --lengths 64 139 251 --out build/model/attempt1 --calibration build/model/attempt1/calibration.json
+       python3 -m model stats-noise --cores 5 --lengths 64 139 251 --out build/model/attempt1 --calibration build/model/attempt1/calibration.json
+
+   The calibration took 3,844, 3,777 and 3,796 for THRESHOLD, SECOND_RATIO 16,
+   24 and 32, and SIDELOBE_RATIO 251, 63 and 158. The pair separation follows
+   the guard, so the pairs were 9 to 10 cells apart instead of 3 to 9.
+
+| N | sigma | Before: share (bound) | Duplicates | Share | 95 % bound | Pair first / second found | Met |
+|---|---|---|---|---|---|---|---|
+| 64 | 13 | 1.064 % (1.271 %) | 82 of 8250 | 0.994 % | 1.193 % | 0.867 / 0.518 | no |
+| 64 | 26 | 1.414 % (1.648 %) | 81 of 8268 | 0.980 % | 1.177 % | 0.874 / 0.519 | no |
+| 64 | 52 | 0.487 % (0.636 %) | 40 of 8068 | 0.496 % | 0.645 % | 0.857 / 0.483 | yes |
+| 139 | 13 | 0.975 % (1.171 %) | 40 of 8237 | 0.486 % | 0.632 % | 0.867 / 0.529 | yes |
+| 139 | 26 | 0.636 % (0.799 %) | 53 of 8237 | 0.643 % | 0.808 % | 0.869 / 0.527 | yes |
+| 139 | 52 | 0.309 % (0.431 %) | 22 of 8015 | 0.274 % | 0.392 % | 0.851 / 0.489 | yes |
+| 251 | 13 | 1.005 % (1.209 %) | 68 of 7938 | 0.857 % | 1.047 % | 0.816 / 0.506 | no |
+| 251 | 26 | 0.879 % (1.071 %) | 66 of 7947 | 0.831 % | 1.018 % | 0.816 / 0.504 | no |
+| 251 | 52 | 0.759 % (0.942 %) | 43 of 7747 | 0.555 % | 0.715 % | 0.793 / 0.467 | yes |
+
+False alarms with the window and guard by hand (the guard changes the floor):
+
+| N | sigma | THRESHOLD | False alarms | Rate | 95 % bound | Seconds |
+|---|---|---|---|---|---|---|
+| 64 | 13 | 3844 | 111 of 320000 | 0.0347 % | 0.0406 % | 41 |
+| 64 | 26 | 3844 | 115 of 320000 | 0.0359 % | 0.0420 % | 36 |
+| 64 | 52 | 3844 | 121 of 320000 | 0.0378 % | 0.0440 % | 38 |
+| 139 | 13 | 3777 | 124 of 320000 | 0.0387 % | 0.0450 % | 54 |
+| 139 | 26 | 3777 | 121 of 320000 | 0.0378 % | 0.0440 % | 58 |
+| 139 | 52 | 3777 | 126 of 320000 | 0.0394 % | 0.0457 % | 58 |
+| 251 | 13 | 3796 | 95 of 320000 | 0.0297 % | 0.0352 % | 113 |
+| 251 | 26 | 3796 | 102 of 320000 | 0.0319 % | 0.0376 % | 139 |
+| 251 | 52 | 3796 | 102 of 320000 | 0.0319 % | 0.0376 % | 120 |
+
+The window and guard by hand were kept, and model/calibration.json holds the
+values of attempt 3 for N = 64, 139 and 251 and the automatic ones for
+N = 16. `make stats-calibrate` runs both calibrations. Attempt 2 is outside the
+register map and is not a setting that the design can use.
+
+## Result
+
+The false-alarm requirement is met at all twelve points. The duplicate
+requirement is met at 5 of the 12 points with the registers of
+model/calibration.json and missed at seven:
+
+| Point | Best share | 95 % bound | Registers of the best figure | Cause |
+|---|---|---|---|---|
+| N = 16, sigma 13 | 2.715 % | 3.034 % | automatic, W = 4 | blended far-beam lobes of two strong users beyond W = 4 |
+| N = 16, sigma 26 | 2.519 % | 2.830 % | automatic, W = 4 | the same |
+| N = 16, sigma 52 | 2.759 % | 3.100 % | automatic, W = 4 | the same |
+| N = 64, sigma 13 | 0.994 % | 1.193 % | W = 4, G = 8 by hand | far-beam candidates of second users that are no candidate in their own beam |
+| N = 64, sigma 26 | 0.980 % | 1.177 % | W = 4, G = 8 by hand | the same |
+| N = 251, sigma 13 | 0.857 % | 1.047 % | W = 4, G = 8 by hand | the same |
+| N = 251, sigma 26 | 0.831 % | 1.018 % | W = 4, G = 8 by hand | the same |
+
 
 ## Not covered
+
+`make stats-points` and `make stats-calibrate` were not run end to end. Their
+steps were run one by one with the same commands and seeds as above, with the
+`python3` on the path (3.11) where the make targets call /usr/bin/python3, and
+model/calibration.json is the file that the second calibration step wrote into
+build/model/attempt1, copied. `make stats-lengths` (N = 23, 46, 91 and 182 at
+sigma 13) was not run, so lengths between the four points are not covered.
+The planted low THRESHOLD (2000 at N = 16, 500 slots) made `stats-noise` exit
+with status 1 (1,660 false alarms in 16,000 beam-slots), where the committed
+value exited with 0.
 
 The user runs place users on the default weight set only, with uniform random
 phases, and the strong family has two users. Occasion lengths other than the
