@@ -35,8 +35,9 @@ and is marked `"within_limit": false` in model/calibration.json. The shares
 moved little with the ratios and not in one direction (N = 139: 1.9 % to
 4.2 % over SECOND_RATIO 2 to 13), which shows that the ratios are not the
 cause. SIDELOBE_RATIO 251 (10 dB margin) was the lowest share at every length,
-as in release 1.0. The common values in the file are THRESHOLD 4200,
-SECOND_RATIO 4 and SIDELOBE_RATIO 251.
+as in release 1.0. The common values of this step were THRESHOLD
+4200, SECOND_RATIO 4 and SIDELOBE_RATIO 251 (after attempt 3 below they are
+4200, 6 and 63).
 
 ## Twelve points
 

@@ -95,3 +95,8 @@ points:
 
     users: 197 duplicates of 7139 detected users at the worst point (N = 16, sigma 52) (0.0276, 95% upper bound 0.0310)
     users: target NOT met at 4 of 12 points
+
+With DELAY_RULES set by hand to W = 4 and G = 8 at N = 64, 139 and 251 and the
+ratios calibrated again (model/calibration.json of commit ed46cbe), the
+requirement is met at 5 of the 12 points. It is missed at N = 16 (2.5 % to
+2.8 %) and at N = 64 and 251 for sigma 13 and 26 (bounds 1.02 % to 1.19 %).
