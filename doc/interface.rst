@@ -532,7 +532,7 @@ bridge treats the radio as lost and closes a slot in progress as damaged.
      - DELAY_RULES
      - RW
      - 0x0000_0201
-     - 2:0 delay window W, 13:8 second-candidate guard G, bit 16 manual (when 0, W and G follow N), bit 31 refused (RO)
+     - 3:0 delay window W, 13:8 second-candidate guard G, bit 16 manual (when 0, W and G follow N), bit 31 refused (RO)
    * - 0x2030
      - FLOOR_CTRL
      - RW
@@ -549,7 +549,7 @@ when the drain of an occasion starts, and that occasion keeps the sampled
 values to its last record, so a write in mid-occasion takes effect from the next
 occasion whose drain starts after it.
 
-DELAY_RULES refuses a write whose window is not 1 to 4 or whose guard is below
+DELAY_RULES refuses a write whose window is not 1 to 8 or whose guard is below
 twice its window, whatever bit 16 says. A refused write changes no field and
 sets bit 31. The next accepted write clears bit 31. The write ends with a
 normal status word, so read DELAY_RULES back to see whether it was taken. With

@@ -446,11 +446,14 @@ DELAY_RULES. Their automatic values are:
 
 .. code-block:: text
 
-   W(N) = max(1, round(64 / N))                       4 at N = 16 to 18
+   W(N) = max(1, round(128 / N))                      8 at N = 16 and 17, 2 at 64, 1 at 139 and 251
    G(N) = max(2 W(N), ceil(256 / N - 0.5))            16 at N = 16, 4 at 64, 2 at 139 and 251
 
 A user's main lobe reaches its first null 256 / N cells from its true delay,
 which lies within half a cell of n1, so G(N) leaves out the whole main lobe.
+Noise moves the peak cell of that lobe, and the peak cells of one user in two
+beams, by up to about half its width, so W(N) is 128 / N. With 64 / N the
+duplicates at N = 16 came to 2.5 % of detected users (runs/stats-points.md).
 A guard of at least twice the window keeps one candidate of beam b+1 from
 grouping with both candidates of beam b. The register refuses a setting that
 breaks it (doc/interface.rst).

@@ -251,8 +251,8 @@ def power(x_re, x_im, shift):
 # Delay window and second-candidate guard
 
 def auto_delay_window(bins):
-    """W(N) = max(1, round(64 / N)), half up."""
-    return max(1, (128 + bins) // (2 * bins))
+    """W(N) = max(1, round(128 / N)), half up."""
+    return max(1, (256 + bins) // (2 * bins))
 
 
 def auto_second_guard(bins):

@@ -39,7 +39,7 @@ def register_words(registers):
         raise SystemExit("core_setup: scenario.json registers lack %s" % ", ".join(missing))
     window = registers["delay_window"]
     guard = registers["second_guard"]
-    if not (1 <= window <= 4 and 2 * window <= guard <= 63):
+    if not (1 <= window <= 8 and 2 * window <= guard <= 63):
         raise SystemExit("core_setup: DELAY_RULES would refuse window %d and guard %d" % (window, guard))
     if not 0 <= registers["second_ratio"] <= 0xFFFF or not 0 <= registers["power_shift"] <= 15:
         raise SystemExit("core_setup: second_ratio or power_shift out of range")

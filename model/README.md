@@ -128,7 +128,7 @@ field that is left out takes its register's reset value.
 | `threshold` | THRESHOLD | 0 to 65535, required | |
 | `sidelobe_ratio` | SIDELOBE_RATIO | 0 to 65535, required | |
 | `second_ratio` | SECOND_RATIO | 0 to 65535, 0 turns the second candidate off | 0 |
-| `delay_window`, `second_guard` | DELAY_RULES | both `"auto"` (W(N) and G(N)), or both integers with W of 1 to 4 and 2 W <= G <= 63, which set the manual bit | `"auto"` |
+| `delay_window`, `second_guard` | DELAY_RULES | both `"auto"` (W(N) and G(N)), or both integers with W of 1 to 8 and 2 W <= G <= 63, which set the manual bit | `"auto"` |
 | `floor_average` | FLOOR_CTRL bit 0 | `true` or `false` | `true` |
 | `power_shift` | FLOOR_CTRL | `"auto"` (s(N)) or 0 to 15, which sets the manual bit | `"auto"` |
 
