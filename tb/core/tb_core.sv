@@ -36,6 +36,7 @@ module tb_core;
   string  model_dir;
   string  out_dir;
   string  script_path;
+  string  resets_path;
   int     bubble_percent = 30;
   int     stall_percent = 30;
   int     seed = 1;
@@ -46,6 +47,8 @@ module tb_core;
   int     slots_expected = 0;
   int     slot_records = 0;
   int     user_records = 0;
+  int     slot_records_reset = 0;
+  int     user_records_reset = 0;
   bit     started = 1'b0;
   longint cycle = 0;
 
@@ -143,12 +146,59 @@ module tb_core;
     $display("tb_core: %0d replay entries, %0d slots", replay.size(), slots_expected);
   endtask
 
+  // clk_core resets between slots, by replay slot index
+  localparam int RESETS = 16;
+  int  reset_index [RESETS];
+  int  reset_slot [RESETS];
+  int  reset_ring [RESETS];
+  int  reset_count = 0;
+  int  reset_next = 0;
+  int  slots_offered = 0;
+  bit  last_taken_header = 1'b0;
+  bit  replay_hold = 1'b0;
+
+  task automatic load_resets(input string path);
+    int    handle;
+    string line;
+    int    index;
+    int    slot;
+    int    ring;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      $fatal(1, "FAIL tb_core: cannot open %s", path);
+    void'($fgets(line, handle));
+    if (line.len() == 0 || line[0] != "#")
+      $fatal(1, "FAIL tb_core: %s has no header", path);
+    while ($fgets(line, handle) != 0) begin
+      if ($sscanf(line, "%h %h %h", index, slot, ring) != 3)
+        $fatal(1, "FAIL tb_core: bad line in %s: %s", path, line);
+      if (reset_count == RESETS)
+        $fatal(1, "FAIL tb_core: more than %0d resets in %s", RESETS, path);
+      reset_index[reset_count] = index;
+      reset_slot[reset_count] = slot;
+      reset_ring[reset_count] = ring;
+      reset_count++;
+    end
+    $fclose(handle);
+    $display("tb_core: %0d clk_core resets between slots", reset_count);
+  endtask
+
   // Offer replay entries with random bubbles, like the replay FIFO's read side.
+  // Hold the first header of a slot that a reset comes before, until the reset is done.
   always @(posedge clk) begin
-    if (rp_valid && rp_ready)
+    logic [32:0] head;
+    if (rp_valid && rp_ready) begin
       void'(replay.pop_front());
+      if (rp_data[32] && !last_taken_header)
+        slots_offered++;
+      last_taken_header = rp_data[32];
+    end
     if (!rp_valid || rp_ready) begin
-      if (started && replay.size() > 0 && random_below(100) >= bubble_percent) begin
+      head = replay.size() > 0 ? replay[0] : 33'd0;
+      if (started && head[32] && !last_taken_header
+          && reset_next < reset_count && reset_index[reset_next] == slots_offered)
+        replay_hold = 1'b1;
+      if (started && !replay_hold && replay.size() > 0 && random_below(100) >= bubble_percent) begin
         rp_valid <= 1'b1;
         rp_data <= replay[0];
       end else
@@ -179,6 +229,142 @@ module tb_core;
   end
 
   `include "core_probes.svh"
+
+  // Merge time per occasion. The merge of occasion k must end by cycle 16,383
+  // after occasion k starts, when occasion k+2 takes its profile bank at N = 16.
+  // Its end is the later of bank_done and its last record word; the limit holds
+  // with the record port always ready, so it is only checked without report stalls.
+  localparam longint MERGE_LIMIT = 16383;
+  localparam int MERGES = 1024;
+  logic [11:0] merge_slot [MERGES];
+  logic        merge_occasion [MERGES];
+  logic        merge_bank [MERGES];
+  longint      merge_start [MERGES];
+  longint      merge_done [MERGES];
+  longint      merge_last_record [MERGES];
+  int          merge_candidates [MERGES];
+  int          merge_users [MERGES];
+  int          merge_count = 0;
+  longint      merge_clock = 0;
+  int          merge_word = 0;
+  logic [31:0] merge_w0;
+
+  always @(posedge clk) begin
+    int found;
+    if (`BACK.start_occasion) begin
+      if (merge_count == MERGES)
+        $fatal(1, "FAIL tb_core: more than %0d occasions", MERGES);
+      merge_slot[merge_count] = `BACK.event_desc[63:52];
+      merge_occasion[merge_count] = `BACK.event_desc[51];
+      merge_bank[merge_count] = `BACK.next_bank;
+      merge_start[merge_count] = merge_clock;
+      merge_done[merge_count] = -1;
+      merge_last_record[merge_count] = -1;
+      merge_candidates[merge_count] = 0;
+      merge_users[merge_count] = 0;
+      merge_count++;
+    end
+
+    // count candidates of the open occasion on their bank
+    if (`BACK.u_profile.cand_valid) begin
+      found = -1;
+      for (int i = merge_count - 1; i >= 0 && found < 0; i--)
+        if (merge_done[i] < 0 && merge_bank[i] == `BACK.u_profile.cand_bank)
+          found = i;
+      if (found < 0)
+        fail("candidate on a profile bank with no open occasion");
+      else
+        merge_candidates[found]++;
+    end
+
+    // close the oldest open occasion of the bank
+    if (`BACK.bank_done) begin
+      found = -1;
+      for (int i = 0; i < merge_count && found < 0; i++)
+        if (merge_done[i] < 0 && merge_bank[i] == `BACK.bank_done_id)
+          found = i;
+      if (found < 0)
+        fail($sformatf("bank_done of bank %0d with no open occasion", `BACK.bank_done_id));
+      else
+        merge_done[found] = merge_clock;
+    end
+
+    // give each record to the latest occasion of its slot
+    if (rf_valid && rf_ready) begin
+      if (merge_word == 0)
+        merge_w0 = rf_data[31:0];
+      merge_word = (merge_word + 1) % 4;
+      if (merge_word == 0) begin
+        found = -1;
+        for (int i = merge_count - 1; i >= 0 && found < 0; i--)
+          if (merge_slot[i] == merge_w0[11:0] && merge_occasion[i] == merge_w0[19])
+            found = i;
+        if (found >= 0) begin
+          merge_last_record[found] = merge_clock;
+          if (merge_w0[31:28] == 4'd1)
+            merge_users[found]++;
+        end else if (merge_w0[31:28] == 4'd1)
+          fail($sformatf("USER record of slot %0d occasion %0d with no occasion started",
+                         merge_w0[11:0], merge_w0[19]));
+      end
+    end
+
+    merge_clock++;
+  end
+
+  task automatic report_merges();
+    longint finish;
+    longint worst;
+    worst = 0;
+    for (int i = 0; i < merge_count; i++) begin
+      if (merge_done[i] < 0) begin
+        fail($sformatf("merge of slot %0d occasion %0d never ended", merge_slot[i], merge_occasion[i]));
+        continue;
+      end
+      finish = merge_done[i] > merge_last_record[i] ? merge_done[i] : merge_last_record[i];
+      finish -= merge_start[i];
+      if (finish > worst)
+        worst = finish;
+      $display("tb_core: merge of slot %0d occasion %0d: candidates %0d, users %0d, bank_done at %0d, end at %0d of %0d cycles",
+               merge_slot[i], merge_occasion[i], merge_candidates[i], merge_users[i],
+               merge_done[i] - merge_start[i], finish, MERGE_LIMIT);
+      if (stall_percent == 0 && finish > MERGE_LIMIT)
+        fail($sformatf("merge of slot %0d occasion %0d ends %0d cycles after its start, limit %0d",
+                       merge_slot[i], merge_occasion[i], finish, MERGE_LIMIT));
+    end
+    if (stall_percent == 0)
+      $display("tb_core: longest merge %0d cycles of %0d", worst, MERGE_LIMIT);
+    else
+      $display("tb_core: longest merge %0d cycles, limit not checked with %0d%% report stalls",
+               worst, stall_percent);
+  endtask
+
+  // Reset clk_core alone and read THRESHOLD in the first cycle after the
+  // release, where it must hold its reset value.
+  task automatic reset_core();
+    int waited;
+    $display("tb_core: clk_core reset before replay slot %0d at cycle %0d", slots_offered, cycle);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    reg_req <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= 16'h200c;
+    @(posedge clk);
+    reg_req <= 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 1000)
+      fail("no acknowledge for the read in the first cycle after the reset");
+    else if (reg_rdata != 32'd0)
+      fail($sformatf("THRESHOLD reads %h in the first cycle after the reset", reg_rdata));
+    slot_records_reset = slot_records;
+    user_records_reset = user_records;
+  endtask
 
   // register script
   task automatic run_script(input string path, input bit after_start);
@@ -234,6 +420,7 @@ module tb_core;
 
   initial begin
     logic [31:0] value;
+    logic [32:0] held;
 
     if (!$value$plusargs("model=%s", model_dir))
       $fatal(1, "FAIL tb_core: no +model");
@@ -245,6 +432,8 @@ module tb_core;
     void'($value$plusargs("stalls=%d", stall_percent));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_us=%d", timeout_us));
+    if ($value$plusargs("resets=%s", resets_path))
+      load_resets(resets_path);
     random_state = seed;
     $display("tb_core: model %s, %0d%% bubbles, %0d%% report stalls, seed %0d",
              model_dir, bubble_percent, stall_percent, seed);
@@ -264,20 +453,41 @@ module tb_core;
     $display("tb_core: replay started at cycle %0d", cycle);
     run_script(script_path, 1'b1);
 
+    // Reset when the held slot is next and every slot before it has its SLOT
+    // record, then configure again as a host would.
+    while (reset_next < reset_count) begin
+      while (!replay_hold)
+        @(posedge clk);
+      while (slot_records < reset_index[reset_next])
+        @(posedge clk);
+      held = replay[0];
+      if (held[19:8] != 12'(reset_slot[reset_next]) || held[31:23] != 9'(reset_ring[reset_next]))
+        fail($sformatf("replay slot %0d is slot %0d ring index %0d, the reset list names slot %0d ring index %0d",
+                       slots_offered, held[19:8], held[31:23], reset_slot[reset_next],
+                       reset_ring[reset_next]));
+      repeat (100) @(posedge clk);
+      reset_core();
+      run_script(script_path, 1'b0);
+      reset_next++;
+      replay_hold = 1'b0;
+      $display("tb_core: configured again, replay resumed at cycle %0d", cycle);
+    end
+
     while (slot_records < slots_expected)
       @(posedge clk);
     repeat (200) @(posedge clk);
     $display("tb_core: %0d SLOT and %0d USER records at cycle %0d", slot_records, user_records, cycle);
 
-    // counters against the records
+    // counters against the records since the last reset
     reg_access(1'b0, 16'h201c, 32'd0, value);
-    if (value != 32'(slot_records))
-      fail($sformatf("SLOTS_PROCESSED %0d, %0d SLOT records", value, slot_records));
+    if (value != 32'(slot_records - slot_records_reset))
+      fail($sformatf("SLOTS_PROCESSED %0d, %0d SLOT records", value, slot_records - slot_records_reset));
     reg_access(1'b0, 16'h2020, 32'd0, value);
-    if (value != 32'(user_records))
-      fail($sformatf("USERS_REPORTED %0d, %0d USER records", value, user_records));
+    if (value != 32'(user_records - user_records_reset))
+      fail($sformatf("USERS_REPORTED %0d, %0d USER records", value, user_records - user_records_reset));
     if (replay.size() != 0)
       fail($sformatf("%0d replay entries not taken", replay.size()));
+    report_merges();
 
     $fclose(reports_file);
     close_probes();
