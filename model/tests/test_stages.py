@@ -123,6 +123,16 @@ def test_lanes_equal_the_saturating_form():
                                                              exact[0].size))
         assert np.array_equal(fast[0], exact[0]) and np.array_equal(fast[1], exact[1])
 
+    # Only the imaginary part of beam 0 clips, so its own bound must catch it.
+    y_re = np.full((64, 16), 32767, dtype=np.int64)
+    y_im = np.zeros((64, 16), dtype=np.int64)
+    wr = np.zeros((32, 64), dtype=np.int64)
+    wi = np.zeros((32, 64), dtype=np.int64)
+    wi[0, :60] = 32767
+    wi[0, 60:] = -32767
+    fast = dp.beam_lanes(y_re, y_im, y_re + y_im, wr, wi)
+    assert fast[1][0, 0] == 131071 - 4 * 16383 and fast[0][0, 0] == 0
+
 
 def test_weight_set_default():
     wr, wi = dp.weight_set()
@@ -192,18 +202,18 @@ def test_floor_threshold_and_peak():
     assert floor[0] == 160
     threshold = dp.beam_threshold(floor, 3584)
     assert list(threshold) == [(160 * 3584) >> 8, 0]
-    candidates = dp.peak_search(profile, threshold, 2, 1, dp.reported_floor(floor))
+    candidates = dp.peak_search(profile, threshold, 2, 1, dp.capped_floor(floor))
     assert [(c["beam"], c["rank"], c["cell"]) for c in candidates] == [(0, 0, 7), (1, 0, 255)]
     assert (candidates[0]["pm"], candidates[0]["p0"], candidates[0]["pp"]) == (10, 300, 10)
     assert (candidates[1]["pm"], candidates[1]["p0"], candidates[1]["pp"]) == (0, 50, 0)
     assert [c["floor"] for c in candidates] == [160, 0]
 
     # With guard 1 cell 9 lies outside the guard and is the second candidate.
-    candidates = dp.peak_search(profile, threshold, 1, 1, dp.reported_floor(floor))
+    candidates = dp.peak_search(profile, threshold, 1, 1, dp.capped_floor(floor))
     assert [(c["beam"], c["rank"], c["cell"]) for c in candidates] == [(0, 0, 7), (0, 1, 9), (1, 0, 255)]
 
     # A cell passes when 16 P > T.
-    candidates = dp.peak_search(profile, np.array([4800, 799]), 2, 0, dp.reported_floor(floor))
+    candidates = dp.peak_search(profile, np.array([4800, 799]), 2, 0, dp.capped_floor(floor))
     assert [c["beam"] for c in candidates] == [1]
 
 
