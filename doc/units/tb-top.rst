@@ -159,6 +159,10 @@ Tools
      - compares received records slot by slot. Without options every slot must match exactly. ``--allow`` accepts extra damaged, gap or replayed flags, lost slots and incomplete record groups. ``--require`` names flags that must appear.
    * - ``tb/tools/core_setup.py MODEL --out SCRIPT``
      - writes the register script of a scenario (weights, ZC, threshold, ratio, enable, scheduled weight commits) and the stream figures
+   * - ``tb/tools/core_resets.py MODEL --out FILE``
+     - lists the slots that a clk_core reset comes before, by their position in replay.hex, with slot number and ring index. Fails on a reset before a slot that is not stored and on a scenario that also schedules a weight set.
+   * - ``tb/tools/check_core_case.py SCENARIO MODEL``
+     - checks the claims of a core case in the model's files, so that a case that no longer does what it is named for fails
    * - ``tb/tools/run_suite.py SUITE --build DIR``
      - runs the builds and tests of a JSON suite, with ``--only`` and ``--without TAG``
    * - ``tb/tools/report_stream.py``
@@ -180,6 +184,30 @@ A weight commit that the scenario schedules is written when occasion 1 of the
 slot before starts, so the store switches when it preloads antenna 0 of the
 scheduled slot. The run ends when every stored slot has its SLOT record, and the
 testbench then checks SLOTS_PROCESSED and USERS_REPORTED against the records.
+
+A scenario slot with ``"core_reset_before": true`` gets a clk_core reset alone
+before it, from the list that ``core_resets.py`` writes (``+resets``). The
+driver holds that slot's first header word until every earlier slot has its
+SLOT record, so no header of the slot has reached the core. The testbench then
+holds rst_n low for 8 cycles and reads THRESHOLD in the first cycle after the
+release, which must return its reset value of 0. It writes the configuration
+part of the register script again, as a host would after the reset, and lets
+the stream go on. The register counters are then checked against the records
+since the last reset. The testbench writes the first weight set again and runs
+scheduled weight commits before any reset, so a scenario with resets must not
+schedule a weight set.
+
+The testbench also times the merge of every occasion. The time runs from the
+cycle of ``u_back.start_occasion`` to the later of the merge's ``bank_done``
+for that profile bank and the last record word of the occasion (for occasion 1
+the SLOT record counts too). At N = 16 occasion k+2 takes the profile bank of
+occasion k 16,384 cycles after occasion k starts, so the limit is 16,383
+cycles at every N. The limit holds with the record port always ready, so it
+fails the run only when ``+stalls=0``. With stalls the times are printed and
+not judged. Every occasion is printed with its candidate and user counts, for
+example::
+
+   tb_core: merge of slot 0 occasion 0: candidates 64, users 64, bank_done at 11916, end at 11916 of 16383 cycles
 
 .. list-table:: Stage probes (``tb/core/core_probes.svh``)
    :header-rows: 1
@@ -226,10 +254,77 @@ runs that compare the stage files.
      - no candidate at all
    * - full_n251 (tb-core-full)
      - one full-size slot of 251 bins
+   * - core2_two_users_n16
+     - two users in one beam more than G = 16 cells apart, both reported with ranks 0 and 1, on and between beams
+   * - core2_sidelobe_ratio_n139
+     - a strong user 0.49 cell off a cell centre, whose delay sidelobe 3 cells away passes T and is rejected by SECOND_RATIO 8 alone (12.5 dB below the peak)
+   * - core2_wrap_n64
+     - users at cells 0 and 255, a second candidate across the wrap, beams 10 and 11 grouped across the wrap
+   * - core2_guard_edge_n251
+     - a second user at distance G = 2 (no second candidate) and G + 1 (second candidate), on both sides of n1
+   * - core2_adjacent_second_n32
+     - a second candidate within W = 2 cells of the adjacent beam's first candidate, losing once and winning once
+   * - core2_strong_then_weak_n16
+     - a 15 dB user, then a 3 dB user in the same beam in the next slot with the two-slot floor on, both reported (review R14)
+   * - core2_merge_load_n16
+     - 64 candidates and 64 users in each of six occasions, the merge's worst case against its window (review R16)
+   * - core2_floor_burst_n16
+     - two-slot floor after the first slot, a damaged slot, a skipped slot (252 bins), missed slots and a bin-count change
+   * - core2_floor_switch_n16
+     - two-slot floor from burst to streaming capture, two slot numbers back in streaming, missed streaming slots
+   * - core2_floor_weights_n16
+     - two-slot floor across a weight-set change
+   * - core2_floor_reset_n16
+     - two clk_core resets alone between slots, the first slot after one carrying the replayed flag
+   * - core2_floor_off_n16
+     - FLOOR_CTRL with AVERAGE clear
 
 Every case runs with no stalls, with 40 % bubbles and 60 % report stalls, and
 with 85 % bubbles and 95 % stalls. A planted change in one model line must make
 the comparison fail.
+
+The core2 cases run through the same suite. Name them in the case list, for
+example ``make tb-core TBTOP_CORE_CASES="core2_two_users_n16 core2_merge_load_n16"``.
+
+Case claims
+~~~~~~~~~~~
+
+A comparison with the model passes as well on a case that no longer reaches
+the rule it was written for, for example after a register default or the
+noise changes. Every core2 case therefore carries a one-line ``purpose`` and a
+list of ``claims``, and the suite test ``core_<case>_claims`` checks each claim
+in the model's files with ``check_core_case.py``. A case without claims passes
+that test with the line ``claims: ... states no claims``. The claims are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Holds when
+   * - counts
+     - the occasion has exactly the stated candidates, users, second candidates or second users
+   * - user, candidate
+     - a USER record or candidate with the stated beam, rank and cell is present (or absent with ``"present": false``)
+   * - ratio_rejects
+     - the strongest local maximum outside the guard of n1 passes T, SECOND_RATIO is not 0, P2 SECOND_RATIO < P1, and the beam has no second candidate
+   * - guard_edge
+     - the cell at the stated offset from n1 is a local maximum at distance G or G + 1 that passes T and the ratio, and it is the second candidate exactly when it is outside the guard
+   * - grouped
+     - the two candidates sit in adjacent beams within W cells, the sidelobe rule keeps the weaker one, and only the stronger one is reported
+   * - floor
+     - every beam uses ``(F + F_prev + 1) >> 1``, or its own F, with F_prev from the previous line of the same occasion and beam in floor.hex, and the two differ in some beam
+   * - previous_floor
+     - the previous slot's own floor is at least the stated factor above this slot's
+   * - full_mean_blinds
+     - the first candidate passes T, but a floor taken from the mean of all 256 cells of both slots (release 1.0's floor, without its truncation) would hide it
+   * - slot
+     - the SLOT record carries exactly the stated flags, and a skipped slot has no floor lines and no users
+
+Each kind was seen to fail on a scratch copy of its scenario changed so that
+the case no longer holds (SECOND_RATIO 32, a manual guard of 3, averaging off,
+a 14 dB second user, THRESHOLD 3000 for the 64-user case, SIDELOBE_RATIO 2, a
+user removed or moved off cell 0, no bit error, no reset, no weight change,
+no capture switch, averaging on).
 
 Top-level testbench
 -------------------
