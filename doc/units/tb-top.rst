@@ -207,7 +207,7 @@ fails the run only when ``+stalls=0``. With stalls the times are printed and
 not judged. Every occasion is printed with its candidate and user counts, for
 example::
 
-   tb_core: merge of slot 0 occasion 0: candidates 64, users 64, bank_done at 11916, end at 11916 of 16383 cycles
+   tb_core: merge of slot 0 occasion 1: candidates 64, users 64, bank_done at 13181, end at 13181 of 16383 cycles
 
 .. list-table:: Stage probes (``tb/core/core_probes.svh``)
    :header-rows: 1
