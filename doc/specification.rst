@@ -1426,6 +1426,13 @@ same slot and ring index has been merged, then writes the SLOT record. When
 occasion 0 of a new slot arrives while it still holds an occasion 0, it drops
 that pending slot without a record, because the unpacker aborted it.
 
+With rec_ready held high, the merge of an occasion must end within 16,383
+cycles of the cycle in which the occasion starts its drain, with up to 64
+candidates and 64 users and at every N. Its end is the later of bank_done for
+its profile bank and its last record word (for occasion 1 the SLOT record
+counts too). At N = 16 occasions start 8,192 cycles apart, so occasion k+2
+takes the profile bank of occasion k at cycle 16,384 and never waits for it.
+
 External interface timing
 -------------------------
 
