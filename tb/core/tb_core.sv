@@ -312,6 +312,14 @@ module tb_core;
     merge_clock++;
   end
 
+  function automatic int merges_open();
+    int open;
+    open = 0;
+    for (int i = 0; i < merge_count; i++)
+      open += merge_done[i] < 0 ? 1 : 0;
+    return open;
+  endfunction
+
   task automatic report_merges();
     longint finish;
     longint worst;
@@ -476,6 +484,10 @@ module tb_core;
     while (slot_records < slots_expected)
       @(posedge clk);
     repeat (200) @(posedge clk);
+
+    // wait for the last merges to end, within their limit
+    for (longint waited = 0; merges_open() > 0 && waited <= MERGE_LIMIT; waited++)
+      @(posedge clk);
     $display("tb_core: %0d SLOT and %0d USER records at cycle %0d", slot_records, user_records, cycle);
 
     // counters against the records since the last reset
