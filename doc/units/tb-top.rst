@@ -320,11 +320,50 @@ that test with the line ``claims: ... states no claims``. The claims are:
    * - slot
      - the SLOT record carries exactly the stated flags, and a skipped slot has no floor lines and no users
 
-Each kind was seen to fail on a scratch copy of its scenario changed so that
+Each kind was seen to fail on a copy of its scenario changed so that
 the case no longer holds (SECOND_RATIO 32, a manual guard of 3, averaging off,
 a 14 dB second user, THRESHOLD 3000 for the 64-user case, SIDELOBE_RATIO 2, a
 user removed or moved off cell 0, no bit error, no reset, no weight change,
 no capture switch, averaging on).
+
+Faults planted in copies of the RTL were caught as follows. The last column
+names the cases that were run on the same copy and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Caught by
+     - First difference or error
+     - Passed
+   * - bank_done of every merge 4,000 cycles late
+     - merge time check of core2_merge_load_n16
+     - ``merge of slot 0 occasion 0 ends 17178 cycles after its start, limit 16383``
+     - short_n16 (longest merge 13,629 cycles)
+   * - THRESHOLD resets to 4000
+     - first-cycle read after the reset in core2_floor_reset_n16
+     - ``THRESHOLD reads 00000fa0 in the first cycle after the reset``
+     - none run
+   * - floor tags kept through a clk_core reset
+     - core2_floor_reset_n16
+     - floor.hex, slot 5 occasion 0 beam 0 uses 0x8d instead of its own 0x67
+     - short_n16
+   * - second candidate allowed at distance G
+     - core2_guard_edge_n251
+     - cand.hex, an extra rank 1 candidate at cell 102 of slot 20 beam 11
+     - core2_two_users_n16, short_n16, weight_swap, short_n32_two_users, strong_between_beams, noise_only_n16
+   * - SECOND_RATIO test left out
+     - core2_sidelobe_ratio_n139
+     - cand.hex, an extra rank 1 candidate at cell 53 of slot 4 beam 9
+     - core2_two_users_n16, core2_merge_load_n16, short_n16, short_n32_two_users, strong_between_beams
+   * - slot flags left out of the two-slot rule
+     - core2_floor_burst_n16, core2_floor_reset_n16
+     - floor.hex, slot 102 (damaged) averaged
+     - short_n16, weight_swap, short_n32_two_users
+   * - grouping only with rank 0 of beams b-1 and b+1
+     - core2_adjacent_second_n32, core2_two_users_n16
+     - reports.hex, beam 5's second candidate at cell 150 reported
+     - short_n16, short_n32_two_users, strong_between_beams
 
 Top-level testbench
 -------------------
