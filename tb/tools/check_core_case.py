@@ -3,10 +3,10 @@
 
 import argparse
 import json
+import math
 import os
 import sys
 from fractions import Fraction
-import math
 
 USER, SLOT = 1, 2
 FLAGS = {"damaged": 1, "replayed": 2, "gap": 4}
@@ -282,14 +282,10 @@ def claim_floor(case, claim):
         if row["used"] != want:
             raise ClaimError("beam %d uses floor %d, own %d, mean %d" % (beam, row["used"], row["floor"], mean))
         distinct += mean != row["floor"]
-    if previous_needed(case, slot, occasion) and distinct == 0:
+    if case.previous_floor(slot, occasion, beams[0]) is not None and distinct == 0:
         raise ClaimError("own floor and mean agree in every beam, so the claim is not seen")
     return "%s floor in %d beams, mean and own differ in %d" % ("two-slot" if averaged else "own",
                                                                len(beams), distinct)
-
-
-def previous_needed(case, slot, occasion):
-    return case.previous_floor(slot, occasion, 0) is not None
 
 
 def claim_previous_floor(case, claim):
