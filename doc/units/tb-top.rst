@@ -268,6 +268,8 @@ runs that compare the stage files.
      - a 15 dB user, then a 3 dB user in the same beam in the next slot with the two-slot floor on, both reported (review R14)
    * - core2_merge_load_n16
      - 64 candidates and 64 users in each of six occasions, the merge's worst case against its window (review R16)
+   * - core2_manual_rules_n64
+     - DELAY_RULES window 3 and guard 7 and FLOOR_CTRL shift 5 set by hand: local maxima at distances 7 and 8, adjacent-beam users 3 and 4 cells apart
    * - core2_floor_burst_n16
      - two-slot floor after the first slot, a damaged slot, a skipped slot (252 bins), missed slots and a bin-count change
    * - core2_floor_switch_n16
