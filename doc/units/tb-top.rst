@@ -804,6 +804,10 @@ Results
      - 5 cases, 4 tests each, all passed; every stage file equal to the model (short_n16: 6,144 correlator, 3,072 lane, 49,152 IFFT and profile lines, 116 candidates, 100 records)
    * - ``make tb-core TBTOP_ICARUS=1``
      - short_n16 also passes in Icarus (135 s)
+   * - ``make tb-core`` with the 13 core2 cases and the five old ones in ``TBTOP_CORE_CASES``, then ``make tb-core-full``, on the changed profile, peak search and merge RTL
+     - 19 cases, 95 tests passed, 0 failed in 3 minutes 37 seconds including the build. Every stage file equal to the model in every case (core2_merge_load_n16: 6,144 correlator, 3,072 lane, 49,152 IFFT and profile, 192 floor lines, 384 candidates, 387 records). The longest merge is 13,181 cycles of 16,383 in core2_merge_load_n16 (64 candidates and 64 users in each of six occasions) and at most 9,579 cycles elsewhere. Every claim of the 13 cases holds.
+   * - Icarus runs of core2_floor_reset_n16, core2_merge_load_n16, core2_two_users_n16, core2_floor_burst_n16 and core2_wrap_n64
+     - all passed (269, 132, 82, 442 and 57 s). The first four ran before the last update of the peak search and merge RTL, and the other core2 cases were not run in Icarus.
    * - ``make tb-core-full``
      - full_n251 passes with every stall setting (32,128 correlator lines, 34 candidates, 4 records)
    * - ``make tb-top-short`` on the first complete top level
