@@ -34,9 +34,12 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    with open(os.path.join(args.model, "scenario.json")) as handle:
-        scenario = json.load(handle)
-    replayed = replay_slots(os.path.join(args.model, "replay.hex"))
+    try:
+        with open(os.path.join(args.model, "scenario.json")) as handle:
+            scenario = json.load(handle)
+        replayed = replay_slots(os.path.join(args.model, "replay.hex"))
+    except (OSError, ValueError) as error:
+        raise SystemExit("core_resets: FAIL %s" % error)
 
     # match the stored slots to the replay stream
     capture = capture_per_slot(scenario)
