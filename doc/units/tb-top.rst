@@ -366,6 +366,14 @@ names the cases that were run on the same copy and passed.
      - core2_adjacent_second_n32, core2_two_users_n16
      - reports.hex, beam 5's second candidate at cell 150 reported
      - short_n16, short_n32_two_users, strong_between_beams
+   * - bank_done with the other bank's index
+     - merge bookkeeping of the testbench in short_n16
+     - ``candidate on a profile bank with no open occasion``, then an assertion in core_profile
+     - none run
+   * - USER record slot number 5 too high
+     - merge bookkeeping of the testbench in short_n16
+     - ``USER record of slot 5 occasion 0 with no occasion started``
+     - none run
 
 Top-level testbench
 -------------------
