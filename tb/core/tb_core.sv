@@ -232,7 +232,7 @@ module tb_core;
 
   // Merge time per occasion. The merge of occasion k must end by cycle 16,383
   // after occasion k starts, when occasion k+2 takes its profile bank at N = 16.
-  // Its end is the later of bank_done and its last record word; the limit holds
+  // Its end is the later of bank_done and its last record word. The limit holds
   // with the record port always ready, so it is only checked without report stalls.
   localparam longint MERGE_LIMIT = 16383;
   localparam int MERGES = 1024;
