@@ -735,38 +735,58 @@ their names.
 Resources and timing
 --------------------
 
-Out of context on the LFE5U-85F-8 at 67 MHz (make coreback-ooc, seeds 1 and 2,
-see runs/ooc-coreback.md for the attempts):
+Out of context on the LFE5U-85F-8 at 67 MHz (make coreback-ooc, seeds 1 and 2),
+with the changed peak search, floor and power shift and the release 1.0 merge
+(runs/ooc-coreback.md has release 1.0's attempts):
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
-     - Used
+     - Release 1.0
+     - Changed
      - Where
    * - TRELLIS_COMB
      - 7,251
+     - 8,140
      - LUT4 and carry cells
    * - TRELLIS_FF
      - 4,848
+     - 5,352
      - 1,116 in the register delay lines
    * - DP16KD
      - 32
-     - 24 profile, 3 IFFT delay, 3 twiddle ROM, 2 candidate store
+     - 33
+     - 24 profile, 1 floor store, 3 IFFT delay, 3 twiddle ROM, 2 candidate store
    * - MULT18X18D
      - 18
-     - 12 twiddle, 2 power, 2 threshold, 2 sidelobe product
-   * - Fmax
-     - 98.4 and 104.3 MHz
-     - seeds 1 and 2
+     - 18
+     - 12 twiddle, 2 power, 2 floor and threshold products, 2 sidelobe product
+   * - Fmax, seed 1
+     - 98.4 MHz
+     - 96.36 MHz
+     -
+   * - Fmax, seed 2
+     - 104.3 MHz
+     - 99.30 MHz
+     -
+
+On both seeds the worst path is still the stage 0 BF II loop of the IFFT, from
+the feedback flop to the block RAM's data input (10.38 and 10.07 ns, 3.7 ns of
+logic). The first RTL of the change gave 96.70 and 96.85 MHz with the same
+worst path. Placed alone at 67 MHz on seed 1, u_profile reaches 115.74 MHz.
+Its worst path runs from the scan's cell register through the guard distance
+and the carry chain of the second-candidate comparison into have2 (8.64 ns,
+3.90 ns of logic, 4.74 ns of routing). Hold was not checked, as nextpnr-ecp5
+reports setup only.
 
 Verification
 ------------
 
 make coreback-lint runs Verilator -Wall (clean), Icarus and Yosys read_slang on
 the unit. The official tests are the core testbench (make tb-core), which
-compares the stage dumps and records with the model. Its five cases and the
-full-size case at N = 251 (make tb-core-full) passed with this unit in place,
+compares the stage dumps and records with the model. In release 1.0 its five
+cases and the full-size case at N = 251 (make tb-core-full) passed,
 each without stalls, with stalls and with heavy stalls. During development the
 unit was also run alone against the model's data path functions, with the
 drain latency at 1, 3, 5, 12, 37 and 200 cycles, rec_ready high from 5 % to
@@ -804,7 +824,15 @@ per beam and compares within one cell. Every other stage file must match.
        candidates at cell 0 or 255, 184 averaged floors); reports differ
 
 The core2 cases were run from the core testbench's own branch, before they
-were part of this one. Faults planted one at a time in a copy of the RTL were
+were part of this one. A copy of that branch, which already holds the merge
+with two candidates per beam, was also run with this RTL of the peak search,
+floor and power shift in place. There all 17 cases (the five above and twelve
+core2 cases, among them skipped, damaged and missed slots, clk_core resets
+between slots, a weight-set change and averaging off) passed without stalls,
+with stalls and with heavy stalls, reports included, and the 64-candidate
+merge ended at cycle 13,178 of 16,383. Two further scenarios written only for
+that run, with manual W 2, G 6, s 3 and averaging off, and with manual W 1,
+G 40 and s 0, matched on every file too. Faults planted one at a time in a copy of the RTL were
 caught by the stage files:
 
 .. list-table:: Planted faults
@@ -838,8 +866,8 @@ The registers were checked with a throwaway Icarus bench of core_regs alone
 (reset values, a DELAY_RULES write taken, three refused, the next accepted
 write clearing bit 31, FLOOR_CTRL and SECOND_RATIO fields), which failed when
 the guard test was planted out of the refusal rule. That bench is not part of
-the repository. No case runs the manual delay rules or a manual power shift
-through the core testbench yet.
+the repository. No case in the repository runs the manual delay rules or a manual power
+shift through the core testbench yet.
 
 Decisions for the specification
 -------------------------------
