@@ -815,7 +815,7 @@ Results
    * - ``make tb-core`` with the 13 core2 cases and the five old ones in ``TBTOP_CORE_CASES``, then ``make tb-core-full``, on the changed profile, peak search and merge RTL
      - 19 cases, 95 tests passed, 0 failed in about 3.5 minutes including the build, in two runs on the same RTL. Every stage file equal to the model in every case (core2_merge_load_n16: 6,144 correlator, 3,072 lane, 49,152 IFFT and profile, 192 floor lines, 384 candidates, 387 records). The longest merge is 13,181 cycles of 16,383 in core2_merge_load_n16 (64 candidates and 64 users in each of six occasions) and at most 9,579 cycles elsewhere. Every claim of the 13 cases holds.
    * - Icarus runs (``core_<case>_icarus``) of the core2 cases on the final RTL
-     - 8 passed: core2_floor_reset_n16 (261 s), core2_merge_load_n16 (107 s), core2_adjacent_second_n32 (63 s), core2_strong_then_weak_n16 (74 s), core2_floor_weights_n16 (160 s), core2_manual_rules_n64 (81 s), core2_floor_off_n16 (158 s), core2_sidelobe_ratio_n139 (79 s). core2_two_users_n16 (82 s), core2_floor_burst_n16 (442 s) and core2_wrap_n64 (57 s) passed on an earlier version of the peak search and merge RTL. core2_floor_switch_n16 and core2_guard_edge_n251 were not run in Icarus.
+     - 9 passed: core2_floor_reset_n16 (261 s), core2_merge_load_n16 (107 s), core2_adjacent_second_n32 (63 s), core2_strong_then_weak_n16 (74 s), core2_floor_weights_n16 (160 s), core2_manual_rules_n64 (81 s), core2_floor_off_n16 (158 s), core2_sidelobe_ratio_n139 (79 s), core2_wrap_n64 (57 s). core2_two_users_n16 (82 s) and core2_floor_burst_n16 (442 s) passed on an earlier version of the peak search and merge RTL. core2_floor_switch_n16 and core2_guard_edge_n251 were not run in Icarus.
    * - ``make tb-core-full``
      - full_n251 passes with every stall setting (32,128 correlator lines, 34 candidates, 4 records)
    * - ``make tb-top-short`` on the first complete top level
