@@ -24,7 +24,8 @@ tb-models:
 TBTOP_CORE_SRCS = rtl/core/prach_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
                   $(filter-out rtl/core/prach_pkg.sv,$(sort $(wildcard rtl/core/*.sv)))
 
-TBTOP_CORE_CASES := short_n16 weight_swap short_n32_two_users strong_between_beams noise_only_n16
+TBTOP_CORE_CASES := short_n16 weight_swap short_n32_two_users strong_between_beams noise_only_n16 \
+                    $(basename $(notdir $(sort $(wildcard tests/cases/core2_*.json))))
 
 .PHONY: tb-core tb-core-full
 
