@@ -154,7 +154,7 @@ def test_local_maximum_strict_left_non_strict_right():
     assert maxima_of(cells_with({50: 7, 51: 7})) == [50]
     assert maxima_of(cells_with({50: 7, 51: 7, 52: 7})) == [50]
     assert maxima_of(cells_with({49: 5, 50: 7, 51: 7, 52: 3})) == [50]
-    assert maxima_of(cells_with({49: 7, 50: 7, 51: 9})) == [51]
+    assert maxima_of(cells_with({49: 7, 50: 7, 51: 9})) == [49, 51]
     assert maxima_of(cells_with({49: 9, 50: 7, 51: 7})) == [49]
 
 
