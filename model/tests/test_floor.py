@@ -672,3 +672,33 @@ def test_run_average_off_reports_own_floor():
     averaged = user_records(model_run.run(two_slot_case())["records"], 7, BEAM, DELAY)
     assert len(alone) == 1 and len(averaged) == 1
     assert (alone[0][3] & 0xFFFFFF) < (averaged[0][3] & 0xFFFFFF)
+
+
+def averaged_per_slot(output):
+    return [[bool(result["averaged"]) for result in entry["occasions"]] for entry in output["results"]]
+
+
+def test_run_core_reset_before_a_slot():
+    scenario = two_slot_case()
+    scenario["slots"].append({"slot": 8, "bins": 64})
+    assert averaged_per_slot(model_run.run(scenario)) == [[False, False], [True, True], [True, True]]
+    scenario["slots"][1]["core_reset_before"] = True
+    output = model_run.run(scenario)
+    assert averaged_per_slot(output) == [[False, False], [False, False], [True, True]]
+    assert len(user_records(output["records"], 7, BEAM, DELAY)) == 1
+
+
+def test_run_skipped_slot_breaks_the_ring_sequence():
+    scenario = two_slot_case()
+    scenario["slots"] = [scenario["slots"][0], {"slot": 7, "bins": 252}, dict(scenario["slots"][1], slot=8),
+                         {"slot": 9, "bins": 64}]
+    output = model_run.run(scenario)
+    slot_records = [words for words in output["records"] if words[0] >> 28 == 2]
+    assert [words[0] & 0xFFF for words in slot_records] == [6, 7, 8, 9]
+    assert [(words[1] >> 16) & 0x1FF for words in slot_records] == [0, 1, 2, 3]
+    assert [(words[0] >> 24) & 0xF for words in slot_records] == [0, DAMAGED, 0, 0]
+    assert slot_records[1][1] & 0xFFFF == 0 and slot_records[1][3] & 0xFFFF == 0
+    assert not any(words[0] >> 28 == 1 and words[0] & 0xFFF == 7 for words in output["records"])
+    averaged = [flags for flags in averaged_per_slot(output) if flags]
+    assert averaged == [[False, False], [False, False], [True, True]]
+    assert len(user_records(output["records"], 8, BEAM, DELAY)) == 1
