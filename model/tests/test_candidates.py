@@ -123,6 +123,7 @@ def test_circular_distance():
     assert dp.circular_distance(0, 255) == 1 and dp.circular_distance(255, 0) == 1
     assert dp.circular_distance(0, 128) == 128 and dp.circular_distance(10, 200) == 66
     assert dp.circular_distance(7, 7) == 0
+    assert isinstance(dp.circular_distance(3, 250), int)
     cells = np.arange(256)
     assert np.array_equal(dp.circular_distance(cells, 3), [distance(n, 3) for n in range(256)])
 
@@ -494,8 +495,8 @@ def test_sixty_four_candidates_and_users():
 
     # The SLOT record counts hold 64
     descriptor = dp.occasion_descriptor(12, 0, 0, 0, 3, 251, 0, 0)
-    words = dp.slot_record(descriptor, [len(users), len(users)], [len(result), len(result)])
-    assert words[1] & 0xFFFF == 64 << 8 | 64 and words[3] & 0xFFFF == 64 << 8 | 64
+    words = dp.slot_record(descriptor, [len(users), len(users) - 1], [len(result) - 3, len(result)])
+    assert words[1] & 0xFFFF == 64 << 8 | 63 and words[3] & 0xFFFF == 61 << 8 | 64
 
 
 def test_window_four_groups_across_two_cells():
@@ -514,13 +515,13 @@ def test_window_four_groups_across_two_cells():
 def test_user_record_rank_and_floor():
     descriptor = dp.occasion_descriptor(77, 1, 4, 3, 12, 139, 0, 0)
     for rank in (0, 1):
-        user = {"beam": 31, "rank": rank, "cell": 200, "p0": 0xFEDCBA, "angle": 31 * 256, "delay": 65531,
+        user = {"beam": 31, "rank": rank, "cell": 201, "p0": 0xFEDCBB, "angle": 31 * 256 - 77, "delay": 65531,
                 "pm": 0, "pp": 0, "floor": REPORTED_MAX}
         w0, w1, w2, w3 = dp.user_record(descriptor, user, REPORTED_MAX)
         assert w0 == 1 << 28 | 4 << 24 | 3 << 20 | 1 << 19 | rank << 18 | 77
-        assert w1 == (31 * 256) << 16 | 65531
-        assert w2 == 31 << 24 | 0xFEDCBA
-        assert w3 == 200 << 24 | REPORTED_MAX
+        assert w1 == (31 * 256 - 77) << 16 | 65531
+        assert w2 == 31 << 24 | 0xFEDCBB
+        assert w3 == 201 << 24 | REPORTED_MAX
 
 
 def test_slot_record_keeps_bit_18_clear():
