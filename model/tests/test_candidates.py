@@ -9,7 +9,7 @@ REPORTED_MAX = 2 ** 24 - 1
 FLOOR_MAX = 2 ** 28 - 1
 
 
-# Reference rules, written from the specification
+# Reference rules
 
 def distance(n, m):
     return min((n - m) % 256, (m - n) % 256)

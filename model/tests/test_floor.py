@@ -19,7 +19,7 @@ REPORTED_MAX = 2 ** 24 - 1
 DAMAGED, REPLAYED, GAP = 1, 2, 4
 
 
-# Reference rules, written from the specification
+# Reference rules
 
 def distance(n, m):
     return min((n - m) % 256, (m - n) % 256)
@@ -417,7 +417,7 @@ def test_slot_number_one_or_two_ahead(tag_slot, number, expected):
 
 
 def test_skipped_slot_breaks_the_ring_sequence():
-    # The skipped slot takes ring entry 9 but is never drained, so it never reaches the store
+    # The skipped slot takes ring entry 9 and is not drained, so the store does not see it
     store = dp.FloorStore()
     slot(store, descriptor(500, 8), floors(1))
     assert slot(store, descriptor(502, 10), floors(2))[0] is False
