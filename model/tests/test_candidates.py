@@ -596,3 +596,45 @@ def test_release_settings_through_an_occasion():
         # Release 1.0's floor took every cell and truncated, so the beams with users differ from it
         release_floor = 16 * (profile.sum(axis=-1) >> 8)
         assert np.sum(result["own_floor"] != release_floor) >= 3
+
+
+# Whole occasions
+
+def occasion_samples(bins, nzc, users, seed):
+    rng = np.random.default_rng(seed)
+    k = np.arange(bins)
+    antenna = np.arange(64)
+    reference = np.exp(-1j * np.pi * 7 * k * (k + 1) / nzc)
+    value = 26.0 * (rng.standard_normal((64, bins)) + 1j * rng.standard_normal((64, bins)))
+    for amplitude, direction, delay in users:
+        value += amplitude * np.outer(np.exp(1j * np.pi * antenna * direction),
+                                      reference * np.exp(-2j * np.pi * k * delay / 256))
+    return (np.clip(np.floor(value.real + 0.5), -2048, 2047).astype(np.int64),
+            np.clip(np.floor(value.imag + 0.5), -2048, 2047).astype(np.int64))
+
+
+@pytest.mark.parametrize("bins, nzc, window, guard", [(16, 17, 4, 16), (24, 29, 3, 11), (40, 41, 2, 6)])
+def test_occasion_candidates_and_users_follow_length(bins, nzc, window, guard):
+    # Place two users in beam 8 more than the guard apart, and two in beams 20 and 21 two cells apart
+    users = [(60.0, -0.25, 40.0), (30.0, -0.25, 40.0 + guard + 6), (45.0, 4 / 32, 150.0), (35.0, 5 / 32, 152.0)]
+    samples_i, samples_q = occasion_samples(bins, nzc, users, bins)
+    # Keep THRESHOLD low, because the second user's own lobe is part of the floor and N = 16 leaves little room
+    values = {"threshold": 2000, "sidelobe_ratio": 251, "second_ratio": 12, "delay_manual": False,
+              "delay_window": 1, "second_guard": 2, "floor_average": True, "shift_manual": False,
+              "power_shift": 8}
+    wr, wi = dp.weight_set()
+    descriptor = dp.occasion_descriptor(3, 0, 0, 0, 3, bins, 0, 0)
+    result = dp.process_occasion(samples_i, samples_q, 7, nzc, wr, wi, values, descriptor, dp.FloorStore())
+    assert (result["window"], result["guard"]) == (window, guard)
+
+    profile = result["profile"]
+    floor = np.minimum(result["floor_used"], REPORTED_MAX)
+    expected = reference_candidates(profile, result["threshold"], guard, 12, floor)
+    assert result["candidates"] == expected
+    assert (8, 1) in beams_of(expected)
+    reported = reference_merge(expected, 251, window)
+    assert beams_of(reported) != beams_of(reference_merge(expected, 251, 1))
+    assert [(u["beam"], u["rank"], u["cell"]) for u in result["users"]] == [
+        (c["beam"], c["rank"], c["cell"]) for c in reported]
+    for user in result["users"]:
+        assert (user["angle"], user["delay"]) == reference_position(user, profile)

@@ -602,7 +602,7 @@ def test_reported_floor_saturates_but_threshold_does_not():
         assert words[3] & 0xFFFFFF == REPORTED_MAX
 
 
-def test_profile_uses_automatic_shift():
+def test_occasion_uses_automatic_settings():
     # Compare with the mean cell power at sigma 26 of the gain plan table
     for bins, nzc, mean_power in ((16, 17, 10.0), (64, 67, 10.0), (139, 139, 10.9), (251, 251, 9.8)):
         store = dp.FloorStore()
@@ -612,6 +612,7 @@ def test_profile_uses_automatic_shift():
                                      descriptor(0, 0, bins=bins), store)
         shift = reference_shift(bins)
         assert result["shift"] == shift
+        assert (result["window"], result["guard"]) == (reference_window(bins), reference_guard(bins))
         x_re, x_im = result["x_re"], result["x_im"]
         expected = np.minimum((x_re * x_re + x_im * x_im + (1 << (shift - 1))) >> shift, REPORTED_MAX)
         assert np.array_equal(result["profile"], expected)
