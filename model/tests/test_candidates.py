@@ -44,6 +44,13 @@ def reference_candidates(profile, threshold, guard, second_ratio, floor):
     return candidates
 
 
+def reference_floor_of(cells, guard):
+    first = max(range(256), key=lambda n: (cells[n], -n))
+    kept = [int(cells[n]) for n in range(256) if distance(n, first) > guard]
+    reciprocal = (2 ** 20 + len(kept) // 2) // len(kept)
+    return min((sum(kept) * reciprocal + 2 ** 15) >> 16, FLOOR_MAX)
+
+
 def reference_merge(candidates, ratio, window):
     def near(c, d):
         return distance(c["cell"], d["cell"]) <= window
@@ -638,3 +645,23 @@ def test_occasion_candidates_and_users_follow_length(bins, nzc, window, guard):
         (c["beam"], c["rank"], c["cell"]) for c in reported]
     for user in result["users"]:
         assert (user["angle"], user["delay"]) == reference_position(user, profile)
+
+
+def test_occasion_guard_reaches_search():
+    # Set a guard of 20 cells by hand, which covers the first delay sidelobes of a strong user at N = 64
+    samples_i, samples_q = occasion_samples(64, 67, [(80.0, -0.25, 40.3), (80.0, 0.25, 170.0)], 64)
+    values = {"threshold": 2000, "sidelobe_ratio": 251, "second_ratio": 30, "delay_manual": True,
+              "delay_window": 2, "second_guard": 20, "floor_average": True, "shift_manual": False,
+              "power_shift": 8}
+    wr, wi = dp.weight_set()
+    descriptor = dp.occasion_descriptor(3, 0, 0, 0, 3, 64, 0, 0)
+    result = dp.process_occasion(samples_i, samples_q, 7, 67, wr, wi, values, descriptor, dp.FloorStore())
+    assert (result["window"], result["guard"]) == (2, 20)
+
+    profile = result["profile"]
+    floor = np.minimum(result["floor_used"], REPORTED_MAX)
+    expected = reference_candidates(profile, result["threshold"], 20, 30, floor)
+    assert result["candidates"] == expected
+    assert expected != reference_candidates(profile, result["threshold"], 2, 30, floor)
+    assert np.array_equal(result["own_floor"],
+                          [reference_floor_of(profile[beam], 20) for beam in range(32)])
