@@ -703,3 +703,13 @@ def test_run_skipped_slot_breaks_the_ring_sequence():
     averaged = [flags for flags in averaged_per_slot(output) if flags]
     assert averaged == [[False, False], [False, False], [True, True]]
     assert len(user_records(output["records"], 8, BEAM, DELAY)) == 1
+
+
+def test_run_burst_then_streaming_averages_across_the_change():
+    scenario = two_slot_case()
+    scenario["slots"] += [{"slot": number, "bins": 64} for number in (8, 9, 10, 11, 12)]
+    scenario["capture_schedule"] = [{"from_slot": 9, "capture": "streaming"}]
+    output = model_run.run(scenario)
+    assert [entry["slot"]["slot"] for entry in output["results"]] == [6, 7, 8, 10, 12]
+    assert [entry["slot"]["ring"] for entry in output["results"]] == [0, 1, 2, 3, 4]
+    assert averaged_per_slot(output) == [[False, False]] + [[True, True]] * 4
