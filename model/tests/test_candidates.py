@@ -85,7 +85,7 @@ def reference_position(candidate, profile):
     return (256 * beam + frac_angle) & 0xFFFF, (256 * cell + frac_delay) % 65536
 
 
-def release_candidates(profile, threshold, floor):
+def release_candidates(profile, threshold):
     """One candidate per beam, its strongest cell, as in release 1.0."""
     result = []
     for beam in range(32):
@@ -560,11 +560,11 @@ def test_release_rules_on_random_profiles():
         threshold = rng.integers(0, 40000, 32)
         floor = rng.integers(0, 2 ** 24, 32)
         result = search(profile, threshold, 2, 0, floor)
-        assert [(c["beam"], c["cell"]) for c in result] == release_candidates(profile, threshold, floor), trial
+        assert [(c["beam"], c["cell"]) for c in result] == release_candidates(profile, threshold), trial
         assert all(c["rank"] == 0 for c in result)
         users = dp.beam_merge(result, profile, 251, 1)
         expected = release_merge([(beam, cell, int(profile[beam, cell]))
-                                  for beam, cell in release_candidates(profile, threshold, floor)], 251)
+                                  for beam, cell in release_candidates(profile, threshold)], 251)
         assert [(u["beam"], u["cell"]) for u in users] == [(beam, cell) for beam, cell, _ in expected], trial
 
 
@@ -594,7 +594,7 @@ def test_release_settings_through_an_occasion():
         threshold = result["threshold"]
         assert not result["averaged"]
         assert np.array_equal(result["floor_used"], result["own_floor"])
-        expected = release_candidates(profile, threshold, result["floor_used"])
+        expected = release_candidates(profile, threshold)
         assert [(c["beam"], c["cell"]) for c in result["candidates"]] == expected
         merged = release_merge([(beam, cell, int(profile[beam, cell])) for beam, cell in expected], 251)
         assert [(u["beam"], u["cell"]) for u in result["users"]] == [(beam, cell) for beam, cell, _ in merged]
@@ -625,6 +625,7 @@ def test_occasion_candidates_and_users_follow_length(bins, nzc, window, guard):
     # Place two users in beam 8 more than the guard apart, and two in beams 20 and 21 two cells apart
     users = [(60.0, -0.25, 40.0), (30.0, -0.25, 40.0 + guard + 6), (45.0, 4 / 32, 150.0), (35.0, 5 / 32, 152.0)]
     samples_i, samples_q = occasion_samples(bins, nzc, users, bins)
+
     # Keep THRESHOLD low, because the second user's own lobe is part of the floor and N = 16 leaves little room
     values = {"threshold": 2000, "sidelobe_ratio": 251, "second_ratio": 12, "delay_manual": False,
               "delay_window": 1, "second_guard": 2, "floor_average": True, "shift_manual": False,
