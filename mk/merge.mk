@@ -10,7 +10,7 @@ MERGE_OOC_SEEDS ?= 1 2
 # runs of the bench: case, seed, rec_ready percentage, candidate jitter, budget checked
 MERGE_RUNS ?= random:1:100:0:budget random:2:60:1:- random:3:10:1:- \
               ties:4:100:0:budget ties:5:35:1:- wrap:6:100:1:budget \
-              window_edge:7:100:0:budget window_edge:8:50:1:- \
+              window_edge:7:100:0:budget window_edge:8:50:1:- suppress:15:100:0:budget suppress:16:40:1:- \
               worst:9:100:0:budget worst:10:25:1:- pairing:11:100:0:budget pairing:12:20:1:- \
               table_clear:13:100:0:budget table_clear:14:100:1:-
 
@@ -23,7 +23,9 @@ MERGE_FAULTS := \
     'rtl/core/core_merge_frac.sv|s/else if (result\[7\])/else if (result[7] \&\& result[6])/' \
     'rtl/core/core_merge_frac.sv|s/flat     <= zero || den <= 27.sd0;/flat     <= zero || den < 27'"'"'sd0;/' \
     'rtl/core/core_merge.sv|s/          if (!cand_valid) begin/          if (1) begin/' \
-    'rtl/core/core_merge.sv|s/        table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power);/        begin table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power); store_rd_en = table_wr; store_rd_addr = {1'"'"'b1, self_cell}; end/'
+    'rtl/core/core_merge.sv|s/        table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power);/        begin table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power); store_rd_en = table_wr; store_rd_addr = {1'"'"'b1, self_cell}; end/' \
+    'rtl/core/core_merge.sv|s/if (!survive\[entry\] || !rd_report) begin/if (!survive[entry]) begin/' \
+    'rtl/core/core_merge.sv|s/n_cands    <= n_cands + {7.d0, rd_report};/n_cands    <= n_cands + 8'"'"'d1;/'
 
 .PHONY: merge-lint tb-merge tb-merge-frac tb-merge-icarus tb-merge-plant merge-units merge-ooc
 
@@ -87,7 +89,7 @@ tb-merge-frac:
 # four-state runs: an unknown record word differs from the model's
 tb-merge-icarus:
 	@$(MAKE) --no-print-directory tb-merge MERGE_SIM=icarus MERGE_RUN_DIR=$(MERGE_BUILD)/icarus \
-	    MERGE_RUNS="random:1:70:1:- worst:9:100:0:budget table_clear:13:100:0:budget pairing:12:20:1:-"
+	    MERGE_RUNS="random:1:70:1:- worst:9:100:0:budget table_clear:13:100:0:budget pairing:12:20:1:- suppress:16:40:1:-"
 
 # each planted fault must make at least one run fail
 tb-merge-plant:

@@ -434,6 +434,7 @@ module core_back (
   logic        cand_bank;
   logic [4:0]  cand_beam;
   logic        cand_rank;
+  logic        cand_report;
   logic [7:0]  cand_cell;
   logic [23:0] cand_p0;
   logic [23:0] cand_floor;
@@ -474,6 +475,7 @@ module core_back (
     .cand_bank          (cand_bank),
     .cand_beam          (cand_beam),
     .cand_rank          (cand_rank),
+    .cand_report        (cand_report),
     .cand_cell          (cand_cell),
     .cand_pm            (),
     .cand_p0            (cand_p0),
@@ -495,6 +497,7 @@ module core_back (
     .cand_bank      (cand_bank),
     .cand_beam      (cand_beam),
     .cand_rank      (cand_rank),
+    .cand_report    (cand_report),
     .cand_cell      (cand_cell),
     .cand_p0        (cand_p0),
     .cand_floor     (cand_floor),

@@ -9,6 +9,7 @@ module core_merge (
   input  logic        cand_bank,
   input  logic [4:0]  cand_beam,
   input  logic        cand_rank,
+  input  logic        cand_report,
   input  logic [7:0]  cand_cell,
   input  logic [23:0] cand_p0,
   input  logic [23:0] cand_floor,
@@ -57,26 +58,28 @@ module core_merge (
   // Store: candidates at {00, bank, beam, rank}, cell table at {1, cell}
   logic        store_wr_en;
   logic [8:0]  store_wr_addr;
-  logic [55:0] store_wr_data;
+  logic [56:0] store_wr_data;
   logic        store_rd_en;
   logic [8:0]  store_rd_addr;
-  logic [55:0] store_rd_data;
+  logic [56:0] store_rd_data;
   logic        table_wr;
   logic [7:0]  table_wr_cell;
   logic [6:0]  table_wr_word;
   logic [7:0]  rd_cell;
   logic [23:0] rd_power, rd_floor;
+  logic        rd_report;
   logic        rd_valid;
   logic [5:0]  rd_index;
 
   // Candidate writes never wait, so a table write waits for a free cycle.
   assign store_wr_en   = cand_valid || table_wr;
   assign store_wr_addr = cand_valid ? {2'b00, cand_bank, cand_beam, cand_rank} : {1'b1, table_wr_cell};
-  assign store_wr_data = {cand_cell, cand_p0, cand_floor[23:7], cand_valid ? cand_floor[6:0] : table_wr_word};
+  assign store_wr_data = {cand_report, cand_cell, cand_p0, cand_floor[23:7],
+                          cand_valid ? cand_floor[6:0] : table_wr_word};
 
   // The merge reads only its own bank and the table, and the peak search
   // writes only the other bank, so no read meets a write of its address.
-  lib_ram_1clk #(.W(56), .AW(9), .READ_OLD(1'b0)) u_store (
+  lib_ram_1clk #(.W(57), .AW(9), .READ_OLD(1'b0)) u_store (
     .clk     (clk),
     .wr_en   (store_wr_en),
     .wr_addr (store_wr_addr),
@@ -94,7 +97,7 @@ module core_merge (
   end
 `endif
 
-  assign {rd_cell, rd_power, rd_floor} = store_rd_data;
+  assign {rd_report, rd_cell, rd_power, rd_floor} = store_rd_data;
   assign rd_valid = store_rd_data[6];
   assign rd_index = store_rd_data[5:0];
 
@@ -241,7 +244,7 @@ module core_merge (
         store_rd_addr = {2'b00, bank, rd_index};
       end
       S_GROUP_NEXT:
-        store_rd_en = !past_end && survive[entry];
+        store_rd_en = !past_end && cands[entry];
       S_GROUP_READ: begin
         store_rd_en   = step != 4'd4;
         store_rd_addr = {2'b00, bank, neighbour};
@@ -441,25 +444,27 @@ module core_merge (
           if (past_end) begin
             state <= S_END;
           end else if (cands[entry]) begin
-            n_cands <= n_cands + 8'd1;
-            if (survive[entry]) begin
-              step              <= '0;
-              beaten            <= 1'b0;
-              neighbour_pending <= 1'b0;
-              state             <= S_GROUP_READ;
-            end else begin
-              index <= index + 7'd1;
-            end
+            step              <= '0;
+            beaten            <= 1'b0;
+            neighbour_pending <= 1'b0;
+            state             <= S_GROUP_READ;
           end else begin
             index <= index + 7'd1;
           end
         end
 
+        // Count the entry from its own word. A suppressor is only a neighbour
+        // of others, so its own test is skipped like that of a dropped entry.
         S_GROUP_READ: begin
           if (step == 4'd0) begin
             self_cell  <= rd_cell;
             self_power <= rd_power;
             self_floor <= rd_floor;
+            n_cands    <= n_cands + {7'd0, rd_report};
+            if (!survive[entry] || !rd_report) begin
+              index <= index + 7'd1;
+              state <= S_GROUP_NEXT;
+            end
           end else if (neighbour_pending && near
                        && (neighbour_left ? rd_power >= self_power : rd_power > self_power)) begin
             beaten <= 1'b1;

@@ -41,6 +41,7 @@ module core_peak (
   output logic        cand_bank,
   output logic [4:0]  cand_beam,
   output logic        cand_rank,
+  output logic        cand_report,
   output logic [7:0]  cand_cell,
   output logic [23:0] cand_pm,
   output logic [23:0] cand_p0,
@@ -304,7 +305,7 @@ module core_peak (
   logic [27:0] used_next;
   logic [27:0] threshold;
   logic        ratio_ok;
-  logic        pass1, pass2;
+  logic        pass1, keep2;
   logic        store_rd;
   logic        store_wr;
   logic [27:0] previous;
@@ -378,7 +379,7 @@ module core_peak (
       mul_b     <= '0;
       used      <= '0;
       ratio_ok  <= 1'b0;
-      pass2     <= 1'b0;
+      keep2     <= 1'b0;
     end else begin
       step <= {step[8:0], tail_first};
 
@@ -417,9 +418,10 @@ module core_peak (
         ratio_ok <= (|product[39:24]) || product[23:0] >= end_p1;
       end
 
+      // A second maximum that fails only the ratio test still goes to the
+      // merge, as a suppressor with its report bit clear.
       if (step[7])
-        pass2 <= end_second_ratio != 16'd0 && pass1 && end_have2
-              && end_p2 > threshold[27:4] && ratio_ok;
+        keep2 <= end_second_ratio != 16'd0 && pass1 && end_have2 && end_p2 > threshold[27:4];
     end
   end
 
@@ -439,6 +441,7 @@ module core_peak (
       cand_bank       <= 1'b0;
       cand_beam       <= '0;
       cand_rank       <= 1'b0;
+      cand_report     <= 1'b0;
       cand_cell       <= '0;
       cand_pm         <= '0;
       cand_p0         <= '0;
@@ -455,21 +458,23 @@ module core_peak (
         floor_threshold <= threshold;
       end
 
-      cand_valid <= (step[7] && pass1) || (step[8] && pass2);
+      cand_valid <= (step[7] && pass1) || (step[8] && keep2);
       if (step[7]) begin
-        cand_bank  <= end_bank;
-        cand_beam  <= end_beam;
-        cand_rank  <= 1'b0;
-        cand_cell  <= end_n1;
-        cand_pm    <= end_pm1;
-        cand_p0    <= end_p1;
-        cand_pp    <= end_pp1;
+        cand_bank   <= end_bank;
+        cand_beam   <= end_beam;
+        cand_rank   <= 1'b0;
+        cand_report <= 1'b1;
+        cand_cell   <= end_n1;
+        cand_pm     <= end_pm1;
+        cand_p0     <= end_p1;
+        cand_pp     <= end_pp1;
       end else if (step[8]) begin
-        cand_rank <= 1'b1;
-        cand_cell <= end_n2;
-        cand_pm   <= end_pm2;
-        cand_p0   <= end_p2;
-        cand_pp   <= end_pp2;
+        cand_rank   <= 1'b1;
+        cand_report <= ratio_ok;
+        cand_cell   <= end_n2;
+        cand_pm     <= end_pm2;
+        cand_p0     <= end_p2;
+        cand_pp     <= end_pp2;
       end
 
       peak_done      <= step[9] && end_beam == 5'd31;

@@ -16,7 +16,7 @@ CELLS = 256
 PMAX = (1 << 24) - 1
 BUDGET = 16383
 
-CASES = ("random", "ties", "wrap", "window_edge", "worst", "pairing", "table_clear")
+CASES = ("random", "ties", "wrap", "window_edge", "suppress", "worst", "pairing", "table_clear")
 
 
 def fail(message):
@@ -42,8 +42,9 @@ def place(profile, cands):
     return cands
 
 
-def candidate(beam, rank, cell, p0, floor):
-    return {"beam": beam, "rank": rank, "cell": cell % CELLS, "pm": 0, "p0": int(p0), "pp": 0, "floor": int(floor)}
+def candidate(beam, rank, cell, p0, floor, report=True):
+    return {"beam": beam, "rank": rank, "report": report, "cell": cell % CELLS, "pm": 0, "p0": int(p0), "pp": 0,
+            "floor": int(floor)}
 
 
 def random_occasion(rng):
@@ -73,7 +74,7 @@ def random_occasion(rng):
                     continue
                 taken[key] = (spot_cell, spot_power)
                 break
-    cands = [candidate(beam, rank, cell, power, rng.integers(0, 1 << 24))
+    cands = [candidate(beam, rank, cell, power, rng.integers(0, 1 << 24), rank == 0 or rng.random() < 0.6)
              for (beam, rank), (cell, power) in taken.items()]
     cands = place(profile, cands)
     shape_neighbours(rng, profile, cands)
@@ -150,6 +151,21 @@ def crafted(kind, rng, variant):
                   candidate(beam + 9, 0, high, p // 200 + 1, 3),
                   candidate(0, 0, 255, p, 4), candidate(31, 0, 0, p, 5), candidate(30, 0, 1, p // 2, 6)]
         ratio = 50
+    elif kind == "suppress":
+        # a suppressor drops a far beam's weak entry at its delay
+        beam = int(rng.integers(1, 8))
+        q = int(rng.integers(100000, PMAX // 4))
+        cands += [candidate(beam, 0, base + 30, 4 * q, 1), candidate(beam, 1, base, q, 2, False),
+                  candidate(beam + 10, 0, base + window, q // 1000 + 1, 3)]
+        # a suppressor groups away a neighbour beam's candidate, on a tie in odd variants
+        beam += 11
+        share = q if variant % 2 else q // 2
+        cands += [candidate(beam, 0, base + 90, 4 * q, 4), candidate(beam, 1, base + 60, q, 5, False),
+                  candidate(beam + 1, 0, base + 60 + window, share, 6)]
+        # a suppressor that survives and groups nothing
+        beam += 7
+        cands += [candidate(beam, 0, base + 150, 4 * q, 7), candidate(beam, 1, base + 180, q, 8, False)]
+        ratio = 100
     elif kind == "window_edge":
         beam = int(rng.integers(2, 26))
         # a stronger neighbour at exactly W groups, one at W + 1 does not
@@ -199,6 +215,14 @@ def check_crafted(kind, cands, ratio, window, profile):
         fail("a window-edge occasion misses its grouping or its sidelobe drop")
     if kind == "wrap" and grouped == 0:
         fail("a wrap occasion groups nothing across cell 0")
+    if kind == "suppress":
+        # without the suppressors the far and the neighbour entry are reported, and
+        # all three suppressors would be reported as candidates
+        without = dp.beam_merge([c for c in cands if c["report"]], profile, ratio, window)
+        reporting = dp.beam_merge([dict(c, report=True) for c in cands], profile, ratio, window)
+        if len(without) != len(users) + 2 or len(reporting) != len(users) + 3:
+            fail(f"a suppress occasion gives {len(users)} users, {len(without)} without its suppressors and "
+                 f"{len(reporting)} with them reported")
     return users, reported
 
 
@@ -229,7 +253,7 @@ def build_case(name, seed):
     elif name == "worst":
         for _ in range(4):
             add_slot(lambda: worst_occasion(rng), 8192)
-    elif name in ("ties", "wrap", "window_edge"):
+    elif name in ("ties", "wrap", "window_edge", "suppress"):
         for variant in range(8):
             def make(variant=variant):
                 profile, cands, ratio, window = crafted(name, rng, variant)
@@ -270,7 +294,7 @@ def expected_records(occasions):
         users = dp.beam_merge(occ["cands"], occ["profile"], occ["ratio"], occ["window"])
         for user in users:
             records.append(dp.user_record(occ["desc"], user, user["floor"]))
-        counts = (len(users), len(occ["cands"]))
+        counts = (len(users), sum(c["report"] for c in occ["cands"]))
         timing.append(counts)
         if fields["occasion"] == 0:
             held = (fields["slot"], fields["ring"], counts)
@@ -294,7 +318,7 @@ def write_case(name, seed, out):
             if not occ["skip"]:
                 index += 1
             for c in occ["cands"]:
-                handle.write(f"cand {c['beam']} {c['rank']} {c['cell']} {c['p0']} {c['floor']}\n")
+                handle.write(f"cand {c['beam']} {c['rank']} {int(c['report'])} {c['cell']} {c['p0']} {c['floor']}\n")
     with open(os.path.join(out, "profiles.hex"), "w") as handle:
         for profile in profiles:
             for value in np.asarray(profile).reshape(-1):
@@ -305,8 +329,9 @@ def write_case(name, seed, out):
             handle.write(" ".join(f"{word:08x}" for word in record) + "\n")
     users = sum(c[0] for c in counts)
     cands = sum(c[1] for c in counts)
+    suppressors = sum(not c["report"] for occ in occasions for c in occ["cands"])
     print(f"merge_cases: {name} seed {seed}: {len(occasions)} occasions, {cands} candidates, "
-          f"{users} users, {len(records)} records")
+          f"{suppressors} suppressors, {users} users, {len(records)} records")
 
 
 def check_run(case_dir, log, budget):

@@ -21,6 +21,7 @@ module tb_merge;
   logic        cand_bank = 1'b0;
   logic [4:0]  cand_beam = '0;
   logic        cand_rank = 1'b0;
+  logic        cand_report = 1'b0;
   logic [7:0]  cand_cell = '0;
   logic [23:0] cand_p0 = '0;
   logic [23:0] cand_floor = '0;
@@ -48,7 +49,7 @@ module tb_merge;
 
   core_merge dut (
     .clk, .rst_n,
-    .cand_valid, .cand_bank, .cand_beam, .cand_rank, .cand_cell, .cand_p0, .cand_floor,
+    .cand_valid, .cand_bank, .cand_beam, .cand_rank, .cand_report, .cand_cell, .cand_p0, .cand_floor,
     .peak_done, .peak_done_bank,
     .job_valid, .job_skip, .job_bank, .job_desc, .job_pop,
     .ratio_bank0 (ratio_bank[0]), .ratio_bank1 (ratio_bank[1]),
@@ -69,6 +70,7 @@ module tb_merge;
   int          occ_profile [MAX_OCC];
   int          cand_beam_v  [MAX_OCC][MAX_CANDS];
   int          cand_rank_v  [MAX_OCC][MAX_CANDS];
+  int          cand_report_v [MAX_OCC][MAX_CANDS];
   int          cand_cell_v  [MAX_OCC][MAX_CANDS];
   int          cand_p0_v    [MAX_OCC][MAX_CANDS];
   int          cand_floor_v [MAX_OCC][MAX_CANDS];
@@ -89,7 +91,7 @@ module tb_merge;
 
   task automatic read_stimulus();
     int fd, count, profile_count;
-    int beam, rank, cell_value, power_value, floor_value;
+    int beam, rank, report, cell_value, power_value, floor_value;
     int skip, period, ratio, window, ncand, profile;
     logic [63:0] desc;
     string keyword;
@@ -117,13 +119,15 @@ module tb_merge;
         $finish;
       end
       for (int c = 0; c < occ_ncand[k]; c++) begin
-        count = $fscanf(fd, "%s %d %d %d %d %d\n", keyword, beam, rank, cell_value, power_value, floor_value);
-        cand_beam_v[k][c]  = beam;
-        cand_rank_v[k][c]  = rank;
+        count = $fscanf(fd, "%s %d %d %d %d %d %d\n", keyword, beam, rank, report, cell_value, power_value,
+                        floor_value);
+        cand_beam_v[k][c]   = beam;
+        cand_rank_v[k][c]   = rank;
+        cand_report_v[k][c] = report;
         cand_cell_v[k][c]  = cell_value;
         cand_p0_v[k][c]    = power_value;
         cand_floor_v[k][c] = floor_value;
-        if (count != 6 || keyword != "cand") begin
+        if (count != 7 || keyword != "cand") begin
           $display("tb_merge: ERROR bad candidate line %0d of occasion %0d", c, k);
           $finish;
         end
@@ -232,7 +236,8 @@ module tb_merge;
       cand_valid <= 1'b1;
       cand_bank  <= 1'(event_bank[0]);
       cand_beam  <= 5'(cand_beam_v[k][c]);
-      cand_rank  <= 1'(cand_rank_v[k][c]);
+      cand_rank   <= 1'(cand_rank_v[k][c]);
+      cand_report <= 1'(cand_report_v[k][c]);
       cand_cell  <= 8'(cand_cell_v[k][c]);
       cand_p0    <= 24'(cand_p0_v[k][c]);
       cand_floor <= 24'(cand_floor_v[k][c]);
