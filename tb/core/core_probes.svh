@@ -116,10 +116,10 @@
     end
     if (probes_on && `BACK.u_profile.cand_valid) begin
       desc = profile_bank_desc[`BACK.u_profile.cand_bank];
-      $fdisplay(cand_file, "%03h %01h %02h %01h %02h %06h %06h %06h %06h", desc[63:52], desc[51],
-                `BACK.u_profile.cand_beam, `BACK.u_profile.cand_rank, `BACK.u_profile.cand_cell,
-                `BACK.u_profile.cand_pm, `BACK.u_profile.cand_p0, `BACK.u_profile.cand_pp,
-                `BACK.u_profile.cand_floor);
+      $fdisplay(cand_file, "%03h %01h %02h %01h %01h %02h %06h %06h %06h %06h", desc[63:52], desc[51],
+                `BACK.u_profile.cand_beam, `BACK.u_profile.cand_rank, `BACK.u_profile.cand_report,
+                `BACK.u_profile.cand_cell, `BACK.u_profile.cand_pm, `BACK.u_profile.cand_p0,
+                `BACK.u_profile.cand_pp, `BACK.u_profile.cand_floor);
     end
   end
 
@@ -138,7 +138,7 @@
     open_dump(ifft_file, "ifft.hex", "slot occ beam cell re im");
     open_dump(profile_file, "profile.hex", "slot occ beam cell p");
     open_dump(floor_file, "floor.hex", "slot occ beam floor used threshold");
-    open_dump(cand_file, "cand.hex", "slot occ beam rank cell pm p0 pp floor");
+    open_dump(cand_file, "cand.hex", "slot occ beam rank report cell pm p0 pp floor");
     probes_on = 1'b1;
   endtask
 

@@ -64,6 +64,7 @@ module netlist_probes_stage;
   logic        cand_bank = 1'b0;
   logic [4:0]  cand_beam = '0;
   logic        cand_rank = 1'b0;
+  logic        cand_report = 1'b0;
   logic [7:0]  cand_cell = '0;
   logic [23:0] cand_pm = '0;
   logic [23:0] cand_p0 = '0;
