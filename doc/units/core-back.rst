@@ -267,7 +267,7 @@ threshold product) serves all three products:
    * - 7
      - both threshold tests, floor_valid, the first candidate
    * - 8
-     - the second candidate
+     - the second candidate or the suppressor
    * - 9
      - peak_done after beam 31
 
@@ -280,9 +280,15 @@ of 28 bits at address {occasion, beam}. It is read in step 0 and written in
 step 3 of the same beam, and that word is next accessed by the next occasion
 with the same number, so the store runs without the read-during-write bypass.
 
+The second local maximum outside the guard goes out in step 8 whenever
+SECOND_RATIO is not 0, the first candidate passes and ``16 P2 > T``. The ratio
+test of step 3 then only sets cand_report, so a maximum that fails it leaves as
+a suppressor with cand_report low. The first candidate always has cand_report
+high.
+
 The candidates leave on cand_valid with cand_bank, cand_beam, cand_rank,
-cand_cell, cand_p0 and cand_floor (``min(Fu, 2**24 - 1)``), the first before
-the second of the same beam, at most one a cycle. peak_done and peak_done_bank
+cand_report, cand_cell, cand_p0 and cand_floor (``min(Fu, 2**24 - 1)``), the
+first before the second of the same beam, at most one a cycle. peak_done and peak_done_bank
 follow the last beam's candidates by one cycle. The merge also gets
 ratio_bank0 and ratio_bank1 (SIDELOBE_RATIO) and window_bank0 and window_bank1
 (the W actually used) of each profile bank.
@@ -292,9 +298,10 @@ Beam merge
 
 The merge takes the next job once the job's profile bank is complete and then
 works on one candidate at a time. Its candidate store is one lib_ram_1clk of
-512 words of 56 bits (two DP16KD). Words 0 to 127 hold the candidates at
-address {bank, beam, rank} as cell, P and reported floor, and a 64-bit mask per
-bank marks the entries written. Words 256 to 511 hold the cell table of the
+512 words of 57 bits (two DP16KD). Words 0 to 127 hold the candidates and
+suppressors at address {bank, beam, rank} as report bit, cell, P and reported
+floor, and a 64-bit mask per bank marks the entries written. In the table, the
+sidelobe rule and grouping a suppressor is an entry like any other. Words 256 to 511 hold the cell table of the
 merge in work: per cell a valid bit and the 6-bit index {beam, rank} of the
 strongest candidate at that cell.
 
@@ -314,11 +321,14 @@ the merge by at most one cycle per candidate of the next occasion.
    that the word names. M is the largest P read, and c survives when
    ``P_c R >= M``. The product uses the two MULT18X18D of release 1.0. With
    R = 0 the merge skips the table and the rule and keeps every candidate.
-3. Grouping. For each survivor it reads its own entry and then beam b-1 ranks
-   0 and 1 and beam b+1 ranks 0 and 1 on consecutive cycles. As each word
-   arrives it drops c when that neighbour survived, lies within the window and
-   has ``P_d >= P_c`` (beam b-1) or ``P_d > P_c`` (beam b+1). Beam 0 has no
-   b-1 and beam 31 no b+1.
+3. Grouping. For each entry it reads its own word, where it counts the entry
+   for the SLOT record when its report bit is set. A dropped entry or a
+   suppressor goes no further, because it is never reported. For a surviving
+   candidate the merge then reads beam b-1 ranks 0 and 1 and beam b+1 ranks 0
+   and 1 on consecutive cycles. As each word arrives it drops c when that
+   neighbour survived, lies within the window and has ``P_d >= P_c`` (beam b-1)
+   or ``P_d > P_c`` (beam b+1). A surviving suppressor of a neighbour beam
+   drops c in the same way. Beam 0 has no b-1 and beam 31 no b+1.
 4. Interpolation. It reads the profile at beams b-1 and b+1 of cell n and at
    cells n-1 and n+1 of beam b, and core_merge_frac forms the angle offset and
    then the delay offset.
@@ -468,11 +478,19 @@ cycles earlier. rec_ready is high for the given share of the cycles.
    * - table_clear
      - the next occasion's candidates arrive while the table is cleared, and a
        stale word would drop a weak candidate
+   * - suppress
+     - a suppressor that drops a far beam's weak entry at its cell, one that
+       groups away a neighbour beam's candidate (on a tie in every second
+       occasion), and one that survives and groups nothing
 
-The generator checks that each crafted occasion is decided by the rule that it
-was built for. Every run with rec_ready always high also checks that each merge
-ends by cycle 16,383 after its occasion's start. On the committed RTL all 14
-runs pass. ``make tb-merge-plant`` copies the unit, plants one fault at a time
+The random and pairing cases also turn about 40 % of their rank 1 entries into
+suppressors. The expected SLOT records count only the entries whose report bit
+is set. The generator checks that each crafted occasion is decided by the rule
+that it was built for. In every suppress occasion the model reports two more
+users when the suppressors are removed and three more when they are reported
+like candidates. Every run with rec_ready always high also checks that each
+merge ends by cycle 16,383 after its occasion's start. On the committed RTL all
+16 runs pass. ``make tb-merge-plant`` copies the unit, plants one fault at a time
 and runs the whole bench on the copy, and tb-merge-frac as well for a fault in
 core_merge_frac:
 
@@ -515,8 +533,9 @@ Records and slot pairing
 
 USER records leave in candidate order (ascending beam, and within a beam the
 first candidate before the second), occasion by occasion, in the order in which
-the occasions were drained. The rank goes into bit 18 of W0, and the user and
-candidate counts of the SLOT record reach 64 per occasion. After occasion 0 the merge holds its user and
+the occasions were drained. A suppressor gets no USER record. The rank goes into
+bit 18 of W0, and the user and candidate counts of the SLOT record reach 64 per
+occasion. The candidate count leaves out suppressors. After occasion 0 the merge holds its user and
 candidate counts together with its slot number and ring index. After occasion 1
 of the same slot and ring index it sends the SLOT record, taking the flags,
 weight set, gap fields and bin count from occasion 1's descriptor. The held
@@ -562,7 +581,9 @@ and the table build four per candidate. In the sidelobe rule each of the
 2W + 1 cells takes a table read and a candidate read, so a candidate costs
 4W + 6 cycles (22 at W = 4). A reported user costs 39: seven for its own read
 and the reads of its four neighbours, five to read the profile, two divisions
-of 11 cycles, one to build the record and four to send it. Each walk over the
+of 11 cycles, one to build the record and four to send it. A dropped entry or
+a suppressor costs two cycles in grouping, so with suppressors an occasion of
+64 entries ends earlier than with 64 users. Each walk over the
 64 entries ends with one more cycle, and the end of the occasion with its SLOT
 record takes six. A table write waits one cycle for each candidate of the next
 occasion that arrives meanwhile, at most 64.
@@ -729,7 +750,8 @@ their names.
    * - u_back.u_profile
      - floor_valid, floor_bank, floor_beam, floor_own, floor_used,
        floor_threshold (all three in 1/16 LSB); cand_valid, cand_bank,
-       cand_beam, cand_rank, cand_cell, cand_pm, cand_p0, cand_pp, cand_floor;
+       cand_beam, cand_rank, cand_report, cand_cell, cand_pm, cand_p0,
+       cand_pp, cand_floor;
        peak_done, peak_done_bank
 
 Resources and timing
