@@ -404,6 +404,13 @@ core_merge.sv of commit 95ff4f7 with its lib_divider:
      - 929
      - 2
      - 2
+   * - suppressor entry
+     - 1,399
+     - 166
+     - 1,731
+     - 929
+     - 2
+     - 2
 
 Synthesized inside the whole design, release 1.0's merge counts 1,488
 (runs/utilisation-units.md), five more than alone. The merge grew by 249 LUT4
@@ -414,6 +421,12 @@ the step count fell. The rest of core_merge grew by about 260 against the 235
 counted. Keeping the mask of the bank in work in place of its 64-bit copy was
 tried and gave 1,774, because the copy is cheaper than a second level of the
 select, so the copy stays.
+
+The suppressor entry adds the report bit to the store word, which still fits
+the two DP16KD, and moves the SLOT count into the grouping walk. Alone the
+unit measures one LUT4 fewer than before. The whole design through ``make synth`` went from
+32,862 to 32,895 LUT4 equivalents and from 31,789 to 31,790 flip-flops, with
+135 DP16KD and 118 MULT18X18D before and after.
 
 Timing
 ~~~~~~
@@ -500,21 +513,25 @@ core_merge_frac:
    * - Fault
      - tb-merge runs failed
    * - beam b-1 beats c only when stronger (``>`` instead of ``>=``)
-     - 7 of 14
+     - 9 of 16
    * - window comparison ``<`` instead of ``<=``
-     - 10 of 14
+     - 12 of 16
    * - sidelobe maximum taken without the pending flag
-     - 9 of 14
+     - 9 of 16
    * - table entry kept when a stronger candidate enters its cell
-     - 10 of 14
+     - 10 of 16
    * - saturation only when quotient bits 7 and 6 are set
-     - 4 of 14, and tb-merge-frac
+     - 5 of 16, and tb-merge-frac
    * - den = 0 divided instead of taken as flat
-     - 2 of 14, and tb-merge-frac
+     - 2 of 16, and tb-merge-frac
    * - table clear advances during a candidate write
-     - 2 of 14 (table_clear)
+     - 2 of 16 (table_clear)
    * - the table build reads the word that it writes
-     - 14 of 14 (the simulation check of the store)
+     - 16 of 16 (the simulation check of the store)
+   * - a surviving suppressor goes on to grouping and is reported
+     - 7 of 16 (suppress, random, pairing)
+   * - the SLOT record counts suppressors
+     - 7 of 16 (suppress, random, pairing)
 
 ``make tb-merge-frac`` drives core_merge_frac alone with 200,000 operand sets
 (full range, near full scale, small, and Pm and Pp within 4 of P0, with the
@@ -713,9 +730,18 @@ mapping.
      - 1,113
      - 25
      - 2
+   * - suppressor entry with cand_report
+     - 820
+     - 163
+     - 1,146
+     - 1,114
+     - 25
+     - 2
 
 The unit grew by 694 LUT4 equivalents, above the estimate of 640 and about
-170 above the budget of 520. The budget is not met. core_peak alone takes
+170 above the budget of 520. The budget is not met. The suppressor entry
+(one more flip-flop for cand_report, and the ratio test moved from the
+candidate test to the report bit) left it at 691. core_peak alone takes
 992 of them. Synthesized alone, the reciprocal table takes 102 LUT4 against
 the 70 counted, and the scan and end stage hold the rest as counted. A
 lib_divider that forms R_C once per beam instead of the table was measured
@@ -890,6 +916,27 @@ write clearing bit 31, FLOOR_CTRL and SECOND_RATIO fields), which failed when
 the guard test was planted out of the refusal rule. That bench is not part of
 the repository. No case in the repository runs the manual delay rules or a manual power
 shift through the core testbench yet.
+
+The suppressor entry was checked on the core testbench with the five cases
+above and core2_suppressor_n64 (``make tb-core TBTOP_CORE_CASES="short_n16
+weight_swap short_n32_two_users strong_between_beams noise_only_n16
+core2_suppressor_n64"``), without stalls, with stalls and with heavy stalls.
+All 24 tests passed. None of the five older cases sets SECOND_RATIO, so only
+core2_suppressor_n64 carries suppressors: 13 of its 144 cand.hex lines have the
+report bit clear. In the model three far-beam second candidates of that case
+(beam 2 at cell 140, beam 12 and beam 11 at cell 100) are dropped by the
+suppressor of the weaker user in beam 10 or 20. Faults planted one at a time in
+a copy of the RTL were caught by that case in all three runs:
+
+.. list-table:: Planted faults of the suppressor
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - every second maximum sent with cand_report set
+     - cand.hex (13 of 144 lines), reports.hex (10 records against 6)
+   * - the ratio test keeps the suppressor out of the merge, as before the change
+     - cand.hex (131 lines against 144), reports.hex (11 records against 6)
 
 Decisions for the specification
 -------------------------------
