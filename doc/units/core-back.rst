@@ -288,10 +288,10 @@ high.
 
 The candidates leave on cand_valid with cand_bank, cand_beam, cand_rank,
 cand_report, cand_cell, cand_p0 and cand_floor (``min(Fu, 2**24 - 1)``), the
-first before the second of the same beam, at most one a cycle. peak_done and peak_done_bank
-follow the last beam's candidates by one cycle. The merge also gets
-ratio_bank0 and ratio_bank1 (SIDELOBE_RATIO) and window_bank0 and window_bank1
-(the W actually used) of each profile bank.
+first before the second of the same beam, at most one a cycle. peak_done and
+peak_done_bank follow the last beam's candidates by one cycle. The merge also
+gets ratio_bank0 and ratio_bank1 (SIDELOBE_RATIO) and window_bank0 and
+window_bank1 (the W actually used) of each profile bank.
 
 Beam merge
 ----------
@@ -301,9 +301,9 @@ works on one candidate at a time. Its candidate store is one lib_ram_1clk of
 512 words of 57 bits (two DP16KD). Words 0 to 127 hold the candidates and
 suppressors at address {bank, beam, rank} as report bit, cell, P and reported
 floor, and a 64-bit mask per bank marks the entries written. In the table, the
-sidelobe rule and grouping a suppressor is an entry like any other. Words 256 to 511 hold the cell table of the
-merge in work: per cell a valid bit and the 6-bit index {beam, rank} of the
-strongest candidate at that cell.
+sidelobe rule and grouping a suppressor is an entry like any other. Words 256
+to 511 hold the cell table of the merge in work: per cell a valid bit and the
+6-bit index {beam, rank} of the strongest candidate at that cell.
 
 The peak search writes only the bank that is not being merged, and the merge
 reads only its own bank and the table, so a read never meets a write of its
@@ -423,10 +423,10 @@ tried and gave 1,774, because the copy is cheaper than a second level of the
 select, so the copy stays.
 
 The suppressor entry adds the report bit to the store word, which still fits
-the two DP16KD, and moves the SLOT count into the grouping walk. Alone the
-unit measures one LUT4 fewer than before. The whole design through ``make synth`` went from
-32,862 to 32,895 LUT4 equivalents and from 31,789 to 31,790 flip-flops, with
-135 DP16KD and 118 MULT18X18D before and after.
+the two DP16KD, and moves the SLOT count into the grouping walk. Alone the unit
+measures one LUT4 fewer than before. The whole design through ``make synth``
+went from 32,862 to 32,895 LUT4 equivalents and from 31,789 to 31,790 flip-
+flops, with 135 DP16KD and 118 MULT18X18D before and after.
 
 Timing
 ~~~~~~
@@ -503,9 +503,9 @@ that it was built for. In every suppress occasion the model reports two more
 users when the suppressors are removed and three more when they are reported
 like candidates. Every run with rec_ready always high also checks that each
 merge ends by cycle 16,383 after its occasion's start. On the committed RTL all
-16 runs pass. ``make tb-merge-plant`` copies the unit, plants one fault at a time
-and runs the whole bench on the copy, and tb-merge-frac as well for a fault in
-core_merge_frac:
+16 runs pass. ``make tb-merge-plant`` copies the unit, plants one fault at a
+time and runs the whole bench on the copy, and tb-merge-frac as well for a
+fault in core_merge_frac:
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -550,16 +550,16 @@ Records and slot pairing
 
 USER records leave in candidate order (ascending beam, and within a beam the
 first candidate before the second), occasion by occasion, in the order in which
-the occasions were drained. A suppressor gets no USER record. The rank goes into
-bit 18 of W0, and the user and candidate counts of the SLOT record reach 64 per
-occasion. The candidate count leaves out suppressors. After occasion 0 the merge holds its user and
-candidate counts together with its slot number and ring index. After occasion 1
-of the same slot and ring index it sends the SLOT record, taking the flags,
-weight set, gap fields and bin count from occasion 1's descriptor. The held
-occasion 0 is dropped without a record when another occasion 0 or a skipped
-slot comes first, and occasion 1 without a matching occasion 0 sends its USER
-records and no SLOT record. A skipped slot gets a SLOT record with its own
-descriptor fields and zero users and candidates.
+the occasions were drained. A suppressor gets no USER record. The rank goes
+into bit 18 of W0, and the user and candidate counts of the SLOT record reach
+64 per occasion. The candidate count leaves out suppressors. After occasion 0
+the merge holds its user and candidate counts together with its slot number and
+ring index. After occasion 1 of the same slot and ring index it sends the SLOT
+record, taking the flags, weight set, gap fields and bin count from occasion
+1's descriptor. The held occasion 0 is dropped without a record when another
+occasion 0 or a skipped slot comes first, and occasion 1 without a matching
+occasion 0 sends its USER records and no SLOT record. A skipped slot gets a
+SLOT record with its own descriptor fields and zero users and candidates.
 
 The event queue keeps two entries for skipped slots. A third skip that arrives
 while two are still waiting loses its SLOT record, which can only happen while
@@ -935,7 +935,8 @@ a copy of the RTL were caught by that case in all three runs:
      - Caught by
    * - every second maximum sent with cand_report set
      - cand.hex (13 of 144 lines), reports.hex (10 records against 6)
-   * - the ratio test keeps the suppressor out of the merge, as before the change
+   * - the ratio test keeps the suppressor out of the merge (the RTL before the
+       change)
      - cand.hex (131 lines against 144), reports.hex (11 records against 6)
 
 Decisions for the specification
