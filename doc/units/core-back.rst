@@ -939,6 +939,16 @@ a copy of the RTL were caught by that case in all three runs:
        change)
      - cand.hex (131 lines against 144), reports.hex (11 records against 6)
 
+The thirteen other core2 cases were run with this RTL and the changed model in
+a copy of the core testbench's own branch, together with the cases above. All
+stage files and records matched in every run (94 of 95 tests passed), with
+suppressors in core2_floor_burst_n16 (2), core2_manual_rules_n64 (3),
+core2_sidelobe_ratio_n139 (6) and core2_wrap_n64 (7), and the longest merge
+took 13,181 cycles of 16,383 (core2_merge_load_n16). The one failure is the
+claims check of core2_sidelobe_ratio_n139. Its two ratio_rejects claims take
+the suppressor's line in cand.hex for a second candidate, because that check
+does not read the report column yet.
+
 Decisions for the specification
 -------------------------------
 
