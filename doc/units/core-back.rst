@@ -539,11 +539,11 @@ angle of an edge beam forced to 0 in one of 16) and compares every fraction
 with the specification's formula in 64-bit integers, and its latency with 10
 cycles. 25,352 of the results saturate and 134,990 are 0. All match.
 
-The store has a simulation check that stops the run when an address is read
-and written in the same cycle, because the RAM without READ_OLD leaves that
-read undefined and Verilator would not show it. ``make tb-merge-icarus`` runs
-four of the cases (random, worst, table_clear, pairing) in Icarus, where an
-unknown record word would differ from the model's. All four pass.
+The store has a simulation check that stops the run when an address is read and
+written in the same cycle, because the RAM without READ_OLD leaves that read
+undefined and Verilator would not show it. ``make tb-merge-icarus`` runs five
+of the cases (random, worst, table_clear, pairing, suppress) in Icarus, where
+an unknown record word would differ from the model's. All five pass.
 
 Records and slot pairing
 ------------------------
