@@ -267,7 +267,7 @@ threshold product) serves all three products:
    * - 7
      - both threshold tests, floor_valid, the first candidate
    * - 8
-     - the second candidate
+     - the second candidate or the suppressor
    * - 9
      - peak_done after beam 31
 
@@ -280,23 +280,30 @@ of 28 bits at address {occasion, beam}. It is read in step 0 and written in
 step 3 of the same beam, and that word is next accessed by the next occasion
 with the same number, so the store runs without the read-during-write bypass.
 
+The second local maximum outside the guard goes out in step 8 whenever
+SECOND_RATIO is not 0, the first candidate passes and ``16 P2 > T``. The ratio
+test of step 3 then only sets cand_report, so a maximum that fails it leaves as
+a suppressor with cand_report low. The first candidate always has cand_report
+high.
+
 The candidates leave on cand_valid with cand_bank, cand_beam, cand_rank,
-cand_cell, cand_p0 and cand_floor (``min(Fu, 2**24 - 1)``), the first before
-the second of the same beam, at most one a cycle. peak_done and peak_done_bank
-follow the last beam's candidates by one cycle. The merge also gets
-ratio_bank0 and ratio_bank1 (SIDELOBE_RATIO) and window_bank0 and window_bank1
-(the W actually used) of each profile bank.
+cand_report, cand_cell, cand_p0 and cand_floor (``min(Fu, 2**24 - 1)``), the
+first before the second of the same beam, at most one a cycle. peak_done and
+peak_done_bank follow the last beam's candidates by one cycle. The merge also
+gets ratio_bank0 and ratio_bank1 (SIDELOBE_RATIO) and window_bank0 and
+window_bank1 (the W actually used) of each profile bank.
 
 Beam merge
 ----------
 
 The merge takes the next job once the job's profile bank is complete and then
 works on one candidate at a time. Its candidate store is one lib_ram_1clk of
-512 words of 56 bits (two DP16KD). Words 0 to 127 hold the candidates at
-address {bank, beam, rank} as cell, P and reported floor, and a 64-bit mask per
-bank marks the entries written. Words 256 to 511 hold the cell table of the
-merge in work: per cell a valid bit and the 6-bit index {beam, rank} of the
-strongest candidate at that cell.
+512 words of 57 bits (two DP16KD). Words 0 to 127 hold the candidates and
+suppressors at address {bank, beam, rank} as report bit, cell, P and reported
+floor, and a 64-bit mask per bank marks the entries written. In the table, the
+sidelobe rule and grouping a suppressor is an entry like any other. Words 256
+to 511 hold the cell table of the merge in work: per cell a valid bit and the
+6-bit index {beam, rank} of the strongest candidate at that cell.
 
 The peak search writes only the bank that is not being merged, and the merge
 reads only its own bank and the table, so a read never meets a write of its
@@ -314,11 +321,14 @@ the merge by at most one cycle per candidate of the next occasion.
    that the word names. M is the largest P read, and c survives when
    ``P_c R >= M``. The product uses the two MULT18X18D of release 1.0. With
    R = 0 the merge skips the table and the rule and keeps every candidate.
-3. Grouping. For each survivor it reads its own entry and then beam b-1 ranks
-   0 and 1 and beam b+1 ranks 0 and 1 on consecutive cycles. As each word
-   arrives it drops c when that neighbour survived, lies within the window and
-   has ``P_d >= P_c`` (beam b-1) or ``P_d > P_c`` (beam b+1). Beam 0 has no
-   b-1 and beam 31 no b+1.
+3. Grouping. For each entry it reads its own word, where it counts the entry
+   for the SLOT record when its report bit is set. A dropped entry or a
+   suppressor goes no further, because it is never reported. For a surviving
+   candidate the merge then reads beam b-1 ranks 0 and 1 and beam b+1 ranks 0
+   and 1 on consecutive cycles. As each word arrives it drops c when that
+   neighbour survived, lies within the window and has ``P_d >= P_c`` (beam b-1)
+   or ``P_d > P_c`` (beam b+1). A surviving suppressor of a neighbour beam
+   drops c in the same way. Beam 0 has no b-1 and beam 31 no b+1.
 4. Interpolation. It reads the profile at beams b-1 and b+1 of cell n and at
    cells n-1 and n+1 of beam b, and core_merge_frac forms the angle offset and
    then the delay offset.
@@ -394,6 +404,13 @@ core_merge.sv of commit 95ff4f7 with its lib_divider:
      - 929
      - 2
      - 2
+   * - suppressor entry
+     - 1,399
+     - 166
+     - 1,731
+     - 929
+     - 2
+     - 2
 
 Synthesized inside the whole design, release 1.0's merge counts 1,488
 (runs/utilisation-units.md), five more than alone. The merge grew by 249 LUT4
@@ -404,6 +421,12 @@ the step count fell. The rest of core_merge grew by about 260 against the 235
 counted. Keeping the mask of the bank in work in place of its 64-bit copy was
 tried and gave 1,774, because the copy is cheaper than a second level of the
 select, so the copy stays.
+
+The suppressor entry adds the report bit to the store word, which still fits
+the two DP16KD, and moves the SLOT count into the grouping walk. Alone the unit
+measures one LUT4 fewer than before. The whole design through ``make synth``
+went from 32,862 to 32,895 LUT4 equivalents and from 31,789 to 31,790 flip-
+flops, with 135 DP16KD and 118 MULT18X18D before and after.
 
 Timing
 ~~~~~~
@@ -468,13 +491,21 @@ cycles earlier. rec_ready is high for the given share of the cycles.
    * - table_clear
      - the next occasion's candidates arrive while the table is cleared, and a
        stale word would drop a weak candidate
+   * - suppress
+     - a suppressor that drops a far beam's weak entry at its cell, one that
+       groups away a neighbour beam's candidate (on a tie in every second
+       occasion), and one that survives and groups nothing
 
-The generator checks that each crafted occasion is decided by the rule that it
-was built for. Every run with rec_ready always high also checks that each merge
-ends by cycle 16,383 after its occasion's start. On the committed RTL all 14
-runs pass. ``make tb-merge-plant`` copies the unit, plants one fault at a time
-and runs the whole bench on the copy, and tb-merge-frac as well for a fault in
-core_merge_frac:
+The random and pairing cases also turn about 40 % of their rank 1 entries into
+suppressors. The expected SLOT records count only the entries whose report bit
+is set. The generator checks that each crafted occasion is decided by the rule
+that it was built for. In every suppress occasion the model reports two more
+users when the suppressors are removed and three more when they are reported
+like candidates. Every run with rec_ready always high also checks that each
+merge ends by cycle 16,383 after its occasion's start. On the committed RTL all
+16 runs pass. ``make tb-merge-plant`` copies the unit, plants one fault at a
+time and runs the whole bench on the copy, and tb-merge-frac as well for a
+fault in core_merge_frac:
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -482,21 +513,25 @@ core_merge_frac:
    * - Fault
      - tb-merge runs failed
    * - beam b-1 beats c only when stronger (``>`` instead of ``>=``)
-     - 7 of 14
+     - 9 of 16
    * - window comparison ``<`` instead of ``<=``
-     - 10 of 14
+     - 12 of 16
    * - sidelobe maximum taken without the pending flag
-     - 9 of 14
+     - 9 of 16
    * - table entry kept when a stronger candidate enters its cell
-     - 10 of 14
+     - 10 of 16
    * - saturation only when quotient bits 7 and 6 are set
-     - 4 of 14, and tb-merge-frac
+     - 5 of 16, and tb-merge-frac
    * - den = 0 divided instead of taken as flat
-     - 2 of 14, and tb-merge-frac
+     - 2 of 16, and tb-merge-frac
    * - table clear advances during a candidate write
-     - 2 of 14 (table_clear)
+     - 2 of 16 (table_clear)
    * - the table build reads the word that it writes
-     - 14 of 14 (the simulation check of the store)
+     - 16 of 16 (the simulation check of the store)
+   * - a surviving suppressor goes on to grouping and is reported
+     - 7 of 16 (suppress, random, pairing)
+   * - the SLOT record counts suppressors
+     - 7 of 16 (suppress, random, pairing)
 
 ``make tb-merge-frac`` drives core_merge_frac alone with 200,000 operand sets
 (full range, near full scale, small, and Pm and Pp within 4 of P0, with the
@@ -504,26 +539,27 @@ angle of an edge beam forced to 0 in one of 16) and compares every fraction
 with the specification's formula in 64-bit integers, and its latency with 10
 cycles. 25,352 of the results saturate and 134,990 are 0. All match.
 
-The store has a simulation check that stops the run when an address is read
-and written in the same cycle, because the RAM without READ_OLD leaves that
-read undefined and Verilator would not show it. ``make tb-merge-icarus`` runs
-four of the cases (random, worst, table_clear, pairing) in Icarus, where an
-unknown record word would differ from the model's. All four pass.
+The store has a simulation check that stops the run when an address is read and
+written in the same cycle, because the RAM without READ_OLD leaves that read
+undefined and Verilator would not show it. ``make tb-merge-icarus`` runs five
+of the cases (random, worst, table_clear, pairing, suppress) in Icarus, where
+an unknown record word would differ from the model's. All five pass.
 
 Records and slot pairing
 ------------------------
 
 USER records leave in candidate order (ascending beam, and within a beam the
 first candidate before the second), occasion by occasion, in the order in which
-the occasions were drained. The rank goes into bit 18 of W0, and the user and
-candidate counts of the SLOT record reach 64 per occasion. After occasion 0 the merge holds its user and
-candidate counts together with its slot number and ring index. After occasion 1
-of the same slot and ring index it sends the SLOT record, taking the flags,
-weight set, gap fields and bin count from occasion 1's descriptor. The held
-occasion 0 is dropped without a record when another occasion 0 or a skipped
-slot comes first, and occasion 1 without a matching occasion 0 sends its USER
-records and no SLOT record. A skipped slot gets a SLOT record with its own
-descriptor fields and zero users and candidates.
+the occasions were drained. A suppressor gets no USER record. The rank goes
+into bit 18 of W0, and the user and candidate counts of the SLOT record reach
+64 per occasion. The candidate count leaves out suppressors. After occasion 0
+the merge holds its user and candidate counts together with its slot number and
+ring index. After occasion 1 of the same slot and ring index it sends the SLOT
+record, taking the flags, weight set, gap fields and bin count from occasion
+1's descriptor. The held occasion 0 is dropped without a record when another
+occasion 0 or a skipped slot comes first, and occasion 1 without a matching
+occasion 0 sends its USER records and no SLOT record. A skipped slot gets a
+SLOT record with its own descriptor fields and zero users and candidates.
 
 The event queue keeps two entries for skipped slots. A third skip that arrives
 while two are still waiting loses its SLOT record, which can only happen while
@@ -562,7 +598,9 @@ and the table build four per candidate. In the sidelobe rule each of the
 2W + 1 cells takes a table read and a candidate read, so a candidate costs
 4W + 6 cycles (22 at W = 4). A reported user costs 39: seven for its own read
 and the reads of its four neighbours, five to read the profile, two divisions
-of 11 cycles, one to build the record and four to send it. Each walk over the
+of 11 cycles, one to build the record and four to send it. A dropped entry or
+a suppressor costs two cycles in grouping, so with suppressors an occasion of
+64 entries ends earlier than with 64 users. Each walk over the
 64 entries ends with one more cycle, and the end of the occasion with its SLOT
 record takes six. A table write waits one cycle for each candidate of the next
 occasion that arrives meanwhile, at most 64.
@@ -692,9 +730,18 @@ mapping.
      - 1,113
      - 25
      - 2
+   * - suppressor entry with cand_report
+     - 820
+     - 163
+     - 1,146
+     - 1,114
+     - 25
+     - 2
 
 The unit grew by 694 LUT4 equivalents, above the estimate of 640 and about
-170 above the budget of 520. The budget is not met. core_peak alone takes
+170 above the budget of 520. The budget is not met. The suppressor entry
+(one more flip-flop for cand_report, and the ratio test moved from the
+candidate test to the report bit) left it at 691. core_peak alone takes
 992 of them. Synthesized alone, the reciprocal table takes 102 LUT4 against
 the 70 counted, and the scan and end stage hold the rest as counted. A
 lib_divider that forms R_C once per beam instead of the table was measured
@@ -729,7 +776,8 @@ their names.
    * - u_back.u_profile
      - floor_valid, floor_bank, floor_beam, floor_own, floor_used,
        floor_threshold (all three in 1/16 LSB); cand_valid, cand_bank,
-       cand_beam, cand_rank, cand_cell, cand_pm, cand_p0, cand_pp, cand_floor;
+       cand_beam, cand_rank, cand_report, cand_cell, cand_pm, cand_p0,
+       cand_pp, cand_floor;
        peak_done, peak_done_bank
 
 Resources and timing
@@ -868,6 +916,38 @@ write clearing bit 31, FLOOR_CTRL and SECOND_RATIO fields), which failed when
 the guard test was planted out of the refusal rule. That bench is not part of
 the repository. No case in the repository runs the manual delay rules or a manual power
 shift through the core testbench yet.
+
+The suppressor entry was checked on the core testbench with the five cases
+above and core2_suppressor_n64 (``make tb-core TBTOP_CORE_CASES="short_n16
+weight_swap short_n32_two_users strong_between_beams noise_only_n16
+core2_suppressor_n64"``), without stalls, with stalls and with heavy stalls.
+All 24 tests passed. None of the five older cases sets SECOND_RATIO, so only
+core2_suppressor_n64 carries suppressors: 13 of its 144 cand.hex lines have the
+report bit clear. In the model three far-beam second candidates of that case
+(beam 2 at cell 140, beam 12 and beam 11 at cell 100) are dropped by the
+suppressor of the weaker user in beam 10 or 20. Faults planted one at a time in
+a copy of the RTL were caught by that case in all three runs:
+
+.. list-table:: Planted faults of the suppressor
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - every second maximum sent with cand_report set
+     - cand.hex (13 of 144 lines), reports.hex (10 records against 6)
+   * - the ratio test keeps the suppressor out of the merge (the RTL before the
+       change)
+     - cand.hex (131 lines against 144), reports.hex (11 records against 6)
+
+The thirteen other core2 cases were run with this RTL and the changed model in
+a copy of the core testbench's own branch, together with the cases above. All
+stage files and records matched in every run (94 of 95 tests passed), with
+suppressors in core2_floor_burst_n16 (2), core2_manual_rules_n64 (3),
+core2_sidelobe_ratio_n139 (6) and core2_wrap_n64 (7), and the longest merge
+took 13,181 cycles of 16,383 (core2_merge_load_n16). The one failure is the
+claims check of core2_sidelobe_ratio_n139. Its two ratio_rejects claims take
+the suppressor's line in cand.hex for a second candidate, because that check
+does not read the report column yet.
 
 Decisions for the specification
 -------------------------------
