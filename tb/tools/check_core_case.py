@@ -39,7 +39,7 @@ def circular_distance(n, m):
 
 
 def auto_window(bins):
-    return max(1, math.floor(Fraction(64, bins) + Fraction(1, 2)))
+    return max(1, math.floor(Fraction(128, bins) + Fraction(1, 2)))
 
 
 def auto_guard(bins):
@@ -99,11 +99,15 @@ class Case:
         raise ClaimError("floor.hex has no slot %d occasion %d beam %d" % (slot, occasion, beam))
 
     def candidate(self, slot, occasion, beam, rank):
-        rows = [c for c in self.candidates
-                if (c["slot"], c["occ"], c["beam"], c["rank"]) == (slot, occasion, beam, rank)]
+        rows = [c for c in self.candidates if c["report"]
+                and (c["slot"], c["occ"], c["beam"], c["rank"]) == (slot, occasion, beam, rank)]
         return rows[0] if rows else None
 
     def occasion_candidates(self, slot, occasion):
+        return [c for c in self.occasion_entries(slot, occasion) if c["report"]]
+
+    def occasion_entries(self, slot, occasion):
+        """Candidates and suppressors, as the sidelobe rule sees them."""
         return [c for c in self.candidates if (c["slot"], c["occ"]) == (slot, occasion)]
 
     def users(self, slot, occasion):
@@ -249,7 +253,7 @@ def claim_grouped(case, claim):
         raise ClaimError("cells %d and %d are more than %d apart" % (a["cell"], b["cell"], window))
     stronger, weaker = (a, b) if (a["p0"], -a["beam"]) > (b["p0"], -b["beam"]) else (b, a)
     ratio = case.registers["sidelobe_ratio"]
-    strongest_near = max(c["p0"] for c in case.occasion_candidates(slot, occasion)
+    strongest_near = max(c["p0"] for c in case.occasion_entries(slot, occasion)
                          if circular_distance(c["cell"], weaker["cell"]) <= window)
     if ratio and weaker["p0"] * ratio < strongest_near:
         raise ClaimError("the sidelobe rule drops beam %d's candidate before grouping" % weaker["beam"])
