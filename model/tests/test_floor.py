@@ -31,7 +31,7 @@ def reference_shift(bins):
 
 
 def reference_window(bins):
-    return max(1, math.floor(Fraction(64, bins) + Fraction(1, 2)))
+    return max(1, math.floor(Fraction(128, bins) + Fraction(1, 2)))
 
 
 def reference_guard(bins):
@@ -84,9 +84,10 @@ def test_power_shift_every_length():
 
 
 @pytest.mark.parametrize("bins, window, guard", [
-    (16, 4, 16), (17, 4, 15), (18, 4, 14), (19, 3, 13), (25, 3, 10), (26, 2, 10),
-    (42, 2, 6), (43, 1, 6), (56, 1, 5), (57, 1, 4), (64, 1, 4), (73, 1, 4), (74, 1, 3),
-    (102, 1, 3), (103, 1, 2), (139, 1, 2), (251, 1, 2),
+    (16, 8, 16), (17, 8, 16), (18, 7, 14), (19, 7, 14), (20, 6, 13), (21, 6, 12), (22, 6, 12), (23, 6, 12),
+    (24, 5, 11), (25, 5, 10), (26, 5, 10), (28, 5, 10), (29, 4, 9), (36, 4, 8), (37, 3, 7), (51, 3, 6),
+    (52, 2, 5), (56, 2, 5), (57, 2, 4), (64, 2, 4), (85, 2, 4), (86, 1, 3), (102, 1, 3), (103, 1, 2),
+    (139, 1, 2), (251, 1, 2),
 ])
 def test_window_and_guard_at_breaks(bins, window, guard):
     assert dp.auto_delay_window(bins) == window
@@ -98,19 +99,19 @@ def test_window_and_guard_every_length():
         window = dp.auto_delay_window(bins)
         guard = dp.auto_second_guard(bins)
         assert (window, guard) == (reference_window(bins), reference_guard(bins)), bins
-        assert guard >= 2 * window
+        assert 1 <= window <= 8 and 2 * window <= guard <= 63, bins
 
 
 def test_settings_follow_manual_bits():
     auto = dp.resolve_occasion_settings(registers(), 16)
-    assert (auto["window"], auto["guard"], auto["shift"]) == (4, 16, 4)
+    assert (auto["window"], auto["guard"], auto["shift"]) == (8, 16, 4)
     auto = dp.resolve_occasion_settings(registers(delay_window=3, second_guard=9, power_shift=2), 139)
     assert (auto["window"], auto["guard"], auto["shift"]) == (1, 2, 7)
     manual = dp.resolve_occasion_settings(
         registers(delay_manual=True, delay_window=3, second_guard=9, shift_manual=True, power_shift=2), 139)
     assert (manual["window"], manual["guard"], manual["shift"]) == (3, 9, 2)
     mixed = dp.resolve_occasion_settings(registers(shift_manual=True, power_shift=0), 64)
-    assert (mixed["window"], mixed["guard"], mixed["shift"]) == (1, 4, 0)
+    assert (mixed["window"], mixed["guard"], mixed["shift"]) == (2, 4, 0)
 
 
 def test_scenario_register_defaults():
@@ -124,6 +125,24 @@ def test_scenario_register_defaults():
     assert values["delay_manual"] is True and (values["delay_window"], values["second_guard"]) == (2, 5)
     assert values["shift_manual"] is True and values["power_shift"] == 3
     assert values["floor_average"] is False
+
+
+@pytest.mark.parametrize("window, guard, accepted", [
+    (1, 2, True), (4, 8, True), (8, 16, True), (8, 63, True), (7, 14, True),
+    (9, 18, False), (0, 2, False), (8, 15, False), (5, 9, False), (1, 1, False),
+])
+def test_delay_rules_take_windows_of_1_to_8(window, guard, accepted):
+    scenario = {"registers": {"threshold": 3000, "sidelobe_ratio": 100, "delay_window": window,
+                              "second_guard": guard}}
+    if accepted:
+        values = sc.register_values(scenario)
+        assert values["delay_manual"] is True
+        assert (values["delay_window"], values["second_guard"]) == (window, guard)
+        settings = dp.resolve_occasion_settings(values, 16)
+        assert (settings["window"], settings["guard"]) == (window, guard)
+    else:
+        with pytest.raises(sc.ScenarioError):
+            sc.register_values(scenario)
 
 
 # Power
@@ -537,7 +556,7 @@ def test_strong_user_then_weak_user_in_same_beam():
     values = registers()
     strong = occasion(store, [(25.0, BEAM, DELAY)], 1, 10, 0, values)
     weak = occasion(store, [(6.0, BEAM, DELAY)], 2, 11, 1, values)
-    assert strong["window"] == 1 and strong["guard"] == 4 and strong["shift"] == 6
+    assert strong["window"] == 2 and strong["guard"] == 4 and strong["shift"] == 6
     assert reported(strong, BEAM, DELAY)
     assert weak["averaged"]
     assert reported(weak, BEAM, DELAY)
