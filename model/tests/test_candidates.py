@@ -29,18 +29,20 @@ def reference_candidates(profile, threshold, guard, second_ratio, floor):
                 first = n
         if not 16 * cells[first] > threshold[beam]:
             continue
-        found = [first]
+        found = [(first, True)]
         maxima = reference_local_maxima(cells)
         second = None
         for n in range(256):
             if maxima[n] and distance(n, first) > guard and (second is None or cells[n] > cells[second]):
                 second = n
-        if (second_ratio and second is not None and 16 * cells[second] > threshold[beam]
-                and cells[second] * second_ratio >= cells[first]):
-            found.append(second)
-        for rank, cell in enumerate(found):
-            candidates.append({"beam": beam, "rank": rank, "cell": cell, "pm": cells[(cell - 1) % 256],
-                               "p0": cells[cell], "pp": cells[(cell + 1) % 256], "floor": int(floor[beam])})
+
+        # Keep a second maximum that fails only the ratio test as a suppressor
+        if second_ratio and second is not None and 16 * cells[second] > threshold[beam]:
+            found.append((second, cells[second] * second_ratio >= cells[first]))
+        for rank, (cell, report) in enumerate(found):
+            candidates.append({"beam": beam, "rank": rank, "report": report, "cell": cell,
+                               "pm": cells[(cell - 1) % 256], "p0": cells[cell], "pp": cells[(cell + 1) % 256],
+                               "floor": int(floor[beam])})
     return candidates
 
 
@@ -62,7 +64,7 @@ def reference_merge(candidates, ratio, window):
         beaten = any(abs(d["beam"] - c["beam"]) == 1 and near(c, d)
                      and (d["p0"] > c["p0"] or (d["p0"] == c["p0"] and d["beam"] < c["beam"]))
                      for d in survivors)
-        if not beaten:
+        if not beaten and c.get("report", True):
             reported.append(c)
     return reported
 
@@ -106,8 +108,12 @@ def release_merge(candidates, ratio):
                        for d in survivors)]
 
 
-def candidate(beam, cell, p0, rank=0):
-    return {"beam": beam, "rank": rank, "cell": cell, "pm": 0, "p0": p0, "pp": 0, "floor": 1}
+def candidate(beam, cell, p0, rank=0, report=True):
+    return {"beam": beam, "rank": rank, "report": report, "cell": cell, "pm": 0, "p0": p0, "pp": 0, "floor": 1}
+
+
+def suppressor(beam, cell, p0):
+    return candidate(beam, cell, p0, rank=1, report=False)
 
 
 def beams_of(candidates):
@@ -205,8 +211,8 @@ def test_first_candidate_fields_across_the_wrap():
     profile[7, [254, 255, 0]] = [30, 95, 11]
     result = search(profile, threshold=[7] * 32, second_ratio=0, floor=np.arange(32) + 1000)
     assert result == [
-        {"beam": 6, "rank": 0, "cell": 0, "pm": 40, "p0": 90, "pp": 20, "floor": 1006},
-        {"beam": 7, "rank": 0, "cell": 255, "pm": 30, "p0": 95, "pp": 11, "floor": 1007},
+        {"beam": 6, "rank": 0, "report": True, "cell": 0, "pm": 40, "p0": 90, "pp": 20, "floor": 1006},
+        {"beam": 7, "rank": 0, "report": True, "cell": 255, "pm": 30, "p0": 95, "pp": 11, "floor": 1007},
     ]
 
 
@@ -238,7 +244,11 @@ def two_peaks(first, second, p1=1000, p2=500, beam=8):
 
 
 def second_cells(result, beam=8):
-    return [c["cell"] for c in result if c["beam"] == beam and c["rank"] == 1]
+    return [c["cell"] for c in result if c["beam"] == beam and c["rank"] == 1 and c["report"]]
+
+
+def suppressor_cells(result, beam=8):
+    return [c["cell"] for c in result if c["beam"] == beam and not c["report"]]
 
 
 @pytest.mark.parametrize("guard", [2, 4, 16])
@@ -338,6 +348,87 @@ def test_no_maximum_outside_guard():
     assert [(c["cell"], c["rank"]) for c in result if c["beam"] == 8] == [(0, 0)]
 
 
+# Suppressor
+
+def rank_one(result, beam=8):
+    return [c for c in result if c["beam"] == beam and c["rank"] == 1]
+
+
+def test_suppressor_when_only_the_ratio_fails():
+    for p1, p2, ratio in ((1000, 100, 10), (1000, 2, 500), (REPORTED_MAX, 257, 65535), (1000, 1000, 1)):
+        passing = search(two_peaks(40, 140, p1=p1, p2=p2), second_ratio=ratio)
+        assert second_cells(passing) == [140] and suppressor_cells(passing) == [], (p1, p2, ratio)
+        failing = search(two_peaks(40, 140, p1=p1, p2=p2 - 1), second_ratio=ratio)
+        assert second_cells(failing) == [] and suppressor_cells(failing) == [140], (p1, p2, ratio)
+        assert len(rank_one(passing)) == len(rank_one(failing)) == 1
+
+
+def test_suppressor_fields():
+    profile = two_peaks(40, 140, p1=1000, p2=99)
+    profile[8, 139] = 12
+    profile[8, 141] = 99
+    result = search(profile, threshold=[5] * 32, second_ratio=10, floor=np.arange(32) + 700)
+    assert result == [
+        {"beam": 8, "rank": 0, "report": True, "cell": 40, "pm": 0, "p0": 1000, "pp": 0, "floor": 708},
+        {"beam": 8, "rank": 1, "report": False, "cell": 140, "pm": 12, "p0": 99, "pp": 99, "floor": 708},
+    ]
+
+
+def test_second_ratio_zero_gives_no_suppressor():
+    for p2 in (1, 500, 999, 1000):
+        profile = two_peaks(40, 140, p1=1000, p2=p2)
+        assert beams_of(search(profile, second_ratio=0)) == [(8, 0)], p2
+    assert suppressor_cells(search(two_peaks(40, 140, p1=1000, p2=999), second_ratio=1)) == [140]
+
+
+def test_no_suppressor_without_first_candidate():
+    # P2 never exceeds P1, so this is the nearest that the two tests can be taken apart
+    profile = two_peaks(40, 140, p1=1000, p2=999)
+    for threshold in (16000, 17000, FLOOR_MAX):
+        assert search(profile, threshold=threshold, second_ratio=1) == []
+    result = search(profile, threshold=15983, second_ratio=1)
+    assert [(c["rank"], c["report"], c["cell"]) for c in result] == [(0, True, 40), (1, False, 140)]
+    assert beams_of(search(profile, threshold=15984, second_ratio=1)) == [(8, 0)]
+
+
+def test_no_suppressor_at_or_below_threshold():
+    profile = two_peaks(40, 140, p1=1000, p2=99)
+    assert suppressor_cells(search(profile, threshold=1583, second_ratio=10)) == [140]
+    assert search(profile, threshold=1584, second_ratio=10) == search(profile, threshold=1584, second_ratio=0)
+    assert beams_of(search(profile, threshold=1584, second_ratio=10)) == [(8, 0)]
+
+
+@pytest.mark.parametrize("guard", [2, 4, 16])
+def test_no_suppressor_inside_guard(guard):
+    for first in (100, 1, 254, 0, 255):
+        for sign in (1, -1):
+            outside = (first + sign * (guard + 1)) % 256
+            inside = (first + sign * guard) % 256
+            result = search(two_peaks(first, outside, p2=50), guard=guard, second_ratio=10)
+            assert suppressor_cells(result) == [outside] and second_cells(result) == [], (first, sign)
+            result = search(two_peaks(first, inside, p2=50), guard=guard, second_ratio=10)
+            assert rank_one(result) == [], (first, sign)
+
+
+def test_suppressor_is_the_strongest_maximum_outside_guard():
+    # A weaker maximum that passes no test by itself never stands in for the suppressor
+    profile = two_peaks(100, 104, p1=1000, p2=900)
+    profile[8, 160] = 60
+    profile[8, 30] = 60
+    profile[8, 200] = 59
+    result = search(profile, guard=4, second_ratio=10)
+    assert suppressor_cells(result) == [30] and second_cells(result) == []
+    assert len(rank_one(result)) == 1
+    profile[8, 30] = 0
+    assert suppressor_cells(search(profile, guard=4, second_ratio=10)) == [160]
+
+
+def test_no_suppressor_without_maximum_outside_guard():
+    profile = quiet_profile()
+    profile[8] = [1000 - 3 * distance(n, 70) for n in range(256)]
+    assert beams_of(search(profile, guard=4, second_ratio=2)) == [(8, 0)]
+
+
 def test_candidates_in_beam_order_rank_0_first():
     profile = quiet_profile()
     for beam, first, second in ((31, 200, 10), (2, 90, 3), (17, 0, 255 - 10)):
@@ -350,6 +441,7 @@ def test_candidates_in_beam_order_rank_0_first():
 
 def test_peak_search_random_profiles():
     rng = np.random.default_rng(17)
+    kinds = set()
     for trial in range(12):
         profile = rng.integers(0, 60, (32, 256))
         for beam in rng.choice(32, 10, replace=False):
@@ -362,6 +454,8 @@ def test_peak_search_random_profiles():
         ratio = int(rng.choice([0, 1, 8, 30, 65535]))
         expected = reference_candidates(profile, threshold, guard, ratio, floor)
         assert search(profile, threshold, guard, ratio, floor) == expected, trial
+        kinds.update((c["rank"], c["report"]) for c in expected)
+    assert kinds == {(0, True), (1, True), (1, False)}
 
 
 # Sidelobe rule
@@ -620,7 +714,7 @@ def occasion_samples(bins, nzc, users, seed):
             np.clip(np.floor(value.imag + 0.5), -2048, 2047).astype(np.int64))
 
 
-@pytest.mark.parametrize("bins, nzc, window, guard", [(16, 17, 4, 16), (24, 29, 3, 11), (40, 41, 2, 6)])
+@pytest.mark.parametrize("bins, nzc, window, guard", [(16, 17, 8, 16), (24, 29, 5, 11), (40, 41, 3, 6)])
 def test_occasion_candidates_and_users_follow_length(bins, nzc, window, guard):
     # Place two users in beam 8 more than the guard apart, and two in beams 20 and 21 two cells apart
     users = [(60.0, -0.25, 40.0), (30.0, -0.25, 40.0 + guard + 6), (45.0, 4 / 32, 150.0), (35.0, 5 / 32, 152.0)]
