@@ -1,9 +1,15 @@
 """Peak search and beam merge tests"""
 
+import json
+import pathlib
+
 import numpy as np
 import pytest
 
 from model import datapath as dp
+from model import run as model_run
+
+CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
 
 REPORTED_MAX = 2 ** 24 - 1
 FLOOR_MAX = 2 ** 28 - 1
@@ -536,8 +542,9 @@ def test_grouping_both_candidates_of_neighbour():
 
 def test_merge_random_candidates():
     rng = np.random.default_rng(23)
+    hidden = 0
     for trial in range(30):
-        window = int(rng.integers(1, 5))
+        window = int(rng.integers(1, 9))
         candidates = []
         for beam in range(32):
             if rng.random() < 0.7:
@@ -545,10 +552,106 @@ def test_merge_random_candidates():
                 candidates.append(candidate(beam, first, int(rng.integers(1, 5000))))
                 if rng.random() < 0.5:
                     second = (first + int(rng.integers(2 * window + 1, 256 - 2 * window))) % 256
-                    candidates.append(candidate(beam, second, int(rng.integers(1, 5000)), rank=1))
+                    candidates.append(candidate(beam, second, int(rng.integers(1, 5000)), rank=1,
+                                                report=bool(rng.random() < 0.5)))
         ratio = int(rng.choice([0, 2, 30, 251]))
+        every = [dict(c, report=True) for c in candidates]
         survivors = dp.sidelobe_rule(candidates, ratio, window)
-        assert beams_of(dp.grouping(survivors, window)) == beams_of(reference_merge(candidates, ratio, window)), trial
+        assert beams_of(dp.grouping(survivors, window)) == beams_of(reference_merge(every, ratio, window)), trial
+
+        # A suppressor takes part as a candidate does, and only its report is left out
+        users = dp.beam_merge(candidates, quiet_profile(), ratio, window)
+        expected = reference_merge(candidates, ratio, window)
+        assert [(u["beam"], u["rank"], u["cell"]) for u in users] == [
+            (c["beam"], c["rank"], c["cell"]) for c in expected], trial
+        assert all(u["report"] for u in users)
+        hidden += len(reference_merge(every, ratio, window)) - len(expected)
+    assert hidden > 0
+
+
+# Suppressor in the merge
+
+def strong_beam(second_cell=140, second_power=50_000):
+    return [candidate(8, 40, 1_000_000), suppressor(8, second_cell, second_power)]
+
+
+def reported_of(candidates, ratio=251, window=1):
+    return [(u["beam"], u["rank"], u["cell"]) for u in dp.beam_merge(candidates, quiet_profile(), ratio, window)]
+
+
+@pytest.mark.parametrize("window", [1, 4, 8])
+def test_suppressor_drops_far_beam_entry(window):
+    for far_beam in (0, 2, 20, 31):
+        for sign in (1, -1):
+            inside = (140 + sign * window) % 256
+            outside = (140 + sign * (window + 1)) % 256
+            assert reported_of(strong_beam() + [candidate(far_beam, inside, 199)], window=window) == [
+                (8, 0, 40)], (far_beam, sign)
+            assert (far_beam, 0, inside) in reported_of(strong_beam() + [candidate(far_beam, inside, 200)],
+                                                        window=window)
+            assert (far_beam, 0, outside) in reported_of(strong_beam() + [candidate(far_beam, outside, 1)],
+                                                         window=window)
+
+            # The same entry stays without the suppressor
+            assert (far_beam, 0, inside) in reported_of(strong_beam()[:1] + [candidate(far_beam, inside, 199)],
+                                                        window=window)
+
+
+def test_suppressor_drops_far_beam_entry_from_a_profile():
+    profile = quiet_profile()
+    profile[8, 40] = 1_000_000
+    profile[8, 140] = 50_000
+    profile[2, 141] = 150
+    profile[25, 139] = 150
+    result = search(profile, guard=4, second_ratio=10)
+    assert [(c["beam"], c["rank"], c["report"]) for c in result] == [
+        (2, 0, True), (8, 0, True), (8, 1, False), (25, 0, True)]
+    assert [(u["beam"], u["cell"]) for u in dp.beam_merge(result, profile, 251, 1)] == [(8, 40)]
+
+    # With the second candidate off nothing at that delay drops the far beams
+    result = search(profile, guard=4, second_ratio=0)
+    assert [(u["beam"], u["cell"]) for u in dp.beam_merge(result, profile, 251, 1)] == [(2, 141), (8, 40),
+                                                                                         (25, 139)]
+
+
+@pytest.mark.parametrize("window", [1, 4, 8])
+def test_suppressor_groups_away_weaker_neighbour(window):
+    for neighbour in (7, 9):
+        for sign in (1, -1):
+            for rank in (0, 1):
+                inside = (140 + sign * window) % 256
+                outside = (140 + sign * (window + 1)) % 256
+                weaker = candidate(neighbour, inside, 30_000, rank=rank)
+                assert reported_of(sorted_candidates(strong_beam() + [weaker]), window=window) == [(8, 0, 40)]
+                farther = candidate(neighbour, outside, 30_000, rank=rank)
+                assert reported_of(sorted_candidates(strong_beam() + [farther]), window=window) == sorted(
+                    [(8, 0, 40), (neighbour, rank, outside)])
+                stronger = candidate(neighbour, inside, 50_001, rank=rank)
+                assert reported_of(sorted_candidates(strong_beam() + [stronger]), window=window) == sorted(
+                    [(8, 0, 40), (neighbour, rank, inside)])
+
+
+def test_suppressor_tie_goes_to_lower_beam():
+    assert reported_of(sorted_candidates(strong_beam() + [candidate(9, 141, 50_000)])) == [(8, 0, 40)]
+    assert reported_of(sorted_candidates(strong_beam() + [candidate(7, 141, 50_000)])) == [(7, 0, 141),
+                                                                                          (8, 0, 40)]
+
+
+def test_dropped_suppressor_groups_nothing():
+    # The strong entry of beam 20 drops the suppressor, and the neighbour is outside its window
+    candidates = [candidate(8, 40, 1_000_000), suppressor(8, 142, 3000), candidate(9, 144, 2000),
+                  candidate(20, 140, 1_000_000)]
+    assert reported_of(candidates, window=2) == [(8, 0, 40), (9, 0, 144), (20, 0, 140)]
+    candidates[1]["p0"] = 3985
+    assert reported_of(candidates, window=2) == [(8, 0, 40), (20, 0, 140)]
+
+
+def test_suppressor_is_never_reported():
+    for ratio in (0, 1, 251, 65535):
+        for window in (1, 8):
+            candidates = [candidate(8, 40, 1000), suppressor(8, 140, 99_999), suppressor(30, 10, 5)]
+            assert reported_of(candidates, ratio, window) == [(8, 0, 40)], (ratio, window)
+            assert reported_of([suppressor(12, 60, 7)], ratio, window) == []
 
 
 # Merge results
@@ -733,7 +836,7 @@ def test_occasion_candidates_and_users_follow_length(bins, nzc, window, guard):
     floor = np.minimum(result["floor_used"], REPORTED_MAX)
     expected = reference_candidates(profile, result["threshold"], guard, 12, floor)
     assert result["candidates"] == expected
-    assert (8, 1) in beams_of(expected)
+    assert (8, 1, True) in [(c["beam"], c["rank"], c["report"]) for c in expected]
     reported = reference_merge(expected, 251, window)
     assert beams_of(reported) != beams_of(reference_merge(expected, 251, 1))
     assert [(u["beam"], u["rank"], u["cell"]) for u in result["users"]] == [
@@ -760,3 +863,63 @@ def test_occasion_guard_reaches_search():
     assert expected != reference_candidates(profile, result["threshold"], 2, 30, floor)
     assert np.array_equal(result["own_floor"],
                           [reference_floor_of(profile[beam], 20) for beam in range(32)])
+
+
+# Scenario runs
+
+def suppressor_case():
+    with open(CASES / "model_suppressor_n64.json") as handle:
+        return json.load(handle)
+
+
+def expected_entries(output):
+    """Reference candidates and suppressors of every drained occasion, in slot and occasion order."""
+    entries = []
+    for entry in output["results"]:
+        for occasion, result in enumerate(entry["occasions"]):
+            assert (result["window"], result["guard"]) == (2, 8)
+            floor = np.minimum(result["floor_used"], REPORTED_MAX)
+            found = reference_candidates(result["profile"], result["threshold"], 8, 16, floor)
+            entries.append((entry["slot"]["slot"], occasion, found))
+    return entries
+
+
+def test_slot_record_leaves_out_suppressors():
+    output = model_run.run(suppressor_case())
+    entries = expected_entries(output)
+    records = output["records"]
+    slot_records = [words for words in records if words[0] >> 28 == 2]
+    assert len(slot_records) == 1 and len(entries) == 2
+
+    counted = [sum(c["report"] for c in found) for _, _, found in entries]
+    hidden = [sum(not c["report"] for c in found) for _, _, found in entries]
+    assert hidden[0] >= 1 and counted[1] >= 1
+    assert slot_records[0][3] & 0xFFFF == counted[0] << 8 | counted[1]
+
+    users = [sum(1 for words in records if words[0] >> 28 == 1 and (words[0] >> 19) & 1 == occasion)
+             for occasion in (0, 1)]
+    assert slot_records[0][1] & 0xFFFF == users[0] << 8 | users[1]
+
+    # Check that no USER record carries a suppressor's beam and cell
+    for _, occasion, found in entries:
+        for c in found:
+            if not c["report"]:
+                assert not any(words[0] >> 28 == 1 and (words[0] >> 19) & 1 == occasion
+                               and (words[2] >> 24) & 0x1F == c["beam"] and words[3] >> 24 == c["cell"]
+                               for words in records), c
+
+
+def test_cand_file_report_column(tmp_path):
+    scenario = suppressor_case()
+    output = model_run.run(scenario)
+    model_run.write_outputs(scenario, output, str(tmp_path))
+    with open(tmp_path / "cand.hex") as handle:
+        lines = handle.read().splitlines()
+    assert lines[0].split() == ["#", "slot", "occ", "beam", "rank", "report", "cell", "pm", "p0", "pp", "floor"]
+    rows = [line.split(" ") for line in lines[1:]]
+    assert all([len(field) for field in row] == [3, 1, 2, 1, 1, 2, 6, 6, 6, 6] for row in rows)
+
+    expected = [[slot, occasion, c["beam"], c["rank"], int(c["report"]), c["cell"], c["pm"], c["p0"], c["pp"],
+                 c["floor"]] for slot, occasion, found in expected_entries(output) for c in found]
+    assert [[int(field, 16) for field in row] for row in rows] == expected
+    assert [row[4] for row in rows].count("0") >= 1 and [row[4] for row in rows].count("1") >= 1
