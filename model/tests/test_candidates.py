@@ -388,7 +388,7 @@ def test_second_ratio_zero_gives_no_suppressor():
 
 
 def test_no_suppressor_without_first_candidate():
-    # P2 never exceeds P1, so this is the nearest that the two tests can be taken apart
+    # P2 never exceeds P1, so the first-candidate test and the threshold test fail together at 16 P1 <= T
     profile = two_peaks(40, 140, p1=1000, p2=999)
     for threshold in (16000, 17000, FLOOR_MAX):
         assert search(profile, threshold=threshold, second_ratio=1) == []
@@ -417,7 +417,7 @@ def test_no_suppressor_inside_guard(guard):
 
 
 def test_suppressor_is_the_strongest_maximum_outside_guard():
-    # A weaker maximum that passes no test by itself never stands in for the suppressor
+    # Take the strongest maximum outside the guard, the lowest cell on a tie
     profile = two_peaks(100, 104, p1=1000, p2=900)
     profile[8, 160] = 60
     profile[8, 30] = 60
