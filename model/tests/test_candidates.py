@@ -559,7 +559,7 @@ def test_merge_random_candidates():
         survivors = dp.sidelobe_rule(candidates, ratio, window)
         assert beams_of(dp.grouping(survivors, window)) == beams_of(reference_merge(every, ratio, window)), trial
 
-        # A suppressor takes part as a candidate does, and only its report is left out
+        # Check that a suppressor takes part as a candidate does and only its report is left out
         users = dp.beam_merge(candidates, quiet_profile(), ratio, window)
         expected = reference_merge(candidates, ratio, window)
         assert [(u["beam"], u["rank"], u["cell"]) for u in users] == [
@@ -592,7 +592,7 @@ def test_suppressor_drops_far_beam_entry(window):
             assert (far_beam, 0, outside) in reported_of(strong_beam() + [candidate(far_beam, outside, 1)],
                                                          window=window)
 
-            # The same entry stays without the suppressor
+            # Remove the suppressor, and the same entry stays
             assert (far_beam, 0, inside) in reported_of(strong_beam()[:1] + [candidate(far_beam, inside, 199)],
                                                         window=window)
 
@@ -608,7 +608,7 @@ def test_suppressor_drops_far_beam_entry_from_a_profile():
         (2, 0, True), (8, 0, True), (8, 1, False), (25, 0, True)]
     assert [(u["beam"], u["cell"]) for u in dp.beam_merge(result, profile, 251, 1)] == [(8, 40)]
 
-    # With the second candidate off nothing at that delay drops the far beams
+    # Turn the second candidate off, and nothing at that delay drops the far beams
     result = search(profile, guard=4, second_ratio=0)
     assert [(u["beam"], u["cell"]) for u in dp.beam_merge(result, profile, 251, 1)] == [(2, 141), (8, 40),
                                                                                          (25, 139)]
@@ -638,7 +638,7 @@ def test_suppressor_tie_goes_to_lower_beam():
 
 
 def test_dropped_suppressor_groups_nothing():
-    # The strong entry of beam 20 drops the suppressor, and the neighbour is outside its window
+    # Let the strong entry of beam 20 drop the suppressor, with the neighbour outside its window
     candidates = [candidate(8, 40, 1_000_000), suppressor(8, 142, 3000), candidate(9, 144, 2000),
                   candidate(20, 140, 1_000_000)]
     assert reported_of(candidates, window=2) == [(8, 0, 40), (9, 0, 144), (20, 0, 140)]
