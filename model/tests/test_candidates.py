@@ -1,9 +1,15 @@
 """Peak search and beam merge tests"""
 
+import json
+import pathlib
+
 import numpy as np
 import pytest
 
 from model import datapath as dp
+from model import run as model_run
+
+CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
 
 REPORTED_MAX = 2 ** 24 - 1
 FLOOR_MAX = 2 ** 28 - 1
@@ -29,18 +35,20 @@ def reference_candidates(profile, threshold, guard, second_ratio, floor):
                 first = n
         if not 16 * cells[first] > threshold[beam]:
             continue
-        found = [first]
+        found = [(first, True)]
         maxima = reference_local_maxima(cells)
         second = None
         for n in range(256):
             if maxima[n] and distance(n, first) > guard and (second is None or cells[n] > cells[second]):
                 second = n
-        if (second_ratio and second is not None and 16 * cells[second] > threshold[beam]
-                and cells[second] * second_ratio >= cells[first]):
-            found.append(second)
-        for rank, cell in enumerate(found):
-            candidates.append({"beam": beam, "rank": rank, "cell": cell, "pm": cells[(cell - 1) % 256],
-                               "p0": cells[cell], "pp": cells[(cell + 1) % 256], "floor": int(floor[beam])})
+
+        # Keep a second maximum that fails only the ratio test as a suppressor
+        if second_ratio and second is not None and 16 * cells[second] > threshold[beam]:
+            found.append((second, cells[second] * second_ratio >= cells[first]))
+        for rank, (cell, report) in enumerate(found):
+            candidates.append({"beam": beam, "rank": rank, "report": report, "cell": cell,
+                               "pm": cells[(cell - 1) % 256], "p0": cells[cell], "pp": cells[(cell + 1) % 256],
+                               "floor": int(floor[beam])})
     return candidates
 
 
@@ -62,7 +70,7 @@ def reference_merge(candidates, ratio, window):
         beaten = any(abs(d["beam"] - c["beam"]) == 1 and near(c, d)
                      and (d["p0"] > c["p0"] or (d["p0"] == c["p0"] and d["beam"] < c["beam"]))
                      for d in survivors)
-        if not beaten:
+        if not beaten and c.get("report", True):
             reported.append(c)
     return reported
 
@@ -106,8 +114,12 @@ def release_merge(candidates, ratio):
                        for d in survivors)]
 
 
-def candidate(beam, cell, p0, rank=0):
-    return {"beam": beam, "rank": rank, "cell": cell, "pm": 0, "p0": p0, "pp": 0, "floor": 1}
+def candidate(beam, cell, p0, rank=0, report=True):
+    return {"beam": beam, "rank": rank, "report": report, "cell": cell, "pm": 0, "p0": p0, "pp": 0, "floor": 1}
+
+
+def suppressor(beam, cell, p0):
+    return candidate(beam, cell, p0, rank=1, report=False)
 
 
 def beams_of(candidates):
@@ -205,8 +217,8 @@ def test_first_candidate_fields_across_the_wrap():
     profile[7, [254, 255, 0]] = [30, 95, 11]
     result = search(profile, threshold=[7] * 32, second_ratio=0, floor=np.arange(32) + 1000)
     assert result == [
-        {"beam": 6, "rank": 0, "cell": 0, "pm": 40, "p0": 90, "pp": 20, "floor": 1006},
-        {"beam": 7, "rank": 0, "cell": 255, "pm": 30, "p0": 95, "pp": 11, "floor": 1007},
+        {"beam": 6, "rank": 0, "report": True, "cell": 0, "pm": 40, "p0": 90, "pp": 20, "floor": 1006},
+        {"beam": 7, "rank": 0, "report": True, "cell": 255, "pm": 30, "p0": 95, "pp": 11, "floor": 1007},
     ]
 
 
@@ -238,7 +250,11 @@ def two_peaks(first, second, p1=1000, p2=500, beam=8):
 
 
 def second_cells(result, beam=8):
-    return [c["cell"] for c in result if c["beam"] == beam and c["rank"] == 1]
+    return [c["cell"] for c in result if c["beam"] == beam and c["rank"] == 1 and c["report"]]
+
+
+def suppressor_cells(result, beam=8):
+    return [c["cell"] for c in result if c["beam"] == beam and not c["report"]]
 
 
 @pytest.mark.parametrize("guard", [2, 4, 16])
@@ -338,6 +354,87 @@ def test_no_maximum_outside_guard():
     assert [(c["cell"], c["rank"]) for c in result if c["beam"] == 8] == [(0, 0)]
 
 
+# Suppressor
+
+def rank_one(result, beam=8):
+    return [c for c in result if c["beam"] == beam and c["rank"] == 1]
+
+
+def test_suppressor_when_only_the_ratio_fails():
+    for p1, p2, ratio in ((1000, 100, 10), (1000, 2, 500), (REPORTED_MAX, 257, 65535), (1000, 1000, 1)):
+        passing = search(two_peaks(40, 140, p1=p1, p2=p2), second_ratio=ratio)
+        assert second_cells(passing) == [140] and suppressor_cells(passing) == [], (p1, p2, ratio)
+        failing = search(two_peaks(40, 140, p1=p1, p2=p2 - 1), second_ratio=ratio)
+        assert second_cells(failing) == [] and suppressor_cells(failing) == [140], (p1, p2, ratio)
+        assert len(rank_one(passing)) == len(rank_one(failing)) == 1
+
+
+def test_suppressor_fields():
+    profile = two_peaks(40, 140, p1=1000, p2=99)
+    profile[8, 139] = 12
+    profile[8, 141] = 99
+    result = search(profile, threshold=[5] * 32, second_ratio=10, floor=np.arange(32) + 700)
+    assert result == [
+        {"beam": 8, "rank": 0, "report": True, "cell": 40, "pm": 0, "p0": 1000, "pp": 0, "floor": 708},
+        {"beam": 8, "rank": 1, "report": False, "cell": 140, "pm": 12, "p0": 99, "pp": 99, "floor": 708},
+    ]
+
+
+def test_second_ratio_zero_gives_no_suppressor():
+    for p2 in (1, 500, 999, 1000):
+        profile = two_peaks(40, 140, p1=1000, p2=p2)
+        assert beams_of(search(profile, second_ratio=0)) == [(8, 0)], p2
+    assert suppressor_cells(search(two_peaks(40, 140, p1=1000, p2=999), second_ratio=1)) == [140]
+
+
+def test_no_suppressor_without_first_candidate():
+    # P2 never exceeds P1, so the first-candidate test and the threshold test fail together at 16 P1 <= T
+    profile = two_peaks(40, 140, p1=1000, p2=999)
+    for threshold in (16000, 17000, FLOOR_MAX):
+        assert search(profile, threshold=threshold, second_ratio=1) == []
+    result = search(profile, threshold=15983, second_ratio=1)
+    assert [(c["rank"], c["report"], c["cell"]) for c in result] == [(0, True, 40), (1, False, 140)]
+    assert beams_of(search(profile, threshold=15984, second_ratio=1)) == [(8, 0)]
+
+
+def test_no_suppressor_at_or_below_threshold():
+    profile = two_peaks(40, 140, p1=1000, p2=99)
+    assert suppressor_cells(search(profile, threshold=1583, second_ratio=10)) == [140]
+    assert search(profile, threshold=1584, second_ratio=10) == search(profile, threshold=1584, second_ratio=0)
+    assert beams_of(search(profile, threshold=1584, second_ratio=10)) == [(8, 0)]
+
+
+@pytest.mark.parametrize("guard", [2, 4, 16])
+def test_no_suppressor_inside_guard(guard):
+    for first in (100, 1, 254, 0, 255):
+        for sign in (1, -1):
+            outside = (first + sign * (guard + 1)) % 256
+            inside = (first + sign * guard) % 256
+            result = search(two_peaks(first, outside, p2=50), guard=guard, second_ratio=10)
+            assert suppressor_cells(result) == [outside] and second_cells(result) == [], (first, sign)
+            result = search(two_peaks(first, inside, p2=50), guard=guard, second_ratio=10)
+            assert rank_one(result) == [], (first, sign)
+
+
+def test_suppressor_is_the_strongest_maximum_outside_guard():
+    # Take the strongest maximum outside the guard, the lowest cell on a tie
+    profile = two_peaks(100, 104, p1=1000, p2=900)
+    profile[8, 160] = 60
+    profile[8, 30] = 60
+    profile[8, 200] = 59
+    result = search(profile, guard=4, second_ratio=10)
+    assert suppressor_cells(result) == [30] and second_cells(result) == []
+    assert len(rank_one(result)) == 1
+    profile[8, 30] = 0
+    assert suppressor_cells(search(profile, guard=4, second_ratio=10)) == [160]
+
+
+def test_no_suppressor_without_maximum_outside_guard():
+    profile = quiet_profile()
+    profile[8] = [1000 - 3 * distance(n, 70) for n in range(256)]
+    assert beams_of(search(profile, guard=4, second_ratio=2)) == [(8, 0)]
+
+
 def test_candidates_in_beam_order_rank_0_first():
     profile = quiet_profile()
     for beam, first, second in ((31, 200, 10), (2, 90, 3), (17, 0, 255 - 10)):
@@ -350,6 +447,7 @@ def test_candidates_in_beam_order_rank_0_first():
 
 def test_peak_search_random_profiles():
     rng = np.random.default_rng(17)
+    kinds = set()
     for trial in range(12):
         profile = rng.integers(0, 60, (32, 256))
         for beam in rng.choice(32, 10, replace=False):
@@ -362,6 +460,8 @@ def test_peak_search_random_profiles():
         ratio = int(rng.choice([0, 1, 8, 30, 65535]))
         expected = reference_candidates(profile, threshold, guard, ratio, floor)
         assert search(profile, threshold, guard, ratio, floor) == expected, trial
+        kinds.update((c["rank"], c["report"]) for c in expected)
+    assert kinds == {(0, True), (1, True), (1, False)}
 
 
 # Sidelobe rule
@@ -442,8 +542,9 @@ def test_grouping_both_candidates_of_neighbour():
 
 def test_merge_random_candidates():
     rng = np.random.default_rng(23)
+    hidden = 0
     for trial in range(30):
-        window = int(rng.integers(1, 5))
+        window = int(rng.integers(1, 9))
         candidates = []
         for beam in range(32):
             if rng.random() < 0.7:
@@ -451,10 +552,106 @@ def test_merge_random_candidates():
                 candidates.append(candidate(beam, first, int(rng.integers(1, 5000))))
                 if rng.random() < 0.5:
                     second = (first + int(rng.integers(2 * window + 1, 256 - 2 * window))) % 256
-                    candidates.append(candidate(beam, second, int(rng.integers(1, 5000)), rank=1))
+                    candidates.append(candidate(beam, second, int(rng.integers(1, 5000)), rank=1,
+                                                report=bool(rng.random() < 0.5)))
         ratio = int(rng.choice([0, 2, 30, 251]))
+        every = [dict(c, report=True) for c in candidates]
         survivors = dp.sidelobe_rule(candidates, ratio, window)
-        assert beams_of(dp.grouping(survivors, window)) == beams_of(reference_merge(candidates, ratio, window)), trial
+        assert beams_of(dp.grouping(survivors, window)) == beams_of(reference_merge(every, ratio, window)), trial
+
+        # Check that a suppressor takes part as a candidate does and only its report is left out
+        users = dp.beam_merge(candidates, quiet_profile(), ratio, window)
+        expected = reference_merge(candidates, ratio, window)
+        assert [(u["beam"], u["rank"], u["cell"]) for u in users] == [
+            (c["beam"], c["rank"], c["cell"]) for c in expected], trial
+        assert all(u["report"] for u in users)
+        hidden += len(reference_merge(every, ratio, window)) - len(expected)
+    assert hidden > 0
+
+
+# Suppressor in the merge
+
+def strong_beam(second_cell=140, second_power=50_000):
+    return [candidate(8, 40, 1_000_000), suppressor(8, second_cell, second_power)]
+
+
+def reported_of(candidates, ratio=251, window=1):
+    return [(u["beam"], u["rank"], u["cell"]) for u in dp.beam_merge(candidates, quiet_profile(), ratio, window)]
+
+
+@pytest.mark.parametrize("window", [1, 4, 8])
+def test_suppressor_drops_far_beam_entry(window):
+    for far_beam in (0, 2, 20, 31):
+        for sign in (1, -1):
+            inside = (140 + sign * window) % 256
+            outside = (140 + sign * (window + 1)) % 256
+            assert reported_of(strong_beam() + [candidate(far_beam, inside, 199)], window=window) == [
+                (8, 0, 40)], (far_beam, sign)
+            assert (far_beam, 0, inside) in reported_of(strong_beam() + [candidate(far_beam, inside, 200)],
+                                                        window=window)
+            assert (far_beam, 0, outside) in reported_of(strong_beam() + [candidate(far_beam, outside, 1)],
+                                                         window=window)
+
+            # Remove the suppressor, and the same entry stays
+            assert (far_beam, 0, inside) in reported_of(strong_beam()[:1] + [candidate(far_beam, inside, 199)],
+                                                        window=window)
+
+
+def test_suppressor_drops_far_beam_entry_from_a_profile():
+    profile = quiet_profile()
+    profile[8, 40] = 1_000_000
+    profile[8, 140] = 50_000
+    profile[2, 141] = 150
+    profile[25, 139] = 150
+    result = search(profile, guard=4, second_ratio=10)
+    assert [(c["beam"], c["rank"], c["report"]) for c in result] == [
+        (2, 0, True), (8, 0, True), (8, 1, False), (25, 0, True)]
+    assert [(u["beam"], u["cell"]) for u in dp.beam_merge(result, profile, 251, 1)] == [(8, 40)]
+
+    # Turn the second candidate off, and nothing at that delay drops the far beams
+    result = search(profile, guard=4, second_ratio=0)
+    assert [(u["beam"], u["cell"]) for u in dp.beam_merge(result, profile, 251, 1)] == [(2, 141), (8, 40),
+                                                                                         (25, 139)]
+
+
+@pytest.mark.parametrize("window", [1, 4, 8])
+def test_suppressor_groups_away_weaker_neighbour(window):
+    for neighbour in (7, 9):
+        for sign in (1, -1):
+            for rank in (0, 1):
+                inside = (140 + sign * window) % 256
+                outside = (140 + sign * (window + 1)) % 256
+                weaker = candidate(neighbour, inside, 30_000, rank=rank)
+                assert reported_of(sorted_candidates(strong_beam() + [weaker]), window=window) == [(8, 0, 40)]
+                farther = candidate(neighbour, outside, 30_000, rank=rank)
+                assert reported_of(sorted_candidates(strong_beam() + [farther]), window=window) == sorted(
+                    [(8, 0, 40), (neighbour, rank, outside)])
+                stronger = candidate(neighbour, inside, 50_001, rank=rank)
+                assert reported_of(sorted_candidates(strong_beam() + [stronger]), window=window) == sorted(
+                    [(8, 0, 40), (neighbour, rank, inside)])
+
+
+def test_suppressor_tie_goes_to_lower_beam():
+    assert reported_of(sorted_candidates(strong_beam() + [candidate(9, 141, 50_000)])) == [(8, 0, 40)]
+    assert reported_of(sorted_candidates(strong_beam() + [candidate(7, 141, 50_000)])) == [(7, 0, 141),
+                                                                                          (8, 0, 40)]
+
+
+def test_dropped_suppressor_groups_nothing():
+    # Let the strong entry of beam 20 drop the suppressor, with the neighbour outside its window
+    candidates = [candidate(8, 40, 1_000_000), suppressor(8, 142, 3000), candidate(9, 144, 2000),
+                  candidate(20, 140, 1_000_000)]
+    assert reported_of(candidates, window=2) == [(8, 0, 40), (9, 0, 144), (20, 0, 140)]
+    candidates[1]["p0"] = 3985
+    assert reported_of(candidates, window=2) == [(8, 0, 40), (20, 0, 140)]
+
+
+def test_suppressor_is_never_reported():
+    for ratio in (0, 1, 251, 65535):
+        for window in (1, 8):
+            candidates = [candidate(8, 40, 1000), suppressor(8, 140, 99_999), suppressor(30, 10, 5)]
+            assert reported_of(candidates, ratio, window) == [(8, 0, 40)], (ratio, window)
+            assert reported_of([suppressor(12, 60, 7)], ratio, window) == []
 
 
 # Merge results
@@ -620,7 +817,7 @@ def occasion_samples(bins, nzc, users, seed):
             np.clip(np.floor(value.imag + 0.5), -2048, 2047).astype(np.int64))
 
 
-@pytest.mark.parametrize("bins, nzc, window, guard", [(16, 17, 4, 16), (24, 29, 3, 11), (40, 41, 2, 6)])
+@pytest.mark.parametrize("bins, nzc, window, guard", [(16, 17, 8, 16), (24, 29, 5, 11), (40, 41, 3, 6)])
 def test_occasion_candidates_and_users_follow_length(bins, nzc, window, guard):
     # Place two users in beam 8 more than the guard apart, and two in beams 20 and 21 two cells apart
     users = [(60.0, -0.25, 40.0), (30.0, -0.25, 40.0 + guard + 6), (45.0, 4 / 32, 150.0), (35.0, 5 / 32, 152.0)]
@@ -639,7 +836,7 @@ def test_occasion_candidates_and_users_follow_length(bins, nzc, window, guard):
     floor = np.minimum(result["floor_used"], REPORTED_MAX)
     expected = reference_candidates(profile, result["threshold"], guard, 12, floor)
     assert result["candidates"] == expected
-    assert (8, 1) in beams_of(expected)
+    assert (8, 1, True) in [(c["beam"], c["rank"], c["report"]) for c in expected]
     reported = reference_merge(expected, 251, window)
     assert beams_of(reported) != beams_of(reference_merge(expected, 251, 1))
     assert [(u["beam"], u["rank"], u["cell"]) for u in result["users"]] == [
@@ -666,3 +863,63 @@ def test_occasion_guard_reaches_search():
     assert expected != reference_candidates(profile, result["threshold"], 2, 30, floor)
     assert np.array_equal(result["own_floor"],
                           [reference_floor_of(profile[beam], 20) for beam in range(32)])
+
+
+# Scenario runs
+
+def suppressor_case():
+    with open(CASES / "model_suppressor_n64.json") as handle:
+        return json.load(handle)
+
+
+def expected_entries(output):
+    """Reference candidates and suppressors of every drained occasion, in slot and occasion order."""
+    entries = []
+    for entry in output["results"]:
+        for occasion, result in enumerate(entry["occasions"]):
+            assert (result["window"], result["guard"]) == (2, 8)
+            floor = np.minimum(result["floor_used"], REPORTED_MAX)
+            found = reference_candidates(result["profile"], result["threshold"], 8, 16, floor)
+            entries.append((entry["slot"]["slot"], occasion, found))
+    return entries
+
+
+def test_slot_record_leaves_out_suppressors():
+    output = model_run.run(suppressor_case())
+    entries = expected_entries(output)
+    records = output["records"]
+    slot_records = [words for words in records if words[0] >> 28 == 2]
+    assert len(slot_records) == 1 and len(entries) == 2
+
+    counted = [sum(c["report"] for c in found) for _, _, found in entries]
+    hidden = [sum(not c["report"] for c in found) for _, _, found in entries]
+    assert hidden[0] >= 1 and counted[1] >= 1
+    assert slot_records[0][3] & 0xFFFF == counted[0] << 8 | counted[1]
+
+    users = [sum(1 for words in records if words[0] >> 28 == 1 and (words[0] >> 19) & 1 == occasion)
+             for occasion in (0, 1)]
+    assert slot_records[0][1] & 0xFFFF == users[0] << 8 | users[1]
+
+    # Check that no USER record carries a suppressor's beam and cell
+    for _, occasion, found in entries:
+        for c in found:
+            if not c["report"]:
+                assert not any(words[0] >> 28 == 1 and (words[0] >> 19) & 1 == occasion
+                               and (words[2] >> 24) & 0x1F == c["beam"] and words[3] >> 24 == c["cell"]
+                               for words in records), c
+
+
+def test_cand_file_report_column(tmp_path):
+    scenario = suppressor_case()
+    output = model_run.run(scenario)
+    model_run.write_outputs(scenario, output, str(tmp_path))
+    with open(tmp_path / "cand.hex") as handle:
+        lines = handle.read().splitlines()
+    assert lines[0].split() == ["#", "slot", "occ", "beam", "rank", "report", "cell", "pm", "p0", "pp", "floor"]
+    rows = [line.split(" ") for line in lines[1:]]
+    assert all([len(field) for field in row] == [3, 1, 2, 1, 1, 2, 6, 6, 6, 6] for row in rows)
+
+    expected = [[slot, occasion, c["beam"], c["rank"], int(c["report"]), c["cell"], c["pm"], c["p0"], c["pp"],
+                 c["floor"]] for slot, occasion, found in expected_entries(output) for c in found]
+    assert [[int(field, 16) for field in row] for row in rows] == expected
+    assert [row[4] for row in rows].count("0") >= 1 and [row[4] for row in rows].count("1") >= 1
