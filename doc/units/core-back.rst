@@ -484,7 +484,7 @@ cycles earlier. rec_ready is high for the given share of the cycles.
      - a stronger neighbour at exactly W and one at W + 1, a sidelobe source at
        exactly W and one at W + 1
    * - worst
-     - 64 candidates and 64 users per occasion at W = 4, occasions 8,192 cycles
+     - 64 candidates and 64 users per occasion at W = 8, occasions 8,192 cycles
        apart
    * - pairing
      - skipped slots, an occasion 0 without its occasion 1 and the reverse
@@ -588,15 +588,15 @@ occasion, with L the drain latency of the lanes.
      - 8,741 + L and 8,742 + L
    * - peak_done of beam 31
      - 8,743 + L
-   * - merge, worst case (64 candidates, 64 users, W = 4, rec_ready high)
-     - 1 + 256 + 257 + 1,409 + 2,497 + 6 = 4,426
+   * - merge, worst case (64 candidates, 64 users, W = 8, rec_ready high)
+     - 1 + 256 + 257 + 2,433 + 2,497 + 6 = 5,450
    * - merge done, worst case, from peak_done at 8,743 + L
-     - at most 8,744 + L + 4,426 + 64 = 13,234 + L
+     - at most 8,744 + L + 5,450 + 64 = 14,258 + L
 
 The merge takes its job one cycle after peak_done. The clear takes 256 cycles,
 and the table build four per candidate. In the sidelobe rule each of the
 2W + 1 cells takes a table read and a candidate read, so a candidate costs
-4W + 6 cycles (22 at W = 4). A reported user costs 39: seven for its own read
+4W + 6 cycles (38 at W = 8, the widest window). A reported user costs 39: seven for its own read
 and the reads of its four neighbours, five to read the profile, two divisions
 of 11 cycles, one to build the record and four to send it. A dropped entry or
 a suppressor costs two cycles in grouping, so with suppressors an occasion of
@@ -608,7 +608,7 @@ occasion that arrives meanwhile, at most 64.
 At N = 251 the lanes need 64 x 251 = 16,064 cycles for an occasion, so
 occasions start at least 16,064 cycles apart (plus up to 255 cycles to reach
 the frame grid). The back end finishes an occasion, merge included, within
-13,234 + L cycles, so it is idle before the next drain starts and the two
+14,258 + L cycles, so it is idle before the next drain starts and the two
 profile banks never both wait for the merge. The drain itself is busy
 8,192 of every 16,064 cycles (51 %).
 
@@ -618,9 +618,9 @@ current drain runs, and the sequencer starts it directly after the current
 one's last request. A slot then takes 2 x 8,192 = 16,384 cycles (0.328 ms at
 50 MHz). Occasion k+2 reuses the profile bank of occasion k and starts at cycle
 16,384, so the merge of occasion k must be done by cycle 16,383. Its worst case
-ends at 13,234 + L, which leaves 3,149 - L cycles. The development bench
-measured the end at cycle 13,182 with L = 8 and peak_done at 8,751 (make
-tb-merge, case worst, a merge of 4,428 cycles). A lane bank is freed at
+ends at 14,258 + L, which leaves 2,125 - L cycles. The development bench
+measured the end at cycle 14,206 with L = 8 (make tb-merge, case worst at
+W = 8, a merge of 5,452 cycles). A lane bank is freed at
 7,953 + L and filled again 1,024 cycles later, long before the drain can take
 it.
 

@@ -28,7 +28,7 @@ module core_back (
   input  logic [15:0] cfg_threshold,
   input  logic [15:0] cfg_sidelobe_ratio,
   input  logic [15:0] cfg_second_ratio,
-  input  logic [2:0]  cfg_delay_window,
+  input  logic [3:0]  cfg_delay_window,
   input  logic [5:0]  cfg_second_guard,
   input  logic        cfg_delay_manual,
   input  logic        cfg_floor_average,
@@ -137,29 +137,32 @@ module core_back (
 
   // Automatic delay window, guard and power shift from the bin count
 
-  function automatic logic [2:0] auto_window(input logic [7:0] bin_count);
-    if (bin_count <= 8'd18)      return 3'd4;
-    else if (bin_count <= 8'd25) return 3'd3;
-    else if (bin_count <= 8'd42) return 3'd2;
-    else                    return 3'd1;
+  function automatic logic [3:0] auto_window(input logic [7:0] bin_count);
+    if (bin_count <= 8'd17)      return 4'd8;
+    else if (bin_count <= 8'd19) return 4'd7;
+    else if (bin_count <= 8'd23) return 4'd6;
+    else if (bin_count <= 8'd28) return 4'd5;
+    else if (bin_count <= 8'd36) return 4'd4;
+    else if (bin_count <= 8'd51) return 4'd3;
+    else if (bin_count <= 8'd85) return 4'd2;
+    else                         return 4'd1;
   endfunction
 
   function automatic logic [5:0] auto_guard(input logic [7:0] bin_count);
-    if (bin_count <= 8'd16)       return 6'd16;
-    else if (bin_count <= 8'd17)  return 6'd15;
-    else if (bin_count <= 8'd18)  return 6'd14;
+    if (bin_count <= 8'd17)       return 6'd16;
+    else if (bin_count <= 8'd19)  return 6'd14;
     else if (bin_count <= 8'd20)  return 6'd13;
-    else if (bin_count <= 8'd22)  return 6'd12;
+    else if (bin_count <= 8'd23)  return 6'd12;
     else if (bin_count <= 8'd24)  return 6'd11;
-    else if (bin_count <= 8'd26)  return 6'd10;
+    else if (bin_count <= 8'd28)  return 6'd10;
     else if (bin_count <= 8'd30)  return 6'd9;
-    else if (bin_count <= 8'd34)  return 6'd8;
+    else if (bin_count <= 8'd36)  return 6'd8;
     else if (bin_count <= 8'd39)  return 6'd7;
-    else if (bin_count <= 8'd46)  return 6'd6;
+    else if (bin_count <= 8'd51)  return 6'd6;
     else if (bin_count <= 8'd56)  return 6'd5;
-    else if (bin_count <= 8'd73)  return 6'd4;
+    else if (bin_count <= 8'd85)  return 6'd4;
     else if (bin_count <= 8'd102) return 6'd3;
-    else                     return 6'd2;
+    else                          return 6'd2;
   endfunction
 
   function automatic logic [3:0] auto_shift(input logic [7:0] bin_count);
@@ -215,7 +218,7 @@ module core_back (
   logic [15:0] threshold_bank [2];
   logic [15:0] ratio_bank [2];
   logic [15:0] second_bank [2];
-  logic [2:0]  window_bank [2];
+  logic [3:0]  window_bank [2];
   logic [5:0]  guard_bank [2];
   logic [3:0]  shift_bank [2];
   logic        average_bank [2];
@@ -249,7 +252,7 @@ module core_back (
         threshold_bank[i] <= '0;
         ratio_bank[i]     <= '0;
         second_bank[i]    <= '0;
-        window_bank[i]    <= 3'd1;
+        window_bank[i]    <= 4'd1;
         guard_bank[i]     <= 6'd2;
         shift_bank[i]     <= 4'd8;
         average_bank[i]   <= 1'b0;

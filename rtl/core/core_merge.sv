@@ -24,8 +24,8 @@ module core_merge (
   output logic        job_pop,
   input  logic [15:0] ratio_bank0,
   input  logic [15:0] ratio_bank1,
-  input  logic [2:0]  window_bank0,
-  input  logic [2:0]  window_bank1,
+  input  logic [3:0]  window_bank0,
+  input  logic [3:0]  window_bank1,
   output logic        bank_done,
   output logic        bank_done_id,
 
@@ -126,7 +126,7 @@ module core_merge (
   logic        bank;
   logic [63:0] desc;
   logic [15:0] ratio;
-  logic [2:0]  window;
+  logic [3:0]  window;
   logic [63:0] cands;
   logic [63:0] survive;
   logic [6:0]  index;
@@ -147,7 +147,7 @@ module core_merge (
   logic [39:0] self_scaled;
   logic [7:0]  clear_cell;
   logic        old_valid;
-  logic [3:0]  step;
+  logic [4:0]  step;
   logic [7:0]  scan_cell;
   logic        hit_pending;
   logic [23:0] strongest;
@@ -163,9 +163,9 @@ module core_merge (
   // Circular distance of the read cell from the candidate's, against W
   assign offset   = rd_cell - self_cell;
   assign distance = offset[7] ? self_cell - rd_cell : offset;
-  assign near     = distance <= {5'd0, window};
+  assign near     = distance <= {4'd0, window};
 
-  assign scan_cell = self_cell - {5'd0, window} + {4'd0, step};
+  assign scan_cell = self_cell - {4'd0, window} + {3'd0, step};
 
   // Neighbours in grouping order: beam b-1 ranks 0 and 1, then beam b+1
   always_comb begin
@@ -246,7 +246,7 @@ module core_merge (
       S_GROUP_NEXT:
         store_rd_en = !past_end && cands[entry];
       S_GROUP_READ: begin
-        store_rd_en   = step != 4'd4;
+        store_rd_en   = step != 5'd4;
         store_rd_addr = {2'b00, bank, neighbour};
       end
       default: ;
@@ -420,7 +420,7 @@ module core_merge (
 
         S_SIDE_CAND: begin
           hit_pending <= rd_valid;
-          step        <= step + 4'd1;
+          step        <= step + 5'd1;
           if (step == {window, 1'b0})
             state <= S_SIDE_LAST;
           else
@@ -456,7 +456,7 @@ module core_merge (
         // Count the entry from its own word. A suppressor is only a neighbour
         // of others, so its own test is skipped like that of a dropped entry.
         S_GROUP_READ: begin
-          if (step == 4'd0) begin
+          if (step == 5'd0) begin
             self_cell  <= rd_cell;
             self_power <= rd_power;
             self_floor <= rd_floor;
@@ -471,8 +471,8 @@ module core_merge (
           end
           neighbour_pending <= neighbour_ok;
           neighbour_left    <= !step[1];
-          step              <= step + 4'd1;
-          if (step == 4'd4)
+          step              <= step + 5'd1;
+          if (step == 5'd4)
             state <= S_GROUP_DECIDE;
         end
 

@@ -27,7 +27,7 @@ module core_regs (
   output logic [15:0] threshold,
   output logic [15:0] sidelobe_ratio,
   output logic [15:0] second_ratio,
-  output logic [2:0]  delay_window,
+  output logic [3:0]  delay_window,
   output logic [5:0]  second_guard,
   output logic        delay_manual,
   output logic        floor_average,
@@ -89,9 +89,9 @@ module core_regs (
   logic        delay_refused;
   logic        delay_refuse;
 
-  // Refuse a window outside 1 to 4 or a guard below twice the window
-  assign delay_refuse = reg_wdata[2:0] == 3'd0 || reg_wdata[2:0] > 3'd4
-                     || reg_wdata[13:8] < {2'b00, reg_wdata[2:0], 1'b0};
+  // Refuse a window outside 1 to 8 or a guard below twice the window
+  assign delay_refuse = reg_wdata[3:0] == 4'd0 || reg_wdata[3:0] > 4'd8
+                     || reg_wdata[13:8] < {1'b0, reg_wdata[3:0], 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,7 +101,7 @@ module core_regs (
       threshold       <= '0;
       sidelobe_ratio  <= '0;
       second_ratio    <= '0;
-      delay_window    <= 3'd1;
+      delay_window    <= 4'd1;
       second_guard    <= 6'd2;
       delay_manual    <= 1'b0;
       delay_refused   <= 1'b0;
@@ -129,7 +129,7 @@ module core_regs (
           DELAY_RULES: begin
             delay_refused <= delay_refuse;
             if (!delay_refuse) begin
-              delay_window <= reg_wdata[2:0];
+              delay_window <= reg_wdata[3:0];
               second_guard <= reg_wdata[13:8];
               delay_manual <= reg_wdata[16];
             end
@@ -159,7 +159,7 @@ module core_regs (
           SLOTS_ABORTED:   local_rdata <= slots_aborted;
           SECOND_RATIO:    local_rdata <= {16'd0, second_ratio};
           DELAY_RULES:     local_rdata <= {delay_refused, 14'd0, delay_manual, 2'd0, second_guard,
-                                           5'd0, delay_window};
+                                           4'd0, delay_window};
           FLOOR_CTRL:      local_rdata <= {20'd0, power_shift, 3'd0, shift_manual, 3'd0, floor_average};
           default:         local_rdata <= '0;
         endcase

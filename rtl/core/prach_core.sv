@@ -41,7 +41,7 @@ module prach_core (
   logic [15:0] threshold;
   logic [15:0] sidelobe_ratio;
   logic [15:0] second_ratio;
-  logic [2:0]  delay_window;
+  logic [3:0]  delay_window;
   logic [5:0]  second_guard;
   logic        delay_manual;
   logic        floor_average;

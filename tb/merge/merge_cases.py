@@ -49,7 +49,7 @@ def candidate(beam, rank, cell, p0, floor, report=True):
 
 def random_occasion(rng):
     """Users lighting neighbouring beams at nearby cells, weak sidelobes far away, and noise."""
-    window = int(rng.integers(1, 5))
+    window = int(rng.integers(1, 9))
     profile = noise_profile(rng, int(rng.choice([3, 50, 5000])))
     taken = {}
     for _ in range(int(rng.integers(0, 14))):
@@ -96,12 +96,12 @@ def shape_neighbours(rng, profile, cands):
 
 
 def worst_occasion(rng):
-    """Two candidates in every beam, all reported: beams b and b+1 sit eight cells apart."""
+    """Two candidates in every beam, all reported: beams b and b+1 sit nine cells apart, one beyond W = 8."""
     profile = noise_profile(rng, 40)
     cands = []
     for beam in range(BEAMS):
         for rank in (0, 1):
-            cell = 8 * beam + 128 * rank + 3
+            cell = 9 * beam + 128 * rank + 3
             cands.append(candidate(beam, rank, cell, 200000 + 1000 * beam + 10 * rank, rng.integers(0, 1 << 24)))
     cands = place(profile, cands)
     for c in cands:
@@ -110,13 +110,13 @@ def worst_occasion(rng):
             if 0 <= beam < BEAMS:
                 profile[beam, cell % CELLS] = int(c["p0"] * part)
     place(profile, cands)
-    return profile, cands, 65535, 4
+    return profile, cands, 65535, 8
 
 
 def crafted(kind, rng, variant):
     """Occasions built around one rule, each checked below to show that the rule decides."""
     profile = noise_profile(rng, 20)
-    window = 1 + variant % 4
+    window = 1 + variant % 8
     base = int(rng.integers(0, CELLS))
     p = int(rng.integers(1000, PMAX // 4))
     cands = []

@@ -33,7 +33,7 @@ module tb_merge;
   logic [63:0] job_desc = '0;
   logic        job_pop;
   logic [15:0] ratio_bank [2] = '{16'd0, 16'd0};
-  logic [2:0]  window_bank [2] = '{3'd0, 3'd0};
+  logic [3:0]  window_bank [2] = '{4'd0, 4'd0};
   logic        bank_done;
   logic        bank_done_id;
   logic        prof_rd_en;
@@ -206,7 +206,7 @@ module tb_merge;
         bank_occ[bank] = k;
         job_q_bank[job_tail % MAX_OCC] = bank[0];
         ratio_bank[bank] <= 16'(occ_ratio[k]);
-        window_bank[bank] <= 3'(occ_window[k]);
+        window_bank[bank] <= 4'(occ_window[k]);
         for (int w = 0; w < BANK_WORDS; w++)
           bank_mem[bank][w] = profiles[occ_profile[k] * BANK_WORDS + w];
         for (int c = 0; c < occ_ncand[k]; c++) begin
