@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Every finding below comes with the case that shows
 it. The fix is part of the specification, and the last column names the test or
-run that covers it. The tests named here are targets of make (tb-bridge,
+run that covers it. R14 to R17 come from the same review of the later change
+(a second candidate per beam and a floor averaged over two slots), and R18 was
+found by that change's statistics. The tests named here are targets of make (tb-bridge,
 tb-bridge-full, tb-fh) or cases of the top-level suite (top_*) and the core
 bench.
 
@@ -82,3 +84,28 @@ bench.
      - With a peak sidelobe of 30 dB and a margin of 3 dB the plan drops a candidate only when it is more than 33 dB weaker, so a sidelobe 31 dB below the main lobe is reported as a second user, and a larger margin keeps more of them.
      - A candidate is dropped when it is weaker than the strongest at its delay by more than the sidelobe suppression minus the margin (27 dB here). SIDELOBE_RATIO is the linear form of that difference.
      - model test test_sidelobe_rule_drops_31_db_and_keeps_26_db (S = 30 dB, G = 3 dB); the core bench case strong_between_beams
+   * - R14
+     - high
+     - The floor is the mean of all 256 cells, and a user with peak P adds P / N to it. At N = 16 the false-alarm target needs THRESHOLD of at least 8.6 times a two-slot floor, so P2 > T needs P2 > P1 and a second user is never reported. A 30 dB user in the previous slot raises the averaged floor to about 32 times the noise and blinds the beam by about 10 dB for a slot.
+     - The floor is formed on the natural-order scan from the cells whose circular distance from the first candidate is more than the guard, scaled by the number kept, in 1/16 LSB. Both candidates are tested at the end of the scan, and that floor is stored for the next slot and reported. The cells around the second candidate are not left out, because the second candidate is known only at the end of the scan. A second user of similar power therefore still lifts its own beam's floor by about 16 P2 / 223 at N = 16, and the statistics report how often it is found.
+     - model tests test_floor.py (the R14 two-slot case and the guard edge); core bench core2_strong_then_weak_n16 and core2_two_users_n16; model_floor_two_slots_n64; runs/stats-points.md (first and second user of a pair found)
+   * - R15
+     - high
+     - With one-cell windows at N = 16, noise moves a broad main lobe's peak cell by two or more cells, so a far sidelobe escapes the sidelobe rule and one user midway between beams is reported twice (release 1.0 measured 1.86 % duplicates at N = 16). At guard 1 and window 1, cells 100 and 102 of beam 5 both group with cell 101 of beam 6.
+     - The window W follows N in the sidelobe rule and grouping, and the guard is at least twice the window. DELAY_RULES refuses a setting that breaks this or a window outside 1 to 8, keeps its value and sets its refused bit. The plan's window of 64 / N still gave 2.5 % duplicates at N = 16 in the statistics, so W(N) is 128 / N (8 at N = 16).
+     - top2_core_registers (refused settings, reset values, first-cycle access after a clk_core reset); model tests of W(N), G(N) and the DELAY_RULES range; core bench core2_adjacent_second_n32 and core2_guard_edge_n251; duplicates at the twelve points of runs/stats-points.md
+   * - R16
+     - medium
+     - A per-cell table of 256 x 24-bit powers in distributed RAM costs 600 to 800 LUTs with its read mux, more than the tenth (about 460 LUTs) that the merge may grow, and a copy written as candidates arrive needs a second copy at N = 16.
+     - The table holds a valid bit and a 6-bit entry index per cell in the unused words 256 to 511 of the merge's own candidate store, cleared and built at the start of each merge, so one copy serves. The fraction division stops after eight steps. The merge grew from 1,483 to 1,731 LUT4 equivalents with the hierarchy kept, inside its tenth; the profile unit grew from 455 to 1,146, above its tenth of about 520 (README known issues).
+     - core bench core2_merge_load_n16: 64 candidates and 64 users at N = 16 and W = 8, the merge ends 14,205 cycles after the occasion starts against 16,383; make tb-merge (worst case 5,452 cycles); doc/units/core-back.rst, "Budget of the change"
+   * - R17
+     - low
+     - SECOND_RATIO = 0 was said to give release 1.0 exactly, but the two-slot floor, the floor's fraction bits and the new scaling are always on: with floors of 9.2 and 10.6 LSB and THRESHOLD 12.6, release 1.0 gives T = 126 and the change T = 124.7, so a cell of 125 becomes a candidate.
+     - FLOOR_CTRL has an AVERAGE bit, and the power shift can be set by hand. Only the candidate and merge rules of release 1.0 return with SECOND_RATIO 0, AVERAGE clear, W = 1, G = 2 and s = 8, and release 1.0's reports are not used as expected values.
+     - model tests of each switch and of the release 1.0 settings (test_candidates.py, test_floor.py); core bench core2_floor_off_n16 and core2_manual_rules_n64; every bench takes its expected values from the changed model
+   * - R18
+     - medium
+     - Found by the statistics of the change, not by the review. Two users in beam 21, 20.9 and 13.4 dB, 8 cells apart at N = 64: the weaker one fails the ratio test in its own beam and is no candidate there, but in far beams both users appear through sidelobes at the same relative level, the noise passes the ratio test, and its sidelobe is reported as a rank-1 user in five far beams. No register setting removed it.
+     - A second local maximum that fails only the ratio test is kept as a suppressor. It takes part in the sidelobe rule and grouping as a candidate does and is never reported or counted. In the statistics harness at N = 64, sigma 26, duplicates fell from 52 of 4,108 detected users to 21 of 4,082.
+     - core bench core2_suppressor_n64 (far-beam entries dropped by a suppressor, 13 suppressors neither reported nor counted); model tests of the suppressor; make tb-merge case suppress; runs/stats-points.md
