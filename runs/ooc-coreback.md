@@ -1,5 +1,36 @@
 # Core back end out of context
 
+## Commit 90fc17f: second candidate, suppressor, two-slot floor, window of 1 to 8
+
+`make coreback-ooc` was run on commit 90fc17f from a `git archive` copy with an
+empty build folder, while seven other jobs loaded the machine. Both seeds meet
+67 MHz. The back end now has the scan of the peak search, the floor store, the
+shared multiplier, the merge's cell table and its window of up to 8 cells.
+
+```
+coreback-ooc: seed 1 Info: Max frequency for clock 'clk': 88.50 MHz (PASS at 67.00 MHz)
+coreback-ooc: seed 2 Info: Max frequency for clock 'clk': 86.98 MHz (PASS at 67.00 MHz)
+Info:               DP16KD:      33/    208    15%
+Info:           MULT18X18D:      18/    156    11%
+Info:           TRELLIS_FF:    5166/  83640     6%
+Info:         TRELLIS_COMB:    8400/  83640    10%
+```
+
+| Build | Seed 1 | Seed 2 | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| release 1.0 RTL (attempt 3 below) | 98.39 MHz | 104.29 MHz | 7,251 | 4,848 | 32 | 18 |
+| commit 90fc17f | 88.50 MHz | 86.98 MHz | 8,400 | 5,166 | 33 | 18 |
+
+On both seeds the worst path starts at the merge's candidate store (a DP16KD
+read, 4.10 ns clock to output), runs through the circular distance of the
+read cell from the candidate's cell and its comparison with W, and ends at a
+clock enable in the merge: 11.30 ns on seed 1 (6.06 ns logic, 5.24 ns
+routing) and 11.50 ns on seed 2. The added DP16KD is the floor store. No
+multiplier was added. The peak search alone, placed out of context on one
+seed before the merge was finished, reached 115.7 MHz with the guard distance
+into the second-candidate comparison as its worst path (doc/units/core-back.rst).
+
+
 `core_back` was synthesized with Yosys 0.69 (`synth_ecp5 -nowidelut`) and placed
 and routed with nextpnr-ecp5 0.11.1 `--out-of-context --85k --package CABGA381
 --speed 8 --freq 67`, the clock target being a third above clk_core's 50 MHz.

@@ -1,5 +1,45 @@
 # Utilisation per unit
 
+## Commit 90fc17f: the change against release 1.0
+
+`make utilisation-units` was run on commit 90fc17f from a `git archive` copy
+with an empty build folder (so its closing line could not name the commit).
+With the hierarchy kept:
+
+| Unit | LUT4 equivalents | Flip-flops | DP16KD | MULT18X18D | Estimate LUTs | Estimate RAMs | Estimate mults |
+|---|---|---|---|---|---|---|---|
+| Fronthaul receiver (4 lanes) | 3,780 | 3,810 | 0 | 0 | 2,400 | 4 | 0 |
+| Speed bridge, SDRAM controller | 2,759 | 1,664 | 2 | 0 | 4,200 | 4 | 0 |
+| Root generator, correlator, staging | 1,601 | 3,660 | 10 | 4 | 2,800 | 66 | 3 |
+| Beam lanes (32) | 14,816 | 13,839 | 64 | 96 | 17,600 | 16 | 96 |
+| Beam IFFT and power | 5,859 | 3,842 | 6 | 14 | 3,800 | 6 | 12 |
+| Profile store, noise floor, peak search | 1,144 | 1,114 | 25 | 2 | 5,200 | 33 | 2 |
+| Beam merge, angle and delay estimator | 1,724 | 931 | 2 | 2 | 4,600 | 2 | 2 |
+| Host port, register bus, report link | 1,577 | 1,816 | 1 | 0 | 3,600 | 3 | 0 |
+| Trace capture | 488 | 339 | 16 | 0 | 4,000 | 16 | 0 |
+| Crossing FIFOs (lane, replay, report) | 1,973 | 1,778 | 9 | 0 | | | |
+| Clocking, reset synchronizers, glue | 81 | 33 | 0 | 0 | | | |
+| Total | 35,802 | 32,826 | 135 | 118 | 48,200 | 150 | 115 |
+
+The flattened build uses 32,857 LUT4 equivalents and 31,795 flip-flops.
+
+| Unit | Release 1.0 (da0b196) | Commit 90fc17f | Growth | Allowed (a tenth of the estimate) |
+|---|---|---|---|---|
+| Profile store, noise floor, peak search | 448 | 1,144 | +696 | about 520, not met |
+| Beam merge, angle and delay estimator | 1,488 | 1,724 | +236 | about 460, met |
+| Beam IFFT and power | 5,484 | 5,859 | +375 | |
+
+The IFFT and power row holds core_back's own cells, so the per-bank settings,
+the automatic W(N), G(N) and s(N) tables and the two-slot tags count there,
+with the power shifter in core_power. The profile unit's growth comes from the
+scan's comparators, the floor sum, the 64-entry R_C table (about 100 LUT4),
+the operand multiplexers of the shared multiplier and the end stage; its
+first RTL measured 1,273 and its second 1,149 (doc/units/core-back.rst,
+"Budget of the change"). The host row grew by 55 with the three new core
+registers' read multiplexer counted in the register decode. Nothing was padded
+or trimmed.
+
+
 ## Release run on commit da0b196
 
 The `utilisation-units` stage of `make release` on commit da0b196, from a clean checkout with an empty build folder, with all release stages side by side (runs/release-1.0.md) passed in 241 s. Its table (build/units/utilisation_units.md)
