@@ -386,6 +386,11 @@ radio clock is absent, since the clk_fh reset is released on clk_fh.
      - RO
      - 0
      - releases whose ring index is not an entry already sent to the core; they free nothing
+   * - 0x102C
+     - REFRESH_INTERVAL
+     - RW
+     - 2000
+     - 10:0 clk_sdram cycles from one AUTO REFRESH falling due to the next. A write above 2,047 sets 2,047, and 0 acts as 1
    * - 0x1040
      - RX_CTRL
      - RW
@@ -430,6 +435,16 @@ radio clock is absent, since the clk_fh reset is released on clk_fh.
 The receiver counters live in clk_sdram and accumulate the counts of the clk_fh
 side, so they keep their values across a clk_fh reset. A clk_sdram reset clears
 them.
+
+A refresh that falls due is issued when the SDRAM job in progress ends, at most
+71 cycles later, and the next one falls due REFRESH_INTERVAL cycles after the
+first fell due, so the delays do not add up. At the largest setting, 2,047,
+4,096 refreshes take 58.7 ms, inside the part's 64 ms. A larger written value
+is saturated to 2,047 rather than wrapped into the 11-bit field, which would
+refresh too seldom. A refresh
+occupies the engine for 10 cycles, so an interval below 10 gives back-to-back
+refreshes. The bridge's bandwidth figures in the specification assume 2,000,
+and a smaller interval takes cycles from the lane writes and the replay.
 
 .. list-table:: Relock states (RX_STATUS 11:9)
    :header-rows: 1

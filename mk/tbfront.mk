@@ -193,7 +193,9 @@ TBF_RING_CASES := \
     stream_to_burst: \
     release_range: \
     lane_missing:+core_ps=10000 \
-    radio_loss_mid_slot:
+    radio_loss_mid_slot: \
+    late_sof: \
+    fh_reset_unjoined:
 
 .PHONY: tb-bridge tb-bridge-full tb-bridge-plant
 
@@ -203,6 +205,7 @@ tb-bridge: tb-sdram-model $(TBF_BUILD)/bridge/tb_bridge $(TBF_BUILD)/cases/bridg
            $(foreach run,$(TBF_RING_CASES),$(TBF_BUILD)/cases/bridge/$(firstword $(subst :, ,$(run)))/lane0.ent)
 	@status=0; passed=0; failed=0; \
 	$(call tbf_bridge_run,$(TBF_BUILD)/bridge/tb_bridge,bridge_short_n16,capture,tb_bridge_short) \
+	$(call tbf_bridge_run,$(TBF_BUILD)/bridge/tb_bridge,bridge_short_n16,refresh_register,tb_bridge_refresh) \
 	for run in $(TBF_RING_CASES); do \
 	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr ',' ' '); \
 	  echo "tb_bridge_$$name: $$name on bridge/$$name"; \
@@ -274,7 +277,11 @@ TBF_RING_PLANTS := \
     burst_endless:stream_to_burst:burst?over \
     no_close:lane_missing:slot?closes \
     damage_dropped:lane_missing:slot?without?lane?2 \
-    loss_undamaged:radio_loss_mid_slot:slot?4?stored?damaged
+    loss_undamaged:radio_loss_mid_slot:slot?4?stored?damaged \
+    no_close:late_sof:slot?102?closes?at \
+    same_number_no_gap:late_sof:slot?102?stored?twice \
+    loss_no_close:fh_reset_unjoined:slot?303?closes \
+    loss_undamaged:fh_reset_unjoined:slot?303?stored?damaged
 
 TBF_PLANT_reads_nop         := s/job_entry_stored <= current_distance < stored;/job_entry_stored <= 1'b0;/
 TBF_PLANT_reads_in_release  := s/ \&\& !reads_blocked \&\& !hold/ \&\& !hold/
@@ -289,6 +296,8 @@ TBF_PLANT_stream_all        := s/store_want = !slot_number\[0\];/store_want = 1'
 TBF_PLANT_burst_endless     := s/assign st_burst_running = burst_left != 0;/assign st_burst_running = 1'b1;/
 TBF_PLANT_no_close          := /the lanes that never sent a frame are missing/{n;n;s/slot_closing <= 1'b1;/slot_closing <= 1'b0;/}
 TBF_PLANT_damage_dropped    := s/slot_damaged | burst_damage | fh_clock_lost,/1'b0,/
+TBF_PLANT_same_number_no_gap := s/gap_missed     <= last_sof_known \&\& slot_number != last_sof_next;/gap_missed     <= last_sof_known \&\& slot_number != last_sof_next \&\& slot_number != last_sof;/
+TBF_PLANT_loss_no_close     := s/\&\& (fh_clock_lost || lanes_done)) begin/\&\& lanes_done) begin/
 TBF_PLANT_loss_undamaged    := s/if (fh_clock_lost) slot_damaged <= 1'b1;/if (1'b0) slot_damaged <= 1'b1;/;s/slot_damaged | burst_damage | fh_clock_lost,/slot_damaged | burst_damage,/
 
 # wrong expected words, as case:expected FAIL line
@@ -297,7 +306,9 @@ TBF_RING_DATA_PLANTS := \
     release_under_replay:no?word?of?a?cut?slot \
     reset_in_header:no?slot?lost \
     stale_release:no?slot?lost \
-    radio_loss_mid_slot:every?other?slot
+    radio_loss_mid_slot:every?other?slot \
+    late_sof:lanes?0,?2?and?3 \
+    fh_reset_unjoined:slot?304?whole
 
 $(TBF_BUILD)/ring_plant/%/tb_bridge: rtl/bridge/bridge_ctrl.sv $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
 	@mkdir -p $(dir $@)
@@ -341,3 +352,25 @@ tb-bridge-ring-plant: $(TBF_BUILD)/bridge/tb_bridge $(foreach plant,$(TBF_RING_P
 	  else echo "tb-bridge-ring-plant: not caught"; fi; \
 	done; \
 	echo "tb-bridge-ring-plant: $$caught of $$total planted faults caught"; [ $$caught -eq $$total ]
+
+# The refresh register test on a copy of bridge_top that takes the low 11 bits
+# of a write, so that 2,500 wraps to 452, must fail.
+TBF_REFRESH_PLANT := s/4'hB: cfg_refresh_interval <= port_wide ? 11'd2047 : port_wdata;/4'hB: cfg_refresh_interval <= port_wdata;/
+
+$(TBF_BUILD)/refresh_plant/tb_bridge: $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
+	@mkdir -p $(dir $@)
+	sed -e "$(TBF_REFRESH_PLANT)" rtl/bridge/bridge_top.sv > $(dir $@)bridge_top.sv
+	@! cmp -s rtl/bridge/bridge_top.sv $(dir $@)bridge_top.sv || { echo "tb-bridge-refresh-plant: write line not found"; exit 1; }
+	$(TBF_VL_TB) --Mdir $(dir $@) -o tb_bridge --top-module tb_bridge $(TBF_BRIDGE_TB) $(dir $@)bridge_top.sv \
+	  $(filter-out rtl/bridge/bridge_top.sv,$(TBF_BRIDGE_SRCS)) > $(dir $@)build.log
+
+.PHONY: tb-bridge-refresh-plant
+
+tb-bridge-refresh-plant: $(TBF_BUILD)/refresh_plant/tb_bridge $(TBF_BUILD)/cases/bridge_short_n16/lane0.ent
+	@echo "tb-bridge-refresh-plant: REFRESH_INTERVAL written without saturation"
+	@$(TBF_BUILD)/refresh_plant/tb_bridge +case=$(TBF_BUILD)/cases/bridge_short_n16 +test=refresh_register $(TBF_RUN) \
+	  > $(TBF_BUILD)/refresh_plant/run.log 2>&1; \
+	if grep -q "^FAIL REFRESH_INTERVAL write of 2500" $(TBF_BUILD)/refresh_plant/run.log; then \
+	  grep "^FAIL" $(TBF_BUILD)/refresh_plant/run.log; grep "written 2500" $(TBF_BUILD)/refresh_plant/run.log; \
+	  echo "tb-bridge-refresh-plant: caught"; \
+	else echo "tb-bridge-refresh-plant: NOT caught"; exit 1; fi

@@ -34,6 +34,7 @@ module bridge_ctrl #(
   input  logic         cfg_arm,
   input  logic         cfg_replay,
   input  logic [8:0]   cfg_burst_length,
+  input  logic [10:0]  cfg_refresh_last,
 
   // status
   output logic [8:0]   st_in_use,
@@ -68,7 +69,6 @@ module bridge_ctrl #(
   localparam int T_WR   = 2;    // 14 ns
   localparam int T_RFC  = 10;   // 63 ns, rounded up to 70 ns
   localparam int T_MRD  = 2;    // 2 clocks
-  localparam int REFRESH_INTERVAL = 2000;   // 14.0 us, 4,096 rows in 57 ms
 
   localparam logic [2:0] CMD_MODE      = 3'b000;
   localparam logic [2:0] CMD_REFRESH   = 3'b001;
@@ -1271,7 +1271,9 @@ module bridge_ctrl #(
       end
 
       if (eng_state != ENG_INIT) begin
-        if (refresh_timer == 11'(REFRESH_INTERVAL - 1)) begin
+        // Compare with >= so that a lower interval written while the timer
+        // is above it takes effect at once instead of after a wrap.
+        if (refresh_timer >= cfg_refresh_last) begin
           refresh_timer <= '0;
           refresh_due   <= 1'b1;
         end else begin

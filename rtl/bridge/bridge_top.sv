@@ -68,6 +68,7 @@ module bridge_top (
   // settings
   logic       cfg_capture, cfg_burst_mode, cfg_replay, cfg_arm;
   logic [8:0] cfg_burst_length;
+  logic [10:0] cfg_refresh_interval, cfg_refresh_last;
 
   // status and events
   logic [8:0] st_in_use;
@@ -107,6 +108,7 @@ module bridge_top (
     .cfg_arm          (cfg_arm),
     .cfg_replay       (cfg_replay),
     .cfg_burst_length (cfg_burst_length),
+    .cfg_refresh_last (cfg_refresh_last),
     .st_in_use        (st_in_use),
     .st_burst_running (st_burst_running),
     .st_ring_full     (st_ring_full),
@@ -171,7 +173,8 @@ module bridge_top (
   logic        port_req;
   logic        port_we;
   logic [5:2]  port_addr;
-  logic [8:0]  port_wdata;
+  logic [10:0] port_wdata;
+  logic        port_wide;
 
   always_ff @(posedge clk_sdram or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,11 +182,13 @@ module bridge_top (
       port_we    <= 1'b0;
       port_addr  <= '0;
       port_wdata <= '0;
+      port_wide  <= 1'b0;
     end else begin
       port_req   <= reg_req;
       port_we    <= reg_we;
       port_addr  <= reg_addr[5:2];
-      port_wdata <= reg_wdata[8:0];
+      port_wdata <= reg_wdata[10:0];
+      port_wide  <= reg_wdata[31:11] != '0;
     end
   end
 
@@ -197,6 +202,8 @@ module bridge_top (
       cfg_replay        <= 1'b0;
       cfg_arm           <= 1'b0;
       cfg_burst_length  <= 9'd250;
+      cfg_refresh_interval <= 11'd2000;
+      cfg_refresh_last  <= 11'd1999;
       slots_stored      <= '0;
       slots_replayed    <= '0;
       slots_released    <= '0;
@@ -213,6 +220,9 @@ module bridge_top (
     end else begin
       cfg_arm <= 1'b0;
       reg_ack <= port_req;
+
+      // 0 and 1 both give a refresh every cycle that the engine allows
+      cfg_refresh_last <= cfg_refresh_interval == '0 ? '0 : cfg_refresh_interval - 11'd1;
 
       slots_stored   <= slots_stored + 32'(ev_stored);
       slots_replayed <= slots_replayed + 32'(ev_replayed);
@@ -247,6 +257,9 @@ module bridge_top (
             cfg_replay     <= port_wdata[3];
           end
           4'h1: cfg_burst_length <= port_wdata[8:0];
+
+          // saturate, because a wrapped interval would refresh too seldom
+          4'hB: cfg_refresh_interval <= port_wide ? 11'd2047 : port_wdata;
           default: ;
         endcase
       end
@@ -264,6 +277,7 @@ module bridge_top (
           4'h8: reg_rdata <= {20'd0, replay_high_water};
           4'h9: reg_rdata <= {23'd0, lane_high_water};
           4'hA: reg_rdata <= release_errors;
+          4'hB: reg_rdata <= {21'd0, cfg_refresh_interval};
           default: reg_rdata <= '0;
         endcase
       end

@@ -65,6 +65,14 @@ module lane_feeder #(
     while (next < entry_block.size() && entry_kind[next] != 2'd1) next++;
   endtask
 
+  // leave the frames before a slot and go on with that slot's SOF
+  task automatic skip_to_slot(input logic [11:0] slot);
+    int index;
+    index = sof_of(slot);
+    if (index < next) $fatal(1, "lane_feeder: lane %0d has no SOF of slot %0d ahead", LANE, slot);
+    next = index;
+  endtask
+
   // entry index of the SOF of a slot number, -1 if the lane does not send it
   function automatic int sof_of(input logic [11:0] slot);
     logic [31:0] data;

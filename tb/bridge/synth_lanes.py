@@ -36,6 +36,7 @@ def lane_entries(case, slots, lane):
         if lane in slot.get("lanes_missing", []):
             continue
         start = case["lead_idle_blocks"] + position * case["blocks_per_slot"]
+        start += slot.get("lane_delay", {}).get(str(lane), 0)
         entries.append((start, KIND_SOF, 0xA << 28 | slot["slot"] << 12 | bins))
         for index in range(24 * bins):
             entries.append((start + 1 + index, KIND_DATA, data_word(slot["slot"], lane, index)))
@@ -70,16 +71,25 @@ def replay_entries(case, slots):
             gap_count += 1
             continue
 
-        damaged = bool(slot.get("lanes_missing")) or slot.get("damaged", False)
-        h0 = ring_index << 23 | (gap_count > 0) << 22 | damaged << 20 | number << 8 | bins
-        h1 = (gap_first << 20 | min(gap_count, 4095) << 8) if gap_count else 0
-        entries += [(1, h0), (1, h1)]
-        for occasion in range(2):
-            for lane in range(4):
-                for index in range(12 * bins):
-                    entries.append((0, data_word(number, lane, 12 * bins * occasion + index)))
-        gap_first, gap_count = 0, 0
-        ring_index = (ring_index + 1) % RING_ENTRIES
+        # A lane whose SOF comes after another lane's EOF closes the slot and
+        # opens a second one with the same number, which the gap rule counts
+        # as 4,095 slots missed.
+        delays = [slot.get("lane_delay", {}).get(str(lane), 0)
+                  for lane in range(4) if lane not in slot.get("lanes_missing", [])]
+        copies = 2 if delays and max(delays) > min(delays) + 24 * bins + 1 else 1
+        damaged = bool(slot.get("lanes_missing")) or slot.get("damaged", False) or copies == 2
+        for copy in range(copies):
+            if copy == 1:
+                gap_first, gap_count = (number + 1) & 0xFFF, 4095
+            h0 = ring_index << 23 | (gap_count > 0) << 22 | damaged << 20 | number << 8 | bins
+            h1 = (gap_first << 20 | min(gap_count, 4095) << 8) if gap_count else 0
+            entries += [(1, h0), (1, h1)]
+            for occasion in range(2):
+                for lane in range(4):
+                    for index in range(12 * bins):
+                        entries.append((0, data_word(number, lane, 12 * bins * occasion + index)))
+            gap_first, gap_count = 0, 0
+            ring_index = (ring_index + 1) % RING_ENTRIES
     return entries
 
 
@@ -90,9 +100,10 @@ def main():
     args = parser.parse_args()
     with open(args.case) as handle:
         case = json.load(handle)
-    if not 16 <= case["bins"] <= 251 or case["blocks_per_slot"] < 24 * case["bins"] + 2:
-        raise SystemExit("synth_lanes: %s needs 16 to 251 bins and room for a frame in each slot" % args.case)
     slots = expand_slots(case["slots"])
+    delays = [delay for slot in slots for delay in slot.get("lane_delay", {}).values()]
+    if not 16 <= case["bins"] <= 251 or case["blocks_per_slot"] < 24 * case["bins"] + 2 + max(delays + [0]):
+        raise SystemExit("synth_lanes: %s needs 16 to 251 bins and room for a frame in each slot" % args.case)
     os.makedirs(args.out, exist_ok=True)
 
     # write the lane entries

@@ -140,8 +140,16 @@ module tb_bridge #(
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata, reg_rdata;
 
+  // A clk_fh reset reaches the bridge as a lost clock, as in prach_top
+  logic fh_clock_lost, fh_held_sd, fh_down;
+  lib_sync2 #(.W(1)) u_fh_level (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_fh_n), .q(fh_held_sd));
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) fh_down <= 1'b1;
+    else fh_down <= fh_clock_lost | fh_held_sd;
+  end
+
   // bridge and SDRAM
-  logic        fh_clock_lost;
   wire         sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
   wire  [1:0]  sd_ba;
   wire  [12:0] sd_a;
@@ -152,7 +160,7 @@ module tb_bridge #(
     .clk_sdram, .clk_sdram_rd, .rst_n(rst_sdram_n),
     .lane_valid, .lane_ready, .lane_data, .lane_count,
     .rp_valid, .rp_ready, .rp_data, .rp_count,
-    .core_in_reset, .fh_clock_lost,
+    .core_in_reset, .fh_clock_lost(fh_down),
     .rel_req, .rel_index, .rel_ack,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dq, .sd_dqm);
@@ -166,6 +174,15 @@ module tb_bridge #(
   bridge_monitor u_monitor (
     .clk(clk_sdram), .rst_n(rst_sdram_n), .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a,
     .rp_valid, .rp_ready, .rp_data, .release_step(u_bridge.ev_released), .rel_ack, .lane_valid, .lane_data);
+
+  // clk_sdram cycle of each slot closed into the ring
+  longint stored_cycle [$];
+  always @(posedge clk_sdram) if (u_bridge.ev_stored) stored_cycle.push_back(u_monitor.cycle);
+
+  // clk_sdram cycle of each AUTO REFRESH at the pins
+  longint refresh_cycle [$];
+  always @(posedge clk_sdram)
+    if (rst_sdram_n && !sd_cs_n && !sd_ras_n && !sd_cas_n && sd_we_n) refresh_cycle.push_back(u_monitor.cycle);
 
   int address_bit_errors;
   always @(posedge sd_clk) if (sd_a[12] !== 1'b0 && rst_sdram_n && !sd_cs_n) address_bit_errors++;
@@ -555,6 +572,50 @@ module tb_bridge #(
     u_release.release_slot(index);
     #(1_000_000);
     while (!u_release.idle()) #(1_000_000);
+  endtask
+
+  // expected slot index of a slot number, the later copy when it is stored twice
+  function automatic int expected_index(input logic [11:0] number, input bit later);
+    int index;
+    index = -1;
+    for (int i = 0; i < u_sink.slots_expected(); i++)
+      if (u_sink.slot_number(i) == number && (index < 0 || later)) index = i;
+    return index;
+  endfunction
+
+  // regions left out of the comparison, as lanes of one expected slot
+  task automatic skip_lanes(input int slot, input logic [3:0] lanes, input int bin_count);
+    for (int region = 0; region < 8; region++)
+      if (lanes[region % 4]) begin
+        u_sink.skip_slot.push_back(slot);
+        u_sink.skip_first.push_back(region * 12 * bin_count);
+        u_sink.skip_count.push_back(12 * bin_count);
+      end
+  endtask
+
+  // mean spacing of three AUTO REFRESH commands after the next two
+  task automatic refresh_spacing(output real spacing);
+    real t_limit;
+    refresh_cycle.delete();
+    t_limit = $realtime + 200.0e6;
+    while (refresh_cycle.size() < 6 && $realtime < t_limit) #(1_000_000);
+    spacing = refresh_cycle.size() < 6 ? -1.0 : real'(refresh_cycle[5] - refresh_cycle[2]) / 3.0;
+  endtask
+
+  // write the refresh interval, read it back and measure it at the pins
+  real refresh_seen, refresh_zero;
+  // The engine needs tRFC (10 cycles) per refresh, which bounds a short interval.
+  task automatic refresh_case(input logic [31:0] written, input logic [31:0] expected);
+    int cycles;
+    cycles = expected < 10 ? 10 : int'(expected);
+    write_register(16'h102C, written);
+    read_register(16'h102C, value);
+    refresh_spacing(refresh_seen);
+    $display("tb_bridge: REFRESH_INTERVAL written %0d, reads %0d, AUTO REFRESH every %0.1f cycles", written, value,
+             refresh_seen);
+    check(value == expected && refresh_seen >= real'(cycles) - 1.0 && refresh_seen <= real'(cycles) + 1.0,
+          $sformatf("REFRESH_INTERVAL write of %0d reads %0d and refreshes every %0d cycles", written, expected,
+                    cycles));
   endtask
 
   function automatic bit is_target(input int k);
@@ -999,6 +1060,108 @@ module tb_bridge #(
         check(u_sink.errors == 0 && u_sink.stray == 0,
               $sformatf("every other slot matches (%0d errors, %0d stray)", u_sink.errors, u_sink.stray));
         finish_ring(expected_slots);
+      end
+
+      // lane 1's SOF of slot 102 arrives after the EOF of the other lanes
+      "late_sof": begin
+        configure(32'hF, 32'd341);
+        header_index = expected_index(12'd102, 1'b0);
+        target_entry = expected_index(12'd102, 1'b1);
+
+        // The first copy lacks lane 1, the second has only lane 1.
+        skip_lanes(header_index, 4'b0010, 16);
+        skip_lanes(target_entry, 4'b1101, 16);
+        start_feeders();
+        wait_slots_replayed(expected_slots, 3000.0);
+        #(100_000_000);
+        report_sink();
+        read_counters();
+        t_rise = u_monitor.sof_seen(1, 102);
+        t_ack = u_monitor.sof_seen(0, 103);
+        $display("tb_bridge: lane 1 SOF of slot 102 at the bridge in cycle %0d, lane 0 SOF of slot 103 in cycle %0d",
+                 t_rise, t_ack);
+        $display("tb_bridge: slots closed in cycles %p", stored_cycle);
+        check(header_index >= 0 && target_entry == header_index + 1 && stored_cycle.size() == expected_slots &&
+              t_rise > u_monitor.sof_seen(0, 102) && stored_cycle[header_index] >= t_rise &&
+              stored_cycle[header_index] < t_rise + 2000,
+              "slot 102 closes at lane 1's late SOF");
+        check(target_entry >= 0 && stored_cycle.size() == expected_slots && t_ack >= 0 &&
+              stored_cycle[target_entry] >= t_ack && stored_cycle[target_entry] < t_ack + 2000,
+              "the second slot 102 closes at lane 0's SOF of slot 103");
+        check(u_sink.complete == expected_slots && u_sink.got_slot.size() == expected_slots &&
+              u_sink.header_errors == 0 && damaged == 32'd2,
+              $sformatf("slot 102 stored twice, both damaged, the second with a gap of 4,095 from 103 (%0d header errors, SLOTS_DAMAGED %0d)",
+                        u_sink.header_errors, damaged));
+        check(u_sink.errors == 0 && u_sink.stray == 0,
+              $sformatf("lanes 0, 2 and 3 in the first copy, lane 1 in the second and every other slot match (%0d errors, %0d stray)",
+                        u_sink.errors, u_sink.stray));
+        finish_ring(expected_slots);
+      end
+
+      // reset clk_fh while lane 1 has not yet joined slot 303
+      "fh_reset_unjoined": begin
+        configure(32'hF, 32'd341);
+        target_entry = expected_index(12'd303, 1'b0);
+        u_sink.skip_slot = '{target_entry};
+        u_sink.skip_first = '{0};
+        u_sink.skip_count = '{8 * 192};
+        start_feeders();
+        loss_sof = u_feeder0.sof_of(12'd303);
+        while (u_feeder0.next < loss_sof + 12) #(100_000);
+        missing_index = u_feeder1.next - u_feeder1.sof_of(12'd303);
+        fh_hold = 1'b1;
+        t_rise = u_monitor.cycle;
+        $display("tb_bridge: clk_fh reset at %0.2f us, lane 0 has sent %0d entries of slot 303, lane 1 %0s",
+                 $realtime / 1.0e6, u_feeder0.next - loss_sof, missing_index <= 0 ? "none" : "some");
+        #(20_000_000);
+        u_feeder0.skip_to_slot(12'd304);
+        u_feeder1.skip_to_slot(12'd304);
+        u_feeder2.skip_to_slot(12'd304);
+        u_feeder3.skip_to_slot(12'd304);
+        fh_hold = 1'b0;
+        t_ack = u_monitor.cycle;
+        $display("tb_bridge: clk_fh reset released at %0.2f us, lanes restart at slot 304", $realtime / 1.0e6);
+        wait_slots_replayed(expected_slots, 2000.0);
+        #(100_000_000);
+        report_sink();
+        read_counters();
+        $display("tb_bridge: slots closed in cycles %p", stored_cycle);
+        check(missing_index <= 0 && target_entry >= 0 && stored_cycle.size() == expected_slots &&
+              stored_cycle[target_entry] > t_rise && stored_cycle[target_entry] < t_ack,
+              "slot 303 closes while clk_fh is held in reset, before lane 1 joined");
+        check(u_sink.complete == expected_slots && u_sink.got_slot.size() == expected_slots &&
+              u_sink.header_errors == 0 && damaged == 32'd1,
+              $sformatf("slot 303 stored damaged, slot 304 without damage or gap (%0d header errors, SLOTS_DAMAGED %0d)",
+                        u_sink.header_errors, damaged));
+        check(u_sink.errors == 0 && u_sink.stray == 0,
+              $sformatf("slot 304 whole and every other slot matches (%0d errors, %0d stray)", u_sink.errors,
+                        u_sink.stray));
+        finish_ring(expected_slots);
+      end
+
+      // the refresh interval register, saturated above 2,047
+      "refresh_register": begin
+        configure(32'h0, 32'd250);
+        read_register(16'h102C, value);
+        refresh_spacing(refresh_seen);
+        $display("tb_bridge: REFRESH_INTERVAL after reset %0d, AUTO REFRESH every %0.1f cycles", value, refresh_seen);
+        check(value == 32'd2000 && refresh_seen >= 1999.0 && refresh_seen <= 2001.0,
+              "REFRESH_INTERVAL is 2,000 after reset and refreshes every 2,000 cycles");
+        refresh_case(32'd100, 32'd100);
+        refresh_case(32'd2047, 32'd2047);
+        refresh_case(32'd2500, 32'd2047);
+        refresh_case(32'd2048, 32'd2047);
+        refresh_case(32'hFFFF_F000, 32'd2047);
+        refresh_case(32'd1, 32'd1);
+        write_register(16'h102C, 32'd0);
+        read_register(16'h102C, value);
+        refresh_spacing(refresh_zero);
+        $display("tb_bridge: REFRESH_INTERVAL written 0, reads %0d, AUTO REFRESH every %0.1f cycles", value,
+                 refresh_zero);
+        check(value == 32'd0 && refresh_zero > 0.0 && refresh_zero == refresh_seen,
+              "REFRESH_INTERVAL 0 refreshes as often as 1");
+        refresh_case(32'd2000, 32'd2000);
+        common_checks();
       end
 
       default: $fatal(1, "tb_bridge: unknown test %s", test);
