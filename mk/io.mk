@@ -76,8 +76,10 @@ LIB_FIFO_RUNS  := +wr_period=6667+rd_period=7000+seed=1 \
                   +wr_period=6667+rd_period=20000+seed=4+wr_busy=10
 LIB_FIFO_BUILD  = iverilog -g2012 -DLIB_SYNC2_SKEW -Ptb_lib_async_fifo.OUTPUT_REG=$(1) -o $(2) $(LIB_FIFO_TB) $(3) $(LIB_FIFO_DEPS)
 
-# each fault: a line of lib_async_fifo.sv and its faulty replacement. The last
-# two clear a crossing pointer before the other side holds.
+# each fault: a line of lib_async_fifo.sv and its faulty replacement. Faults 9
+# and 10 clear a crossing pointer before the other side holds, and fault 11
+# leaves the pop out of rd_count. A fault counts as caught only when a check
+# reports it, never by the bench's time-out.
 LIB_FIFO_FAULTS := \
     's/else if (rd_flags_w == R_RUN) wr_state_next = W_RUN;/else wr_state_next = W_RUN;/' \
     's/assign stage_flush = rd_state != R_RUN || wr_hold_r;/assign stage_flush = 1 == 0;/' \
@@ -88,7 +90,8 @@ LIB_FIFO_FAULTS := \
     's/.OUTPUT_REG(OUTPUT_REG)) u_ram/.OUTPUT_REG(0)) u_ram/' \
     's/(rd_ready \&\& out_count != 2.d0 ?/(rd_ready ?/' \
     's/if (rd_flags_w\[0\]) begin/if (1) begin/' \
-    's/end else if (wr_hold_r) begin/end else begin/'
+    's/end else if (wr_hold_r) begin/end else begin/' \
+    's/assign rd_count_pop  = stored + (AW + 1).(staged - 2.d1);/assign rd_count_pop  = rd_count_idle;/'
 
 lib-fifo-test: lib-fifo-plant
 	@mkdir -p $(IO_BUILD)
@@ -112,7 +115,7 @@ lib-fifo-plant:
 	        $(call LIB_FIFO_BUILD,$$reg,$$vvp,$$copy) 2> /dev/null || exit 1; \
 	        for run in $(LIB_FIFO_RUNS); do \
 	            if ! vvp -n $$vvp $$(echo $$run | tr '+' ' ' | sed 's/ / +/g') > $$log 2>&1 || ! grep -q "PASS" $$log; then \
-	                caught=1; break; fi; \
+	                grep -q "^ERROR" $$log && caught=1; break; fi; \
 	        done; \
 	        if [ $$caught = 1 ]; then echo "lib-fifo-plant: fault $$number caught with OUTPUT_REG $$reg: $$(grep -m1 -E 'ERROR|FAIL' $$log)"; break; fi; \
 	    done; \

@@ -56,6 +56,12 @@ module tb_lib_async_fifo #(
   int      rd_valid_ones = 0;
   int      wr_ready_ones = 0;
   bit      quiet = 1'b0;
+  int      epoch = 0;
+  int      epoch_first = 0;
+  int      fill_checks = 0;
+  int      stall_run = 0;
+  int      stall_longest = 0;
+  int      lag_words_max = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -64,6 +70,7 @@ module tb_lib_async_fifo #(
 
   // Drive the write side
   always @(posedge wr_clk) begin
+    track_epoch();
     if (wr_valid && wr_ready) begin
       accept_time[sent] = $realtime;
       sent++;
@@ -76,6 +83,7 @@ module tb_lib_async_fifo #(
   always @(posedge rd_clk) begin : check_read
     int value;
     bit explained;
+    check_fill();
     if (rd_valid && rd_ready) begin
       value = int'(rd_data);
       received++;
@@ -154,8 +162,108 @@ module tb_lib_async_fifo #(
     rd_gray_last = dut.rd_ptr_gray;
   end
 
-  always @(negedge wr_rst_n) begin wr_reset_fall = $realtime; reset_times.push_back($realtime); end
-  always @(negedge rd_rst_n) begin rd_reset_fall = $realtime; reset_times.push_back($realtime); end
+  always @(negedge wr_rst_n) begin wr_reset_fall = $realtime; reset_times.push_back($realtime); epoch = 0; end
+  always @(negedge rd_rst_n) begin rd_reset_fall = $realtime; reset_times.push_back($realtime); epoch = 0; end
+
+  // True fill
+  // After a reset the FIFO is empty once wr_ready has fallen and risen again,
+  // and from then on it holds every word accepted and not yet read. Words
+  // from before that moment are lost with the reset. epoch counts 0 after a
+  // reset, 1 once wr_ready was seen low, and 2 from its next rise.
+  // A partner's reset reaches the write side within four of its cycles, so
+  // wr_ready may still be high that long after the reset.
+  task automatic track_epoch();
+    realtime last_reset;
+    last_reset = reset_times.size() > 0 ? reset_times[reset_times.size() - 1] : 0.0;
+    if (epoch == 0 && !wr_ready && $realtime > last_reset + 4.0 * wr_period) epoch = 1;
+    else if (epoch == 1 && wr_ready) begin
+      epoch = 2;
+      epoch_first = sent;
+    end
+  endtask
+
+  // The skew model delays any changed bit of a synchronizer, even one that
+  // changed a whole write cycle before the read edge, so a write pointer that
+  // moved twice between read edges can cross as a mix of old and new bits,
+  // a value that it never held or held earlier. In silicon only a bit that
+  // changes at the edge can land late, so each crossed value is one that the
+  // write side held at or after the previous one. Note every other value and
+  // leave rd_count out until it has passed the decode.
+  logic [AW:0] source_gray [$];
+  int          source_order [$];
+  int          source_changes = 0;
+  int          crossed_order = 0;
+  logic [AW:0] crossed_last;
+  realtime     mixed_time = -1.0e12;
+  int          mixed_samples = 0;
+
+  always @(dut.wr_ptr_gray) begin
+    source_gray.push_back(dut.wr_ptr_gray);
+    source_order.push_back(source_changes++);
+    if (source_gray.size() > 64) begin
+      void'(source_gray.pop_front());
+      void'(source_order.pop_front());
+    end
+  end
+
+  always @(posedge rd_clk) begin : crossed_watch
+    int order;
+    if (dut.wr_ptr_gray_r !== crossed_last && !$isunknown(dut.wr_ptr_gray_r)) begin
+      order = -1;
+      for (int i = source_gray.size() - 1; i >= 0 && order < 0; i--)
+        if (source_gray[i] == dut.wr_ptr_gray_r) order = source_order[i];
+      if (order < crossed_order) begin
+        mixed_time = $realtime;
+        mixed_samples++;
+      end else begin
+        crossed_order = order;
+      end
+    end
+    crossed_last = dut.wr_ptr_gray_r;
+  end
+
+  // words accepted after a time, counted back from the newest
+  function automatic int accepted_since(input realtime start);
+    int count;
+    count = 0;
+    for (int i = sent - 1; i >= epoch_first && accept_time[i] > start; i--) count++;
+    return count;
+  endfunction
+
+  // rd_count trails the write side by the pointer crossing (up to three read
+  // edges with the skewed synchronizers), two decode steps, the difference
+  // flop and its own flop, so it may miss the words of the last eight read
+  // cycles and one write cycle. It never counts a word that is not there.
+  localparam int LAG_READ_CYCLES = 8;
+  localparam int STALL_LIMIT = 16;
+
+  // Compare before this edge's read is counted, since rd_count holds the
+  // fill after the previous edge's read.
+  task automatic check_fill();
+    int fill;
+    int lag;
+    int old_words;
+    if (epoch == 2 && wr_rst_n && rd_rst_n && $realtime > mixed_time + 6.0 * rd_period) begin
+      fill = sent - (last_seen + 1 > epoch_first ? last_seen + 1 : epoch_first);
+      lag = accepted_since($realtime - LAG_READ_CYCLES * rd_period - wr_period);
+      if (lag > lag_words_max) lag_words_max = lag;
+      if (int'(rd_count) > fill)
+        fail($sformatf("rd_count %0d above the true fill %0d", rd_count, fill));
+      else if (int'(rd_count) < fill - lag)
+        fail($sformatf("rd_count %0d below the true fill %0d less the %0d words still crossing", rd_count, fill, lag));
+      fill_checks++;
+
+      // a word that has had time to cross must reach rd_data
+      old_words = fill - lag;
+      if (old_words > 0 && !rd_valid) stall_run++;
+      else stall_run = 0;
+      if (stall_run > stall_longest) stall_longest = stall_run;
+      if (stall_run == STALL_LIMIT)
+        fail($sformatf("%0d words waiting, rd_valid low for %0d read cycles", old_words, STALL_LIMIT));
+    end else begin
+      stall_run = 0;
+    end
+  endtask
 
   // Pulse one side's reset for a random time
   task automatic pulse_reset(input bit write_side);
@@ -218,11 +326,17 @@ module tb_lib_async_fifo #(
     if (reset_times.size() < 24) fail("fewer resets than planned");
     if (wr_gray_clears == 0 || rd_gray_clears == 0)
       fail($sformatf("pointer clears seen: write %0d, read %0d", wr_gray_clears, rd_gray_clears));
+    if (fill_checks < WORDS / 2)
+      fail($sformatf("rd_count compared with the true fill in %0d read cycles only", fill_checks));
 
     $display("tb_lib_async_fifo: %0d words sent, %0d received, %0d lost to %0d resets",
              sent, received, losses, reset_times.size());
     $display("tb_lib_async_fifo: pointers cleared while the partner held: write %0d, read %0d",
              wr_gray_clears, rd_gray_clears);
+    $display("tb_lib_async_fifo: rd_count compared with the true fill in %0d read cycles, up to %0d words crossing, longest wait for rd_valid %0d cycles",
+             fill_checks, lag_words_max, stall_longest);
+    $display("tb_lib_async_fifo: %0d crossed write pointers out of the write side's order, each followed by 6 read cycles without the compare",
+             mixed_samples);
     if (errors == 0) $display("tb_lib_async_fifo: PASS");
     else begin
       $display("tb_lib_async_fifo: FAIL, %0d errors", errors);
