@@ -13,6 +13,7 @@ STAGES = {
         "synth": ([], []),
         "pack": (["synth"], []),
         "pin-check": (["synth"], []),
+        "pin-compare": ([], []),
         "floorplan-doc-check": (["synth"], []),
         "crossings-pack": (["synth"], []),
         "mutants": (["synth", "pin-check", "tb-core"], []),
