@@ -17,15 +17,15 @@ IOBUF PORT "rst_n_pin" IO_TYPE=LVCMOS33 PULLMODE=UP;
 
 # fronthaul, bank 6, 2.5 V
 LOCATE COMP "fh_clk_p" SITE "G2";
-IOBUF PORT "fh_clk_p" IO_TYPE=LVDS;
+IOBUF PORT "fh_clk_p" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "fh_data_p[0]" SITE "K2";
-IOBUF PORT "fh_data_p[0]" IO_TYPE=LVDS;
+IOBUF PORT "fh_data_p[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "fh_data_p[1]" SITE "H1";
-IOBUF PORT "fh_data_p[1]" IO_TYPE=LVDS;
+IOBUF PORT "fh_data_p[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "fh_data_p[2]" SITE "L4";
-IOBUF PORT "fh_data_p[2]" IO_TYPE=LVDS;
+IOBUF PORT "fh_data_p[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "fh_data_p[3]" SITE "M4";
-IOBUF PORT "fh_data_p[3]" IO_TYPE=LVDS;
+IOBUF PORT "fh_data_p[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
 
 # report link, bank 3, 2.5 V, true LVDS outputs on A pins
 LOCATE COMP "rpt_p[0]" SITE "N19";

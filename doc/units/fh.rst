@@ -88,6 +88,32 @@ clock must enter on PCLKT6_1 so that it reaches the bank 6 edge clock. The
 them, so place each one on the complementary pin of its pair with
 ``IO_TYPE=LVDS`` as well.
 
+Termination
+~~~~~~~~~~~
+
+Each fronthaul pair, the forwarded clock included, is terminated on the die
+with ``DIFFRESISTOR=100`` in its IOBUF line, so the board needs no 100 ohm
+resistor across the pair at the receiver. The installed Trellis database has
+the setting ``PIOA.DIFFRESISTOR`` and ``PIOC.DIFFRESISTOR``, with the values
+OFF and 100, only in the PICL1 and PICR1 tiles (and their DQS variants), that
+is for the true pins of the pairs on the left and right sides (banks 2, 3, 6
+and 7). The top and bottom tiles have no such bits. nextpnr-ecp5 0.11.1 copies
+a DIFFRESISTOR attribute of the constraint file into that setting of the
+pin's PIO and applies no VCCIO rule to it, unlike TERMINATION, which it
+accepts only at the VCCIO values that have such bits. All five fronthaul ports
+sit on A or C pins of bank 6, so each of them has the setting.
+
+``make lvds-termination`` places a stand-in with the five LVDS inputs on their
+pins, with the constraint file's own lines, packs the bitstream with ecppack
+and unpacks it with ecpunpack. flow/check_termination.py then finds
+``PIOx.DIFFRESISTOR 100`` for every pair in the text configuration and in the
+unpacked bitstream, in the PICL1 tile one row below the PIO's row in iodb.
+``make lvds-termination-full`` runs the same check on the committed seed's
+configuration and bitstream from ``make pnr``. The Lattice sysIO documentation
+was not read for this setting, so its conditions (the bank's VCCIO among them)
+are not checked here, and you must confirm them against the device data sheet
+before the board leaves out its resistors.
+
 Lane processing
 ---------------
 
