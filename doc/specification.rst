@@ -947,7 +947,9 @@ the ring state and writes it later. They found the rules below, which the RTL ke
   any lane's EOF of that slot, which a lane skew of four bit times against a
   frame of 24 N + 2 blocks gives. An SOF that came later would close the slot
   as damaged although its number matches, and open a second slot with the
-  same number.
+  same number. That slot is damaged too, and since its number is not one more
+  than the last, the gap rule below gives it a gap of 4,095 slots from the
+  next number.
 * A clk_fh reset, by the host or by the relock sequencer, closes the open slot
   as damaged, as a clock loss does.
 

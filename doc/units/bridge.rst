@@ -56,6 +56,13 @@ through a write burst. ``make tb-bridge-full`` gives the same high-water
 marks, stalls and SDRAM share with and without the register.
 
 BRIDGE_CTRL resets to 0, so capture and replay are off until you enable them.
+
+REFRESH_INTERVAL is kept as written, saturated to 2,047 when any bit above
+bit 10 is set, and bridge_top registers the interval less one for the
+engine's refresh timer. The timer compares with ``>=``, so a smaller interval
+written while the timer is above it takes effect at once. With the 11-bit
+compare of release 1.0 a planted interval of 2,400 wrapped to 352 and went
+unseen, and the register now saturates instead.
 BURST_LENGTH resets to 250. Slot counters wrap at 2^32. LANE_HIGH_WATER
 saturates at 511, since a lane FIFO can hold 512 words. It takes the largest
 of the four lane fills in two registered steps, so it follows a fill three
@@ -245,7 +252,7 @@ share of data cycles with and without the grant register (69.1 % as built and
      - READ at 3, PRECHARGE at n+3 ends the burst after CL 3, next ACTIVE at n+6
      - n + 6, at least 9 (tRC 63 ns)
    * - refresh
-     - AUTO REFRESH, next command 10 cycles later (tRFC 63 ns), every 2,000 cycles (14.0 us)
+     - AUTO REFRESH, next command 10 cycles later (tRFC 63 ns), every REFRESH_INTERVAL cycles (2,000 after reset, 14.0 us)
      - 10
 
 A lane region of 251 bins holds 3,012 words, that is 47 full bursts and one of
@@ -458,8 +465,8 @@ the slot as a clock loss does, so the model now does the same.
 Testbench cases
 ~~~~~~~~~~~~~~~
 
-Each counterexample of the models became a testbench case. Nine of them run in
-the bridge testbench under ``make tb-bridge``, and the clk_rpt reset runs in
+Each counterexample of the models became a testbench case. Eleven of them run
+in the bridge testbench under ``make tb-bridge``, and the clk_rpt reset runs in
 the whole-chip suite. The Run column gives what the case did in its last run
 and its result.
 
@@ -506,6 +513,14 @@ and its result.
      - stop releases until all 341 entries are in use, then send two more slots
      - both dropped and counted, the next stored slot has the gap flag, count 2
      - tb-bridge, 344 slots, a burst of 341 then one of 3: SLOTS_DROPPED 2 with 341 in use, slot 343 with gap from 341, count 2; pass (27 s)
+   * - bridge_late_sof
+     - lane 1 sends its frame of a slot only after the other lanes have sent their EOF (a skew of a whole frame)
+     - the slot closes at lane 1's SOF as damaged without lane 1, a second damaged slot with the same number holds lane 1 and closes at the next slot's SOF, with a gap of 4,095 from the next number by the gap rule; the next slot is whole
+     - tb-bridge, six 16-bin slots of 900 blocks, lane 1's frame of slot 102 450 blocks late: slot 102 closed 9 cycles after lane 1's SOF reached the bridge, the second slot 102 closed 7 cycles after lane 0's SOF of 103, both damaged, the second with gap from 103, count 4,095, lanes 0, 2 and 3 of the first and lane 1 of the second equal to what was sent, slots 103 to 105 whole, SLOTS_DAMAGED 2; pass
+   * - bridge_fh_reset_unjoined
+     - reset clk_fh while one lane has not yet sent the SOF of the open slot
+     - the slot closes as damaged during the reset, and the lanes' next SOFs open the next slot, whole and without a gap
+     - tb-bridge, clk_fh held in reset for 20 us after lane 0 had sent 13 entries of slot 303 and lane 1 none (lane 1's frame 30 blocks late): slot 303 closed while clk_fh was held, damaged, slot 304 to 306 whole and undamaged without a gap, SLOTS_DAMAGED 1; pass
    * - bridge_rpt_reset
      - reset clk_rpt with records queued
      - the next release frees every entry up to it, nothing else is lost
@@ -521,10 +536,24 @@ bridge_release_before_column drives rel_req on clk_sdram and times each step
 from the SLOTS_RELEASED event of bridge_ctrl, and bridge_reset_in_header raises
 core_in_reset at a chosen edge. bridge_release_before_column runs the core at
 200 MHz and bridge_ring_full and bridge_lane_missing at 100 MHz, so that the
-replay keeps up with the lanes. ``make tb-bridge-ring-plant`` builds 14 copies
-of bridge_ctrl, each with one fault, and corrupts one expected word in five
+replay keeps up with the lanes. The bench carries a clk_fh reset to the
+bridge's fh_clock_lost through a synchronizer and a register, as prach_top
+does, so bridge_fh_reset_unjoined needs no forced level. The stimulus of
+bridge_late_sof comes from a per-lane delay of one slot's frame in its case
+file, and tb/bridge/synth_lanes.py expects two slots wherever a delayed SOF
+falls after another lane's EOF. ``make tb-bridge-ring-plant`` builds 16 copies
+of bridge_ctrl, each with one fault, and corrupts one expected word in seven
 cases. It fails unless each planted fault makes the check it was aimed at
 report FAIL.
+
+The refresh register test (``+test=refresh_register`` on bridge_short_n16, in
+``make tb-bridge``) writes REFRESH_INTERVAL and counts the clk_sdram cycles
+between AUTO REFRESH commands at the pins with no traffic. It found 2,000
+after reset, 100, 2,047 for each of 2,047, 2,500, 2,048 and 0xFFFFF000,
+10 for 1 and for 0 (the refresh itself takes 10), and 2,000 again.
+``make tb-bridge-refresh-plant`` runs it on a copy of bridge_top that takes the
+low 11 bits of a write, and the test fails there (2,500 reads 452 and
+refreshes every 452 cycles).
 
 Decisions
 ~~~~~~~~~
@@ -622,15 +651,11 @@ Known limits
   the SOF of lane 0, whose turn comes first. A close by the SOF of the lane that
   never joined, and two lanes missing in one slot, are not covered by a bench
   case.
-- The message model's counterexamples to the close rule have no bench case
-  yet. The first is a late SOF: lane 1 holds back its SOF of a slot until lane
-  0 has sent that slot's EOF. The rule then closes the slot as damaged without
-  lane 1, and lane 1's SOF opens a second slot with the same number, which is
-  damaged in turn when the next SOF arrives without lane 0. The second is a
-  clk_fh reset while a lane has not yet joined: the slot must close at once as
-  damaged, and the lane's next SOF must open the next slot, whole. The model
-  now bounds the skew so that the first case cannot arise, and checks the
-  second.
+- The message model's two counterexamples to the close rule, a late SOF and
+  a clk_fh reset before a lane has joined, are the bench cases
+  bridge_late_sof and bridge_fh_reset_unjoined, and the RTL gives what the
+  specification states in both. The model bounds the skew, so it does not
+  cover the late SOF itself.
 - The release index test takes three cycles after the sample and reads are
   held from the sample on, so a step can never fall between a read's ACTIVE and
   READ. bridge_release_before_column therefore checks the release sampled in

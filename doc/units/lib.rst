@@ -295,6 +295,25 @@ a FIFO that does not drain to the last word. It is compiled with
 LIB_SYNC2_SKEW, which makes each changing bit of every lib_sync2 arrive one
 cycle late at random, as metastability can.
 
+The bench also compares rd_count with the true fill in every read cycle from
+the first rise of wr_ready after a reset (more than four write cycles after
+it) until the next reset. The true fill is the number of words accepted since
+then less the words read. rd_count must never exceed it and must not fall
+short of it by more than the words accepted in the last eight read cycles and
+one write cycle, which covers the crossing, the two decode steps, the
+difference flop and rd_count's own flop. A run of 16 read cycles with such
+older words waiting and rd_valid low fails too. The skew of LIB_SYNC2_SKEW
+delays any changed bit, also one that changed a whole write cycle before the
+read edge, so a write pointer that moves twice between read edges can cross
+as a value out of the write side's order (a mix of old and new bits). In
+silicon only a bit that changes at the edge can land late, so such a value
+cannot arise. The bench notes each one and leaves out the next six read
+cycles, and it fails when fewer than 10,000 read cycles were compared. In such
+a cycle rd_count can wrap to 31 for one cycle. Each run prints how many values
+it saw out of order (36 to 99 with the slower write clock or equal clocks, 760
+to 830 with the write clock three times the read clock) and how many words
+were crossing at most (4 to 17).
+
 The bench also watches both crossing Gray pointers at their source. Each
 change must be a step to the Gray successor, or a clear to zero while the
 other side holds (rd_state shows hold for the write pointer, wr_hold for the
@@ -306,8 +325,10 @@ that it saw (22 of the write pointer and 20 of the read pointer in the run at
 the last clock ratio below).
 
 ``make lib-fifo-test`` runs the bench at the clock ratios below with
-OUTPUT_REG = 0 and 1, after checking that ten faults planted in copies of the
-FIFO each make it fail with one of the two settings:
+OUTPUT_REG = 0 and 1, after checking that eleven faults planted in copies of
+the FIFO each make one of its checks fail with one of the two settings. A run
+that ends only at the bench's time-out does not count as caught. The faults
+are:
 
 1. a write side that does not wait for the read side,
 2. an output stage that keeps its words over a reset,
@@ -318,12 +339,15 @@ FIFO each make it fail with one of the two settings:
 7. a RAM built without the register behind a stage that expects it,
 8. a stage that counts a pop while it is empty and so drops the landing word,
 9. a write pointer cleared before the read side holds,
-10. a read pointer cleared before the write side holds.
+10. a read pointer cleared before the write side holds,
+11. an rd_count that leaves out the pop of its own cycle.
 
-Faults 6 and 7 exist only with OUTPUT_REG = 1, and fault 6 is caught by the
-bench's time-out, because the lost words stall the drain. Faults 9 and 10
-pass the word checks on all four ratios and are caught only by the pointer
-watch.
+Faults 6 and 7 exist only with OUTPUT_REG = 1. Fault 6 stalls the output
+stage, and the wait for rd_valid catches it (13 words waiting, rd_valid low
+for 16 read cycles). Faults 9 and 10 pass the word checks on all four ratios
+and are caught only by the pointer watch. Fault 11 is caught by the compare
+with the true fill (rd_count 7 above a fill of 6), and fault 1 and fault 5 are
+now also caught by it first.
 
 .. list-table::
    :header-rows: 1
