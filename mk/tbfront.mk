@@ -281,7 +281,8 @@ TBF_RING_PLANTS := \
     no_close:late_sof:slot?102?closes?at \
     same_number_no_gap:late_sof:slot?102?stored?twice \
     loss_no_close:fh_reset_unjoined:slot?303?closes \
-    loss_undamaged:fh_reset_unjoined:slot?303?stored?damaged
+    loss_undamaged:fh_reset_unjoined:slot?303?stored?damaged \
+    close_done_only:late_sof:the?second?slot?102?closes
 
 TBF_PLANT_reads_nop         := s/job_entry_stored <= current_distance < stored;/job_entry_stored <= 1'b0;/
 TBF_PLANT_reads_in_release  := s/ \&\& !reads_blocked \&\& !hold/ \&\& !hold/
@@ -297,6 +298,7 @@ TBF_PLANT_burst_endless     := s/assign st_burst_running = burst_left != 0;/assi
 TBF_PLANT_no_close          := /the lanes that never sent a frame are missing/{n;n;s/slot_closing <= 1'b1;/slot_closing <= 1'b0;/}
 TBF_PLANT_damage_dropped    := s/slot_damaged | burst_damage | fh_clock_lost,/1'b0,/
 TBF_PLANT_same_number_no_gap := s/gap_missed     <= last_sof_known \&\& slot_number != last_sof_next;/gap_missed     <= last_sof_known \&\& slot_number != last_sof_next \&\& slot_number != last_sof;/
+TBF_PLANT_close_done_only   := s/\&\& (pick_state == LANE_DONE || slot_ended);/\&\& pick_state == LANE_DONE;/
 TBF_PLANT_loss_no_close     := s/\&\& (fh_clock_lost || lanes_done)) begin/\&\& lanes_done) begin/
 TBF_PLANT_loss_undamaged    := s/if (fh_clock_lost) slot_damaged <= 1'b1;/if (1'b0) slot_damaged <= 1'b1;/;s/slot_damaged | burst_damage | fh_clock_lost,/slot_damaged | burst_damage,/
 
@@ -353,24 +355,36 @@ tb-bridge-ring-plant: $(TBF_BUILD)/bridge/tb_bridge $(foreach plant,$(TBF_RING_P
 	done; \
 	echo "tb-bridge-ring-plant: $$caught of $$total planted faults caught"; [ $$caught -eq $$total ]
 
-# The refresh register test on a copy of bridge_top that takes the low 11 bits
-# of a write, so that 2,500 wraps to 452, must fail.
-TBF_REFRESH_PLANT := s/4'hB: cfg_refresh_interval <= port_wide ? 11'd2047 : port_wdata;/4'hB: cfg_refresh_interval <= port_wdata;/
+# The refresh register test on copies of bridge_top, each with one fault and
+# the FAIL line that it must give: a write that keeps only the low 11 bits, so
+# that 2,500 wraps to 452, a wrong reset value, and 0 taken as 2,048.
+TBF_REFRESH_PLANTS := wrap reset zero
+TBF_REFRESH_wrap   := s/4'hB: cfg_refresh_interval <= port_wide ? 11'd2047 : port_wdata;/4'hB: cfg_refresh_interval <= port_wdata;/
+TBF_REFRESH_reset  := s/cfg_refresh_interval <= 11'd2000;/cfg_refresh_interval <= 11'd1999;/
+TBF_REFRESH_zero   := s/cfg_refresh_last <= cfg_refresh_interval == '0 ? '0 : cfg_refresh_interval - 11'd1;/cfg_refresh_last <= cfg_refresh_interval - 11'd1;/
+TBF_REFRESH_LINE_wrap  := REFRESH_INTERVAL write of 2500
+TBF_REFRESH_LINE_reset := REFRESH_INTERVAL is 2,000 after reset
+TBF_REFRESH_LINE_zero  := REFRESH_INTERVAL 0 refreshes as often as 1
 
-$(TBF_BUILD)/refresh_plant/tb_bridge: $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
+$(TBF_BUILD)/refresh_plant/%/tb_bridge: $(TBF_BRIDGE_SRCS) $(TBF_BRIDGE_TB)
 	@mkdir -p $(dir $@)
-	sed -e "$(TBF_REFRESH_PLANT)" rtl/bridge/bridge_top.sv > $(dir $@)bridge_top.sv
-	@! cmp -s rtl/bridge/bridge_top.sv $(dir $@)bridge_top.sv || { echo "tb-bridge-refresh-plant: write line not found"; exit 1; }
+	sed -e "$(TBF_REFRESH_$*)" rtl/bridge/bridge_top.sv > $(dir $@)bridge_top.sv
+	@! cmp -s rtl/bridge/bridge_top.sv $(dir $@)bridge_top.sv || { echo "tb-bridge-refresh-plant: $* changed nothing"; exit 1; }
 	$(TBF_VL_TB) --Mdir $(dir $@) -o tb_bridge --top-module tb_bridge $(TBF_BRIDGE_TB) $(dir $@)bridge_top.sv \
 	  $(filter-out rtl/bridge/bridge_top.sv,$(TBF_BRIDGE_SRCS)) > $(dir $@)build.log
 
 .PHONY: tb-bridge-refresh-plant
 
-tb-bridge-refresh-plant: $(TBF_BUILD)/refresh_plant/tb_bridge $(TBF_BUILD)/cases/bridge_short_n16/lane0.ent
-	@echo "tb-bridge-refresh-plant: REFRESH_INTERVAL written without saturation"
-	@$(TBF_BUILD)/refresh_plant/tb_bridge +case=$(TBF_BUILD)/cases/bridge_short_n16 +test=refresh_register $(TBF_RUN) \
-	  > $(TBF_BUILD)/refresh_plant/run.log 2>&1; \
-	if grep -q "^FAIL REFRESH_INTERVAL write of 2500" $(TBF_BUILD)/refresh_plant/run.log; then \
-	  grep "^FAIL" $(TBF_BUILD)/refresh_plant/run.log; grep "written 2500" $(TBF_BUILD)/refresh_plant/run.log; \
-	  echo "tb-bridge-refresh-plant: caught"; \
-	else echo "tb-bridge-refresh-plant: NOT caught"; exit 1; fi
+tb-bridge-refresh-plant: $(foreach plant,$(TBF_REFRESH_PLANTS),$(TBF_BUILD)/refresh_plant/$(plant)/tb_bridge) \
+                         $(TBF_BUILD)/cases/bridge_short_n16/lane0.ent
+	@caught=0; total=0; \
+	for plant in $(TBF_REFRESH_PLANTS); do \
+	  total=$$((total + 1)); dir=$(TBF_BUILD)/refresh_plant/$$plant; \
+	  case $$plant in wrap) line="$(TBF_REFRESH_LINE_wrap)";; reset) line="$(TBF_REFRESH_LINE_reset)";; \
+	    zero) line="$(TBF_REFRESH_LINE_zero)";; esac; \
+	  echo "tb-bridge-refresh-plant: $$plant"; \
+	  $$dir/tb_bridge +case=$(TBF_BUILD)/cases/bridge_short_n16 +test=refresh_register $(TBF_RUN) > $$dir/run.log 2>&1; \
+	  if grep -q "^FAIL $$line" $$dir/run.log; then caught=$$((caught + 1)); grep "^FAIL $$line" $$dir/run.log; \
+	  else echo "tb-bridge-refresh-plant: $$plant not caught"; fi; \
+	done; \
+	echo "tb-bridge-refresh-plant: $$caught of $$total planted faults caught"; [ $$caught -eq $$total ]

@@ -541,7 +541,7 @@ bridge's fh_clock_lost through a synchronizer and a register, as prach_top
 does, so bridge_fh_reset_unjoined needs no forced level. The stimulus of
 bridge_late_sof comes from a per-lane delay of one slot's frame in its case
 file, and tb/bridge/synth_lanes.py expects two slots wherever a delayed SOF
-falls after another lane's EOF. ``make tb-bridge-ring-plant`` builds 16 copies
+falls after another lane's EOF. ``make tb-bridge-ring-plant`` builds 17 copies
 of bridge_ctrl, each with one fault, and corrupts one expected word in seven
 cases. It fails unless each planted fault makes the check it was aimed at
 report FAIL.
@@ -551,9 +551,10 @@ The refresh register test (``+test=refresh_register`` on bridge_short_n16, in
 between AUTO REFRESH commands at the pins with no traffic. It found 2,000
 after reset, 100, 2,047 for each of 2,047, 2,500, 2,048 and 0xFFFFF000,
 10 for 1 and for 0 (the refresh itself takes 10), and 2,000 again.
-``make tb-bridge-refresh-plant`` runs it on a copy of bridge_top that takes the
-low 11 bits of a write, and the test fails there (2,500 reads 452 and
-refreshes every 452 cycles).
+``make tb-bridge-refresh-plant`` runs it on three copies of bridge_top, each
+with one fault, and each makes its check fail: a write that keeps the low 11
+bits (2,500 reads 452 and refreshes every 452 cycles), a reset value of 1,999,
+and 0 taken as 2,048.
 
 Decisions
 ~~~~~~~~~
