@@ -602,9 +602,10 @@ module tb_bridge #(
     spacing = refresh_cycle.size() < 6 ? -1.0 : real'(refresh_cycle[5] - refresh_cycle[2]) / 3.0;
   endtask
 
-  // write the refresh interval, read it back and measure it at the pins
   real refresh_seen, refresh_zero;
-  // The engine needs tRFC (10 cycles) per refresh, which bounds a short interval.
+
+  // Write the refresh interval, read it back and measure it at the pins. A
+  // refresh holds the engine for tRFC (10 cycles), which bounds a short interval.
   task automatic refresh_case(input logic [31:0] written, input logic [31:0] expected);
     int cycles;
     cycles = expected < 10 ? 10 : int'(expected);
