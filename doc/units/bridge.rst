@@ -649,9 +649,9 @@ Known limits
   capture clock at 20/32). With READ_LATENCY 8
   every replayed word is wrong.
 - In bridge_lane_missing the four lanes are in step, and slot 603 is closed by
-  the SOF of lane 0, whose turn comes first. A close by the SOF of the lane that
-  never joined, and two lanes missing in one slot, are not covered by a bench
-  case.
+  the SOF of lane 0, whose turn comes first. bridge_late_sof closes a slot by
+  the SOF of the lane that never joined it. Two lanes missing in one slot are
+  not covered by a bench case.
 - The message model's two counterexamples to the close rule, a late SOF and
   a clk_fh reset before a lane has joined, are the bench cases
   bridge_late_sof and bridge_fh_reset_unjoined, and the RTL gives what the
