@@ -109,7 +109,8 @@ and unpacks it with ecpunpack. flow/check_termination.py then finds
 ``PIOx.DIFFRESISTOR 100`` for every pair in the text configuration and in the
 unpacked bitstream, in the PICL1 tile one row below the PIO's row in iodb.
 ``make lvds-termination-full`` runs the same check on the committed seed's
-configuration and bitstream from ``make pnr``. The Lattice sysIO documentation
+configuration and bitstream from ``make pnr``, and on the run of the commit
+that set the termination it found all five pairs set in both. The Lattice sysIO documentation
 was not read for this setting, so its conditions (the bank's VCCIO among them)
 are not checked here, and you must confirm them against the device data sheet
 before the board leaves out its resistors.
