@@ -188,10 +188,18 @@ def critical_threshold(floor_used, p1):
 
 
 def with_second_ratio(candidates, ratio):
-    """Candidates found at SECOND_RATIO 65535, cut down to those that another SECOND_RATIO keeps."""
+    """Candidates found at SECOND_RATIO 65535, cut down to what peak_search gives at another SECOND_RATIO.
+
+    A rank-1 entry that fails the ratio test stays as a suppressor (report False), and SECOND_RATIO 0
+    drops every rank-1 entry."""
     first = {c["beam"]: c["p0"] for c in candidates if c["rank"] == 0}
-    return [c for c in candidates
-            if c["rank"] == 0 or (ratio > 0 and c["p0"] * ratio >= first[c["beam"]])]
+    cut = []
+    for c in candidates:
+        if c["rank"] == 0:
+            cut.append(c)
+        elif ratio > 0:
+            cut.append(dict(c, report=bool(c["p0"] * ratio >= first[c["beam"]])))
+    return cut
 
 
 def report_tuple(user):
@@ -216,10 +224,12 @@ def back_end(profile, descriptor, store, base, settings, variants):
     widest = dp.peak_search(profile, threshold, guard, MAX_REGISTER, reported)
     outcome = {"averaged": bool(use_previous), "critical": critical_threshold(used, p1), "floor_used": used,
                "own_mean": float(own.mean()),
-               "used_mean": float(used.mean()), "reports": {}, "candidates": {}}
+               "used_mean": float(used.mean()), "reports": {}, "candidates": {},
+               "suppressors": {}}
     for second_ratio in sorted({v[0] for v in variants}):
         candidates = with_second_ratio(widest, second_ratio)
-        outcome["candidates"][second_ratio] = len(candidates)
+        outcome["candidates"][second_ratio] = sum(c["report"] for c in candidates)
+        outcome["suppressors"][second_ratio] = len(candidates) - outcome["candidates"][second_ratio]
         for variant in variants:
             if variant[0] == second_ratio:
                 users = dp.beam_merge(candidates, profile, variant[1], window)

@@ -74,7 +74,8 @@ def test_harness_matches_process_occasion():
                 assert result["floor_used"] == single["floor_used"].tolist()
                 assert result["averaged"] == bool(single["averaged"]) == True  # noqa: E712
                 assert result["reports"][(12, 100)] == [stats.report_tuple(u) for u in single["users"]]
-                assert result["candidates"][12] == len(single["candidates"])
+                assert result["candidates"][12] == sum(c["report"] for c in single["candidates"])
+                assert result["suppressors"][12] == sum(not c["report"] for c in single["candidates"])
         assert index == len(results)
 
 
