@@ -335,33 +335,32 @@ def circular_offset(a, b):
 
 
 def match_reports(users, reports, bins):
-    """Attribute reports to users; returns (found per user, duplicates, unmatched, errors).
+    """Attribute reports to users; returns (found per user, duplicates, near, far, errors).
 
-    A report within the match window of a user's delay belongs to the nearest such user. A report outside
-    every window whose beam is within 1.5 beams of a user is a delay sidelobe of the nearest such user and
-    counts as its duplicate. Any other report is unmatched."""
+    A report within the match window of a user's delay belongs to the nearest such user, and the first of
+    them is the user's match. Every other report is a duplicate. Of those, near ones are further reports of a
+    user and delay sidelobes (beam within 1.5 beams of a user); far ones lie away from every user."""
     window = match_window(bins)
     found = [[] for _ in users]
-    sidelobes = [0 for _ in users]
-    unmatched = 0
+    near = far = 0
     for beam, cell, rank, angle, delay, power in reports:
         estimate = delay / 256.0
         distances = [abs(circular_offset(estimate, u["delay"])) for u in users]
         if distances and min(distances) <= window:
             found[int(np.argmin(distances))].append((angle / 256.0, estimate))
             continue
-        beams = [abs(beam - u["beam"]) for u in users]
-        if beams and min(beams) <= 1.5:
-            sidelobes[int(np.argmin(beams))] += 1
+        if any(abs(beam - u["beam"]) <= 1.5 for u in users):
+            near += 1
         else:
-            unmatched += 1
-    duplicates = sum(max(0, len(f) - 1) for f in found) + sum(sidelobes)
+            far += 1
+    near += sum(max(0, len(f) - 1) for f in found)
+    duplicates = len(reports) - sum(1 for f in found if f)
     errors = []
     for user, reports_of_user in zip(users, found):
         if reports_of_user:
             angle, delay = min(reports_of_user, key=lambda f: abs(f[0] - user["beam"]))
             errors.append((angle - user["beam"], circular_offset(delay, user["delay"])))
-    return [bool(f) for f in found], duplicates, unmatched, errors
+    return [bool(f) for f in found], duplicates, near, far, errors
 
 
 # User scenarios
@@ -454,16 +453,17 @@ def tally_users(occasions, variant, bins):
     for o in occasions:
         key = (o.get("sigma", 0.0), list(FAMILIES).index(o["family"]), o["level"])
         row = rows.setdefault(key, {"family": o["family"], "snr_db": o["level"], "users": 0, "detected": 0,
-                                    "first": 0, "second": 0, "occasions": 0, "duplicates": 0, "unmatched": 0,
+                                    "first": 0, "second": 0, "occasions": 0, "duplicates": 0, "near": 0, "far": 0,
                                     "errors": []})
-        found, duplicates, unmatched, errors = match_reports(o["users"], o["reports"][variant], bins)
+        found, duplicates, near, far, errors = match_reports(o["users"], o["reports"][variant], bins)
         row["occasions"] += 1
         row["users"] += len(o["users"])
         row["detected"] += sum(found)
         row["first"] += int(found[0])
         row["second"] += int(len(found) > 1 and found[1])
         row["duplicates"] += duplicates
-        row["unmatched"] += unmatched
+        row["near"] += near
+        row["far"] += far
         row["errors"] += errors
     result = []
     for key in sorted(rows):
@@ -649,6 +649,7 @@ def noise_point(cores, out_folder, run_setup, base, slots=10000, seed=NOISE_SEED
         "false_alarms": false_alarms, "candidate_beam_slots": int(candidate_alarmed.sum()),
         "reports_first": ranks[0], "reports_second": ranks[1],
         "candidates": int(sum(o["candidates"][variant[0]] for o in occasions)),
+        "suppressors": int(sum(o["suppressors"][variant[0]] for o in occasions)),
         "averaged_share": float(np.mean([o["averaged"] for o in occasions])),
         "floor_mean": float(np.mean([o["used_mean"] for o in occasions])) / 16.0,
         "mean_cell_power": mean_cell_power(run_setup["bins"], run_setup["sigma"]),
@@ -684,7 +685,7 @@ def users_point(cores, out_folder, run_setup, base, slots_per_level=60, strong_s
         "pair_separation": pair_separation(bins, dp.resolve_occasion_settings(base, bins)["guard"]),
         "strongest_snr_db": strongest_snr_db(bins, run_setup["sigma"]), "rows": rows,
         "users": sum(r["users"] for r in rows), "detected": detected, "duplicates": duplicates,
-        "unmatched": sum(r["unmatched"] for r in rows),
+        "near": sum(r["near"] for r in rows), "far": sum(r["far"] for r in rows),
         "duplicate_share": duplicates / max(detected, 1),
         "upper_bound_95": binomial_upper_bound(duplicates, detected),
         "pair_first": sum(r["first"] for r in pairs) / max(1, sum(r["occasions"] for r in pairs)),
@@ -695,10 +696,10 @@ def users_point(cores, out_folder, run_setup, base, slots_per_level=60, strong_s
     with open(os.path.join(out_folder, "users-%s.json" % point_name(bins, run_setup["sigma"])), "w") as handle:
         json.dump(summary, handle, indent=2)
     for r in rows:
-        print("users: %s %-7s SNR %6.2f dB: found %.3f (first %.3f, second %s), duplicates %d of %d, unmatched %d" % (
+        print("users: %s %-7s SNR %6.2f dB: found %.3f (first %.3f, second %s), duplicates %d of %d (near %d, far %d)" % (
             point_name(bins, run_setup["sigma"]), r["family"], r["snr_db"], r["detected"] / r["users"],
             r["first"] / r["occasions"], "%.3f" % (r["second"] / r["occasions"]) if r["family"] == "pair" else "-",
-            r["duplicates"], r["detected"], r["unmatched"]), flush=True)
+            r["duplicates"], r["detected"], r["near"], r["far"]), flush=True)
     print("users: %s: %d duplicates of %d detected users (%.4f, 95%% upper bound %.4f), pair found %.3f and %.3f, "
           "%.0f s" % (describe(run_setup), duplicates, detected, summary["duplicate_share"], summary["upper_bound_95"],
                       summary["pair_first"], summary["pair_second"], seconds), flush=True)
@@ -747,8 +748,8 @@ def judge(summaries, kind):
 
 def points_table(out_folder, lengths=LENGTHS, sigmas=SIGMAS):
     """Markdown table of every point from the noise and user summaries; missing summaries fail the point."""
-    lines = ["| N | sigma | E[P] | THRESHOLD | False alarms | Rate | 95 % bound | Duplicates | Share | 95 % bound "
-             "| Pair first / second | Met |", "|---|---|---|---|---|---|---|---|---|---|---|---|"]
+    lines = ["| N | sigma | E[P] | THRESHOLD | False alarms | Rate | 95 % bound | Duplicates | Near / far | Share "
+             "| 95 % bound | Pair first / second | Met |", "|---|---|---|---|---|---|---|---|---|---|---|---|---|"]
     met_all = True
     for bins, sigma in point_list(lengths, sigmas):
         name = point_name(bins, sigma)
@@ -763,11 +764,11 @@ def points_table(out_folder, lengths=LENGTHS, sigmas=SIGMAS):
             continue
         met = noise["met"] and users["met"]
         met_all = met_all and met
-        lines.append("| %d | %g | %.1f | %d | %d of %d | %.4f %% | %.4f %% | %d of %d | %.3f %% | %.3f %% "
+        lines.append("| %d | %g | %.1f | %d | %d of %d | %.4f %% | %.4f %% | %d of %d | %d / %d | %.3f %% | %.3f %% "
                      "| %.3f / %.3f | %s |" % (
                          bins, sigma, noise["mean_cell_power"], noise["registers"]["threshold"],
                          noise["false_alarms"], noise["beam_slots"], 100 * noise["rate"],
-                         100 * noise["upper_bound_95"], users["duplicates"], users["detected"],
-                         100 * users["duplicate_share"], 100 * users["upper_bound_95"], users["pair_first"],
+                         100 * noise["upper_bound_95"], users["duplicates"], users["detected"], users["near"],
+                         users["far"], 100 * users["duplicate_share"], 100 * users["upper_bound_95"], users["pair_first"],
                          users["pair_second"], "yes" if met else "no"))
     return "\n".join(lines) + "\n", met_all

@@ -116,20 +116,37 @@ def test_match_reports():
     users = [{"beam": 10.0, "delay": 50.0}, {"beam": 20.5, "delay": 255.5}]
     reports = [
         (10, 50, 0, 10 * 256 + 10, 50 * 256 + 20, 900),     # user 0
-        (25, 51, 0, 25 * 256, 51 * 256, 30),                # far sidelobe of user 0 at its delay: a duplicate
+        (25, 51, 0, 25 * 256, 51 * 256, 30),                # far sidelobe of user 0 at its delay: a repeat
         (20, 0, 0, 20 * 256 + 128, 64, 800),                # user 1 across the wrap
-        (11, 90, 1, 11 * 256, 90 * 256, 70),                # delay sidelobe of user 0 beside its beam: a duplicate
-        (5, 120, 0, 5 * 256, 120 * 256, 40),                # false alarm
+        (11, 90, 1, 11 * 256, 90 * 256, 70),                # delay sidelobe of user 0 beside its beam
+        (5, 120, 0, 5 * 256, 120 * 256, 40),                # away from every user
     ]
-    found, duplicates, unmatched, errors = stats.match_reports(users, reports, 251)
-    assert (found, duplicates, unmatched) == ([True, True], 2, 1)
+    found, duplicates, near, far, errors = stats.match_reports(users, reports, 251)
+    assert (found, duplicates, near, far) == ([True, True], 3, 2, 1)
     assert math.isclose(errors[0][0], 10 / 256) and math.isclose(errors[1][1], 0.75)
-    assert stats.match_reports(users, [], 251)[:3] == ([False, False], 0, 0)
+    assert stats.match_reports(users, [], 251)[:4] == ([False, False], 0, 0, 0)
+
+    # Every report beyond the users' first matches is a duplicate, far ones included.
+    lone = [(30, 200, 0, 30 * 256, 200 * 256, 60), (2, 10, 1, 2 * 256, 10 * 256, 55)]
+    assert stats.match_reports(users, lone, 251)[:4] == ([False, False], 2, 0, 2)
+    assert stats.match_reports([], lone, 251)[1:4] == (2, 0, 2)
 
     # At N = 16 the main lobe reaches 16 cells, so a report 12 cells off still belongs to its user.
     shifted = [(10, 62, 0, 10 * 256, 62 * 256, 900)]
     assert stats.match_reports(users, shifted, 16)[0] == [True, False]
-    assert stats.match_reports(users, shifted, 251)[1] == 1
+    assert stats.match_reports(users, shifted, 251)[1:4] == (1, 1, 0)
+
+
+def test_duplicate_count_covers_every_report():
+    # Over random reports the duplicates are the reports less the users found, and near plus far equal them.
+    rng = np.random.default_rng(17)
+    for bins in stats.LENGTHS:
+        for _ in range(200):
+            users = stats.place_several(rng, bins, 10.0, 2, count=int(rng.integers(1, 4)))
+            reports = [(int(rng.integers(0, 32)), 0, 0, 0, int(rng.integers(0, 65536)), 1)
+                       for _ in range(int(rng.integers(0, 6)))]
+            found, duplicates, near, far, _ = stats.match_reports(users, reports, bins)
+            assert duplicates == len(reports) - sum(found) == near + far
 
 
 def test_pair_and_families_follow_the_rules():
@@ -195,7 +212,8 @@ def point_files(folder, noise_rate=0.0003, duplicate_share=0.001, skip=None):
                  "upper_bound_95": stats.binomial_upper_bound(false_alarms, 320000)}
         noise["met"] = noise["upper_bound_95"] < stats.FALSE_ALARM_TARGET
         duplicates = int(duplicate_share * 8000) if name == "n16-s52" else 4
-        users = {"duplicates": duplicates, "detected": 8000, "duplicate_share": duplicates / 8000,
+        users = {"duplicates": duplicates, "near": duplicates - 1, "far": 1, "detected": 8000,
+                 "duplicate_share": duplicates / 8000,
                  "upper_bound_95": stats.binomial_upper_bound(duplicates, 8000), "pair_first": 0.9,
                  "pair_second": 0.5}
         users["met"] = users["upper_bound_95"] < stats.DUPLICATE_TARGET
