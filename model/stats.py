@@ -398,7 +398,8 @@ def place_pair(rng, bins, snr_db, guard):
     """Two users at one beam position pair_separation cells apart, the second 0 to PAIR_SPREAD_DB weaker."""
     beam = float(rng.uniform(1.0, 30.0))
     delay = float(rng.uniform(0.0, 256.0))
-    second = (delay + pair_separation(bins, guard) * rng.choice((-1.0, 1.0)) + rng.uniform(0.0, 1.0)) % 256.0
+    offset = pair_separation(bins, guard) + rng.uniform(0.0, 1.0)
+    second = (delay + offset * rng.choice((-1.0, 1.0))) % 256.0
     return [{"beam": beam, "delay": delay, "snr_db": snr_db},
             {"beam": beam, "delay": second, "snr_db": snr_db - float(rng.uniform(0.0, PAIR_SPREAD_DB))}]
 

@@ -157,6 +157,14 @@ def test_pair_and_families_follow_the_rules():
             first, second = stats.place_pair(rng, bins, 10.0, guard)
             assert first["beam"] == second["beam"]
             assert abs(stats.circular_offset(first["delay"], second["delay"])) > guard
+        # The second user sits the separation plus 0 to 1 cell away, on either side.
+        offsets = []
+        for _ in range(200):
+            first, second = stats.place_pair(rng, bins, 10.0, 2)
+            offsets.append(stats.circular_offset(second["delay"], first["delay"]))
+        separation = stats.pair_separation(bins, 2)
+        assert all(separation <= abs(offset) <= separation + 1 for offset in offsets)
+        assert min(offsets) < 0 < max(offsets)
         for _ in range(50):
             second = stats.place_pair(rng, bins, 10.0, 2)[1]
             assert 10.0 - stats.PAIR_SPREAD_DB <= second["snr_db"] <= 10.0
