@@ -42,6 +42,7 @@ CELL_SNRS = (10.0, 13.0, 16.0, 20.0, 25.0, 30.0, 40.0, 50.0)
 # User families
 PAIR_SPREAD_DB = 12.0
 SEVERAL_USERS = 4
+STRONG_SLOTS_FACTOR = 5
 
 # Candidate ratios of the calibration, largest first
 SECOND_RATIOS = (32, 24, 20, 16, 13, 10, 8, 6, 5, 4, 3, 2)
@@ -325,6 +326,9 @@ def binomial_upper_bound(count, trials, confidence=0.95):
 
 # Matching of reports to users
 
+MATCH_BEAMS = 1.5
+
+
 def match_window(bins):
     """Cells from a user's delay within which a report is that user's: the main lobe to its first null."""
     return max(2.0, 256.0 / bins)
@@ -337,19 +341,21 @@ def circular_offset(a, b):
 def match_reports(users, reports, bins):
     """Attribute reports to users; returns (found per user, duplicates, near, far, errors).
 
-    A report within the match window of a user's delay belongs to the nearest such user, and the first of
-    them is the user's match. Every other report is a duplicate. Of those, near ones are further reports of a
-    user and delay sidelobes (beam within 1.5 beams of a user); far ones lie away from every user."""
+    A report matches a user when its delay is within the match window of the user's delay and its beam within
+    MATCH_BEAMS of the user's beam position; of several such users it takes the nearest in delay. A user's
+    first match is its detection, and every other report is a duplicate. Of those, near ones lie within the
+    match window of a user's delay or within MATCH_BEAMS of a user's beam; far ones lie away from every user."""
     window = match_window(bins)
     found = [[] for _ in users]
     near = far = 0
     for beam, cell, rank, angle, delay, power in reports:
         estimate = delay / 256.0
         distances = [abs(circular_offset(estimate, u["delay"])) for u in users]
-        if distances and min(distances) <= window:
-            found[int(np.argmin(distances))].append((angle / 256.0, estimate))
-            continue
-        if any(abs(beam - u["beam"]) <= 1.5 for u in users):
+        beside = [abs(beam - u["beam"]) <= MATCH_BEAMS for u in users]
+        matching = [index for index, d in enumerate(distances) if d <= window and beside[index]]
+        if matching:
+            found[min(matching, key=lambda index: distances[index])].append((angle / 256.0, estimate))
+        elif any(beside) or any(d <= window for d in distances):
             near += 1
         else:
             far += 1
@@ -513,7 +519,7 @@ def calibrate_threshold(cores, run_setup, slots, seed=CALIBRATION_NOISE_SEED, de
 
 
 def calibrate_ratios(cores, bins, threshold, slots_per_level, seed=CALIBRATION_USER_SEED, delay_rules=None):
-    """SECOND_RATIO and SIDELOBE_RATIO from single, midway and paired users at the three input levels."""
+    """SECOND_RATIO and SIDELOBE_RATIO from every user family at the three input levels."""
     sidelobe_ratios = [int(round(10 ** ((dp.DEFAULT_TAPER_DB - g) / 10.0))) for g in SIDELOBE_MARGINS]
     variants = [(second, sidelobe) for second in SECOND_RATIOS for sidelobe in sidelobe_ratios]
     base = registers(threshold, 0, 0, delay_rules=delay_rules)
@@ -521,8 +527,7 @@ def calibrate_ratios(cores, bins, threshold, slots_per_level, seed=CALIBRATION_U
     seconds = 0.0
     for number, sigma in enumerate(SIGMAS):
         run_setup = setup(bins, sigma)
-        plan = [(family, level, slots_per_level) for family in ("single", "midway", "pair")
-                for level in snr_levels(bins, sigma, family)]
+        plan = user_plan(bins, sigma, slots_per_level, STRONG_SLOTS_FACTOR * slots_per_level)
         result, elapsed = run_tasks(user_tasks(run_setup, base, variants, [seed, number], plan), cores,
                                     "calibrate users N = %d sigma %g" % (bins, sigma))
         for o in result:

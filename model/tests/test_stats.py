@@ -116,7 +116,7 @@ def test_match_reports():
     users = [{"beam": 10.0, "delay": 50.0}, {"beam": 20.5, "delay": 255.5}]
     reports = [
         (10, 50, 0, 10 * 256 + 10, 50 * 256 + 20, 900),     # user 0
-        (25, 51, 0, 25 * 256, 51 * 256, 30),                # far sidelobe of user 0 at its delay: a repeat
+        (25, 51, 0, 25 * 256, 51 * 256, 30),                # far sidelobe of user 0 at its delay
         (20, 0, 0, 20 * 256 + 128, 64, 800),                # user 1 across the wrap
         (11, 90, 1, 11 * 256, 90 * 256, 70),                # delay sidelobe of user 0 beside its beam
         (5, 120, 0, 5 * 256, 120 * 256, 40),                # away from every user
@@ -130,6 +130,13 @@ def test_match_reports():
     lone = [(30, 200, 0, 30 * 256, 200 * 256, 60), (2, 10, 1, 2 * 256, 10 * 256, 55)]
     assert stats.match_reports(users, lone, 251)[:4] == ([False, False], 2, 0, 2)
     assert stats.match_reports([], lone, 251)[1:4] == (2, 0, 2)
+
+    # Two users at one delay in beams 5 apart are each found by the report in their own beam.
+    level = [{"beam": 9.15, "delay": 139.62}, {"beam": 4.11, "delay": 139.59}]
+    both = [(4, 141, 0, 4 * 256, 141 * 256, 919), (9, 140, 0, 9 * 256, 140 * 256, 985)]
+    assert stats.match_reports(level, both, 16)[:4] == ([True, True], 0, 0, 0)
+    assert stats.match_reports(level, both + [(20, 140, 0, 20 * 256, 140 * 256, 90)], 16)[:4] == (
+        [True, True], 1, 1, 0)
 
     # At N = 16 the main lobe reaches 16 cells, so a report 12 cells off still belongs to its user.
     shifted = [(10, 62, 0, 10 * 256, 62 * 256, 900)]
