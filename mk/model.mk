@@ -39,14 +39,9 @@ STATS_ENV   := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1
 
 .PHONY: stats-calibrate stats-noise stats-users stats-points stats-lengths
 
-# Every length with the automatic window and guard, then the lengths that use DELAY_RULES by hand
-STATS_MANUAL_LENGTHS := 64 139 251
-STATS_MANUAL_RULES   := 4 8
-
+# Every length with the automatic window and guard
 stats-calibrate:
 	$(STATS_ENV) $(MODEL_PY) -m model stats-calibrate --cores $(MODEL_CORES) --out $(MODEL_BUILD)/calibrate
-	$(STATS_ENV) $(MODEL_PY) -m model stats-calibrate --cores $(MODEL_CORES) --out $(MODEL_BUILD)/calibrate-manual \
-	  --lengths $(STATS_MANUAL_LENGTHS) --delay-rules $(STATS_MANUAL_RULES) --keep-others
 
 stats-noise:
 	$(STATS_ENV) $(MODEL_PY) -m model stats-noise --cores $(MODEL_CORES) --out $(STATS_OUT)

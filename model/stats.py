@@ -28,7 +28,9 @@ FLOOR_LIMIT = (1 << 24) - 1
 FALSE_ALARM_TARGET = 0.001
 DUPLICATE_TARGET = 0.01
 CALIBRATION_FALSE_ALARM = 0.0003
-CALIBRATION_DUPLICATES = 0.0033
+# Far reports of the noise alone come to about 0.3 % of the detected users at the calibrated THRESHOLD, so the
+# duplicate limit of the ratios is half the requirement rather than a third.
+CALIBRATION_DUPLICATES = 0.005
 
 # Seeds
 CALIBRATION_NOISE_SEED = 7001
