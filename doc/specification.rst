@@ -548,85 +548,75 @@ passes. With the registers of model/calibration.json the rate was 0.026 % to
 and no 95 % bound reached 0.046 % (runs/stats-points.md).
 
 Duplicates are counted over users placed by the model (see "Calibrating
-THRESHOLD" for the families). A USER record belongs to the user whose delay is
-nearest to its own, when that distance is at most ``max(2, 256 / N)`` cells,
-the main lobe to its first null. A record outside every such window whose beam
-is within 1.5 beams of a user is a delay sidelobe of that user. Every record of
-a user after its first, and every delay-sidelobe record, is a duplicate. Other
-records are unmatched and are listed apart. The requirement is met when the
-95 % bound of the duplicates over the detected users is under 1 %.
+THRESHOLD" for the families). A USER record matches a placed user when its
+delay is within ``max(2, 256 / N)`` cells of the user's delay, the main lobe
+to its first null, and its beam is within 1.5 beams of the user's beam
+position. Of several such users it matches the one nearest in delay. A user's
+first matching record is its detection. Every other USER record of a user
+scenario is a duplicate, whether it repeats a detected user, lies on a
+user's delay or angle sidelobe, or lies away from every user. The statistics
+list the duplicates in two columns: near records lie within the delay window
+or within 1.5 beams of some user, far records do not. The requirement is met
+when the 95 % bound of the duplicates over the detected users is under 1 %.
+Because far records count, the noise's own false alarms in the user slots
+are duplicates too, about 0.3 % of the detected users at the calibrated
+THRESHOLD.
 
-With the registers of model/calibration.json the duplicate requirement is met
-at N = 139 for every input level and at N = 64 and 251 for sigma 52. It is
-missed at N = 16 (2.5 % to 2.8 %), and narrowly at N = 64 and 251 for sigma 13
-and 26 (0.83 % to 0.99 %, with bounds of 1.02 % to 1.19 %). Three effects
-produce duplicates that no register setting removes.
-
-* The sidelobe rule compares a candidate only with candidates within W cells.
-  A second user that is not a candidate in its own beam (it fails
-  ``P2 SECOND_RATIO >= P1`` there, or lies on the first user's slope and is no
-  local maximum) still shows as a rank 1 candidate in far beams, where both
-  users appear through their sidelobes and the noise decides the ratio test.
-  Nothing within W cells is strong enough to drop it.
-* At N = 16 the main lobe is 32 cells wide. Two strong users 10 to 20 cells
-  apart in delay blend into one lobe in far beams, whose peak lies between
-  them and more than W = 4 cells from both, so it escapes the sidelobe rule.
-  DELAY_RULES does not accept a window above 4.
-* Grouping compares beams b - 1 and b + 1 only. A second user that passes its
-  ratio test in both neighbours of its own beam but not in that beam is
-  reported twice.
+RESULTS_PLACEHOLDER
 
 Calibrating THRESHOLD
 ~~~~~~~~~~~~~~~~~~~~~
 
 THRESHOLD, SECOND_RATIO and SIDELOBE_RATIO are calibrated on the bit-exact
-model for each of the occasion lengths N = 16, 64, 139 and 251 with
+model for each of the occasion lengths N = 16, 64, 139 and 251, with the
+automatic window, guard and power shift, by
 
 .. code-block:: text
 
-   make stats-calibrate MODEL_CORES=5
+   make stats-calibrate MODEL_CORES=6
 
-which runs ``python3 -m model stats-calibrate`` twice and writes the registers
-into model/calibration.json and the figures into build/model/calibrate and
-build/model/calibrate-manual. Every run
+which runs ``python3 -m model stats-calibrate`` and writes the registers into
+model/calibration.json and the figures into build/model/calibrate. Every run
 processes sequences of 25 slots after one slot that is not counted, through
 one floor store with FLOOR_CTRL AVERAGE set, so every counted occasion uses the
-two-slot floor. The power shift follows N. The roots are 25
-and 129 modulo N_ZC, the smallest prime of at least N and 17, and the weights
-are the default set.
+two-slot floor. The roots are 25 and 129 modulo N_ZC, the smallest prime of at
+least N and 17, and the weights are the default set.
 
 1. THRESHOLD. 4,000 noise-only slots at sigma 26 (seed 7001) give, for every
    beam and slot, the largest THRESHOLD at which the first candidate of either
    occasion still passes, ``ceil(4096 P1 / Fu) - 1``. THRESHOLD is one above
    the value exceeded by 0.03 % of the 128,000 beam-slots, a factor of three
    below the requirement.
-2. The ratios. At that THRESHOLD, users of three families (one user anywhere,
-   one user midway between beams, two users in one beam) are run at sigma 13,
-   26 and 52, 40 slots per SNR level (seed 7002). Every pair of SECOND_RATIO
-   (2 to 32) and SIDELOBE_RATIO ``round(10**((34 - m) / 10))`` (margin m from 3
-   to 16 dB) is applied to the same profiles. For each pair the duplicate
-   share is pooled over the families and levels of each input level, and the
-   worst input level counts. The calibration takes the largest SECOND_RATIO,
-   then the largest SIDELOBE_RATIO, whose worst share is at most 0.33 %, a
-   third of the requirement. Where no pair reaches that, it takes the pair
-   with the lowest worst share (the larger ratios on a tie) and marks the
-   length with ``"within_limit": false``.
-3. Window and guard by hand. The lengths N = 64, 139 and 251 are calibrated a
-   second time, steps 1 and 2 again, with DELAY_RULES set by hand to W = 4 and
-   G = 8 (``--delay-rules 4 8 --keep-others``). The wider window lets the
-   sidelobe rule compare a far-beam candidate with the strong users up to
-   4 cells away, and the wider guard keeps the first delay sidelobe (1.5 main
-   lobes from the peak, 2.8 cells at N = 139) out of the second candidate.
-   With that guard the first sidelobe outside it is more than 20 dB below the
-   peak, so SECOND_RATIO may exceed the 17.5 of "Peak search". N = 16 keeps its
-   automatic W = 4 and G = 16, because DELAY_RULES accepts no wider window.
-4. Common values. The register keys of model/calibration.json hold the
+2. The ratios. At that THRESHOLD, every user family below is run at sigma 13,
+   26 and 52, 40 slots per family and SNR level and 200 slots of the strong
+   family (seed 7002). Every pair of SECOND_RATIO (2 to 32) and
+   SIDELOBE_RATIO ``round(10**((34 - m) / 10))`` (margin m from 3 to 16 dB) is
+   applied to the same profiles. For each pair the duplicates are counted as
+   in "Threshold and occasion length" and pooled over the families of each
+   input level, and the worst input level counts. The calibration takes the
+   largest SECOND_RATIO, then the largest SIDELOBE_RATIO, whose worst share is
+   at most 0.5 %. Where no pair reaches that, it takes the pair with the
+   lowest worst share (the larger ratios on a tie) and marks the length with
+   ``"within_limit": false``.
+3. Common values. The register keys of model/calibration.json hold the
    highest THRESHOLD and the lowest SECOND_RATIO and SIDELOBE_RATIO of the
-   calibrated lengths with the automatic window and guard. They are the most
-   conservative values and are meant for any other N. The values of each
-   length, with its DELAY_RULES where set by hand, are kept under
-   ``"lengths"``, and the statistics runs use them at that length. Set these
-   registers for the N that you configure.
+   calibrated lengths. They are the most conservative values and are meant
+   for any other N. The values of each length are kept under ``"lengths"``,
+   and the statistics runs use them at that length. Set these registers for
+   the N that you configure.
+
+The limit of step 2 is half the requirement. A tighter one cannot be reached,
+because at the THRESHOLD of step 1 the noise alone puts far reports into the
+user slots, about 0.3 % of the detected users. Within the limit the largest
+SECOND_RATIO is taken because it finds the weaker user of a pair most often.
+A large SECOND_RATIO lets the delay sidelobes of a user in its own beam
+through as second candidates (at N = 64, SECOND_RATIO 13 gave 3.5 % and 32 gave
+76 % duplicates), so the share rises steeply above the value chosen.
+
+model/calibration.json sets no DELAY_RULES by hand. When you set the window
+and guard by hand, calibrate THRESHOLD and the ratios again for them with
+``--delay-rules W G``, because the guard changes the floor and the pair
+separation of the user runs.
 
 The SNR levels of the user runs are peak-cell SNRs of 10, 13, 16, 20, 25, 30,
 40 and 50 dB over the mean noise cell power, converted to SNR per antenna per
@@ -649,7 +639,7 @@ of the occasion together with four sigma of noise stay inside the 12-bit input.
      - beam position b + 0.5, delay uniform
    * - pair
      - 2
-     - one beam position, delays ``max(G + 1, ceil(512 / N))`` plus 0 to 1 cell apart, the second 0 to 12 dB weaker
+     - one beam position, delays ``max(G + 1, ceil(512 / N))`` plus 0 to 1 cell apart on either side, the second 0 to 12 dB weaker
    * - several
      - 4
      - beams at least 2 apart or delays more than two match windows apart
@@ -657,9 +647,7 @@ of the occasion together with four sigma of noise stay inside the 12-bit input.
      - 2
      - at the strongest level only, one midway between beams and one anywhere, at least 2 beams apart
 
-The calibration gave the values below (runs/stats-points.md). The first row
-of each length is the automatic window and guard, the second the window and
-guard by hand, which model/calibration.json keeps.
+The calibration gave the values below (runs/stats-points.md).
 
 .. list-table:: Calibration
    :header-rows: 1
@@ -670,60 +658,44 @@ guard by hand, which model/calibration.json keeps.
      - SECOND_RATIO
      - SIDELOBE_RATIO
      - Worst duplicate share
+     - Pair second found
    * - 16
-     - 4, 16
+     - 8, 16
      - 4200 (16.4, 12.2 dB)
-     - 6
+     - 10
      - 251
-     - 0.71 %
+     - 0.42 %
+     - 49 %
    * - 64
-     - 1, 4
+     - 2, 4
      - 3820 (14.9, 11.7 dB)
-     - 4
+     - 8
      - 251
-     - 1.57 %
-   * - 64
-     - 4, 8
-     - 3844 (15.0, 11.8 dB)
-     - 16
-     - 251
-     - 1.36 %
+     - 0.46 %
+     - 59 %
    * - 139
      - 1, 2
      - 3743 (14.6, 11.7 dB)
-     - 8
+     - 6
      - 251
-     - 1.87 %
-   * - 139
-     - 4, 8
-     - 3777 (14.8, 11.7 dB)
-     - 24
-     - 63
-     - 1.78 %
+     - 0.36 %
+     - 51 %
    * - 251
      - 1, 2
      - 3769 (14.7, 11.7 dB)
-     - 32
+     - 13
      - 251
-     - 1.77 %
-   * - 251
-     - 4, 8
-     - 3796 (14.8, 11.7 dB)
-     - 32
-     - 158
-     - 1.50 %
+     - 0.41 %
+     - 59 %
 
-No length reached the 0.33 % limit, and the duplicate share barely changed
-with the ratios (at N = 139 with the automatic rules it was 1.9 % to 4.2 % for
-SECOND_RATIO 2 to 13), because the duplicates come from the effects listed in
-"Threshold and occasion length". The ratios chosen are therefore those of the
-lowest measured share, without the calibration's margin.
+SIDELOBE_RATIO 251 (a margin of 10 dB) had the lowest share at every length,
+and every ratio from 251 down to 63 gave the same share.
 
 Check the registers on fresh seeds with
 
 .. code-block:: text
 
-   make stats-points MODEL_CORES=5
+   make stats-points MODEL_CORES=6
 
 which runs ``stats-noise`` (10,000 noise-only slots per point, seed 8001) and
 ``stats-users`` (60 slots per family and level, 300 slots of the strong family,

@@ -61,7 +61,13 @@ stats-points:
 
 # The lowest mean cell power of each power-shift band, at the lowest input level, with the common registers
 STATS_LENGTHS ?= 23 46 91 182
+STATS_LENGTHS_OUT := $(MODEL_BUILD)/stats-lengths
 
 stats-lengths:
-	$(STATS_ENV) $(MODEL_PY) -m model stats-noise --lengths $(STATS_LENGTHS) --sigmas 13 \
-	  --cores $(MODEL_CORES) --out $(MODEL_BUILD)/stats-lengths
+	rm -rf $(STATS_LENGTHS_OUT); status=0; \
+	$(STATS_ENV) $(MODEL_PY) -m model stats-noise --lengths $(STATS_LENGTHS) --sigmas 13 --common \
+	  --cores $(MODEL_CORES) --out $(STATS_LENGTHS_OUT) || status=1; \
+	$(STATS_ENV) $(MODEL_PY) -m model stats-users --lengths $(STATS_LENGTHS) --sigmas 13 --common \
+	  --cores $(MODEL_CORES) --out $(STATS_LENGTHS_OUT) || status=1; \
+	$(MODEL_PY) -m model stats-points --lengths $(STATS_LENGTHS) --sigmas 13 --out $(STATS_LENGTHS_OUT) || status=1; \
+	exit $$status
