@@ -544,8 +544,8 @@ slots (320,000 beam-slots). The requirement is met when the one-sided 95 %
 Clopper-Pearson bound is under 0.1 %. The second candidate adds no false alarm
 of its own, because it is only tested when the first candidate of its beam
 passes. With the registers of model/calibration.json the rate was 0.026 % to
-0.039 % at the twelve points N = 16, 64, 139 and 251 by sigma 13, 26 and 52,
-and no 95 % bound reached 0.046 % (runs/stats-points.md).
+0.043 % at the twelve points N = 16, 64, 139 and 251 by sigma 13, 26 and 52,
+and no 95 % bound reached 0.05 % (runs/stats-points.md).
 
 Duplicates are counted over users placed by the model (see "Calibrating
 THRESHOLD" for the families). A USER record matches a placed user when its
@@ -562,7 +562,23 @@ Because far records count, the noise's own false alarms in the user slots
 are duplicates too, about 0.3 % of the detected users at the calibrated
 THRESHOLD.
 
-RESULTS_PLACEHOLDER
+With the registers of model/calibration.json the duplicates were 0.23 % to
+0.61 % of the detected users at the twelve points, and no 95 % bound reached
+0.78 % (runs/stats-points.md). Three effects still produce duplicates.
+
+* The noise's own false alarms fall into user slots as far records.
+* A strong user's first delay sidelobes lie about ``384 / N`` cells from its
+  peak, 13 dB below it. Its own beam keeps the stronger of the two as a
+  suppressor, but in far beams both are seen through the angle sidelobes,
+  and the noise can lift one above the threshold as a rank 1 candidate more
+  than W cells from every other entry. At N = 64 and sigma 52 this gave 20 of
+  the 50 duplicates, at the strongest level of the single and midway
+  families. A lower SECOND_RATIO removes most of them (see "Calibrating
+  THRESHOLD") at the cost of finding fewer second users.
+* A second user within the guard of a stronger one in the same beam is
+  neither a candidate nor a suppressor there. Its far-beam sidelobes escape
+  the sidelobe rule when it lies more than W cells from the first user. The
+  user families place no such pair, so the figures above leave this case out.
 
 Calibrating THRESHOLD
 ~~~~~~~~~~~~~~~~~~~~~

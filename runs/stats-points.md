@@ -212,3 +212,131 @@ users, and counting every unmatched report as a duplicate would give 1.78 %,
 1.91 % and 1.16 % there (duplicates plus unmatched over detected users). The
 calibration's user slots (40 per level) are few, so ratio pairs of close shares
 are not told apart.
+
+## Second round, commit b950efc
+
+The harness was brought in line with the model on main (suppressors, the
+window of 128 / N), the duplicates were counted conservatively, and the
+registers were calibrated again with the automatic window and guard at every
+length. Both make targets ran end to end with /usr/bin/python3 (3.13) as the
+Makefile calls it, 6 processes on the shared machine (load average 12 to 15
+from other work).
+
+### Harness changes
+
+| Commit | Change | Why |
+|---|---|---|
+| f2a1487 | the cut per SECOND_RATIO keeps a rank-1 entry that fails the ratio as a suppressor (report bit clear) and drops every rank-1 entry at SECOND_RATIO 0 | test_harness_matches_process_occasion and test_second_ratio_cut_matches_peak_search failed on main |
+| 982a95c | every report of a user scenario that is not a placed user's first match is a duplicate; near and far reports are listed apart | reports far from every user were left out before (1.78 % and 1.91 % at N = 251 when counted) |
+| cbacc60 | pair family: the second user sits the separation plus 0 to 1 cell away on either side | on the lower side it sat 0 to 1 cell inside the separation; at N = 251 with G = 2 its peak cell then fell within the guard (users at 81.07 and 79.02 cells) |
+| 712f6e8 | a report matches a user only within 1.5 beams of its beam position; the calibration takes all five families | at N = 16 two users of the several family at one delay in beams 4.1 and 9.2 were both matched by delay to one user, which counted the other as missed and its report as a duplicate (10 of 23 duplicates in an N = 16, sigma 26 run) |
+| a1e39a9 | the calibration's duplicate limit is 0.5 %, half the requirement | the noise's far reports alone are about 0.3 % of the detected users, so no ratio pair reached 0.33 % |
+
+The manual DELAY_RULES of the first round (W = 4, G = 8 at N = 64, 139
+and 251) were dropped. An exploratory calibration on the harness of commit
+982a95c (before the pair and matching fixes, three families) gave a worst
+share of 1.52 %, 1.17 % and 1.55 % with them against 0.36 %, 0.85 % and
+1.90 % with the automatic rules, so the window and guard by hand helped only
+at N = 251, where the pair placement fault above caused the excess. No result
+of the final harness called for a window or guard by hand, and the manual
+calibration was not repeated on it.
+
+### Calibration
+
+    make stats-calibrate MODEL_CORES=6       (414 s)
+
+    calibrate: N = 16 THRESHOLD 4200 (16.41, 12.15 dB), rate 0.00030 on 128000 beam-slots, own floor mean 8.65 LSB
+    calibrate: N = 16 SECOND_RATIO 10, SIDELOBE_RATIO 251 (margin 10 dB), duplicates 0.0042 at the worst input level, second user of a pair found in 0.488
+    calibrate: N = 64 SECOND_RATIO 8, SIDELOBE_RATIO 251 (margin 10 dB), duplicates 0.0046 at the worst input level, second user of a pair found in 0.592
+    calibrate: N = 139 SECOND_RATIO 6, SIDELOBE_RATIO 251 (margin 10 dB), duplicates 0.0036 at the worst input level, second user of a pair found in 0.510
+    calibrate: N = 251 SECOND_RATIO 13, SIDELOBE_RATIO 251 (margin 10 dB), duplicates 0.0041 at the worst input level, second user of a pair found in 0.592
+
+THRESHOLD came out as in the first round (4200, 3820, 3743, 3769), because
+the noise seed, the guard and the floor are unchanged. Worst duplicate share
+over the input levels against SECOND_RATIO, at SIDELOBE_RATIO 251:
+
+| N | 2 | 4 | 6 | 8 | 10 | 13 | 16 | 20 | 32 |
+|---|---|---|---|---|---|---|---|---|---|
+| 16 | 0.39 % | 0.39 % | 0.38 % | 0.40 % | 0.42 % | 0.61 % | 0.87 % | 1.08 % | 1.10 % |
+| 64 | 0.21 % | 0.20 % | 0.20 % | 0.46 % | 0.96 % | 3.5 % | 10.0 % | 25.4 % | 76.1 % |
+| 139 | 0.29 % | 0.28 % | 0.36 % | 0.56 % | 1.03 % | 2.5 % | 5.2 % | 25.6 % | 53.1 % |
+| 251 | 0.29 % | 0.29 % | 0.28 % | 0.28 % | 0.30 % | 0.41 % | 0.56 % | 0.72 % | 1.34 % |
+
+Above the chosen value the delay sidelobes of a user in its own beam pass as
+second candidates. SIDELOBE_RATIO from 251 down to 63 gave the same share at
+every length, and 398 and above gave more.
+
+### Twelve points
+
+    make stats-points MODEL_CORES=6          (854 s: noise 11 minutes, users 3 minutes)
+
+Seeds 8001 (noise, 10,000 slots per point) and 9001 (users, 60 slots per
+family and level, 300 strong slots, about 8,000 detected users per point).
+Registers per length from model/calibration.json of commit b950efc.
+
+| N | sigma | E[P] | THRESHOLD | False alarms | Rate | 95 % bound | Duplicates | Near / far | Share | 95 % bound | Pair first / second | Met |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 16 | 13 | 2.5 | 4200 | 84 of 320000 | 0.0262 % | 0.0315 % | 21 of 8080 | 12 / 9 | 0.260 % | 0.374 % | 0.818 / 0.519 | yes |
+| 16 | 26 | 10.0 | 4200 | 101 of 320000 | 0.0316 % | 0.0372 % | 18 of 7897 | 10 / 8 | 0.228 % | 0.338 % | 0.801 / 0.467 | yes |
+| 16 | 52 | 40.1 | 4200 | 106 of 320000 | 0.0331 % | 0.0389 % | 24 of 7221 | 12 / 12 | 0.332 % | 0.467 % | 0.809 / 0.484 | yes |
+| 64 | 13 | 2.5 | 3820 | 105 of 320000 | 0.0328 % | 0.0386 % | 25 of 8336 | 14 / 11 | 0.300 % | 0.419 % | 0.871 / 0.597 | yes |
+| 64 | 26 | 10.0 | 3820 | 108 of 320000 | 0.0338 % | 0.0396 % | 31 of 8349 | 16 / 15 | 0.371 % | 0.501 % | 0.873 / 0.599 | yes |
+| 64 | 52 | 40.1 | 3820 | 110 of 320000 | 0.0344 % | 0.0403 % | 50 of 8141 | 13 / 37 | 0.614 % | 0.777 % | 0.858 / 0.558 | yes |
+| 139 | 13 | 2.7 | 3743 | 125 of 320000 | 0.0391 % | 0.0453 % | 20 of 8202 | 2 / 18 | 0.244 % | 0.354 % | 0.859 / 0.503 | yes |
+| 139 | 26 | 10.9 | 3743 | 132 of 320000 | 0.0413 % | 0.0477 % | 24 of 8222 | 2 / 22 | 0.292 % | 0.410 % | 0.864 / 0.503 | yes |
+| 139 | 52 | 43.5 | 3743 | 136 of 320000 | 0.0425 % | 0.0490 % | 26 of 8013 | 6 / 20 | 0.324 % | 0.450 % | 0.847 / 0.481 | yes |
+| 251 | 13 | 2.5 | 3769 | 113 of 320000 | 0.0353 % | 0.0413 % | 25 of 8071 | 6 / 19 | 0.310 % | 0.432 % | 0.831 / 0.584 | yes |
+| 251 | 26 | 9.8 | 3769 | 103 of 320000 | 0.0322 % | 0.0379 % | 31 of 8072 | 5 / 26 | 0.384 % | 0.518 % | 0.826 / 0.584 | yes |
+| 251 | 52 | 39.3 | 3769 | 103 of 320000 | 0.0322 % | 0.0379 % | 21 of 7870 | 5 / 16 | 0.267 % | 0.384 % | 0.807 / 0.547 | yes |
+
+    noise: 136 false alarms in 320000 beam-slots at the worst point (N = 139, sigma 52), rate 0.000425, 95% upper bound 0.000490
+    noise: target met at 12 of 12 points
+    users: 50 duplicates of 8141 detected users at the worst point (N = 64, sigma 52) (0.0061, 95% upper bound 0.0078)
+    users: target met at 12 of 12 points
+    points: targets met at every point
+
+Both requirements are met at all twelve points, so no point needed an
+attempt. The noise-only runs gave no rank 1 report and no suppressor, and
+every counted occasion used the two-slot floor. The false alarms equal those
+of the first round, as the noise path did not change. "Pair first / second"
+is the share of pair occasions in which the stronger and the weaker user were
+each reported, over every SNR level of the pair family (the second user 0 to
+12 dB weaker); the second user is found in 47 % to 60 % of them.
+
+Before and after, duplicates as counted in each round (the first round left
+far reports out and used W = 4, G = 8 by hand at N = 64, 139 and 251):
+
+| Point | First round: share (bound) | Second round: share (bound) |
+|---|---|---|
+| N = 16, sigma 13 / 26 / 52 | 2.715 % / 2.519 % / 2.759 % (3.034 / 2.830 / 3.100 %) | 0.260 % / 0.228 % / 0.332 % (0.374 / 0.338 / 0.467 %) |
+| N = 64, sigma 13 / 26 / 52 | 0.994 % / 0.980 % / 0.496 % (1.193 / 1.177 / 0.645 %) | 0.300 % / 0.371 % / 0.614 % (0.419 / 0.501 / 0.777 %) |
+| N = 139, sigma 13 / 26 / 52 | 0.486 % / 0.643 % / 0.274 % (0.632 / 0.808 / 0.392 %) | 0.244 % / 0.292 % / 0.324 % (0.354 / 0.410 / 0.450 %) |
+| N = 251, sigma 13 / 26 / 52 | 0.857 % / 0.831 % / 0.555 % (1.047 / 1.018 / 0.715 %) | 0.310 % / 0.384 % / 0.267 % (0.432 / 0.518 / 0.384 %) |
+
+Far reports are most of the duplicates at N = 139 and 251 (16 to 26 per
+point), about what the noise-only rate gives for the same number of
+beam-slots. The worst point, N = 64 at sigma 52, has 37 far reports, 20 of
+them at the single and midway families' strongest level (9 of 120 and 11 of
+120 users), where a user of amplitude 810 fills the lane accumulators and the
+noise of sigma 52 comes on top.
+
+### Checks seen to fail
+
+Each check was run once on a planted fault in a working copy, then restored:
+
+| Planted fault | Check that failed |
+|---|---|
+| the SECOND_RATIO cut keeps every rank-1 entry reportable | test_harness_matches_process_occasion, test_second_ratio_cut_matches_peak_search |
+| far reports left out of the duplicates | test_match_reports, test_duplicate_count_covers_every_report |
+| matching by delay alone, without the beam condition | test_match_reports |
+| the pair family's old placement | test_pair_and_families_follow_the_rules |
+
+### Not covered
+
+Only the default weight set and uniform random phases were used. Users
+closer than the guard in one beam are in no family: such a second user is
+neither a candidate nor a suppressor in its own beam, and its far-beam
+sidelobes escape the sidelobe rule when it lies more than W cells from the
+first user (seen at N = 251 in the pair placement fault above). The
+calibration's user runs (40 slots per family and level) are small, so ratio
+pairs whose shares differ by under about 0.1 % are not told apart.
