@@ -28,7 +28,9 @@ FLOOR_LIMIT = (1 << 24) - 1
 FALSE_ALARM_TARGET = 0.001
 DUPLICATE_TARGET = 0.01
 CALIBRATION_FALSE_ALARM = 0.0003
-CALIBRATION_DUPLICATES = 0.0033
+# Far reports of the noise alone come to about 0.3 % of the detected users at the calibrated THRESHOLD, so the
+# duplicate limit of the ratios is half the requirement rather than a third.
+CALIBRATION_DUPLICATES = 0.005
 
 # Seeds
 CALIBRATION_NOISE_SEED = 7001
@@ -42,6 +44,7 @@ CELL_SNRS = (10.0, 13.0, 16.0, 20.0, 25.0, 30.0, 40.0, 50.0)
 # User families
 PAIR_SPREAD_DB = 12.0
 SEVERAL_USERS = 4
+STRONG_SLOTS_FACTOR = 5
 
 # Candidate ratios of the calibration, largest first
 SECOND_RATIOS = (32, 24, 20, 16, 13, 10, 8, 6, 5, 4, 3, 2)
@@ -188,10 +191,18 @@ def critical_threshold(floor_used, p1):
 
 
 def with_second_ratio(candidates, ratio):
-    """Candidates found at SECOND_RATIO 65535, cut down to those that another SECOND_RATIO keeps."""
+    """Candidates found at SECOND_RATIO 65535, cut down to what peak_search gives at another SECOND_RATIO.
+
+    A rank-1 entry that fails the ratio test stays as a suppressor (report False), and SECOND_RATIO 0
+    drops every rank-1 entry."""
     first = {c["beam"]: c["p0"] for c in candidates if c["rank"] == 0}
-    return [c for c in candidates
-            if c["rank"] == 0 or (ratio > 0 and c["p0"] * ratio >= first[c["beam"]])]
+    cut = []
+    for c in candidates:
+        if c["rank"] == 0:
+            cut.append(c)
+        elif ratio > 0:
+            cut.append(dict(c, report=bool(c["p0"] * ratio >= first[c["beam"]])))
+    return cut
 
 
 def report_tuple(user):
@@ -216,10 +227,12 @@ def back_end(profile, descriptor, store, base, settings, variants):
     widest = dp.peak_search(profile, threshold, guard, MAX_REGISTER, reported)
     outcome = {"averaged": bool(use_previous), "critical": critical_threshold(used, p1), "floor_used": used,
                "own_mean": float(own.mean()),
-               "used_mean": float(used.mean()), "reports": {}, "candidates": {}}
+               "used_mean": float(used.mean()), "reports": {}, "candidates": {},
+               "suppressors": {}}
     for second_ratio in sorted({v[0] for v in variants}):
         candidates = with_second_ratio(widest, second_ratio)
-        outcome["candidates"][second_ratio] = len(candidates)
+        outcome["candidates"][second_ratio] = sum(c["report"] for c in candidates)
+        outcome["suppressors"][second_ratio] = len(candidates) - outcome["candidates"][second_ratio]
         for variant in variants:
             if variant[0] == second_ratio:
                 users = dp.beam_merge(candidates, profile, variant[1], window)
@@ -315,6 +328,9 @@ def binomial_upper_bound(count, trials, confidence=0.95):
 
 # Matching of reports to users
 
+MATCH_BEAMS = 1.5
+
+
 def match_window(bins):
     """Cells from a user's delay within which a report is that user's: the main lobe to its first null."""
     return max(2.0, 256.0 / bins)
@@ -325,33 +341,34 @@ def circular_offset(a, b):
 
 
 def match_reports(users, reports, bins):
-    """Attribute reports to users; returns (found per user, duplicates, unmatched, errors).
+    """Attribute reports to users; returns (found per user, duplicates, near, far, errors).
 
-    A report within the match window of a user's delay belongs to the nearest such user. A report outside
-    every window whose beam is within 1.5 beams of a user is a delay sidelobe of the nearest such user and
-    counts as its duplicate. Any other report is unmatched."""
+    A report matches a user when its delay is within the match window of the user's delay and its beam within
+    MATCH_BEAMS of the user's beam position; of several such users it takes the nearest in delay. A user's
+    first match is its detection, and every other report is a duplicate. Of those, near ones lie within the
+    match window of a user's delay or within MATCH_BEAMS of a user's beam; far ones lie away from every user."""
     window = match_window(bins)
     found = [[] for _ in users]
-    sidelobes = [0 for _ in users]
-    unmatched = 0
+    near = far = 0
     for beam, cell, rank, angle, delay, power in reports:
         estimate = delay / 256.0
         distances = [abs(circular_offset(estimate, u["delay"])) for u in users]
-        if distances and min(distances) <= window:
-            found[int(np.argmin(distances))].append((angle / 256.0, estimate))
-            continue
-        beams = [abs(beam - u["beam"]) for u in users]
-        if beams and min(beams) <= 1.5:
-            sidelobes[int(np.argmin(beams))] += 1
+        beside = [abs(beam - u["beam"]) <= MATCH_BEAMS for u in users]
+        matching = [index for index, d in enumerate(distances) if d <= window and beside[index]]
+        if matching:
+            found[min(matching, key=lambda index: distances[index])].append((angle / 256.0, estimate))
+        elif any(beside) or any(d <= window for d in distances):
+            near += 1
         else:
-            unmatched += 1
-    duplicates = sum(max(0, len(f) - 1) for f in found) + sum(sidelobes)
+            far += 1
+    near += sum(max(0, len(f) - 1) for f in found)
+    duplicates = len(reports) - sum(1 for f in found if f)
     errors = []
     for user, reports_of_user in zip(users, found):
         if reports_of_user:
             angle, delay = min(reports_of_user, key=lambda f: abs(f[0] - user["beam"]))
             errors.append((angle - user["beam"], circular_offset(delay, user["delay"])))
-    return [bool(f) for f in found], duplicates, unmatched, errors
+    return [bool(f) for f in found], duplicates, near, far, errors
 
 
 # User scenarios
@@ -389,7 +406,8 @@ def place_pair(rng, bins, snr_db, guard):
     """Two users at one beam position pair_separation cells apart, the second 0 to PAIR_SPREAD_DB weaker."""
     beam = float(rng.uniform(1.0, 30.0))
     delay = float(rng.uniform(0.0, 256.0))
-    second = (delay + pair_separation(bins, guard) * rng.choice((-1.0, 1.0)) + rng.uniform(0.0, 1.0)) % 256.0
+    offset = pair_separation(bins, guard) + rng.uniform(0.0, 1.0)
+    second = (delay + offset * rng.choice((-1.0, 1.0))) % 256.0
     return [{"beam": beam, "delay": delay, "snr_db": snr_db},
             {"beam": beam, "delay": second, "snr_db": snr_db - float(rng.uniform(0.0, PAIR_SPREAD_DB))}]
 
@@ -444,16 +462,17 @@ def tally_users(occasions, variant, bins):
     for o in occasions:
         key = (o.get("sigma", 0.0), list(FAMILIES).index(o["family"]), o["level"])
         row = rows.setdefault(key, {"family": o["family"], "snr_db": o["level"], "users": 0, "detected": 0,
-                                    "first": 0, "second": 0, "occasions": 0, "duplicates": 0, "unmatched": 0,
+                                    "first": 0, "second": 0, "occasions": 0, "duplicates": 0, "near": 0, "far": 0,
                                     "errors": []})
-        found, duplicates, unmatched, errors = match_reports(o["users"], o["reports"][variant], bins)
+        found, duplicates, near, far, errors = match_reports(o["users"], o["reports"][variant], bins)
         row["occasions"] += 1
         row["users"] += len(o["users"])
         row["detected"] += sum(found)
         row["first"] += int(found[0])
         row["second"] += int(len(found) > 1 and found[1])
         row["duplicates"] += duplicates
-        row["unmatched"] += unmatched
+        row["near"] += near
+        row["far"] += far
         row["errors"] += errors
     result = []
     for key in sorted(rows):
@@ -502,7 +521,7 @@ def calibrate_threshold(cores, run_setup, slots, seed=CALIBRATION_NOISE_SEED, de
 
 
 def calibrate_ratios(cores, bins, threshold, slots_per_level, seed=CALIBRATION_USER_SEED, delay_rules=None):
-    """SECOND_RATIO and SIDELOBE_RATIO from single, midway and paired users at the three input levels."""
+    """SECOND_RATIO and SIDELOBE_RATIO from every user family at the three input levels."""
     sidelobe_ratios = [int(round(10 ** ((dp.DEFAULT_TAPER_DB - g) / 10.0))) for g in SIDELOBE_MARGINS]
     variants = [(second, sidelobe) for second in SECOND_RATIOS for sidelobe in sidelobe_ratios]
     base = registers(threshold, 0, 0, delay_rules=delay_rules)
@@ -510,8 +529,7 @@ def calibrate_ratios(cores, bins, threshold, slots_per_level, seed=CALIBRATION_U
     seconds = 0.0
     for number, sigma in enumerate(SIGMAS):
         run_setup = setup(bins, sigma)
-        plan = [(family, level, slots_per_level) for family in ("single", "midway", "pair")
-                for level in snr_levels(bins, sigma, family)]
+        plan = user_plan(bins, sigma, slots_per_level, STRONG_SLOTS_FACTOR * slots_per_level)
         result, elapsed = run_tasks(user_tasks(run_setup, base, variants, [seed, number], plan), cores,
                                     "calibrate users N = %d sigma %g" % (bins, sigma))
         for o in result:
@@ -639,6 +657,7 @@ def noise_point(cores, out_folder, run_setup, base, slots=10000, seed=NOISE_SEED
         "false_alarms": false_alarms, "candidate_beam_slots": int(candidate_alarmed.sum()),
         "reports_first": ranks[0], "reports_second": ranks[1],
         "candidates": int(sum(o["candidates"][variant[0]] for o in occasions)),
+        "suppressors": int(sum(o["suppressors"][variant[0]] for o in occasions)),
         "averaged_share": float(np.mean([o["averaged"] for o in occasions])),
         "floor_mean": float(np.mean([o["used_mean"] for o in occasions])) / 16.0,
         "mean_cell_power": mean_cell_power(run_setup["bins"], run_setup["sigma"]),
@@ -674,7 +693,7 @@ def users_point(cores, out_folder, run_setup, base, slots_per_level=60, strong_s
         "pair_separation": pair_separation(bins, dp.resolve_occasion_settings(base, bins)["guard"]),
         "strongest_snr_db": strongest_snr_db(bins, run_setup["sigma"]), "rows": rows,
         "users": sum(r["users"] for r in rows), "detected": detected, "duplicates": duplicates,
-        "unmatched": sum(r["unmatched"] for r in rows),
+        "near": sum(r["near"] for r in rows), "far": sum(r["far"] for r in rows),
         "duplicate_share": duplicates / max(detected, 1),
         "upper_bound_95": binomial_upper_bound(duplicates, detected),
         "pair_first": sum(r["first"] for r in pairs) / max(1, sum(r["occasions"] for r in pairs)),
@@ -685,10 +704,10 @@ def users_point(cores, out_folder, run_setup, base, slots_per_level=60, strong_s
     with open(os.path.join(out_folder, "users-%s.json" % point_name(bins, run_setup["sigma"])), "w") as handle:
         json.dump(summary, handle, indent=2)
     for r in rows:
-        print("users: %s %-7s SNR %6.2f dB: found %.3f (first %.3f, second %s), duplicates %d of %d, unmatched %d" % (
+        print("users: %s %-7s SNR %6.2f dB: found %.3f (first %.3f, second %s), duplicates %d of %d (near %d, far %d)" % (
             point_name(bins, run_setup["sigma"]), r["family"], r["snr_db"], r["detected"] / r["users"],
             r["first"] / r["occasions"], "%.3f" % (r["second"] / r["occasions"]) if r["family"] == "pair" else "-",
-            r["duplicates"], r["detected"], r["unmatched"]), flush=True)
+            r["duplicates"], r["detected"], r["near"], r["far"]), flush=True)
     print("users: %s: %d duplicates of %d detected users (%.4f, 95%% upper bound %.4f), pair found %.3f and %.3f, "
           "%.0f s" % (describe(run_setup), duplicates, detected, summary["duplicate_share"], summary["upper_bound_95"],
                       summary["pair_first"], summary["pair_second"], seconds), flush=True)
@@ -737,8 +756,8 @@ def judge(summaries, kind):
 
 def points_table(out_folder, lengths=LENGTHS, sigmas=SIGMAS):
     """Markdown table of every point from the noise and user summaries; missing summaries fail the point."""
-    lines = ["| N | sigma | E[P] | THRESHOLD | False alarms | Rate | 95 % bound | Duplicates | Share | 95 % bound "
-             "| Pair first / second | Met |", "|---|---|---|---|---|---|---|---|---|---|---|---|"]
+    lines = ["| N | sigma | E[P] | THRESHOLD | False alarms | Rate | 95 % bound | Duplicates | Near / far | Share "
+             "| 95 % bound | Pair first / second | Met |", "|---|---|---|---|---|---|---|---|---|---|---|---|---|"]
     met_all = True
     for bins, sigma in point_list(lengths, sigmas):
         name = point_name(bins, sigma)
@@ -753,11 +772,11 @@ def points_table(out_folder, lengths=LENGTHS, sigmas=SIGMAS):
             continue
         met = noise["met"] and users["met"]
         met_all = met_all and met
-        lines.append("| %d | %g | %.1f | %d | %d of %d | %.4f %% | %.4f %% | %d of %d | %.3f %% | %.3f %% "
+        lines.append("| %d | %g | %.1f | %d | %d of %d | %.4f %% | %.4f %% | %d of %d | %d / %d | %.3f %% | %.3f %% "
                      "| %.3f / %.3f | %s |" % (
                          bins, sigma, noise["mean_cell_power"], noise["registers"]["threshold"],
                          noise["false_alarms"], noise["beam_slots"], 100 * noise["rate"],
-                         100 * noise["upper_bound_95"], users["duplicates"], users["detected"],
-                         100 * users["duplicate_share"], 100 * users["upper_bound_95"], users["pair_first"],
+                         100 * noise["upper_bound_95"], users["duplicates"], users["detected"], users["near"],
+                         users["far"], 100 * users["duplicate_share"], 100 * users["upper_bound_95"], users["pair_first"],
                          users["pair_second"], "yes" if met else "no"))
     return "\n".join(lines) + "\n", met_all

@@ -74,7 +74,8 @@ def test_harness_matches_process_occasion():
                 assert result["floor_used"] == single["floor_used"].tolist()
                 assert result["averaged"] == bool(single["averaged"]) == True  # noqa: E712
                 assert result["reports"][(12, 100)] == [stats.report_tuple(u) for u in single["users"]]
-                assert result["candidates"][12] == len(single["candidates"])
+                assert result["candidates"][12] == sum(c["report"] for c in single["candidates"])
+                assert result["suppressors"][12] == sum(not c["report"] for c in single["candidates"])
         assert index == len(results)
 
 
@@ -115,20 +116,44 @@ def test_match_reports():
     users = [{"beam": 10.0, "delay": 50.0}, {"beam": 20.5, "delay": 255.5}]
     reports = [
         (10, 50, 0, 10 * 256 + 10, 50 * 256 + 20, 900),     # user 0
-        (25, 51, 0, 25 * 256, 51 * 256, 30),                # far sidelobe of user 0 at its delay: a duplicate
+        (25, 51, 0, 25 * 256, 51 * 256, 30),                # far sidelobe of user 0 at its delay
         (20, 0, 0, 20 * 256 + 128, 64, 800),                # user 1 across the wrap
-        (11, 90, 1, 11 * 256, 90 * 256, 70),                # delay sidelobe of user 0 beside its beam: a duplicate
-        (5, 120, 0, 5 * 256, 120 * 256, 40),                # false alarm
+        (11, 90, 1, 11 * 256, 90 * 256, 70),                # delay sidelobe of user 0 beside its beam
+        (5, 120, 0, 5 * 256, 120 * 256, 40),                # away from every user
     ]
-    found, duplicates, unmatched, errors = stats.match_reports(users, reports, 251)
-    assert (found, duplicates, unmatched) == ([True, True], 2, 1)
+    found, duplicates, near, far, errors = stats.match_reports(users, reports, 251)
+    assert (found, duplicates, near, far) == ([True, True], 3, 2, 1)
     assert math.isclose(errors[0][0], 10 / 256) and math.isclose(errors[1][1], 0.75)
-    assert stats.match_reports(users, [], 251)[:3] == ([False, False], 0, 0)
+    assert stats.match_reports(users, [], 251)[:4] == ([False, False], 0, 0, 0)
+
+    # Every report beyond the users' first matches is a duplicate, far ones included.
+    lone = [(30, 200, 0, 30 * 256, 200 * 256, 60), (2, 10, 1, 2 * 256, 10 * 256, 55)]
+    assert stats.match_reports(users, lone, 251)[:4] == ([False, False], 2, 0, 2)
+    assert stats.match_reports([], lone, 251)[1:4] == (2, 0, 2)
+
+    # Two users at one delay in beams 5 apart are each found by the report in their own beam.
+    level = [{"beam": 9.15, "delay": 139.62}, {"beam": 4.11, "delay": 139.59}]
+    both = [(4, 141, 0, 4 * 256, 141 * 256, 919), (9, 140, 0, 9 * 256, 140 * 256, 985)]
+    assert stats.match_reports(level, both, 16)[:4] == ([True, True], 0, 0, 0)
+    assert stats.match_reports(level, both + [(20, 140, 0, 20 * 256, 140 * 256, 90)], 16)[:4] == (
+        [True, True], 1, 1, 0)
 
     # At N = 16 the main lobe reaches 16 cells, so a report 12 cells off still belongs to its user.
     shifted = [(10, 62, 0, 10 * 256, 62 * 256, 900)]
     assert stats.match_reports(users, shifted, 16)[0] == [True, False]
-    assert stats.match_reports(users, shifted, 251)[1] == 1
+    assert stats.match_reports(users, shifted, 251)[1:4] == (1, 1, 0)
+
+
+def test_duplicate_count_covers_every_report():
+    # Over random reports the duplicates are the reports less the users found, and near plus far equal them.
+    rng = np.random.default_rng(17)
+    for bins in stats.LENGTHS:
+        for _ in range(200):
+            users = stats.place_several(rng, bins, 10.0, 2, count=int(rng.integers(1, 4)))
+            reports = [(int(rng.integers(0, 32)), 0, 0, 0, int(rng.integers(0, 65536)), 1)
+                       for _ in range(int(rng.integers(0, 6)))]
+            found, duplicates, near, far, _ = stats.match_reports(users, reports, bins)
+            assert duplicates == len(reports) - sum(found) == near + far
 
 
 def test_pair_and_families_follow_the_rules():
@@ -139,6 +164,14 @@ def test_pair_and_families_follow_the_rules():
             first, second = stats.place_pair(rng, bins, 10.0, guard)
             assert first["beam"] == second["beam"]
             assert abs(stats.circular_offset(first["delay"], second["delay"])) > guard
+        # The second user sits the separation plus 0 to 1 cell away, on either side.
+        offsets = []
+        for _ in range(200):
+            first, second = stats.place_pair(rng, bins, 10.0, 2)
+            offsets.append(stats.circular_offset(second["delay"], first["delay"]))
+        separation = stats.pair_separation(bins, 2)
+        assert all(separation <= abs(offset) <= separation + 1 for offset in offsets)
+        assert min(offsets) < 0 < max(offsets)
         for _ in range(50):
             second = stats.place_pair(rng, bins, 10.0, 2)[1]
             assert 10.0 - stats.PAIR_SPREAD_DB <= second["snr_db"] <= 10.0
@@ -194,7 +227,8 @@ def point_files(folder, noise_rate=0.0003, duplicate_share=0.001, skip=None):
                  "upper_bound_95": stats.binomial_upper_bound(false_alarms, 320000)}
         noise["met"] = noise["upper_bound_95"] < stats.FALSE_ALARM_TARGET
         duplicates = int(duplicate_share * 8000) if name == "n16-s52" else 4
-        users = {"duplicates": duplicates, "detected": 8000, "duplicate_share": duplicates / 8000,
+        users = {"duplicates": duplicates, "near": duplicates - 1, "far": 1, "detected": 8000,
+                 "duplicate_share": duplicates / 8000,
                  "upper_bound_95": stats.binomial_upper_bound(duplicates, 8000), "pair_first": 0.9,
                  "pair_second": 0.5}
         users["met"] = users["upper_bound_95"] < stats.DUPLICATE_TARGET
