@@ -202,9 +202,10 @@ status word, and a read with a status word followed by count data words.
    * - 15:8
      - 0
    * - 7:0
-     - errors: bit 0 a timeout, bit 1 an unmapped address, bit 2 a target still busy from an earlier timeout, bit 3 an unknown opcode
+     - errors: bit 0 a timeout, bit 1 an unmapped or unaligned address, bit 2 a target still busy from an earlier timeout, bit 3 an unknown opcode, bit 4 a trace memory read while capture runs
 
-A word of a read that fails returns 0xDEADDEAD. An unknown opcode is answered
+A word of a read that fails returns 0xDEADDEAD, and a word of a write that
+fails is dropped. An unknown opcode is answered
 with a status word alone and the word is dropped. A write command waits for all
 of its data words, so a command that is short of data words stalls the port.
 
@@ -243,7 +244,7 @@ address answers it after a fixed number of the domain's cycles.
      - 17 to 20
    * - 0xC000 to 0xFFFF (trace memory)
      - 2 clk_core cycles
-     - 19 to 22
+     - 19 to 22, and 17 to 20 more for the first word of a read command in this window
    * - clk_rpt addresses
      - 2 clk_rpt cycles
      - 11 to 13
@@ -265,9 +266,21 @@ A domain in reset does not sample the request and keeps its acknowledge low, so
 an access to it times out. The request that is still raised is taken when the
 domain leaves reset, so a write that timed out can still take effect then.
 
-Addresses must be multiples of 4. The bridge registers, the weight window and
-the trace memory ignore the two low address bits, and every other register reads
-0 and ignores a write at an address that is not a multiple of 4.
+Addresses must be multiples of 4. The host port refuses an address that is not,
+before it selects a domain, so no register and no domain sees the access. The
+access ends at once with error bit 1, a read returns 0xDEADDEAD and a write is
+dropped. This holds in every window, the host registers included. The address
+of a command advances by 4, so every word of a command with an unaligned
+address fails.
+
+A read command that reaches the trace memory (0xC000 to 0xFFFF) first reads
+TRACE_CTRL in the host port's own access, at the first word in that window.
+If capture runs, every word of the command in the window ends at once with
+error bit 4 and returns 0xDEADDEAD, and the trace memory is not read. Words of
+the same command outside the window are read as usual. Only a host write can
+start a capture, so the answer holds for the rest of the command. The check read
+counts toward BUS_STATUS like any access, and a timeout of it is recorded with
+the address of the trace word.
 
 Register map
 ------------
@@ -659,7 +672,7 @@ source cycles, so events close together there merge into one.
      - TRACE_DATA
      - RO
      - not reset
-     - entry 4,096 TRACE_PAGE + (address - 0xC000) / 4; 0xDEADDEAD while capture runs
+     - entry 4,096 TRACE_PAGE + (address - 0xC000) / 4; 0xDEADDEAD with error bit 4 while capture runs
 
 A trigger now (bit 1) is ignored while capture is stopped and after the
 trigger. The trace memory is not cleared by an arm or a reset, so entries that
@@ -726,6 +739,23 @@ restarts the replay after the stream starved, the new header aborts the slot in
 progress (event 9), and event 13 fires again at that header pair. Words that
 the core drops while CORE_CTRL bit 0 is clear also end the lock.
 
+A starvation between slots does not end the lock. The core waits for the next
+header pair with nothing to drop, so the first header pair after the stream
+resumes (after a clk_sdram reset, for example) starts its slot without event 9
+and without event 13. Use event 3, event 17 or event 18 to see such a gap.
+
+Event 19 cannot be recorded. It fires when the bridge sees clk_core enter reset,
+and the trace is in that reset, so it is not armed when the event arrives and
+the clk_core reset clears TRACE_CTRL. After the reset the event may reach the
+trace as one spurious event before the host can arm a capture. To trace what
+follows a clk_core reset, arm the capture after the reset and before you set
+BRIDGE_CTRL bit 3 again, and trigger on event 13 or event 15.
+
+The clk_sdram and clk_rpt events cross through toggle synchronizers. A reset of
+clk_sdram or clk_rpt alone can show as one spurious entry of each event of that
+domain that had fired an odd number of times. A clk_sdram reset also ends with
+event 18, because the relock sequencer restarts in state 1.
+
 Report link
 -----------
 
@@ -774,11 +804,13 @@ Requests that meet
    * - two trace arms, or an arm while capture runs
      - each arm restarts the capture at index 0 with the trigger cleared; arm wins over a stop or a trigger in the same write and over the end of capture in the same cycle
    * - trace memory read while capture runs
-     - returns 0xDEADDEAD with no error bit in the status word; a read is blocked when capture runs in the cycle in which the read reaches the trace unit
+     - the host port reads TRACE_CTRL before the first trace word of the command. While capture runs, each word in 0xC000 to 0xFFFF returns 0xDEADDEAD with error bit 4 and the memory is not read
+   * - an address that is not a multiple of 4, in any window
+     - refused by the host port before dispatch with error bit 1, a read returns 0xDEADDEAD, a write is dropped, and no domain sees a request
    * - register access to a domain in reset
      - times out with error bit 0, and later accesses to that domain end with error bit 2 until the domain leaves reset and takes the held request. A held write then takes effect, and a held read is executed and its data discarded
    * - an access whose domain enters reset before it acknowledges
-     - the domain forgets the access, and takes the request again when it leaves reset if the port still holds it, so a write can be executed twice, once before and once after the reset
+     - the domain forgets the access, and takes the request again when it leaves reset if the port still holds it, so a write can be executed twice, once before and once after the reset. The reset clears what the first execution did, so the state is that of one execution after the reset (see the table below). The status word has no error when the reset ends within the timeout
    * - a RESET_CTRL hold and an access to that domain
      - order free between commands: the hold write completes first, since commands run one after another. A held (timed out) access to the domain is taken once the hold is released
    * - clk_host reset and commands
@@ -789,3 +821,36 @@ Requests that meet
      - the records in the report FIFO are lost and the core holds its record output until the FIFO leaves reset; the next SLOT record sent releases every slot up to it
    * - access in the first cycle after a domain's reset ends
      - completes normally; a request raised while the target was in reset is taken once it leaves reset, unless the port has already given it up by a clk_host reset
+
+A write taken again after its domain's reset repeats a plain store, which
+leaves the value written. The registers below do more than store a value. For
+each, the reset of its own domain between the two executions undoes the
+first, so the repeat is harmless.
+
+.. list-table:: Writes repeated across a reset of their domain
+   :header-rows: 1
+
+   * - Register
+     - What the first execution did
+     - Outcome of the repeat after the reset
+   * - BRIDGE_CTRL bit 2 (arm)
+     - armed or started a burst
+     - the clk_sdram reset cleared the ring and the arm, and the repeat arms one burst
+   * - RX_CTRL bit 1 (retrain)
+     - started a retrain
+     - the clk_sdram reset restarted the relock sequencer in state 1, and the repeat is taken as one retrain when the state allows it
+   * - REPLAY_HIGH_WATER, LANE_HIGH_WATER (a write clears)
+     - cleared the high water
+     - the reset cleared it as well, and the repeat clears it again
+   * - WEIGHT_CTRL bit 0 (commit)
+     - switched the weight copies, at once or at the next preload
+     - the clk_core reset made the first copy active with index 0, and the repeat commits once more. The copies then hold what was written before the reset, so write a full set and commit it after a clk_core reset, as for any clk_core reset
+   * - WEIGHTS
+     - wrote a shadow weight (the weight memories are not reset)
+     - writes the same word again
+   * - DELAY_RULES
+     - took or refused the setting
+     - the repeat gives the same decision
+   * - TRACE_CTRL bits 0 to 2 (arm, trigger now, stop)
+     - started, triggered or stopped a capture, and may have written entries
+     - the clk_core reset stopped the capture. A repeated arm starts one capture at index 0, a repeated trigger now or stop finds the capture stopped and does nothing. Entries written before the reset stay in the memory like any older entries

@@ -245,7 +245,7 @@ module host_top (
   logic [31:0]          acc_wdata;
   logic                 acc_done;
   logic [31:0]          acc_rdata;
-  logic [2:0]           acc_err;
+  logic [4:0]           acc_err;
 
   logic [TARGETS-1:0]   port_req, port_we;
   logic [15:0]          port_addr  [TARGETS];
@@ -285,6 +285,7 @@ module host_top (
 
   dom_t               acc_dom;
   logic [TARGETS-1:0] target_sel;
+  logic               trace_memory;
   logic               acc_decode;
   logic               acc_go;
   logic               host_page;
@@ -294,9 +295,10 @@ module host_top (
 
   always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
-      acc_dom    <= DOM_HOST;
-      target_sel <= '0;
-      acc_decode <= 1'b0;
+      acc_dom      <= DOM_HOST;
+      target_sel   <= '0;
+      trace_memory <= 1'b0;
+      acc_decode   <= 1'b0;
       acc_go     <= 1'b0;
       host_page  <= 1'b0;
       host_index <= '0;
@@ -305,6 +307,7 @@ module host_top (
       acc_go     <= acc_decode;
       host_page  <= (acc_addr[11:5] == 7'd0 && acc_addr[1:0] == 2'd0);
       host_index <= acc_addr[4:2];
+      trace_memory <= (acc_addr[15:14] == 2'b11);
       acc_dom    <= DOM_TARGET;
       target_sel <= 3'b010;
       case (acc_addr[15:12])
@@ -314,6 +317,10 @@ module host_top (
         4'h6, 4'h7: acc_dom    <= DOM_NONE;
         default:    ;
       endcase
+
+      // Refuse an unaligned address here, so that no target sees it.
+      if (acc_addr[1:0] != 2'd0)
+        acc_dom <= DOM_NONE;
     end
   end
 
@@ -340,7 +347,13 @@ module host_top (
 
   typedef enum logic [1:0] {ACC_IDLE, ACC_ARM, ACC_REQ, ACC_HOST} acc_state_t;
 
+  localparam logic [15:0] TRACE_CTRL_ADDR = 16'h8000;
+
   acc_state_t  acc_state;
+  logic        acc_again;
+  logic        acc_check;
+  logic        trace_checked;
+  logic        trace_running;
   logic [9:0]  acc_timer;
   logic        acc_expired;
   logic [31:0] host_rdata;
@@ -360,6 +373,10 @@ module host_top (
   always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       acc_state         <= ACC_IDLE;
+      acc_again         <= 1'b0;
+      acc_check         <= 1'b0;
+      trace_checked     <= 1'b0;
+      trace_running     <= 1'b0;
       acc_timer         <= '0;
       acc_expired       <= 1'b0;
       acc_done          <= 1'b0;
@@ -376,7 +393,12 @@ module host_top (
         port_wdata[t] <= '0;
       end
     end else begin
-      acc_done <= 1'b0;
+      acc_done  <= 1'b0;
+      acc_again <= 1'b0;
+
+      // check the trace capture again for every command
+      if (cmd_state == CMD_WAIT)
+        trace_checked <= 1'b0;
 
       // release a held request once its late acknowledge arrives
       for (int t = 0; t < TARGETS; t++) begin
@@ -390,7 +412,7 @@ module host_top (
         ACC_IDLE: begin
           acc_timer   <= '0;
           acc_expired <= 1'b0;
-          if (acc_go) begin
+          if (acc_go || acc_again) begin
             acc_err   <= '0;
             acc_rdata <= FAIL_WORD;
             case (acc_dom)
@@ -401,8 +423,17 @@ module host_top (
                 acc_done   <= 1'b1;
               end
               default: begin
+                // The first trace memory read of a command reads TRACE_CTRL
+                // first. Only the host can arm the capture, so the answer
+                // holds for the rest of the command.
                 if ((port_hold & target_sel) != 0) begin
                   acc_err[2] <= 1'b1;
+                  acc_done   <= 1'b1;
+                end else if (trace_memory && !acc_we && !trace_checked) begin
+                  acc_check <= 1'b1;
+                  acc_state <= ACC_ARM;
+                end else if (trace_memory && !acc_we && trace_running) begin
+                  acc_err[4] <= 1'b1;
                   acc_done   <= 1'b1;
                 end else
                   acc_state <= ACC_ARM;
@@ -426,13 +457,14 @@ module host_top (
             for (int t = 0; t < TARGETS; t++) begin
               if (target_sel[t]) begin
                 port_req[t]   <= 1'b1;
-                port_we[t]    <= acc_we;
-                port_addr[t]  <= acc_addr;
+                port_we[t]    <= acc_we && !acc_check;
+                port_addr[t]  <= acc_check ? TRACE_CTRL_ADDR : acc_addr;
                 port_wdata[t] <= acc_wdata;
               end
             end
             acc_state <= ACC_REQ;
           end else if (acc_expired) begin
+            acc_check  <= 1'b0;
             acc_err[0] <= 1'b1;
             acc_done   <= 1'b1;
             acc_state  <= ACC_IDLE;
@@ -443,13 +475,21 @@ module host_top (
         ACC_REQ: begin
           acc_timer   <= acc_timer + 10'd1;
           acc_expired <= (acc_timer == 10'(TIMEOUT - 2));
-          if (target_ack) begin
+          if (target_ack && acc_check) begin
+            port_req      <= port_req & ~target_sel;
+            acc_check     <= 1'b0;
+            trace_checked <= 1'b1;
+            trace_running <= target_rdata[0];
+            acc_again     <= 1'b1;
+            acc_state     <= ACC_IDLE;
+          end else if (target_ack) begin
             port_req  <= port_req & ~target_sel;
             acc_rdata <= acc_we ? 32'd0 : target_rdata;
             acc_done  <= 1'b1;
             acc_state <= ACC_IDLE;
           end else if (acc_expired) begin
             port_hold  <= port_hold | target_sel;
+            acc_check  <= 1'b0;
             acc_err[0] <= 1'b1;
             acc_done   <= 1'b1;
             acc_state  <= ACC_IDLE;
@@ -540,7 +580,7 @@ module host_top (
   logic        cmd_last;
   logic        send_last;
   logic        fetch_wait;
-  logic [3:0]  cmd_err;
+  logic [4:0]  cmd_err;
   logic        ram_wr_en, ram_rd_en;
   logic [31:0] ram_rd_data;
 
@@ -625,7 +665,7 @@ module host_top (
         // run one register access
         CMD_ACCESS: begin
           if (acc_done) begin
-            cmd_err[2:0] <= cmd_err[2:0] | acc_err;
+            cmd_err <= cmd_err | acc_err;
             if (cmd_last)
               cmd_state <= CMD_STATUS;
             else begin
@@ -641,7 +681,7 @@ module host_top (
 
         // send the status word
         CMD_STATUS: begin
-          tx_word    <= {cmd_opcode, cmd_tag, cmd_count, 12'd0, cmd_err};
+          tx_word    <= {cmd_opcode, cmd_tag, cmd_count, 11'd0, cmd_err};
           tx_valid   <= 1'b1;
           send_index <= '0;
           if (tx_pop) begin

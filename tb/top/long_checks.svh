@@ -5,6 +5,7 @@
   localparam int  NUMBERS = 4096;
   localparam real SLOT_WORK_CYCLES = 32128.0;
   localparam real CORE_PERIOD_NS = 20.0;
+  localparam int  RING_ENTRIES = 341;
 
   localparam logic [15:0] SLOTS_DROPPED     = 16'h1018;
   localparam logic [15:0] REPLAY_HIGH_WATER = 16'h1020;
@@ -173,6 +174,46 @@
     write_reg(BRIDGE_CTRL, {28'd0, 1'b1, 1'b0, capture_burst, 1'b1});
   endtask
 
+`ifndef NETLIST_SIM
+  // Hold the bridge's ring-full flag across one SOF, so the bridge drops a slot
+  // that it should store.
+  task automatic plant_ring_full(input int index);
+    while ($realtime < sof_ns(index) - 100000.0)
+      #5us;
+    progress($sformatf("planted fault: ring full across the SOF of slot index %0d", index));
+    force u_dut.u_bridge.u_ctrl.ring_full = 1'b1;
+    #200us;
+    release u_dut.u_bridge.u_ctrl.ring_full;
+  endtask
+
+  // Name an entry above the ring in the first release after that SOF.
+  task automatic plant_release_error(input int index);
+    while ($realtime < sof_ns(index))
+      #5us;
+    @(posedge u_dut.rel_req);
+    progress("planted fault: release of entry 511");
+    force u_dut.rel_index = 9'h1ff;
+    @(posedge u_dut.rel_ack);
+    release u_dut.rel_index;
+  endtask
+
+  // Mark one sample word as a header while the core is halfway through that slot.
+  task automatic plant_abort(input int index);
+    int number;
+    number = (first_slot_number + index) % NUMBERS;
+    while (!(replay_in_slot && replay_number == number && replay_words_left < 48 * 251))
+      @(posedge `PROBE_CLK);
+    do
+      @(negedge `PROBE_CLK);
+    while (!(u_dut.rp_valid && u_dut.rp_ready && !u_dut.rp_data[32]));
+    progress($sformatf("planted fault: header bit on a sample word of slot %0d", number));
+    force u_dut.rp_data[32] = 1'b1;
+    @(posedge `PROBE_CLK);
+    #1ns;
+    release u_dut.rp_data[32];
+  endtask
+`endif // NETLIST_SIM
+
   // mode change between two SOFs, as the interface document requires
   task automatic switch_capture();
     realtime when;
@@ -223,7 +264,16 @@
       switch_capture();
     if (plant == "drop_slot")
       plant_drop_slot(plant_index);
-    if (plant != "" && plant != "drop_slot" && plant != "clock_gap" && plant != "late_switch")
+`ifndef NETLIST_SIM
+    if (plant == "ring_full")
+      plant_ring_full(plant_index);
+    if (plant == "release_error")
+      plant_release_error(plant_index);
+    if (plant == "abort")
+      plant_abort(plant_index);
+`endif // NETLIST_SIM
+    if (plant != "" && plant != "drop_slot" && plant != "clock_gap" && plant != "late_switch" &&
+        plant != "ring_full" && plant != "release_error" && plant != "abort")
       $fatal(1, "FAIL tb_top: unknown planted fault %s", plant);
   endtask
 
@@ -256,6 +306,41 @@
       total += values[i];
     return values.size() == 0 ? 0.0 : total / real'(values.size());
   endfunction
+
+  // Derive the counters that a clean long run must show from the scenario.
+  // No scenario stores more slots than the ring holds, so the ring is never
+  // full at an SOF even if nothing were released, and none is dropped. The
+  // runs reset no domain, so the bridge never restarts its replay in mid-slot
+  // (the only source of a header inside a slot) and every release names an
+  // entry that was sent to the core.
+  task automatic check_counters();
+    logic [31:0] value;
+    int          expected_dropped;
+    int          expected_aborted;
+    int          expected_release_errors;
+
+    if (stored_slots > RING_ENTRIES)
+      $fatal(1, "FAIL tb_top: %0d stored slots exceed the %0d ring entries, SLOTS_DROPPED cannot be derived",
+             stored_slots, RING_ENTRIES);
+    expected_dropped = 0;
+    expected_aborted = 0;
+    expected_release_errors = 0;
+    progress($sformatf("expected from the scenario: %0d slots dropped (%0d stored, ring of %0d), %0d aborted, %0d release errors",
+                       expected_dropped, stored_slots, RING_ENTRIES, expected_aborted, expected_release_errors));
+    read_reg(SLOTS_DROPPED, value);
+    figure("slots_dropped", real'(value), "slots");
+    if (value != 32'(expected_dropped))
+      fail($sformatf("slots dropped: register %h reads %h, expected %h", SLOTS_DROPPED, value, expected_dropped));
+    read_reg(RELEASE_ERRORS, value);
+    figure("release_errors", real'(value), "releases");
+    if (value != 32'(expected_release_errors))
+      fail($sformatf("release errors: register %h reads %h, expected %h", RELEASE_ERRORS, value,
+                     expected_release_errors));
+    read_reg(SLOTS_ABORTED, value);
+    figure("slots_aborted", real'(value), "slots");
+    if (value != 32'(expected_aborted))
+      fail($sformatf("slots aborted: register %h reads %h, expected %h", SLOTS_ABORTED, value, expected_aborted));
+  endtask
 
   // figures and the long tests' own checks
   task long_end();
@@ -391,12 +476,7 @@
     figure("replay_fifo_high_water", real'(value), "words");
     read_reg(LANE_HIGH_WATER, value);
     figure("lane_fifo_high_water", real'(value), "words");
-    read_reg(SLOTS_DROPPED, value);
-    figure("slots_dropped", real'(value), "slots");
-    read_reg(RELEASE_ERRORS, value);
-    figure("release_errors", real'(value), "releases");
-    read_reg(SLOTS_ABORTED, value);
-    figure("slots_aborted", real'(value), "slots");
+    check_counters();
     expect_reg(SLOTS_STORED, 32'hffff_ffff, 32'(stored_slots), "slots stored");
     expect_reg(SLOTS_PROCESSED, 32'hffff_ffff, 32'(stored_slots), "slots processed");
     expect_reg(SLOTS_DAMAGED, 32'hffff_ffff, 32'd0, "damaged slots");

@@ -103,7 +103,7 @@ module tb_top;
     TEST_RESET_FH, TEST_RESET_SDRAM, TEST_RESET_CORE, TEST_RESET_RPT, TEST_RESET_HOST,
     TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER,
     TEST_TRACE_SWITCH, TEST_TRACE_STARVED, TEST_TRACE_WRAP, TEST_USB_POWER_UP, TEST_USB_HOST_RESET,
-    TEST_LONG
+    TEST_LONG, TEST_REQUESTS, TEST_TRACE_RESET, TEST_TRACE_SKIP
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -130,6 +130,9 @@ module tb_top;
     if (name == "usb_power_up") return TEST_USB_POWER_UP;
     if (name == "usb_host_reset") return TEST_USB_HOST_RESET;
     if (name == "long") return TEST_LONG;
+    if (name == "requests") return TEST_REQUESTS;
+    if (name == "trace_reset") return TEST_TRACE_RESET;
+    if (name == "trace_skip") return TEST_TRACE_SKIP;
     return TEST_UNKNOWN;
   endfunction
 
@@ -569,6 +572,8 @@ module tb_top;
     end
     if (bit_index == 2) begin
       configure_core();
+      if (test == TEST_TRACE_RESET)
+        trace_reset_arm();
       write_reg(BRIDGE_CTRL, {28'd0, 1'b1, 1'b0, burst, 1'b1});
     end
     if (bit_index == 3) begin
@@ -636,6 +641,7 @@ module tb_top;
 
   `include "usb_checks.svh"
   `include "trace_checks.svh"
+  `include "request_checks.svh"
 
   // main sequence
   initial begin
@@ -729,6 +735,10 @@ module tb_top;
       trace_starved_setup();
     if (test == TEST_TRACE_WRAP)
       trace_wrap_setup();
+    if (test == TEST_CLOCK_LOSS)
+      trace_clock_loss_setup();
+    if (test == TEST_TRACE_SKIP)
+      trace_skip_setup();
     if (test == TEST_NO_RADIO) begin
       while ($realtime < clock_on_ns)
         #5us;
@@ -772,7 +782,7 @@ module tb_top;
     // test actions in mid-traffic
     case (test)
       TEST_NORMAL, TEST_DRIFT, TEST_CRC, TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP,
-      TEST_TRACE_EVENTS, TEST_USB_POWER_UP: ;
+      TEST_TRACE_EVENTS, TEST_USB_POWER_UP, TEST_REQUESTS, TEST_TRACE_SKIP: ;
       TEST_TRACE_WRAP: trace_wrap_traffic();
       TEST_TRACE_SWITCH: trace_switch_traffic();
       TEST_TRACE_STARVED: trace_starved_traffic();
@@ -799,7 +809,7 @@ module tb_top;
       end
       TEST_RESET_FH: reset_domain(0, RX_STATUS, 32'h1ff, 32'h100);
       TEST_RESET_SDRAM: reset_domain(1, RX_CTRL, 32'h4, 32'h4);
-      TEST_RESET_CORE: reset_domain(2, THRESHOLD, 32'hffff_ffff, 32'h0);
+      TEST_RESET_CORE, TEST_TRACE_RESET: reset_domain(2, THRESHOLD, 32'hffff_ffff, 32'h0);
       TEST_RESET_RPT: reset_domain(3, RPT_CTRL, 32'hffff_ffff, 32'h1);
       TEST_RESET_HOST: begin
         wait_occasions(3);
@@ -830,6 +840,16 @@ module tb_top;
       trace_wrap_check();
     if (test == TEST_LONG)
       long_end();
+    if (test == TEST_CLOCK_LOSS)
+      trace_clock_loss_check();
+    if (test == TEST_TRACE_RESET)
+      trace_reset_check();
+    if (test == TEST_TRACE_SKIP)
+      trace_skip_check();
+    if (test == TEST_REQUESTS) begin
+      unaligned_checks();
+      write_under_reset();
+    end
 
     // counters against the records
     read_reg(SLOTS_PROCESSED, value);

@@ -139,18 +139,23 @@
     write_reg(TRACE_PAGE, 32'h0);
   endtask
 
-  // Every read of the trace memory returns 0xDEADDEAD while capture runs.
+  // Every read of the trace memory returns 0xDEADDEAD with error bit 4 while
+  // capture runs, and words of the same command outside the memory read normally.
+  localparam logic [7:0] TRACE_BUSY_ERROR = 8'h10;
+
   task automatic expect_trace_busy(input string when);
     logic [7:0]  errors;
     logic [31:0] value;
     int          wrong;
 
     u_usb.reg_read(TRACE_DATA, value, errors);
-    if (errors != 8'h00 || value != 32'hdeaddead)
+    if (has_plant("busy_status"))
+      errors = 8'h00;
+    if (errors != TRACE_BUSY_ERROR || value != 32'hdeaddead)
       fail($sformatf("trace read at %h while capture runs (%s): errors %h value %h", TRACE_DATA,
                      when, errors, value));
     u_usb.reg_read(16'hfffc, value, errors);
-    if (errors != 8'h00 || value != 32'hdeaddead)
+    if (errors != TRACE_BUSY_ERROR || value != 32'hdeaddead)
       fail($sformatf("trace read at fffc while capture runs (%s): errors %h value %h", when,
                      errors, value));
     u_usb.host_read(TRACE_DATA + 16'h0100, 16, errors);
@@ -158,11 +163,19 @@
     for (int i = 0; i < 16; i++)
       if (u_usb.rdata[i] != 32'hdeaddead)
         wrong++;
-    if (errors != 8'h00 || wrong != 0)
+    if (errors != TRACE_BUSY_ERROR || wrong != 0)
       fail($sformatf("burst trace read while capture runs (%s): errors %h, %0d of 16 words not deaddead",
                      when, errors, wrong));
+
+    // The unused control words just below the memory read 0 in the same command.
+    u_usb.host_read(16'hbff8, 4, errors);
+    if (errors != TRACE_BUSY_ERROR || u_usb.rdata[0] != 32'd0 || u_usb.rdata[1] != 32'd0 ||
+        u_usb.rdata[2] != 32'hdeaddead || u_usb.rdata[3] != 32'hdeaddead)
+      fail($sformatf("read of bff8 to c004 while capture runs (%s): errors %h, words %h %h %h %h", when,
+                     errors, u_usb.rdata[0], u_usb.rdata[1], u_usb.rdata[2], u_usb.rdata[3]));
     else
-      $display("%0t tb_top: trace reads return deaddead while capture runs (%s)", $realtime, when);
+      $display("%0t tb_top: trace reads return deaddead with error bit 4 while capture runs (%s)", $realtime,
+               when);
   endtask
 
   task automatic trace_arm(input logic [23:0] record, input logic [23:0] trigger, input int post);
@@ -1136,4 +1149,157 @@
     check_record_times(first_entry);
     record_first_cycle = first_copy;
     record_last_cycle = last_copy;
+  endtask
+
+  // Trace armed again after a clk_core reset, before the replay restarts,
+  // with TRACE_POST 0, so the capture ends at the trigger entry while the
+  // recorded events go on.
+  localparam logic [23:0] RESET_RECORDED = 24'(1 << EV_HEADER_TAKEN) | 24'(1 << EV_OCC_START) |
+                                           24'(1 << EV_ABORTED) | 24'(1 << EV_LOCKED) |
+                                           24'(1 << EV_OCC1_START) | 24'(1 << EV_REPLAYED_START) |
+                                           24'(1 << EV_CORE_RESET);
+
+  task automatic trace_reset_arm();
+    expect_trace_register(TRACE_CTRL, 32'h0, "TRACE_CTRL cleared by the clk_core reset");
+    trace_arm(RESET_RECORDED, 24'(1 << EV_REPLAYED_START), 0);
+  endtask
+
+  task automatic trace_reset_check();
+    logic [31:0] status;
+    logic [31:0] value;
+    int          entries;
+    int          lock;
+
+    read_reg(TRACE_STATUS, status);
+    if (has_plant("post_extra"))
+      status = status + 32'd1;
+    entries = status[12:0];
+    read_reg(TRACE_TRIGGER_INDEX, value);
+    $display("%0t tb_top: capture after the clk_core reset, TRACE_STATUS %h, trigger entry %0d", $realtime,
+             status, value[12:0]);
+    if (status[18:16] != 3'b010 || entries == 0 || 32'(entries) != value[12:0] + 32'd1)
+      fail($sformatf("TRACE_STATUS %h with the trigger at entry %0d: with TRACE_POST 0 the capture must stop at the trigger entry",
+                     status, value[12:0]));
+    expect_trace_register(TRACE_CTRL, 32'h0, "TRACE_CTRL after the capture");
+    if (entries == 0)
+      return;
+    read_trace(entries);
+    expect_recorded_only(RESET_RECORDED, -1);
+    check_deltas();
+
+    // The last entry is the first replayed occasion start, an occasion 0.
+    if (!trace_entries[entries - 1][EV_REPLAYED_START] || !trace_entries[entries - 1][EV_OCC_START] ||
+        trace_entries[entries - 1][EV_OCC1_START])
+      fail($sformatf("trigger entry %h, expected the start of a replayed occasion 0", trace_entries[entries - 1]));
+    expect_event_count(EV_REPLAYED_START, 1, "replayed occasion start, the trigger");
+    expect_event_count(EV_OCC_START, 1, "occasion starts up to the trigger");
+
+    // The core locks onto the replayed stream once, after its second header word.
+    expect_event_count(EV_LOCKED, 1, "core locked onto the replayed stream");
+    lock = entry_of(EV_LOCKED, 0);
+    if (lock < 0 || lock <= entry_of(EV_HEADER_TAKEN, 1) || lock > entries - 1)
+      fail($sformatf("lock at entry %0d, second header word at %0d, trigger at %0d", lock,
+                     entry_of(EV_HEADER_TAKEN, 1), entries - 1));
+
+    // The bridge sees the clk_core reset while the trace is in that reset.
+    expect_event_count(EV_CORE_RESET, 0, "clk_core reset seen by the bridge");
+    expect_event_count(EV_ABORTED, 0, "slots aborted");
+    $display("%0t tb_top: trace after the clk_core reset checked, %0d entries, lock at entry %0d", $realtime,
+             entries, lock);
+  endtask
+
+  // Radio clock removed in mid-frame: event 18 once, then frames again after the relock.
+  localparam logic [23:0] LOSS_RECORDED = 24'(1 << EV_CLOCK_LOST) | 24'(1 << EV_SOF) | 24'(1 << EV_EOF);
+
+  task automatic trace_clock_loss_setup();
+    trace_arm(LOSS_RECORDED, 24'(1 << EV_CLOCK_LOST), 8191);
+  endtask
+
+  task automatic trace_clock_loss_check();
+    logic [31:0] value;
+    int          loss;
+    int          sof_before;
+    int          eof_before;
+
+    trace_stop_and_read("clock loss run");
+    if (has_plant("loss_twice"))
+      trace_entries[trace_count - 1][EV_CLOCK_LOST] = 1'b1;
+    expect_recorded_only(LOSS_RECORDED, -1);
+    check_deltas();
+    expect_event_count(EV_CLOCK_LOST, 1, "radio clock lost");
+    loss = entry_of(EV_CLOCK_LOST, 0);
+    read_reg(TRACE_TRIGGER_INDEX, value);
+    if (value[12:0] != 13'(loss))
+      fail($sformatf("TRACE_TRIGGER_INDEX %0d, clock loss at entry %0d", value[12:0], loss));
+    sof_before = 0;
+    eof_before = 0;
+    for (int i = 0; i < loss; i++) begin
+      if (trace_entries[i][EV_SOF]) sof_before++;
+      if (trace_entries[i][EV_EOF]) eof_before++;
+    end
+    $display("tb_top: clock loss at entry %0d after %0d SOF and %0d EOF, %0d SOF in all", loss, sof_before,
+             eof_before, entry_count(EV_SOF));
+    if (loss < 0 || sof_before != eof_before + 1)
+      fail($sformatf("clock loss at entry %0d after %0d SOF and %0d EOF, expected inside a frame", loss,
+                     sof_before, eof_before));
+    if (loss < 0 || entry_after(EV_SOF, loss + 1) < 0)
+      fail("no SOF in the trace after the relock");
+  endtask
+
+  // A slot whose bin count is outside 16 to 251: event 8 once, after that
+  // slot's header pair, no occasion of it started, and its SLOT record written
+  // after the skip. The slot index comes in +skip_index.
+  localparam logic [23:0] SKIP_RECORDED = 24'(1 << EV_HEADER_TAKEN) | 24'(1 << EV_SLOT_WRITTEN) |
+                                          24'(1 << EV_OCC_START) | 24'(1 << EV_SKIPPED) |
+                                          24'(1 << EV_OCC1_START);
+
+  task automatic trace_skip_setup();
+    load_model_types();
+    trace_arm(SKIP_RECORDED, 24'(1 << EV_SKIPPED), 8191);
+  endtask
+
+  task automatic trace_skip_check();
+    logic [31:0] value;
+    int          skip;
+    int          slots;
+    int          index;
+    int          next_header;
+
+    if (!$value$plusargs("skip_index=%d", index))
+      $fatal(1, "FAIL tb_top: trace_skip needs +skip_index");
+    read_reg(SLOTS_DAMAGED, value);
+    $display("%0t tb_top: SLOTS_DAMAGED %0d with the skipped slot", $realtime, value);
+    trace_stop_and_read("skipped slot");
+    if (has_plant("skip_start"))
+      trace_entries[trace_count - 1][EV_OCC_START] = 1'b1;
+    expect_recorded_only(SKIP_RECORDED, -1);
+    check_deltas();
+    slots = model_type_count(2);
+    expect_event_count(EV_SKIPPED, 1, "slot skipped for its bin count");
+    skip = entry_of(EV_SKIPPED, 0);
+    read_reg(TRACE_TRIGGER_INDEX, value);
+    if (value[12:0] != 13'(skip))
+      fail($sformatf("TRACE_TRIGGER_INDEX %0d, skip at entry %0d", value[12:0], skip));
+
+    // Every slot sends its header pair and a SLOT record, and only the skipped slot starts no occasion.
+    expect_event_count(EV_HEADER_TAKEN, 2 * slots, "header words, two per slot");
+    expect_event_count(EV_SLOT_WRITTEN, slots, "SLOT records written, the skipped slot's included");
+    expect_event_count(EV_OCC_START, 2 * (slots - 1), "occasion starts of the slots not skipped");
+    next_header = (index + 1 < slots) ? entry_of(EV_HEADER_TAKEN, 2 * index + 2) : trace_count;
+    if (next_header < 0)
+      next_header = trace_count;
+    // The skip ends as the unpacker takes the next header word, in the same cycle at the latest.
+    if (skip < 0 || skip <= entry_of(EV_HEADER_TAKEN, 2 * index + 1) || skip > next_header)
+      fail($sformatf("skip at entry %0d, header pair of slot index %0d ends at %0d, the next starts at %0d", skip,
+                     index, entry_of(EV_HEADER_TAKEN, 2 * index + 1), next_header));
+    for (int i = entry_of(EV_HEADER_TAKEN, 2 * index + 1); skip >= 0 && i >= 0 && i <= skip; i++)
+      if (trace_entries[i][EV_OCC_START]) begin
+        fail($sformatf("occasion start at entry %0d, between the skipped slot's header and the skip at %0d", i,
+                       skip));
+        break;
+      end
+    if (skip < 0 || entry_of(EV_SLOT_WRITTEN, index) <= skip)
+      fail($sformatf("SLOT record %0d written at entry %0d, the skip at %0d", index,
+                     entry_of(EV_SLOT_WRITTEN, index), skip));
+    $display("%0t tb_top: slot index %0d skipped at entry %0d", $realtime, index, skip);
   endtask

@@ -1,0 +1,95 @@
+#!/usr/bin/python3
+"""Copy a model run and give the frames of one slot a bin count outside 16 to 251."""
+
+import argparse
+import os
+import shutil
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+
+from model import frames as fr  # noqa: E402
+
+
+def read_blocks(path):
+    with open(path) as handle:
+        lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    return [int(line, 16) for line in lines]
+
+
+def write_blocks(path, blocks):
+    with open(path, "w") as handle:
+        handle.write("# block\n")
+        for block in blocks:
+            handle.write("%09x\n" % block)
+
+
+def lead_idles(blocks):
+    """Control blocks before the first SOF, found by descrambling."""
+    descrambler = fr.Descrambler()
+    for index, block in enumerate(blocks):
+        if descrambler.descramble(block & 0xFFFFFFFF) >> 28 == fr.SOF_MARK and block >> 32 == fr.SYNC_CONTROL:
+            return index
+    raise SystemExit("skip_lanes: no SOF found")
+
+
+def frame_ok(blocks, start, bins, data_words):
+    """The frame at block `start` has the bin count, the data blocks and a good CRC over all of them."""
+    descrambler = fr.Descrambler()
+    payloads = [descrambler.descramble(block & 0xFFFFFFFF) for block in blocks]
+    sof = payloads[start]
+    if blocks[start] >> 32 != fr.SYNC_CONTROL or sof >> 28 != fr.SOF_MARK or sof & 0xFF != bins:
+        return False
+    data = payloads[start + 1:start + 1 + data_words]
+    if any(block >> 32 != fr.SYNC_DATA for block in blocks[start + 1:start + 1 + data_words]):
+        return False
+    end = start + 1 + data_words
+    return blocks[end] >> 32 == fr.SYNC_CONTROL and payloads[end] == fr.crc32_words([sof] + data)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("source", help="folder of a model run")
+    parser.add_argument("out", help="folder to write")
+    parser.add_argument("--slot-index", type=int, default=-1, help="frame to change, counted from 0 (default the last)")
+    parser.add_argument("--bins", type=int, default=15, help="bin count written into its SOF")
+    parser.add_argument("--data-bins", type=int, help="bins of samples that the frame carries (default --bins)")
+    parser.add_argument("--blocks-per-slot", type=int, required=True)
+    args = parser.parse_args()
+
+    if 16 <= args.bins <= 251:
+        raise SystemExit("skip_lanes: %d bins would not be skipped" % args.bins)
+    if args.data_bins is None:
+        args.data_bins = args.bins
+    if os.path.exists(args.out):
+        shutil.rmtree(args.out)
+    shutil.copytree(args.source, args.out)
+
+    for lane in range(fr.LANES):
+        path = os.path.join(args.source, "lane%d.blk" % lane)
+        blocks = read_blocks(path)
+        frames = fr.parse_lane(blocks)
+        if not frames or not all(frame["crc_good"] and frame["length_good"] for frame in frames):
+            raise SystemExit("skip_lanes: %s does not hold good frames only" % path)
+        lead = lead_idles(blocks)
+        target = frames[args.slot_index]
+
+        # Keep the first samples of the slot, or repeat them up to the new length.
+        words = target["words"]
+        wanted = 24 * args.data_bins
+        data = (words * (wanted // len(words) + 1))[:wanted]
+        plain = [fr.lane_frame(frame["slot"], frame["bins"], frame["words"]) for frame in frames]
+        plain[args.slot_index] = fr.lane_frame(target["slot"], args.bins, data)
+        rebuilt = fr.lane_stream(plain, lead, args.blocks_per_slot, fr.Scrambler())
+        if len(rebuilt) != len(blocks):
+            raise SystemExit("skip_lanes: lane %d has %d blocks, %d before" % (lane, len(rebuilt), len(blocks)))
+        if not frame_ok(rebuilt, lead + (args.slot_index % len(frames)) * args.blocks_per_slot, args.bins, wanted):
+            raise SystemExit("skip_lanes: lane %d frame %d not rebuilt" % (lane, args.slot_index))
+        write_blocks(os.path.join(args.out, "lane%d.blk" % lane), rebuilt)
+        print("skip_lanes: lane %d, slot %d now has %d bins in its SOF and %d data blocks"
+              % (lane, target["slot"], args.bins, wanted))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
