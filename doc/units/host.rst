@@ -120,7 +120,9 @@ Register bus master
 
 Address bits 15:12 select the target. The address of an access is decoded into
 the target select and the host register select in the two cycles after the
-parser starts it, and the access engine starts in the third. Host registers
+parser starts it, and the access engine starts in the third. An address whose
+two low bits are not 0 decodes as unmapped in every window, so it fails in the
+engine's first cycle and no target sees it. Host registers
 answer one cycle after that, from a registered copy of the selected register.
 Every other access raises req on the target's port and waits for the
 synchronized ack, which the engine sees one cycle later through a register of
@@ -146,9 +148,24 @@ to fall, because a new request is never raised while it is high.
    * - previous ack still high after 1,024 cycles
      - 0xDEADDEAD
      - 0; no request was raised, so the target is not marked busy
-   * - address 0x6000 to 0x7FFF
+   * - address 0x6000 to 0x7FFF, or not a multiple of 4
      - 0xDEADDEAD, at once
      - 1
+   * - trace memory read (0xC000 to 0xFFFF) while capture runs
+     - 0xDEADDEAD, at once after the check read
+     - 4
+
+The first trace memory read of a command is preceded by a check read of
+TRACE_CTRL. The engine raises the clk_core request with address 0x8000 and we
+low (``acc_check``), keeps bit 0 of the answer in ``trace_running`` and then
+starts the access again from its first state (``acc_again``). While
+``trace_running`` is set, every trace memory read of the command ends at once
+with error bit 4 and the memory is not read. The flag holds for the command,
+because only a host write arms the capture and commands run one at a time. It is
+cleared when the parser waits for the next command. A check read that times out
+ends the trace access with error bit 0 and leaves the flag unset, so the next
+word of the command checks again and meets the busy target. The check and the
+access each have their own 1,024-cycle timeout.
 
 A busy target is released when its late ack arrives. The master then drops
 req, and the next access to that target waits for ack to fall as usual. The
@@ -359,6 +376,9 @@ the change.
 
 Other addresses from 0x8000 to 0xBFFF read 0. Every access in the window is
 answered, control registers one cycle after trc_req and memory reads two.
+core_trace keeps its own rule and answers a memory read with 0xDEADDEAD while
+capture runs. Reads from the host port do not reach it then, because the host
+port refuses them first with error bit 4.
 
 .. list-table:: Trace events
    :header-rows: 1
@@ -407,6 +427,15 @@ are these:
 9. The USB strobes and the usb_data output enable come from preset I/O cell
    registers, so they are inactive from configuration. The port takes no word
    in reset, and none once a clk_host reset is pending.
+10. An address that is not a multiple of 4 is unmapped (error bit 1) in every
+    window, decided in the host port before any target is selected.
+11. A trace memory read while capture runs sets error bit 4, the first bit that
+    the status word had free. The host port finds the capture state with a read
+    of TRACE_CTRL, because the register bus carries no error from a target.
+12. A write that is taken again after its own domain's reset is left as it is.
+    The reset undoes the first execution in every register, so the interface
+    document lists the registers whose write does more than store a value and
+    the outcome of the repeat instead of suppressing it.
 
 Verification
 ------------

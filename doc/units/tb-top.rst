@@ -276,7 +276,7 @@ records received, requires no receiver or USB error, and the suite runs
      - header errors
    * - top_clock_loss
      - top_long_n16
-     - radio clock removed mid-slot for two slot periods, relock time against 10 ms (20 slots), RX_CLOCK_LOSSES 1, RX_RELOCKS above 0, slots damaged or accounted for by the gap flag (review R2)
+     - radio clock removed mid-slot for two slot periods, relock time against 10 ms (20 slots), RX_CLOCK_LOSSES 1, RX_RELOCKS above 0, slots damaged or accounted for by the gap flag (review R2). The trace records events 18, 20 and 21 with event 18 as the trigger: event 18 exactly once, at TRACE_TRIGGER_INDEX, after one SOF more than EOFs (inside a frame), and an SOF after it
      - the order of STOP and RST at the primitives
    * - top_reset_fh, top_reset_sdram, top_reset_core, top_reset_rpt
      - top_long_n16 (fronthaul), top_traffic_n16
@@ -322,6 +322,22 @@ records received, requires no receiver or USB error, and the suite runs
      - top_n16
      - five clk_host resets through RESET_CTRL bit 8 in mid-traffic. A read of ID is first offered two edges before the releasing edge, one edge before, at it, and at the edge after it (twice). Each must be answered exactly once, no word may move while the port is in reset, and SCRATCH reads 0 afterwards
      - a command cut by the reset
+   * - top_requests
+     - top_n16
+     - after the run, on the idle chip: reads and writes at offsets 1, 2 and 3 from 14 addresses in every window end with error bit 1 within 1 us, reads return 0xDEADDEAD, no register bus request rises toward any domain, a 4-word read at 0x2001 fails in every word, and every aligned word reads as before. Then an arming write of TRACE_CTRL is hit by a clk_core reset (the reset synchronizer input forced low for 2 us) in the cycle after the trace took it: the write is taken twice, ends with no error, and the capture runs at index 0 afterwards
+     - a write hit by a reset longer than the timeout
+   * - top_trace_reset
+     - top_traffic_n16
+     - as top_reset_core, with the trace armed after the release and before replay enable: events 0, 5, 9, 13, 14, 15 and 19 recorded, event 15 the trigger, TRACE_POST 0. The capture stops at the trigger entry although recorded events go on (TRACE_STATUS triggered, next index one past TRACE_TRIGGER_INDEX at the end of the run), the trigger entry is the start of a replayed occasion 0, event 13 once after the second header word, events 9 and 19 never
+     - the replayed flag in the trace
+   * - top_trace_skip
+     - top_skip_n16 (top_n16 with 15 bins in the SOF of slot index 1, by ``tb/top/skip_lanes.py``)
+     - event 8 exactly once at TRACE_TRIGGER_INDEX, after the skipped slot's header pair and no later than the next header word, no occasion start in between, two header words and a SLOT record for every slot, occasion starts for the other slots only, and the skipped slot's SLOT record written after the skip. check_reports.py requires the damaged flag
+     - a bin count above 251
+   * - top_trace_gap
+     - top_n16
+     - BRIDGE_CTRL bit 3 cleared as the first occasion starts and set again 500 us later, with events 0, 5, 9, 13 and 14 recorded and event 13 as the trigger. One slot is taken whole with at least 20,000 clk_core cycles to the next slot's first header word (without the gap 16-bin slots follow within about 8,400), event 13 exactly once and before the first occasion start, no event 9, two header words per slot, records exact
+     - a gap after a clk_sdram reset
    * - top_unknown_test_fails
      - top_n16
      - ``+test=bogus`` must stop the run with ``unknown test bogus``
@@ -472,13 +488,29 @@ link, USB or SDRAM error, no CRC error), a long run fails when:
 * SLOTS_STORED or SLOTS_PROCESSED differs from the model's stored slots, or the
   testbench saw a different number of slots start at the core,
 * SLOTS_DAMAGED is not 0,
+* SLOTS_DROPPED, RELEASE_ERRORS or SLOTS_ABORTED differs from the value derived
+  below,
 * the mode change is late (above), or the burst's last slot has no SLOT record,
 * the throttled SDRAM allows more than 70 %.
 
-SLOTS_DROPPED, RELEASE_ERRORS and SLOTS_ABORTED are printed as figures and not
-checked, because no planted fault was found that makes them count. A dropped,
-aborted or wrongly released slot shows in check_reports.py as a lost slot or a
-gap flag.
+The three counters are derived from the scenario at the end of the run, and the
+derivation is printed as a progress line.
+
+.. list-table:: Expected counters of the long runs
+   :header-rows: 1
+
+   * - Counter
+     - Expected
+     - Derivation
+   * - SLOTS_DROPPED
+     - 0
+     - A slot is dropped only when it opens with all 341 ring entries stored. The scenario stores at most ``param stored`` slots (20, 268 and 26), so even with no release at all the ring holds fewer than 341 entries at every SOF. A scenario that stores more than 341 slots stops the run with a FAIL line, because the count would then depend on the core's pace
+   * - SLOTS_ABORTED
+     - 0
+     - The core aborts a slot only at a header inside a slot. The bridge sends one only when it restarts its replay after a clk_sdram reset, and a long run resets no domain
+   * - RELEASE_ERRORS
+     - 0
+     - The report link releases only the ring index of a SLOT record, which is an entry already sent to the core, and no clk_sdram reset comes between the two
 
 .. list-table:: Planted faults (``make tb-top-long-plant``)
    :header-rows: 1
@@ -501,6 +533,15 @@ gap flag.
    * - top_plant_efficiency
      - the as-built controller with ``+efficiency_max=70``
      - the efficiency check
+   * - top_plant_ring_full
+     - the bridge's ring-full flag (``u_ctrl.ring_full``) forced high from 100 us before to 100 us after the SOF of that even slot
+     - SLOTS_DROPPED
+   * - top_plant_release_error
+     - rel_index forced to 511 from the first release request after that SOF until the bridge acknowledges it
+     - RELEASE_ERRORS
+   * - top_plant_abort
+     - the header bit of one replay word forced high while the core takes the second half of that slot's samples
+     - SLOTS_ABORTED
    * - top_plant_checker_lost_slot
      - the sixth slot's records deleted from a copy of the model's reports.hex, checked against the original
      - check_reports.py, lost slot
@@ -515,7 +556,9 @@ interface document (TRACE_RECORD and TRACE_TRIGGER 23:0, TRACE_POST 12:0,
 TRACE_PAGE bit 0, the read-only registers unchanged). The trace is then armed
 before the first SOF, and TRACE_STATUS must read exactly 0x10000 (running,
 next index 0). While capture runs, single reads at 0xC000 and 0xFFFC and a
-16-word burst at 0xC100 must return 0xDEADDEAD with no error bit. The entries
+16-word burst at 0xC100 must return 0xDEADDEAD with error bit 4 in the status
+word, and a 4-word read from 0xBFF8 must return 0, 0 and then 0xDEADDEAD twice,
+with error bit 4. The entries
 are read back in bursts of 256 words and written to ``trace.hex`` in the
 test's output folder.
 
@@ -641,8 +684,10 @@ specification.
   entries.
 * Arming starts the write index at 0, as TRACE_START reads 0 until the ring
   wraps.
-* A read of the trace memory while capture runs is answered normally with
-  0xDEADDEAD and no error bit, since none of the status word's errors applies.
+* The skipped slot of top_trace_skip sits in the middle of the case. A frame
+  with a bin count below 16 is closed by the bridge only at the next SOF, so
+  as the last slot of a case it is never stored (seen on the first run, with
+  BRIDGE_STATUS 0x40001 and two slots stored after the stream).
 * The interface document does not say which word of a record marks it as
   written or accepted. The timestamp check therefore accepts gaps that match
   either the first words or the last words, for every record of the run.

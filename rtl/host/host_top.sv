@@ -299,17 +299,17 @@ module host_top (
       target_sel   <= '0;
       trace_memory <= 1'b0;
       acc_decode   <= 1'b0;
-      acc_go     <= 1'b0;
-      host_page  <= 1'b0;
-      host_index <= '0;
+      acc_go       <= 1'b0;
+      host_page    <= 1'b0;
+      host_index   <= '0;
     end else begin
-      acc_decode <= acc_start;
-      acc_go     <= acc_decode;
-      host_page  <= (acc_addr[11:5] == 7'd0 && acc_addr[1:0] == 2'd0);
-      host_index <= acc_addr[4:2];
+      acc_decode   <= acc_start;
+      acc_go       <= acc_decode;
+      host_page    <= (acc_addr[11:5] == 7'd0 && acc_addr[1:0] == 2'd0);
+      host_index   <= acc_addr[4:2];
       trace_memory <= (acc_addr[15:14] == 2'b11);
-      acc_dom    <= DOM_TARGET;
-      target_sel <= 3'b010;
+      acc_dom      <= DOM_TARGET;
+      target_sel   <= 3'b010;
       case (acc_addr[15:12])
         4'h0:       acc_dom    <= DOM_HOST;
         4'h1:       target_sel <= 3'b001;
@@ -423,8 +423,8 @@ module host_top (
                 acc_done   <= 1'b1;
               end
               default: begin
-                // The first trace memory read of a command reads TRACE_CTRL
-                // first. Only the host can arm the capture, so the answer
+                // Read TRACE_CTRL before the first trace memory read of a
+                // command. Only the host can arm the capture, so the answer
                 // holds for the rest of the command.
                 if ((port_hold & target_sel) != 0) begin
                   acc_err[2] <= 1'b1;

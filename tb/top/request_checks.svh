@@ -4,6 +4,7 @@
   int requests_raised [3] = '{0, 0, 0};
   logic [2:0] requests_seen = 3'b000;
 
+`ifndef NETLIST_SIM
   always @(posedge usb_clk) begin
     logic [2:0] now;
     now = {u_dut.rb_rpt_req, u_dut.rb_core_req, u_dut.rb_sd_req};
@@ -12,6 +13,7 @@
         requests_raised[t]++;
     requests_seen = now;
   end
+`endif // NETLIST_SIM
 
   function automatic int all_requests();
     return requests_raised[0] + requests_raised[1] + requests_raised[2];
@@ -24,7 +26,9 @@
     logic [31:0] value;
     int          raised_before;
     realtime     start;
+    string       kind;
 
+    kind = write ? "write" : "read";
     raised_before = all_requests();
     start = $realtime;
     if (write) begin
@@ -35,14 +39,13 @@
     if (has_plant("unaligned_reach") && address == 16'h1005)
       requests_raised[0]++;
     if (errors != 8'h02 || value != 32'hdeaddead)
-      fail($sformatf("unaligned %s at %h: errors %h value %h, expected 02 and deaddead",
-                     write ? "write" : "read", address, errors, value));
+      fail($sformatf("unaligned %s at %h: errors %h value %h, expected 02 and deaddead", kind, address,
+                     errors, value));
     if (all_requests() != raised_before)
-      fail($sformatf("unaligned %s at %h raised %0d register bus requests", write ? "write" : "read",
-                     address, all_requests() - raised_before));
+      fail($sformatf("unaligned %s at %h raised %0d register bus requests", kind, address,
+                     all_requests() - raised_before));
     if ($realtime - start > 1000.0)
-      fail($sformatf("unaligned %s at %h took %0.0f ns", write ? "write" : "read", address,
-                     $realtime - start));
+      fail($sformatf("unaligned %s at %h took %0.0f ns", kind, address, $realtime - start));
   endtask
 
   // Every window with each of the three unaligned offsets, reads and writes.
@@ -88,10 +91,12 @@
   bit     watch_trace_ctrl = 1'b0;
   int     trace_ctrl_writes = 0;
 
+`ifndef NETLIST_SIM
   always @(posedge u_dut.clk_core)
     if (watch_trace_ctrl && u_dut.rst_core_n && u_dut.core_reg_req && u_dut.core_reg_we &&
         u_dut.core_reg_addr == TRACE_CTRL)
       trace_ctrl_writes++;
+`endif // NETLIST_SIM
 
   // Reset clk_core in the cycle after the trace has taken an arming write and
   // before its acknowledge leaves the domain, for 2 us, well inside the
@@ -110,7 +115,7 @@
     fork
       begin
         wait (trace_ctrl_writes == 1);
-        @(posedge u_dut.clk_core);
+        @(posedge `PROBE_CLK);
         #1ns;
         force `RESET_IN_CORE = 1'b0;
         $display("%0t tb_top: clk_core reset after the trace took the arming write", $realtime);

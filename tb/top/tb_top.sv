@@ -103,7 +103,7 @@ module tb_top;
     TEST_RESET_FH, TEST_RESET_SDRAM, TEST_RESET_CORE, TEST_RESET_RPT, TEST_RESET_HOST,
     TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER,
     TEST_TRACE_SWITCH, TEST_TRACE_STARVED, TEST_TRACE_WRAP, TEST_USB_POWER_UP, TEST_USB_HOST_RESET,
-    TEST_LONG, TEST_REQUESTS, TEST_TRACE_RESET, TEST_TRACE_SKIP
+    TEST_LONG, TEST_REQUESTS, TEST_TRACE_RESET, TEST_TRACE_SKIP, TEST_TRACE_GAP
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -133,6 +133,7 @@ module tb_top;
     if (name == "requests") return TEST_REQUESTS;
     if (name == "trace_reset") return TEST_TRACE_RESET;
     if (name == "trace_skip") return TEST_TRACE_SKIP;
+    if (name == "trace_gap") return TEST_TRACE_GAP;
     return TEST_UNKNOWN;
   endfunction
 
@@ -739,6 +740,8 @@ module tb_top;
       trace_clock_loss_setup();
     if (test == TEST_TRACE_SKIP)
       trace_skip_setup();
+    if (test == TEST_TRACE_GAP)
+      trace_gap_setup();
     if (test == TEST_NO_RADIO) begin
       while ($realtime < clock_on_ns)
         #5us;
@@ -786,6 +789,7 @@ module tb_top;
       TEST_TRACE_WRAP: trace_wrap_traffic();
       TEST_TRACE_SWITCH: trace_switch_traffic();
       TEST_TRACE_STARVED: trace_starved_traffic();
+      TEST_TRACE_GAP: trace_gap_traffic();
       TEST_USB_HOST_RESET: usb_host_resets();
       TEST_TRACE_TRIGGER: trace_trigger_capture();
       TEST_LONG: long_traffic();
@@ -846,6 +850,8 @@ module tb_top;
       trace_reset_check();
     if (test == TEST_TRACE_SKIP)
       trace_skip_check();
+    if (test == TEST_TRACE_GAP)
+      trace_gap_check();
     if (test == TEST_REQUESTS) begin
       unaligned_checks();
       write_under_reset();

@@ -1303,3 +1303,56 @@
                      entry_of(EV_SLOT_WRITTEN, index), skip));
     $display("%0t tb_top: slot index %0d skipped at entry %0d", $realtime, index, skip);
   endtask
+
+  // Replay stopped between slots: BRIDGE_CTRL bit 3 cleared as occasion 0 of the
+  // first slot starts, so that slot is replayed to its end and the core then
+  // waits for a header with the stream starved, and set again 500 us later.
+  // Slots of 16 bins otherwise follow each other within about 8,400 cycles.
+  localparam logic [23:0] GAP_RECORDED = 24'(1 << EV_HEADER_TAKEN) | 24'(1 << EV_OCC_START) |
+                                         24'(1 << EV_ABORTED) | 24'(1 << EV_LOCKED) |
+                                         24'(1 << EV_OCC1_START);
+
+  task automatic trace_gap_setup();
+    trace_arm(GAP_RECORDED, 24'(1 << EV_LOCKED), 8191);
+  endtask
+
+  task automatic trace_gap_traffic();
+    wait_occasions(1);
+    write_reg(BRIDGE_CTRL, {28'd0, 1'b0, 1'b0, burst, 1'b1});
+    $display("%0t tb_top: replay disabled in occasion 0 of the first slot", $realtime);
+    #500us;
+    write_reg(BRIDGE_CTRL, {28'd0, 1'b1, 1'b0, burst, 1'b1});
+    $display("%0t tb_top: replay enabled again", $realtime);
+  endtask
+
+  task automatic trace_gap_check();
+    int     gap_slot;
+    longint span;
+
+    trace_stop_and_read("replay gap between slots");
+    if (has_plant("gap_lock"))
+      trace_entries[entry_of(EV_HEADER_TAKEN, 3)][EV_LOCKED] = 1'b1;
+    expect_recorded_only(GAP_RECORDED, -1);
+    check_deltas();
+
+    // One slot was taken whole and the next header came at least 400 us later.
+    gap_slot = -1;
+    for (int k = 0; k + 1 < scenario_slots; k++) begin
+      span = replay_first[(first_slot_number + k + 1) % NUMBERS] - replay_first[(first_slot_number + k) % NUMBERS];
+      $display("tb_top: first header words of slot indexes %0d and %0d are %0d clk_core cycles apart", k, k + 1, span);
+      if (span >= 20000 && replay_input[(first_slot_number + k) % NUMBERS] > 0 && gap_slot < 0)
+        gap_slot = k;
+    end
+    if (has_plant("gap_none"))
+      gap_slot = -1;
+    if (gap_slot < 0)
+      fail("no slot taken whole with 400 us to the next header");
+
+    // The lock holds across the gap.
+    expect_event_count(EV_LOCKED, 1, "core locked once, at the first slot");
+    expect_event_count(EV_ABORTED, 0, "slots aborted");
+    expect_event_count(EV_HEADER_TAKEN, 2 * model_slot_records, "header words, two per slot");
+    if (entry_of(EV_LOCKED, 0) > entry_of(EV_OCC_START, 0))
+      fail($sformatf("lock at entry %0d, after the first occasion start at %0d", entry_of(EV_LOCKED, 0),
+                     entry_of(EV_OCC_START, 0)));
+  endtask
