@@ -345,6 +345,12 @@ module host_top (
   // Access engine
   // ------------------------------------------------------------------
 
+  typedef enum logic [2:0] {
+    CMD_WAIT, CMD_WDATA, CMD_ACCESS, CMD_STATUS, CMD_FETCH, CMD_LOAD, CMD_DATA, CMD_DONE
+  } cmd_state_t;
+
+  cmd_state_t  cmd_state;
+
   typedef enum logic [1:0] {ACC_IDLE, ACC_ARM, ACC_REQ, ACC_HOST} acc_state_t;
 
   localparam logic [15:0] TRACE_CTRL_ADDR = 16'h8000;
@@ -568,11 +574,6 @@ module host_top (
   // Command parser
   // ------------------------------------------------------------------
 
-  typedef enum logic [2:0] {
-    CMD_WAIT, CMD_WDATA, CMD_ACCESS, CMD_STATUS, CMD_FETCH, CMD_LOAD, CMD_DATA, CMD_DONE
-  } cmd_state_t;
-
-  cmd_state_t  cmd_state;
   logic [3:0]  cmd_opcode, cmd_tag;
   logic [7:0]  cmd_count;
   logic [7:0]  cmd_index;

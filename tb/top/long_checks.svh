@@ -187,7 +187,12 @@
   endtask
 
   // Name an entry above the ring in the first release after that SOF.
+  // Icarus 13 cannot force a variable that a port drives, so these two plants
+  // run in Verilator only, like the long runs themselves.
   task automatic plant_release_error(input int index);
+`ifdef __ICARUS__
+    $fatal(1, "FAIL tb_top: the release plant forces a port variable, which Icarus 13 does not; run it in Verilator");
+`else
     while ($realtime < sof_ns(index))
       #5us;
     @(posedge u_dut.rel_req);
@@ -195,6 +200,7 @@
     force u_dut.rel_index = 9'h1ff;
     @(posedge u_dut.rel_ack);
     release u_dut.rel_index;
+`endif
   endtask
 
   // Mark one sample word as a header while the core is halfway through that slot.
@@ -207,10 +213,14 @@
       @(negedge `PROBE_CLK);
     while (!(u_dut.rp_valid && u_dut.rp_ready && !u_dut.rp_data[32]));
     progress($sformatf("planted fault: header bit on a sample word of slot %0d", number));
+`ifdef __ICARUS__
+    $fatal(1, "FAIL tb_top: the abort plant forces a port variable, which Icarus 13 does not; run it in Verilator");
+`else
     force u_dut.rp_data[32] = 1'b1;
     @(posedge `PROBE_CLK);
     #1ns;
     release u_dut.rp_data[32];
+`endif
   endtask
 `endif // NETLIST_SIM
 
