@@ -812,7 +812,7 @@ Requests that meet
    * - register access to a domain in reset
      - times out with error bit 0, and later accesses to that domain end with error bit 2 until the domain leaves reset and takes the held request. A held write then takes effect, and a held read is executed and its data discarded
    * - an access whose domain enters reset before it acknowledges
-     - the domain forgets the access, and takes the request again when it leaves reset if the port still holds it, so a write can be executed twice, once before and once after the reset. The reset clears what the first execution did, so the state is that of one execution after the reset (see the table below). The status word has no error when the reset ends within the timeout
+     - the domain forgets the access, and takes the request again when it leaves reset if the port still holds it, so a write can be executed twice, once before and once after the reset. The reset clears what the first execution did, so the state is that of one execution after the reset (see the table below). The status word has no error when the domain acknowledges within 1,024 usb_clk cycles of the start of the access
    * - a RESET_CTRL hold and an access to that domain
      - order free between commands: the hold write completes first, since commands run one after another. A held (timed out) access to the domain is taken once the hold is released
    * - clk_host reset and commands
@@ -840,7 +840,7 @@ first, so the repeat is harmless.
      - the clk_sdram reset cleared the ring and the arm, and the repeat arms one burst
    * - RX_CTRL bit 1 (retrain)
      - started a retrain
-     - the clk_sdram reset restarted the relock sequencer in state 1, and the repeat is taken as one retrain when the state allows it
+     - the clk_sdram reset restarted the relock sequencer in state 1, which trains the receiver again anyway. The repeat is taken only in states 0, 6 and 7, like any retrain
    * - REPLAY_HIGH_WATER, LANE_HIGH_WATER (a write clears)
      - cleared the high water
      - the reset cleared it as well, and the repeat clears it again
@@ -849,7 +849,7 @@ first, so the repeat is harmless.
      - the clk_core reset made the first copy active with index 0, and the repeat commits once more. The copies then hold what was written before the reset, so write a full set and commit it after a clk_core reset, as for any clk_core reset
    * - WEIGHTS
      - wrote a shadow weight (the weight memories are not reset)
-     - writes the same word again
+     - writes the same word into the shadow copy, which after the clk_core reset can be the other copy. Write a full set after a clk_core reset
    * - DELAY_RULES
      - took or refused the setting
      - the repeat gives the same decision

@@ -846,3 +846,61 @@ checks. The register comparisons of SLOTS_ABORTED, WEIGHT_STATUS and
 TRACE_TRIGGER_INDEX, the header after the abort and the occasion 1 of the
 aborted slot were not planted.
 
+
+Open items of the host port, trace and long runs
+------------------------------------------------
+
+The tests below close the trace, request and long-run items that release 1.0
+left open. Runs were made in Verilator on this branch while the core back end
+was being changed elsewhere, so the core RTL and model in them are those of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make tb-top-short TBTOP_JOBS=3``
+     - 26 passed, 0 failed in 9 minutes 20 seconds, the build 137 s. top_requests refuses 85 unaligned accesses and sees the arming write taken 2 times with status 00. top_trace_reset stops with TRACE_STATUS 0x20004 and the trigger at entry 3, the lock at entry 2. top_trace_skip finds the skip of slot index 1 at entry 6, in the entry of the next slot's first header word, and SLOTS_DAMAGED 1. top_trace_gap sees the first header words of slots 0 and 1 25,036 clk_core cycles apart and of slots 1 and 2 2,062 apart. top_clock_loss traces the loss at entry 3 after 2 SOF and 1 EOF, with 13 SOF in all
+   * - ``make tb-top-switch``
+     - passed in 336 s, 26 of 26 slots equal to the model. The progress line reads ``expected from the scenario: 0 slots dropped (26 stored, ring of 341), 0 aborted, 0 release errors``, and all three counters read 0
+   * - ``make tb-top-long-plant TBTOP_JOBS=2``
+     - 9 of 9 faults caught, 405 to 498 s per simulation. top_plant_ring_full: ``slots dropped: register 1018 reads 00000001, expected 00000000``, with SLOTS_STORED, SLOTS_PROCESSED and the slots replayed at 25 of 26. top_plant_release_error: ``release errors: register 1028 reads 00000001, expected 00000000`` and no other error. top_plant_abort: ``slots aborted: register 2024 reads 00000001, expected 00000000`` and SLOTS_PROCESSED 25
+   * - ``make tb-top-stream``, ``make tb-top-burst``
+     - not run with the counter checks
+   * - ``make tb-models``
+     - 16 passed, 0 failed, after host_top declared its command state before the access engine, which Icarus 13 needs to elaborate the host link bench
+   * - ``make host-ooc``, ``make host-depth``
+     - host_top 274.95 MHz against 133 MHz on seed 1, no clk_host endpoint above four LUT levels
+
+Checks seen to fail. The host port of commit 95ff4f7 (unaligned addresses passed
+on, no error bit for a busy trace) was built into the top bench and run on
+top_requests and top_trace_trigger. top_requests failed with 158 errors, among
+them ``unaligned read at 0001: errors 00 value 00000000, expected 02 and
+deaddead``, ``unaligned read at 1001 raised 1 register bus requests`` (72 such
+lines), and top_trace_trigger failed on every trace read while capture runs
+(``trace read at c000 while capture runs (armed): errors 00 value deaddead``,
+the 16-word burst and the read from 0xBFF8). Through ``+plant=`` each further
+check gave its own message: ``unaligned_reach`` (a request counted at 0x1005),
+``reset_once`` (the write under reset counted once), ``busy_status`` (status
+00 on a busy trace read), ``post_extra`` (one more entry than the trigger
+entry), ``loss_twice`` (event 18 twice), ``skip_start`` (an occasion start
+added), ``gap_lock`` (event 13 at the second slot) and ``gap_none`` (no gap
+found). Not planted: the 1 us bound of an unaligned access, the aligned words
+read back after the unaligned writes, the TRACE_CTRL and TRACE_STATUS reads
+after the write under reset, TRACE_TRIGGER_INDEX in the clock loss and skip
+tests, and events 9 and 19 in top_trace_reset.
+
+Findings. On its first run top_trace_skip put the 15-bin frame in the last
+slot. The bridge did not close that slot after the stream: BRIDGE_STATUS read
+0x40001 (one entry in use) with 2 slots stored, and the core never saw its
+header. A 15-bin frame in the middle is closed by the next SOF and stored with
+the damaged flag, which is what the test now uses. The cause of the open slot
+was not looked into. As the last slot, a frame with 15 bins in its SOF that
+carried 16 bins of samples gave 4 CRC errors (one per lane) and was not stored
+either, so the tool writes frames of the length that their SOF gives.
+
+top_trace_skip compares slot index 2, which follows the skipped slot, with the
+model's run of top_n16, in which it follows a normal slot. The comparison holds
+only while the floor is not averaged over two slots, because the core then uses
+the slot's own floor after a skipped slot.
