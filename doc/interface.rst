@@ -742,9 +742,7 @@ the core drops while CORE_CTRL bit 0 is clear also end the lock.
 A starvation between slots does not end the lock. The core waits for the next
 header pair with nothing to drop, so the first header pair after the stream
 resumes (after BRIDGE_CTRL bit 3 was cleared between slots, for example) starts
-its slot without event 9 and without event 13. Event 0 then follows a long
-gap, which the delta of its entry shows when few events are recorded in
-between.
+its slot without event 9 and without event 13.
 
 Event 19 cannot be recorded. It fires when the bridge sees clk_core enter reset,
 and the trace is in that reset, so it is not armed when the event arrives and

@@ -317,12 +317,9 @@
     return values.size() == 0 ? 0.0 : total / real'(values.size());
   endfunction
 
-  // Derive the counters that a clean long run must show from the scenario.
-  // No scenario stores more slots than the ring holds, so the ring is never
-  // full at an SOF even if nothing were released, and none is dropped. The
-  // runs reset no domain, so the bridge never restarts its replay in mid-slot
-  // (the only source of a header inside a slot) and every release names an
-  // entry that was sent to the core.
+  // Check the counters that the scenario fixes. With no more stored slots than
+  // ring entries no slot can be dropped, and with no domain reset no header
+  // comes inside a slot and no release names an entry that was not sent.
   task automatic check_counters();
     logic [31:0] value;
     int          expected_dropped;

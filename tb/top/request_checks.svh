@@ -141,3 +141,33 @@
     write_reg(TRACE_CTRL, 32'h4);
     expect_reg(TRACE_CTRL, 32'hffff_ffff, 32'h0, "trace stopped after the write under reset");
   endtask
+
+  // A trace memory read while clk_core is held in reset: the check read of
+  // TRACE_CTRL times out, the word fails with error bit 0, BUS_LAST_TIMEOUT
+  // holds the trace word's address, and the held check read is taken after the
+  // release.
+  task automatic trace_check_timeout();
+    logic [7:0]  errors;
+    logic [31:0] value;
+    realtime     start;
+
+    write_reg(RESET_CTRL, 32'h4);
+    start = $realtime;
+    u_usb.reg_read(TRACE_DATA + 16'h0010, value, errors);
+    $display("%0t tb_top: trace read with clk_core held ends after %0.2f us with errors %h", $realtime,
+             ($realtime - start) / 1000.0, errors);
+    if (has_plant("check_timeout"))
+      errors = 8'h10;
+    if (errors != 8'h01 || value != 32'hdeaddead || $realtime - start < 10240.0)
+      fail($sformatf("trace read with clk_core in reset: errors %h value %h after %0.0f ns, expected a timeout",
+                     errors, value, $realtime - start));
+    expect_reg(BUS_LAST_TIMEOUT, 32'h0000_ffff, 32'(TRACE_DATA + 16'h0010), "timeout of the check read");
+    expect_reg(BUS_STATUS, 32'h0004_0000, 32'h0004_0000, "clk_core busy with the held check read");
+    write_reg(RESET_CTRL, 32'h0);
+    poll_reg(BUS_STATUS, 32'h000f_0000, 32'd0, 100.0, "held check read taken after the release");
+    u_usb.reg_read(TRACE_DATA + 16'h0010, value, errors);
+    if (errors != 8'h00)
+      fail($sformatf("trace read after the release: errors %h", errors));
+    else
+      $display("%0t tb_top: trace read after the release reads %h", $realtime, value);
+  endtask

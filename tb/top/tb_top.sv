@@ -855,6 +855,7 @@ module tb_top;
     if (test == TEST_REQUESTS) begin
       unaligned_checks();
       write_under_reset();
+      trace_check_timeout();
     end
 
     // counters against the records
