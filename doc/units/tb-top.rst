@@ -34,7 +34,7 @@ Make targets
      - about 40 seconds
    * - ``make tb-top-short``
      - top-level suite on short slots, Verilator (``TBTOP_ICARUS=1`` adds an Icarus run of every test, ``TBTOP_ICARUS=1 TBTOP_ONLY=_icarus`` runs only those)
-     - about 5 minutes with ``TBTOP_JOBS=6``, Icarus 16 to 60 minutes per test on an idle machine, with a wall-clock limit of 3 hours per test
+     - about 9 minutes with ``TBTOP_JOBS=3``, Icarus 16 to 60 minutes per test on an idle machine, with a wall-clock limit of 3 hours per test
    * - ``make tb-top-full``
      - top-level run of one full-size slot, outside CI
      - see the run record
@@ -866,8 +866,10 @@ release 1.0.
      - passed in 336 s, 26 of 26 slots equal to the model. The progress line reads ``expected from the scenario: 0 slots dropped (26 stored, ring of 341), 0 aborted, 0 release errors``, and all three counters read 0
    * - ``make tb-top-long-plant TBTOP_JOBS=2``
      - 9 of 9 faults caught, 405 to 498 s per simulation. top_plant_ring_full: ``slots dropped: register 1018 reads 00000001, expected 00000000``, with SLOTS_STORED, SLOTS_PROCESSED and the slots replayed at 25 of 26. top_plant_release_error: ``release errors: register 1028 reads 00000001, expected 00000000`` and no other error. top_plant_abort: ``slots aborted: register 2024 reads 00000001, expected 00000000`` and SLOTS_PROCESSED 25
-   * - ``make tb-top-stream``, ``make tb-top-burst``
-     - not run with the counter checks
+   * - ``make tb-top-stream``
+     - both runs passed (451 and 457 s of simulation, 21 ms simulated each), 20 of 20 slots equal to the model, and both print ``expected from the scenario: 0 slots dropped (20 stored, ring of 341), 0 aborted, 0 release errors`` with all three counters at 0
+   * - ``make tb-top-burst``
+     - see below
    * - ``make tb-models``
      - 16 passed, 0 failed, after host_top declared its command state before the access engine, which Icarus 13 needs to elaborate the host link bench
    * - ``make host-ooc``, ``make host-depth``
