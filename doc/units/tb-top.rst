@@ -331,7 +331,7 @@ records received, requires no receiver or USB error, and the suite runs
      - as top_reset_core, with the trace armed after the release and before replay enable: events 0, 5, 9, 13, 14, 15 and 19 recorded, event 15 the trigger, TRACE_POST 0. The capture stops at the trigger entry although recorded events go on (TRACE_STATUS triggered, next index one past TRACE_TRIGGER_INDEX at the end of the run), the trigger entry is the start of a replayed occasion 0, event 13 once after the second header word, events 9 and 19 never
      - the replayed flag in the trace
    * - top_trace_skip
-     - top_skip_n16 (top_n16 with 15 bins in the SOF of slot index 1, by ``tb/top/skip_lanes.py``)
+     - top_skip_n16 (top_n16 with a 15-bin frame as slot index 2 and a fourth frame after the burst whose SOF closes it, by ``tb/top/skip_lanes.py``)
      - event 8 exactly once at TRACE_TRIGGER_INDEX, after the skipped slot's header pair and no later than the next header word, no occasion start in between, two header words and a SLOT record for every slot, occasion starts for the other slots only, and the skipped slot's SLOT record written after the skip. check_reports.py requires the damaged flag
      - a bin count above 251
    * - top_trace_gap
@@ -684,10 +684,13 @@ specification.
   entries.
 * Arming starts the write index at 0, as TRACE_START reads 0 until the ring
   wraps.
-* The skipped slot of top_trace_skip sits in the middle of the case. A frame
-  with a bin count below 16 is closed by the bridge only at the next SOF, so
-  as the last slot of a case it is never stored (seen on the first run, with
-  BRIDGE_STATUS 0x40001 and two slots stored after the stream).
+* A frame with a bin count below 16 is closed by the bridge only at the next
+  SOF, so as the last frame of a stream it is never stored (seen on the first
+  run of top_trace_skip, with BRIDGE_STATUS 0x40001 and two slots stored after
+  the stream). top_trace_skip therefore sends a fourth frame after the 3-slot
+  burst. Its SOF closes the skipped slot, and the bridge does not store it, so
+  no stored slot follows the skipped one and the comparison of the other
+  slots does not depend on the floor of the slot before.
 * The interface document does not say which word of a record marks it as
   written or accepted. The timestamp check therefore accepts gaps that match
   either the first words or the last words, for every record of the run.
@@ -861,7 +864,7 @@ release 1.0.
    * - Run
      - Result
    * - ``make tb-top-short TBTOP_JOBS=3``
-     - 26 passed, 0 failed in 9 minutes 20 seconds, the build 137 s. top_requests refuses 85 unaligned accesses and sees the arming write taken 2 times with status 00. top_trace_reset stops with TRACE_STATUS 0x20004 and the trigger at entry 3, the lock at entry 2. top_trace_skip finds the skip of slot index 1 at entry 6, in the entry of the next slot's first header word, and SLOTS_DAMAGED 1. top_trace_gap sees the first header words of slots 0 and 1 25,036 clk_core cycles apart and of slots 1 and 2 2,062 apart. top_clock_loss traces the loss at entry 3 after 2 SOF and 1 EOF, with 13 SOF in all
+     - 26 passed, 0 failed in 9 minutes 20 seconds, the build 137 s. top_requests refuses 85 unaligned accesses and sees the arming write taken 2 times with status 00. top_trace_reset stops with TRACE_STATUS 0x20004 and the trigger at entry 3, the lock at entry 2. top_trace_skip (skipped slot in the middle, as first committed) finds the skip of slot index 1 at entry 6, in the entry of the next slot's first header word, and SLOTS_DAMAGED 1. top_trace_gap sees the first header words of slots 0 and 1 25,036 clk_core cycles apart and of slots 1 and 2 2,062 apart. top_clock_loss traces the loss at entry 3 after 2 SOF and 1 EOF, with 13 SOF in all
    * - ``make tb-top-switch``
      - passed in 336 s, 26 of 26 slots equal to the model. The progress line reads ``expected from the scenario: 0 slots dropped (26 stored, ring of 341), 0 aborted, 0 release errors``, and all three counters read 0
    * - ``make tb-top-long-plant TBTOP_JOBS=2``
@@ -897,12 +900,13 @@ Findings. On its first run top_trace_skip put the 15-bin frame in the last
 slot. The bridge did not close that slot after the stream: BRIDGE_STATUS read
 0x40001 (one entry in use) with 2 slots stored, and the core never saw its
 header. A 15-bin frame in the middle is closed by the next SOF and stored with
-the damaged flag, which is what the test now uses. The cause of the open slot
-was not looked into. As the last slot, a frame with 15 bins in its SOF that
+the damaged flag. The cause of the open slot was not looked into. As the last slot, a frame with 15 bins in its SOF that
 carried 16 bins of samples gave 4 CRC errors (one per lane) and was not stored
 either, so the tool writes frames of the length that their SOF gives.
 
-top_trace_skip compares slot index 2, which follows the skipped slot, with the
-model's run of top_n16, in which it follows a normal slot. The comparison holds
-only while the floor is not averaged over two slots, because the core then uses
-the slot's own floor after a skipped slot.
+With the skipped slot in the middle, the slot after it was compared with the
+model's run of top_n16, in which it follows a normal slot. That holds only while
+the floor is not averaged over two slots, so the test now skips the last stored
+slot. In the suite it then passed in 17.7 s with the skip of slot index 2 at
+entry 11, SLOTS_DAMAGED 1, SLOTS_PROCESSED 3 and check_reports.py matching
+2 slots with 1 extra damaged flag, and ``skip_start`` still failed it.

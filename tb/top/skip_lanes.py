@@ -55,6 +55,8 @@ def main():
     parser.add_argument("--bins", type=int, default=15, help="bin count written into its SOF")
     parser.add_argument("--data-bins", type=int, help="bins of samples that the frame carries (default --bins)")
     parser.add_argument("--blocks-per-slot", type=int, required=True)
+    parser.add_argument("--closing-frame", action="store_true",
+                        help="send one more frame, numbered after the last, whose SOF closes the slot before it")
     args = parser.parse_args()
 
     if 16 <= args.bins <= 251:
@@ -80,8 +82,15 @@ def main():
         data = (words * (wanted // len(words) + 1))[:wanted]
         plain = [fr.lane_frame(frame["slot"], frame["bins"], frame["words"]) for frame in frames]
         plain[args.slot_index] = fr.lane_frame(target["slot"], args.bins, data)
+
+        # A frame with fewer than 16 bins is closed by the next SOF only.
+        extra = 0
+        if args.closing_frame:
+            last = frames[-1]
+            plain.append(fr.lane_frame((last["slot"] + 1) % 4096, last["bins"], last["words"]))
+            extra = args.blocks_per_slot
         rebuilt = fr.lane_stream(plain, lead, args.blocks_per_slot, fr.Scrambler())
-        if len(rebuilt) != len(blocks):
+        if len(rebuilt) != len(blocks) + extra:
             raise SystemExit("skip_lanes: lane %d has %d blocks, %d before" % (lane, len(rebuilt), len(blocks)))
         if not frame_ok(rebuilt, lead + (args.slot_index % len(frames)) * args.blocks_per_slot, args.bins, wanted):
             raise SystemExit("skip_lanes: lane %d frame %d not rebuilt" % (lane, args.slot_index))
