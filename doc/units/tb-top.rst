@@ -863,8 +863,8 @@ release 1.0.
 
    * - Run
      - Result
-   * - ``make tb-top-short TBTOP_JOBS=3``
-     - 26 passed, 0 failed in 9 minutes 20 seconds, the build 137 s. top_requests refuses 85 unaligned accesses and sees the arming write taken 2 times with status 00. top_trace_reset stops with TRACE_STATUS 0x20004 and the trigger at entry 3, the lock at entry 2. top_trace_skip (skipped slot in the middle, as first committed) finds the skip of slot index 1 at entry 6, in the entry of the next slot's first header word, and SLOTS_DAMAGED 1. top_trace_gap sees the first header words of slots 0 and 1 25,036 clk_core cycles apart and of slots 1 and 2 2,062 apart. top_clock_loss traces the loss at entry 3 after 2 SOF and 1 EOF, with 13 SOF in all
+   * - ``make tb-top-short TBTOP_JOBS=3``, and ``TBTOP_JOBS=2`` after the check-read timeout was added to top_requests
+     - 26 passed, 0 failed in 9 minutes 20 seconds, the build 137 s, and again 26 of 26 in 14 minutes with two jobs beside the burst run. top_requests refuses 85 unaligned accesses and sees the arming write taken 2 times with status 00. top_trace_reset stops with TRACE_STATUS 0x20004 and the trigger at entry 3, the lock at entry 2. top_trace_skip (skipped slot in the middle, as first committed) finds the skip of slot index 1 at entry 6, in the entry of the next slot's first header word, and SLOTS_DAMAGED 1. top_trace_gap sees the first header words of slots 0 and 1 25,036 clk_core cycles apart and of slots 1 and 2 2,062 apart. top_clock_loss traces the loss at entry 3 after 2 SOF and 1 EOF, with 13 SOF in all
    * - ``make tb-top-switch``
      - passed in 336 s, 26 of 26 slots equal to the model. The progress line reads ``expected from the scenario: 0 slots dropped (26 stored, ring of 341), 0 aborted, 0 release errors``, and all three counters read 0
    * - ``make tb-top-long-plant TBTOP_JOBS=2``
