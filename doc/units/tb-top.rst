@@ -890,11 +890,19 @@ check gave its own message: ``unaligned_reach`` (a request counted at 0x1005),
 ``reset_once`` (the write under reset counted once), ``busy_status`` (status
 00 on a busy trace read), ``post_extra`` (one more entry than the trigger
 entry), ``loss_twice`` (event 18 twice), ``skip_start`` (an occasion start
-added), ``gap_lock`` (event 13 at the second slot) and ``gap_none`` (no gap
-found). Not planted: the 1 us bound of an unaligned access, the aligned words
-read back after the unaligned writes, the TRACE_CTRL and TRACE_STATUS reads
-after the write under reset, TRACE_TRIGGER_INDEX in the clock loss and skip
-tests, and events 9 and 19 in top_trace_reset.
+added), ``gap_lock`` (event 13 at the second slot), ``gap_none`` (no gap
+found) and ``check_timeout`` (status 10 for the read with clk_core held). A second round gave each of these its own message as well:
+``unaligned_slow`` (the 1 us bound), ``unaligned_alias`` (THRESHOLD read back
+changed), ``reset_state`` (a stop written before TRACE_CTRL and TRACE_STATUS
+are read after the write under reset), ``reset_lock`` and
+``reset_core_event`` (event 13 removed and event 19 added in top_trace_reset),
+``loss_early`` (the loss moved to entry 0, which fails TRACE_TRIGGER_INDEX and
+the frame check), ``gap_abort`` (event 9 added), and ``+skip_index=1`` on the
+committed skip case (the skip position). Not planted: the check read's
+BUS_LAST_TIMEOUT and BUS_STATUS reads, the 4-word unaligned read, the
+TRACE_TRIGGER_INDEX of top_trace_skip, the SOF after the relock in
+top_clock_loss, and the stop of a long run whose scenario stores more slots
+than the ring holds, which no scenario reaches.
 
 Findings. On its first run top_trace_skip put the 15-bin frame in the last
 slot. The bridge did not close that slot after the stream: BRIDGE_STATUS read

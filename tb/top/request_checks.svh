@@ -38,6 +38,8 @@
       u_usb.reg_read(address, value, errors);
     if (has_plant("unaligned_reach") && address == 16'h1005)
       requests_raised[0]++;
+    if (has_plant("unaligned_slow") && address == 16'h2002)
+      start = start - 2000.0;
     if (errors != 8'h02 || value != 32'hdeaddead)
       fail($sformatf("unaligned %s at %h: errors %h value %h, expected 02 and deaddead", kind, address,
                      errors, value));
@@ -80,6 +82,8 @@
     // None of the writes took effect.
     foreach (bases[i]) begin
       read_reg(bases[i], after);
+      if (has_plant("unaligned_alias") && bases[i] == 16'h200c)
+        after = after + 32'd1;
       if (after != saved[i])
         fail($sformatf("register %h reads %h after unaligned writes, %h before", bases[i], after, saved[i]));
     end
@@ -134,6 +138,8 @@
     if (trace_ctrl_writes != 2)
       fail($sformatf("write under a clk_core reset taken %0d times, expected once before and once after the reset",
                      trace_ctrl_writes));
+    if (has_plant("reset_state"))
+      write_reg(TRACE_CTRL, 32'h4);
     expect_reg(TRACE_CTRL, 32'hffff_ffff, 32'h1, "capture armed by the write taken again after the reset");
     read_reg(TRACE_STATUS, value);
     if (value[31:13] != 19'h0008)

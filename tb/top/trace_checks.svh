@@ -1184,6 +1184,11 @@
     if (entries == 0)
       return;
     read_trace(entries);
+    if (has_plant("reset_lock"))
+      for (int i = 0; i < entries; i++)
+        trace_entries[i][EV_LOCKED] = 1'b0;
+    if (has_plant("reset_core_event"))
+      trace_entries[0][EV_CORE_RESET] = 1'b1;
     expect_recorded_only(RESET_RECORDED, -1);
     check_deltas();
 
@@ -1224,6 +1229,11 @@
     trace_stop_and_read("clock loss run");
     if (has_plant("loss_twice"))
       trace_entries[trace_count - 1][EV_CLOCK_LOST] = 1'b1;
+    if (has_plant("loss_early")) begin
+      for (int i = 0; i < trace_count; i++)
+        trace_entries[i][EV_CLOCK_LOST] = 1'b0;
+      trace_entries[0][EV_CLOCK_LOST] = 1'b1;
+    end
     expect_recorded_only(LOSS_RECORDED, -1);
     check_deltas();
     expect_event_count(EV_CLOCK_LOST, 1, "radio clock lost");
@@ -1332,6 +1342,8 @@
     trace_stop_and_read("replay gap between slots");
     if (has_plant("gap_lock"))
       trace_entries[entry_of(EV_HEADER_TAKEN, 3)][EV_LOCKED] = 1'b1;
+    if (has_plant("gap_abort"))
+      trace_entries[entry_of(EV_HEADER_TAKEN, 2)][EV_ABORTED] = 1'b1;
     expect_recorded_only(GAP_RECORDED, -1);
     check_deltas();
 
