@@ -891,7 +891,8 @@ check gave its own message: ``unaligned_reach`` (a request counted at 0x1005),
 00 on a busy trace read), ``post_extra`` (one more entry than the trigger
 entry), ``loss_twice`` (event 18 twice), ``skip_start`` (an occasion start
 added), ``gap_lock`` (event 13 at the second slot), ``gap_none`` (no gap
-found) and ``check_timeout`` (status 10 for the read with clk_core held). A second round gave each of these its own message as well:
+found) and ``check_timeout`` (status 10 for the read with clk_core held).
+In a second round these plants gave their own messages too:
 ``unaligned_slow`` (the 1 us bound), ``unaligned_alias`` (THRESHOLD read back
 changed), ``reset_state`` (a stop written before TRACE_CTRL and TRACE_STATUS
 are read after the write under reset), ``reset_lock`` and
