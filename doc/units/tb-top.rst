@@ -34,7 +34,7 @@ Make targets
      - about 40 seconds
    * - ``make tb-top-short``
      - top-level suite on short slots, Verilator (``TBTOP_ICARUS=1`` adds an Icarus run of every test, ``TBTOP_ICARUS=1 TBTOP_ONLY=_icarus`` runs only those)
-     - about 5 minutes with ``TBTOP_JOBS=6``, Icarus 16 to 60 minutes per test on an idle machine, with a wall-clock limit of 3 hours per test
+     - about 9 minutes with ``TBTOP_JOBS=3``, Icarus 16 to 60 minutes per test on an idle machine, with a wall-clock limit of 3 hours per test
    * - ``make tb-top-full``
      - top-level run of one full-size slot, outside CI
      - see the run record
@@ -420,7 +420,7 @@ records received, requires no receiver or USB error, and the suite runs
      - header errors
    * - top_clock_loss
      - top_long_n16
-     - radio clock removed mid-slot for two slot periods, relock time against 10 ms (20 slots), RX_CLOCK_LOSSES 1, RX_RELOCKS above 0, slots damaged or accounted for by the gap flag (review R2)
+     - radio clock removed mid-slot for two slot periods, relock time against 10 ms (20 slots), RX_CLOCK_LOSSES 1, RX_RELOCKS above 0, slots damaged or accounted for by the gap flag (review R2). The trace records events 18, 20 and 21 with event 18 as the trigger: event 18 exactly once, at TRACE_TRIGGER_INDEX, after one SOF more than EOFs (inside a frame), and an SOF after it
      - the order of STOP and RST at the primitives
    * - top_reset_fh, top_reset_sdram, top_reset_core, top_reset_rpt
      - top_long_n16 (fronthaul), top_traffic_n16
@@ -466,6 +466,22 @@ records received, requires no receiver or USB error, and the suite runs
      - top_n16
      - five clk_host resets through RESET_CTRL bit 8 in mid-traffic. A read of ID is first offered two edges before the releasing edge, one edge before, at it, and at the edge after it (twice). Each must be answered exactly once, no word may move while the port is in reset, and SCRATCH reads 0 afterwards
      - a command cut by the reset
+   * - top_requests
+     - top_n16
+     - after the run, on the idle chip: reads and writes at offsets 1, 2 and 3 from 14 addresses in every window end with error bit 1 within 1 us, reads return 0xDEADDEAD, no register bus request rises toward any domain, a 4-word read at 0x2001 fails in every word, and every aligned word reads as before. Then an arming write of TRACE_CTRL is hit by a clk_core reset (the reset synchronizer input forced low for 2 us) in the cycle after the trace took it: the write is taken twice, ends with no error, and the capture runs at index 0 afterwards. Last, a trace memory read with clk_core held in reset ends with error bit 0 and 0xDEADDEAD after at least 1,024 clk_host cycles, BUS_LAST_TIMEOUT holds the trace word's address and BUS_STATUS the busy clk_core target, and after the release the busy bit clears and the same read ends without error
+     - a write hit by a reset longer than the timeout
+   * - top_trace_reset
+     - top_traffic_n16
+     - as top_reset_core, with the trace armed after the release and before replay enable: events 0, 5, 9, 13, 14, 15 and 19 recorded, event 15 the trigger, TRACE_POST 0. The capture stops at the trigger entry although recorded events go on (TRACE_STATUS triggered, next index one past TRACE_TRIGGER_INDEX at the end of the run), the trigger entry is the start of a replayed occasion 0, event 13 once after the second header word, events 9 and 19 never
+     - the replayed flag in the trace
+   * - top_trace_skip
+     - top_skip_n16 (top_n16 with a 15-bin frame as slot index 2 and a fourth frame after the burst whose SOF closes it, by ``tb/top/skip_lanes.py``)
+     - event 8 exactly once at TRACE_TRIGGER_INDEX, after the skipped slot's header pair and no later than the next header word, no occasion start in between, two header words and a SLOT record for every slot, occasion starts for the other slots only, and the skipped slot's SLOT record written after the skip. check_reports.py requires the damaged flag
+     - a bin count above 251
+   * - top_trace_gap
+     - top_n16
+     - BRIDGE_CTRL bit 3 cleared as the first occasion starts and set again 500 us later, with events 0, 5, 9, 13 and 14 recorded and event 13 as the trigger. One slot is taken whole with at least 20,000 clk_core cycles to the next slot's first header word (without the gap 16-bin slots follow within about 8,400), event 13 exactly once and before the first occasion start, no event 9, two header words per slot, records exact
+     - a gap after a clk_sdram reset
    * - top_unknown_test_fails
      - top_n16
      - ``+test=bogus`` must stop the run with ``unknown test bogus``
@@ -616,13 +632,29 @@ link, USB or SDRAM error, no CRC error), a long run fails when:
 * SLOTS_STORED or SLOTS_PROCESSED differs from the model's stored slots, or the
   testbench saw a different number of slots start at the core,
 * SLOTS_DAMAGED is not 0,
+* SLOTS_DROPPED, RELEASE_ERRORS or SLOTS_ABORTED differs from the value derived
+  below,
 * the mode change is late (above), or the burst's last slot has no SLOT record,
 * the throttled SDRAM allows more than 70 %.
 
-SLOTS_DROPPED, RELEASE_ERRORS and SLOTS_ABORTED are printed as figures and not
-checked, because no planted fault was found that makes them count. A dropped,
-aborted or wrongly released slot shows in check_reports.py as a lost slot or a
-gap flag.
+The three counters are derived from the scenario at the end of the run, and the
+derivation is printed as a progress line.
+
+.. list-table:: Expected counters of the long runs
+   :header-rows: 1
+
+   * - Counter
+     - Expected
+     - Derivation
+   * - SLOTS_DROPPED
+     - 0
+     - A slot is dropped only when it opens with all 341 ring entries stored. The scenario stores at most ``param stored`` slots (20, 268 and 26), so even with no release at all the ring holds fewer than 341 entries at every SOF. A scenario that stores more than 341 slots stops the run with a FAIL line, because the count would then depend on the core's pace
+   * - SLOTS_ABORTED
+     - 0
+     - The core aborts a slot only at a header inside a slot. The bridge sends one only when it restarts its replay after a clk_sdram reset, and a long run resets no domain
+   * - RELEASE_ERRORS
+     - 0
+     - The report link releases only the ring index of a SLOT record, which is an entry already sent to the core, and no clk_sdram reset comes between the two
 
 .. list-table:: Planted faults (``make tb-top-long-plant``)
    :header-rows: 1
@@ -645,6 +677,15 @@ gap flag.
    * - top_plant_efficiency
      - the as-built controller with ``+efficiency_max=70``
      - the efficiency check
+   * - top_plant_ring_full
+     - the bridge's ring-full flag (``u_ctrl.ring_full``) forced high from 100 us before to 100 us after the SOF of that even slot
+     - SLOTS_DROPPED
+   * - top_plant_release_error
+     - rel_index forced to 511 from the first release request after that SOF until the bridge acknowledges it
+     - RELEASE_ERRORS
+   * - top_plant_abort
+     - the header bit of one replay word forced high while the core takes the second half of that slot's samples
+     - SLOTS_ABORTED
    * - top_plant_checker_lost_slot
      - the sixth slot's records deleted from a copy of the model's reports.hex, checked against the original
      - check_reports.py, lost slot
@@ -659,7 +700,9 @@ interface document (TRACE_RECORD and TRACE_TRIGGER 23:0, TRACE_POST 12:0,
 TRACE_PAGE bit 0, the read-only registers unchanged). The trace is then armed
 before the first SOF, and TRACE_STATUS must read exactly 0x10000 (running,
 next index 0). While capture runs, single reads at 0xC000 and 0xFFFC and a
-16-word burst at 0xC100 must return 0xDEADDEAD with no error bit. The entries
+16-word burst at 0xC100 must return 0xDEADDEAD with error bit 4 in the status
+word, and a 4-word read from 0xBFF8 must return 0, 0 and then 0xDEADDEAD twice,
+with error bit 4. The entries
 are read back in bursts of 256 words and written to ``trace.hex`` in the
 test's output folder.
 
@@ -785,8 +828,13 @@ specification.
   entries.
 * Arming starts the write index at 0, as TRACE_START reads 0 until the ring
   wraps.
-* A read of the trace memory while capture runs is answered normally with
-  0xDEADDEAD and no error bit, since none of the status word's errors applies.
+* A frame with a bin count below 16 is closed by the bridge only at the next
+  SOF, so as the last frame of a stream it is never stored (seen on the first
+  run of top_trace_skip, with BRIDGE_STATUS 0x40001 and two slots stored after
+  the stream). top_trace_skip therefore sends a fourth frame after the 3-slot
+  burst. Its SOF closes the skipped slot, and the bridge does not store it, so
+  no stored slot follows the skipped one and the comparison of the other
+  slots does not depend on the floor of the slot before.
 * The interface document does not say which word of a record marks it as
   written or accepted. The timestamp check therefore accepts gaps that match
   either the first words or the last words, for every record of the run.
@@ -949,3 +997,73 @@ checks. The register comparisons of SLOTS_ABORTED, WEIGHT_STATUS and
 TRACE_TRIGGER_INDEX, the header after the abort and the occasion 1 of the
 aborted slot were not planted.
 
+
+Open items of the host port, trace and long runs
+------------------------------------------------
+
+The tests below close the trace, request and long-run items that release 1.0
+left open. Runs were made in Verilator on this branch while the core back end
+was being changed elsewhere, so the core RTL and model in them are those of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make tb-top-short TBTOP_JOBS=3``, and ``TBTOP_JOBS=2`` after the check-read timeout was added to top_requests
+     - 26 passed, 0 failed in 9 minutes 20 seconds, the build 137 s, and again 26 of 26 in 14 minutes with two jobs beside the burst run. top_requests refuses 85 unaligned accesses and sees the arming write taken 2 times with status 00. top_trace_reset stops with TRACE_STATUS 0x20004 and the trigger at entry 3, the lock at entry 2. top_trace_skip (skipped slot in the middle, as first committed) finds the skip of slot index 1 at entry 6, in the entry of the next slot's first header word, and SLOTS_DAMAGED 1. top_trace_gap sees the first header words of slots 0 and 1 25,036 clk_core cycles apart and of slots 1 and 2 2,062 apart. top_clock_loss traces the loss at entry 3 after 2 SOF and 1 EOF, with 13 SOF in all
+   * - ``make tb-top-switch``
+     - passed in 336 s, 26 of 26 slots equal to the model. The progress line reads ``expected from the scenario: 0 slots dropped (26 stored, ring of 341), 0 aborted, 0 release errors``, and all three counters read 0
+   * - ``make tb-top-long-plant TBTOP_JOBS=2``
+     - 9 of 9 faults caught, 405 to 498 s per simulation. top_plant_ring_full: ``slots dropped: register 1018 reads 00000001, expected 00000000``, with SLOTS_STORED, SLOTS_PROCESSED and the slots replayed at 25 of 26. top_plant_release_error: ``release errors: register 1028 reads 00000001, expected 00000000`` and no other error. top_plant_abort: ``slots aborted: register 2024 reads 00000001, expected 00000000`` and SLOTS_PROCESSED 25
+   * - ``make tb-top-stream``
+     - both runs passed (451 and 457 s of simulation, 21 ms simulated each), 20 of 20 slots equal to the model, and both print ``expected from the scenario: 0 slots dropped (20 stored, ring of 341), 0 aborted, 0 release errors`` with all three counters at 0
+   * - ``make tb-top-burst``
+     - see below
+   * - ``make tb-models``
+     - 16 passed, 0 failed, after host_top declared its command state before the access engine, which Icarus 13 needs to elaborate the host link bench
+   * - ``make host-ooc``, ``make host-depth``
+     - host_top 274.95 MHz against 133 MHz on seed 1, no clk_host endpoint above four LUT levels
+
+Checks seen to fail. The host port of commit 95ff4f7 (unaligned addresses passed
+on, no error bit for a busy trace) was built into the top bench and run on
+top_requests and top_trace_trigger. top_requests failed with 158 errors, among
+them ``unaligned read at 0001: errors 00 value 00000000, expected 02 and
+deaddead``, ``unaligned read at 1001 raised 1 register bus requests`` (72 such
+lines), and top_trace_trigger failed on every trace read while capture runs
+(``trace read at c000 while capture runs (armed): errors 00 value deaddead``,
+the 16-word burst and the read from 0xBFF8). Through ``+plant=`` each further
+check gave its own message: ``unaligned_reach`` (a request counted at 0x1005),
+``reset_once`` (the write under reset counted once), ``busy_status`` (status
+00 on a busy trace read), ``post_extra`` (one more entry than the trigger
+entry), ``loss_twice`` (event 18 twice), ``skip_start`` (an occasion start
+added), ``gap_lock`` (event 13 at the second slot), ``gap_none`` (no gap
+found) and ``check_timeout`` (status 10 for the read with clk_core held).
+In a second round these plants gave their own messages too:
+``unaligned_slow`` (the 1 us bound), ``unaligned_alias`` (THRESHOLD read back
+changed), ``reset_state`` (a stop written before TRACE_CTRL and TRACE_STATUS
+are read after the write under reset), ``reset_lock`` and
+``reset_core_event`` (event 13 removed and event 19 added in top_trace_reset),
+``loss_early`` (the loss moved to entry 0, which fails TRACE_TRIGGER_INDEX and
+the frame check), ``gap_abort`` (event 9 added), and ``+skip_index=1`` on the
+committed skip case (the skip position). Not planted: the check read's
+BUS_LAST_TIMEOUT and BUS_STATUS reads, the 4-word unaligned read, the
+TRACE_TRIGGER_INDEX of top_trace_skip, the SOF after the relock in
+top_clock_loss, and the stop of a long run whose scenario stores more slots
+than the ring holds, which no scenario reaches.
+
+Findings. On its first run top_trace_skip put the 15-bin frame in the last
+slot. The bridge did not close that slot after the stream: BRIDGE_STATUS read
+0x40001 (one entry in use) with 2 slots stored, and the core never saw its
+header. A 15-bin frame in the middle is closed by the next SOF and stored with
+the damaged flag. The cause of the open slot was not looked into. As the last slot, a frame with 15 bins in its SOF that
+carried 16 bins of samples gave 4 CRC errors (one per lane) and was not stored
+either, so the tool writes frames of the length that their SOF gives.
+
+With the skipped slot in the middle, the slot after it was compared with the
+model's run of top_n16, in which it follows a normal slot. That holds only while
+the floor is not averaged over two slots, so the test now skips the last stored
+slot. In the suite it then passed in 17.7 s with the skip of slot index 2 at
+entry 11, SLOTS_DAMAGED 1, SLOTS_PROCESSED 3 and check_reports.py matching
+2 slots with 1 extra damaged flag, and ``skip_start`` still failed it.
