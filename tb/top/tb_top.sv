@@ -103,7 +103,7 @@ module tb_top;
     TEST_RESET_FH, TEST_RESET_SDRAM, TEST_RESET_CORE, TEST_RESET_RPT, TEST_RESET_HOST,
     TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER,
     TEST_TRACE_SWITCH, TEST_TRACE_STARVED, TEST_TRACE_WRAP, TEST_USB_POWER_UP, TEST_USB_HOST_RESET,
-    TEST_LONG
+    TEST_LONG, TEST_CORE_REGISTERS, TEST_CORE_RESET_PLAN
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -130,6 +130,8 @@ module tb_top;
     if (name == "usb_power_up") return TEST_USB_POWER_UP;
     if (name == "usb_host_reset") return TEST_USB_HOST_RESET;
     if (name == "long") return TEST_LONG;
+    if (name == "core_registers") return TEST_CORE_REGISTERS;
+    if (name == "core_reset_plan") return TEST_CORE_RESET_PLAN;
     return TEST_UNKNOWN;
   endfunction
 
@@ -636,6 +638,7 @@ module tb_top;
 
   `include "usb_checks.svh"
   `include "trace_checks.svh"
+  `include "change_checks.svh"
 
   // main sequence
   initial begin
@@ -707,7 +710,7 @@ module tb_top;
     poll_reg(BRIDGE_STATUS, 32'h40000, 32'h40000, 500.0, "SDRAM initialised");
 
     $display("%0t tb_top: configuring the core", $realtime);
-    if (test == TEST_NORMAL)
+    if (test == TEST_NORMAL || test == TEST_CORE_RESET_PLAN)
       open_probes();
     if (test == TEST_TRACE_SWITCH)
       trace_switch_setup();
@@ -779,6 +782,8 @@ module tb_top;
       TEST_USB_HOST_RESET: usb_host_resets();
       TEST_TRACE_TRIGGER: trace_trigger_capture();
       TEST_LONG: long_traffic();
+      TEST_CORE_REGISTERS: ;
+      TEST_CORE_RESET_PLAN: core_reset_plan_traffic();
       TEST_STALLS: begin
         wait_occasions(3);
         $display("%0t tb_top: report link disabled", $realtime);
@@ -830,6 +835,8 @@ module tb_top;
       trace_wrap_check();
     if (test == TEST_LONG)
       long_end();
+    if (test == TEST_CORE_REGISTERS)
+      core_register_checks();
 
     // counters against the records
     read_reg(SLOTS_PROCESSED, value);
