@@ -784,7 +784,7 @@ Requests that meet
    * - clk_host reset and commands
      - commands taken before the reset are lost; send the next command after the reset ends. The write that requests the reset gets its status word first. A held access is abandoned by the port, and a write it carried may or may not take effect
    * - clk_core reset and replay
-     - the core registers reset to 0, including CORE_CTRL, and the weight memories keep their contents. To lose no slot, clear BRIDGE_CTRL bit 3 (replay), reset the core, write ZC_OCC0/1, THRESHOLD, SIDELOBE_RATIO and a full weight set with its commit, enable the core, then set bit 3 again. Once the release line has been quiet for 1,024 clk_sdram cycles the bridge replays every unreleased slot from the oldest, and the slots whose header had gone out before the reset carry the replayed flag
+     - the core registers take the reset values of the register map, so CORE_CTRL is 0, and the weight memories keep their contents. To lose no slot, clear BRIDGE_CTRL bit 3 (replay), reset the core, write ZC_OCC0/1, THRESHOLD, SIDELOBE_RATIO, SECOND_RATIO, DELAY_RULES, FLOOR_CTRL and a full weight set with its commit, enable the core, then set bit 3 again. Once the release line has been quiet for 1,024 clk_sdram cycles the bridge replays every unreleased slot from the oldest, and the slots whose header had gone out before the reset carry the replayed flag
    * - clk_rpt reset and records
      - the records in the report FIFO are lost and the core holds its record output until the FIFO leaves reset; the next SLOT record sent releases every slot up to it
    * - access in the first cycle after a domain's reset ends
