@@ -119,8 +119,8 @@ def check_changes(claim, users, variant_users, what):
 def check_second(claim, candidates, users):
     slot, occasion, beam = claim["slot"], claim["occasion"], claim["beam"]
     ranks = [c for c in candidates if (c["slot"], c["occ"], c["beam"]) == (slot, occasion, beam)]
-    if not any(c["rank"] == 1 for c in ranks):
-        return "slot %d occasion %d beam %d has no rank 1 candidate in cand.hex" % (slot, occasion, beam)
+    if not any(c["rank"] == 1 and c["report"] == 1 for c in ranks):
+        return "slot %d occasion %d beam %d has no rank 1 candidate to report in cand.hex" % (slot, occasion, beam)
     reported = [key for key in users.get(slot, []) if key[:3] == (occasion, beam, 1)]
     if not reported:
         return "slot %d occasion %d beam %d: no USER record with the rank bit" % (slot, occasion, beam)
@@ -152,7 +152,7 @@ def main():
     floors, order = floors_by_slot(read_table(os.path.join(args.model, "floor.hex"),
                                               ["slot", "occ", "beam", "floor", "used", "threshold"]))
     candidates = read_table(os.path.join(args.model, "cand.hex"),
-                            ["slot", "occ", "beam", "rank", "cell", "pm", "p0", "pp", "floor"])
+                            ["slot", "occ", "beam", "rank", "report", "cell", "pm", "p0", "pp", "floor"])
     records = [tuple(row[name] for name in ("w0", "w1", "w2", "w3"))
                for row in read_table(os.path.join(args.model, "reports.hex"), ["w0", "w1", "w2", "w3"])]
     users = users_from_records(records)
