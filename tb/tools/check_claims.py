@@ -13,7 +13,7 @@ from model import run as model_run  # noqa: E402
 
 USER = 1
 RANK_BIT = 18
-EFFECTS = ("averaged", "averaging_changes_users", "reset_changes_users", "second_candidate")
+EFFECTS = ("averaged", "averaging_changes_users", "own_floor", "reset_changes_users", "second_candidate")
 
 
 def fail(text):
@@ -182,6 +182,10 @@ def main():
         elif effect == "averaging_changes_users":
             problem = check_averaged(claim, floors, order) or \
                 check_changes(claim, users, variants["off"], "against averaging off")
+        elif effect == "own_floor":
+            problem = check_own(claim["slot"], floors)
+            if not problem:
+                print("check_claims: slot %d uses its own floor in all 64 beams" % claim["slot"])
         elif effect == "reset_changes_users":
             problem = check_own(claim["slot"], floors) or \
                 check_changes(claim, users, variants["plain"], "against no reset")
