@@ -801,3 +801,109 @@ checks. The register comparisons of SLOTS_ABORTED, WEIGHT_STATUS and
 TRACE_TRIGGER_INDEX, the header after the abort and the occasion 1 of the
 aborted slot were not planted.
 
+
+Second candidate and two-slot floor
+-----------------------------------
+
+The tests named ``top2_*`` check the changed core back end through the whole
+chip. They take every expected value from the model, which carries the
+two-slot floor from one stored slot to the next, so they compare sequences of
+slots rather than single slots. Their cases are tests/cases/top2_*.json. Each
+case states its purpose, and its ``claims`` list names the effects that it
+exists to show.
+
+.. list-table:: Tests of the change (``make tb-top-short``)
+   :header-rows: 1
+
+   * - Test
+     - Case
+     - Checks
+     - Does not check
+   * - top2_stream_average
+     - top2_stream_average_n16
+     - streaming capture of 8 slots, 4 stored. Records exact, and every stage file equal to the model over the whole sequence, floor.hex and cand.hex included
+     - a change of FLOOR_CTRL in mid-traffic
+   * - top2_core_reset
+     - top2_core_reset_n16
+     - two clk_core resets from the case's reset plan (below), each with a read of a new register in the first cycle after the reset and the reset values of SECOND_RATIO, DELAY_RULES and FLOOR_CTRL. Records exact with no flag allowed beyond the model's, and lanes, IFFT, profile, floor and candidate files equal to the model
+     - corr.hex, because the occasion cut by the first reset leaves correlator lines that the model does not have
+   * - top2_skip_manual
+     - top2_skip_manual_n16
+     - burst capture with a 252-bin slot that the core skips, and W, G and s set by hand in DELAY_RULES and FLOOR_CTRL. Records exact and every stage file equal to the model
+     - counts below 16, which the model refuses
+   * - top2_core_registers
+     - top_n16
+     - after the traffic: four clk_core resets, with a read of DELAY_RULES, FLOOR_CTRL and SECOND_RATIO and a refused DELAY_RULES write each pending at the release, the reset values after each reset, 14 DELAY_RULES writes (refused and accepted in turn), and the field widths of SECOND_RATIO and FLOOR_CTRL. Records of the traffic exact
+     - a DELAY_RULES write while an occasion is drained
+   * - top2_stream_average_claims, top2_core_reset_claims, top2_skip_manual_claims
+     - the three cases above
+     - ``tb/tools/check_claims.py`` on the model's files, below
+     -
+   * - top2_claims_catch_change
+     - top2_stream_average_n16
+     - a copy of the model's floor.hex in which one beam of slot 6 is not averaged must make check_claims.py fail
+     -
+
+DELAY_RULES must keep its fields and set bit 31 for a window outside 1 to 4
+or a guard below twice the window, whatever bit 16 says, and clear bit 31 at
+the next accepted write and at no other write. The steps start from the state
+that the step before left, so a write that is taken when it should be refused
+shows in the next read as well.
+
+Claims
+~~~~~~
+
+``tb/tools/check_claims.py CASE MODEL`` reads the model's floor.hex, cand.hex
+and reports.hex and fails when a claim of the case no longer holds. Where a
+claim compares with another setting, it runs the model again on a copy of the
+case with that one thing changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Effect
+     - Holds when
+   * - ``averaged``
+     - every floor used in the slot is ``(F + F_prev + 1) >> 1`` with F_prev from the stored slot before, and at least one differs from F
+   * - ``own_floor``
+     - every floor used in the slot equals the own floor
+   * - ``averaging_changes_users``
+     - the slot is averaged, and with FLOOR_CTRL bit 0 clear the model reports a different set of users (occasion, beam, rank, cell) in it
+   * - ``reset_changes_users``
+     - the slot uses its own floor, and without any ``core_reset_before`` or ``replayed`` key the model reports a different set of users in it
+   * - ``second_candidate``
+     - cand.hex has a rank 1 candidate to report in the named beam, and reports.hex a USER record of that beam with W0 bit 18 set
+
+In top2_stream_average_n16 slot 0 puts three strong users into beam 10, whose
+own floor then holds the two users outside the guard. The averaged floor of
+slot 2 still carries it, so the weak user of slot 2 in that beam is reported
+only with averaging off. In slot 4 two users 100 cells apart share beam 20,
+and the second one passes the threshold only because slot 2's floor halves it.
+
+clk_core resets in traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot with ``core_reset_before`` gets a clk_core reset before it, and the model
+clears both floor tags there. ``tb/tools/reset_plan.py`` turns these keys into
+the reset plan, and ``+test=core_reset_plan`` with ``+reset_plan=FILE`` runs it.
+Which slots carry the replayed flag follows from the reset table of the
+specification: the bridge rewinds to the oldest unreleased slot, and a rewound
+slot is flagged when its header went out before the reset. The testbench
+therefore places each reset where exactly one answer is possible:
+
+* A slot with ``replayed`` as well is hit right after its occasion 0 starts,
+  before any of its records can leave. It is the only slot replayed.
+* Any other slot is reset before while the core is idle, after every earlier
+  stored slot has been released and before its own header has gone out, so no
+  slot is replayed.
+
+Before each reset the testbench clears BRIDGE_CTRL bit 3, reads SLOTS_RELEASED
+(every earlier stored slot) and SLOTS_REPLAYED (the headers sent so far, the
+hit slot included), and fails when either differs, because the model's flags
+would then not be the ones that the chip gives. After the reset it writes the
+register script again and sets bit 3, as the interface document describes.
+The case spaces its slots 300 us apart (5,000 blocks), so stored slots arrive
+600 us apart. The back end needs 8,192 cycles per occasion whatever N is, and
+in the first run the core released slot 8 about 380 us after its frame ended,
+which leaves about 220 us before slot 10's frame ends. At the first reset, slot 4 is replayed and uses its own floor,
+and slot 6 finds no valid tag. At the second, slot 10 uses its own floor.
