@@ -395,8 +395,9 @@ core_merge.sv of commit 95ff4f7 with its lib_divider:
      - 2
      - 2
 
-The merge grew by 249 LUT4 equivalents, inside the 460 of the budget but more
-than twice the estimate. The division saved nothing: core_merge_frac takes 303
+Synthesized inside the whole design, release 1.0's merge counts 1,488
+(runs/utilisation-units.md), five more than alone. The merge grew by 249 LUT4
+equivalents, inside the 460 of the budget but more than twice the estimate. The division saved nothing: core_merge_frac takes 303
 LUT4 equivalents, because it holds the num and den arithmetic that release
 1.0 kept in core_merge as well as its own 26-bit remainder and divisor, so only
 the step count fell. The rest of core_merge grew by about 260 against the 235
@@ -431,15 +432,15 @@ Development bench
 ~~~~~~~~~~~~~~~~~
 
 tb/merge is the unit's own development bench. The official tests of the merge
-are those of the core testbench. ``make tb-merge`` drives core_merge alone
-with candidate sets from tb/merge/merge_cases.py and a model of the two
-profile banks, and compares every record word with the model's beam_merge,
-user_record and slot_record and with the pairing rule below. Occasions follow
-the core's timing: the candidates of beam b arrive 797 + L + 256 b cycles after
-the occasion starts, peak_done at 8,736 + L with L = 8, occasions start at
-least 8,192 cycles apart, and a profile bank is filled again only after its
-bank_done. With jitter on, each candidate arrives up to 198 cycles earlier.
-rec_ready is high for the given share of the cycles.
+are those of the core testbench. ``make tb-merge`` drives core_merge alone with
+candidate sets from tb/merge/merge_cases.py and a model of the two profile
+banks, and compares every record word with the model's beam_merge, user_record
+and slot_record and with the pairing rule below. Occasions follow the core's
+timing: the candidates of beam b arrive 805 + L + 256 b cycles after the
+occasion starts (rank 1 a cycle later), peak_done at 8,743 + L with L = 8,
+occasions start at least 8,192 cycles apart, and a profile bank is filled again
+only after its bank_done. With jitter on, each candidate arrives up to 198
+cycles earlier. rec_ready is high for the given share of the cycles.
 
 .. list-table:: Bench cases
    :header-rows: 1
@@ -472,13 +473,14 @@ The generator checks that each crafted occasion is decided by the rule that it
 was built for. Every run with rec_ready always high also checks that each merge
 ends by cycle 16,383 after its occasion's start. On the committed RTL all 14
 runs pass. ``make tb-merge-plant`` copies the unit, plants one fault at a time
-and runs the whole bench on the copy:
+and runs the whole bench on the copy, and tb-merge-frac as well for a fault in
+core_merge_frac:
 
 .. list-table:: Planted faults
    :header-rows: 1
 
    * - Fault
-     - Runs failed
+     - tb-merge runs failed
    * - beam b-1 beats c only when stronger (``>`` instead of ``>=``)
      - 7 of 14
    * - window comparison ``<`` instead of ``<=``
@@ -488,9 +490,25 @@ and runs the whole bench on the copy:
    * - table entry kept when a stronger candidate enters its cell
      - 10 of 14
    * - saturation only when quotient bits 7 and 6 are set
-     - 4 of 14
+     - 4 of 14, and tb-merge-frac
+   * - den = 0 divided instead of taken as flat
+     - 2 of 14, and tb-merge-frac
    * - table clear advances during a candidate write
      - 2 of 14 (table_clear)
+   * - the table build reads the word that it writes
+     - 14 of 14 (the simulation check of the store)
+
+``make tb-merge-frac`` drives core_merge_frac alone with 200,000 operand sets
+(full range, near full scale, small, and Pm and Pp within 4 of P0, with the
+angle of an edge beam forced to 0 in one of 16) and compares every fraction
+with the specification's formula in 64-bit integers, and its latency with 10
+cycles. 25,352 of the results saturate and 134,990 are 0. All match.
+
+The store has a simulation check that stops the run when an address is read
+and written in the same cycle, because the RAM without READ_OLD leaves that
+read undefined and Verilator would not show it. ``make tb-merge-icarus`` runs
+four of the cases (random, worst, table_clear, pairing) in Icarus, where an
+unknown record word would differ from the model's. All four pass.
 
 Records and slot pairing
 ------------------------
@@ -536,8 +554,8 @@ occasion, with L the drain latency of the lanes.
      - 8,743 + L
    * - merge, worst case (64 candidates, 64 users, W = 4, rec_ready high)
      - 1 + 256 + 257 + 1,409 + 2,497 + 6 = 4,426
-   * - merge done, worst case, from peak_done at about 8,736 + L
-     - at most 8,737 + L + 4,426 + 64 = 13,227 + L
+   * - merge done, worst case, from peak_done at 8,743 + L
+     - at most 8,744 + L + 4,426 + 64 = 13,234 + L
 
 The merge takes its job one cycle after peak_done. The clear takes 256 cycles,
 and the table build four per candidate. In the sidelobe rule each of the
@@ -552,7 +570,7 @@ occasion that arrives meanwhile, at most 64.
 At N = 251 the lanes need 64 x 251 = 16,064 cycles for an occasion, so
 occasions start at least 16,064 cycles apart (plus up to 255 cycles to reach
 the frame grid). The back end finishes an occasion, merge included, within
-13,227 + L cycles, so it is idle before the next drain starts and the two
+13,234 + L cycles, so it is idle before the next drain starts and the two
 profile banks never both wait for the merge. The drain itself is busy
 8,192 of every 16,064 cycles (51 %).
 
@@ -562,9 +580,9 @@ current drain runs, and the sequencer starts it directly after the current
 one's last request. A slot then takes 2 x 8,192 = 16,384 cycles (0.328 ms at
 50 MHz). Occasion k+2 reuses the profile bank of occasion k and starts at cycle
 16,384, so the merge of occasion k must be done by cycle 16,383. Its worst case
-ends at 13,227 + L, which leaves 3,156 - L cycles. The development bench
-measured the end at cycle 13,174 with L = 8 and peak_done at 8,744 (make
-tb-merge, case worst, a merge of 4,427 cycles). A lane bank is freed at
+ends at 13,234 + L, which leaves 3,149 - L cycles. The development bench
+measured the end at cycle 13,182 with L = 8 and peak_done at 8,751 (make
+tb-merge, case worst, a merge of 4,428 cycles). A lane bank is freed at
 7,953 + L and filled again 1,024 cycles later, long before the drain can take
 it.
 
