@@ -907,3 +907,121 @@ The case spaces its slots 300 us apart (5,000 blocks), so stored slots arrive
 in the first run the core released slot 8 about 380 us after its frame ended,
 which leaves about 220 us before slot 10's frame ends. At the first reset, slot 4 is replayed and uses its own floor,
 and slot 6 finds no valid tag. At the second, slot 10 uses its own floor.
+
+Results of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The runs below used the peak search and floor RTL and the merge RTL of the
+change, and the model of the same commit, on Verilator with
+``TBTOP_JOBS=3``. The build took 154 s on a loaded machine.
+
+.. list-table:: ``make tb-top-short`` with the changed model and RTL
+   :header-rows: 1
+
+   * - Test
+     - Result
+   * - top2_stream_average, top2_skip_manual, top2_core_reset
+     - records exact (4, 4 and 7 slots, 10, 11 and 20 records). corr, lanes, IFFT, profile and floor files equal to the model. cand.hex fails on its header, because the RTL's probe writes no report column (below)
+   * - top2_core_registers
+     - passed. Each first-cycle read answered 285 ns after the release, the refused write 225 ns after it, all 14 DELAY_RULES steps as specified
+   * - the three claims tests and top2_claims_catch_change
+     - passed, and the planted change caught
+   * - top_normal
+     - records exact, cand.hex header as above, every other stage file equal
+   * - top_stalls, top_crc, top_reset_host, top_reset_rpt, top_drift_fast_radio, top_drift_slow_radio, top_no_radio, top_bus_timeout, top_weight_swap, top_trace_events, top_usb_power_up, top_usb_host_reset, top_unknown_test_fails, top_checker_catches_change
+     - passed
+   * - top_clock_loss, top_reset_fh, top_reset_sdram, top_reset_core, top_trace_starved
+     - failed on W3 of the slots after a damaged, gap-flagged, replayed or lost slot or a ring restart (below)
+   * - top_trace_trigger, top_trace_switch
+     - failed, because top_n16 and top_weight_swap_n16 now give 7 and 11 records, too few for these tests (below)
+
+The model's cand.hex gained a report column (0 for a suppressor) after the
+RTL's probe was written, so compare.py stops at the header of the RTL's file.
+No case here has a suppressor, and with the model's report column removed the
+four cand.hex files of the RTL equal the model's line for line (13, 17, 15 and
+35 lines). This comparison was made by hand and is not a test.
+
+Five of the earlier tests run cases whose model knows nothing of the damage,
+gap, replay or ring restart that the test causes, so the model averages the
+floor of the slot after it. The specification's two-slot rule gives the own
+floor there, and the RTL reports the own floor. The first difference of each
+is in W3, and the received value equals the own floor in the model's
+floor.hex:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First difference
+     - Received W3, model's F, model's Fu
+   * - top_clock_loss
+     - slot 73 (after the damaged slot 72), occasion 1, beam 13
+     - 0xe84, 0xe84, 0x766
+   * - top_reset_fh
+     - slot 71, occasion 0, beam 25
+     - 0x1506, 0x1506, 0xa9a
+   * - top_reset_sdram
+     - slot 72, the first slot after the ring restarts, occasion 0, beam 10
+     - 0xe8e, 0xe8e, 0x76c
+   * - top_reset_core
+     - slot 41, the first of three replayed slots, occasion 0, beam 24
+     - 0x1582, 0x1582, 0xade
+   * - top_trace_starved
+     - slot 78, after the clk_sdram reset, occasion 0, beam 24
+     - 0xea9, 0xea9, 0x11e0
+
+These tests stay as they are and fail. Their cases need the events that the
+model cannot see (``replayed`` where the slot is known, or a comparison that
+leaves out W3 and the user set of the slot after an event).
+
+top_trace_trigger waits for 10 records after the trigger on slot 0, and
+top_n16 now gives 7 records in all (4 USER, 3 SLOT), so the capture never ends
+("TRACE_STATUS 00030007 after the capture"). top_trace_switch needs 128
+records with the link off to fill the report FIFO, and top_weight_swap_n16
+gives 11 ("the report FIFO never refused a record with the link off"). Release
+1.0's floor passed many noise cells in these cases, which gave these tests
+their records.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each check of these tests was seen to fail on a fault planted in a scratch
+copy of the RTL or the model outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Caught by
+   * - DELAY_RULES refuses no guard below twice the window, bit 31 never cleared by an accepted write, FLOOR_CTRL reset value 0x701
+     - top2_core_registers
+     - 18 errors: the first-cycle read of FLOOR_CTRL and the reset values after every reset, the refused write in the first cycle, each guard refusal and each step that must clear bit 31
+   * - a replayed slot leaves a valid floor tag
+     - top2_core_reset
+     - slot 6: weak user of beam 10 missing and W3 averaged
+   * - the clk_core reset keeps the floor tags
+     - top2_core_reset
+     - slot 10: W3 0x175 against the model's 0x138, weak user of beam 25 missing
+   * - only a slot number one ahead counts, so streaming capture never averages
+     - top2_stream_average
+     - slot 2 reports the weak user of beam 10, slot 4 loses its second candidate, W3 of slot 6
+   * - the model never averages
+     - check_claims.py on the stream and reset cases
+     - 4 of 4 and 7 of 7 claims not shown
+   * - the model's clk_core reset clears no tag
+     - check_claims.py on the reset case
+     - slot 10 not on its own floor
+   * - the model's ring-index test removed
+     - check_claims.py on the skip case
+     - slot 2 averaged over the skipped slot
+   * - the second candidate's report bit cleared in cand.hex, or its rank bit cleared in reports.hex
+     - check_claims.py on the stream case
+     - second_candidate, with the message of each
+   * - one beam of slot 6 not averaged in floor.hex
+     - top2_claims_catch_change, in the suite
+     - averaged: slot 6 occasion 1 beam 20
+
+The precondition reads before each clk_core reset (SLOTS_RELEASED and
+SLOTS_REPLAYED) were not seen to fail, because no run placed a reset at
+another point.
