@@ -1022,6 +1022,11 @@ copy of the RTL or the model outside the repository.
      - top2_claims_catch_change, in the suite
      - averaged: slot 6 occasion 1 beam 20
 
-The precondition reads before each clk_core reset (SLOTS_RELEASED and
-SLOTS_REPLAYED) were not seen to fail, because no run placed a reset at
-another point.
+The reads before each clk_core reset were seen to fail on reset plans edited
+by hand and run on the same simulator. An idle reset asked before slot 6 of
+top2_core_reset_n16, whose header had already gone out, gave "slot headers
+sent at the clk_core reset: register 1010 reads 00000005, expected 00000004"
+and "slot 6 reached the core before its reset". A reset inside slot 44 of
+top_traffic_n16, where the core runs behind the burst, gave "slots released at
+the clk_core reset: register 1014 reads 00000003, expected 00000004" and the
+same header count error.

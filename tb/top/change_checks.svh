@@ -198,10 +198,12 @@
         $display("%0t tb_top: waiting for occasion 0 of slot %0d", $realtime, slot);
         if (occasion_seen[{slot, 1'b0}])
           fail($sformatf("slot %0d started before the reset could be placed", slot));
-        else
+        else begin
           do
             @(posedge `PROBE_CLK);
           while (!(`CORE.occ_start && `CORE.occ_desc[63:51] == {slot, 1'b0}));
+          $display("%0t tb_top: occasion 0 of slot %0d started", $realtime, slot);
+        end
       end else begin
         $display("%0t tb_top: waiting for %0d slots released before slot %0d", $realtime,
                  plan_index[i], slot);
