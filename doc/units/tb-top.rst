@@ -903,10 +903,11 @@ hit slot included), and fails when either differs, because the model's flags
 would then not be the ones that the chip gives. After the reset it writes the
 register script again and sets bit 3, as the interface document describes.
 The case spaces its slots 300 us apart (5,000 blocks), so stored slots arrive
-600 us apart. The back end needs 8,192 cycles per occasion whatever N is, and
-in the first run the core released slot 8 about 380 us after its frame ended,
-which leaves about 220 us before slot 10's frame ends. At the first reset, slot 4 is replayed and uses its own floor,
-and slot 6 finds no valid tag. At the second, slot 10 uses its own floor.
+600 us apart, while the back end takes about 8,200 cycles (164 us) per
+occasion whatever N is. In the first run the testbench saw slot 8 released at
+3,524 us of simulated time, and slot 10's frame ends at 3,743 us. At the first
+reset, slot 4 is replayed and uses its own floor, and slot 6 finds no valid
+tag. At the second, slot 10 uses its own floor.
 
 Results of the change
 ~~~~~~~~~~~~~~~~~~~~~
