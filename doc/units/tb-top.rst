@@ -936,11 +936,20 @@ change, and the model of the same commit, on Verilator with
    * - top_trace_trigger, top_trace_switch
      - failed, because top_n16 and top_weight_swap_n16 now give 7 and 11 records, too few for these tests (below)
 
+Two of the runs outside CI were repeated on the same simulator, started by
+hand with the suite's arguments. top_full_n251 gave its 4 records exact and
+every stage file but cand.hex equal to the model, cand.hex failing on its
+header as above. top_long_switch gave 26 of 26 stored slots exact, which
+covers a two-slot floor averaged across the change from burst to streaming
+capture at N = 251. The streaming and burst runs of ``make tb-top-stream`` and
+``make tb-top-burst`` were not run.
+
 The model's cand.hex gained a report column (0 for a suppressor) after the
 RTL's probe was written, so compare.py stops at the header of the RTL's file.
 No case here has a suppressor, and with the model's report column removed the
-four cand.hex files of the RTL equal the model's line for line (13, 17, 15 and
-35 lines). This comparison was made by hand and is not a test.
+cand.hex files of the RTL equal the model's line for line (13, 17, 15 and 35
+candidates, and 34 in top_full_n251). This comparison was made by hand and is
+not a test.
 
 Five of the earlier tests run cases whose model knows nothing of the damage,
 gap, replay or ring restart that the test causes, so the model averages the
