@@ -982,7 +982,12 @@ floor.hex:
 
 These tests stay as they are and fail. Their cases need the events that the
 model cannot see (``replayed`` where the slot is known, or a comparison that
-leaves out W3 and the user set of the slot after an event).
+leaves out W3 and the user set of the slot after an event). For top_reset_core
+the received records were checked against a copy of top_traffic_n16 with
+``core_reset_before`` on slot 40 and ``replayed`` on slots 40 to 42, the three
+slots that arrived with the flag, and all 10 slots matched exactly. That copy
+was made by hand and is not committed, because which slots the bridge replays
+in that test depends on how far the core has got when the reset comes.
 
 top_trace_trigger waits for 10 records after the trigger on slot 0, and
 top_n16 now gives 7 records in all (4 USER, 3 SLOT), so the capture never ends
