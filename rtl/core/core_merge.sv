@@ -9,6 +9,7 @@ module core_merge (
   input  logic        cand_bank,
   input  logic [4:0]  cand_beam,
   input  logic        cand_rank,
+  input  logic        cand_report,
   input  logic [7:0]  cand_cell,
   input  logic [23:0] cand_p0,
   input  logic [23:0] cand_floor,
@@ -23,8 +24,8 @@ module core_merge (
   output logic        job_pop,
   input  logic [15:0] ratio_bank0,
   input  logic [15:0] ratio_bank1,
-  input  logic [2:0]  window_bank0,
-  input  logic [2:0]  window_bank1,
+  input  logic [3:0]  window_bank0,
+  input  logic [3:0]  window_bank1,
   output logic        bank_done,
   output logic        bank_done_id,
 
@@ -57,26 +58,28 @@ module core_merge (
   // Store: candidates at {00, bank, beam, rank}, cell table at {1, cell}
   logic        store_wr_en;
   logic [8:0]  store_wr_addr;
-  logic [55:0] store_wr_data;
+  logic [56:0] store_wr_data;
   logic        store_rd_en;
   logic [8:0]  store_rd_addr;
-  logic [55:0] store_rd_data;
+  logic [56:0] store_rd_data;
   logic        table_wr;
   logic [7:0]  table_wr_cell;
   logic [6:0]  table_wr_word;
   logic [7:0]  rd_cell;
   logic [23:0] rd_power, rd_floor;
+  logic        rd_report;
   logic        rd_valid;
   logic [5:0]  rd_index;
 
   // Candidate writes never wait, so a table write waits for a free cycle.
   assign store_wr_en   = cand_valid || table_wr;
   assign store_wr_addr = cand_valid ? {2'b00, cand_bank, cand_beam, cand_rank} : {1'b1, table_wr_cell};
-  assign store_wr_data = {cand_cell, cand_p0, cand_floor[23:7], cand_valid ? cand_floor[6:0] : table_wr_word};
+  assign store_wr_data = {cand_report, cand_cell, cand_p0, cand_floor[23:7],
+                          cand_valid ? cand_floor[6:0] : table_wr_word};
 
   // The merge reads only its own bank and the table, and the peak search
   // writes only the other bank, so no read meets a write of its address.
-  lib_ram_1clk #(.W(56), .AW(9), .READ_OLD(1'b0)) u_store (
+  lib_ram_1clk #(.W(57), .AW(9), .READ_OLD(1'b0)) u_store (
     .clk     (clk),
     .wr_en   (store_wr_en),
     .wr_addr (store_wr_addr),
@@ -94,7 +97,7 @@ module core_merge (
   end
 `endif
 
-  assign {rd_cell, rd_power, rd_floor} = store_rd_data;
+  assign {rd_report, rd_cell, rd_power, rd_floor} = store_rd_data;
   assign rd_valid = store_rd_data[6];
   assign rd_index = store_rd_data[5:0];
 
@@ -123,7 +126,7 @@ module core_merge (
   logic        bank;
   logic [63:0] desc;
   logic [15:0] ratio;
-  logic [2:0]  window;
+  logic [3:0]  window;
   logic [63:0] cands;
   logic [63:0] survive;
   logic [6:0]  index;
@@ -144,7 +147,7 @@ module core_merge (
   logic [39:0] self_scaled;
   logic [7:0]  clear_cell;
   logic        old_valid;
-  logic [3:0]  step;
+  logic [4:0]  step;
   logic [7:0]  scan_cell;
   logic        hit_pending;
   logic [23:0] strongest;
@@ -160,9 +163,9 @@ module core_merge (
   // Circular distance of the read cell from the candidate's, against W
   assign offset   = rd_cell - self_cell;
   assign distance = offset[7] ? self_cell - rd_cell : offset;
-  assign near     = distance <= {5'd0, window};
+  assign near     = distance <= {4'd0, window};
 
-  assign scan_cell = self_cell - {5'd0, window} + {4'd0, step};
+  assign scan_cell = self_cell - {4'd0, window} + {3'd0, step};
 
   // Neighbours in grouping order: beam b-1 ranks 0 and 1, then beam b+1
   always_comb begin
@@ -241,9 +244,9 @@ module core_merge (
         store_rd_addr = {2'b00, bank, rd_index};
       end
       S_GROUP_NEXT:
-        store_rd_en = !past_end && survive[entry];
+        store_rd_en = !past_end && cands[entry];
       S_GROUP_READ: begin
-        store_rd_en   = step != 4'd4;
+        store_rd_en   = step != 5'd4;
         store_rd_addr = {2'b00, bank, neighbour};
       end
       default: ;
@@ -417,7 +420,7 @@ module core_merge (
 
         S_SIDE_CAND: begin
           hit_pending <= rd_valid;
-          step        <= step + 4'd1;
+          step        <= step + 5'd1;
           if (step == {window, 1'b0})
             state <= S_SIDE_LAST;
           else
@@ -441,33 +444,35 @@ module core_merge (
           if (past_end) begin
             state <= S_END;
           end else if (cands[entry]) begin
-            n_cands <= n_cands + 8'd1;
-            if (survive[entry]) begin
-              step              <= '0;
-              beaten            <= 1'b0;
-              neighbour_pending <= 1'b0;
-              state             <= S_GROUP_READ;
-            end else begin
-              index <= index + 7'd1;
-            end
+            step              <= '0;
+            beaten            <= 1'b0;
+            neighbour_pending <= 1'b0;
+            state             <= S_GROUP_READ;
           end else begin
             index <= index + 7'd1;
           end
         end
 
+        // Count the entry from its own word. A suppressor is only a neighbour
+        // of others, so its own test is skipped like that of a dropped entry.
         S_GROUP_READ: begin
-          if (step == 4'd0) begin
+          if (step == 5'd0) begin
             self_cell  <= rd_cell;
             self_power <= rd_power;
             self_floor <= rd_floor;
+            n_cands    <= n_cands + {7'd0, rd_report};
+            if (!survive[entry] || !rd_report) begin
+              index <= index + 7'd1;
+              state <= S_GROUP_NEXT;
+            end
           end else if (neighbour_pending && near
                        && (neighbour_left ? rd_power >= self_power : rd_power > self_power)) begin
             beaten <= 1'b1;
           end
           neighbour_pending <= neighbour_ok;
           neighbour_left    <= !step[1];
-          step              <= step + 4'd1;
-          if (step == 4'd4)
+          step              <= step + 5'd1;
+          if (step == 5'd4)
             state <= S_GROUP_DECIDE;
         end
 
