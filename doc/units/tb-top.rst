@@ -981,7 +981,7 @@ exists to show.
      - counts below 16, which the model refuses
    * - top2_core_registers
      - top_n16
-     - after the traffic: four clk_core resets, with a read of DELAY_RULES, FLOOR_CTRL and SECOND_RATIO and a refused DELAY_RULES write each pending at the release, the reset values after each reset, 14 DELAY_RULES writes (refused and accepted in turn), and the field widths of SECOND_RATIO and FLOOR_CTRL. Records of the traffic exact
+     - after the traffic: four clk_core resets, with a read of DELAY_RULES, FLOOR_CTRL and SECOND_RATIO and a refused DELAY_RULES write each pending at the release, the reset values after each reset, 16 DELAY_RULES writes (refused and accepted in turn), and the field widths of SECOND_RATIO and FLOOR_CTRL. Records of the traffic exact
      - a DELAY_RULES write while an occasion is drained
    * - top2_stream_average_claims, top2_core_reset_claims, top2_skip_manual_claims
      - the three cases above
@@ -992,7 +992,7 @@ exists to show.
      - a copy of the model's floor.hex in which one beam of slot 6 is not averaged must make check_claims.py fail
      -
 
-DELAY_RULES must keep its fields and set bit 31 for a window outside 1 to 4
+DELAY_RULES must keep its fields and set bit 31 for a window outside 1 to 8
 or a guard below twice the window, whatever bit 16 says, and clear bit 31 at
 the next accepted write and at no other write. The steps start from the state
 that the step before left, so a write that is taken when it should be refused
@@ -1072,7 +1072,7 @@ change, and the model of the same commit, on Verilator with
    * - top2_stream_average, top2_skip_manual, top2_core_reset
      - records exact (4, 4 and 7 slots, 10, 11 and 20 records). corr, lanes, IFFT, profile and floor files equal to the model. cand.hex fails on its header, because the RTL's probe writes no report column (below)
    * - top2_core_registers
-     - passed. Each first-cycle read answered 285 ns after the release, the refused write 225 ns after it, all 14 DELAY_RULES steps as specified
+     - passed. Each first-cycle read answered 285 ns after the release, the refused write 225 ns after it, all 14 DELAY_RULES steps of the window range 1 to 4 as specified
    * - the three claims tests and top2_claims_catch_change
      - passed, and the planted change caught
    * - top_normal

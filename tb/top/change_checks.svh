@@ -124,16 +124,18 @@
     // refusal rules, each step from the state the one before left
     delay_rules_step(32'h0001_0804, 32'h0001_0804, "window 4 guard 8 accepted, refusal cleared");
     delay_rules_step(32'h0001_0704, 32'h8001_0804, "guard 7 below twice window 4 refused");
-    delay_rules_step(32'h0000_0705, 32'h8001_0804, "window 5 refused, refusal kept");
+    delay_rules_step(32'h0000_1209, 32'h8001_0804, "window 9 refused, refusal kept");
     delay_rules_step(32'h0000_0201, 32'h0000_0201, "automatic with window 1 guard 2 accepted");
     delay_rules_step(32'h0000_0101, 32'h8000_0201, "guard 1 below twice window 1 refused with bit 16 clear");
     delay_rules_step(32'h0001_3f00, 32'h8000_0201, "window 0 refused");
     delay_rules_step(32'h8001_0201, 32'h0001_0201, "accepted with bit 31 written as 1");
-    delay_rules_step(32'hffff_ffff, 32'h8001_0201, "all ones refused, window 7");
-    delay_rules_step(32'h7fff_3f01, 32'h0001_3f01, "window 1 guard 63 accepted, unlisted bits dropped");
-    delay_rules_step(32'h0001_3f06, 32'h8001_3f01, "window 6 refused");
-    delay_rules_step(32'h0001_0502, 32'h0001_0502, "window 2 guard 5 accepted");
-    delay_rules_step(32'h0001_0302, 32'h8001_0502, "guard 3 below twice window 2 refused");
+    delay_rules_step(32'hffff_ffff, 32'h8001_0201, "all ones refused, window 15");
+    delay_rules_step(32'h7fff_fff1, 32'h0001_3f01, "window 1 guard 63 accepted, unlisted bits dropped");
+    delay_rules_step(32'h0001_3f09, 32'h8001_3f01, "window 9 refused");
+    delay_rules_step(32'h0001_1008, 32'h0001_1008, "window 8 guard 16 accepted");
+    delay_rules_step(32'h0001_0f08, 32'h8001_1008, "guard 15 below twice window 8 refused");
+    delay_rules_step(32'h0001_0a05, 32'h0001_0a05, "window 5 guard 10 accepted");
+    delay_rules_step(32'h0001_0302, 32'h8001_0a05, "guard 3 below twice window 2 refused");
     delay_rules_step(32'h0001_0603, 32'h0001_0603, "window 3 guard 6 accepted");
     delay_rules_step(32'h0001_0503, 32'h8001_0603, "guard 5 below twice window 3 refused");
 
