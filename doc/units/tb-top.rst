@@ -1060,44 +1060,27 @@ tag. At the second, slot 10 uses its own floor.
 Results of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
-The runs below used the peak search and floor RTL and the merge RTL of the
-change, and the model of the same commit, on Verilator with
-``TBTOP_JOBS=3``. The build took 154 s on a loaded machine.
+The run below used the RTL and the model of the change with the delay window
+of 1 to 8 and the suppressor, on Verilator with ``TBTOP_JOBS=3``. The build
+took 133 s on a loaded machine.
 
-.. list-table:: ``make tb-top-short`` with the changed model and RTL
+.. list-table:: ``make tb-top-short``, 23 passed, 7 failed
    :header-rows: 1
 
    * - Test
      - Result
    * - top2_stream_average, top2_skip_manual, top2_core_reset
-     - records exact (4, 4 and 7 slots, 10, 11 and 20 records). corr, lanes, IFFT, profile and floor files equal to the model. cand.hex fails on its header, because the RTL's probe writes no report column (below)
+     - passed: records exact (4, 4 and 7 slots, 10, 11 and 20 records) and every compared stage file equal to the model
    * - top2_core_registers
-     - passed. Each first-cycle read answered 285 ns after the release, the refused write 225 ns after it, all 14 DELAY_RULES steps of the window range 1 to 4 as specified
+     - passed. Each first-cycle read was answered 285 ns after the release and the refused write 225 ns after it, and all 16 DELAY_RULES steps read back as specified
    * - the three claims tests and top2_claims_catch_change
      - passed, and the planted change caught
-   * - top_normal
-     - records exact, cand.hex header as above, every other stage file equal
-   * - top_stalls, top_crc, top_reset_host, top_reset_rpt, top_drift_fast_radio, top_drift_slow_radio, top_no_radio, top_bus_timeout, top_weight_swap, top_trace_events, top_usb_power_up, top_usb_host_reset, top_unknown_test_fails, top_checker_catches_change
+   * - top_normal, top_stalls, top_crc, top_reset_host, top_reset_rpt, top_drift_fast_radio, top_drift_slow_radio, top_no_radio, top_bus_timeout, top_weight_swap, top_trace_events, top_usb_power_up, top_usb_host_reset, top_unknown_test_fails, top_checker_catches_change
      - passed
    * - top_clock_loss, top_reset_fh, top_reset_sdram, top_reset_core, top_trace_starved
      - failed on W3 of the slots after a damaged, gap-flagged, replayed or lost slot or a ring restart (below)
    * - top_trace_trigger, top_trace_switch
      - failed, because top_n16 and top_weight_swap_n16 now give 7 and 11 records, too few for these tests (below)
-
-Two of the runs outside CI were repeated on the same simulator, started by
-hand with the suite's arguments. top_full_n251 gave its 4 records exact and
-every stage file but cand.hex equal to the model, cand.hex failing on its
-header as above. top_long_switch gave 26 of 26 stored slots exact, which
-covers a two-slot floor averaged across the change from burst to streaming
-capture at N = 251. The streaming and burst runs of ``make tb-top-stream`` and
-``make tb-top-burst`` were not run.
-
-The model's cand.hex gained a report column (0 for a suppressor) after the
-RTL's probe was written, so compare.py stops at the header of the RTL's file.
-No case here has a suppressor, and with the model's report column removed the
-cand.hex files of the RTL equal the model's line for line (13, 17, 15 and 35
-candidates, and 34 in top_full_n251). This comparison was made by hand and is
-not a test.
 
 Five of the earlier tests run cases whose model knows nothing of the damage,
 gap, replay or ring restart that the test causes, so the model averages the
