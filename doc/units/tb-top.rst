@@ -1132,7 +1132,9 @@ Planted faults
 ~~~~~~~~~~~~~~
 
 Each check of these tests was seen to fail on a fault planted in a scratch
-copy of the RTL or the model outside the repository.
+copy of the RTL or the model outside the repository. The RTL faults were
+planted in copies of the commit whose results are given above, and each copy
+was built and run with ``make tb-top-short BUILD=... TBTOP_ONLY=...``.
 
 .. list-table::
    :header-rows: 1
@@ -1142,7 +1144,10 @@ copy of the RTL or the model outside the repository.
      - Caught by
    * - DELAY_RULES refuses no guard below twice the window, bit 31 never cleared by an accepted write, FLOOR_CTRL reset value 0x701
      - top2_core_registers
-     - 18 errors: the first-cycle read of FLOOR_CTRL and the reset values after every reset, the refused write in the first cycle, each guard refusal and each step that must clear bit 31
+     - 20 errors: the first-cycle read of FLOOR_CTRL and the reset values after every reset, the refused write in the first cycle, each guard refusal and each step that must clear bit 31
+   * - DELAY_RULES takes a window of 9
+     - top2_core_registers
+     - both window 9 steps ("wrote 00001209, reads 00001209, expected 80010804")
    * - a replayed slot leaves a valid floor tag
      - top2_core_reset
      - slot 6: weak user of beam 10 missing and W3 averaged
@@ -1153,8 +1158,8 @@ copy of the RTL or the model outside the repository.
      - top2_stream_average
      - slot 2 reports the weak user of beam 10, slot 4 loses its second candidate, W3 of slot 6
    * - the model never averages
-     - check_claims.py on the stream and reset cases
-     - 4 of 4 and 7 of 7 claims not shown
+     - check_claims.py on the three cases
+     - 4 of 4, 7 of 7 and 1 of 2 claims not shown
    * - the model's clk_core reset clears no tag
      - check_claims.py on the reset case
      - slot 10 not on its own floor
