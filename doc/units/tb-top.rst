@@ -1005,6 +1005,61 @@ The tests below close the trace, request and long-run items that release 1.0
 left open. Runs were made in Verilator on this branch while the core back end
 was being changed elsewhere, so the core RTL and model in them are those of
 release 1.0.
+Second candidate and two-slot floor
+-----------------------------------
+
+The tests named ``top2_*`` check the changed core back end through the whole
+chip. They take every expected value from the model, which carries the
+two-slot floor from one stored slot to the next, so they compare sequences of
+slots rather than single slots. Their cases are tests/cases/top2_*.json. Each
+case states its purpose, and its ``claims`` list names the effects that it
+exists to show.
+
+.. list-table:: Tests of the change (``make tb-top-short``)
+   :header-rows: 1
+
+   * - Test
+     - Case
+     - Checks
+     - Does not check
+   * - top2_stream_average
+     - top2_stream_average_n16
+     - streaming capture of 8 slots, 4 stored. Records exact, and every stage file equal to the model over the whole sequence, floor.hex and cand.hex included
+     - a change of FLOOR_CTRL in mid-traffic
+   * - top2_core_reset
+     - top2_core_reset_n16
+     - two clk_core resets from the case's reset plan (below), each with a read of a new register in the first cycle after the reset and the reset values of SECOND_RATIO, DELAY_RULES and FLOOR_CTRL. Records exact with no flag allowed beyond the model's, and lanes, IFFT, profile, floor and candidate files equal to the model
+     - corr.hex, because the occasion cut by the first reset leaves correlator lines that the model does not have
+   * - top2_skip_manual
+     - top2_skip_manual_n16
+     - burst capture with a 252-bin slot that the core skips, and W, G and s set by hand in DELAY_RULES and FLOOR_CTRL. Records exact and every stage file equal to the model
+     - counts below 16, which the model refuses
+   * - top2_core_registers
+     - top_n16
+     - after the traffic: four clk_core resets, with a read of DELAY_RULES, FLOOR_CTRL and SECOND_RATIO and a refused DELAY_RULES write each pending at the release, the reset values after each reset, 16 DELAY_RULES writes (refused and accepted in turn), and the field widths of SECOND_RATIO and FLOOR_CTRL. Records of the traffic exact
+     - a DELAY_RULES write while an occasion is drained
+   * - top2_stream_average_claims, top2_core_reset_claims, top2_skip_manual_claims
+     - the three cases above
+     - ``tb/tools/check_claims.py`` on the model's files, below
+     -
+   * - top2_claims_catch_change
+     - top2_stream_average_n16
+     - a copy of the model's floor.hex in which one beam of slot 6 is not averaged must make check_claims.py fail
+     -
+
+DELAY_RULES must keep its fields and set bit 31 for a window outside 1 to 8
+or a guard below twice the window, whatever bit 16 says, and clear bit 31 at
+the next accepted write and at no other write. The steps start from the state
+that the step before left, so a write that is taken when it should be refused
+shows in the next read as well.
+
+Claims
+~~~~~~
+
+``tb/tools/check_claims.py CASE MODEL`` reads the model's floor.hex, cand.hex
+and reports.hex and fails when a claim of the case no longer holds. Where a
+claim compares with another setting, it runs the model again on a copy of the
+case with that one thing changed.
 
 .. list-table::
    :header-rows: 1
@@ -1067,3 +1122,175 @@ the floor is not averaged over two slots, so the test now skips the last stored
 slot. In the suite it then passed in 17.7 s with the skip of slot index 2 at
 entry 11, SLOTS_DAMAGED 1, SLOTS_PROCESSED 3 and check_reports.py matching
 2 slots with 1 extra damaged flag, and ``skip_start`` still failed it.
+   * - Effect
+     - Holds when
+   * - ``averaged``
+     - every floor used in the slot is ``(F + F_prev + 1) >> 1`` with F_prev from the stored slot before, and at least one differs from F
+   * - ``own_floor``
+     - every floor used in the slot equals the own floor
+   * - ``averaging_changes_users``
+     - the slot is averaged, and with FLOOR_CTRL bit 0 clear the model reports a different set of users (occasion, beam, rank, cell) in it
+   * - ``reset_changes_users``
+     - the slot uses its own floor, and without any ``core_reset_before`` or ``replayed`` key the model reports a different set of users in it
+   * - ``second_candidate``
+     - cand.hex has a rank 1 candidate to report in the named beam, and reports.hex a USER record of that beam with W0 bit 18 set
+
+In top2_stream_average_n16 slot 0 puts three strong users into beam 10, whose
+own floor then holds the two users outside the guard. The averaged floor of
+slot 2 still carries it, so the weak user of slot 2 in that beam is reported
+only with averaging off. In slot 4 two users 100 cells apart share beam 20,
+and the second one passes the threshold only because slot 2's floor halves it.
+
+clk_core resets in traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot with ``core_reset_before`` gets a clk_core reset before it, and the model
+clears both floor tags there. ``tb/tools/reset_plan.py`` turns these keys into
+the reset plan, and ``+test=core_reset_plan`` with ``+reset_plan=FILE`` runs it.
+Which slots carry the replayed flag follows from the reset table of the
+specification: the bridge rewinds to the oldest unreleased slot, and a rewound
+slot is flagged when its header went out before the reset. The testbench
+therefore places each reset where exactly one answer is possible:
+
+* A slot with ``replayed`` as well is hit right after its occasion 0 starts,
+  before any of its records can leave. It is the only slot replayed.
+* Any other slot is reset before while the core is idle, after every earlier
+  stored slot has been released and before its own header has gone out, so no
+  slot is replayed.
+
+Before each reset the testbench clears BRIDGE_CTRL bit 3, reads SLOTS_RELEASED
+(every earlier stored slot) and SLOTS_REPLAYED (the headers sent so far, the
+hit slot included), and fails when either differs, because the model's flags
+would then not be the ones that the chip gives. After the reset it writes the
+register script again and sets bit 3, as the interface document describes.
+The case spaces its slots 300 us apart (5,000 blocks), so stored slots arrive
+600 us apart, while the back end takes about 8,200 cycles (164 us) per
+occasion whatever N is. In the first run the testbench saw slot 8 released at
+3,524 us of simulated time, and slot 10's frame ends at 3,743 us. At the first
+reset, slot 4 is replayed and uses its own floor, and slot 6 finds no valid
+tag. At the second, slot 10 uses its own floor.
+
+Results of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The run below used the RTL and the model of the change with the delay window
+of 1 to 8 and the suppressor, on Verilator with ``TBTOP_JOBS=3``. The build
+took 133 s on a loaded machine.
+
+.. list-table:: ``make tb-top-short``, 23 passed, 7 failed
+   :header-rows: 1
+
+   * - Test
+     - Result
+   * - top2_stream_average, top2_skip_manual, top2_core_reset
+     - passed: records exact (4, 4 and 7 slots, 10, 11 and 20 records) and every compared stage file equal to the model
+   * - top2_core_registers
+     - passed. Each first-cycle read was answered 285 ns after the release and the refused write 225 ns after it, and all 16 DELAY_RULES steps read back as specified
+   * - the three claims tests and top2_claims_catch_change
+     - passed, and the planted change caught
+   * - top_normal, top_stalls, top_crc, top_reset_host, top_reset_rpt, top_drift_fast_radio, top_drift_slow_radio, top_no_radio, top_bus_timeout, top_weight_swap, top_trace_events, top_usb_power_up, top_usb_host_reset, top_unknown_test_fails, top_checker_catches_change
+     - passed
+   * - top_clock_loss, top_reset_fh, top_reset_sdram, top_reset_core, top_trace_starved
+     - failed on W3 of the slots after a damaged, gap-flagged, replayed or lost slot or a ring restart (below)
+   * - top_trace_trigger, top_trace_switch
+     - failed, because top_n16 and top_weight_swap_n16 now give 7 and 11 records, too few for these tests (below)
+
+Five of the earlier tests run cases whose model knows nothing of the damage,
+gap, replay or ring restart that the test causes, so the model averages the
+floor of the slot after it. The specification's two-slot rule gives the own
+floor there, and the RTL reports the own floor. The first difference of each
+is in W3, and the received value equals the own floor in the model's
+floor.hex:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First difference
+     - Received W3, model's F, model's Fu
+   * - top_clock_loss
+     - slot 73 (after the damaged slot 72), occasion 1, beam 13
+     - 0xe84, 0xe84, 0x766
+   * - top_reset_fh
+     - slot 71, occasion 0, beam 25
+     - 0x1506, 0x1506, 0xa9a
+   * - top_reset_sdram
+     - slot 72, the first slot after the ring restarts, occasion 0, beam 10
+     - 0xe8e, 0xe8e, 0x76c
+   * - top_reset_core
+     - slot 41, the first of three replayed slots, occasion 0, beam 24
+     - 0x1582, 0x1582, 0xade
+   * - top_trace_starved
+     - slot 78, after the clk_sdram reset, occasion 0, beam 24
+     - 0xea9, 0xea9, 0x11e0
+
+These tests stay as they are and fail. Their cases need the events that the
+model cannot see (``replayed`` where the slot is known, or a comparison that
+leaves out W3 and the user set of the slot after an event). For top_reset_core
+the received records were checked against a copy of top_traffic_n16 with
+``core_reset_before`` on slot 40 and ``replayed`` on slots 40 to 42, the three
+slots that arrived with the flag, and all 10 slots matched exactly. That copy
+was made by hand and is not committed, because which slots the bridge replays
+in that test depends on how far the core has got when the reset comes.
+
+top_trace_trigger waits for 10 records after the trigger on slot 0, and
+top_n16 now gives 7 records in all (4 USER, 3 SLOT), so the capture never ends
+("TRACE_STATUS 00030007 after the capture"). top_trace_switch needs 128
+records with the link off to fill the report FIFO, and top_weight_swap_n16
+gives 11 ("the report FIFO never refused a record with the link off"). Release
+1.0's floor passed many noise cells in these cases, which gave these tests
+their records.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each check of these tests was seen to fail on a fault planted in a scratch
+copy of the RTL or the model outside the repository. The RTL faults were
+planted in copies of the commit whose results are given above, and each copy
+was built and run with ``make tb-top-short BUILD=... TBTOP_ONLY=...``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Caught by
+   * - DELAY_RULES refuses no guard below twice the window, bit 31 never cleared by an accepted write, FLOOR_CTRL reset value 0x701
+     - top2_core_registers
+     - 20 errors: the first-cycle read of FLOOR_CTRL and the reset values after every reset, the refused write in the first cycle, each guard refusal and each step that must clear bit 31
+   * - DELAY_RULES takes a window of 9
+     - top2_core_registers
+     - both window 9 steps ("wrote 00001209, reads 00001209, expected 80010804")
+   * - a replayed slot leaves a valid floor tag
+     - top2_core_reset
+     - slot 6: weak user of beam 10 missing and W3 averaged
+   * - the clk_core reset keeps the floor tags
+     - top2_core_reset
+     - slot 10: W3 0x175 against the model's 0x138, weak user of beam 25 missing
+   * - only a slot number one ahead counts, so streaming capture never averages
+     - top2_stream_average
+     - slot 2 reports the weak user of beam 10, slot 4 loses its second candidate, W3 of slot 6
+   * - the model never averages
+     - check_claims.py on the three cases
+     - 4 of 4, 7 of 7 and 1 of 2 claims not shown
+   * - the model's clk_core reset clears no tag
+     - check_claims.py on the reset case
+     - slot 10 not on its own floor
+   * - the model's ring-index test removed
+     - check_claims.py on the skip case
+     - slot 2 averaged over the skipped slot
+   * - the second candidate's report bit cleared in cand.hex, or its rank bit cleared in reports.hex
+     - check_claims.py on the stream case
+     - second_candidate, with the message of each
+   * - one beam of slot 6 not averaged in floor.hex
+     - top2_claims_catch_change, in the suite
+     - averaged: slot 6 occasion 1 beam 20
+
+The reads before each clk_core reset were seen to fail on reset plans edited
+by hand and run on the same simulator. An idle reset asked before slot 6 of
+top2_core_reset_n16, whose header had already gone out, gave "slot headers
+sent at the clk_core reset: register 1010 reads 00000005, expected 00000004"
+and "slot 6 reached the core before its reset". A reset inside slot 44 of
+top_traffic_n16, where the core runs behind the burst, gave "slots released at
+the clk_core reset: register 1014 reads 00000003, expected 00000004" and the
+same header count error.

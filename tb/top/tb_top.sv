@@ -103,7 +103,8 @@ module tb_top;
     TEST_RESET_FH, TEST_RESET_SDRAM, TEST_RESET_CORE, TEST_RESET_RPT, TEST_RESET_HOST,
     TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER,
     TEST_TRACE_SWITCH, TEST_TRACE_STARVED, TEST_TRACE_WRAP, TEST_USB_POWER_UP, TEST_USB_HOST_RESET,
-    TEST_LONG, TEST_REQUESTS, TEST_TRACE_RESET, TEST_TRACE_SKIP, TEST_TRACE_GAP
+    TEST_LONG, TEST_REQUESTS, TEST_TRACE_RESET, TEST_TRACE_SKIP, TEST_TRACE_GAP,
+    TEST_CORE_REGISTERS, TEST_CORE_RESET_PLAN
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -134,6 +135,8 @@ module tb_top;
     if (name == "trace_reset") return TEST_TRACE_RESET;
     if (name == "trace_skip") return TEST_TRACE_SKIP;
     if (name == "trace_gap") return TEST_TRACE_GAP;
+    if (name == "core_registers") return TEST_CORE_REGISTERS;
+    if (name == "core_reset_plan") return TEST_CORE_RESET_PLAN;
     return TEST_UNKNOWN;
   endfunction
 
@@ -643,6 +646,7 @@ module tb_top;
   `include "usb_checks.svh"
   `include "trace_checks.svh"
   `include "request_checks.svh"
+  `include "change_checks.svh"
 
   // main sequence
   initial begin
@@ -714,7 +718,7 @@ module tb_top;
     poll_reg(BRIDGE_STATUS, 32'h40000, 32'h40000, 500.0, "SDRAM initialised");
 
     $display("%0t tb_top: configuring the core", $realtime);
-    if (test == TEST_NORMAL)
+    if (test == TEST_NORMAL || test == TEST_CORE_RESET_PLAN)
       open_probes();
     if (test == TEST_TRACE_SWITCH)
       trace_switch_setup();
@@ -793,6 +797,8 @@ module tb_top;
       TEST_USB_HOST_RESET: usb_host_resets();
       TEST_TRACE_TRIGGER: trace_trigger_capture();
       TEST_LONG: long_traffic();
+      TEST_CORE_REGISTERS: ;
+      TEST_CORE_RESET_PLAN: core_reset_plan_traffic();
       TEST_STALLS: begin
         wait_occasions(3);
         $display("%0t tb_top: report link disabled", $realtime);
@@ -857,6 +863,8 @@ module tb_top;
       write_under_reset();
       trace_check_timeout();
     end
+    if (test == TEST_CORE_REGISTERS)
+      core_register_checks();
 
     // counters against the records
     read_reg(SLOTS_PROCESSED, value);
