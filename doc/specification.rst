@@ -718,9 +718,12 @@ which runs ``stats-noise`` (10,000 noise-only slots per point, seed 8001) and
 seed 9001) at the twelve points N = 16, 64, 139 and 251 by sigma 13, 26 and
 52, writes the summaries and build/model/stats-points/points.md, and exits
 with status 1 when any point misses a requirement or lacks a summary.
-``make stats-lengths`` runs the false alarms at N = 23, 46, 91 and 182 and
-sigma 13 with the common registers, the lowest mean cell power of each
-power-shift band.
+``make stats-lengths`` runs the noise and the user families at N = 23, 46,
+91 and 182 and sigma 13 with the common registers, the lowest mean cell power
+of each power-shift band, and exits with status 1 when a length misses. On
+commit 90cbd6e every length met both requirements, with false alarms of
+0.007 % to 0.017 % (worst bound 0.022 %) and duplicates of 0.04 % to 0.24 %
+(worst bound 0.35 %, runs/stats-lengths.md).
 
 Slot and occasion descriptors
 -----------------------------

@@ -168,3 +168,29 @@ sigma 26). THRESHOLD was calibrated at each of N = 16, 64, 139 and 251
 points of the gain plan (runs/stats-points.md). `make stats-lengths` now runs
 the false alarms at N = 23, 46, 91 and 182 at sigma 13, the lowest mean cell
 power of each power-shift band, with the common registers.
+
+## Changed detector with users, commit 90cbd6e
+
+    make stats-lengths MODEL_CORES=5
+
+`make stats-lengths` now runs the user families as well as the noise at the
+four lengths, with the common registers of model/calibration.json (THRESHOLD
+4200, SECOND_RATIO 6, SIDELOBE_RATIO 251) and the automatic window, guard and
+power shift, and exits with status 1 when a length misses. The run took about
+8 minutes on 5 cores of the shared machine. Seeds and slot counts are those of
+`make stats-points` (noise 10,000 slots, seed 8001, users seed 9001).
+
+| N | sigma | E[P] | False alarms | Rate | 95 % bound | Duplicates | Near / far | Share | 95 % bound | Pair first / second | Met |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 23 | 13 | 1.8 | 55 of 320000 | 0.0172 % | 0.0215 % | 11 of 8067 | 4 / 7 | 0.136 % | 0.226 % | 0.835 / 0.476 | yes |
+| 46 | 13 | 1.8 | 36 of 320000 | 0.0112 % | 0.0149 % | 3 of 8141 | 0 / 3 | 0.037 % | 0.095 % | 0.835 / 0.494 | yes |
+| 91 | 13 | 1.8 | 37 of 320000 | 0.0116 % | 0.0152 % | 10 of 8126 | 5 / 5 | 0.123 % | 0.209 % | 0.856 / 0.490 | yes |
+| 182 | 13 | 1.8 | 21 of 320000 | 0.0066 % | 0.0095 % | 19 of 7972 | 14 / 5 | 0.238 % | 0.350 % | 0.833 / 0.475 | yes |
+
+    users: target met at 4 of 4 points
+    points: targets met at every point
+
+The rates are below those of the calibrated lengths because the common
+THRESHOLD is the highest of the four calibrated values and the common
+SECOND_RATIO the lowest. Only sigma 13 was run at these lengths, and lengths
+between the eight measured ones are not covered.
