@@ -177,7 +177,7 @@ power of each power-shift band, with the common registers.
 four lengths, with the common registers of model/calibration.json (THRESHOLD
 4200, SECOND_RATIO 6, SIDELOBE_RATIO 251) and the automatic window, guard and
 power shift, and exits with status 1 when a length misses. The run took about
-8 minutes on 5 cores of the shared machine. Seeds and slot counts are those of
+3 minutes on 5 cores. Seeds and slot counts are those of
 `make stats-points` (noise 10,000 slots, seed 8001, users seed 9001).
 
 | N | sigma | E[P] | False alarms | Rate | 95 % bound | Duplicates | Near / far | Share | 95 % bound | Pair first / second | Met |
