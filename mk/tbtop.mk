@@ -114,9 +114,10 @@ TBTOP_LONG_RUN = $(PYTHON) tb/tools/run_suite.py tb/top/suite_top.json --build $
 tb-top-stream: $(TBTOP_THROTTLE_CTRL)
 	$(TBTOP_LONG_RUN) --jobs 2 --only top_long_stream
 
-# 256 slots in one burst and 24 streaming slots after it, about an hour
-tb-top-burst:
-	$(TBTOP_LONG_RUN) --only top_long_burst
+# 256 slots in one burst and 24 streaming slots after it, about an hour, at +100 ppm
+# and at -100 ppm with the SDRAM throttled, side by side
+tb-top-burst: $(TBTOP_THROTTLE_CTRL)
+	$(TBTOP_LONG_RUN) --jobs 2 --only top_long_burst
 
 # 16 slots in a burst, then 20 streaming slots
 tb-top-switch:
