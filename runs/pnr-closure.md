@@ -1,5 +1,83 @@
 # Timing closure of the whole design
 
+## Changed core on the same pins, commit 453c183
+
+`make pnr-seeds` on commit 453c183 (second candidate, two-slot floor, the
+window of 1 to 8 and the host port's unaligned and trace-read rules), from a
+`git archive` copy with an empty build folder. Synthesis took 100 s and each
+seed about 7 minutes, the four side by side. Seeds 1 (committed), 2 and 3 meet
+every clock with hold; seed 4 misses usb_clk. The pin and I/O lines of
+constraints/prach.lpf equal those of release 1.0 (`make pin-compare`), and the
+packed configuration of seed 1 sets DIFFRESISTOR on the five fronthaul pairs
+(`make lvds-termination-full`).
+
+    3 of 4 runs meet every clock
+    committed run build/flow/seed1: meets every clock
+    other runs meeting every clock: 2
+    fail: build/flow/seed4: clk_host reaches 96.13 MHz against 100.00 MHz
+
+Fmax in MHz against the target, release 1.0 (commit da0b196) before the arrow:
+
+| Seed | clk_fh (150) | clk_sdram (143) | usb_clk (100) | clk_core (50) | clk_rpt (150) | Every clock |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 170.5 -> 186.6 | 157.5 -> 151.3 | 127.0 -> 112.1 | 87.7 -> 78.9 | 172.5 -> 152.9 | yes -> yes |
+| 2 | 198.1 -> 197.5 | 154.3 -> 145.0 | 114.4 -> 122.3 | 88.2 -> 78.9 | 170.6 -> 169.1 | yes -> yes |
+| 3 | 186.7 -> 196.0 | 140.9 -> 161.2 | 122.6 -> 120.5 | 84.7 -> 77.8 | 159.2 -> 160.3 | no -> yes |
+| 4 | 169.9 -> 187.1 | 149.2 -> 154.2 | 118.7 -> 96.1 | 85.1 -> 75.6 | 170.9 -> 164.3 | yes -> no |
+
+Hold is met on all four seeds with a worst slack of 0.359 ns over 62,972
+endpoints each (61,728 in release 1.0), and the 48 endpoints of the two known
+classes stay unchecked. Worst hold slack per clock, equal on every seed
+except the I/O cells:
+
+| Launch and capture clock | Capture cells | Endpoints | Worst slack (ns), seeds 1 to 4 |
+|---|---|---|---|
+| clk_core | fabric | 43,062 | 0.359 |
+| clk_fh | I/O cell / fabric | 12 / 6,531 | 0.600 / 0.359 |
+| clk_rpt | I/O cell | 6 | 0.676, 0.855, 0.782, 0.616 |
+| clk_rpt | fabric | 2,305 | 0.359 |
+| clk_sdram | I/O cell | 23 | 1.257, 1.321, 1.247, 1.237 |
+| clk_sdram | fabric | 9,323 | 0.359 |
+| clk_sdram_rd to clk_sdram | fabric | 32 | 4.938 |
+| usb_clk | I/O cell | 71 | 1.360, 1.384, 1.384, 1.384 |
+| usb_clk | fabric | 1,607 | 0.359 to 0.361 |
+
+Worst path per clock of seed 1 (`make pnr-report`):
+
+| Clock | Total (ns) | Logic | Routing | LUTs | From | To |
+|---|---|---|---|---|---|---|
+| clk_core | 12.67 | 5.91 | 6.77 | 6 | merge store DP16KD read port | merge report flag enable |
+| usb_clk | 8.92 | 1.22 | 7.70 | 4 | host access start flop (114,20) | output enable of usb_data[13] (85,0) |
+| clk_sdram | 6.61 | 1.12 | 5.49 | 4 | bridge release step flop (61,66) | bridge release step enable (51,30) |
+| clk_rpt | 6.54 | 0.86 | 5.68 | 1 | host's clk_rpt reset flag | trace event synchronizer reset |
+| clk_fh | 5.36 | 1.12 | 4.24 | 4 | lane 1 block_valid | receiver control tap synchronizer |
+
+Seed 4 misses usb_clk on the same path as seed 1's worst, the host port's
+access start through four LUTs to the output enable of usb_data[13]: 10.40 ns,
+of which 9.19 ns is routing, because the placer put the source at (116,19),
+31 columns from the pin. Release 1.0 had the same path, four LUTs from the
+access start to the output enable of usb_data[14], at 7.87 ns on seed 1; the
+host port grew by 93 LUT4 equivalents with the address and trace-read checks,
+and the placer moved it further from the pins on seed 4. The committed seed
+and two others meet usb_clk, so the release rule holds. The output enable was
+not moved into a register beside the pins in this change.
+
+clk_core fell from 87.7 to 78.9 MHz on seed 1, still 58 % above 50 MHz. Its
+worst path is the merge's store read through the circular distance, the same
+path that set the core back end's out-of-context figure of 88.50 MHz on
+commit 90fc17f (runs/ooc-coreback.md).
+
+Utilisation of seed 1 against release 1.0: 35,086 TRELLIS_COMB (33,534),
+31,709 TRELLIS_FF (31,279), 135 DP16KD (134), 118 MULT18X18D (118). Per
+unit with the hierarchy kept (`make utilisation-units`), the profile store
+and peak search unit went from 448 to 1,144 LUT4 equivalents, the merge from
+1,488 to 1,724, the IFFT and power unit from 5,484 to 5,859 and the host port
+from 1,522 to 1,615, 35,897 in all against 34,433 (runs/utilisation-units.md).
+
+Placement of seed 1 (runs/pnr-453c183-placement.png): beam lanes red, core
+back end green, bridge yellow, receiver blue, receiver control orange, lane
+FIFOs cyan.
+
 ## Release run on commit da0b196
 
 The `synth` and `pnr-seeds` stages of `make release` on commit da0b196, from a clean checkout with an empty build folder, with all release stages side by side (runs/release-1.0.md) passed (385 s and 1,398 s), and so did `hold-plant`,
