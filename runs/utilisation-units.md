@@ -1,5 +1,17 @@
 # Utilisation per unit
 
+## Commit 453c183: the placed design
+
+`make utilisation-units` on commit 453c183, the netlist placed in
+runs/pnr-closure.md, again from a `git archive` copy. Against commit 90fc17f
+only two rows moved: the host port, register bus and report link from 1,577
+to 1,615 LUT4 equivalents with the host port's unaligned-address refusal and
+the TRACE_CTRL check before trace reads, and the speed bridge from 2,759 to
+2,821 with the saturating REFRESH_INTERVAL. The fronthaul receiver reads
+3,775. The total with the hierarchy kept is 35,897 LUT4 equivalents and 32,858
+flip-flops; the flattened, placed build uses 32,968 and 31,873 (8.9 % fewer
+LUT4 equivalents). Every other row equals the table below.
+
 ## Commit 90fc17f: the change against release 1.0
 
 `make utilisation-units` was run on commit 90fc17f from a `git archive` copy
