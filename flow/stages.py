@@ -30,8 +30,9 @@ STAGES = {
         "tb-top-short": ([], ["TBTOP_JOBS=6"]),
     },
     "release": {
-        "stats-noise": ([], []),
-        "stats-users": (["stats-noise"], []),
+        "stats-points": ([], ["MODEL_CORES=6"]),
+        "stats-lengths": ([], ["MODEL_CORES=6"]),
+        "pin-compare": ([], []),
         "model-murphi": ([], []),
         "model-murphi-plant": ([], []),
         "model-murphi-liveness": ([], []),
@@ -43,6 +44,9 @@ STAGES = {
         "tb-top-burst": ([], []),
         "tb-top-switch": ([], []),
         "tb-top-long-plant": ([], []),
+        "tb-merge": ([], []),
+        "tb-merge-frac": ([], []),
+        "tb-merge-icarus": ([], []),
         "coverage": ([], []),
         "four-state": ([], []),
         "synth": ([], []),
@@ -54,16 +58,19 @@ STAGES = {
         "utilisation-units": (["pnr-seeds"], []),
         "crossings": (["pnr-seeds"], []),
         "io-regs": (["pnr-seeds"], []),
+        "lvds-termination-full": (["pnr-seeds"], []),
         "pnr-report": (["pnr-seeds"], []),
     },
 }
 
 # Stages that only start once these have ended, whatever their result. The
-# Murphi runs have a 300 s limit each, so the statistics (12 processes) and the
-# coverage builds wait until they are through.
+# Murphi runs have a 300 s limit each, so the statistics (6 processes) and the
+# coverage builds wait until they are through. The two statistics runs take
+# turns to keep within those 6 processes.
 AFTER = {
     "release": {
-        "stats-noise": ["model-murphi", "model-murphi-plant", "model-murphi-liveness"],
+        "stats-points": ["model-murphi", "model-murphi-plant", "model-murphi-liveness"],
+        "stats-lengths": ["stats-points"],
         "coverage": ["model-murphi", "model-murphi-plant", "model-murphi-liveness"],
     },
 }

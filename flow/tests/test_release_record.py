@@ -84,7 +84,7 @@ def test_complete_run_is_written(tmp_path):
 
 
 def test_missing_log_line_fails(tmp_path):
-    build = make_run(tmp_path, drop_line="noise: target met")
+    build = make_run(tmp_path, drop_line="check_io_regs: PASS")
     result = run(tmp_path, build)
     assert result.returncode != 0
     assert "release_record: FAIL no line matching" in result.stderr
