@@ -13,10 +13,24 @@ import os
 import re
 import sys
 
+# statistics points of make stats-points and make stats-lengths (N, sigma)
+POINTS = [(bins, sigma) for bins in (16, 64, 139, 251) for sigma in (13, 26, 52)]
+LENGTHS = [(bins, 13) for bins in (23, 46, 91, 182)]
+POINTS_HEADER = r"^\| N \| sigma \| E\[P\] \| THRESHOLD \| .* \| Met \|$"
+POINTS_RESULT = r"^points: targets (met at every point|NOT met)$"
+
+
+def point_rows(points):
+    return [r"^\| %d \| %d \| [0-9.]+ \| .* \| (yes|no) \|$" % point for point in points]
+
+
+MERGE_LINES = [r"^tb-merge: \S+ seed \d+ rec_ready \d+ % jitter \d+: (pass|FAIL)$", r"^tb-merge: \d+ passed, \d+ failed$"]
+
 # stage: patterns of the lines copied from build/stages/<stage>.log (each must match at least once)
 STAGE_LINES = {
-    "stats-noise": [r"^noise: \d+ false alarms .*", r"^noise: target .*"],
-    "stats-users": [r"^users: \d+ duplicates .*", r"^users: target .*"],
+    "stats-points": [POINTS_HEADER] + point_rows(POINTS) + [POINTS_RESULT],
+    "stats-lengths": [POINTS_HEADER] + point_rows(LENGTHS) + [POINTS_RESULT],
+    "pin-compare": [r"^compare_pins: (every pin and I/O standard as in release 1\.0|failed with \d+ errors)$"],
     "model-murphi": [r"^murphi \S+: (pass|FAIL).*"],
     "model-murphi-plant": [r"^murphi \S+: (planted fault caught|FAIL).*"],
     "model-murphi-liveness": [r"^murphi \S+: (pass|planted fault caught|FAIL).*"],
@@ -28,6 +42,9 @@ STAGE_LINES = {
     "tb-top-burst": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*"],
     "tb-top-switch": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*"],
     "tb-top-long-plant": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*"],
+    "tb-merge": MERGE_LINES,
+    "tb-merge-frac": [r"^tb_merge_frac: \d+ vectors, \d+ saturated, \d+ zero, \d+ errors$", r"^tb_merge_frac: (PASS|FAIL)$"],
+    "tb-merge-icarus": MERGE_LINES,
     "coverage": [r"^coverage: (PASS|FAIL) line coverage.*"],
     "four-state": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*"],
     "logic-depth": [r"^logic-depth: .* endpoints over \d+ levels.*"],
@@ -36,6 +53,7 @@ STAGE_LINES = {
     "io-budget-check": [r"^io-budget-check: .*"],
     "crossings": [r"^crossings: (PASS|FAIL).*"],
     "io-regs": [r"^check_io_regs: .*"],
+    "lvds-termination-full": [r"^check_termination: (termination set on all \d+ fronthaul pairs|failed with \d+ errors)$"],
 }
 
 # lines copied from other files of the build folder, after the stage's own lines
@@ -51,6 +69,7 @@ LONG_RUNS = [
     ("tb-top-stream", "top_long_stream_fast"),
     ("tb-top-stream", "top_long_stream_slow"),
     ("tb-top-burst", "top_long_burst"),
+    ("tb-top-burst", "top_long_burst_slow"),
     ("tb-top-switch", "top_long_switch"),
 ]
 LONG_FIGURES = [
