@@ -45,7 +45,7 @@ Logs go to build/stages/.
 Full-size runs are outside CI:
 
 ```
-make release        # every full-size run below, the four place-and-route seeds and their checks
+make release        # statistics at every point and length, the long runs, the four seeds and their checks
 make release-record # the record of the last make release (build/stages/release.md), from its logs
 make model          # the slot-ring protocol models (rumur), with liveness
 make pnr            # one place and route on the committed seed (flow/seed.txt)
