@@ -449,7 +449,7 @@ Unit sites
    * - back end
      - ``u_core\.u_back\.``
      - 112, 40
-     - 32
+     - 33
      - 18
    * - trace
      - ``^u_trace\.``
@@ -459,7 +459,7 @@ Unit sites
    * - total
      - 
      - 
-     - 134
+     - 135
      - 118
 
 Instance sites
@@ -629,15 +629,10 @@ Instance sites
      - 2
      - X83/Y34/MULT18_5, X106/Y58/MULT18_1
    * - back end
-     - ``u_core.u_back.u_merge.u_cand``
+     - ``u_core.u_back.u_merge.u_store``
      - 2
      - 0
      - X105/Y46/EBR0, X120/Y46/EBR3
-   * - back end
-     - ``u_core.u_back.u_profile``
-     - 0
-     - 2
-     - X105/Y58/MULT18_0, X118/Y58/MULT18_4
    * - back end
      - ``u_core.u_back.u_profile.g_bank[0].u_ram``
      - 12
@@ -648,6 +643,16 @@ Instance sites
      - 12
      - 0
      - X91/Y22/EBR2, X93/Y22/EBR3, X100/Y22/EBR2, X102/Y22/EBR3, X120/Y22/EBR3, X62/Y46/EBR2, X64/Y46/EBR3, X73/Y46/EBR2, X75/Y46/EBR3, X109/Y70/EBR2, X111/Y70/EBR3, X114/Y70/EBR0
+   * - back end
+     - ``u_core.u_back.u_profile.u_peak``
+     - 0
+     - 2
+     - X105/Y58/MULT18_0, X118/Y58/MULT18_4
+   * - back end
+     - ``u_core.u_back.u_profile.u_peak.u_store``
+     - 1
+     - 0
+     - X116/Y70/EBR1
    * - trace
      - ``u_trace.u_memory``
      - 16
