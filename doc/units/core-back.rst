@@ -64,7 +64,7 @@ and reset.
    * - cfg_threshold[15:0], cfg_sidelobe_ratio[15:0], cfg_second_ratio[15:0]
      - in
      - THRESHOLD, SIDELOBE_RATIO and SECOND_RATIO
-   * - cfg_delay_window[2:0], cfg_second_guard[5:0], cfg_delay_manual
+   * - cfg_delay_window[3:0], cfg_second_guard[5:0], cfg_delay_manual
      - in
      - DELAY_RULES fields W, G and the manual bit
    * - cfg_floor_average, cfg_shift_manual, cfg_power_shift[3:0]
@@ -165,29 +165,45 @@ and otherwise come from comparator chains on the descriptor's bin count N.
      - W
      - G
      - s
-   * - 16, 17, 18
+   * - 16, 17
+     - 8
+     - 16
      - 4
-     - 16, 15, 14
+   * - 18, 19
+     - 7
+     - 14
      - 4
-   * - 19 to 22
-     - 3
-     - 13 up to 20, then 12
-     - 4
-   * - 23 to 25
-     - 3
-     - 11 up to 24, then 10
-     - 5
-   * - 26 to 42
-     - 2
-     - 10 at 26, 9 up to 30, 8 up to 34, 7 up to 39, then 6
-     - 5
-   * - 43 to 45
-     - 1
+   * - 20 to 22
      - 6
+     - 13 at 20, then 12
+     - 4
+   * - 23
+     - 6
+     - 12
      - 5
-   * - 46 to 90
+   * - 24 to 28
+     - 5
+     - 11 at 24, then 10
+     - 5
+   * - 29 to 36
+     - 4
+     - 9 up to 30, then 8
+     - 5
+   * - 37 to 45
+     - 3
+     - 7 up to 39, then 6
+     - 5
+   * - 46 to 51
+     - 3
+     - 6
+     - 6
+   * - 52 to 85
+     - 2
+     - 5 up to 56, then 4
+     - 6
+   * - 86 to 90
      - 1
-     - 6 at 46, 5 up to 56, 4 up to 73, then 3
+     - 3
      - 6
    * - 91 to 181
      - 1
