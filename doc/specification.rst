@@ -308,7 +308,7 @@ saturates neither the lanes nor P.
      - 2.7
      - 10.9
      - 43.5
-     - 528
+     - 527
      - P
    * - 251
      - 8
@@ -328,7 +328,8 @@ Noise floor and threshold
 
 The floor of a beam is formed from its profile without the first candidate's
 main lobe, so that a user does not raise its own beam's threshold. Take n1,
-the first candidate's cell (see "Peak search"), and the guard G (SECOND_GUARD).
+the first candidate's cell (see "Peak search"), and the guard G, which is G(N)
+of "Peak search" or DELAY_RULES bits 13:8 when set by hand.
 The cells kept are those whose circular distance from n1 is more than G, which
 are ``C = 255 - 2 G`` cells. With S their sum of P,
 
@@ -373,8 +374,8 @@ used for the occasion o of a slot only when every one of these holds:
 The decision is taken once per occasion, when its drain starts, and then the
 tag of occasion o takes this slot's ring index, slot number, bin count and
 weight set, and is valid only when the slot's flags are 0. Each beam's own F
-replaces the stored one after its threshold is formed, whether or not
-averaging is on, so turning AVERAGE on takes effect at the next slot.
+is written into the store after the stored value has been read for Fu, whether
+or not averaging is on, so turning AVERAGE on takes effect at the next slot.
 
 The cases follow from that rule:
 
@@ -388,7 +389,7 @@ The cases follow from that rule:
    * - clk_core reset alone between two slots
      - own floor; the bridge also replays rewound slots with the replayed flag
    * - this or the previous slot damaged, replayed or after a gap
-     - own floor, in this slot and (for a flagged previous slot) the next
+     - own floor; a flagged slot also leaves no valid tag, so the slot after it uses its own floor too
    * - skipped slot (bin count outside 16 to 251) between two slots
      - own floor; the skipped slot takes a ring entry, so the ring indexes are not adjacent
    * - occasion aborted by a header in mid-slot
@@ -401,8 +402,8 @@ The cases follow from that rule:
      - averaged with the previous stored slot, two slot numbers back
    * - burst capture
      - averaged with the slot before
-   * - burst followed by streaming, no host action
-     - averaged across the change: the first streaming slot's ring entry follows the burst's last
+   * - burst followed by streaming (BRIDGE_CTRL bit 1 cleared)
+     - averaged across the change when the first streaming slot is one or two slot numbers after the burst's last, because its ring entry follows the burst's last; own floor when it is further on
    * - AVERAGE clear
      - own floor; the store is still written
 
@@ -470,10 +471,10 @@ the window when their circular distance is at most W.
 1. Sidelobe rule. For each candidate c, M is the largest P among all candidates
    (c included, of either rank, in every beam) whose cell is within the window
    of c's. The candidate is dropped when ``P_c R < M``, with R =
-   SIDELOBE_RATIO (16 bits, unsigned). R is ``round(10**((S - G) / 10))``,
+   SIDELOBE_RATIO (16 bits, unsigned). R is ``round(10**((S - m) / 10))``,
    where S is the taper's peak sidelobe suppression in dB (a positive number)
-   and G the margin in dB (positive, taken off S). A candidate is thus dropped
-   when it is weaker than the strongest one at its delay by more than S - G dB.
+   and m the margin in dB (positive, taken off S). A candidate is thus dropped
+   when it is weaker than the strongest one at its delay by more than S - m dB.
    R = 0 turns the rule off, so nothing is dropped.
 2. Grouping. A surviving candidate c is reported unless a surviving candidate d
    of either rank in beam b_c - 1 or b_c + 1, with its cell within the window
@@ -850,7 +851,7 @@ Every record is four 32-bit words. W0 is common to both types.
    * - W1
      - 31:16
      - angle
-     - ring index
+     - ring index (24:16), 0 (31:25)
    * - W1
      - 15:0
      - delay
@@ -1432,7 +1433,7 @@ Core back end
    * - cfg_threshold[15:0], cfg_sidelobe_ratio[15:0], cfg_second_ratio[15:0]
      - in
      - from THRESHOLD, SIDELOBE_RATIO and SECOND_RATIO, sampled once per occasion
-   * - cfg_delay_window[2:0], cfg_second_guard[5:0], cfg_delay_manual
+   * - cfg_delay_window[3:0], cfg_second_guard[5:0], cfg_delay_manual
      - in
      - from DELAY_RULES, sampled once per occasion; W(N) and G(N) replace W and G while cfg_delay_manual is low
    * - cfg_floor_average, cfg_shift_manual, cfg_power_shift[3:0]
