@@ -804,7 +804,7 @@ Requests that meet
      - written into the shadow set, which is still the shadow until the switch; avoid them, since the switch can then take a partly written set. After the switch the shadow holds the set that was active before, so you must write the next set in full
    * - ZC_OCC0 or ZC_OCC1 written while traffic runs
      - the root generator derives its constants again, no occasion starts meanwhile, and the new value applies from the next start of that occasion
-   * - THRESHOLD or SIDELOBE_RATIO written while traffic runs
+   * - THRESHOLD, SIDELOBE_RATIO, SECOND_RATIO, DELAY_RULES or FLOOR_CTRL written while traffic runs
      - each is taken when the back end starts to drain an occasion, so one occasion uses one value throughout
    * - mode change and capture
      - BRIDGE_CTRL is sampled when a slot opens, at the first SOF of a slot on any lane (normally lane 0); the slot in progress finishes in the old mode

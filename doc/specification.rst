@@ -319,9 +319,11 @@ saturates neither the lanes nor P.
      - P
 
 At sigma 52 a user of amplitude 810 and the noise together stay below 1,100
-per I and Q, inside the 12-bit input. Below sigma 13 the mean cell power falls
-under 2.5 LSB and the integer P no longer resolves the noise distribution
-finely. Above sigma 52 the headroom for users shrinks in proportion.
+per I and Q, inside the 12-bit input. At sigma 13 the mean cell power is
+1.8 LSB at the lowest ratio of N to 2**s (N = 23, 46, 91 and 182) and 2.5 LSB at
+the lengths of the table, up to 2.7. Below sigma 13 it falls further and the integer P no
+longer resolves the noise distribution finely. Above sigma 52 the headroom for
+users shrinks in proportion.
 
 Noise floor and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,7 +474,8 @@ the window when their circular distance is at most W.
    (c included, of either rank, in every beam) whose cell is within the window
    of c's. The candidate is dropped when ``P_c R < M``, with R =
    SIDELOBE_RATIO (16 bits, unsigned). R is ``round(10**((S - m) / 10))``,
-   where S is the taper's peak sidelobe suppression in dB (a positive number)
+   where S is the taper's peak sidelobe suppression in dB (a positive number,
+   34 for the default weights)
    and m the margin in dB (positive, taken off S). A candidate is thus dropped
    when it is weaker than the strongest one at its delay by more than S - m dB.
    R = 0 turns the rule off, so nothing is dropped.
@@ -522,7 +525,7 @@ Threshold and occasion length
 
 THRESHOLD is a factor on the floor used, so the gain of the chain cancels and
 only the shape of a noise-only profile matters. With the automatic power shift
-the mean noise-only cell power stays between 2.5 and 43.5 LSB over the gain
+the mean noise-only cell power stays between 1.8 and 56.7 LSB over the gain
 plan, and the floor keeps four fraction bits, so the floor resolves the noise
 at every supported N and input level. The rate at a fixed THRESHOLD therefore
 hardly depends on the input level, and it moves with N only through the shape
