@@ -320,10 +320,10 @@ saturates neither the lanes nor P.
 
 At sigma 52 a user of amplitude 810 and the noise together stay below 1,100
 per I and Q, inside the 12-bit input. At sigma 13 the mean cell power is
-1.8 LSB at the lowest ratio of N to 2**s (N = 23, 46, 91 and 182) and 2.5 LSB at
-the lengths of the table, up to 2.7. Below sigma 13 it falls further and the integer P no
-longer resolves the noise distribution finely. Above sigma 52 the headroom for
-users shrinks in proportion.
+2.5 to 2.7 LSB at the lengths of the table and 1.8 LSB at the lowest ratio of N
+to 2**s (N = 23, 46, 91 and 182). Below sigma 13 it falls further and the
+integer P no longer resolves the noise distribution finely. Above sigma 52 the
+headroom for users shrinks in proportion.
 
 Noise floor and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~
