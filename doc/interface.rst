@@ -565,12 +565,18 @@ bridge treats the radio as lost and closes a slot in progress as damaged.
      - FLOOR_CTRL
      - RW
      - 0x0000_0801
-     - bit 0 average the floor over two slots, bit 4 manual power shift, 11:8 power shift s used when bit 4 is set
+     - bit 0 AVERAGE (floor over two slots), bit 4 manual power shift, 11:8 power shift s used when bit 4 is set
    * - 0x4000 to 0x5FFC
      - WEIGHTS
      - WO, reads 0
      - not reset
      - shadow weight w[b,a] at 0x4000 + 4 (64 b + a): 15:0 wr, 31:16 wi
+
+THRESHOLD, SIDELOBE_RATIO and SECOND_RATIO reset to 0, which makes every beam
+a candidate and turns off the second candidate and the sidelobe rule. Write
+the values of model/calibration.json before you enable the core: the values
+of your occasion length under "lengths", or the common values for any other
+length (the table "Calibration" in doc/specification.rst lists them).
 
 THRESHOLD, SIDELOBE_RATIO, SECOND_RATIO, DELAY_RULES and FLOOR_CTRL are sampled
 when the drain of an occasion starts, and that occasion keeps the sampled
