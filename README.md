@@ -55,15 +55,18 @@ make pnr-report     # figures, worst paths, reset globals and placement picture 
 make hold-seeds     # hold check of every seed from nextpnr's SDF
 make io-budget-check  # the interface budgets' routed rows against the committed seed's run
 make logic-depth    # LUT levels in front of every flop of the synthesized netlist, per clock
+make stats-points   # false alarms and duplicates at N = 16, 64, 139, 251 by three input levels
+make stats-lengths  # the same at N = 23, 46, 91 and 182 with the common registers
+make stats-calibrate  # THRESHOLD, SECOND_RATIO and SIDELOBE_RATIO per occasion length
 make stats-noise    # 10,000 noise-only slots
 make stats-users    # detection, duplicates and estimator errors with 1 to 8 users
-make stats-lengths  # false alarms and duplicates at other occasion lengths
 make tb-top-full    # one full-size slot (251 bins) through the whole chip
 make tb-top-stream  # 40 full-size slots in streaming capture at +100 and -100 ppm, SDRAM throttled
-make tb-top-burst   # a burst of 256 full-size slots, then streaming (about 75 minutes)
+make tb-top-burst   # a burst of 256 full-size slots, then streaming, at +100 ppm and at -100 ppm throttled
 make tb-top-switch  # a burst of 16 slots, then 20 streaming slots, no host reset
 make tb-top-long    # the trace ring run until it wraps
 make utilisation-units  # utilisation per unit with the hierarchy kept
+make pin-compare    # every pin and I/O standard against release 1.0 (also in CI)
 ```
 
 Build outputs go to build/. Every result can be rebuilt from the committed
@@ -91,6 +94,24 @@ and the whole-chip short suite in Icarus (17 of 17, outside the release run).
 Open: the known issues below, among them seed 3's clk_sdram miss, two units
 above their LUT estimates, the threshold at short occasions and the second
 candidate per beam, which is not built.
+
+## Second candidate and two-slot floor
+
+Since release 1.0 the core reports up to two candidates per beam and averages
+each beam's noise floor over two slots (doc/specification.rst, "Noise floor and
+threshold", "Two-slot floor" and "Peak search"). The floor is the mean of the
+cells outside the first candidate's guard, in 1/16 LSB, behind a power shift
+that follows the occasion length, so a user's own energy no longer lifts its
+beam's threshold and the floor keeps its resolution at short occasions. The
+delay window of the sidelobe rule and of the grouping follows N (1 to 8
+cells), with a guard of at least twice the window. THRESHOLD, SECOND_RATIO and
+SIDELOBE_RATIO are calibrated per occasion length (model/calibration.json).
+New registers: SECOND_RATIO (0x2028), DELAY_RULES (0x202C) and FLOOR_CTRL
+(0x2030); USER W0 bit 18 gives the candidate's rank (doc/interface.rst).
+
+The changed design is placed and routed on the pins of release 1.0, and its
+full-length runs are repeated. The release run of the changed design has not
+been made yet, so the figures below name the run that made each one.
 
 ## Status
 
