@@ -451,11 +451,11 @@ records received, requires no receiver or USB error, and the suite runs
      - trace of the whole run, see below
      - a ring that wraps, page 1, events 3, 4, 12 and 13
    * - top_trace_trigger
-     - top_n16
+     - top_trace_records_n16
      - trigger, post-trigger count, trigger now and stop, see below
      - a trigger during a wrapped capture
    * - top_trace_switch, top_trace_starved
-     - top_weight_swap_n16, top_long_n16
+     - top_trace_records_n16, top_long_n16
      - see the trace capture tests below
      -
    * - top_usb_power_up
@@ -732,6 +732,21 @@ wrapped ring, TRACE_START above 0, status bit 18 and page 1 are covered by
 top_trace_wrap, and events 3, 4, 12 and 13 and the 16-cycle merge by the two
 tests below. A short run writes about 116 entries per slot, so a wrap needs
 about 72 slots of 330 us each, which is why top_trace_wrap runs outside CI.
+
+top_trace_trigger and top_trace_switch run top_trace_records_n16, which
+``tests/cases/make_top_trace_records.py`` writes. Both tests need many records.
+The trigger test needs 10 records after the first SLOT record, and the switch
+test needs more records than the report FIFO holds (512 words, so 128 records)
+before the link is enabled. The shared cases top_n16 and top_weight_swap_n16
+give only 7 and 11 records, because their noise cells no longer pass the
+threshold (see "Results of the change"). Slot 0 of the
+case has one user, so the trigger entry is entry 1 and the capture ends at next
+index 12. Each of the five later slots has 32 users at 10 dB, one on every
+second beam, with neighbouring users 48 cells apart in delay, so that no two of
+them group or share a delay window. The model reports every user, 167 records
+in all. Slots 3 to 5 use weight set 6, committed in mid-traffic as in
+top_weight_swap_n16. If you change the case, keep slot 0 at one user and at
+least 129 records in all.
 
 .. list-table:: Further trace tests
    :header-rows: 1
@@ -1240,6 +1255,66 @@ records with the link off to fill the report FIFO, and top_weight_swap_n16
 gives 11 ("the report FIFO never refused a record with the link off"). Release
 1.0's floor passed many noise cells in these cases, which gave these tests
 their records.
+
+Trace tests on their own case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 truncated the floor of a 16-bin noise-only beam to 0, so noise
+cells of power 1 to 4 passed THRESHOLD and were reported. They made 95 of the
+99 USER records of top_n16 and 148 of the 154 of top_weight_swap_n16. The
+floor of the change keeps its fraction bits after the automatic power shift,
+so the model now reports only the users of each case.
+
+.. list-table:: USER records per slot in the model
+   :header-rows: 1
+
+   * - Case
+     - Release 1.0
+     - The change
+   * - top_n16
+     - 30, 34, 35 (102 records with the SLOT records)
+     - 1, 2, 1 (7 records)
+   * - top_weight_swap_n16
+     - 25, 43, 28, 32, 26 (159 records)
+     - 1, 2, 1, 1, 1 (11 records)
+   * - top_trace_records_n16
+     - not run
+     - 1, 32, 32, 32, 32, 32 (167 records)
+
+top_trace_trigger needs U0 + 11 records (12 with U0 = 1), and top_trace_switch
+needs at least 129. Both tests now run top_trace_records_n16, and their checks
+are unchanged. The shared cases stay as they are, so no other test changed.
+
+.. list-table:: ``make tb-top-short TBTOP_ONLY="top_trace_trigger top_trace_switch"``
+   :header-rows: 1
+
+   * - Test
+     - Before (shared case)
+     - After (top_trace_records_n16)
+   * - top_trace_trigger
+     - failed, "register 8004 still 00030007 after 5000 us", 7 records in all
+     - passed, TRACE_STATUS 0x2000C, TRACE_TRIGGER_INDEX 1, 12 entries in the model's record order, 9 record gaps timed exactly and 2 through a saturated delta
+   * - top_trace_switch
+     - failed, "the report FIFO never refused a record with the link off"
+     - passed, report FIFO full at entry 179 after 128 records accepted, first record taken at entry 180, 400 entries
+
+The whole short suite then gave 28 passed and 6 failed in 6.5 minutes with
+``TBTOP_JOBS=3`` and the simulator already built. The six failures are
+top_clock_loss, top_reset_fh, top_reset_sdram, top_reset_core,
+top_trace_starved and top_trace_reset. Each simulation passed, and each test
+fails in check_reports.py on W3 of the first slot after a damaged,
+gap-flagged, replayed or lost slot, as described above. top_trace_reset fails
+exactly as top_reset_core does (slot 41, W3 0x1582 against the model's
+0xade). top_trace_trigger_icarus takes the new case as well and was not run.
+
+The checks of both tests were seen to fail on the new case. A capture that
+writes one entry more after the trigger (core_trace loads TRACE_POST + 1)
+failed top_trace_trigger with "TRACE_STATUS 0002000d after the capture,
+expected 0002000c". A report FIFO of 1,024 words failed top_trace_switch with
+"the report FIFO never refused a record with the link off", because 167
+records fit. Both faults were planted in scratch copies outside the
+repository. The testbench plants ``full_accept`` and ``switch_lost`` failed
+top_trace_switch with the messages of their checks.
 
 Planted faults
 ~~~~~~~~~~~~~~
