@@ -17,7 +17,7 @@ MERGE_RUNS ?= random:1:100:0:budget random:2:60:1:- random:3:10:1:- \
 # each fault: a file and a sed expression that must change exactly that file
 MERGE_FAULTS := \
     'rtl/core/core_merge.sv|s/(neighbour_left ? rd_power >= self_power : rd_power > self_power)/(rd_power > self_power)/' \
-    'rtl/core/core_merge.sv|s/assign near     = distance <= {5.d0, window};/assign near     = distance < {5'"'"'d0, window};/' \
+    'rtl/core/core_merge.sv|s/assign near     = distance <= {4.d0, window};/assign near     = distance < {4'"'"'d0, window};/' \
     'rtl/core/core_merge.sv|s/if (hit_pending \&\& rd_power > strongest)/if (rd_power > strongest)/' \
     'rtl/core/core_merge.sv|s/table_wr = !cand_valid \&\& (!old_valid || self_power > rd_power);/table_wr = !cand_valid \&\& !old_valid;/' \
     'rtl/core/core_merge_frac.sv|s/else if (result\[7\])/else if (result[7] \&\& result[6])/' \
@@ -95,7 +95,7 @@ tb-merge-icarus:
 tb-merge-plant:
 	@mkdir -p $(MERGE_BUILD)/plant
 	@number=0; missed=0; for fault in $(MERGE_FAULTS); do \
-	    number=$$((number + 1)); file=$${fault%%|*}; expr=$${fault#*|}; \
+	    number=$$((number + 1)); caught=1; file=$${fault%%|*}; expr=$${fault#*|}; \
 	    copy=$(MERGE_BUILD)/plant/$$number/rtl; rm -rf $$copy; mkdir -p $$copy/core $$copy/lib; \
 	    cp rtl/core/prach_pkg.sv rtl/core/core_merge.sv rtl/core/core_merge_frac.sv $$copy/core; \
 	    cp rtl/lib/lib_ram_1clk.sv $$copy/lib; \
@@ -104,15 +104,20 @@ tb-merge-plant:
 	    if [ "$$file" = rtl/core/core_merge_frac.sv ]; then \
 	        if $(MAKE) --no-print-directory tb-merge-frac MERGE_RTL_DIR=$$copy MERGE_RUN_DIR=$(MERGE_BUILD)/plant/$$number/bench \
 	            > $(MERGE_BUILD)/plant/$$number/frac.log 2>&1; then \
-	            echo "tb-merge-plant: fault $$number NOT caught by tb-merge-frac"; missed=$$((missed + 1)); \
+	            echo "tb-merge-plant: fault $$number NOT caught by tb-merge-frac"; caught=0; \
+	        elif ! grep -q '^tb_merge_frac: FAIL' $(MERGE_BUILD)/plant/$$number/frac.log; then \
+	            echo "tb-merge-plant: fault $$number stops tb-merge-frac before its result"; caught=0; \
 	        else echo "tb-merge-plant: fault $$number caught by tb-merge-frac"; fi; \
 	    fi; \
 	    if $(MAKE) --no-print-directory tb-merge MERGE_RTL_DIR=$$copy MERGE_RUN_DIR=$(MERGE_BUILD)/plant/$$number/bench \
 	        > $(MERGE_BUILD)/plant/$$number/bench.log 2>&1; then \
-	        echo "tb-merge-plant: fault $$number NOT caught: $$file $$expr"; missed=$$((missed + 1)); \
+	        echo "tb-merge-plant: fault $$number NOT caught: $$file $$expr"; caught=0; \
+	    elif ! grep -q ': FAIL$$' $(MERGE_BUILD)/plant/$$number/bench.log; then \
+	        echo "tb-merge-plant: fault $$number stops the bench before any run: $$file $$expr"; caught=0; \
 	    else \
 	        echo "tb-merge-plant: fault $$number caught ($$(grep -c ': FAIL$$' $(MERGE_BUILD)/plant/$$number/bench.log) runs failed): $$file $$expr"; \
 	    fi; \
+	    [ $$caught = 1 ] || missed=$$((missed + 1)); \
 	done; \
 	echo "tb-merge-plant: $$((number - missed)) caught, $$missed missed"; [ $$missed = 0 ]
 
