@@ -12,7 +12,7 @@ MERGE_RUNS ?= random:1:100:0:budget random:2:60:1:- random:3:10:1:- \
               ties:4:100:0:budget ties:5:35:1:- wrap:6:100:1:budget \
               window_edge:7:100:0:budget window_edge:8:50:1:- suppress:15:100:0:budget suppress:16:40:1:- \
               worst:9:100:0:budget worst:10:25:1:- pairing:11:100:0:budget pairing:12:20:1:- \
-              table_clear:13:100:0:budget table_clear:14:100:1:-
+              table_clear:13:100:0:budget table_clear:14:100:1:- parabola:17:100:0:budget parabola:18:45:1:-
 
 # each fault: a file and a sed expression that must change exactly that file
 MERGE_FAULTS := \

@@ -16,7 +16,8 @@ CELLS = 256
 PMAX = (1 << 24) - 1
 BUDGET = 16383
 
-CASES = ("random", "ties", "wrap", "window_edge", "suppress", "worst", "pairing", "table_clear")
+CASES = ("random", "ties", "wrap", "window_edge", "suppress", "worst", "pairing", "table_clear", "parabola")
+SHAPES = ("plateau", "slope", "inverted", "smallest", "saturating", "dividing")
 
 
 def fail(message):
@@ -202,6 +203,75 @@ def clear_occasion(rng, variant):
     return profile, cands, 100, 4
 
 
+def shape(kind, p0, step):
+    """Pm and Pp around P0 for one edge of the fraction rule; step is at least 2."""
+    if kind == "plateau":
+        return p0, p0
+    if kind == "slope":
+        return p0 + step, p0 - step
+    if kind == "inverted":
+        return p0 + step, p0 - step // 2
+    if kind == "smallest":
+        return p0, p0 - 1
+    if kind == "saturating":
+        return p0 - step, p0
+    return p0 - step, p0 - 1
+
+
+def classify(pm, p0, pp):
+    num = int(pp) - int(pm)
+    den = 2 * (2 * int(p0) - int(pm) - int(pp))
+    if den == 0:
+        return "plateau" if num == 0 else "slope"
+    if den < 0:
+        return "inverted"
+    if den == 2:
+        return "smallest"
+    return "saturating" if 2 * abs(num) == den else "dividing"
+
+
+def parabola_occasion(rng, variant):
+    """Candidates whose neighbours sit at the edges of the fraction rule, with den exactly 0 in
+    both directions. In even variants P0 is at full scale, as for a user that saturates P."""
+    window = 1 + variant % 8
+    profile = noise_profile(rng, 20)
+    level = PMAX if variant % 2 == 0 else int(rng.integers(100000, PMAX // 2))
+    base = int(rng.integers(0, CELLS))
+    beams = list(range(1, BEAMS, 4)) + [BEAMS - 1]
+    cands = []
+    shapes = []
+    for index, beam in enumerate(beams):
+        step = int(rng.integers(2, level // 4))
+        angle = SHAPES[(index + variant) % len(SHAPES)]
+        delay = SHAPES[(index + variant + 3) % len(SHAPES)]
+        p0 = level - step if "slope" in (angle, delay) or "inverted" in (angle, delay) else level
+        cands.append(candidate(beam, 0, base + 28 * index, p0, rng.integers(0, 1 << 24)))
+        shapes.append((angle, delay, step))
+    cands = place(profile, cands)
+    for c, (angle, delay, step) in zip(cands, shapes):
+        b, n, p0 = c["beam"], c["cell"], c["p0"]
+        pm, pp = shape(angle, p0, step)
+        if b < BEAMS - 1:
+            profile[b - 1, n], profile[b + 1, n] = pm, pp
+        pm, pp = shape(delay, p0, step)
+        profile[b, (n - 1) % CELLS], profile[b, (n + 1) % CELLS] = pm, pp
+    return profile, cands, 100, window
+
+
+def check_parabola(cands, ratio, window, profile):
+    """Every candidate is reported, and every edge of the rule occurs in the angle and in the delay."""
+    users = dp.beam_merge(cands, profile, ratio, window)
+    if len(users) != len(cands):
+        fail(f"a parabola occasion reports {len(users)} of {len(cands)} candidates")
+    angles = {classify(profile[u["beam"] - 1, u["cell"]], u["p0"], profile[u["beam"] + 1, u["cell"]])
+              for u in users if 0 < u["beam"] < BEAMS - 1}
+    delays = {classify(profile[u["beam"], (u["cell"] - 1) % CELLS], u["p0"],
+                       profile[u["beam"], (u["cell"] + 1) % CELLS]) for u in users}
+    for name, found in (("angle", angles), ("delay", delays)):
+        if found != set(SHAPES):
+            fail(f"a parabola occasion misses {sorted(set(SHAPES) - found)} in the {name}")
+
+
 def check_crafted(kind, cands, ratio, window, profile):
     """Show that the rule the occasion was built for decides its outcome."""
     users = dp.beam_merge(cands, profile, ratio, window)
@@ -260,6 +330,15 @@ def build_case(name, seed):
                 check_crafted(name, cands, ratio, window, profile)
                 return profile, cands, ratio, window
             add_slot(make, 8192)
+    elif name == "parabola":
+        variants = iter(range(16))
+
+        def make_parabola():
+            profile, cands, ratio, window = parabola_occasion(rng, next(variants))
+            check_parabola(cands, ratio, window, profile)
+            return profile, cands, ratio, window
+        for _ in range(8):
+            add_slot(make_parabola, 8192)
     elif name == "table_clear":
         for variant in range(0, 12, 2):
             add_slot(lambda: clear_occasion(rng, variant), 8192, (0,))
