@@ -472,8 +472,8 @@ cycles earlier. rec_ready is high for the given share of the cycles.
      - Content
    * - random
      - users over neighbouring beams at nearby cells, weak sidelobe candidates,
-       both ranks, every W, R from 0 to 65,535, flat, inverted and saturating
-       parabolas
+       both ranks, every W, R from 0 to 65,535, parabolas that divide,
+       saturate or are inverted
    * - ties
      - equal P in neighbour beams, equal P at one cell, ``P_c R`` equal to M and
        one below it, a rank 1 neighbour on a tie, a weak candidate that enters
@@ -495,17 +495,32 @@ cycles earlier. rec_ready is high for the given share of the cycles.
      - a suppressor that drops a far beam's weak entry at its cell, one that
        groups away a neighbour beam's candidate (on a tie in every second
        occasion), and one that survives and groups nothing
+   * - parabola
+     - nine reported candidates per occasion whose neighbours give den = 0
+       with num = 0 (a plateau) and with num not 0 (a slope), den below 0,
+       den = 2 and ``2 |num| = den``, in the angle and in the delay, with P0
+       at full scale in every second occasion
 
 The random and pairing cases also turn about 40 % of their rank 1 entries into
 suppressors. The expected SLOT records count only the entries whose report bit
 is set. The generator checks that each crafted occasion is decided by the rule
 that it was built for. In every suppress occasion the model reports two more
 users when the suppressors are removed and three more when they are reported
-like candidates. Every run with rec_ready always high also checks that each
-merge ends by cycle 16,383 after its occasion's start. On the committed RTL all
-16 runs pass. ``make tb-merge-plant`` copies the unit, plants one fault at a
-time and runs the whole bench on the copy, and tb-merge-frac as well for a
-fault in core_merge_frac:
+like candidates. Every parabola occasion must report all its candidates and
+hold every edge of the fraction rule in both directions. A slope puts one
+neighbour above P0, which the peak search would not give in the delay, but the
+merge applies the rule to whatever the profile holds, and with both neighbours
+at or below P0 only a plateau makes den exactly 0. Every run with rec_ready always high also checks
+that each merge ends by cycle 16,383 after its occasion's start. On the
+committed RTL all 18 runs pass.
+
+``make tb-merge-plant`` copies the unit, plants one fault at a time and runs the
+whole bench on the copy, and tb-merge-frac as well for a fault in
+core_merge_frac. A fault is caught only when at least one run fails, and for
+core_merge_frac when tb-merge-frac fails too. A fault whose sed expression
+changes nothing, or that stops the bench or tb-merge-frac before a result,
+counts as missed. On commit 450e2ea the target reports ``tb-merge-plant: 10
+caught, 0 missed``:
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -513,25 +528,29 @@ fault in core_merge_frac:
    * - Fault
      - tb-merge runs failed
    * - beam b-1 beats c only when stronger (``>`` instead of ``>=``)
-     - 9 of 16
+     - 9 of 18
    * - window comparison ``<`` instead of ``<=``
-     - 12 of 16
+     - 12 of 18
    * - sidelobe maximum taken without the pending flag
-     - 9 of 16
+     - 9 of 18
    * - table entry kept when a stronger candidate enters its cell
-     - 10 of 16
+     - 8 of 18
    * - saturation only when quotient bits 7 and 6 are set
-     - 5 of 16, and tb-merge-frac
+     - 7 of 18, and tb-merge-frac
    * - den = 0 divided instead of taken as flat
-     - 2 of 16, and tb-merge-frac
+     - 2 of 18 (parabola), and tb-merge-frac
    * - table clear advances during a candidate write
-     - 2 of 16 (table_clear)
+     - 2 of 18 (table_clear)
    * - the table build reads the word that it writes
-     - 16 of 16 (the simulation check of the store)
+     - 18 of 18 (the simulation check of the store)
    * - a surviving suppressor goes on to grouping and is reported
-     - 7 of 16 (suppress, random, pairing)
+     - 7 of 18 (suppress, random, pairing)
    * - the SLOT record counts suppressors
-     - 7 of 16 (suppress, random, pairing)
+     - 7 of 18 (suppress, random, pairing)
+
+The random and pairing sets of the committed seeds make den exactly 0 for no
+reported user, so every tb-merge run missed the den = 0 fault until the
+parabola case was added.
 
 ``make tb-merge-frac`` drives core_merge_frac alone with 200,000 operand sets
 (full range, near full scale, small, and Pm and Pp within 4 of P0, with the
