@@ -47,6 +47,7 @@ STAGES = {
         "tb-merge": ([], []),
         "tb-merge-frac": ([], []),
         "tb-merge-icarus": ([], []),
+        "tb-merge-plant": ([], []),
         "coverage": ([], []),
         "four-state": ([], []),
         "synth": ([], []),
