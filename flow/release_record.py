@@ -45,6 +45,7 @@ STAGE_LINES = {
     "tb-merge": MERGE_LINES,
     "tb-merge-frac": [r"^tb_merge_frac: \d+ vectors, \d+ saturated, \d+ zero, \d+ errors$", r"^tb_merge_frac: (PASS|FAIL)$"],
     "tb-merge-icarus": MERGE_LINES,
+    "tb-merge-plant": [r"^tb-merge-plant: \d+ caught, \d+ missed$"],
     "coverage": [r"^coverage: (PASS|FAIL) line coverage.*"],
     "four-state": [r"^\[\d+/\d+\] \S+ (PASS|FAILED).*"],
     "logic-depth": [r"^logic-depth: .* endpoints over \d+ levels.*"],

@@ -33,6 +33,7 @@ COPIED = {
     "tb-merge": ["tb-merge: worst seed 9 rec_ready 100 % jitter 0: pass", "tb-merge: 16 passed, 0 failed"],
     "tb-merge-frac": ["tb_merge_frac: 200000 vectors, 25352 saturated, 134990 zero, 0 errors", "tb_merge_frac: PASS"],
     "tb-merge-icarus": ["tb-merge: random seed 1 rec_ready 70 % jitter 1: FAIL", "tb-merge: 4 passed, 1 failed"],
+    "tb-merge-plant": ["tb-merge-plant: 10 caught, 0 missed"],
     "lvds-termination-full": ["check_termination: termination set on all 5 fronthaul pairs"],
 }
 
@@ -55,6 +56,7 @@ SAMPLE = {
     "tb-merge": COPIED["tb-merge"],
     "tb-merge-frac": ["tb-merge-frac: verilator build in build/merge/bench/frac"] + COPIED["tb-merge-frac"],
     "tb-merge-icarus": ["tb-merge: icarus build in build/merge/icarus"] + COPIED["tb-merge-icarus"],
+    "tb-merge-plant": ["tb-merge-plant: fault 1 caught"] + COPIED["tb-merge-plant"],
     "coverage": ["coverage: PASS line coverage 96.7 % (3328 of 3440), target 90.0 %"],
     "four-state": ["[1/2] four_state PASS, passed (163.2 s)"],
     "logic-depth": ["logic-depth: clk_sdram endpoints over 5 levels: 25"],
