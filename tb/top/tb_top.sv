@@ -186,10 +186,28 @@ module tb_top;
 
   bit occasion_seen [8192];
 
+  // clk_core resets after the first release, for check_reports.py
+  int core_resets_file = 0;
+  int core_resets_pending = 0;
+  bit core_released = 1'b0;
+
+  always @(posedge `RESET_CORE)
+    core_released = 1'b1;
+
+  always @(negedge `RESET_CORE)
+    if (core_released)
+      core_resets_pending++;
+
+  // The records cannot show a reset that no slot was replayed across, so each
+  // reset is written with the slot and ring index of the next occasion started.
   always @(posedge `PROBE_CLK)
     if (`CORE.occ_start) begin
       occasions_started++;
       occasion_seen[`CORE.occ_desc[63:51]] = 1'b1;
+      while (core_resets_pending > 0) begin
+        $fdisplay(core_resets_file, "reset %03h %03h", `CORE.occ_desc[63:52], `CORE.occ_desc[42:34]);
+        core_resets_pending--;
+      end
     end
 
   // inactive USB side pins once the board reset is released
@@ -674,6 +692,10 @@ module tb_top;
     model_slot_records = model_slot_count({model_dir, "/reports.hex"});
     reports_path = {out_dir, "/reports.hex"};
     u_rpt.open_file(reports_path);
+    core_resets_file = $fopen({out_dir, "/core_resets.txt"}, "w");
+    if (core_resets_file == 0)
+      $fatal(1, "FAIL tb_top: cannot write %s/core_resets.txt", out_dir);
+    $fdisplay(core_resets_file, "# clk_core resets, each with the slot and ring of the next occasion started");
     $display("tb_top: test %s, model %s, USB stalls %0d%%", test_name, model_dir, usb_stall);
 
     // Read the stream figures before the radio's first slot is due.
@@ -916,6 +938,13 @@ module tb_top;
       fail("USB protocol or response errors");
     if (u_sdram.violations != 0)
       fail($sformatf("%0d SDRAM protocol violations", u_sdram.violations));
+
+    // close the list of clk_core resets
+    while (core_resets_pending > 0) begin
+      $fdisplay(core_resets_file, "reset none");
+      core_resets_pending--;
+    end
+    $fclose(core_resets_file);
     if (failures != 0)
       $fatal(1, "FAIL tb_top %s: %0d errors", test_name, failures);
     $display("PASS tb_top %s", test_name);
