@@ -24,7 +24,7 @@ Make targets
      - Contents
      - Run time (2 cores)
    * - ``make tb-models``
-     - model tests, planted faults in the models' checks, models against the host port and report link RTL
+     - model tests, planted faults in the models' checks, models against the host port and report link RTL, unit tests of check_reports.py
      - about 1 minute
    * - ``make tb-core``
      - core testbench on five model cases with three stall settings each, Verilator (add ``TBTOP_ICARUS=1`` for Icarus)
@@ -155,8 +155,8 @@ Tools
      - Use
    * - ``tb/tools/compare.py GOT WANT [FILES]``
      - compares dumps with the model's files line by line. Checks the header names and every field's width and digits. A file that is missing, empty or unparsed fails. Only ``cand.hex`` may hold no records. Lists the first ten differences, aligned by content when the counts differ.
-   * - ``tb/tools/check_reports.py GOT WANT``
-     - compares received records slot by slot. Without options every slot must match exactly. ``--allow`` accepts extra damaged, gap or replayed flags, lost slots and incomplete record groups. ``--require`` names flags that must appear.
+   * - ``tb/tools/check_reports.py GOT WANT --scenario CASE``
+     - compares received records slot by slot. Without options every slot must match exactly. ``--allow`` accepts extra damaged, gap or replayed flags, lost slots and incomplete record groups. ``--require`` names flags that must appear. The floor of every received occasion follows the two-slot rule on the records that arrived, with the registers of CASE, the clk_core resets of ``--core-resets`` and the stage files beside WANT (``--no-stages`` for a model run without them), see "Floor of each received slot"
    * - ``tb/tools/core_setup.py MODEL --out SCRIPT``
      - writes the register script of a scenario (weights, ZC, threshold, ratio, enable, scheduled weight commits) and the stream figures
    * - ``tb/tools/core_resets.py MODEL --out FILE``
@@ -1005,6 +1005,7 @@ The tests below close the trace, request and long-run items that release 1.0
 left open. Runs were made in Verilator on this branch while the core back end
 was being changed elsewhere, so the core RTL and model in them are those of
 release 1.0.
+
 Second candidate and two-slot floor
 -----------------------------------
 
@@ -1209,7 +1210,7 @@ floor.hex:
      - First difference
      - Received W3, model's F, model's Fu
    * - top_clock_loss
-     - slot 73 (after the damaged slot 72), occasion 1, beam 13
+     - slot 73 (gap flag, slots 62 to 72 missed), occasion 1, beam 13
      - 0xe84, 0xe84, 0x766
    * - top_reset_fh
      - slot 71, occasion 0, beam 25
@@ -1218,15 +1219,15 @@ floor.hex:
      - slot 72, the first slot after the ring restarts, occasion 0, beam 10
      - 0xe8e, 0xe8e, 0x76c
    * - top_reset_core
-     - slot 41, the first of three replayed slots, occasion 0, beam 24
+     - slot 41, the second of three replayed slots, occasion 0, beam 24
      - 0x1582, 0x1582, 0xade
    * - top_trace_starved
      - slot 78, after the clk_sdram reset, occasion 0, beam 24
      - 0xea9, 0xea9, 0x11e0
 
-These tests stay as they are and fail. Their cases need the events that the
-model cannot see (``replayed`` where the slot is known, or a comparison that
-leaves out W3 and the user set of the slot after an event). For top_reset_core
+These tests failed in that run. check_reports.py now takes the floor of every
+received occasion from the records that arrived ("Floor of each received
+slot" below), and the five tests pass. For top_reset_core
 the received records were checked against a copy of top_traffic_n16 with
 ``core_reset_before`` on slot 40 and ``replayed`` on slots 40 to 42, the three
 slots that arrived with the flag, and all 10 slots matched exactly. That copy
@@ -1294,3 +1295,159 @@ and "slot 6 reached the core before its reset". A reset inside slot 44 of
 top_traffic_n16, where the core runs behind the burst, gave "slots released at
 the clk_core reset: register 1014 reads 00000003, expected 00000004" and the
 same header count error.
+
+Floor of each received slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writes reports.hex as if every stored slot arrived undisturbed.
+After a clock loss, a domain reset, a starved replay or a ring restart the chip
+uses the own floor in slots where the model averaged, so
+``check_reports.py`` takes the floor of each received occasion from the
+records that arrived. It walks the complete slots in the order received and
+keeps the two floor tags of the specification's two-slot rule. Occasion o of a
+slot is averaged only when FLOOR_CTRL AVERAGE is set, the tag of occasion o is
+valid, and the slot's ring index, slot number, bin count, weight set and flags
+meet the rule. A slot with any flag leaves no valid tag, a skipped slot (bin
+count outside 16 to 251) leaves both tags alone, and every other slot sets
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Taken from
+   * - ring index, slot number, flags, bin count
+     - the received SLOT record
+   * - weight set
+     - the model's SLOT record of the same slot
+   * - FLOOR_CTRL, THRESHOLD, SECOND_RATIO, SIDELOBE_RATIO, DELAY_RULES
+     - the case named by ``--scenario``, through ``model.scenario.register_values``
+   * - clk_core resets
+     - the test's ``core_resets.txt``, named by ``--core-resets``
+   * - own floor F and cell powers
+     - floor.hex and profile.hex in the folder of the model's reports.hex
+
+A model slot that did not arrive may still have been drained by the core, for
+example when a report link reset lost its records or a clk_sdram reset aborted
+it. For each such slot between two received slots the checker adds every tag
+that the slot could have left: no valid tag, or the slot's own tag at any ring
+index that it could have held (the entries after the last received slot, and
+those below the next one). When these tags give different floors, the slot
+fails with "the floor cannot be decided from the records". In the short suite
+every slot after such a gap carries a flag or opens a new ring, so each floor
+is decided.
+
+A clk_core reset clears both tags, and the records show it only when a slot is
+replayed across it. The top-level testbench therefore counts every fall of the
+clk_core reset after the first release and writes ``core_resets.txt`` in the
+test's folder, one line ``reset SSS RRR`` per reset with the slot number and
+ring index of the next occasion that the core starts, or ``reset none`` when
+no occasion follows. The checker clears the tags exactly before the first
+received slot with that number and ring index, and fails when that slot never
+arrives. Every test that runs the testbench passes its list, so a reset that
+the list does not name is never accepted.
+
+Where the floor of a slot differs from the model's, the expected USER and SLOT
+records of that slot are formed again from profile.hex and floor.hex with the
+model's own functions (``used_floor``, ``beam_threshold``, ``peak_search``,
+``beam_merge``, ``user_record``, ``slot_record``), with the previous slot's own
+floor where the rule averages and the own floor alone where it does not. Each
+such occasion is printed, for example::
+
+   check_reports: slot 73 occasion 0 uses its own floor, where the model used the mean with slot 72
+
+Every model slot is also formed again with the model's own decisions, and the
+run fails unless each one equals reports.hex. It fails as well when an own
+floor of floor.hex differs from the floor of the cells in profile.hex, when
+floor.hex does not follow the rule on the model's own records, and when a
+stage file is missing or holds an unparsed line. The long runs read a model
+run without stage files and pass ``--no-stages``, so any slot whose floor
+differs from the model's fails there.
+
+``tb/tests/test_check_reports.py`` runs the model on
+tests/cases/check_reports/floor_n16.json (five burst slots, in which three
+strong users of slot 11 make the averaged floor of slot 12 hide a weak user)
+and on copies with ``replayed``, ``core_reset_before``, streaming capture, a
+new weight set or a new bin count. The copies give the records that the
+two-slot rule leads to after each disturbance, and the tests turn them into
+damaged, gap, lost and restarted sequences. They run in ``make tb-models`` as the test
+check_reports_unit (28 tests, about 16 s).
+
+.. list-table:: Planted faults of the floor rule
+   :header-rows: 1
+
+   * - Fault
+     - Run on
+     - Caught by
+   * - received W3 of slot 73 raised by one
+     - a copy of top_clock_loss's reports
+     - "slot 73: records differ", expected 5f000e84, received 5f000e85
+   * - profile.hex removed
+     - a copy of the model folder of top_long_n16, with top_clock_loss's reports
+     - "cannot read .../profile.hex"
+   * - the line of the second reset removed
+     - a copy of top2_core_reset's core_resets.txt
+     - slot 10, expected W3 0x175 (averaged with slot 8), received 0x138 and a third record (the weak user of beam 25)
+   * - the testbench never counts a clk_core reset
+     - a testbench copy built and run on top2_core_reset and top_reset_core
+     - top2_core_reset on slot 10 as above. top_reset_core passes, because its three replayed slots show the reset
+   * - flags left out of the rule
+     - a checker copy, on the outputs of the short suite
+     - top_clock_loss, top_crc, top_reset_fh
+   * - a flagged slot leaves a valid tag
+     - as above
+     - top2_core_reset, top_clock_loss, top_crc, top_reset_core, top_reset_fh, top_trace_reset
+   * - clk_core resets of the list not applied
+     - as above
+     - top2_core_reset
+   * - ring index test removed
+     - as above
+     - top2_skip_manual, top_reset_sdram, top_trace_starved
+   * - only a slot number one ahead counts
+     - as above
+     - top2_core_reset, top2_stream_average
+   * - weight set left out
+     - as above
+     - top_weight_swap
+   * - bin count left out
+     - as above, and the unit tests
+     - no short test. The unit test of a new bin count
+   * - slots that did not arrive add no tags
+     - as above, and the unit tests
+     - no short test. The unit test of an unseen slot before an adjacent ring entry
+   * - the model's records expected for every slot, as before this change
+     - as above
+     - top_clock_loss, top_reset_core, top_reset_fh, top_reset_sdram, top_trace_reset, top_trace_starved
+
+The unit tests also plant a W3 changed by one, averaged records after a
+flagged slot, missing and broken stage files (an own floor changed, an
+unparsed line, a missing cell), reset lists that are empty, say ``none``, name
+the next slot or the wrong ring, or cannot be read or parsed, ``--no-stages``
+on a disturbed run, a case with AVERAGE clear and a missing case. Each fails
+with its own message.
+
+.. list-table:: ``make tb-top-short TBTOP_JOBS=5`` on commit dc9667d, 32 passed, 2 failed in 4 minutes
+   :header-rows: 1
+
+   * - Test
+     - Result
+   * - top_clock_loss, top_reset_fh
+     - passed. 6 occasions on their own floor where the model averaged: the damaged slot 61, the gap-flagged slot (73 and 71) and the slot after it
+   * - top_reset_sdram, top_trace_starved
+     - passed. The first slot after the ring restarts (72 and 78) uses its own floor
+   * - top_reset_core, top_trace_reset
+     - passed. The listed reset falls before slot 40 (ring 0), and the replayed slots 40 to 42 and slot 43 use their own floor
+   * - top2_core_reset
+     - passed. Both listed resets (before slots 4 and 10) are applied, and every floor equals the model's
+   * - top_requests, top2_core_registers
+     - passed, with 2 and 4 resets listed as ``reset none``
+   * - every other test but the two below
+     - passed, every floor equal to the model's
+   * - top_trace_trigger, top_trace_switch
+     - failed in their trace checks as before (too few records in top_n16 and top_weight_swap_n16, see above). Their received records pass check_reports.py
+
+``make tb-models`` on the same commit gave 17 passed, 0 failed, with
+check_reports_unit in 18.5 s. The Icarus runs of the top-level tests were not
+repeated, and the Icarus build of the changed testbench was run with
+top_unknown_test_fails_icarus only. The long runs were not run with the new
+checker.
