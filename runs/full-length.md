@@ -18,6 +18,45 @@ top_long_switch:      check_reports: 26 model slots, 26 received, 26 matched, 0 
 top_long_burst:       check_reports: 268 model slots, 268 received, 268 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
 ```
 
+## Changed core, commits 1f15307 and 5c372a2
+
+The runs were repeated on the changed core (second candidate, two-slot floor,
+RTL of commit 453c183), each from a `git archive` copy with an empty build
+folder: the two bursts (`make tb-top-burst`) on commit 1f15307, the streaming
+and switch runs (`make tb-top-stream`, `make tb-top-switch`) on commit
+5c372a2. The model now carries each beam's floor from slot to slot, so every
+slot's records depend on the slot before. Every stored slot's records equal
+the model's in all five runs. The long runs now check SLOTS_DROPPED,
+RELEASE_ERRORS and SLOTS_ABORTED against their expected values (0 in every
+run) instead of printing them. The new burst runs at -100 ppm with the SDRAM
+throttled by 11 clocks of tRCD, tRP and tRFC, as the streaming runs are.
+
+```
+top_long_stream_fast: check_reports: 20 model slots, 20 received, 20 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+top_long_stream_slow: check_reports: 20 model slots, 20 received, 20 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+top_long_switch:      check_reports: 26 model slots, 26 received, 26 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+top_long_burst:       check_reports: 268 model slots, 268 received, 268 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+top_long_burst_slow:  check_reports: 268 model slots, 268 received, 268 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+```
+
+| Figure | stream +100 ppm | stream -100 ppm | switch | burst +100 ppm | burst -100 ppm, throttled |
+|---|---:|---:|---:|---:|---:|
+| fronthaul payload (Gb/s) | 1.542 | 1.542 | 1.542 | 1.542 | 1.542 |
+| SDRAM efficiency while busy | 67.3 % | 67.3 % | 89.8 % | 89.9 % | 67.8 % |
+| mean slot to report (us) | 839.2 | 838.9 | 1,700.9 | | |
+| ring high water (entries) | 2 | 2 | 6 | 59 | 66 |
+| burst drain after capture (ms) | | | 2.98 | 37.23 | 41.56 |
+| replay FIFO high water (words) | 2,025 | 2,025 | 2,029 | 2,029 | 2,025 |
+| SLOTS_DROPPED, RELEASE_ERRORS, SLOTS_ABORTED | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| wall time (s) | 388.7 | 391.9 | 306.7 | 2,343.8 | 2,410.2 |
+
+The throttled burst captured its 256 slots without a gap although the SDRAM
+ran at 67.8 % while busy; the ring held up to 66 slots and drained 41.6 ms
+after the capture, 4.3 ms later than at full rate. These runs used the report
+checker before it derived each slot's floor decision from the received
+records; with no slot disturbed, that decision equals the model's in every
+slot.
+
 ## Release run on commit da0b196
 
 The streaming, burst and switch runs ran as stages of `make release` on commit da0b196, from a
