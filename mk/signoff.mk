@@ -3,7 +3,7 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_COV := $(SIGNOFF_DIR)/coverage
 
-.PHONY: coverage netlist-smoke four-state
+.PHONY: coverage netlist-smoke netlist-smoke-kept netlist-smoke-placed four-state
 
 # RTL line coverage under the core cases and the short top-level suite
 COVERAGE_TARGET ?= 90
@@ -46,8 +46,15 @@ SIGNOFF_RUN     = $(PYTHON) tb/tools/run_suite.py tb/signoff/suite_signoff.json 
                   --set vl_tb_flags="$(SIGNOFF_VL_FLAGS)" --set model_srcs="$(TBTOP_MODEL_SRCS)" \
                   --set cell_models="$(SIGNOFF_MODELS)" --set top_srcs="$(TBTOP_TOP_SRCS)"
 
+# The kept-net build and the netlist that the flow places run side by side.
 netlist-smoke:
-	$(SIGNOFF_RUN) --build $(SIGNOFF_DIR) --only netlist_
+	$(MAKE) --no-print-directory -j2 netlist-smoke-kept netlist-smoke-placed
+
+netlist-smoke-kept:
+	$(SIGNOFF_RUN) --build $(SIGNOFF_DIR) --only netlist_ --without placed
+
+netlist-smoke-placed: $(FLOW_DIR)/$(TOP).json
+	$(SIGNOFF_RUN) --build $(SIGNOFF_DIR)/placed --only netlist_placed --set placed_json=$<
 
 four-state:
 	$(SIGNOFF_RUN) --build $(SIGNOFF_DIR)/four-state --only four_state

@@ -2,6 +2,8 @@
 """Collect the simulation models of the cells that a netlist uses."""
 
 import argparse
+import collections
+import json
 import os
 import re
 import sys
@@ -41,13 +43,33 @@ def main():
     parser.add_argument("--library", required=True, help="cells_sim.v of the Yosys installation")
     parser.add_argument("--model", nargs="*", default=[], help="model files that take precedence")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--json", help="Yosys JSON netlist whose top module must hold exactly these cells")
     args = parser.parse_args()
 
     # cells that the netlist instantiates
     netlist = open(args.netlist).read()
     defined = set(MODULE.findall(netlist))
-    used = set(re.findall(r"^  ([A-Za-z_]\w*)\s+(?:#\(|\\|[A-Za-z_])", netlist, flags=re.M))
-    used -= defined | {"wire", "reg", "input", "output", "inout", "assign"}
+    instances = collections.Counter(re.findall(r"^  ([A-Za-z_]\w*)\s+(?:#\(|\\|[A-Za-z_])", netlist, flags=re.M))
+    for word in defined | {"wire", "reg", "input", "output", "inout", "assign"}:
+        del instances[word]
+    used = set(instances)
+
+    # compare the cell counts with the JSON netlist; $scopeinfo cells hold names only and are never written
+    if args.json:
+        with open(args.json) as handle:
+            design = json.load(handle)
+        tops = [module for module in design["modules"].values()
+                if int(str(module.get("attributes", {}).get("top", "0")), 2) != 0]
+        if len(tops) != 1:
+            sys.exit("cell_library: FAIL %s has %d top modules" % (args.json, len(tops)))
+        cells = collections.Counter(cell["type"] for cell in tops[0]["cells"].values()
+                                    if cell["type"] != "$scopeinfo")
+        if cells != instances:
+            differ = sorted(name for name in set(cells) | set(instances) if cells[name] != instances[name])
+            sys.exit("cell_library: FAIL %s and %s differ in %s" % (
+                args.netlist, args.json,
+                ", ".join("%s (%d against %d)" % (name, instances[name], cells[name]) for name in differ)))
+        print("cell_library: %d cells of %d types, the same as in %s" % (sum(cells.values()), len(cells), args.json))
 
     # models: the given files first, then the Yosys library
     own = {}

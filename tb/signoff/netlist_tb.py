@@ -21,6 +21,37 @@ PROBES = {
 }
 
 
+# Core nets that each stage file's records are taken from, slot numbers included
+BANK = ["u_core.u_back.start_occasion", "u_core.u_back.next_bank", "u_core.u_back.event_desc"]
+STAGE_PROBES = {
+    "corr.hex": ["u_core.occ_start", "u_core.occ_desc"] +
+                ["u_core.u_corr." + name for name in ("y_valid", "y_occ", "y_antenna", "y_bin", "y_re", "y_im")],
+    "lanes.hex": ["u_core.bank_full", "u_core.bank_full_id", "u_core.bank_full_desc"] +
+                 ["u_core." + name for name in ("drain_valid", "drain_bank", "drain_beam", "drain_bin",
+                                                "drain_out_valid", "drain_re", "drain_im")],
+    "ifft.hex": BANK + ["u_core.u_back.u_ifft." + name
+                        for name in ("out_valid", "out_bank", "out_beam", "out_pos", "out_re", "out_im")],
+    "profile.hex": BANK + ["u_core.u_back.u_power." + name
+                           for name in ("out_valid", "out_bank", "out_beam", "out_cell", "out_power")],
+    "floor.hex": BANK + ["u_core.u_back.u_profile." + name
+                         for name in ("floor_valid", "floor_bank", "floor_beam", "floor_own", "floor_used",
+                                      "floor_threshold")],
+    "cand.hex": BANK + ["u_core.u_back.u_profile." + name
+                        for name in ("cand_valid", "cand_bank", "cand_beam", "cand_rank", "cand_report",
+                                     "cand_cell", "cand_pm", "cand_p0", "cand_pp", "cand_floor")],
+}
+
+# Probe nets that decide no stage file of the normal test. The core reset only
+# clears partial beams, and the normal test never resets the core once the
+# probes are open.
+OTHER_PROBES = {
+    "u_core.rst_n": "partial beams are not dropped on a core reset",
+    "u_core.rf_valid": "read by the trace tests only",
+    "u_core.rf_ready": "read by the trace tests only",
+    "u_core.rf_data": "read by the trace tests only",
+}
+
+
 def netlist_names(path):
     """Wire names that the flat netlist declares."""
     names = set()
@@ -87,6 +118,32 @@ def point_at_netlist(text, names, kept, lost):
     return re.sub(PROBE_REF, replace, text)
 
 
+def stage_decision(text, driven):
+    """(stage file, probe nets without a driver) for every file that the bench writes."""
+    written = re.findall(r'open_dump\(\w+, "([\w.]+)"', text)
+    if sorted(written) != sorted(STAGE_PROBES):
+        sys.exit("netlist_tb: FAIL the bench writes %s, the stage table names %s"
+                 % (" ".join(written), " ".join(sorted(STAGE_PROBES))))
+    probes = set(probe_nets(text))
+    listed = {net for nets in STAGE_PROBES.values() for net in nets} | set(OTHER_PROBES)
+    if probes != listed:
+        sys.exit("netlist_tb: FAIL probe nets missing from the stage table: %s; in the table but not read: %s"
+                 % (" ".join(sorted(probes - listed)) or "none", " ".join(sorted(listed - probes)) or "none"))
+    return [(name, sorted(set(STAGE_PROBES[name]) - driven)) for name in written]
+
+
+def driving_net(netlist, net):
+    """The name that the cells use for a net that write_verilog assigns from another name."""
+    pattern = re.compile(r"^\s*assign %s = (\\\S+ (?:\[\d+\])?|[A-Za-z_]\w*(?:\[\d+\])?);$"
+                         % re.escape(net.strip()))
+    with open(netlist) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                return match.group(1).strip()
+    return net
+
+
 def inline_includes(text, folders):
     """Replace each include line by the file's text, so its probes can be rewritten too."""
     def replace(match):
@@ -116,6 +173,8 @@ def main():
                         help="only write the flat names of the probed core nets to FILE, for synthesis to keep")
     parser.add_argument("--require-listed", metavar="FILE",
                         help="every net named in FILE must have a driver in the netlist")
+    parser.add_argument("--stages", metavar="FILE",
+                        help="write to FILE which stage files have every probe net driven (needs --json)")
     parser.add_argument("--include-dir", action="append", default=["tb/core", "tb/top"],
                         help="folder of the testbench's include files")
     args = parser.parse_args()
@@ -132,6 +191,8 @@ def main():
         return
     if args.require_listed:
         args.require += open(args.require_listed).read().split()
+    if args.stages and not (args.netlist and args.json):
+        sys.exit("netlist_tb: FAIL --stages needs --netlist and --json")
 
     # read the stage probes from the netlist wherever their nets survived
     if args.netlist:
@@ -144,6 +205,20 @@ def main():
             names &= driven
             print("netlist_tb: %d core net names declared without a driver" % len(undriven))
         text = inline_includes(text, args.include_dir)
+
+        # decide the stage files to compare before the probes are rewritten
+        if args.stages:
+            decision = stage_decision(re.sub(RTL_ONLY, "", text, flags=re.M | re.S), names)
+            with open(args.stages, "w") as handle:
+                handle.write("# Generated by tb/signoff/netlist_tb.py from %s\n" % args.json)
+                for name, nets in decision:
+                    handle.write("compare %s\n" % name if not nets else "leave %s %s\n" % (name, " ".join(nets)))
+            for name, nets in decision:
+                if nets:
+                    print("netlist_tb: stage file %s left out, no driver for %s" % (name, ", ".join(nets)))
+                else:
+                    print("netlist_tb: stage file %s compared, every probe net driven" % name)
+
         kept, lost = set(), set()
         text = point_at_netlist(text, names, kept, lost)
         if "u_core.clk" not in names:
@@ -152,7 +227,11 @@ def main():
         text = text.replace("`PROBE_CLK", "u_dut.\\u_core.clk ")
         print("netlist_tb: %d probe nets read from the netlist" % len(kept))
         for flat in sorted(lost):
-            print("netlist_tb: %s removed or renamed by synthesis, probe reads zero" % flat)
+            note = " (%s)" % OTHER_PROBES[flat] if flat in OTHER_PROBES else ""
+            print("netlist_tb: %s removed or renamed by synthesis, probe reads zero%s" % (flat, note))
+        if "u_core.occ_start" in lost:
+            text = "`define NETLIST_NO_OCC_START\n" + text
+            print("netlist_tb: no occasion-start net, so the stop on a stream without occasions is left out")
         needed = sorted(set(args.require) - kept)
         if needed:
             sys.exit("netlist_tb: FAIL required probe nets without a driver in the netlist: %s"
@@ -190,6 +269,13 @@ def main():
     if args.stuck:
         plants.insert(0, ("stuck", args.stuck))
     for name, net in plants:
+        # Force the net that the cells read, because write_verilog connects them to one
+        # name per net and assigns every other name from it.
+        if args.netlist:
+            driver = driving_net(args.netlist, net)
+            if driver != net.strip():
+                print("netlist_tb: plant %s forces %s, which drives %s" % (name, driver, net))
+                net = driver
         plant = ("\n  initial\n    if ($test$plusargs(\"plant_%s\")) begin\n"
                  "      $display(\"tb_top: planted stuck-at %s on %s\");\n"
                  "      force u_dut.%s = %s;\n    end\n\nendmodule" %

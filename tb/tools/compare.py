@@ -112,7 +112,35 @@ def main():
     parser.add_argument("--format", help="file format when the names differ, e.g. reports.hex")
     parser.add_argument("--allow-empty", action="store_true",
                         help="accept a model file with a header and no records")
+    parser.add_argument("--stages", metavar="FILE",
+                        help="stage files to compare or leave out, as tb/signoff/netlist_tb.py --stages writes them")
     args = parser.parse_args()
+
+    # add the stage files that the netlist can show, and name those left out
+    left_out = 0
+    if args.stages:
+        try:
+            lines = open(args.stages).read().splitlines()
+        except OSError as error:
+            print("compare: FAIL cannot read %s: %s" % (args.stages, error))
+            return 1
+        listed = 0
+        for number, line in enumerate(lines, start=1):
+            if line.startswith("#"):
+                continue
+            words = line.split()
+            listed += 1
+            if len(words) == 2 and words[0] == "compare" and words[1] in FORMATS:
+                args.files.append(words[1])
+            elif len(words) > 2 and words[0] == "leave" and words[1] in FORMATS:
+                print("compare %s: left out, no driver for %s" % (words[1], ", ".join(words[2:])))
+                left_out += 1
+            else:
+                print("compare: FAIL %s:%d: unparsed line %r" % (args.stages, number, line))
+                return 1
+        if not listed:
+            print("compare: FAIL %s lists no stage file" % args.stages)
+            return 1
 
     if os.path.isdir(args.want):
         if not args.files:
@@ -137,7 +165,7 @@ def main():
     if failed:
         print("compare: FAIL %d of %d files" % (failed, len(pairs)))
         return 1
-    print("compare: PASS %d files" % len(pairs))
+    print("compare: PASS %d files%s" % (len(pairs), ", %d left out" % left_out if args.stages else ""))
     return 0
 
 

@@ -770,7 +770,9 @@ module tb_top;
     $display("%0t tb_top: first SOF due at %0.1f us", $realtime, sof_ns(0) / 1000.0);
 
     // Stop a stream that stalls before the core at once, rather than at the
-    // time-out many slots later.
+    // time-out many slots later. A netlist without an occasion-start net
+    // leaves the stop out and relies on the time-out.
+`ifndef NETLIST_NO_OCC_START
     fork
       begin
         while ($realtime < sof_ns(1) + 100000.0)
@@ -779,6 +781,7 @@ module tb_top;
           $fatal(1, "FAIL tb_top %s: no occasion started 100 us after the second SOF", test_name);
       end
     join_none
+`endif // NETLIST_NO_OCC_START
     fork
       begin
         run_script(1'b1);
