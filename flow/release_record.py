@@ -43,6 +43,8 @@ FILE_LINES = {
     "netlist-smoke": [
         ("signoff/logs/build_netlist.log", [r"^netlist_tb: .*"]),
         ("signoff/logs/netlist_smoke.log", [r"^check_reports: .*", r"^compare.*"]),
+        ("signoff/placed/logs/build_netlist_placed.log", [r"^netlist_tb: stage file .*", r"^cell_library: \d+ cells .*"]),
+        ("signoff/placed/logs/netlist_placed_smoke.log", [r"^check_reports: .*", r"^compare.*"]),
     ],
 }
 

@@ -54,6 +54,13 @@ def make_run(root, drop_line=None, drop_stage_result=None, drop_figures=None, co
     (build / "signoff" / "logs" / "build_netlist.log").write_text("netlist_tb: 50 probe nets read from the netlist\n")
     (build / "signoff" / "logs" / "netlist_smoke.log").write_text(
         "check_reports: PASS\n" + ("" if drop_line == "compare: PASS 7 files" else "compare: PASS 7 files\n"))
+    (build / "signoff" / "placed" / "logs").mkdir(parents=True)
+    (build / "signoff" / "placed" / "logs" / "build_netlist_placed.log").write_text(
+        "netlist_tb: stage file ifft.hex compared, every probe net driven\n"
+        "cell_library: 60598 cells of 13 types, the same as in build/flow/prach_top.json\n")
+    (build / "signoff" / "placed" / "logs" / "netlist_placed_smoke.log").write_text(
+        "check_reports: PASS\n" + ("" if drop_line == "compare: PASS 2 files, 5 left out"
+                                    else "compare: PASS 2 files, 5 left out\n"))
     for target, test in release_record.LONG_RUNS:
         if test == drop_figures:
             continue
@@ -78,6 +85,7 @@ def test_complete_run_is_written(tmp_path):
     text = (tmp_path / "record.md").read_text()
     assert "commit abc1234" in text
     assert "| netlist-smoke | pass | 10 |" in text
+    assert "compare: PASS 2 files, 5 left out" in text
     assert "coverage: PASS line coverage 96.7 %" in text
     assert "| seed1 | 170.5 / 150.0 | no fabric path |" in text
     assert "| Receiver | 3774 | 3000 |" in text
@@ -117,3 +125,10 @@ def test_missing_line_of_another_file_fails(tmp_path):
     result = run(tmp_path, build)
     assert result.returncode != 0
     assert "netlist_smoke.log" in result.stderr
+
+
+def test_missing_line_of_the_placed_netlist_run_fails(tmp_path):
+    build = make_run(tmp_path, drop_line="compare: PASS 2 files, 5 left out")
+    result = run(tmp_path, build)
+    assert result.returncode != 0
+    assert "netlist_placed_smoke.log" in result.stderr
