@@ -3,8 +3,9 @@ Release checks
 
 Three checks run outside CI before a release: line coverage of the RTL under the
 CI testbenches, a smoke test of the synthesized netlist, and a four-state run of
-the whole chip from power-up. Each runs in well under 30 minutes on 3 cores and
-exits with a non-zero code when it fails. Each check also has a planted fault
+the whole chip from power-up. Coverage and the four-state run take minutes on 3
+cores, and the smoke test about 36 minutes. Each exits with a non-zero code
+when it fails. Each check also has a planted fault
 that it must catch. The results are kept in ``runs/coverage.md``,
 ``runs/netlist-smoke.md`` and ``runs/four-state.md``.
 
@@ -18,7 +19,7 @@ that it must catch. The results are kept in ``runs/coverage.md``,
      - core testbench on the five CI cases, short top-level suite, Verilator with ``--coverage-line``
      - about 7 minutes
    * - ``make netlist-smoke``
-     - synthesis, gate-level build, normal traffic on the netlist with its reports and all six stage files compared, and two runs with a stuck-at fault
+     - two gate-level builds side by side: the netlist with the probed nets kept (normal traffic, reports and all six stage files compared, two runs with a stuck-at fault) and the netlist that the flow places (normal traffic, reports and the stage files whose probe nets have a driver compared, one run with a stuck-at fault)
      - see the run record
    * - ``make four-state``
      - Icarus run of the chip from power-up to the end of SDRAM initialisation, and the same run with a planted X
@@ -58,7 +59,7 @@ Gate-level smoke test
 list and writes the result with ``write_verilog -noattr``. The netlist is
 flat. It differs from the one that the flow places in one respect: the build
 first lists the core nets that the testbench's probes read
-(``netlist_tb.py --list-probes``, 49 nets) and passes the list in
+(``netlist_tb.py --list-probes``, 52 nets on commit 17ac0cf) and passes the list in
 ``KEEP_NETS``, and ``flow/synth.tcl`` sets the ``keep`` attribute on each of
 them before mapping. The flow's own synthesis never sets ``KEEP_NETS``.
 Without it, ABC may merge a probed flip-flop with an equivalent one and leave
@@ -137,6 +138,71 @@ with ``check_reports: FAIL``. ``netlist_stuck_corr_bit`` holds bit 5 of
 block RAM model (contents, 36-bit byte enables, read before write) and must
 fail with ``+plant``.
 
+Netlist that the flow places
+----------------------------
+
+The second build simulates ``build/flow/prach_top.json``, the file that
+``make synth`` writes and that ``make pnr`` and ``make pnr-seeds`` place.
+``make netlist-smoke-placed`` depends on it through the flow's own rule, so no
+second synthesis runs and no ``keep`` attribute is set. Yosys reads the JSON and
+writes it as Verilog (``read_json``, ``write_verilog -noattr``).
+``cell_library.py --json`` then fails unless the Verilog instantiates exactly
+the cells of the JSON, type by type. The ``$scopeinfo`` cells hold hierarchy
+names only and are not written, so they are not counted.
+
+Without ``keep``, ABC leaves many probed names without a driver.
+``netlist_tb.py --stages`` decides from the JSON which stage files the run
+compares. A stage file is compared when every probe net that its records are
+taken from, slot numbers included, has a driver. Otherwise it is left out, and
+the nets without a driver are printed. A probe without a driver never fails
+this build. The decision is written to ``stages.txt``, and ``compare.py
+--stages`` compares the files listed there and prints every file left out with
+its nets. The script fails when the testbench writes a stage file or reads a
+probe net that its table does not name, so a new probe cannot go unclassified.
+
+.. list-table:: Probe nets of each stage file
+   :header-rows: 1
+
+   * - Stage file
+     - Probe nets
+   * - corr.hex
+     - ``u_core.occ_start``, ``u_core.occ_desc``, ``u_core.u_corr.y_*``
+   * - lanes.hex
+     - ``u_core.bank_full``, ``bank_full_id``, ``bank_full_desc`` and the seven ``u_core.drain_*`` nets
+   * - ifft.hex
+     - ``u_core.u_back.start_occasion``, ``next_bank``, ``event_desc`` and ``u_back.u_ifft.out_*``
+   * - profile.hex
+     - the same three and ``u_back.u_power.out_*``
+   * - floor.hex
+     - the same three and ``u_back.u_profile.floor_*``
+   * - cand.hex
+     - the same three and ``u_back.u_profile.cand_*``
+
+Four probe nets decide no stage file. ``u_core.rst_n`` only makes the
+testbench drop partial beams when the core is reset in mid-traffic, which the
+normal test never does once the probes are open. ``u_core.rf_valid``,
+``rf_ready`` and ``rf_data`` are read by the trace tests only.
+
+The testbench also counts occasion starts on ``u_core.occ_start`` and stops a
+run that has seen none 100 us after the second SOF. When that net has no
+driver, ``netlist_tb.py`` defines ``NETLIST_NO_OCC_START``, which leaves the
+stop out. A stream that stalls then runs to the time-out (``+timeout_us=8000``)
+and fails the reports check there.
+
+The test ``netlist_placed_smoke`` runs ``+test=normal`` on ``top_n16`` as
+``netlist_smoke`` does, checks the reports with ``check_reports.py``, and
+compares reports.hex and the stage files of ``stages.txt`` with the model. No
+probe takes part in the reports comparison, so it always runs.
+``netlist_placed_stuck_record_bit`` holds bit 88 of ``\u_report_link.record``
+at 0 and must end with ``check_reports: FAIL``. Note that ``write_verilog``
+connects the cells to one name per net and assigns every other name from it.
+In this netlist ``\u_report_link.record [88]`` is such an assigned name, so
+``netlist_tb.py`` forces the net that the assignment reads, because a force on
+the assigned name reaches no cell.
+
+The two builds run side by side (``make -j2`` inside the target), and each runs
+up to two tests at a time. The run times are in ``runs/netlist-smoke.md``.
+
 Four-state run
 --------------
 
@@ -192,9 +258,9 @@ Decisions
 
 * Coverage counts lines with a Verilator coverage point only, so the 90 % is
   taken over 2,964 lines, not over every source line.
-* The gate-level run checks the reports and the testbench's register and link
-  checks, not the stage files, because the probe points do not exist in a flat
-  netlist.
+* The run on the netlist that the flow places compares only the stage files
+  whose probe nets all have a driver, because a probe without one reads zero.
+  The kept-net build compares all six.
 * The four-state check starts per domain 10 clock cycles after that domain's
   reset is released, and a port whose instance has several resets belongs to
   the reset with the same name prefix.

@@ -172,12 +172,13 @@ reason.
    yet bridge bench cases: an SOF that arrives a whole frame late (the bridge
    closes the slot as damaged and opens a second damaged slot with the same
    number) and a clk_fh reset before a lane has joined.
-8. The gate-level smoke test simulates a netlist synthesized with the `keep`
-   attribute on the 49 core nets that the testbench probes, so it is not
-   byte-equal to the netlist that the flow places; without it, ABC left
-   probed names without a driver (runs/netlist-smoke.md). It runs one
-   normal-traffic test, and its build takes about 33 minutes (1,995 s in the
-   release run).
+8. The gate-level smoke test runs one normal-traffic test, both on the
+   netlist that the flow places (`build/flow/prach_top.json`) and on a build
+   that keeps the 52 core nets that the testbench probes. On the placed
+   netlist only the reports and ifft.hex are compared, because ABC leaves the
+   probe nets of the other five stage files without a driver. Those five are
+   compared on the kept-net build only (runs/netlist-smoke.md). The two builds
+   take about 36 minutes side by side on 3 cores (2,141 s on commit 17ac0cf).
 9. Trace: TRACE_POST 0 is not tested; events 8, 15, 18 and 19 are not
    provoked by any test; a starvation between slots does not end the core's
    lock, so event 13 fires again only after an abort or a reset.

@@ -1,10 +1,104 @@
 # Gate-level smoke test
 
-`make netlist-smoke` synthesizes prach_top with `flow/synth.tcl`, keeping the core nets that the
-testbench probes, writes the flat netlist, and builds it in Verilator with the board models of the
-top-level testbench. The normal-traffic test on `top_n16` then runs on the netlist, its reports are
-checked against the model, and all six stage files and reports.hex are compared with the model's.
-Two stuck-at faults planted in the netlist must each fail a comparison.
+`make netlist-smoke` runs two gate-level builds side by side, each built in Verilator with the board
+models of the top-level testbench. The first synthesizes prach_top with `flow/synth.tcl`, keeping
+the core nets that the testbench probes. The normal-traffic test on `top_n16` runs on that netlist,
+its reports are checked against the model, and all six stage files and reports.hex are compared
+with the model's. Two stuck-at faults planted in it must each fail a comparison. The second build
+simulates `build/flow/prach_top.json`, the file that `make synth` writes and the place and route
+flow places, with the same test. Its reports are checked and compared, and so is every stage file
+whose probe nets all have a driver in that netlist. A stuck record bit planted in it must fail the
+reports check.
+
+## Run on the placed netlist, commit 17ac0cf
+
+The tree of commit 17ac0cf holds the RTL, `rtl/gen` and `flow/synth.tcl` of commit 453c183, whose
+netlist was placed on all four seeds. `make synth` wrote `build/flow/prach_top.json` (23,756 LUT4,
+31,873 TRELLIS_FF, 4,590 CCU2C, 135 DP16KD, 118 MULT18X18D) in 2 minutes, and a second run of
+`flow/synth.tcl` on the same tree gave a byte-equal file (MD5 20c179aa). `make netlist-smoke` then
+ran with every process held to 3 cores (`taskset`) on a machine shared with other simulations, and
+passed in 2,141 s. The placed build read that JSON file itself, and `cell_library.py --json` found
+60,598 cells of 13 types in its Verilog, the same as in the JSON.
+
+| Test | Result | Time |
+|---|---|---:|
+| netlist_placed_smoke | passed: 3 slots matched, reports.hex and ifft.hex equal the model's, five stage files left out | 98.8 s |
+| netlist_placed_stuck_record_bit | caught: bit 88 of `u_report_link.record` held at 0, slot 1 differs | 96.3 s |
+| netlist_smoke | passed: 3 slots matched, all seven files equal the model's | 90.8 s |
+| netlist_stuck_corr_bit | caught: corr.hex, ifft.hex and profile.hex differ | 86.0 s |
+| netlist_stuck_record_bit | caught: slot 1 differs | 91.1 s |
+| netlist_dp16kd_model, netlist_dp16kd_model_planted | passed, and the planted fault caught | 0.0 s |
+| build of the placed netlist (JSON to Verilog, Verilator with 6 jobs) | done | 1,870.9 s |
+| build of the kept-net netlist (synthesis with 52 nets kept, Verilator with 6 jobs) | done | 1,962.7 s |
+
+```
+netlist_tb: stage file corr.hex left out, no driver for u_core.occ_start
+netlist_tb: stage file ifft.hex compared, every probe net driven
+netlist_tb: no occasion-start net, so the stop on a stream without occasions is left out
+check_reports: 3 model slots, 3 received, 3 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+check_reports: PASS
+compare reports.hex: 7 records match
+compare ifft.hex: 49152 records match
+compare: PASS 2 files, 5 left out
+```
+
+On the placed netlist ABC left 21 of the 52 probe nets without a driver. These decide which stage
+files are compared:
+
+| Stage file | Placed netlist | Probe nets without a driver |
+|---|---|---|
+| reports.hex | compared, and checked slot by slot | none needed |
+| corr.hex | left out | `u_core.occ_start` |
+| lanes.hex | left out | `u_core.bank_full`, `bank_full_desc`, `bank_full_id`, `drain_beam` |
+| ifft.hex | compared, 49,152 records equal | none |
+| profile.hex | left out | `u_core.u_back.u_power.out_valid` |
+| floor.hex | left out | all six `u_profile.floor_*` nets |
+| cand.hex | left out | `u_profile.cand_bank`, `cand_beam`, `cand_pm`, `cand_pp`, `cand_rank`, `cand_valid` |
+
+`u_core.rst_n`, `rf_valid` and `rf_ready` have no driver either and decide no stage file. The
+kept-net build still compares all six stage files, on a netlist that differs from the placed one by
+the `keep` attribute on 52 nets.
+
+Because `u_core.occ_start` has no driver, `netlist_tb.py` defines `NETLIST_NO_OCC_START` and the
+testbench's stop on a stream without occasions is left out. A copy of the placed bench built
+without that define stopped at 845.7 us with `FAIL tb_top normal: no occasion started 100 us after
+the second SOF`, as every run on commit e2d8b12 did, although the same netlist passes with it.
+
+The stuck record bit shows a hazard of the Verilog netlist. `write_verilog` writes
+`\u_report_link.record [88]` only as `assign \u_report_link.record [88] = \u_report_link.release_delay_..._LUT4_Z_26_B [1];`
+and connects the cells to the right-hand name, so a force on the record name would reach no cell.
+`netlist_tb.py` now forces the net that such an assignment reads. In the kept-net netlist both
+planted names are driven directly and their plants are unchanged.
+
+```
+check_reports: 3 model slots, 3 received, 2 matched, 0 lost, 0 incomplete groups, extra flags: damaged 0, replayed 0, gap 0
+check_reports: ERROR slot 1: records differ from the model (3 received, 3 expected)
+check_reports: ERROR   received 10080001 06002cf8 07007f32 2d000758
+check_reports: ERROR   model    10080001 07002cf8 07007f32 2d000758
+```
+
+The placed build adds about 12 minutes to the target on 3 cores, where the two Verilator C++
+builds share the cores (the kept-net build's C++ step took 796 s alone and 1,488 s side by side).
+Both runs were on the same 3 cores of the shared machine.
+
+| Run on 3 cores | Time |
+|---|---:|
+| `make netlist-smoke-kept`, the target as it was before | 1,440 s |
+| `make netlist-smoke-placed` alone (build 1,056.8 s) | 1,160 s |
+| `make netlist-smoke`, both side by side | 2,141 s |
+
+Each new check was seen to fail once on a planted fault:
+
+| Planted fault | Check | Outcome |
+|---|---|---|
+| bit 88 of `u_report_link.record` held at 0 in the placed netlist | `check_reports.py` | `check_reports: FAIL 1 problems` |
+| the placed netlist file missing (`placed_json` naming no file) | build of the placed netlist | `ERROR: File ... not found`, build failed, both tests failed |
+| one LUT4 removed from the Verilog netlist | `cell_library.py --json` | `differ in LUT4 (23755 against 23756)` |
+| a probe renamed in `core_probes.svh` (`y_bin` to `y_bin_next`) | stage table of `netlist_tb.py` | `FAIL probe nets missing from the stage table` |
+| `u_ifft.out_valid` removed from a copy of the JSON | stage decision | ifft.hex left out |
+| one bit changed in a copy of the model's ifft.hex | `compare.py --stages` | `compare: FAIL 1 of 2 files` |
+| stage list missing, holding a `leave` line without nets, or naming no file | `compare.py --stages` | `FAIL` on each |
+| placed run's comparison line missing from its log | `flow/tests/test_release_record.py` | two tests failed |
 
 ## Release run on commit da0b196
 
@@ -174,5 +268,8 @@ the testbench took in trace_checks.svh (0286a83) and the stop on a stream withou
 
 ## Not checked
 
-The other top-level tests, toggle coverage, and timing (the netlist has no delays). The simulated
-netlist carries the `keep` attribute on the 49 probed nets, which the placed netlist does not.
+The other top-level tests, toggle coverage, and timing (the netlist has no delays). On the placed
+netlist corr.hex, lanes.hex, profile.hex, floor.hex and cand.hex are not compared, because their
+probe nets have no driver there. Those five are compared only on the kept-net build, whose netlist
+carries the `keep` attribute on the 52 probed nets. The run on the placed netlist has no stop on a
+stream without occasions and relies on the time-out instead.
