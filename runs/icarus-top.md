@@ -1,5 +1,45 @@
 # Whole-chip short suite in Icarus
 
+## Changed core, commit ae62551
+
+The 21 `_icarus` tests of tb/top/suite_top.json, among them the four tests of
+the second candidate and the two-slot floor (top2_*), ran from a `git archive`
+of commit ae62551 into an empty build folder, four side by side:
+
+    make tb-top-short TBTOP_ICARUS=1 TBTOP_ONLY=_icarus TBTOP_JOBS=4
+
+Its RTL is that of the release 1.1 commit f59d8eb (unchanged since 453c183),
+and its testbench and report check are those of the release commit but for
+the placed-netlist guard of tb_top.sv, which the Icarus build does not
+define. All 21 passed. The run shared the machine with `make release`, so the
+wall times are times under load.
+
+    21 passed, 0 failed
+
+| Test | Wall time (s) |
+|---|---:|
+| top_normal_icarus | 887.8 |
+| top_stalls_icarus | 921.0 |
+| top_crc_icarus | 1,027.9 |
+| top_clock_loss_icarus | 2,365.5 |
+| top_reset_fh_icarus | 2,558.2 |
+| top_reset_sdram_icarus | 2,423.1 |
+| top_reset_core_icarus | 2,138.7 |
+| top_reset_rpt_icarus | 1,843.3 |
+| top_reset_host_icarus | 838.8 |
+| top_drift_fast_radio_icarus | 773.6 |
+| top_drift_slow_radio_icarus | 746.3 |
+| top_no_radio_icarus | 942.0 |
+| top_bus_timeout_icarus | 1,004.2 |
+| top_weight_swap_icarus | 1,769.1 |
+| top_trace_events_icarus | 1,181.4 |
+| top_trace_trigger_icarus | 1,824.9 |
+| top_unknown_test_fails_icarus | 1.1 (fault caught) |
+| top2_stream_average_icarus | 1,501.4 |
+| top2_core_reset_icarus | 2,715.3 |
+| top2_skip_manual_icarus | 1,485.6 |
+| top2_core_registers_icarus | 904.4 |
+
 ## Runs on commits acf6238 and 265410d
 
 ### Fault found first
