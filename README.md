@@ -72,29 +72,6 @@ make pin-compare    # every pin and I/O standard against release 1.0 (also in CI
 Build outputs go to build/. Every result can be rebuilt from the committed
 files with `make release`.
 
-## Release 1.0
-
-Release 1.0 is commit da0b196. `make release` ran to its end on it as one
-command, from a clean checkout with an empty build folder, in 4,282 s
-(1.2 h) with its 25 stages side by side: 25 of 25 stages passed
-(runs/release-1.0.md). The record was written by `make release-record` with
-flow/release_record.py of a later commit: the script of da0b196 stopped with
-FAIL, because it looked for the netlist build's probe lines in the stage log,
-where they are not. The figures are those of the run. The machine ran six
-Icarus tests alongside, so the wall times are times under load. Every figure
-in the status table below comes from that run unless its line names another
-run.
-
-Met: every clock of the full design with hold on the committed seed and two
-others, the statistics targets at 251 bins, every slot of the streaming,
-burst and switch runs equal to the model, line coverage 96.7 %, the
-gate-level smoke test with all stage files and both planted faults, the
-protocol models with liveness, four-state start-up, the interface budgets,
-and the whole-chip short suite in Icarus (17 of 17, outside the release run).
-Open: the known issues below, among them seed 3's clk_sdram miss, two units
-above their LUT estimates, the threshold at short occasions and the second
-candidate per beam, which is not built.
-
 ## Second candidate and two-slot floor
 
 Since release 1.0 the core reports up to two candidates per beam and averages
@@ -109,60 +86,108 @@ SIDELOBE_RATIO are calibrated per occasion length (model/calibration.json).
 New registers: SECOND_RATIO (0x2028), DELAY_RULES (0x202C) and FLOOR_CTRL
 (0x2030); USER W0 bit 18 gives the candidate's rank (doc/interface.rst).
 
-The changed design is placed and routed on the pins of release 1.0, and its
-full-length runs are repeated. The release run of the changed design has not
-been made yet, so the figures below name the run that made each one.
+## Release 1.1
+
+Release 1.1 is commit f59d8eb, the design with the second candidate per beam
+and the two-slot floor. `make release` ran to its end on it as one command,
+from a clean checkout with an empty build folder, in 3,202 s (0.9 h) with its
+31 stages side by side: 30 passed and tb-top-long failed
+(runs/release-1.1.md, written by that commit's flow/release_record.py).
+tb-top-long failed because the wrapped-trace case placed one user per slot:
+with the changed floor the noise no longer adds records, so 80 slots gave too
+few trace entries to wrap the 8,192-entry ring within 40 ms. Commit 4c05bb6
+changes only that case and its generator, placing 32 users in each slot, and
+`make tb-top-long` passes there (322.9 s, from a `git archive` copy with an empty build folder).
+The whole-chip Icarus suite (21 of 21) ran on commit ae62551, whose RTL is the
+release's (runs/icarus-top.md).
+
+Met in the release run: every clock with hold on the committed seed and two
+others on the pins of release 1.0, the statistics at all twelve points and
+the four other lengths, every slot of the streaming, burst (both) and switch
+runs equal to the model with the counters checked, line coverage 97.1 %, the
+four-state run, the gate-level smoke test on the placed netlist and on the
+kept-net build, the protocol models with liveness, the interface budgets, the
+LVDS termination, and every planted fault of the long runs and the merge.
+Open: the known issues below, among them seed 4's usb_clk miss, the profile
+unit's growth above a tenth of its estimate, and the failing tb-top-long
+stage of the release commit.
+
+## Release 1.0
+
+Release 1.0 is commit da0b196. `make release` ran to its end on it as one
+command, from a clean checkout with an empty build folder, in 4,282 s
+(1.2 h) with its 25 stages side by side: 25 of 25 stages passed
+(runs/release-1.0.md). The record was written by `make release-record` with
+flow/release_record.py of a later commit: the script of da0b196 stopped with
+FAIL, because it looked for the netlist build's probe lines in the stage log,
+where they are not. The figures are those of the run. The machine ran six
+Icarus tests alongside, so the wall times are times under load. The status
+table below names the run behind each of its figures.
+
+Met: every clock of the full design with hold on the committed seed and two
+others, the statistics targets at 251 bins, every slot of the streaming,
+burst and switch runs equal to the model, line coverage 96.7 %, the
+gate-level smoke test with all stage files and both planted faults, the
+protocol models with liveness, four-state start-up, the interface budgets,
+and the whole-chip short suite in Icarus (17 of 17, outside the release run).
+Open at that release: seed 3's clk_sdram miss, two units above their LUT
+estimates, the threshold at short occasions and the second candidate per beam,
+which was not built then (runs/release-1.0.md).
 
 ## Status
 
-Figures below come from the release run of commit da0b196 (runs/release-1.0.md)
-where a line names no other run. The CI figures come from the commit that
-carries this README.
+Figures come from the release run of commit f59d8eb (runs/release-1.1.md)
+unless the line names another run. Commit 453c183 holds the same RTL, and its
+place and route gave the same figures on every seed. The CI figures come from
+the commit that carries this README.
 
 | Target | Result | Run |
 |---|---|---|
-| every clock met in the full design, hold too, on the committed seed and at least one other, all four reported without allow-fail | met on commit da0b196 (release), as on 62e2a99 and e2d8b12: seeds 1 (committed), 2 and 4 meet every clock; seed 3 misses clk_sdram at 140.9 MHz. Seed 1: clk_fh 170.5 of 150, clk_sdram 157.5 of 143, clk_rpt 172.5 of 150, usb_clk 127.0 of 100, clk_core 87.7 of 50 MHz; eclk_fh has no fabric path | runs/release-1.0.md, runs/pnr-closure.md |
-| hold on every seed | met on commit da0b196 (release): worst slack 0.359 ns on all four seeds, 61,728 endpoints each; 48 endpoints per seed in two classes unchecked (known issue 2); the check fails on a planted 3 ns late clock | runs/release-1.0.md, runs/pnr-closure.md, runs/hold-64ca41a.md |
-| clock crossings and I/O registers in the routed design | met on commit da0b196 (release), seed 1: 584 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.16 to 1.87 ns from fabric flop to pad | runs/release-1.0.md |
-| interface budgets with routed figures | met on commit da0b196 (release): SDRAM write 1.76 ns setup, 1.01 ns hold; read capture at 20/32 1.19 ns setup, 1.51 ns hold after jitter; USB 1.75 ns; report link eye 3.0 ns; the 20 routed rows equal the committed seed's run, the rest marked as assumed | runs/release-1.0.md, doc/specification.rst |
-| false alarms under 0.1 % per beam per slot over 10,000 noise-only slots | met at N = 251 on commit da0b196 (release): 115 in 320,000 beam-slots, 0.036 %, 95 % upper bound 0.042 %; at N = 170 and 200 too, not at N = 155 or below with the same noise level (known issue 4) | runs/release-1.0.md, runs/stats-noise.md, runs/stats-lengths.md |
-| duplicates under 1 % of detected users | met at N = 251 on commit da0b196 (release): 11 of 64,863, 0.017 %, 95 % upper bound 0.028 %; at N = 139 and 64 too, not at N = 16 | runs/release-1.0.md, runs/stats-users.md, runs/stats-lengths.md |
-| RTL matches the model on every test slot | met on the core bench (5 short cases, 4 stall settings each, and the 251-bin slot), the top-level suite and the long runs | tb-core, tb-core-full, tb-top-short, runs/full-length.md |
+| every clock met in the full design, hold too, on the committed seed and at least one other, all four reported without allow-fail, pins as in release 1.0 | met: seeds 1 (committed), 2 and 3 meet every clock; seed 4 misses usb_clk at 96.1 MHz (known issue 1). Seed 1: clk_fh 186.6 of 150, clk_sdram 151.3 of 143, clk_rpt 152.9 of 150, usb_clk 112.1 of 100, clk_core 78.9 of 50 MHz; eclk_fh has no fabric path. Every pin and I/O standard equals release 1.0 (pin-compare, also in CI) | runs/release-1.1.md, runs/pnr-closure.md |
+| hold on every seed | met: worst slack 0.359 ns on all four seeds, 62,972 endpoints each; 48 endpoints per seed in two classes unchecked (known issue 2); the check caught its planted late clock | runs/release-1.1.md, runs/hold-64ca41a.md |
+| clock crossings and I/O registers in the routed design | met, seed 1: 607 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.11 to 1.97 ns from fabric flop to pad | runs/release-1.1.md |
+| interface budgets with routed figures | met, seed 1: SDRAM write 1.66 ns setup, 0.98 ns hold; read capture at 20/32 1.19 ns setup, 1.51 ns hold after jitter, re-register 0.96 ns; USB 1.75 ns; report link eye 3.0 ns; the 20 routed rows equal the run, the rest marked as assumed | runs/release-1.1.md, doc/specification.rst |
+| LVDS termination of the fronthaul inputs | met: DIFFRESISTOR 100 on all five pairs in the packed configuration of seed 1 | runs/release-1.1.md |
+| false alarms under 0.1 % per beam per slot over 10,000 noise-only slots | met at all twelve points (N = 16, 64, 139, 251 by sigma 13, 26, 52): 0.026 % to 0.043 %, worst 95 % bound 0.049 % (N = 139, sigma 52); at N = 23, 46, 91 and 182 (sigma 13, common registers) 0.007 % to 0.017 % | runs/release-1.1.md, runs/stats-points.md, runs/stats-lengths.md |
+| duplicates under 1 % of detected users | met at all twelve points: 0.23 % to 0.61 %, worst 95 % bound 0.78 % (N = 64, sigma 52); at N = 23, 46, 91 and 182, 0.04 % to 0.24 %; the weaker user of a pair is found in 47 % to 60 % of pair occasions | runs/release-1.1.md, runs/stats-points.md, runs/stats-lengths.md |
+| RTL matches the model on every test slot | core bench: 19 cases, among them the 13 cases of the change (CI); the 251-bin core slot; top-level short suite 34 of 34 on commit ae62551, the report check deriving each slot's floor decision from the records received (CI); the long runs below | make tb-core, runs/release-1.1.md, make tb-top-short |
+| merge within the N = 16 window | met: 64 candidates and 64 users end at cycle 14,205 of 16,383 in the core bench, the merge bench's worst case (W = 8) at 14,206 | doc/units/core-back.rst, make tb-merge |
+| growth of the peak search and merge within a tenth of their estimates | merge +236 LUT4 against about 460, met; profile store and peak search +696 against about 520, not met (known issue 3) | runs/utilisation-units.md |
 | relock within 20 slots without host action | met: 1.43 slots in tb-fh at +-100 ppm | tb-fh |
-| lane skew up to four bit times and +-100 ppm | met in tb-fh, the top-level drift tests and the streaming runs | tb-fh, top_drift_*, runs/full-length.md |
-| SDRAM efficiency and queue depths (R7) | met on commit da0b196 (release): replay FIFO high water 2,029 of 2,048 at full rate, core stalls at most 5 cycles at 70 % | runs/release-1.0.md (build/stages/tb-bridge-full.log), make tb-bridge-full |
-| 20 stored slots of 40 in streaming capture at +-100 ppm, four bit times of skew, SDRAM throttled to 70 % | met on commit da0b196 (release): every report equal to the model's, 1.542 Gb/s of payload, 23.8 M SDRAM words written and read per second, measured SDRAM efficiency 67.3 %, 0.643 ms of core input per slot, 835 us mean slot-to-report latency, replay FIFO high water 2,025 | runs/release-1.0.md, runs/full-length.md |
-| burst of 250 or more slots captured without a gap, then replayed | met on commit da0b196 (release): 256 slots in one burst at +100 ppm, then 24 streaming slots, every report of the 268 stored slots equal to the model's, ring high water 59, burst drained 37.2 ms after its capture | runs/release-1.0.md, runs/full-length.md |
-| burst, then streaming, without a host reset | met on commit da0b196 (release): 16-slot burst then 20 streaming slots, 26 stored slots equal to the model's | runs/release-1.0.md, runs/full-length.md |
-| the long runs' checks catch planted faults | met on commit da0b196 (release): 6 of 6 caught (slot dropped, late weight switch, clock gap, SDRAM efficiency, burst length, a checker that loses a slot) | runs/release-1.0.md, make tb-top-long-plant |
-| trace ring wraps | met on commit da0b196 (release): top_trace_wrap passed | runs/release-1.0.md, make tb-top-long |
-| full-size slot (251 bins) through the whole chip against the model | met on commit da0b196 (release): reports and every stage dump match | runs/release-1.0.md, make tb-top-full |
-| no transfer taken while the logic behind a port is in reset, access in the first cycle after each reset | met: USB word offered from the first usb_clk edge and around five host resets taken exactly once; first-cycle accesses after the clk_sdram, clk_core, clk_rpt and clk_host resets | top_usb_power_up, top_usb_host_reset, top_reset_* |
+| lane skew up to four bit times and +-100 ppm | met in tb-fh, the top-level drift tests and the streaming runs | tb-fh, top_drift_*, runs/release-1.1.md |
+| SDRAM efficiency and queue depths (R7) | met: replay FIFO high water 2,029 of 2,048 at full rate, core stalls at most 5 cycles at 70 % | runs/release-1.1.md (tb-bridge-full) |
+| 20 stored slots of 40 in streaming capture at +-100 ppm, four bit times of skew, SDRAM throttled to 70 % | met: every report equal to the model's at +100 and -100 ppm, 1.542 Gb/s of payload, 23.8 M SDRAM words written and read per second, SDRAM efficiency 67.3 %, 839 us mean slot-to-report latency, replay FIFO high water 2,025; SLOTS_DROPPED, RELEASE_ERRORS and SLOTS_ABORTED checked at 0 | runs/release-1.1.md, runs/full-length.md |
+| burst of 250 or more slots captured without a gap, then replayed | met: 256 slots in one burst, then 24 streaming slots, every report of the 268 stored slots equal to the model's, at +100 ppm (ring high water 59, drained 37.2 ms after the capture) and at -100 ppm with the SDRAM throttled to 67.8 % (high water 66, 41.6 ms); counters checked at 0 | runs/release-1.1.md, runs/full-length.md |
+| burst, then streaming, without a host reset | met: 16-slot burst then 20 streaming slots, 26 stored slots equal to the model's, counters checked at 0 | runs/release-1.1.md, runs/full-length.md |
+| the long runs' checks catch planted faults | met: 9 of 9 caught (slot dropped, late weight switch, clock gap, SDRAM efficiency, burst length, a full ring, a release error, an abort, a checker that loses a slot); the merge unit's 10 of 10 | runs/release-1.1.md |
+| trace ring wraps | failed in the release run (known issue 11); passes on commit 4c05bb6 with a case of 32 users per slot | runs/release-1.1.md, make tb-top-long |
+| full-size slot (251 bins) through the whole chip against the model | met: reports and every stage dump match | runs/release-1.1.md |
+| no transfer taken while the logic behind a port is in reset, access in the first cycle after each reset | met: USB word offered from the first usb_clk edge and around five host resets taken exactly once; first-cycle accesses after the clk_sdram, clk_core, clk_rpt and clk_host resets, the new core registers included | top_usb_power_up, top_usb_host_reset, top_reset_*, top2_core_registers |
 | broadcast and lanes out of context at 67 MHz | met: 85.5 and 89.1 MHz | runs/ooc-lanes.md |
-| core back end out of context at 67 MHz | met: 98.4 and 104.3 MHz | runs/ooc-coreback.md |
+| core back end out of context at 67 MHz | met on commit 90fc17f: 88.50 and 86.98 MHz | runs/ooc-coreback.md |
 | receiver logic out of context at 200 MHz, receiver control at 190 MHz | met: 260.8, 263.6 and 263.0 MHz; 267.5, 240.7 and 283.2 MHz on seeds 1 to 3 | runs/ooc-fh.md |
-| host port at 133 MHz, report link at 200 MHz out of context | met: 266 to 287 MHz and 270 to 331 MHz on seeds 1 to 3 | runs/ooc-host.md |
+| host port at 133 MHz, report link at 200 MHz out of context | met before the host port's address and trace-read checks: 266 to 287 MHz and 270 to 331 MHz on seeds 1 to 3; not run again | runs/ooc-host.md |
 | bridge out of context at 190 MHz | met: 222.3, 217.7 and 216.6 MHz on seeds 1 to 3 | runs/ooc-bridge.md |
-| slot-ring protocol models | pass on commit da0b196 (release): three ring runs and the pipeline run (136 s, the longest), and liveness (the ring can drain) on the three ring sizes; every planted fault caught | runs/release-1.0.md, make model, doc/units/bridge.rst |
-| RTL line coverage of 90 % under the CI testbenches | met on commit da0b196 (release): 96.7 % (3,328 of 3,440 lines), no unit below 94.9 %, no file below 86 % | runs/release-1.0.md, runs/coverage.md |
-| no unknown control output after reset (Icarus, four-state) | met on commit da0b196 (release), its planted fault caught | runs/release-1.0.md, runs/four-state.md, make four-state |
-| whole-chip short suite in Icarus | met: 17 of 17 passed, 12 on commit acf6238 and the five tests of the 25 ms case on commit 265410d (RTL and testbench of the release commit, a 3-hour wall-clock limit per test) | runs/icarus-top.md |
-| smoke test on the synthesized netlist | met on commit da0b196 (release): 3 slots, reports and all six stage files equal the model's; a stuck correlator bit and a stuck record bit caught | runs/release-1.0.md, runs/netlist-smoke.md |
-| every port on its pin and I/O standard | met: pin check on the synthesized netlist | make pin-check, doc/pins.rst |
+| slot-ring protocol models | pass: three ring runs and the pipeline run, liveness on the three ring sizes, every planted fault caught; their two counterexamples (an SOF a whole frame late, a clk_fh reset before a lane has joined) are bridge bench cases in CI | runs/release-1.1.md, make tb-bridge |
+| RTL line coverage of 90 % under the CI testbenches | met: 97.1 % (3,654 of 3,765 lines) | runs/release-1.1.md, runs/coverage.md |
+| no unknown control output after reset (Icarus, four-state) | met, its planted fault caught | runs/release-1.1.md, runs/four-state.md |
+| whole-chip short suite in Icarus | met: 21 of 21 on commit ae62551, the RTL of the release | runs/icarus-top.md |
+| smoke test on the synthesized netlist | met: on the placed netlist itself, 3 slots with reports and ifft.hex equal to the model's and a stuck record bit caught; on the build with 52 kept nets, reports and all stage files equal the model's and both planted faults caught | runs/release-1.1.md, runs/netlist-smoke.md |
+| every port on its pin and I/O standard | met: pin check on the synthesized netlist, and the pin and I/O lines against release 1.0 | make pin-check, make pin-compare, doc/pins.rst |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not yet built, with its
 reason.
 
-1. Seed 3 misses clk_sdram (140.9 MHz against 143) on commits 62e2a99 and
-   e2d8b12 and in the release run of da0b196, on the
-   clk_sdram register target's address decode, five LUTs from its address
-   register to its write strobe. The committed seed and two others meet every
-   clock. In the synthesized netlist 25 clk_sdram endpoints are at six LUT
-   levels (21 in bridge_ctrl, 4 in the lane FIFOs), and the count moves
-   between netlists without a change to those units, because the whole
-   design goes through one ABC mapping (runs/pnr-closure.md).
+1. Seed 4 misses usb_clk (96.1 MHz against 100) on commits 453c183 and
+   f59d8eb, on the host port's path from the access start through four LUTs
+   to the output enable of usb_data[13], 9.19 ns of it routing. The committed
+   seed and seeds 2 and 3 meet every clock. Seed 3's clk_sdram miss of
+   release 1.0 (140.9 MHz) is gone (161.2 MHz). In the synthesized netlist 8 clk_sdram
+   endpoints are at six LUT levels (25 in release 1.0, `make logic-depth`),
+   and the figures move between netlists because the whole design goes
+   through one ABC mapping (runs/pnr-closure.md, runs/release-1.1.md).
 2. The hold check (flow/hold_check.py) sees no clock skew, because nextpnr
    gives every global network one fixed delay, and its I/O cell figures rest
    on nextpnr's flat 0.5 ns clock to output. It does not check the 16
@@ -170,63 +195,63 @@ reason.
    write, for which the SDF has no arcs, and eclk_fh has no path that nextpnr
    times. The interface budgets keep assumed board, package and data sheet
    figures, each marked with its source.
-3. The fronthaul receiver (3,774 LUT4 equivalents with the hierarchy kept) and
-   the beam IFFT and power unit (5,484) are above the requirements' estimates
-   of 2,400 and 3,800 (runs/utilisation-units.md, release run of
-   commit da0b196). The
-   table's figures are estimates and nothing was trimmed.
-4. The calibrated THRESHOLD 4000 holds for occasions of 170 bins and more at
-   the calibration's noise level, and for shorter occasions only while the
-   noise per I and Q is at least 26 sqrt(251 / N), because the floor is
-   truncated. At N = 16 the duplicates reach 1.86 % (bound 2.00 %), because the
-   merge compares cells within one cell of each other while noise moves a
-   short occasion's peak by two (runs/stats-lengths.md).
+3. The profile store and peak search grew by 696 LUT4 equivalents with the
+   second candidate and the floor scan, against a tenth of its estimate (about
+   520): the scan's comparators, the floor sum, the 64-entry reciprocal table
+   and the shared multiplier's operand multiplexers (runs/utilisation-units.md).
+   The fronthaul receiver (3,775) and the beam IFFT and power unit (5,859) are
+   above the requirements' estimates of 2,400 and 3,800. The estimates are
+   estimates, and nothing was trimmed.
+4. The statistics cover the default weight set, uniform random phases, the
+   twelve points and four more lengths at sigma 13; lengths between the
+   measured ones are not covered. A second user within the guard of a stronger
+   one in the same beam is neither a candidate nor a suppressor, and its
+   far-beam sidelobes escape the sidelobe rule when it lies more than W cells
+   from the first user; the user families place no such pair. The weaker user
+   of a pair beyond the guard is found in 47 % to 60 % of pair occasions,
+   because it raises its own beam's floor and must pass SECOND_RATIO
+   (runs/stats-points.md).
 5. The bit-exact model does not model resets, the replayed flag, a full ring,
    aborted slots or clock loss. The tests of those cases check the rules of the
    specification (flags, counts, no loss) and compare every slot that is not
-   damaged with the model.
+   damaged with the model. The report check derives the two-slot
+   floor decision of every received slot from the SLOT records that arrived
+   and the testbench's list of clk_core resets, and rebuilds the expected
+   records with the model's functions where that decision differs from the
+   model's. Two parts of that rule, slots the core may have processed but
+   whose records never arrived, and a change of bin count, are exercised by
+   the checker's unit tests only.
 6. A reset of clk_rpt alone loses the records queued in the report FIFO (up to
    512 words), as the specification states. The next SLOT record releases the
    slots before it.
 7. The slot-ring models bound the lane skew and assume that a radio slot starts
-   only after the writer has taken the previous one. Two of their cases are not
-   yet bridge bench cases: an SOF that arrives a whole frame late (the bridge
-   closes the slot as damaged and opens a second damaged slot with the same
-   number) and a clk_fh reset before a lane has joined.
+   only after the writer has taken the previous one.
 8. The gate-level smoke test runs one normal-traffic test, both on the
    netlist that the flow places (`build/flow/prach_top.json`) and on a build
    that keeps the 52 core nets that the testbench probes. On the placed
    netlist only the reports and ifft.hex are compared, because ABC leaves the
    probe nets of the other five stage files without a driver. Those five are
-   compared on the kept-net build only (runs/netlist-smoke.md). The two builds
-   take about 36 minutes side by side on 3 cores (2,141 s on commit 17ac0cf).
-9. Trace: TRACE_POST 0 is not tested; events 8, 15, 18 and 19 are not
-   provoked by any test; a starvation between slots does not end the core's
-   lock, so event 13 fires again only after an abort or a reset.
-10. The long runs compare reports only, not stage files; the burst was not
-    run at -100 ppm or with the SDRAM throttled; in streaming capture the
-    throttled SDRAM is never saturated; SLOTS_DROPPED, RELEASE_ERRORS and
-    SLOTS_ABORTED are printed but not checked.
-11. The second candidate per beam and the noise floor averaged over two slots,
-    planned after the first release, are not built.
+   compared on the kept-net build only (runs/netlist-smoke.md).
+9. Event 19 (clk_core reset seen by the bridge) cannot be recorded, because the
+   trace is in that reset, and a starvation between slots does not end the
+   core's lock, so event 13 does not fire again there; doc/interface.rst states
+   both.
+10. The long runs compare reports and counters, not stage files, and in
+    streaming capture the throttled SDRAM is never saturated.
+11. tb-top-long failed in the release run of commit f59d8eb: its case
+    placed one user per slot, and with the changed floor 80 slots gave too
+    few trace entries to wrap the ring within the test's 40 ms. The case of
+    commit 4c05bb6 places 32 users per slot and the test passes there, outside
+    a release run.
 12. The place and route needs flow/floorplan.py. Without bound block RAMs the
     static placer never legalizes them, and the heap placer packs the design
     into 60 % of the die, where router2 cannot resolve the congestion. The
     static placer's final legalization stalled on some seeds of earlier
     commits (runs/pnr-full.md); the cause was not proven.
-13. A REFRESH_INTERVAL above 2,047 wraps the bridge's 11-bit refresh timer and
-    shortens the interval without an error.
-14. Behaviour that the specification states but a user may not expect: slots
+13. Behaviour that the specification states but a user may not expect: slots
     missed during a clk_sdram reset are not flagged as a gap; a domain reset
-    between a write and its acknowledge makes the write execute again; host
-    words sent behind a RESET_CTRL write of the host port are dropped until
-    its status word returns; a trace read while capture runs returns
-    0xDEADDEAD without an error bit; unaligned addresses read as the aligned
-    address in some windows and as 0 in others.
-15. constraints/prach.lpf sets no termination on the LVDS inputs, and whether
-    the board needs external 100 ohm resistors was not checked against the
-    device documentation. sd_dq[31] sits in bank 0, apart from the other dq
-    pins in bank 7.
-16. The FIFO bench does not check rd_count against the true fill, and the
-    planted loss of the output register's word is caught only by the bench's
-    time-out.
+    between a write and its acknowledge makes the write execute again
+    (doc/interface.rst lists the registers where that matters); host words
+    sent behind a RESET_CTRL write of the host port are dropped until its
+    status word returns.
+14. sd_dq[31] sits in bank 0, apart from the other dq pins in bank 7.
