@@ -761,7 +761,7 @@ least 129 records in all.
      - TRACE_RECORD 0x0062ED, TRACE_TRIGGER bit 9, TRACE_POST 8,191. clk_sdram is held in reset for 7 us from the first clk_core cycle of occasion 0 of slot 1, then capture is set up again
      - event 9 exactly once, at TRACE_TRIGGER_INDEX, and SLOTS_ABORTED 1. An event 3 between the occasion hit by the reset and the abort, a header word after the abort, occasion 1 of the aborted slot never started. Banks full one fewer than occasion starts, SLOT records half the banks full. Every event 3 inside a slot in progress, from a header word until its occasion 1 starts and then until that bank is full. Event 13 exactly twice: after the second header word and before the first occasion start, and after the second header word that follows the abort and before the next occasion start
    * - top_trace_wrap (``make tb-top-long``)
-     - top_trace_wrap_n16 (80 slots, written by tests/cases/make_top_trace_wrap.py), every event recorded, TRACE_TRIGGER bit 2, TRACE_POST 8,191
+     - top_trace_wrap_n16 (80 slots of 32 users, written by tests/cases/make_top_trace_wrap.py; with one user per slot the changed core's records gave too few entries to wrap the ring in 40 ms), every event recorded, TRACE_TRIGGER bit 2, TRACE_POST 8,191
      - the capture ends by itself with TRACE_STATUS running 0, triggered 1, wrapped 1, and TRACE_START and TRACE_TRIGGER_INDEX equal to the next write index, above 0. All 8,192 entries are read through both pages (TRACE_PAGE reads 1 afterwards) and unrolled from TRACE_START. The oldest entry holds the triggering SLOT record. Every entry is non-empty with a delta of at least 1. Records written and accepted follow the model from the first SLOT record on, at least 100 of each. Occasion starts alternate between occasions 0 and 1, SOF and EOF alternate, and record gaps match the report port as above
 
 The events of clk_sdram and clk_rpt are also taken at the inputs of the trace

@@ -207,10 +207,11 @@ reason.
    measured ones are not covered. A second user within the guard of a stronger
    one in the same beam is neither a candidate nor a suppressor, and its
    far-beam sidelobes escape the sidelobe rule when it lies more than W cells
-   from the first user; the user families place no such pair. The weaker user
-   of a pair beyond the guard is found in 47 % to 60 % of pair occasions,
-   because it raises its own beam's floor and must pass SECOND_RATIO
-   (runs/stats-points.md).
+   from the first user; the user families place no such pair. Over every SNR
+   level of the pair family, the weaker user of a pair beyond the guard is
+   found in 47 % to 60 % of pair occasions and the stronger in 80 % to 87 %.
+   The weaker must pass SECOND_RATIO, and it lies among the cells that form
+   its own beam's floor (runs/stats-points.md).
 5. The bit-exact model does not model resets, the replayed flag, a full ring,
    aborted slots or clock loss. The tests of those cases check the rules of the
    specification (flags, counts, no loss) and compare every slot that is not

@@ -2,6 +2,9 @@
 
 ## Changed core on the same pins, commit 453c183
 
+The release run of commit f59d8eb, with the same RTL, gave the same figures
+on every seed and a byte-equal placement picture (runs/release-1.1.md).
+
 `make pnr-seeds` on commit 453c183 (second candidate, two-slot floor, the
 window of 1 to 8 and the host port's unaligned and trace-read rules), from a
 `git archive` copy with an empty build folder. Synthesis took 100 s and each
