@@ -169,7 +169,7 @@ the commit that carries this README.
 | host port at 133 MHz, report link at 200 MHz out of context | met before the host port's address and trace-read checks: 266 to 287 MHz and 270 to 331 MHz on seeds 1 to 3; not run again | runs/ooc-host.md |
 | bridge out of context at 190 MHz | met: 222.3, 217.7 and 216.6 MHz on seeds 1 to 3 | runs/ooc-bridge.md |
 | slot-ring protocol models | pass: three ring runs and the pipeline run, liveness on the three ring sizes, every planted fault caught; their two counterexamples (an SOF a whole frame late, a clk_fh reset before a lane has joined) are bridge bench cases in CI | runs/release-1.1.md, make tb-bridge |
-| RTL line coverage of 90 % under the CI testbenches | met: 97.1 % (3,654 of 3,765 lines) | runs/release-1.1.md, runs/coverage.md |
+| RTL line coverage of 90 % under the CI testbenches | met: 97.1 % (3,654 of 3,765 lines), no unit below 95.8 % (rtl/core) | runs/release-1.1.md, runs/coverage.md |
 | no unknown control output after reset (Icarus, four-state) | met, its planted fault caught | runs/release-1.1.md, runs/four-state.md |
 | whole-chip short suite in Icarus | met: 21 of 21 on commit ae62551, the RTL of the release | runs/icarus-top.md |
 | smoke test on the synthesized netlist | met: on the placed netlist itself, 3 slots with reports and ifft.hex equal to the model's and a stuck record bit caught; on the build with 52 kept nets, reports and all stage files equal the model's and both planted faults caught | runs/release-1.1.md, runs/netlist-smoke.md |
