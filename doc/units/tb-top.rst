@@ -1017,65 +1017,8 @@ Open items of the host port, trace and long runs
 ------------------------------------------------
 
 The tests below close the trace, request and long-run items that release 1.0
-left open. Runs were made in Verilator on this branch while the core back end
-was being changed elsewhere, so the core RTL and model in them are those of
-release 1.0.
-
-Second candidate and two-slot floor
------------------------------------
-
-The tests named ``top2_*`` check the changed core back end through the whole
-chip. They take every expected value from the model, which carries the
-two-slot floor from one stored slot to the next, so they compare sequences of
-slots rather than single slots. Their cases are tests/cases/top2_*.json. Each
-case states its purpose, and its ``claims`` list names the effects that it
-exists to show.
-
-.. list-table:: Tests of the change (``make tb-top-short``)
-   :header-rows: 1
-
-   * - Test
-     - Case
-     - Checks
-     - Does not check
-   * - top2_stream_average
-     - top2_stream_average_n16
-     - streaming capture of 8 slots, 4 stored. Records exact, and every stage file equal to the model over the whole sequence, floor.hex and cand.hex included
-     - a change of FLOOR_CTRL in mid-traffic
-   * - top2_core_reset
-     - top2_core_reset_n16
-     - two clk_core resets from the case's reset plan (below), each with a read of a new register in the first cycle after the reset and the reset values of SECOND_RATIO, DELAY_RULES and FLOOR_CTRL. Records exact with no flag allowed beyond the model's, and lanes, IFFT, profile, floor and candidate files equal to the model
-     - corr.hex, because the occasion cut by the first reset leaves correlator lines that the model does not have
-   * - top2_skip_manual
-     - top2_skip_manual_n16
-     - burst capture with a 252-bin slot that the core skips, and W, G and s set by hand in DELAY_RULES and FLOOR_CTRL. Records exact and every stage file equal to the model
-     - counts below 16, which the model refuses
-   * - top2_core_registers
-     - top_n16
-     - after the traffic: four clk_core resets, with a read of DELAY_RULES, FLOOR_CTRL and SECOND_RATIO and a refused DELAY_RULES write each pending at the release, the reset values after each reset, 16 DELAY_RULES writes (refused and accepted in turn), and the field widths of SECOND_RATIO and FLOOR_CTRL. Records of the traffic exact
-     - a DELAY_RULES write while an occasion is drained
-   * - top2_stream_average_claims, top2_core_reset_claims, top2_skip_manual_claims
-     - the three cases above
-     - ``tb/tools/check_claims.py`` on the model's files, below
-     -
-   * - top2_claims_catch_change
-     - top2_stream_average_n16
-     - a copy of the model's floor.hex in which one beam of slot 6 is not averaged must make check_claims.py fail
-     -
-
-DELAY_RULES must keep its fields and set bit 31 for a window outside 1 to 8
-or a guard below twice the window, whatever bit 16 says, and clear bit 31 at
-the next accepted write and at no other write. The steps start from the state
-that the step before left, so a write that is taken when it should be refused
-shows in the next read as well.
-
-Claims
-~~~~~~
-
-``tb/tools/check_claims.py CASE MODEL`` reads the model's floor.hex, cand.hex
-and reports.hex and fails when a claim of the case no longer holds. Where a
-claim compares with another setting, it runs the model again on a copy of the
-case with that one thing changed.
+left open. The runs below were made in Verilator before the changed core back
+end was merged, so the core RTL and model in them are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -1138,6 +1081,66 @@ the floor is not averaged over two slots, so the test now skips the last stored
 slot. In the suite it then passed in 17.7 s with the skip of slot index 2 at
 entry 11, SLOTS_DAMAGED 1, SLOTS_PROCESSED 3 and check_reports.py matching
 2 slots with 1 extra damaged flag, and ``skip_start`` still failed it.
+
+Second candidate and two-slot floor
+-----------------------------------
+
+The tests named ``top2_*`` check the changed core back end through the whole
+chip. They take every expected value from the model, which carries the
+two-slot floor from one stored slot to the next, so they compare sequences of
+slots rather than single slots. Their cases are tests/cases/top2_*.json. Each
+case states its purpose, and its ``claims`` list names the effects that it
+exists to show.
+
+.. list-table:: Tests of the change (``make tb-top-short``)
+   :header-rows: 1
+
+   * - Test
+     - Case
+     - Checks
+     - Does not check
+   * - top2_stream_average
+     - top2_stream_average_n16
+     - streaming capture of 8 slots, 4 stored. Records exact, and every stage file equal to the model over the whole sequence, floor.hex and cand.hex included
+     - a change of FLOOR_CTRL in mid-traffic
+   * - top2_core_reset
+     - top2_core_reset_n16
+     - two clk_core resets from the case's reset plan (below), each with a read of a new register in the first cycle after the reset and the reset values of SECOND_RATIO, DELAY_RULES and FLOOR_CTRL. Records exact with no flag allowed beyond the model's, and lanes, IFFT, profile, floor and candidate files equal to the model
+     - corr.hex, because the occasion cut by the first reset leaves correlator lines that the model does not have
+   * - top2_skip_manual
+     - top2_skip_manual_n16
+     - burst capture with a 252-bin slot that the core skips, and W, G and s set by hand in DELAY_RULES and FLOOR_CTRL. Records exact and every stage file equal to the model
+     - counts below 16, which the model refuses
+   * - top2_core_registers
+     - top_n16
+     - after the traffic: four clk_core resets, with a read of DELAY_RULES, FLOOR_CTRL and SECOND_RATIO and a refused DELAY_RULES write each pending at the release, the reset values after each reset, 16 DELAY_RULES writes (refused and accepted in turn), and the field widths of SECOND_RATIO and FLOOR_CTRL. Records of the traffic exact
+     - a DELAY_RULES write while an occasion is drained
+   * - top2_stream_average_claims, top2_core_reset_claims, top2_skip_manual_claims
+     - the three cases above
+     - ``tb/tools/check_claims.py`` on the model's files, below
+     -
+   * - top2_claims_catch_change
+     - top2_stream_average_n16
+     - a copy of the model's floor.hex in which one beam of slot 6 is not averaged must make check_claims.py fail
+     -
+
+DELAY_RULES must keep its fields and set bit 31 for a window outside 1 to 8
+or a guard below twice the window, whatever bit 16 says, and clear bit 31 at
+the next accepted write and at no other write. The steps start from the state
+that the step before left, so a write that is taken when it should be refused
+shows in the next read as well.
+
+Claims
+~~~~~~
+
+``tb/tools/check_claims.py CASE MODEL`` reads the model's floor.hex, cand.hex
+and reports.hex and fails when a claim of the case no longer holds. Where a
+claim compares with another setting, it runs the model again on a copy of the
+case with that one thing changed.
+
+.. list-table::
+   :header-rows: 1
+
    * - Effect
      - Holds when
    * - ``averaged``
