@@ -166,7 +166,7 @@ the commit that carries this README.
 | broadcast and lanes out of context at 67 MHz | met: 85.5 and 89.1 MHz | runs/ooc-lanes.md |
 | core back end out of context at 67 MHz | met on commit 90fc17f: 88.50 and 86.98 MHz | runs/ooc-coreback.md |
 | receiver logic out of context at 200 MHz, receiver control at 190 MHz | met: 260.8, 263.6 and 263.0 MHz; 267.5, 240.7 and 283.2 MHz on seeds 1 to 3 | runs/ooc-fh.md |
-| host port at 133 MHz, report link at 200 MHz out of context | met before the host port's address and trace-read checks: 266 to 287 MHz and 270 to 331 MHz on seeds 1 to 3; not run again | runs/ooc-host.md |
+| host port at 133 MHz, report link at 200 MHz out of context | met: 266 to 287 MHz and 270 to 331 MHz on seeds 1 to 3 before the host port's address and trace-read checks, and host_top at 274.95 MHz on seed 1 with them (make host-ooc, seed 1 only) | runs/ooc-host.md, doc/units/tb-top.rst |
 | bridge out of context at 190 MHz | met: 222.3, 217.7 and 216.6 MHz on seeds 1 to 3 | runs/ooc-bridge.md |
 | slot-ring protocol models | pass: three ring runs and the pipeline run, liveness on the three ring sizes, every planted fault caught; their two counterexamples (an SOF a whole frame late, a clk_fh reset before a lane has joined) are bridge bench cases in CI | runs/release-1.1.md, make tb-bridge |
 | RTL line coverage of 90 % under the CI testbenches | met: 97.1 % (3,654 of 3,765 lines), no unit below 95.8 % (rtl/core) | runs/release-1.1.md, runs/coverage.md |
