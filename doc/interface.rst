@@ -183,7 +183,7 @@ The host sends commands and the FPGA answers each one in order.
    * - 23:16
      - count minus one, 1 to 256 words
    * - 15:0
-     - byte address of the first register; the address advances by 4 per word
+     - byte address of the first register; the address advances by 4 per word and wraps from 0xFFFC to 0x0000 with no error
 
 A write command is followed by its data words. The FPGA answers a write with one
 status word, and a read with a status word followed by count data words.
@@ -218,44 +218,68 @@ answered in clk_host. Every other access crosses to its domain over a
 four-phase request and acknowledge, and inside the domain the unit that owns the
 address answers it after a fixed number of the domain's cycles.
 
-.. list-table:: Access time
+.. list-table:: Access time in usb_clk cycles
    :header-rows: 1
 
    * - Addresses
      - Answer in the domain
-     - Whole access, usb_clk cycles
+     - Alone, derived
+     - Alone, measured
+     - Back to back, measured
    * - host registers
-     - 
+     -
+     - 4
+     - 4
      - 4
    * - 0x1000 to 0x103F (bridge)
      - 2 clk_sdram cycles
      - 11 to 13
+     - 12
+     - 12 to 13
    * - 0x1040 to 0x107F (receiver)
      - 3 clk_sdram cycles
      - 12 to 14
+     - 13
+     - 13
    * - other clk_sdram addresses
      - 1 clk_sdram cycle
+     - 11 to 12
+     - 11 to 12
      - 11 to 12
    * - clk_core registers and weights
      - 1 clk_core cycle
      - 17 to 20
+     - 18 to 19
+     - 21
    * - 0x8000 to 0xBFFF (trace control)
      - 1 clk_core cycle
      - 17 to 20
+     - 18 to 19
+     - 21
    * - 0xC000 to 0xFFFF (trace memory)
      - 2 clk_core cycles
-     - 19 to 22, and 17 to 20 more for the first word of a read command in this window
+     - 19 to 22 without the TRACE_CTRL read
+     - 42 to 43 (first word)
+     - 23
    * - clk_rpt addresses
      - 2 clk_rpt cycles
      - 11 to 13
+     - 12
+     - 12
 
-The whole access is counted from the cycle in which the port starts the access
-to the cycle in which it ends. The figures are derived from the RTL and were not
-measured. An access to another domain costs 4 usb_clk cycles of decode and
+An access is counted from the cycle in which the port starts it to the cycle in
+which it ends. An access to another domain costs 4 usb_clk cycles of decode and
 request, then 5 or 6 cycles of the domain besides its answer (synchronizer,
 local request and acknowledge), then 3 or 4 usb_clk cycles to bring the
-acknowledge back. The next access to the same domain also waits until the domain has dropped the
-acknowledge of the last one.
+acknowledge back. The derived column holds for an access alone, at any phase of
+the clocks. In a command of several words, each access after the first also
+waits until its domain has dropped the acknowledge of the last one, so it takes
+longer where the domain's clock is slow. The first trace memory word of a read
+command is preceded by a read of TRACE_CTRL, so it costs a clk_core access and
+a trace memory access back to back. The measured columns come from the
+top_requests test of the whole-chip testbench at the nominal clocks, which
+reads each window 8 times alone and once as a command of 16 words and fails
+when a figure leaves the table.
 
 An access that gets no acknowledge within 1,024 usb_clk cycles of its start ends
 with error bit 0, and BUS_STATUS counts it. The port keeps that request raised
@@ -638,8 +662,11 @@ recorded.
 
 The memory holds 8,192 entries. Once armed it fills as a ring. Capture stops
 TRACE_POST entries after the trigger entry, and the oldest entry is then at
-TRACE_START. Events from clk_sdram and clk_rpt are sent at most once every 16
-source cycles, so events close together there merge into one.
+TRACE_START. An event from clk_sdram or clk_rpt is sent at once unless one was
+sent in the last 16 cycles of its domain. Otherwise it is sent when those 16
+cycles have passed, together with every event that came in the meantime. The
+first event therefore goes alone, so an EOF one block after its SOF gets an
+entry of its own.
 
 .. list-table:: Trace registers (clk_core, 0x8000)
    :header-rows: 1
@@ -739,7 +766,7 @@ the new capture has not yet written keep older contents.
    * - 16
      - release acknowledged by the bridge (clk_sdram)
    * - 17
-     - slot header written into the replay FIFO (clk_sdram)
+     - slot header written into the replay FIFO (each of the two words, clk_sdram)
    * - 18
      - receiver left states 0 and 6: radio clock lost, receiver disabled, or the end of a clk_sdram reset (clk_sdram)
    * - 19

@@ -257,8 +257,9 @@ instead (doc/floorplan.rst).
 Core registers
 --------------
 
-Every core register resets to 0. In particular CORE_CTRL bit 0 is low after a
-reset, so after a reset of clk_core you must restore ZC_OCC0, ZC_OCC1,
+Every core register resets to the value in the register map, which is 0 for
+all but DELAY_RULES (0x0000_0201) and FLOOR_CTRL (0x0000_0801). In particular
+CORE_CTRL bit 0 is low after a reset, so after a reset of clk_core you must restore ZC_OCC0, ZC_OCC1,
 THRESHOLD, SIDELOBE_RATIO and the weights before you set it, and slots replayed
 in the meantime are dropped. The weight memories are not cleared by a reset.
 A local address answers one cycle after reg_req. Addresses in 0x2000 to 0x7FFF

@@ -125,8 +125,9 @@ one of four bit offsets. A slip moves the block boundary one bit earlier, so
 
 Block lock follows the usual rule for sync headers. While hunting, every
 block with a header other than 1001 or 0110 causes one slip, and 64 valid
-headers in a row give lock. While locked, 16 invalid headers within a window
-of 64 blocks drop lock and hunting starts again. The lane keeps its delay
+headers in a row give lock. While locked, 16 invalid headers in one of the
+consecutive windows of 64 headers counted from lock (IEEE 802.3, clause 49)
+drop lock and hunting starts again. The lane keeps its delay
 tap when it loses lock and does not retrain on its own.
 
 The lock takes its good branches under ``if (header_good)`` and puts the slip

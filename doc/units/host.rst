@@ -398,10 +398,11 @@ port refuses them first with error bit 4.
 
 The top level registers the clk_sdram events before the sender, so they reach
 it one clk_sdram cycle after the handshake that they record. Events from
-clk_sdram and clk_rpt are collected in their own domain and sent at
-most every 16 source cycles through lib_pulse_sync, which keeps the
-synchronizer's pulses more than four clk_core cycles apart. Events that fire
-within that time reach the trace together in one entry. A reset of one side of
+clk_sdram and clk_rpt are collected in their own domain and sent through
+lib_pulse_sync, at most once every 16 source cycles, which keeps the
+synchronizer's pulses more than four clk_core cycles apart. An event goes at
+once when none was sent in the last 16 cycles. Otherwise it waits until they
+have passed and goes in one entry with every event that came meanwhile. A reset of one side of
 these synchronizers alone can show as one spurious event.
 
 Decisions for the specification

@@ -468,7 +468,7 @@ records received, requires no receiver or USB error, and the suite runs
      - a command cut by the reset
    * - top_requests
      - top_n16
-     - after the run, on the idle chip: reads and writes at offsets 1, 2 and 3 from 14 addresses in every window end with error bit 1 within 1 us, reads return 0xDEADDEAD, no register bus request rises toward any domain, a 4-word read at 0x2001 fails in every word, and every aligned word reads as before. Then an arming write of TRACE_CTRL is hit by a clk_core reset (the reset synchronizer input forced low for 2 us) in the cycle after the trace took it: the write is taken twice, ends with no error, and the capture runs at index 0 afterwards. Last, a trace memory read with clk_core held in reset ends with error bit 0 and 0xDEADDEAD after at least 1,024 clk_host cycles, BUS_LAST_TIMEOUT holds the trace word's address and BUS_STATUS the busy clk_core target, and after the release the busy bit clears and the same read ends without error
+     - after the run, on the idle chip: reads and writes at offsets 1, 2 and 3 from 14 addresses in every window end with error bit 1 within 1 us, reads return 0xDEADDEAD, no register bus request rises toward any domain, a 4-word read at 0x2001 fails in every word, and every aligned word reads as before. Then an arming write of TRACE_CTRL is hit by a clk_core reset (the reset synchronizer input forced low for 2 us) in the cycle after the trace took it: the write is taken twice, ends with no error, and the capture runs at index 0 afterwards. Last, a trace memory read with clk_core held in reset ends with error bit 0 and 0xDEADDEAD after at least 1,024 clk_host cycles, BUS_LAST_TIMEOUT holds the trace word's address and BUS_STATUS the busy clk_core target, and after the release the busy bit clears and the same read ends without error. Finally each register window is read 8 times alone and once as a 16-word command, and every access, timed from acc_start to acc_done in the host port, must lie within the measured columns of the access time table in doc/interface.rst
      - a write hit by a reset longer than the timeout
    * - top_trace_reset
      - top_traffic_n16

@@ -177,3 +177,84 @@
     else
       $display("%0t tb_top: trace read after the release reads %h", $realtime, value);
   endtask
+
+  // host port access lengths, acc_start to acc_done in usb_clk cycles
+  int      access_start_cycle = -1;
+  int      usb_cycle = 0;
+  int      access_lengths [$];
+
+`ifndef NETLIST_SIM
+  always @(posedge usb_clk) begin
+    usb_cycle++;
+    if (u_dut.u_host.acc_done === 1'b1 && access_start_cycle >= 0) begin
+      access_lengths.push_back(usb_cycle - access_start_cycle);
+      access_start_cycle = -1;
+    end
+    if (u_dut.u_host.acc_start === 1'b1)
+      access_start_cycle = usb_cycle;
+  end
+`endif // NETLIST_SIM
+
+  // Time lone reads and the reads of one 16-word command in every window, and
+  // hold them to the measured columns of the access time table.
+  task automatic access_time_checks();
+    logic [15:0] bases [8] = '{16'h0000, 16'h1000, 16'h1040, 16'h1080, 16'h2000, 16'h8000, 16'hC000,
+                               16'h3000};
+    string       names [8] = '{"host registers", "bridge", "receiver", "other clk_sdram",
+                               "clk_core registers", "trace control", "trace memory", "clk_rpt"};
+    int          alone_low [8] = '{4, 12, 13, 11, 18, 18, 42, 12};
+    int          alone_high [8] = '{4, 12, 13, 12, 19, 19, 43, 12};
+    int          run_low [8] = '{4, 12, 13, 11, 21, 21, 23, 12};
+    int          run_high [8] = '{4, 13, 13, 12, 21, 21, 23, 12};
+    logic [31:0] value;
+    logic [7:0]  errors;
+    int          low, high, sum, count;
+
+    for (int w = 0; w < 8; w++) begin
+      // lone accesses
+      low = 1000;
+      high = 0;
+      for (int i = 0; i < 8; i++) begin
+        access_lengths.delete();
+        u_usb.reg_read(bases[w] + 16'(4 * i), value, errors);
+        if (errors != 8'h00)
+          fail($sformatf("%s: read of %h ends with errors %h", names[w], bases[w] + 16'(4 * i), errors));
+        if (access_lengths.size() != 1)
+          fail($sformatf("%s: %0d accesses timed for one read", names[w], access_lengths.size()));
+        else begin
+          low = access_lengths[0] < low ? access_lengths[0] : low;
+          high = access_lengths[0] > high ? access_lengths[0] : high;
+        end
+        #0.37us;
+      end
+      $display("%0t tb_top: %s access alone %0d to %0d usb_clk cycles", $realtime, names[w], low, high);
+      if (low < alone_low[w] || high > alone_high[w])
+        fail($sformatf("%s access alone took %0d to %0d cycles, table gives %0d to %0d", names[w], low,
+                       high, alone_low[w], alone_high[w]));
+
+      // accesses back to back in one command, the first one left out
+      access_lengths.delete();
+      u_usb.host_read(bases[w], 16, errors);
+      if (errors != 8'h00)
+        fail($sformatf("%s: 16-word read at %h ends with errors %h", names[w], bases[w], errors));
+      if (access_lengths.size() != 16)
+        fail($sformatf("%s: %0d accesses timed for a 16-word read", names[w], access_lengths.size()));
+      else begin
+        low = 1000;
+        high = 0;
+        sum = 0;
+        count = 0;
+        for (int i = 1; i < 16; i++) begin
+          low = access_lengths[i] < low ? access_lengths[i] : low;
+          high = access_lengths[i] > high ? access_lengths[i] : high;
+          sum += access_lengths[i];
+          count++;
+        end
+        $display("%0t tb_top: %s access back to back %0d to %0d usb_clk cycles, mean %0.2f", $realtime,
+                 names[w], low, high, real'(sum) / real'(count));
+        if (low < run_low[w] || high > run_high[w])
+          fail($sformatf("%s access back to back took %0d to %0d cycles, table gives %0d to %0d", names[w],
+                         low, high, run_low[w], run_high[w]));
+      end
+    end
+  endtask

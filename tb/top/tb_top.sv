@@ -887,6 +887,7 @@ module tb_top;
       unaligned_checks();
       write_under_reset();
       trace_check_timeout();
+      access_time_checks();
     end
     if (test == TEST_CORE_REGISTERS)
       core_register_checks();
