@@ -11,7 +11,7 @@ module bridge_ctrl #(
   input  logic [3:0]   lane_valid,
   output logic [3:0]   lane_ready,
   input  logic [135:0] lane_data,
-  input  logic [39:0]  lane_count,
+  input  logic [39:0]  lane_count,    // lane L: frame end held in bit 10L+9, fill below
 
   // replay fifo write port
   output logic         rp_valid,
@@ -148,13 +148,15 @@ module bridge_ctrl #(
   // lane heads
   logic [1:0]  head_kind  [4];
   logic [31:0] head_word  [4];
-  logic [9:0]  head_count [4];
+  logic [8:0]  head_count [4];
+  logic [3:0]  head_end;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       head_kind[l]  = lane_data[34*l+32 +: 2];
       head_word[l]  = lane_data[34*l +: 32];
-      head_count[l] = lane_count[10*l +: 10];
+      head_count[l] = lane_count[10*l +: 9];
+      head_end[l]   = lane_count[10*l+9];
     end
   end
 
@@ -371,17 +373,22 @@ module bridge_ctrl #(
   // Register the burst candidates to shorten the scheduler path. They are one
   // cycle old, which is safe because a lane's own burst keeps the engine busy
   // far longer, and a close waits for the engine.
+  //
+  // A lane whose FIFO holds the end of its frame gets its burst with fewer
+  // words than lane_len, so the last words go out and the end word reaches the
+  // control path. head_end is taken as it is, not through a register, because
+  // it counts the lane's own SOF until the cycle after its pop.
   logic [3:0] lane_enough;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_burst_ok <= '0;
       lane_enough   <= '0;
     end else for (int l = 0; l < 4; l++) begin
-      lane_enough[l]   <= head_count[l] >= 10'(lane_len[l]);
+      lane_enough[l]   <= head_count[l] >= 9'(lane_len[l]);
       lane_burst_ok[l] <= slot_open && slot_store && slot_settled && !slot_closing
                          && lane_state[l] == LANE_FRAME && !lane_full[l]
                          && lane_valid[l] && head_kind[l] == KIND_DATA
-                         && lane_enough[l] && !(job_write_active && job_lane == 2'(l));
+                         && (lane_enough[l] || head_end[l]) && !(job_write_active && job_lane == 2'(l));
     end
   end
 
@@ -1467,6 +1474,19 @@ module bridge_ctrl #(
       $error("bridge_ctrl: engine flags disagree with state %0d", eng_state);
     if (rst_n && replayed > stored)
       $error("bridge_ctrl: replay count %0d above stored count %0d", replayed, stored);
+  end
+
+  // A burst masks a beat only at the end of the lane's frame, so no data word
+  // of the same frame may follow. One that does came from a frame end flag
+  // that overtook the words in front of it.
+  logic [3:0] lane_cut;
+  always @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (!rst_n || lane_state[l] != LANE_FRAME || fh_clock_lost) lane_cut[l] <= 1'b0;
+      else if (burst_lane[l] && !burst_take[l]) lane_cut[l] <= 1'b1;
+      if (rst_n && lane_cut[l] && burst_take[l] && !fh_clock_lost)
+        $error("bridge_ctrl: lane %0d wrote a data word after a masked word of its frame", l);
+    end
   end
   // verilator lint_on SYNCASYNCNET
 `endif

@@ -163,7 +163,7 @@ module bridge_top (
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      lane_fill[l] = lane_count[10*l+9] ? 9'h1FF : lane_count[10*l +: 9];
+      lane_fill[l] = lane_count[10*l +: 9];
     end
   end
 

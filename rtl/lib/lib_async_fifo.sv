@@ -3,13 +3,17 @@
 module lib_async_fifo #(
   parameter int W  = 34,
   parameter int AW = 9,
-  parameter bit OUTPUT_REG = 1'b0
+  parameter bit OUTPUT_REG = 1'b0,
+  parameter bit MARKS = 1'b0
 ) (
   input  logic          wr_clk,
   input  logic          wr_rst_n,
   input  logic          wr_valid,
   output logic          wr_ready,
   input  logic [W-1:0]  wr_data,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic          wr_mark,     // used with MARKS only
+  // verilator lint_on UNUSEDSIGNAL
   output logic [AW:0]   wr_count,
 
   input  logic          rd_clk,
@@ -17,7 +21,8 @@ module lib_async_fifo #(
   output logic          rd_valid,
   input  logic          rd_ready,
   output logic [W-1:0]  rd_data,
-  output logic [AW:0]   rd_count
+  output logic [AW:0]   rd_count,
+  output logic          rd_marked
 );
 
   // Write side states
@@ -75,9 +80,18 @@ module lib_async_fifo #(
     .d({rd_state, rd_ptr_gray}), .q({rd_flags_w, rd_ptr_gray_w})
   );
 
-  lib_sync2 #(.W(AW + 2)) u_to_rd (
+  // The mark count of MARKS shares the pointer's synchronizer, so one skew
+  // bound covers both.
+  localparam int TO_RD_W = MARKS ? 2 * AW + 3 : AW + 2;
+
+  logic [TO_RD_W-1:0] to_rd, from_wr;
+
+  assign to_rd[AW+1:0]             = {wr_hold, wr_ptr_gray};
+  assign {wr_hold_r, wr_ptr_gray_r} = from_wr[AW+1:0];
+
+  lib_sync2 #(.W(TO_RD_W)) u_to_rd (
     .clk(rd_clk), .rst_n(rd_rst_n),
-    .d({wr_hold, wr_ptr_gray}), .q({wr_hold_r, wr_ptr_gray_r})
+    .d(to_rd), .q(from_wr)
   );
 
   // Write side handshake
@@ -215,10 +229,14 @@ module lib_async_fifo #(
   // never waits for rd_ready and the RAM output goes straight into a flop.
   localparam int STAGE = OUTPUT_REG ? 3 : 2;
 
-  logic [1:0]   out_count;
-  logic [1:0]   staged;
-  logic [W-1:0] out_word [STAGE];
-  logic [W-1:0] ram_word;
+  // A mark is kept as one more bit beside the word
+  localparam int RW = MARKS ? W + 1 : W;
+
+  logic [1:0]    out_count;
+  logic [1:0]    staged;
+  logic [RW-1:0] out_word [STAGE];
+  logic [RW-1:0] ram_word;
+  logic [RW-1:0] ram_in;
   logic         landing;
   logic         out_pop;
   logic         out_filled;
@@ -228,7 +246,7 @@ module lib_async_fifo #(
   // that cycle anyway, so out_pop leaves the hold out.
   assign rd_pop   = rd_run && !wr_hold_r && !rd_empty && stage_room;
   assign rd_valid = out_filled && !wr_hold_r;
-  assign rd_data  = out_word[0];
+  assign rd_data  = out_word[0][W-1:0];
   assign out_pop  = out_filled && rd_ready;
 
   // Likewise the read pointer is cleared only while the write side holds. The
@@ -371,15 +389,111 @@ module lib_async_fifo #(
   end
 
   // Storage, read ahead at the next pointer for first-word fall-through
-  lib_ram_2clk #(.W(W), .AW(AW), .OUTPUT_REG(OUTPUT_REG)) u_ram (
+  if (MARKS) begin : g_marked_word
+    assign ram_in = {wr_mark, wr_data};
+  end else begin : g_plain_word
+    assign ram_in = wr_data;
+  end
+
+  lib_ram_2clk #(.W(RW), .AW(AW), .OUTPUT_REG(OUTPUT_REG)) u_ram (
     .wr_clk (wr_clk),
     .wr_en  (wr_push),
     .wr_addr(wr_ptr[AW-1:0]),
-    .wr_data(wr_data),
+    .wr_data(ram_in),
     .rd_clk (rd_clk),
     .rd_en  (1'b1),
     .rd_addr(rd_addr_next),
     .rd_data(ram_word)
   );
+
+  // Marked words
+  //
+  // The write side counts the marked words pushed and sends the count in
+  // Gray code beside the write pointer. The count moves a cycle after the
+  // push, and the read side decodes it in one stage more than the pointer,
+  // so a crossed mark never shows before the words written ahead of it are
+  // in stored. rd_marked is set while a marked word is in the RAM or the
+  // output stage, with the pop of the cycle before taken into account.
+  if (MARKS) begin : g_marks
+    logic             mark_pushed;
+    logic [AW:0]      wr_marks;
+    logic [AW:0]      wr_marks_gray;
+    logic [AW:0]      wr_marks_gray_r;
+    logic [AW:SPLIT]  marks_upper;
+    logic [SPLIT-1:0] marks_lower_gray;
+    logic [AW:0]      marks_decoded;
+    logic [AW:0]      marks_in;
+    logic [AW:0]      marks_out;
+    logic [AW:0]      marks_held;
+    logic             mark_pop;
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) mark_pushed <= 1'b0;
+      else mark_pushed <= wr_push && wr_mark;
+    end
+
+    // cleared with the write pointer, and likewise without a reset
+    always_ff @(posedge wr_clk) begin
+      if (wr_state == W_HOLD) begin
+        if (rd_flags_w[0]) begin
+          wr_marks      <= '0;
+          wr_marks_gray <= '0;
+        end
+      end else if (mark_pushed) begin
+        wr_marks      <= wr_marks + 1'b1;
+        wr_marks_gray <= to_gray(wr_marks + 1'b1);
+      end
+    end
+
+    assign to_rd[TO_RD_W-1:AW+2] = wr_marks_gray;
+    assign wr_marks_gray_r       = from_wr[TO_RD_W-1:AW+2];
+
+    // decode as the write pointer, then one stage more
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        marks_upper      <= '0;
+        marks_lower_gray <= '0;
+        marks_decoded    <= '0;
+        marks_in         <= '0;
+      end else if (!rd_run) begin
+        marks_upper      <= '0;
+        marks_lower_gray <= '0;
+        marks_decoded    <= '0;
+        marks_in         <= '0;
+      end else begin
+        marks_upper      <= upper_from_gray(wr_marks_gray_r);
+        marks_lower_gray <= wr_marks_gray_r[SPLIT-1:0];
+        marks_decoded    <= {marks_upper, lower_from_gray(marks_upper[SPLIT], marks_lower_gray)};
+        marks_in         <= marks_decoded;
+      end
+    end
+
+    // count the marked words leaving the stage, cleared with the read pointer
+    assign mark_pop   = out_pop && out_word[0][W];
+    assign marks_held = marks_in - marks_out;
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_run) begin
+        if (mark_pop) marks_out <= marks_out + 1'b1;
+      end else if (wr_hold_r) begin
+        marks_out <= '0;
+      end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) rd_marked <= 1'b0;
+      else rd_marked <= rd_run && !wr_hold_r && (mark_pop ? marks_held != (AW + 1)'(1) : marks_held != '0);
+    end
+
+`ifndef SYNTHESIS
+    // A marked word must never leave before its count has crossed
+    always @(posedge rd_clk) begin
+      if (rd_rst_n && rd_run && mark_pop && marks_held == '0)
+        $error("lib_async_fifo: marked word popped before its mark count crossed");
+    end
+`endif
+  end else begin : g_no_marks
+    assign rd_marked = 1'b0;
+  end
 
 endmodule

@@ -138,21 +138,29 @@ module prach_top (
     // verilator lint_off UNUSEDSIGNAL
     logic [9:0] wr_count;
     // verilator lint_on UNUSEDSIGNAL
+    logic [9:0] rd_count;
+    logic       rd_marked;
 
-    lib_async_fifo #(.W(34), .AW(9), .OUTPUT_REG(1)) u_fifo (
-      .wr_clk   (clk_fh),
-      .wr_rst_n (rst_fh_n),
-      .wr_valid (lane_valid[lane]),
-      .wr_ready (lane_ready[lane]),
-      .wr_data  ({lane_kind[2*lane +: 2], lane_data[32*lane +: 32]}),
-      .wr_count (wr_count),
-      .rd_clk   (clk_sdram),
-      .rd_rst_n (rst_sdram_n),
-      .rd_valid (lf_valid[lane]),
-      .rd_ready (lf_ready[lane]),
-      .rd_data  (lf_data[34*lane +: 34]),
-      .rd_count (lf_count[10*lane +: 10])
+    // mark every word that starts or ends a frame
+    lib_async_fifo #(.W(34), .AW(9), .OUTPUT_REG(1), .MARKS(1)) u_fifo (
+      .wr_clk    (clk_fh),
+      .wr_rst_n  (rst_fh_n),
+      .wr_valid  (lane_valid[lane]),
+      .wr_ready  (lane_ready[lane]),
+      .wr_data   ({lane_kind[2*lane +: 2], lane_data[32*lane +: 32]}),
+      .wr_mark   (lane_kind[2*lane +: 2] != 2'd0),
+      .wr_count  (wr_count),
+      .rd_clk    (clk_sdram),
+      .rd_rst_n  (rst_sdram_n),
+      .rd_valid  (lf_valid[lane]),
+      .rd_ready  (lf_ready[lane]),
+      .rd_data   (lf_data[34*lane +: 34]),
+      .rd_count  (rd_count),
+      .rd_marked (rd_marked)
     );
+
+    // pass the frame end flag in the fill's top bit, the fill saturated at 511
+    assign lf_count[10*lane +: 10] = {rd_marked, rd_count[9] ? 9'h1FF : rd_count[8:0]};
   end
 
   // receiver control in clk_sdram
@@ -293,6 +301,7 @@ module prach_top (
   logic [32:0] rp_data;
   // verilator lint_off UNUSEDSIGNAL
   logic [11:0] rp_rd_count;
+  logic        rp_marked;
   // verilator lint_on UNUSEDSIGNAL
 
   lib_async_fifo #(.W(33), .AW(11)) u_replay_fifo (
@@ -301,13 +310,15 @@ module prach_top (
     .wr_valid (rp_wr_valid),
     .wr_ready (rp_wr_ready),
     .wr_data  (rp_wr_data),
+    .wr_mark  (1'b0),
     .wr_count (rp_wr_count),
     .rd_clk   (clk_core),
     .rd_rst_n (rst_core_n),
     .rd_valid (rp_valid),
     .rd_ready (rp_ready),
     .rd_data  (rp_data),
-    .rd_count (rp_rd_count)
+    .rd_count (rp_rd_count),
+    .rd_marked(rp_marked)
   );
 
   // detector core
@@ -446,6 +457,7 @@ module prach_top (
   // report FIFO into clk_rpt
   // verilator lint_off UNUSEDSIGNAL
   logic [9:0]  rf_wr_count, rf_rd_count;
+  logic        rf_marked;
   // verilator lint_on UNUSEDSIGNAL
 
   lib_async_fifo #(.W(33), .AW(9)) u_report_fifo (
@@ -454,13 +466,15 @@ module prach_top (
     .wr_valid (rf_valid),
     .wr_ready (rf_ready),
     .wr_data  (rf_data),
+    .wr_mark  (1'b0),
     .wr_count (rf_wr_count),
     .rd_clk   (clk_rpt),
     .rd_rst_n (rst_rpt_n),
     .rd_valid (rl_valid),
     .rd_ready (rl_ready),
     .rd_data  (rl_data),
-    .rd_count (rf_rd_count)
+    .rd_count (rf_rd_count),
+    .rd_marked(rf_marked)
   );
 
   // report link

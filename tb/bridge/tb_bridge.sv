@@ -97,12 +97,19 @@ module tb_bridge #(
   lane_feeder #(.LANE(3)) u_feeder3 (.clk(clk_fh), .rst_n(rst_fh_n), .lane_valid(feed_valid[3]),
     .lane_kind(feed_kind[7:6]), .lane_data(feed_data[127:96]));
 
+  // lane FIFOs as in prach_top, frame end flag and saturated fill in lane_count
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_fifo
-    lib_async_fifo #(.W(34), .AW(9), .OUTPUT_REG(1)) u_fifo (
+    logic [9:0] fill;
+    logic       marked;
+
+    lib_async_fifo #(.W(34), .AW(9), .OUTPUT_REG(1), .MARKS(1)) u_fifo (
       .wr_clk(clk_fh), .wr_rst_n(rst_fh_n), .wr_valid(feed_valid[lane]), .wr_ready(fifo_wr_ready[lane]),
-      .wr_data({feed_kind[2 * lane +: 2], feed_data[32 * lane +: 32]}), .wr_count(),
+      .wr_data({feed_kind[2 * lane +: 2], feed_data[32 * lane +: 32]}), .wr_mark(feed_kind[2 * lane +: 2] != 2'd0),
+      .wr_count(),
       .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_valid(lane_valid[lane]), .rd_ready(lane_ready[lane]),
-      .rd_data(lane_data[34 * lane +: 34]), .rd_count(lane_count[10 * lane +: 10]));
+      .rd_data(lane_data[34 * lane +: 34]), .rd_count(fill), .rd_marked(marked));
+
+    assign lane_count[10 * lane +: 10] = {marked, fill[9] ? 9'h1FF : fill[8:0]};
   end
 
   always @(posedge clk_fh)
@@ -117,9 +124,9 @@ module tb_bridge #(
 
   lib_async_fifo #(.W(33), .AW(11)) u_replay_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_valid(rp_valid), .wr_ready(rp_ready), .wr_data(rp_data),
-    .wr_count(rp_count),
+    .wr_mark(1'b0), .wr_count(rp_count),
     .rd_clk(clk_core), .rd_rst_n(rst_core_n), .rd_valid(core_valid), .rd_ready(core_ready), .rd_data(core_entry),
-    .rd_count());
+    .rd_count(), .rd_marked());
 
   replay_sink u_sink (.clk(clk_core), .rst_n(rst_core_n), .valid(core_valid), .ready(core_ready), .entry(core_entry));
 
@@ -256,7 +263,7 @@ module tb_bridge #(
   always @(posedge clk_sdram) begin
     if (rst_sdram_n) begin
       for (int lane = 0; lane < 4; lane++)
-        if (int'(lane_count[10 * lane +: 10]) > lane_fill_max) lane_fill_max = int'(lane_count[10 * lane +: 10]);
+        if (int'(lane_count[10 * lane +: 9]) > lane_fill_max) lane_fill_max = int'(lane_count[10 * lane +: 9]);
     end
   end
 
@@ -1022,6 +1029,41 @@ module tb_bridge #(
         check(u_sink.complete == expected_slots && u_sink.errors == 0 && u_sink.stray == 0 &&
               u_sink.header_errors == 0 && damaged == 32'd1,
               $sformatf("the slots after it stored whole and undamaged (%0d of %0d whole, %0d headers and %0d entries in all differ, SLOTS_DAMAGED %0d)",
+                        u_sink.complete, expected_slots, u_sink.header_errors, u_sink.errors, damaged));
+        finish_ring(expected_slots);
+      end
+
+      // lane 1's last frame ends 30 data blocks short, then only idle blocks
+      "short_frame": begin
+        configure(32'hF, 32'd341);
+        // The words that lane 1 did not send keep what the SDRAM had there.
+        u_sink.skip_slot = '{3};
+        u_sink.skip_first = '{5 * 264 + 234};
+        u_sink.skip_count = '{30};
+        start_feeders();
+        while (!feeders_done()) #(100_000);
+        t_rise = u_monitor.cycle;
+        stored = '0;
+        while (stored != 32'(expected_slots) && u_monitor.cycle < t_rise + 2860) begin
+          #(200_000);
+          read_register(16'h100C, stored);
+        end
+        $display("tb_bridge: last entry sent in cycle %0d, SLOTS_STORED %0d of %0d in cycle %0d", t_rise, stored,
+                 expected_slots, u_monitor.cycle);
+        check(stored == 32'(expected_slots) && u_monitor.cycle < t_rise + 715,
+              $sformatf("slot 43 stored %0d cycles after the last entry, with no SOF behind it", u_monitor.cycle - t_rise));
+        wait_slots_replayed(expected_slots, 2000.0);
+        #(100_000_000);
+        report_sink();
+        header_index = u_monitor.last_header_of(3);
+        check(header_index >= 0 && u_monitor.header_h0[header_index][20] &&
+              u_monitor.header_h0[header_index][19:8] == 12'd43,
+              $sformatf("slot 43 stored with the damaged flag (H0 %h)",
+                        header_index < 0 ? 32'h0 : u_monitor.header_h0[header_index]));
+        read_counters();
+        check(u_sink.complete == expected_slots && u_sink.errors == 0 && u_sink.stray == 0 &&
+              u_sink.header_errors == 0 && damaged == 32'd1,
+              $sformatf("lane 1's words and every other slot match (%0d of %0d whole, %0d headers and %0d entries differ, SLOTS_DAMAGED %0d)",
                         u_sink.complete, expected_slots, u_sink.header_errors, u_sink.errors, damaged));
         finish_ring(expected_slots);
       end
