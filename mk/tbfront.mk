@@ -193,6 +193,7 @@ TBF_RING_CASES := \
     stream_to_burst: \
     release_range: \
     lane_missing:+core_ps=10000 \
+    short_frame: \
     radio_loss_mid_slot: \
     late_sof: \
     fh_reset_unjoined:

@@ -38,9 +38,12 @@ def lane_entries(case, slots, lane):
         start = case["lead_idle_blocks"] + position * case["blocks_per_slot"]
         start += slot.get("lane_delay", {}).get(str(lane), 0)
         entries.append((start, KIND_SOF, 0xA << 28 | slot["slot"] << 12 | bins))
-        for index in range(24 * bins):
+
+        # A frame cut short ends with an EOF whose CRC is good and length bad
+        words = 24 * bins - slot.get("lane_short", {}).get(str(lane), 0)
+        for index in range(words):
             entries.append((start + 1 + index, KIND_DATA, data_word(slot["slot"], lane, index)))
-        entries.append((start + 1 + 24 * bins, KIND_EOF, 3))
+        entries.append((start + 1 + words, KIND_EOF, 3 if words == 24 * bins else 1))
     return entries
 
 
@@ -77,7 +80,8 @@ def replay_entries(case, slots):
         delays = [slot.get("lane_delay", {}).get(str(lane), 0)
                   for lane in range(4) if lane not in slot.get("lanes_missing", [])]
         copies = 2 if delays and max(delays) > min(delays) + 24 * bins + 1 else 1
-        damaged = bool(slot.get("lanes_missing")) or slot.get("damaged", False) or copies == 2
+        damaged = (bool(slot.get("lanes_missing")) or bool(slot.get("lane_short")) or slot.get("damaged", False)
+                   or copies == 2)
         for copy in range(copies):
             if copy == 1:
                 gap_first, gap_count = (number + 1) & 0xFFF, 4095
