@@ -1088,7 +1088,7 @@ Clock crossings
    * - clk_fh
      - clk_sdram
      - lane words
-     - lib_async_fifo per lane, Gray pointers
+     - lib_async_fifo per lane, Gray pointers and a Gray count of the words that start or end a frame
    * - clk_sdram
      - clk_core
      - replay entries
@@ -1255,8 +1255,8 @@ Library cells
    * - lib_pulse_sync
      - src_clk, src_rst_n, src_pulse, dst_clk, dst_rst_n, dst_pulse; toggle based, src pulses at least 4 destination cycles apart
      - fabric flops
-   * - lib_async_fifo #(W, AW, OUTPUT_REG)
-     - wr_clk, wr_rst_n, wr_valid, wr_ready, wr_data, wr_count[AW:0]; rd_clk, rd_rst_n, rd_valid, rd_ready, rd_data, rd_count[AW:0]; depth 2**AW, first-word fall-through from a two-word output stage, two-sided reset; OUTPUT_REG = 1 reads through the RAM output register with a three-word stage and one more read cycle from write to rd_valid (lane FIFOs)
+   * - lib_async_fifo #(W, AW, OUTPUT_REG, MARKS)
+     - wr_clk, wr_rst_n, wr_valid, wr_ready, wr_data, wr_mark, wr_count[AW:0]; rd_clk, rd_rst_n, rd_valid, rd_ready, rd_data, rd_count[AW:0], rd_marked; depth 2**AW, first-word fall-through from a two-word output stage, two-sided reset; OUTPUT_REG = 1 reads through the RAM output register with a three-word stage and one more read cycle from write to rd_valid (lane FIFOs); MARKS = 1 stores wr_mark beside each word and sets rd_marked while a marked word is in the FIFO (lane FIFOs, doc/units/bridge.rst)
      - lib_ram_2clk and Gray pointers
    * - lib_ram_1clk #(W, AW, READ_OLD)
      - clk, wr_en, wr_addr, wr_data, rd_en, rd_addr, rd_data; read data one cycle after rd_en, unchanged otherwise; with READ_OLD = 1 (default) a read of the address being written returns the old data, with READ_OLD = 0 it is undefined and the user must avoid it

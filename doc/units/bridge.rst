@@ -27,7 +27,7 @@ Ports
      - read side of the four lane FIFOs, lane L in bits 34L+33 to 34L
    * - lane_count[39:0]
      - in
-     - rd_count[9:0] of each lane FIFO, lane L in bits 10L+9 to 10L
+     - lane L in bits 10L+9 to 10L: rd_marked of its FIFO in bit 10L+9, rd_count saturated at 511 below
    * - rp_valid, rp_ready, rp_data[32:0], rp_count[11:0]
      - out, in, out, in
      - write side of the replay FIFO and its wr_count
@@ -99,6 +99,67 @@ so a bad bin count cannot write beyond its region.
 A slot's gap fields collect the numbers missing between SOFs (the first SOF
 after a reset has nothing to compare with) and the slots dropped on a full
 ring. They go into the next stored slot and are cleared.
+
+Frame end in the lane FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write burst needs lane_len words (64, or what is left of the region) in the
+lane FIFO, and a frame can end with fewer: below 16 bins, after an abort, or
+when a lane sends a short frame. The control path never looks past a data
+word that waits for the engine, so the end word behind those words must start
+the burst itself. The lane FIFOs are built with MARKS = 1, and prach_top marks
+every word that is not data (SOF, EOF and abort). The FIFO's write side counts
+the marked words pushed and sends the count in Gray code through u_to_rd, the
+write pointer's synchronizer. The read side decodes it, subtracts the marked
+words that have left the output stage, and sets rd_marked while the
+difference is not zero. rd_marked reaches bridge_ctrl in bit 10L+9 of
+lane_count.
+
+A lane in its frame with a data word at the head gets a burst when rd_marked
+is set, even with fewer than lane_len words. The burst writes the data words,
+masks the rest and leaves the end word at the head, so the control path ends
+the lane's frame and the slot closes at once (lanes_done, or the next SOF
+once no lane in its frame holds a word). The masked words mark the slot
+damaged, as the specification requires for a frame that ends before its
+regions are full. A lane in its frame that holds data words without an end
+word behind them has more words coming, so it keeps the close waiting only
+while its frame arrives.
+
+The flag must never show an end word before the data words in front of it
+are in the FIFO, because the last burst of a whole frame has exactly lane_len
+words in front of its EOF and would otherwise mask some of them. The order
+holds for three reasons:
+
+- Each word in front of the marked word was pushed at least one clk_fh cycle
+  before it, and the count moves one clk_fh cycle after the marked word's
+  push, so the count changes at least two clk_fh cycles (13.3 ns) after the
+  pointer that includes those words.
+- The count and the pointer cross in one lib_sync2, and the crossing check
+  bounds the skew across its bits to less than one clk_fh period (6.67 ns).
+  A clk_sdram edge that takes the new count therefore takes a pointer that
+  includes every word in front of the mark.
+- The read side decodes the count in one stage more than the pointer, so
+  rd_marked rises no earlier than a cycle after the FIFO's stored count holds
+  those words, and the burst's first beat comes at least five cycles after
+  the flag (candidate, grant, job, ACTIVE, tRCD).
+
+The fronthaul receiver writes at most one entry per block, at least eight
+clk_fh cycles (53 ns) apart, which leaves a wider margin than the argument
+needs. In the other direction the count must include a marked word before
+the control path pops it. The word reaches the head at least three cycles
+after the pointer shows it and is popped three cycles after its pick, while
+the count trails the pointer by at most three cycles.
+
+Two simulation checks cover the order. lib_async_fifo reports a marked word
+that leaves before its count has crossed, and bridge_ctrl reports a data word
+written after a masked beat of the same frame, which is what an end flag that
+overtook its words would cause. Each check fired on a planted copy: a count
+held at zero in the FIFO, and a bridge that takes every lane as ended.
+
+rd_marked follows a pop in the next cycle, as rd_count does, and bridge_ctrl
+takes it into lane_burst_ok without a register. A copy one cycle older would
+still count the lane's own SOF in the cycle after its pop and start a burst
+on a frame that has just begun.
 
 Ring and replay
 ---------------
@@ -270,7 +331,8 @@ frame, so every queue is served at its full rate.
 FIFO depths
 -----------
 
-A lane's burst is ready once its FIFO holds the burst's words. It then waits at
+A lane's burst is ready once its FIFO holds the burst's words or the end of
+the lane's frame (see Frame end in the lane FIFO). It then waits at
 most for the job in progress (71 cycles), a refresh (10) and one burst of each
 other lane (3 x 71), 294 cycles in all. A lane brings 16.67 Mwords/s, 0.117
 words a cycle, so 35 words arrive meanwhile. The lane FIFO peaks at
@@ -525,6 +587,14 @@ and its result.
      - reset clk_rpt with records queued
      - the next release frees every entry up to it, nothing else is lost
      - whole-chip suite, top_reset_rpt
+   * - bridge_short_frame
+     - four 22-bin slots in one burst, lane 1's last frame 30 data blocks short with its EOF, then idle blocks only
+     - the last slot closes without a further SOF, stored damaged, its lane 1 words as sent, the other slots whole
+     - tb-bridge: slot 43 counted in SLOTS_STORED 217 cycles after the last lane entry, H0 with the damaged flag, SLOTS_DAMAGED 1, every word sent equal; pass. Without the frame end flag the slot was still open 2,860 cycles later and never replayed
+
+bridge_short_frame is not a model counterexample. It covers the burst on a
+frame end (see Frame end in the lane FIFO), and the whole-chip suite covers
+the other short frames.
 
 The ring cases take their lane entries from tests/cases/bridge/, which
 tb/bridge/synth_lanes.py turns into lane entries and the expected replay
@@ -608,8 +678,9 @@ Decisions
   position, so a burst's length and the region end are bit tests of a
   register. The tests assume 64-word bursts.
 - A write burst that finds no data word at the lane head masks that word and
-  marks the slot damaged. A short frame's last burst starts only once the lane
-  FIFO holds the burst's length, which at the latest is the next frame.
+  marks the slot damaged. A frame that ends short of a burst gets that burst
+  once its end word is in the lane FIFO, so the slot closes without waiting
+  for the next frame.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -80,8 +80,11 @@ Cells
        rd_en. FILE is a path relative to the directory in which the tool runs.
    * - lib_divider #(NW, DW)
      - See below.
-   * - lib_async_fifo #(W, AW, OUTPUT_REG)
+   * - lib_async_fifo #(W, AW, OUTPUT_REG, MARKS)
      - See below. AW must be 2 or more, and 9 or less with OUTPUT_REG = 1.
+       MARKS = 1 (default 0) keeps wr_mark beside each word and sets
+       rd_marked while a marked word is in the FIFO. The lane FIFOs use it
+       (doc/units/bridge.rst, Frame end in the lane FIFO).
    * - lib_pll_a #(SDRAM_CLOCK_PHASE, CAPTURE_PHASE)
      - clkop 142.857 MHz, clkos and clkos2 at the same frequency, each delayed
        from clkop by its parameter in steps of 1/8 VCO period (11.25 degrees,
