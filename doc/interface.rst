@@ -505,7 +505,7 @@ bridge treats the radio as lost and closes a slot in progress as damaged.
      - CORE_CTRL
      - RW
      - 0
-     - bit 0 enable; when 0 the core drops the replay stream at slot boundaries
+     - bit 0 enable; when 0 the core stops at the next slot boundary and leaves that slot's header in the replay FIFO. The bridge's replay then waits as behind a slow core, and the slots keep their ring entries until the core takes them after the bit is set. New slots are stored until the ring is full
    * - 0x2004
      - ZC_OCC0
      - RW
@@ -757,20 +757,20 @@ Event 13 fires once per acquisition, not once per slot (event 0 marks every
 header word). The core stays locked while it takes slot after slot, and a
 stall of the replay stream inside a slot does not end the lock. When the bridge
 restarts the replay after the stream starved, the new header aborts the slot in
-progress (event 9), and event 13 fires again at that header pair. Words that
-the core drops while CORE_CTRL bit 0 is clear also end the lock.
+progress (event 9), and event 13 fires again at that header pair.
 
-A starvation between slots does not end the lock. The core waits for the next
-header pair with nothing to drop, so the first header pair after the stream
-resumes (after BRIDGE_CTRL bit 3 was cleared between slots, for example) starts
-its slot without event 9 and without event 13.
+A starvation between slots does not end the lock, and neither does a pause
+with CORE_CTRL bit 0 clear. The core waits for the next header pair with
+nothing to drop, so the first header pair after the stream resumes (after
+BRIDGE_CTRL bit 3 was cleared between slots, or CORE_CTRL bit 0 set again, for
+example) starts its slot without event 9 and without event 13.
 
 Event 19 cannot be recorded. It fires when the bridge sees clk_core enter reset,
 and the trace is in that reset, so it is not armed when the event arrives and
 the clk_core reset clears TRACE_CTRL. After the reset the event may reach the
 trace as one spurious event before the host can arm a capture. To trace what
 follows a clk_core reset, arm the capture after the reset and before you set
-BRIDGE_CTRL bit 3 again, and trigger on event 13 or event 15.
+CORE_CTRL bit 0, and trigger on event 13 or event 15.
 
 The clk_sdram and clk_rpt events cross through toggle synchronizers. A reset of
 clk_sdram or clk_rpt alone can show as one spurious entry of each event of that
@@ -837,7 +837,7 @@ Requests that meet
    * - clk_host reset and commands
      - commands taken before the reset are lost; send the next command after the reset ends. The write that requests the reset gets its status word first. A held access is abandoned by the port, and a write it carried may or may not take effect
    * - clk_core reset and replay
-     - the core registers take the reset values of the register map, so CORE_CTRL is 0, and the weight memories keep their contents. To lose no slot, clear BRIDGE_CTRL bit 3 (replay), reset the core, write ZC_OCC0/1, THRESHOLD, SIDELOBE_RATIO, SECOND_RATIO, DELAY_RULES, FLOOR_CTRL and a full weight set with its commit, enable the core, then set bit 3 again. Once the release line has been quiet for 1,024 clk_sdram cycles the bridge replays every unreleased slot from the oldest, and the slots whose header had gone out before the reset carry the replayed flag
+     - the core registers take the reset values of the register map, so CORE_CTRL is 0, and the weight memories keep their contents. Once the release line has been quiet for 1,024 clk_sdram cycles the bridge replays every unreleased slot from the oldest, and the slots whose header had gone out before the reset carry the replayed flag. The disabled core holds them in the replay FIFO, so no slot is lost. Write ZC_OCC0/1, THRESHOLD, SIDELOBE_RATIO, SECOND_RATIO, DELAY_RULES, FLOOR_CTRL and a full weight set with its commit before you set CORE_CTRL bit 0
    * - clk_rpt reset and records
      - the records in the report FIFO are lost and the core holds its record output until the FIFO leaves reset; the next SLOT record sent releases every slot up to it
    * - access in the first cycle after a domain's reset ends

@@ -396,8 +396,8 @@ The cases follow from that rule:
      - own floor; the skipped slot takes a ring entry, so the ring indexes are not adjacent
    * - occasion aborted by a header in mid-slot
      - the other occasion keeps its own tag; an occasion that was never drained leaves its tag as it was, and the next slot's ring index is not adjacent to it
-   * - slots dropped while CORE_CTRL bit 0 is clear
-     - own floor, because the ring indexes are not adjacent
+   * - CORE_CTRL bit 0 cleared between two slots
+     - averaged, because the core holds the next slot in the replay FIFO and no ring entry is passed over
    * - bin count or weight set changed
      - own floor
    * - streaming capture
@@ -775,7 +775,9 @@ by antenna and each antenna's bins in order.
      - 7:0
      - 0
 
-The core drops entries until it sees two header entries in a row. A header that
+The core drops entries until it sees two header entries in a row. While
+CORE_CTRL bit 0 is clear it takes no first header entry, so the stream waits in
+the replay FIFO. A header that
 arrives while a slot is in progress aborts that slot: its remaining occasions
 produce no records and the new slot starts. A bin count outside 16 to 251 makes
 the core skip the slot's 8 x 12N words (N taken as 251 when above, 16 when

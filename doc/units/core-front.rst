@@ -74,9 +74,11 @@ The unpacker reads the replay FIFO one entry per cycle. It waits in its header
 state until it sees two header entries in a row, takes them as H0 and H1 and
 builds the occasion descriptor from them. A data word after H0 sends it back to
 the header state, and every data word seen there is dropped. With CORE_CTRL
-bit 0 low the header state drops every entry, headers included, so the core
-stops at a slot boundary and resumes at the next pair of headers after the bit
-is set.
+bit 0 low the header state holds rp_ready low while a header entry is at the
+FIFO head, so the core stops at a slot boundary and takes that header once the
+bit is set. The replay FIFO fills and the bridge's replay waits on it, so the
+held slots keep their ring entries and no SLOT record goes missing. The lock
+flag stays set during the hold.
 
 For each occasion the unpacker waits until three things hold, then starts it:
 its lane bank is free, the weight store holds antenna 0 of that occasion, and
@@ -259,8 +261,8 @@ Core registers
 
 Every core register resets to 0. In particular CORE_CTRL bit 0 is low after a
 reset, so after a reset of clk_core you must restore ZC_OCC0, ZC_OCC1,
-THRESHOLD, SIDELOBE_RATIO and the weights before you set it, and slots replayed
-in the meantime are dropped. The weight memories are not cleared by a reset.
+THRESHOLD, SIDELOBE_RATIO and the weights before you set it. Slots replayed in
+the meantime wait in the replay FIFO. The weight memories are not cleared by a reset.
 A local address answers one cycle after reg_req. Addresses in 0x2000 to 0x7FFF
 that are not listed in the interface document, and reads of the WEIGHTS window,
 return 0.

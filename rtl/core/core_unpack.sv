@@ -104,10 +104,17 @@ module core_unpack
       live <= 1'b1;
   end
 
+  // While disabled, leave the next slot's header in the FIFO, so the slot
+  // keeps its ring entry until the core takes it.
+  logic header_held;
+
+  assign header_held = header_in && !enable;
+
   always_comb begin
     rp_ready = 1'b0;
     case (state)
-      S_H0, S_H1: rp_ready = live;
+      S_H0:       rp_ready = live && !header_held;
+      S_H1:       rp_ready = live;
       S_DATA:     rp_ready = need_word && !abort_now;
       S_SKIP:     rp_ready = !abort_now;
       default:    rp_ready = 1'b0;
@@ -156,8 +163,8 @@ module core_unpack
         case (state)
           // a word dropped here means the stream is no longer followed
           S_H0: begin
-            if (live && rp_valid) begin
-              if (rp_data[32] && enable) begin
+            if (live && rp_valid && !header_held) begin
+              if (rp_data[32]) begin
                 h0    <= rp_data[31:0];
                 state <= S_H1;
               end else begin

@@ -206,6 +206,18 @@ module tb_core;
     end
   end
 
+  // A disabled core must leave the next slot's H0 in the FIFO.
+  longint held_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rp_valid && rp_data[32] && !`CORE.u_unpack.enable && `CORE.u_unpack.state == 3'd0) begin
+      if (rp_ready)
+        fail($sformatf("header of slot %0d taken while CORE_CTRL bit 0 is clear", rp_data[19:8]));
+      else
+        held_cycles++;
+    end
+  end
+
   // report sink with random stalls
   int          reports_file = 0;
   logic [31:0] record [4];
@@ -384,6 +396,7 @@ module tb_core;
     logic [31:0] value;
     int    polls;
     bit    past_start;
+    longint held_before;
 
     handle = $fopen(path, "r");
     if (handle == 0)
@@ -418,6 +431,15 @@ module tb_core;
           @(posedge clk);
         while (!(`CORE.occ_start && `CORE.occ_desc[63:52] == 12'(address) &&
                  `CORE.occ_desc[51] == 1'(data)));
+      end else if (kind == "pause_core") begin
+        reg_access(1'b1, 16'h2000, 32'd0, value);
+        $display("tb_core: CORE_CTRL bit 0 cleared at cycle %0d for %0d cycles", cycle, address);
+        held_before = held_cycles;
+        repeat (address) @(posedge clk);
+        if (held_cycles == held_before)
+          fail("no header held while CORE_CTRL bit 0 was clear");
+        $display("tb_core: next header held for %0d cycles, setting CORE_CTRL bit 0", held_cycles - held_before);
+        reg_access(1'b1, 16'h2000, 32'd1, value);
       end else if (kind == "end")
         break;
       else

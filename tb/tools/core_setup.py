@@ -17,6 +17,7 @@ SECOND_RATIO = 0x2028
 DELAY_RULES = 0x202C
 FLOOR_CTRL = 0x2030
 WEIGHTS = 0x4000
+PAUSE_CYCLES = 30000
 
 
 def capture_per_slot(scenario):
@@ -134,6 +135,18 @@ def main():
         lines += weight_writes(sets[entry["set"]])
         lines.append("wait_occ %03x 1" % stored[position - 1])
         lines.append("write %04x %08x" % (WEIGHT_CTRL, (entry["set"] << 8) | 1))
+
+    # Clear CORE_CTRL bit 0 during occasion 1 of the slot before, so the core
+    # meets the paused slot's header while disabled.
+    pauses = [slot["slot"] for slot in scenario["slots"] if slot.get("core_pause_before")]
+    if pauses and scenario.get("weight_schedule"):
+        raise SystemExit("core_setup: a core pause and a weight schedule cannot be combined")
+    for number in pauses:
+        if number not in stored or stored.index(number) == 0:
+            raise SystemExit("core_setup: slot %d is not a stored slot after the first, so no pause can come before it"
+                             % number)
+        lines.append("wait_occ %03x 1" % stored[stored.index(number) - 1])
+        lines.append("pause_core %x" % PAUSE_CYCLES)
     lines.append("end")
 
     with open(args.out, "w") as handle:
