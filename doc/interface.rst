@@ -428,7 +428,7 @@ radio clock is absent, since the clk_fh reset is released on clk_fh.
      - RX_HEADER_ERRORS0 to 3
      - RO
      - 0
-     - blocks with an invalid sync header while trained and locked, per lane
+     - blocks with an invalid sync header while trained and locked, per lane. Counting starts once the lane has shown 32 valid headers in a row after its eye was trained, so an invalid header within the first 32 blocks after training is not counted
    * - 0x1070
      - RX_RELOCKS
      - RO

@@ -283,6 +283,13 @@ while the trained lanes work normally. The lanes sweep together and block lock
 keeps running through the sweep, so a tap that moves the sampling point past
 a bit boundary costs one relock.
 
+Placing the chosen tap can also move the sampling point past a bit boundary,
+and trained then rises while the lane's lock still belongs to the old
+alignment. fh_lane therefore counts header errors only after 32 valid headers
+in a row at the placed tap. A misaligned lane shows none, loses its lock after
+16 invalid headers and relocks without a count. A relock while trained needs
+64 valid headers, so counting resumes with the new lock.
+
 One tap takes at most 16 + 1,440 + 2 cycles and a lane whose lock holds takes
 about 16 + 32 x 9 + 2 = 306 cycles. The sweep is therefore at most
 128 x 1,458 = 186,624 cycles (1.24 ms at 150 MHz) and about
@@ -400,7 +407,9 @@ Registers
      -
      - Kept as 32-bit counts in clk_sdram, so they survive a clk_fh reset. A
        CRC error is counted for every EOF with bit 0 low. A header error is
-       counted for every invalid header of a trained and locked lane.
+       counted for every invalid header of a trained and locked lane once
+       that lane has shown 32 valid headers in a row since it was trained
+       (see Eye training).
    * - 0x1070
      - RX_RELOCKS
      -

@@ -154,6 +154,33 @@ module fh_lane (
     end
   end
 
+  // Count header errors only once the lock holds at the placed tap. The lock
+  // can date from before the trainer's last move of the sampling point, so
+  // the lane must first show PROVEN_GOOD good headers in a row while trained.
+  // A relock while trained needs more than that, so it proves the lane at once.
+  localparam int PROVEN_GOOD = 32;
+
+  logic [5:0] trained_good;
+  logic       proven;
+
+  always_ff @(posedge clk_fh or negedge rst_n) begin
+    if (!rst_n) begin
+      trained_good <= '0;
+      proven       <= 1'b0;
+    end else begin
+      if (!trained)
+        trained_good <= '0;
+      else if (block_valid) begin
+        if (header_good)
+          trained_good <= (trained_good == 6'(PROVEN_GOOD)) ? trained_good : trained_good + 1'b1;
+        else
+          trained_good <= '0;
+      end
+
+      proven <= trained && locked && (proven || trained_good == 6'(PROVEN_GOOD));
+    end
+  end
+
   // Descrambler, 1 + x^39 + x^58 over the payload bits in the order sent.
   // history bit 0 is the last bit received, so both taps reach back into
   // earlier blocks and a whole payload is descrambled at once.
@@ -335,7 +362,7 @@ module fh_lane (
       header_error_event <= 1'b0;
     end else begin
       crc_error_event    <= 1'b0;
-      header_error_event <= trained && locked && block_valid && !header_good;
+      header_error_event <= proven && locked && block_valid && !header_good;
 
       // Track the frame
       if (decided) begin

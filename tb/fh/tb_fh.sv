@@ -103,6 +103,8 @@ module tb_fh;
   logic       header_rst_n;
   logic [3:0] header_q;
   logic       header_block_valid, header_good_flag, header_locked;
+  logic       header_trained;
+  logic [15:0] header_lane_errors_gray;
 
   initial begin
     header_clk = 1'b0;
@@ -110,10 +112,18 @@ module tb_fh;
   end
 
   fh_lane u_header_lane (
-    .clk_fh(header_clk), .rst_n(header_rst_n), .q(header_q), .trained(1'b1),
+    .clk_fh(header_clk), .rst_n(header_rst_n), .q(header_q), .trained(header_trained),
     .block_valid(header_block_valid), .header_good(header_good_flag), .locked(header_locked),
     .lane_valid(), .lane_kind(), .lane_data(), .lane_ready(1'b1),
-    .crc_errors_gray(), .header_errors_gray());
+    .crc_errors_gray(), .header_errors_gray(header_lane_errors_gray));
+
+  // header errors of the bench's own lane, decoded from Gray
+  function automatic int header_lane_errors();
+    logic [15:0] count;
+    count[15] = header_lane_errors_gray[15];
+    for (int i = 14; i >= 0; i--) count[i] = count[i + 1] ^ header_lane_errors_gray[i];
+    return int'(count);
+  endfunction
 
   lock_checker #(.NAME("header lane")) u_lock_header (.clk(header_clk), .rst_n(header_rst_n),
     .block_phase(u_header_lane.block_phase), .next_header(u_header_lane.next_block[35:32]),
@@ -231,6 +241,7 @@ module tb_fh;
     int         locked_blocks;
     bit         reached;
     logic [3:0] unknown;
+    int         errors;
 
     // every invalid header, then unknown and partly unknown ones
     for (int value = 0; value < 16; value++)
@@ -275,12 +286,61 @@ module tb_fh;
     end
     check(header_locked === 1'b0, $sformatf("lock lost after %0d blocks, every second header %b", locked_blocks, unknown));
 
+    // Invalid headers count only once the lane has shown 32 valid ones in a
+    // row while trained. Unknown headers make the count unknown, so this part
+    // runs in two states only.
+    if (!$isunknown(unknown)) begin
+      repeat (3) send_block(4'b1001, $urandom);
+      errors = header_lane_errors();
+      check(errors == (locked_blocks + 1) / 2,
+            $sformatf("RX_HEADER_ERRORS counts the %0d invalid headers of a proven lane (%0d)",
+                      (locked_blocks + 1) / 2, errors));
+      // Drive trained with a non-blocking store. Verilator dropped a blocking
+      // one here, as no read of it lay between the two stores.
+      header_trained <= 1'b0;
+      reached = 1'b0;
+      for (int block = 0; block < 400 && !reached; block++) begin
+        send_block(4'b1001, $urandom);
+        reached = header_locked === 1'b1;
+      end
+      header_trained <= 1'b1;
+      send_block(4'b0000, $urandom);
+      repeat (31) send_block(4'b1001, $urandom);
+      send_block(4'b0000, $urandom);
+      repeat (3) send_block(4'b1001, $urandom);
+      check(reached && header_locked === 1'b1 && header_lane_errors() == errors,
+            $sformatf("no count for invalid headers before 32 valid ones in a row after training (%0d)",
+                      header_lane_errors() - errors));
+      repeat (32) send_block(4'b1001, $urandom);
+      for (int block = 0; block < 8; block++) send_block(block % 2 == 0 ? 4'b0000 : 4'b0110, $urandom);
+      repeat (3) send_block(4'b1001, $urandom);
+      check(header_locked === 1'b1 && header_lane_errors() == errors + 4,
+            $sformatf("4 invalid headers counted once the lane is proven at its tap (%0d)",
+                      header_lane_errors() - errors));
+    end
+
     $display("tb_fh: %s", u_lock_header.summary());
     check(lock_violations() == 0, $sformatf("no invalid or unknown header counted toward lock (%0d violations)",
                                             lock_violations()));
   endtask
 
-  logic [31:0] status, taps, crc_count, relocks_before, relocks_after, losses, relock_register;
+  // RX_HEADER_ERRORS of the four lanes, lane 0 in the low bits
+  task automatic read_header_errors(output logic [127:0] counts);
+    logic [31:0] value;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(16'h1060 + 16'(4 * lane), value);
+      counts[32 * lane +: 32] = value;
+    end
+  endtask
+
+  function automatic string error_list(input logic [127:0] counts);
+    return $sformatf("%0d %0d %0d %0d", counts[31:0], counts[63:32], counts[95:64], counts[127:96]);
+  endfunction
+
+  logic [31:0]  status, taps, crc_count, relocks_before, relocks_after, losses, relock_register;
+  logic [127:0] header_errors;
+  int           retrains = 8;
+  int           waited;
   int          good_before, wrong_before, cut_before, least_before;
   real         gap_off, gap_on, relock_slots, locked_time;
 
@@ -293,6 +353,7 @@ module tb_fh;
     rst_n = 1'b0;
     header_rst_n = 1'b0;
     header_q = '0;
+    header_trained = 1'b1;
     if ($test$plusargs("headers")) begin
       $display("tb_fh: header case, lock on invalid and unknown sync headers");
       header_case();
@@ -394,6 +455,34 @@ module tb_fh;
     check(frames_wrong() == wrong_before && frames_done_least() >= least_before + 3,
           $sformatf("frames keep matching after the relock, %0d %0d %0d %0d complete on lanes 0 to 3",
                     frames_done(0), frames_done(1), frames_done(2), frames_done(3)));
+
+    // The radio sends no invalid header, so no training may leave a header error.
+    read_header_errors(header_errors);
+    check(header_errors == 0, $sformatf("RX_HEADER_ERRORS %s after the first training and the relock",
+                                        error_list(header_errors)));
+    if ($value$plusargs("retrains=%d", retrains)) ;
+    for (int training = 1; training <= retrains; training++) begin
+      write_register(16'h1040, 32'h7);
+      waited = 0;
+      do begin
+        #(2_000_000);
+        read_register(16'h1044, status);
+        waited++;
+      end while (status[7:0] == 8'hFF && waited < 50);
+      while (status[7:0] != 8'hFF && $realtime < 20.0e6 + (run_slots + 4.0 * training) * SLOT_PS) begin
+        #(10_000_000);
+        read_register(16'h1044, status);
+      end
+      #(50_000_000);
+      read_register(16'h1048, taps);
+      read_header_errors(header_errors);
+      $display("tb_fh: retraining %0d of %0d, RX_STATUS %h, taps %0d %0d %0d %0d, RX_HEADER_ERRORS %s", training,
+               retrains, status, taps[6:0], taps[13:7], taps[20:14], taps[27:21], error_list(header_errors));
+      if (status[7:0] != 8'hFF) break;
+    end
+    check(status[7:0] == 8'hFF && header_errors == 0,
+          $sformatf("RX_HEADER_ERRORS %s after %0d retrainings on a clean link, RX_STATUS %h",
+                    error_list(header_errors), retrains, status));
 
     $display("tb_fh: %s", u_monitor0.summary());
     $display("tb_fh: %s", u_monitor1.summary());
