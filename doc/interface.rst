@@ -839,7 +839,7 @@ Requests that meet
    * - clk_core reset and replay
      - the core registers take the reset values of the register map, so CORE_CTRL is 0, and the weight memories keep their contents. Once the release line has been quiet for 1,024 clk_sdram cycles the bridge replays every unreleased slot from the oldest, and the slots whose header had gone out before the reset carry the replayed flag. The disabled core holds them in the replay FIFO, so no slot is lost. Write ZC_OCC0/1, THRESHOLD, SIDELOBE_RATIO, SECOND_RATIO, DELAY_RULES, FLOOR_CTRL and a full weight set with its commit before you set CORE_CTRL bit 0
    * - clk_rpt reset and records
-     - the records in the report FIFO are lost and the core holds its record output until the FIFO leaves reset; the next SLOT record sent releases every slot up to it
+     - the records in the report FIFO are lost and the core holds its record output until the FIFO leaves reset; the next SLOT record sent releases every slot up to it. A release raised just before the reset is either lost or taken with its own ring index
    * - access in the first cycle after a domain's reset ends
      - completes normally; a request raised while the target was in reset is taken once it leaves reset, unless the port has already given it up by a clk_host reset
 

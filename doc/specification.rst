@@ -1176,7 +1176,9 @@ No port accepts a transfer while the logic behind it is in reset:
   initialised, BURST TERMINATE after, and never drives dq.
 * Each report lane's ODDRX1F is held in reset and the lane stays low.
 * The release handshake stays idle: clk_rpt drops rel_req in its reset, and
-  clk_sdram leaves a request unacknowledged until it is out of reset.
+  clk_sdram leaves a request unacknowledged until it is out of reset. rel_index
+  has no reset and keeps the last index sent, because the bridge can still
+  take a request that its synchronizer carried when clk_rpt entered reset.
 * The fronthaul has no flow control. Words that arrive while clk_fh is in reset
   are not taken, and the bridge closes the slot that they belong to as damaged.
 

@@ -257,6 +257,12 @@ W1 bits 24:16. Releases are cumulative, so a release that is still waiting
 behind a handshake in progress is replaced by a newer one. rel_ack is
 synchronized with lib_sync2.
 
+rel_index comes from a flop without reset, loaded as rel_req rises. A clk_rpt
+reset drops rel_req while the bridge's synchronizer may already carry it, and
+the bridge reads rel_index two to three clk_sdram cycles later, so the index
+must keep the value of that request. The flop starts at 0 from its initial
+value in simulation and from configuration on the device.
+
 When RPT_CTRL bit 0 is 0, the link finishes the frame in progress, then sends
 K28.5 only and stops reading the FIFO. RECORDS_SENT counts frames when their
 K29.7 is chosen. RELEASES_SENT counts handshakes acknowledged by the bridge.

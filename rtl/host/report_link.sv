@@ -492,10 +492,23 @@ module report_link (
     .q     (rel_ack_sync)
   );
 
+  // Keep the index out of the reset. The bridge may already carry a request
+  // through its synchronizer when clk_rpt enters reset, and it reads the index
+  // a few clk_sdram cycles later. Configuration loads the initial value.
+  /* verilator lint_off PROCASSINIT */
+  logic [8:0] release_index = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_rpt) begin
+    if (!rel_req && !rel_ack_sync && rel_pending && !release_due)
+      release_index <= rel_pending_index;
+  end
+
+  assign rel_index = release_index;
+
   always_ff @(posedge clk_rpt or negedge rst_n) begin
     if (!rst_n) begin
       rel_req           <= 1'b0;
-      rel_index         <= '0;
       rel_pending       <= 1'b0;
       rel_pending_index <= '0;
       releases_sent     <= '0;
@@ -510,7 +523,6 @@ module report_link (
         releases_sent <= releases_sent + 32'd1;
       end else if (!rel_req && !rel_ack_sync && rel_pending && !release_due) begin
         rel_req     <= 1'b1;
-        rel_index   <= rel_pending_index;
         rel_pending <= 1'b0;
       end
     end
