@@ -374,6 +374,9 @@ module bridge_ctrl #(
   // cycle old, which is safe because a lane's own burst keeps the engine busy
   // far longer, and a close waits for the engine.
   //
+  // The count of a popping lane still holds the word popped, so a lane that
+  // pops its SOF waits a cycle for a count without it.
+  //
   // A lane whose FIFO holds the end of its frame gets its burst with fewer
   // words than lane_len, so the last words go out and the end word reaches the
   // control path. head_end is taken as it is, not through a register, because
@@ -384,7 +387,7 @@ module bridge_ctrl #(
       lane_burst_ok <= '0;
       lane_enough   <= '0;
     end else for (int l = 0; l < 4; l++) begin
-      lane_enough[l]   <= head_count[l] >= 9'(lane_len[l]);
+      lane_enough[l]   <= head_count[l] >= 9'(lane_len[l]) && !act_pop[l];
       lane_burst_ok[l] <= slot_open && slot_store && slot_settled && !slot_closing
                          && lane_state[l] == LANE_FRAME && !lane_full[l]
                          && lane_valid[l] && head_kind[l] == KIND_DATA
@@ -816,10 +819,16 @@ module bridge_ctrl #(
   assign rel_done = rel_state == REL_DONE;
   assign rel_step = rel_state == REL_WALK && rel_in_range && !read_before_column;
 
+  // Take the held ring index of a release request. These are the only flops
+  // that read rel_index, and the crossing table names this block by its line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) rel_entry <= '0;
+    else if (rel_state == REL_IDLE && rel_valid) rel_entry <= rel_index;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rel_state        <= REL_IDLE;
-      rel_entry        <= '0;
       rel_offset       <= '0;
       rel_distance     <= '0;
       rel_sent         <= '0;
@@ -829,10 +838,7 @@ module bridge_ctrl #(
     end else begin
       ev_release_error <= 1'b0;
       case (rel_state)
-        REL_IDLE: if (rel_valid) begin
-          rel_entry <= rel_index;
-          rel_state <= REL_OFFSET;
-        end
+        REL_IDLE: if (rel_valid) rel_state <= REL_OFFSET;
         REL_OFFSET: if (!header_busy) begin
           rel_offset   <= {1'b0, rel_entry} - {1'b0, release_ptr};
           rel_sent     <= replay_above_mark ? replayed : mark;
