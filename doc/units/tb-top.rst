@@ -808,8 +808,7 @@ specification.
 
 * A clk_core reset clears the core's registers. Before the testbench holds
   clk_core in reset it clears the replay enable bit of BRIDGE_CTRL, and after the
-  release it rewrites the core's script and sets replay enable again. Otherwise
-  a core that leaves reset disabled would drop the rewound slots.
+  release it rewrites the core's script and sets replay enable again.
 * The write of RESET_CTRL that pulses the clk_host reset may go unanswered. The
   testbench accepts its status word or none, and requires the answer to the read
   queued behind it.
