@@ -482,6 +482,14 @@ records received, requires no receiver or USB error, and the suite runs
      - top_n16
      - BRIDGE_CTRL bit 3 cleared as the first occasion starts and set again 500 us later, with events 0, 5, 9, 13 and 14 recorded and event 13 as the trigger. One slot is taken whole with at least 20,000 clk_core cycles to the next slot's first header word (without the gap 16-bin slots follow within about 8,400), event 13 exactly once and before the first occasion start, no event 9, two header words per slot, records exact
      - a gap after a clk_sdram reset
+   * - top_lane_end_few_bins, top_lane_end_short_lane, top_lane_end_abort
+     - top_lane_end_n22, whose first slot ``tests/cases/make_top_lane_end.py`` changes: 5 bins on every lane, lane 1 twenty data blocks short with the EOF and CRC of what was sent, or an invalid sync header on data block 100 of lane 2 at 20 bins
+     - a burst of 100 slots armed, then only idles for 720 us after the first slot. SLOTS_STORED must count the slot within 20 us of the end of its last lane frame, and its SLOT record must arrive with the damaged flag, its bin count and ring index 0 within the limit below. SLOTS_DAMAGED reads 1 and the header errors are those of the case. The second slot is whole, and check_reports.py requires the damaged flag on the first and the second exact
+     - a lane that sends no frame, a lane FIFO overflow
+   * - top_core_off_ring
+     - top_core_off_n16 behind 682 slots of 0 bins, by ``tests/cases/make_top_core_off.py``
+     - streaming capture with CORE_CTRL 0 and replay off until 341 slots are stored (BRIDGE_STATUS 0x60155), then replay on until the disabled core has taken all 341 headers (or at once if the bridge holds the stream), then CORE_CTRL 1. The two new stored slots must be stored and reported within the limit below, with no reset. Records of the old slots may come first, each a damaged SLOT record with no users, or not at all. check_reports.py compares the rest with the model
+     - which of the two outcomes the core chooses for the old slots
    * - top_unknown_test_fails
      - top_n16
      - ``+test=bogus`` must stop the run with ``unknown test bogus``
@@ -490,6 +498,36 @@ records received, requires no receiver or USB error, and the suite runs
      - top_n16
      - a changed model record must make check_reports fail
      -
+
+The limits of the slot close and capture tests are derived from the
+specification. When the last lane ends its frame, the lane FIFOs hold at most
+one write burst per lane, which the SDRAM writes in about 2 us, so the slot
+must be counted in SLOTS_STORED within 20 us. Its SLOT record must then follow
+within the sum below, in clk_core cycles of 20 ns. The core's parts are the
+specification's bounds, and the close and the replay start are margins of
+about ten times what the design needs.
+
+.. list-table:: Report limit of one slot
+   :header-rows: 1
+
+   * - Part
+     - Limit
+   * - close
+     - 20 us
+   * - replay start
+     - 10 us
+   * - slot skipped for its bin count (below 16 or above 251)
+     - 96 words per clamped bin and two header words, one per cycle
+   * - slot processed
+     - 64 N cycles of occasion 0, 8,192 cycles for its drain, and 16,383 cycles from the drain start of occasion 1 to its SLOT record
+   * - report link
+     - 129 records of 0.4 us
+
+At 22 bins this gives 601 us, and at 5 bins 112 us. In top_core_off_ring the
+limit counts from the later of the enable and the end of the last new frame.
+It adds a skipped slot's time for every old slot that the bridge had not
+replayed before the enable, and the limit of a 16-bin slot for each new stored
+slot.
 
 The bridge stand-in (``tb/top/bridge_standin.sv``) takes the place of
 ``bridge_top`` in ``make tb-top-standin``. It replays ``replay.hex`` once, with no
