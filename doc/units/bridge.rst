@@ -111,8 +111,8 @@ the burst itself. The lane FIFOs are built with MARKS = 1, and prach_top marks
 every word that is not data (SOF, EOF and abort). The FIFO's write side counts
 the marked words pushed and sends the count in Gray code through u_to_rd, the
 write pointer's synchronizer. The read side decodes it, subtracts the marked
-words that have left the output stage, and sets rd_marked while the
-difference is not zero. rd_marked reaches bridge_ctrl in bit 10L+9 of
+words that have left the output stage into a register, and sets rd_marked
+a cycle later while the difference is not zero. rd_marked reaches bridge_ctrl in bit 10L+9 of
 lane_count.
 
 A lane in its frame with a data word at the head gets a burst when rd_marked
@@ -138,10 +138,11 @@ holds for three reasons:
   bounds the skew across its bits to less than one clk_fh period (6.67 ns).
   A clk_sdram edge that takes the new count therefore takes a pointer that
   includes every word in front of the mark.
-- The read side decodes the count in one stage more than the pointer, so
-  rd_marked rises no earlier than a cycle after the FIFO's stored count holds
-  those words, and the burst's first beat comes at least five cycles after
-  the flag (candidate, grant, job, ACTIVE, tRCD).
+- The read side decodes the count in one stage more than the pointer and
+  registers it twice more, so rd_marked rises no earlier than three cycles
+  after the FIFO's stored count holds those words, and the burst's first beat
+  comes at least six cycles after the flag (lane_end, candidate, grant, job,
+  ACTIVE, tRCD).
 
 The fronthaul receiver writes at most one entry per block, at least eight
 clk_fh cycles (53 ns) apart, which leaves a wider margin than the argument
@@ -156,10 +157,12 @@ written after a masked beat of the same frame, which is what an end flag that
 overtook its words would cause. Each check fired on a planted copy: a count
 held at zero in the FIFO, and a bridge that takes every lane as ended.
 
-rd_marked follows a pop in the next cycle, as rd_count does, and bridge_ctrl
-takes it into lane_burst_ok without a register. A copy one cycle older would
-still count the lane's own SOF in the cycle after its pop and start a burst
-on a frame that has just begun.
+The difference and rd_marked are registers of their own, so rd_marked may
+still show a marked word in the two cycles after its pop. bridge_ctrl takes
+rd_marked through one more register (lane_end) and holds lane_end and
+lane_enough low from the cycle in which the control path pops a lane's word
+to the second cycle after it. A frame that has just begun therefore never
+gets a burst on the flag or the count of its own SOF.
 
 Ring and replay
 ---------------

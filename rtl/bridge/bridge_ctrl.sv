@@ -374,24 +374,30 @@ module bridge_ctrl #(
   // cycle old, which is safe because a lane's own burst keeps the engine busy
   // far longer, and a close waits for the engine.
   //
-  // The count of a popping lane still holds the word popped, so a lane that
-  // pops its SOF waits a cycle for a count without it.
-  //
   // A lane whose FIFO holds the end of its frame gets its burst with fewer
   // words than lane_len, so the last words go out and the end word reaches the
-  // control path. head_end is taken as it is, not through a register, because
-  // it counts the lane's own SOF until the cycle after its pop.
-  logic [3:0] lane_enough;
+  // control path. The count and the end flag of a lane may still show its SOF
+  // in the two cycles after the control path popped it, so neither starts a
+  // burst from the cycle of the pop to the second cycle after it.
+  logic [3:0] lane_enough, lane_end, pop_last, pop_before;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_burst_ok <= '0;
       lane_enough   <= '0;
-    end else for (int l = 0; l < 4; l++) begin
-      lane_enough[l]   <= head_count[l] >= 9'(lane_len[l]) && !act_pop[l];
-      lane_burst_ok[l] <= slot_open && slot_store && slot_settled && !slot_closing
-                         && lane_state[l] == LANE_FRAME && !lane_full[l]
-                         && lane_valid[l] && head_kind[l] == KIND_DATA
-                         && (lane_enough[l] || head_end[l]) && !(job_write_active && job_lane == 2'(l));
+      lane_end      <= '0;
+      pop_last      <= '0;
+      pop_before    <= '0;
+    end else begin
+      pop_last   <= act_pop;
+      pop_before <= pop_last;
+      for (int l = 0; l < 4; l++) begin
+        lane_enough[l]   <= head_count[l] >= 9'(lane_len[l]) && !act_pop[l] && !pop_last[l] && !pop_before[l];
+        lane_end[l]      <= head_end[l] && !act_pop[l] && !pop_last[l] && !pop_before[l];
+        lane_burst_ok[l] <= slot_open && slot_store && slot_settled && !slot_closing
+                           && lane_state[l] == LANE_FRAME && !lane_full[l]
+                           && lane_valid[l] && head_kind[l] == KIND_DATA
+                           && (lane_enough[l] || lane_end[l]) && !(job_write_active && job_lane == 2'(l));
+      end
     end
   end
 

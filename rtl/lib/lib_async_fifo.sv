@@ -413,9 +413,11 @@ module lib_async_fifo #(
   // push, and the read side decodes it in one stage more than the pointer,
   // so a crossed mark never shows before the words written ahead of it are
   // in stored. rd_marked is set while a marked word is in the RAM or the
-  // output stage, with the pop of the cycle before taken into account.
+  // output stage. It is registered twice after the count of pops, so it still
+  // shows a marked word for the two cycles after the word's pop.
   if (MARKS) begin : g_marks
     logic             mark_pushed;
+    logic             marks_clear;
     logic [AW:0]      wr_marks;
     logic [AW:0]      wr_marks_gray;
     logic [AW:0]      wr_marks_gray_r;
@@ -428,17 +430,21 @@ module lib_async_fifo #(
     logic             mark_pop;
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) mark_pushed <= 1'b0;
-      else mark_pushed <= wr_push && wr_mark;
+      if (!wr_rst_n) begin
+        mark_pushed <= 1'b0;
+        marks_clear <= 1'b0;
+      end else begin
+        mark_pushed <= wr_push && wr_mark;
+        marks_clear <= wr_state == W_HOLD && rd_flags_w[0];
+      end
     end
 
-    // cleared with the write pointer, and likewise without a reset
+    // Clear a cycle after the write pointer, and likewise without a reset.
+    // The hold lasts far longer than that, and no word is pushed in it.
     always_ff @(posedge wr_clk) begin
-      if (wr_state == W_HOLD) begin
-        if (rd_flags_w[0]) begin
-          wr_marks      <= '0;
-          wr_marks_gray <= '0;
-        end
+      if (marks_clear) begin
+        wr_marks      <= '0;
+        wr_marks_gray <= '0;
       end else if (mark_pushed) begin
         wr_marks      <= wr_marks + 1'b1;
         wr_marks_gray <= to_gray(wr_marks + 1'b1);
@@ -469,8 +475,7 @@ module lib_async_fifo #(
     end
 
     // count the marked words leaving the stage, cleared with the read pointer
-    assign mark_pop   = out_pop && out_word[0][W];
-    assign marks_held = marks_in - marks_out;
+    assign mark_pop = out_pop && out_word[0][W];
 
     always_ff @(posedge rd_clk) begin
       if (rd_run) begin
@@ -481,14 +486,19 @@ module lib_async_fifo #(
     end
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-      if (!rd_rst_n) rd_marked <= 1'b0;
-      else rd_marked <= rd_run && !wr_hold_r && (mark_pop ? marks_held != (AW + 1)'(1) : marks_held != '0);
+      if (!rd_rst_n) begin
+        marks_held <= '0;
+        rd_marked  <= 1'b0;
+      end else begin
+        marks_held <= marks_in - marks_out;
+        rd_marked  <= rd_run && !wr_hold_r && marks_held != '0;
+      end
     end
 
 `ifndef SYNTHESIS
     // A marked word must never leave before its count has crossed
     always @(posedge rd_clk) begin
-      if (rd_rst_n && rd_run && mark_pop && marks_held == '0)
+      if (rd_rst_n && rd_run && mark_pop && marks_in == marks_out)
         $error("lib_async_fifo: marked word popped before its mark count crossed");
     end
 `endif
