@@ -486,6 +486,10 @@ records received, requires no receiver or USB error, and the suite runs
      - top_lane_end_n22, whose first slot ``tests/cases/make_top_lane_end.py`` changes: 5 bins on every lane, lane 1 twenty data blocks short with the EOF and CRC of what was sent, or an invalid sync header on data block 100 of lane 2 at 20 bins
      - a burst of 100 slots armed, then only idles for 720 us after the first slot. SLOTS_STORED must count the slot within 20 us of the end of its last lane frame, and its SLOT record must arrive with the damaged flag, its bin count and ring index 0 within the limit below. SLOTS_DAMAGED reads 1 and the header errors are those of the case. The second slot is whole, and check_reports.py requires the damaged flag on the first and the second exact
      - a lane that sends no frame, a lane FIFO overflow
+   * - top_lane_end_overflow
+     - top_lane_overflow_n36 (four 36-bin slots B to B+3), whose last three frames ``tests/cases/make_top_lane_overflow.py`` moves to 49 idle blocks behind the first, back to back
+     - REFRESH_INTERVAL 1 written at frame block 194 of B, so no lane FIFO is drained and every lane aborts B for an overflow (LANE_HIGH_WATER 511), and REFRESH_INTERVAL 2000 written 30 blocks after B's EOF. The run prints the SOF, EOF and abort words that each lane writes, and which SOFs each lane ignored. B must be reported damaged. B+1 must be reported damaged, or be missed with a gap on B+2 (first B+1, count 1), because some lane ignores its SOF or aborts it, and must be clean if every lane wrote it whole. B+2 and B+3 must carry no damaged flag and B+3 no flag at all. Their SLOT records must arrive within the limit below, SLOTS_STORED and SLOTS_DAMAGED must agree with the records, and check_reports.py compares B+2 and B+3 with the model
+     - which lanes take B+1's SOF, because that follows the order of the write bursts when the refresh takes over
    * - top_core_off_ring
      - top_core_off_n16 behind 682 slots of 0 bins, by ``tests/cases/make_top_core_off.py``
      - streaming capture with CORE_CTRL 0 and replay off until 341 slots are stored (BRIDGE_STATUS 0x60155), then replay on until the disabled core has taken all 341 headers (or at once if the bridge holds the stream), then CORE_CTRL 1. The two new stored slots must be stored and reported within the limit below, with no reset. Records of the old slots may come first, each a damaged SLOT record with no users, or not at all. check_reports.py compares the rest with the model
@@ -528,6 +532,9 @@ limit counts from the later of the enable and the end of the last new frame.
 It adds a skipped slot's time for every old slot that the bridge had not
 replayed before the enable, and the limit of a 16-bin slot for each new stored
 slot.
+In top_lane_end_overflow the limit counts from the end of the last frame and
+holds the close, the replay start, and the processing and report link time of
+four 36-bin slots, which gives 2,387 us.
 
 The bridge stand-in (``tb/top/bridge_standin.sv``) takes the place of
 ``bridge_top`` in ``make tb-top-standin``. It replays ``replay.hex`` once, with no

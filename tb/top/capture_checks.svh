@@ -315,3 +315,233 @@
     $display("%0t tb_top: %0d SLOT records of slots stored before the enable, %0d records of the new slots",
              $realtime, old_count, new_count);
   endtask
+
+  // Lane FIFO overflow in one slot, then three whole slots back to back
+  localparam logic [15:0] REFRESH_INTERVAL = 16'h102c;
+  localparam int          KIND_SOF   = 1;
+  localparam int          KIND_EOF   = 2;
+  localparam int          KIND_ABORT = 3;
+
+  bit overflow_watch = 1'b0;
+  int overflow_last_sof [4] = '{-1, -1, -1, -1};
+  int overflow_aborted [4] = '{-1, -1, -1, -1};
+  bit overflow_taken [4][4];
+  bit overflow_whole [4][4];
+
+  // Log the frame words that each lane writes into its FIFO, so the run
+  // shows which lanes overflowed and which SOFs they took.
+`ifndef NETLIST_SIM
+  always @(posedge u_dut.clk_fh)
+    if (overflow_watch)
+      for (int lane = 0; lane < 4; lane++) begin
+        int          kind;
+        logic [31:0] word;
+        int          index;
+        if (u_dut.lane_valid[lane] !== 1'b1)
+          continue;
+        kind = int'(u_dut.lane_kind[2 * lane +: 2]);
+        word = u_dut.lane_data[32 * lane +: 32];
+        if (kind == KIND_SOF) begin
+          overflow_last_sof[lane] = int'(word[23:12]);
+          index = (overflow_last_sof[lane] - first_slot_number + 4096) % 4096;
+          if (index < 4)
+            overflow_taken[lane][index] = 1'b1;
+          $display("%0t tb_top: lane %0d takes the SOF of slot %0d", $realtime, lane, word[23:12]);
+        end else if (kind == KIND_EOF) begin
+          index = (overflow_last_sof[lane] - first_slot_number + 4096) % 4096;
+          if (index < 4 && word[1:0] == 2'b11)
+            overflow_whole[lane][index] = 1'b1;
+          $display("%0t tb_top: lane %0d ends slot %0d with an EOF (CRC good %b, length good %b)",
+                   $realtime, lane, overflow_last_sof[lane], word[0], word[1]);
+        end else if (kind == KIND_ABORT) begin
+          if (word[0] && overflow_aborted[lane] < 0)
+            overflow_aborted[lane] = overflow_last_sof[lane];
+          $display("%0t tb_top: lane %0d aborts slot %0d (reason %b%s)", $realtime, lane,
+                   overflow_last_sof[lane], word[2:0], word[0] ? ", FIFO overflow" : "");
+        end
+      end
+`endif // NETLIST_SIM
+
+  // Icarus 13 takes no ternary between a string variable and a literal, so
+  // the words for empty lists and missing records are chosen with if.
+  function automatic string listed(input string text);
+    if (text == "")
+      return " (none)";
+    return text;
+  endfunction
+
+  function automatic string slot_outcome(input int found, input logic [3:0] flags);
+    if (found < 0)
+      return "missed";
+    return $sformatf("reported with flags %0d", flags);
+  endfunction
+
+  task automatic lane_overflow_traffic();
+    int           number;
+    int           frame_blocks;
+    int           index [4];
+    realtime      refresh_off_ns;
+    realtime      refresh_on_ns;
+    realtime      last_end_ns;
+    realtime      limit_ns;
+    realtime      shown_ns;
+    logic [31:0]  value;
+    logic [31:0]  stored;
+    logic [31:0]  last_stored;
+    logic [127:0] record;
+    logic [3:0]   flags [4];
+    int           gap_first [4];
+    int           gap_count [4];
+    string        taken;
+    string        ignored;
+    string        whole;
+    string        cut;
+    string        first;
+    int           missed;
+    bit           whole_next;
+
+    number = first_slot_number;
+    frame_blocks = script_param("overflow_frame_blocks");
+    refresh_off_ns = sof_ns(0) + blocks_ns(real'(script_param("overflow_refresh_off")));
+    refresh_on_ns = sof_ns(0) + blocks_ns(real'(frame_blocks + script_param("overflow_refresh_on")));
+    last_end_ns = sof_ns(0) + blocks_ns(real'(4 * frame_blocks + script_param("overflow_gap_blocks")));
+    $display("%0t tb_top: slot %0d from %0.1f us, slots %0d to %0d back to back from %0.1f us to %0.1f us",
+             $realtime, number, sof_ns(0) / 1000.0, number + 1, number + 3,
+             (last_end_ns - blocks_ns(real'(3 * frame_blocks))) / 1000.0, last_end_ns / 1000.0);
+    overflow_watch = 1'b1;
+
+    // refresh only, so the lane FIFOs overflow in slot B
+    if ($realtime > refresh_off_ns) begin
+      fail($sformatf("configuration ran until %0.1f us, past the REFRESH_INTERVAL write due at %0.1f us",
+                     $realtime / 1000.0, refresh_off_ns / 1000.0));
+      stop_on_failure();
+    end
+    while ($realtime < refresh_off_ns)
+      #100ns;
+    write_reg(REFRESH_INTERVAL, 32'd1);
+    $display("%0t tb_top: REFRESH_INTERVAL 1 written in slot %0d", $realtime, number);
+
+    // refresh back to normal behind the aborted frames
+    while ($realtime < refresh_on_ns)
+      #100ns;
+    write_reg(REFRESH_INTERVAL, 32'd2000);
+    $display("%0t tb_top: REFRESH_INTERVAL 2000 written, %0.1f us after the EOF of slot %0d", $realtime,
+             ($realtime - refresh_on_ns) / 1000.0 + blocks_ns(real'(script_param("overflow_refresh_on"))) / 1000.0,
+             number);
+    if ($realtime > refresh_on_ns + blocks_ns(10.0))
+      fail("the REFRESH_INTERVAL 2000 write ended more than 10 blocks late");
+
+    // Watch SLOTS_STORED until the frames have ended, then wait for the
+    // SLOT record of the last slot, which leaves after those of the others.
+    last_stored = 32'hffff_ffff;
+    limit_ns = last_end_ns + CLOSE_LIMIT_NS + REPLAY_START_NS +
+               4.0 * (slot_cycles(36) * CORE_CYCLE_NS + real'(SLOT_RECORDS) * RECORD_NS);
+    shown_ns = $realtime;
+    while ($realtime < limit_ns) begin
+      if ($realtime < last_end_ns + CLOSE_LIMIT_NS) begin
+        read_reg(SLOTS_STORED, stored);
+        if (stored != last_stored)
+          $display("%0t tb_top: SLOTS_STORED %0d", $realtime, stored);
+        last_stored = stored;
+      end else if (slot_record_at((number + 3) % 4096) >= 0)
+        break;
+      if ($realtime - shown_ns > 200000.0) begin
+        $display("%0t tb_top: %0d records received", $realtime, u_rpt.records);
+        shown_ns = $realtime;
+      end
+      #2us;
+    end
+    overflow_watch = 1'b0;
+
+    // what the lanes did
+    for (int lane = 0; lane < 4; lane++) begin
+      taken = "";
+      ignored = "";
+      for (int k = 0; k < 4; k++)
+        if (overflow_taken[lane][k])
+          taken = {taken, $sformatf(" %0d", number + k)};
+        else
+          ignored = {ignored, $sformatf(" %0d", number + k)};
+      first = "";
+      if (overflow_aborted[lane] >= 0)
+        first = $sformatf(" %0d", overflow_aborted[lane]);
+      $display("%0t tb_top: lane %0d, first FIFO overflow in slot%s, SOFs taken%s, SOFs ignored%s", $realtime,
+               lane, listed(first), listed(taken), listed(ignored));
+    end
+    whole = "";
+    cut = "";
+    for (int k = 0; k < 4; k++)
+      if (overflow_whole[0][k] && overflow_whole[1][k] && overflow_whole[2][k] && overflow_whole[3][k])
+        whole = {whole, $sformatf(" %0d", number + k)};
+      else
+        cut = {cut, $sformatf(" %0d", number + k)};
+    $display("%0t tb_top: slots written whole into every lane FIFO:%s, cut or missed on some lane:%s", $realtime,
+             listed(whole), listed(cut));
+    read_reg(LANE_HIGH_WATER, value);
+    $display("%0t tb_top: LANE_HIGH_WATER %0d", $realtime, value[8:0]);
+
+    // the input did what the case says
+    for (int lane = 0; lane < 4; lane++)
+      if (overflow_aborted[lane] != number)
+        fail($sformatf("lane %0d did not abort slot %0d for a FIFO overflow, so the case does not hold", lane,
+                       number));
+    if (value[8:0] != 9'd511)
+      fail($sformatf("LANE_HIGH_WATER %0d, the case needs a full lane FIFO (511)", value[8:0]));
+    stop_on_failure();
+
+    // SLOT records of the four slots
+    for (int k = 0; k < 4; k++) begin
+      index[k] = slot_record_at((number + k) % 4096);
+      if (index[k] < 0) begin
+        flags[k] = 4'h0;
+        gap_first[k] = 0;
+        gap_count[k] = 0;
+        $display("%0t tb_top: slot %0d has no SLOT record", $realtime, number + k);
+        continue;
+      end
+      record = u_rpt.record_queue[index[k]];
+      flags[k] = record[123:120];
+      gap_first[k] = int'(record[63:52]);
+      gap_count[k] = int'(record[51:40]);
+      $display("%0t tb_top: SLOT record %h of slot %0d, flags %0d, gap first %0d count %0d, %0.1f us after the last frame ended",
+               $realtime, record, number + k, flags[k], gap_first[k], gap_count[k],
+               (u_rpt.record_time[index[k]] - last_end_ns) / 1000.0);
+    end
+    if (index[3] < 0) begin
+      fail($sformatf("no SLOT record of slot %0d %0.1f us after the last frame ended (limit %0.1f us)",
+                     number + 3, ($realtime - last_end_ns) / 1000.0, (limit_ns - last_end_ns) / 1000.0));
+      stop_on_failure();
+    end
+
+    // B damaged, B+1 damaged or missed
+    if (index[0] < 0 || flags[0] != 4'h1)
+      fail($sformatf("slot %0d %s: a lane FIFO overflow aborts the lane's frame, and the slot is stored and reported damaged",
+                     number, slot_outcome(index[0], flags[0])));
+    missed = index[1] < 0 ? 1 : 0;
+    whole_next = overflow_whole[0][1] && overflow_whole[1][1] && overflow_whole[2][1] && overflow_whole[3][1];
+    if (whole_next && (missed || flags[1] != 4'h0))
+      fail($sformatf("slot %0d %s although every lane wrote its frame whole: only the slot that a lane missed is damaged",
+                     number + 1, slot_outcome(index[1], flags[1])));
+    if (!whole_next && !missed && flags[1] != 4'h1)
+      fail($sformatf("slot %0d reported with flags %0d although some lane ignored its SOF or aborted it: that slot is damaged",
+                     number + 1, flags[1]));
+
+    // B+2 and B+3 clean
+    if (index[2] < 0)
+      fail($sformatf("slot %0d, sent whole on every lane, has no SLOT record (slot %0d has flags %0d, gap first %0d, count %0d): %s",
+                     number + 2, number + 3, flags[3], gap_first[3], gap_count[3],
+                     "a lane that sent no frame in one slot joins the next one and only the slot that it missed is damaged"));
+    else if (flags[2][0] || flags[2] != (missed ? 4'h4 : 4'h0) || (missed && (gap_first[2] != number + 1 || gap_count[2] != 1)))
+      fail($sformatf("slot %0d, sent whole on every lane, reported with flags %0d (gap first %0d, count %0d) after slot %0d was %s: %s",
+                     number + 2, flags[2], gap_first[2], gap_count[2], number + 1,
+                     slot_outcome(index[1], flags[1]),
+                     "a lane that sent no frame in one slot joins the next one and only the slot that it missed is damaged"));
+    if (flags[3] != 4'h0)
+      fail($sformatf("slot %0d, sent whole on every lane, reported with flags %0d: only the slot that a lane missed is damaged",
+                     number + 3, flags[3]));
+
+    // counters as the records say
+    expect_reg(SLOTS_STORED, 32'hffff_ffff, 32'(4 - missed), "slots stored");
+    expect_reg(SLOTS_DAMAGED, 32'hffff_ffff, 32'(1 + ((missed || whole_next) ? 0 : 1)), "damaged slots counted");
+    stop_on_failure();
+  endtask

@@ -104,7 +104,7 @@ module tb_top;
     TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER,
     TEST_TRACE_SWITCH, TEST_TRACE_STARVED, TEST_TRACE_WRAP, TEST_USB_POWER_UP, TEST_USB_HOST_RESET,
     TEST_LONG, TEST_REQUESTS, TEST_TRACE_RESET, TEST_TRACE_SKIP, TEST_TRACE_GAP,
-    TEST_CORE_REGISTERS, TEST_CORE_RESET_PLAN, TEST_LANE_END, TEST_CORE_OFF
+    TEST_CORE_REGISTERS, TEST_CORE_RESET_PLAN, TEST_LANE_END, TEST_CORE_OFF, TEST_LANE_OVERFLOW
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -139,6 +139,7 @@ module tb_top;
     if (name == "core_reset_plan") return TEST_CORE_RESET_PLAN;
     if (name == "lane_end") return TEST_LANE_END;
     if (name == "core_off") return TEST_CORE_OFF;
+    if (name == "lane_overflow") return TEST_LANE_OVERFLOW;
     return TEST_UNKNOWN;
   endfunction
 
@@ -829,6 +830,7 @@ module tb_top;
       TEST_CORE_RESET_PLAN: core_reset_plan_traffic();
       TEST_LANE_END: lane_end_traffic();
       TEST_CORE_OFF: core_off_traffic();
+      TEST_LANE_OVERFLOW: lane_overflow_traffic();
       TEST_STALLS: begin
         wait_occasions(3);
         $display("%0t tb_top: report link disabled", $realtime);
