@@ -87,6 +87,7 @@
     logic [31:0]  value;
     logic [31:0]  status;
     logic [127:0] record;
+    logic [127:0] queued;
 
     bin_count = script_param("lane_end_bins");
     header_errors = script_param("lane_end_header_errors");
@@ -137,9 +138,12 @@
                      record[88:80], record[23:16], bin_count));
     if (bin_count < 16 && record[79:64] !== 16'd0)
       fail($sformatf("skipped slot %0d reports users (W1 %h)", number, record[95:64]));
-    for (int i = 0; i < index; i++)
-      if (u_rpt.record_queue[i][120] !== 1'b1 || int'(u_rpt.record_queue[i][107:96]) != number)
-        fail($sformatf("record %h ahead of the SLOT record of damaged slot %0d", u_rpt.record_queue[i], number));
+    // copy each queued record out first, because Icarus takes no part-select of a queue element
+    for (int i = 0; i < index; i++) begin
+      queued = u_rpt.record_queue[i];
+      if (queued[120] !== 1'b1 || int'(queued[107:96]) != number)
+        fail($sformatf("record %h ahead of the SLOT record of damaged slot %0d", queued, number));
+    end
     expect_reg(SLOTS_DAMAGED, 32'hffff_ffff, 32'd1, "damaged slots counted");
 
     // the input did what the case says
