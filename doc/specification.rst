@@ -1002,7 +1002,9 @@ A slot opens at the first SOF and closes when every lane has ended its frame
 reset, or when, after some lane has ended, an SOF arrives on a lane outside its
 frame. That SOF is not taken into the closing slot, so a lane that sent no
 frame in one slot joins the next one and only the slot that it missed is
-damaged.
+damaged. For this rule a lane has ended as soon as the word that ends its frame
+is in its lane FIFO, because its last words may still be on their way to the
+SDRAM when the next slot's SOF arrives on the other lanes.
 
 The bridge remembers the slot number of the SOF that opened the last slot,
 stored or not. When the next opening SOF's number is not one more (modulo

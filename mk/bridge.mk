@@ -54,7 +54,7 @@ model-murphi-plant:
 	    -e 's/& inflight_seen = 0 & fifo_seen < FIFO/\& fifo_seen < FIFO/'
 	$(BRIDGE_MURPHI) $(BRIDGE_RING) plant_join "slot damaged without a fault in its radio slot" \
 	    -e 's/^  RING: 3;/  RING: 2;/' -e 's/^  CHANGES: 1;/  CHANGES: 0;/' \
-	    -e 's/elsif lane_state\[l\] = L_IDLE & !slot_ended() then/elsif lane_state[l] = L_IDLE then/'
+	    -e 's/elsif lane_state\[l\] = L_IDLE & !slot_ended() & !end_held() then/elsif lane_state[l] = L_IDLE then/'
 	$(BRIDGE_MURPHI) $(BRIDGE_RING) plant_damaged_word "word of a damaged slot from another frame" \
 	    -e 's/^  RING: 3;/  RING: 2;/' -e 's/^  CHANGES: 1;/  CHANGES: 0;/' \
 	    -e 's/mem\[write_entry()\]\[l\]\[lane_word\[l\]\] := m.value;/mem[write_entry()][l][lane_word[l]] := (cur_damaged ? (m.value + 1) % STALE : m.value);/'

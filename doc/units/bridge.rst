@@ -80,7 +80,8 @@ should be stored while all 341 entries are in use is dropped and counted as
 missed.
 
 The other lanes join the slot with their own SOF until the first lane ends its
-frame. A lane SOF whose slot number or bin count differs from the opening SOF
+frame, or until a lane in its frame holds its end word (end_waiting, taken from
+lane_end). A lane SOF whose slot number or bin count differs from the opening SOF
 marks the slot damaged. Data words of a stored frame stay at the lane head
 until the command engine writes them. An EOF with a bad CRC or length, an
 abort, a word beyond 24 N, or a missing word marks the slot damaged. The slot
@@ -378,7 +379,8 @@ slot, a ring of 3 entries, slot numbers modulo 2, lane, replay and report
 FIFOs of one entry, the bridge's writer, ring, replay and release, the core, the
 report link with its four-phase release, the core reset with rewind, and the
 host's mode changes. The writer follows the close rule of bridge_ctrl: a lane
-joins with its SOF until the first lane has ended its frame, and after that an
+joins with its SOF until the first lane has ended its frame or holds its end
+word in its FIFO, and after that an
 SOF on a lane outside its frame closes the slot as damaged once no lane in its
 frame has a word waiting, and stays at the lane head. A clk_fh reset reaches
 the writer as a clock loss, as fh_down does in prach_top.
@@ -516,7 +518,8 @@ and was damaged too, although no fault hit it. The writer now closes the slot
 at that SOF and leaves the SOF for the next slot, as bridge_ctrl does.
 
 Late SOF. The current rule closes the slot at an SOF on a lane that has not
-joined once another lane has ended, whatever the SOF's number. An SOF that
+joined once another lane has ended or holds its end word, whatever the SOF's
+number. An SOF that
 arrives after another lane's EOF of the same slot therefore closes its own
 slot as damaged and opens a second slot with the same number. Only a skew of a
 whole frame produces it, so the model bounds the skew (see above) and the
@@ -638,8 +641,8 @@ Decisions
   belongs to the next slot. It closes the slot when no lane in its frame has a
   word waiting, and it is not taken, so a lane that sent no frame in one slot
   joins the next slot with its own SOF and that slot is not damaged. Before any
-  lane has ended, an SOF with another number joins the slot and marks it
-  damaged. A slot without such an SOF stays open, so the last slot before the
+  lane has ended or holds its end word, an SOF with another number joins the
+  slot and marks it damaged. A slot without such an SOF stays open, so the last slot before the
   radio stops closes at the next SOF or at a clock loss.
 - The first SOF after a clk_sdram reset sets the reference for the gap count. A
   gap of a multiple of 4,096 slots is not seen.

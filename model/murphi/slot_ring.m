@@ -149,6 +149,14 @@ begin
   return exists k: lane_t do lane_state[k] = L_DONE end;
 end;
 
+-- a lane in its frame whose end word has reached its FIFO
+function end_held(): boolean;
+begin
+  return exists k: lane_t do
+    lane_state[k] = L_FRAME & exists i: 0..LANE_DEPTH-1 do i < lane_fifo[k].count & lane_fifo[k].item[i].kind != K_DATA end
+  end;
+end;
+
 -- a radio or receiver fault hit the radio's current slot
 procedure radio_fault();
 begin
@@ -578,8 +586,8 @@ ruleset l: lane_t do
         if store then ghost_frame[write_entry()][l] := m.value; end;
         lane_state[l] := L_FRAME;
         lane_word[l] := 0;
-      elsif lane_state[l] = L_IDLE & !slot_ended() then
-        -- a lane joins until the first lane has ended its frame
+      elsif lane_state[l] = L_IDLE & !slot_ended() & !end_held() then
+        -- a lane joins until the first lane has ended its frame or holds its end word
         lane_pop(l);
         if m.value != cur_slot then cur_damaged := true; end;
         if store then ghost_frame[write_entry()][l] := m.value; end;

@@ -276,7 +276,12 @@ module bridge_ctrl #(
 
   // Judge. Once a lane has ended its frame, an SOF on a lane that never
   // joined starts that lane's next frame. It closes the slot like the next SOF
-  // of a lane that has ended, and stays at the head.
+  // of a lane that has ended, and stays at the head. A lane whose end word is
+  // already in its FIFO counts as ended for the join (end_waiting), because
+  // its last burst may still be under way when the next slot's SOF arrives on
+  // a lane that missed this slot.
+  logic end_waiting;
+
   logic judge_ready, judge_pop, judge_open, judge_join, judge_done, judge_close, judge_damage;
   logic others_busy;
 
@@ -295,8 +300,9 @@ module bridge_ctrl #(
 
       // open a slot with the settings of this moment, or join it
       judge_open <= pick_sof && !slot_open && !fh_clock_lost;
-      judge_join <= pick_sof && slot_open && pick_state == LANE_IDLE && !slot_ended;
-      judge_pop  <= !pick_sof || (slot_open ? pick_state == LANE_IDLE && !slot_ended : !fh_clock_lost);
+      judge_join <= pick_sof && slot_open && pick_state == LANE_IDLE && !slot_ended && !end_waiting;
+      judge_pop  <= !pick_sof || (slot_open ? pick_state == LANE_IDLE && !slot_ended && !end_waiting
+                                            : !fh_clock_lost);
 
       // An SOF in a frame ends the frame and stays. A word other than data or
       // SOF ends it too, and only a good EOF of a full frame leaves the slot
@@ -387,9 +393,13 @@ module bridge_ctrl #(
       lane_end      <= '0;
       pop_last      <= '0;
       pop_before    <= '0;
+      end_waiting   <= 1'b0;
     end else begin
-      pop_last   <= act_pop;
-      pop_before <= pop_last;
+      pop_last    <= act_pop;
+      pop_before  <= pop_last;
+      end_waiting <= 1'b0;
+      for (int l = 0; l < 4; l++)
+        if (lane_state[l] == LANE_FRAME && lane_end[l]) end_waiting <= 1'b1;
       for (int l = 0; l < 4; l++) begin
         lane_enough[l]   <= head_count[l] >= 9'(lane_len[l]) && !act_pop[l] && !pop_last[l] && !pop_before[l];
         lane_end[l]      <= head_end[l] && !act_pop[l] && !pop_last[l] && !pop_before[l];
