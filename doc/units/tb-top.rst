@@ -482,6 +482,14 @@ records received, requires no receiver or USB error, and the suite runs
      - top_n16
      - BRIDGE_CTRL bit 3 cleared as the first occasion starts and set again 500 us later, with events 0, 5, 9, 13 and 14 recorded and event 13 as the trigger. One slot is taken whole with at least 20,000 clk_core cycles to the next slot's first header word (without the gap 16-bin slots follow within about 8,400), event 13 exactly once and before the first occasion start, no event 9, two header words per slot, records exact
      - a gap after a clk_sdram reset
+   * - top_rx_retrain
+     - top_n16, repeated (``+radio_repeat``)
+     - lanes skewed by 0.0625, 1.25, 2.4375 and 3.625 bit times at -100 ppm. After the three slots have passed, the radio clock is removed for 2 us each time every lane is locked, for 12 trainings in all. Every RX_HEADER_ERRORS counter must read 0 after each training, 10 us after the lock, and the records stay exact
+     - header errors on a stream that does carry invalid headers
+   * - top_release_reset
+     - top_release_reset_n16 with 160 skipped slots (below)
+     - a clk_rpt reset at a swept offset after each skipped slot's SLOT record frame starts, RELEASE_ERRORS 0 after every reset, and at the end every stored slot released with the ring empty
+     - the records, which the model cannot give for counts below 16
    * - top_unknown_test_fails
      - top_n16
      - ``+test=bogus`` must stop the run with ``unknown test bogus``
@@ -490,6 +498,34 @@ records received, requires no receiver or USB error, and the suite runs
      - top_n16
      - a changed model record must make check_reports fail
      -
+
+Release reset sweep
+~~~~~~~~~~~~~~~~~~~
+
+top_release_reset runs a model case of one 16-bin slot, to which
+``tests/cases/make_top_release_reset.py`` appends 160 slots of 0 and 8 bins in
+turn and a closing 16-bin slot, 600 blocks (36 us) apart. The core skips every
+short slot and sends its SLOT record at once. SLOT frames therefore leave at
+least 30 us apart, except while the skipped slots that queued up behind the
+first slot's processing drain. A SLOT frame is taken to start in the clk_rpt
+cycle in which its K27.7 enters the output shifter of report lane 0, and the
+offset of a reset is measured from there to the fall of ``rst_rpt_n``.
+
+The first slot is left alone, and its release handshake gives the times of
+rel_req rising and falling and of rel_ack falling. The testbench then writes
+RESET_CTRL 0x8 once for each skipped slot, holds the reset for 1 us and writes
+0. The write is issued at the aimed offset less the shortest write latency
+seen so far (about 145 ns), so a reset lands at or up to about 15 ns after its
+aim, and no reset can land earlier than that latency. The aims run in 40 ns
+steps from 1,200 ns down to 40 ns. They then run in 3 ns steps from 60 ns
+before rel_req rose to 40 ns after rel_ack fell, widened to reach 60 ns below
+the earliest coarse landing at which the bridge had raised rel_ack. Spare
+slots are aimed at the widest gap between landings in that range, and the
+test fails if a gap above 7 ns is left. The log lists every aim and landing.
+
+RELEASE_ERRORS must not rise after any reset. A release that a reset cuts may
+be lost, because the next SLOT record releases that entry too, so the ring is
+checked only at the end.
 
 The bridge stand-in (``tb/top/bridge_standin.sv``) takes the place of
 ``bridge_top`` in ``make tb-top-standin``. It replays ``replay.hex`` once, with no

@@ -104,7 +104,7 @@ module tb_top;
     TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER,
     TEST_TRACE_SWITCH, TEST_TRACE_STARVED, TEST_TRACE_WRAP, TEST_USB_POWER_UP, TEST_USB_HOST_RESET,
     TEST_LONG, TEST_REQUESTS, TEST_TRACE_RESET, TEST_TRACE_SKIP, TEST_TRACE_GAP,
-    TEST_CORE_REGISTERS, TEST_CORE_RESET_PLAN
+    TEST_CORE_REGISTERS, TEST_CORE_RESET_PLAN, TEST_RX_RETRAIN, TEST_RELEASE_RESET
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -137,6 +137,8 @@ module tb_top;
     if (name == "trace_gap") return TEST_TRACE_GAP;
     if (name == "core_registers") return TEST_CORE_REGISTERS;
     if (name == "core_reset_plan") return TEST_CORE_RESET_PLAN;
+    if (name == "rx_retrain") return TEST_RX_RETRAIN;
+    if (name == "release_reset") return TEST_RELEASE_RESET;
     return TEST_UNKNOWN;
   endfunction
 
@@ -665,6 +667,7 @@ module tb_top;
   `include "trace_checks.svh"
   `include "request_checks.svh"
   `include "change_checks.svh"
+  `include "link_checks.svh"
 
   // main sequence
   initial begin
@@ -824,6 +827,8 @@ module tb_top;
       TEST_LONG: long_traffic();
       TEST_CORE_REGISTERS: ;
       TEST_CORE_RESET_PLAN: core_reset_plan_traffic();
+      TEST_RX_RETRAIN: rx_retrain_traffic();
+      TEST_RELEASE_RESET: release_reset_traffic();
       TEST_STALLS: begin
         wait_occasions(3);
         $display("%0t tb_top: report link disabled", $realtime);
