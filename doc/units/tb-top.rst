@@ -494,6 +494,14 @@ records received, requires no receiver or USB error, and the suite runs
      - top_core_off_n16 behind 682 slots of 0 bins, by ``tests/cases/make_top_core_off.py``
      - streaming capture with CORE_CTRL 0 and replay off until 341 slots are stored (BRIDGE_STATUS 0x60155), then replay on until the disabled core has taken all 341 headers (or at once if the bridge holds the stream), then CORE_CTRL 1. The two new stored slots must be stored and reported within the limit below, with no reset. Records of the old slots may come first, each a damaged SLOT record with no users, or not at all. check_reports.py compares the rest with the model
      - which of the two outcomes the core chooses for the old slots
+   * - top_rx_retrain
+     - top_n16, repeated (``+radio_repeat``)
+     - lanes skewed by 0.0625, 1.25, 2.4375 and 3.625 bit times at -100 ppm. After the three slots have passed, the radio clock is removed for 2 us each time every lane is locked, for 12 trainings in all. Every RX_HEADER_ERRORS counter must read 0 after each training, 10 us after the lock, and the records stay exact
+     - header errors on a stream that does carry invalid headers
+   * - top_release_reset
+     - top_release_reset_n16 with 160 skipped slots (below)
+     - a clk_rpt reset at a swept offset after each skipped slot's SLOT record frame starts, RELEASE_ERRORS 0 after every reset, and at the end every stored slot released with the ring empty
+     - the records, which the model cannot give for counts below 16
    * - top_unknown_test_fails
      - top_n16
      - ``+test=bogus`` must stop the run with ``unknown test bogus``
@@ -535,6 +543,34 @@ slot.
 In top_lane_end_overflow the limit counts from the end of the last frame and
 holds the close, the replay start, and the processing and report link time of
 four 36-bin slots, which gives 2,387 us.
+
+Release reset sweep
+~~~~~~~~~~~~~~~~~~~
+
+top_release_reset runs a model case of one 16-bin slot, to which
+``tests/cases/make_top_release_reset.py`` appends 160 slots of 0 and 8 bins in
+turn and a closing 16-bin slot, 600 blocks (36 us) apart. The core skips every
+short slot and sends its SLOT record at once. SLOT frames therefore leave at
+least 30 us apart, except while the skipped slots that queued up behind the
+first slot's processing drain. A SLOT frame is taken to start in the clk_rpt
+cycle in which its K27.7 enters the output shifter of report lane 0, and the
+offset of a reset is measured from there to the fall of ``rst_rpt_n``.
+
+The first slot is left alone, and its release handshake gives the times of
+rel_req rising and falling and of rel_ack falling. The testbench then writes
+RESET_CTRL 0x8 once for each skipped slot, holds the reset for 1 us and writes
+0. The write is issued at the aimed offset less the shortest write latency
+seen so far (about 145 ns), so a reset lands at or up to about 15 ns after its
+aim, and no reset can land earlier than that latency. The aims run in 40 ns
+steps from 1,200 ns down to 40 ns. They then run in 3 ns steps from 60 ns
+before rel_req rose to 40 ns after rel_ack fell, widened to reach 60 ns below
+the earliest coarse landing at which the bridge had raised rel_ack. Spare
+slots are aimed at the widest gap between landings in that range, and the
+test fails if a gap above 7 ns is left. The log lists every aim and landing.
+
+RELEASE_ERRORS must not rise after any reset. A release that a reset cuts may
+be lost, because the next SLOT record releases that entry too, so the ring is
+checked only at the end.
 
 The bridge stand-in (``tb/top/bridge_standin.sv``) takes the place of
 ``bridge_top`` in ``make tb-top-standin``. It replays ``replay.hex`` once, with no

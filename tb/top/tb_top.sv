@@ -104,7 +104,8 @@ module tb_top;
     TEST_NO_RADIO, TEST_BUS_TIMEOUT, TEST_WEIGHT_SWAP, TEST_TRACE_EVENTS, TEST_TRACE_TRIGGER,
     TEST_TRACE_SWITCH, TEST_TRACE_STARVED, TEST_TRACE_WRAP, TEST_USB_POWER_UP, TEST_USB_HOST_RESET,
     TEST_LONG, TEST_REQUESTS, TEST_TRACE_RESET, TEST_TRACE_SKIP, TEST_TRACE_GAP,
-    TEST_CORE_REGISTERS, TEST_CORE_RESET_PLAN, TEST_LANE_END, TEST_CORE_OFF, TEST_LANE_OVERFLOW
+    TEST_CORE_REGISTERS, TEST_CORE_RESET_PLAN, TEST_LANE_END, TEST_CORE_OFF, TEST_LANE_OVERFLOW,
+    TEST_RX_RETRAIN, TEST_RELEASE_RESET
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -140,6 +141,8 @@ module tb_top;
     if (name == "lane_end") return TEST_LANE_END;
     if (name == "core_off") return TEST_CORE_OFF;
     if (name == "lane_overflow") return TEST_LANE_OVERFLOW;
+    if (name == "rx_retrain") return TEST_RX_RETRAIN;
+    if (name == "release_reset") return TEST_RELEASE_RESET;
     return TEST_UNKNOWN;
   endfunction
 
@@ -669,6 +672,7 @@ module tb_top;
   `include "request_checks.svh"
   `include "change_checks.svh"
   `include "capture_checks.svh"
+  `include "link_checks.svh"
 
   // main sequence
   initial begin
@@ -831,6 +835,8 @@ module tb_top;
       TEST_LANE_END: lane_end_traffic();
       TEST_CORE_OFF: core_off_traffic();
       TEST_LANE_OVERFLOW: lane_overflow_traffic();
+      TEST_RX_RETRAIN: rx_retrain_traffic();
+      TEST_RELEASE_RESET: release_reset_traffic();
       TEST_STALLS: begin
         wait_occasions(3);
         $display("%0t tb_top: report link disabled", $realtime);
