@@ -1,7 +1,5 @@
 // Slot close and capture checks
 
-  localparam logic [15:0] RX_HEADER_ERRORS0 = 16'h1060;
-
   localparam real CORE_CYCLE_NS  = 20.0;
   localparam real BLOCK_BITS     = 36.0;
 

@@ -1,7 +1,6 @@
   // Retraining and release reset tests
 
   localparam logic [15:0] RX_DELAY          = 16'h1048;
-  localparam logic [15:0] RX_HEADER_ERRORS0 = 16'h1060;
 
   // ------------------------------------------------------------------
   // Header errors after each training

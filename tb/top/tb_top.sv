@@ -32,6 +32,7 @@ module tb_top;
   localparam logic [15:0] RX_CTRL          = 16'h1040;
   localparam logic [15:0] RX_STATUS        = 16'h1044;
   localparam logic [15:0] RX_CRC_ERRORS0   = 16'h1050;
+  localparam logic [15:0] RX_HEADER_ERRORS0 = 16'h1060;
   localparam logic [15:0] RX_RELOCKS       = 16'h1070;
   localparam logic [15:0] RX_CLOCK_LOSSES  = 16'h1074;
   localparam logic [15:0] RX_RELOCK_TIME   = 16'h1078;
