@@ -3,7 +3,7 @@
 FLOW_DIR    := $(BUILD)/flow
 LPF         := constraints/prach.lpf
 SEED        := $(shell cat flow/seed.txt)
-OTHER_SEEDS := 2 3 4
+OTHER_SEEDS := $(filter-out $(SEED),1 2 3 4)
 DEVICE_ARGS := --85k --package CABGA381 --speed 8
 
 RTL_PKG     := rtl/core/prach_pkg.sv
