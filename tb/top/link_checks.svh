@@ -91,6 +91,8 @@
   realtime rpt_reset_ns = 0.0;
   int      rpt_resets = 0;
 
+  // The monitors read nets inside the chip, so the netlist build leaves them out.
+`ifndef NETLIST_SIM
   // The frame starts when K27.7 enters lane 0's output shifter.
   always @(posedge u_dut.clk_rpt)
     if (`RESET_RPT && u_dut.u_report_link.phase[4] && u_dut.u_report_link.frame_is_slot &&
@@ -116,6 +118,7 @@
     rpt_reset_ns = $realtime;
     rpt_resets++;
   end
+`endif // NETLIST_SIM
 
   // one reset per slot, with its results
   realtime landed_ns [$];
@@ -226,10 +229,13 @@
   endtask
 
   // Sweep offsets coarsely, then finely across the handshake, and finish.
+  // Icarus 13 crashes at start-up on a queue declared inside this automatic
+  // task, so the landings queue is a module variable.
+  realtime landings [$];
+
   task automatic release_reset_traffic();
     realtime first_frame, request_on, request_off, acknowledge_off, through_first, fine_low, fine_high;
-    realtime landings [$];
-    realtime widest, widest_at, next;
+    realtime widest, widest_at, next, offset;
     int      spare;
     bit      seen;
 
@@ -254,13 +260,15 @@
     // the early aims. A few slots are kept in hand for records that a reset takes.
     spare = stored_slots - 10;
     through_first = -1.0;
-    for (realtime offset = 1200.0; offset >= 40.0 && spare > 0; offset -= 40.0) begin
+    for (int step = 0; 1200.0 - 40.0 * step >= 40.0 && spare > 0; step++) begin
+      offset = 1200.0 - 40.0 * step;
       reset_after_slot_frame(offset, seen);
       spare--;
       if (!seen)
         release_reset_finish();
-      if (release_through[$] && (through_first < 0.0 || landed_ns[$] < through_first))
-        through_first = landed_ns[$];
+      if (release_through[release_through.size() - 1] &&
+          (through_first < 0.0 || landed_ns[landed_ns.size() - 1] < through_first))
+        through_first = landed_ns[landed_ns.size() - 1];
     end
 
     // sweep finely across the handshake and the earliest coarse release
@@ -272,7 +280,8 @@
       fine_high = through_first + 40.0;
     $display("%0t tb_top: fine sweep from %0.1f to %0.1f ns, %0d slots left", $realtime, fine_low,
              fine_high, spare);
-    for (realtime offset = fine_low; offset <= fine_high && spare > 0; offset += 3.0) begin
+    for (int step = 0; fine_low + 3.0 * step <= fine_high && spare > 0; step++) begin
+      offset = fine_low + 3.0 * step;
       reset_after_slot_frame(offset, seen);
       spare--;
       if (!seen)
