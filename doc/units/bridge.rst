@@ -708,23 +708,18 @@ Known limits
   In the routed design of runs/pnr-full.md they reach their pads in 1.11 to
   1.61 ns. The specification's write budget takes the whole routed path from
   PLL A through these flops to the pad.
-- bridge_ctrl reaches 222.3, 217.7 and 216.6 MHz out of context on seeds 1
-  to 3 (run 41 of runs/ooc-bridge.md), above the 190 MHz target on every seed.
-  Every register input is at most five LUT levels from a register, counting a
-  carry chain as one level. On seed 1, 25 are at five: nine in the ring
-  counters (the replay pointer after a rewind or a release step), 15 in the
-  command engine (command code, init counter and job fields) and one burst
-  cycle flag. The metadata RAM leaves through the DP16KD output register
+- bridge_ctrl reaches 220.2, 224.8 and 224.0 MHz out of context on seeds 1
+  to 3 (runs/repairs-8014a96.md), above the 190 MHz target on every seed.
+  The metadata RAM leaves through the DP16KD output register
   (lib_ram_1clk OUTPUT_REG), and ``make bridge-ram-check`` shows the netlist
   and the model giving each word on the same edge. In the routed whole design
-  of runs/pnr-full.md the worst clk_sdram path lies in the receiver control,
-  not in the bridge, and no whole-design place and route has been run with
-  this RTL.
-- ``make tb-bridge`` (60 passed, 0 failed) and ``make tb-bridge-full`` (14
-  passed, as built and with the SDRAM throttled) run with READ_LATENCY 7, the
-  SDRAM clock at 23/32 and the capture clock at 14/32 (60 passed again with the
-  capture clock at 20/32). With READ_LATENCY 8
-  every replayed word is wrong.
+  of commit 1be0e17 the worst clk_sdram paths of the two seeds that miss
+  clk_sdram are routing between distant tiles: the write data register's
+  clock enable (seed 1) and lane FIFO 0's read-ahead address (seed 3).
+- ``make tb-bridge`` (90 passed, 0 failed on commit 1be0e17) and
+  ``make tb-bridge-full`` run with READ_LATENCY 7, the SDRAM clock at 23/32
+  and the capture clock at 20/32. With READ_LATENCY 8 every replayed word is
+  wrong.
 - In bridge_lane_missing the four lanes are in step, and slot 603 is closed by
   the SOF of lane 0, whose turn comes first. bridge_late_sof closes a slot by
   the SOF of the lane that never joined it. Two lanes missing in one slot are
