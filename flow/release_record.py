@@ -224,13 +224,18 @@ def main():
                                   source) + ["```", ""]
     out += ["Worst path per clock:", ""] + table_after(report, "| From | To | Total (ns)", source) + [""]
     if args.picture:
-        picture = os.path.join(args.build, "flow", "seed1", "placement.png")
+        # the committed seed as pnr-seeds named it
+        committed = re.search(r"^committed run \S*?seed(\d+)\b", seeds, flags=re.M)
+        if not committed:
+            fail("no committed run in %s" % os.path.join(logs, "pnr-seeds.log"))
+        relative = os.path.join("flow", "seed" + committed.group(1), "placement.png")
+        picture = os.path.join(args.build, relative)
         with open(picture if os.path.isfile(picture) else fail("%s not found" % picture), "rb") as source_file:
             data = source_file.read()
         with open(args.picture, "wb") as target_file:
             target_file.write(data)
-        out += ["Placement of the committed seed (build/flow/seed1/placement.png): %s" %
-                os.path.relpath(args.picture, os.path.dirname(os.path.abspath(args.out))), ""]
+        out += ["Placement of the committed seed (build/%s): %s" %
+                (relative, os.path.relpath(args.picture, os.path.dirname(os.path.abspath(args.out)))), ""]
 
     source = os.path.join(logs, "utilisation-units.log")
     units = read(source)

@@ -218,3 +218,31 @@ def test_missing_line_of_the_placed_netlist_run_fails(tmp_path):
     result = run(tmp_path, build)
     assert result.returncode != 0
     assert "netlist_placed_smoke.log" in result.stderr
+
+
+def run_with_picture(root, build):
+    return subprocess.run([sys.executable, SCRIPT, "--stages-output", str(root / "release.out"), "--build", str(build),
+                           "--out", str(root / "record.md"), "--picture", str(root / "placement.png")],
+                          capture_output=True, text=True)
+
+
+def test_picture_of_the_committed_seed(tmp_path):
+    build = make_run(tmp_path)
+    seeds = build / "stages" / "pnr-seeds.log"
+    seeds.write_text(seeds.read_text().replace("committed run build/flow/seed1:", "committed run build/flow/seed4:"))
+    for seed in (1, 4):
+        (build / "flow" / ("seed%d" % seed)).mkdir(parents=True)
+        (build / "flow" / ("seed%d" % seed) / "placement.png").write_bytes(b"seed %d" % seed)
+    result = run_with_picture(tmp_path, build)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert (tmp_path / "placement.png").read_bytes() == b"seed 4"
+    assert "build/flow/seed4/placement.png" in (tmp_path / "record.md").read_text()
+
+
+def test_picture_without_a_committed_run_fails(tmp_path):
+    build = make_run(tmp_path, drop_line="committed run build/flow/seed1: meets every clock", drop_from="pnr-seeds")
+    (build / "flow" / "seed1").mkdir(parents=True)
+    (build / "flow" / "seed1" / "placement.png").write_bytes(b"seed 1")
+    result = run_with_picture(tmp_path, build)
+    assert result.returncode != 0
+    assert "committed run" in result.stderr

@@ -1,5 +1,27 @@
 # RTL line coverage
 
+## Release run on commit d121626
+
+The `coverage` stage of `make release` on commit d121626 (runs/release-1.2.md),
+from a clean clone with an empty build folder, passed in 1,312 s under the load
+of the other release stages and the Icarus suite. It covers the four repairs
+and their tests (the core pause case and the seven new short top-level tests).
+
+```
+coverage: PASS line coverage 97.6 % (3747 of 3841), target 90.0 %
+```
+
+| Unit | Lines hit | Lines | Coverage |
+|---|---:|---:|---:|
+| rtl/bridge | 824 | 838 | 98.3 % |
+| rtl/core | 1483 | 1548 | 95.8 % |
+| rtl/fh | 518 | 519 | 99.8 % |
+| rtl/host | 622 | 635 | 98.0 % |
+| rtl/lib | 259 | 260 | 99.6 % |
+| rtl/tech | 5 | 5 | 100.0 % |
+| rtl/top | 36 | 36 | 100.0 % |
+| total | 3747 | 3841 | 97.6 % |
+
 ## Release run on commit da0b196
 
 The `coverage` stage of `make release` on commit da0b196, from a clean checkout with an empty build folder, with all release stages side by side (runs/release-1.0.md) passed in 879 s with the same result as the run of commit e2d8b12 below: its
