@@ -86,6 +86,35 @@ SIDELOBE_RATIO are calibrated per occasion length (model/calibration.json).
 New registers: SECOND_RATIO (0x2028), DELAY_RULES (0x202C) and FLOOR_CTRL
 (0x2030); USER W0 bit 18 gives the candidate's rank (doc/interface.rst).
 
+## Release 1.2
+
+Release 1.2 is commit d121626, the design of release 1.1 with four repairs.
+`make release` ran to its end on it as one command, from a clean clone with an
+empty build folder, in 3,265 s (0.9 h) with its 31 stages side by side, and all 31 passed
+(runs/release-1.2.md). The machine ran the whole-chip Icarus suite alongside,
+so the wall times are times under load. The runs that led to this commit are
+in runs/repairs-8014a96.md.
+
+- A slot now closes as soon as every lane has ended its frame. The lane FIFOs
+  mark the words that start or end a frame and carry a count of them beside
+  the write pointer, so a lane whose frame ends short of a full write burst
+  (below 16 bins, a short frame, an abort, an overflow) gets its last burst at
+  once. A lane that holds its end word counts as ended when another lane's SOF
+  arrives (doc/specification.rst, "Damaged and missed slots").
+- With CORE_CTRL bit 0 clear the core now stops at the slot boundary and holds
+  the replay stream instead of dropping it, so the stored slots keep their
+  ring entries and are processed once the bit is set (doc/interface.rst).
+- RX_HEADER_ERRORS counts only once a lane has shown 32 valid headers in a row
+  after its training, so moving the sampling point to the chosen tap no longer
+  counts errors on a clean link.
+- rel_index keeps its value through a clk_rpt reset, so the bridge never takes
+  index 0 from a request that its synchronizer was still carrying.
+
+Each defect has a whole-chip test in the short suite that fails on the RTL of
+release 1.1 (top_lane_end_*, top_core_off_ring, top_rx_retrain,
+top_release_reset). The committed seed is now 4: on this netlist seeds 4 and 2
+meet every clock with hold, and seeds 1 and 3 miss clk_sdram (known issue 1).
+
 ## Release 1.1
 
 Release 1.1 is commit f59d8eb, the design with the second candidate per beam
@@ -136,43 +165,47 @@ which was not built then (runs/release-1.0.md).
 
 ## Status
 
-Figures come from the release run of commit f59d8eb (runs/release-1.1.md)
-unless the line names another run. Commit 453c183 holds the same RTL, and its
+Figures come from the release run of commit d121626 (runs/release-1.2.md)
+unless the line names another run. Commit 1be0e17 holds the same RTL, and its
 place and route gave the same figures on every seed. The CI figures come from
 the commit that carries this README.
 
 | Target | Result | Run |
 |---|---|---|
-| every clock met in the full design, hold too, on the committed seed and at least one other, all four reported without allow-fail, pins as in release 1.0 | met: seeds 1 (committed), 2 and 3 meet every clock; seed 4 misses usb_clk at 96.1 MHz (known issue 1). Seed 1: clk_fh 186.6 of 150, clk_sdram 151.3 of 143, clk_rpt 152.9 of 150, usb_clk 112.1 of 100, clk_core 78.9 of 50 MHz; eclk_fh has no fabric path. Every pin and I/O standard equals release 1.0 (pin-compare, also in CI) | runs/release-1.1.md, runs/pnr-closure.md |
-| hold on every seed | met: worst slack 0.359 ns on all four seeds, 62,972 endpoints each; 48 endpoints per seed in two classes unchecked (known issue 2); the check caught its planted late clock | runs/release-1.1.md, runs/hold-64ca41a.md |
-| clock crossings and I/O registers in the routed design | met, seed 1: 607 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.11 to 1.97 ns from fabric flop to pad | runs/release-1.1.md |
-| interface budgets with routed figures | met, seed 1: SDRAM write 1.66 ns setup, 0.98 ns hold; read capture at 20/32 1.19 ns setup, 1.51 ns hold after jitter, re-register 0.96 ns; USB 1.75 ns; report link eye 3.0 ns; the 20 routed rows equal the run, the rest marked as assumed | runs/release-1.1.md, doc/specification.rst |
-| LVDS termination of the fronthaul inputs | met: DIFFRESISTOR 100 on all five pairs in the packed configuration of seed 1 | runs/release-1.1.md |
-| false alarms under 0.1 % per beam per slot over 10,000 noise-only slots | met at all twelve points (N = 16, 64, 139, 251 by sigma 13, 26, 52): 0.026 % to 0.043 %, worst 95 % bound 0.049 % (N = 139, sigma 52); at N = 23, 46, 91 and 182 (sigma 13, common registers) 0.007 % to 0.017 % | runs/release-1.1.md, runs/stats-points.md, runs/stats-lengths.md |
-| duplicates under 1 % of detected users | met at all twelve points: 0.23 % to 0.61 %, worst 95 % bound 0.78 % (N = 64, sigma 52); at N = 23, 46, 91 and 182, 0.04 % to 0.24 %; the weaker user of a pair is found in 47 % to 60 % of pair occasions | runs/release-1.1.md, runs/stats-points.md, runs/stats-lengths.md |
-| RTL matches the model on every test slot | core bench: 19 cases, among them the 13 cases of the change (CI); the 251-bin core slot; top-level short suite 34 of 34 on commit ae62551, the report check deriving each slot's floor decision from the records received (CI); the long runs below | make tb-core, runs/release-1.1.md, make tb-top-short |
+| every clock met in the full design, hold too, on the committed seed and at least one other, all four reported without allow-fail, pins as in release 1.0 | met: seeds 4 (committed) and 2 meet every clock; seeds 1 and 3 miss clk_sdram at 141.3 and 131.1 MHz (known issue 1). Seed 4: clk_fh 174.0 of 150, clk_sdram 152.8 of 143, clk_rpt 163.6 of 150, usb_clk 124.1 of 100, clk_core 79.2 of 50 MHz; seed 2: clk_sdram 145.3; eclk_fh has no fabric path. Every pin and I/O standard equals release 1.0 (pin-compare, also in CI) | runs/release-1.2.md, runs/repairs-8014a96.md |
+| hold on every seed | met: worst slack 0.359 ns on all four seeds, 63,909 endpoints each; 48 endpoints per seed in two classes unchecked (known issue 2); the check caught its planted late clock | runs/release-1.2.md, runs/hold-64ca41a.md |
+| clock crossings and I/O registers in the routed design | met, seed 4: 647 crossing pins in 35 rows within their bounds, 92 port bits with I/O-cell registers, dq outputs 1.11 to 1.79 ns from fabric flop to pad | runs/release-1.2.md |
+| interface budgets with routed figures | met, seed 4: SDRAM write 1.84 ns setup, 0.98 ns hold; read capture at 20/32 1.19 ns setup, 1.51 ns hold after jitter, re-register 0.71 ns; USB 1.75 ns; report link eye 3.0 ns; the 20 routed rows equal the run, the rest marked as assumed | runs/release-1.2.md, doc/specification.rst |
+| LVDS termination of the fronthaul inputs | met: DIFFRESISTOR 100 on all five pairs in the packed configuration of seed 4 | runs/release-1.2.md |
+| false alarms under 0.1 % per beam per slot over 10,000 noise-only slots | met at all twelve points (N = 16, 64, 139, 251 by sigma 13, 26, 52): 0.026 % to 0.043 %, worst 95 % bound 0.049 % (N = 139, sigma 52); at N = 23, 46, 91 and 182 (sigma 13, common registers) 0.007 % to 0.017 % | runs/release-1.2.md, runs/stats-points.md, runs/stats-lengths.md |
+| duplicates under 1 % of detected users | met at all twelve points: 0.23 % to 0.61 %, worst 95 % bound 0.78 % (N = 64, sigma 52); at N = 23, 46, 91 and 182, 0.04 % to 0.24 %; the weaker user of a pair is found in 47 % to 60 % of pair occasions | runs/release-1.2.md, runs/stats-points.md, runs/stats-lengths.md |
+| RTL matches the model on every test slot | core bench: 20 cases, among them the 13 cases of the second candidate and floor and the core pause (CI); the 251-bin core slot; top-level short suite 41 of 41 on commit b046967 (CI, 484 s), the report check deriving each slot's floor decision from the records received; the long runs below | make tb-core, runs/release-1.2.md, make tb-top-short |
+| a slot closes when every lane has ended its frame, a lane that missed a slot damages only that slot | met: 5-bin slot, a lane 20 blocks short and an aborted lane each stored within 20 us of the last frame and reported damaged; after a lane FIFO overflow on every lane, B and B+1 damaged and B+2, B+3 clean and equal to the model | top_lane_end_few_bins, top_lane_end_short_lane, top_lane_end_abort, top_lane_end_overflow, tb-bridge short_frame |
+| capture goes on after the core is disabled with a full ring | met: 341 slots stored and replayed with CORE_CTRL 0, then both new slots reported within the limit after the enable, no reset | top_core_off_ring |
+| RX_HEADER_ERRORS 0 on a clean link | met: 0 after each of 12 trainings at -100 ppm and four skews; tb-fh after the first training, a relock and 8 retrainings | top_rx_retrain, tb-fh |
+| no release error on a clk_rpt reset at any point of the release handshake | met: RELEASE_ERRORS 0 after 100 resets landing 155 to 1,158 ns after the SLOT frame start, no gap over 7 ns across the handshake, the ring drained at the end | top_release_reset |
 | merge within the N = 16 window | met: 64 candidates and 64 users end at cycle 14,205 of 16,383 in the core bench, the merge bench's worst case (W = 8) at 14,206 | doc/units/core-back.rst, make tb-merge |
 | growth of the peak search and merge within a tenth of their estimates | merge +236 LUT4 against about 460, met; profile store and peak search +696 against about 520, not met (known issue 3) | runs/utilisation-units.md |
 | relock within 20 slots without host action | met: 1.43 slots in tb-fh at +-100 ppm | tb-fh |
-| lane skew up to four bit times and +-100 ppm | met in tb-fh, the top-level drift tests and the streaming runs | tb-fh, top_drift_*, runs/release-1.1.md |
-| SDRAM efficiency and queue depths (R7) | met: replay FIFO high water 2,029 of 2,048 at full rate, core stalls at most 5 cycles at 70 % | runs/release-1.1.md (tb-bridge-full) |
-| 20 stored slots of 40 in streaming capture at +-100 ppm, four bit times of skew, SDRAM throttled to 70 % | met: every report equal to the model's at +100 and -100 ppm, 1.542 Gb/s of payload, 23.8 M SDRAM words written and read per second, SDRAM efficiency 67.3 %, 839 us mean slot-to-report latency, replay FIFO high water 2,025; SLOTS_DROPPED, RELEASE_ERRORS and SLOTS_ABORTED checked at 0 | runs/release-1.1.md, runs/full-length.md |
-| burst of 250 or more slots captured without a gap, then replayed | met: 256 slots in one burst, then 24 streaming slots, every report of the 268 stored slots equal to the model's, at +100 ppm (ring high water 59, drained 37.2 ms after the capture) and at -100 ppm with the SDRAM throttled to 67.8 % (high water 66, 41.6 ms); counters checked at 0 | runs/release-1.1.md, runs/full-length.md |
-| burst, then streaming, without a host reset | met: 16-slot burst then 20 streaming slots, 26 stored slots equal to the model's, counters checked at 0 | runs/release-1.1.md, runs/full-length.md |
-| the long runs' checks catch planted faults | met: 9 of 9 caught (slot dropped, late weight switch, clock gap, SDRAM efficiency, burst length, a full ring, a release error, an abort, a checker that loses a slot); the merge unit's 10 of 10 | runs/release-1.1.md |
-| trace ring wraps | failed in the release run (known issue 11); passes on commit 4c05bb6 with a case of 32 users per slot | runs/release-1.1.md, make tb-top-long |
-| full-size slot (251 bins) through the whole chip against the model | met: reports and every stage dump match | runs/release-1.1.md |
+| lane skew up to four bit times and +-100 ppm | met in tb-fh, the top-level drift tests and the streaming runs | tb-fh, top_drift_*, runs/release-1.2.md |
+| SDRAM efficiency and queue depths (R7) | met: replay FIFO high water 2,029 of 2,048 at full rate, core stalls at most 5 cycles at 70 % | runs/release-1.2.md (tb-bridge-full) |
+| 20 stored slots of 40 in streaming capture at +-100 ppm, four bit times of skew, SDRAM throttled to 70 % | met: every report equal to the model's at +100 and -100 ppm, 1.542 Gb/s of payload, 23.8 M SDRAM words written and read per second, SDRAM efficiency 67.3 %, 839 us mean slot-to-report latency, replay FIFO high water 2,025; SLOTS_DROPPED, RELEASE_ERRORS and SLOTS_ABORTED checked at 0 | runs/release-1.2.md, runs/full-length.md |
+| burst of 250 or more slots captured without a gap, then replayed | met: 256 slots in one burst, then 24 streaming slots, every report of the 268 stored slots equal to the model's, at +100 ppm (ring high water 59, drained 37.2 ms after the capture) and at -100 ppm with the SDRAM throttled to 67.8 % (high water 66, 41.6 ms); counters checked at 0 | runs/release-1.2.md, runs/full-length.md |
+| burst, then streaming, without a host reset | met: 16-slot burst then 20 streaming slots, 26 stored slots equal to the model's, counters checked at 0 | runs/release-1.2.md, runs/full-length.md |
+| the long runs' checks catch planted faults | met: 9 of 9 caught (slot dropped, late weight switch, clock gap, SDRAM efficiency, burst length, a full ring, a release error, an abort, a checker that loses a slot); the merge unit's 10 of 10 | runs/release-1.2.md |
+| trace ring wraps | met: tb-top-long passes in the release run | runs/release-1.2.md, make tb-top-long |
+| full-size slot (251 bins) through the whole chip against the model | met: reports and every stage dump match | runs/release-1.2.md |
 | no transfer taken while the logic behind a port is in reset, access in the first cycle after each reset | met: USB word offered from the first usb_clk edge and around five host resets taken exactly once; first-cycle accesses after the clk_sdram, clk_core, clk_rpt and clk_host resets, the new core registers included | top_usb_power_up, top_usb_host_reset, top_reset_*, top2_core_registers |
 | broadcast and lanes out of context at 67 MHz | met: 85.5 and 89.1 MHz | runs/ooc-lanes.md |
 | core back end out of context at 67 MHz | met on commit 90fc17f: 88.50 and 86.98 MHz | runs/ooc-coreback.md |
-| receiver logic out of context at 200 MHz, receiver control at 190 MHz | met: 260.8, 263.6 and 263.0 MHz; 267.5, 240.7 and 283.2 MHz on seeds 1 to 3 | runs/ooc-fh.md |
-| host port at 133 MHz, report link at 200 MHz out of context | met: 266 to 287 MHz and 270 to 331 MHz on seeds 1 to 3 before the host port's address and trace-read checks, and host_top at 274.95 MHz on seed 1 with them (make host-ooc, seed 1 only) | runs/ooc-host.md, doc/units/tb-top.rst |
-| bridge out of context at 190 MHz | met: 222.3, 217.7 and 216.6 MHz on seeds 1 to 3 | runs/ooc-bridge.md |
-| slot-ring protocol models | pass: three ring runs and the pipeline run, liveness on the three ring sizes, every planted fault caught; their two counterexamples (an SOF a whole frame late, a clk_fh reset before a lane has joined) are bridge bench cases in CI | runs/release-1.1.md, make tb-bridge |
-| RTL line coverage of 90 % under the CI testbenches | met: 97.1 % (3,654 of 3,765 lines), no unit below 95.8 % (rtl/core) | runs/release-1.1.md, runs/coverage.md |
-| no unknown control output after reset (Icarus, four-state) | met, its planted fault caught | runs/release-1.1.md, runs/four-state.md |
-| whole-chip short suite in Icarus | met: 21 of 21 on commit ae62551, the RTL of the release | runs/icarus-top.md |
-| smoke test on the synthesized netlist | met: on the placed netlist itself, 3 slots with reports and ifft.hex equal to the model's and a stuck record bit caught; on the build with 52 kept nets, reports and all stage files equal the model's and both planted faults caught | runs/release-1.1.md, runs/netlist-smoke.md |
+| receiver logic out of context at 200 MHz, receiver control at 190 MHz | met: 254.1, 263.8 and 258.0 MHz on seeds 1 to 3 with the header error repair; receiver control unchanged, 267.5, 240.7 and 283.2 MHz | runs/repairs-8014a96.md, runs/ooc-fh.md |
+| host port at 133 MHz, report link at 200 MHz out of context | met: host_top 275.0, 257.4 and 293.4 MHz, report_link 329.3, 321.4 and 293.3 MHz on seeds 1 to 3 | runs/repairs-8014a96.md, runs/ooc-host.md |
+| bridge out of context at 190 MHz | met: 220.2, 224.8 and 224.0 MHz on seeds 1 to 3 | runs/repairs-8014a96.md, runs/ooc-bridge.md |
+| slot-ring protocol models | pass with the writer's join rule of this RTL: three ring runs and the pipeline run, liveness on the three ring sizes, every planted fault caught; their two counterexamples (an SOF a whole frame late, a clk_fh reset before a lane has joined) are bridge bench cases in CI | runs/release-1.2.md, make tb-bridge |
+| RTL line coverage of 90 % under the CI testbenches | met: 97.6 % (3,747 of 3,841 lines), no unit below 95.8 % (rtl/core) | runs/release-1.2.md, runs/coverage.md |
+| no unknown control output after reset (Icarus, four-state) | met, its planted fault caught | runs/release-1.2.md, runs/four-state.md |
+| whole-chip short suite in Icarus | met on commit ae62551, the RTL of release 1.1 (21 of 21); not yet repeated to its end on the RTL of release 1.2 (known issue 20) | runs/icarus-top.md |
+| smoke test on the synthesized netlist | met: on the placed netlist itself, 3 slots with reports and ifft.hex equal to the model's and a stuck record bit caught; on the build with 52 kept nets, reports and all stage files equal the model's and both planted faults caught | runs/release-1.2.md, runs/netlist-smoke.md |
 | every port on its pin and I/O standard | met: pin check on the synthesized netlist, and the pin and I/O lines against release 1.0 | make pin-check, make pin-compare, doc/pins.rst |
 
 ## Known issues
@@ -180,14 +213,19 @@ the commit that carries this README.
 Each item is a missed target, a failing test or a part not yet built, with its
 reason.
 
-1. Seed 4 misses usb_clk (96.1 MHz against 100) on commits 453c183 and
-   f59d8eb, on the host port's path from the access start through four LUTs
-   to the output enable of usb_data[13], 9.19 ns of it routing. The committed
-   seed and seeds 2 and 3 meet every clock. Seed 3's clk_sdram miss of
-   release 1.0 (140.9 MHz) is gone (161.2 MHz). In the synthesized netlist 8 clk_sdram
-   endpoints are at six LUT levels (25 in release 1.0, `make logic-depth`),
-   and the figures move between netlists because the whole design goes
-   through one ABC mapping (runs/pnr-closure.md, runs/release-1.1.md).
+1. Seeds 1 and 3 miss clk_sdram (141.3 and 131.1 MHz against 143) on commits
+   1be0e17 and d121626, seed 1 on the write data register's clock enable with
+   6.3 ns of routing between three distant tiles, seed 3 on lane FIFO 0's
+   read-ahead address. Seeds 4 (committed) and 2 meet every clock, seed 2 by
+   2.3 MHz. The repairs added about 420 flip-flops and 250 LUT4s to the
+   synthesized netlist, most of them the lane FIFO marks beside the bridge,
+   and the first two routed versions of the repair missed
+   clk_sdram on every seed (131.4 to 140.3 MHz) until the mark logic was
+   registered once more. In the synthesized netlist 9 clk_sdram endpoints are
+   at six LUT levels (8 in release 1.1, `make logic-depth`), and the figures
+   move between netlists because the whole design goes through one ABC mapping
+   (runs/repairs-8014a96.md). Seed 4's usb_clk miss of release 1.1 is gone
+   (124.1 MHz).
 2. The hold check (flow/hold_check.py) sees no clock skew, because nextpnr
    gives every global network one fixed delay, and its I/O cell figures rest
    on nextpnr's flat 0.5 ns clock to output. It does not check the 16
@@ -239,20 +277,46 @@ reason.
    both.
 10. The long runs compare reports and counters, not stage files, and in
     streaming capture the throttled SDRAM is never saturated.
-11. tb-top-long failed in the release run of commit f59d8eb: its case
-    placed one user per slot, and with the changed floor 80 slots gave too
-    few trace entries to wrap the ring within the test's 40 ms. The case of
-    commit 4c05bb6 places 32 users per slot and the test passes there, outside
-    a release run.
-12. The place and route needs flow/floorplan.py. Without bound block RAMs the
+11. The place and route needs flow/floorplan.py. Without bound block RAMs the
     static placer never legalizes them, and the heap placer packs the design
     into 60 % of the die, where router2 cannot resolve the congestion. The
     static placer's final legalization stalled on some seeds of earlier
     commits (runs/pnr-full.md); the cause was not proven.
-13. Behaviour that the specification states but a user may not expect: slots
+12. Behaviour that the specification states but a user may not expect: slots
     missed during a clk_sdram reset are not flagged as a gap; a domain reset
     between a write and its acknowledge makes the write execute again
     (doc/interface.rst lists the registers where that matters); host words
     sent behind a RESET_CTRL write of the host port are dropped until its
     status word returns.
-14. sd_dq[31] sits in bank 0, apart from the other dq pins in bank 7.
+13. sd_dq[31] sits in bank 0, apart from the other dq pins in bank 7.
+14. The crossing row of rel_index names bridge_ctrl.sv:840, the line of the
+    block that samples the index, because synthesis renames those flops. An
+    edit above that line makes the crossing check (in CI) fail on a stale row
+    until the row follows it.
+15. An invalid sync header in the first 32 blocks after a training is not
+    counted in RX_HEADER_ERRORS (doc/interface.rst). The repair rests on a
+    lane at a misplaced sampling point never showing 32 valid headers in a
+    row, which was not measured. top_rx_retrain fails on the old RTL with its
+    chosen skews and the radio model's fixed jitter seed, so a change that
+    moved the chosen taps could pass it by chance, and its trainings fall on
+    the repeated stream after the captured slots.
+16. top_release_reset checks registers and the ring, not the records, because
+    the model takes no bin count below 16. Its monitor misses one SLOT frame
+    per run, for a reason not found, and its 7 ns coverage check rests on
+    where the host's write lands against clk_rpt. top_lane_end_overflow's lane
+    pattern depends on the SDRAM and lane FIFO timing, and its probes read RTL
+    nets, so it cannot run on a netlist.
+17. The lane FIFO bench (tb/lib) runs with MARKS = 0, so the mark logic is
+    exercised by the bridge bench, the whole-chip tests and two simulation
+    checks only. That rel_index starts at 0 on the device rests on
+    configuration loading the flops' REGSET; no device was loaded.
+18. With CORE_CTRL bit 0 clear the stored slots wait in the ring, so after a
+    long pause the core first processes up to a full ring (341 slots) of held
+    slots before it reaches new ones, and new slots are dropped with the gap
+    flag while the ring is full (doc/interface.rst).
+19. A whole-chip test started outside the repository root cannot find the ZC
+    and twiddle tables. The simulator prints only a warning there, and
+    check_reports then fails on the reports.
+20. The whole-chip Icarus suite (21 tests, 10 to 40 minutes each) was started
+    on commit d121626 next to its release run and had not ended when this
+    README was written; the tests that had ended had passed.
