@@ -115,6 +115,25 @@ release 1.1 (top_lane_end_*, top_core_off_ring, top_rx_retrain,
 top_release_reset). The committed seed is now 4: on this netlist seeds 4 and 2
 meet every clock with hold, and seeds 1 and 3 miss clk_sdram (known issue 1).
 
+What the repairs cost, against release 1.1: the synthesized netlist grew from
+23,756 to 24,009 LUT4s and from 31,873 to 32,294 flip-flops. Two of four seeds
+meet every clock, where three did; seed 1, the committed seed of release 1.1,
+fell from 151.3 to 141.3 MHz on clk_sdram. On the committed seed the setup
+margin of the read data's re-register into clk_sdram fell from 0.96 to 0.71 ns,
+and that of the write data at the SDRAM rose from 1.66 to 1.84 ns. Out of
+context, the receiver fell from 260.8 to 254.1 MHz and the report link from
+330.9 to 329.3 MHz on seed 1, both above their targets.
+
+Met in the release run: every clock with hold on the committed seed and one
+other, on the pins of release 1.0, the statistics at all twelve points and the
+four other lengths, every slot of the streaming, burst (both) and switch runs
+equal to the model with the counters checked, the wrapped trace, line coverage
+97.6 %, the four-state run, the gate-level smoke test on the placed netlist and
+on the kept-net build, the protocol models with liveness, the interface
+budgets, the LVDS termination, and every planted fault of the long runs and the
+merge. Open: the known issues below, among them the two seeds that miss
+clk_sdram and the profile unit's growth above a tenth of its estimate.
+
 ## Release 1.1
 
 Release 1.1 is commit f59d8eb, the design with the second candidate per beam
@@ -221,8 +240,9 @@ reason.
    synthesized netlist, most of them the lane FIFO marks beside the bridge,
    and the first two routed versions of the repair missed
    clk_sdram on every seed (131.4 to 140.3 MHz) until the mark logic was
-   registered once more. In the synthesized netlist 9 clk_sdram endpoints are
-   at six LUT levels (8 in release 1.1, `make logic-depth`), and the figures
+   registered once more. In the synthesized netlist of d121626, 18 clk_sdram
+   endpoints are at six LUT levels, 9 of them in bridge_top.sv (8 in release
+   1.1 and 9 on commit 4c4d5d4, `make logic-depth`), and the figures
    move between netlists because the whole design goes through one ABC mapping
    (runs/repairs-8014a96.md). Seed 4's usb_clk miss of release 1.1 is gone
    (124.1 MHz).

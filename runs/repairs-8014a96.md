@@ -65,7 +65,9 @@ Commit 0f3a8e9 registered the difference and rd_marked, cleared the mark count
 from a flop of its own, and took rd_marked into bridge_ctrl through one more
 register. clk_sdram endpoints deeper than five LUT levels (`flow/logic_depth.py`
 on the synthesized netlist): 8 on 3a1e3c2 (deepest 7), 23 on 9b768c8
-(deepest 7), 9 on 4c4d5d4 and later (deepest 6). clk_fh has none over five.
+(deepest 7), 9 on 4c4d5d4 (deepest 6) and 18 on d121626 (deepest 6, 9 of them
+in bridge_top.sv), where the join rule changed the netlist again. clk_fh has
+none over five.
 Seed 3 of 4c4d5d4 was stopped during routing, when the join rule changed the
 RTL again.
 
