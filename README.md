@@ -91,8 +91,8 @@ New registers: SECOND_RATIO (0x2028), DELAY_RULES (0x202C) and FLOOR_CTRL
 Release 1.2 is commit d121626, the design of release 1.1 with four repairs.
 `make release` ran to its end on it as one command, from a clean clone with an
 empty build folder, in 3,265 s (0.9 h) with its 31 stages side by side, and all 31 passed
-(runs/release-1.2.md). The machine ran the whole-chip Icarus suite alongside,
-so the wall times are times under load. The runs that led to this commit are
+(runs/release-1.2.md). The machine ran the whole-chip Icarus suite alongside
+(21 of 21 passed, runs/icarus-top.md), so the wall times are times under load. The runs that led to this commit are
 in runs/repairs-8014a96.md.
 
 - A slot now closes as soon as every lane has ended its frame. The lane FIFOs
@@ -223,7 +223,7 @@ the commit that carries this README.
 | slot-ring protocol models | pass with the writer's join rule of this RTL: three ring runs and the pipeline run, liveness on the three ring sizes, every planted fault caught; their two counterexamples (an SOF a whole frame late, a clk_fh reset before a lane has joined) are bridge bench cases in CI | runs/release-1.2.md, make tb-bridge |
 | RTL line coverage of 90 % under the CI testbenches | met: 97.6 % (3,747 of 3,841 lines), no unit below 95.8 % (rtl/core) | runs/release-1.2.md, runs/coverage.md |
 | no unknown control output after reset (Icarus, four-state) | met, its planted fault caught | runs/release-1.2.md, runs/four-state.md |
-| whole-chip short suite in Icarus | met on commit ae62551, the RTL of release 1.1 (21 of 21); not yet repeated to its end on the RTL of release 1.2 (known issue 20) | runs/icarus-top.md |
+| whole-chip short suite in Icarus | met: 21 of 21 on commit d121626, the release 1.2 commit | runs/icarus-top.md |
 | smoke test on the synthesized netlist | met: on the placed netlist itself, 3 slots with reports and ifft.hex equal to the model's and a stuck record bit caught; on the build with 52 kept nets, reports and all stage files equal the model's and both planted faults caught | runs/release-1.2.md, runs/netlist-smoke.md |
 | every port on its pin and I/O standard | met: pin check on the synthesized netlist, and the pin and I/O lines against release 1.0 | make pin-check, make pin-compare, doc/pins.rst |
 
@@ -337,6 +337,3 @@ reason.
 19. A whole-chip test started outside the repository root cannot find the ZC
     and twiddle tables. The simulator prints only a warning there, and
     check_reports then fails on the reports.
-20. The whole-chip Icarus suite (21 tests, 10 to 40 minutes each) was started
-    on commit d121626 next to its release run and had not ended when this
-    README was written; the tests that had ended had passed.

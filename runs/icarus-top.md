@@ -1,5 +1,45 @@
 # Whole-chip short suite in Icarus
 
+## Release 1.2 RTL, commit d121626
+
+The 21 `_icarus` tests of tb/top/suite_top.json ran from a clean clone of
+commit d121626 into an empty build folder, four side by side, with an empty
+HOME:
+
+    make tb-top-short TBTOP_ICARUS=1 TBTOP_ONLY=_icarus TBTOP_JOBS=4
+
+The seven tests of the four repairs have no Icarus variant. The same command
+on commit 8014a96 had failed all 21 at start-up, with a segmentation fault of
+vvp that a queue declared inside an automatic task of the release reset test
+caused; dfddca0 moved that queue. All 21 passed. The run shared the machine with
+`make release` of the same commit, so the wall times are times under load.
+
+    21 passed, 0 failed
+
+| Test | Wall time (s) |
+|---|---:|
+| top_normal_icarus | 730.6 |
+| top_stalls_icarus | 726.9 |
+| top_crc_icarus | 875.8 |
+| top_clock_loss_icarus | 2,177.8 |
+| top_reset_fh_icarus | 2,383.1 |
+| top_reset_sdram_icarus | 2,170.4 |
+| top_reset_core_icarus | 2,038.2 |
+| top_reset_rpt_icarus | 1,690.0 |
+| top_reset_host_icarus | 710.5 |
+| top_drift_fast_radio_icarus | 700.2 |
+| top_drift_slow_radio_icarus | 738.3 |
+| top_no_radio_icarus | 839.5 |
+| top_bus_timeout_icarus | 859.3 |
+| top_weight_swap_icarus | 1,196.0 |
+| top_trace_events_icarus | 900.0 |
+| top_trace_trigger_icarus | 1,567.9 |
+| top_unknown_test_fails_icarus | 0.8 |
+| top2_stream_average_icarus | 1,174.7 |
+| top2_core_reset_icarus | 2,509.4 |
+| top2_skip_manual_icarus | 1,465.9 |
+| top2_core_registers_icarus | 904.4 |
+
 ## Changed core, commit ae62551
 
 The 21 `_icarus` tests of tb/top/suite_top.json, among them the four tests of
