@@ -961,13 +961,13 @@ the ring state and writes it later. They found the rules below, which the RTL ke
   next slot, closes the open one as damaged and stays at the lane head. With
   the earlier rule, in which such a lane took its next SOF into the open slot,
   one lane without lock damaged two slots, the one it missed and the next.
-* The rule above needs every lane's SOF of a slot to reach the bridge before
-  any lane's EOF of that slot, which a lane skew of four bit times against a
-  frame of 24 N + 2 blocks gives. An SOF that came later would close the slot
-  as damaged although its number matches, and open a second slot with the
-  same number. That slot is damaged too, and since its number is not one more
-  than the last, the gap rule below gives it a gap of 4,095 slots from the
-  next number.
+* The rule above needs the bridge to take every lane's SOF of a slot before
+  any lane's end word of that slot is in its lane FIFO, which a lane skew of
+  four bit times gives when slots are spaced as the lane format requires. An
+  SOF taken later would close the slot as damaged although its number
+  matches, and open a second slot with the same number. That slot is damaged
+  too, and since its number is not one more than the last, the gap rule below
+  gives it a gap of 4,095 slots from the next number.
 * A clk_fh reset, by the host or by the relock sequencer, closes the open slot
   as damaged, as a clock loss does.
 
@@ -1024,6 +1024,8 @@ received payload bits s.
 
 A lane frame is an SOF control block, 24 N data blocks and an EOF control block.
 Idle control blocks fill the rest of the slot.
+The radio must not start a slot before the bridge has taken the last words of
+the slot before, which the 0.5 ms slot gives.
 
 .. list-table:: Control blocks
    :header-rows: 1

@@ -521,9 +521,10 @@ Late SOF. The current rule closes the slot at an SOF on a lane that has not
 joined once another lane has ended or holds its end word, whatever the SOF's
 number. An SOF that
 arrives after another lane's EOF of the same slot therefore closes its own
-slot as damaged and opens a second slot with the same number. Only a skew of a
-whole frame produces it, so the model bounds the skew (see above) and the
-specification states the requirement.
+slot as damaged and opens a second slot with the same number. A skew of a
+whole frame, or a slot that starts before the bridge has taken the one before,
+produces it, so the model bounds both (see above) and the specification states
+both requirements.
 
 clk_fh reset. The first model let the host reset clk_fh without telling the
 writer, and a lane that had not joined then carried its next frame into the

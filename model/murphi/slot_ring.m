@@ -437,8 +437,9 @@ ruleset l: lane_t do
     end;
   end;
 
-  -- A frame is far longer than the lane skew, so every lane's SOF reaches the
-  -- writer before any lane's EOF. The close rule depends on it.
+  -- A frame is far longer than the lane skew and a slot starts only once the
+  -- writer has taken the one before, so the writer takes every lane's SOF
+  -- before any lane's EOF. The close rule depends on it.
   ruleset good: boolean do
     rule "radio sends EOF"
       radio_up & radio_pos[l] = R_EOF & lane_fifo[l].count < LANE_DEPTH & (good | faults < RADIO_FAULTS) &
@@ -462,8 +463,9 @@ ruleset l: lane_t do
   end;
 end;
 
--- The idle blocks between frames last far longer than the lane skew, so a
--- slot starts only once the bridge has taken every word of the one before.
+-- The idle blocks of the 0.5 ms slot last far longer than the bridge takes to
+-- store a frame's last words, so a slot starts only once the bridge has taken
+-- every word of the one before.
 ruleset skip: 1..2 do
   rule "radio starts the next slot"
     radio_up & forall l: lane_t do radio_pos[l] = R_DONE & lane_fifo[l].count = 0 end &
