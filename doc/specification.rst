@@ -1441,6 +1441,9 @@ Core back end
    * - skip_valid, skip_desc[63:0]
      - in
      - a slot that the unpacker skipped; it gets a SLOT record with no users
+   * - skip_ready
+     - out
+     - room for a skipped slot; the unpacker holds the replay stream until it is high
    * - cfg_threshold[15:0], cfg_sidelobe_ratio[15:0], cfg_second_ratio[15:0]
      - in
      - from THRESHOLD, SIDELOBE_RATIO and SECOND_RATIO, sampled once per occasion

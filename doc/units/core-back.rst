@@ -61,6 +61,9 @@ and reset.
    * - skip_valid, skip_desc[63:0]
      - in
      - a skipped slot, answered with a SLOT record without users
+   * - skip_ready
+     - out
+     - fewer than two skipped slots wait, counting a skip_valid of this cycle
    * - cfg_threshold[15:0], cfg_sidelobe_ratio[15:0], cfg_second_ratio[15:0]
      - in
      - THRESHOLD, SIDELOBE_RATIO and SECOND_RATIO
@@ -596,9 +599,10 @@ occasion 0 or a skipped slot comes first, and occasion 1 without a matching
 occasion 0 sends its USER records and no SLOT record. A skipped slot gets a
 SLOT record with its own descriptor fields and zero users and candidates.
 
-The event queue keeps two entries for skipped slots. A third skip that arrives
-while two are still waiting loses its SLOT record, which can only happen while
-the record output has been held for more than two occasions.
+The event queue keeps two entries for skipped slots. A skipped slot waits in
+the unpacker while two skips wait in the event queue, which holds the replay
+stream, so every skipped slot gets its SLOT record however long the record
+output is held.
 
 Cycle budget
 ------------
@@ -1006,5 +1010,5 @@ Decisions for the specification
   slot and ring index sends its USER records and no SLOT record, and a skipped
   slot drops a held occasion 0 as a new occasion 0 does.
 - user_count_inc and slot_count_inc pulse once the record's W3 is accepted.
-- At most two skipped slots wait at a time. A further one loses its SLOT
-  record.
+- At most two skipped slots wait in the event queue. A further one waits in the
+  unpacker until skip_ready, and the replay stream waits behind it.

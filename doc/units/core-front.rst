@@ -100,8 +100,9 @@ Bin count rule
 
 When N in H0 is outside 16 to 251 the unpacker reads and drops 96 N' words,
 with N' the count clamped to 16 or 251. It then waits until both lane banks are
-free, so the record follows every occasion already in the lanes, and pulses
-skip_valid. skip_desc is the slot's descriptor with the occasion bit set, the
+free, so the record follows every occasion already in the lanes, and until
+skip_ready shows room in the back end's event queue, holding the replay stream
+meanwhile. Then it pulses skip_valid. skip_desc is the slot's descriptor with the occasion bit set, the
 damaged flag set, the bin count as received and the active weight set index.
 
 Abort

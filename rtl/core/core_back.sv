@@ -23,6 +23,7 @@ module core_back (
   // skipped slots
   input  logic        skip_valid,
   input  logic [63:0] skip_desc,
+  output logic        skip_ready,
 
   // registers
   input  logic [15:0] cfg_threshold,
@@ -59,12 +60,15 @@ module core_back (
   logic [1:0]  event_push;
 
   // The lanes hold at most two occasions, so bank_full always finds room. Two
-  // entries are kept for skips; a third skip waiting at once loses its SLOT
-  // record, which takes the record output held for over two occasions.
+  // entries are kept for skips. A skipped slot waits in the unpacker while two
+  // skips wait in the event queue, which holds the replay stream. skip_ready
+  // counts a skip_valid of this cycle as waiting, because skip_count takes it
+  // one cycle later.
   logic       skip_take;
   logic [1:0] skip_count;
   logic       take_skip;
 
+  assign skip_ready = 3'(skip_count) + 3'(skip_valid) < 3'd2;
   assign skip_take  = skip_valid && skip_count != 2'd2;
   assign event_push = 2'(bank_full) + 2'(skip_take);
   assign {event_skip, event_lane_bank, event_desc} = event_entry[event_rd];
@@ -94,7 +98,7 @@ module core_back (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else if (skip_valid && !skip_take)
-      $error("core_back: event queue full, skipped slot dropped");
+      $error("core_back: skipped slot arrived with two skips waiting");
     else if (event_count + 3'(event_push) - 3'(event_pop) > 3'(EVENTS))
       $error("core_back: event queue overflow");
   end

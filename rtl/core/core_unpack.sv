@@ -33,6 +33,7 @@ module core_unpack
   // skipped slot
   output logic        skip_valid,
   output logic [63:0] skip_desc,
+  input  logic        skip_ready,
 
   // samples
   output logic        x_valid,
@@ -245,9 +246,10 @@ module core_unpack
             end
           end
 
-          // keep the SLOT record behind every occasion already in the lanes
+          // keep the SLOT record behind every occasion already in the lanes,
+          // and wait, holding the replay stream, until the back end has room
           S_SKIP_DONE: begin
-            if (bank_busy == 2'b00) begin
+            if (bank_busy == 2'b00 && skip_ready) begin
               skip_valid <= 1'b1;
               skip_desc  <= occ_desc;
               skip_desc[D_OCC]               <= 1'b1;

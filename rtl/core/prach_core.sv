@@ -111,6 +111,7 @@ module prach_core (
   logic [63:0] occ_desc;
   logic        skip_valid;
   logic [63:0] skip_desc;
+  logic        skip_ready;
   logic        x_valid;
   logic        x_occ;
   logic [5:0]  x_antenna;
@@ -141,6 +142,7 @@ module prach_core (
     .occ_desc       (occ_desc),
     .skip_valid     (skip_valid),
     .skip_desc      (skip_desc),
+    .skip_ready     (skip_ready),
     .x_valid        (x_valid),
     .x_occ          (x_occ),
     .x_antenna      (x_antenna),
@@ -261,6 +263,7 @@ module prach_core (
     .drain_im           (drain_im),
     .skip_valid         (skip_valid),
     .skip_desc          (skip_desc),
+    .skip_ready         (skip_ready),
     .cfg_threshold      (threshold),
     .cfg_sidelobe_ratio (sidelobe_ratio),
     .cfg_second_ratio   (second_ratio),
