@@ -230,8 +230,12 @@ rx_ctrl is therefore kept within five LUT levels (``make logic-depth`` and
      - the write strobe of RX_CTRL, one select per readable address, the
        acknowledge
      - one cycle on every access
+   * - read_low_r, read_high_r, answered
+     - the AND-OR of the selected source over sources 0 to 7 and over the
+       rest, and the acknowledge
+     - one cycle on every access
    * - reg_ack, reg_rdata
-     - the answer, an AND-OR of the selected source
+     - the answer, the OR of the two halves
      -
    * - clock_present, clock_stable, first_change
      - the monitor's compares of quiet and changes, taken from their next
@@ -265,7 +269,7 @@ rx_ctrl is therefore kept within five LUT levels (``make logic-depth`` and
 
 A flag marked "none" holds exactly the value that the compare would give in
 the same cycle, so the sequence keeps its cycle counts. An access is answered
-three cycles after reg_req, which rb_target waits for. all_locked adds one
+four cycles after reg_req, which rb_target waits for. all_locked adds one
 clk_sdram cycle (7 ns) to the relock time, which leaves the figures below
 unchanged.
 
@@ -427,7 +431,7 @@ Registers
        every lane
 
 Every other address from 0x1040 to 0x107C reads 0 and ignores writes.
-The local port is registered on arrival, and reg_ack follows reg_req by three
+The local port is registered on arrival, and reg_ack follows reg_req by four
 cycles (see Control pipeline).
 
 Clock crossings

@@ -169,13 +169,16 @@ Async FIFO
 
 The FIFO holds 2**AW words of W bits in a lib_ram_2clk. Each side keeps a
 binary and a Gray pointer of AW + 1 bits, and the Gray pointer crosses to the
-other side through lib_sync2. The read side reads the RAM at the next read
-pointer on every cycle and moves each word into an output stage as soon as
-the stage has room, so rd_data comes from flops, rd_valid is one LUT from
-flops (a flag that the stage holds a word, and the crossed hold), and rd_ready
-reaches neither the RAM address nor the pointers. The empty flag is kept for
-the next cycle from the binary pointers, so the pop that moves the RAM address
-depends on flops only. Each side also keeps its pointer plus one and that
+other side through lib_sync2. The read side keeps the word at the read
+pointer in the RAM's read register whenever the FIFO is not empty, and moves
+each word into an output stage as soon as the stage has room, so rd_data comes
+from flops, rd_valid is one LUT from flops (a flag that the stage holds a
+word, and the crossed hold), and rd_ready reaches neither the RAM address nor
+the pointers. A pop reads the next pointer, and while the FIFO is empty the
+RAM rereads the read pointer in every cycle, so the RAM address follows the
+empty flag alone and the pop only enables the read. The empty flag is kept
+for the next cycle from the binary pointers, compared with and without a pop
+before the pop selects, so the pop depends on flops only. Each side also keeps its pointer plus one and that
 value's Gray code in flops, so a push or a pop only enables or selects them and
 no carry chain follows it. Each crossed Gray pointer is decoded into binary in
 two registered steps, the upper half first, and the decode is held at zero

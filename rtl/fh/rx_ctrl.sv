@@ -393,7 +393,6 @@ module rx_ctrl #(
 
   // Register reads, selected a cycle ahead and combined as an AND-OR
   logic [31:0] read_source [READS];
-  logic [31:0] read_value;
 
   always_comb begin
     read_source[0] = {29'd0, ctrl_auto, 1'b0, ctrl_enable};
@@ -408,19 +407,39 @@ module rx_ctrl #(
     read_source[14] = relock_time >> 10;
   end
 
+  // Combine each half of the sources, then OR the halves a cycle later, so
+  // that the read data never passes a deep AND-OR between distant flops
+  localparam int LOW_READS = 8;
+
+  logic [31:0] read_low;
+  logic [31:0] read_high;
+  logic [31:0] read_low_r;
+  logic [31:0] read_high_r;
+  logic        answered;
+
   always_comb begin
-    read_value = '0;
+    read_low  = '0;
+    read_high = '0;
     for (int slot = 0; slot < READS; slot++)
-      if (read_select[slot]) read_value = read_value | read_source[slot];
+      if (read_select[slot]) begin
+        if (slot < LOW_READS) read_low = read_low | read_source[slot];
+        else read_high = read_high | read_source[slot];
+      end
   end
 
   always_ff @(posedge clk_sdram or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
+      read_low_r  <= '0;
+      read_high_r <= '0;
+      answered    <= 1'b0;
+      reg_ack     <= 1'b0;
+      reg_rdata   <= '0;
     end else begin
-      reg_ack   <= answer;
-      reg_rdata <= read_value;
+      read_low_r  <= read_low;
+      read_high_r <= read_high;
+      answered    <= answer;
+      reg_ack     <= answered;
+      reg_rdata   <= read_low_r | read_high_r;
     end
   end
 

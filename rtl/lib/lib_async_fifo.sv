@@ -68,6 +68,7 @@ module lib_async_fifo #(
   logic [1:0]  rd_state;
   logic [AW:0] rd_ptr;
   logic [AW-1:0] rd_addr_next;
+  logic          rd_read;
   logic [AW:0] rd_ptr_gray;
   logic [AW:0] wr_ptr_gray_r;
   logic        wr_hold_r;
@@ -254,11 +255,11 @@ module lib_async_fifo #(
   logic [AW:0] rd_ptr_inc;
   logic [AW:0] rd_gray_inc;
 
-  always_comb begin
-    if (rd_run) rd_addr_next = rd_pop ? rd_ptr_inc[AW-1:0] : rd_ptr[AW-1:0];
-    else if (wr_hold_r)    rd_addr_next = '0;
-    else                   rd_addr_next = rd_ptr[AW-1:0];
-  end
+  // The RAM holds the word at rd_ptr whenever rd_empty is low. It reads the
+  // next pointer on a pop and rereads rd_ptr while empty, so the address
+  // follows the empty flop alone and the pop reaches only the read enable.
+  assign rd_addr_next = rd_empty ? rd_ptr[AW-1:0] : rd_ptr_inc[AW-1:0];
+  assign rd_read      = rd_empty || rd_pop;
 
   always_ff @(posedge rd_clk) begin
     if (rd_run) begin
@@ -359,6 +360,14 @@ module lib_async_fifo #(
   logic [AW:0]      rd_count_idle;
   logic [AW:0]      rd_count_pop;
 
+  // Compare both pointers ahead of the pop. The keep stops synthesis from
+  // folding the pop into the comparators.
+  (* keep *) logic empty_if_pop;
+  (* keep *) logic empty_if_idle;
+
+  assign empty_if_pop  = rd_ptr_inc == wr_ptr_r;
+  assign empty_if_idle = rd_ptr == wr_ptr_r;
+
   assign rd_count_idle = stored + (AW + 1)'(staged);
   assign rd_count_pop  = stored + (AW + 1)'(staged - 2'd1);
 
@@ -381,7 +390,7 @@ module lib_async_fifo #(
         wr_lower_gray_r <= wr_ptr_gray_r[SPLIT-1:0];
         wr_ptr_r        <= {wr_upper_r, lower_from_gray(wr_upper_r[SPLIT], wr_lower_gray_r)};
       end
-      rd_empty <= !rd_run || (rd_pop ? rd_ptr_inc == wr_ptr_r : rd_ptr == wr_ptr_r);
+      rd_empty <= !rd_run || (rd_pop ? empty_if_pop : empty_if_idle);
       stored <= rd_pop ? wr_ptr_r - rd_ptr_inc : wr_ptr_r - rd_ptr;
       if (!rd_run || wr_hold_r) rd_count <= '0;
       else rd_count <= out_pop ? rd_count_pop : rd_count_idle;
@@ -401,7 +410,7 @@ module lib_async_fifo #(
     .wr_addr(wr_ptr[AW-1:0]),
     .wr_data(ram_in),
     .rd_clk (rd_clk),
-    .rd_en  (1'b1),
+    .rd_en  (rd_read),
     .rd_addr(rd_addr_next),
     .rd_data(ram_word)
   );
