@@ -237,9 +237,9 @@ address answers it after a fixed number of the domain's cycles.
      - 12
      - 12 to 13
    * - 0x1040 to 0x107F (receiver)
-     - 3 clk_sdram cycles
-     - 12 to 14
-     - 13
+     - 4 clk_sdram cycles
+     - 13 to 15
+     - 13 to 14
      - 13
    * - other clk_sdram addresses
      - 1 clk_sdram cycle

@@ -203,7 +203,7 @@
     string       names [8] = '{"host registers", "bridge", "receiver", "other clk_sdram",
                                "clk_core registers", "trace control", "trace memory", "clk_rpt"};
     int          alone_low [8] = '{4, 12, 13, 11, 18, 18, 42, 12};
-    int          alone_high [8] = '{4, 12, 13, 12, 19, 19, 43, 12};
+    int          alone_high [8] = '{4, 12, 14, 12, 19, 19, 43, 12};
     int          run_low [8] = '{4, 12, 13, 11, 21, 21, 23, 12};
     int          run_high [8] = '{4, 13, 13, 12, 21, 21, 23, 12};
     logic [31:0] value;
