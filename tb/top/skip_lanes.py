@@ -1,5 +1,5 @@
 #!/usr/bin/python3
-"""Copy a model run and give the frames of one slot a bin count outside 16 to 251."""
+"""Copy a model run and give the frames of some slots a bin count outside 16 to 251."""
 
 import argparse
 import os
@@ -51,18 +51,25 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", help="folder of a model run")
     parser.add_argument("out", help="folder to write")
-    parser.add_argument("--slot-index", type=int, default=-1, help="frame to change, counted from 0 (default the last)")
-    parser.add_argument("--bins", type=int, default=15, help="bin count written into its SOF")
-    parser.add_argument("--data-bins", type=int, help="bins of samples that the frame carries (default --bins)")
+    parser.add_argument("--slot-index", type=int, nargs="+", default=[-1],
+                        help="frames to change, counted from 0 (default the last)")
+    parser.add_argument("--bins", type=int, nargs="+", default=[15],
+                        help="bin count written into each SOF, one for every frame or one for all")
+    parser.add_argument("--data-bins", type=int, help="bins of samples that each frame carries (default --bins)")
     parser.add_argument("--blocks-per-slot", type=int, required=True)
     parser.add_argument("--closing-frame", action="store_true",
                         help="send one more frame, numbered after the last, whose SOF closes the slot before it")
     args = parser.parse_args()
 
-    if 16 <= args.bins <= 251:
-        raise SystemExit("skip_lanes: %d bins would not be skipped" % args.bins)
-    if args.data_bins is None:
-        args.data_bins = args.bins
+    if len(args.bins) == 1:
+        args.bins *= len(args.slot_index)
+    if len(args.bins) != len(args.slot_index):
+        raise SystemExit("skip_lanes: %d bin counts for %d frames" % (len(args.bins), len(args.slot_index)))
+    for bins in args.bins:
+        if 16 <= bins <= 251:
+            raise SystemExit("skip_lanes: %d bins would not be skipped" % bins)
+    carried = args.bins if args.data_bins is None else [args.data_bins] * len(args.bins)
+    changes = list(zip(args.slot_index, args.bins, [24 * bins for bins in carried]))
     if os.path.exists(args.out):
         shutil.rmtree(args.out)
     shutil.copytree(args.source, args.out)
@@ -74,14 +81,13 @@ def main():
         if not frames or not all(frame["crc_good"] and frame["length_good"] for frame in frames):
             raise SystemExit("skip_lanes: %s does not hold good frames only" % path)
         lead = lead_idles(blocks)
-        target = frames[args.slot_index]
-
-        # Keep the first samples of the slot, or repeat them up to the new length.
-        words = target["words"]
-        wanted = 24 * args.data_bins
-        data = (words * (wanted // len(words) + 1))[:wanted]
         plain = [fr.lane_frame(frame["slot"], frame["bins"], frame["words"]) for frame in frames]
-        plain[args.slot_index] = fr.lane_frame(target["slot"], args.bins, data)
+
+        # Keep the first samples of each slot, or repeat them up to the new length.
+        for index, bins, wanted in changes:
+            words = frames[index]["words"]
+            data = (words * (wanted // len(words) + 1))[:wanted]
+            plain[index] = fr.lane_frame(frames[index]["slot"], bins, data)
 
         # A frame with fewer than 16 bins is closed by the next SOF only.
         extra = 0
@@ -92,11 +98,22 @@ def main():
         rebuilt = fr.lane_stream(plain, lead, args.blocks_per_slot, fr.Scrambler())
         if len(rebuilt) != len(blocks) + extra:
             raise SystemExit("skip_lanes: lane %d has %d blocks, %d before" % (lane, len(rebuilt), len(blocks)))
-        if not frame_ok(rebuilt, lead + (args.slot_index % len(frames)) * args.blocks_per_slot, args.bins, wanted):
-            raise SystemExit("skip_lanes: lane %d frame %d not rebuilt" % (lane, args.slot_index))
+        for index, bins, wanted in changes:
+            if not frame_ok(rebuilt, lead + (index % len(frames)) * args.blocks_per_slot, bins, wanted):
+                raise SystemExit("skip_lanes: lane %d frame %d not rebuilt" % (lane, index))
+            print("skip_lanes: lane %d, slot %d now has %d bins in its SOF and %d data blocks"
+                  % (lane, frames[index]["slot"], bins, wanted))
         write_blocks(os.path.join(args.out, "lane%d.blk" % lane), rebuilt)
-        print("skip_lanes: lane %d, slot %d now has %d bins in its SOF and %d data blocks"
-              % (lane, target["slot"], args.bins, wanted))
+
+    # Name each skipped slot and its bin count in the register script, for the testbench.
+    script = os.path.join(args.out, "core.script")
+    with open(script) as handle:
+        lines = handle.read().splitlines()
+    position = max(i for i, line in enumerate(lines) if line.startswith("param ")) + 1
+    lines[position:position] = ["param skip_bins_%d %x" % (index % len(frames), bins)
+                                for index, bins, _ in changes]
+    with open(script, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
     return 0
 
 
