@@ -1,4 +1,4 @@
-  // Retraining and release reset tests
+  // Retraining, release reset and held report tests
 
   localparam logic [15:0] RX_DELAY          = 16'h1048;
 
@@ -322,4 +322,179 @@
     if (widest > 7.0)
       fail($sformatf("the fine sweep left a gap of %0.1f ns around %0.1f ns", widest, widest_at));
     release_reset_finish();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Skipped slots behind a held report output
+  // ------------------------------------------------------------------
+
+  // The report FIFO holds 512 words, so 128 records.
+  localparam int REPORT_FIFO_RECORDS = 128;
+
+  // bin count of each skipped slot index from the script, -1 where the slot is processed
+  int held_bins [];
+
+  task automatic held_skip_load();
+    int    handle;
+    string line;
+    string kind;
+    string name;
+    int    data;
+
+    held_bins = new[scenario_slots];
+    foreach (held_bins[i])
+      held_bins[i] = -1;
+    handle = $fopen(script_path, "r");
+    if (handle == 0)
+      $fatal(1, "FAIL tb_top: cannot open %s", script_path);
+    while ($fgets(line, handle) != 0) begin
+      if (line.substr(0, 4) != "param")
+        continue;
+      void'($sscanf(line, "%s %s %h", kind, name, data));
+      foreach (held_bins[i])
+        if (name == $sformatf("skip_bins_%0d", i))
+          held_bins[i] = data;
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic held_skip_status(input string when, output logic [31:0] stored, output logic [31:0] replayed,
+                                  output logic [31:0] users, output logic [31:0] slots);
+    read_reg(SLOTS_STORED, stored);
+    read_reg(SLOTS_REPLAYED, replayed);
+    read_reg(USERS_REPORTED, users);
+    read_reg(SLOTS_PROCESSED, slots);
+    $display("%0t tb_top: %s: %0d slots stored, %0d sent to the core, %0d USER and %0d SLOT records in the report FIFO, %0d records received",
+             $realtime, when, stored, replayed, users, slots, u_rpt.records);
+  endtask
+
+  // RPT_CTRL 0 from before the first SOF until every slot but the last has
+  // been stored and sent to the core, and the last of them skipped. The first
+  // slot's USER records fill the report FIFO, so every later record waits.
+  task automatic held_skip_traffic();
+    logic [31:0] stored, replayed, users, slots;
+    int          last;
+
+    held_skip_load();
+    last = scenario_slots - 1;
+    for (int index = 0; index < scenario_slots; index++)
+      if (held_bins[index] >= 0)
+        $display("tb_top: slot index %0d (slot %0d) has %0d bins", index, (first_slot_number + index) % 4096,
+                 held_bins[index]);
+    if ($realtime >= sof_ns(0))
+      fail("configuration ran past the first SOF, so RPT_CTRL 0 comes too late");
+    write_reg(RPT_CTRL, 32'h0);
+    $display("%0t tb_top: RPT_CTRL 0, first SOF at %0.1f us", $realtime, sof_ns(0) / 1000.0);
+
+    // each slot stored before the next starts
+    for (int index = 1; index < last; index++) begin
+      while ($realtime < sof_ns(index))
+        #1us;
+      held_skip_status($sformatf("slot index %0d starts", index), stored, replayed, users, slots);
+      if (stored < 32'(index))
+        fail($sformatf("slot index %0d not stored when slot index %0d starts", index - 1, index));
+    end
+
+    // Let the core skip the words of the last skipped slot once it has them.
+    while ($realtime < sof_ns(last)) begin
+      read_reg(SLOTS_REPLAYED, replayed);
+      if (replayed >= 32'(last))
+        break;
+      #1us;
+    end
+    #(2.0 * slot_cycles(0) * CORE_CYCLE_NS);
+    held_skip_status("before RPT_CTRL 1", stored, replayed, users, slots);
+    if ($realtime >= sof_ns(last))
+      fail($sformatf("the hold lasts past the SOF of the last slot at %0.1f us", sof_ns(last) / 1000.0));
+    if (stored != 32'(last) || replayed != 32'(last))
+      fail($sformatf("%0d slots stored and %0d sent to the core before RPT_CTRL 1, expected %0d", stored,
+                     replayed, last));
+    if (users != 32'(REPORT_FIFO_RECORDS) || slots != 32'd0 || u_rpt.records != 0)
+      fail($sformatf("report output not held: %0d USER and %0d SLOT records in the report FIFO, %0d received, expected %0d USER records filling it",
+                     users, slots, u_rpt.records, REPORT_FIFO_RECORDS));
+    write_reg(RPT_CTRL, 32'h1);
+    $display("%0t tb_top: RPT_CTRL 1, last slot due at %0.1f us", $realtime, sof_ns(last) / 1000.0);
+  endtask
+
+  // Every slot gets exactly one SLOT record, in slot order, and a skipped slot
+  // only its SLOT record, damaged, with no users and the bin count of its SOF.
+  logic [127:0] held_records [$];
+  int           held_slot_at [];
+  int           held_counts [];
+
+  task automatic held_skip_check();
+    logic [127:0] record;
+    int           index;
+    int           previous;
+    int           skipped;
+
+    held_records = {};
+    held_slot_at = new[scenario_slots];
+    for (int i = 0; i < u_rpt.record_queue.size(); i++) begin
+      record = u_rpt.record_queue[i];
+      held_records.push_back(record);
+      index = (int'(record[107:96]) - first_slot_number + 4096) % 4096;
+      if (record[127:124] == 4'h2 && index < scenario_slots)
+        held_slot_at[index] = i;
+    end
+
+    // Swap the SLOT records of slot indices 1 and 2, clear the damaged flag of
+    // 3, give 4 a user and 5 another bin count, and add a USER record of 6 and
+    // a SLOT record of a slot that was not sent.
+    if (has_plant("held_records") && scenario_slots > 6) begin
+      record = held_records[held_slot_at[1]];
+      held_records[held_slot_at[1]] = held_records[held_slot_at[2]];
+      held_records[held_slot_at[2]] = record;
+      record = held_records[held_slot_at[3]];
+      held_records[held_slot_at[3]] = record & ~(128'd1 << 120);
+      record = held_records[held_slot_at[4]];
+      held_records[held_slot_at[4]] = record | (128'd1 << 64);
+      record = held_records[held_slot_at[5]];
+      held_records[held_slot_at[5]] = record ^ (128'd1 << 16);
+      record = held_records[held_slot_at[6]];
+      held_records.push_back({4'h1, record[123:0]});
+      held_records.push_back({record[127:108], 12'((first_slot_number + scenario_slots) % 4096), record[95:0]});
+    end
+
+    held_counts = new[scenario_slots];
+    previous = -1;
+    for (int i = 0; i < held_records.size(); i++) begin
+      record = held_records[i];
+      index = (int'(record[107:96]) - first_slot_number + 4096) % 4096;
+      if (index >= scenario_slots) begin
+        fail($sformatf("record %h of a slot that was not sent", record));
+        continue;
+      end
+      if (record[127:124] == 4'h1 && held_bins[index] >= 0)
+        fail($sformatf("USER record %h of skipped slot %0d", record, record[107:96]));
+      if (record[127:124] != 4'h2)
+        continue;
+      $display("tb_top: SLOT record %h of slot %0d (index %0d) at %0.1f us", record, record[107:96], index,
+               u_rpt.record_time[i] / 1000.0);
+      held_counts[index]++;
+      if (index <= previous)
+        fail($sformatf("SLOT record of slot index %0d after that of slot index %0d: records leave in slot order",
+                       index, previous));
+      previous = index;
+      if (held_bins[index] < 0)
+        continue;
+      if (record[120] !== 1'b1)
+        fail($sformatf("SLOT record of skipped slot %0d without the damaged flag", record[107:96]));
+      if (record[79:64] !== 16'd0)
+        fail($sformatf("skipped slot %0d reports users (W1 %h)", record[107:96], record[95:64]));
+      if (int'(record[23:16]) != held_bins[index])
+        fail($sformatf("SLOT record of skipped slot %0d gives %0d bins, its SOF %0d", record[107:96],
+                       record[23:16], held_bins[index]));
+    end
+
+    skipped = 0;
+    foreach (held_counts[i]) begin
+      if (held_bins[i] >= 0)
+        skipped++;
+      if (held_counts[i] != 1)
+        fail($sformatf("%0d SLOT records of slot %0d (index %0d), expected exactly one: none may be dropped while RPT_CTRL holds the output",
+                       held_counts[i], (first_slot_number + i) % 4096, i));
+    end
+    expect_reg(SLOTS_DAMAGED, 32'hffff_ffff, 32'(skipped), "damaged slots, one for each skipped slot");
+    expect_reg(SLOTS_PROCESSED, 32'hffff_ffff, 32'(scenario_slots), "SLOT records taken by the report FIFO");
   endtask

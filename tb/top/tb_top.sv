@@ -106,7 +106,7 @@ module tb_top;
     TEST_TRACE_SWITCH, TEST_TRACE_STARVED, TEST_TRACE_WRAP, TEST_USB_POWER_UP, TEST_USB_HOST_RESET,
     TEST_LONG, TEST_REQUESTS, TEST_TRACE_RESET, TEST_TRACE_SKIP, TEST_TRACE_GAP,
     TEST_CORE_REGISTERS, TEST_CORE_RESET_PLAN, TEST_LANE_END, TEST_CORE_OFF, TEST_LANE_OVERFLOW,
-    TEST_RX_RETRAIN, TEST_RELEASE_RESET
+    TEST_RX_RETRAIN, TEST_RELEASE_RESET, TEST_HELD_SKIP
   } test_t;
 
   test_t test = TEST_UNKNOWN;
@@ -144,6 +144,7 @@ module tb_top;
     if (name == "lane_overflow") return TEST_LANE_OVERFLOW;
     if (name == "rx_retrain") return TEST_RX_RETRAIN;
     if (name == "release_reset") return TEST_RELEASE_RESET;
+    if (name == "held_skip") return TEST_HELD_SKIP;
     return TEST_UNKNOWN;
   endfunction
 
@@ -838,6 +839,7 @@ module tb_top;
       TEST_LANE_OVERFLOW: lane_overflow_traffic();
       TEST_RX_RETRAIN: rx_retrain_traffic();
       TEST_RELEASE_RESET: release_reset_traffic();
+      TEST_HELD_SKIP: held_skip_traffic();
       TEST_STALLS: begin
         wait_occasions(3);
         $display("%0t tb_top: report link disabled", $realtime);
@@ -895,6 +897,8 @@ module tb_top;
       trace_reset_check();
     if (test == TEST_TRACE_SKIP)
       trace_skip_check();
+    if (test == TEST_HELD_SKIP)
+      held_skip_check();
     if (test == TEST_TRACE_GAP)
       trace_gap_check();
     if (test == TEST_REQUESTS) begin
