@@ -504,7 +504,7 @@ records received, requires no receiver or USB error, and the suite runs
      - the records, which the model cannot give for counts below 16
    * - top_held_skip
      - top_held_skip_n16 (``tests/cases/make_top_held_skip.py``), whose slot indices 1 to 7 get 0 to 15 bins from ``tb/top/skip_lanes.py``
-     - RPT_CTRL 0 before the first SOF. Slot index 0 fills the report FIFO, so until every slot but the last is stored and sent to the core, USERS_REPORTED reads 128, SLOTS_PROCESSED 0 and no record arrives. RPT_CTRL 1 then comes before the last slot. Exactly one SLOT record per slot, in slot order, and each skipped slot's damaged, without users or USER records and with the bin count of its SOF (``+plant=held_records`` breaks each). check_reports.py compares the other slots with the model
+     - RPT_CTRL 0 before the first SOF. Slot index 0 fills the report FIFO, so until every slot but the last is stored and sent to the core, USERS_REPORTED reads 128, SLOTS_PROCESSED 0 and no record arrives. RPT_CTRL 1 then comes before the last slot. Exactly one SLOT record per slot, in slot order, and each skipped slot's damaged, without users or USER records and with the bin count of its SOF (``+plant=held_records`` breaks each, and top_held_skip_plant must fail on it). check_reports.py compares the other slots with the model
      - a skipped slot above 251 bins behind the held output
    * - top_unknown_test_fails
      - top_n16

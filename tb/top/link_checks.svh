@@ -324,9 +324,7 @@
     release_reset_finish();
   endtask
 
-  // ------------------------------------------------------------------
   // Skipped slots behind a held report output
-  // ------------------------------------------------------------------
 
   // The report FIFO holds 512 words, so 128 records.
   localparam int REPORT_FIFO_RECORDS = 128;
