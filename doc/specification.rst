@@ -1561,8 +1561,8 @@ ODDRX1F on PLL A's second output. PLL A steps its phases by 1/32 of the period
      - 0.100
    * - dq write data, PLL A to pad through the fabric flops
      - 32
-     - 1.059
-     - 1.939
+     - 1.058
+     - 1.983
    * - dq output enable, PLL A to pad through the fabric flops
      - 32
      - 0.653
@@ -1582,7 +1582,7 @@ ODDRX1F on PLL A's second output. PLL A steps its phases by 1/32 of the period
    * - PLL A through the dq input registers to the clk_sdram flops
      - 32
      - 1.067
-     - 2.065
+     - 1.735
 
 The fabric rows run from PLL A's output through the clock network, the flop's
 clock to output and the routed net to the pad. The last row runs from PLL A's
@@ -1620,13 +1620,13 @@ All times below are taken from a clk_sdram edge at PLL A's output.
    * - command at the SDRAM pin
      - 4.650 ns (0.150 + 0.5 + 0.100 + 3.4 + 0.5), so the clock follows by 5.031 ns
    * - write data at the SDRAM pin
-     - 4.959 to 5.839 ns (1.059 to 1.939 + 3.4 + 0.5)
+     - 4.958 to 5.883 ns (1.058 to 1.983 + 3.4 + 0.5)
    * - phase used
      - 23/32 of the period, 5.031 ns (258.75 degrees)
    * - command margins
      - setup 3.03 ns (5.031 - 1.5 - 0.5), hold 0.67 ns (7.0 - 5.031 - 0.8 - 0.5)
    * - write data margins
-     - setup 1.84 ns (9.681 - 5.839 - 1.5 - 0.5), hold 0.98 ns (7.0 + 4.959 - 9.681 - 0.8 - 0.5)
+     - setup 1.80 ns (9.681 - 5.883 - 1.5 - 0.5), hold 0.98 ns (7.0 + 4.958 - 9.681 - 0.8 - 0.5)
 
 The clock and the command reach their I/O cells with the same routed delays,
 so only the phase and the skew remain between them. The output enable reaches
@@ -1647,14 +1647,14 @@ data.
    * - margins
      - setup 1.34 ns (4.525 - 2.681 - 0.5) and hold 1.66 ns (6.681 - 4.525 - 0.5) before jitter, 1.19 ns and 1.51 ns after it
    * - re-register into clk_sdram
-     - data at the clk_sdram flops 5.442 to 6.440 ns (4.375 + 1.067 to 2.065), their clock at 7.150 ns, so setup 0.71 ns against the flop's 0 ns setup, and hold 5.06 ns against the edge at 0.150 ns and the flop's 0.232 ns hold; the crossing check bounds the same path
+     - data at the clk_sdram flops 5.442 to 6.110 ns (4.375 + 1.067 to 1.735), their clock at 7.150 ns, so setup 1.04 ns against the flop's 0 ns setup, and hold 5.06 ns against the edge at 0.150 ns and the flop's 0.232 ns hold; the crossing check bounds the same path
 
 The SDRAM clock output and the capture register get the same routed clock
 delay, so the window at the register follows the SDRAM clock phase alone. At
 the earlier capture phase of 14/32 (3.062 ns) the window opened only 0.53 ns
 before the capture edge, which left -0.12 ns of setup after jitter on the
 routed figures of commit 3d1f3e4; 20/32 centres the capture edge in the window
-and still leaves 0.71 ns for the re-register into clk_sdram.
+and still leaves 1.04 ns for the re-register into clk_sdram.
 
 With every data register on clk_sdram and the SDRAM clock at 180 degrees, the
 window at the input register would be 1.15 to 5.15 ns and the register's clock
