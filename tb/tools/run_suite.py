@@ -94,9 +94,14 @@ def judge(test, completed, code, output):
         return False, "planted fault not caught"
     if code != 1:
         return False, "exit code %d instead of a reported failure" % code
+    # fail_line is one line or a list of lines that must all appear
     wanted = test.get("fail_line", "FAIL")
-    if wanted not in output:
-        return False, "no line %r" % wanted
+    lines = [wanted] if isinstance(wanted, str) else list(wanted)
+    if not lines:
+        return False, "fail_line is an empty list"
+    for line in lines:
+        if line not in output:
+            return False, "no line %r" % line
     return True, "fault caught"
 
 
