@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Planted faults: draw them into the table, then show that the checks catch each"""
+"""Planted faults: draw them into the table or add one by hand, then show that the checks catch each"""
 
 import argparse
 import csv
@@ -149,6 +149,26 @@ def draw(count, seed, need_constraint):
     write_table(rows + drawn)
 
 
+def add(path, number, mutated, check):
+    """Enter a fault given by hand: one line of a file and the check that must catch it"""
+    rows = read_table()
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if not 1 <= number <= len(lines):
+        sys.exit(f"add: {path} has no line {number}")
+    original = lines[number - 1].strip()
+    if mutated.strip() == original:
+        sys.exit(f"add: line {number} of {path} already reads {original}")
+    if any(row["file"] == path and row["line"] == str(number) and row["mutated"] == mutated.strip()
+           for row in rows):
+        sys.exit(f"add: {path}:{number} with that change is in the table already")
+    next_id = 1 + max((int(row["id"]) for row in rows), default=0)
+    row = {"id": str(next_id), "file": path, "line": str(number), "operator": "given",
+           "original": original, "mutated": mutated.strip(), "check": check, "status": "given"}
+    print(f"add: {row['id']} {path}:{number}: {row['original']} -> {row['mutated']}, caught by {check}")
+    write_table(rows + [row])
+
+
 def apply(row, tree):
     path = os.path.join(tree, row["file"])
     if not os.path.exists(path):
@@ -193,7 +213,8 @@ def run():
             continue
         print(f"mutants: {row['id']} {row['file']}:{row['line']} {row['operator']}, running {row['check']}", flush=True)
         start = time.time()
-        result = subprocess.run(["make", "--no-print-directory", "-C", tree, row["check"]],
+        # a check is a make target, with make variables after it
+        result = subprocess.run(["make", "--no-print-directory", "-C", tree] + row["check"].split(),
                                 stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
         seconds = time.time() - start
         if result.returncode != 0:
@@ -212,10 +233,18 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, default=3)
     draw_parser.add_argument("--seed", type=int, required=True)
+    add_parser = sub.add_parser("add")
+    add_parser.add_argument("--file", required=True)
+    add_parser.add_argument("--line", type=int, required=True)
+    add_parser.add_argument("--mutated", required=True, help="the whole changed line")
+    add_parser.add_argument("--check", required=True, help="make target, with make variables after it")
     sub.add_parser("run")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.seed, need_constraint=True)
+        return 0
+    if args.command == "add":
+        add(args.file, args.line, args.mutated, args.check)
         return 0
     return run()
 

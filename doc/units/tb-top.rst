@@ -11,7 +11,8 @@ their own and against the host port and report link RTL.
 Every test prints its progress, ends with ``PASS <name>`` or a ``FAIL`` line and
 exits with a non-zero code when it fails. The suite runner counts a test as
 passed only when it exits with 0, prints its pass line and prints no ``ERROR``
-or ``FAIL`` line. A tool that is missing, a file that cannot be read or a
+or ``FAIL`` line. A test of a planted fault passes only when it exits with 1
+and prints each of its fail lines. A tool that is missing, a file that cannot be read or a
 simulation that runs past its limit is a failure.
 
 Make targets
@@ -24,7 +25,7 @@ Make targets
      - Contents
      - Run time (2 cores)
    * - ``make tb-models``
-     - model tests, planted faults in the models' checks, models against the host port and report link RTL, unit tests of check_reports.py
+     - model tests, planted faults in the models' checks, models against the host port and report link RTL, unit tests of check_reports.py and of the suite runner's judgement
      - about 1 minute
    * - ``make tb-core``
      - core testbench on five model cases with three stall settings each, Verilator (add ``TBTOP_ICARUS=1`` for Icarus)
@@ -386,8 +387,10 @@ optional offset (``+osc_ppm``). Every run starts the same way:
    after its release.
 2. RESET_STATUS is polled until both PLLs lock and every domain is out of
    reset. ID, SCRATCH, RPT_CTRL and RX_CTRL are checked.
-3. The testbench waits for BRIDGE_STATUS bit 18 (SDRAM initialised), writes
-   the core's register script in bursts of up to 256 words, enables the
+3. The testbench waits for BRIDGE_STATUS bit 18 (SDRAM initialised) and
+   requires ``led_n[3]`` (core inside a slot, active low) high, with no low
+   period since the board reset was released, because CORE_CTRL still holds
+   its reset value 0. It then writes the core's register script in bursts of up to 256 words, enables the
    receiver and sets up the capture (BURST_LENGTH, then BRIDGE_CTRL with
    capture, mode and replay, then the arm bit).
 4. The run fails if all this ends after the first SOF of the radio stream.
@@ -397,7 +400,12 @@ covers PLL lock, SDRAM initialisation, 2,048 weight writes and eye training.
 A run ends when the radio stream has ended, the ring is empty and SLOTS_STORED
 equals SLOTS_RELEASED. The testbench then compares RECORDS_SENT with the
 records received, requires no receiver or USB error, and the suite runs
-``check_reports.py``.
+``check_reports.py``. In the runs where every slot passes the core once
+(``+test=`` normal, stalls, drift, weight_swap, trace_events, usb_power_up,
+requests, reset_host and bus_timeout), it also requires ``led_n[3]`` high once
+the ring has drained and exactly one low period of it per SLOT record received.
+The pin's level is taken 1 ps after each change, so a zero-width glitch in a
+netlist simulation is not counted. No test checks LED bits 0 to 2.
 
 .. list-table:: Short tests (``make tb-top-short``)
    :header-rows: 1
@@ -410,6 +418,10 @@ records received, requires no receiver or USB error, and the suite runs
      - top_n16
      - records and every stage file equal to the model
      - streaming capture
+   * - top_led_plant
+     - top_n16
+     - as top_normal with ``+plant=led_stuck_low``, which reads ``led_n[3]`` as stuck low: the LED checks before the core's script and after the drain must both fail
+     -
    * - top_stalls
      - top_n16
      - 30 % USB stalls on both directions for the whole run, RPT_CTRL off for 300 us in mid-traffic, records exact

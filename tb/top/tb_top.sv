@@ -675,6 +675,7 @@ module tb_top;
   `include "change_checks.svh"
   `include "capture_checks.svh"
   `include "link_checks.svh"
+  `include "led_checks.svh"
 
   // main sequence
   initial begin
@@ -750,6 +751,7 @@ module tb_top;
     poll_reg(BRIDGE_STATUS, 32'h40000, 32'h40000, 500.0, "SDRAM initialised");
 
     $display("%0t tb_top: configuring the core", $realtime);
+    led_check_before_enable();
     if (test == TEST_NORMAL || test == TEST_CORE_RESET_PLAN)
       open_probes();
     if (test == TEST_TRACE_SWITCH)
@@ -874,6 +876,8 @@ module tb_top;
     stream_end_ns = sof_ns(scenario_slots) + 20000.0;
     wait_drained(stream_end_ns);
     u_rpt.close_file();
+    if (led_counts_slots())
+      led_check_after_drain();
     if (probes_on)
       close_probes();
 
