@@ -86,6 +86,34 @@ SIDELOBE_RATIO are calibrated per occasion length (model/calibration.json).
 New registers: SECOND_RATIO (0x2028), DELAY_RULES (0x202C) and FLOOR_CTRL
 (0x2030); USER W0 bit 18 gives the candidate's rank (doc/interface.rst).
 
+## After release 1.2
+
+The RTL on main differs from release 1.2 by one repair and two clk_sdram
+timing changes (runs/repairs-adff596.md). No `make release` record exists for
+this RTL; the status table keeps the figures of release 1.2 unless a row names
+a later run.
+
+- A skipped slot (bin count outside 16 to 251) no longer loses its SLOT record
+  while RPT_CTRL holds the report output: core_back gives the unpacker a
+  ready for the skip, and the unpacker holds the replay stream until it is
+  high. top_held_skip fails on the release 1.2 RTL and passes now.
+- Each lane FIFO keeps the word at its read pointer in the block RAM's read
+  register whenever it is not empty, and the receiver control registers its
+  read data in two halves, so a receiver register access takes one clk_sdram
+  cycle more (doc/interface.rst, access time table).
+
+On the netlist of commit d8cf157, which later commits place unchanged, seeds
+4 (committed), 1 and 3 meet every clock with hold and seed 2 misses clk_sdram
+at 141.3 MHz (known issue 1). Seed 4: clk_fh 203.9, clk_sdram 150.6, usb_clk
+128.9, clk_core 80.6, clk_rpt 167.5 MHz; hold worst slack 0.359 ns over 64,048
+endpoints. The netlist has 24,047 LUT4s and 32,359 flip-flops. The interface
+budgets in doc/specification.rst carry seed 4's routed figures of that run
+(SDRAM write 1.80 ns setup, read re-register 1.04 ns).
+
+The whole-chip tests also check LED bit 3 (core inside a slot) at its pin:
+high until the core is enabled in every run, and one low period per SLOT
+record in the runs where every slot passes the core once (doc/units/tb-top.rst).
+
 ## Release 1.2
 
 Release 1.2 is commit d121626, the design of release 1.1 with four repairs.
@@ -198,7 +226,7 @@ the commit that carries this README.
 | LVDS termination of the fronthaul inputs | met: DIFFRESISTOR 100 on all five pairs in the packed configuration of seed 4 | runs/release-1.2.md |
 | false alarms under 0.1 % per beam per slot over 10,000 noise-only slots | met at all twelve points (N = 16, 64, 139, 251 by sigma 13, 26, 52): 0.026 % to 0.043 %, worst 95 % bound 0.049 % (N = 139, sigma 52); at N = 23, 46, 91 and 182 (sigma 13, common registers) 0.007 % to 0.017 % | runs/release-1.2.md, runs/stats-points.md, runs/stats-lengths.md |
 | duplicates under 1 % of detected users | met at all twelve points: 0.23 % to 0.61 %, worst 95 % bound 0.78 % (N = 64, sigma 52); at N = 23, 46, 91 and 182, 0.04 % to 0.24 %; the weaker user of a pair is found in 47 % to 60 % of pair occasions | runs/release-1.2.md, runs/stats-points.md, runs/stats-lengths.md |
-| RTL matches the model on every test slot | core bench: 20 cases, among them the 13 cases of the second candidate and floor and the core pause (CI); the 251-bin core slot; top-level short suite 41 of 41 on commit b046967 (CI, 484 s), the report check deriving each slot's floor decision from the records received; the long runs below | make tb-core, runs/release-1.2.md, make tb-top-short |
+| RTL matches the model on every test slot | core bench: 20 cases, among them the 13 cases of the second candidate and floor and the core pause (CI); the 251-bin core slot; top-level short suite 44 of 44 on commit cc6a520 (CI, 533 s), the report check deriving each slot's floor decision from the records received; the long runs below | make tb-core, runs/release-1.2.md, make tb-top-short |
 | a slot closes when every lane has ended its frame, a lane that missed a slot damages only that slot | met: 5-bin slot, a lane 20 blocks short and an aborted lane each stored within 20 us of the last frame and reported damaged; after a lane FIFO overflow on every lane, B and B+1 damaged and B+2, B+3 clean and equal to the model | top_lane_end_few_bins, top_lane_end_short_lane, top_lane_end_abort, top_lane_end_overflow, tb-bridge short_frame |
 | capture goes on after the core is disabled with a full ring | met: 341 slots stored and replayed with CORE_CTRL 0, then both new slots reported within the limit after the enable, no reset | top_core_off_ring |
 | RX_HEADER_ERRORS 0 on a clean link | met: 0 after each of 12 trainings at -100 ppm and four skews; tb-fh after the first training, a relock and 8 retrainings | top_rx_retrain, tb-fh |
@@ -232,7 +260,12 @@ the commit that carries this README.
 Each item is a missed target, a failing test or a part not yet built, with its
 reason.
 
-1. Seeds 1 and 3 miss clk_sdram (141.3 and 131.1 MHz against 143) on commits
+1. On the current RTL (netlist of d8cf157), seed 2 misses clk_sdram at 141.3
+   MHz against 143, on lane FIFO 0's output word through the bridge's read
+   handshake and the mark count's clock enable into the reset of a read
+   pointer flop: four LUTs and 5.67 ns of routing. Seeds 4, 1 and 3 meet every
+   clock (runs/repairs-adff596.md). In release 1.2,
+   seeds 1 and 3 missed clk_sdram (141.3 and 131.1 MHz against 143) on commits
    1be0e17 and d121626, seed 1 on the write data register's clock enable with
    6.3 ns of routing between three distant tiles, seed 3 on lane FIFO 0's
    read-ahead address. Seeds 4 (committed) and 2 meet every clock, seed 2 by
@@ -337,3 +370,12 @@ reason.
 19. A whole-chip test started outside the repository root cannot find the ZC
     and twiddle tables. The simulator prints only a warning there, and
     check_reports then fails on the reports.
+20. LED bits 0 to 2 (PLL A locked, PLL B locked, block lock on all four lanes)
+    are checked by no test. LED bit 3 is checked before the core is enabled
+    and, in the runs where every slot passes the core once, by its count of
+    low periods, so a fault that lit it only while the core waits between two
+    header words would pass unless a header is lost.
+21. top_held_skip runs one lane skew and one timing, releases RPT_CTRL about
+    62 us after the last skipped slot was sent to the core and checks that
+    every slot was sent, not that the core had reached the last one. A skipped
+    slot above 251 bins behind the held output is not run.

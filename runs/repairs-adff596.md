@@ -1,8 +1,13 @@
 # Skipped slots behind a held record output, and clk_sdram after the repair
 
 Commit adff596 carries one RTL repair of release 1.2, its whole-chip test, and
-two clk_sdram timing changes that the repaired netlist needed. Its release run
-is runs/release-1.3.md. This record holds the runs that led there.
+two clk_sdram timing changes that the repaired netlist needed. This record
+holds the runs made on that RTL. No release record exists for it: `make
+release` on adff596, from a clean clone with an empty build folder, passed 30
+of 31 stages in 3,069 s, and io-budget-check failed because
+doc/specification.rst still held release 1.2's routed rows, which commit
+18a99d8 replaced with this run's. That run's record was not committed, and
+no release run was made on a later commit.
 
 ## Defect and repair
 
